@@ -10,14 +10,12 @@ module clutter_mac #(
   output logic signed [WIDTH-1:0] sum
 );
 
-  logic signed [17:0] a_reg, b_reg;
   logic signed [35:0] product;
 
-  always_ff @(posedge clk) begin
-    a_reg   <= a;
-    b_reg   <= b;
-    product <= a_reg * b_reg;
-  end
+  // Operands and product are registered inside the block. With fabric flops
+  // Yosys merged the equal operand registers of several channels, and the
+  // shared flop's route to a distant multiplier missed proc_clk.
+  dsp_mult multiply (.clk, .a, .b, .p(product));
 
   // The clear is a synchronous reset of the sum register, so the feedback
   // loop holds only the adder. A clear costs one idle cycle between sums.

@@ -16,6 +16,8 @@ BUILD = Path("build/clutter")
 SOURCES = [
     "rtl/common/rsp_pkg.sv",
     "rtl/clutter/clutter_tables_pkg.sv",
+    "sim/prim/MULT18X18D.sv",
+    "rtl/common/dsp_mult.sv",
     "rtl/clutter/clutter_mac.sv",
     "rtl/clutter/clutter_channel.sv",
     "rtl/clutter/clutter_map.sv",
@@ -44,7 +46,7 @@ def run(command):
 def build(tally, rtl):
     code, text = run(["python3", "model/basis_gen.py", "--check"])
     tally.check("tables up to date", code == 0, text.strip())
-    code, text = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "--top-module", "clutter_filter", *rtl])
+    code, text = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "--timescale", "1ns/1ps", "--top-module", "clutter_filter", *rtl])
     tally.check("lint", code == 0, text[-2000:])
     code, text = run(["verilator", "--binary", "--timing", "-O2", "-j", "8", "-Wno-fatal", "--top-module", "tb_clutter",
                       "-Mdir", str(BUILD / "obj"), "-o", "tb_clutter", *rtl, "tests/clutter/tb_clutter.sv"])
