@@ -81,12 +81,16 @@ module ddc_channel
   logic [7:0] hb1_phase, hb2_phase;
   iq_t        hb1_data, hb2_data;
 
+  /* verilator lint_off PINCONNECTEMPTY */
+
   ddc_halfband #(
     .TAPS(HB1_TAPS), .LANES(HB1_LANES), .ALIGN_BITS(1), .PREADD(1'b1),
     .COEF_FRAC(17), .CENTRE(HB1_CENTRE), .COEF(HB1_COEF)
   ) hb1 (
     .clk, .rst,
     .in_valid(mixed_valid), .in_phase(mixed_phase), .in_data(mixed),
+    .in_next_valid(1'b0), .in_next_phase('0),
+    .out_next_valid(), .out_next_phase(),
     .out_valid(hb1_valid), .out_phase(hb1_phase), .out_data(hb1_data)
   );
 
@@ -96,6 +100,8 @@ module ddc_channel
   ) hb2 (
     .clk, .rst,
     .in_valid(hb1_valid), .in_phase(hb1_phase), .in_data(hb1_data),
+    .in_next_valid(1'b0), .in_next_phase('0),
+    .out_next_valid(), .out_next_phase(),
     .out_valid(hb2_valid), .out_phase(hb2_phase), .out_data(hb2_data)
   );
 
@@ -105,7 +111,10 @@ module ddc_channel
   ) hb3 (
     .clk, .rst,
     .in_valid(hb2_valid), .in_phase(hb2_phase), .in_data(hb2_data),
+    .in_next_valid(1'b0), .in_next_phase('0),
+    .out_next_valid(), .out_next_phase(),
     .out_valid, .out_phase, .out_data
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -7,7 +7,9 @@
 // rail, and the lane sums plus the centre term are rounded half up and
 // saturated to 18 bits. Where the steps end before the next input, each lane
 // rotates its segment of the even line instead of selecting taps through a
-// multiplexer, and reads the taps in reverse order.
+// multiplexer, and reads the taps in reverse order. With LOOKAHEAD the line
+// controls are registered a cycle early from the upstream stage's next_valid
+// and next_phase, which keeps their high fanout off the input compare.
 module ddc_halfband
   import rsp_pkg::*;
   import ddc_coef_pkg::coef_t;
@@ -16,6 +18,7 @@ module ddc_halfband
   parameter int    LANES        = 1,
   parameter int    ALIGN_BITS   = 1,
   parameter bit    PREADD       = 1'b0,
+  parameter bit    LOOKAHEAD    = 1'b0,
   parameter int    COEF_FRAC    = 18,
   parameter int    CENTRE       = 131072,
   parameter logic [TAPS*18-1:0] COEF = '0
@@ -26,7 +29,14 @@ module ddc_halfband
   input  logic       in_valid,
   input  logic [7:0] in_phase,
   input  iq_t        in_data,
+  // read only with LOOKAHEAD, and then only the alignment bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic       in_next_valid,
+  input  logic [7:0] in_next_phase,
+  /* verilator lint_on UNUSEDSIGNAL */
 
+  output logic       out_next_valid,
+  output logic [7:0] out_next_phase,
   output logic       out_valid,
   output logic [7:0] out_phase,
   output iq_t        out_data
@@ -47,37 +57,93 @@ module ddc_halfband
   // is 2 ** ALIGN_BITS cycles after the last one.
   localparam bit ROTATE = !PREADD && STEPS < 2 ** ALIGN_BITS;
 
-  wire aligned = in_valid && in_phase[ALIGN_BITS-1:0] == '0;
+  // line controls
+  logic                 aligned, running;
+  logic [EVEN_TAPS-1:0] even_enable;
+  logic [ODD_TAPS-1:0]  odd_enable;
+  logic [STEP_BITS-1:0] step;
+  wire                  last_step = step == STEP_BITS'(STEPS - 1);
+
+  if (LOOKAHEAD) begin : g_lookahead
+    wire aligned_next = in_next_valid && in_next_phase[ALIGN_BITS-1:0] == '0;
+    wire running_next = aligned || (running && !last_step);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) aligned <= 1'b0;
+      else     aligned <= aligned_next;
+
+    // One enable flop per tap. The keep on each process stops Yosys from
+    // merging the copies back into one flop that drives the whole line.
+    for (genvar n = 0; n < EVEN_TAPS; n++) begin : g_even_copy
+      logic copy;
+
+      (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst) copy <= 1'b0;
+        else     copy <= aligned_next || (ROTATE && running_next);
+
+      assign even_enable[n] = copy;
+    end
+
+    for (genvar n = 0; n < ODD_TAPS; n++) begin : g_odd_copy
+      logic copy;
+
+      (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst) copy <= 1'b0;
+        else     copy <= in_next_valid && !aligned_next;
+
+      assign odd_enable[n] = copy;
+    end
+
+`ifndef SYNTHESIS
+    // The upstream stage must give next_valid and next_phase exactly one
+    // cycle ahead of in_valid and in_phase. The check reads the reset
+    // synchronously, which is harmless in a checker.
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+      if (!rst && aligned != (in_valid && in_phase[ALIGN_BITS-1:0] == '0))
+        $error("ddc_halfband: next_valid or next_phase does not lead the input by one cycle");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+  end else begin : g_direct
+    assign aligned     = in_valid && in_phase[ALIGN_BITS-1:0] == '0;
+    assign even_enable = {EVEN_TAPS{aligned || (ROTATE && running)}};
+    assign odd_enable  = {ODD_TAPS{in_valid && !aligned}};
+  end
 
   // delay lines
   // Cleared at reset because the first outputs after a restart would
   // otherwise carry samples from before it.
-  iq_t  even_line [EVEN_TAPS];
-  iq_t  odd_line  [ODD_TAPS];
-  logic running;
+  iq_t even_line [EVEN_TAPS];
+  iq_t odd_line  [ODD_TAPS];
+  iq_t even_feed [EVEN_TAPS];
+  iq_t odd_feed  [ODD_TAPS];
+
+  always_comb begin
+    even_feed[0] = in_data;
+    odd_feed[0]  = in_data;
+    for (int n = 1; n < EVEN_TAPS; n++) even_feed[n] = even_line[n-1];
+    for (int n = 1; n < ODD_TAPS; n++)  odd_feed[n]  = odd_line[n-1];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int n = 0; n < EVEN_TAPS; n++) even_line[n] <= '0;
-    end else if (aligned) begin
-      even_line[0] <= in_data;
-      for (int n = 1; n < EVEN_TAPS; n++) even_line[n] <= even_line[n-1];
-    end else if (ROTATE && running) begin
+    end else begin
       for (int n = 0; n < EVEN_TAPS; n++)
-        even_line[n] <= even_line[n % STEPS == 0 ? n + STEPS - 1 : n - 1];
+        if (even_enable[n])
+          even_line[n] <= ROTATE && !aligned ? even_line[n % STEPS == 0 ? n + STEPS - 1 : n - 1]
+                                             : even_feed[n];
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int n = 0; n < ODD_TAPS; n++) odd_line[n] <= '0;
-    end else if (in_valid && !aligned) begin
-      odd_line[0] <= in_data;
-      for (int n = 1; n < ODD_TAPS; n++) odd_line[n] <= odd_line[n-1];
+    end else begin
+      for (int n = 0; n < ODD_TAPS; n++)
+        if (odd_enable[n]) odd_line[n] <= odd_feed[n];
     end
 
   // step sequence
-  logic [STEP_BITS-1:0] step;
-  wire                  last_step = step == STEP_BITS'(STEPS - 1);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -114,6 +180,9 @@ module ddc_halfband
 
   // grid phase of each output
   logic [7:0] phase_run, phase_operand, phase_product, phase_ready, phase_sum;
+
+  assign out_next_valid = sum_valid;
+  assign out_next_phase = phase_sum;
 
   always_ff @(posedge clk) begin
     if (aligned) phase_run <= in_phase;

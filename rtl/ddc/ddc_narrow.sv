@@ -18,8 +18,8 @@ module ddc_narrow
   output iq_t                          out_data
 );
 
-  logic       hb4_valid, hb5_valid;
-  logic [7:0] hb4_phase, hb5_phase;
+  logic       hb4_valid, hb5_valid, hb4_next_valid;
+  logic [7:0] hb4_phase, hb5_phase, hb4_next_phase;
   iq_t        hb4_data, hb5_data;
 
   ddc_halfband #(
@@ -28,17 +28,23 @@ module ddc_narrow
   ) hb4 (
     .clk, .rst,
     .in_valid, .in_phase, .in_data,
+    .in_next_valid(1'b0), .in_next_phase('0),
+    .out_next_valid(hb4_next_valid), .out_next_phase(hb4_next_phase),
     .out_valid(hb4_valid), .out_phase(hb4_phase), .out_data(hb4_data)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   ddc_halfband #(
     .TAPS(HB5_TAPS), .LANES(HB5_LANES), .ALIGN_BITS(5),
-    .COEF_FRAC(18), .CENTRE(HB5_CENTRE), .COEF(HB5_COEF)
+    .COEF_FRAC(18), .CENTRE(HB5_CENTRE), .COEF(HB5_COEF), .LOOKAHEAD(1'b1)
   ) hb5 (
     .clk, .rst,
     .in_valid(hb4_valid), .in_phase(hb4_phase), .in_data(hb4_data),
+    .in_next_valid(hb4_next_valid), .in_next_phase(hb4_next_phase),
+    .out_next_valid(), .out_next_phase(),
     .out_valid(hb5_valid), .out_phase(hb5_phase), .out_data(hb5_data)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   ddc_fir5 #(
     .TAPS(FIR5_TAPS), .COEF_FRAC(FIR5_FRAC)
