@@ -14,7 +14,7 @@ seed=${SEED:-1}
 placer=${PLACER:-static}
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$top.json" \
   --out-of-context --freq "$freq" --placer "$placer" --seed "$seed" \
-  --report "$out/report.json" -l "$out/pnr.log" -q
+  --report "$out/report.json" --write "$out/routed.json" --detailed-timing-report -l "$out/pnr.log" -q
 
 python3 - "$out" "$freq" <<'PY'
 import json, sys
