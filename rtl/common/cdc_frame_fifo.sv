@@ -61,30 +61,37 @@ module cdc_frame_fifo #(
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) rd_ptr_seen <= '0;
     else             rd_ptr_seen <= from_gray(rd_gray_sync);
-  // The free count and ready are registered from the pointer being stored,
-  // so every user sees a flop. The far pointer they use is a cycle old,
-  // which only understates the space.
-  ptr_t wr_ptr_next;
+  // The free count and ready are registered, so every user sees a flop. The
+  // far pointer they use is a cycle old, which only understates the space.
+  // The write and discard strobes arrive late from the writer's logic, so
+  // the values for holding, stepping and falling back to the commit point
+  // are worked out from flops and the strobes only select one of them.
+  // Each takes at most one carry chain: wr_ptr_full is the far pointer plus
+  // DEPTH, which only flips its top bit, and full - ptr - 1 is full + ~ptr.
+  ptr_t wr_ptr_step, wr_ptr_full;
+  logic write;
 
-  always_comb begin
-    wr_ptr_next = wr_ptr;
-    if (wr_discard)
-      wr_ptr_next = commit_ptr;
-    else if (wr_valid && wr_ready)
-      wr_ptr_next = wr_ptr + 1'b1;
-  end
+  assign write       = wr_valid && wr_ready;
+  assign wr_ptr_step = wr_ptr + 1'b1;
+  assign wr_ptr_full = rd_ptr_seen ^ ptr_t'(DEPTH);
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
       wr_free  <= '0;
       wr_ready <= 1'b0;
+    end else if (wr_discard) begin
+      wr_free  <= wr_ptr_full - commit_ptr;
+      wr_ready <= commit_ptr != wr_ptr_full;
+    end else if (write) begin
+      wr_free  <= wr_ptr_full + ~wr_ptr;
+      wr_ready <= wr_ptr_step != wr_ptr_full;
     end else begin
-      wr_free  <= ptr_t'(DEPTH) - (wr_ptr_next - rd_ptr_seen);
-      wr_ready <= (wr_ptr_next - rd_ptr_seen) != ptr_t'(DEPTH);
+      wr_free  <= wr_ptr_full - wr_ptr;
+      wr_ready <= wr_ptr != wr_ptr_full;
     end
 
   always_ff @(posedge wr_clk)
-    if (wr_valid && wr_ready) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+    if (write) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
@@ -93,10 +100,13 @@ module cdc_frame_fifo #(
       publish_ptr  <= '0;
       publish_gray <= '0;
     end else begin
-      wr_ptr <= wr_ptr_next;
+      if (wr_discard)
+        wr_ptr <= commit_ptr;
+      else if (write)
+        wr_ptr <= wr_ptr_step;
 
       if (wr_commit && !wr_discard)
-        commit_ptr <= wr_ptr + ptr_t'(wr_valid && wr_ready);
+        commit_ptr <= write ? wr_ptr_step : wr_ptr;
 
       if (publish_ptr != commit_ptr) begin
         publish_ptr  <= publish_ptr + 1'b1;

@@ -104,10 +104,15 @@ plant fifo_jump rtl/common/cdc_frame_fifo.sv \
   "        publish_ptr  <= commit_ptr;
         publish_gray <= to_gray(commit_ptr);"
 plant fifo_ungated rtl/common/cdc_frame_fifo.sv \
-  "    else if (wr_valid && wr_ready)
-      wr_ptr_next = wr_ptr + 1'b1;" \
-  "    else if (wr_valid)
-      wr_ptr_next = wr_ptr + 1'b1;"
+  "      else if (write)
+        wr_ptr <= wr_ptr_step;" \
+  "      else if (wr_valid)
+        wr_ptr <= wr_ptr_step;"
+plant fifo_ungated rtl/common/cdc_frame_fifo.sv \
+  "    end else if (write) begin
+      wr_free  <= wr_ptr_full + ~wr_ptr;" \
+  "    end else if (wr_valid) begin
+      wr_free  <= wr_ptr_full + ~wr_ptr;"
 plant fifo_one_side_reset rtl/common/cdc_frame_fifo.sv \
   "rst_sync rd_reset (.clk(rd_clk), .rst_in(both_rst)" \
   "rst_sync rd_reset (.clk(rd_clk), .rst_in(rd_rst)"
@@ -115,8 +120,8 @@ plant fifo_output_moves rtl/common/cdc_frame_fifo.sv \
   "if (move) rd_data <= stage_data;" \
   "if (stage_valid) rd_data <= stage_data;"
 plant fifo_slow_walk rtl/common/cdc_frame_fifo.sv \
-  "  ptr_t wr_ptr_next;" \
-  "  ptr_t wr_ptr_next;
+  "  logic write;" \
+  "  logic write;
   logic walk_phase = 1'b0;
   always_ff @(posedge wr_clk) walk_phase <= !walk_phase;"
 plant fifo_slow_walk rtl/common/cdc_frame_fifo.sv \
@@ -127,8 +132,8 @@ plant fifo_late_ready rtl/common/cdc_frame_fifo.sv \
   "rst_sync #(.STAGES(40)) wr_reset ("
 plant fifo_no_commit rtl/common/cdc_frame_fifo.sv \
   "      if (wr_commit && !wr_discard)
-        commit_ptr <= wr_ptr + ptr_t'(wr_valid && wr_ready);" \
-  "      commit_ptr <= wr_ptr_next;"
+        commit_ptr <= write ? wr_ptr_step : wr_ptr;" \
+  "      commit_ptr <= wr_discard ? commit_ptr : write ? wr_ptr_step : wr_ptr;"
 plant handshake_no_hold rtl/common/cdc_handshake.sv \
   "if (src_valid && src_ready) data_hold <= src_data;" \
   "data_hold <= src_data;"
