@@ -4,8 +4,23 @@
 /* verilator lint_off UNUSEDSIGNAL */
 
 module gate_probe_ethernet (
-  input logic [3:0] queue_ready
+  input logic [3:0] queue_ready,
+  input logic       eth_rx_clk,
+  input logic       eth_rx_rst
 );
+endmodule
+
+// Stand-in for the reset guard, whose nets the netlist mostly lacks
+module reset_guard_absent;
+
+  function automatic int violations();
+    return 0;
+  endfunction
+
+  task automatic report();
+    $display("reset guard: not built on the netlist");
+  endtask
+
 endmodule
 
 module gate_probe_flash (

@@ -26,7 +26,8 @@ always @(posedge proc_clk or posedge \capture_b.core.crossing.read_rst )
 logic gate_valid = 1'b0;
 
 // instance paths
-gate_probe_ethernet ethernet (.queue_ready(\ethernet.queue_ready ));
+gate_probe_ethernet ethernet (.queue_ready(\ethernet.queue_ready ), .eth_rx_clk(\ethernet.eth_rx_clk ),
+                              .eth_rx_rst(\ethernet.eth_rx_rst ));
 gate_probe_flash flash (.clock(\flash.mclk_out .MCLK));
 
 // Only the cut case uses these two, and the netlist has no net for either.

@@ -85,7 +85,7 @@ flags=(--binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -W
 smoke_bench=(--top-module tb_gate sim/tb/rgmii_phy_model.sv sim/tb/tb_top_host.sv sim/tb/flash_model.sv
              tests/release/tb_gate.sv)
 mapfile -t packages < <(sed -e 's/#.*//' rtl/files.f | grep "_pkg\.sv$")
-chain_bench=(--top-module tb_top -Itests/release "${packages[@]}" tests/release/gate_probe.sv sim/tb/clock_source.sv
+chain_bench=(--top-module tb_top -DGATE_NETLIST -Itests/release "${packages[@]}" tests/release/gate_probe.sv sim/tb/reset_probe.sv sim/tb/clock_source.sv
              sim/tb/zbt_model.sv sim/tb/adc_model.sv sim/tb/encoder_model.sv sim/tb/flash_model.sv
              sim/tb/rgmii_phy_model.sv sim/tb/tb_top_host.sv sim/tb/tb_top.sv)
 # The flat netlist compiles to a few very large C++ files, which take far
