@@ -175,7 +175,10 @@ crossing check lists it without a verdict.
 
 The routed report gives one worst path per pair of clocks, which may be a
 reset path or a data path, so each pair is held to the tightest bound of the
-crossings it carries. A pair that the routed design has and this table does
+crossings it carries. For that reason each ADC reset synchronizer is fed by
+a ctrl_clk flop of its own (``adc_reset_in``, set at once by ctrl_rst)
+rather than by a gate on ctrl_rst's wide net, which took 11.4 ns into
+adc_b_clk on one seed of the seventeenth run. A pair that the routed design has and this table does
 not is an unlisted crossing and fails the check.
 
 Routed-delay bounds by clock pair

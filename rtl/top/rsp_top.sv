@@ -106,11 +106,21 @@ module rsp_top #(
   logic proc_rst_local, proc_cfg_rst_local;
 
   rst_sync ctrl_reset   (.clk(ctrl_clk),   .rst_in(power_on_rst),                    .rst_out(ctrl_rst));
+
+  // ADC reset requests
+  // Each ADC reset synchronizer takes one ctrl_clk flop, set at once by
+  // ctrl_rst. Fed through a gate straight from ctrl_rst's wide net, the
+  // crossing into adc_b_clk took 11.4 ns on one seed against its 10.4 ns bound.
+  logic [2:0] adc_reset_in;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst)
+    if (ctrl_rst) adc_reset_in <= '1;
+    else          adc_reset_in <= adc_rst_req;
   rst_sync proc_reset   (.clk(proc_clk),   .rst_in(ctrl_rst | proc_rst_req),         .rst_out(proc_rst_local));
   rst_sync proc_config  (.clk(proc_clk),   .rst_in(ctrl_rst),                        .rst_out(proc_cfg_rst_local));
-  rst_sync adc_h_reset  (.clk(adc_h_clk),  .rst_in(ctrl_rst | adc_rst_req[0]),       .rst_out(adc_h_rst));
-  rst_sync adc_v_reset  (.clk(adc_v_clk),  .rst_in(ctrl_rst | adc_rst_req[1]),       .rst_out(adc_v_rst));
-  rst_sync adc_b_reset  (.clk(adc_b_clk),  .rst_in(ctrl_rst | adc_rst_req[2]),       .rst_out(adc_b_rst));
+  rst_sync adc_h_reset  (.clk(adc_h_clk),  .rst_in(adc_reset_in[0]),                 .rst_out(adc_h_rst));
+  rst_sync adc_v_reset  (.clk(adc_v_clk),  .rst_in(adc_reset_in[1]),                 .rst_out(adc_v_rst));
+  rst_sync adc_b_reset  (.clk(adc_b_clk),  .rst_in(adc_reset_in[2]),                 .rst_out(adc_b_rst));
   rst_sync eth_tx_reset (.clk(eth_tx_clk), .rst_in(ctrl_rst | !eth_locked | test_eth_tx_rst), .rst_out(eth_tx_rst));
 
   // The two proc resets reach nearly every flop of the processing domain, and
