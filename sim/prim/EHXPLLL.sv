@@ -230,30 +230,45 @@ module EHXPLLL #(
   assign CLKINTFB = 1'b0;
 
   // outputs
-  logic op_clk, os_clk, os2_clk, os3_clk;
+  logic op_clk;
 
   ehxplll_output #(
     .CYCLES(cycles_of(CLKOP_DIV)), .PERIOD_EIGHTHS(CLKOP_DIV * 8), .PHASE_EIGHTHS(0)
   ) op (.frame(frame), .running(running), .eighth(eighth), .clk(op_clk));
 
-  ehxplll_output #(
-    .CYCLES(cycles_of(CLKOS_DIV)), .PERIOD_EIGHTHS(CLKOS_DIV * 8),
-    .PHASE_EIGHTHS(phase_of(CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_DIV))
-  ) os (.frame(frame), .running(running), .eighth(eighth), .clk(os_clk));
+  assign CLKOP = CLKOP_ENABLE == "ENABLED" ? op_clk : 1'b0;
 
-  ehxplll_output #(
-    .CYCLES(cycles_of(CLKOS2_DIV)), .PERIOD_EIGHTHS(CLKOS2_DIV * 8),
-    .PHASE_EIGHTHS(phase_of(CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_DIV))
-  ) os2 (.frame(frame), .running(running), .eighth(eighth), .clk(os2_clk));
+  // CLKOS, CLKOS2 and CLKOS3. A disabled output is left out rather than
+  // gated, because its process would still wake the simulator at each of
+  // its edges.
+  function automatic int secondary_div(int n);
+    return n == 0 ? CLKOS_DIV : n == 1 ? CLKOS2_DIV : CLKOS3_DIV;
+  endfunction
 
-  ehxplll_output #(
-    .CYCLES(cycles_of(CLKOS3_DIV)), .PERIOD_EIGHTHS(CLKOS3_DIV * 8),
-    .PHASE_EIGHTHS(phase_of(CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_DIV))
-  ) os3 (.frame(frame), .running(running), .eighth(eighth), .clk(os3_clk));
+  function automatic int secondary_phase(int n);
+    return n == 0 ? phase_of(CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_DIV)
+         : n == 1 ? phase_of(CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_DIV)
+         : phase_of(CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_DIV);
+  endfunction
 
-  assign CLKOP  = CLKOP_ENABLE  == "ENABLED" ? op_clk  : 1'b0;
-  assign CLKOS  = CLKOS_ENABLE  == "ENABLED" ? os_clk  : 1'b0;
-  assign CLKOS2 = CLKOS2_ENABLE == "ENABLED" ? os2_clk : 1'b0;
-  assign CLKOS3 = CLKOS3_ENABLE == "ENABLED" ? os3_clk : 1'b0;
+  localparam bit [2:0] SECONDARY_ON = {CLKOS3_ENABLE == "ENABLED", CLKOS2_ENABLE == "ENABLED",
+                                       CLKOS_ENABLE == "ENABLED"};
+
+  logic [2:0] secondary_clk;
+
+  for (genvar n = 0; n < 3; n++) begin : secondary
+    if (SECONDARY_ON[n]) begin : on
+      ehxplll_output #(
+        .CYCLES(cycles_of(secondary_div(n))), .PERIOD_EIGHTHS(secondary_div(n) * 8),
+        .PHASE_EIGHTHS(secondary_phase(n))
+      ) out (.frame(frame), .running(running), .eighth(eighth), .clk(secondary_clk[n]));
+    end else begin : off
+      assign secondary_clk[n] = 1'b0;
+    end
+  end
+
+  assign CLKOS  = secondary_clk[0];
+  assign CLKOS2 = secondary_clk[1];
+  assign CLKOS3 = secondary_clk[2];
 
 endmodule

@@ -20,15 +20,27 @@ module rgmii_phy_model #(
 
   localparam int BUFFER = 2048;
 
-  // receive clock, free-running from its own oscillator
-  logic phy_rxc = 1'b0;
-  always #(RX_PERIOD / 2.0) phy_rxc = ~phy_rxc;
+  // Receive clock, free-running from its own oscillator. The simulation
+  // has no clock network, while the device delays RXC on its way to the
+  // IDDRX1F cells and delays the data to match, so the model adds the
+  // network's delay to RXC and the design captures where the device does.
+  // Only the delayed clock is driven, and the sender works out the PHY's own
+  // edges from it, so that each edge costs the simulator one time slot
+  // instead of two.
+  realtime rxc_edge = RXC_NETWORK_DELAY, rxc_half = RX_PERIOD / 2.0;
 
-  // The simulation has no clock network, while the device delays RXC on its
-  // way to the IDDRX1F cells and delays the data to match. The model adds
-  // the network's delay to RXC so the design captures where the device does.
-  initial rgmii_rxc = 1'b0;
-  always @(phy_rxc) rgmii_rxc <= #(RXC_NETWORK_DELAY) phy_rxc;
+  initial begin
+    realtime started;
+    rgmii_rxc = 1'b0;
+    #(RXC_NETWORK_DELAY);
+    forever begin
+      started = $realtime;
+      #(RX_PERIOD / 2.0);
+      rxc_half = $realtime - started;
+      rxc_edge = $realtime;
+      rgmii_rxc = ~rgmii_rxc;
+    end
+  end
 
   initial begin
     rgmii_rx_ctl = 1'b0;
@@ -46,13 +58,19 @@ module rgmii_phy_model #(
   logic [7:0] send_buffer [BUFFER];
   logic       sending = 1'b0;
 
+  // Each nibble goes out a quarter period after an edge of the PHY's clock,
+  // the low one after a falling edge. The PHY's clock leads rgmii_rxc by
+  // RXC_NETWORK_DELAY and has the same level after each edge.
   task automatic put_byte(input logic [7:0] value, input logic enable);
-    @(negedge phy_rxc);
-    #(RX_PERIOD / 4.0);
+    realtime fall;
+    int      step;
+    step = rgmii_rxc ? 1 : 2;
+    fall = rxc_edge - RXC_NETWORK_DELAY + step * rxc_half;
+    while (fall <= $realtime) fall += 2.0 * rxc_half;
+    #(fall - $realtime + RX_PERIOD / 4.0);
     rgmii_rxd    = value[3:0];
     rgmii_rx_ctl = enable;
-    @(posedge phy_rxc);
-    #(RX_PERIOD / 4.0);
+    #(rxc_half);
     rgmii_rxd    = value[7:4];
     rgmii_rx_ctl = enable;
   endtask
