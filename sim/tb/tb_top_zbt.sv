@@ -14,7 +14,8 @@ module tb_top_zbt #(
   parameter real PHASE_DEG    = 255.0,
   parameter int  IDLE_TURN    = 1,
   parameter int  CAPTURE_EDGE = 3,
-  parameter int  CORNER       = 0
+  parameter int  CORNER       = 0,
+  parameter bit  PIN_TIMING   = 1'b1
 );
 
   localparam real PERIOD = 10.417;
@@ -35,7 +36,7 @@ module tb_top_zbt #(
 
   assign sram_dq = drive ? data_out : 'z;
 
-  zbt_model #(.CORNER(CORNER), .PERIOD(PERIOD)) sram (
+  zbt_model #(.CORNER(CORNER), .PERIOD(PERIOD), .PIN_TIMING(PIN_TIMING)) sram (
     .sram_clk(phase_clk), .sram_a(address), .sram_dq, .sram_bw_n(4'b0000),
     .sram_we_n(we_n), .sram_ce_n(ce_n), .sram_adv_ld_n(1'b0), .sram_cke_n(1'b0),
     .sram_oe_n(1'b0), .sram_zz(1'b0), .fpga_clk(proc_clk), .fpga_drive(drive)

@@ -21,6 +21,7 @@
 /* verilator lint_off SYNCASYNCNET */
 module zbt_model #(
   parameter int  CORNER  = 0,
+  parameter bit  PIN_TIMING = 1'b1,
   parameter real PERIOD  = 10.417,
 
   // assumed part
@@ -62,6 +63,16 @@ module zbt_model #(
   localparam real ENABLE_ON   = 0.763 + 2.113 + 0.2;
   localparam real ENABLE_OFF  = 0.763 + 2.542 + 0.6;
 
+  // Without PIN_TIMING the address, control and write data reach the SRAM
+  // at once and its clock edge takes effect at the FPGA pin, which saves
+  // the simulator the time slots of the traces. The read data then leave
+  // the SRAM CLOCK_DELAY later than its edge, so that the FPGA sees them
+  // exactly where it does with the traces. The setup and hold checks at the
+  // SRAM then only see the FPGA's own launch timing.
+  localparam real OUT_PIN   = PIN_TIMING ? OUT_DELAY : 0.0;
+  localparam real CLOCK_PIN = PIN_TIMING ? CLOCK_DELAY : 0.0;
+  localparam real LATE      = CLOCK_DELAY - CLOCK_PIN;
+
   int errors = 0;
   int reads  = 0;
   int writes = 0;
@@ -89,20 +100,38 @@ module zbt_model #(
   // assignment.
   realtime clock_rise = -100.0;
 
-  always @(posedge sram_clk) begin
-    clock_rise = $realtime;
-    clock_edge <= #(CLOCK_DELAY) !clock_edge;
-  end
+  // OE gates the read data on their way to the FPGA, so it keeps its trace
+  assign #(OUT_DELAY) oe_pin = sram_oe_n;
 
-  assign #(OUT_DELAY) address_pin = sram_a;
-  assign #(OUT_DELAY) byte_pin    = sram_bw_n;
-  assign #(OUT_DELAY) we_pin      = sram_we_n;
-  assign #(OUT_DELAY) ce_pin      = sram_ce_n;
-  assign #(OUT_DELAY) adv_pin     = sram_adv_ld_n;
-  assign #(OUT_DELAY) cke_pin     = sram_cke_n;
-  assign #(OUT_DELAY) oe_pin      = sram_oe_n;
-  assign #(OUT_DELAY) zz_pin      = sram_zz;
-  assign #(OUT_DELAY) data_in_pin = sram_dq;
+  if (PIN_TIMING) begin : traces
+    always @(posedge sram_clk) begin
+      clock_rise = $realtime;
+      clock_edge <= #(CLOCK_DELAY) !clock_edge;
+    end
+
+    assign #(OUT_DELAY) address_pin = sram_a;
+    assign #(OUT_DELAY) byte_pin    = sram_bw_n;
+    assign #(OUT_DELAY) we_pin      = sram_we_n;
+    assign #(OUT_DELAY) ce_pin      = sram_ce_n;
+    assign #(OUT_DELAY) adv_pin     = sram_adv_ld_n;
+    assign #(OUT_DELAY) cke_pin     = sram_cke_n;
+    assign #(OUT_DELAY) zz_pin      = sram_zz;
+    assign #(OUT_DELAY) data_in_pin = sram_dq;
+  end else begin : pins
+    always @(posedge sram_clk) begin
+      clock_rise = $realtime;
+      clock_edge <= !clock_edge;
+    end
+
+    assign address_pin = sram_a;
+    assign byte_pin    = sram_bw_n;
+    assign we_pin      = sram_we_n;
+    assign ce_pin      = sram_ce_n;
+    assign adv_pin     = sram_adv_ld_n;
+    assign cke_pin     = sram_cke_n;
+    assign zz_pin      = sram_zz;
+    assign data_in_pin = sram_dq;
+  end
 
   // The FPGA counts as driving from its earliest turn-on until its latest
   // turn-off, so the contention check covers every corner at once.
@@ -209,19 +238,19 @@ module zbt_model #(
   function automatic int launch_edge(input real now);
     for (int back = 1; back <= 7; back++) begin
       automatic int number = fpga_edges - back;
-      if (number >= 0 && fpga_edge_time[number % 8] <= now - OUT_DELAY) return number + 1;
+      if (number >= 0 && fpga_edge_time[number % 8] <= now - OUT_PIN) return number + 1;
     end
     return -1;
   endfunction
 
-  always @(clock_edge) if (sram_clk && $realtime - clock_rise >= CLOCK_DELAY - 0.0005) begin
+  always @(clock_edge) if (sram_clk && $realtime - clock_rise >= CLOCK_PIN - 0.0005) begin
     automatic command_t incoming = '0;
     automatic real      now = $realtime;
     automatic int       launched = launch_edge(now);
 
     // phase of sram_clk against proc_clk, taken from the first clean edge
     if (phase_ns < 0.0 && launched > 0)
-      phase_ns = now - CLOCK_DELAY - fpga_edge_time[(launched - 1) % 8];
+      phase_ns = now - CLOCK_PIN - fpga_edge_time[(launched - 1) % 8];
 
     if (zz_pin) begin
       awake_edges = 0;
@@ -284,18 +313,18 @@ module zbt_model #(
       if (stage[1].valid && !stage[1].write) begin
         automatic logic [35:0] value = memory[stage[1].address];
         reads++;
-        if (!out_on) out_on <= #(T_LZ) 1'b1;
-        out_data <= #(T_OH) ~value;
-        out_data <= #(T_KQ) value;
-        sram_env <= #(T_LZ + 0.2) 1'b1;
-        read_valid_from.push_back(now + T_KQ + TRACE + IN_BUFFER);
-        read_valid_until.push_back(now + PERIOD + T_OH + TRACE + IN_BUFFER);
+        if (!out_on) out_on <= #(LATE + T_LZ) 1'b1;
+        out_data <= #(LATE + T_OH) ~value;
+        out_data <= #(LATE + T_KQ) value;
+        sram_env <= #(LATE + T_LZ + 0.2) 1'b1;
+        read_valid_from.push_back(now + LATE + T_KQ + TRACE + IN_BUFFER);
+        read_valid_until.push_back(now + LATE + PERIOD + T_OH + TRACE + IN_BUFFER);
         read_launch.push_back(stage_launch[1]);
         read_expected.push_back(value);
       end else if (out_on) begin
-        out_data <= #(T_OH) ~out_data;
-        out_on   <= #(T_HZ) 1'b0;
-        sram_env <= #(T_HZ + 0.6) 1'b0;
+        out_data <= #(LATE + T_OH) ~out_data;
+        out_on   <= #(LATE + T_HZ) 1'b0;
+        sram_env <= #(LATE + T_HZ + 0.6) 1'b0;
       end
       last_edge = now;
     end
