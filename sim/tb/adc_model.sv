@@ -1,7 +1,8 @@
 // 14-bit LVDS ADC: seven DDR pairs and DCO, test patterns, three-wire SPI
 `timescale 1ps/1ps
 module adc_model #(
-  parameter int PERIOD_PS = 10417
+  parameter int PERIOD_PS = 10417,
+  parameter bit EQUAL_TIMING = 1'b0
 ) (
   input  logic       sample_clk,
   output logic       dco,
@@ -53,11 +54,19 @@ module adc_model #(
     -> launch;
   end
 
+  // EQUAL_TIMING drives every lane at the clock edge itself, as zero skew
+  // and jitter would, without a zero delay for each bit. Nothing samples the
+  // lanes at that edge, so only the order within the time slot changes.
   for (genvar lane = 0; lane < 7; lane++) begin : lanes
     logic out_bit = 1'b0;
     assign data[lane] = out_bit;
-    always @(launch) out_bit <= #(skew_ps[lane] + jitter_ps + jitter()) first_bit[lane];
-    always @(negedge sample_clk) out_bit <= #(skew_ps[lane] + jitter_ps + jitter()) second_bit[lane];
+    if (EQUAL_TIMING) begin : equal
+      always @(launch) out_bit <= first_bit[lane];
+      always @(negedge sample_clk) out_bit <= second_bit[lane];
+    end else begin : skewed
+      always @(launch) out_bit <= #(skew_ps[lane] + jitter_ps + jitter()) first_bit[lane];
+      always @(negedge sample_clk) out_bit <= #(skew_ps[lane] + jitter_ps + jitter()) second_bit[lane];
+    end
   end
 
   function automatic int jitter();

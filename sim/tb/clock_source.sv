@@ -74,11 +74,14 @@ endmodule
 // Copy of a reference clock with a fixed board skew and a few ps of random
 // jitter on every edge. gap(n) drops n rising edges and the falling edges
 // between them, as a stopped source would. stop() and start() act at the
-// next edge of the reference.
+// next edge of the reference. BYPASS passes the reference straight through,
+// which is zero skew and jitter without a zero delay on every edge, and
+// leaves out stop, start and gap.
 module locked_clock #(
   parameter real SKEW_PS   = 0.0,
   parameter real JITTER_PS = 3.0,
-  parameter int  SEED      = 1
+  parameter int  SEED      = 1,
+  parameter bit  BYPASS    = 1'b0
 ) (
   input  logic reference,
   output logic clk
@@ -90,17 +93,18 @@ module locked_clock #(
   real skew_ps   = SKEW_PS;
   real jitter_ps = JITTER_PS;
 
-  initial clk = 1'b0;
-
   task automatic stop();
+    if (BYPASS) $fatal(1, "locked_clock: stop() with BYPASS");
     running = 1'b0;
   endtask
 
   task automatic start();
+    if (BYPASS) $fatal(1, "locked_clock: start() with BYPASS");
     running = 1'b1;
   endtask
 
   task automatic gap(input int cycles);
+    if (BYPASS) $fatal(1, "locked_clock: gap() with BYPASS");
     dropped = cycles;
   endtask
 
@@ -114,15 +118,21 @@ module locked_clock #(
   // The edge is moved by skew_ps + jitter, which is never negative because
   // the skew is at least the jitter in every instance of the testbench. A
   // testbench may change both at any time, and the next edge takes them.
-  always @(posedge reference) begin
-    automatic real delay = skew_ps + jitter();
-    if (dropped > 0) dropped = dropped - 1;
-    else if (running) clk <= #(delay) 1'b1;
-  end
+  if (BYPASS) begin : bypass
+    assign clk = reference;
+  end else begin : locked
+    initial clk = 1'b0;
 
-  always @(negedge reference) begin
-    automatic real delay = skew_ps + jitter();
-    clk <= #(delay) 1'b0;
+    always @(posedge reference) begin
+      automatic real delay = skew_ps + jitter();
+      if (dropped > 0) dropped = dropped - 1;
+      else if (running) clk <= #(delay) 1'b1;
+    end
+
+    always @(negedge reference) begin
+      automatic real delay = skew_ps + jitter();
+      clk <= #(delay) 1'b0;
+    end
   end
 
 endmodule

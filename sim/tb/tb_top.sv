@@ -23,12 +23,42 @@ module tb_top;
   logic radar_clk, adc_h_sample_clk, adc_v_sample_clk, adc_b_sample_clk;
   logic osc_25m, osc_48m;
 
-  clock_source #(.PERIOD_PS(10416.667), .TOLERANCE_PPM(50.0), .START_PPM(-20.0), .SEED(11)) radar_reference (.clk(radar_clk));
-  locked_clock #(.SKEW_PS(40.0), .JITTER_PS(3.0), .SEED(21)) h_clock (.reference(radar_clk), .clk(adc_h_sample_clk));
-  locked_clock #(.SKEW_PS(260.0), .JITTER_PS(3.0), .SEED(22)) v_clock (.reference(radar_clk), .clk(adc_v_sample_clk));
-  locked_clock #(.SKEW_PS(520.0), .JITTER_PS(3.0), .SEED(23)) b_clock (.reference(radar_clk), .clk(adc_b_sample_clk));
-  clock_source #(.PERIOD_PS(40000.0), .TOLERANCE_PPM(50.0), .START_PPM(35.0), .SEED(31), .START_PS(3100.0)) oscillator_25 (.clk(osc_25m));
-  clock_source #(.PERIOD_PS(20833.333), .TOLERANCE_PPM(50.0), .START_PPM(-41.0), .SEED(41), .START_PS(1700.0)) oscillator_48 (.clk(osc_48m));
+  // The rates build (TB_TOP_RATES) takes fixed periods of an even number of
+  // picoseconds, so that the edges of different clocks fall in the same
+  // time slot of the simulator. The radar reference runs 64 ppm fast,
+  // osc_48m toggles with its falling edges, and the transmit clock made
+  // from osc_25m has its edges together with those of rgmii_rxc, which the
+  // PHY model puts 2.75 ns after its 8 ns grid. The build also runs with
+  // equal ADC timing only and without the SRAM traces, whose timing the zbt
+  // checks of the top-level list cover.
+`ifdef TB_TOP_RATES
+  localparam real RADAR_PERIOD_PS = 10416.0, RADAR_START_PPM = 0.0;
+  localparam real OSC_25_PERIOD_PS = 40000.0, OSC_25_START_PPM = 0.0, OSC_25_START_PS = 2750.0;
+  localparam real OSC_48_PERIOD_PS = 20832.0, OSC_48_START_PPM = 0.0, OSC_48_START_PS = 5208.0;
+  localparam real DRIFT_STEP_PPM = 0.0;
+  localparam bit  EQUAL_ADC_TIMING = 1'b1;
+  localparam bit  SRAM_PIN_TIMING = 1'b0;
+`else
+  localparam real RADAR_PERIOD_PS = 10416.667, RADAR_START_PPM = -20.0;
+  localparam real OSC_25_PERIOD_PS = 40000.0, OSC_25_START_PPM = 35.0, OSC_25_START_PS = 3100.0;
+  localparam real OSC_48_PERIOD_PS = 20833.333, OSC_48_START_PPM = -41.0, OSC_48_START_PS = 1700.0;
+  localparam real DRIFT_STEP_PPM = 0.05;
+  localparam bit  EQUAL_ADC_TIMING = 1'b0;
+  localparam bit  SRAM_PIN_TIMING = 1'b1;
+`endif
+
+  clock_source #(.PERIOD_PS(RADAR_PERIOD_PS), .TOLERANCE_PPM(50.0), .START_PPM(RADAR_START_PPM),
+                 .STEP_PPM(DRIFT_STEP_PPM), .SEED(11)) radar_reference (.clk(radar_clk));
+  locked_clock #(.SKEW_PS(40.0), .JITTER_PS(3.0), .SEED(21), .BYPASS(EQUAL_ADC_TIMING)) h_clock (
+    .reference(radar_clk), .clk(adc_h_sample_clk));
+  locked_clock #(.SKEW_PS(260.0), .JITTER_PS(3.0), .SEED(22), .BYPASS(EQUAL_ADC_TIMING)) v_clock (
+    .reference(radar_clk), .clk(adc_v_sample_clk));
+  locked_clock #(.SKEW_PS(520.0), .JITTER_PS(3.0), .SEED(23), .BYPASS(EQUAL_ADC_TIMING)) b_clock (
+    .reference(radar_clk), .clk(adc_b_sample_clk));
+  clock_source #(.PERIOD_PS(OSC_25_PERIOD_PS), .TOLERANCE_PPM(50.0), .START_PPM(OSC_25_START_PPM),
+                 .STEP_PPM(DRIFT_STEP_PPM), .SEED(31), .START_PS(OSC_25_START_PS)) oscillator_25 (.clk(osc_25m));
+  clock_source #(.PERIOD_PS(OSC_48_PERIOD_PS), .TOLERANCE_PPM(50.0), .START_PPM(OSC_48_START_PPM),
+                 .STEP_PPM(DRIFT_STEP_PPM), .SEED(41), .START_PS(OSC_48_START_PS)) oscillator_48 (.clk(osc_48m));
 
   // pins
   logic [6:0]  adc_h_data, adc_v_data, adc_b_data;
@@ -49,17 +79,20 @@ module tb_top;
   rsp_top dut (.*, .phy_int_n(1'b1));
 
   // models
-  adc_model adc_h (.sample_clk(adc_h_sample_clk), .dco(adc_h_dco), .data(adc_h_data), .sclk(adc_sclk),
-                   .cs_n(adc_cs_n[0]), .sdio(adc_sdio), .pdn(adc_pdn));
-  adc_model adc_v (.sample_clk(adc_v_sample_clk), .dco(adc_v_dco), .data(adc_v_data), .sclk(adc_sclk),
-                   .cs_n(adc_cs_n[1]), .sdio(adc_sdio), .pdn(adc_pdn));
-  adc_model adc_b (.sample_clk(adc_b_sample_clk), .dco(adc_b_dco), .data(adc_b_data), .sclk(adc_sclk),
-                   .cs_n(adc_cs_n[2]), .sdio(adc_sdio), .pdn(adc_pdn));
+  adc_model #(.EQUAL_TIMING(EQUAL_ADC_TIMING)) adc_h (
+    .sample_clk(adc_h_sample_clk), .dco(adc_h_dco), .data(adc_h_data), .sclk(adc_sclk),
+    .cs_n(adc_cs_n[0]), .sdio(adc_sdio), .pdn(adc_pdn));
+  adc_model #(.EQUAL_TIMING(EQUAL_ADC_TIMING)) adc_v (
+    .sample_clk(adc_v_sample_clk), .dco(adc_v_dco), .data(adc_v_data), .sclk(adc_sclk),
+    .cs_n(adc_cs_n[1]), .sdio(adc_sdio), .pdn(adc_pdn));
+  adc_model #(.EQUAL_TIMING(EQUAL_ADC_TIMING)) adc_b (
+    .sample_clk(adc_b_sample_clk), .dco(adc_b_dco), .data(adc_b_data), .sclk(adc_sclk),
+    .cs_n(adc_cs_n[2]), .sdio(adc_sdio), .pdn(adc_pdn));
 
   logic sram_fpga_drive;
   assign sram_fpga_drive = !dut.sram_dq_t[0];
 
-  zbt_model #(.CORNER(0)) sram (
+  zbt_model #(.CORNER(0), .PIN_TIMING(SRAM_PIN_TIMING)) sram (
     .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_we_n, .sram_ce_n, .sram_adv_ld_n,
     .sram_cke_n, .sram_oe_n, .sram_zz, .fpga_clk(dut.proc_clk), .fpga_drive(sram_fpga_drive)
   );

@@ -7,6 +7,13 @@
 // IDDRX1F and are aligned after every restart.
 module tb_top_adc_timing;
 
+  // The rates build has its data clocks and lanes without delays, so it
+  // runs with equal timing or not at all.
+`ifdef TB_TOP_RATES
+  initial if (!$test$plusargs("equal_adc_timing"))
+    $fatal(1, "the rates build of tb_top runs with +equal_adc_timing only");
+`endif
+
   initial if ($test$plusargs("equal_adc_timing")) begin
     tb_top.h_clock.skew_ps = 0.0;
     tb_top.v_clock.skew_ps = 0.0;

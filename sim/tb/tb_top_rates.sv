@@ -38,13 +38,7 @@ module tb_top_rates;
   realtime first_in = 0, last_in = 0, first_filtered = 0, last_filtered = 0;
   int      radial_drops = 0, queue_overflows = 0;
 
-  initial begin
-    wait (enabled);
-    forever begin
-      @(posedge tb_top.dut.proc_clk);
-      if (!tb_top.dut.proc_rst) count_gates();
-    end
-  end
+  always @(posedge tb_top.dut.proc_clk) if (enabled && !tb_top.dut.proc_rst) count_gates();
 
   task automatic count_gates();
     if (tb_top.dut.gate_valid) begin
