@@ -37,10 +37,20 @@ module DELAYF #(
 
   initial Z = 1'b0;
 
-  // zero taps is a legal zero delay
+  // Zero taps is a legal zero delay. The full-size rate runs define
+  // DELAYF_ZERO_TAP_DIRECT to pass A straight through at zero taps, which
+  // saves a scheduled event for every data edge. That changes the order
+  // within a time slot, so it is only right where no data edge can meet a
+  // clock edge, as with the equal ADC timing of those runs.
   /* verilator lint_off ZERODLY */
+`ifdef DELAYF_ZERO_TAP_DIRECT
+  always @(A)
+    if (tap == 0) Z <= A;
+    else          Z <= #(tap * SIM_TAP_NS) A;
+`else
   always @(A)
     Z <= #(tap * SIM_TAP_NS) A;
+`endif
   /* verilator lint_on ZERODLY */
 
 endmodule
