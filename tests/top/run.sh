@@ -23,7 +23,9 @@ rm -rf "$results"
 mkdir -p "$results"
 
 # SRAM pin model against a minimal controller. The first four must pass, and
-# each of the last three breaks one rule of the SRAM budget and must fail.
+# each of the next three breaks one rule of the SRAM budget and must fail.
+# The last two run the model without its traces, as the rates build does, and
+# its read timing at the FPGA must still pass and fail as with them.
 zbt_check() {
   local name=$1 expect=$2
   shift 2
@@ -47,7 +49,7 @@ zbt_check() {
 }
 
 small_names="zbt_phase255_setup zbt_phase255_hold zbt_phase200_setup zbt_phase310_hold zbt_phase190_read_hold
-  zbt_phase320_command_hold zbt_no_turnaround icarus_smoke"
+  zbt_phase320_command_hold zbt_no_turnaround zbt_no_traces_phase255 zbt_no_traces_read_hold icarus_smoke"
 
 small_checks() {
   zbt_check phase255_setup pass -GPHASE_DEG=255.0 -GCORNER=0
@@ -57,6 +59,8 @@ small_checks() {
   zbt_check phase190_read_hold fail -GPHASE_DEG=190.0 -GCORNER=0
   zbt_check phase320_command_hold fail -GPHASE_DEG=320.0 -GCORNER=1
   zbt_check no_turnaround fail -GIDLE_TURN=0
+  zbt_check no_traces_phase255 pass -GPHASE_DEG=255.0 -GCORNER=0 -GPIN_TIMING=0
+  zbt_check no_traces_read_hold fail -GPHASE_DEG=190.0 -GCORNER=0 -GPIN_TIMING=0
 
   # four-state smoke test
   if tests/top/icarus_smoke.sh >"$out/icarus.log" 2>&1; then
@@ -73,12 +77,14 @@ fi
 # The testbench on the whole design. The rates list adds the rate module,
 # whose references into the design would slow every other case, and the
 # CI list leaves out the cases it does not run; each builds in a folder of
-# its own.
+# its own. The rates build also leaves them out and runs with fixed clock
+# periods, the SRAM without its traces and the data clocks, lanes and
+# zero-tap DELAYF cells without scheduled delays (runs/testbench_speed.md).
 build=$out/obj
 extra=()
 if [[ $list == rates ]]; then
   build=$out/obj_rates
-  extra=(sim/tb/tb_top_rates.sv)
+  extra=(sim/tb/tb_top_rates.sv +define+TB_TOP_CI_CASES +define+TB_TOP_RATES +define+DELAYF_ZERO_TAP_DIRECT)
 elif [[ $list == ci ]]; then
   build=$out/obj_ci
   extra=(+define+TB_TOP_CI_CASES)
