@@ -124,7 +124,8 @@ The clocks of the run are these:
      - start at +35 and -41 ppm, wander within +/-50 ppm
    * - ``rgmii_rxc``
      - 125 MHz
-     - fixed +100 ppm (the PHY model has no drift input)
+     - none: the host asks for +100 ppm (8.0008 ns), but Verilator rounds
+       each half period to 4.000 ns
 
 SRAM pin model
 ~~~~~~~~~~~~~~
@@ -165,6 +166,14 @@ model reproduces the window of the I/O timing budget: 200 and 255 degrees pass
 in corner 0, 255 and 310 degrees pass in corner 1, 190 degrees fails on read
 data and 320 degrees fails on command hold. Without the idle cycle at a change
 of bus direction it reports contention.
+
+The rates build runs the model with ``PIN_TIMING`` off. The SRAM then takes
+address, control and write data at its clock pin with no trace, and sends
+its read data the clock trace's delay after its edge, so the FPGA sees the
+same read window and the contention check the same drivers. Command setup
+and hold at the SRAM are not checked there, which the zbt checks of every
+top-level list cover. Two of those checks run the model this way: 255
+degrees in corner 0 passes and 190 degrees still fails on read data.
 
 Note that the budget's sentence that a 3.3 V input must "stay 0.66 ns after"
 the edge conflicts with its own read-hold condition, which uses minus 0.66 ns
@@ -640,12 +649,25 @@ field-update testbench is built only when a listed case needs it.
 
 Most of the simulator's time goes into its time slots: every distinct
 event time costs several passes over the whole design's triggers. With the
-board skews and jitter of the pin-level clocks a 96 MHz ADC period has
-about 70 slots, and with equal ADC timing about 18. The CI case and the
+board skews and jitter of the pin-level clocks a 96 MHz ADC period had
+about 66 slots before the PLL and PHY models stopped taking slots of their
+own, and with equal ADC timing it has 15 now. The CI case and the
 1,840-gate cases use equal ADC timing, which keeps the lanes, DELAYF and
 IDDRX1F cells and the lane alignment at the pins but gives them one board
-delay, and the case list says so. runs/testbench_speed.md has the
-measurements.
+delay, and the case list says so.
+
+The rates list builds the testbench for its two cases alone, with
+``TB_TOP_CI_CASES``, ``TB_TOP_RATES`` and ``DELAYF_ZERO_TAP_DIRECT``
+defined. ``TB_TOP_RATES`` gives every clock a fixed period of whole
+picoseconds (10,416 ps for the radar reference, 20,832 ps for ``osc_48m``
+and 40,000 ps for ``osc_25m``, placed so that the transmit clock's edges
+fall on those of ``rgmii_rxc``), runs the SRAM model without its traces and
+lets the data clocks and ADC lanes follow the reference with no scheduled
+zero delay. The build stops at once without ``+equal_adc_timing``.
+``DELAYF_ZERO_TAP_DIRECT`` lets a DELAYF at tap 0 pass its input straight
+through, which is safe only where no data edge can meet a DCO edge, as with
+equal ADC timing. A period then has about 9 slots and the rate cases run
+2.6 times faster. runs/testbench_speed.md has the measurements.
 
 Results
 -------

@@ -123,12 +123,124 @@ planted faults after it are now the longest path, and every step runs two
 to four times slower at a load of 35 than at 20. Before these changes the
 top-level list alone took about 60 minutes.
 
+## Rate runs
+
+`make rates` needed 8 to 10 hours for each 1.35 s case. On the rates build
+of commit 0197604, built with `TB_TOP_CI_CASES` as the CI list is, `perf`
+over the steady part of the `rates` case gave
+
+```
+23.21%  Vtb_top___024root___eval_act
+20.50%  Vtb_top___024root___eval_triggers_vec__act
+ 7.47%  Vtb_top___024root___eval_nba
+ 6.25%  VlTriggerScheduler::resume
+ 4.87%  VlTriggerScheduler::moveToResumeQueue
+ 2.62%  Vtb_top___024root___timing_resume
+```
+
+`eval_act` has no hot spot: its time is spread over the trigger tests of
+several hundred blocks, so like the trigger computation it costs the same
+on every pass. The DUT's flops (`eval_nba`) are a small part, and a run
+costs what its time slots, its passes per slot and its scheduled events
+cost. We took out slots, zero delays and processes, each step measured on
+the same 8 ms of `rates` (stimulus of tests/cases/top_rates.txt, `+case=basic
++rates +equal_adc_timing`) with a main that counts the slots and the CPU
+time from 3 ms on, where the bring-up has ended. Each step ran side by side
+with the one before it, because the load of the machine (3 to 15 on 15
+cores) moved single figures by a quarter.
+
+| Step | Commit | Slots per ADC period | us/s, step | us/s, the one before |
+|---|---|---|---|---|
+| rates build with `TB_TOP_CI_CASES` | 0197604 | 20.6 | 49.5 | |
+| disabled PLL outputs and the PHY's undelayed RXC take no slots | c12fadd | 15.1 | 51.5 | 49.5 |
+| fixed clock periods, gate counter as an always block | 3098d8c (part) | 9.8 | 71.2 | 51.5 |
+| SRAM without its traces | 28d459b, 3098d8c | 8.8 | 74.4 | 64.0 |
+| data clocks and ADC lanes without zero delays | 3098d8c | 8.8 | 84.8 | 63.4 |
+| zero-tap DELAYF without a zero delay | 55fafd9 | 8.8 | 134.1 | 101.3 |
+
+The build of the rates list at f79776c, run side by side with the first
+row, made 128.9 against 49.4 us/s over 3 to 8 ms and took 59.9 against
+156.9 s of CPU for the whole 8 ms, 2.6 times less. A 30 ms run of the
+same build made 123.2 us/s from 3 to 30 ms (8.8 slots per period, at a load
+of about 10), with the first dwell filling and time series at 43.8 Mb/s.
+At 123 to 144 us/s a 1.35 s case needs 2.6 to 3.0 hours. Every window
+measured lies in the fill of the first dwell: the drain, with SRAM reads,
+the clutter filter and the moments frames, starts only after 393 ms, and
+its speed is not measured. The same record (`record.txt`) and log came out
+of every exact step, and the rates build differs from the drifting clocks
+only by its times.
+
+The PLL and PHY changes are exact and apply to every build. A disabled
+EHXPLLL output still ran its edge process, which woke the simulator at
+edges nobody used (a slot per period for PLL_PROC's CLKOS2 and CLKOS3 and
+about one for PLL_ETH). The PHY model's own RXC toggled 2.75 ns ahead of
+`rgmii_rxc`, in slots of its own, and only the sender used it. Note that
+the host's RX_PERIOD of 8.0008 ns gives exactly 8 ns in Verilator, because
+each half period is rounded to 4.000 ns.
+
+The rest is the rates build (`TB_TOP_RATES`, `DELAYF_ZERO_TAP_DIRECT`),
+which only the rates list uses:
+
+* Fixed periods of whole picoseconds: 10,416 ps for the radar reference
+  (64 ppm fast), 20,832 ps for `osc_48m` with its edges on those of the
+  reference, and 40,000 ps for `osc_25m`, started so that the 125 MHz
+  transmit clock falls on the edges of `rgmii_rxc`. PLL_PROC then measures
+  a period of exactly 48 eighths, and its CLKOP fall and free-run check
+  share the slot of the DCO's falling edge.
+* The SRAM model without its traces (`PIN_TIMING` off). Its read data
+  leave the SRAM CLOCK_DELAY after the edge, so the FPGA sees the same
+  read window. The command setup and hold at the SRAM are then not
+  checked at the pins; the zbt checks of every top-level list cover them,
+  and two new ones run the model without traces (the 255 degree case
+  passes, the 190 degree read hold case still fails at the same instant).
+* Data clocks that follow the reference (`locked_clock` with `BYPASS`) and
+  ADC lanes driven at the clock edge, where zero skew and jitter had
+  scheduled a zero delay on every edge. The build stops at once without
+  `+equal_adc_timing`.
+* DELAYF passes A straight through at zero taps. With equal ADC timing no
+  DELAYF output had a slot of its own in the window, so every lane sat at
+  tap 0 and a zero delay was scheduled for each of the 21 lanes on every
+  data edge. The earlier attempt to do this in every build failed 33 of
+  134 capture checks (above), so only the rates build does it. With equal
+  timing a DCO edge is 2,604 ps from a data edge at the pins and a tap is
+  25 ps, so no lane edge can meet a DCO edge.
+
+The same window on the final rates build gave
+
+```
+31.65%  Vtb_top___024root___eval_act
+18.09%  Vtb_top___024root___eval_triggers_vec__act
+ 6.54%  Vtb_top___024root___eval_nba
+ 5.35%  VlTriggerScheduler::resume
+ 4.07%  VlTriggerScheduler::moveToResumeQueue
+ 1.87%  Vtb_top_zbt_model__Pz11___act_comb__TOP__tb_top__DOT__sram__3
+```
+
+with 200 act triggers instead of 289 and 8,446 lines of `eval_act` instead
+of 8,855.
+
+These did not pay or were not needed:
+
+| Tried | Result |
+|---|---|
+| clang++-14 for the rates build (with the coroutine flag of the Verilator build replaced by `-std=c++20`) | 123.0 against 144.1 us/s for g++, side by side, same record |
+| DELAYF with LOADN and MOVE not used as events | a verilation without the tap logic had 42 fewer triggers (247 of 289) and 445 fewer lines of `eval_act` (8,410 of 8,855); not built, since the logic cannot go and a copy read as levels would need a clock that DELAYF does not have |
+| PLL free-run watchdog in fewer processes | not needed: with the fixed periods its wake shares a slot with the DCO's falling edge |
+
+## CI after the change
+
+`tests/top/run.sh ci` at f79776c ended with `11 passed, 0 failed` (the
+testbench built in 60 s, `ci` passed in 168 s, and the nine zbt checks and
+the four-state smoke test gave their results). The capture (134 passed),
+control (143 passed) and Ethernet (47 passed) unit tests pass with the
+changed models, and the primitive and `clock_gen` testbenches pass in both
+Icarus and Verilator (18 and 19 checks).
+
 ## What is left
 
-A slot still costs 10 to 17 us, so a 1,840-gate run at 35 to 45 us of
-simulated time per CPU second takes eight to ten hours for its 1.35 s, not
-the three hours aimed at. The remaining slots with equal ADC timing are
-the reference and DCO edges (4), the DELAYF outputs (2), the PLLs (about 7
-with their free-run watchdogs), the RGMII receive clock (2.6), the SRAM
-clock pin (1) and the two oscillators (1.5), and the cost of each grows
-with the number of processes and triggers in the design and testbench.
+The rates build spends 8 to 9 us on each of its 8.8 slots per ADC period,
+still mostly in the act region's trigger tests and blocks, which every pass
+runs whatever changed. The slots left are the reference and DCO edges (4),
+CLKOS of PLL_PROC (2), the 125 MHz clocks (2.6) and the PHY's sampling of
+frames. Other builds keep their drifting clocks and pin-level models at
+about 15 slots per period with equal ADC timing.
