@@ -151,6 +151,7 @@ cores) moved single figures by a quarter.
 
 | Step | Commit | Slots per ADC period | us/s, step | us/s, the one before |
 |---|---|---|---|---|
+| rates build as `make rates` built it, every case | 0197604 | 20.6 | 39.4 | |
 | rates build with `TB_TOP_CI_CASES` | 0197604 | 20.6 | 49.5 | |
 | disabled PLL outputs and the PHY's undelayed RXC take no slots | c12fadd | 15.1 | 51.5 | 49.5 |
 | fixed clock periods, gate counter as an always block | 3098d8c (part) | 9.8 | 71.2 | 51.5 |
@@ -158,9 +159,12 @@ cores) moved single figures by a quarter.
 | data clocks and ADC lanes without zero delays | 3098d8c | 8.8 | 84.8 | 63.4 |
 | zero-tap DELAYF without a zero delay | 55fafd9 | 8.8 | 134.1 | 101.3 |
 
-The build of the rates list at f79776c, run side by side with the first
-row, made 128.9 against 49.4 us/s over 3 to 8 ms and took 59.9 against
-156.9 s of CPU for the whole 8 ms, 2.6 times less. A 30 ms run of the
+The build of the rates list at f79776c, run side by side with the
+`TB_TOP_CI_CASES` build of 0197604, made 128.9 against 49.4 us/s over 3 to
+8 ms and took 59.9 against 156.9 s of CPU for the whole 8 ms, 2.6 times
+less. Started together with the rates build of 0197604 that has every
+case, it made 120.2 against 39.4 us/s and took 71.2 against 209.3 s, three
+times less (the second run went on alone for its last two minutes). A 30 ms run of the
 same build made 123.2 us/s from 3 to 30 ms (8.8 slots per period, at a load
 of about 10), with the first dwell filling and time series at 43.8 Mb/s.
 At 123 to 144 us/s a 1.35 s case needs 2.6 to 3.0 hours. Every window
