@@ -138,11 +138,11 @@ over the steady part of the `rates` case gave
  2.62%  Vtb_top___024root___timing_resume
 ```
 
-`eval_act` has no hot spot: its time is spread over the trigger tests of
-several hundred blocks, so like the trigger computation it costs the same
-on every pass. The DUT's flops (`eval_nba`) are a small part, and a run
-costs what its time slots, its passes per slot and its scheduled events
-cost. We took out slots, zero delays and processes, each step measured on
+`eval_act` has no hot spot: its time is spread thinly over the tests and
+bodies of several hundred blocks, and like the trigger computation it runs
+on every pass. The flops in the NBA region (`eval_nba`) are a small part,
+and a run costs what its time slots, its passes per slot and its scheduled
+events cost. We took out slots, zero delays and processes, each step measured on
 the same 8 ms of `rates` (stimulus of tests/cases/top_rates.txt, `+case=basic
 +rates +equal_adc_timing`) with a main that counts the slots and the CPU
 time from 3 ms on, where the bring-up has ended. Each step ran side by side
@@ -162,12 +162,12 @@ cores) moved single figures by a quarter.
 The build of the rates list at f79776c, run side by side with the
 `TB_TOP_CI_CASES` build of 0197604, made 128.9 against 49.4 us/s over 3 to
 8 ms and took 59.9 against 156.9 s of CPU for the whole 8 ms, 2.6 times
-less. Started together with the rates build of 0197604 that has every
-case, it made 120.2 against 39.4 us/s and took 71.2 against 209.3 s, three
-times less (the second run went on alone for its last two minutes). A 30 ms run of the
-same build made 123.2 us/s from 3 to 30 ms (8.8 slots per period, at a load
-of about 10), with the first dwell filling and time series at 43.8 Mb/s.
-At 123 to 144 us/s a 1.35 s case needs 2.6 to 3.0 hours. Every window
+less. Started together with the rates build of 0197604 that has every case,
+it made 120.2 against 39.4 us/s and took 71.2 against 209.3 s, three times
+less (the older build went on alone for its last two minutes). A 30 ms run
+of the same build made 123.2 us/s from 3 to 30 ms (8.8 slots per period, at
+a load of about 10), with the first dwell filling and time series at 43.8
+Mb/s. At 123 to 144 us/s a 1.35 s case needs 2.6 to 3.0 hours. Every window
 measured lies in the fill of the first dwell: the drain, with SRAM reads,
 the clutter filter and the moments frames, starts only after 393 ms, and
 its speed is not measured. The same record (`record.txt`) and log came out
@@ -209,7 +209,7 @@ which only the rates list uses:
   timing a DCO edge is 2,604 ps from a data edge at the pins and a tap is
   25 ps, so no lane edge can meet a DCO edge.
 
-The same window on the final rates build gave
+Sampled for 15 s in that 30 ms run, the final rates build gave
 
 ```
 31.65%  Vtb_top___024root___eval_act
@@ -233,12 +233,14 @@ These did not pay or were not needed:
 
 ## CI after the change
 
-`tests/top/run.sh ci` at f79776c ended with `11 passed, 0 failed` (the
-testbench built in 60 s, `ci` passed in 168 s, and the nine zbt checks and
-the four-state smoke test gave their results). The capture (134 passed),
-control (143 passed) and Ethernet (47 passed) unit tests pass with the
-changed models, and the primitive and `clock_gen` testbenches pass in both
-Icarus and Verilator (18 and 19 checks).
+`tests/top/run.sh ci` on commit 9dcfd44 ended with `11 passed, 0 failed`:
+the testbench built in 58 s, `ci` passed in 162 s, and the nine zbt checks
+and the four-state smoke test gave their results. With the changed models
+the capture (134 passed), control (143 passed), Ethernet (47 passed), pins
+(20 passed) and field-update (23 passed) checks pass, as does `make lint`.
+The rates build stops with a fatal error when run without
+`+equal_adc_timing`, and the `ci` case run on it stops at its 97-cycle gap,
+because the bypassed data clocks cannot drop edges.
 
 ## What is left
 
