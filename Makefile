@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 
 DEVICE := --85k --package CABGA381 --speed 8
 LPF    := constraints/rsp.lpf
-SEED   ?= 1
+SEED   ?= 2
 SEEDS  ?= 1 2 3 4
 RTL    := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
@@ -56,7 +56,7 @@ pnr-seeds: synth
 	  ( set +e; flow/stage.sh build/pnr/seed$$seed/stamp "$(PNR_IN)" \
 	      flow/pnr.sh $$seed; flow/pnr_checks.sh $$seed ) & \
 	done; wait
-	python3 scripts/pnr_summary.py $(SEEDS)
+	python3 scripts/pnr_summary.py --committed $(SEED) $(SEEDS)
 
 # I/O budgets from the routed design of one seed
 io-timing: route

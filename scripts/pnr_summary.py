@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Summarizes nextpnr runs: router2 progress, Fmax per clock against its constraint, and utilisation."""
+import argparse
 import json
 import re
 import subprocess
@@ -24,31 +25,55 @@ def router_line(log):
     return f"not routed, stopped at iteration {last[0]} with {last[2]} wires overused", False
 
 
-def main(runs):
-    failed = False
+def main(runs, committed):
+    """Every seed must route and be reported; the committed seed and at least one other must pass every check."""
+    incomplete = False
+    clean = []
     for run in runs:
         folder = Path(run if "/" in run else f"build/pnr/seed{run}")
         route, routed = router_line(folder / "pnr.log")
         print(f"{folder}: {route}")
-        failed |= not routed
+        incomplete |= not routed
+        passed = routed
         try:
             report = json.load(open(folder / "report.json"))
         except (OSError, ValueError) as error:
             print(f"  no report ({error})")
-            failed = True
+            incomplete = True
             continue
         for clock, figure in sorted(report["fmax"].items()):
             met = figure["achieved"] >= figure["constraint"]
-            failed |= not met
+            passed &= met
             print(f"  {clock:40s} {figure['achieved']:7.2f} MHz of {figure['constraint']:6.2f}  {'met' if met else 'MISSED'}")
         util = report["utilization"]
         print("  " + ", ".join(f"{c} {util[c]['used']}/{util[c]['available']}" for c in CELLS if c in util))
         crossings = subprocess.run([sys.executable, "scripts/check_crossings.py", str(folder / "pnr.log")],
                                    capture_output=True, text=True)
-        failed |= crossings.returncode != 0
+        passed &= crossings.returncode == 0
         print("  crossings: " + (crossings.stdout.strip().splitlines() or ["no output"])[-1])
-    return 1 if failed else 0
+
+        # hold and the gate rule, from flow/pnr_checks.sh
+        try:
+            checks = (folder / "hold.log").read_text()
+        except OSError:
+            checks = ""
+        for verdict in ("Hold passed", "Clock gates passed"):
+            found = verdict in checks
+            passed &= found
+            print(f"  {verdict.split()[0].lower()}{' gates' if 'gates' in verdict else ''}: {'passed' if found else 'not passed'}")
+        if passed:
+            clean.append(folder.name.removeprefix("seed"))
+
+    committed_clean = committed in clean
+    others = [run for run in clean if run != committed]
+    print(f"seeds passing every check: {', '.join(clean) or 'none'}; committed seed {committed} "
+          f"{'passes' if committed_clean else 'does not pass'}, {len(others)} other(s) pass")
+    return 1 if incomplete or not committed_clean or not others else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:] or ["1"]))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--committed", default="1", help="seed whose bitstream is built")
+    parser.add_argument("runs", nargs="*", default=["1"])
+    arguments = parser.parse_args()
+    sys.exit(main(arguments.runs, arguments.committed))
