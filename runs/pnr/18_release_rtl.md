@@ -36,7 +36,7 @@ The same path had 0.948 ns of slack on seed 1 of the seventeenth run. The
 fix is to register `trig_next` and `blank_next` a cycle ahead, as HB5's
 enables are, so the pins keep their cycle; it is not in this RTL. Seed 4
 misses eth_tx_clk by 0.06 ns (8.06 ns) on a ten-level path of the
-transmitter's flush logic inside one cluster of the Ethernet region.
+transmitter's flush logic, placed within a few tiles (x 113 to 117, y 51 to 53), so the delay is in its levels rather than in distance.
 
 Below 1 ns on the committed seed there are 21 proc_clk endpoints, the
 worst in the moment estimator (0.651 ns) and the corner turn (0.832 ns).
