@@ -35,7 +35,7 @@ way in one cycle:
 The same path had 0.948 ns of slack on seed 1 of the seventeenth run. The
 fix is to register `trig_next` and `blank_next` a cycle ahead, as HB5's
 enables are, so the pins keep their cycle; it is not in this RTL. Seed 4
-misses eth_tx_clk by 0.06 ns (8.06 ns) on a ten-level path of the
+misses eth_tx_clk by 0.06 ns (8.06 ns) on an eight-LUT path of the
 transmitter's flush logic, placed within a few tiles (x 113 to 117, y 51 to 53), so the delay is in its levels rather than in distance.
 
 Below 1 ns on the committed seed there are 21 proc_clk endpoints, the
