@@ -231,13 +231,12 @@ IDDRX1F setup, hold                   0.305  0.197
 Results
 -------
 
-The figures below come from ``scripts/io_budget.py`` on seed 2 of the
-fifteenth place and route, the netlist of commit 8c7d8bd with the receive
-delays and the trigger registers (runs/pnr/15_rx_delay.md). Seed 1 of that
-run missed proc_clk and wrote no SDF, so ``make io-timing SEED=1`` could not
-run on it. Every margin is positive. The I/O cell paths are those of seed 1
-of the twelfth run to the last digit, and the fabric paths of the slow
-interfaces moved by a few nanoseconds with placement.
+The figures below come from ``scripts/io_budget.py`` on seed 2, the
+committed seed, of the eighteenth place and route, the netlist of commit
+17d7226 (runs/pnr/18_release_rtl.md). Every margin is positive. The I/O
+cell paths are those of seed 2 of the fifteenth run to the last digit, and
+the fabric paths of the slow interfaces moved by a fraction of a
+nanosecond with placement.
 
 =================  ===================================  ==========
 Interface          Check                                Margin ns
@@ -256,13 +255,13 @@ RGMII transmit     PHY setup                            0.200
 RGMII transmit     PHY hold                             0.200
 RGMII receive      setup                                0.090
 RGMII receive      hold                                 0.098
-PHY management     write setup, hold                    195.9, 194.6
-PHY management     read setup, hold                     105.6, 5.141
-ADC SPI            write setup, hold                    75.22, 75.43
-ADC SPI            read setup, hold                     46.52, 94.08
-flash              write setup, hold                    35.22, 27.18
-flash              read setup, hold                     10.73, 48.86
-SSI encoder        cable round trip (27 m of cable)     274.9
+PHY management     write setup, hold                    196.3, 194.4
+PHY management     read setup, hold                     105.7, 5.081
+ADC SPI            write setup, hold                    75.11, 75.72
+ADC SPI            read setup, hold                     48.16, 92.50
+flash              write setup, hold                    34.65, 27.81
+flash              read setup, hold                     10.63, 49.03
+SSI encoder        cable round trip (28 m of cable)     277.6
 trigger, blanking  delay spread within one sample       9.386
 =================  ===================================  ==========
 
@@ -282,8 +281,8 @@ eth_tx_clk root to TXC, TXD and TX_CTL          2.808 to 3.186   every pin alike
 RGMII data pin to its IDDRX1F                   3.315 to 3.976   buffer, PADDI, DELAYG (0.100 in the SDF) and
                                                                  102 taps at 0.022 to 0.028
 RXC pad to the IDDRX1F clock pins               1.171 to 1.220   buffer and pad to DCCA, plus the insertion
-osc_48m pad to the 3,811 ctrl_clk clock pins    1.171 to 1.220   buffer and pad to DCCA, plus the insertion
-MDC, MDIO, SPI, flash and SSI outputs           4.3 to 8.3       osc_48m pad to pin through fabric flops
+osc_48m pad to the 4,042 ctrl_clk clock pins    1.171 to 1.220   buffer and pad to DCCA, plus the insertion
+MDC, MDIO, SPI, flash and SSI outputs           4.1 to 7.5       osc_48m pad to pin through fabric flops
 trig_out, blank_out                             3.004 to 3.034   0.150 PLL to DCCA, OREG, IOLDO, buffer
 ==============================================  ===============  =============================================
 
