@@ -276,7 +276,7 @@ ADC lane, pad to IDDRX1F                        0.587            LVDS buffer, PA
 ADC DCO, pad to the IDDRX1F clock pins          0.687            LVDS buffer, pad to DCCA, plus the insertion
 proc_clk root to an SRAM OREG pin               3.087 to 3.461   0.150 PLL to DCCA, OREG, IOLDO, buffer
 sram_clk root to its pin                        2.808 to 3.186   0.150 PLL to DCCA, ODDRX1F, IOLDO, buffer
-SRAM data pin to its IREG                       0.971 to 1.020   buffer and PADDI
+SRAM data pin to its IREG                       0.821 to 0.870   buffer and PADDI
 eth_tx_clk root to TXC, TXD and TX_CTL          2.808 to 3.186   every pin alike, so no skew at one corner
 RGMII data pin to its IDDRX1F                   3.315 to 3.976   buffer, PADDI, DELAYG (0.100 in the SDF) and
                                                                  102 taps at 0.022 to 0.028
