@@ -234,9 +234,9 @@ Results
 The figures below come from ``scripts/io_budget.py`` on seed 2, the
 committed seed, of the eighteenth place and route, the netlist of commit
 17d7226 (runs/pnr/18_release_rtl.md). Every margin is positive. The I/O
-cell paths are those of seed 2 of the fifteenth run to the last digit, except
-the SRAM read data to its input register (0.821 to 0.870 ns against 0.971 to
-1.020 ns), and the fabric paths of the slow interfaces moved by a fraction
+cell paths are those given here for seed 2 of the fifteenth run to the last
+digit, except the SRAM read data to its input register, given then as 0.971
+to 1.020 ns with the same read margins, and the fabric paths of the slow interfaces moved by a fraction
 of a nanosecond with placement.
 
 =================  ===================================  ==========
