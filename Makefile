@@ -95,7 +95,8 @@ top-full:
 rates:
 	tests/top/run.sh rates
 
-release: ci stats model ooc pnr-seeds coverage gate-sim smoke bitstream io-timing top-full rates
+release:
+	flow/release.sh
 
 clean:
 	rm -rf build/*

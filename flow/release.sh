@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Every release check of one commit, with one summary in build/release/summary.txt
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/release
+mkdir -p "$out"
+summary=$out/summary.txt
+export TMPDIR=${TMPDIR:-/tmp}
+
+{
+  echo "commit $(git rev-parse HEAD), $(git status --porcelain --untracked-files=no | wc -l) changed files"
+  echo "started $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+} >"$summary"
+
+# One step: its log in build/release, its exit status and wall time in the summary
+step() {
+  local name=$1 start=$SECONDS status
+  shift
+  "$@" >"$out/step_$name.log" 2>&1
+  status=$?
+  echo "$name: exit $status, $((SECONDS - start)) s, $(tail -1 "$out/step_$name.log" | cut -c1-150)" >>"$summary"
+  return $status
+}
+
+# The four long runs start together, about 13 cores between them: the
+# 1,840-gate cases (two simulations), the top-level list with coverage (four),
+# the gate-level run (three) and the four seeds. The short checks follow the
+# gate-level run, the CI list in a top-level folder of its own because the
+# runner clears its folder's results. The coverage run is also the
+# release's run of the full top-level list, so `make top-full` is not
+# repeated here. Synthesis runs once before the seeds and the gate-level
+# run, which both need its netlist.
+step rates make rates &
+step coverage make coverage &
+step synth make synth
+( step pnr-seeds make pnr-seeds; step io-timing make io-timing; step bitstream make bitstream ) &
+( step gate-sim make gate-sim
+  step ci env TOP_OUT=build/top/ci make ci
+  step stats make stats
+  step model make model
+  step ooc env JOBS=4 make ooc
+  step smoke make smoke ) &
+wait
+
+# every case of the full list must have passed in the coverage run
+cases=$(tail -1 build/release/coverage/top.log 2>/dev/null)
+if [[ $cases =~ ^([0-9]+)\ passed,\ 0\ failed$ && ${BASH_REMATCH[1]} -gt 0 ]]; then
+  echo "top-level list: $cases" >>"$summary"
+else
+  echo "top-level list: FAIL (${cases:-no result})" >>"$summary"
+fi
+
+echo "ended $(date -u +%Y-%m-%dT%H:%M:%SZ)" >>"$summary"
+cat "$summary"
+! grep -q "exit [1-9]\|FAIL" "$summary"
