@@ -912,6 +912,16 @@ of the netlist's module:
      - lost
      - constants; only ``cut`` uses them, and the run stops if a case drives
        ``test_eth_tx_rst``
+   * - ``ethernet.eth_rx_clk``, ``ethernet.eth_rx_rst``
+     - kept
+     - read through the probe instance, for the power-up ARP from the first
+       eth_rx_clk cycle
+   * - the reset guard's port nets, the reset requests, the moments queue
+       and transmitter state
+     - mostly lost
+     - not built (``GATE_NETLIST``): the guard is a stand-in that reports
+       zero, the reset probe watches constants, and the eth_tx-reset probe
+       of ``cut`` is left out
 
 A copy of the netlist with bit 5 of the H downconverter's input register
 stuck at 0 must fail. The crossing output that ``tb_top`` checks against the
@@ -922,6 +932,8 @@ and not from the capture check.
 The gate-level run does not check the following:
 
 * the R11 fit margin; the derotator's own ``LATE_COUNT`` must still read zero,
+* that no port takes a transfer in reset, because the reset guard is not
+  built on the netlist,
 * any case other than ``gate`` (link, fault, reset and seam cases run on the
   RTL only),
 * timing, because every cell model has zero delay and no delays are annotated,
