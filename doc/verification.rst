@@ -941,7 +941,7 @@ The gate-level run does not check the following:
   ``icarus_smoke``),
 * the primitive models themselves against vendor models.
 
-On the netlist of the landed RTL the ``gate`` scenario passes with every
-frame equal to the chain model, and the planted copy fails on the
-comparison. The case is 3.6 ms of simulated time, which took 3,109 s on the
-netlist against 340 s on the RTL (``runs/release/gate_sim.md``).
+On the netlist of the release RTL (commit 17d7226) the ``gate`` scenario
+passes with every frame equal to the chain model, and the planted copy fails
+on the comparison. The case is 3.6 ms of simulated time, which took 2,330 s
+on the netlist against 340 s on the RTL (``runs/release/gate_sim.md``).

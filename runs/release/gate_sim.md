@@ -12,6 +12,34 @@ model. The idle testbench `tests/release/tb_gate.sv` checks the levels and
 the register link with the proc domain in reset, and it also runs on the
 RTL, which shows that the expected levels are those of the design.
 
+## Release RTL
+
+`make gate-sim` ran on commit 17d7226, the release RTL, from a fresh clone
+(synthesis stamp a70429ac), from 13:30 to 14:29 UTC beside the eighteenth
+place and route and the coverage run (load 7 to 14 on 15 cores). The first
+attempt, on commit e0b9c82, did not build the chain testbench: the reset
+guard and reset probe that `tb_top` gained for the `resets` case read nets
+inside the design that the flat netlist does not have, and the chain bench
+lacked their files. Commit a6c57b1 gives the netlist build stand-ins for
+both (`GATE_NETLIST`, doc/verification.rst) and reads `eth_rx_clk` and
+`eth_rx_rst` through the probe instance, because the `basic` case sends
+its power-up ARP in the first eth_rx_clk cycle. The netlist now also holds
+the RGMII receive DELAYG cells and the OFS1P3DX trigger registers, which
+ran with their models.
+
+    PASS RTL reference (35 passed, 0 failed)
+    PASS gate-level netlist (35 passed, 0 failed)
+    PASS planted netlist with sram_zz tied high fails
+    PASS chain on the netlist, 2330 s (compare: 1 of 1 moments frames and 128 of 128 time-series frames match the chain model; R11 fit margin not checked)
+    PASS planted chain netlist with a stuck downconverter input bit fails (compare: 0 of 1 moments frames and 0 of 128 time-series frames match the chain model)
+    7 passed, 0 failed
+
+The crossing latency (10 samples on every channel) and the SRAM traffic
+(1,024 reads, 1,024 writes, one turn) are those of the earlier runs below.
+The testbench models of this run are those of 17d7226; the PLL and PHY
+model changes merged after it (runs/testbench_speed.md) were not run on
+the netlist, nor is the reset guard.
+
 ## Signal chain on the netlist
 
 The `gate` scenario (`tests/cases/top_gate.txt`) is the shortest that
