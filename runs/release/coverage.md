@@ -1,5 +1,69 @@
 # Line coverage of rtl/ from the top-level list
 
+## Release RTL
+
+`make coverage` ran on commit 17d7226, the release RTL, from a fresh clone
+(snapshot of the tree at 13:30 UTC, 0 changed files). Both testbenches were
+built with `--coverage-line` at `-j 4`, and the 14 cases of the CI and full
+lists ran four at a time beside the eighteenth place and route, the
+gate-level run and the rate runs (load 6 to 14 on 15 cores). The cases took
+5,344 s and every one passed:
+
+| Case | Result | Wall time | Lines alone |
+|---|---|---|---|
+| ci | pass | 275 s | 84.1 % |
+| basic | pass | 1,969 s | 83.7 % |
+| link | pass | 987 s | 84.6 % |
+| registers | pass | 1,025 s | 94.0 % |
+| slip | pass | 1,808 s | 84.6 % |
+| stop | pass | 1,216 s | 84.6 % |
+| pause | pass | 916 s | 83.9 % |
+| cut | pass | 2,606 s | 84.7 % |
+| resets | pass | 2,034 s | 84.9 % |
+| span | pass | 1,882 s | 83.7 % |
+| seams | pass | 2,043 s | 83.7 % |
+| window | pass | 797 s | 82.7 % |
+| flash_update | pass | 397 s | 45.8 % |
+| gate | pass | 211 s | 82.6 % |
+
+The coverage build differs from the plain one only in its counters and in
+ending a failed case with `$finish`, so these are also the release's results
+of the full top-level list on the release RTL.
+
+    total        4569/  4757     96.0%
+    units below 90%: none
+    top-level line coverage 96.0% against 90%, every unit at least 90%: PASS
+
+| Unit | Lines covered | Coverage |
+|---|---|---|
+| capture | 192 of 196 | 98.0 % |
+| ddc | 239 of 241 | 99.2 % |
+| burst | 401 of 416 | 96.4 % |
+| corner | 235 of 260 | 90.4 % |
+| clutter | 366 of 375 | 97.6 % |
+| moments | 539 of 554 | 97.3 % |
+| framer | 305 of 331 | 92.1 % |
+| eth | 922 of 954 | 96.6 % |
+| ctrl | 1,143 of 1,202 | 95.1 % |
+| flash | 56 of 57 | 98.2 % |
+| top | 49 of 49 | 100.0 % |
+| common | 122 of 122 | 100.0 % |
+| total | 4,569 of 4,757 | 96.0 % |
+
+Of the 188 uncovered lines, 151 have a reason in
+`tests/release/coverage_reasons.txt`. The lowest unit is still the corner
+turn (90.4 %), whose 25 uncovered lines are the dead abort path (21), the
+cut dwell (2), a dwell start with no free bank and the write-queue
+overflow. The one new uncovered line, the in-range `return` of HB5's
+`saturate()` moved by the pipelined enables, is of the uncounted kind and
+got its reason after the run; the report was made again from the same
+coverage files with it. The 37 lines without a reason (framer 22, eth_rx,
+eth_tx and eth_mdio 12, moments 3) were not traced. The `rates` and
+`seams_full` cases of the rates list were left out, so the row seam from
+359 to 0 of the bypass map (3 lines of clutter_map) is not counted here.
+
+## Earlier run on 8307f9b
+
 `make coverage` (`tests/release/coverage.sh`) was run once on commit 85440b2,
 whose RTL is that of main at 8307f9b. The commits between them change only the
 top-level runner, the two top-level testbenches and the coverage scripts. The
@@ -14,7 +78,7 @@ toggle had removed. It now watches the pulse timer's toggle update
 (`decide && start_dwell`) in commit 85440b2, and main carries the same fix
 since.
 
-## Cases
+### Cases
 
 Every case of the CI and full lists ran, the field update on its own testbench
 (`tb_top_flash`) included. A failed case still writes its coverage file,
@@ -49,7 +113,7 @@ Left out: `rates` and `seams_full` of the rates list. Each simulates about
 either: the SRAM pin-model and four-state checks of the runner, which cover
 `sim/` only.
 
-## Result
+### Result
 
     total        4547/  4734     96.0%
     units below 90%: none
@@ -94,7 +158,7 @@ function's `return`: the return leaves before the count. A small module showed
 this, where a function called four times left every `return` line at zero.
 Such lines stay uncovered however often they run.
 
-## Before and after
+### Before and after
 
 | Run | Cases | RTL | Lines | Coverage |
 |---|---|---|---|---|
@@ -105,7 +169,7 @@ With this run the union of `ci`, `link` and `registers` already gave 95.3 %.
 `flash_update` added 37 lines of flash_ctrl, and the fault, span, seams and
 window cases added none.
 
-## Check of the check
+### Check of the check
 
 The report step was seen to fail on a bad input each time:
 
@@ -117,7 +181,7 @@ The report step was seen to fail on a bad input each time:
 * the `ci` case alone: `units below 90%: ctrl, eth, capture, corner`, total
   84.1 %, exit 1.
 
-## Not checked
+### Not checked
 
 The RTL on main changed after 8307f9b (flash controller, pulse timer, RGMII
 I/O), and a `gate` case joined the full list. Neither was measured here. When
