@@ -66,7 +66,7 @@ Other targets, run outside CI:
 | `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`), per-unit figures in `build/synth/stat_hier.txt` |
 | `make route SEED=n` | full place and route on one seed with the floorplan (`flow/floorplan.py`, `FLOORPLAN=` for none) and the SDF of the routed design in `build/pnr/seedn/`, with router2's overuse per iteration for `scripts/congestion_report.py`; fails if nextpnr misses a clock |
 | `make pnr SEED=n` | `make route`, then the placement picture, the near-critical setup paths, the hold and clock-gate check and the crossing check (`flow/pnr_checks.sh`, `scripts/timing_paths.py`, `scripts/check_crossings.py`) |
-| `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks, and a summary |
+| `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks, and a summary that fails unless every seed routed, the committed seed (`SEED`, 2) passes every check and at least one other does |
 | `make io-timing SEED=n` | the I/O budget of every external interface from the routed design of one seed (`scripts/io_budget.py`, report in `build/pnr/seedn/io_budget.txt`); fails on a negative margin |
 | `make ooc` | every unit out of context at its target, one table |
 | `make stats` | the three statistics from the bit-exact model |
@@ -76,7 +76,7 @@ Other targets, run outside CI:
 | `make bitstream SEED=n` | the factory image (BOOTADDR 0x800000) and the update image (BOOTADDR 0) of one routed seed, the update being the factory configuration with `image_lut` inverted (`scripts/image_config.py`), and the checked 16 MiB flash image in `build/flash/` (`scripts/flash_image.py`) |
 | `make top-full` | every top-level case of the CI and full lists (`tests/top/cases.txt`) |
 | `make rates` | the two 1,840-gate top-level cases with the rate report (`rates`, `seams_full`) |
-| `make release` | every result above from a clean checkout |
+| `make release` | every result above (`flow/release.sh`): the rate runs, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full` |
 
 Synthesis and place and route are redone only when the content of their
 inputs changes, so a kept `build/` folder is reused across checkouts.
@@ -84,18 +84,17 @@ inputs changes, so a kept `build/` folder is reused across checkouts.
 ## Status
 
 Figures come from the runs recorded in `runs/`, and each record names the
-commit it was made from. The landed RTL is that of commit a41f6b1; the
-commits after it change tests, records and documents only. Against the
-ninth run's RTL (9704be1) it adds the TEST_RESET pulses, the restart
-number, the radial accounting rules, the framer's invalid-radial queue, the
-frame FIFO's discard rule, `image_lut`, the flash controller's failed-attempt
-mark, the clutter-to-moments register stage, the Ethernet address copies
-kept through domain resets, the RGMII receive DELAYG, the phy_int_n
-synchronizer and the trigger output registers. The last clean-checkout run
-of `.ci/run` (empty HOME) was on commit a69d97f, whose RTL and tests are
-those landed: 23 passed, 0 failed, the four active planted faults each
-caught, in 9 min 58 s on a machine shared with other jobs (13 min 38 s on
-c9b73ab before it). Later commits change records and documents only.
+commit it was made from. The release RTL is that of commit 17d7226, on
+which the eighteenth place and route, the I/O budgets, the bitstreams, the
+gate-level run, the line coverage with the full top-level list and the
+1,840-gate rate runs were made. Against the landed RTL of the last status
+(a41f6b1) it multiplies in the clutter MACs inside the MULT18X18D, registers
+HB5's line enables a cycle early, lets the frame FIFOs' write strobes only
+select precomputed counts, and feeds each ADC reset synchronizer from a
+ctrl_clk flop. The commits after it change tests, models, flow scripts,
+records and documents only. The last clean-checkout run of `.ci/run` (empty
+HOME) was on commit e1f0f26: 23 passed, 0 failed, the four active planted
+faults each caught, in 11 min 35 s on a machine shared with other runs.
 
 ### Met
 
@@ -109,24 +108,24 @@ c9b73ab before it). Later commits change records and documents only.
 | Loss flag within 100 us | flagged within 2.2 us in the control-plane testbench; alarm on the wire within about 16.3 us by the budget | tests/ctrl, doc/specification.rst |
 | Every port has a pin and I/O standard | 151 pins, checked against the device database | `tests/pins/run.sh` |
 | Both Murphi models | no error, 4 min 41 s | `make model`, runs/murphi.md |
-| Every clock met on the committed seed and on one of three others, all four reported | landed RTL with the floorplan (sixteenth run): seed 1 (committed) 99.38 MHz and seed 3 107.89 MHz meet every clock; seeds 2 and 4 route and miss proc_clk at 89.42 and 93.38 MHz | `make pnr-seeds`, runs/pnr/16_final_rtl.md |
-| Hold on the routed design | no negative slack on any of the four seeds of the sixteenth run, worst 0.317 ns (global clock skew is not modelled by nextpnr) | `timing_paths.py --hold`, runs/pnr/16_final_rtl.md |
-| Every clock crossing listed and within its routed-delay bound | 22 of 22 clock pairs on all four seeds of the sixteenth run | `scripts/check_crossings.py`, runs/pnr/16_final_rtl.md |
-| proc_clk gate enable changes only while CLKOP is low (clock plan) | with the gate flops' region beside the DCCA, at least 1.367 ns before the rising edge on all four seeds of the sixteenth run | `timing_paths.py --hold`, runs/pnr/16_final_rtl.md |
-| Each external interface has a timing budget, its assumed figures marked | 32 margins over 179 port timings on seed 1 of the sixteenth run, none negative, worst the RGMII receive setup at 0.090 ns | `make io-timing`, doc/io_timing.rst, runs/pnr/16_final_rtl.md |
-| Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 1 of the sixteenth run, flash image checked with 0 errors | `make bitstream`, runs/pnr/16_final_rtl.md |
-| Resources | 39,460 TRELLIS_COMB and 39,856 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL | runs/pnr/16_final_rtl.md |
-| Top-level testbench bit-exact against the model, with the review cases | on the landed RTL `ci` (in CI), `basic`, `registers`, `link` (R2), `resets` (each domain reset alone, first-cycle frames after power-up and the eth resets, no transfer taken in reset) and `flash_update` (R3, R12) pass; on the pulse RTL of commit 85440b2 (before the failed-attempt mark and the receive delay) `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `span` (R7), `seams` (R8) and `window` (R11) pass as well | `tests/top/run.sh full`, runs/top_level.md |
-| A CI run of about twenty minutes | 9 min 58 s on commit a69d97f, 13 min 38 s on c9b73ab | `.ci/run` |
+| Every clock met on the committed seed and on one of three others, all four reported | release RTL (eighteenth run): seeds 2 (committed, 102.41 MHz) and 3 (101.97 MHz) pass every check; seed 1 misses proc_clk at 86.41 MHz and seed 4 eth_tx_clk at 123.99 of 125 MHz; all four route | `make pnr-seeds`, runs/pnr/18_release_rtl.md |
+| Hold on the routed design | no negative slack on any of the four seeds of the eighteenth run, worst 0.317 ns (global clock skew is not modelled by nextpnr) | `timing_paths.py --hold`, runs/pnr/18_release_rtl.md |
+| Every clock crossing listed and within its routed-delay bound | 22 of 22 clock pairs on all four seeds of the eighteenth run | `scripts/check_crossings.py`, runs/pnr/18_release_rtl.md |
+| proc_clk gate enable changes only while CLKOP is low (clock plan) | with the gate flops' region beside the DCCA, at least 1.462 ns before the rising edge on all four seeds of the eighteenth run | `timing_paths.py --hold`, runs/pnr/18_release_rtl.md |
+| Each external interface has a timing budget, its assumed figures marked | 32 margins over 179 port timings on seed 2 of the eighteenth run, none negative, worst the RGMII receive setup at 0.090 ns | `make io-timing`, doc/io_timing.rst, runs/pnr/18_release_rtl.md |
+| Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 2 of the eighteenth run, flash image checked with 0 errors | `make bitstream`, runs/pnr/18_release_rtl.md |
+| Resources | 39,846 TRELLIS_COMB and 39,257 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL (eighteenth run) | runs/pnr/18_release_rtl.md |
+| Top-level testbench bit-exact against the model, with the review cases | on the release RTL every case of the CI and full lists passes: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, 14 passed, 0 failed, in the coverage run | `make coverage`, runs/release/coverage.md |
+| A CI run of about twenty minutes | 11 min 35 s on commit e1f0f26 | `.ci/run` |
 | Planted faults caught | 4 of 4 active rows (F003 equivalent) | `tests/faults.tsv`, the faults check |
+| Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the netlist of the release RTL, every frame equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim`, runs/release/gate_sim.md |
+| 90 % line coverage per unit from the full list | 96.0 % of rtl/ and every unit at least 90.4 % (corner) from the 14 cases on the release RTL | `make coverage`, runs/release/coverage.md |
 
 ### Open
 
 | Target | State |
 |---|---|
 | Full-length rate runs in Verilator | `make rates` ran on commits 62852f8 and f97b717 for about three hours each and was stopped unfinished; a run of 1.35 s takes eight to ten hours at 34 to 45 us/s (runs/top_rates.md, runs/testbench_speed.md). `seams_full` has never completed |
-| Smoke test on the synthesized netlist of the landed RTL | the signal chain passes at gate level on the netlist of the ninth run's RTL (9704be1), 7 passed, 0 failed (`make gate-sim`, runs/release/gate_sim.md); not repeated on the landed RTL |
-| 90 % line coverage per unit from the full list on the landed RTL | 96.0 % in total and every unit at least 90.4 % (corner) from the 13 cases of the CI and full lists on the RTL of 8307f9b (`make coverage`, runs/release/coverage.md); not run on the landed RTL, whose flash controller, pulse timer and RGMII I/O differ, nor with the `gate` case |
 | `make release` from a clean checkout of the final commit | not run |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
@@ -138,20 +137,25 @@ reason.
 
 Timing and implementation
 
-* proc_clk closure depends on placement. With the floorplan every seed of
-  the landed RTL routes (sixteenth run), and seeds 1 and 3 meet every clock,
-  but seed 2 misses proc_clk by 0.767 ns on the H and V downconverters' hb5
-  alignment into the clock enables of `even_line` (4.9 ns of routing) and
-  seed 4 by 0.293 ns inside the clutter filter's MAC. On seed 1 the worst
-  proc_clk slack is 0.354 ns, on the framer's time-series ready into its
-  frame FIFO (13 logic levels). These three paths are the next to
-  pipeline. Without the floorplan seeds 3 and 4 never finish routing,
-  because the bypass map's 37 block RAMs land among other dense logic and
-  its 36-bit bank outputs cross the die (runs/pnr/14_floorplan.md). A map
-  that reduces each bank's output to the looked-up bit beside the bank was
-  tried out of context and not landed: it cuts about 1,600 flip-flops of the
-  map but brought the clutter filter from 141.3 to 127.3 MHz against its
-  128 MHz target, and no full run was made with it.
+* Closure still depends on placement. On the release RTL (eighteenth run)
+  seeds 2 (committed) and 3 pass every check, but seed 1 misses proc_clk
+  by 1.157 ns on the trigger output: the pulse timer's `decide` flop was
+  placed across the die from the trig_out pin register, and the
+  combinational `trig_next` crosses it in one cycle. Registering
+  `trig_next` and `blank_next` a cycle ahead, as HB5's enables are, would
+  remove it; that change came too late for the release runs. Seed 4
+  misses eth_tx_clk by 0.06 ns on an eight-LUT path of the transmitter's
+  flush logic, and meets proc_clk by only 0.024 ns. The three paths of the
+  sixteenth run (HB5 enables, the time-series ready, the clutter MAC) are
+  no longer near-critical on any seed (runs/pnr/17_pipelined.md,
+  runs/pnr/18_release_rtl.md). Without the floorplan seeds 3 and 4 of the
+  landed RTL never finished routing, because the bypass map's 37 block
+  RAMs land among other dense logic and its 36-bit bank outputs cross the
+  die (runs/pnr/14_floorplan.md). A map that reduces each bank's output to
+  the looked-up bit beside the bank was tried out of context and not
+  landed: it cuts about 1,600 flip-flops of the map but brought the
+  clutter filter from 141.3 to 127.3 MHz against its 128 MHz target, and
+  no full run was made with it.
 * The floorplan holds only multipliers and block RAMs to their regions, and
   the logic follows by connectivity. nextpnr's static
   placer solves without regions, and with every cell held its legaliser
@@ -165,14 +169,14 @@ Timing and implementation
   gate_open's clock is still fabric-routed (about 2 ns with the region).
 * Hold is checked with nextpnr's own minimum delays, but nextpnr gives every
   global clock pin a delay of 0, so the worst hold slack (0.317 ns on the
-  fourteenth run) is only the margin left for real global skew, which no
+  eighteenth run) is only the margin left for real global skew, which no
   device figure here bounds.
 * proc_rst and proc_cfg_rst are distributed on primary clock nets, which
   nextpnr also models with no delay. Their release reaches every flop with
   the net's real insertion delay, which is close to the clock's own but not
   analysed.
 * The RGMII receive budget holds with 0.090 ns of setup and 0.098 ns of
-  hold margin on seed 2 of the fifteenth run, from a fixed DELAYG of 102
+  hold margin on seed 2 of the eighteenth run, from a fixed DELAYG of 102
   taps on each receive line (doc/io_timing.rst). The margins rest on the
   assumed 2.0 to 3.0 ns clock insertion and a tap step of 0.025 ns within
   12 %; neither is in the timing database, and at 102 taps the window holds
@@ -208,13 +212,11 @@ Timing and implementation
 
 Verification
 
-* The fault cases (`slip`, `stop`, `pause`, `cut`), `span`, `seams` and
-  `window` passed on the RTL of commit 85440b2 and have not been repeated
-  on the landed RTL, which adds the flash controller's
-  failed-attempt mark, the RGMII receive delay with its RXC delay in the PHY
-  model, and the trigger output registers (runs/top_level.md). The
-  `resets` case checks each test reset once and does not write a bit again
-  while its pulse runs, because a link round trip is longer than the
+* The top-level cases of the release RTL ran once, in the coverage build
+  (runs/release/coverage.md), not in the plain build of `make top-full`.
+  The two differ only in the line counters and in how a failed case ends.
+  The `resets` case checks each test reset once and does not write a bit
+  again while its pulse runs, because a link round trip is longer than the
   1.3 us pulse.
 * The 1,840-gate cases (`make rates`: `rates` and `seams_full`) simulate
   about 1.35 s at 34 to 44 us of simulated time per CPU second with equal
@@ -229,7 +231,11 @@ Verification
   resets) and the ADC samples, which the models send every cycle. The
   internal crossing ports stay with the unit testbenches, and an eth_rx
   reset alone is reached only at the top (doc/verification.rst). RXC runs
-  at a fixed +100 ppm.
+  at exactly 8 ns, because Verilator rounds the PHY model's 8.0008 ns
+  period to whole picoseconds per half period, so RXC has no offset of its
+  own. In the rates build the transmit clock is exactly 8 ns as well and
+  the two share their edges, so neither rates case has an asynchronous
+  receive clock.
 * The CI case and the 1,840-gate cases run with equal ADC timing (one
   board delay for every lane, data clock and DCO, no jitter), because the
   board skews cost the simulator about 50 of the 70 time slots of an ADC
@@ -239,28 +245,35 @@ Verification
 * A proc-domain restart flushes the time-series queue and cuts the frame
   on the wire, as the specification allows. The CI case allows one frame
   with a bad FCS at the restart, and the host model drops such frames.
-* The gate-level run of the signal chain (`make gate-sim`) passed on the
-  netlist of the ninth run's RTL and has not been repeated on the landed
-  RTL, which adds the DELAYG and output register cells to the netlist. It
-  runs the `gate` scenario only, with no timing and two-state values, and
-  takes about 77 minutes. The DP16KD model follows Yosys's own mapping and
-  has not been compared with a vendor model.
+* The gate-level run of the signal chain (`make gate-sim`) runs the `gate`
+  scenario only, with no timing and two-state values, and takes about an
+  hour. It ran on the release RTL with the testbench models of that commit,
+  before the PLL and PHY model changes of the rates build, and the reset
+  guard is not built on the netlist. The DP16KD model follows Yosys's own
+  mapping and has not been compared with a vendor model.
 * A host reboot of the factory image through a failed or absent update is
   checked only under the emulated configuration engine of `flash_update`,
   which is in the full list and not in CI. Its two reboots through the
   update image have no planted fault of their own there; their checks were
   seen to fail once with throw-away copies of the controller, and CI
   catches the same faults only in the flash unit test.
-* Line coverage was measured on the RTL of 8307f9b, before the landed
-  flash controller, pulse timer and RGMII I/O changes and the `gate` case,
-  and the flash_ctrl reasons in `tests/release/coverage_reasons.txt` were
-  moved with their source lines, not measured again. The rates list is left
-  out. Of the 187 uncovered lines,
-  37 have no recorded reason (mostly framer, eth_rx and eth_tx). Verilator
-  5.046 does not count a branch that ends in a function's `return`, so 16
-  lines that run count as uncovered. Where every branch of a function
-  returns (`saturate()` of the derotator and the clutter channel), whether
-  it ever saturates is not measured.
+* Line coverage leaves out the rates list, so the bypass map's row wrap
+  from 359 to 0 is not counted. Of the 188 uncovered lines, 37 have no
+  recorded reason (framer 22, eth_rx, eth_tx and eth_mdio 12, moments 3).
+  Verilator 5.046 does not count a branch that ends in a function's
+  `return`, so 17 lines that run count as uncovered. Where every branch of
+  a function returns (`saturate()` of the derotator and the clutter
+  channel), whether it ever saturates is not measured.
+* HB5's look-ahead enables and the frame FIFO's precomputed ready rest on
+  the unit testbenches, a simulation check that HB4's next valid and phase
+  lead its outputs by exactly one cycle, and a one-off Yosys equivalence
+  run of the FIFO cell at depths 4, 16 and 2,048 (runs/ooc/pipeline_enable.md),
+  which is not a committed check. There is no formal proof of the HB5
+  change.
+* Two options of the downconverter's unit runner do not work:
+  `tests/ddc/run_tests.py --icarus` stops because Icarus cannot parse the
+  concurrent assertion in `ddc.sv`, and `--plant` edits the wrong file of
+  its source list. Neither is used by CI or the release.
 * A dwell started within about 70 us of enabling the encoder takes azimuth
   0 for its first pulse, so the bypass check sweeps the rows from 0.
 * The Murphi register-link model runs in two cuts; it leaves out client
