@@ -488,10 +488,10 @@ trig_out and blank_out leave from OREG cells (OFS1P3DX) on proc_clk as
 LVCMOS25. What matters for the radar is that their delay is the same after
 every restart and in every build. It is, because proc_clk is locked to the
 ADC data clock and the output register takes placement out of the path. The
-OREG takes the same next-state logic as the fabric flop it replaced and
-keeps its asynchronous clear on proc_rst, so the pins change on the same
-proc_clk edges as before and the trigger-to-first-gate arithmetic of the
-pulse timer specification is unchanged. The absolute delay to the
+OREG is fed by a fabric flop that holds the pin's next value and keeps its
+asynchronous clear on proc_rst, so the pins change on the same proc_clk
+edges as before and the trigger-to-first-gate arithmetic of the pulse timer
+specification is unchanged. The absolute delay to the
 transmitter and the receiver protector is a calibration of the range of
 gate 0. The budget requires the spread of the pin delay over the corners,
 together with the spread of the assumed clock insertion, to stay below one

@@ -50,10 +50,11 @@ Configuration and the dwell boundary
 
 Register writes go to shadow registers. The timer decides each tick during
 the last five cycles of the grid period before it. In the cycle with
-``grid_phase`` 155 it copies the shadow registers into a snapshot, in the
-next two it checks the snapshot, in cycle 158 it prepares the tag, and in
-cycle 159 it decides. A write strobed at ``grid_phase`` 154 or earlier is
-therefore seen at the next tick, and a later one a tick after that.
+``grid_phase`` 155 it copies the shadow registers into a snapshot. In cycle
+156 it prepares the tag and the pulse widths, in 157 and 158 it checks the
+snapshot, and in cycle 159 it decides. A write strobed at ``grid_phase`` 154
+or earlier is therefore seen at the next tick, and a later one a tick after
+that.
 
 The snapshot is taken into use only at a dwell boundary, that is when the
 last pulse of a dwell ends or when the timer is idle. A write in the middle
@@ -140,6 +141,15 @@ The parameter ``WINDOW_MARGIN`` defaults to ``burst_pkg::WINDOW_MARGIN``.
 (OFS1P3DX, cleared asynchronously by ``rst``), so their delay from proc_clk
 does not change with placement. With ``IO_CELLS`` = 0, as in the
 out-of-context run, they are fabric flops with the same timing in cycles.
+
+Each output register is fed by a fabric flop (``trig_next``, ``blank_next``)
+that holds the pin's value for the next cycle, so no logic sits between the
+timer and the pad. The timer works out in cycle 158 whether the decision in
+159 will trigger, which it can because every term of that decision is
+settled by then. The prepared state and ``snapshot.enable`` do not change
+after cycle 156, and the checks that ``snapshot_legal`` takes on the edge
+into 159 are already registered. The widths' counters run one cycle ahead
+of the pins in the same way.
 
 Azimuth encoder
 ---------------

@@ -48,11 +48,12 @@ module pulse_timer
 );
 
   // The decision for the next tick is spread over the last five cycles of
-  // the grid period to keep each step short: snapshot, registered sums,
-  // checks, legality with the prepared state, decide.
+  // the grid period to keep each step short: snapshot, registered sums and
+  // the prepared state, checks, legality and the pins' look-ahead, decide.
   localparam logic [7:0] PHASE_SNAPSHOT = 8'(GRID_CYCLES - 5);
+  localparam logic [7:0] PHASE_PREPARE  = 8'(GRID_CYCLES - 4);
   localparam logic [7:0] PHASE_LEGAL    = 8'(GRID_CYCLES - 3);
-  localparam logic [7:0] PHASE_PREPARE  = 8'(GRID_CYCLES - 2);
+  localparam logic [7:0] PHASE_ARM      = 8'(GRID_CYCLES - 2);
   localparam logic [7:0] PHASE_DECIDE   = 8'(GRID_CYCLES - 1);
 
   typedef struct packed {
@@ -191,7 +192,7 @@ module pulse_timer
                    {1'b0, prt_min} >= blank_plus_gates,
                    {8'd0, snapshot.trig_width} < prt_min_cycles,
                    {8'd0, snapshot.blank_width} < prt_min_cycles};
-      if (grid_phase == PHASE_PREPARE) snapshot_legal <= &checks;
+      if (grid_phase == PHASE_ARM) snapshot_legal <= &checks;
     end
 
   // pulse sequencing
@@ -208,7 +209,9 @@ module pulse_timer
   logic [16:0]   gate_offset;
   logic [15:0]   trig_remaining, blank_remaining;
 
-  // prepared one cycle ahead from state that is stable through the period
+  // Prepared in the cycle after the snapshot. What it reads changes only on
+  // the snapshot, decide and load_active, so the values are those of the
+  // cycle before decide, and the pin look-ahead can use them a cycle early.
   assign gate_offset = {1'b0, tick_count + 16'd1} - {9'd0, active.blank};
 
   always_ff @(posedge clk or posedge rst)
@@ -240,7 +243,7 @@ module pulse_timer
     end
 
   // decide and the load of the active setting come from flops set in the
-  // prepare cycle, because the active setting is wide and its enable would
+  // cycle before, because the active setting is wide and its enable would
   // otherwise carry the phase compare across the device
   logic load_active;
 
@@ -249,10 +252,8 @@ module pulse_timer
       decide      <= 1'b0;
       load_active <= 1'b0;
     end else begin
-      decide      <= grid_phase == PHASE_PREPARE;
-      load_active <= grid_phase == PHASE_PREPARE
-                  && (!running || tick_count == prt_current - 16'd1)
-                  && (!running || index == 7'(PULSES - 1))
+      decide      <= grid_phase == PHASE_ARM;
+      load_active <= grid_phase == PHASE_ARM && pulse_over && dwell_over
                   && snapshot.enable && &checks;
     end
 
@@ -329,28 +330,37 @@ module pulse_timer
       open_azimuth <= encoder_azimuth;
     end
 
-  // trigger and blanking pins
+  // Pin look-ahead. trig_next and blank_next are flops that hold the pins'
+  // next values, so no logic sits in front of the output registers. arm is
+  // high in the cycle before a decide that triggers. Every term of trigger is
+  // settled by then, and checks stands in for snapshot_legal, which takes its
+  // value on that edge.
+  logic arm_phase, arm;
   logic trig_next, blank_next;
 
-  always_comb
-    if (decide && trigger) begin
-      trig_next  = pulse_trig_width != 0;
-      blank_next = pulse_blank_width != 0;
-    end else begin
-      trig_next  = trig_remaining != 0;
-      blank_next = blank_remaining != 0;
-    end
+  assign arm = arm_phase && pulse_over && (!dwell_over || snapshot.enable && &checks);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      arm_phase       <= 1'b0;
+      trig_next       <= 1'b0;
+      blank_next      <= 1'b0;
       trig_remaining  <= '0;
       blank_remaining <= '0;
-    end else if (decide && trigger) begin
-      trig_remaining  <= (pulse_trig_width != 0) ? pulse_trig_width - 16'd1 : '0;
-      blank_remaining <= (pulse_blank_width != 0) ? pulse_blank_width - 16'd1 : '0;
     end else begin
-      if (trig_remaining != 0)  trig_remaining  <= trig_remaining - 16'd1;
-      if (blank_remaining != 0) blank_remaining <= blank_remaining - 16'd1;
+      arm_phase <= grid_phase == PHASE_LEGAL;
+
+      if (arm) begin
+        trig_next       <= pulse_trig_width != 0;
+        blank_next      <= pulse_blank_width != 0;
+        trig_remaining  <= (pulse_trig_width != 0) ? pulse_trig_width - 16'd1 : '0;
+        blank_remaining <= (pulse_blank_width != 0) ? pulse_blank_width - 16'd1 : '0;
+      end else begin
+        trig_next       <= trig_remaining != 0;
+        blank_next      <= blank_remaining != 0;
+        if (trig_remaining != 0)  trig_remaining  <= trig_remaining - 16'd1;
+        if (blank_remaining != 0) blank_remaining <= blank_remaining - 16'd1;
+      end
     end
 
   // The pin flops sit in the I/O cells, so their delay from proc_clk does
