@@ -283,3 +283,19 @@ register read, and runs the encoder testbench against
 The last run gave 55 passed, 0 failed. With the shadow registers planted
 back on ``proc_rst`` in a copy of the RTL, the five checks of
 ``timer_keep_config`` after its reset failed.
+
+``tests/timer/equiv.sh`` proves with SBY that the timer and
+``tests/timer/equiv/pulse_timer_reference.sv``, the RTL from before the pins
+were fed from flops, give the same value on every output in every cycle. The
+register accesses, both resets and the encoder input are free in every
+cycle, and both resets are asserted in the first. The proof is unbounded, by
+k-induction at depth 6 (smtbmc with z3, which closes from depth 3), and
+holds because the miter also asserts that the two timers' state agrees, that
+the prepared state differs only in cycles 157 and 158, and that the revised
+counters hold the reference counters' next values. It takes about 5 seconds.
+
+The proof failed on copies of the timer in which the look-ahead read
+``snapshot_legal`` instead of the checks, the prepare step ran in cycle 155,
+the trigger was a cycle short, the blanking pin took the trigger width, or
+the phase flag came a cycle late. The unit tests above failed on each of
+these copies as well.
