@@ -247,9 +247,8 @@ Verification
   with a bad FCS at the restart, and the host model drops such frames.
 * The gate-level run of the signal chain (`make gate-sim`) runs the `gate`
   scenario only, with no timing and two-state values, and takes about an
-  hour. It ran on the release RTL with the testbench models of that commit,
-  before the PLL and PHY model changes of the rates build, and the reset
-  guard is not built on the netlist. The DP16KD model follows Yosys's own
+  hour. It ran on the release RTL, not on the pulse timer change after it,
+  and the reset guard is not built on the netlist. The DP16KD model follows Yosys's own
   mapping and has not been compared with a vendor model.
 * A host reboot of the factory image through a failed or absent update is
   checked only under the emulated configuration engine of `flash_update`,

@@ -36,9 +36,11 @@ ran with their models.
 
 The crossing latency (10 samples on every channel) and the SRAM traffic
 (1,024 reads, 1,024 writes, one turn) are those of the earlier runs below.
-The testbench models of this run are those of 17d7226; the PLL and PHY
-model changes merged after it (runs/testbench_speed.md) were not run on
-the netlist, nor is the reset guard.
+The testbench models of this run are those of 17d7226. A second run on
+commit b2a58eb, the same RTL with the PLL and PHY model changes of the
+rates build (runs/testbench_speed.md), from 14:35 to 15:34 UTC, gave the
+same lines with the chain run at 2,327 s, 7 passed, 0 failed. The reset
+guard is not built on the netlist in either.
 
 ## Signal chain on the netlist
 
