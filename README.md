@@ -84,17 +84,22 @@ inputs changes, so a kept `build/` folder is reused across checkouts.
 ## Status
 
 Figures come from the runs recorded in `runs/`, and each record names the
-commit it was made from. The release RTL is that of commit 17d7226, on
-which the eighteenth place and route, the I/O budgets, the bitstreams, the
-gate-level run, the line coverage with the full top-level list and the
-1,840-gate rate runs were made. Against the landed RTL of the last status
-(a41f6b1) it multiplies in the clutter MACs inside the MULT18X18D, registers
-HB5's line enables a cycle early, lets the frame FIFOs' write strobes only
-select precomputed counts, and feeds each ADC reset synchronizer from a
-ctrl_clk flop. The commits after it change tests, models, flow scripts,
-records and documents only. The last clean-checkout run of `.ci/run` (empty
-HOME) was on commit e1f0f26: 23 passed, 0 failed, the four active planted
-faults each caught, in 11 min 35 s on a machine shared with other runs.
+commit it was made from. The RTL of main is that of commit 1224363. The
+release runs of this round (line coverage with the full top-level list,
+the gate-level run and the 1,840-gate rate runs) and the eighteenth place
+and route were made on commit 17d7226. Against the landed RTL of the last
+status (a41f6b1) that commit multiplies in the clutter MACs inside the
+MULT18X18D, registers HB5's line enables a cycle early, lets the frame
+FIFOs' write strobes only select precomputed counts, and feeds each ADC
+reset synchronizer from a ctrl_clk flop. Commit 1224363 then changes only
+the pulse timer, whose trigger and blanking pins are fed from flops set a
+cycle ahead; a k-induction proof in CI shows its every output equal to the
+17d7226 timer's in every cycle, and the nineteenth place and route, the
+I/O budgets and the bitstreams are on it. The commits after 1224363 change
+tests, records and documents only. The last clean-checkout run of
+`.ci/run` (empty HOME) was on commit b17dfc5, whose RTL and tests are
+those of main: 24 passed, 0 failed, the four active planted faults each
+caught, in 13 min 8 s on a machine shared with other runs.
 
 ### Met
 
@@ -108,18 +113,18 @@ faults each caught, in 11 min 35 s on a machine shared with other runs.
 | Loss flag within 100 us | flagged within 2.2 us in the control-plane testbench; alarm on the wire within about 16.3 us by the budget | tests/ctrl, doc/specification.rst |
 | Every port has a pin and I/O standard | 151 pins, checked against the device database | `tests/pins/run.sh` |
 | Both Murphi models | no error, 4 min 41 s | `make model`, runs/murphi.md |
-| Every clock met on the committed seed and on one of three others, all four reported | release RTL (eighteenth run): seeds 2 (committed, 102.41 MHz) and 3 (101.97 MHz) pass every check; seed 1 misses proc_clk at 86.41 MHz and seed 4 eth_tx_clk at 123.99 of 125 MHz; all four route | `make pnr-seeds`, runs/pnr/18_release_rtl.md |
-| Hold on the routed design | no negative slack on any of the four seeds of the eighteenth run, worst 0.317 ns (global clock skew is not modelled by nextpnr) | `timing_paths.py --hold`, runs/pnr/18_release_rtl.md |
-| Every clock crossing listed and within its routed-delay bound | 22 of 22 clock pairs on all four seeds of the eighteenth run | `scripts/check_crossings.py`, runs/pnr/18_release_rtl.md |
-| proc_clk gate enable changes only while CLKOP is low (clock plan) | with the gate flops' region beside the DCCA, at least 1.462 ns before the rising edge on all four seeds of the eighteenth run | `timing_paths.py --hold`, runs/pnr/18_release_rtl.md |
-| Each external interface has a timing budget, its assumed figures marked | 32 margins over 179 port timings on seed 2 of the eighteenth run, none negative, worst the RGMII receive setup at 0.090 ns | `make io-timing`, doc/io_timing.rst, runs/pnr/18_release_rtl.md |
-| Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 2 of the eighteenth run, flash image checked with 0 errors | `make bitstream`, runs/pnr/18_release_rtl.md |
-| Resources | 39,846 TRELLIS_COMB and 39,257 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL (eighteenth run) | runs/pnr/18_release_rtl.md |
-| Top-level testbench bit-exact against the model, with the review cases | on the release RTL every case of the CI and full lists passes: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, 14 passed, 0 failed, in the coverage run | `make coverage`, runs/release/coverage.md |
-| A CI run of about twenty minutes | 11 min 35 s on commit e1f0f26 | `.ci/run` |
+| Every clock met on the committed seed and on one of three others, all four reported | RTL of main (nineteenth run): seeds 2 (committed, 102.99 MHz) and 4 (103.92 MHz) pass every check; seeds 1 and 3 miss proc_clk at 88.07 and 95.17 MHz; all four route. Release RTL (eighteenth run): seeds 2 and 3 pass every check | `make pnr-seeds`, runs/pnr/19_trigger_lookahead.md, runs/pnr/18_release_rtl.md |
+| Hold on the routed design | no negative slack on any seed of the eighteenth and nineteenth runs, worst 0.317 ns (global clock skew is not modelled by nextpnr) | `timing_paths.py --hold`, runs/pnr/19_trigger_lookahead.md |
+| Every clock crossing listed and within its routed-delay bound | 22 of 22 clock pairs on all four seeds of the eighteenth and nineteenth runs | `scripts/check_crossings.py`, runs/pnr/19_trigger_lookahead.md |
+| proc_clk gate enable changes only while CLKOP is low (clock plan) | with the gate flops' region beside the DCCA, at least 1.250 ns before the rising edge on all four seeds of the nineteenth run | `timing_paths.py --hold`, runs/pnr/19_trigger_lookahead.md |
+| Each external interface has a timing budget, its assumed figures marked | 32 margins over 179 port timings on seed 2 of the nineteenth run (and of the eighteenth), none negative, worst the RGMII receive setup at 0.090 ns | `make io-timing`, doc/io_timing.rst, runs/pnr/19_trigger_lookahead.md |
+| Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 2 of the nineteenth run, flash image checked with 0 errors | `make bitstream`, runs/pnr/19_trigger_lookahead.md |
+| Resources | 39,870 TRELLIS_COMB and 39,260 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL (nineteenth run) | runs/pnr/19_trigger_lookahead.md |
+| Top-level testbench bit-exact against the model, with the review cases | on the release RTL (17d7226) every case of the CI and full lists passes: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, 14 passed, 0 failed, in the coverage run | `make coverage`, runs/release/coverage.md |
+| A CI run of about twenty minutes | 13 min 8 s on commit b17dfc5, 11 min 35 s on e1f0f26 | `.ci/run` |
 | Planted faults caught | 4 of 4 active rows (F003 equivalent) | `tests/faults.tsv`, the faults check |
-| Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the netlist of the release RTL, every frame equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim`, runs/release/gate_sim.md |
-| 90 % line coverage per unit from the full list | 96.0 % of rtl/ and every unit at least 90.4 % (corner) from the 14 cases on the release RTL | `make coverage`, runs/release/coverage.md |
+| Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the netlist of the release RTL (17d7226), every frame equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim`, runs/release/gate_sim.md |
+| 90 % line coverage per unit from the full list | 96.0 % of rtl/ and every unit at least 90.4 % (corner) from the 14 cases on the release RTL (17d7226) | `make coverage`, runs/release/coverage.md |
 
 ### Open
 
@@ -137,25 +142,27 @@ reason.
 
 Timing and implementation
 
-* Closure still depends on placement. On the release RTL (eighteenth run)
-  seeds 2 (committed) and 3 pass every check, but seed 1 misses proc_clk
-  by 1.157 ns on the trigger output: the pulse timer's `decide` flop was
-  placed across the die from the trig_out pin register, and the
-  combinational `trig_next` crosses it in one cycle. Registering
-  `trig_next` and `blank_next` a cycle ahead, as HB5's enables are, would
-  remove it; that change came too late for the release runs. Seed 4
-  misses eth_tx_clk by 0.06 ns on an eight-LUT path of the transmitter's
-  flush logic, and meets proc_clk by only 0.024 ns. The three paths of the
+* Closure still depends on placement. On main's RTL (nineteenth run)
+  seeds 2 (committed) and 4 pass every check, while seed 1 misses proc_clk
+  by 0.939 ns on the framer's time-series write port (its gate count
+  compare runs combinationally through `ts_fifo_data` to the queue's commit
+  enable) and seed 3 by 0.091 ns on the corner turn's synchronized fault
+  fanning out into the capture_valid logic. Both were near-critical in the
+  seventeenth run too, and registering them is the next step. The
+  trigger pin path, which cost seed 1 of the eighteenth run 1.157 ns, is
+  fed from flops since 1224363. Seed 4 of the eighteenth run missed
+  eth_tx_clk by 0.06 ns on an eight-LUT path of the transmitter's flush
+  logic, which met on every seed of the nineteenth. The three paths of the
   sixteenth run (HB5 enables, the time-series ready, the clutter MAC) are
-  no longer near-critical on any seed (runs/pnr/17_pipelined.md,
-  runs/pnr/18_release_rtl.md). Without the floorplan seeds 3 and 4 of the
-  landed RTL never finished routing, because the bypass map's 37 block
-  RAMs land among other dense logic and its 36-bit bank outputs cross the
-  die (runs/pnr/14_floorplan.md). A map that reduces each bank's output to
-  the looked-up bit beside the bank was tried out of context and not
-  landed: it cuts about 1,600 flip-flops of the map but brought the
-  clutter filter from 141.3 to 127.3 MHz against its 128 MHz target, and
-  no full run was made with it.
+  no longer near-critical on any seed (runs/pnr/17_pipelined.md to
+  runs/pnr/19_trigger_lookahead.md). Without the floorplan seeds 3 and 4
+  of the landed RTL never finished routing, because the bypass map's 37
+  block RAMs land among other dense logic and its 36-bit bank outputs cross
+  the die (runs/pnr/14_floorplan.md). A map that reduces each bank's output
+  to the looked-up bit beside the bank was tried out of context and not
+  landed: it cuts about 1,600 flip-flops of the map but brought the clutter
+  filter from 141.3 to 127.3 MHz against its 128 MHz target, and no full
+  run was made with it.
 * The floorplan holds only multipliers and block RAMs to their regions, and
   the logic follows by connectivity. nextpnr's static
   placer solves without regions, and with every cell held its legaliser
@@ -169,14 +176,14 @@ Timing and implementation
   gate_open's clock is still fabric-routed (about 2 ns with the region).
 * Hold is checked with nextpnr's own minimum delays, but nextpnr gives every
   global clock pin a delay of 0, so the worst hold slack (0.317 ns on the
-  eighteenth run) is only the margin left for real global skew, which no
+  eighteenth and nineteenth runs) is only the margin left for real global skew, which no
   device figure here bounds.
 * proc_rst and proc_cfg_rst are distributed on primary clock nets, which
   nextpnr also models with no delay. Their release reaches every flop with
   the net's real insertion delay, which is close to the clock's own but not
   analysed.
 * The RGMII receive budget holds with 0.090 ns of setup and 0.098 ns of
-  hold margin on seed 2 of the eighteenth run, from a fixed DELAYG of 102
+  hold margin on seed 2 of the eighteenth and nineteenth runs, from a fixed DELAYG of 102
   taps on each receive line (doc/io_timing.rst). The margins rest on the
   assumed 2.0 to 3.0 ns clock insertion and a tap step of 0.025 ns within
   12 %; neither is in the timing database, and at 102 taps the window holds
