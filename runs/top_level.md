@@ -1,5 +1,36 @@
 # Top-level testbench on the landed RTL
 
+## Main's RTL with the trigger look-ahead
+
+`make top-full` (`tests/top/run.sh full`) ran on commit 3122e1e, whose RTL
+is that of 1224363 (the release RTL 17d7226 with the pulse timer's
+look-ahead pins), from a fresh clone with `TOP_JOBS=6`, from 15:51 to
+16:48 UTC beside the two rate runs (load 2 to 8 on 15 cores). Every case
+of the CI and full lists and every small check passed:
+
+| Case | Result | Time |
+|---|---|---|
+| ci | PASS | 174 s |
+| basic | PASS | 1,579 s |
+| link | PASS | 725 s |
+| registers | PASS | 777 s |
+| slip | PASS | 1,429 s |
+| stop | PASS | 972 s |
+| pause | PASS | 709 s |
+| cut | PASS | 2,269 s |
+| resets | PASS | 1,749 s |
+| span | PASS | 1,586 s |
+| seams | PASS | 1,819 s |
+| window | PASS | 609 s |
+| flash_update | PASS | 223 s |
+| gate | PASS | 153 s |
+
+The nine SRAM pin checks (three of them failing as they must) and the
+four-state smoke test passed as well, `24 passed, 0 failed`. On 17d7226
+the same 14 cases passed in the coverage build (runs/release/coverage.md).
+
+## Landed RTL of 9704be1
+
 `tests/top/run.sh full` cases, each built and run alone with the commands
 of that script, side by side on one machine. The RTL of every run is commit
 9704be1's (the landed RTL). The testbench is that of commit db0e605, except
