@@ -1,4 +1,4 @@
-# Top-level testbench on the landed RTL
+# Top-level testbench runs
 
 ## Main's RTL with the trigger look-ahead
 
