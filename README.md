@@ -120,7 +120,7 @@ caught, in 13 min 8 s on a machine shared with other runs.
 | Each external interface has a timing budget, its assumed figures marked | 32 margins over 179 port timings on seed 2 of the nineteenth run (and of the eighteenth), none negative, worst the RGMII receive setup at 0.090 ns | `make io-timing`, doc/io_timing.rst, runs/pnr/19_trigger_lookahead.md |
 | Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 2 of the nineteenth run, flash image checked with 0 errors | `make bitstream`, runs/pnr/19_trigger_lookahead.md |
 | Resources | 39,870 TRELLIS_COMB and 39,260 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL (nineteenth run) | runs/pnr/19_trigger_lookahead.md |
-| Top-level testbench bit-exact against the model, with the review cases | on the release RTL (17d7226) every case of the CI and full lists passes: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, 14 passed, 0 failed, in the coverage run | `make coverage`, runs/release/coverage.md |
+| Top-level testbench bit-exact against the model, with the review cases | on main's RTL (1224363) every case of the CI and full lists passes: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, with the SRAM pin and four-state checks, 24 passed, 0 failed; the same 14 cases passed on 17d7226 in the coverage build | `make top-full`, runs/top_level.md, runs/release/coverage.md |
 | A CI run of about twenty minutes | 13 min 8 s on commit b17dfc5, 11 min 35 s on e1f0f26 | `.ci/run` |
 | Planted faults caught | 4 of 4 active rows (F003 equivalent) | `tests/faults.tsv`, the faults check |
 | Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the netlist of the release RTL (17d7226), every frame equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim`, runs/release/gate_sim.md |
@@ -219,10 +219,7 @@ Timing and implementation
 
 Verification
 
-* The top-level cases of the release RTL ran once, in the coverage build
-  (runs/release/coverage.md), not in the plain build of `make top-full`.
-  The two differ only in the line counters and in how a failed case ends.
-  The `resets` case checks each test reset once and does not write a bit
+* The `resets` case checks each test reset once and does not write a bit
   again while its pulse runs, because a link round trip is longer than the
   1.3 us pulse.
 * The 1,840-gate cases (`make rates`: `rates` and `seams_full`) simulate
