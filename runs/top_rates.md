@@ -14,12 +14,61 @@ corner turn and the clutter filter, the time each SRAM bank spent free,
 filling, full and draining, the frames and wire bytes of each frame class
 and the loss counters. `rates` has clutter on every gate, so the
 regression filter runs at its highest orders; `seams_full` puts the
-radials over rows 359, 0 and 1 with the seam bins clean (R8). Both run with
-equal ADC timing. A run covers 1.35 s: about 3 ms of bring-up, three dwells
-of 393 ms and the drain of the last one.
+radials over rows 359, 0 and 1 with the seam bins clean (R8). Both run in
+the rates build (runs/testbench_speed.md): equal ADC timing, fixed clock
+periods, the SRAM model without its traces, and DELAYF cells at tap 0
+passing their input straight through. A run covers about 1.3 s: 3 ms of
+bring-up, three dwells of 393 ms and the drain of the last one.
 
-## Runs
+## Full-size runs on the release RTL
 
+`make rates` ran on commit 220aad0 (the release RTL of 17d7226 with the
+rates build merged) from a fresh clone. The build took 53 s, and both cases
+started at 13:41 UTC side by side, beside the other release runs (load 2
+to 18 on 15 cores). Both passed:
+
+    PASS rates (12010 s)
+    PASS seams_full (11660 s)
+    2 passed, 0 failed
+
+The simulations made 113.6 and 114.2 us of simulated time per CPU second,
+against 34 to 46 us/s for the runs below, and each chain model then took
+about five minutes.
+
+| Figure | `rates` | `seams_full` |
+|---|---|---|
+| Gates into the corner turn | 706,560, 598.7 kgates/s per channel from 1.320 to 1,181.396 ms | 706,560, 598.7 kgates/s per channel |
+| Gates filtered and estimated | 5,520 and 5,520 | 5,520 and 5,520 |
+| SRAM bank 0: free, filling, full, draining | 269.3, 786.7 (2 dwells), 0.0, 251.9 ms | 305.2, 786.7, 0.0, 180.0 ms |
+| SRAM bank 1: free, filling, full, draining | 788.6, 393.4 (1 dwell), 0.0, 125.9 ms | 788.5, 393.4, 0.0, 90.0 ms |
+| Both banks busy, dwells dropped, write queue full | 251.8 ms, 0, 0 | 180.0 ms, 0, 0 |
+| Time-series frames, wire rate | 4,608, 41.32 Mb/s (4.13 % of the link) | 4,608, 42.49 Mb/s (4.25 %) |
+| Moments frames | 87 of 3 radials, 0.59 Mb/s | 87, 0.60 Mb/s |
+| Register replies | 14,067 frames, 7.23 Mb/s | 13,680, 7.23 Mb/s |
+| Alarms, bad FCS | 0, 0 | 0, 0 |
+| Link occupancy | 4.91 % over 1,307.8 ms | 5.03 % over 1,271.8 ms |
+| Loss counters at the last poll (DROPS, FLAGS, TS_DROPPED, MOM_LOST, OVERRUNS, LATE_COUNT, TX_FAILED) | all 0 | all 0 |
+| Register reads during the run, slowest | 14,014, 14.6 us | 13,629, 14.6 us |
+| Frames equal to the chain model | 87 of 87 moments, 4,608 of 4,608 time series | 87 of 87, 4,608 of 4,608 |
+| SRAM reads, writes, bus turns | 1,413,120, 1,413,120, 19,263 | 1,413,120, 1,413,120, 19,201 |
+| Transfers taken in reset | 0 | 0 |
+
+Both channels took their gates at the 600 kHz gate rate from the first
+pulse to the last, and no dwell was dropped or cut: a bank was never full
+while the other still drained, because a dwell drains in 90 to 126 ms and
+fills in 393 ms. The drain is slower in `rates` because every gate has
+clutter and the regression filter runs at its highest orders; it still
+leaves 267 ms of the 393 ms fill free. The time series take about 42 Mb/s
+and the register traffic 7 Mb/s, about 5 % of the link in all, and no
+frame was dropped or failed. The radials of `seams_full` cover rows 359,
+0 and 1 of the bypass map with the seam bins clean, and their moments
+match the model, so the radial seam of R8 at full size is covered.
+
+## Earlier runs
+
+Both cases were also started on commit a9150b0 at 12:13 UTC on the testbench
+before the rates build and stopped at 12:23, once an 8 ms window showed 38
+to 47 us/s, which would have needed until about 21:00.
 The runs were started on a machine shared with other jobs (load 20 to 37
 on 15 cores). All three were stopped at 11:19:06, 2 h 51 min to 3 h 32 min
 into them, to free the machine for a clean-checkout CI run, before any had
@@ -51,9 +100,11 @@ eight to nine hours.
 
 ## Not checked
 
-No full-size run has ended, so nothing here shows the sustained gate rate at the
-outputs, the SRAM bank states, the Ethernet occupancy or the absence of
-dropped frames at full size; only the input side (pulses at the configured
-PRT) is seen. The runs use equal ADC timing, so the capture path at full
-size is not run with board skews, and neither run has a clock fault, a
-domain reset or a second register client.
+The rates build has no drifting clocks and no board skews, the SRAM
+command timing is checked at the FPGA's pins only (the zbt checks cover it
+at the SRAM), and the receive clock shares its edges with the transmit
+clock, so neither case has an asynchronous Ethernet receive clock. Neither
+run has a clock fault, a domain reset or a second register client. The
+runs were made on the release RTL of 17d7226, not on the pulse timer change
+of 1224363, whose outputs a k-induction proof shows equal to those of
+17d7226 in every cycle.
