@@ -125,13 +125,13 @@ caught, in 13 min 8 s on a machine shared with other runs.
 | Planted faults caught | 4 of 4 active rows (F003 equivalent) | `tests/faults.tsv`, the faults check |
 | Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the netlist of the release RTL (17d7226), every frame equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim`, runs/release/gate_sim.md |
 | 90 % line coverage per unit from the full list | 96.0 % of rtl/ and every unit at least 90.4 % (corner) from the 14 cases on the release RTL (17d7226) | `make coverage`, runs/release/coverage.md |
+| Full-length rate runs (1,840-gate radials, three 128-pulse dwells, full-rate time series, moments, register traffic, every frame against the model) | `rates` and `seams_full` pass on the release RTL: 598.7 kgates/s per channel, no bank full, no dwell dropped, 0 frames lost, time series at 41.3 and 42.5 Mb/s, about 5 % of the link, 87 of 87 moments and 4,608 of 4,608 time-series frames equal to the model; 3 h 20 min and 3 h 14 min at 114 us/s | `make rates`, runs/top_rates.md |
 
 ### Open
 
 | Target | State |
 |---|---|
-| Full-length rate runs in Verilator | `make rates` ran on commits 62852f8 and f97b717 for about three hours each and was stopped unfinished; a run of 1.35 s takes eight to ten hours at 34 to 45 us/s (runs/top_rates.md, runs/testbench_speed.md). `seams_full` has never completed |
-| `make release` from a clean checkout of the final commit | not run |
+| `make release` from a clean checkout of the final commit | not run. Every release step ran on its own this round, on 17d7226 or on main's RTL as the rows above say; `flow/release.sh` now runs them side by side with one summary, about four hours by the times of these runs, and has only been tried with a stand-in `make` |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
 ## Known issues
@@ -222,14 +222,14 @@ Verification
 * The `resets` case checks each test reset once and does not write a bit
   again while its pulse runs, because a link round trip is longer than the
   1.3 us pulse.
-* The 1,840-gate cases (`make rates`: `rates` and `seams_full`) simulate
-  about 1.35 s at 34 to 44 us of simulated time per CPU second with equal
-  ADC timing, eight to ten hours each, against the three hours aimed at
-  (runs/testbench_speed.md, runs/top_rates.md). Every time slot costs 10
-  to 17 us, because Verilator evaluates the whole design's triggers several
-  times in each. Until they finish, the row seam at gate 1,839 and the
-  radial seam from row 359 to row 0 are covered only by the clutter unit
-  testbench, and the short `seams` case covers a word seam inside one row.
+* The 1,840-gate cases run in the rates build (runs/testbench_speed.md),
+  which makes them 2.6 to 3 times faster: fixed clock periods with no
+  drift, equal ADC timing, the SRAM model without its traces (the zbt
+  checks cover the SRAM pins), DELAYF cells at tap 0 passing their input
+  straight through, and receive and transmit clocks with common edges. So
+  neither case has drifting clocks, board skews or an asynchronous
+  receive clock, nor a clock fault, a domain reset or a second register
+  client. They ran on 17d7226, not on the pulse timer change after it.
 * First-cycle transfers at the top level are an RGMII frame from the first
   eth_rx_clk cycle (the power-up ARP, and a read after the eth_tx and eth_rx
   resets) and the ADC samples, which the models send every cycle. The
@@ -240,10 +240,9 @@ Verification
   own. In the rates build the transmit clock is exactly 8 ns as well and
   the two share their edges, so neither rates case has an asynchronous
   receive clock.
-* The CI case and the 1,840-gate cases run with equal ADC timing (one
-  board delay for every lane, data clock and DCO, no jitter), because the
-  board skews cost the simulator about 50 of the 70 time slots of an ADC
-  period. In CI the board skews and jitter are exercised only by the
+* The CI case runs with equal ADC timing (one board delay for every lane,
+  data clock and DCO, no jitter), because the board skews cost the
+  simulator about 50 of the 70 time slots of an ADC period. In CI the board skews and jitter are exercised only by the
   capture unit's testbench; the top-level cases with them are in
   `make top-full`.
 * A proc-domain restart flushes the time-series queue and cuts the frame
