@@ -87,7 +87,8 @@ Figures come from the runs recorded in `runs/`, and each record names the
 commit it was made from. The RTL of main is that of commit 1224363. The
 release runs of this round (line coverage with the full top-level list,
 the gate-level run and the 1,840-gate rate runs) and the eighteenth place
-and route were made on commit 17d7226. Against the landed RTL of the last
+and route were made on the RTL of commit 17d7226, and the full top-level
+list in its plain build on that of 1224363 as well. Against the landed RTL of the last
 status (a41f6b1) that commit multiplies in the clutter MACs inside the
 MULT18X18D, registers HB5's line enables a cycle early, lets the frame
 FIFOs' write strobes only select precomputed counts, and feeds each ADC
@@ -96,7 +97,7 @@ the pulse timer, whose trigger and blanking pins are fed from flops set a
 cycle ahead; a k-induction proof in CI shows its every output equal to the
 17d7226 timer's in every cycle, and the nineteenth place and route, the
 I/O budgets and the bitstreams are on it. The commits after 1224363 change
-tests, records and documents only. The last clean-checkout run of
+tests, flow scripts, records and documents only. The last clean-checkout run of
 `.ci/run` (empty HOME) was on commit b17dfc5, whose RTL and tests are
 those of main: 24 passed, 0 failed, the four active planted faults each
 caught, in 13 min 8 s on a machine shared with other runs.
