@@ -98,9 +98,10 @@ cycle ahead; a k-induction proof in CI shows its every output equal to the
 17d7226 timer's in every cycle, and the nineteenth place and route, the
 I/O budgets and the bitstreams are on it. The commits after 1224363 change
 tests, flow scripts, records and documents only. The last clean-checkout run of
-`.ci/run` (empty HOME) was on commit b17dfc5, whose RTL and tests are
-those of main: 24 passed, 0 failed, the four active planted faults each
-caught, in 13 min 8 s on a machine shared with other runs.
+`.ci/run` (empty HOME) was on commit 3b29d64: 24 passed, 0 failed, the
+four active planted faults each caught, in 8 min 42 s (13 min 8 s on
+b17dfc5 while other runs shared the machine). Later commits change this
+README only.
 
 ### Met
 
@@ -122,7 +123,7 @@ caught, in 13 min 8 s on a machine shared with other runs.
 | Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 2 of the nineteenth run, flash image checked with 0 errors | `make bitstream`, runs/pnr/19_trigger_lookahead.md |
 | Resources | 39,870 TRELLIS_COMB and 39,260 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL (nineteenth run) | runs/pnr/19_trigger_lookahead.md |
 | Top-level testbench bit-exact against the model, with the review cases | on main's RTL (1224363) every case of the CI and full lists passes: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, with the SRAM pin and four-state checks, 24 passed, 0 failed; the same 14 cases passed on 17d7226 in the coverage build | `make top-full`, runs/top_level.md, runs/release/coverage.md |
-| A CI run of about twenty minutes | 13 min 8 s on commit b17dfc5, 11 min 35 s on e1f0f26 | `.ci/run` |
+| A CI run of about twenty minutes | 8 min 42 s on commit 3b29d64, 13 min 8 s on b17dfc5 | `.ci/run` |
 | Planted faults caught | 4 of 4 active rows (F003 equivalent) | `tests/faults.tsv`, the faults check |
 | Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the netlist of the release RTL (17d7226), every frame equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim`, runs/release/gate_sim.md |
 | 90 % line coverage per unit from the full list | 96.0 % of rtl/ and every unit at least 90.4 % (corner) from the 14 cases on the release RTL (17d7226) | `make coverage`, runs/release/coverage.md |
