@@ -10,7 +10,7 @@ set -uo pipefail
 list=${1:-tests/checks.txt}
 misses=tests/known_misses.txt
 jobs=${JOBS:-8}
-logs=build/checks
+logs=${CHECKS_LOGS:-build/checks}
 rm -rf "$logs"
 mkdir -p "$logs"
 
@@ -54,23 +54,32 @@ passed=0 failed=0 known=0
 for name in "${names[@]}"; do
   expected_miss=0
   [[ " $(cut -d'|' -f1 "$misses" 2>/dev/null | xargs) " == *" $name "* ]] && expected_miss=1
-  if [[ ! -f "$logs/$name.status" ]]; then
-    status=255 seconds=0
+  # A status that is missing, empty or not two numbers (a full disk, a
+  # killed job) is a failure, never a pass.
+  status=255 seconds=0 note=""
+  if [[ -f "$logs/$name.status" ]] &&
+     [[ "$(cat "$logs/$name.status")" =~ ^([0-9]+)\ ([0-9]+)$ ]]; then
+    status=${BASH_REMATCH[1]} seconds=${BASH_REMATCH[2]}
   else
-    read -r status seconds < "$logs/$name.status"
+    note="no readable exit status"
+  fi
+  # A check that exits 0 while its own tally counts failures fails too.
+  tally=$(grep -E '[0-9]+ passed, [0-9]+ failed' "$logs/$name.log" 2>/dev/null | tail -1)
+  if (( status == 0 )) && [[ "$tally" =~ ([0-9]+)\ failed ]] && (( BASH_REMATCH[1] > 0 )); then
+    status=254 note="exit 0 but its tally says: $tally"
   fi
 
   if (( status == 0 && expected_miss == 0 )); then
-    printf 'PASS        %-16s %5ds  %s\n' "$name" "$seconds" "$(grep -E '[0-9]+ passed, [0-9]+ failed' "$logs/$name.log" | tail -1)"
+    printf 'PASS        %-16s %5ds  %s\n' "$name" "$seconds" "$tally"
     passed=$((passed + 1))
   elif (( status != 0 && expected_miss == 1 )); then
-    printf 'KNOWN MISS  %-16s %5ds  %s\n' "$name" "$seconds" "$(grep -E '[0-9]+ passed, [0-9]+ failed' "$logs/$name.log" | tail -1)"
+    printf 'KNOWN MISS  %-16s %5ds  %s\n' "$name" "$seconds" "$tally"
     known=$((known + 1))
   elif (( status == 0 )); then
     printf 'FAIL        %-16s %5ds  listed as a known miss but passes, update the list\n' "$name" "$seconds"
     failed=$((failed + 1))
   else
-    printf 'FAIL        %-16s %5ds  exit %d\n' "$name" "$seconds" "$status"
+    printf 'FAIL        %-16s %5ds  exit %d %s\n' "$name" "$seconds" "$status" "$note"
     tail -n 25 "$logs/$name.log" | sed 's/^/    /'
     failed=$((failed + 1))
   fi

@@ -57,7 +57,10 @@ checks), the pin check (with whole-design synthesis and
 `nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381), and the
 planted-fault run, which requires each fault of `tests/faults.tsv` to make
 its named check fail. A check listed in `tests/known_misses.txt` counts as
-a known miss while it fails and stops the run once it passes.
+a known miss while it fails and stops the run once it passes. A check
+whose exit status cannot be read (a full disk, a killed job), or that exits
+0 while its own tally counts failures, fails; the `harness` check tries
+both on stand-in checks.
 
 Other targets, run outside CI:
 
