@@ -9,17 +9,210 @@ the clock plan.
 Ports
 -----
 
-Every top-level port, with its pin, bank, standard and clock, is listed in
-the pinout document, which the pin check compares with the constraint file
-and the device database.
+The pinout document gives the pin, bank, I/O standard and termination of
+every top-level port, and the pin check holds it to the constraint file and
+the device database. The table below gives the direction of each group, the
+clock it is timed to and what it does in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 52
+
+   * - Ports
+     - Dir
+     - Clock
+     - Behaviour
+   * - ``adc_h_dco``, ``adc_v_dco``, ``adc_b_dco``
+     - in
+     - own, 96 MHz
+     - Data clock of each ADC. It clocks that ADC's capture and a presence
+       divider that no reset stops.
+   * - ``adc_h_data[6:0]``, ``adc_v_data[6:0]``, ``adc_b_data[6:0]``
+     - in
+     - adc_x_clk, both edges
+     - Two bits of the 14-bit sample per lane and DCO period, paired and
+       ordered as the ADC registers set them.
+   * - ``trig_out``, ``blank_out``
+     - out
+     - proc_clk
+     - High from the trigger cycle for TRIG_WIDTH and BLANK_WIDTH cycles.
+       Low at power-up, while proc_rst is asserted and for a width of 0.
+   * - ``adc_sclk``, ``adc_sdio``, ``adc_cs_n[2:0]``
+     - out, inout, out
+     - ctrl_clk
+     - Three-wire SPI at 6 MHz in 24-bit frames. Between frames SCLK is
+       low, every chip select high and SDIO released. ``adc_cs_n[0]``
+       selects H, ``[1]`` V and ``[2]`` B.
+   * - ``adc_pdn``
+     - out
+     - ctrl_clk
+     - ADC ``CONTROL`` bit 0, low after ctrl_rst.
+   * - ``ssi_clk``, ``ssi_data``
+     - out, in
+     - ctrl_clk
+     - Encoder clock, high between frames. The data line passes a two-flop
+       synchronizer.
+   * - ``reboot_n``
+     - out
+     - ctrl_clk
+     - High, and low for 48 ctrl_clk cycles (1 us) to reconfigure the
+       device.
+   * - ``sram_clk``
+     - out
+     - PLL_PROC CLKOS
+     - 96 MHz at 255 degrees after proc_clk, through an ODDRX1F. It is not
+       gated with proc_clk and runs whenever PLL_PROC runs.
+   * - ``sram_a[19:0]``, ``sram_ce_n``, ``sram_we_n``
+     - out
+     - proc_clk
+     - One command per cycle from registers in the I/O cells. They power
+       up at no operation (``sram_ce_n`` and ``sram_we_n`` high, address
+       0), and proc_rst returns them to it synchronously.
+   * - ``sram_dq[35:0]``
+     - inout
+     - proc_clk
+     - Driven two cycles after a write command, captured at the third
+       proc_clk edge after a read command, and released otherwise.
+   * - ``sram_bw_n[3:0]``, ``sram_adv_ld_n``, ``sram_cke_n``, ``sram_oe_n``,
+       ``sram_zz``
+     - out
+     - none
+     - Held low, because every access moves a whole word with no burst,
+       clock stop or sleep.
+   * - ``rgmii_txc``
+     - out
+     - eth_tx_clk
+     - 125 MHz through an ODDRX1F with its edges aligned to the data, so the
+       PHY adds the clock delay. It runs whenever PLL_ETH runs, in
+       eth_tx_rst too.
+   * - ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - out
+     - eth_tx_clk, both edges
+     - RGMII transmit. TX_CTL stays low while eth_tx_rst is asserted.
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - in
+     - eth_rx_clk, both edges
+     - RGMII receive. RXC is eth_rx_clk itself, and data and control pass
+       a DELAYG before their IDDRX1F.
+   * - ``phy_mdc``, ``phy_mdio``
+     - out, inout
+     - ctrl_clk
+     - Clause 22 management at 2.4 MHz. Between frames MDC is low and MDIO
+       released.
+   * - ``phy_rst_n``
+     - out
+     - ctrl_clk
+     - Low for 10 ms after ctrl_rst and after a ``PHY_CONTROL`` restart,
+       then high.
+   * - ``phy_int_n``
+     - in
+     - none
+     - Active low, read as ``MDIO`` bit 16 through a two-flop synchronizer.
+   * - ``osc_25m``, ``osc_48m``
+     - in
+     - own
+     - PLL_ETH reference and ctrl_clk.
+   * - ``flash_cs_n``, ``flash_mosi``, ``flash_miso``
+     - out, out, in
+     - ctrl_clk
+     - SPI mode 0 at 12 MHz, with the clock on MCLK through ``USRMCLK``.
+       Chip select is high between frames.
+   * - ``led[3:0]``
+     - out
+     - ctrl_clk
+     - ``LED`` register, low after ctrl_rst.
 
 Registers
 ---------
 
-The host reaches every register through the register link. Registers are 32
-bits at byte addresses that are multiples of four. The address map and the
-bus rules are in the specification's unit interfaces. A read of an address
-that no block decodes completes with the no-such-register status.
+The host reaches every register through the register link (see the frame
+formats). Registers are 32 bits wide at byte addresses that are multiples of
+four, and bits 1:0 of a request's address are ignored. One access runs at a
+time for the whole board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Block
+     - Clock
+   * - 0x0000
+     - system
+     - ctrl_clk
+   * - 0x0100
+     - Ethernet
+     - ctrl_clk
+   * - 0x0200
+     - flash controller
+     - ctrl_clk
+   * - 0x0300
+     - ADC
+     - ctrl_clk
+   * - 0x0400
+     - azimuth encoder
+     - ctrl_clk
+   * - 0x1000
+     - pulse timer
+     - proc_clk
+   * - 0x1100
+     - downconverters
+     - proc_clk
+   * - 0x1200
+     - burst fit and derotator
+     - proc_clk
+   * - 0x1300
+     - corner turn
+     - proc_clk
+   * - 0x1400
+     - clutter filter and bypass map
+     - proc_clk
+   * - 0x1500
+     - moment estimator
+     - proc_clk
+   * - 0x1600
+     - framer
+     - proc_clk
+
+Each block spans 256 bytes. Every access ends with one status, which the
+access reply carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Status
+     - Code
+     - Given when
+   * - done
+     - 0
+     - the access was carried out
+   * - domain down
+     - 1
+     - a proc_clk block is reached while proc_clk is gated or the proc
+       reset is requested (at once, nothing is done), or the proc domain
+       went down during the access (its outcome is unknown), or a block did
+       not answer within 48,000 ctrl_clk cycles (1 ms). A block that timed
+       out answers every later access with this status at once, until its
+       late answer arrives.
+   * - no register
+     - 2
+     - the address lies outside the blocks above, or on an unused offset of
+       the encoder block
+   * - refused
+     - 3
+     - a write that its block will not carry out, as the block's table
+       states. Nothing changes.
+
+Read data is zero with every status but done. In every block but the
+encoder an unlisted offset reads as zero and ignores writes, a write to a
+read-only register is ignored, and a read of a write-only register returns
+zero, all with status done. The encoder answers an unused offset with no
+register and a write to a read-only register with refused.
+
+A proc_clk block ignores its port while ``proc_rst`` is asserted (and
+``cfg_rst``, where the block has one), and serves an access in the first
+cycle after the release. An access to a proc_clk block takes about 12
+ctrl_clk cycles.
 
 .. include:: registers/system.rst
 .. include:: registers/eth.rst
