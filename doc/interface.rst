@@ -232,6 +232,59 @@ Frames
 
 .. include:: frames.rst
 
+Domain resets
+-------------
+
+Each clock domain has its own reset (clock plan). Only ``ctrl_rst`` is tied
+to configuration, and the others can be raised alone through ``TEST_RESET``
+or by the supervisor. This is what each one does at the ports and in the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Registers
+     - Frames and pins
+   * - ``ctrl_rst``, power-up only
+     - Every register returns to its reset value, the proc configuration
+       through ``cfg_rst`` and the clutter filter's tables at
+       configuration. ``BOOT_COUNT`` reads 0 until the flash controller has
+       advanced the count.
+     - Sessions, the alarm list and the receive, reply and alarm queues
+       start empty. The PHY is reset and set up again, and the supervisor
+       runs the power-up sequence with the proc and ADC domains held.
+   * - ``proc_rst`` alone, from a clock fault or ``TEST_RESET`` bit 0
+     - Blocks 0x1000 to 0x16FF answer domain down while the reset is
+       requested. Their counters and status bits return to zero and their
+       configuration is kept. The restart number goes up by one at the
+       release.
+     - Every frame in the moments and time-series queues is lost, and a
+       frame of theirs on the wire is cut. The radials in flight are
+       reported as alarm entries (reason 1 for a fault, 4 for a test reset).
+       ``trig_out`` and ``blank_out`` go low and the SRAM command pins go to
+       no operation. The pulse timer starts a dwell, if enabled and legal, at
+       the first tick after the release with the setting it holds.
+   * - ``adc_x_rst`` alone, ``TEST_RESET`` bits 1 to 3
+     - An alignment command running on that channel is aborted
+       (``ALIGN_STATUS`` bit 30, ``ALIGN_RESULT`` 0xFFFF). Tap positions,
+       pairings and bit order are kept.
+     - That channel gives no samples until its crossing is out of reset,
+       and then comes back at its fixed latency.
+   * - ``eth_tx_rst``, from a PLL_ETH lock loss or ``TEST_RESET`` bit 4
+     - ``TX_FRAMES`` and ``TX_FAILED`` return to 0, and the receive
+       counters with the eth_rx reset that follows.
+     - The frame on the wire is cut and all four transmit queues are
+       flushed, with the receive path. A register reply in the queue is
+       lost and the host repeats its request. An alarm frame in the queue
+       is lost and sent again at the next 1 ms repeat. Radials with a
+       committed moments frame are reported with reason 4 after the release.
+   * - ``eth_rx_rst`` alone, ``TEST_RESET`` bit 5
+     - ``RX_GOOD``, ``RX_BAD_FCS``, ``RX_PAUSE`` and ``RX_DROPPED`` return to
+       0.
+     - The frame being received and the receive queue are lost.
+
 Requests that meet
 ------------------
 
