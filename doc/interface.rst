@@ -304,14 +304,20 @@ detail.
        sequence number gets the stored reply and is not executed, and a
        repeat that arrives while its original runs is dropped. Any other
        out-of-window number gets a negative reply and executes nothing.
+       The engine takes the next request only once the last reply has left
+       the MAC, or after 1 ms. Frames received meanwhile wait in the receive
+       queue, and one that finds the queue full is dropped and counted in
+       ``RX_DROPPED``.
    * - Access to a domain that goes down
      - An access that finds its domain in reset or its clock stopped
        completes with domain-down status and is not executed. An access
        already in flight when the domain goes down also completes with
        domain-down status, and its outcome is unknown: it may or may not
-       have been applied. The host reads back or repeats it, which is safe
-       for every register because the indirect data ports carry their
-       absolute address (bypass map, flash data port).
+       have been applied. The host reads back or repeats it. A data port
+       that carries its own address (bypass map, clutter tables, flash
+       ``DATA``) can be repeated as it stands. ``FIR5_DATA`` and
+       ``PRT_DATA`` step their pointer on every access, so the host writes
+       ``FIR5_ADDR`` or ``PRT_ADDR`` again before it repeats them.
    * - Bypass map write against a lookup
      - A write takes effect in the second cycle after the register write.
        A lookup in the same cycle as a write to the same word is repeated
@@ -323,7 +329,9 @@ detail.
      - Writes go to shadow registers and take effect together at the next
        dwell boundary. A setting that breaks the legality rules is refused
        there, and triggers stop with a status bit set until a legal set is
-       written.
+       written. A write strobed after grid phase 154 of the tick that ends a
+       dwell misses that boundary and waits for the next. Writing 0 to the
+       enable lets the running dwell finish.
    * - Downconverter configuration
      - A new NCO frequency word takes effect in the next cycle without a
        phase jump. A write to the FIR5 coefficient set in use takes effect
@@ -339,10 +347,21 @@ detail.
        use a mix of both, so the host changes these settings between
        dwells.
    * - Flash controller
-     - One operation runs at a time. A request that arrives while an
-       operation, the start-up record read or an armed reboot is in
-       progress is refused with the busy code and executes nothing.
-       Program and erase of the protected ranges are refused at any time.
+     - One operation runs at a time. A ``COMMAND``, ``DATA`` or ``CONFIRM``
+       write that arrives while an operation, the start-up count and record
+       read or an armed reboot is in progress is refused with the busy code
+       and executes nothing. Program and erase of the protected ranges are
+       refused at any time. A ``DATA`` write holds the bus until the byte
+       is programmed, so a program that takes over 1 ms ends with domain
+       down, and the flash block answers domain down at once until the
+       program is done. The byte is programmed either way. A ``REBOOT``
+       write with the key is never refused. It arms the reboot, which waits
+       for the operation in progress and for its own reply to leave the
+       MAC. A ``CONFIRM_TIMEOUT`` written while the confirm timer runs is
+       compared with the elapsed seconds at the next whole second, so a
+       value at or below them reboots then. A ``CONFIRM`` accepted in the
+       cycle in which the timer expires, or in the cycle after, rewrites
+       the record as confirmed and the reboot still follows.
    * - SRAM banks
      - The writer and reader never own one bank at the same time. The
        writer takes only a free bank at the first pulse of a dwell; the
@@ -353,13 +372,43 @@ detail.
    * - Frame priority on the transmit pins
      - At each frame boundary the highest waiting kind goes first: alarm
        and status, register reply and ARP reply, moments, time series. A
-       frame in flight is never cut.
+       frame in flight is never cut. The choice is registered one
+       eth_tx_clk cycle before the frame starts, so a frame committed to a
+       higher queue in that cycle goes out after it.
+   * - Alarm acknowledge against a new alarm
+     - Every write to the system ``STATUS`` register acknowledges. When the
+       alarm framer is next idle, the list loses the entries of the last
+       alarm frame built, the lost count returns to 0 and the 1 ms repeats
+       stop for the status bits then set. Entries pushed after that frame
+       stay listed. An acknowledge that arrives while a frame is being
+       built removes the entries of that frame.
+   * - Host write against a hardware update of one register
+     - In the sticky bits of system ``STATUS``, ``ROTATOR_STATUS``, the
+       timer ``STATUS``, the encoder ``STATUS`` and ``MOM_STATUS``, a bit set
+       by hardware in the cycle of a write of 1 stays set. In the corner
+       turn the write wins: an event in the cycle of a write that clears
+       ``DROPS``, ``RADIALS_IN``, ``RADIALS_OUT`` or an ``ERRORS`` bit is
+       lost.
+   * - ADC SPI and lane alignment
+     - A host command that finds the SPI master or the alignment port busy,
+       or the restart's lane check running, is refused. The lane check
+       waits for a host command already running before it takes over.
+   * - PHY management
+     - A ``MDIO`` write while ``MDIO`` reads busy, and a ``PHY_CONTROL``
+       restart written then, are ignored with status done. The host polls
+       bit 31 first.
    * - ``TEST_RESET`` write
      - A 1 starts one pulse of 64 ctrl_clk cycles of that domain's reset. A
        1 written to a bit whose pulse is running is ignored, and a 0 does
        nothing. The eth_tx and eth_rx pulses start only once the reply to
        the write has left the MAC, so the write is always answered. Requests
        that arrive during an eth pulse are lost and repeated by the host.
+       A proc pulse cuts a proc access in flight as a fault does (domain
+       down, outcome unknown). The proc and ADC pulses act only while the
+       supervisor is in its run state. An ADC pulse still running when a
+       restart releases the ADC resets keeps that ADC in reset, and the
+       lane check then waits for it until a data clock or the PLL lock is
+       lost (``SUPERVISION`` reads state 2).
    * - Frame FIFO commit and discard in one cycle
      - The discard wins. The words written since the last commit, including
        one written in that cycle, are dropped and the commit is ignored. A
@@ -381,7 +430,9 @@ detail.
        the transmitter to stop taking moments frames. It is counted in
        MOM_LOST and sets MOM_STATUS bit 0, and its radial is reported only
        by a later clock fault, proc test reset or eth_tx reset that marks it
-       lost.
+       lost. A radial that opens while the supervisor's in-flight list holds
+       four radials is not listed (``STATUS`` bit 7), so a clock fault or
+       reset that cuts it reports nothing for it.
    * - Invalid-radial requests in the framer
      - A dropped dwell, a radial cut by the moment estimator and a lost last
        gate can ask for invalid-radial messages in the same cycle. Unless
