@@ -24,7 +24,7 @@ proc_clk      96 MHz     PLL_PROC CLKOP through DCCA         pulse timer, signal
 sram_clk      96 MHz     PLL_PROC CLKOS, 255 degrees         the ODDRX1F that forwards the SRAM clock
 eth_tx_clk    125 MHz    PLL_ETH CLKOP                       MAC transmit, RGMII TXC forwarded by ODDRX1F
 eth_rx_clk    125 MHz    rgmii_rxc, L20 (PCLKT3_1)           MAC receive and frame filter
-ctrl_clk      48 MHz     osc_48m, L19 (PCLKT3_0)             register bus, supervision, ADC and flash SPI, encoder
+ctrl_clk      48 MHz     osc_48m, L19 (PCLKT3_0)             register link and bus, supervision, alarms, SPI, MDIO
 ============  =========  ==================================  ====================================================
 
 Inside ``clock_gen`` the PLL_PROC CLKOS output is called ``sram_phase_clk``,
@@ -78,10 +78,10 @@ The SRAM read data is captured on the third proc_clk edge after the read
 command, and sram_clk must reach the SRAM late enough for the command to be
 set up and early enough for the read data to be held at that third edge. The
 I/O timing budget works both limits out from the assumed SRAM figures and the
-routed I/O delays and finds a window from 188 to 315 degrees on seed 1. We set
-the phase to 255 degrees, close to the middle, which leaves 1.9 and 1.7 ns at
-the two edges of the window for board and clock-tree figures that are not
-yet known.
+routed I/O delays and finds a window from 188 to 315 degrees on seed 2 of the
+fifteenth run. We set the phase to 255 degrees, close to the middle, which
+leaves 1.9 and 1.7 ns at the two edges of the window for board and
+clock-tree figures that are not yet known.
 
 The proc_clk gate
 ~~~~~~~~~~~~~~~~~
@@ -102,9 +102,11 @@ edge that launches it, in the next high phase (runs/pnr/hold.md). The
 floorplan therefore holds them to a region beside the DCCA
 (doc/floorplan.rst). With it the enable changes 2.98 to 3.82 ns after the
 falling edge on all four seeds of the fourteenth run, at least 1.39 ns before
-the rising edge (runs/pnr/14_floorplan.md), and at least 1.367 ns before it
-on all four seeds of the landed RTL (runs/pnr/16_final_rtl.md). The check
-fails a run in which it finds no gate enable.
+the rising edge (runs/pnr/14_floorplan.md), at least 1.367 ns before it
+on all four seeds of the sixteenth run (runs/pnr/16_final_rtl.md) and at
+least 1.250 ns before it on all four seeds of the nineteenth
+(runs/pnr/19_trigger_lookahead.md). The check fails a run in which it finds
+no gate enable.
 
 A PLL reset can end a CLKOP high phase early, and such a runt pulse would
 reach block RAMs whose contents are kept across a restart. ``clock_gen``
@@ -149,18 +151,30 @@ proc_clk to ctrl_clk            open notice with radial, azimuth    toggle, cdc_
 proc_clk to ctrl_clk            eth_tx flush notice with radial     toggle, cdc_sync (supervisor)   20.8 ns
 proc_clk to ctrl_clk            slip[2:0]                           cdc_sync                        20.8 ns
 ctrl_clk to proc_clk            restart number                      cdc_handshake (supervisor)      10.4 ns
+ctrl_clk to proc_clk            azimuth                             cdc_handshake (encoder)         10.4 ns
+ctrl_clk to proc_clk            ``fault`` as a level                cdc_sync (corner_turn)          10.4 ns
+ctrl_clk to adc_x_clk           bit order (``CONTROL`` 3:1)         cdc_sync (adc_capture_core)     10.4 ns
 eth_tx_clk to proc_clk          eth_tx_rst as a level               cdc_sync (supervisor)           8.0 ns
 eth_tx_clk to ctrl_clk          eth_tx_rst released                 rst_sync (supervisor)           none
 adc_x_clk to ctrl_clk           adc_present_toggle[2:0]             toggle, cdc_sync                20.8 ns
-PLL lock to ctrl_clk            proc_locked, eth_locked             cdc_sync                        20.8 ns
+PLL lock to ctrl_clk            proc_locked                         cdc_sync (supervisor)           20.8 ns
+PLL lock to eth_tx_clk          eth_locked into the eth_tx reset    rst_sync (rsp_top)              none
 ctrl_clk to proc_clk gate       proc_clk_en                         two flops and a falling-edge    10.4 ns
                                                                     flop on CLKOP (clock_gen)
 proc_clk to eth_tx_clk          moments and time-series frames      cdc_frame_fifo, Gray pointers   8.0 ns
 ctrl_clk to eth_tx_clk          alarm, status and reply frames      cdc_frame_fifo, Gray pointers   8.0 ns
 eth_rx_clk to ctrl_clk          received frames after the FCS       cdc_frame_fifo, Gray pointers   8.0 ns
-eth_tx_clk to ctrl_clk          radial_sent, reply_sent             toggle, cdc_sync                8.0 ns
+eth_tx_clk to ctrl_clk          radial_sent, reply_left             cdc_handshake (eth_top)         8.0 ns
+eth_tx_clk to ctrl_clk          reply_sent for the reboot           toggle, cdc_sync (flash_ctrl)   8.0 ns
+ctrl_clk to eth_tx_clk          addresses and host port             cdc_handshake (eth_top)         8.0 ns
+ctrl_clk to eth_rx_clk          OUR_MAC                             cdc_handshake (eth_top)         8.0 ns
+eth_tx_clk to ctrl_clk          TX_FRAMES, TX_FAILED                cdc_handshake (eth_top)         8.0 ns
+eth_rx_clk to ctrl_clk          receive counters                    cdc_handshake (eth_top)         8.0 ns
 phy_int_n pin to ctrl_clk       PHY interrupt level                 cdc_sync (eth_top)              none
+ssi_data pin to ctrl_clk        encoder data line                   cdc_sync (encoder)              none
 ctrl_clk to every domain        domain resets                       rst_sync                        none
+eth_tx_clk to eth_rx_clk        eth_tx_rst into the receive reset   rst_sync (eth_top)              none
+proc_clk, ctrl_clk to eth_tx    queue flush for the transmitter     rst_sync (eth_top)              none
 ==============================  ==================================  ==============================  =========
 
 For the handshakes the bound is one period of the receiving clock, because the
@@ -169,8 +183,8 @@ request toggles. For the Gray pointers and toggles it is one period of the
 faster of the two clocks, so that at most one bit of a pointer is in flight
 when it is sampled. A reset crossing needs no bound because ``rst_sync``
 asserts asynchronously and releases on the receiving clock. An input pin
-with no clock of its own, such as ``phy_int_n``, carries a single level, so
-it needs no bound either. nextpnr reports its path as asynchronous, and the
+with no clock of its own, such as ``phy_int_n`` or ``ssi_data``, carries a
+single level, so it needs no bound either. nextpnr reports its path as asynchronous, and the
 crossing check lists it without a verdict.
 
 The routed report gives one worst path per pair of clocks, which may be a
@@ -194,7 +208,7 @@ Routed-delay bounds by clock pair
    * - ctrl_clk
      - proc_clk
      - 10.4
-     - register bridge request, azimuth, restart number, reset of the crossing cells
+     - register bridge request, azimuth, restart number, fault level, reset of the crossing cells
    * - proc_clk
      - ctrl_clk
      - 10.4
@@ -206,15 +220,15 @@ Routed-delay bounds by clock pair
    * - ctrl_clk
      - adc_h_clk
      - 10.4
-     - lane alignment command, domain reset
+     - lane alignment command, bit order, domain reset
    * - ctrl_clk
      - adc_v_clk
      - 10.4
-     - lane alignment command, domain reset
+     - lane alignment command, bit order, domain reset
    * - ctrl_clk
      - adc_b_clk
      - 10.4
-     - lane alignment command, domain reset
+     - lane alignment command, bit order, domain reset
    * - adc_h_clk
      - ctrl_clk
      - 10.4
@@ -306,15 +320,36 @@ side of a crossing flushes both sides, and the port reads as not ready until
 both are out of reset. What each domain loses in its reset is stated in the
 interface document.
 
-=============  ==============================================  =================================================
-Reset          Asserted by                                     Released when
-=============  ==============================================  =================================================
-ctrl_rst       power-up                                        ctrl_clk runs (a power-on counter in ctrl_clk)
-adc_x_rst      supervisor (adc_rst_req), test register         all three data clocks have run for 1 ms
-proc_rst       supervisor (proc_rst_req), test register        lock, lane check and proc_clk enable are done
-eth_tx_rst     control plane, test register                    PLL_ETH is locked
-eth_rx_rst     control plane, test register                    ctrl_rst is released
-=============  ==============================================  =================================================
+Each ``rst_sync`` has three stages, so a reset is released on the third
+rising edge of its own clock after its last source falls. A domain whose
+clock has stopped stays in reset until the clock returns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Asserted by
+     - Released when
+   * - ctrl_rst
+     - power-up only (a 16-cycle counter cleared at configuration)
+     - the counter has run out
+   * - proc_cfg_rst
+     - ctrl_rst
+     - proc_clk runs after ctrl_rst, that is at the first proc_clk edges
+       after the supervisor opens the gate
+   * - adc_x_rst
+     - ctrl_rst, supervisor (``adc_rst_req``), ``TEST_RESET`` bits 1 to 3
+     - all three data clocks have run for 1 ms
+   * - proc_rst
+     - ctrl_rst, supervisor (``proc_rst_req``), ``TEST_RESET`` bit 0
+     - lock, lane check and proc_clk enable are done
+   * - eth_tx_rst
+     - ctrl_rst, PLL_ETH unlocked, ``TEST_RESET`` bit 4
+     - PLL_ETH is locked and no test pulse runs
+   * - eth_rx_rst
+     - ctrl_rst, eth_tx_rst, ``TEST_RESET`` bit 5
+     - all three have ended and the PHY's RXC runs
 
 At power-up the release order is ctrl_rst first, then eth_tx_rst once
 PLL_ETH locks, and eth_rx_rst. The supervisor starts with the ADC domains,
@@ -358,7 +393,7 @@ with the gate and the PLL reset changed in the same ctrl_clk cycle at random
 points of the proc_clk period and requires that no proc_clk phase is shorter
 than 5 ns. It also checks that the presence toggles run, stop with their clock
 and return with it. A copy of ``clock_gen`` without the reset hold-off is run
-as well and must fail (it shows a 0.53 ns high phase). The same script places
+as well and must fail the runt-pulse check. The same script places
 and routes the I/O ring and both PLLs with nextpnr. The routed-delay bounds
 of the crossing table are checked on every full place and route by
 ``scripts/check_crossings.py``.
