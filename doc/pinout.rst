@@ -77,8 +77,10 @@ Ports
 The termination column gives the on-chip termination or pull. Outputs carry
 none, and any series resistors are a board matter. Outputs at 3.3 V use
 ``DRIVE=8`` with fast slew on the SRAM and RGMII and ``DRIVE=4`` with slow
-slew elsewhere. The 2.5 V outputs use the default drive, because the
-Trellis database can set the drive strength on 3.3 V pins only.
+slew elsewhere. The 2.5 V outputs use slow slew and the default drive,
+because the Trellis database can set the drive strength on 3.3 V pins only.
+The direction of each port, the clock it is timed to and its state in reset
+are in the interface document.
 
 ADC H (bank 6)
 ~~~~~~~~~~~~~~
