@@ -30,7 +30,9 @@ downconverter channels go to their own regions and the rest of
 the region around both left channels. A region holds its unit's multipliers
 and block RAMs, and the unit's logic follows them (see below). The fill
 columns count the unit's own cells, with those of the regions drawn inside
-it, against the region's sites.
+it, against the region's sites. They are the script's figures for the
+netlist of the fourteenth run, and those of later netlists were not
+recorded.
 
 =========  ======  =====  =========================================  =====  =====  =====
 Region     X       Y      Hierarchy prefixes                         LUT %  EBR    MULT
@@ -75,8 +77,8 @@ Why each region is where it is:
 * The rest of the clutter filter (both channels with their 12 multipliers,
   the basis and threshold tables) sits beside the map on row Y58.
 * The moment estimator is the densest unit after the downconverters (5,742
-  LUTs). It takes the top band, with row Y10 for its eight multipliers and
-  row Y22 for its six block RAMs, at 44 % fill.
+  LUTs in that netlist). It takes the top band, with row Y10 for its eight
+  multipliers and row Y22 for its six block RAMs, at 44 % fill.
 * The three proc_clk gate flops keep the eleventh run's region beside the
   gate DCCA (X3/Y46), so that the gate enable reaches the DCCA within CLKOP's
   low phase. They are the only logic that a region holds, and
@@ -119,6 +121,15 @@ the clutter filter to the moment estimator keep only 0.28 ns, because the
 estimator sits in the top band far from the clutter filter. Without the
 floorplan seeds 3 and 4 never finish routing. The run record has the
 figures (runs/pnr/14_floorplan.md).
+
+In the nineteenth run, on the release RTL with the trigger look-ahead, every
+seed routes with the floorplan in 39 to 73 router2 iterations, every clock
+pair stays within its routed-delay bound and the gate enable meets its
+window on all four. Seeds 2 and 4 meet every clock (proc_clk 102.99 and
+103.92 MHz), and seed 2 is the committed one. Seed 1 misses proc_clk at
+88.07 MHz on the framer's time-series write port into its frame FIFO, and
+seed 3 at 95.17 MHz on the corner turn's synchronized fault level. Neither
+path lies in cells that a region holds (runs/pnr/19_trigger_lookahead.md).
 
 .. figure:: ../runs/pnr/14_floorplan.png
 
