@@ -5,7 +5,7 @@ The ADC block gives the host the ADC SPI bus and the lane alignment of each
 channel. Commands are started by a register write that completes at once. A
 command that finds its resource busy, or finds the restart sequencer running,
 completes with ``RB_REFUSED`` and does nothing. The host polls the status
-register for the result.
+register for the result. Unlisted offsets read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,9 @@ register for the result.
    * - 0x00
      - ``SPI_CMD``
      - W
-     - 31 read, 25:24 ADC (0 H, 1 V, 2 B), 20:8 ADC register address, 7:0 write data
+     - 31 read, 25:24 ADC (0 H, 1 V, 2 B), 20:8 ADC register address, 7:0
+       write data. ADC 3 selects no chip: the write completes with status
+       done and no frame is sent.
    * - 0x04
      - ``SPI_STATUS``
      - R
@@ -25,7 +27,8 @@ register for the result.
    * - 0x08
      - ``ALIGN_CMD``
      - W
-     - 25:24 channel, 13:0 alignment command (below)
+     - 25:24 channel, 13:0 alignment command (below). Channel 3 is
+       refused.
    * - 0x0C
      - ``ALIGN_STATUS``
      - R
@@ -33,7 +36,7 @@ register for the result.
    * - 0x10
      - ``ALIGN_RESULT``
      - R
-     - 15:0 result of the last command
+     - 15:0 result of the last command, 0xFFFF after an aborted one
    * - 0x14
      - ``CONTROL``
      - RW, reset 0

@@ -129,7 +129,9 @@ fields.
      - LINK_TIMEOUTS
      - R
      - 0
-     - Accesses that got no answer within 65,535 ctrl_clk cycles.
+     - Accesses that got no answer within 65,535 ctrl_clk cycles. The
+       register bus answers every access within 48,000 cycles, so in this
+       image the count stays 0.
    * - 0x68
      - ALARM_FRAMES
      - R

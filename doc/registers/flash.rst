@@ -47,8 +47,8 @@ say why.
        READ_DATA. 2 erases the 64 KiB sector that holds ADDRESS. 3 reads the
        flash status register into READ_DATA bits 7:0. 4 marks the update
        valid (attempt, failure and confirmation cleared). 5 clears the boot
-       record.
-       The write completes at once, and the host polls STATUS bit 0.
+       record. Any other value is refused as not allowed. The write
+       completes at once, and the host polls STATUS bit 0.
    * - 0x0C
      - READ_DATA
      - R
@@ -61,7 +61,8 @@ say why.
      - none
      - Programs one byte. Bits 31:24 are the data and bits 23:0 the
        absolute flash address. The write completes only once the byte is in
-       the flash, and writing the same word again is harmless.
+       the flash, or with domain down after 1 ms (Requests that meet), and
+       writing the same word again is harmless.
    * - 0x14
      - CONFIRM
      - W
@@ -74,7 +75,8 @@ say why.
      - RW
      - 600
      - Bits 15:0 are the seconds an unconfirmed update may run before it
-       reboots into the factory image. Zero is refused.
+       reboots into the factory image. Zero, or any of bits 31:16 set, is
+       refused as not allowed.
    * - 0x1C
      - CONFIRM_ELAPSED
      - R

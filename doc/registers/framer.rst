@@ -70,7 +70,9 @@ always framed with one setting.
      - ``proc_rst``
      - Moments gates lost because both frame buffers were still waiting for
        the FIFO, plus invalid-radial requests lost at the full queue or to a
-       repeat of their source in the stage.
+       repeat of their source in the stage. A lost gate strobed on ``mom_valid``
+       in cycle c is counted at the end of cycle c + 1, or c + 2 when
+       it first closes the open frame.
    * - 0x1C
      - MOM_STATUS
      - R, W1C

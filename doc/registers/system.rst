@@ -32,7 +32,7 @@ drives the alarm frames, and the controls used in test. Every register is
      - ``STATUS``
      - R, write 1 to clear
      -  0
-     - sticky status word (below). Every write also pulses ``status_ack`` to the MAC. A bit set in the cycle of the write stays set.
+     - sticky status word (below). Every write also acknowledges the alarm frames (``status_ack``, see Requests that meet). A bit set in the cycle of the write stays set.
    * - 0x10
      - ``FAULT_COUNT``
      - R
@@ -67,8 +67,9 @@ drives the alarm frames, and the controls used in test. Every register is
 Status word
 -----------
 
-Bits 15:0 are set by the control plane, bits 31:16 are kept for the other
-units (``status_event[31:16]``).
+Bits 15:0 are set by the control plane. Bits 31:16 are kept for the other
+units and read as zero in this image, because the top level ties their
+events to zero.
 
 .. list-table::
    :header-rows: 1
