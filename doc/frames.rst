@@ -56,8 +56,9 @@ checksum is computed over the 20 bytes, and the UDP checksum is sent as zero.
      - payload
      -
 
-Moments and time-series payloads are defined in the framer specification.
-The MAC sends them unchanged, in the order the framer wrote them.
+Moments, invalid-radial and time-series frames go from port 5001 to
+HOST_PORT, and the MAC sends their payloads unchanged, in the order the
+framer wrote them.
 
 Received frames are accepted when they are addressed to OUR_MAC or to the
 broadcast address, carry a good FCS, are between 64 and 132 bytes long with
@@ -66,11 +67,151 @@ with a 20-byte header, a correct header checksum, no fragmentation, protocol
 17, destination OUR_IP and UDP destination port 5000. The UDP checksum of a
 request is not checked.
 
+Moments frame
+-------------
+
+A frame carries up to 64 gates of one radial. Frame k holds the gates
+64k to 64k + 63, so a radial of G gates takes ceil(G / 64) frames (29 for
+1,840 gates) and the longest payload is 20 + 64 x 16 = 1,044 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0-1
+     - radial number
+   * - 2
+     - frame index within the radial (gate of its first slot / 64)
+   * - 3
+     - bits 7:4 message type (1 moments, 3 invalid radial), bit 0 last frame
+       of the radial, other bits zero
+   * - 4
+     - frame count, ceil(gates / 64)
+   * - 5
+     - restart number
+   * - 6-7
+     - gates in the radial
+   * - 8-9
+     - azimuth of the first pulse (65,536 per turn)
+   * - 10-11
+     - azimuth of the last pulse
+   * - 12-13
+     - gate number of the first gate in the frame
+   * - 14-15
+     - number of gates in the frame (n)
+   * - 16
+     - missing fits in the dwell
+   * - 17
+     - bit 0 invalid radial, other bits zero
+   * - 18
+     - reason of an invalid radial (2 overrun), zero otherwise
+   * - 19
+     - zero
+   * - 20 + 16i to 35 + 16i
+     - gate i, below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset in the gate
+     - Field
+   * - 0-1
+     - gate number
+   * - 2-3
+     - flags
+   * - 4-5
+     - reflectivity
+   * - 6-7
+     - velocity
+   * - 8-9
+     - width
+   * - 10-11
+     - ZDR
+   * - 12-13
+     - differential phase
+   * - 14-15
+     - correlation
+
+The codes and flags are defined under Codes and Censoring in the moment
+estimator section of the specification. Every gate carries its number, so a
+gate lost on the way leaves a gap. Bit 0 of byte 17 is also set, with reason
+0, in the frames of a dwell that the corner turn closed early because the
+next dwell started (corner turn ``ERRORS`` bit 1).
+
+Invalid-radial message
+~~~~~~~~~~~~~~~~~~~~~~
+
+A radial whose dwell was dropped, or that lost its last gate with no frame
+of its own left to carry the last-frame bit, ends with an invalid-radial
+message instead of a last moments frame. The message has the 20-byte
+header above and no gates: type 3, the last-frame bit, frame index 0, frame
+count 1, the radial's gate count and azimuths, zero in bytes 12 to 15, the
+radial's missing-fit count in byte 16, bit 0 of byte 17 set and reason 2 in
+byte 18. For a dropped dwell the missing-fit count is that of its first
+pulse only.
+
+Time-series frame
+-----------------
+
+The gates from TS_FIRST_GATE up to TS_FIRST_GATE + TS_GATE_COUNT - 1 that the
+pulse has are sent, up to 160 in a frame. A pulse of n gates in range
+therefore takes ceil(n / 160) frames, and the longest payload is
+20 + 160 x 9 = 1,460 bytes. Both payload limits are under the 1,472 bytes
+that keep a frame within 1,518 bytes on the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0-1
+     - radial number
+   * - 2
+     - frame index within the pulse
+   * - 3
+     - bits 7:4 message type (2), bit 0 last frame of the pulse
+   * - 4-5
+     - pulse number
+   * - 6
+     - bits 7:1 pulse index in the dwell, bit 0 PRT select
+   * - 7
+     - frame count of the pulse
+   * - 8-9
+     - azimuth at the trigger
+   * - 10-11
+     - gate number of the first gate in the frame
+   * - 12
+     - restart number
+   * - 13
+     - number of gates in the frame (n)
+   * - 14
+     - zero
+   * - 15
+     - bit 0 missing fit, other bits zero
+   * - 16-17
+     - burst phase (65,536 per turn)
+   * - 18-19
+     - burst amplitude
+   * - 20 + 9i to 28 + 9i
+     - gate i: H I, H Q, V I, V Q, each 18 bits two's complement, packed
+       most significant bit first into 72 bits
+
+The last word is padded with zero bytes. For example a frame of one gate has
+a 29-byte payload in eight words, the last of which holds one byte.
+
 Alarm and status frame
 ----------------------
 
 Alarm frames go to the host's data port like moments. The payload is 12
 bytes plus 8 bytes for each listed alarm, at most 16 alarms (140 bytes).
+
+An alarm frame is built when an alarm is pushed or a status bit rises, and
+every 1 ms while a status bit set since the last acknowledge is still set or
+an alarm is listed. It is built only while no other alarm frame waits in its
+queue, and alarms pushed in the cycle it is built wait for the next one. A
+write to the system ``STATUS`` register acknowledges (see Requests that
+meet). The sequence number is 0 after ``ctrl_rst``.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +246,9 @@ Register link
 
 Requests go to UDP port 5000 of the board and are 12 bytes long. Replies come
 back from port 5000 to the port and address that sent the request, and are 16
-bytes long. The first byte gives the kind.
+bytes long. The first byte gives the kind. A request of another kind, or with
+a UDP length under 20 bytes, is dropped without a reply, as is one that fails
+any check of the receive rules above.
 
 .. list-table:: Request
    :header-rows: 1
@@ -118,7 +261,7 @@ bytes long. The first byte gives the kind.
      - 0x02
    * - 1
      - zero
-     - bit 0 set for a write
+     - bit 0 set for a write, bits 7:1 ignored
    * - 2-3
      - zero
      - session number
@@ -157,11 +300,11 @@ bytes long. The first byte gives the kind.
      - sequence number of the request
    * - 6-7
      - zero
-     - register address
-     - register address of the request
+     - register address, bits 1:0 zero
+     - register address of the request, bits 1:0 zero
    * - 8-11
      - open nonce of the request
-     - read data (zero for a write and for domain down)
+     - read data (zero for a write and for any status but done)
      - zero
    * - 12-15
      - boot count

@@ -96,80 +96,17 @@ Descriptor
 Moments payload
 ---------------
 
-A frame carries up to 64 gates of one radial. Frame k holds the gates
-64k to 64k + 63, so a radial of G gates takes ceil(G / 64) frames (29 for
-1,840 gates) and the longest payload is 20 + 64 x 16 = 1,044 bytes. The
-first payload word is the one the MAC reads for ``radial_sent`` (radial in
-bits 31:16, last frame in bit 0).
+A frame carries up to 64 gates of one radial, and its fields are given in
+the frame formats of the interface document. The first payload word is the
+one the MAC reads for ``radial_sent`` (radial in bits 31:16, last frame in
+bit 0).
 
-.. list-table::
-   :header-rows: 1
+A half closes on the gate in its last slot (gate number 63 modulo 64), on
+the radial's last gate (which also sets the last-frame bit), or when a gate
+of another frame or radial arrives.
 
-   * - Bytes
-     - Field
-   * - 0-1
-     - radial number
-   * - 2
-     - frame index within the radial (gate of its first slot / 64)
-   * - 3
-     - bits 7:4 message type (1 moments, 3 invalid radial), bit 0 last frame
-       of the radial, other bits zero
-   * - 4
-     - frame count, ceil(gates / 64)
-   * - 5
-     - restart number
-   * - 6-7
-     - gates in the radial
-   * - 8-9
-     - azimuth of the first pulse (65,536 per turn)
-   * - 10-11
-     - azimuth of the last pulse
-   * - 12-13
-     - gate number of the first gate in the frame
-   * - 14-15
-     - number of gates in the frame (n)
-   * - 16
-     - missing fits in the dwell
-   * - 17
-     - bit 0 invalid radial, other bits zero
-   * - 18
-     - reason of an invalid radial (2 overrun), zero otherwise
-   * - 19
-     - zero
-   * - 20 + 16i to 35 + 16i
-     - gate i, below
-
-.. list-table::
-   :header-rows: 1
-
-   * - Offset in the gate
-     - Field
-   * - 0-1
-     - gate number
-   * - 2-3
-     - flags
-   * - 4-5
-     - reflectivity
-   * - 6-7
-     - velocity
-   * - 8-9
-     - width
-   * - 10-11
-     - ZDR
-   * - 12-13
-     - differential phase
-   * - 14-15
-     - correlation
-
-The codes are those of the moment estimator. A half closes on the gate in its
-last slot (gate number 63 modulo 64), on the radial's last gate (which also
-sets the last-frame bit), or when a gate of another frame or radial arrives.
-Every gate carries its number, so a gate lost upstream leaves a visible gap.
-
-A ``radial_drop`` strobe produces an invalid-radial message in the moments
-FIFO: a 20-byte payload with type 3, frame index 0, frame count 1, the last
-bit set, the radial's gate count and azimuths, zero gates, bit 0 of byte 17
-set and reason 2. It completes the radial for ``radial_sent``. ``mom_cut``
+A ``radial_drop`` strobe produces an invalid-radial message (frame formats)
+in the moments FIFO. It completes the radial for ``radial_sent``. ``mom_cut``
 produces the same message for a radial that the moment estimator cut, and so
 does a lost last gate (below). The messages wait in a queue, which also sets
 their place among the moments frames.
@@ -273,50 +210,8 @@ Time-series payload
 -------------------
 
 The gates from TS_FIRST_GATE up to TS_FIRST_GATE + TS_GATE_COUNT - 1 that the
-pulse has are sent, up to 160 in a frame. A pulse of n gates in range
-therefore takes ceil(n / 160) frames, and the longest payload is
-20 + 160 x 9 = 1,460 bytes. Both payload limits are under the 1,472 bytes
-that keep a frame within 1,518 bytes on the wire.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bytes
-     - Field
-   * - 0-1
-     - radial number
-   * - 2
-     - frame index within the pulse
-   * - 3
-     - bits 7:4 message type (2), bit 0 last frame of the pulse
-   * - 4-5
-     - pulse number
-   * - 6
-     - bits 7:1 pulse index in the dwell, bit 0 PRT select
-   * - 7
-     - frame count of the pulse
-   * - 8-9
-     - azimuth at the trigger
-   * - 10-11
-     - gate number of the first gate in the frame
-   * - 12
-     - restart number
-   * - 13
-     - number of gates in the frame (n)
-   * - 14
-     - zero
-   * - 15
-     - bit 0 missing fit, other bits zero
-   * - 16-17
-     - burst phase (65,536 per turn)
-   * - 18-19
-     - burst amplitude
-   * - 20 + 9i to 28 + 9i
-     - gate i: H I, H Q, V I, V Q, each 18 bits two's complement, packed
-       most significant bit first into 72 bits
-
-The last word is padded with zero bytes. For example a frame of one gate has
-a 29-byte payload in eight words, the last of which holds one byte.
+pulse has are sent, up to 160 in a frame, with the fields given in the frame
+formats of the interface document.
 
 The radial, pulse number, index, PRT select and azimuth come from
 ``pulse_info``, which the framer queues at each ``pulse_start`` (four
@@ -565,10 +460,9 @@ through a reading, and the testbench treats them as follows:
   the cycle after its own.
 * A 1 written to MOM_STATUS in r + 2 or r + 3 after a lost request may find
   bit 0 set or not, and is not tested.
-* When MOM_LOST counts a lost gate is not stated, so its count is read
-  late.
-* Bytes 12-13 and 16 of an invalid-radial message are not given and not
-  checked.
+* MOM_LOST is read late after a lost gate, so the cycle in which it counts
+  (framer registers) is not checked.
+* Bytes 12-13 and 16 of an invalid-radial message are not checked.
 * A request that leaves the stage with four messages queued, in the cycle
   in which the emitter starts the head message, is not tested.
 
