@@ -78,9 +78,10 @@ Three figures of the architecture changed, each for a reason worked out in
 the documents named here.
 
 * sram_clk runs at 255 degrees, not about 210. The SRAM budget in the I/O
-  timing document gives a window of 193 to 315 degrees for the third-edge
-  capture; 210 degrees leaves only 0.48 ns of read hold, and 255 degrees
-  leaves 1.8 ns at each edge.
+  timing document gives a window of 188 to 315 degrees for the third-edge
+  capture on seed 2 of the fifteenth run. There 210 degrees leaves only
+  0.63 ns of read hold, and 255 degrees leaves 1.9 and 1.7 ns at the two
+  edges.
 * The burst window must end 9 B samples before blanking ends, not merely
   before it. The built H and V chains are only 62 cycles longer than the B
   chain, so the fit-before-gate-0 inequality needs the margin (burst fit

@@ -146,54 +146,14 @@ control register bus.
      - 2
      - ``rb_status_t``, valid with ``rb_done``
 
-The address map divides the 16-bit space into 256-byte blocks:
+The address map divides the 16-bit space into 256-byte blocks, five in
+ctrl_clk from 0x0000 and seven in proc_clk from 0x1000, and the interface
+document lists them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Base
-     - Block
-     - Domain
-   * - 0x0000
-     - system, supervision, boot record, reboot
-     - ctrl_clk
-   * - 0x0100
-     - Ethernet addresses, link counters, PHY management
-     - ctrl_clk
-   * - 0x0200
-     - flash controller
-     - ctrl_clk
-   * - 0x0300
-     - ADC SPI, lane alignment, capture status
-     - ctrl_clk
-   * - 0x0400
-     - azimuth encoder
-     - ctrl_clk
-   * - 0x1000
-     - pulse timer
-     - proc_clk
-   * - 0x1100
-     - downconverters
-     - proc_clk
-   * - 0x1200
-     - burst fit and derotator
-     - proc_clk
-   * - 0x1300
-     - corner turn
-     - proc_clk
-   * - 0x1400
-     - clutter filter and bypass map
-     - proc_clk
-   * - 0x1500
-     - moment estimator
-     - proc_clk
-   * - 0x1600
-     - framer
-     - proc_clk
-
-Addresses 0x1000 to 0x1FFF cross to proc_clk through the four-phase bridge.
-It completes at once with ``RB_DOMAIN_DOWN`` while proc_clk is gated or
-``proc_rst`` is asserted, and each proc unit sees a configuration port:
+Addresses 0x1000 to 0x16FF cross to proc_clk through the four-phase bridge,
+and the rest of 0x1000 to 0x1FFF is unmapped. The bridge completes at once
+with ``RB_DOMAIN_DOWN`` while proc_clk is gated or ``proc_rst_req`` is high,
+and each proc unit sees a configuration port:
 
 .. list-table::
    :header-rows: 1
