@@ -60,7 +60,7 @@ clock it is timed to and what it does in reset.
    * - ``sram_clk``
      - out
      - PLL_PROC CLKOS
-     - 96 MHz at 255 degrees after proc_clk, through an ODDRX1F. It is not
+     - 96 MHz, 255 degrees from proc_clk, through an ODDRX1F. It is not
        gated with proc_clk and runs whenever PLL_PROC runs.
    * - ``sram_a[19:0]``, ``sram_ce_n``, ``sram_we_n``
      - out
@@ -342,10 +342,13 @@ detail.
        reaches order selection. The basis and noise tables are loaded only
        between dwells; a gate filtered while they change uses a mix.
    * - Moment estimator and framer settings
-     - A write takes effect at once. A gate or frame in progress when it
-       changes may use the old value or the new one, and a moments gate may
-       use a mix of both, so the host changes these settings between
-       dwells.
+     - The moment estimator copies its settings when a gate's sums reach
+       its sequencer, so each gate uses one set, and a write applies to
+       every gate whose sequencing starts after it. The framer takes the
+       time-series settings at gate 0 of each pulse, so each pulse is
+       framed with one setting. A radial whose gates straddle a write uses
+       the old set for its earlier gates and the new one for the rest, so
+       the host changes these settings between dwells.
    * - Flash controller
      - One operation runs at a time. A ``COMMAND``, ``DATA`` or ``CONFIRM``
        write that arrives while an operation, the start-up count and record
@@ -425,14 +428,14 @@ detail.
        for a radial already reported is ignored. The supervisor
        specification gives the rules and the one superset (a radial with a
        committed moments frame is reported after an eth_tx reset even if
-       that frame had already left). The one exception is an invalid-radial
-       request that the framer loses because its queue is full, which needs
-       the transmitter to stop taking moments frames. It is counted in
-       MOM_LOST and sets MOM_STATUS bit 0, and its radial is reported only
-       by a later clock fault, proc test reset or eth_tx reset that marks it
-       lost. A radial that opens while the supervisor's in-flight list holds
-       four radials is not listed (``STATUS`` bit 7), so a clock fault or
-       reset that cuts it reports nothing for it.
+       that frame had already left). There are two exceptions. The first is
+       an invalid-radial request that the framer loses because its queue is
+       full, which needs the transmitter to stop taking moments frames. It
+       is counted in MOM_LOST and sets MOM_STATUS bit 0, and its radial is
+       reported only by a later clock fault, proc test reset or eth_tx
+       reset that marks it lost. The second is a radial that opens while the supervisor's
+       in-flight list holds four radials. It is not listed (``STATUS`` bit
+       7), so a clock fault or reset that cuts it reports nothing for it.
    * - Invalid-radial requests in the framer
      - A dropped dwell, a radial cut by the moment estimator and a lost last
        gate can ask for invalid-radial messages in the same cycle. Unless
