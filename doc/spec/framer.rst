@@ -471,8 +471,8 @@ no frame waiting and the FIFO without room. The emitter takes its message
 while it waits for room, so with a frame, a cut, a frame, a drop and a cut
 behind it a fifth request still finds an entry and is not lost.
 
-The last run of ``framer_queue`` printed ``974 passed, 0 failed``, and
-``framer_queue_head`` printed ``78 passed, 3 failed``. Copies of the RTL
+On commit 7c66995 ``framer_queue`` printed ``974 passed, 0 failed`` and
+``framer_queue_head`` ``81 passed, 0 failed``. Copies of the RTL
 with one fault each, which were not committed, gave these results in
 ``framer_queue``:
 
