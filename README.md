@@ -331,6 +331,37 @@ Design weaknesses
   the update image's own start-up: an update that stops before it reads
   the record is loaded again by every host reboot of the factory image and
   stays there until a power-up.
+* An ADC test reset whose 64-cycle pulse is still running when the
+  supervisor leaves its wait for clocks is taken as the ADC reset request
+  there (`supervisor.sv`, WAIT_CLOCKS), and no later state updates it, so
+  that ADC stays in reset and the lane check waits until a data clock or
+  the PLL lock is lost (`SUPERVISION` state 2). A host can reach it only by
+  writing an ADC bit of `TEST_RESET` in the last 1.3 us of a restart's wait
+  for clocks. Taking 0 there is the fix; it is not in this RTL. Found by
+  reading, not by a test.
+* A flash `DATA` write holds the register bus until its byte is
+  programmed. A program longer than the 1 ms bus timeout (the flash part's
+  assumed maximum is 3 ms) ends with domain-down status, and the flash
+  block answers domain down until the program is done. The byte is
+  programmed either way, so the host reads it back.
+* A radial opened while the supervisor's four-entry in-flight list is full
+  is not tracked, so a fault that cuts it reports no invalid radial.
+* An alarm acknowledge removes the entries of the last alarm frame built,
+  which the host may not have received yet. If an eth_tx reset then loses
+  that frame, its alarms are gone.
+* `LINK_TIMEOUTS` cannot count: the register link's reply timeout of 65,535
+  ctrl_clk cycles is longer than the bus timeout of 48,000, which answers
+  first. Found by reading.
+* `SPI_CMD` to ADC 3 completes as done and sends nothing, while
+  `ALIGN_CMD` to channel 3 is refused.
+* In the corner turn a host write that clears `DROPS`, `RADIALS_IN`,
+  `RADIALS_OUT` or an `ERRORS` bit wins over a hardware event in the same
+  cycle, which is then lost. Every other sticky bit keeps the event.
+* The constraint file gives the outputs no PULLMODE, and the pin check
+  reads that as no termination, but the device then keeps its default
+  pull on those pins. The pin plan's "outputs carry none" is not checked.
+* doc/clocks.rst states that every PLL site was routed from both reference
+  pins, but no run record holds that result.
 * The factory image marks a failed attempt with a flash program that waits
   for the flash without a limit, so a flash that stays busy then leaves the
   controller busy, refusing commands, and an armed reboot never pulses.
