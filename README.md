@@ -337,8 +337,10 @@ Design weaknesses
   that ADC stays in reset and the lane check waits until a data clock or
   the PLL lock is lost (`SUPERVISION` state 2). A host can reach it only by
   writing an ADC bit of `TEST_RESET` in the last 1.3 us of a restart's wait
-  for clocks. Taking 0 there is the fix; it is not in this RTL. Found by
-  reading, not by a test.
+  for clocks. Taking 0 there is the fix, and it is not in this RTL. Found
+  by reading. A supervisor testbench case that places the pulse in that
+  window stops in the lane check as described and passes with the fix, but
+  it is not in this commit, because it fails until the fix lands.
 * A flash `DATA` write holds the register bus until its byte is
   programmed. A program longer than the 1 ms bus timeout (the flash part's
   assumed maximum is 3 ms) ends with domain-down status, and the flash
