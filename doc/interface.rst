@@ -411,7 +411,9 @@ detail.
        supervisor is in its run state. An ADC pulse still running when a
        restart releases the ADC resets keeps that ADC in reset, and the
        lane check then waits for it until a data clock or the PLL lock is
-       lost (``SUPERVISION`` reads state 2).
+       lost (``SUPERVISION`` reads state 2). This is a defect of this RTL,
+       not an intended outcome, and the fix takes no pulse into the ADC
+       reset request at that point.
    * - Frame FIFO commit and discard in one cycle
      - The discard wins. The words written since the last commit, including
        one written in that cycle, are dropped and the commit is ignored. A
