@@ -86,57 +86,52 @@ inputs changes, so a kept `build/` folder is reused across checkouts.
 
 ## Status
 
-Figures come from the runs recorded in `runs/`, and each record names the
-commit it was made from. The RTL of main is that of commit 1224363. The
-release runs of this round (line coverage with the full top-level list,
-the gate-level run and the 1,840-gate rate runs) and the eighteenth place
-and route were made on the RTL of commit 17d7226, and the full top-level
-list in its plain build on that of 1224363 as well. Against the landed RTL of the last
-status (a41f6b1) that commit multiplies in the clutter MACs inside the
-MULT18X18D, registers HB5's line enables a cycle early, lets the frame
-FIFOs' write strobes only select precomputed counts, and feeds each ADC
-reset synchronizer from a ctrl_clk flop. Commit 1224363 then changes only
-the pulse timer, whose trigger and blanking pins are fed from flops set a
-cycle ahead; a k-induction proof in CI shows its every output equal to the
-17d7226 timer's in every cycle, and the nineteenth place and route, the
-I/O budgets and the bitstreams are on it. The commits after 1224363 change
-tests, flow scripts, records and documents only. The last clean-checkout run of
-`.ci/run` (empty HOME) was on commit 3b29d64: 24 passed, 0 failed, the
-four active planted faults each caught, in 8 min 42 s (13 min 8 s on
-b17dfc5 while other runs shared the machine). Later commits change this
-README only.
+Release 1.0 is commit 7c66995. `make release` ran on a fresh clone of it
+on 2026-12-26 and every step passed (runs/release/release.md): the four
+seeds with their checks, the I/O budgets and both bitstreams, the CI list,
+the full top-level list with line coverage, the gate-level run, the
+four-state run, the 1,840-gate rate runs, the statistics, the Murphi
+models and every unit out of context. Its RTL is that of commit 1224363,
+and the commits after 7c66995 change documents and records only. The
+figures below are from that run unless a row names another, and each
+record in `runs/` names the commit it was made from.
+
+The last clean-checkout run of `.ci/run` (empty HOME) was on commit
+71dc8c8: 25 passed, 0 failed, the four active planted faults each caught,
+in 13 min 24 s while the release run shared the machine (8 min 42 s on
+3b29d64 with the machine to itself).
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Residual phase at most 0.1 deg rms (2 deg rms jitter, 50 dB burst SNR) | 0.0227 deg rms | `make stats`, runs/stats.md |
-| Clutter suppression at least 50 dB (0.25 m/s, 128 pulses, full-size PRF) | 64.9 dB at CNR 50 dB | `make stats`, runs/stats.md |
-| Reflectivity within 1 dB from 0 dB SNR, weather at 5 m/s, clutter present | -0.07 to -0.17 dB | `make stats`, runs/stats.md |
+| Residual phase at most 0.1 deg rms (2 deg rms jitter, 50 dB burst SNR) | 0.0227 deg rms | `make stats` in the release, runs/stats.md |
+| Clutter suppression at least 50 dB (0.25 m/s, 128 pulses, full-size PRF) | 64.9 dB at CNR 50 dB | `make stats` in the release, runs/stats.md |
+| Reflectivity within 1 dB from 0 dB SNR, weather at 5 m/s, clutter present | -0.07 to -0.17 dB | `make stats` in the release, runs/stats.md |
 | Burst fit queued within 192 cycles of the last burst sample | at most 137 cycles (68 + window length + 37) | burst testbench, doc/spec/burst.rst |
 | Per-gate budget 20,480 cycles at order 24 | clutter 8,325 at most, moments 544 minimum gate spacing | clutter and moments testbenches |
 | Loss flag within 100 us | flagged within 2.2 us in the control-plane testbench; alarm on the wire within about 16.3 us by the budget | tests/ctrl, doc/specification.rst |
 | Every port has a pin and I/O standard | 151 pins, checked against the device database | `tests/pins/run.sh` |
-| Both Murphi models | no error, 4 min 41 s | `make model`, runs/murphi.md |
-| Every clock met on the committed seed and on one of three others, all four reported | RTL of main (nineteenth run): seeds 2 (committed, 102.99 MHz) and 4 (103.92 MHz) pass every check; seeds 1 and 3 miss proc_clk at 88.07 and 95.17 MHz; all four route. Release RTL (eighteenth run): seeds 2 and 3 pass every check | `make pnr-seeds`, runs/pnr/19_trigger_lookahead.md, runs/pnr/18_release_rtl.md |
-| Hold on the routed design | no negative slack on any seed of the eighteenth and nineteenth runs, worst 0.317 ns (global clock skew is not modelled by nextpnr) | `timing_paths.py --hold`, runs/pnr/19_trigger_lookahead.md |
-| Every clock crossing listed and within its routed-delay bound | 22 of 22 clock pairs on all four seeds of the eighteenth and nineteenth runs | `scripts/check_crossings.py`, runs/pnr/19_trigger_lookahead.md |
-| proc_clk gate enable changes only while CLKOP is low (clock plan) | with the gate flops' region beside the DCCA, at least 1.250 ns before the rising edge on all four seeds of the nineteenth run | `timing_paths.py --hold`, runs/pnr/19_trigger_lookahead.md |
-| Each external interface has a timing budget, its assumed figures marked | 32 margins over 179 port timings on seed 2 of the nineteenth run (and of the eighteenth), none negative, worst the RGMII receive setup at 0.090 ns | `make io-timing`, doc/io_timing.rst, runs/pnr/19_trigger_lookahead.md |
-| Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 2 of the nineteenth run, flash image checked with 0 errors | `make bitstream`, runs/pnr/19_trigger_lookahead.md |
-| Resources | 39,870 TRELLIS_COMB and 39,260 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL (nineteenth run) | runs/pnr/19_trigger_lookahead.md |
-| Top-level testbench bit-exact against the model, with the review cases | on main's RTL (1224363) every case of the CI and full lists passes: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, with the SRAM pin and four-state checks, 24 passed, 0 failed; the same 14 cases passed on 17d7226 in the coverage build | `make top-full`, runs/top_level.md, runs/release/coverage.md |
-| A CI run of about twenty minutes | 8 min 42 s on commit 3b29d64, 13 min 8 s on b17dfc5 | `.ci/run` |
+| Both Murphi models | no error; the three runs took 18, 219 and 52 s in the release (5 min 14 s with compiling) | `make model`, runs/murphi.md, runs/release/release.md |
+| Every clock met on the committed seed and on one of three others, all four reported | seeds 2 (committed, 102.99 MHz) and 4 (103.92 MHz) pass every check; seeds 1 and 3 miss proc_clk at 88.07 and 95.17 MHz; all four route (the same figures as the nineteenth run) | `make pnr-seeds` in the release, runs/release/release.md, runs/pnr/19_trigger_lookahead.md |
+| Hold on the routed design | no negative slack on any seed, worst 0.317 ns (global clock skew is not modelled by nextpnr) | `timing_paths.py --hold` in the release, runs/release/release.md |
+| Every clock crossing listed and within its routed-delay bound | 22 of 22 clock pairs on all four seeds | `scripts/check_crossings.py` in the release, runs/release/release.md |
+| proc_clk gate enable changes only while CLKOP is low (clock plan) | with the gate flops' region beside the DCCA, at least 1.250 ns before the rising edge on all four seeds | `timing_paths.py --hold` in the release, runs/release/release.md |
+| Each external interface has a timing budget, its assumed figures marked | 32 margins over 179 port timings on seed 2, none negative, worst the RGMII receive setup at 0.090 ns | `make io-timing` in the release, doc/io_timing.rst, runs/release/release.md |
+| Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 2, flash image checked with 0 errors | `make bitstream` in the release, runs/release/release.md |
+| Resources | 39,870 TRELLIS_COMB and 39,260 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL | runs/release/release.md |
+| Top-level testbench bit-exact against the model, with the review cases | every case of the CI and full lists passes in the release's coverage run: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, 14 of 14; the SRAM pin and four-state checks pass in the CI list | `make coverage` and `make ci` in the release, runs/release/release.md |
+| A CI run of about twenty minutes | 8 min 42 s on commit 3b29d64; 13 min 24 s on 71dc8c8 beside the release run | `.ci/run` |
 | Planted faults caught | 4 of 4 active rows (F003 equivalent) | `tests/faults.tsv`, the faults check |
-| Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the netlist of the release RTL (17d7226), every frame equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim`, runs/release/gate_sim.md |
-| 90 % line coverage per unit from the full list | 96.0 % of rtl/ and every unit at least 90.4 % (corner) from the 14 cases on the release RTL (17d7226) | `make coverage`, runs/release/coverage.md |
-| Full-length rate runs (1,840-gate radials, three 128-pulse dwells, full-rate time series, moments, register traffic, every frame against the model) | `rates` and `seams_full` pass on the release RTL: 598.7 kgates/s per channel, no bank full, no dwell dropped, 0 frames lost, time series at 41.3 and 42.5 Mb/s, about 5 % of the link, 87 of 87 moments and 4,608 of 4,608 time-series frames equal to the model; 3 h 20 min and 3 h 14 min at 114 us/s | `make rates`, runs/top_rates.md |
+| Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the release netlist, 1 of 1 moments and 128 of 128 time-series frames equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim` in the release, runs/release/release.md, runs/release/gate_sim.md |
+| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `make smoke` in the release, runs/release/release.md |
+| 90 % line coverage per unit from the full list | 96.0 % of rtl/ and every unit at least 90.4 % (corner) from the 14 cases | `make coverage` in the release, runs/release/release.md, runs/release/coverage.md |
+| Full-length rate runs (1,840-gate radials, three 128-pulse dwells, full-rate time series, moments, register traffic, every frame against the model) | `rates` and `seams_full` pass: 598.7 kgates/s per channel, no bank full, no dwell dropped, 0 frames lost, time series at 41.3 and 42.5 Mb/s, about 5 % of the link, 87 of 87 moments and 4,608 of 4,608 time-series frames equal to the model; 3 h 19 min and 3 h 13 min at 113 us/s | `make rates` in the release, runs/release/release.md, runs/top_rates.md |
 
 ### Open
 
 | Target | State |
 |---|---|
-| `make release` from a clean checkout of the final commit | not run. Every release step ran on its own this round, on 17d7226 or on main's RTL as the rows above say; `flow/release.sh` now runs them side by side with one summary, about four hours by the times of these runs, and has only been tried with a stand-in `make` |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
 ## Known issues
@@ -147,8 +142,8 @@ reason.
 
 Timing and implementation
 
-* Closure still depends on placement. On main's RTL (nineteenth run)
-  seeds 2 (committed) and 4 pass every check, while seed 1 misses proc_clk
+* Closure still depends on placement. In the release (and the nineteenth
+  run, on the same netlist) seeds 2 (committed) and 4 pass every check, while seed 1 misses proc_clk
   by 0.939 ns on the framer's time-series write port (its gate count
   compare runs combinationally through `ts_fifo_data` to the queue's commit
   enable) and seed 3 by 0.091 ns on the corner turn's synchronized fault
@@ -234,7 +229,7 @@ Verification
   straight through, and receive and transmit clocks with common edges. So
   neither case has drifting clocks, board skews or an asynchronous
   receive clock, nor a clock fault, a domain reset or a second register
-  client. They ran on 17d7226, not on the pulse timer change after it.
+  client.
 * First-cycle transfers at the top level are an RGMII frame from the first
   eth_rx_clk cycle (the power-up ARP, and a read after the eth_tx and eth_rx
   resets) and the ADC samples, which the models send every cycle. The
@@ -255,8 +250,8 @@ Verification
   with a bad FCS at the restart, and the host model drops such frames.
 * The gate-level run of the signal chain (`make gate-sim`) runs the `gate`
   scenario only, with no timing and two-state values, and takes about an
-  hour. It ran on the release RTL, not on the pulse timer change after it,
-  and the reset guard is not built on the netlist. The DP16KD model follows Yosys's own
+  hour. The reset guard is not built on the netlist, and the R11 fit
+  margin is not checked there. The DP16KD model follows Yosys's own
   mapping and has not been compared with a vendor model.
 * A host reboot of the factory image through a failed or absent update is
   checked only under the emulated configuration engine of `flash_update`,
