@@ -97,9 +97,9 @@ figures below are from that run unless a row names another, and each
 record in `runs/` names the commit it was made from.
 
 The last clean-checkout run of `.ci/run` (empty HOME) was on commit
-71dc8c8: 25 passed, 0 failed, the four active planted faults each caught,
-in 13 min 24 s while the release run shared the machine (8 min 42 s on
-3b29d64 with the machine to itself).
+2b2f017: 25 passed, 0 failed, the four active planted faults each caught,
+in 10 min 16 s (13 min 24 s on 71dc8c8 while the release run shared the
+machine). Later commits change this README only.
 
 ### Met
 
@@ -121,7 +121,7 @@ in 13 min 24 s while the release run shared the machine (8 min 42 s on
 | Bitstreams and flash image | factory (BOOTADDR 0x800000) and update (BOOTADDR 0) images packed from seed 2, flash image checked with 0 errors | `make bitstream` in the release, runs/release/release.md |
 | Resources | 39,870 TRELLIS_COMB and 39,260 TRELLIS_FF of 83,640, 66 of 208 EBR, 81 of 156 MULT18X18D, 2 of 4 PLL | runs/release/release.md |
 | Top-level testbench bit-exact against the model, with the review cases | every case of the CI and full lists passes in the release's coverage run: `ci` (in CI), `basic`, `link` (R2), `registers`, `slip` (R4), `stop` (R5), `pause` (R9), `cut` (R10), `resets`, `span` (R7), `seams` (R8), `window` (R11), `flash_update` (R3, R12) and `gate`, 14 of 14; the SRAM pin and four-state checks pass in the CI list | `make coverage` and `make ci` in the release, runs/release/release.md |
-| A CI run of about twenty minutes | 8 min 42 s on commit 3b29d64; 13 min 24 s on 71dc8c8 beside the release run | `.ci/run` |
+| A CI run of about twenty minutes | 10 min 16 s on commit 2b2f017, 13 min 24 s on 71dc8c8 beside the release run | `.ci/run` |
 | Planted faults caught | 4 of 4 active rows (F003 equivalent) | `tests/faults.tsv`, the faults check |
 | Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the release netlist, 1 of 1 moments and 128 of 128 time-series frames equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim` in the release, runs/release/release.md, runs/release/gate_sim.md |
 | A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `make smoke` in the release, runs/release/release.md |
