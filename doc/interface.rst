@@ -193,7 +193,8 @@ access reply carries:
        went down during the access (its outcome is unknown), or a block did
        not answer within 48,000 ctrl_clk cycles (1 ms). A block that timed
        out answers every later access with this status at once, until its
-       late answer arrives.
+       late answer arrives. The proc_clk blocks count as one block here,
+       because they share the bridge.
    * - no register
      - 2
      - the address lies outside the blocks above, or on an unused offset of
@@ -249,7 +250,7 @@ registers.
      - Frames and pins
    * - ``ctrl_rst``, power-up only
      - Every register returns to its reset value, the proc configuration
-       through ``cfg_rst`` and the clutter filter's tables at
+       through ``cfg_rst`` and the clutter filter's settings and tables at
        configuration. ``BOOT_COUNT`` reads 0 until the flash controller has
        advanced the count.
      - Sessions, the alarm list and the receive, reply and alarm queues
@@ -407,8 +408,11 @@ detail.
        the write has left the MAC, so the write is always answered. Requests
        that arrive during an eth pulse are lost and repeated by the host.
        A proc pulse cuts a proc access in flight as a fault does (domain
-       down, outcome unknown). The proc and ADC pulses act only while the
-       supervisor is in its run state. An ADC pulse still running when a
+       down, outcome unknown). The proc and ADC pulses act while the
+       supervisor is in its run state. A proc pulse still running when a
+       restart releases proc_rst holds the domain in reset until the pulse
+       ends, and is then handled as a proc test reset (``STATUS`` bit 8,
+       in-flight radials with reason 4). An ADC pulse still running when a
        restart releases the ADC resets keeps that ADC in reset, and the
        lane check then waits for it until a data clock or the PLL lock is
        lost (``SUPERVISION`` reads state 2). This is a defect of this RTL,
