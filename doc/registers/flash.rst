@@ -47,8 +47,9 @@ say why.
        READ_DATA. 2 erases the 64 KiB sector that holds ADDRESS. 3 reads the
        flash status register into READ_DATA bits 7:0. 4 marks the update
        valid (attempt, failure and confirmation cleared). 5 clears the boot
-       record. Any other value is refused as not allowed. The write
-       completes at once, and the host polls STATUS bit 0.
+       record. Any other value of bits 2:0 is refused as not allowed, and
+       bits 31:3 are ignored. The write completes at once, and the host
+       polls STATUS bit 0.
    * - 0x0C
      - READ_DATA
      - R
