@@ -336,6 +336,13 @@ Design weaknesses
   by reading. A supervisor testbench case that places the pulse in that
   window stops in the lane check as described and passes with the fix, but
   it is not in this commit, because it fails until the fix lands.
+* The register bus keeps one stale flag per target, and the seven proc_clk
+  blocks share one target behind the bridge, so a proc block that misses
+  the 1 ms bus timeout makes every proc block answer domain down until its
+  late answer arrives.
+* The framer drops a moments gate that arrives while its fill logic is
+  busy without counting it in `MOM_LOST`. Whether the moment estimator can
+  send two gates that close together was not checked. Found by reading.
 * A flash `DATA` write holds the register bus until its byte is
   programmed. A program longer than the 1 ms bus timeout (the flash part's
   assumed maximum is 3 ms) ends with domain-down status, and the flash
