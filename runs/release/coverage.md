@@ -58,9 +58,10 @@ overflow. The one new uncovered line, the in-range `return` of HB5's
 `saturate()` moved by the pipelined enables, is of the uncounted kind and
 got its reason after the run; the report was made again from the same
 coverage files with it. The 37 lines without a reason (framer 22, eth_rx,
-eth_tx and eth_mdio 12, moments 3) were not traced. The `rates` and
-`seams_full` cases of the rates list were left out, so the row seam from
-359 to 0 of the bypass map (3 lines of clutter_map) is not counted here.
+eth_tx and eth_mdio 12, moments 3) are traced in the last section. The
+`rates` and `seams_full` cases of the rates list were left out, so the row
+seam from 359 to 0 of the bypass map (3 lines of clutter_map) is not
+counted here.
 
 ## Earlier run on 8307f9b
 
@@ -189,3 +190,78 @@ main was merged, the flash_ctrl entries of the reasons file were moved with
 their source lines (matched by text), not measured again, so a report made
 from this run's kept coverage files no longer matches the new reasons file.
 The 37 lines without a reason were not traced.
+
+## Lines without a recorded reason in the release run
+
+The report of the release run on 7c66995 still lists 37 uncovered lines
+with no entry in `tests/release/coverage_reasons.txt`. We traced each of them
+by reading the RTL around it, the top-level stimulus (`tests/top/stimulus.py`
+and the scenario files) and the unit testbenches named below. Nothing was
+simulated for this, and none of the stimuli proposed here has been run.
+In the last column a case is named only where we read that it drives the
+condition. No unit testbench was run with coverage for this, so that was not
+measured either. The line numbers are those of the report. `rtl/` has not
+changed since 7c66995, and it differs from 17d7226 only in the pulse timer,
+so the same lines apply to the run above.
+
+Several of the framer's lines are reached only when a transmit queue has no
+room. The MAC drains every queue at line rate and ignores PAUSE, so a queue
+lacks room only while its write side is held in reset by eth_tx_rst. A
+`TEST_RESET` pulse does that for 64 ctrl_clk cycles, which can catch a frame
+being written but is far too short to fill both halves of the moments
+buffer. A longer outage comes from stopping `osc_25m`. PLL_ETH then loses
+lock, and eth_tx_rst is held for as long as the oscillator stays stopped.
+
+| Line | Code | Why no case reaches it | Reachable at the top level by | Unit testbench |
+|---|---|---|---|---|
+| framer.sv:207-211 | `if (fill_open && !same_frame) begin` | A gate of another frame arrives while a half is open, so the open half never saw its gate 63 or its radial's last gate. At the top level every radial reaches the framer whole and in order. A gate can only go missing upstream when the moment estimator drops it on overrun (moments.sv:170). | Unreachable, for the reason given at moments.sv:170 | tb_framer `moments_gaps` (gate 63 and a last gate left out) |
+| framer.sv:215 | `fill_state <= FILL_IDLE;` | A gate that finds both halves waiting for the moments queue is lost. That needs the queue without room while two halves close, which takes thousands of cycles, and a test reset holds it for about 130 proc_clk cycles. | `osc_25m` stopped for more than three dwells | tb_framer `moments_lost`, tb_framer_accounting (lost last gates of radials 6 and 9) |
+| framer.sv:299 | `else if (half_done && stage_after[s] != 0) ...` | The else branch runs only while an invalid-radial request stays in the stage. That takes two requests in one cycle, or a second request of one source before its slot is free, and no top-level case makes even one request (framer.sv:332). | No directed stimulus. The top-level sources are `radial_drop` and a lost last gate (`mom_cut` needs a moments overrun), and two of them would have to meet in one cycle. | tb_framer_queue "drop and cut together" and the other cases with two or three requests in one cycle |
+| framer.sv:332-333 | `if (message_write && message_tail == 2'(k))` | No invalid-radial message is ever queued. That needs `radial_drop` from the corner turn, `mom_cut` from the moment estimator or a lost last gate (framer.sv:215). | A dwell dropped by the corner turn (listed for corner_turn.sv:474), or `osc_25m` stopped until a whole radial is lost | tb_framer `drops`, tb_framer_queue, tb_framer_accounting |
+| framer.sv:335 | `message_after[k] <= message_after[k] - 1'b1;` | A queued message that waits behind moments frames and counts them down as they commit. It needs a message first. | `osc_25m` stopped as for framer.sv:332. The lost radial's message waits behind both halves and counts down once the clock returns. | tb_framer `drops` (two frames held by a short FIFO, then a drop) |
+| framer.sv:422-423 | `if (!mom_fifo_ready) begin` | The moments queue drops ready while a frame is being written, one word per cycle for 6 + 4n cycles (n gates). `resets` places its eth_tx pulse after the frame has been committed, and `cut` resets eth_tx while the frame is on the wire. | `TEST_RESET` bit 4 timed so that the pulse starts while the framer writes a moments frame, just after a radial's last moments gate | None found. tb_framer `moments_fifo_reset` aims at it, but by our count of its commands ready drops about 90 cycles after the frame's commit. |
+| framer.sv:615-616 | `if (!in_range) begin` | A gate outside the time-series range. Every scenario enables time series over all gates (`TS_FIRST_GATE` 0, `TS_GATE_COUNT` 2048). | A scenario with `ts_first_gate` above 0 or `ts_gate_count` below the gate count, or `TS_CONTROL` cleared while pulses run | tb_framer `time_series` (pulse 1 before `TS_CONTROL` is set, first gate 10) |
+| framer.sv:638-639 | `end else begin` | A time-series frame that finds no room is dropped. A frame checks for room once, at its first gate, and no case's eth_tx reset has covered that cycle. | `TEST_RESET` bit 4 timed over the first gate of a pulse, or `osc_25m` stopped for longer than one PRT | tb_framer `ts_drops` (room held at 50 words) |
+| framer.sv:656-658 | `TS_FLUSH: begin` | A frame whose gate count is not a multiple of four ends in a partial word. The frames of the cases have 4, 8, 32 or 40 gates. | A scenario with a gate count or `ts_gate_count` that is not a multiple of four (for example `ts_gate_count = 6`) | tb_framer `time_series` (one-gate frames of pulses 4, 6 and 9) |
+| framer.sv:695-696 | `if (message_lost \|\| repeat_lost != 0)` | A fifth queued message, or a repeat in the stage. It needs invalid-radial requests first. | `osc_25m` stopped for about seven dwells, which loses the last gates of five radials while the two waiting halves hold the messages back | tb_framer_queue "queue of four among frames" and "cut repeated behind a drop" |
+| framer.sv:698 | `message_overflow <= 1'b0;` | Only a write of 1 to `MOM_STATUS` clears the flag, and no case makes it. | A write of 1 to `MOM_STATUS`, with nothing else needed | tb_framer_queue "MOM_STATUS" (every case of that testbench also starts with the write) |
+| eth_mdio.sv:117 | `step <= step + 3'd1;` | A setup write that is switched off (bit 31 of `PHY_SETUP0` to `PHY_SETUP3` clear). The setup runs at power-up and after a restart, both times with the reset values, which enable all four. | Bit 31 of one `PHY_SETUPn` written as 0, then bit 31 of `PHY_CONTROL` written as 1 | Not reached. tb_eth keeps the reset values, and its MDIO check expects all seven writes. |
+| eth_rx.sv:182-184 | `queue_valid <= space;` | A kept frame whose length without FCS is not a multiple of four, so a partial word follows the held word. Both host models pad a frame to 60 bytes, and every frame that the cases send has a length that is a multiple of four, as the run shows. | A register request or ARP frame padded to 61 to 63 bytes | Not reached. tb_eth sends only 60-byte frames (`model/eth.py`). |
+| eth_rx.sv:204 | `queue_data <= {1'b1, lane - 2'd1, word};` | The partial last word of such a frame. | As for eth_rx.sv:182 | Not reached, as for eth_rx.sv:182 |
+| eth_tx.sv:344-345 | `if (flushed) begin` | The reply queue, the only one whose frames pass through DEST, is flushed by ctrl_rst alone. In `rsp_top` ctrl_rst also drives eth_tx_rst, and both synchronizers assert at once, so the transmitter is already in reset. | Unreachable (ctrl_rst also comes only at power-up) | Not reached. tb_eth applies `ctrl_reset` only together with `tx_reset`, after the reply has left. |
+| eth_tx.sv:449 | `else                     state <= DRAIN;` | A frame whose words go on past the length in its descriptor. Every writer's descriptor matches its words: 20 + 16n bytes for moments, 20 + 9n for time series, 12 + 8 per alarm entry, 16 for a reply and 28 for ARP. | Unreachable | Not reached. The frames that tb_eth queues match their descriptors, apart from the refused one, which goes to DRAIN from CHECK. |
+| eth_tx.sv:452-453 | `DRAIN:` | DRAIN follows only a refused descriptor (eth_tx.sv:333-336, an error path) or eth_tx.sv:449. | Unreachable | tb_eth `refused_then_drained` (a descriptor of length 0, then a good frame) |
+| eth_tx.sv:455 | `default: state <= IDLE;` | Default branch of a state machine whose ten listed states are the only ones entered. Unlike the other defaults of this kind, it has no entry in the reasons file. | Unreachable | Not applicable |
+| eth_tx.sv:467 | `DRAIN:   pop = head_valid;` | As for eth_tx.sv:452 | Unreachable | tb_eth `refused_then_drained` |
+| moments.sv:170 | `if (pass_last) sums_side.last_gate <= 1'b1;` | A radial's last gate dropped on overrun while the lag pass holds a gate of the same radial. The clutter filter sends a gate once per several thousand cycles, and the estimator takes one every 544 (moments specification, Timing and rate). | Unreachable | tb_moments `last_overrun` (radial 5), tb_moments_cut (radial 1) |
+| moments.sv:572 | `if (x > 25'sd32767)       clamp16 = 16'sh7fff;` | Reflectivity or ZDR above the top of the 16-bit code. The configuration writes only the unit's noise registers, so `Z_CAL` and `ZDR_CAL` stay 0 and the codes stay far below. | `ZDR_CAL` written as 0x7FFF. V is 1 dB below H in every scenario, so the uncalibrated ZDR is positive. | tb_moments `extremes` (`Z_CAL` and `ZDR_CAL` at 0x7FFF with a full-scale gate) |
+| moments.sv:645 | `if (width_distance <= 0)           width <= '0;` | In the default width mode the width comes from log S less log \|R1\|. Without a noise correction \|R1\| cannot exceed S, and the scenarios' noise registers (0 or 256) leave S above \|R1\| on every gate. | `NOISE_H` and `NOISE_V` far above the channel noise (0xFFFFFF, for example), which makes S negative | tb_moments `extremes` (`NOISE_H` at 0xFFFFFF on a small steady phasor) |
+
+By kind, the 37 lines come out as follows. A line counts under its
+top-level kind, and separately under whether a unit case drives it.
+
+| Kind | Lines |
+|---|---|
+| reachable at the top level with the stimulus named | 23 |
+| unreachable in the top level | 13 |
+| no directed top-level stimulus (framer.sv:299) | 1 |
+| driven by a unit testbench case, as read | 26 |
+| not driven by any unit testbench case that we read | 11 |
+
+Apart from the default branch, the unreachable lines guard against
+conditions that other units rule out: a moments overrun and the gap it would
+leave in the framer's input, a flush of the reply queue without a reset of
+the transmitter, and a transmit descriptor that is refused or shorter than
+its frame. None of them looks like a bug. The DEST flush in eth_tx (344-345) is dead
+logic in `rsp_top`, because ctrl_rst resets the transmitter in the same
+instant. It is still reachable where eth_top stands alone.
+
+The framer's rewrite of a moments frame after its queue is reset under it
+(framer.sv:422-423) may have no test at all. In `moments_fifo_reset` the last
+gate is followed by 360 idle cycles before ready drops for 7 cycles, while
+the 64-gate frame is committed about 270 cycles after that gate. The case
+passes either way, because a frame written once and a frame written twice
+look the same at the sink. This was read from the commands, not run.
+
+These reasons are not yet in `tests/release/coverage_reasons.txt`, so the
+report still lists the 37 lines as having no reason.
