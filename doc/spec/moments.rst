@@ -386,9 +386,10 @@ checks where the last-gate flag of a dropped gate goes.
    * - radial 4 of three gates, gate 1 dropped, gate 2 in time
      - gates 0 and 2 leave, the flag with gate 2, no ``mom_cut``
 
-On the landed RTL it prints ``2 passed, 2 failed`` and stays in
-``tests/known_misses.txt``: gate 0 of radial 1 leaves without the flag, and
-no ``mom_cut`` comes for radial 3.
+An earlier RTL failed two of these (gate 0 of radial 1 left without the
+flag, and no ``mom_cut`` came for radial 3). Since the fix the check
+passes, and in the release run's CI list on 7c66995 it printed ``4
+passed, 0 failed``.
 
 Statistics
 ----------

@@ -261,7 +261,13 @@ Verification
   catches the same faults only in the flash unit test.
 * Line coverage leaves out the rates list, so the bypass map's row wrap
   from 359 to 0 is not counted. Of the 188 uncovered lines, 37 have no
-  recorded reason (framer 22, eth_rx, eth_tx and eth_mdio 12, moments 3).
+  entry in the reasons file (framer 22, eth_rx, eth_tx and eth_mdio 12,
+  moments 3). Each is traced by reading in runs/release/coverage.md: 23
+  are reachable at the top level with a named stimulus that no case
+  applies, 13 cannot be reached in the top level, and one has no directed
+  stimulus. None of the proposed stimuli has been run. The framer's
+  `moments_fifo_reset` unit case appears by reading to miss the queue
+  reset it aims at (framer.sv:422), so that path may have no test.
   Verilator 5.046 does not count a branch that ends in a function's
   `return`, so 17 lines that run count as uncovered. Where every branch of
   a function returns (`saturate()` of the derotator and the clutter
