@@ -99,7 +99,7 @@ record in `runs/` names the commit it was made from.
 The last clean-checkout run of `.ci/run` (empty HOME) was on commit
 2b2f017: 25 passed, 0 failed, the four active planted faults each caught,
 in 10 min 16 s (13 min 24 s on 71dc8c8 while the release run shared the
-machine). Later commits change documents only.
+machine). Later commits change documents and records only.
 
 ### Met
 
