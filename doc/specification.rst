@@ -114,16 +114,9 @@ statistic are in the section of the unit that produces it.
 Staggered PRT
 ~~~~~~~~~~~~~
 
-The field update for staggered PRT keeps every pin, clock and unit
-boundary. The pulse timer already reads its intervals from a two-entry PRT
-table, uniform when both entries are equal, and tags each pulse with the
-entry that followed it (``prt_sel``). The clutter filter's basis and noise
-tables are loadable by register, so a basis computed for nonuniform pulse
-times replaces the uniform one without a change to the datapath. The
-moment estimator would gain a second lag pair, taken over the short and the
-long interval separately, and unfold velocity from the two. That estimator
-change is not built in this image. Each unit's section says what its hook
-is.
+Release 1.1 adds staggered PRT as an update over the release 1.0 image. Its
+setting, tables, lag sums, frame fields and budgets are in the Staggered PRT
+section at the end of this specification.
 
 .. include:: spec/units.rst
 .. include:: spec/timing.rst
@@ -137,3 +130,4 @@ is.
 .. include:: spec/eth.rst
 .. include:: spec/supervisor.rst
 .. include:: spec/flash.rst
+.. include:: spec/staggered.rst

@@ -20,9 +20,20 @@ package rsp_pkg;
     logic signed [IQ_BITS-1:0] q;
   } iq_t;
 
+  // PRT ratio classes
+  typedef enum logic [1:0] {
+    RATIO_UNIFORM = 2'd0,
+    RATIO_2_3     = 2'd1,
+    RATIO_3_4     = 2'd2
+  } ratio_t;
+
   // Issued by the pulse timer at the trigger, kept by every unit that needs
   // the pulse's context. Azimuth is binary angle, 65,536 counts per turn.
+  // t1 and interval are in gate ticks.
   typedef struct packed {
+    ratio_t      ratio;
+    logic [15:0] t1;
+    logic [15:0] interval;
     logic [15:0] pulse;
     logic [15:0] radial;
     logic [6:0]  index;
@@ -57,8 +68,12 @@ package rsp_pkg;
     logic        last;
   } gate_tag_t;
 
-  // Per-radial context carried from the corner turn writer to the framer
+  // Per-radial context carried from the corner turn writer to the framer.
+  // reason is the invalid-radial reason of a cut or dropped radial.
   typedef struct packed {
+    ratio_t      ratio;
+    logic [15:0] t1;
+    logic [3:0]  reason;
     logic [15:0] radial;
     logic [15:0] azimuth_first;
     logic [15:0] azimuth_last;
@@ -77,6 +92,11 @@ package rsp_pkg;
     logic [15:0] velocity;
     logic [15:0] reflectivity;
   } moments_t;
+
+  // invalid-radial reasons
+  localparam logic [3:0] INVALID_OVERRUN  = 4'd2;
+  localparam logic [3:0] INVALID_LOADING  = 4'd5;
+  localparam logic [3:0] INVALID_MISMATCH = 4'd6;
 
   // register bus status
   typedef enum logic [1:0] {
