@@ -152,7 +152,8 @@ proc_clk to ctrl_clk            eth_tx flush notice with radial     toggle, cdc_
 proc_clk to ctrl_clk            slip[2:0]                           cdc_sync                        20.8 ns
 ctrl_clk to proc_clk            restart number                      cdc_handshake (supervisor)      10.4 ns
 ctrl_clk to proc_clk            azimuth                             cdc_handshake (encoder)         10.4 ns
-ctrl_clk to proc_clk            ``fault`` as a level                cdc_sync (corner_turn)          10.4 ns
+ctrl_clk to proc_clk            ``fault`` as a level                cdc_sync and a register         10.4 ns
+                                                                    (corner_turn)
 ctrl_clk to adc_x_clk           bit order (``CONTROL`` 3:1)         cdc_sync (adc_capture_core)     10.4 ns
 eth_tx_clk to proc_clk          eth_tx_rst as a level               cdc_sync (supervisor)           8.0 ns
 eth_tx_clk to ctrl_clk          eth_tx_rst released                 rst_sync (supervisor)           none

@@ -28,7 +28,7 @@ Ports
    * - ``fault``
      - in
      - clock-fault level from the supervisor (ctrl_clk), synchronized here
-       by ``cdc_sync``
+       by ``cdc_sync`` and registered once more
    * - ``pulse_start``, ``pulse_info``
      - in
      - pulse context from the pulse timer (radial, azimuth, gate count)
@@ -250,12 +250,21 @@ port, as in the other proc units. While ``cfg_rst`` alone is asserted the
 datapath runs on, reads and writes are ignored, and an access in the first
 cycle after the release is served normally.
 
-The ``fault`` input, after its two-flop synchronizer, aborts the same way
-while it is high, except that the counters and the bus pipeline keep running.
-Commands already issued complete and their read data is discarded, and the
-turnaround rule holds across the abort. A dwell that starts while ``fault``
-is high is ignored without ``radial_drop``, because it is on the supervisor's
-in-flight list already.
+The ``fault`` input, after its two-flop synchronizer and one more register,
+aborts the same way while it is high, except that the counters and the bus
+pipeline keep running. Commands already issued complete and their read data
+is discarded, and the turnaround rule holds across the abort. A dwell that
+starts while ``fault`` is high is ignored without ``radial_drop``, because it
+is on the supervisor's in-flight list already.
+
+A fault driven in cycle f raises the abort in cycle f + 3, and a gate vector
+that is streaming still sends its beat in that cycle. The extra register
+gives the wide abort net a source flop of its own, which can be placed among
+its loads rather than at the synchronizer. Its cycle (10.4 ns) does not
+touch the specification's bounds for a clock fault, because the supervisor
+flags the loss and marks the radials invalid, and in the full design
+``proc_rst``, asserted in the same ctrl_clk cycle as ``fault``, resets the
+unit first.
 
 Registers
 ---------
@@ -353,6 +362,11 @@ state. The testbench also checks bank ownership against the pins every cycle.
        pulse start and a register read in the first cycle after the reset
        and the next dwell's first gate in the second
      - pass
+   * - fault_stream
+     - fault in cycle f while a gate vector streams with ``vec_ready`` high.
+       No beat of a dwell in flight may move after cycle f + 3 (f + 2 after
+       a reset).
+     - pass, last beat in f + 3
    * - config_reset
      - ``cfg_rst`` alone for 6 cycles in the middle of dwell 1. A counter
        clear and a read during it are
@@ -380,7 +394,7 @@ At the end of every case the testbench reads ERRORS, writes 1 to both bits
 and reads it again. ERRORS must read 2 after ``cut``, 1 after ``overflow``
 and 0 after every other case, and 0 after the write.
 
-The run ends with ``17 passed, 0 failed``. Two bugs were planted in copies of
+The run ends with ``18 passed, 0 failed``. Two bugs were planted in copies of
 the RTL, when there were 14 cases, to see the checks fail: read capture at the second edge (all 14 cases
 fail on data) and no idle cycle from read to write (all 14 fail on
 turnaround and contention). Single runs with other planted bugs showed the
@@ -390,4 +404,6 @@ check (buffer read while ``vec_ready`` is low) and the fixed-pin check
 each removed once in a copy of the RTL, which was thrown away afterwards.
 With ``cut_dwell`` tied low, ``cut`` failed on ERRORS (0 for 2) and on
 ``invalid`` clear in the first beat of dwell 0. Without the line that sets
-the overflow bit, ``overflow`` failed on ERRORS (0 for 1).
+the overflow bit, ``overflow`` failed on ERRORS (0 for 1). In a copy with a
+second abort register, ``fault_stream`` failed on a beat in f + 4, and the
+earlier bound of f + 2 failed the same case on the RTL with one register.

@@ -78,11 +78,18 @@ module corner_turn
   localparam int QUEUE = 4;
 
   // fault from ctrl_clk
-  logic abort;
+  logic fault_level, abort;
 
   cdc_sync fault_sync (
-    .clk(proc_clk), .rst(proc_rst), .d(fault), .q(abort)
+    .clk(proc_clk), .rst(proc_rst), .d(fault), .q(fault_level)
   );
+
+  // The synchronizer sits between the supervisor and this unit, so its
+  // output is registered once more and the wide abort net starts from a
+  // flop that is placed with its loads.
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) abort <= 1'b0;
+    else          abort <= fault_level;
 
   // pulse context by pulse index
   logic [15:0] context_radial  [4];

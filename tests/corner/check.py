@@ -10,6 +10,12 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from model import corner  # noqa: E402
 
 
+# Last cycle after a fault or a reset, counted from the cycle it is driven
+# in, in which a beat of a dwell in flight may still move. The fault passes
+# the two synchronizer flops and the abort register first.
+LAST_BEAT = {"fault": 3, "reset": 2}
+
+
 def parse(path):
     log = {"pulses": {}, "gates": {}, "vectors": [], "drops": [], "aborts": [], "errors": [],
            "stats": {}, "tb_errors": None, "config": {}, "registers": {}}
@@ -32,7 +38,7 @@ def parse(path):
             elif kind == "D":
                 log["drops"].append(tuple(map(int, values)))
             elif kind == "A":
-                log["aborts"].append(int(values[0]))
+                log["aborts"].append((int(values[0]), values[1]))
             elif kind == "E":
                 log["errors"].append(" ".join(values))
             elif kind == "S":
@@ -104,7 +110,7 @@ def check(log, expected_drops):
     for d in order:
         if d in expected_drops:
             continue
-        hit = next((a for a in aborts if a > first[d]), None)
+        hit, cause = next(((a, c) for a, c in aborts if a > first[d]), (None, None))
         radial = log["pulses"][(d, 0)][0]
         beats = []
         while position < len(vectors) and vectors[position][4] == radial:
@@ -148,7 +154,7 @@ def check(log, expected_drops):
                 problems.append(f"dwell {d} beat {count} at cycle {cycle}: got "
                                 f"{(index, gate, last, h, v, fields)}, want {want} {expect['info']}")
                 break
-        if hit is not None and any(beat[0] >= hit + 3 for beat in beats):
+        if hit is not None and any(beat[0] > hit + LAST_BEAT[cause] for beat in beats):
             problems.append(f"dwell {d} sent beats after the abort at cycle {hit}")
         if hit is None and len(beats) != full:
             problems.append(f"dwell {d} sent {len(beats)} of {full} beats")
