@@ -518,23 +518,25 @@ module framer
   end
 
   // FIFO writes
-  logic ts_room, ts_drop, ts_word_full, ts_last_word;
+  logic        ts_room, ts_drop, ts_word_full, ts_last_word;
+  logic        ts_write, ts_commit, ts_discard;
+  logic [32:0] ts_write_data;
   assign ts_room      = ts_fifo_ready && 12'(ts_words) <= ts_fifo_free;
   assign ts_word_full = ts_state == TS_BYTES && lane == 2'd3;
   assign ts_last_word = (ts_state == TS_FLUSH) || (ts_word_full && frame_end && bytes_left == 4'd1);
 
   always_comb begin
-    ts_fifo_valid  = 1'b0;
-    ts_fifo_data   = '0;
-    ts_fifo_commit = 1'b0;
+    ts_write      = 1'b0;
+    ts_write_data = '0;
+    ts_commit     = 1'b0;
     if (ts_frame_open) begin
       if (ts_state == TS_HEADER) begin
-        ts_fifo_valid = 1'b1;
-        ts_fifo_data  = {1'b0, ts_header};
+        ts_write      = 1'b1;
+        ts_write_data = {1'b0, ts_header};
       end else if (ts_word_full || ts_state == TS_FLUSH) begin
-        ts_fifo_valid  = 1'b1;
-        ts_fifo_data   = {ts_last_word, word_next};
-        ts_fifo_commit = ts_last_word && ts_fifo_ready;
+        ts_write      = 1'b1;
+        ts_write_data = {ts_last_word, word_next};
+        ts_commit     = ts_last_word && ts_fifo_ready;
       end
     end
   end
@@ -544,8 +546,27 @@ module framer
   // frame's first words. Ready is therefore watched every cycle, not only
   // when a word goes out. A frame cut this way, or by a pulse that starts
   // early, is discarded and counted with the frames that found no room.
-  assign ts_fifo_discard = ts_frame_open && (!ts_fifo_ready || (ts_state == TS_PLAN && ts_first));
-  assign ts_drop         = ts_fifo_discard || (ts_state == TS_ROOM && !ts_room);
+  assign ts_discard = ts_frame_open && (!ts_fifo_ready || (ts_state == TS_PLAN && ts_first));
+  assign ts_drop    = ts_discard || (ts_state == TS_ROOM && !ts_room);
+
+  // Write port register, so that the queue's write and commit enables,
+  // placed with the MAC, start from a flop. The room check still sees every
+  // word, because a word takes two cycles to show in the free count and at
+  // least five cycles without a write come between a frame's last word and
+  // the next room check.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ts_fifo_valid   <= 1'b0;
+      ts_fifo_commit  <= 1'b0;
+      ts_fifo_discard <= 1'b0;
+    end else begin
+      ts_fifo_valid   <= ts_write;
+      ts_fifo_commit  <= ts_commit;
+      ts_fifo_discard <= ts_discard;
+    end
+
+  always_ff @(posedge clk)
+    ts_fifo_data <= ts_write_data;
 
   always_ff @(posedge clk) begin
     if (ts_state == TS_APPEND) begin
@@ -673,7 +694,7 @@ module framer
         default: ts_state <= TS_IDLE;
       endcase
 
-      if (ts_fifo_discard) ts_frame_open <= 1'b0;
+      if (ts_discard) ts_frame_open <= 1'b0;
     end
 
   // counters
@@ -689,7 +710,7 @@ module framer
       message_overflow <= 1'b0;
     end else begin
       if (ts_drop)                      ts_dropped <= ts_dropped + 1'b1;
-      if (ts_fifo_commit)               ts_frames  <= ts_frames + 1'b1;
+      if (ts_commit)                    ts_frames  <= ts_frames + 1'b1;
       if (emit_done)                    mom_frames <= mom_frames + 1'b1;
       mom_lost <= mom_lost + 16'(lost_count);
       if (message_lost || repeat_lost != 0)

@@ -104,7 +104,7 @@ class Case:
         self.moments_events.append(("drop", info))
         self.idle(4)
 
-    def pulse(self, number, radial, index, gates, missing=0, expect=True):
+    def pulse(self, number, radial, index, gates, missing=0, expect=True, dropped=0):
         info = pulse_info(number, radial, index, (radial * 91) & 0xFFFF, number & 1, gates)
         fit = fit_word(number, int(self.rng.integers(0, 1 << 16)), int(self.rng.integers(0, 1 << 16)), missing)
         self.commands.append(f"P {info:017x}")
@@ -117,9 +117,10 @@ class Case:
             self.commands.append(f"G {tag:05x} {sample:018x} {fit:013x}")
             self.idle(GATE_SPACING)
         if expect:
-            frames = model.ts_frames(info, fit, samples, self.regs, RESTART)
+            frames = model.ts_frames(info, fit, samples, self.regs, RESTART)[dropped:]
             self.ts_expected += frames
             self.counters[model.REG_TS_FRAMES] += len(frames)
+            self.counters[model.REG_TS_DROPPED] += dropped
         return samples
 
 
@@ -269,6 +270,20 @@ def case_ts_drops(seed):
     return case
 
 
+def case_ts_room_exact(seed):
+    """Room for exactly the words of a 160-gate frame, then for one word less."""
+    case = Case(f"ts_room_exact_{seed}", seed)
+    case.write(model.REG_TS_CONTROL, 1)
+    # descriptor, five header words and 360 data words
+    case.commands.append("F t 366")
+    case.pulse(1, 2, 0, 200)
+    case.commands.append("F t 365")
+    case.pulse(2, 2, 1, 200, dropped=1)
+    case.read(model.REG_TS_DROPPED)
+    case.read(model.REG_TS_FRAMES)
+    return case
+
+
 def case_reset(seed):
     """Reset in mid-frame on both sides, then an access in the first cycle after."""
     case = Case(f"reset_{seed}", seed)
@@ -354,6 +369,7 @@ def load_cases():
         "moments_lost": case_moments_lost,
         "time_series": case_time_series,
         "ts_drops": case_ts_drops,
+        "ts_room_exact": case_ts_room_exact,
         "reset": case_reset,
         "keep_settings": case_keep_settings,
     }
@@ -394,7 +410,7 @@ def run_case(binary, case):
     lines = open(results).read().split("\n")
     if "E" not in lines:
         return ["simulation did not reach its end"]
-    problems = [x for x in lines if x.startswith("SPACE")]
+    problems = [x for x in lines if x.startswith(("SPACE", "OVERFLOW"))]
     problems += compare("moments", [frame_line("MF", f) for f in case.moments_expected],
                         [x for x in lines if x.startswith("MF")])
     problems += compare("time series", [frame_line("TF", f) for f in case.ts_expected],

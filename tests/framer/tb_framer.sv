@@ -32,7 +32,7 @@ module tb_framer;
   logic         ts_fifo_valid, ts_fifo_commit, ts_fifo_discard;
   logic [32:0]  ts_fifo_data;
   logic         ts_fifo_ready = 1'b1;
-  logic [11:0]  ts_fifo_free = 12'd2048;
+  logic [11:0]  ts_fifo_free;
   logic         cfg_wr = 1'b0, cfg_rd = 1'b0;
   logic [7:0]   cfg_addr;
   logic [31:0]  cfg_wdata, cfg_rdata;
@@ -66,6 +66,23 @@ module tb_framer;
 
   logic [32:0] mom_words [$];
   logic [32:0] ts_words [$];
+
+  // Time-series FIFO room. F sets the room of the empty FIFO, every word
+  // written since the last commit or discard takes one, and a committed
+  // frame leaves at once. The free count follows the writes by one edge,
+  // as that of cdc_frame_fifo does.
+  int ts_capacity = 2048, ts_pending = 0;
+
+  assign ts_fifo_free = 12'(ts_capacity > ts_pending ? ts_capacity - ts_pending : 0);
+
+  always @(posedge clk)
+    if (rst || ts_fifo_commit || ts_fifo_discard) ts_pending <= 0;
+    else if (ts_fifo_valid && ts_fifo_ready)      ts_pending <= ts_pending + 1;
+
+  // no word into a full FIFO, unless its frame is discarded with it
+  always @(posedge clk)
+    if (!rst && ts_fifo_valid && ts_fifo_free == 0 && !ts_fifo_discard)
+      $fdisplay(results, "OVERFLOW TF room %0d words %0d", ts_capacity, ts_pending);
 
   always @(posedge clk) begin
     sink("MF", mom_fifo_valid, mom_fifo_ready, mom_fifo_data, mom_fifo_commit, mom_fifo_discard,
@@ -141,7 +158,7 @@ module tb_framer;
         "F": begin
           status = $fscanf(commands, "%s %d", which, count);
           if (which == "m") mom_fifo_free = 12'(count);
-          else              ts_fifo_free = 12'(count);
+          else              ts_capacity = count;
         end
         "Y": begin
           status = $fscanf(commands, "%s %d", which, count);
