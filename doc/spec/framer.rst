@@ -238,6 +238,20 @@ which also flushes the frame's first words. The framer therefore watches
 Commit is asserted with the last word. Discard is asserted in the cycle in
 which ready is seen low and writes nothing.
 
+The time-series port is registered once on its way to the FIFO, because
+the FIFO is placed with the MAC, far from the framer. Its write, data,
+commit and discard therefore reach the FIFO one cycle after the framer
+decides them, while ``ready`` and ``free`` are used as the FIFO gives them.
+The room check still sees every word of the frame before. A word shows in
+``free`` two cycles after it is decided, and at least five cycles without a
+write (TS_BOOK, TS_IDLE, TS_PLAN, TS_CHECK and TS_SIZE) come between a
+frame's last word and the next room check. When a FIFO reset cuts a frame,
+the word in the port register reaches the FIFO while it is still in reset,
+and the discard follows while ``ready`` is still low, because ``ready``
+stays low for the whole reset and one cycle after it. TS_FRAMES and
+TS_DROPPED count in the cycle of the decision, one cycle ahead of the FIFO.
+The moments port is not registered.
+
 Rates and limits
 ----------------
 
@@ -311,12 +325,13 @@ is served normally.
 Resources
 ---------
 
-Out of context at 128 MHz the framer reaches 148.6, 157.8 and 152.9 MHz on
-seeds 1, 2 and 3, with 1,998 LUTs, 54 LUT RAM blocks of 16 x 4 bits, 1,211
-flip-flops, one DP16KD and no multipliers (runs/ooc/framer_queue.md). The
+Out of context at 128 MHz the framer reaches 146.7, 146.6 and 145.6 MHz on
+seeds 1, 2 and 3, with 1,994 LUTs, 54 LUT RAM blocks of 16 x 4 bits, 1,247
+flip-flops, one DP16KD and no multipliers (runs/ooc/ts_port_fault.md). The
 invalid-radial stage and queue added 171 LUTs, 17 LUT RAM blocks and 231
-flip-flops. The framer shares the MAC unit's budget (4,000 LUTs and 22
-EBR), and the aim of about 1,500 LUTs is exceeded by 498.
+flip-flops (runs/ooc/framer_queue.md), and the time-series port register
+36 flip-flops. The framer shares the MAC unit's budget (4,000 LUTs and 22
+EBR), and the aim of about 1,500 LUTs is exceeded by 494.
 
 Verification
 ------------
@@ -326,13 +341,19 @@ Verification
 would commit (dropping uncommitted words on discard and reset), and compares
 every committed frame and register read with ``model/framer.py`` bit for bit.
 It also flags any frame whose descriptor was written without room for the
-whole frame. The cases cover radials of 150, 64, 128 and one gate, a missing
+whole frame. For the time-series FIFO it keeps the room word by word, as the
+FIFO's free count does one edge after each write, and frees a frame at its
+commit or discard. Any word written while ``free`` is 0 and its frame is not
+discarded in the same cycle is flagged as an overflow. The cases cover radials of 150, 64, 128 and one gate, a missing
 gate 63, a missing last gate, invalid radials alone and behind frames that
 wait for room, a FIFO reset in mid-frame, a lost gate with both halves
 waiting (the radial's last gate, so the frame before it takes the last
 bit), time-series ranges that are empty, one gate, exactly 160 gates and
-161 gates, a missing fit, frames dropped for room and for a FIFO reset, and a
-reset in mid-frame followed by a register access in the first cycle after.
+161 gates, a missing fit, frames dropped for room and for a FIFO reset, room
+for exactly the 366 words of a 160-gate frame and then for 365
+(``ts_room_exact``, where the 160-gate frame is sent with 366 and dropped
+with 365, and the 40-gate frame after it is sent both times), and a reset
+in mid-frame followed by a register access in the first cycle after.
 The two reset cases are these:
 
 .. list-table::
@@ -350,8 +371,11 @@ The two reset cases are these:
        them, then ``proc_rst`` with ``cfg_rst``, the settings back at reset
        and no time series for the following pulse
 
-The last run printed ``10 passed, 0 failed``. With the missing-fit bit inverted in a
-copy of the RTL an earlier run printed ``5 passed, 4 failed``.
+The last run printed ``11 passed, 0 failed``. With the missing-fit bit inverted in a
+copy of the RTL an earlier run printed ``5 passed, 4 failed``. A copy whose
+room check allowed one word more printed ``10 passed, 1 failed``, with
+``ts_room_exact`` flagged for room and for an overflow at the frame's 366th
+word.
 
 ``tests/framer/accounting.sh`` (check ``framer_accounting``) is a directed
 testbench for the restart number and the radial ends. It reads the committed
