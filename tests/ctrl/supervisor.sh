@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build and run the supervisor testbench (radial accounting, restart number)
+# Build and run the supervisor testbench (radial accounting, restart number, test resets in a restart)
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

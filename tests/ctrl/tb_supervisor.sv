@@ -1,4 +1,4 @@
-// Supervisor and system block: radial accounting and the restart number
+// Supervisor and system block: radial accounting, restart number, test resets in a restart
 `timescale 1ps/1ps
 module tb_supervisor;
   import rsp_pkg::*;
@@ -12,6 +12,7 @@ module tb_supervisor;
 
   // a restart of 10 us instead of 1 ms, so that the sweep stays short
   localparam int RESTART_CYCLES = 10 * CYCLES_PER_US;
+  localparam int ENABLE_HOLD    = 16;
 
   `include "tally.svh"
 
@@ -53,15 +54,37 @@ module tb_supervisor;
   rst_sync cfg_reset (.clk(proc_clk), .rst_in(ctrl_rst), .rst_out(cfg_rst));
   rst_sync tx_reset (.clk(eth_tx_clk), .rst_in(eth_tx_rst_in), .rst_out(eth_tx_rst));
 
-  // lane check: done 20 cycles after it starts, always good
-  logic align_start, align_cancel, align_busy = 1'b0, align_done = 1'b0;
+  // Lane check: the channels in turn, each once its ADC reset request is
+  // low, CHECK_CYCLES each and always good. A held ADC reset stops it as the
+  // command crossing into that domain would, and a cancel ends it at once.
+  localparam int CHECK_CYCLES = 7;
+
+  logic       align_start, align_cancel, align_busy = 1'b0, align_done = 1'b0;
+  logic [2:0] adc_rst_req, check_started = '0;
+  logic [1:0] check_channel = '0;
+  int         check_count = 0;
+
   always @(posedge ctrl_clk) begin
     align_done <= 1'b0;
-    if (align_start) align_busy <= 1'b1;
-    else if (align_busy) begin
-      repeat (20) @(posedge ctrl_clk);
+    if (align_start) begin
+      align_busy    <= 1'b1;
+      check_started <= '0;
+      check_channel <= '0;
+      check_count   <= 0;
+    end else if (align_busy && align_cancel) begin
       align_busy <= 1'b0;
-      align_done <= 1'b1;
+    end else if (align_busy && (check_started[check_channel] || !adc_rst_req[check_channel])) begin
+      check_started[check_channel] <= 1'b1;
+      check_count <= check_count + 1;
+      if (check_count == CHECK_CYCLES - 1) begin
+        check_count <= 0;
+        if (check_channel == 2'd2) begin
+          align_busy <= 1'b0;
+          align_done <= 1'b1;
+        end else begin
+          check_channel <= check_channel + 1'b1;
+        end
+      end
     end
   end
 
@@ -121,12 +144,13 @@ module tb_supervisor;
   );
 
   logic        fault, alarm_push;
-  logic [2:0]  adc_rst_req;
   logic [15:0] alarm_radial, alarm_azimuth;
   logic [7:0]  alarm_restart;
   logic [3:0]  alarm_reason;
 
-  supervisor #(.RUN_CYCLES(RESTART_CYCLES), .LOCK_CYCLES(RESTART_CYCLES)) supervise (
+  supervisor #(
+    .RUN_CYCLES(RESTART_CYCLES), .LOCK_CYCLES(RESTART_CYCLES), .ENABLE_HOLD(ENABLE_HOLD)
+  ) supervise (
     .clk(ctrl_clk), .rst(ctrl_rst),
     .adc_present_toggle, .proc_locked, .slip,
     .test_proc_rst, .test_adc_rst,
@@ -138,6 +162,57 @@ module tb_supervisor;
     .eth_tx_rst, .radial_sent, .sent_radial,
     .alarm_push, .alarm_radial, .alarm_azimuth, .alarm_restart, .alarm_reason
   );
+
+  // Restart events in ctrl_clk cycles, taken 1 ps after each edge. A pulse
+  // index is the TEST_RESET bit (0 proc, 1 to 3 ADC H, V and B).
+  int         cycle = 0;
+  int         fault_cycle, release_cycle, run_cycle, align_start_cycle;
+  int         check_cycle [3];
+  int         pulse_start [4], pulse_end [4];
+  logic       fault_last = 1'b0, pll_last = 1'b1, run_last = 1'b0;
+  logic [2:0] check_last = '0;
+  logic [3:0] test_last = '0;
+
+  task automatic clear_events();
+    fault_cycle       = -1;
+    release_cycle     = -1;
+    run_cycle         = -1;
+    align_start_cycle = -1;
+    check_cycle       = '{-1, -1, -1};
+    pulse_start       = '{-1, -1, -1, -1};
+    pulse_end         = '{-1, -1, -1, -1};
+  endtask
+
+  initial begin
+    clear_events();
+    forever begin
+      logic [3:0] test;
+      logic       running;
+
+      @(posedge ctrl_clk);
+      #1;
+      cycle++;
+      test    = {test_adc_rst, test_proc_rst};
+      running = state_view[2:0] == 3'd4;
+
+      if (fault && !fault_last) fault_cycle = cycle;
+      if (pll_last && !pll_proc_rst) release_cycle = cycle;
+      if (running && !run_last) run_cycle = cycle;
+      if (align_start) align_start_cycle = cycle;
+      for (int c = 0; c < 3; c++)
+        if (check_started[c] && !check_last[c]) check_cycle[c] = cycle;
+      for (int b = 0; b < 4; b++) begin
+        if (test[b] && !test_last[b]) pulse_start[b] = cycle;
+        if (!test[b] && test_last[b]) pulse_end[b] = cycle;
+      end
+
+      fault_last = fault;
+      pll_last   = pll_proc_rst;
+      run_last   = running;
+      check_last = check_started;
+      test_last  = test;
+    end
+  end
 
   // alarm log
   typedef struct {
@@ -255,10 +330,156 @@ module tb_supervisor;
     access(1'b1, 8'h18, 32'h0, value);
   endtask
 
+  // Test resets that meet a restart. RESTART_BOUND is the longest a restart
+  // may take from the fault declaration: the 32-cycle flush, the wait for
+  // clocks and the wait for lock, one test pulse that the lane check may have
+  // to wait out, three channel checks, the enable hold and 16 cycles of state
+  // changes and synchronizers.
+  localparam int TEST_PULSE    = 64;
+  localparam int RESTART_BOUND = 32 + RESTART_CYCLES + RESTART_CYCLES + TEST_PULSE
+                                 + 3 * CHECK_CYCLES + ENABLE_HOLD + 16;
+
+  // fault declaration to the end of the wait for clocks, and from there to
+  // the run state, as measured on a restart without a test reset
+  int wait_length, run_length;
+
+  function automatic string cycle_name(bit from_run, int offset);
+    return $sformatf("%s%s%0d", from_run ? "r" : "w", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // TEST_RESET written so that its pulses start at start_cycle
+  task automatic test_reset_at(int start_cycle, logic [3:0] bits, string what);
+    if (cycle >= start_cycle - 1) begin
+      expect_that(1'b0, $sformatf("%s: write planned for cycle %0d, already at %0d", what, start_cycle, cycle));
+      return;
+    end
+    wait (cycle == start_cycle - 1);
+    blk_req   = 1'b1;
+    blk_write = 1'b1;
+    blk_addr  = 8'h18;
+    blk_wdata = 32'(bits);
+    @(posedge ctrl_clk);
+    #1;
+    blk_req = 1'b0;
+  endtask
+
+  task automatic time_restart();
+    int waited = 0;
+    clear_events();
+    slip_fault();
+    while (run_cycle < 0 && waited < 2 * RESTART_BOUND) begin
+      ctrl_cycles(1);
+      waited++;
+    end
+    wait_length = release_cycle - fault_cycle;
+    run_length  = run_cycle - release_cycle;
+    expect_that(fault_cycle >= 0 && release_cycle > fault_cycle && run_cycle > release_cycle
+                && wait_length >= RESTART_CYCLES && run_cycle - fault_cycle <= RESTART_BOUND,
+      $sformatf("restart without a test reset: wait for clocks ends %0d cycles after the fault, run state %0d cycles later, bound %0d",
+                wait_length, run_length, RESTART_BOUND));
+    $display("restart timing: fault to w %0d cycles, w to r %0d cycles, bound %0d", wait_length, run_length,
+             RESTART_BOUND);
+    wait_running("after the timed restart");
+  endtask
+
+  // One restart after a slip fault, with the TEST_RESET bits written so that
+  // their pulses start offset cycles from w, the end of the wait for clocks
+  // (the release of pll_proc_rst), or from r, the first cycle of the run state.
+  task automatic restart_with_test_reset(logic [3:0] bits, bit from_run, int offset);
+    string       what, names [3] = '{"H", "V", "B"};
+    int          planned, waited, settle;
+    bit          covering;
+    realtime     proc_rise;
+    logic [31:0] value;
+
+    if (bits[0]) what = "proc";
+    else begin
+      what = "ADC";
+      for (int c = 0; c < 3; c++)
+        if (bits[c + 1]) what = {what, " ", names[c]};
+    end
+    what = {what, " pulse at ", cycle_name(from_run, offset)};
+
+    clear_events();
+    slip_fault();
+    waited = 0;
+    while (fault_cycle < 0 && waited < 16) begin
+      ctrl_cycles(1);
+      waited++;
+    end
+    if (fault_cycle < 0) begin
+      expect_that(1'b0, $sformatf("%s: no fault declared", what));
+      return;
+    end
+
+    planned = fault_cycle + wait_length + (from_run ? run_length : 0) + offset;
+    test_reset_at(planned, bits, what);
+    while (run_cycle < 0 && cycle <= fault_cycle + RESTART_BOUND) ctrl_cycles(1);
+    settle = run_cycle < 0 ? cycle : run_cycle;
+    if (settle < planned + TEST_PULSE) settle = planned + TEST_PULSE;
+    while (cycle < settle + 8) ctrl_cycles(1);
+
+    // placement against the measured restart
+    foreach (pulse_start[b])
+      if (bits[b])
+        expect_that(pulse_start[b] == planned && pulse_end[b] == planned + TEST_PULSE,
+          $sformatf("%s: TEST_RESET bit %0d high from cycle %0d to %0d, planned %0d to %0d", what, b,
+                    pulse_start[b], pulse_end[b], planned, planned + TEST_PULSE));
+    if (from_run)
+      expect_that(run_cycle < 0 || run_cycle == fault_cycle + wait_length + run_length,
+        $sformatf("%s: run state at cycle %0d, planned %0d", what, run_cycle,
+                  fault_cycle + wait_length + run_length));
+    else
+      expect_that(release_cycle == fault_cycle + wait_length,
+        $sformatf("%s: wait for clocks ends at cycle %0d, planned %0d", what, release_cycle,
+                  fault_cycle + wait_length));
+    covering = !from_run && offset < 0 && offset >= -TEST_PULSE;
+    if (covering)
+      $display("%s: pulse running in the last cycle of the wait for clocks", what);
+    else if (!from_run)
+      $display("%s: pulse outside the last cycle of the wait for clocks", what);
+
+    // the restart ends, with every lane check and reset released
+    expect_that(run_cycle >= 0 && run_cycle - fault_cycle <= RESTART_BOUND,
+      run_cycle < 0 ?
+        $sformatf("%s: no run state within %0d cycles of the fault, SUPERVISION state %0d, adc_rst_req %b",
+                  what, RESTART_BOUND, state_view[2:0], adc_rst_req) :
+        $sformatf("%s: run state %0d cycles after the fault, bound %0d", what, run_cycle - fault_cycle,
+                  RESTART_BOUND));
+    for (int c = 0; c < 3; c++)
+      if (bits[c + 1])
+        expect_that(align_start_cycle > release_cycle && check_cycle[c] > align_start_cycle,
+          check_cycle[c] < 0 ?
+            $sformatf("%s: lane check started at cycle %0d, wait for clocks ended at %0d, ADC %s never checked",
+                      what, align_start_cycle, release_cycle, names[c]) :
+            $sformatf("%s: lane check started at cycle %0d, wait for clocks ended at %0d, ADC %s checked from %0d",
+                      what, align_start_cycle, release_cycle, names[c], check_cycle[c]));
+    expect_that(adc_rst_req == '0, $sformatf("%s: adc_rst_req %b once the pulse is over", what, adc_rst_req));
+
+    if (run_cycle >= 0) begin
+      proc_rise = proc_assert_time;
+      expect_that(!proc_rst_req && !proc_rst && !fault,
+        $sformatf("%s: proc_rst_req %0d, proc_rst %0d, fault %0d once in run and the pulse is over", what,
+                  proc_rst_req, proc_rst, fault));
+      ctrl_cycles(200);
+      expect_that(proc_assert_time == proc_rise && !proc_rst && adc_rst_req == '0 && state_view[2:0] == 3'd4,
+        $sformatf("%s: no reset asserted in the next 200 cycles, SUPERVISION state %0d", what, state_view[2:0]));
+    end else begin
+      // a lost lock is the only way out of a lane check that waits for a held ADC
+      proc_locked = 1'b0;
+      wait_running({what, ", then a lock loss"});
+    end
+
+    access(1'b0, 8'h18, '0, value);
+    expect_that(value[3:0] == 4'b0, $sformatf("%s: TEST_RESET reads %h afterwards", what, value[3:0]));
+  endtask
+
   int expected_restart = 0;
 
   initial begin
     int number, covered_low, covered_high, sweep_reported;
+    int adc_offsets [4] = '{-65, -64, -1, 0};
+    int proc_offsets [4][2] = '{'{0, -32}, '{0, 16}, '{1, -32}, '{1, -1}};
     realtime fault_start;
 
     #100_001;
@@ -396,6 +617,22 @@ module tb_supervisor;
     ctrl_rst_in = 1'b0;
     wait_running("after ctrl_rst");
     expect_number(0, "after ctrl_rst");
+
+    // test resets that meet a restart
+    time_restart();
+    expected_restart = 1;
+    for (int channel = 0; channel < 3; channel++)
+      foreach (adc_offsets[i]) begin
+        restart_with_test_reset(4'(2 << channel), 1'b0, adc_offsets[i]);
+        expected_restart++;
+      end
+    restart_with_test_reset(4'b1110, 1'b0, -32);
+    expected_restart++;
+    foreach (proc_offsets[i]) begin
+      restart_with_test_reset(4'b0001, proc_offsets[i][0], proc_offsets[i][1]);
+      expected_restart++;
+    end
+    expect_number(expected_restart, "after the test resets at a restart");
 
     finish();
   end
