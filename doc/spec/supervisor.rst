@@ -369,13 +369,42 @@ framer's ``mom_commit``, ``radial_sent`` and an ``eth_tx_rst`` from its own
        empty at the next fault
    * - proc test resets until the number wraps, then ``ctrl_rst``
      - 0 after 256 restarts, 1 after the next, 0 after ``ctrl_rst``
+   * - after a fault, an ADC test reset whose pulse runs in the last cycle
+       of the wait for clocks, starting 64 or 1 cycles before it (H, V and
+       B in turn), and all three starting 32 cycles before it
+     - the run state within 1,109 cycles of the fault, the lane check of
+       that ADC started after the wait, ``adc_rst_req`` low once the pulse
+       is over, ``TEST_RESET`` reading 0
+   * - the same with a pulse that ends one cycle before that cycle or
+       starts in it
+     - as above
+   * - a proc test reset 32 cycles before and 16 after the end of the wait
+       for clocks, and 32 and 1 cycles before the run state
+     - the run state within 1,109 cycles of the fault, ``proc_rst``
+       released once the pulse is over and not asserted again in the next
+       200 cycles
 
-The testbench is written for the supervisor's ports of this specification
-(``open_toggle``, ``mom_commit``, ``proc_restart``, ``eth_tx_rst``,
-``alarm_restart``), so it does not build on the landed RTL and stays in
-``tests/known_misses.txt``. With those connections changed back to the
-landed ports (``radial_open``, the restart outputs read as zero) in a copy
-that was thrown away, the landed RTL printed ``275 passed, 56 failed``:
-radials opened 1 to 8 proc_clk cycles before ``proc_rst`` were never
-reported, the restart number stayed 0, no alarm came after the eth_tx
-reset, and ``TEST_RESET`` bit 0 stayed set.
+The test resets are placed by ``ctrl_clk`` cycle against a restart without
+one, in which the wait for clocks ended 514 cycles after the fault and the
+run state came 138 cycles later. Every case checks that its own restart
+kept that timing and that each pulse lasted 64 cycles, and the restart
+number must read 18 after these 18 restarts. The bound of 1,109
+cycles adds the 32-cycle flush, the wait for clocks and the wait for lock
+(480 each), one 64-cycle pulse that the lane check may have to wait out,
+three channel checks, the 16-cycle enable hold and 16 cycles for state
+changes and synchronizers. The testbench's lane check takes the channels
+in turn, 7 cycles each, and starts a channel only once its
+``adc_rst_req`` bit is low, because the ADC block cannot hand a command to
+a domain held in reset.
+
+On the RTL of e3984c7 the testbench prints ``440 passed, 23 failed``. Every
+failure belongs to the seven cases whose pulse runs in the last cycle of
+the wait for clocks. The supervisor takes the running pulse as
+``adc_rst_req`` when it leaves that state, and neither the wait for lock,
+the lane check nor the enable updates it, so that ADC stays in reset and
+the restart stops in the lane check (``SUPERVISION`` state 2). Each of
+these cases fails the bound, the lane check of its ADCs and the released
+reset. The testbench then drops the PLL lock to leave the lane check, and the
+next restart completes. The edge cases and the proc cases pass. With that
+assignment changed to 0, in a copy that was thrown away and ran these
+cases alone, all 141 checks passed.
