@@ -412,12 +412,9 @@ detail.
        supervisor is in its run state. A proc pulse still running when a
        restart releases proc_rst holds the domain in reset until the pulse
        ends, and is then handled as a proc test reset (``STATUS`` bit 8,
-       in-flight radials with reason 4). An ADC pulse still running when a
-       restart releases the ADC resets keeps that ADC in reset, and the
-       lane check then waits for it until a data clock or the PLL lock is
-       lost (``SUPERVISION`` reads state 2). This is a defect of this RTL,
-       not an intended outcome, and the fix takes no pulse into the ADC
-       reset request at that point.
+       in-flight radials with reason 4). A restart releases the ADC resets
+       whatever ADC pulse is running then, so an ADC pulse written during a
+       restart reads 1 for its 64 cycles and resets nothing.
    * - Frame FIFO commit and discard in one cycle
      - The discard wins. The words written since the last commit, including
        one written in that cycle, are dropped and the commit is ignored. A

@@ -135,7 +135,7 @@ module supervisor
           if (alive != 3'b111 || align_busy) timer <= '0;
           else if (int'(timer) == RUN_CYCLES - 1) begin
             timer        <= '0;
-            adc_rst_req  <= test_adc_rst;
+            adc_rst_req  <= '0;
             pll_proc_rst <= 1'b0;
             state        <= WAIT_LOCK;
           end
