@@ -12,7 +12,7 @@ CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 READ   := read_slang -v $(CELLS) -v flow/ecp5_io_cells.sv -f rtl/files.f --top rsp_top
 
 .PHONY: ci lint synth pack route pnr pnr-seeds io-timing bitstream stats \
-  model ooc coverage gate-sim smoke release clean top-full rates
+  model ooc coverage gate-sim smoke release clean top-full rates unit-stat
 
 # checks that CI runs
 ci:
@@ -74,6 +74,10 @@ bitstream: route
 	  --output build/flash/flash.bin --cache build/flash/cache
 	python3 scripts/flash_image.py check build/flash/flash.bin --rtl rtl/ctrl/flash_ctrl.sv \
 	  --factory build/flash/factory.bit --update build/flash/update.bit --cache build/flash/cache
+
+# per-unit figures against the release 1.0 baseline
+unit-stat:
+	flow/unit_stat.sh runs/update/baseline_units.md
 
 # model
 stats:
