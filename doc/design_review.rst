@@ -6,7 +6,8 @@ it, working concrete cases through it and recomputing its budgets. The table
 keeps each fault they could show, its fix and the test or run that covers
 it. Rows R1 to R11 come from the first reading, rows R12 to R14 from a second
 reading of the plan, and rows M1 to M5 from the Murphi models and the
-bit-exact model. The last column names each covering check exactly: a check
+bit-exact model. Rows S1 to S5 come from a reading of the staggered-PRT
+update's plan, and rows S6 to S9 from writing its specification. The last column names each covering check exactly: a check
 of the CI list (tests/checks.txt) and its cases, a top-level case
 (tests/top/cases.txt, marked where it is not in CI), an assertion, a Murphi
 model or a run record. The document check (scripts/check_docs.py) fails when
@@ -269,3 +270,96 @@ the row says so and why.
        at 0 dB SNR with the residue 6 dB under the noise, -0.09 dB with 14
        dB. Check ``clutter``, case ``tables up to date``, with every gate
        compared with the model at the regenerated thresholds.
+   * - S1
+     - A table load corrupts the dwell being filtered. Loaded word by word
+       while gates are filtered every 213 us or less, a uniform dwell
+       drained during a 2:3 load with basis vectors 0 to 9 overwritten gets
+       40.2 dB instead of 52.7 dB. A load cut by a host restart or a clock
+       fault leaves a part-new table on every later dwell.
+     - serious
+     - Explicit load. The opening write marks the tables loading, no drain
+       starts, the dwell being drained ends invalid (reason 5), and the
+       closing write sets the class tag. Nothing but configuration clears
+       the mark.
+     - No covering check: the tests are not written yet. Planned: clutter unit cases for a load across a
+       drain and a load cut by a reset, and top-level cases for a 2:3 load
+       across a uniform drain and a load cut by a clock fault.
+   * - S2
+     - The order thresholds are outside the class check. A host that keeps
+       release 1.0's thresholds (top class at order 28) and switches to 2:3
+       filters its strongest clutter at order 28, 47.5 dB.
+     - serious
+     - Thresholds are computed per class by the basis generator and loaded
+       and tagged with the basis and noise terms in the same load.
+     - No covering check: the tests are not written yet. Planned: a model run of a 2:3 dwell with 50 dB
+       clutter through uniform thresholds, and a top-level mode change
+       that loads only basis and noise terms.
+   * - S3
+     - Tagging the tables with the interval pair is wrong, because a
+       polynomial basis does not change when time is scaled. A release 1.0
+       host that changes its uniform PRT would get invalid radials, and
+       exempting uniform dwells lets a return from 2:3 filter with the 2:3
+       basis (40.7 dB at order 24).
+     - serious
+     - Tables are tagged with the ratio class, uniform at configuration.
+       T1 travels with the dwell for velocity scaling only.
+     - No covering check: the tests are not written yet. Planned: release 1.0's register script with a PRT
+       change and no table writes, frame by frame against release 1.0, a
+       2:3 scan that changes T1 without a reload, and a return to uniform
+       without a reload that gives invalid radials.
+   * - S4
+     - High-order fits unfold staggered gates into the wrong interval. At
+       2:3, order 30 and 50 dB clutter, weather at +14.0 m/s and 20 dB SNR
+       lands in the wrong interval on 85 % of gates.
+     - serious
+     - The model fixes the highest reliable order per class
+       (UNFOLD_ORDER), and gates filtered above it get the velocity
+       censor flag. The unfolding bound is checked under clutter at the
+       selected orders.
+     - No covering check: the tests are not written yet. Planned: the unfolding figures of ``make stats``
+       and a top-level gate at 14 m/s under 50 dB clutter at 2:3 that comes
+       out censored.
+   * - S5
+     - Two interval entries cannot be changed legally one at a time. From
+       2:3 at (1,000, 1,500) to (1,844, 2,766) the timer passes through an
+       illegal pair, and a dwell boundary between the writes splits the
+       change.
+     - moderate
+     - One committed setting (``PRT_STAGGER`` and ``PRT_COMMIT``), checked
+       at the commit and taken at the next dwell boundary.
+     - No covering check: the tests are not written yet. Planned: timer unit cases with a dwell boundary
+       between the two writes and a commit at pulse 57.
+   * - S6
+     - Release 1.0's own path has the same split. A host changing its
+       uniform PRT writes ``PRT_DATA`` twice, and a boundary between the
+       writes runs a whole dwell as an unnamed staggered pair with uniform
+       tables.
+     - moderate
+     - A uniform table whose entries differ is held back at the boundary,
+       and the timer keeps the previous pair until both entries agree.
+     - No covering check: the tests are not written yet. Planned: a timer unit case with a boundary between
+       the two PRT_DATA writes.
+   * - S7
+     - The time-series and moments headers have 15 free bits for an
+       interval, and a staggered T2 of up to 65,535 ticks would not fit.
+     - minor
+     - The commit refuses T2 above 32,767 ticks (54.6 ms).
+     - No covering check: the tests are not written yet. Planned: a timer unit case with T2 of 32,768.
+   * - S8
+     - A radial cut in the clutter filter while its earlier gates are still
+       in the moment estimator would reach the framer before them, so the
+       invalid-radial message would come before the radial's last gates.
+     - moderate
+     - The moment estimator holds a drop until none of the radial's gates
+       is left in it, and only then raises ``mom_cut``.
+     - No covering check: the tests are not written yet. Planned: a moments unit case with a drop beat
+       while the radial's previous gate is in the sequencer.
+   * - S9
+     - Clamping the forced order and L at the new highest order changes
+       what a release 1.0 host reads back. A forced order of 30 reads 28 in
+       release 1.0 and would read 30.
+     - minor
+     - Both are clamped at the write to the loaded class's highest order
+       (28 for uniform).
+     - No covering check: the tests are not written yet. Planned: a clutter unit case that writes a forced
+       order of 30 in the uniform class.
