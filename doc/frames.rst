@@ -84,8 +84,9 @@ A frame carries up to 64 gates of one radial. Frame k holds the gates
    * - 2
      - frame index within the radial (gate of its first slot / 64)
    * - 3
-     - bits 7:4 message type (1 moments, 3 invalid radial), bit 0 last frame
-       of the radial, other bits zero
+     - bits 7:4 message type (1 moments, 3 invalid radial), bits 2:1 ratio
+       class of the dwell (0 uniform, 1 2:3, 2 3:4), bit 0 last frame of the
+       radial, bit 3 zero
    * - 4
      - frame count, ceil(gates / 64)
    * - 5
@@ -103,11 +104,12 @@ A frame carries up to 64 gates of one radial. Frame k holds the gates
    * - 16
      - missing fits in the dwell
    * - 17
-     - bit 0 invalid radial, other bits zero
+     - bit 0 invalid radial, bits 7:1 bits 14:8 of T1
    * - 18
-     - reason of an invalid radial (2 overrun), zero otherwise
+     - reason of an invalid radial (2 overrun, 5 tables loading, 6 class
+       mismatch), zero otherwise
    * - 19
-     - zero
+     - bits 7:0 of T1
    * - 20 + 16i to 35 + 16i
      - gate i, below
 
@@ -133,8 +135,12 @@ A frame carries up to 64 gates of one radial. Frame k holds the gates
    * - 14-15
      - correlation
 
-The codes and flags are defined under Codes and Censoring in the moment
-estimator section of the specification. Every gate carries its number, so a
+T1 is the dwell's first interval in gate ticks and is zero in a uniform
+dwell, as are the class bits, so a uniform dwell's frames are those of
+release 1.0. The codes and flags are defined under Codes and Censoring in the
+moment estimator section of the specification. In a staggered dwell the
+velocity and width codes are in units of the extended Nyquist velocity over
+32,768, and flags bit 14 holds bit 5 of the filter order. Every gate carries its number, so a
 gate lost on the way leaves a gap. Bit 0 of byte 17 is also set, with reason
 0, in the frames of a dwell that the corner turn closed early because the
 next dwell started (corner turn ``ERRORS`` bit 1).
@@ -144,12 +150,15 @@ Invalid-radial message
 
 A radial whose dwell was dropped, or that lost its last gate with no frame
 of its own left to carry the last-frame bit, ends with an invalid-radial
-message instead of a last moments frame. The message has the 20-byte
-header above and no gates: type 3, the last-frame bit, frame index 0, frame
-count 1, the radial's gate count and azimuths, zero in bytes 12 to 15, the
-radial's missing-fit count in byte 16, bit 0 of byte 17 set and reason 2 in
-byte 18. For a dropped dwell the missing-fit count is that of its first
-pulse only.
+message instead of a last moments frame. So does a radial whose gates the
+clutter filter dropped while its tables were loading (reason 5) or because
+the dwell's class differs from the tables' (reason 6). The message has the
+20-byte header above and no gates: type 3, the class bits, the last-frame
+bit, frame index 0, frame count 1, the radial's gate count and azimuths,
+zero in bytes 12 to 15, the radial's missing-fit count in byte 16, bit 0 of
+byte 17 set with T1 in the rest of bytes 17 and 19, and the reason in byte
+18. For a dropped dwell the missing-fit count is that of its first pulse
+only.
 
 Time-series frame
 -----------------
@@ -170,7 +179,8 @@ that keep a frame within 1,518 bytes on the wire.
    * - 2
      - frame index within the pulse
    * - 3
-     - bits 7:4 message type (2), bit 0 last frame of the pulse
+     - bits 7:4 message type (2), bits 2:1 ratio class of the dwell, bit 0
+       last frame of the pulse, bit 3 zero
    * - 4-5
      - pulse number
    * - 6
@@ -185,10 +195,9 @@ that keep a frame within 1,518 bytes on the wire.
      - restart number
    * - 13
      - number of gates in the frame (n)
-   * - 14
-     - zero
-   * - 15
-     - bit 0 missing fit, other bits zero
+   * - 14-15
+     - bits 15:1 interval that follows the pulse in gate ticks in a
+       staggered dwell (zero in a uniform dwell), bit 0 missing fit
    * - 16-17
      - burst phase (65,536 per turn)
    * - 18-19
