@@ -73,7 +73,11 @@ the cell of commit a9150b0 (WIDTH 3, DEPTH_LOG2 2, 4 and 11, memory mapped
 to flops, asynchronous resets made synchronous on both sides) proved 94,
 164 and 6,379 `$equiv` cells with none unproven. The same run with the
 stepped ready computed from the held pointer left `wr_ready` unproven.
-This run is not part of the checks in `tests/`.
+This run was not part of the checks in `tests/` then. The `equiv` check
+(`tests/equiv/run.sh`) now repeats it at the same three depths in CI, and
+proves HB5 with the look-ahead equal to HB5 without it, behind a register
+that makes next_valid and next_phase lead by one cycle (3,033 `$equiv`
+cells). Each proof is also run on a planted fault, which it must fail.
 
 Yosys does not share the arithmetic back through the mux. In the netlist of
 the cell alone (`synth_ecp5 -nowidelut`, WIDTH 33, DEPTH_LOG2 11), the
