@@ -68,18 +68,18 @@ FREQUENCY NET "sram_phase_clk" 96 MHZ;
 # radar timing, proc_clk, bank 2
 LOCATE COMP "trig_out" SITE "H18";
 LOCATE COMP "blank_out" SITE "H17";
-IOBUF PORT "trig_out" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
-IOBUF PORT "blank_out" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
+IOBUF PORT "trig_out" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "blank_out" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
 
 # ZBT SRAM, proc_clk, banks 0 and 1
 LOCATE COMP "sram_clk" SITE "D11";
-IOBUF PORT "sram_clk" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "sram_clk" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
 LOCATE COMP "sram_we_n" SITE "E11";
 LOCATE COMP "sram_ce_n" SITE "B12";
 LOCATE COMP "sram_adv_ld_n" SITE "C12";
-IOBUF PORT "sram_we_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_ce_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_adv_ld_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "sram_we_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_ce_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_adv_ld_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
 LOCATE COMP "sram_a[0]" SITE "E10";
 LOCATE COMP "sram_a[1]" SITE "B9";
 LOCATE COMP "sram_a[2]" SITE "C10";
@@ -100,26 +100,26 @@ LOCATE COMP "sram_a[16]" SITE "E13";
 LOCATE COMP "sram_a[17]" SITE "A14";
 LOCATE COMP "sram_a[18]" SITE "C14";
 LOCATE COMP "sram_a[19]" SITE "D14";
-IOBUF PORT "sram_a[0]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[1]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[2]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[3]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[4]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[5]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[6]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[7]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[8]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[9]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[10]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[11]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[12]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[13]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[14]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[15]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[16]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[17]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[18]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_a[19]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "sram_a[0]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[1]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[2]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[3]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[4]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[5]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[6]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[7]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[8]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[9]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[10]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[11]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[12]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[13]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[14]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[15]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[16]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[17]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[18]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_a[19]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
 LOCATE COMP "sram_dq[0]" SITE "A6";
 LOCATE COMP "sram_dq[1]" SITE "B6";
 LOCATE COMP "sram_dq[2]" SITE "E6";
@@ -201,13 +201,13 @@ LOCATE COMP "sram_bw_n[3]" SITE "U20";
 LOCATE COMP "sram_cke_n" SITE "T19";
 LOCATE COMP "sram_oe_n" SITE "R18";
 LOCATE COMP "sram_zz" SITE "U19";
-IOBUF PORT "sram_bw_n[0]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_bw_n[1]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_bw_n[2]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_bw_n[3]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_cke_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_oe_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "sram_zz" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "sram_bw_n[0]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_bw_n[1]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_bw_n[2]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_bw_n[3]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_cke_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_oe_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "sram_zz" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
 
 # eth_tx_clk, PLL_ETH
 # osc_25m sits on the dedicated input of the lower-right PLL.
@@ -223,12 +223,12 @@ LOCATE COMP "rgmii_txd[0]" SITE "N18";
 LOCATE COMP "rgmii_txd[1]" SITE "P17";
 LOCATE COMP "rgmii_txd[2]" SITE "N17";
 LOCATE COMP "rgmii_txd[3]" SITE "R16";
-IOBUF PORT "rgmii_txc" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "rgmii_tx_ctl" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "rgmii_txd[0]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "rgmii_txd[1]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
-IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "rgmii_tx_ctl" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "rgmii_txd[0]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "rgmii_txd[1]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
+IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
 
 # RGMII receive, eth_rx_clk, bank 3
 LOCATE COMP "rgmii_rxc" SITE "L20";
@@ -255,9 +255,9 @@ LOCATE COMP "phy_mdc" SITE "R17";
 LOCATE COMP "phy_mdio" SITE "T16";
 LOCATE COMP "phy_rst_n" SITE "N19";
 LOCATE COMP "phy_int_n" SITE "N20";
-IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW PULLMODE=NONE;
 IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW PULLMODE=UP;
-IOBUF PORT "phy_rst_n" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "phy_rst_n" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW PULLMODE=NONE;
 IOBUF PORT "phy_int_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 
 # ADC SPI, encoder and reboot, ctrl_clk, bank 2
@@ -270,23 +270,23 @@ LOCATE COMP "adc_pdn" SITE "F18";
 LOCATE COMP "ssi_clk" SITE "F17";
 LOCATE COMP "ssi_data" SITE "G18";
 LOCATE COMP "reboot_n" SITE "G16";
-IOBUF PORT "adc_sclk" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
+IOBUF PORT "adc_sclk" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
 IOBUF PORT "adc_sdio" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=DOWN;
-IOBUF PORT "adc_cs_n[0]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
-IOBUF PORT "adc_cs_n[1]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
-IOBUF PORT "adc_cs_n[2]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
-IOBUF PORT "adc_pdn" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
-IOBUF PORT "ssi_clk" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
+IOBUF PORT "adc_cs_n[0]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "adc_cs_n[1]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "adc_cs_n[2]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "adc_pdn" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "ssi_clk" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
 IOBUF PORT "ssi_data" IO_TYPE=LVCMOS25 PULLMODE=NONE;
-IOBUF PORT "reboot_n" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
+IOBUF PORT "reboot_n" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
 
 # configuration flash, ctrl_clk, bank 8
 # The flash clock has no user pin. It leaves on MCLK through USRMCLK.
 LOCATE COMP "flash_cs_n" SITE "R2";
 LOCATE COMP "flash_mosi" SITE "W2";
 LOCATE COMP "flash_miso" SITE "V2";
-IOBUF PORT "flash_cs_n" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW;
-IOBUF PORT "flash_mosi" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "flash_cs_n" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "flash_mosi" IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW PULLMODE=NONE;
 IOBUF PORT "flash_miso" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 
 # status LEDs, ctrl_clk, banks 6 and 7
@@ -294,7 +294,7 @@ LOCATE COMP "led[0]" SITE "P1";
 LOCATE COMP "led[1]" SITE "P2";
 LOCATE COMP "led[2]" SITE "C3";
 LOCATE COMP "led[3]" SITE "D3";
-IOBUF PORT "led[0]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
-IOBUF PORT "led[1]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
-IOBUF PORT "led[2]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
-IOBUF PORT "led[3]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
+IOBUF PORT "led[0]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "led[1]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "led[2]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;
+IOBUF PORT "led[3]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE;

@@ -75,7 +75,10 @@ Ports
 -----
 
 The termination column gives the on-chip termination or pull. Outputs carry
-none, and any series resistors are a board matter. Outputs at 3.3 V use
+none, and any series resistors are a board matter. Every port states its
+pull in the constraints, outputs with ``PULLMODE=NONE``, because the device
+would otherwise keep its default pull on the pin, and the pin check fails on
+a port without one. Outputs at 3.3 V use
 ``DRIVE=8`` with fast slew on the SRAM and RGMII and ``DRIVE=4`` with slow
 slew elsewhere. The 2.5 V outputs use slow slew and the default drive,
 because the Trellis database can set the drive strength on 3.3 V pins only.

@@ -215,7 +215,7 @@ def termination_of(attributes, direction):
         return "pull-up"
     if pull == "DOWN":
         return "pull-down"
-    if pull == "NONE" or (pull is None and direction == "output"):
+    if pull == "NONE":
         return "none"
     return None
 
@@ -299,8 +299,9 @@ def main():
         if "DIFFRESISTOR" in attributes:
             if standard != "LVDS" or attributes["DIFFRESISTOR"] != "100":
                 check.fail(f"{port}: DIFFRESISTOR is for LVDS inputs with value 100")
-        if direction in ("input", "inout") and "PULLMODE" not in attributes:
-            check.fail(f"{port}: input without an explicit PULLMODE")
+        # the device keeps its default pull where none is given, outputs too
+        if "PULLMODE" not in attributes:
+            check.fail(f"{port}: {direction} without an explicit PULLMODE")
 
         row = doc_ports.get(port)
         if row is None:

@@ -453,8 +453,10 @@ that leaks into an output fails the comparison.
 
 The testbench also checks that no strobe or read data is unknown after reset
 and that the committed coefficient package matches its generator. The full
-run gave 61 passed, 0 failed. Before the two reset cases were added, one
-HB3 coefficient planted one LSB off (``--plant``) gave 29 passed, 22 failed,
-and with ``--icarus`` the same testbench ran four-state in Icarus, where all
-cases except the full pulse gave 46 passed, 0 failed. ``tests/ddc/figures.py`` prints every filter, NCO, gain,
+run gave 61 passed, 0 failed. With ``--plant`` the runner builds the RTL with
+one HB3 coefficient one LSB off while the model keeps the committed package,
+and on the RTL of commit 747b548 that run gave 33 passed, 28 failed. The
+runner has no four-state mode, because Icarus cannot parse the concurrent
+assertion in ``ddc.sv``, and the top-level four-state run covers the unit.
+``tests/ddc/figures.py`` prints every filter, NCO, gain,
 headroom, group-delay and noise figure quoted here.

@@ -36,22 +36,17 @@ RESET_LINES = 4
 REG_NCO_FREQ, REG_FIR5_SELECT, REG_FIR5_ADDR, REG_FIR5_DATA, REG_LATENCY = 0x00, 0x04, 0x08, 0x0C, 0x10
 
 
-def build(plant=False, icarus=False):
+def build(plant=False):
     sources = [os.path.join(ROOT, s) for s in SOURCES]
-    if icarus:
-        # four-state run, flip-flops without reset start unknown
-        image = os.path.join(BUILD, "tb_ddc.vvp")
-        subprocess.run(["iverilog", "-g2012", "-s", "tb_ddc", "-o", image] + sources, check=True)
-        return ["vvp", "-n", image]
     obj = os.path.join(BUILD, "obj_planted" if plant else "obj")
     if plant:
         # one coefficient of HB3 one LSB off
         planted = os.path.join(BUILD, "ddc_coef_pkg_planted.sv")
-        text = open(sources[2]).read()
+        text = open(sources[SOURCES.index("rtl/ddc/ddc_coef_pkg.sv")]).read()
         head, tail = text.split("HB3_COEF", 1)
         tail = re.sub(r"(-?18'sd)(\d+)", lambda m: m.group(1) + str(int(m.group(2)) ^ 1), tail, count=1)
         open(planted, "w").write(head + "HB3_COEF" + tail)
-        sources[2] = planted
+        sources[SOURCES.index("rtl/ddc/ddc_coef_pkg.sv")] = planted
     os.makedirs(obj, exist_ok=True)
     command = ["verilator", "--binary", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O3",
                "--x-assign", "unique", "--x-initial", "unique",
@@ -281,14 +276,13 @@ def run_case(simulator, name, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plant", action="store_true", help="build with one HB3 coefficient one LSB off")
-    parser.add_argument("--icarus", action="store_true", help="four-state run in Icarus instead of Verilator")
     parser.add_argument("cases", nargs="*", help="case names (all when none)")
     args = parser.parse_args()
 
     global BUILD
-    BUILD = os.path.join(BUILD, "planted" if args.plant else "icarus" if args.icarus else "")
+    BUILD = os.path.join(BUILD, "planted" if args.plant else "")
     os.makedirs(BUILD, exist_ok=True)
-    simulator = build(args.plant, args.icarus)
+    simulator = build(args.plant)
     passed = failed = 0
 
     # the committed coefficient package must match its generator

@@ -85,6 +85,8 @@ planted doc_count pinout.rst 's/^Total                        151   205/Total   
 planted lane_off_bank "rsp.lpf pinout.rst" \
   's/"adc_h_data\[0\]" SITE "H2"/"adc_h_data[0]" SITE "B5"/; s/^adc_h_data\[0\]  H2\/G1    6 /adc_h_data[0]  B5\/C5    7 /' \
   "adc_h_data\[0\]: bank 7, its clock adc_h_dco is on bank 6"
+planted output_pull rsp.lpf 's/"trig_out" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=NONE/"trig_out" IO_TYPE=LVCMOS25 SLEWRATE=SLOW/' \
+  "trig_out: output without an explicit PULLMODE"
 planted pll_site rsp_top.json 's#X124/Y94/EHXPLL_LR#X2/Y94/EHXPLL_LL#' \
   "osc_25m: on the LR PLL input but"
 
