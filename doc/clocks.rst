@@ -67,9 +67,9 @@ The PLL sites are fixed by ``BEL`` attributes on the instances, because
 nextpnr-ecp5 applies ``LOCATE`` only to I/O cells and would otherwise pick the
 PLL nearest the reference pin. PLL_ETH must sit in the lower-right corner,
 where osc_25m (U16) is the dedicated PLL input. PLL_PROC is fed from the
-adc_h_dco clock network, and every one of the four sites was placed and routed
-from both reference pins without error, so the lower-left corner was chosen
-as the one nearest bank 6.
+adc_h_dco clock network and sits in the lower-left corner, the site nearest
+bank 6. Every full place and route in runs/pnr routes both PLLs at these two
+sites from these pins. The other two sites were not tried.
 
 The sram_clk phase
 ~~~~~~~~~~~~~~~~~~

@@ -68,8 +68,8 @@ osc_25m    U16  LRC_GPLL0T_IN   25
 Frequencies are in MHz. The 25 MHz oscillator enters on the dedicated input of
 the lower-right PLL, which is the site of PLL_ETH. PLL_PROC takes adc_h_dco
 from the clock network and is placed in the lower-left corner. Both PLL sites
-are fixed in ``clock_gen`` (see the clock plan) and were both shown to be
-routable from these pins.
+are fixed in ``clock_gen`` (see the clock plan), and every full place and
+route routes both from these pins.
 
 Ports
 -----
