@@ -34,13 +34,24 @@ WIDTH_SCALE = (
     round(32768 / math.pi * math.sqrt(2 / 3) * math.sqrt(math.log(2) / LOG_ONE) / 16 * 65536),
 )
 
+# staggered classes: m is T1 over T2 - T1, and the width scale is divided by m
+UNIFORM, RATIO_2_3, RATIO_3_4 = 0, 1, 2
+UNFOLD_M = {RATIO_2_3: 2, RATIO_3_4: 3}
+WIDTH_SCALE_STAGGERED = {
+    ratio: round(32768 * math.sqrt(2) / (math.pi * m) * math.sqrt(math.log(2) / LOG_ONE) / 16 * 65536)
+    for ratio, m in UNFOLD_M.items()
+}
+
 # noise terms: register in 2**-4 LSB² per sample, factors with 16 fraction bits
 NOISE_SHIFT = 20
+PAIRS = {UNIFORM: (128, 127, 126), RATIO_2_3: (128, 64, 63), RATIO_3_4: (128, 64, 63)}
 
 # flags word
 FLAG_Z, FLAG_V, FLAG_W, FLAG_ZDR, FLAG_PHIDP, FLAG_RHOHV, FLAG_NO_SIGNAL = range(7)
+FLAG_UNFOLD = 7
 FLAG_BYPASS = 8
 FLAG_ORDER = 9
+FLAG_ORDER_HIGH = 14
 
 # register offsets in the 0x1500 block
 REG_CONTROL = 0x00
@@ -54,6 +65,13 @@ REG_SNR_THRESHOLD = 0x1C
 REG_SQI_THRESHOLD = 0x20
 REG_GATES = 0x24
 REG_OVERRUNS = 0x28
+REG_UNFOLD_ORDER = 0x2C
+
+# highest filter order with reliable unfolding, from python3 -m model.stats
+UNFOLD_ORDER_RESET = {RATIO_2_3: 14, RATIO_3_4: 8}
+
+# invalid-radial reason of the unit's own dropped last gate
+REASON_OVERRUN = 2
 
 REGISTER_RESET = {
     REG_CONTROL: 0,
@@ -65,6 +83,7 @@ REGISTER_RESET = {
     REG_RANGE_OFFSET: 16,
     REG_SNR_THRESHOLD: 0x8000,
     REG_SQI_THRESHOLD: 0,
+    REG_UNFOLD_ORDER: UNFOLD_ORDER_RESET[RATIO_2_3] | UNFOLD_ORDER_RESET[RATIO_3_4] << 8,
 }
 
 REGISTER_WIDTH = {
@@ -77,7 +96,11 @@ REGISTER_WIDTH = {
     REG_RANGE_OFFSET: 8,
     REG_SNR_THRESHOLD: 16,
     REG_SQI_THRESHOLD: 16,
+    REG_UNFOLD_ORDER: 14,
 }
+
+# bits that hold a value, where a register has gaps
+REGISTER_MASK = {REG_UNFOLD_ORDER: 0x3F3F}
 
 
 def signed(value, bits):
@@ -126,28 +149,38 @@ def to_db(log_units):
     return (log_units * DB_SCALE + (1 << 19)) >> 20
 
 
-def correlations(h, v):
+def correlations(h, v, ratio=UNIFORM):
     """Lag sums of one gate, h and v as (128, 2) integer arrays of I and Q.
 
-    Products are below 2**35 and sums below 2**43, so int64 is exact.
+    Products are below 2**35 and sums below 2**43, so int64 is exact. In a
+    staggered dwell r1 holds R(T1), the pairs (n, n - 1) with n odd, and r2
+    holds R(T2), those with n even from 2.
     """
     hi, hq = np.asarray(h, dtype=np.int64).T
     vi, vq = np.asarray(v, dtype=np.int64).T
     n = len(hi)
 
-    def lag(ai, aq, bi, bq, k):
-        re = np.sum(ai[k:] * bi[: n - k] + aq[k:] * bq[: n - k])
-        im = np.sum(aq[k:] * bi[: n - k] - ai[k:] * bq[: n - k])
-        return int(re), int(im)
+    def products(ai, aq, bi, bq, k):
+        return ai[k:] * bi[: n - k] + aq[k:] * bq[: n - k], aq[k:] * bi[: n - k] - ai[k:] * bq[: n - k]
 
+    def total(pair, pairs=slice(None)):
+        return int(np.sum(pair[0][pairs])), int(np.sum(pair[1][pairs]))
+
+    h1, v1 = products(hi, hq, hi, hq, 1), products(vi, vq, vi, vq, 1)
+    if ratio == UNIFORM:
+        r1h, r1v = total(h1), total(v1)
+        r2h, r2v = total(products(hi, hq, hi, hq, 2)), total(products(vi, vq, vi, vq, 2))
+    else:
+        r1h, r1v = total(h1, slice(0, None, 2)), total(v1, slice(0, None, 2))
+        r2h, r2v = total(h1, slice(1, None, 2)), total(v1, slice(1, None, 2))
     return {
-        "r0h": lag(hi, hq, hi, hq, 0)[0],
-        "r0v": lag(vi, vq, vi, vq, 0)[0],
-        "c0": lag(hi, hq, vi, vq, 0),
-        "r1h": lag(hi, hq, hi, hq, 1),
-        "r1v": lag(vi, vq, vi, vq, 1),
-        "r2h": lag(hi, hq, hi, hq, 2),
-        "r2v": lag(vi, vq, vi, vq, 2),
+        "r0h": int(np.sum(hi * hi + hq * hq)),
+        "r0v": int(np.sum(vi * vi + vq * vq)),
+        "c0": total(products(hi, hq, vi, vq, 0)),
+        "r1h": r1h,
+        "r1v": r1v,
+        "r2h": r2h,
+        "r2v": r2v,
     }
 
 
@@ -155,29 +188,55 @@ def registers_reset():
     return dict(REGISTER_RESET)
 
 
-def noise_terms(register, side):
-    """Noise in the lag-0, lag-1 and lag-2 sums of one channel.
+def noise_terms(register, side, ratio=UNIFORM):
+    """Noise in the lag-0 and the two lag sums of one channel.
 
-    Each factor is the mean white-noise fraction that a lag sees after the
-    filter, so the sum over 128 - m products holds N x factor x (128 - m).
+    Each factor is the mean white-noise fraction that one product sees after
+    the filter, so a sum over c products holds N x factor x c, with c 128,
+    127 and 126 uniform, and 128, 64 and 63 staggered.
     """
     power = register & 0xFFFFFF
     factors = (side["noise0"] & 0x3FFFF, signed(side["noise1"], 18), signed(side["noise2"], 18))
-    terms = []
-    for lag, factor in enumerate(factors):
-        product = factor * power
-        terms.append(((product << 7) - lag * product) >> NOISE_SHIFT)
-    return terms
+    return [(factor * power * pairs) >> NOISE_SHIFT for factor, pairs in zip(factors, PAIRS[ratio])]
+
+
+def unfold(angle1, angle2, ratio):
+    """Velocity code of a staggered gate from the angles of R(T1) and R(T2)."""
+    m = UNFOLD_M[ratio]
+    p1 = signed(-angle1, 16)
+    p2 = signed(-angle2, 16)
+    d = signed(p2 - p1, 16)
+    e = m * d - p1
+    # At 3:4 the wrap of d near either end of the interval moves e by three
+    # turns, so the outer rows take k modulo three.
+    if e < -98304:
+        k = 1
+    elif e < -32768:
+        k = -1
+    elif e < 32768:
+        k = 0
+    elif e < 98304:
+        k = 1
+    else:
+        k = -1
+    return ((2 * (p1 + 65536 * k) + m) // (2 * m)) & 0xFFFF
+
+
+def unfold_order(regs, ratio):
+    return regs[REG_UNFOLD_ORDER] >> (8 * (ratio - 1)) & 0x3F
 
 
 def estimate(sums, side, regs):
     """Moment codes of one gate from its lag sums.
 
-    side holds gate, order, bypass, noise0, noise1, noise2 (raw 18-bit fields).
+    side holds gate, order, bypass, noise0, noise1, noise2 (raw 18-bit fields)
+    and optionally ratio, the dwell's class (0 uniform when absent).
     Returns the seven codes in moments_t order plus the flags.
     """
-    n0h, n1h, n2h = noise_terms(regs[REG_NOISE_H], side)
-    n0v, n1v, n2v = noise_terms(regs[REG_NOISE_V], side)
+    ratio = side.get("ratio", UNIFORM)
+    staggered = ratio != UNIFORM
+    n0h, n1h, n2h = noise_terms(regs[REG_NOISE_H], side, ratio)
+    n0v, n1v, n2v = noise_terms(regs[REG_NOISE_V], side, ratio)
 
     # noise-corrected sums
     sh = sums["r0h"] - n0h
@@ -188,7 +247,7 @@ def estimate(sums, side, regs):
 
     angle1, l1, zero1 = cordic(*r1)
     angle_c, lc, zero_c = cordic(*sums["c0"])
-    _, l2, _ = cordic(*r2)
+    angle2, l2, _ = cordic(*r2)
 
     lh = log2q(sh)
     lv = log2q(sv)
@@ -208,7 +267,10 @@ def estimate(sums, side, regs):
     zdr = saturate(zdr, -32768, 32767) & 0xFFFF
 
     # velocity and differential phase
-    velocity = min(32767, -signed(angle1, 16)) & 0xFFFF
+    if staggered:
+        velocity = unfold(angle1, angle2, ratio)
+    else:
+        velocity = min(32767, -signed(angle1, 16)) & 0xFFFF
     phidp = (angle_c - regs[REG_PHIDP_OFFSET]) & 0xFFFF
 
     # correlation
@@ -220,30 +282,37 @@ def estimate(sums, side, regs):
     else:
         rhohv = EXP_TABLE[(d >> (LOG_FRAC - EXP_BITS)) & ((1 << EXP_BITS) - 1)] >> (d >> LOG_FRAC)
 
-    # width
+    # width, and R(T1) raised by one octave for its 64 pairs against 128 powers
     mode = regs[REG_CONTROL] & 1
-    d = l1 - l2 if mode else ls - l1
+    l1_scaled = l1 + LOG_ONE if staggered else l1
+    if staggered:
+        d, scale = ls - l1_scaled, WIDTH_SCALE_STAGGERED[ratio]
+    else:
+        d, scale = (l1 - l2 if mode else ls - l1), WIDTH_SCALE[mode]
     if d <= 0:
         width = 0
     else:
         d = min(d, (1 << 20) - 1)
-        width = min(65535, (math.isqrt(d << 8) * WIDTH_SCALE[mode]) >> 16)
+        width = min(65535, (math.isqrt(d << 8) * scale) >> 16)
 
     # censoring
     threshold = signed(regs[REG_SNR_THRESHOLD], 16)
     snr_h_ok = sh > 0 and (n0h == 0 or snr_h >= threshold)
     snr_v_ok = sv > 0 and (n0v == 0 or snr_v >= threshold)
-    sqi_ok = sqi_threshold == 0 or (s > 0 and not zero1 and l1 - ls >= lq - 16 * LOG_ONE)
+    sqi_ok = sqi_threshold == 0 or (s > 0 and not zero1 and l1_scaled - ls >= lq - 16 * LOG_ONE)
+    unfold_censor = staggered and not side["bypass"] & 1 and side["order"] > unfold_order(regs, ratio)
     flags = 0
     flags |= (not snr_h_ok) << FLAG_Z
-    flags |= (not (snr_h_ok and sqi_ok)) << FLAG_V
+    flags |= (not (snr_h_ok and sqi_ok) or unfold_censor) << FLAG_V
     flags |= (not (snr_h_ok and sqi_ok)) << FLAG_W
     flags |= (not (snr_h_ok and snr_v_ok)) << FLAG_ZDR
     flags |= (not (snr_h_ok and snr_v_ok)) << FLAG_PHIDP
     flags |= (not (snr_h_ok and snr_v_ok) or zero_c) << FLAG_RHOHV
     flags |= (sh <= 0 or sv <= 0) << FLAG_NO_SIGNAL
+    flags |= unfold_censor << FLAG_UNFOLD
     flags |= (side["bypass"] & 1) << FLAG_BYPASS
     flags |= (side["order"] & 31) << FLAG_ORDER
+    flags |= (side["order"] >> 5 & 1) << FLAG_ORDER_HIGH
 
     return {
         "reflectivity": z,
@@ -257,7 +326,54 @@ def estimate(sums, side, regs):
 
 
 def gate(h, v, side, regs):
-    return estimate(correlations(h, v), side, regs)
+    return estimate(correlations(h, v, side.get("ratio", UNIFORM)), side, regs)
+
+
+def register_write(regs, offset, data):
+    if offset in REGISTER_WIDTH:
+        regs[offset] = data & REGISTER_MASK.get(offset, (1 << REGISTER_WIDTH[offset]) - 1)
+
+
+def stream(items, regs):
+    """What the unit sends for a sequence of gates and drop beats.
+
+    Each item is a dict. A gate has kind "gate", h, v, side, radial (a
+    radial_info dict) and last_gate, and overrun set when its beat 127
+    arrives while the lag pass still holds the previous gate, which is a
+    matter of timing that the caller decides. A drop beat has kind "drop"
+    and radial, which carries invalid and the reason. Returns the events
+    ("gate", gate, codes, radial, last_gate) and ("cut", radial) in arrival
+    order, and the overrun count.
+
+    A drop beat's cut waits until every earlier gate has left, so the unit
+    raises it in that order. A cut for the unit's own dropped last gate
+    (reason 2) is raised at once and can come out ahead of the moments of
+    earlier gates still in the unit, which a testbench must allow.
+    """
+    events = []
+    held = None
+    overruns = 0
+    for item in items:
+        radial = item["radial"]
+        if item["kind"] == "drop":
+            events.append(("cut", radial))
+            continue
+
+        side = dict(item["side"], ratio=radial.get("ratio", UNIFORM))
+        if not item.get("overrun"):
+            codes = gate(item["h"], item["v"], side, regs)
+            events.append(("gate", side["gate"], codes, radial, int(item["last_gate"])))
+            held = len(events) - 1
+            continue
+
+        # dropped gate: its last-gate flag moves to the gate in the lag pass of the same radial
+        overruns = min(overruns + 1, 0xFFFF)
+        if item["last_gate"]:
+            if held is not None and events[held][3]["radial"] == radial["radial"]:
+                events[held] = events[held][:4] + (1,)
+            else:
+                events.append(("cut", dict(radial, reason=REASON_OVERRUN)))
+    return events, overruns
 
 
 def pack(codes):

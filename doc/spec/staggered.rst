@@ -127,18 +127,23 @@ estimate is (p1 + 65,536 k) / m for the integer k that the rule table picks:
 .. list-table::
    :header-rows: 1
 
-   * - Class
-     - e = m d - p1 (turns of 65,536)
+   * - e = m d - p1 (turns of 65,536)
      - k
-   * - 2:3, 3:4
-     - below -32,768
-     - -1
-   * - 2:3, 3:4
-     - -32,768 to 32,767
-     - 0
-   * - 2:3, 3:4
-     - 32,768 and above
+   * - below -98,304
      - 1
+   * - -98,304 to -32,769
+     - -1
+   * - -32,768 to 32,767
+     - 0
+   * - 32,768 to 98,303
+     - 1
+   * - 98,304 and above
+     - -1
+
+The outer two rows matter only at 3:4. Near either end of the extended
+interval the noise can wrap d by a turn, which moves e by m = 3 turns, and
+k is then taken modulo three, so the wrapped velocity code comes out the
+same. At 2:3 e stays within 1.5 turns.
 
 The velocity code is then (p1 + 65,536 k) / m, rounded half up to a whole code
 and wrapped to 16 bits, in units of the extended Nyquist velocity over
@@ -384,3 +389,67 @@ follows:
 A return to uniform without a reload ends every uniform dwell with reason 6
 until the uniform tables are loaded and closed with class 0. A change of T1
 inside one class needs no reload.
+
+Model results
+-------------
+
+``python3 -m model.stats`` on the working tree on top of 2decb95 gives
+these figures for the update. The staggered classes run at T1 = 1,848 ticks
+over their own pulse times, and the unfolding figures use weather 2 m/s wide
+at 10 and 20 dB SNR. The sections of the clutter filter and the moment
+estimator derive the tables and UNFOLD_ORDER and give the conditions in
+full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Uniform
+     - 2:3
+     - 3:4
+     - Target
+   * - highest filter order
+     - 28
+     - 36
+     - 36
+     -
+   * - suppression of 0.25 m/s clutter 50 dB over the noise
+     - 64.9 dB
+     - 63.0 dB
+     - 64.7 dB
+     - at least 50 dB
+   * - largest reflectivity error, 0 to 20 dB SNR
+     - 0.17 dB
+     - 0.33 dB
+     - 0.23 dB
+     - within 1 dB
+   * - UNFOLD_ORDER
+     -
+     - 14
+     - 8
+     -
+   * - worst wrong-interval share, no clutter
+     -
+     - 0.00 %
+     - 0.00 %
+     - at most 1 %
+   * - velocity censored without clutter
+     -
+     - 0 %
+     - 24.8 %
+     -
+   * - velocity censored under 50 dB clutter
+     -
+     - 100 %
+     - 100 %
+     -
+
+The residual phase is 0.0227 degree rms in every class, because the burst
+fit works on each pulse alone.
+
+The unfolding bound is met without clutter and not shown under 50 dB
+clutter. There the selector filters every staggered gate at order 22 or
+more, above both UNFOLD_ORDER values, so every velocity is censored and no
+gate is left to measure the share. The run counts that as a miss. The
+update therefore gives no staggered velocity where clutter is that strong,
+which is the price of the censoring that S4 asks for.
