@@ -279,7 +279,8 @@ registers.
      - The frame on the wire is cut and all four transmit queues are
        flushed, with the receive path. A register reply in the queue is
        lost and the host repeats its request. An alarm frame in the queue
-       is lost and sent again at the next 1 ms repeat. Radials with a
+       is lost, and its entries stay listed and go out again at the next
+       1 ms repeat. Radials with a
        committed moments frame are reported with reason 4 after the release.
    * - ``eth_rx_rst`` alone, ``TEST_RESET`` bit 5
      - ``RX_GOOD``, ``RX_BAD_FCS``, ``RX_PAUSE`` and ``RX_DROPPED`` return to
@@ -332,7 +333,13 @@ detail.
        there, and triggers stop with a status bit set until a legal set is
        written. A write strobed after grid phase 154 of the tick that ends a
        dwell misses that boundary and waits for the next. Writing 0 to the
-       enable lets the running dwell finish.
+       enable lets the running dwell finish. A ``PRT_COMMIT`` lands in the
+       shadow table 17 cycles after its write, so it takes effect at the
+       first boundary whose snapshot (grid phase 155) comes after that. A
+       uniform table whose two entries differ, as between the two
+       ``PRT_DATA`` writes of a uniform change, is held back at a boundary:
+       that dwell keeps the previous PRT pair and class and takes every
+       other setting.
    * - Downconverter configuration
      - A new NCO frequency word takes effect in the next cycle without a
        phase jump. A write to the FIR5 coefficient set in use takes effect
@@ -340,8 +347,15 @@ detail.
        tick.
    * - Clutter thresholds, basis and noise tables
      - Threshold and control writes take effect for the next gate that
-       reaches order selection. The basis and noise tables are loaded only
-       between dwells; a gate filtered while they change uses a mix.
+       reaches order selection. Written outside a load, as in release 1.0,
+       the basis and noise tables should change only between dwells, since
+       a gate filtered while they change uses a mix. Inside a load
+       (``TABLE_LOAD``) no gate is filtered: every radial with a gate that
+       reaches the filter while the load is open ends invalid with reason 5,
+       no drain starts until the close, and a dwell whose class differs from
+       the closed tables' ends with reason 6. A clock fault or a processing
+       reset inside a load leaves it open. The Staggered PRT section of the
+       specification lists which dwells a mode change loses.
    * - Moment estimator and framer settings
      - The moment estimator copies its settings when a gate's sums reach
        its sequencer, so each gate uses one set, and a write applies to
@@ -355,13 +369,17 @@ detail.
        write that arrives while an operation, the start-up count and record
        read or an armed reboot is in progress is refused with the busy code
        and executes nothing. Program and erase of the protected ranges are
-       refused at any time. A ``DATA`` write holds the bus until the byte
-       is programmed, so a program that takes over 1 ms ends with domain
-       down, and the flash block answers domain down at once until the
-       program is done. The byte is programmed either way. A ``REBOOT``
+       refused at any time. A ``DATA`` write completes with status done
+       once its byte is programmed or after 0.5 ms, whichever is first. A
+       program that goes on after that keeps STATUS bit 0 set, and a
+       ``COMMAND``, ``DATA`` or ``CONFIRM`` write is refused as busy until it
+       ends. Every wait for the flash ends after a bound (10 ms for a
+       program, 5 s for an erase), at which the operation is abandoned,
+       STATUS bit 13 is set and the controller takes commands again. A
+       ``REBOOT``
        write with the key is never refused. It arms the reboot, which waits
-       for the operation in progress and for its own reply to leave the
-       MAC. A ``CONFIRM_TIMEOUT`` written while the confirm timer runs is
+       for the operation in progress, ended or abandoned, and for its own
+       reply to leave the MAC. A ``CONFIRM_TIMEOUT`` written while the confirm timer runs is
        compared with the elapsed seconds at the next whole second, so a
        value at or below them reboots then. A ``CONFIRM`` accepted in the
        cycle in which the timer expires, or in the cycle after, rewrites
@@ -380,12 +398,16 @@ detail.
        eth_tx_clk cycle before the frame starts, so a frame committed to a
        higher queue in that cycle goes out after it.
    * - Alarm acknowledge against a new alarm
-     - Every write to the system ``STATUS`` register acknowledges. When the
-       alarm framer is next idle, the list loses the entries of the last
-       alarm frame built, the lost count returns to 0 and the 1 ms repeats
-       stop for the status bits then set. Entries pushed after that frame
-       stay listed. An acknowledge that arrives while a frame is being
-       built removes the entries of that frame.
+     - A write to ``ALARM_ACK`` names an alarm frame by its sequence
+       number. When the alarm framer is next between frames, the list loses
+       the entries that this frame and earlier frames carried, and entries
+       first listed in a later frame stay. A number of no frame sent since
+       ``ctrl_rst`` removes nothing. Every write to the system ``STATUS``
+       register also acknowledges: the lost count returns to 0, the 1 ms
+       repeats stop for the status bits then set, and the list loses the
+       entries carried by frames that have left the MAC. Entries of a frame
+       still waiting or lost to an eth_tx reset stay listed and go out in
+       the next frame.
    * - Host write against a hardware update of one register
      - In the sticky bits of system ``STATUS``, ``ROTATOR_STATUS``, the
        timer ``STATUS``, the encoder ``STATUS`` and ``MOM_STATUS``, a bit set
@@ -436,9 +458,10 @@ detail.
        full, which needs the transmitter to stop taking moments frames. It
        is counted in MOM_LOST and sets MOM_STATUS bit 0, and its radial is
        reported only by a later clock fault, proc test reset or eth_tx
-       reset that marks it lost. The second is a radial that opens while the supervisor's
-       in-flight list holds four radials. It is not listed (``STATUS`` bit
-       7), so a clock fault or reset that cuts it reports nothing for it.
+       reset that marks it lost. The second is a third such radial while
+       two are still held. The supervisor keeps two of them apart from the
+       radials in flight, drops the third (``STATUS`` bit 7), and a later
+       clock fault or reset reports nothing for it.
    * - Invalid-radial requests in the framer
      - A dropped dwell, a radial cut by the moment estimator and a lost last
        gate can ask for invalid-radial messages in the same cycle. Unless

@@ -23,7 +23,8 @@ in the first cycle after either release is served normally.
      - STATUS
      - R
      - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full,
-       3 draining), [5] half being sent, [6] half being loaded, [7] reader
+       3 draining, and a bank stays full while the clutter tables load),
+       [5] half being sent, [6] half being loaded, [7] reader
        busy, [8] writer filling a bank, [9] fault seen (after its
        synchronizer).
    * - 0x04

@@ -29,9 +29,14 @@ Ports
      - in
      - clock-fault level from the supervisor (ctrl_clk), synchronized here
        by ``cdc_sync`` and registered once more
+   * - ``tables_loading``
+     - in
+     - high while a load of the clutter tables is open (clutter filter,
+       proc_clk). No drain starts while it is high.
    * - ``pulse_start``, ``pulse_info``
      - in
-     - pulse context from the pulse timer (radial, azimuth, gate count)
+     - pulse context from the pulse timer (radial, azimuth, gate count,
+       ratio class and T1)
    * - ``gate_valid``, ``gate_tag``, ``gate_h``, ``gate_v``, ``gate_fit``
      - in
      - derotated gates, no back-pressure
@@ -110,7 +115,8 @@ Each bank is in one of four states.
        the SRAM and the writer has let the bank go
    * - full
      - 2
-     - to draining in the next cycle if the reader is idle
+     - to draining in the next cycle if the reader is idle and
+       ``tables_loading`` is low
    * - draining
      - 3
      - to free once the last read command of the bank has been issued and
@@ -118,7 +124,13 @@ Each bank is in one of four states.
 
 A dwell starts at the first gate (``gate_tag.first``) of pulse index 0. If a
 bank is free the writer takes it and copies the radial, first azimuth and gate
-count of pulse 0 into the bank's radial information. At the first gate of
+count of pulse 0 into the bank's radial information, together with the ratio
+class and T1 that the timer gave pulse 0, and a reason of 0. The unit keeps
+the class and T1 of the latest pulse 0 in one register, since the gates of a
+pulse 0 arrive long before the next pulse 0 starts. Every gate vector of the
+bank carries them in ``vec_radial``, so the clutter filter, the moment
+estimator and the framer see the dwell's own setting even when the timer
+has moved on to another. At the first gate of
 every later pulse it updates the last azimuth and counts missing fits. The
 dwell ends at the last gate of pulse 127. All pulses of a dwell are assumed
 to have the gate count of pulse 0.
@@ -126,9 +138,20 @@ to have the gate count of pulse 0.
 The overrun rule is simple. If no bank is free when a dwell starts, the
 whole dwell is dropped, every gate of it is ignored, and ``radial_drop`` is
 pulsed one cycle later with ``radial_info`` of pulse 0 (both azimuths from
-pulse 0, the missing flag of pulse 0 only, ``invalid`` set). With the cycle
+pulse 0, the missing flag of pulse 0 only, ``invalid`` set, reason 2 for
+overrun, and the class and T1 of pulse 0). With the cycle
 budget below this only happens when the clutter filter holds ``vec_ready``
 low for longer than its budget.
+
+While the clutter filter loads its tables, ``tables_loading`` is high and
+no full bank starts to drain. A drain that has already started goes on, and
+the clutter filter drops its gates. The writer goes on filling, so both banks
+can become full, and the reader then takes the bank that became full first
+(``older_full``), which keeps radials in dwell order. A dwell that starts
+with both banks taken is dropped with reason 2 as above. For example, a load
+that opens while dwell 0 drains and stays open for longer than two dwells
+lets dwell 0 finish, holds dwells 1 and 2 full, drops dwell 3, and drains
+dwells 1 and 2 in that order once the load closes.
 
 A dwell start that arrives while the writer is still filling means the pulse
 timer cut a dwell short, which it never does in normal operation. The
@@ -306,8 +329,9 @@ What the model found and what we decided:
   refilling the bank just released. The radial information therefore travels
   with each buffer half, not with the bank.
 * At most one bank is ever full, because a dwell takes far longer to fill
-  than the reader takes to start. The reader never chooses between banks and
-  keeps no order between them.
+  than the reader takes to start. This no longer holds while the clutter
+  tables load (above), so the reader keeps the order of two full banks with
+  ``older_full``.
 * Marking a bank full when its last gate arrives, rather than when its last
   word is written, lets the reader start while queued writes still go into
   the bank. The model rejects it, so the bank becomes full at the edge where
@@ -320,9 +344,10 @@ output half broke the order check, starting the reader only with both banks
 full broke the one-full-bank invariant, reading the other bank broke the data
 check, and sending only gate 0 broke the liveness property.
 
-The model leaves out the cut-dwell rule, the registers, the radial
-information other than the dwell number and the ``proc_rst`` path (it has
-only the synchronous fault abort). The sizes are reduced to two pulses by two
+The model leaves out the cut-dwell rule, the wait for the clutter tables
+(``tables_loading``) and the order of two full banks, the registers, the
+radial information other than the dwell number and the ``proc_rst`` path
+(it has only the synchronous fault abort). The sizes are reduced to two pulses by two
 gates, the queue to two pairs (four in the RTL), and data to the dwell number.
 
 Verification
@@ -389,14 +414,33 @@ state. The testbench also checks bank ownership against the pins every cycle.
      - pulse 5 of dwell 0 brings its 16 gates one cycle apart, so the write
        queue fills. The lost gates' words are not compared.
      - pass, 5 gates lost
+   * - setting, setting_three
+     - a PRT setting per dwell, carried with every beat of its bank, also
+       while the buffer keeps a radial whose bank is refilled
+     - pass
+   * - setting_drop, setting_first_pulse
+     - a dropped dwell's reason and setting, and the setting taken from
+       pulse 0 when later pulses carry another
+     - pass, dwell 2 dropped
+   * - loading_hold
+     - ``tables_loading`` high from pulse 5 of dwell 1 for 15,000 cycles
+       while dwell 0 drains. Dwell 1 waits full until the load closes.
+     - pass, 4,216 cycles held
+   * - loading_drop
+     - a load from pulse 120 of dwell 0 that holds both banks full, so
+       dwell 2 is dropped, and the two full banks drain in dwell order
+     - pass, 13,336 cycles held
+   * - loading_reset
+     - ``proc_rst`` in dwell 1 under an open load
+     - pass
 
 At the end of every case the testbench reads ERRORS, writes 1 to both bits
 and reads it again. ERRORS must read 2 after ``cut``, 1 after ``overflow``
 and 0 after every other case, and 0 after the write.
 
-The run ends with ``18 passed, 0 failed``. Two bugs were planted in copies of
-the RTL, when there were 14 cases, to see the checks fail: read capture at the second edge (all 14 cases
-fail on data) and no idle cycle from read to write (all 14 fail on
+The run ends with ``25 passed, 0 failed`` (working tree on top of 85844bf).
+Two bugs were planted in copies of the RTL, when there were 14 cases, to see
+the checks fail: read capture at the second edge (all 14 cases fail on data) and no idle cycle from read to write (all 14 fail on
 turnaround and contention). Single runs with other planted bugs showed the
 ownership check (bank full when its last gate arrives), the stalled-beat
 check (buffer read while ``vec_ready`` is low) and the fixed-pin check
@@ -407,3 +451,10 @@ With ``cut_dwell`` tied low, ``cut`` failed on ERRORS (0 for 2) and on
 the overflow bit, ``overflow`` failed on ERRORS (0 for 1). In a copy with a
 second abort register, ``fault_stream`` failed on a beat in f + 4, and the
 earlier bound of f + 2 failed the same case on the RTL with one register.
+
+Three more copies were tried for the wait and the setting. A drain start
+that ignored ``tables_loading`` failed ``loading_hold``, ``loading_drop``
+and ``loading_reset`` (22 passed, 3 failed), the younger of two full banks
+drained first failed ``loading_drop`` (24 passed, 1 failed), and a dropped
+dwell sent with reason 0 failed the eight cases that drop a dwell (17
+passed, 8 failed).

@@ -111,6 +111,47 @@ produces the same message for a radial that the moment estimator cut, and so
 does a lost last gate (below). The messages wait in a queue, which also sets
 their place among the moments frames.
 
+Each message carries the reason of its radial information in byte 18:
+``radial_info.reason`` for a dropped dwell (2 from the corner turn) and
+``cut_radial.reason`` for a cut radial (2 for the estimator's own lost gate,
+5 or 6 for a radial that the clutter filter dropped). A lost last gate of
+the framer's own is sent with reason 2. These are the cases in which
+release 1.0 wrote 2, so a uniform dwell's message is unchanged. A moments
+frame keeps byte 18 at zero, also with ``invalid`` set.
+
+PRT setting
+~~~~~~~~~~~
+
+A staggered dwell's setting goes into header bits that release 1.0 sends as
+zero, and a uniform dwell (class 0) leaves them zero, so its frames are
+those of release 1.0 bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Bytes
+     - Contents
+   * - moments, invalid radial
+     - 3, bits 2:1
+     - ``ratio`` of the radial information
+   * - moments, invalid radial
+     - 17, bits 7:1, and 19
+     - ``t1`` bits 14:8 and 7:0, zero when the class is uniform
+   * - time series
+     - 3, bits 2:1
+     - ``pulse_info.ratio``
+   * - time series
+     - 14, and 15 bits 7:1
+     - ``pulse_info.interval`` bits 14:7 and 6:0, zero when the class is
+       uniform
+
+Bit 15 of T1 and of the interval is not sent, because a staggered T2 is at
+most 32,767 ticks. For example, pulse 1 of a 2:3 dwell at T1 = 1,848 is
+followed by 2,772 ticks, so bytes 14 and 15 of its time-series frames read
+0x15A8 plus the missing-fit bit, and the moments frames of that dwell carry
+0x0E in byte 17 (with ``invalid`` clear) and 0x38 in byte 19.
+
 Every moments frame carries the restart number of the period in which its
 radial was acquired, in byte 5, and every time-series frame in byte 12. The
 framer takes it from ``restart`` when it writes the header. ``mom_commit``
@@ -160,7 +201,7 @@ request. Any two or all three can come in the same cycle.
    * - lost last gate (above)
      - c + 1 for a gate strobed on ``mom_valid`` in cycle c, or c + 2 when
        that gate first closes the open frame
-     - ``mom_radial`` of the gate
+     - ``mom_radial`` of the gate, with reason 2
 
 A request is first held in a stage with one slot per source. In every cycle
 the oldest request in the stage moves to the queue, which holds four
@@ -213,9 +254,9 @@ The gates from TS_FIRST_GATE up to TS_FIRST_GATE + TS_GATE_COUNT - 1 that the
 pulse has are sent, up to 160 in a frame, with the fields given in the frame
 formats of the interface document.
 
-The radial, pulse number, index, PRT select and azimuth come from
-``pulse_info``, which the framer queues at each ``pulse_start`` (four
-entries) and takes at gate 0 of the pulse. Phase, amplitude and the missing
+The radial, pulse number, index, PRT select, azimuth, ratio class and
+interval come from ``pulse_info``, which the framer queues at each
+``pulse_start`` (four entries) and takes at gate 0 of the pulse. Phase, amplitude and the missing
 flag come from ``gate_fit``. The pulse's gate count in ``pulse_info`` fixes
 the number of frames before the first gate is sent.
 
@@ -325,13 +366,19 @@ is served normally.
 Resources
 ---------
 
-Out of context at 128 MHz the framer reaches 146.7, 146.6 and 145.6 MHz on
-seeds 1, 2 and 3, with 1,994 LUTs, 54 LUT RAM blocks of 16 x 4 bits, 1,247
-flip-flops, one DP16KD and no multipliers (runs/ooc/ts_port_fault.md). The
-invalid-radial stage and queue added 171 LUTs, 17 LUT RAM blocks and 231
-flip-flops (runs/ooc/framer_queue.md), and the time-series port register
-36 flip-flops. The framer shares the MAC unit's budget (4,000 LUTs and 22
-EBR), and the aim of about 1,500 LUTs is exceeded by 494.
+Out of context at 128 MHz the framer reaches 159.7 MHz on seed 1, with
+2,182 LUTs, 1,365 flip-flops, one DP16KD and no multipliers (``flow/ooc.sh``
+with the static placer, working tree on top of 85844bf). The same run on
+85844bf gave 143.6 MHz, 1,991 LUTs and 1,247 flip-flops, so the PRT setting
+in the headers costs 191 LUTs and 118 flip-flops. Most of that carries the
+21 new bits of radial information (class, T1 and reason) through the two
+halves, the invalid-radial stage, queue and emitter, and the multiplexers
+between them. Earlier figures on seeds 1, 2 and 3 were 146.7, 146.6 and
+145.6 MHz with 1,994 LUTs (runs/ooc/ts_port_fault.md). The invalid-radial
+stage and queue added 171 LUTs, 17 LUT RAM blocks and 231 flip-flops
+(runs/ooc/framer_queue.md), and the time-series port register 36
+flip-flops. The framer shares the MAC unit's budget (4,000 LUTs and 22
+EBR), and the aim of about 1,500 LUTs is exceeded by 682.
 
 Verification
 ------------
@@ -354,7 +401,14 @@ for exactly the 366 words of a 160-gate frame and then for 365
 (``ts_room_exact``, where the 160-gate frame is sent with 366 and dropped
 with 365, and the 40-gate frame after it is sent both times), and a reset
 in mid-frame followed by a register access in the first cycle after.
-The two reset cases are these:
+Five cases cover the PRT setting: the class and T1 of 2:3 and 3:4 radials
+up to the largest T1 of each class (``stagger_moments``), invalid-radial
+messages of staggered radials with reasons 2, 5 and 6
+(``stagger_invalid``), a 2:3 radial whose only gate is lost with both
+halves waiting (``stagger_lost``), the class and interval of each pulse in
+the time series (``stagger_time_series``), and a uniform dwell whose
+context carries T1 and the interval, which must give release 1.0's frames
+(``uniform_release``). The two reset cases are these:
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +425,19 @@ The two reset cases are these:
        them, then ``proc_rst`` with ``cfg_rst``, the settings back at reset
        and no time series for the following pulse
 
-The last run printed ``11 passed, 0 failed``. With the missing-fit bit inverted in a
+The last run printed ``16 passed, 0 failed`` (working tree on top of
+85844bf). With the missing-fit bit inverted in a
 copy of the RTL an earlier run printed ``5 passed, 4 failed``. A copy whose
 room check allowed one word more printed ``10 passed, 1 failed``, with
 ``ts_room_exact`` flagged for room and for an overflow at the frame's 366th
-word.
+word. Four copies were tried for the PRT setting, each failing only the
+case meant to catch it (15 passed, 1 failed, unless named): the interval
+sent in a uniform dwell (``uniform_release``), every message sent with
+reason 2 (``stagger_invalid``), T1 split at bit 7 instead of bit 8
+(``stagger_moments``, ``stagger_invalid`` and ``stagger_lost``, 13 passed,
+3 failed), and a lost last gate sent with its gate's reason instead of 2
+(``stagger_lost``, and in ``framer_accounting`` the lost-gate message, 10
+passed, 1 failed).
 
 ``tests/framer/accounting.sh`` (check ``framer_accounting``) is a directed
 testbench for the restart number and the radial ends. It reads the committed
@@ -401,7 +463,8 @@ frames' headers and does not use the model.
      - a third frame, an invalid-radial message for radial 9 with reason 2
 
 Before the restart number, the commit notice and ``mom_cut`` were built it
-printed ``2 passed, 7 failed``. The last run printed ``11 passed, 0 failed``.
+printed ``2 passed, 7 failed``. The last run, on the working tree on top of
+85844bf, printed ``11 passed, 0 failed``.
 
 ``tests/framer/tb_framer_queue.sv`` (checks ``framer_queue`` and
 ``framer_queue_head``, both through ``accounting.sh``) tests the
@@ -496,7 +559,8 @@ while it waits for room, so with a frame, a cut, a frame, a drop and a cut
 behind it a fifth request still finds an entry and is not lost.
 
 On commit 7c66995 ``framer_queue`` printed ``974 passed, 0 failed`` and
-``framer_queue_head`` ``81 passed, 0 failed``. Copies of the RTL
+``framer_queue_head`` ``81 passed, 0 failed``, and so they did on the working
+tree on top of 85844bf. Copies of the RTL
 with one fault each, which were not committed, gave these results in
 ``framer_queue``:
 

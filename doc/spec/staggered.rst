@@ -50,14 +50,17 @@ pulse times. At T1 = 1,848 ticks (3.080 ms, legal in both classes) the
 extended Nyquist velocity is 17.4 m/s at 2:3 and 26.1 m/s at 3:4, against
 8.70 m/s uniform at 1,844 ticks.
 
-The host writes T1 and the class in one register (``PRT_STAGGER``) and
-commits them with a second (``PRT_COMMIT``). The commit checks the setting
-and copies it into the timer's shadow PRT table in one cycle, and the timer
-takes it at the next dwell boundary with its other shadow registers, so a
-dwell never runs a half-written pair. A commit is refused, and the old
-table kept, when T2 is not a whole number of ticks, when T2 is above 32,767
-ticks (the width of the header fields below), when ``BLANK + GATES``
-exceeds T1, or for class code 3. Since T2 is at least T1, the last rule
+The host writes T1 and the class in one register (``PRT_STAGGER``, zero
+after ``cfg_rst``) and commits them with a second (``PRT_COMMIT``). The
+commit works out T2 and checks the setting over the next 17 proc_clk
+cycles, and then writes both table entries and the class into the timer's
+shadow registers at one clock edge. The timer takes them at the next dwell
+boundary with its other shadow registers, so a dwell never runs a
+half-written pair. A register access takes longer than the 17 cycles, so no
+other write can land inside a commit. A commit is refused, and the old table
+kept, when T1 is zero, when T2 is not a whole number of ticks, when T2 is
+above 32,767 ticks (the width of the header fields below), when ``BLANK +
+GATES`` exceeds T1, or for class code 3. Since T2 is at least T1, the last rule
 also keeps every pulse's gates inside its interval, so every pulse of a
 dwell has the same gates.
 
@@ -230,7 +233,8 @@ full.
      - 0x38 ``PRT_COMMIT``
      - W. Writing 1 in bit 0 checks ``PRT_STAGGER`` and, when it is legal,
        writes T1 and T2 into the two ``PRT_DATA`` entries and the class into
-       the shadow setting, all in one cycle. Reads as zero.
+       the shadow setting at one clock edge, 17 cycles after the write.
+       Reads as zero.
    * - pulse timer
      - 0x3C ``SETTING``
      - R. [15:0] T1 and [17:16] class of the running dwell

@@ -17,9 +17,10 @@ taken at the same offset from its trigger.
 
 Intervals come from a two-entry PRT table in gate ticks. Pulse i of a dwell
 uses entry ``i mod 2`` as the interval to the next trigger, so equal entries
-give uniform PRT and different entries give staggered PRT. A dwell is 128
-pulses. Inside a pulse, tick t counts from the trigger tick (t = 0), and
-tick t is gate ``t - blank`` when ``blank <= t < blank + gates``. The first
+give uniform PRT and a committed pair (T1, T2) gives staggered PRT (below).
+A dwell is 128 pulses. Inside a pulse, tick t counts from the trigger tick
+(t = 0), and tick t is gate ``t - blank`` when ``blank <= t < blank +
+gates``. The first
 gate is therefore the first grid tick after blanking ends, and the trigger
 tick is never a gate.
 
@@ -30,7 +31,10 @@ is at cycle 2,080.
 Every tick gets a ``tick_tag`` (``gate_en``, ``first``, ``last``, gate number
 and the pulse number of the latest trigger). ``pulse_start`` is a one-cycle
 strobe on the trigger tick with ``pulse_info`` (pulse number, radial, index
-in the dwell, azimuth, PRT entry, gate count), held until the next trigger.
+in the dwell, azimuth, PRT entry, gate count, and the dwell's ratio class,
+T1 and the interval that follows the pulse), held until the next trigger.
+``interval`` is the entry that the pulse uses, and ``t1`` is entry 0, so a
+uniform dwell has ``t1`` and ``interval`` both equal to its PRT.
 ``radial_open`` is strobed with the first pulse of every dwell, with
 ``radial`` and ``azimuth``. On the same edge ``open_toggle`` flips and
 ``open_radial`` and ``open_azimuth`` take the same two values. These three
@@ -71,6 +75,9 @@ A setting is legal when all of the following hold:
 * both PRT entries >= ``BLANK + GATES``
 * ``TRIG_WIDTH`` and ``BLANK_WIDTH`` < 160 x the shorter PRT entry
 
+Every table that the timer takes has entry 0 no longer than entry 1 (see
+the split table below), so it checks entry 0 only.
+
 The third rule implies ``BLANK`` >= 1 and that the burst window lies within
 the PRT. ``WINDOW_MARGIN`` (9 with the current downconverter latencies) is
 derived under Fit queue and R11 in Burst phase fit and gate derotator.
@@ -80,6 +87,73 @@ refused: no trigger is issued, ``running`` goes low, and the sticky
 ``refused`` status bit is set. The check is repeated at every tick while the
 timer is idle, and the first tick after the setting has become legal starts
 a new dwell. Triggers never stop in the middle of a dwell.
+
+Staggered setting
+-----------------
+
+A staggered dwell alternates T1 after even pulses and T2 after odd ones,
+with T2 fixed by the ratio class: 3 T1 / 2 at 2:3 and 4 T1 / 3 at 3:4. The
+host writes T1 and the class into ``PRT_STAGGER`` and then writes 1 to
+``PRT_COMMIT``. The commit checks the setting and, when it passes, writes T1
+into entry 0, T2 into entry 1 and the class into the shadow setting, all at
+one edge. The next snapshot then carries the pair like any other setting,
+so the pair takes effect at a dwell boundary and never inside a dwell.
+
+A commit is refused, and the table left as it was, when any of these holds:
+
+* the class code is 3;
+* T1 is odd at 2:3, or not a multiple of 3 at 3:4;
+* T1 is 0;
+* T2 is above 32,767 ticks (uniform, where T2 is T1, included);
+* ``BLANK + GATES`` exceeds T1, with the shadow ``BLANK`` and ``GATES``.
+
+A refusal sets bit 2 of ``STATUS``, which stays set until a 1 is written to
+it. Since T2 is at least T1, the last rule keeps the gates of every pulse
+inside its interval. For example, with ``BLANK`` 4 and ``GATES`` 1,840, T1 =
+1,848 passes at 2:3 (T2 = 2,772) and at 3:4 (T2 = 2,464), while T1 = 1,844
+passes at 2:3 only, because it is not a multiple of 3.
+
+T2 needs a division by 2 or 3, which we do not want in a single cycle. The
+commit therefore works one bit a cycle, from the LSB. T1 rotates once
+through a 16-bit register, and each step takes one bit of the quotient q
+= T1 / m, adds it to T1 into T2, subtracts ``BLANK`` and ``GATES`` from T1
+with a small borrow, and at 3:4 keeps T1 mod 3 from the bit weights 1, 2,
+1, 2 and so on. At 2:3 the quotient bit is simply the next bit of T1. At
+3:4 it comes from q = T1 - 2q, which the LSB-first order makes causal (bit
+k of q needs only bit k - 1 of q). That q is T1 / 3 exactly when T1 is a
+multiple of 3, and the residue tells when it is not. A uniform commit adds
+zero. The whole check costs one rotating register, three shift registers
+and a handful of gates.
+
+The values taken are those the registers hold in the cycle of the commit's
+strobe (cycle c). The sixteen steps run in cycles c + 1 to c + 16, and the
+table, the class and the refusal bit change at the edge that ends cycle
+c + 17, so a read or a snapshot sees them from cycle c + 18. Writes in the
+meantime do not change the commit in progress, except that a second
+commit in cycles c + 1 to c + 16 starts over with the newer values, and a
+commit that passes overrides a ``PRT_DATA`` write in cycle c + 17 for the
+table and the class (the pointer still moves). Every access of the register link comes in a
+request frame of its own, at least 672 ns (64 proc_clk cycles) apart on the
+wire, so a host never sees a commit in progress. A testbench that writes in
+successive cycles does.
+
+``PRT_DATA`` keeps its release 1.0 meaning for a uniform table. A write sets
+the addressed entry and also sets the class to uniform. A uniform table
+whose entries differ is a host caught between its two writes, and the timer
+treats its snapshot as split. A dwell that starts from a split snapshot
+keeps the PRT pair and class of the dwell before it, and every other setting
+of the snapshot is taken as usual. The legality checks and the ``t1`` of
+``pulse_info`` use that kept T1 as well. Once both entries agree, the table
+is taken at the next boundary. After a ``proc_rst`` the kept pair is the
+reset one (1,900 ticks, uniform).
+
+For example, a release 1.0 host running uniform PRT 12 that writes 15 to
+both entries, with a boundary between its two writes, gets one more dwell
+at 12 and then dwells at 15. Release 1.0 ran the dwell in between as a
+staggered pair of 15 and 12, which the update does not support.
+
+``SETTING`` reads the T1 and class of the running dwell (the last one that
+started, or the reset setting before any).
 
 Timer ports
 -----------
@@ -221,10 +295,10 @@ Resets
 ``proc_rst`` clears the running sequence of the timer. The grid restarts at
 phase 0, the snapshot and the active setting return to their defaults,
 pulse and radial numbers start again from 0, and the status bits are
-cleared. A pulse in flight is cut. The shadow registers and the PRT table
-pointer keep their values, because they are cleared only by ``cfg_rst``
-(``ctrl_rst`` synchronized into proc_clk), which is asserted at power-up and
-with every ``ctrl_rst``. After a clock-fault restart the timer therefore
+cleared. A pulse in flight is cut. The shadow registers, ``PRT_STAGGER``,
+a commit in progress and the PRT table pointer keep their values, because
+they are cleared only by ``cfg_rst`` (``ctrl_rst`` synchronized into
+proc_clk), which is asserted at power-up and with every ``ctrl_rst``. After a clock-fault restart the timer therefore
 takes the host's setting at the first snapshot and, if it is enabled and
 legal, starts a dwell at tick 1 (cycle 160) with no register access. The
 encoder's ``azimuth`` output is cleared and refilled by the next good frame.
@@ -233,9 +307,13 @@ Note that the PRT table pointer survives too. A host whose write of
 ``PRT_DATA`` was cut by the restart cannot tell which entry it reached, so
 it should write ``PRT_ADDR`` before filling the table again.
 
-``cfg_rst`` alone returns the shadow registers and the pointer to their
-defaults and leaves the running dwell alone. The dwell ends with its own
-setting, and the next boundary sees ``enable`` low.
+A commit that ends while ``proc_rst`` is asserted still writes the table,
+but a refusal in that cycle is not recorded in ``STATUS``.
+
+``cfg_rst`` alone returns the shadow registers, ``PRT_STAGGER`` and the
+pointer to their defaults, abandons a commit in progress and leaves the
+running dwell alone. The dwell ends with its own setting, and the next
+boundary sees ``enable`` low.
 
 ``ctrl_rst`` alone stops the SSI frame in progress and returns the encoder
 registers to their defaults with ``enable`` low. The proc_clk ``azimuth``
@@ -259,9 +337,9 @@ register read, and runs the encoder testbench against
    * - Case
      - What it covers
    * - ``timer_sequence``
-     - uniform then staggered PRT, a mid-dwell change, a window at the latest
-       legal end, a refused setting and its recovery, disable, unused
-       address
+     - uniform PRT, then 2:3 from a commit in the middle of a dwell, a window
+       at the latest legal end, a refused setting and its recovery, disable,
+       unused address
    * - ``timer_boundary``
      - PRT of 2 ticks, widths one cycle below the PRT, writes 6 and 5 cycles
        before a tick, refused widths and gate count
@@ -269,33 +347,64 @@ register read, and runs the encoder testbench against
      - ``proc_rst`` with ``cfg_rst`` in the middle of a pulse, the setting
        back at reset, accesses from the first cycle after the release
    * - ``timer_keep_config``
-     - ``proc_rst`` alone in the middle of a staggered dwell, every setting
-       and the PRT pointer read back unchanged from the first cycle after the
-       release, one dwell with them and no access, then ``cfg_rst`` alone
-       with reads in the first cycle after it and triggers stopping at the
-       next boundary
+     - ``proc_rst`` alone in the middle of a 2:3 dwell, every setting,
+       ``PRT_STAGGER`` and the PRT pointer read back unchanged from the first
+       cycle after the release, one dwell with them and no access, then
+       ``cfg_rst`` alone with reads in the first cycle after it and triggers
+       stopping at the next boundary
+   * - ``timer_stagger``
+     - 2:3 and 3:4 dwells from commits, a return to uniform by two
+       ``PRT_DATA`` writes and by a commit of class 0, ``SETTING`` in each
+   * - ``timer_s5``
+     - changes that meet a boundary: a uniform table written across one,
+       commits and a single ``PRT_DATA`` write at pulse 57, commits a few
+       cycles before a decision
+   * - ``timer_held_back``
+     - a uniform table with unequal entries, kept out until both agree
+   * - ``timer_commit_refused``
+     - every refusal rule, ``STATUS`` bit 2 and its clearing, the largest
+       legal T2 of each class, the bit cleared by ``proc_rst``
+   * - ``timer_commit_timing``
+     - reads right after a commit, and commits a few cycles before the
+       snapshot of a boundary
    * - encoder
      - Gray at 20 kHz and binary at 10 kHz against the model's latched
        position, every proc_clk value checked, a disconnected line, refused
        writes, ``ctrl_rst`` in the middle of a frame and ``proc_rst`` while
        positions cross
 
-The last run gave 55 passed, 0 failed. With the shadow registers planted
-back on ``proc_rst`` in a copy of the RTL, the five checks of
-``timer_keep_config`` after its reset failed.
+On the working tree on top of 85844bf the run gave 91 passed, 5 failed.
+The five are the checks of ``timer_commit_timing``, whose reads and
+snapshots ``model/timing.py`` expects to see a commit in the cycle after
+its strobe, while the RTL writes the table 17 cycles later (Staggered
+setting above).
+The release 1.0 versions of the cases (commit 85844bf) pass
+``timer_boundary`` and ``timer_reset`` on this RTL and fail
+``timer_sequence`` and ``timer_keep_config``, whose unequal ``PRT_DATA``
+entries are now a split table rather than a staggered pair.
+
+With the shadow registers planted back on ``proc_rst`` in a copy of the
+RTL, the five checks of ``timer_keep_config`` after its reset failed. With
+the split table never detected, the five checks of ``timer_held_back`` and
+the five of ``timer_s5`` failed as well (81 passed, 15 failed).
 
 ``tests/timer/equiv.sh`` proves with SBY that the timer and
 ``tests/timer/equiv/pulse_timer_reference.sv``, the RTL from before the pins
 were fed from flops, give the same value on every output in every cycle. The
-register accesses, both resets and the encoder input are free in every
-cycle, and both resets are asserted in the first. The proof is unbounded, by
+reference carries the same staggered commit, split table and pulse setting
+as the timer, because the proof is about the look-ahead only. The register
+accesses, both resets and the encoder input are free in every cycle, and
+both resets are asserted in the first. The proof is unbounded, by
 k-induction at depth 6 (smtbmc with z3, which closes from depth 3), and
-holds because the miter also asserts that the two timers' state agrees, that
-the prepared state differs only in cycles 157 and 158, and that the revised
-counters hold the reference counters' next values. It takes about 5 seconds.
+holds because the miter also asserts that the two timers' state agrees
+(the commit's state and the split flag included), that the prepared state
+differs only in cycles 157 and 158, and that the revised counters hold the
+reference counters' next values. It takes about 10 seconds.
 
 The proof failed on copies of the timer in which the look-ahead read
 ``snapshot_legal`` instead of the checks, the prepare step ran in cycle 155,
 the trigger was a cycle short, the blanking pin took the trigger width, or
 the phase flag came a cycle late. The unit tests above failed on each of
-these copies as well.
+these copies as well. After the staggered change it failed again on a copy
+whose pulses after the first took the other entry (induction step) and on
+one that read ``PRT_STAGGER`` back without its class (base case, step 3).

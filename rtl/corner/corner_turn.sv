@@ -3,7 +3,8 @@
 // the first gate of every dwell and dropping the dwell when neither is free.
 // The reader drains a full bank gate by gate through a two-vector ping-pong
 // buffer and streams each gate's 128 pulses to the clutter filter with the
-// dwell's radial information. A clock fault clears both banks.
+// dwell's radial information and PRT setting, but starts no bank while the
+// clutter tables load. A clock fault clears both banks.
 module corner_turn
   import rsp_pkg::*;
 #(
@@ -13,9 +14,10 @@ module corner_turn
   input  logic         proc_rst,
   input  logic         cfg_rst,
   input  logic         fault,
+  input  logic         tables_loading,
 
-  // Only the radial, azimuth and gate count of a pulse and the missing flag
-  // of its fit are used here.
+  // Only the radial, azimuth, gate count and PRT setting of a pulse and the
+  // missing flag of its fit are used here.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         pulse_start,
   input  pulse_info_t  pulse_info,
@@ -110,6 +112,17 @@ module corner_turn
   assign gate_azimuth = context_azimuth[gate_tag.index[1:0]];
   assign gate_count   = context_gates[gate_tag.index[1:0]];
 
+  // The setting of a dwell is that of its pulse 0, whose gates arrive long
+  // before the next pulse 0 starts, so one copy is enough.
+  ratio_t      dwell_ratio;
+  logic [15:0] dwell_t1;
+
+  always_ff @(posedge proc_clk)
+    if (pulse_start && pulse_info.index == 7'd0) begin
+      dwell_ratio <= pulse_info.ratio;
+      dwell_t1    <= pulse_info.t1;
+    end
+
   // bank ownership
   bank_state_t  bank_state [2];
   radial_info_t bank_info  [2];
@@ -152,6 +165,9 @@ module corner_turn
   always_ff @(posedge proc_clk)
     if (gate_valid && gate_tag.first) begin
       if (dwell_start && have_free) begin
+        bank_info[free_bank].ratio         <= dwell_ratio;
+        bank_info[free_bank].t1            <= dwell_t1;
+        bank_info[free_bank].reason        <= '0;
         bank_info[free_bank].radial        <= gate_radial;
         bank_info[free_bank].azimuth_first <= gate_azimuth;
         bank_info[free_bank].azimuth_last  <= gate_azimuth;
@@ -174,6 +190,9 @@ module corner_turn
 
   always_ff @(posedge proc_clk)
     if (dwell_start) begin
+      radial_info.ratio         <= dwell_ratio;
+      radial_info.t1            <= dwell_t1;
+      radial_info.reason        <= INVALID_OVERRUN;
       radial_info.radial        <= gate_radial;
       radial_info.azimuth_first <= gate_azimuth;
       radial_info.azimuth_last  <= gate_azimuth;
@@ -247,7 +266,11 @@ module corner_turn
   end
 
   // reader
+  // A full bank waits while the clutter tables load, so both banks can be
+  // full, and the one filled first is drained first. A drain that has
+  // started runs on, and the clutter filter drops its gates.
   logic        reading, issued_all, read_bank;
+  logic        drain_start, drain_bank, older_full;
   logic [10:0] read_gate;
   logic [7:0]  read_word;
   logic        fill_half, out_half;
@@ -268,6 +291,16 @@ module corner_turn
   assign rd_tag         = {fill_half, read_word};
   assign read_issue     = rd_valid && rd_ready;
   assign last_read_gate = read_gate == bank_info[read_bank].gates - 11'd1;
+  assign drain_start    = !reading && !tables_loading
+                          && (bank_state[0] == BANK_FULL || bank_state[1] == BANK_FULL);
+  assign drain_bank     = bank_state[0] == BANK_FULL && bank_state[1] == BANK_FULL
+                          ? older_full : bank_state[1] == BANK_FULL;
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst)
+      older_full <= 1'b0;
+    else if (bank_state[0] != BANK_FULL || bank_state[1] != BANK_FULL)
+      older_full <= bank_state[1] == BANK_FULL;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -284,9 +317,9 @@ module corner_turn
       read_word  <= '0;
       fill_half  <= 1'b0;
     end else if (!reading) begin
-      if (bank_state[0] == BANK_FULL || bank_state[1] == BANK_FULL) begin
+      if (drain_start) begin
         reading   <= 1'b1;
-        read_bank <= bank_state[1] == BANK_FULL;
+        read_bank <= drain_bank;
         read_gate <= '0;
         read_word <= '0;
       end
@@ -323,7 +356,7 @@ module corner_turn
                                      && !dwell_start))
               bank_state[b] <= BANK_FULL;
           BANK_FULL:
-            if (!reading)
+            if (drain_start && drain_bank == 1'(b))
               bank_state[b] <= BANK_DRAINING;
           BANK_DRAINING:
             if (reading && issued_all && !reads_pending)
@@ -363,10 +396,11 @@ module corner_turn
 
   // The copy is written a cycle after the half's first read is issued, which
   // keeps the wide write enable off the route from the SRAM arbiter. The half
-  // is not sent before all 256 of its reads have returned.
+  // is not sent before all 256 of its reads have returned. The radial
+  // information comes straight from the bank, which cannot change while it
+  // drains.
   logic         capture_valid, capture_half, capture_last;
   logic [10:0]  capture_gate;
-  radial_info_t capture_radial;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) capture_valid <= 1'b0;
@@ -376,14 +410,13 @@ module corner_turn
     capture_half   <= fill_half;
     capture_gate   <= read_gate;
     capture_last   <= last_read_gate;
-    capture_radial <= bank_info[read_bank];
   end
 
   always_ff @(posedge proc_clk)
     if (capture_valid) begin
       half_gate[capture_half]   <= capture_gate;
       half_last[capture_half]   <= capture_last;
-      half_radial[capture_half] <= capture_radial;
+      half_radial[capture_half] <= bank_info[read_bank];
     end
 
   // stream

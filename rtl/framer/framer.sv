@@ -5,8 +5,10 @@
 // bytes each and streamed straight into the time-series FIFO, a frame of up
 // to 160 gates at a time, and a frame without room is dropped and counted.
 // Invalid-radial messages wait in a queue of four, each behind the moments
-// frames that were waiting when it was asked for. The time-series settings
-// are cleared by cfg_rst only, so they survive a reset on rst.
+// frames that were waiting when it was asked for. A staggered dwell's PRT
+// setting goes into header fields that are zero in a uniform dwell. The
+// time-series settings are cleared by cfg_rst only, so they survive a reset
+// on rst.
 module framer
   import rsp_pkg::*;
 (
@@ -31,8 +33,12 @@ module framer
   input  fit_t               gate_fit,
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // T1 is not sent with the time series, and the interval never reaches
+  // bit 15.
   input  logic               pulse_start,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  pulse_info_t        pulse_info,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic               radial_drop,
   input  radial_info_t       radial_info,
@@ -72,7 +78,6 @@ module framer
   localparam logic [3:0] TYPE_MOMENTS     = 4'd1;
   localparam logic [3:0] TYPE_TIME_SERIES = 4'd2;
   localparam logic [3:0] TYPE_INVALID     = 4'd3;
-  localparam logic [7:0] REASON_OVERRUN   = 8'd2;
   localparam int         TS_GATES         = 160;
 
   // register port, closed while either reset is asserted
@@ -259,12 +264,20 @@ module framer
   logic [1:0]   waiting;
   logic         drop_before_cut, drop_before_lost, cut_before_lost;
 
+  // the framer's own lost last gate is an overrun, as the corner turn's drop
+  radial_info_t lost_radial;
+
+  always_comb begin
+    lost_radial        = in_radial;
+    lost_radial.reason = INVALID_OVERRUN;
+  end
+
   assign half_done         = emit_done && !emit_invalid;
   assign waiting           = 2'(half_full[0]) + 2'(half_full[1]) - 2'(half_done);
   assign request           = {last_alone, mom_cut, radial_drop};
   assign request_radial[0] = radial_info;
   assign request_radial[1] = cut_radial;
-  assign request_radial[2] = in_radial;
+  assign request_radial[2] = lost_radial;
 
   // oldest first, ties in slot order
   assign stage_pick[0] = stage_valid[0] && (!stage_valid[1] || drop_before_cut)
@@ -340,7 +353,10 @@ module framer
     end
 
   // frame selection and FIFO writes
+  // T1 never reaches bit 15, because a staggered T2 is at most 32,767.
+  /* verilator lint_off UNUSEDSIGNAL */
   radial_info_t frame_radial;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]   frame_index;
   logic [5:0]   frame_count;
   logic [10:0]  frame_first;
@@ -366,17 +382,25 @@ module framer
   assign frame_count   = emit_invalid ? 6'd1 : 6'((12'(frame_radial.gates) + 12'd63) >> 6);
   assign payload_bytes = 16'd20 + {5'b0, frame_gates, 4'b0000};
 
+  // PRT setting, zero in a uniform dwell
+  logic [14:0] frame_t1;
+  logic [7:0]  frame_reason;
+
+  assign frame_t1     = frame_radial.ratio == RATIO_UNIFORM ? '0 : frame_radial.t1[14:0];
+  assign frame_reason = emit_invalid ? {4'd0, frame_radial.reason} : 8'h00;
+
   logic [31:0] header_word;
   always_comb
     case (emit_word)
       9'd0:    header_word = {KIND_MOMENTS, 12'h000, payload_bytes};
       9'd1:    header_word = {frame_radial.radial, 3'b000, frame_index,
-                              emit_invalid ? TYPE_INVALID : TYPE_MOMENTS, 3'b000, frame_last};
+                              emit_invalid ? TYPE_INVALID : TYPE_MOMENTS, 1'b0, frame_radial.ratio,
+                              frame_last};
       9'd2:    header_word = {2'b00, frame_count, restart, 5'b0, frame_radial.gates};
       9'd3:    header_word = {frame_radial.azimuth_first, frame_radial.azimuth_last};
       9'd4:    header_word = {5'b0, frame_first, 9'b0, frame_gates};
-      default: header_word = {frame_radial.missing_fits, 7'b0, emit_invalid || frame_radial.invalid,
-                              emit_invalid ? REASON_OVERRUN : 8'h00, 8'h00};
+      default: header_word = {frame_radial.missing_fits, frame_t1[14:8], emit_invalid || frame_radial.invalid,
+                              frame_reason, frame_t1[7:0]};
     endcase
 
   assign buffer_read_address = {emit_half, 8'(emit_word - 9'd5)};
@@ -434,12 +458,27 @@ module framer
   // time series
 
   // pulse contexts waiting for their gates
-  pulse_info_t pulse_queue [4];
+  typedef struct packed {
+    ratio_t      ratio;
+    logic [14:0] interval;
+    logic [15:0] pulse;
+    logic [15:0] radial;
+    logic [6:0]  index;
+    logic [15:0] azimuth;
+    logic        prt_sel;
+    logic [10:0] gates;
+  } ts_pulse_t;
+
+  ts_pulse_t   pulse_queue [4];
   logic [1:0]  queue_write, queue_read;
   logic [2:0]  queue_count;
 
   always_ff @(posedge clk)
-    if (pulse_start) pulse_queue[queue_write] <= pulse_info;
+    if (pulse_start)
+      pulse_queue[queue_write] <= '{ratio: pulse_info.ratio, interval: pulse_info.interval[14:0],
+                                    pulse: pulse_info.pulse, radial: pulse_info.radial,
+                                    index: pulse_info.index, azimuth: pulse_info.azimuth,
+                                    prt_sel: pulse_info.prt_sel, gates: pulse_info.gates};
 
   typedef enum logic [3:0] {
     TS_IDLE, TS_PLAN, TS_RANGE, TS_NUMBER, TS_COUNT, TS_CHECK, TS_SIZE, TS_ROOM, TS_HEADER,
@@ -452,7 +491,7 @@ module framer
   logic [71:0]  ts_sample;
   logic [15:0]  ts_phase, ts_amplitude;
   logic         ts_missing;
-  pulse_info_t  ts_pulse;
+  ts_pulse_t    ts_pulse;
   logic         ts_pulse_enable, ts_pulse_known;
   logic [11:0]  ts_start, ts_end, ts_number, ts_remaining;
   logic [10:0]  ts_frame_first;
@@ -495,15 +534,19 @@ module framer
   assign next_frame_gates = ts_remaining > 12'(TS_GATES) ? 8'(TS_GATES) : ts_remaining[7:0];
   assign frame_end        = ts_position == ts_frame_gates - 1'b1;
 
+  // interval after the pulse, zero in a uniform dwell
+  logic [14:0] ts_interval;
+  assign ts_interval = ts_pulse.ratio == RATIO_UNIFORM ? '0 : ts_pulse.interval;
+
   logic [31:0] ts_header;
   always_comb
     case (ts_header_word)
       3'd0:    ts_header = {KIND_TIME_SERIES, 12'h000, ts_payload};
-      3'd1:    ts_header = {ts_pulse.radial, ts_frame_index, TYPE_TIME_SERIES, 3'b000,
+      3'd1:    ts_header = {ts_pulse.radial, ts_frame_index, TYPE_TIME_SERIES, 1'b0, ts_pulse.ratio,
                             ts_frame_index == ts_frame_count - 1'b1};
       3'd2:    ts_header = {ts_pulse.pulse, ts_pulse.index, ts_pulse.prt_sel, ts_frame_count};
       3'd3:    ts_header = {ts_pulse.azimuth, 5'b0, ts_frame_first};
-      3'd4:    ts_header = {restart, ts_frame_gates, 15'b0, ts_missing};
+      3'd4:    ts_header = {restart, ts_frame_gates, ts_interval, ts_missing};
       default: ts_header = {ts_phase, ts_amplitude};
     endcase
 

@@ -375,7 +375,9 @@ module rsp_top #(
   assign cfg_rdata[UNIT_BURST] = burst_rd_held ? derotator_rdata : fit_rdata;
 
   // corner turn
-  logic         vec_valid, vec_ready, vec_last_gate, radial_drop;
+  // The clutter filter holds tables_loading while a load of its tables is
+  // open, and no drain starts meanwhile.
+  logic         vec_valid, vec_ready, vec_last_gate, radial_drop, tables_loading;
   iq_t          vec_h, vec_v;
   logic [6:0]   vec_index;
   logic [10:0]  vec_gate;
@@ -383,7 +385,7 @@ module rsp_top #(
   logic [35:0]  sram_dq_o, sram_dq_t, sram_dq_i;
 
   corner_turn corner (
-    .proc_clk, .proc_rst, .cfg_rst(proc_cfg_rst), .fault,
+    .proc_clk, .proc_rst, .cfg_rst(proc_cfg_rst), .fault, .tables_loading,
     .pulse_start, .pulse_info, .gate_valid, .gate_tag, .gate_h, .gate_v, .gate_fit,
     .vec_valid, .vec_ready, .vec_h, .vec_v, .vec_index, .vec_gate, .vec_radial, .vec_last_gate,
     .radial_drop, .radial_info,
@@ -408,7 +410,7 @@ module rsp_top #(
   logic [17:0]  flt_noise0, flt_noise1, flt_noise2;
 
   clutter_filter clutter (
-    .clk(proc_clk), .rst(proc_rst),
+    .clk(proc_clk), .rst(proc_rst), .tables_loading,
     .vec_valid, .vec_ready, .vec_h, .vec_v, .vec_index, .vec_gate, .vec_radial, .vec_last_gate,
     .flt_valid, .flt_h, .flt_v, .flt_index, .flt_gate, .flt_radial, .flt_last_gate,
     .flt_order, .flt_bypass, .flt_noise0, .flt_noise1, .flt_noise2,

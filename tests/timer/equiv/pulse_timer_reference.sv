@@ -1,13 +1,16 @@
 // Reference for the equivalence check only: rtl/ctrl/pulse_timer.sv of commit
-// 06cf839, before the pins' look-ahead, with the module renamed.
+// 06cf839, before the pins' look-ahead, with the module renamed and the
+// staggered commit, the split table and the pulse's setting added as in the
+// timer.
 // Pulse timer. A free-running 160-cycle gate grid paces every proc unit, and
-// triggers are issued only on grid ticks, with intervals from a two-entry PRT
-// table that alternates pulse by pulse. Configuration is written to shadow
-// registers and taken, with a legality check, only at a dwell boundary, so a
-// dwell of 128 pulses always runs with one setting. Every tick gets a tag
-// that says whether it is a gate of the current pulse. The shadow registers
-// and the PRT table pointer are cleared by cfg_rst only, so a proc_rst
-// restarts acquisition with the host's setting.
+// triggers fall on grid ticks with intervals that alternate between the two
+// entries of a PRT table. Settings go to shadow registers, cleared by cfg_rst
+// only, and are checked and taken only at a dwell boundary, so each dwell of
+// 128 pulses runs one setting and a proc_rst restarts with the host's setting.
+// A staggered pair enters the table through a checked commit that derives T2
+// from T1 over a few cycles, and a uniform table caught between its two
+// writes is held back. Every tick gets a tag that says whether it is a gate of
+// the current pulse.
 module pulse_timer_reference
   import rsp_pkg::*;
 #(
@@ -21,7 +24,7 @@ module pulse_timer_reference
   input  logic              cfg_wr,
   input  logic              cfg_rd,
   input  logic [7:0]        cfg_addr,
-  // no register is wider than 16 bits
+  // no register is wider than 18 bits
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       cfg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -59,6 +62,7 @@ module pulse_timer_reference
 
   typedef struct packed {
     logic        enable;
+    ratio_t      ratio;
     logic [15:0] prt0;
     logic [15:0] prt1;
     logic [7:0]  blank;
@@ -71,6 +75,7 @@ module pulse_timer_reference
 
   localparam timer_config_t CONFIG_RESET = '{
     enable:       1'b0,
+    ratio:        RATIO_UNIFORM,
     prt0:         16'd1900,
     prt1:         16'd1900,
     blank:        8'd4,
@@ -89,7 +94,7 @@ module pulse_timer_reference
   /* verilator lint_on UNUSEDSIGNAL */
   logic          prt_addr;
   logic          snapshot_legal;
-  logic          running, refused;
+  logic          running, refused, commit_refused;
 
   // register port, closed while either reset is asserted
   logic port_open, write, read;
@@ -98,11 +103,71 @@ module pulse_timer_reference
   assign write     = cfg_wr && port_open;
   assign read      = cfg_rd && port_open;
 
+  // Staggered commit. The check and T2 = T1 + T1 / m (m = 2 at 2:3, 3 at
+  // 3:4) are worked out one bit a cycle from the LSB, with T1 rotating once
+  // through its register, so the table write lands in the 17th cycle after
+  // the commit's strobe. At 3:4 the quotient q follows from q = T1 - 2q,
+  // which is exact when T1 mod 3 is 0, and the residue is kept to check that.
+  logic [17:0] stagger;
+  logic [4:0]  commit_step;
+  logic [1:0]  commit_class;
+  logic [15:0] commit_t1, commit_t2;
+  logic [7:0]  commit_blank;
+  logic [10:0] commit_gates;
+  logic        quotient_last, quotient_borrow, sum_carry, t1_nonzero;
+  logic [1:0]  span_borrow, residue;
+  logic        t1_bit, quotient_bit, sum_bit;
+  logic [1:0]  span_borrow_next;
+  logic [2:0]  residue_sum;
+  logic        class_fits, commit_done, commit_legal;
+
+  assign t1_bit = commit_t1[0];
+
+  always_comb
+    case (commit_class)
+      2'(RATIO_2_3): quotient_bit = commit_step != 5'd2 && commit_t1[1];
+      2'(RATIO_3_4): quotient_bit = t1_bit ^ quotient_last ^ quotient_borrow;
+      default:       quotient_bit = 1'b0;
+    endcase
+
+  assign sum_bit     = t1_bit ^ quotient_bit ^ sum_carry;
+  assign residue_sum = 3'(residue) + (commit_step[0] ? 3'd1 : 3'd2);
+
+  // T1 - BLANK - GATES is taken bit by bit too, and a borrow left at the end
+  // means the gates do not fit.
+  assign span_borrow_next = 2'((3'(commit_blank[0]) + 3'(commit_gates[0]) + 3'(span_borrow)
+                                + 3'(!t1_bit)) >> 1);
+
+  always_comb
+    case (commit_class)
+      2'(RATIO_UNIFORM): class_fits = 1'b1;
+      2'(RATIO_2_3):     class_fits = !commit_t1[0];
+      2'(RATIO_3_4):     class_fits = residue == 2'd0;
+      default:           class_fits = 1'b0;
+    endcase
+
+  assign commit_done  = commit_step == 5'd1;
+  assign commit_legal = class_fits && t1_nonzero && span_borrow == 2'd0
+                     && !sum_carry && !commit_t2[15];
+
   // register writes
   always_ff @(posedge clk or posedge cfg_rst)
     if (cfg_rst) begin
-      shadow   <= CONFIG_RESET;
-      prt_addr <= 1'b0;
+      shadow           <= CONFIG_RESET;
+      prt_addr         <= 1'b0;
+      stagger          <= '0;
+      commit_step      <= '0;
+      commit_class     <= '0;
+      commit_t1        <= '0;
+      commit_t2        <= '0;
+      commit_blank     <= '0;
+      commit_gates     <= '0;
+      quotient_last    <= 1'b0;
+      quotient_borrow  <= 1'b0;
+      sum_carry        <= 1'b0;
+      span_borrow      <= '0;
+      residue          <= '0;
+      t1_nonzero       <= 1'b0;
     end else begin
       if (write)
         case (cfg_addr)
@@ -111,7 +176,8 @@ module pulse_timer_reference
           8'h0C: begin
             if (prt_addr) shadow.prt1 <= cfg_wdata[15:0];
             else          shadow.prt0 <= cfg_wdata[15:0];
-            prt_addr <= ~prt_addr;
+            shadow.ratio <= RATIO_UNIFORM;
+            prt_addr     <= ~prt_addr;
           end
           8'h10: shadow.blank        <= cfg_wdata[7:0];
           8'h14: shadow.gates        <= cfg_wdata[10:0];
@@ -119,10 +185,47 @@ module pulse_timer_reference
           8'h1C: shadow.burst_length <= cfg_wdata[5:0];
           8'h20: shadow.trig_width   <= cfg_wdata[15:0];
           8'h24: shadow.blank_width  <= cfg_wdata[15:0];
+          8'h34: stagger             <= cfg_wdata[17:0];
           default: ;
         endcase
       else if (read && cfg_addr == 8'h0C)
         prt_addr <= ~prt_addr;
+
+      if (write && cfg_addr == 8'h38 && cfg_wdata[0]) begin
+        commit_step     <= 5'd17;
+        commit_class    <= stagger[17:16];
+        commit_t1       <= stagger[15:0];
+        commit_blank    <= shadow.blank;
+        commit_gates    <= shadow.gates;
+        quotient_last   <= 1'b0;
+        quotient_borrow <= 1'b0;
+        sum_carry       <= 1'b0;
+        span_borrow     <= '0;
+        residue         <= '0;
+        t1_nonzero      <= 1'b0;
+      end else if (commit_step > 5'd1) begin
+        commit_step     <= commit_step - 5'd1;
+        commit_t1       <= {t1_bit, commit_t1[15:1]};
+        commit_t2       <= {sum_bit, commit_t2[15:1]};
+        commit_blank    <= commit_blank >> 1;
+        commit_gates    <= commit_gates >> 1;
+        quotient_last   <= quotient_bit;
+        quotient_borrow <= !t1_bit && (quotient_last || quotient_borrow)
+                           || quotient_last && quotient_borrow;
+        sum_carry       <= t1_bit && quotient_bit || sum_carry && (t1_bit ^ quotient_bit);
+        span_borrow     <= span_borrow_next;
+        if (t1_bit) residue <= residue_sum >= 3'd3 ? 2'(residue_sum - 3'd3) : residue_sum[1:0];
+        t1_nonzero      <= t1_nonzero || t1_bit;
+      end else if (commit_done) begin
+        commit_step <= '0;
+      end
+
+      // the commit's table write wins over a PRT_DATA write in its cycle
+      if (commit_done && commit_legal) begin
+        shadow.prt0  <= commit_t1;
+        shadow.prt1  <= commit_t2;
+        shadow.ratio <= ratio_t'(commit_class);
+      end
     end
 
   // register reads
@@ -131,7 +234,7 @@ module pulse_timer_reference
     else if (read)
       case (cfg_addr)
         8'h00: cfg_rdata <= {31'd0, shadow.enable};
-        8'h04: cfg_rdata <= {30'd0, refused, running};
+        8'h04: cfg_rdata <= {29'd0, commit_refused, refused, running};
         8'h08: cfg_rdata <= {31'd0, prt_addr};
         8'h0C: cfg_rdata <= {16'd0, prt_addr ? shadow.prt1 : shadow.prt0};
         8'h10: cfg_rdata <= {24'd0, shadow.blank};
@@ -143,6 +246,8 @@ module pulse_timer_reference
         8'h28: cfg_rdata <= {16'd0, pulse_info.pulse};
         8'h2C: cfg_rdata <= {16'd0, pulse_info.radial};
         8'h30: cfg_rdata <= {16'd0, pulse_info.azimuth};
+        8'h34: cfg_rdata <= {14'd0, stagger};
+        8'h3C: cfg_rdata <= {14'd0, active.ratio, active.prt0};
         default: cfg_rdata <= '0;
       endcase
 
@@ -164,28 +269,42 @@ module pulse_timer_reference
   logic [23:0] prt_min_cycles;
   logic [5:0]  checks;
 
+  // A uniform table with unequal entries is a host caught between its two
+  // PRT_DATA writes. Its snapshot is marked split, and the dwell it starts
+  // keeps the running pair and class, which the load of the active setting
+  // and every user of the snapshot's T1 and class below respect.
+  logic        table_split, snapshot_split;
+  logic [15:0] snapshot_t1;
+  ratio_t      snapshot_ratio;
+
+  assign table_split    = shadow.ratio == RATIO_UNIFORM && shadow.prt0 != shadow.prt1;
+  assign snapshot_t1    = snapshot_split ? active.prt0 : snapshot.prt0;
+  assign snapshot_ratio = snapshot_split ? active.ratio : snapshot.ratio;
+
   // The sums are registered every cycle; the snapshot is stable from the
   // cycle after PHASE_SNAPSHOT, so they are settled two cycles before the
-  // checks at PHASE_LEGAL read them.
-  logic [15:0] snapshot_prt_min;
-
-  assign snapshot_prt_min = (snapshot.prt0 < snapshot.prt1) ? snapshot.prt0 : snapshot.prt1;
-
+  // checks at PHASE_LEGAL read them. A pair that is taken never has prt1
+  // below prt0 (T2 is above T1, and a split table is not taken), so T1 is
+  // the shorter interval. prt_min also gives the T1 of a new dwell.
   always_ff @(posedge clk) begin
-    prt_min          <= snapshot_prt_min;
+    prt_min          <= snapshot_t1;
     blank_plus_gates <= {9'd0, snapshot.blank} + {6'd0, snapshot.gates};
     window_limit     <= {snapshot.blank, 4'd0} + {3'd0, snapshot.blank, 2'd0};
     window_end       <= {1'b0, snapshot.burst_start} + {3'd0, snapshot.burst_length};
-    prt_min_cycles   <= {1'b0, snapshot_prt_min, 7'd0} + {3'd0, snapshot_prt_min, 5'd0};
+    prt_min_cycles   <= {1'b0, snapshot_t1, 7'd0} + {3'd0, snapshot_t1, 5'd0};
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       snapshot       <= CONFIG_RESET;
+      snapshot_split <= 1'b0;
       checks         <= '0;
       snapshot_legal <= 1'b0;
     end else begin
-      if (grid_phase == PHASE_SNAPSHOT) snapshot <= shadow;
+      if (grid_phase == PHASE_SNAPSHOT) begin
+        snapshot       <= shadow;
+        snapshot_split <= table_split;
+      end
       if (grid_phase == PHASE_LEGAL)
         checks <= {snapshot.gates != 0 && snapshot.gates <= 11'(GATES_MAX),
                    snapshot.burst_length != 0 && snapshot.burst_length <= 6'(BURST_MAX),
@@ -198,7 +317,6 @@ module pulse_timer_reference
 
   // pulse sequencing
   logic [15:0]   tick_count;
-  logic [15:0]   prt_current;
   logic [15:0]   next_pulse;
   logic [15:0]   next_radial;
   logic [6:0]    index;
@@ -224,13 +342,13 @@ module pulse_timer_reference
       pulse_trig_width  <= '0;
       pulse_blank_width <= '0;
     end else if (grid_phase == PHASE_PREPARE) begin
-      pulse_over     <= !running || tick_count == prt_current - 16'd1;
+      pulse_over     <= !running || tick_count == pulse_info.interval - 16'd1;
       dwell_over     <= !running || index == 7'(PULSES - 1);
       gate_continues <= tick_count + 16'd1 >= {8'd0, active.blank}
                      && gate_offset < {6'd0, active.gates};
       last_continues <= gate_offset == {6'd0, active.gates} - 17'd1;
       gate_continued <= gate_offset[10:0];
-      if (!running || (tick_count == prt_current - 16'd1 && index == 7'(PULSES - 1))) begin
+      if (!running || (tick_count == pulse_info.interval - 16'd1 && index == 7'(PULSES - 1))) begin
         pulse_gates       <= snapshot.gates;
         pulse_trig_width  <= snapshot.trig_width;
         pulse_blank_width <= snapshot.blank_width;
@@ -253,7 +371,7 @@ module pulse_timer_reference
     end else begin
       decide      <= grid_phase == PHASE_PREPARE;
       load_active <= grid_phase == PHASE_PREPARE
-                  && (!running || tick_count == prt_current - 16'd1)
+                  && (!running || tick_count == pulse_info.interval - 16'd1)
                   && (!running || index == 7'(PULSES - 1))
                   && snapshot.enable && &checks;
     end
@@ -269,8 +387,8 @@ module pulse_timer_reference
       active          <= CONFIG_RESET;
       running         <= 1'b0;
       refused         <= 1'b0;
+      commit_refused  <= 1'b0;
       tick_count      <= '0;
-      prt_current     <= '0;
       index           <= '0;
       next_pulse      <= '0;
       next_radial     <= '0;
@@ -282,21 +400,29 @@ module pulse_timer_reference
       radial_open <= 1'b0;
 
       if (write && cfg_addr == 8'h04 && cfg_wdata[1]) refused <= 1'b0;
+      if (write && cfg_addr == 8'h04 && cfg_wdata[2]) commit_refused <= 1'b0;
+      if (commit_done && !commit_legal) commit_refused <= 1'b1;
 
-      if (load_active) active <= snapshot;
+      // a split snapshot leaves the running pair and class in place
+      if (load_active) begin
+        active <= snapshot;
+        if (snapshot_split) begin
+          active.ratio <= active.ratio;
+          active.prt0  <= active.prt0;
+          active.prt1  <= active.prt1;
+        end
+      end
 
       if (decide) begin
         if (!pulse_over) begin
           tick_count <= tick_count + 16'd1;
         end else if (!dwell_over) begin
-          index       <= index + 7'd1;
-          tick_count  <= '0;
-          prt_current <= index[0] ? active.prt0 : active.prt1;
+          index      <= index + 7'd1;
+          tick_count <= '0;
         end else if (start_dwell) begin
           running     <= 1'b1;
           index       <= '0;
           tick_count  <= '0;
-          prt_current <= snapshot.prt0;
           radial_open <= 1'b1;
           next_radial <= next_radial + 16'd1;
         end else begin
@@ -312,7 +438,14 @@ module pulse_timer_reference
           pulse_info.azimuth <= encoder_azimuth;
           pulse_info.prt_sel <= dwell_over ? 1'b0 : ~index[0];
           pulse_info.gates   <= pulse_gates;
-          if (dwell_over) pulse_info.radial <= next_radial;
+          if (dwell_over) begin
+            pulse_info.radial   <= next_radial;
+            pulse_info.ratio    <= snapshot_ratio;
+            pulse_info.t1       <= prt_min;
+            pulse_info.interval <= prt_min;
+          end else begin
+            pulse_info.interval <= index[0] ? active.prt0 : active.prt1;
+          end
         end
       end
     end

@@ -90,10 +90,16 @@ module timer_equiv
     assert (`SAME(shadow) && `SAME(prt_addr) && `SAME(snapshot) && `SAME(checks));
     assert (`SAME(snapshot_legal) && `SAME(decide) && `SAME(load_active));
     assert (`SAME(active) && `SAME(running) && `SAME(refused) && `SAME(tick_count));
-    assert (`SAME(prt_current) && `SAME(index) && `SAME(next_pulse) && `SAME(next_radial));
+    assert (`SAME(index) && `SAME(next_pulse) && `SAME(next_radial));
     if (started)
       assert (`SAME(prt_min) && `SAME(blank_plus_gates) && `SAME(window_limit)
               && `SAME(window_end) && `SAME(prt_min_cycles));
+
+    // staggered commit
+    assert (`SAME(stagger) && `SAME(commit_step) && `SAME(commit_class) && `SAME(commit_t1));
+    assert (`SAME(commit_t2) && `SAME(commit_blank) && `SAME(commit_gates) && `SAME(residue));
+    assert (`SAME(quotient_last) && `SAME(quotient_borrow) && `SAME(sum_carry) && `SAME(span_borrow));
+    assert (`SAME(t1_nonzero) && `SAME(commit_refused) && `SAME(snapshot_split));
 
     // prepared state outside the two cycles
     if (reference.grid_phase != 8'(GRID_CYCLES - 3) && reference.grid_phase != 8'(GRID_CYCLES - 2))
