@@ -7,6 +7,10 @@ after a clock fault needs no host access. Writes that arrive while
 ``proc_rst`` is asserted are ignored. Unlisted offsets read as zero and
 ignore writes.
 
+Several limits follow the class of the loaded tables, which ``TABLE_LOAD``
+reads back. The highest order is 28 for the uniform class and 36 for the
+2:3 and 3:4 classes.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 16 8 66
@@ -18,14 +22,17 @@ ignore writes.
    * - 0x00
      - CONTROL
      - R/W
-     - [0] map enable. [1] force order. [12:8] forced order, values above
-       28 stored as 28. [20:16] low orders L of the order estimate, stored
-       clamped to 1..29. After configuration the register reads 0x001D0001.
+     - [0] map enable. [1] force order. [13:8] forced order, values above
+       the loaded class's highest order stored as that order. [21:16] low
+       orders L of the order estimate, stored clamped to 1 up to the highest
+       order plus one. After configuration the register reads 0x001D0001.
    * - 0x04
      - STATUS
      - R
-     - [4:0] order of the last gate (31 when bypassed), [8] bypass of the
-       last gate, [31:16] gates finished since ``proc_rst``, wrapping.
+     - [5:0] order of the last gate (31 when bypassed), [8] bypass of the
+       last gate, [31:16] gates finished since ``proc_rst``, wrapping. A
+       dropped gate is not counted, and only a gate cut during its fit
+       changes [8:0].
    * - 0x08
      - CSR
      - R
@@ -34,14 +41,14 @@ ignore writes.
    * - 0x0C
      - INFO
      - R
-     - [4:0] P_MAX (28).
+     - [5:0] highest order of the loaded class (28 or 36).
    * - 0x10
      - THRESHOLD
      - R/W
-     - Write: [15:0] threshold (signed), [20:16] order index, [31] select
+     - Write: [15:0] threshold (signed), [21:16] order index, [31] select
        only. The entry is written unless bit 31 is set, and the index is kept
-       for reads either way. Read: [15:0] entry at the kept index, [20:16]
-       that index.
+       for reads either way. Read: [15:0] entry at the kept index, [21:16]
+       that index. The order scan reads entries 1 to the highest order.
    * - 0x20
      - MAP_DATA
      - R/W
@@ -55,15 +62,30 @@ ignore writes.
    * - 0x30
      - BASIS_WRITE
      - R/W
-     - Write: [17:0] basis value (signed, 17 fraction bits), [29:18] entry
-       (order x 128 + pulse). Entries from 3,712 up are ignored. Read: the
-       last value written.
+     - Write: [17:0] basis value (signed, 17 fraction bits), [30:18] entry
+       (order x 128 + pulse, orders 0 to 36). Entries from 4,736 up are
+       ignored. Read: the last value written.
    * - 0x34
      - NOISE_WRITE
      - R/W
-     - Write: [17:0] noise factor (signed, 16 fraction bits), [26:20] entry
-       (order x 4 + lag, lag 0 to 2). Lag 3 is ignored. Read: the last value
-       written.
+     - Write: [17:0] noise factor (signed, 16 fraction bits), [27:20] entry
+       (order x 4 + lag, orders 0 to 36, lags 0 to 2). Lag 3 and orders
+       above 36 are ignored. In a staggered class lags 1 and 2 hold f_T1
+       and f_T2. Read: the last value written.
+   * - 0x38
+     - TABLE_LOAD
+     - R/W
+     - Write: 1 in bit 0 opens a load. 0 in bit 0 with the class code in
+       [9:8] (0 uniform, 1 for 2:3, 2 for 3:4) closes an open load and sets
+       the class tag. A close with class code 3, or with no load open, is
+       ignored. Read: [0] loading, [9:8] class tag. Set only at
+       configuration, where it reads 0 (uniform, not loading).
+   * - 0x3C
+     - DROPPED
+     - R
+     - [15:0] radials ended with reason 5 (tables loading), [31:16] radials
+       ended with reason 6 (class mismatch), each stopping at 0xFFFF.
+       Cleared by ``proc_rst``.
 
 Map word address and bit
 ------------------------
@@ -85,8 +107,28 @@ Table loads
 
 The threshold, basis and noise tables each take one write per entry, and
 every write carries its own entry number, so the order of writes does not
-matter. The basis and noise tables hold the uniform-PRT values after
-configuration. They should be loaded only while no dwell is processed,
-because a gate in flight can otherwise use a mix of old and new entries.
-Threshold and CONTROL writes take effect for the next gate that reaches its
-order decision.
+matter. The tables hold the uniform class after configuration.
+
+To change class the host opens a load, writes every basis, noise and
+threshold entry of the new class, and closes with its class code. For
+example, a change to 2:3 is a write of 0x00000001 to TABLE_LOAD, 4,884
+table writes and a write of 0x00000100 to TABLE_LOAD, which are the 4,886
+lines that ``model/basis_gen.py --load 2:3`` prints. While the load is
+open the unit drops every gate it receives,
+and the corner turn starts no drain. After the close, a dwell whose class
+differs from the tag is dropped as well, so the host must load the tables
+of each class it runs. The close also clamps the forced order and L of
+CONTROL to the new class's limits. A release 1.0 host never opens a load
+and keeps the uniform tag.
+
+Writes to the tables are still taken outside a load, as in release 1.0, and
+take effect for the next gate that reads the entry. A gate in flight can
+then use a mix of old and new entries, so such writes should be made only
+while no dwell is processed. Threshold and CONTROL writes take effect for
+the next gate that reaches its order decision.
+
+Opening and closing can be repeated as they stand: a second open leaves
+the load open, and a second close finds no load open and changes nothing.
+The loading mark and the tag survive ``proc_rst``, so a load cut by a
+clock fault stays open until the host closes it, and every radial drained
+meanwhile ends invalid.

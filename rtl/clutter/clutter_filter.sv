@@ -1,11 +1,13 @@
 // Adaptive regression clutter filter for the H and V channels with the bypass map
 //
-// Each gate vector is stored, projected onto orthonormal polynomials of orders
-// 0 to P_MAX (plus one pass for its energy), and the energy in the low orders
-// of H and V against the rest picks one order through the threshold table.
-// Both channels then subtract the fit of that order, unless the bypass map
-// marks the gate clean in every row the dwell swept, in which case it passes
-// unchanged. One gate is processed at a time.
+// Each gate vector is stored, projected onto the orthonormal polynomials of
+// orders 0 to the loaded class's top order (plus one pass for its energy), and
+// the energy in the low orders of H and V against the rest picks one order
+// through the threshold table. Both channels then subtract the fit of that
+// order, unless the bypass map marks the gate clean in every row the dwell
+// swept. A gate that meets an open table load or a dwell class other than the
+// loaded one is dropped with the rest of its radial, and the radial's last
+// gate leaves as a single drop beat that carries the reason.
 module clutter_filter
   import rsp_pkg::*;
   import clutter_tables_pkg::*;
@@ -29,11 +31,14 @@ module clutter_filter
   output logic [10:0]  flt_gate,
   output radial_info_t flt_radial,
   output logic         flt_last_gate,
-  output logic [4:0]   flt_order,
+  output logic         flt_drop,
+  output logic [5:0]   flt_order,
   output logic         flt_bypass,
   output logic [17:0]  flt_noise0,
   output logic [17:0]  flt_noise1,
   output logic [17:0]  flt_noise2,
+
+  output logic         tables_loading,
 
   input  logic         cfg_wr,
   input  logic         cfg_rd,
@@ -42,8 +47,7 @@ module clutter_filter
   output logic [31:0]  cfg_rdata
 );
 
-  localparam int          ORDERS       = P_MAX + 1;
-  localparam logic [4:0]  BYPASS_ORDER = 5'd31;
+  localparam logic [5:0]  BYPASS_ORDER = 6'd31;
   localparam logic [17:0] NOISE_ONE    = 18'd65536;
 
   localparam logic [7:0] REG_CONTROL     = 8'h00;
@@ -55,109 +59,142 @@ module clutter_filter
   localparam logic [7:0] REG_MAP_WRITE   = 8'h24;
   localparam logic [7:0] REG_BASIS_WRITE = 8'h30;
   localparam logic [7:0] REG_NOISE_WRITE = 8'h34;
+  localparam logic [7:0] REG_TABLE_LOAD  = 8'h38;
+  localparam logic [7:0] REG_DROPPED     = 8'h3C;
 
   // Configuration survives proc_rst because a restart after a clock fault
   // must not need the host. Writes are ignored while the domain is in reset.
   logic        map_enable, force_enable;
-  logic [4:0]  force_order, low_orders, threshold_index;
+  logic [5:0]  force_order, low_orders, threshold_index;
   logic [31:0] map_staged, map_last, basis_last, noise_last;
 
   logic               host_write;
-  logic signed [15:0] threshold_mem [32];
-  logic        [17:0] noise0_mem [32], noise1_mem [32], noise2_mem [32];
-  logic signed [17:0] basis_mem [4096];
+  logic signed [15:0] threshold_mem [THRESHOLD_ENTRIES];
+  logic        [17:0] noise0_mem [TABLE_ORDERS], noise1_mem [TABLE_ORDERS], noise2_mem [TABLE_ORDERS];
+
+  // The class tag and the loading mark are set only at configuration, like
+  // the tables, so a load cut by a restart stays open until the host closes
+  // it. The top order and the pass count follow the tag.
+  logic       loading;
+  ratio_t     table_class;
+  logic [5:0] top_order, order_count;
 
   initial begin
     map_enable      = 1'b1;
     force_enable    = 1'b0;
     force_order     = '0;
-    low_orders      = 5'(ORDERS);
+    low_orders      = 6'(P_MAX + 1);
     threshold_index = '0;
     map_staged      = '0;
     map_last        = '0;
     basis_last      = '0;
     noise_last      = '0;
-    for (int order = 0; order < 32; order++) begin
-      threshold_mem[order] = THRESHOLD_INIT[order];
-      noise0_mem[order] = order < ORDERS ? NOISE_INIT[order * 4] : '0;
-      noise1_mem[order] = order < ORDERS ? NOISE_INIT[order * 4 + 1] : '0;
-      noise2_mem[order] = order < ORDERS ? NOISE_INIT[order * 4 + 2] : '0;
+    loading         = 1'b0;
+    table_class     = RATIO_UNIFORM;
+    top_order       = 6'(P_MAX);
+    order_count     = 6'(P_MAX + 1);
+    for (int entry = 0; entry < THRESHOLD_ENTRIES; entry++)
+      threshold_mem[entry] = THRESHOLD_INIT[entry];
+    for (int order = 0; order < TABLE_ORDERS; order++) begin
+      noise0_mem[order] = NOISE_INIT[order * 4];
+      noise1_mem[order] = NOISE_INIT[order * 4 + 1];
+      noise2_mem[order] = NOISE_INIT[order * 4 + 2];
     end
   end
 
-  // kept in its own block, the elaborator limits loop iterations per block
-  initial
-    for (int entry = 0; entry < ORDERS * PULSES; entry++)
-      basis_mem[entry] = BASIS_INIT[entry];
+  assign host_write     = cfg_wr && !rst;
+  assign tables_loading = loading;
 
-  assign host_write = cfg_wr && !rst;
+  // top order of the class in a closing write
+  logic [5:0] close_top;
+
+  assign close_top = cfg_wdata[9:8] == 2'd0 ? 6'(P_MAX) : 6'(P_MAX_STAGGERED);
 
   always_ff @(posedge clk) begin
     if (host_write) case (cfg_addr)
       REG_CONTROL: begin
         map_enable   <= cfg_wdata[0];
         force_enable <= cfg_wdata[1];
-        force_order  <= cfg_wdata[12:8] > 5'(P_MAX) ? 5'(P_MAX) : cfg_wdata[12:8];
-        low_orders   <= cfg_wdata[20:16] == 0 ? 5'd1 : cfg_wdata[20:16] > 5'(ORDERS) ? 5'(ORDERS) : cfg_wdata[20:16];
+        force_order  <= cfg_wdata[13:8] > top_order ? top_order : cfg_wdata[13:8];
+        low_orders   <= cfg_wdata[21:16] == 0 ? 6'd1 : cfg_wdata[21:16] > order_count ? order_count : cfg_wdata[21:16];
       end
       REG_THRESHOLD: begin
-        threshold_index <= cfg_wdata[20:16];
-        if (!cfg_wdata[31]) threshold_mem[cfg_wdata[20:16]] <= cfg_wdata[15:0];
+        threshold_index <= cfg_wdata[21:16];
+        if (!cfg_wdata[31]) threshold_mem[cfg_wdata[21:16]] <= cfg_wdata[15:0];
       end
       REG_MAP_DATA:  map_staged <= cfg_wdata;
       REG_MAP_WRITE: map_last   <= cfg_wdata;
-      REG_BASIS_WRITE: begin
-        basis_last <= cfg_wdata;
-        if (cfg_wdata[29:18] < 12'(ORDERS * PULSES)) basis_mem[cfg_wdata[29:18]] <= cfg_wdata[17:0];
-      end
+      REG_BASIS_WRITE: basis_last <= cfg_wdata;
       REG_NOISE_WRITE: begin
         noise_last <= cfg_wdata;
-        if (cfg_wdata[21:20] == 2'd0) noise0_mem[cfg_wdata[26:22]] <= cfg_wdata[17:0];
-        if (cfg_wdata[21:20] == 2'd1) noise1_mem[cfg_wdata[26:22]] <= cfg_wdata[17:0];
-        if (cfg_wdata[21:20] == 2'd2) noise2_mem[cfg_wdata[26:22]] <= cfg_wdata[17:0];
+        if (cfg_wdata[27:22] < 6'(TABLE_ORDERS)) begin
+          if (cfg_wdata[21:20] == 2'd0) noise0_mem[cfg_wdata[27:22]] <= cfg_wdata[17:0];
+          if (cfg_wdata[21:20] == 2'd1) noise1_mem[cfg_wdata[27:22]] <= cfg_wdata[17:0];
+          if (cfg_wdata[21:20] == 2'd2) noise2_mem[cfg_wdata[27:22]] <= cfg_wdata[17:0];
+        end
       end
+
+      // A close counts only inside a load, so the tag never changes under a
+      // gate that is being filtered. Settings above the new top order are
+      // clamped again.
+      REG_TABLE_LOAD:
+        if (cfg_wdata[0])
+          loading <= 1'b1;
+        else if (loading && cfg_wdata[9:8] != 2'd3) begin
+          loading     <= 1'b0;
+          table_class <= ratio_t'(cfg_wdata[9:8]);
+          top_order   <= close_top;
+          order_count <= close_top + 6'd1;
+          if (force_order > close_top)       force_order <= close_top;
+          if (low_orders > close_top + 6'd1) low_orders  <= close_top + 6'd1;
+        end
+
       default: ;
     endcase
   end
 
   // gate sequence
   typedef enum logic [3:0] {
-    LOAD, PROJECT, PROJECT_DRAIN, SQUARE, SQUARE_DRAIN, COMBINE, LOG, SCAN, DECIDE, FIT, FIT_DRAIN
+    LOAD, PROJECT, PROJECT_DRAIN, SQUARE, SQUARE_DRAIN, COMBINE, LOG, SCAN, DECIDE, FIT, FIT_DRAIN, DROP
   } gate_state_t;
   gate_state_t state;
 
-  logic [4:0] pass;
+  logic [5:0] pass, project_order;
   logic [7:0] step;
-  logic [4:0] term;
+  logic [5:0] term;
   logic [3:0] drain;
-  logic [4:0] order;
+  logic [5:0] order;
   logic       bypass;
   logic       lookup_busy, lookup_clean;
 
-  logic       issue_valid, issue_last, issue_energy, issue_fit;
-  logic [6:0] issue_sample;
-  logic [4:0] issue_pass;
-  logic [11:0] basis_addr;
-  logic [4:0]  coef_addr;
+  logic        issue_valid, issue_last, issue_energy, issue_fit;
+  logic [6:0]  issue_sample;
+  logic [5:0]  issue_pass;
+  logic [12:0] basis_next;
+  logic [5:0]  coef_addr;
+  logic [7:0]  store_addr;
 
   logic [3:0] square_step;
-  logic [4:0] square_order;
-  logic [4:0] scan_order;
+  logic [5:0] square_order;
+  logic [5:0] scan_order;
   logic       log_done;
 
-  logic       accept;
+  logic       accept, first_beat;
   logic [6:0] loaded;
+  logic       drop;
 
-  assign accept    = vec_valid && vec_ready;
-  assign vec_ready = state == LOAD;
+  assign accept     = vec_valid && vec_ready;
+  assign first_beat = accept && loaded == 7'd0;
+  assign vec_ready  = state == LOAD && !rst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state        <= LOAD;
       loaded       <= '0;
-      pass         <= '0;
-      step         <= '0;
-      term         <= '0;
+      pass          <= '0;
+      project_order <= '0;
+      step          <= '0;
+      term          <= '0;
       drain        <= '0;
       square_order <= '0;
       square_step  <= '0;
@@ -172,7 +209,7 @@ module clutter_filter
         LOAD: if (accept) begin
           loaded <= loaded + 7'd1;
           if (loaded == 7'd127) begin
-            state <= PROJECT;
+            state <= drop ? DECIDE : PROJECT;
             pass  <= '0;
             step  <= '0;
           end
@@ -181,9 +218,10 @@ module clutter_filter
         // pass 0 sums x*x, pass p sums x*b for order p-1, each 128 products and a gap
         PROJECT: begin
           if (step[7]) begin
-            step <= '0;
-            pass <= pass + 5'd1;
-            if (pass == 5'(ORDERS)) begin
+            step          <= '0;
+            pass          <= pass + 6'd1;
+            project_order <= pass;
+            if (pass == order_count) begin
               state <= PROJECT_DRAIN;
               drain <= '0;
             end
@@ -207,8 +245,8 @@ module clutter_filter
         SQUARE: begin
           square_step <= square_step == 4'd11 ? '0 : square_step + 4'd1;
           if (square_step == 4'd11) begin
-            square_order <= square_order + 5'd1;
-            if (square_order == low_orders - 5'd1) begin
+            square_order <= square_order + 6'd1;
+            if (square_order == low_orders - 6'd1) begin
               state <= SQUARE_DRAIN;
               drain <= '0;
             end
@@ -230,23 +268,24 @@ module clutter_filter
 
         LOG: if (log_done) begin
           state      <= SCAN;
-          scan_order <= 5'd1;
+          scan_order <= 6'd1;
         end
 
         SCAN: begin
-          scan_order <= scan_order + 5'd1;
-          if (scan_order == 5'(ORDERS)) state <= DECIDE;
+          scan_order <= scan_order + 6'd1;
+          if (scan_order == order_count) state <= DECIDE;
         end
 
+        // a dropped gate comes here straight from LOAD and waits only for its lookup
         DECIDE: if (!lookup_busy) begin
-          state <= FIT;
+          state <= drop ? DROP : FIT;
           step  <= '0;
           term  <= '0;
         end
 
         // one fit per sample: order+1 products and a gap
         FIT: begin
-          if (term == order + 5'd1) begin
+          if (term == order + 6'd1) begin
             term <= '0;
             step <= step + 8'd1;
             if (step == 8'd127) begin
@@ -254,7 +293,7 @@ module clutter_filter
               drain <= '0;
             end
           end else begin
-            term        <= term + 5'd1;
+            term        <= term + 6'd1;
             issue_valid <= 1'b1;
             issue_last  <= term == order;
           end
@@ -265,6 +304,8 @@ module clutter_filter
           if (drain == 4'd9) state <= LOAD;
         end
 
+        DROP: state <= LOAD;
+
         default: state <= LOAD;
       endcase
       issue_fit <= state == FIT;
@@ -272,18 +313,17 @@ module clutter_filter
 
   // addresses issued with the strobes above
   always_ff @(posedge clk) begin
-    issue_energy <= state == PROJECT && pass == 5'd0;
+    issue_energy <= state == PROJECT && pass == 6'd0;
     issue_pass   <= pass;
     issue_sample <= step[6:0];
-    if (state == PROJECT) begin
-      basis_addr <= {pass - 5'd1, step[6:0]};
-      coef_addr  <= square_order;
-    end else if (state == FIT) begin
-      basis_addr <= {term, step[6:0]};
-      coef_addr  <= term;
-    end else begin
-      coef_addr  <= square_order;
-    end
+    coef_addr    <= state == FIT ? term : square_order;
+
+    if (state == PROJECT || (state == FIT && term == order + 6'd1))
+      store_addr <= {1'b0, step[6:0]};
+    else if (state == FIT)
+      store_addr <= {2'b10, term};
+    else
+      store_addr <= {2'b10, square_order};
   end
 
   // strobe pipeline: read at +1, registered again at +2, operands at +3,
@@ -291,7 +331,7 @@ module clutter_filter
   logic [4:1] valid_delay;
   logic [9:1] last_delay, fit_delay;
   logic [2:1] energy_delay;
-  logic [4:0] pass_delay [5:1];
+  logic [5:0] pass_delay [5:1];
   logic [6:0] sample_delay [9:1];
 
   always_ff @(posedge clk or posedge rst)
@@ -316,23 +356,67 @@ module clutter_filter
   logic idle_clear;
   logic project_accumulate, project_clear, capture, capture_energy;
   logic fit_accumulate, fit_clear;
-  logic [4:0] capture_order;
+  logic [5:0] capture_order;
 
   assign idle_clear         = state == LOAD;
   assign project_accumulate = valid_delay[4] && !fit_delay[4];
   assign project_clear      = idle_clear || (last_delay[5] && !fit_delay[5]);
   assign capture            = last_delay[5] && !fit_delay[5];
-  assign capture_energy     = pass_delay[5] == 5'd0;
-  assign capture_order      = pass_delay[5] - 5'd1;
+  assign capture_energy     = pass_delay[5] == 6'd0;
+  assign capture_order      = pass_delay[5] - 6'd1;
   assign fit_accumulate     = valid_delay[4] && fit_delay[4];
   assign fit_clear          = idle_clear || (last_delay[5] && fit_delay[5]);
 
-  // basis table
-  logic signed [17:0] basis_read, basis;
+  // Basis table as banks of 1,024 x 18 written out by hand, because the
+  // inferred memory put a multiplexer of three LUT levels behind the block
+  // outputs. The banks take the next address, so their data comes a cycle
+  // early and the merge gets a register of its own. A bank that does not hold
+  // the entry clears its output with its own synchronous reset. A read that
+  // meets a host write to its entry is undefined (no_rw_check), which a table
+  // written outside a load allows anyway.
+  localparam int BASIS_BANKS = (BASIS_WORDS + 1023) / 1024;
+  localparam int BASIS_PAIRS = (BASIS_BANKS + 1) / 2;
+
+  // projection pass p reads order p - 1, the fit reads order term
+  assign basis_next = state == FIT ? {term, step[6:0]} : {project_order, step[6:0]};
+
+  logic [12:0]                  basis_entry;
+  logic                         basis_write;
+  logic [BASIS_BANKS-1:0][17:0] basis_bank_read;
+  logic signed [17:0]           basis;
+
+  assign basis_entry = cfg_wdata[30:18];
+  assign basis_write = host_write && cfg_addr == REG_BASIS_WRITE && basis_entry < 13'(BASIS_WORDS);
+
+  for (genvar bank = 0; bank < BASIS_BANKS; bank++) begin : g_basis
+    (* no_rw_check *) logic [17:0] basis_mem [1024];
+
+    initial begin
+      for (int word = 0; word < 1024; word++) basis_mem[word] = '0;
+      for (int word = 0; word < 1024 && bank * 1024 + word < BASIS_WORDS; word++)
+        basis_mem[word] = BASIS_INIT[bank * 1024 + word];
+    end
+
+    always_ff @(posedge clk) begin
+      if (basis_write && basis_entry[12:10] == 3'(bank))
+        basis_mem[basis_entry[9:0]] <= cfg_wdata[17:0];
+      if (basis_next[12:10] == 3'(bank)) basis_bank_read[bank] <= basis_mem[basis_next[9:0]];
+      else                               basis_bank_read[bank] <= '0;
+    end
+  end
+
+  logic [2*BASIS_PAIRS-1:0][17:0] basis_pad_read;
+  logic [BASIS_PAIRS-1:0][17:0]   basis_pair;
+
+  assign basis_pad_read = (2*BASIS_PAIRS*18)'(basis_bank_read);
 
   always_ff @(posedge clk) begin
-    basis_read <= basis_mem[basis_addr];
-    basis      <= basis_read;
+    logic [17:0] merged;
+    for (int pair = 0; pair < BASIS_PAIRS; pair++)
+      basis_pair[pair] <= basis_pad_read[2 * pair] | basis_pad_read[2 * pair + 1];
+    merged = '0;
+    for (int pair = 0; pair < BASIS_PAIRS; pair++) merged = merged | basis_pair[pair];
+    basis <= merged;
   end
 
   // channels
@@ -343,35 +427,35 @@ module clutter_filter
 
   assign coef_zero = bypass;
 
-  clutter_channel u_channel_h (
+  clutter_channel #(.ORDERS(TABLE_ORDERS)) u_channel_h (
     .clk, .in_write(accept), .in_addr(vec_index), .in_data(vec_h),
-    .read_addr(issue_sample), .basis, .energy_pass(energy_delay[2]),
+    .store_addr, .basis, .energy_pass(energy_delay[2]),
     .project_accumulate, .project_clear, .capture, .capture_energy, .capture_order,
     .coef_addr, .coef_zero, .fit_accumulate, .fit_clear,
     .coef_i(coef_h_i), .coef_q(coef_h_q), .energy(energy_h), .filtered(filtered_h)
   );
 
-  clutter_channel u_channel_v (
+  clutter_channel #(.ORDERS(TABLE_ORDERS)) u_channel_v (
     .clk, .in_write(accept), .in_addr(vec_index), .in_data(vec_v),
-    .read_addr(issue_sample), .basis, .energy_pass(energy_delay[2]),
+    .store_addr, .basis, .energy_pass(energy_delay[2]),
     .project_accumulate, .project_clear, .capture, .capture_energy, .capture_order,
     .coef_addr, .coef_zero, .fit_accumulate, .fit_clear,
     .coef_i(coef_v_i), .coef_q(coef_v_q), .energy(energy_v), .filtered(filtered_v)
   );
 
   // low-order energy: exact squares of the 35-bit coefficients in three partial sums
-  logic [3:0]         square_step_read [2];
+  logic [3:0]         square_step_read [3];
   logic [1:0]         square_index, square_part;
   logic signed [34:0] square_value;
   logic signed [17:0] square_a, square_b;
   logic signed [35:0] square_product;
-  logic [1:0]         part_delay [4:3];
-  logic [4:1]         square_valid_delay;
+  logic [1:0]         part_delay [5:4];
+  logic [5:1]         square_valid_delay;
   logic signed [41:0] sum_high, sum_cross, sum_low;
 
-  assign square_index = square_step_read[1] < 4'd3 ? 2'd0 : square_step_read[1] < 4'd6 ? 2'd1
-                      : square_step_read[1] < 4'd9 ? 2'd2 : 2'd3;
-  assign square_part  = 2'(square_step_read[1] - 4'd3 * 4'(square_index));
+  assign square_index = square_step_read[2] < 4'd3 ? 2'd0 : square_step_read[2] < 4'd6 ? 2'd1
+                      : square_step_read[2] < 4'd9 ? 2'd2 : 2'd3;
+  assign square_part  = 2'(square_step_read[2] - 4'd3 * 4'(square_index));
 
   always_comb
     case (square_index)
@@ -384,26 +468,27 @@ module clutter_filter
   always_ff @(posedge clk) begin
     square_step_read[0] <= square_step;
     square_step_read[1] <= square_step_read[0];
+    square_step_read[2] <= square_step_read[1];
     square_a         <= square_part == 2'd2 ? 18'({1'b0, square_value[16:0]}) : square_value[34:17];
     square_b         <= square_part == 2'd0 ? square_value[34:17] : 18'({1'b0, square_value[16:0]});
     square_product   <= square_a * square_b;
-    part_delay[3]    <= square_part;
-    part_delay[4]    <= part_delay[3];
+    part_delay[4]    <= square_part;
+    part_delay[5]    <= part_delay[4];
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) square_valid_delay <= '0;
-    else     square_valid_delay <= {square_valid_delay[3:1], state == SQUARE};
+    else     square_valid_delay <= {square_valid_delay[4:1], state == SQUARE};
 
   always_ff @(posedge clk) begin
     if (idle_clear) begin
       sum_high  <= '0;
       sum_cross <= '0;
       sum_low   <= '0;
-    end else if (square_valid_delay[4]) begin
-      if (part_delay[4] == 2'd0) sum_high  <= sum_high + 42'(square_product);
-      if (part_delay[4] == 2'd1) sum_cross <= sum_cross + 42'(square_product);
-      if (part_delay[4] == 2'd2) sum_low   <= sum_low + 42'(square_product);
+    end else if (square_valid_delay[5]) begin
+      if (part_delay[5] == 2'd0) sum_high  <= sum_high + 42'(square_product);
+      if (part_delay[5] == 2'd1) sum_cross <= sum_cross + 42'(square_product);
+      if (part_delay[5] == 2'd2) sum_low   <= sum_low + 42'(square_product);
     end
   end
 
@@ -447,13 +532,13 @@ module clutter_filter
 
   // threshold scan, one entry per cycle from a registered read, and decision
   logic signed [15:0] threshold;
-  logic [4:0]         threshold_order;
+  logic [5:0]         threshold_order;
   logic               threshold_valid;
 
   always_ff @(posedge clk) begin
     threshold       <= threshold_mem[scan_order];
     threshold_order <= scan_order;
-    threshold_valid <= state == SCAN && scan_order <= 5'(P_MAX);
+    threshold_valid <= state == SCAN && scan_order <= top_order;
   end
 
   always_ff @(posedge clk) begin
@@ -476,27 +561,71 @@ module clutter_filter
     .clk, .rst,
     .host_write(host_write && cfg_addr == REG_MAP_WRITE),
     .host_addr(cfg_wdata[30:16]), .host_data({cfg_wdata[3:0], map_staged}),
-    .start(accept && loaded == 7'd0), .gate(vec_gate),
+    .start(first_beat), .gate(vec_gate),
     .azimuth_first(vec_radial.azimuth_first), .azimuth_last(vec_radial.azimuth_last),
     .busy(lookup_busy), .clean(lookup_clean)
   );
 
   // side values, held for the gate
-  logic [15:0] gate_count;
-  logic [13:0] csr_last;
-  logic [10:0] gate_held;
+  logic [15:0]  gate_count;
+  logic [13:0]  csr_last;
+  logic [10:0]  gate_held;
   radial_info_t radial_held;
-  logic        last_gate_held;
+  logic         last_gate_held;
 
   always_ff @(posedge clk)
-    if (accept && loaded == 7'd0) begin
+    if (first_beat) begin
       gate_held      <= vec_gate;
       radial_held    <= vec_radial;
       last_gate_held <= vec_last_gate;
     end
 
-  always_ff @(posedge clk)
-    if (state == FIT && step == 8'd0 && term == 5'd0) begin
+  // A gate is dropped when it arrives during a load, when its class is not
+  // the loaded one, or when its radial has lost a gate already. A load that
+  // opens before the gate's last beat drops it too, and the beats not yet
+  // sent are held back, because the fit could read basis entries that the
+  // load has already rewritten. A beat that leaves in the cycle after the
+  // load opens is still clean, since its reads were ten cycles earlier.
+  logic       radial_dropping, same_radial, carried, final_sent, gate_open, gate_end;
+  logic [3:0] drop_reason, radial_reason;
+  logic       beat_out, final_beat, drop_beat;
+
+  assign same_radial = vec_radial.radial == radial_held.radial;
+  assign carried     = radial_dropping && same_radial;
+  assign gate_open   = (state != LOAD || loaded != 7'd0) && !final_sent;
+  assign gate_end    = state == DROP || (state == FIT_DRAIN && drain == 4'd9);
+  assign beat_out    = last_delay[9] && fit_delay[9];
+  assign final_beat  = beat_out && sample_delay[9] == 7'd127;
+  assign drop_beat   = last_gate_held && ((final_beat && drop) || state == DROP);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      drop            <= 1'b0;
+      final_sent      <= 1'b0;
+      radial_dropping <= 1'b0;
+    end else begin
+      if (first_beat) begin
+        drop            <= loading || carried || vec_radial.ratio != table_class;
+        final_sent      <= 1'b0;
+        radial_dropping <= carried;
+      end else if (gate_open && loading && !final_beat)
+        drop <= 1'b1;
+
+      if (final_beat)       final_sent      <= 1'b1;
+      if (gate_end && drop) radial_dropping <= !last_gate_held;
+    end
+
+  always_ff @(posedge clk) begin
+    if (first_beat)
+      drop_reason <= carried ? radial_reason : loading ? INVALID_LOADING : INVALID_MISMATCH;
+    else if (gate_open && loading && !final_beat && !drop)
+      drop_reason <= INVALID_LOADING;
+
+    if (gate_end && drop) radial_reason <= drop_reason;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FIT && step == 8'd0 && term == 6'd0) begin
       flt_gate      <= gate_held;
       flt_radial    <= radial_held;
       flt_last_gate <= last_gate_held;
@@ -508,33 +637,66 @@ module clutter_filter
       csr_last      <= csr;
     end
 
+    // drop beat in place of the radial's last gate
+    if (state == DROP && last_gate_held) begin
+      flt_gate      <= gate_held;
+      flt_radial    <= radial_held;
+      flt_last_gate <= 1'b1;
+    end
+    if (drop_beat) begin
+      flt_radial.invalid <= 1'b1;
+      flt_radial.reason  <= drop_reason;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) gate_count <= '0;
-    else if (state == FIT_DRAIN && drain == 4'd9) gate_count <= gate_count + 16'd1;
+    else if (state == FIT_DRAIN && drain == 4'd9 && !drop) gate_count <= gate_count + 16'd1;
 
   // filtered output
   always_ff @(posedge clk or posedge rst)
-    if (rst) flt_valid <= 1'b0;
-    else     flt_valid <= last_delay[9] && fit_delay[9];
+    if (rst) begin
+      flt_valid <= 1'b0;
+      flt_drop  <= 1'b0;
+    end else begin
+      flt_valid <= (beat_out && !drop) || drop_beat;
+      flt_drop  <= drop_beat;
+    end
 
   always_ff @(posedge clk) begin
-    flt_h     <= filtered_h;
-    flt_v     <= filtered_v;
-    flt_index <= sample_delay[9];
+    flt_h     <= drop_beat ? '0 : filtered_h;
+    flt_v     <= drop_beat ? '0 : filtered_v;
+    flt_index <= state == DROP ? 7'd127 : sample_delay[9];
   end
+
+  // dropped radials by reason, each count stopping at its top
+  logic [15:0] dropped_loading, dropped_mismatch;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      dropped_loading  <= '0;
+      dropped_mismatch <= '0;
+    end else if (flt_valid && flt_drop) begin
+      if (flt_radial.reason == INVALID_LOADING && dropped_loading != 16'hFFFF)
+        dropped_loading <= dropped_loading + 16'd1;
+      if (flt_radial.reason == INVALID_MISMATCH && dropped_mismatch != 16'hFFFF)
+        dropped_mismatch <= dropped_mismatch + 16'd1;
+    end
 
   // register reads
   always_ff @(posedge clk)
     if (cfg_rd) case (cfg_addr)
-      REG_CONTROL:     cfg_rdata <= {11'd0, low_orders, 3'd0, force_order, 6'd0, force_enable, map_enable};
-      REG_STATUS:      cfg_rdata <= {gate_count, 7'd0, flt_bypass, 3'd0, flt_order};
+      REG_CONTROL:     cfg_rdata <= {10'd0, low_orders, 2'd0, force_order, 6'd0, force_enable, map_enable};
+      REG_STATUS:      cfg_rdata <= {gate_count, 7'd0, flt_bypass, 2'd0, flt_order};
       REG_CSR:         cfg_rdata <= 32'(signed'(csr_last));
-      REG_INFO:        cfg_rdata <= 32'(P_MAX);
-      REG_THRESHOLD:   cfg_rdata <= {11'd0, threshold_index, threshold_mem[threshold_index]};
+      REG_INFO:        cfg_rdata <= 32'(top_order);
+      REG_THRESHOLD:   cfg_rdata <= {10'd0, threshold_index, threshold_mem[threshold_index]};
       REG_MAP_DATA:    cfg_rdata <= map_staged;
       REG_MAP_WRITE:   cfg_rdata <= map_last;
       REG_BASIS_WRITE: cfg_rdata <= basis_last;
       REG_NOISE_WRITE: cfg_rdata <= noise_last;
+      REG_TABLE_LOAD:  cfg_rdata <= {22'd0, table_class, 7'd0, loading};
+      REG_DROPPED:     cfg_rdata <= {dropped_mismatch, dropped_loading};
       default:         cfg_rdata <= '0;
     endcase
 

@@ -231,7 +231,8 @@ module rsp_top #(
   logic [31:0] status;
   logic [15:0] status_event;
   logic [15:0] supervision;
-  logic        status_ack, test_proc_rst, reboot_req, fault, reply_left;
+  logic        status_ack, alarm_ack, test_proc_rst, reboot_req, fault, reply_left;
+  logic [15:0] alarm_ack_number;
   logic [2:0]  test_adc_rst;
   logic        align_start, align_cancel, align_busy, align_finished, align_ok;
   logic        radial_sent, alarm_push, open_toggle, mom_commit;
@@ -246,7 +247,7 @@ module rsp_top #(
     .blk_done(blk_done[BLK_SYSTEM]), .blk_rdata(blk_rdata[BLK_SYSTEM]), .blk_status(blk_status[BLK_SYSTEM]),
     .boot_count(boot_count_valid ? boot_count : 16'd0), .status_event({16'd0, status_event}), .supervision,
     .reply_left,
-    .status, .status_ack, .test_proc_rst, .test_adc_rst, .test_eth_tx_rst, .test_eth_rx_rst,
+    .status, .status_ack, .alarm_ack, .alarm_ack_number, .test_proc_rst, .test_adc_rst, .test_eth_tx_rst, .test_eth_rx_rst,
     .reboot_req, .led
   );
 
@@ -406,14 +407,15 @@ module rsp_top #(
   logic [6:0]   flt_index;
   logic [10:0]  flt_gate;
   radial_info_t flt_radial;
-  logic [4:0]   flt_order;
+  logic [5:0]   flt_order;
+  logic         flt_drop;
   logic [17:0]  flt_noise0, flt_noise1, flt_noise2;
 
   clutter_filter clutter (
     .clk(proc_clk), .rst(proc_rst), .tables_loading,
     .vec_valid, .vec_ready, .vec_h, .vec_v, .vec_index, .vec_gate, .vec_radial, .vec_last_gate,
     .flt_valid, .flt_h, .flt_v, .flt_index, .flt_gate, .flt_radial, .flt_last_gate,
-    .flt_order, .flt_bypass, .flt_noise0, .flt_noise1, .flt_noise2,
+    .flt_order, .flt_bypass, .flt_drop, .flt_noise0, .flt_noise1, .flt_noise2,
     .cfg_wr(unit_wr[UNIT_CLUTTER]), .cfg_rd(unit_rd[UNIT_CLUTTER]), .cfg_addr(unit_addr[UNIT_CLUTTER]),
     .cfg_wdata(unit_wdata[UNIT_CLUTTER]),
     .cfg_rdata(cfg_rdata[UNIT_CLUTTER])
@@ -422,12 +424,12 @@ module rsp_top #(
   // clutter to moments stage
   // The two units sit far apart, so the gate stream is registered between
   // them; the estimator's accumulator enables come from the gate index.
-  logic         est_valid, est_last_gate, est_bypass;
+  logic         est_valid, est_last_gate, est_bypass, est_drop;
   iq_t          est_h, est_v;
   logic [6:0]   est_index;
   logic [10:0]  est_gate;
   radial_info_t est_radial;
-  logic [4:0]   est_order;
+  logic [5:0]   est_order;
   logic [17:0]  est_noise0, est_noise1, est_noise2;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
@@ -443,6 +445,7 @@ module rsp_top #(
     est_last_gate <= flt_last_gate;
     est_order     <= flt_order;
     est_bypass    <= flt_bypass;
+    est_drop      <= flt_drop;
     est_noise0    <= flt_noise0;
     est_noise1    <= flt_noise1;
     est_noise2    <= flt_noise2;
@@ -457,7 +460,7 @@ module rsp_top #(
   moments estimator (
     .clk(proc_clk), .rst(proc_rst), .cfg_rst(proc_cfg_rst),
     .flt_valid(est_valid), .flt_h(est_h), .flt_v(est_v), .flt_index(est_index), .flt_gate(est_gate),
-    .flt_radial(est_radial), .flt_last_gate(est_last_gate), .flt_order(est_order), .flt_bypass(est_bypass),
+    .flt_radial(est_radial), .flt_last_gate(est_last_gate), .flt_order(est_order), .flt_bypass(est_bypass), .flt_drop(est_drop),
     .flt_noise0(est_noise0), .flt_noise1(est_noise1), .flt_noise2(est_noise2),
     .cfg_wr(unit_wr[UNIT_MOMENTS]), .cfg_rd(unit_rd[UNIT_MOMENTS]), .cfg_addr(unit_addr[UNIT_MOMENTS]),
     .cfg_wdata(unit_wdata[UNIT_MOMENTS]),
@@ -493,7 +496,7 @@ module rsp_top #(
     .ts_fifo_valid, .ts_fifo_data, .ts_fifo_commit, .ts_fifo_discard, .ts_fifo_ready, .ts_fifo_free,
     .rb_req, .rb_write, .rb_addr, .rb_wdata, .rb_done, .rb_rdata, .rb_status,
     .alarm_push, .alarm_radial, .alarm_azimuth, .alarm_restart, .alarm_reason, .status, .status_ack,
-    .radial_sent, .sent_radial, .reply_sent, .reply_left,
+    .alarm_ack, .alarm_ack_number, .radial_sent, .sent_radial, .reply_sent, .reply_left,
     .eth_blk_req(blk_req[BLK_ETH]), .eth_blk_write(blk_write), .eth_blk_addr(blk_addr),
     .eth_blk_wdata(blk_wdata), .eth_blk_done(blk_done[BLK_ETH]), .eth_blk_rdata(blk_rdata[BLK_ETH]),
     .eth_blk_status(blk_status[BLK_ETH])
