@@ -104,6 +104,13 @@ with reason 6 (class mismatch), so no dwell is ever filtered with another
 class's tables. A release 1.0 host never opens a load and keeps the
 uniform tag and tables.
 
+A load that opens while a gate is inside the filter drops that gate too, so
+no fit uses a basis in change. If the gate was already leaving, the beats
+sent stay, the rest are held back, and the moment estimator discards a gate
+that never reaches beat 127. A close with no load open is ignored. A close
+clamps the stored forced order and L of ``CONTROL`` to the new class, so a
+forced order of 36 cannot outlive a return to uniform.
+
 The tag and the loading mark are set at configuration (uniform, not
 loading), and no processing reset touches them. A load cut by a clock fault
 or a host restart therefore stays open, and every dwell drained meanwhile
