@@ -46,8 +46,11 @@ def read_record(path):
             epochs[-1]["valid"][channel] = values[1]
             epochs[-1]["offset"][channel] = values[2]
         elif kind == "pulse":
-            keys = ("cycle", "pulse", "radial", "index", "azimuth", "prt_sel", "gates")
-            epochs[-1]["pulses"].append(dict(zip(keys, values)))
+            # the setting fields are optional, a record without them is uniform
+            keys = ("cycle", "pulse", "radial", "index", "azimuth", "prt_sel", "gates", "ratio", "t1", "interval")
+            pulse = dict(ratio=0, t1=0, interval=0)
+            pulse.update(zip(keys, values))
+            epochs[-1]["pulses"].append(pulse)
         elif kind == "gap":
             epochs[-1]["gaps"].append((CHANNELS[values[0]], values[1], values[2]))
         elif kind == "end":
@@ -77,7 +80,8 @@ def codes(stimulus, channel, k, triggers):
 
 
 def pack_pulse(p):
-    return ((p["pulse"] << 51) | (p["radial"] << 35) | (p["index"] << 28)
+    return ((p.get("ratio", 0) << 99) | (p.get("t1", 0) << 83) | (p.get("interval", 0) << 67)
+            | (p["pulse"] << 51) | (p["radial"] << 35) | (p["index"] << 28)
             | (p["azimuth"] << 12) | (p["prt_sel"] << 11) | p["gates"])
 
 
@@ -86,7 +90,8 @@ def pack_fit(pulse, phase, amplitude, missing):
 
 
 def pack_radial(info):
-    return ((info["radial"] << 52) | (info["azimuth_first"] << 36) | (info["azimuth_last"] << 20)
+    return ((info.get("ratio", 0) << 88) | (info.get("t1", 0) << 72) | (info.get("reason", 0) << 68)
+            | (info["radial"] << 52) | (info["azimuth_first"] << 36) | (info["azimuth_last"] << 20)
             | (info["gates"] << 9) | (info["missing_fits"] << 1) | info["invalid"])
 
 
@@ -197,7 +202,8 @@ def dwell_moments(dwell, tables, regs):
     """Moments events of one dwell, gate by gate."""
     gates = dwell[0]["info"]["gates"]
     info = corner.radial_info([p["info"]["radial"] for p in dwell], [p["info"]["azimuth"] for p in dwell],
-                              [p["info"]["gates"] for p in dwell], [p["fit"][2] for p in dwell])
+                              [p["info"]["gates"] for p in dwell], [p["fit"][2] for p in dwell],
+                              [p["info"].get("ratio", 0) for p in dwell], [p["info"].get("t1", 0) for p in dwell])
     h = np.stack([p["h"] for p in dwell], axis=1)
     v = np.stack([p["v"] for p in dwell], axis=1)
     filtered = clutter.filter_dwell(h, v, info, tables)

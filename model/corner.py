@@ -5,7 +5,11 @@ import numpy as np
 PULSES = 128
 IQ_BITS = 18
 IQ_MASK = (1 << IQ_BITS) - 1
-RADIAL_FIELDS = ("radial", "azimuth_first", "azimuth_last", "gates", "missing_fits", "invalid")
+RADIAL_FIELDS = ("radial", "azimuth_first", "azimuth_last", "gates", "missing_fits", "invalid",
+                 "ratio", "t1", "reason")
+
+# invalid-radial reason of a dwell dropped on overrun
+REASON_OVERRUN = 2
 
 
 def pack_iq(i, q):
@@ -24,13 +28,13 @@ def sram_address(bank, channel, gate, pulse):
     return (bank << 19) | (channel << 18) | ((gate & 0x7FF) << 7) | (pulse & 0x7F)
 
 
-def radial_info(radial, azimuth, gates, missing):
+def radial_info(radial, azimuth, gates, missing, ratio=(0,), t1=(0,)):
     """Radial information of an accepted dwell.
 
     The arguments are per-pulse arrays over the pulses of the dwell in pulse
-    order. Radial, first azimuth and gate count come from pulse 0, the last
-    azimuth from the last pulse, and missing_fits counts the pulses whose fit
-    was missing, in 8 bits.
+    order. Radial, first azimuth, gate count and the PRT setting (ratio class
+    and T1) come from pulse 0, the last azimuth from the last pulse, and
+    missing_fits counts the pulses whose fit was missing, in 8 bits.
     """
     radial = np.asarray(radial, dtype=np.int64)
     azimuth = np.asarray(azimuth, dtype=np.int64)
@@ -43,10 +47,13 @@ def radial_info(radial, azimuth, gates, missing):
         "gates": int(gates[0]) & 0x7FF,
         "missing_fits": int(np.sum(missing != 0)) & 0xFF,
         "invalid": 0,
+        "ratio": int(ratio[0]) & 3,
+        "t1": int(t1[0]) & 0xFFFF,
+        "reason": 0,
     }
 
 
-def drop_info(radial, azimuth, gates, missing):
+def drop_info(radial, azimuth, gates, missing, ratio=0, t1=0):
     """radial_info sent with radial_drop, built from pulse 0 alone."""
     return {
         "radial": int(radial) & 0xFFFF,
@@ -55,6 +62,9 @@ def drop_info(radial, azimuth, gates, missing):
         "gates": int(gates) & 0x7FF,
         "missing_fits": int(missing != 0),
         "invalid": 1,
+        "ratio": int(ratio) & 3,
+        "t1": int(t1) & 0xFFFF,
+        "reason": REASON_OVERRUN,
     }
 
 
@@ -93,7 +103,8 @@ def corner_turn(dwells, dropped):
     """Expected vector stream for a sequence of dwells.
 
     dwells is a list of dicts with per-pulse arrays radial, azimuth, gates,
-    missing and [pulses, gates] arrays h, v, in arrival order. dropped holds
+    missing, optionally ratio and t1, and [pulses, gates] arrays h, v, in
+    arrival order. dropped holds
     the positions of the dwells that found no free bank. Returns the expected
     radial_drop records and, per accepted dwell, its radial information and
     beat arrays.
@@ -101,11 +112,13 @@ def corner_turn(dwells, dropped):
     drops = []
     vectors = []
     for number, dwell in enumerate(dwells):
+        ratio, t1 = dwell.get("ratio", (0,)), dwell.get("t1", (0,))
         if number in dropped:
             drops.append(drop_info(dwell["radial"][0], dwell["azimuth"][0],
-                                   dwell["gates"][0], dwell["missing"][0]))
+                                   dwell["gates"][0], dwell["missing"][0], ratio[0], t1[0]))
             continue
-        info = radial_info(dwell["radial"], dwell["azimuth"], dwell["gates"], dwell["missing"])
+        info = radial_info(dwell["radial"], dwell["azimuth"], dwell["gates"], dwell["missing"],
+                           ratio, t1)
         gate, index, h, v = turn(dwell["h"], dwell["v"])
         vectors.append({"dwell": number, "info": info, "gate": gate, "index": index,
                         "h": h, "v": v})

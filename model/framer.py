@@ -35,8 +35,11 @@ assert HEADER_WORDS * 4 + TS_GATES_PER_FRAME * TS_BYTES_PER_GATE <= PAYLOAD_LIMI
 
 
 def radial_fields(info):
-    """radial_info_t (68 bits) as a dict."""
+    """radial_info_t (90 bits) as a dict."""
     return {
+        "ratio": (info >> 88) & 3,
+        "t1": (info >> 72) & 0xFFFF,
+        "reason": (info >> 68) & 0xF,
         "radial": (info >> 52) & 0xFFFF,
         "azimuth_first": (info >> 36) & 0xFFFF,
         "azimuth_last": (info >> 20) & 0xFFFF,
@@ -47,8 +50,11 @@ def radial_fields(info):
 
 
 def pulse_fields(info):
-    """pulse_info_t (67 bits) as a dict."""
+    """pulse_info_t (101 bits) as a dict."""
     return {
+        "ratio": (info >> 99) & 3,
+        "t1": (info >> 83) & 0xFFFF,
+        "interval": (info >> 67) & 0xFFFF,
         "pulse": (info >> 51) & 0xFFFF,
         "radial": (info >> 35) & 0xFFFF,
         "index": (info >> 28) & 0x7F,
@@ -76,17 +82,32 @@ def with_last(words):
     return words[:-1] + [words[-1] | LAST]
 
 
+def setting_bits(fields):
+    """Class for byte 3 bits 2:1 and the 15-bit T1, both zero in a uniform dwell."""
+    if fields["ratio"] == 0:
+        return 0, 0
+    return fields["ratio"], fields["t1"] & 0x7FFF
+
+
+def last_word(fields, invalid, reason):
+    """Bytes 16-19: missing fits, T1 14:8 with the invalid bit, reason, T1 7:0."""
+    _, t1 = setting_bits(fields)
+    return ((fields["missing_fits"] << 24) | ((t1 >> 8) << 17) | (invalid << 16)
+            | (reason << 8) | (t1 & 0xFF))
+
+
 def moments_frame(radial, frame_index, gates, restart=0):
     """One moments frame; gates is a list of (gate number, moments_t as 112-bit int)."""
     fields = radial_fields(radial)
     count = (fields["gates"] + MOMENTS_GATES_PER_FRAME - 1) // MOMENTS_GATES_PER_FRAME
     last = gates[-1][2]
+    ratio, _ = setting_bits(fields)
     header = [
-        (fields["radial"] << 16) | (frame_index << 8) | (TYPE_MOMENTS << 4) | int(last),
+        (fields["radial"] << 16) | (frame_index << 8) | (TYPE_MOMENTS << 4) | (ratio << 1) | int(last),
         (count << 24) | (restart << 16) | fields["gates"],
         (fields["azimuth_first"] << 16) | fields["azimuth_last"],
         (gates[0][0] << 16) | len(gates),
-        (fields["missing_fits"] << 24) | (fields["invalid"] << 16),
+        last_word(fields, fields["invalid"], 0),
     ]
     body = []
     for gate, codes, _ in gates:
@@ -101,14 +122,16 @@ def moments_frame(radial, frame_index, gates, restart=0):
     return with_last([descriptor(KIND_MOMENTS, 4 * len(payload))] + payload)
 
 
-def invalid_frame(radial, restart=0):
+def invalid_frame(radial, restart=0, reason=None):
+    """Invalid-radial message; the reason is the radial information's unless given."""
     fields = radial_fields(radial)
+    ratio, _ = setting_bits(fields)
     payload = [
-        (fields["radial"] << 16) | (TYPE_INVALID << 4) | 1,
+        (fields["radial"] << 16) | (TYPE_INVALID << 4) | (ratio << 1) | 1,
         (1 << 24) | (restart << 16) | fields["gates"],
         (fields["azimuth_first"] << 16) | fields["azimuth_last"],
         0,
-        (fields["missing_fits"] << 24) | (1 << 16) | (REASON_OVERRUN << 8),
+        last_word(fields, 1, fields["reason"] if reason is None else reason),
     ]
     return with_last([descriptor(KIND_MOMENTS, 4 * len(payload))] + payload)
 
@@ -116,7 +139,9 @@ def invalid_frame(radial, restart=0):
 def moments_stream(events, restart=0):
     """Frames from mom_* and radial_drop events, in the order the framer emits them.
 
-    events: ("gate", gate, codes, radial, last_gate) or ("drop", radial).
+    events: ("gate", gate, codes, radial, last_gate), ("drop", radial) for
+    radial_drop and mom_cut, whose reason is in the radial information, or
+    ("drop", radial, reason) for a lost last gate.
     A frame closes on its 64th gate slot, on the radial's last gate, or when
     a gate of another frame or radial arrives. An invalid-radial message goes
     out after every frame closed before it and ahead of any closed later.
@@ -135,7 +160,7 @@ def moments_stream(events, restart=0):
 
     for event in events:
         if event[0] == "drop":
-            frames.append(invalid_frame(event[1], restart))
+            frames.append(invalid_frame(event[1], restart, *event[2:]))
             continue
         _, gate, codes, radial, last = event
         index = gate // MOMENTS_GATES_PER_FRAME
@@ -163,15 +188,17 @@ def pack_gates(samples):
     return [(bits >> (count - 32 * (k + 1))) & 0xFFFFFFFF for k in range(count // 32)]
 
 
-def lose_gate(events, gate):
+def lose_gate(events, gate, radial=None):
     """Events after the framer lost a gate with both halves waiting.
 
     A lost last gate hands the last bit to the gate before it when that gate
-    is of the same radial, and otherwise becomes an invalid-radial message.
+    is of the same radial, and otherwise becomes an invalid-radial message
+    with reason 2. With a radial number only that radial's gate is lost.
     """
     kept = []
     for event in events:
-        if event[0] != "gate" or event[1] != gate:
+        if event[0] != "gate" or event[1] != gate or (
+                radial is not None and radial_fields(event[3])["radial"] != radial):
             kept.append(event)
             continue
         if not event[4]:
@@ -181,7 +208,7 @@ def lose_gate(events, gate):
                 radial_fields(before[3])["radial"] == radial_fields(event[3])["radial"]:
             kept[-1] = before[:4] + (1,)
         else:
-            kept.append(("drop", event[3]))
+            kept.append(("drop", event[3], REASON_OVERRUN))
     return kept
 
 
@@ -201,6 +228,8 @@ def ts_frames(pulse, fit, gates, regs, restart=0):
         return []
     info = pulse_fields(pulse)
     burst = fit_fields(fit)
+    ratio, _ = setting_bits(info)
+    interval = info["interval"] & 0x7FFF if ratio else 0
     start, number = ts_plan(info["gates"], regs[REG_TS_FIRST_GATE], regs[REG_TS_GATE_COUNT])
     frames = []
     count = (number + TS_GATES_PER_FRAME - 1) // TS_GATES_PER_FRAME
@@ -208,10 +237,11 @@ def ts_frames(pulse, fit, gates, regs, restart=0):
         first = start + index * TS_GATES_PER_FRAME
         chunk = gates[first:min(first + TS_GATES_PER_FRAME, start + number)]
         header = [
-            (info["radial"] << 16) | (index << 8) | (TYPE_TIME_SERIES << 4) | int(index == count - 1),
+            (info["radial"] << 16) | (index << 8) | (TYPE_TIME_SERIES << 4) | (ratio << 1)
+            | int(index == count - 1),
             (info["pulse"] << 16) | (info["index"] << 9) | (info["prt_sel"] << 8) | count,
             (info["azimuth"] << 16) | first,
-            (restart << 24) | (len(chunk) << 16) | burst["missing"],
+            (restart << 24) | (len(chunk) << 16) | (interval << 1) | burst["missing"],
             (burst["phase"] << 16) | burst["amplitude"],
         ]
         payload_bytes = 4 * HEADER_WORDS + TS_BYTES_PER_GATE * len(chunk)

@@ -359,9 +359,13 @@ cells in ``sim/prim``. The SRAM model takes commands from the pins,
 writes the data driven in cycle t + 2, drives read data only in cycle t + 2
 (a marker word otherwise), and flags contention, a missing turnaround cycle,
 a write phase not driven by the FPGA and any other fixed pin out of its
-state. The testbench also checks bank ownership against the pins every cycle.
-``tests/corner/check.py`` compares every beat and every drop with
-``model/corner.py``. The cases are in ``tests/cases/corner.txt``.
+state. The testbench also checks bank ownership against the pins every cycle,
+and that no bank goes from full to draining at an edge where
+``tables_loading`` is high. ``tests/corner/check.py`` compares every beat and
+every drop, radial information and PRT setting included, with
+``model/corner.py``, and fails a case with a load in which no full bank was
+held. The cases are in ``tests/cases/corner.txt``. ``RTL_DIR`` names the RTL
+under test and ``OUT_DIR`` the output folder.
 
 .. list-table::
    :header-rows: 1
@@ -415,46 +419,75 @@ state. The testbench also checks bank ownership against the pins every cycle.
        queue fills. The lost gates' words are not compared.
      - pass, 5 gates lost
    * - setting, setting_three
-     - a PRT setting per dwell, carried with every beat of its bank, also
-       while the buffer keeps a radial whose bank is refilled
+     - each dwell with its own class and T1 (bits 14:0 used), carried with
+       every beat of its bank, also while the buffer keeps a radial whose
+       bank is refilled
      - pass
-   * - setting_drop, setting_first_pulse
-     - a dropped dwell's reason and setting, and the setting taken from
-       pulse 0 when later pulses carry another
+   * - setting_drop
+     - a dropped dwell with a staggered setting: reason 2, class and T1 of
+       pulse 0
+     - pass, dwell 2 dropped
+   * - setting_first_pulse
+     - pulses 1 to 127 carry the next dwell's setting, so only pulse 0 has
+       the dwell's own
      - pass, dwell 2 dropped
    * - loading_hold
      - ``tables_loading`` high from pulse 5 of dwell 1 for 15,000 cycles
-       while dwell 0 drains. Dwell 1 waits full until the load closes.
+       while dwell 0 drains. Dwell 0 drains whole, and dwell 1 waits full
+       until the load closes.
      - pass, 4,216 cycles held
    * - loading_drop
-     - a load from pulse 120 of dwell 0 that holds both banks full, so
-       dwell 2 is dropped, and the two full banks drain in dwell order
+     - a load from pulse 120 of dwell 0 for 14,000 cycles holds both banks
+       full, so dwell 2 is dropped, and the two full banks drain in dwell
+       order
      - pass, 13,336 cycles held
    * - loading_reset
-     - ``proc_rst`` in dwell 1 under an open load
-     - pass
+     - ``proc_rst`` at pulse 50 of dwell 1 under a load that stays open
+       after it, then a pulse start and a register read in the first cycle
+       after the reset
+     - pass, 3,887 cycles held
 
 At the end of every case the testbench reads ERRORS, writes 1 to both bits
 and reads it again. ERRORS must read 2 after ``cut``, 1 after ``overflow``
 and 0 after every other case, and 0 after the write.
 
-The run ends with ``25 passed, 0 failed`` (working tree on top of 85844bf).
-Two bugs were planted in copies of the RTL, when there were 14 cases, to see
-the checks fail: read capture at the second edge (all 14 cases fail on data) and no idle cycle from read to write (all 14 fail on
-turnaround and contention). Single runs with other planted bugs showed the
-ownership check (bank full when its last gate arrives), the stalled-beat
-check (buffer read while ``vec_ready`` is low) and the fixed-pin check
-(``sram_oe_n`` high) failing. The cut-dwell rule and the overflow bit were
-each removed once in a copy of the RTL, which was thrown away afterwards.
-With ``cut_dwell`` tied low, ``cut`` failed on ERRORS (0 for 2) and on
-``invalid`` clear in the first beat of dwell 0. Without the line that sets
-the overflow bit, ``overflow`` failed on ERRORS (0 for 1). In a copy with a
-second abort register, ``fault_stream`` failed on a beat in f + 4, and the
-earlier bound of f + 2 failed the same case on the RTL with one register.
+.. list-table::
+   :header-rows: 1
 
-Three more copies were tried for the wait and the setting. A drain start
-that ignored ``tables_loading`` failed ``loading_hold``, ``loading_drop``
-and ``loading_reset`` (22 passed, 3 failed), the younger of two full banks
-drained first failed ``loading_drop`` (24 passed, 1 failed), and a dropped
-dwell sent with reason 0 failed the eight cases that drop a dwell (17
-passed, 8 failed).
+   * - Corner-turn RTL
+     - Result
+   * - working tree on top of b86fcb6 (corner turn unchanged since 43b9740)
+     - 25 passed, 0 failed
+   * - before the staggered update (corner turn of 85844bf) with a
+       ``tables_loading`` port that nothing reads
+     - 13 passed, 12 failed: the seven cases that drop a dwell (reason 0),
+       ``setting``, ``setting_three`` (class and T1 zero) and the three
+       ``loading`` cases (a bank drained under the load)
+
+Two bugs were planted in copies of the RTL, when there were 14 cases, to see
+the checks fail: read capture at the second edge (all 14 cases fail on data)
+and no idle cycle from read to write (all 14 fail on turnaround and
+contention). Single runs with other planted bugs showed the ownership check
+(bank full when its last gate arrives), the stalled-beat check (buffer read
+while ``vec_ready`` is low) and the fixed-pin check (``sram_oe_n`` high)
+failing. The cut-dwell rule and the overflow bit were each removed once in a
+copy of the RTL, which was thrown away afterwards. With ``cut_dwell`` tied
+low, ``cut`` failed on ERRORS (0 for 2) and on ``invalid`` clear in the first
+beat of dwell 0. Without the line that sets the overflow bit, ``overflow``
+failed on ERRORS (0 for 1). In a copy with a second abort register,
+``fault_stream`` failed on a beat in f + 4, and the earlier bound of f + 2
+failed the same case on the RTL with one register.
+
+Copies of the corner turn of 43b9740 with one fault each gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - a drain starts whatever ``tables_loading`` is
+     - 22 passed, 3 failed (the three ``loading`` cases)
+   * - the younger of two full banks drains first
+     - 24 passed, 1 failed (``loading_drop``)
+   * - a dropped dwell sent with reason 0
+     - 17 passed, 8 failed (every case that drops a dwell)

@@ -401,14 +401,24 @@ for exactly the 366 words of a 160-gate frame and then for 365
 (``ts_room_exact``, where the 160-gate frame is sent with 366 and dropped
 with 365, and the 40-gate frame after it is sent both times), and a reset
 in mid-frame followed by a register access in the first cycle after.
-Five cases cover the PRT setting: the class and T1 of 2:3 and 3:4 radials
-up to the largest T1 of each class (``stagger_moments``), invalid-radial
-messages of staggered radials with reasons 2, 5 and 6
-(``stagger_invalid``), a 2:3 radial whose only gate is lost with both
-halves waiting (``stagger_lost``), the class and interval of each pulse in
-the time series (``stagger_time_series``), and a uniform dwell whose
-context carries T1 and the interval, which must give release 1.0's frames
-(``uniform_release``). The two reset cases are these:
+Five cases cover the PRT setting:
+
+* ``stagger_moments``: the class and T1 of 2:3 and 3:4 radials, up to the
+  largest T1 of each class, with missing fits, a gap and the cut-dwell
+  ``invalid`` bit;
+* ``stagger_invalid``: invalid-radial messages from ``radial_drop`` (reason
+  2) and ``mom_cut`` (reasons 2, 5 and 6) in every class, one of them
+  uniform with a T1 in its radial information that must not be sent;
+* ``stagger_lost``: a 2:3 radial whose only gate is lost with both halves
+  waiting, which gets reason 2 and its own class and T1;
+* ``stagger_time_series``: the class and the interval after each pulse in
+  2:3 and 3:4, with T2 of 32,766 and odd intervals;
+* ``uniform_release``: a uniform dwell whose pulse and radial context
+  carries T1 and the interval. Its expected frames must equal the model's
+  frames of the same dwell without a setting, which are release 1.0's, and
+  the runner stops if they do not.
+
+The two reset cases are these:
 
 .. list-table::
    :header-rows: 1
@@ -425,19 +435,35 @@ context carries T1 and the interval, which must give release 1.0's frames
        them, then ``proc_rst`` with ``cfg_rst``, the settings back at reset
        and no time series for the following pulse
 
-The last run printed ``16 passed, 0 failed`` (working tree on top of
-85844bf). With the missing-fit bit inverted in a
-copy of the RTL an earlier run printed ``5 passed, 4 failed``. A copy whose
-room check allowed one word more printed ``10 passed, 1 failed``, with
-``ts_room_exact`` flagged for room and for an overflow at the frame's 366th
-word. Four copies were tried for the PRT setting, each failing only the
-case meant to catch it (15 passed, 1 failed, unless named): the interval
-sent in a uniform dwell (``uniform_release``), every message sent with
-reason 2 (``stagger_invalid``), T1 split at bit 7 instead of bit 8
-(``stagger_moments``, ``stagger_invalid`` and ``stagger_lost``, 13 passed,
-3 failed), and a lost last gate sent with its gate's reason instead of 2
-(``stagger_lost``, and in ``framer_accounting`` the lost-gate message, 10
-passed, 1 failed).
+.. list-table::
+   :header-rows: 1
+
+   * - Framer RTL
+     - Result
+   * - working tree on top of b86fcb6 (framer unchanged since 43b9740)
+     - 16 passed, 0 failed
+   * - before the staggered update (framer of 85844bf)
+     - 12 passed, 4 failed: the four ``stagger`` cases, while
+       ``uniform_release`` passes
+
+With the missing-fit bit inverted in a copy of the RTL an earlier run
+printed ``5 passed, 4 failed``. A copy whose room check allowed one word
+more printed ``10 passed, 1 failed``, with ``ts_room_exact`` flagged for
+room and for an overflow at the frame's 366th word. Copies of the framer of
+43b9740 with one fault each for the PRT setting gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - T1 sent in a uniform dwell
+     - 14 passed, 2 failed (``stagger_invalid``, ``uniform_release``)
+   * - the interval sent in a uniform dwell
+     - 15 passed, 1 failed (``uniform_release``)
+   * - a lost last gate sent with its gate's reason (0) instead of 2
+     - 15 passed, 1 failed (``stagger_lost``), and in ``framer_accounting``
+       10 passed, 1 failed and in ``framer_queue`` 966 passed, 8 failed
 
 ``tests/framer/accounting.sh`` (check ``framer_accounting``) is a directed
 testbench for the restart number and the radial ends. It reads the committed
@@ -463,8 +489,10 @@ frames' headers and does not use the model.
      - a third frame, an invalid-radial message for radial 9 with reason 2
 
 Before the restart number, the commit notice and ``mom_cut`` were built it
-printed ``2 passed, 7 failed``. The last run, on the working tree on top of
-85844bf, printed ``11 passed, 0 failed``.
+printed ``2 passed, 7 failed``. Its ``radial_drop`` and ``mom_cut`` carry
+reason 2 in their radial information, as the corner turn and the moment
+estimator send them. The last run printed ``11 passed, 0 failed`` on the
+framer of 43b9740 (working tree on top of b86fcb6) and on that of 85844bf.
 
 ``tests/framer/tb_framer_queue.sv`` (checks ``framer_queue`` and
 ``framer_queue_head``, both through ``accounting.sh``) tests the
@@ -559,8 +587,9 @@ while it waits for room, so with a frame, a cut, a frame, a drop and a cut
 behind it a fifth request still finds an entry and is not lost.
 
 On commit 7c66995 ``framer_queue`` printed ``974 passed, 0 failed`` and
-``framer_queue_head`` ``81 passed, 0 failed``, and so they did on the working
-tree on top of 85844bf. Copies of the RTL
+``framer_queue_head`` ``81 passed, 0 failed``, and so they did on the framer
+of 43b9740 (working tree on top of b86fcb6), with every drop and cut carrying
+reason 2 in its radial information. Copies of the RTL
 with one fault each, which were not committed, gave these results in
 ``framer_queue``:
 

@@ -327,9 +327,11 @@ Tests
 -----
 
 ``tests/timer/run.py`` compares the timer, cycle for cycle, with
-``model/timing.py`` on every tick tag, pulse, radial open, pin edge and
-register read, and runs the encoder testbench against
-``sim/tb/encoder_model.sv`` turning at 18 degrees per second.
+``model/timing.py`` on every tick tag, pulse (class, T1 and interval
+included), radial open, pin edge and register read, and runs the encoder
+testbench against ``sim/tb/encoder_model.sv`` turning at 18 degrees per
+second. ``--rtl`` names the tree under test and ``--build`` the output
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -350,43 +352,84 @@ register read, and runs the encoder testbench against
      - ``proc_rst`` alone in the middle of a 2:3 dwell, every setting,
        ``PRT_STAGGER`` and the PRT pointer read back unchanged from the first
        cycle after the release, one dwell with them and no access, then
-       ``cfg_rst`` alone with reads in the first cycle after it and triggers
-       stopping at the next boundary
+       ``cfg_rst`` alone with reads (``SETTING`` first) in the first cycle
+       after it and triggers stopping at the next boundary
    * - ``timer_stagger``
-     - 2:3 and 3:4 dwells from commits, a return to uniform by two
+     - two 2:3 and two 3:4 dwells from commits, T1 after every even pulse
+       and T2 after every odd one from index 0, a return to uniform by two
        ``PRT_DATA`` writes and by a commit of class 0, ``SETTING`` in each
    * - ``timer_s5``
-     - changes that meet a boundary: a uniform table written across one,
-       commits and a single ``PRT_DATA`` write at pulse 57, commits a few
-       cycles before a decision
+     - changes that meet a boundary (design review, S5 and S6): a release
+       1.0 host's two ``PRT_DATA`` writes with a boundary between them,
+       commits at pulse 57, and a single ``PRT_DATA`` write at pulse 57 of a
+       2:3 dwell, which keeps 2:3 for the next dwell
    * - ``timer_held_back``
-     - a uniform table with unequal entries, kept out until both agree
+     - a uniform table of 6 and 7, as release 1.0 ran a staggered pair,
+       held back for three dwells without a refusal until both entries agree
    * - ``timer_commit_refused``
-     - every refusal rule, ``STATUS`` bit 2 and its clearing, the largest
-       legal T2 of each class, the bit cleared by ``proc_rst``
+     - each refusal rule (odd T1 at 2:3, T1 not a multiple of 3 at 3:4,
+       class 3, T1 of 0, T2 above 32,767 in each class, ``BLANK + GATES``
+       above T1 with the shadow values), the table kept, ``STATUS`` bit 2
+       and its clearing, the largest legal T2 of each class, the bit
+       cleared by ``proc_rst``
    * - ``timer_commit_timing``
-     - reads right after a commit, and commits a few cycles before the
-       snapshot of a boundary
+     - reads in cycles c + 17 and c + 18 of a commit, commits whose
+       c + 17 falls on the last snapshot cycle of a boundary and one cycle
+       after it, a second commit that starts over, a ``PRT_DATA`` write in
+       c + 17, a commit that ends inside ``proc_rst`` (table written,
+       refusal dropped) and one abandoned by ``cfg_rst``
    * - encoder
      - Gray at 20 kHz and binary at 10 kHz against the model's latched
        position, every proc_clk value checked, a disconnected line, refused
        writes, ``ctrl_rst`` in the middle of a frame and ``proc_rst`` while
        positions cross
 
-On the working tree on top of 85844bf the run gave 91 passed, 5 failed.
-The five are the checks of ``timer_commit_timing``, whose reads and
-snapshots ``model/timing.py`` expects to see a commit in the cycle after
-its strobe, while the RTL writes the table 17 cycles later (Staggered
-setting above).
-The release 1.0 versions of the cases (commit 85844bf) pass
-``timer_boundary`` and ``timer_reset`` on this RTL and fail
-``timer_sequence`` and ``timer_keep_config``, whose unequal ``PRT_DATA``
-entries are now a split table rather than a staggered pair.
+Apart from ``timer_commit_timing``, no case reads the table, the class or
+``STATUS``, or reaches a snapshot, within 17 cycles of a commit, so only
+that case depends on the commit's latency. Release 1.0's ``timer_sequence``
+and ``timer_keep_config`` ran unequal ``PRT_DATA`` entries as a staggered
+pair. Both now commit their 2:3 setting, and ``timer_held_back`` keeps the
+unequal table as a check of the held-back rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer RTL
+     - Result
+   * - working tree on top of b86fcb6 (timer unchanged since 43b9740)
+     - 108 passed, 0 failed
+   * - before the staggered update (timer of 85844bf, release 1.0's)
+     - 55 passed, 53 failed: every staggered case, ``timer_held_back``,
+       ``timer_keep_config`` and ``timer_sequence``, and the pulse checks of
+       ``timer_boundary`` and ``timer_reset``, which have no class, T1 or
+       interval
+
+Copies of the timer of 43b9740 with one planted fault each, not committed,
+gave these results on the same cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - odd T1 taken at 2:3
+     - 103 passed, 5 failed (``timer_commit_refused``, ``timer_commit_timing``)
+   * - T2 above 32,767 taken
+     - 104 passed, 4 failed (``timer_commit_refused``)
+   * - a uniform table with unequal entries taken
+     - 98 passed, 10 failed (``timer_held_back``, ``timer_s5``)
+   * - a ``PRT_DATA`` write keeps the class
+     - 101 passed, 7 failed (``timer_stagger``, ``timer_s5``)
+   * - the table written one cycle late
+     - 102 passed, 6 failed (``timer_commit_timing``)
+   * - a second commit does not start over
+     - 107 passed, 1 failed (``timer_commit_timing``)
+   * - a ``PRT_DATA`` write in c + 17 wins over the commit
+     - 107 passed, 1 failed (``timer_commit_timing``)
 
 With the shadow registers planted back on ``proc_rst`` in a copy of the
-RTL, the five checks of ``timer_keep_config`` after its reset failed. With
-the split table never detected, the five checks of ``timer_held_back`` and
-the five of ``timer_s5`` failed as well (81 passed, 15 failed).
+release 1.0 RTL, the five checks of ``timer_keep_config`` after its reset
+failed.
 
 ``tests/timer/equiv.sh`` proves with SBY that the timer and
 ``tests/timer/equiv/pulse_timer_reference.sv``, the RTL from before the pins

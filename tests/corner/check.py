@@ -18,7 +18,7 @@ LAST_BEAT = {"fault": 3, "reset": 2}
 
 def parse(path):
     log = {"pulses": {}, "gates": {}, "vectors": [], "drops": [], "aborts": [], "errors": [],
-           "stats": {}, "tb_errors": None, "config": {}, "registers": {}}
+           "stats": {}, "tb_errors": None, "config": {}, "registers": {}, "loading": []}
     with open(path) as handle:
         for line in handle:
             field = line.split()
@@ -28,8 +28,8 @@ def parse(path):
             if kind == "C":
                 log["config"] = {values[k]: int(values[k + 1]) for k in range(0, len(values), 2)}
             elif kind == "P":
-                cycle, dwell, pulse, radial, azimuth, gates = map(int, values)
-                log["pulses"][(dwell, pulse)] = (radial, azimuth, gates)
+                cycle, dwell, pulse, radial, azimuth, gates, ratio, t1, _ = map(int, values)
+                log["pulses"][(dwell, pulse)] = (radial, azimuth, gates, ratio, t1)
             elif kind == "G":
                 cycle, dwell, pulse, gate, missing, h, v = map(int, values)
                 log["gates"].setdefault(dwell, {})[(pulse, gate)] = (cycle, missing, h, v)
@@ -37,6 +37,8 @@ def parse(path):
                 log["vectors"].append(tuple(map(int, values)))
             elif kind == "D":
                 log["drops"].append(tuple(map(int, values)))
+            elif kind == "L":
+                log["loading"].append((int(values[0]), int(values[1])))
             elif kind == "A":
                 log["aborts"].append((int(values[0]), values[1]))
             elif kind == "E":
@@ -66,7 +68,8 @@ def dwell_arrays(log, dwell, gates, pulses=corner.PULSES):
             missing[pulse] = miss
     context = [log["pulses"][(dwell, pulse)] for pulse in range(pulses)]
     return {"radial": np.array([c[0] for c in context]), "azimuth": np.array([c[1] for c in context]),
-            "gates": np.array([c[2] for c in context]), "missing": missing, "h": h, "v": v}
+            "gates": np.array([c[2] for c in context]), "ratio": np.array([c[3] for c in context]),
+            "t1": np.array([c[4] for c in context]), "missing": missing, "h": h, "v": v}
 
 
 def check(log, expected_drops):
@@ -89,6 +92,13 @@ def check(log, expected_drops):
         problems.append(f"ERRORS read {registers.get('errors')}, expected {want_errors}")
     if registers.get("errors_cleared") != 0:
         problems.append(f"ERRORS read {registers.get('errors_cleared')} after a write of ones")
+
+    # a case with a table load must have held a full bank while it was open
+    if config.get("load_dwell", -1) >= 0:
+        if [level for _, level in log["loading"]] != [1, 0]:
+            problems.append(f"tables_loading edges {log['loading']}, expected a rise and a fall")
+        if log["stats"].get("held", 0) == 0:
+            problems.append("no full bank was held while tables_loading was high")
 
     # dwells in arrival order, split by the aborts
     order = sorted(log["gates"], key=lambda d: min(c[0] for c in log["gates"][d].values()))

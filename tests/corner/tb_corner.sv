@@ -10,12 +10,14 @@ module tb_corner;
   int cfg_reset_dwell, cfg_reset_pulse, cfg_reset_cycles;
   int race, race_armed;
   int cut_dwell, cut_pulse, burst_dwell, burst_pulse;
+  int settings, setting_shift, load_dwell, load_pulse, load_cycles;
   string log_name;
 
   logic proc_clk = 1'b0;
   logic proc_rst = 1'b0;
   logic cfg_rst = 1'b0;
   logic fault = 1'b0;
+  logic tables_loading = 1'b0;
 
   always #5 proc_clk = !proc_clk;
 
@@ -44,7 +46,7 @@ module tb_corner;
   logic         sram_we_n, sram_ce_n, sram_adv_ld_n, sram_cke_n, sram_oe_n, sram_zz;
 
   corner_turn dut (
-    .proc_clk, .proc_rst, .cfg_rst, .fault,
+    .proc_clk, .proc_rst, .cfg_rst, .fault, .tables_loading,
     .pulse_start, .pulse_info, .gate_valid, .gate_tag, .gate_h, .gate_v, .gate_fit,
     .vec_valid, .vec_ready, .vec_h, .vec_v, .vec_index, .vec_gate, .vec_radial, .vec_last_gate,
     .radial_drop, .radial_info,
@@ -93,6 +95,39 @@ module tb_corner;
   function automatic logic missing_of(int d, int p);
     return ((d * 131 + p * 29) % 11) == 3;
   endfunction
+
+  // PRT setting of dwell d. Without +settings every dwell is uniform with a
+  // T1 of zero, and with it the classes take turns and T1 uses bits 14:0.
+  // +setting_shift gives pulses 1 to 127 the next dwell's setting, so only
+  // pulse 0 carries the dwell's own.
+  function automatic ratio_t ratio_of(int d);
+    return settings != 0 ? ratio_t'(d % 3) : RATIO_UNIFORM;
+  endfunction
+
+  function automatic logic [15:0] t1_of(int d);
+    return settings != 0 ? 16'((16'h2A55 + 16'h1111 * d) & 16'h7FFF) : 16'd0;
+  endfunction
+
+  function automatic pulse_info_t info_of(int d, int p);
+    pulse_info_t info;
+    logic [15:0] t1;
+    ratio_t      ratio;
+    t1 = t1_of(setting_shift != 0 && p != 0 ? d + 1 : d);
+    ratio = ratio_of(setting_shift != 0 && p != 0 ? d + 1 : d);
+    info = '{ratio: ratio, t1: t1, interval: t1, pulse: 16'(d * PULSES + p),
+             radial: 16'(radial_of(d)), index: 7'(p), azimuth: azimuth_of(d, p),
+             prt_sel: 1'(p), gates: 11'(gates)};
+    if (p % 2 == 1 && ratio == RATIO_2_3) info.interval = t1 + t1 / 2;
+    if (p % 2 == 1 && ratio == RATIO_3_4) info.interval = t1 + t1 / 3;
+    return info;
+  endfunction
+
+  task automatic log_pulse(longint now, int d, int p);
+    pulse_info_t info;
+    info = info_of(d, p);
+    $fdisplay(fd, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d", now, d, p, info.radial, info.azimuth,
+              info.gates, info.ratio, info.t1, info.interval);
+  endtask
 
   function automatic logic [35:0] sample_of(int d, int p, int g, int channel);
     int unsigned x;
@@ -157,10 +192,10 @@ module tb_corner;
 
   always @(posedge proc_clk) begin
     if (!proc_rst && vec_valid && vec_ready) begin
-      $fdisplay(fd, "V %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, vec_index, vec_gate,
-                vec_last_gate, vec_radial.radial, vec_radial.azimuth_first,
+      $fdisplay(fd, "V %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, vec_index,
+                vec_gate, vec_last_gate, vec_radial.radial, vec_radial.azimuth_first,
                 vec_radial.azimuth_last, vec_radial.gates, vec_radial.missing_fits,
-                vec_radial.invalid, vec_h, vec_v);
+                vec_radial.invalid, vec_radial.ratio, vec_radial.t1, vec_radial.reason, vec_h, vec_v);
       if (vec_index == 7'd0) begin
         if (vec_gate != 11'd0 && cycle - vector_start > vector_cycles_max)
           vector_cycles_max = int'(cycle - vector_start);
@@ -169,14 +204,36 @@ module tb_corner;
       end
     end
     if (!proc_rst && radial_drop)
-      $fdisplay(fd, "D %0d %0d %0d %0d %0d %0d %0d", cycle, radial_info.radial,
+      $fdisplay(fd, "D %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, radial_info.radial,
                 radial_info.azimuth_first, radial_info.azimuth_last, radial_info.gates,
-                radial_info.missing_fits, radial_info.invalid);
+                radial_info.missing_fits, radial_info.invalid, radial_info.ratio, radial_info.t1,
+                radial_info.reason);
     if (!proc_rst && vec_valid && stalled && {vec_h, vec_v, vec_index} != stalled_beat)
       fail("vector beat changed while stalled");
     stalled <= vec_valid && !vec_ready;
     stalled_beat <= {vec_h, vec_v, vec_index};
   end
+
+  // No drain may start while tables_loading is high. The level and the bank
+  // states are taken at each rising edge, so a bank that goes from full to
+  // draining at an edge is checked against the level the DUT saw there.
+  logic       loading_at_edge = 1'b0;
+  logic [1:0] state_at_edge [2];
+  int         held_cycles = 0;
+
+  always @(posedge proc_clk) begin
+    loading_at_edge  <= tables_loading;
+    state_at_edge[0] <= dut.bank_state[0];
+    state_at_edge[1] <= dut.bank_state[1];
+    if (!proc_rst && tables_loading && (dut.bank_state[0] == 2'd2 || dut.bank_state[1] == 2'd2))
+      held_cycles++;
+  end
+
+  always @(negedge proc_clk)
+    if (!proc_rst && loading_at_edge)
+      for (int b = 0; b < 2; b++)
+        if (state_at_edge[b] == 2'd2 && dut.bank_state[b] == 2'd3)
+          fail($sformatf("bank %0d started draining while tables_loading was high", b));
 
   // race trigger on the last read of a drained bank
   longint race_fire = -1;
@@ -199,7 +256,7 @@ module tb_corner;
 
   // main loop
   longint stop_at;
-  longint reset_at = -1, reset_end = -1, fault_at = -1, cfg_reset_at = -1;
+  longint reset_at = -1, reset_end = -1, fault_at = -1, cfg_reset_at = -1, load_at = -1;
   logic [31:0] radials_before;
   int     next_dwell;
 
@@ -229,13 +286,18 @@ module tb_corner;
     if (!$value$plusargs("cut_pulse=%d", cut_pulse)) cut_pulse = PULSES;
     if (!$value$plusargs("burst_dwell=%d", burst_dwell)) burst_dwell = -1;
     if (!$value$plusargs("burst_pulse=%d", burst_pulse)) burst_pulse = 0;
+    if (!$value$plusargs("settings=%d", settings)) settings = 0;
+    if (!$value$plusargs("setting_shift=%d", setting_shift)) setting_shift = 0;
+    if (!$value$plusargs("load_dwell=%d", load_dwell)) load_dwell = -1;
+    if (!$value$plusargs("load_pulse=%d", load_pulse)) load_pulse = 0;
+    if (!$value$plusargs("load_cycles=%d", load_cycles)) load_cycles = 0;
     if (!$value$plusargs("log=%s", log_name)) log_name = "corner.log";
     void'($urandom(seed));
     race_armed = race == -100 ? 0 : 1;
 
     fd = $fopen(log_name, "w");
-    $fdisplay(fd, "C gates %0d spacing %0d prt %0d hv %0d dwells %0d cut_dwell %0d cut_pulse %0d burst_dwell %0d burst_pulse %0d",
-              gates, spacing, prt, hv, dwells, cut_dwell, cut_pulse, burst_dwell, burst_pulse);
+    $fdisplay(fd, "C gates %0d spacing %0d prt %0d hv %0d dwells %0d cut_dwell %0d cut_pulse %0d burst_dwell %0d burst_pulse %0d load_dwell %0d",
+              gates, spacing, prt, hv, dwells, cut_dwell, cut_pulse, burst_dwell, burst_pulse, load_dwell);
 
     pulse_start = 1'b0;
     pulse_info = '0;
@@ -261,6 +323,8 @@ module tb_corner;
       fault_at = first_gate[fault_dwell] + fault_pulse * prt + 3;
     if (cfg_reset_dwell >= 0)
       cfg_reset_at = first_gate[cfg_reset_dwell] + cfg_reset_pulse * prt + 3;
+    if (load_dwell >= 0)
+      load_at = first_gate[load_dwell] + load_pulse * prt + 3;
 
     // an edge on the reset, so that asynchronous presets take effect
     #1 proc_rst = 1'b1;
@@ -286,9 +350,8 @@ module tb_corner;
           automatic int d = pulse_at[now] >> 8;
           automatic int p = pulse_at[now] & 8'hff;
           pulse_start = 1'b1;
-          pulse_info = '{pulse: 16'(d * PULSES + p), radial: 16'(radial_of(d)), index: 7'(p),
-                          azimuth: azimuth_of(d, p), prt_sel: 1'b0, gates: 11'(gates)};
-          $fdisplay(fd, "P %0d %0d %0d %0d %0d %0d", now, d, p, radial_of(d), azimuth_of(d, p), gates);
+          pulse_info = info_of(d, p);
+          log_pulse(now, d, p);
         end
 
         // gates
@@ -310,6 +373,16 @@ module tb_corner;
         if (ready_mode == 2 && first_gate.exists(ready_dwell)
             && now >= first_gate[ready_dwell] + ready_delay)
           ready_released = 1'b1;
+
+        // table load in the clutter filter, which no proc_rst ends
+        if (now == load_at) begin
+          tables_loading = 1'b1;
+          $fdisplay(fd, "L %0d 1", now);
+        end
+        if (load_at >= 0 && now == load_at + load_cycles) begin
+          tables_loading = 1'b0;
+          $fdisplay(fd, "L %0d 0", now);
+        end
 
         // clock fault
         if (now == fault_at) begin
@@ -338,11 +411,8 @@ module tb_corner;
           cfg_rd = 1'b1;
           cfg_addr = 8'h00;
           pulse_start = 1'b1;
-          pulse_info = '{pulse: 16'((reset_dwell + 1) * PULSES), radial: 16'(radial_of(reset_dwell + 1)),
-                          index: 7'd0, azimuth: azimuth_of(reset_dwell + 1, 0), prt_sel: 1'b0,
-                          gates: 11'(gates)};
-          $fdisplay(fd, "P %0d %0d %0d %0d %0d %0d", now, reset_dwell + 1, 0, radial_of(reset_dwell + 1),
-                    azimuth_of(reset_dwell + 1, 0), gates);
+          pulse_info = info_of(reset_dwell + 1, 0);
+          log_pulse(now, reset_dwell + 1, 0);
         end
         if (reset_end >= 0 && now == reset_end + 2 && cfg_rdata[3:0] != 4'd0)
           fail($sformatf("status after reset shows banks %h", cfg_rdata[3:0]));
@@ -385,9 +455,8 @@ module tb_corner;
         // race: the first pulse of the third dwell goes out early, its first gate on the trigger
         if (race_armed == 1 && now == first_gate[1] + PULSES * prt + 20) begin
           pulse_start = 1'b1;
-          pulse_info = '{pulse: 16'(2 * PULSES), radial: 16'(radial_of(2)), index: 7'd0,
-                          azimuth: azimuth_of(2, 0), prt_sel: 1'b0, gates: 11'(gates)};
-          $fdisplay(fd, "P %0d %0d %0d %0d %0d %0d", now, 2, 0, radial_of(2), azimuth_of(2, 0), gates);
+          pulse_info = info_of(2, 0);
+          log_pulse(now, 2, 0);
         end
         if (race_armed == 2 && now + 1 == race_fire) begin
           schedule_dwell(2, race_fire, 1'b1);
@@ -395,7 +464,7 @@ module tb_corner;
         end
 
         // end of the run, once the unit has been idle for a while
-        if (race_armed != 1 && race_armed != 2 && now > last_event && !vec_valid
+        if (race_armed != 1 && race_armed != 2 && now > last_event && !vec_valid && !tables_loading
             && dut.bank_state[0] == 2'd0 && dut.bank_state[1] == 2'd0
             && dut.half_state[0] == 2'd0 && dut.half_state[1] == 2'd0) begin
           if (stop_at < 0)
@@ -421,8 +490,8 @@ module tb_corner;
     cfg_wr = 1'b0;
     log_errors("errors_cleared");
 
-    $fdisplay(fd, "S reads %0d writes %0d turns %0d vectors %0d vector_cycles_max %0d", sram_reads,
-              sram_writes, sram_turns, sram_vectors, vector_cycles_max);
+    $fdisplay(fd, "S reads %0d writes %0d turns %0d vectors %0d vector_cycles_max %0d held %0d", sram_reads,
+              sram_writes, sram_turns, sram_vectors, vector_cycles_max, held_cycles);
     errors += sram_errors;
     $fdisplay(fd, "X %0d", errors);
     $fclose(fd);

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # Build and run a directed framer testbench, tb_framer_accounting unless
-# named, with an optional plusarg (FRAMER_RTL swaps in another framer.sv)
+# named, with an optional plusarg (FRAMER_RTL swaps in another framer.sv,
+# FRAMER_OUT another output folder)
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 top=${1:-tb_framer_accounting}
 rtl=${FRAMER_RTL:-rtl/framer/framer.sv}
 option=${2:-}
-out=build/framer/$top${option:+_${option#+}}
+out=${FRAMER_OUT:-build/framer}/$top${option:+_${option#+}}
 mkdir -p "$out"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -Itests/common -Itests/framer \

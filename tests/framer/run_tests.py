@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Framer testbench: FIFO words from the RTL against model/framer.py, bit for bit."""
 
+import argparse
 import os
 import subprocess
 import sys
@@ -24,6 +25,8 @@ RESTART = 0x5A
 
 def build():
     os.makedirs(BUILD, exist_ok=True)
+    if os.path.exists(os.path.join(BUILD, "obj", "tb_framer")):
+        os.remove(os.path.join(BUILD, "obj", "tb_framer"))
     sources = [os.path.join(ROOT, s) for s in SOURCES]
     # FRAMER_RTL swaps in another copy of framer.sv, for planted faults
     replacement = os.environ.get("FRAMER_RTL")
@@ -35,12 +38,18 @@ def build():
     return os.path.join(BUILD, "obj", "tb_framer")
 
 
-def radial_info(radial, gates, first=0x1000, last=0x1200, missing=0, invalid=0):
-    return (radial << 52) | (first << 36) | (last << 20) | (gates << 9) | (missing << 1) | invalid
+def radial_info(radial, gates, first=0x1000, last=0x1200, missing=0, invalid=0, ratio=0, t1=0, reason=0):
+    return ((ratio << 88) | (t1 << 72) | (reason << 68) | (radial << 52) | (first << 36) | (last << 20)
+            | (gates << 9) | (missing << 1) | invalid)
 
 
-def pulse_info(pulse, radial, index, azimuth, prt_sel, gates):
-    return (pulse << 51) | (radial << 35) | (index << 28) | (azimuth << 12) | (prt_sel << 11) | gates
+def pulse_info(pulse, radial, index, azimuth, prt_sel, gates, ratio=0, t1=0, interval=0):
+    return ((ratio << 99) | (t1 << 83) | (interval << 67) | (pulse << 51) | (radial << 35) | (index << 28)
+            | (azimuth << 12) | (prt_sel << 11) | gates)
+
+
+def second_interval(t1, ratio):
+    return {0: t1, 1: t1 + t1 // 2, 2: t1 + t1 // 3}[ratio]
 
 
 def fit_word(pulse, phase, amplitude, missing):
@@ -91,21 +100,31 @@ class Case:
         self.moments_events.append(("gate", gate, codes, radial, last))
         self.idle(spacing)
 
-    def radial(self, number, gates, skip=(), keep_last=True):
-        info = radial_info(number, gates)
+    def radial(self, number, gates, skip=(), keep_last=True, **setting):
+        info = radial_info(number, gates, **setting)
         for gate in range(gates):
             if gate in skip:
                 continue
             self.moments_gate(gate, info, last=keep_last and gate == gates - 1)
 
-    def drop(self, number, gates):
-        info = radial_info(number, gates, invalid=0)
+    def drop(self, number, gates, **setting):
+        """radial_drop as the corner turn sends it, reason 2 and invalid set."""
+        info = radial_info(number, gates, invalid=1, reason=2, **setting)
         self.commands.append(f"D {info:017x}")
         self.moments_events.append(("drop", info))
         self.idle(4)
 
-    def pulse(self, number, radial, index, gates, missing=0, expect=True, dropped=0):
-        info = pulse_info(number, radial, index, (radial * 91) & 0xFFFF, number & 1, gates)
+    def cut(self, number, gates, reason, **setting):
+        """mom_cut with the reason of the moment estimator or the clutter filter."""
+        info = radial_info(number, gates, invalid=1, reason=reason, **setting)
+        self.commands.append(f"K {info:017x}")
+        self.moments_events.append(("drop", info))
+        self.idle(4)
+
+    def pulse(self, number, radial, index, gates, missing=0, expect=True, dropped=0, ratio=0, t1=0):
+        interval = t1 if index % 2 == 0 else second_interval(t1, ratio)
+        info = pulse_info(number, radial, index, (radial * 91) & 0xFFFF, number & 1, gates,
+                          ratio, t1, interval)
         fit = fit_word(number, int(self.rng.integers(0, 1 << 16)), int(self.rng.integers(0, 1 << 16)), missing)
         self.commands.append(f"P {info:017x}")
         self.idle(30)
@@ -360,6 +379,99 @@ def case_keep_settings(seed):
     return case
 
 
+def case_stagger_moments(seed):
+    """Class and T1 in the moments header of 2:3 and 3:4 radials."""
+    case = Case(f"stagger_moments_{seed}", seed)
+    case.radial(80, 70, ratio=1, t1=21844, missing=77)
+    case.radial(81, 1, ratio=2, t1=24573)
+    case.radial(82, 130, ratio=1, t1=1848, skip={64})
+    case.radial(83, 65, ratio=2, t1=1848, invalid=1)
+    case.radial(84, 3, ratio=2, t1=0x2A5A)
+    case.flush_moments()
+    case.idle(400)
+    case.read(model.REG_MOM_FRAMES)
+    return case
+
+
+def case_stagger_invalid(seed):
+    """Invalid-radial messages of staggered radials with reasons 2, 5 and 6."""
+    case = Case(f"stagger_invalid_{seed}", seed)
+    case.drop(90, 1840, ratio=1, t1=21844)
+    case.cut(91, 600, 5, ratio=2, t1=24573)
+    case.radial(92, 10, ratio=1, t1=1000)
+    case.cut(93, 1840, 6, ratio=1, t1=0x4A5A)
+    case.cut(94, 300, 6, ratio=0, t1=1844)
+    case.cut(95, 64, 2, ratio=2, t1=2049)
+    case.drop(96, 12, ratio=2, t1=3)
+    case.cut(97, 20, 5)
+    case.flush_moments()
+    case.idle(400)
+    case.read(model.REG_MOM_FRAMES)
+    case.read(model.REG_MOM_LOST)
+    return case
+
+
+def case_stagger_lost(seed):
+    """A 2:3 radial loses its only gate with both halves waiting: reason 2 with its setting."""
+    case = Case(f"stagger_lost_{seed}", seed)
+    case.commands.append("F m 5")
+    case.radial(100, 1, ratio=1, t1=1848)
+    case.radial(101, 1, ratio=2, t1=1848)
+    case.radial(102, 1, ratio=1, t1=0x3FFE)
+    case.counters[model.REG_MOM_LOST] = 1
+    case.moments_events = model.lose_gate(case.moments_events, 0, radial=102)
+    case.idle(100)
+    case.read(model.REG_MOM_LOST)
+    case.commands.append("F m 2048")
+    case.idle(1000)
+    case.flush_moments()
+    case.read(model.REG_MOM_FRAMES)
+    return case
+
+
+def case_stagger_time_series(seed):
+    """Class and the interval after each pulse in the time-series header."""
+    case = Case(f"stagger_time_series_{seed}", seed)
+    case.write(model.REG_TS_CONTROL, 1)
+    for index in range(4):
+        case.pulse(20 + index, 30, index, 170, missing=index // 2, ratio=1, t1=21844)
+    for index in range(2):
+        case.pulse(24 + index, 31, index, 40, missing=index, ratio=2, t1=24573)
+    case.pulse(26, 32, 0, 9, ratio=1, t1=1846)
+    case.pulse(27, 32, 1, 9, ratio=1, t1=1846, missing=1)
+    case.pulse(28, 33, 127, 161, ratio=2, t1=2457)
+    case.read(model.REG_TS_FRAMES)
+    return case
+
+
+def case_uniform_release(seed):
+    """A uniform dwell whose context carries T1 and the interval: frames as in release 1.0."""
+    case = Case(f"uniform_release_{seed}", seed)
+    case.write(model.REG_TS_CONTROL, 1)
+    case.pulse(40, 110, 0, 200, ratio=0, t1=1844)
+    case.pulse(41, 110, 1, 200, ratio=0, t1=1844, missing=1)
+    case.radial(110, 70, t1=1844, missing=3)
+    case.drop(111, 1840, t1=0x7FFF)
+    case.cut(112, 90, 2, t1=1844)
+    case.flush_moments()
+    case.idle(400)
+    case.read(model.REG_MOM_FRAMES)
+    case.read(model.REG_TS_FRAMES)
+
+    # the release 1.0 frames of the same dwell, with no setting in the context
+    release = Case("release", seed)
+    release.write(model.REG_TS_CONTROL, 1)
+    release.pulse(40, 110, 0, 200)
+    release.pulse(41, 110, 1, 200, missing=1)
+    release.radial(110, 70, missing=3)
+    release.drop(111, 1840)
+    release.cut(112, 90, 2)
+    release.flush_moments()
+    if (case.moments_expected, case.ts_expected) != (release.moments_expected, release.ts_expected):
+        raise SystemExit("uniform_release: the model's frames differ from release 1.0's")
+    return case
+
+
 def load_cases():
     builders = {
         "moments_frames": case_moments_frames,
@@ -372,6 +484,11 @@ def load_cases():
         "ts_room_exact": case_ts_room_exact,
         "reset": case_reset,
         "keep_settings": case_keep_settings,
+        "stagger_moments": case_stagger_moments,
+        "stagger_invalid": case_stagger_invalid,
+        "stagger_lost": case_stagger_lost,
+        "stagger_time_series": case_stagger_time_series,
+        "uniform_release": case_uniform_release,
     }
     cases = []
     with open(CASES) as listing:
@@ -420,7 +537,16 @@ def run_case(binary, case):
 
 
 def main():
-    binary = build()
+    global BUILD
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--build", default=BUILD, help="output folder")
+    BUILD = parser.parse_args().build
+    try:
+        binary = build()
+    except subprocess.CalledProcessError:
+        print("FAIL framer testbench does not build")
+        print("0 passed, 1 failed")
+        return 1
     passed = failed = 0
     for case in load_cases():
         problems = run_case(binary, case)

@@ -155,6 +155,12 @@ module tb_framer;
           @(negedge clk);
           radial_drop = 1'b0;
         end
+        "K": begin
+          status = $fscanf(commands, "%h", word_a);
+          mom_cut = 1'b1; cut_radial = word_a[$bits(radial_info_t)-1:0];
+          @(negedge clk);
+          mom_cut = 1'b0;
+        end
         "F": begin
           status = $fscanf(commands, "%s %d", which, count);
           if (which == "m") mom_fifo_free = 12'(count);

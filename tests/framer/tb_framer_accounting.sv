@@ -67,7 +67,8 @@ module tb_framer_accounting;
   endtask
 
   function automatic radial_info_t info(int radial, int gates);
-    return '{radial: 16'(radial), azimuth_first: 16'(radial * 3), azimuth_last: 16'(radial * 3 + 1),
+    return '{ratio: RATIO_UNIFORM, t1: 16'd0, reason: 4'd0, radial: 16'(radial),
+             azimuth_first: 16'(radial * 3), azimuth_last: 16'(radial * 3 + 1),
              gates: 11'(gates), missing_fits: 8'd0, invalid: 1'b0};
   endfunction
 
@@ -90,6 +91,7 @@ module tb_framer_accounting;
   task automatic cut(int radial, int count);
     mom_cut    = 1'b1;
     cut_radial = info(radial, count);
+    cut_radial.reason = INVALID_OVERRUN;
     cycles(1);
     mom_cut = 1'b0;
     cycles(20);
@@ -117,8 +119,9 @@ module tb_framer_accounting;
     // restart number in a moments frame and an invalid-radial message
     gates(1, 3, 0, 2);
     radial_drop = 1'b1;
-    radial_info = '{radial: 16'd2, azimuth_first: 16'd6, azimuth_last: 16'd6, gates: 11'd3,
-                    missing_fits: 8'd0, invalid: 1'b1};
+    radial_info = '{ratio: RATIO_UNIFORM, t1: 16'd0, reason: INVALID_OVERRUN, radial: 16'd2,
+                    azimuth_first: 16'd6, azimuth_last: 16'd6, gates: 11'd3, missing_fits: 8'd0,
+                    invalid: 1'b1};
     cycles(1);
     radial_drop = 1'b0;
     settle();
@@ -143,7 +146,8 @@ module tb_framer_accounting;
     write_register(8'h08, 32'd2);
     write_register(8'h00, 32'd1);
     pulse_start = 1'b1;
-    pulse_info  = '{pulse: 16'd7, radial: 16'd3, index: 7'd7, azimuth: 16'd9, prt_sel: 1'b0, gates: 11'd2};
+    pulse_info  = '{ratio: RATIO_UNIFORM, t1: 16'd0, interval: 16'd0, pulse: 16'd7, radial: 16'd3,
+                    index: 7'd7, azimuth: 16'd9, prt_sel: 1'b0, gates: 11'd2};
     cycles(1);
     pulse_start = 1'b0;
     for (int g = 0; g < 2; g++) begin

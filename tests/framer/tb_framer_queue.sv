@@ -54,7 +54,8 @@ module tb_framer_queue;
   endtask
 
   function automatic radial_info_t info(int radial, int gates);
-    return '{radial: 16'(radial), azimuth_first: 16'(radial * 7 + 1), azimuth_last: 16'(radial * 7 + 5),
+    return '{ratio: RATIO_UNIFORM, t1: 16'd0, reason: 4'd0, radial: 16'(radial),
+             azimuth_first: 16'(radial * 7 + 1), azimuth_last: 16'(radial * 7 + 5),
              gates: 11'(gates), missing_fits: 8'd0, invalid: 1'b0};
   endfunction
 
@@ -86,6 +87,7 @@ module tb_framer_queue;
     radial_drop = 1'b1;
     radial_info = info(radial, 1000 + radial);
     radial_info.invalid = 1'b1;
+    radial_info.reason = INVALID_OVERRUN;
     message_info[radial] = radial_info;
   endtask
 
@@ -93,6 +95,7 @@ module tb_framer_queue;
     at(cycle);
     mom_cut    = 1'b1;
     cut_radial = info(radial, 1500 + radial);
+    cut_radial.reason = INVALID_OVERRUN;
     message_info[radial] = cut_radial;
   endtask
 

@@ -14,8 +14,9 @@ from model import burst, timing  # noqa: E402
 BUILD = ROOT / 'build' / 'burst' / 'timer'
 REGISTERS = {name: getattr(timing, name) for name in (
     'CONTROL', 'STATUS', 'PRT_ADDR', 'PRT_DATA', 'BLANK', 'GATES', 'BURST_START',
-    'BURST_LENGTH', 'TRIG_WIDTH', 'BLANK_WIDTH', 'PULSE', 'RADIAL', 'AZIMUTH')}
-REGISTERS['UNUSED'] = 0x34
+    'BURST_LENGTH', 'TRIG_WIDTH', 'BLANK_WIDTH', 'PULSE', 'RADIAL', 'AZIMUTH',
+    'PRT_STAGGER', 'PRT_COMMIT', 'SETTING')}
+REGISTERS['UNUSED'] = 0x40
 
 
 RESETS = {'reset': 'reset', 'reset_all': 'resetall', 'config_reset': 'cfgreset'}
@@ -84,18 +85,26 @@ def compare(name, expected, actual):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--rtl', default=str(ROOT), help='tree that holds rtl/')
+    parser.add_argument('--build', default=str(BUILD), help='output folder')
     arguments = parser.parse_args()
     rtl_dir = pathlib.Path(arguments.rtl)
-    BUILD.mkdir(parents=True, exist_ok=True)
+    build_dir = pathlib.Path(arguments.build)
+    build_dir.mkdir(parents=True, exist_ok=True)
     results = []
 
-    binary = build(rtl_dir, BUILD / 'obj_timer', 'tb_timer', [
-        'rtl/common/rsp_pkg.sv', 'rtl/ddc/ddc_pkg.sv', 'rtl/burst/burst_pkg.sv',
-        'sim/prim/OFS1P3DX.sv', 'rtl/ctrl/pulse_timer.sv', 'tests/timer/tb_timer.sv'])
-    for case in sorted((ROOT / 'tests' / 'cases').glob('timer_*.txt')):
+    try:
+        binary = build(rtl_dir, build_dir / 'obj_timer', 'tb_timer', [
+            'rtl/common/rsp_pkg.sv', 'rtl/ddc/ddc_pkg.sv', 'rtl/burst/burst_pkg.sv',
+            'sim/prim/OFS1P3DX.sv', 'rtl/ctrl/pulse_timer.sv', 'tests/timer/tb_timer.sv'])
+    except subprocess.CalledProcessError:
+        print('FAIL  timer testbench does not build')
+        binary = None
+        results.append(False)
+    cases = sorted((ROOT / 'tests' / 'cases').glob('timer_*.txt')) if binary else []
+    for case in cases:
         cycles, epochs = parse_case(case)
-        stimulus = BUILD / f'{case.stem}.stim'
-        log = BUILD / f'{case.stem}.log'
+        stimulus = build_dir / f'{case.stem}.stim'
+        log = build_dir / f'{case.stem}.log'
         with stimulus.open('w') as out:
             out.write(f'cycles {cycles}\n')
             for accesses in epochs:
@@ -127,7 +136,7 @@ def main():
             print(f'FAIL  {case.stem}: {len(stretches)} stretches in the log, {len(epochs)} in the case')
             results.append(False)
             continue
-        settings = None
+        settings, gap = None, 0
         for number, (accesses, lines) in enumerate(zip(epochs, stretches)):
             resets = [access for access in accesses if access[1] in ('reset', 'resetall')]
             length = resets[0][0] if resets else cycles
@@ -135,14 +144,15 @@ def main():
             model_accesses = [access for access in accesses if access[1] in ('w', 'r')]
             model_accesses += [(cycle - 1, 'c', 0, 0) for cycle, kind, _, _ in accesses
                                if kind == 'cfgreset']
-            timer = timing.PulseTimer(model_accesses, margin, settings=settings)
+            timer = timing.PulseTimer(model_accesses, margin, settings=settings, gap=gap)
             expected = [timing.format_event(event) for event in timer.run(length)]
             actual = sorted(lines, key=lambda line: timing.event_key(parse_event(line)))
             results += compare(name, expected, actual)
             # proc_rst alone keeps what cfg_rst clears
             settings = timer.settings() if resets and resets[0][1] == 'reset' else None
+            gap = resets[0][2] if resets else 0
 
-    encoder = build(rtl_dir, BUILD / 'obj_encoder', 'tb_encoder', [
+    encoder = build(rtl_dir, build_dir / 'obj_encoder', 'tb_encoder', [
         'rtl/common/rsp_pkg.sv', 'rtl/common/rst_sync.sv', 'rtl/common/cdc_sync.sv', 'rtl/common/cdc_handshake.sv',
         'rtl/ctrl/encoder.sv', 'sim/tb/encoder_model.sv', 'tests/timer/tb_encoder.sv'])
     run = subprocess.run([str(encoder)], capture_output=True, text=True)

@@ -110,9 +110,10 @@ module tb_timer;
                 tick_tag.first, tick_tag.last, tick_tag.gate, tick_tag.pulse);
     if (grid_tick != (grid_phase == 0)) $fdisplay(log_file, "X %0d grid", cycle);
     if (pulse_start)
-      $fdisplay(log_file, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, pulse_info.pulse,
+      $fdisplay(log_file, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, pulse_info.pulse,
                 pulse_info.radial, pulse_info.index, pulse_info.azimuth,
-                pulse_info.prt_sel, pulse_info.gates, burst_start, burst_length);
+                pulse_info.prt_sel, pulse_info.gates, burst_start, burst_length,
+                pulse_info.ratio, pulse_info.t1, pulse_info.interval);
     if (radial_open) $fdisplay(log_file, "O %0d %0d %0d", cycle, radial, azimuth);
     // the supervisor's notice flips with radial_open and nowhere else
     if (cycle > 0 && (open_toggle != open_toggle_last) != radial_open)
