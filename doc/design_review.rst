@@ -327,8 +327,10 @@ the row says so and why.
      - moderate
      - One committed setting (``PRT_STAGGER`` and ``PRT_COMMIT``), checked
        at the commit and taken at the next dwell boundary.
-     - No covering check: the tests are not written yet. Planned: timer unit cases with a dwell boundary
-       between the two writes and a commit at pulse 57.
+     - Check ``timer``, cases ``timer_s5`` (a dwell boundary between the
+       two writes and a commit at pulse 57, each dwell with one legal
+       setting), ``timer_stagger`` and ``timer_commit_timing``. No
+       top-level case yet.
    * - S6
      - Release 1.0's own path has the same split. A host changing its
        uniform PRT writes ``PRT_DATA`` twice, and a boundary between the
@@ -337,14 +339,13 @@ the row says so and why.
      - moderate
      - A uniform table whose entries differ is held back at the boundary,
        and the timer keeps the previous pair until both entries agree.
-     - No covering check: the tests are not written yet. Planned: a timer unit case with a boundary between
-       the two PRT_DATA writes.
+     - Check ``timer``, case ``timer_held_back``. No top-level case yet.
    * - S7
      - The time-series and moments headers have 15 free bits for an
        interval, and a staggered T2 of up to 65,535 ticks would not fit.
      - minor
      - The commit refuses T2 above 32,767 ticks (54.6 ms).
-     - No covering check: the tests are not written yet. Planned: a timer unit case with T2 of 32,768.
+     - Check ``timer``, case ``timer_commit_refused``.
    * - S8
      - A radial cut in the clutter filter while its earlier gates are still
        in the moment estimator would reach the framer before them, so the
