@@ -347,7 +347,7 @@ module tb_ctrl;
   initial begin
     logic [31:0] value;
     rb_status_t  result;
-    int          cycles, latency_before [3], latency_after;
+    int          cycles, latency_before [3], latency_after, spi_activity;
     realtime     stop_time, flag_time;
 
     // stagger the ADC boards a little
@@ -405,6 +405,28 @@ module tb_ctrl;
     write_reg(16'h0300, 32'h8000_0000, RB_REFUSED, "SPI command while busy");
     do read_reg(16'h0304, value, RB_OK, "SPI status"); while (value[31]);
     expect_that(value[7:0] == 8'h4A, $sformatf("ADC V chip identity %h", value[7:0]));
+
+    // SPI_CMD and ALIGN_CMD to ADC 3: refused, and nothing on the SPI pins
+    fork
+      begin
+        write_reg(16'h0300, (32'd3 << 24) | (32'h00D << 8) | 32'h01, RB_REFUSED, "SPI write command to ADC 3");
+        write_reg(16'h0300, 32'h8000_0000 | (32'd3 << 24) | (32'h001 << 8), RB_REFUSED,
+                  "SPI read command to ADC 3");
+        read_reg(16'h0304, value, RB_OK, "SPI status after ADC 3");
+        expect_that(!value[31] && value[7:0] == 8'h4A,
+          $sformatf("SPI idle and last read kept after ADC 3 (%h)", value));
+        write_reg(16'h0308, (32'd3 << 24) | (32'd2 << 11), RB_REFUSED, "ALIGN_CMD to channel 3");
+      end
+      begin
+        spi_activity = 0;
+        repeat (400) begin
+          @(posedge ctrl_clk);
+          if (adc_sclk || adc_cs_n != 3'b111) spi_activity++;
+        end
+      end
+    join
+    expect_that(spi_activity == 0,
+      $sformatf("no SPI frame for ADC 3 (%0d cycles with SCLK high or a chip select)", spi_activity));
 
     // a block that never answers: DOMAIN_DOWN after 1 ms, then at once
     access(1'b0, 16'h0400, '0, value, result, cycles);

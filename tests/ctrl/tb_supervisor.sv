@@ -476,6 +476,64 @@ module tb_supervisor;
 
   int expected_restart = 0;
 
+  // Radials opened, some sent, then a fault or a proc test reset. Every
+  // radial not sent is reported once, and an azimuth the supervisor did not
+  // keep may read 0xFFFF.
+  task automatic radials_open(logic [15:0] first, int opened, int sent [$], bit test_reset);
+    string       what;
+    logic [3:0]  reason;
+    int          reports [int];
+    bit          fields_ok = 1'b1;
+    logic [15:0] bad_radial = '0;
+
+    what   = $sformatf("%0d radials open from %0d, %0d sent, ", opened, first, sent.size());
+    what   = {what, test_reset ? string'("proc test reset") : string'("fault")};
+    reason = test_reset ? REASON_DOMAIN_RESET : REASON_CLOCK_FAULT;
+
+    for (int i = 0; i < opened; i++) begin
+      notice(OPEN, first + 16'(i));
+      ctrl_cycles(10);
+    end
+    foreach (sent[i]) begin
+      notice(SENT, 16'(sent[i]));
+      ctrl_cycles(4);
+    end
+    ctrl_cycles(20);
+
+    alarms.delete();
+    if (test_reset) proc_test_reset(what);
+    else slip_fault();
+    ctrl_cycles(400);
+
+    foreach (alarms[i]) begin
+      int radial = int'(alarms[i].radial);
+      reports[radial] = reports.exists(radial) ? reports[radial] + 1 : 1;
+      if (alarms[i].reason != reason || alarms[i].restart != 8'(expected_restart)
+          || (alarms[i].azimuth != (alarms[i].radial ^ 16'hA5A5) && alarms[i].azimuth != 16'hFFFF)) begin
+        fields_ok  = 1'b0;
+        bad_radial = alarms[i].radial;
+      end
+    end
+
+    for (int i = 0; i < opened; i++) begin
+      int radial = int'(first) + i;
+      int count  = reports.exists(radial) ? reports[radial] : 0;
+      int wanted = 1;
+      foreach (sent[k])
+        if (sent[k] == radial) wanted = 0;
+      expect_that(count == wanted, $sformatf("%s: radial %0d reported %0d times, expected %0d", what, radial,
+                                             count, wanted));
+    end
+    expect_that(alarms.size() == opened - sent.size(),
+      $sformatf("%s: %0d alarms, expected %0d", what, alarms.size(), opened - sent.size()));
+    expect_that(fields_ok,
+      $sformatf("%s: reason %0d, restart %0d and kept azimuth or 0xFFFF in every alarm (first bad radial %0d):%s",
+                what, reason, expected_restart, bad_radial, alarm_text()));
+
+    wait_running({what, ", restart"});
+    expected_restart++;
+  endtask
+
   initial begin
     int number, covered_low, covered_high, sweep_reported;
     int adc_offsets [4] = '{-65, -64, -1, 0};
@@ -599,6 +657,20 @@ module tb_supervisor;
     expect_that(alarms.size() == 0, $sformatf("the list is empty at the next fault:%s", alarm_text()));
     wait_running("after the eth_tx case");
     expected_restart++;
+
+    // more radials in flight than the release 1.0 list held, some left open
+    // while later ones are sent, some sent out of order
+    radials_open(16'd300, 20, '{300, 301, 302}, 1'b0);
+    radials_open(16'd400, 9, '{400}, 1'b1);
+    begin
+      int later [$];
+      for (int radial = 501; radial <= 520; radial++) later.push_back(radial);
+      radials_open(16'd500, 21, later, 1'b0);
+      later.delete();
+      for (int radial = 703; radial <= 723; radial++) later.push_back(radial);
+      radials_open(16'd700, 24, later, 1'b0);
+    end
+    radials_open(16'd600, 6, '{600, 602}, 1'b0);
 
     // D2: the number wraps at 256
     while (expected_restart % 256 != 0) begin

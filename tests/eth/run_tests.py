@@ -38,6 +38,10 @@ SOURCES = ["rtl/common/rsp_pkg.sv", "rtl/common/rst_sync.sv", "rtl/common/cdc_sy
            "rtl/eth/eth_regs.sv", "rtl/eth/eth_top.sv",
            "sim/tb/rgmii_phy_model.sv", "tests/eth/tb_eth.sv"]
 
+# the unit behind the real register bus and system block
+SYSTEM_SOURCES = (SOURCES[:1] + ["rtl/ctrl/ctrl_pkg.sv"] + SOURCES[1:-1] +
+                  ["rtl/ctrl/regbus.sv", "rtl/ctrl/sys_regs.sv", "tests/eth/tb_eth_system.sv"])
+
 
 def hexstr(frame):
     return "".join(f"{int(b):02x}" for b in frame)
@@ -519,52 +523,263 @@ def build():
     return s, mdio_check
 
 
-def main():
-    BUILD.mkdir(parents=True, exist_ok=True)
-    scenario, mdio_check = build()
-    script = BUILD / "script.txt"
+# the unit behind the real register bus and system block
+
+SYSTEM_STATUS = 0x000C
+SYSTEM_SCRATCH = 0x0024
+# The fix text puts ALARM_ACK at 0x0024, which is release 1.0's SCRATCH, so
+# the register goes to the next free offset and SCRATCH is checked as before.
+SYSTEM_ALARM_ACK = 0x0028
+LINK_TIMEOUTS = 0x0164
+
+
+def udp_source(frame):
+    return (int(frame[34]) << 8) | int(frame[35]) if len(frame) >= 36 else -1
+
+
+def replies_of(events):
+    """Register link replies in a step: (fields, ns from the last send)."""
+    sent = [int(f[1]) for f in events if f[0] == "sent"]
+    found = []
+    for f in events:
+        if f[0] != "frame" or f[1] != "ok":
+            continue
+        frame = np.frombuffer(bytes.fromhex(f[2].replace("-", "")), dtype=np.uint8)
+        if udp_source(frame) == eth.LINK_PORT:
+            found.append((eth.parse_reply(frame), (int(f[3]) - (sent[-1] if sent else 0)) // 1000))
+    return found
+
+
+def alarm_frames_of(events):
+    """Alarm frames in a step: (sequence number, listed radials)."""
+    found = []
+    for good, frame in frames_of(events):
+        if good and udp_source(frame) == eth.DATA_PORT and len(frame) >= 54 and frame[42] == 0x01:
+            count = int(frame[43])
+            radials = [(int(frame[54 + 8 * k]) << 8) | int(frame[55 + 8 * k]) for k in range(count)]
+            found.append(((int(frame[44]) << 8) | int(frame[45]), radials))
+    return found
+
+
+def expect_reply(seq, status, data=None, delay=None):
+    """Check: one access reply with this sequence, status and data, no alarm frame."""
+    def check(events):
+        replies = replies_of(events)
+        if len(replies) != 1 or replies[0][0] is None:
+            return f"{len(replies)} replies"
+        reply, took = replies[0]
+        if reply["kind"] != eth.LINK_ACCESS_REPLY or reply["seq"] != seq:
+            return f"reply kind {reply['kind']:#x} sequence {reply['seq']}, expected sequence {seq}"
+        if reply["status"] != status or (data is not None and reply["data"] != data):
+            return f"status {reply['status']} data {reply['data']:#x}, expected {status} and {data}"
+        if delay is not None and not delay[0] <= took < delay[1]:
+            return f"reply {took} ns after the request, expected {delay[0]} to {delay[1]}"
+        if alarm_frames_of(events):
+            return f"alarm frames {alarm_frames_of(events)}"
+        return None
+    return check
+
+
+def expect_alarms_list(radials):
+    """Check: one alarm frame or more, each listing exactly these radials,
+    and no reply."""
+    def check(events):
+        found = alarm_frames_of(events)
+        if not found or any(listed != radials for number, listed in found):
+            return f"alarm frames {found}, expected each to list {radials}"
+        if replies_of(events):
+            return f"{len(replies_of(events))} replies"
+        return None
+    return check
+
+
+def expect_no_frame(events):
+    frames = frames_of(events)
+    return None if not frames else f"{len(frames)} frames"
+
+
+def build_system():
+    s = Scenario()
+    a = HOST_A
+    W = 30000
+    session = (7 << 8) | 1
+    seq = 0
+
+    def access(address, write=False, data=0):
+        nonlocal seq
+        seq += 1
+        s.send(eth.access_request(a, session, seq, address, write, data))
+        return seq
+
+    def alarm(radial):
+        s.lines.append(f"alarm {radial} {radial + 900} 1 0")
+        s.wait(20000)
+
+    def acknowledge(which, offset):
+        nonlocal seq
+        seq += 1
+        frame = eth.access_request(a, session, seq, SYSTEM_ALARM_ACK, True, 0)
+        s.lines.append(f"send_number {hexstr(frame)} {which} {offset}")
+        return seq
+
+    s.wait(50000)
+    s.send(eth.open_request(a, 0x1111))
+    s.wait(W)
+
+    def open_check(events):
+        replies = replies_of(events)
+        if len(replies) != 1 or replies[0][0]["kind"] != eth.LINK_OPEN_REPLY or replies[0][0]["session"] != session:
+            return f"open replies {[r[0] for r in replies]}"
+        return None
+    s.step("open", open_check)
+
+    # LINK_TIMEOUTS counts accesses ended by the bus timeout, not a domain
+    # that answers down at once
+    number = access(LINK_TIMEOUTS)
+    s.wait(W)
+    s.step("timeouts_start_at_zero", expect_reply(number, eth.RB_OK, 0))
+    number = access(0x0400)
+    s.wait(1_300_000)
+    s.step("silent_encoder_times_out", expect_reply(number, eth.RB_DOMAIN_DOWN, delay=(1_000_000, 1_100_000)))
+    number = access(LINK_TIMEOUTS)
+    s.wait(W)
+    s.step("timeout_counted", expect_reply(number, eth.RB_OK, 1))
+    number = access(0x0404)
+    s.wait(W)
+    s.step("stale_encoder_down_at_once", expect_reply(number, eth.RB_DOMAIN_DOWN, delay=(0, 20_000)))
+    number = access(0x1004)
+    s.wait(W)
+    s.step("proc_down_at_once", expect_reply(number, eth.RB_DOMAIN_DOWN, delay=(0, 20_000)))
+    number = access(LINK_TIMEOUTS)
+    s.wait(W)
+    s.step("down_at_once_not_counted", expect_reply(number, eth.RB_OK, 1))
+    s.lines.append("encoder_answer")
+    number = access(0x0408, write=True, data=0x5A)
+    s.wait(1_300_000)
+    s.step("encoder_times_out_again", expect_reply(number, eth.RB_DOMAIN_DOWN, delay=(1_000_000, 1_100_000)))
+    number = access(LINK_TIMEOUTS)
+    s.wait(W)
+    s.step("second_timeout_counted", expect_reply(number, eth.RB_OK, 2))
+
+    # ALARM_ACK by frame number. The host takes the numbers from the frames
+    # it received, and the alarm repeats of every 65,535 cycles keep going.
+    alarm(101)
+    s.step("alarm_101", expect_alarms_list([101]))
+    s.lines.append("mark")
+    alarm(102)
+    s.step("alarm_102", expect_alarms_list([101, 102]))
+    number = acknowledge("marked", 0)
+    s.wait(W)
+    s.step("ack_frame_of_101", expect_reply(number, eth.RB_OK))
+    alarm(103)
+    s.step("after_ack_frame_of_101", expect_alarms_list([102, 103]))
+    number = acknowledge("last", 1000)
+    s.wait(W)
+    s.step("ack_unsent_number", expect_reply(number, eth.RB_OK))
+    alarm(104)
+    s.step("after_ack_unsent_number", expect_alarms_list([102, 103, 104]))
+    number = access(SYSTEM_SCRATCH, write=True, data=3)
+    s.wait(W)
+    s.step("scratch_write", expect_reply(number, eth.RB_OK))
+    number = access(SYSTEM_SCRATCH)
+    s.wait(W)
+    s.step("scratch_reads_back", expect_reply(number, eth.RB_OK, 3))
+    alarm(105)
+    s.step("scratch_removes_nothing", expect_alarms_list([102, 103, 104, 105]))
+    number = acknowledge("last", 0)
+    s.wait(W)
+    s.step("ack_last_frame", expect_reply(number, eth.RB_OK))
+    s.wait(1_500_000)
+    s.step("nothing_left_to_repeat", expect_no_frame)
+    alarm(106)
+    s.step("alarm_106", expect_alarms_list([106]))
+
+    # STATUS removes the entries of frames that have left the MAC
+    number = access(SYSTEM_STATUS, write=True, data=0xFFFFFFFF)
+    s.wait(W)
+    s.step("status_ack_after_frame_left", expect_reply(number, eth.RB_OK))
+    s.wait(1_500_000)
+    s.step("status_ack_removed_106", expect_no_frame)
+
+    # A frame built while eth_tx_clk is stopped is lost by the eth_tx reset
+    # that follows, and a STATUS write in between must keep its entries.
+    s.lines.append("tx_clock 0")
+    alarm(201)
+    s.step("alarm_201_held", expect_no_frame)
+    access(SYSTEM_STATUS, write=True, data=0xFFFFFFFF)
+    s.wait(60000)
+    s.step("status_ack_before_frame_left", expect_no_frame)
+    s.lines += ["tx_reset_hold 1", "wait 100", "tx_clock 1", "wait 2000", "tx_reset_hold 0"]
+    s.wait(1_100_000)
+    alarm(202)
+
+    def lost_entries_check(events):
+        found = alarm_frames_of(events)
+        if not found or any(201 not in listed for number, listed in found) or found[-1][1] != [201, 202]:
+            return f"alarm frames {found}, expected each to list 201 and the last [201, 202]"
+        return None
+    s.step("lost_frame_entries_kept", lost_entries_check)
+    number = access(LINK_TIMEOUTS)
+    s.wait(W)
+    s.step("link_after_tx_reset", expect_reply(number, eth.RB_OK, 2))
+
+    s.lines.append("end")
+    return s
+
+
+def simulate(top, sources, scenario, log_checks=()):
+    """Build and run one testbench on its script. log_checks take the whole
+    log, the scenario's checks their own step. Returns (passed, failed)."""
+    build = BUILD / top
+    build.mkdir(parents=True, exist_ok=True)
+    script = build / "script.txt"
     script.write_text("\n".join(scenario.lines) + "\n")
 
-    binary = BUILD / "obj" / "tb_eth"
+    binary = build / "obj" / top
     command = ["verilator", "--binary", "--timing", "-O2", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-INITIALDLY", "-Wno-ZERODLY",
-               "--top-module", "tb_eth", "--Mdir", str(BUILD / "obj"), "-o", "tb_eth"]
-    command += [str(ROOT / source) for source in SOURCES]
+               "--top-module", top, "--Mdir", str(build / "obj"), "-o", top]
+    command += [str(ROOT / source) for source in sources]
     build_run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if build_run.returncode != 0:
         print(build_run.stdout[-3000:], build_run.stderr[-3000:])
-        print("0 passed, 1 failed")
-        return 1
+        print(f"FAIL {top}: testbench did not build")
+        return 0, 1
 
-    log = BUILD / "tb.log"
+    log = build / "tb.log"
+    log.unlink(missing_ok=True)
     run = subprocess.run([str(binary), f"+script={script}", f"+log={log}"], cwd=ROOT,
                          capture_output=True, text=True, timeout=1200)
     if run.returncode != 0 or not log.exists():
         print(run.stdout[-3000:], run.stderr[-3000:])
-        print("0 passed, 1 failed")
-        return 1
+        print(f"FAIL {top}: testbench did not run to its end")
+        return 0, 1
 
     steps = read_log(log)
+    results = [(name, check(steps)) for name, check in log_checks]
+    results += [(name, check(steps[name]) if name in steps else "step missing from the log")
+                for name, check in scenario.checks]
     passed = failed = 0
-    problem = mdio_check(steps)
-    if problem:
-        print(f"FAIL mdio_setup: {problem}")
-        failed += 1
-    else:
-        passed += 1
-    for name, check in scenario.checks:
-        if name not in steps:
-            problem = "step missing from the log"
-        else:
-            problem = check(steps[name])
+    for name, problem in results:
         if problem:
-            print(f"FAIL {name}: {problem}")
+            print(f"FAIL {top} {name}: {problem}")
             failed += 1
         else:
             passed += 1
     if "end" not in log.read_text():
-        print("FAIL log: testbench did not reach the end of the script")
+        print(f"FAIL {top}: testbench did not reach the end of the script")
         failed += 1
+    return passed, failed
+
+
+def main():
+    scenario, mdio_check = build()
+    passed, failed = simulate("tb_eth", SOURCES, scenario, [("mdio_setup", mdio_check)])
+    print(f"tb_eth: {passed} passed, {failed} failed")
+    system_passed, system_failed = simulate("tb_eth_system", SYSTEM_SOURCES, build_system())
+    print(f"tb_eth_system: {system_passed} passed, {system_failed} failed")
+    passed += system_passed
+    failed += system_failed
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -22,7 +22,7 @@ module flash_ctrl_tb;
   always #(20.8333 / 2) clk = ~clk;
   always #4 eth_tx_clk = ~eth_tx_clk;
 
-  localparam int TICKS = 1000;
+  localparam int TICKS = 48_000;
   localparam int POLL_LOG2 = 8;
 
   // Both images share one flash. Only the image that is "configured" gets the

@@ -34,6 +34,19 @@ else
 fi
 grep "passed, " "$out/real.txt"
 
+# DATA writes over 0.5 ms and flash waits with a bound, on a slow and a stuck flash
+if verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+      --top-module flash_wait_tb -Mdir "$out/wait" "${sources[@]}" rtl/ctrl/flash_ctrl.sv \
+      sim/prim/USRMCLK.sv sim/tb/flash_model.sv tests/flash/flash_wait_tb.sv >"$out/wait.build.txt" 2>&1 &&
+    timeout 900 "$out/wait/Vflash_wait_tb" >"$out/wait.txt" 2>&1 && grep -q " 0 failed" "$out/wait.txt"; then
+  pass "flash wait testbench"
+else
+  fail "flash wait testbench"
+  grep FAIL "$out/wait.txt"
+  tail -5 "$out/wait.txt" "$out/wait.build.txt"
+fi
+grep "passed, " "$out/wait.txt"
+
 # planted faults, each must be caught by the named check
 mutant() {
   local name=$1 edit=$2 expect=$3
