@@ -281,6 +281,10 @@ full.
      - R/W, cleared by ``cfg_rst`` to the model's figures. [5:0] highest
        order with reliable unfolding at 2:3, [13:8] at 3:4
 
+Release 1.1 also carries fixes of release 1.0 weaknesses, which add the
+system register ``ALARM_ACK`` at 0x0028 (0x0024 stays ``SCRATCH``) and flash
+``STATUS`` bit 13 (flash timed out). Their register tables give them.
+
 The threshold, basis and noise tables still take writes outside a load, as
 in release 1.0, and a release 1.0 host that writes them between dwells gets
 the same result as before. Only the load protects a dwell from a table in
