@@ -2,6 +2,7 @@
 """Clutter filter unit test: RTL in Verilator against model/clutter.py, bit for bit."""
 
 import argparse
+import copy
 import subprocess
 import sys
 from pathlib import Path
@@ -12,7 +13,6 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 from model import clutter as cf  # noqa: E402
 
-BUILD = Path("build/clutter")
 SOURCES = [
     "rtl/common/rsp_pkg.sv",
     "rtl/clutter/clutter_tables_pkg.sv",
@@ -23,7 +23,10 @@ SOURCES = [
     "rtl/clutter/clutter_map.sv",
     "rtl/clutter/clutter_filter.sv",
 ]
+CASES = ["tests/cases/clutter/clutter_case.txt", "tests/cases/clutter/staggered.txt",
+         "tests/cases/clutter/table_load.txt"]
 CYCLE_BUDGET = 20480
+UNIFORM, RATIO_2_3, RATIO_3_4 = cf.gen.CLASSES
 
 
 class Tally:
@@ -43,13 +46,14 @@ def run(command):
     return result.returncode, result.stdout + result.stderr
 
 
-def build(tally, rtl):
+def build(tally, rtl, build_dir):
     code, text = run(["python3", "model/basis_gen.py", "--check"])
     tally.check("tables up to date", code == 0, text.strip())
-    code, text = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "--timescale", "1ns/1ps", "--top-module", "clutter_filter", *rtl])
+    code, text = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "--timescale", "1ns/1ps",
+                      "--top-module", "clutter_filter", *rtl])
     tally.check("lint", code == 0, text[-2000:])
-    code, text = run(["verilator", "--binary", "--timing", "-O2", "-j", "8", "-Wno-fatal", "--top-module", "tb_clutter",
-                      "-Mdir", str(BUILD / "obj"), "-o", "tb_clutter", *rtl, "tests/clutter/tb_clutter.sv"])
+    code, text = run(["verilator", "--binary", "--timing", "-O2", "-j", "2", "-Wno-fatal", "--top-module", "tb_clutter",
+                      "-Mdir", str(build_dir / "obj"), "-o", "tb_clutter", *rtl, "tests/clutter/tb_clutter.sv"])
     tally.check("testbench build", code == 0, text[-3000:])
     return code == 0
 
@@ -70,154 +74,277 @@ def parse_case(path):
             commands.append(("G", [int(value) for value in words[1:]], samples))
         elif words[0] in ("W", "C"):
             commands.append((words[0], int(words[1], 16), int(words[2], 16)))
+        elif words[0] == "O":
+            commands.append(("O", int(words[1]), int(words[2], 16), int(words[3], 16)))
         elif words[0] == "R":
             commands.append(("R", int(words[1], 16)))
-        else:
+        elif words[0] == "P":
+            commands.append(("P", *[int(value) for value in words[1:]]))
+        elif words[0] in ("Q", "X"):
             commands.append((words[0],))
+        else:
+            raise ValueError(f"{path}: unknown command {words[0]}")
     return commands
 
 
-def expected_run(commands):
-    """Model side: the gates that must come out and the register reads."""
-    tables = cf.default_tables()
-    threshold_index = 0
-    map_last = 0
-    gate_count = 0
-    last = dict(order=0, bypass=0, csr=0)
-    gates, reads = [], []
-    previous = None
-    for command in commands:
-        kind = command[0]
-        if kind in ("W", "C"):
-            offset, data = command[1], command[2]
-            cf.register_write(tables, offset, data)
-            if offset == cf.REG_THRESHOLD:
-                threshold_index = data >> 16 & 0x1F
-            if offset == cf.REG_MAP_WRITE:
-                map_last = data
-        elif kind == "R":
-            offset = command[1]
-            if offset == cf.REG_CONTROL:
-                value = (tables.map_enable | tables.force_enable << 1 | tables.force_order << 8
-                         | tables.low_orders << 16)
-            elif offset == cf.REG_INFO:
-                value = cf.P_MAX
-            elif offset == cf.REG_THRESHOLD:
-                value = threshold_index << 16 | int(tables.thresholds[threshold_index]) & 0xFFFF
-            elif offset == cf.REG_MAP_DATA:
-                value = tables.map_staged
-            elif offset == cf.REG_MAP_WRITE:
-                value = map_last
-            elif offset == cf.REG_STATUS:
-                value = gate_count << 16 | last["bypass"] << 8 | last["order"]
-            elif offset == cf.REG_CSR:
-                value = last["csr"] & 0xFFFFFFFF
-            else:
-                value = 0
-            reads.append((offset, value))
-        elif kind == "G":
-            gate, radial, first, azimuth_last, last_gate = command[1]
-            samples = command[2]
-            result = cf.filter_gate(samples[:, 0:2], samples[:, 2:4], gate,
-                                    dict(azimuth_first=first, azimuth_last=azimuth_last), tables)
-            result.update(gate=gate, radial=radial, first=first, last_gate=last_gate)
-            gates.append(result)
-            gate_count += 1
-            last = result
-        elif kind == "X":
-            if previous == "G":
-                gates.pop()
-                gate_count -= 1
-            gate_count = 0
-        previous = kind if kind != "C" else previous
-    return gates, reads
+def radial_word(info):
+    """radial_info_t packed, ratio in the top bits."""
+    fields = (("ratio", 2), ("t1", 16), ("reason", 4), ("radial", 16), ("azimuth_first", 16),
+              ("azimuth_last", 16), ("gates", 11), ("missing_fits", 8), ("invalid", 1))
+    word = 0
+    for name, bits in fields:
+        word = word << bits | (int(info.get(name, 0)) & ((1 << bits) - 1))
+    return word
+
+
+class Expected:
+    """Model side of one case: output items, register reads and the loading edges."""
+
+    def __init__(self, commands):
+        self.items, self.reads, self.writes = [], [], []
+        self.script = []
+        tables = cf.default_tables()
+        setting = dict(ratio=UNIFORM, t1=0, missing_fits=0)
+        beats = 0
+        pending = None
+        in_flight = None
+        for command in commands:
+            kind = command[0]
+            if kind in ("W", "C"):
+                if in_flight is not None:
+                    raise ValueError("a write while a gate is in the unit needs a Q before it")
+                self.write(tables, command[1], command[2])
+            elif kind == "O":
+                pending = command[2:]
+            elif kind == "R":
+                self.reads.append((command[1], cf.register_read(tables, command[1])))
+            elif kind == "P":
+                setting = dict(ratio=command[1], t1=command[2], missing_fits=command[3])
+            elif kind == "G":
+                gate, radial, first, last, last_gate = command[1]
+                samples = command[2]
+                info = dict(setting, radial=radial, azimuth_first=first, azimuth_last=last, gates=1840,
+                            invalid=0, reason=0)
+                before = copy.deepcopy(tables)
+                opened = pending is not None and pending[0] == cf.REG_TABLE_LOAD and pending[1] & 1
+                result = cf.process_gate(samples[:, 0:2], samples[:, 2:4], gate, info, last_gate, tables,
+                                         opened_during=bool(opened))
+                if pending is not None:
+                    self.write(tables, *pending)
+                    pending = None
+                in_flight = None
+                if result is not None:
+                    result["first"] = first
+                    self.items.append(result)
+                    beats += 1 if result["drop"] else 128
+                    if not result["drop"]:
+                        in_flight = (before, len(self.items) - 1)
+            elif kind == "Q":
+                in_flight = None
+                self.script.append(f"Q {beats}")
+                continue
+            elif kind == "X":
+                # the gate in the unit when the reset comes is lost, with all it changed
+                if in_flight is not None:
+                    tables, index = in_flight
+                    self.items.pop(index)
+                    beats -= 128
+                    in_flight = None
+                cf.processing_reset(tables)
+            self.script.append(command)
+
+    def write(self, tables, offset, data):
+        before = tables.loading
+        cf.register_write(tables, offset, data)
+        self.writes.append((offset, before, tables.loading))
+
+
+def command_file(expected, path):
+    """The testbench's commands: the case with the beat count each wait must reach."""
+    lines = []
+    for command in expected.script:
+        if isinstance(command, str):
+            lines.append(command)
+        elif command[0] == "G":
+            lines.append("G " + " ".join(str(value) for value in command[1]))
+            lines += [" ".join(str(value) for value in row) for row in command[2]]
+        elif command[0] in ("W", "C"):
+            lines.append(f"{command[0]} {command[1]:02x} {command[2]:08x}")
+        elif command[0] == "O":
+            lines.append(f"O {command[1]} {command[2]:02x} {command[3]:08x}")
+        elif command[0] == "R":
+            lines.append(f"R {command[1]:02x}")
+        elif command[0] == "P":
+            lines.append("P " + " ".join(str(value) for value in command[1:]))
+        else:
+            lines.append(command[0])
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def parse_output(path):
-    beats, reads, accepts = [], [], []
-    collisions, end = 0, None
+    log = dict(beats=[], reads=[], accepts=[], loading=[], writes=[], stalls=[], collisions=0, end=None)
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if words[0] == "B":
-            beats.append([int(value) for value in words[1:]])
+            log["beats"].append([int(value) for value in words[1:-1]] + [int(words[-1], 16)])
         elif words[0] == "R":
-            reads.append((int(words[1], 16), int(words[2], 16)))
+            log["reads"].append((int(words[1], 16), int(words[2], 16)))
         elif words[0] == "A":
-            accepts.append((int(words[1]), int(words[2])))
+            log["accepts"].append((int(words[1]), int(words[2])))
+        elif words[0] == "L":
+            log["loading"].append((int(words[1]), int(words[2])))
+        elif words[0] == "W":
+            log["writes"].append((int(words[1]), int(words[2], 16)))
+        elif words[0] == "STALL":
+            log["stalls"].append(line)
         elif words[0] == "COLLISION":
-            collisions += 1
+            log["collisions"] += 1
         elif words[0] == "END":
-            end = int(words[1])
-    return beats, reads, accepts, collisions, end
+            log["end"] = int(words[1])
+    return log
 
 
-def compare(tally, gates, beats, reads_expected, reads_seen):
-    tally.check("beat count", len(beats) == 128 * len(gates), f"{len(beats)} beats for {len(gates)} gates")
+def describe(item):
+    if item["drop"]:
+        return f"drop beat of radial {item['radial']['radial']} (reason {item['radial']['reason']})"
+    return f"gate {item['gate']} of radial {item['radial']['radial']} (order {item['order']})"
+
+
+def compare(tally, name, expected, log):
+    beats = log["beats"]
+    want_count = sum(1 if item["drop"] else 128 for item in expected.items)
+    tally.check(f"{name}: beat count", len(beats) == want_count, f"{len(beats)} beats, {want_count} expected")
+    for stall in log["stalls"]:
+        tally.check(f"{name}: output complete", False, stall)
     timing = []
-    for number, gate in enumerate(gates):
-        chunk = beats[128 * number:128 * (number + 1)]
-        if len(chunk) < 128:
-            tally.check(f"gate {number} present", False)
+    position = 0
+    for number, item in enumerate(expected.items):
+        size = 1 if item["drop"] else 128
+        chunk = beats[position:position + size]
+        position += size
+        label = f"{name}: item {number}, {describe(item)}"
+        if len(chunk) < size:
+            tally.check(label, False, "missing")
             continue
         problems = []
-        for n, beat in enumerate(chunk):
-            (_, gate_id, index, order, bypass, last_gate, noise0, noise1, noise2,
-             hi, hq, vi, vq, radial, first) = beat
-            want = (gate["gate"], n, gate["order"], gate["bypass"], gate["last_gate"], *gate["noise"],
-                    int(gate["h"][n, 0]), int(gate["h"][n, 1]), int(gate["v"][n, 0]), int(gate["v"][n, 1]),
-                    gate["radial"], gate["first"])
-            seen = (gate_id, index, order, bypass, last_gate, noise0, noise1, noise2, hi, hq, vi, vq, radial, first)
+        if item["drop"]:
+            (_, gate, index, _, _, last_gate, drop, *_, radial) = chunk[0]
+            seen = (gate, index, last_gate, drop, radial)
+            want = (item["gate"], 127, 1, 1, radial_word(item["radial"]))
             if seen != want:
-                problems.append(f"beat {n}: saw {seen} want {want}")
-        tally.check(f"gate {number} (id {gate['gate']}, order {gate['order']})", not problems,
-                    "; ".join(problems[:3]))
-        timing.append((chunk[0][0], chunk[-1][0], gate["order"]))
-    tally.check("read count", len(reads_seen) == len(reads_expected), f"{len(reads_seen)} of {len(reads_expected)}")
-    for (offset, want), (seen_offset, seen) in zip(reads_expected, reads_seen):
-        tally.check(f"read {offset:02x}", offset == seen_offset and want == seen, f"saw {seen:08x} want {want:08x}")
+                problems.append(f"saw {seen[:4]} radial {seen[4]:023x}, want {want[:4]} radial {want[4]:023x}")
+        else:
+            for n, beat in enumerate(chunk):
+                seen = tuple(beat[1:])
+                want = (item["gate"], n, item["order"], item["bypass"], item["last_gate"], 0, *item["noise"],
+                        int(item["h"][n, 0]), int(item["h"][n, 1]), int(item["v"][n, 0]), int(item["v"][n, 1]),
+                        radial_word(item["radial"]))
+                if seen != want:
+                    problems.append(f"beat {n}: saw {seen[:-1]} radial {seen[-1]:023x}, "
+                                    f"want {want[:-1]} radial {want[-1]:023x}")
+            timing.append((chunk[0][0], chunk[-1][0], item["order"]))
+        tally.check(label, not problems, "; ".join(problems[:3]))
+
+    reads = log["reads"]
+    tally.check(f"{name}: read count", len(reads) == len(expected.reads), f"{len(reads)} of {len(expected.reads)}")
+    for number, ((offset, want), (seen_offset, seen)) in enumerate(zip(expected.reads, reads)):
+        tally.check(f"{name}: read {number} at {offset:02x}", offset == seen_offset and want == seen,
+                    f"saw {seen:08x} want {want:08x}")
+
+    # tables_loading follows each TABLE_LOAD write that changes the mark, in the next cycle, and nothing else
+    writes = log["writes"]
+    tally.check(f"{name}: write count", len(writes) == len(expected.writes),
+                f"{len(writes)} of {len(expected.writes)}")
+    edges = [(cycle + 1, int(after)) for (cycle, _), (_, before, after) in zip(writes, expected.writes)
+             if before != after]
+    loading = log["loading"]
+    tally.check(f"{name}: tables_loading edges", loading == edges, f"saw {loading[:8]}, want {edges[:8]}")
     return timing
+
+
+def cycle_figures(tally, name, log, timing):
+    starts = [cycle for cycle, _ in log["accepts"]]
+    spans = {}
+    for first_beat, end_cycle, order in timing:
+        start = max(cycle for cycle in starts if cycle < first_beat)
+        spans[order] = max(spans.get(order, 0), end_cycle - start)
+    worst = max(spans.values())
+    shown = ", ".join(f"order {order} {spans[order]}" for order in (24, 28, 36) if order in spans)
+    print(f"{name}: longest gate {worst} cycles from first beat in to last beat out ({shown}), "
+          f"budget {CYCLE_BUDGET}")
+    tally.check(f"{name}: cycle budget", 0 < worst <= CYCLE_BUDGET, str(worst))
+
+
+def coverage(tally, name, expected, log):
+    """What each case was written to reach, so that a slip in the case or the model cannot hide."""
+    items = expected.items
+    gates = [item for item in items if not item["drop"]]
+    drops = [(item["radial"]["radial"], item["radial"]["reason"]) for item in items if item["drop"]]
+    if name == "clutter_case":
+        bypass = [(gate["gate"], gate["bypass"]) for gate in gates if gate["first"] or gate["gate"] >= 1838]
+        tally.check("bypass outcomes",
+                    [flag for _, flag in bypass] == [1, 0, 0, 1, 1, 1, 0, 0, 0, 1, 1, 0, 0, 0, 1], str(bypass))
+        tally.check("collision seen", log["collisions"] >= 1, "the colliding write missed the lookup")
+        orders = sorted({gate["order"] for gate in gates})
+        tally.check("orders spread", len(orders) >= 8, str(orders))
+    elif name == "staggered":
+        for ratio in (RATIO_2_3, RATIO_3_4):
+            estimated = {gate["order"] for gate in gates
+                         if gate["radial"]["ratio"] == ratio and gate["radial"]["radial"] in (20, 30)}
+            high = sorted(order for order in estimated if order > 28)
+            tally.check(f"{name}: class {ratio} estimates above 28", len(high) >= 3 and 36 in high, str(high))
+        tally.check(f"{name}: drop beats", drops == [(25, 6), (26, 6), (32, 6)], str(drops))
+        tally.check(f"{name}: 2:3 dwell at T1 = 2,000 filtered",
+                    sum(gate["radial"]["radial"] == 27 for gate in gates) == 2)
+        tally.check(f"{name}: bypassed staggered gate",
+                    any(gate["bypass"] and gate["radial"]["ratio"] == RATIO_2_3 for gate in gates))
+    elif name == "table_load":
+        tally.check(f"{name}: drop beats", drops == [(11, 5), (12, 6), (14, 5), (15, 5), (16, 5), (18, 5)],
+                    str(drops))
+        passed = sorted({gate["radial"]["radial"] for gate in gates})
+        tally.check(f"{name}: radials filtered", passed == [10, 11, 13, 17, 18], str(passed))
+        radial_11 = [gate["gate"] for gate in gates if gate["radial"]["radial"] == 11]
+        tally.check(f"{name}: radial 11 before the open", radial_11 == [0, 1], str(radial_11))
+
+
+def run_case(tally, binary, build_dir, case, seed):
+    name = Path(case).stem
+    commands = parse_case(ROOT / case)
+    expected = Expected(commands)
+    script = build_dir / f"{name}.cmd"
+    out = build_dir / f"{name}.out"
+    command_file(expected, script)
+    out.unlink(missing_ok=True)
+    code, text = run([str(binary), f"+case={script}", f"+out={out}", f"+seed={seed}"])
+    tally.check(f"{name}: simulation", code == 0 and out.exists(), text[-2000:])
+    if not out.exists():
+        return
+    log = parse_output(out)
+    tally.check(f"{name}: testbench finished", log["end"] is not None)
+    timing = compare(tally, name, expected, log)
+    coverage(tally, name, expected, log)
+    if timing:
+        cycle_figures(tally, name, log, timing)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--case", default="tests/cases/clutter/clutter_case.txt")
+    parser.add_argument("--case", nargs="*", default=CASES, help="case files, all three by default")
     parser.add_argument("--rtl", nargs="*", default=SOURCES, help="RTL files, to run a modified copy")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--build", default="build/clutter", help="output folder")
     args = parser.parse_args()
 
-    (ROOT / BUILD).mkdir(parents=True, exist_ok=True)
+    build_dir = (ROOT / args.build).resolve()
+    build_dir.mkdir(parents=True, exist_ok=True)
     tally = Tally()
-    if build(tally, args.rtl):
-        out = BUILD / "tb_out.txt"
-        code, text = run([str(BUILD / "obj" / "tb_clutter"), f"+case={args.case}", f"+out={out}", f"+seed={args.seed}"])
-        tally.check("simulation", code == 0 and (ROOT / out).exists(), text[-2000:])
-        if code == 0:
-            commands = parse_case(ROOT / args.case)
-            gates, reads = expected_run(commands)
-            beats, reads_seen, accepts, collisions, end = parse_output(ROOT / out)
-            tally.check("testbench finished", end is not None)
-            timing = compare(tally, gates, beats, reads, reads_seen)
-
-            # bypass outcomes the case was written for, so a model slip cannot hide
-            bypass = [(gate["gate"], gate["bypass"]) for gate in gates if gate["first"] or gate["gate"] >= 1838]
-            tally.check("bypass outcomes", [flag for _, flag in bypass] == [1, 0, 0, 1, 1, 1, 0, 0, 0, 1, 1, 0, 0, 0, 1],
-                        str(bypass))
-            tally.check("collision seen", collisions >= 1, "the colliding write missed the lookup")
-
-            orders = sorted({gate["order"] for gate in gates})
-            tally.check("orders spread", len(orders) >= 8, str(orders))
-
-            starts = [cycle for cycle, _ in accepts]
-            worst = 0
-            for first_beat, end_cycle, order in timing:
-                start = max(cycle for cycle in starts if cycle < first_beat)
-                worst = max(worst, end_cycle - start)
-                if order == 24:
-                    print(f"order 24 gate: {end_cycle - start} cycles from first beat in to last beat out")
-            print(f"longest gate: {worst} cycles (budget {CYCLE_BUDGET})")
-            tally.check("cycle budget", 0 < worst <= CYCLE_BUDGET)
+    if build(tally, args.rtl, build_dir):
+        for case in args.case:
+            before = tally.passed, tally.failed
+            run_case(tally, build_dir / "obj" / "tb_clutter", build_dir, case, args.seed)
+            print(f"{Path(case).stem}: {tally.passed - before[0]} passed, {tally.failed - before[1]} failed")
     print(f"{tally.passed} passed, {tally.failed} failed")
-    return 1 if tally.failed else 0
+    return 1 if tally.failed or not tally.passed else 0
 
 
 if __name__ == "__main__":

@@ -20,9 +20,10 @@ module tb_clutter;
   logic [6:0]   flt_index;
   logic [10:0]  flt_gate;
   radial_info_t flt_radial;
-  logic         flt_last_gate, flt_bypass;
-  logic [4:0]   flt_order;
+  logic         flt_last_gate, flt_drop, flt_bypass;
+  logic [5:0]   flt_order;
   logic [17:0]  flt_noise0, flt_noise1, flt_noise2;
+  logic         tables_loading;
 
   logic         cfg_wr = 1'b0, cfg_rd = 1'b0;
   logic [7:0]   cfg_addr = '0;
@@ -32,21 +33,36 @@ module tb_clutter;
 
   string  case_path, out_path;
   int     case_file, out_file;
-  longint cycle = 0;
-  int     gates_sent = 0, beats_seen = 0, collisions = 0;
+  longint cycle = 0, last_beat_cycle = 0;
+  int     beats_seen = 0, beats_in = 0, collisions = 0;
   int     stall_percent = 25;
+
+  // dwell setting of the gates that follow a P command
+  ratio_t      dwell_ratio = RATIO_UNIFORM;
+  logic [15:0] dwell_t1 = '0;
+  logic [7:0]  dwell_missing = '0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
   // output log
   always @(posedge clk)
     if (!rst && flt_valid) begin
-      $fdisplay(out_file, "B %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
-                cycle, flt_gate, flt_index, flt_order, flt_bypass, flt_last_gate,
+      $fdisplay(out_file, "B %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %h",
+                cycle, flt_gate, flt_index, flt_order, flt_bypass, flt_last_gate, flt_drop,
                 $signed(flt_noise0), $signed(flt_noise1), $signed(flt_noise2),
-                flt_h.i, flt_h.q, flt_v.i, flt_v.q, flt_radial.radial, flt_radial.azimuth_first);
-      beats_seen <= beats_seen + 1;
+                flt_h.i, flt_h.q, flt_v.i, flt_v.q, flt_radial);
+      beats_seen      <= beats_seen + 1;
+      last_beat_cycle <= cycle;
     end
+
+  // every edge of tables_loading, reset included, and every register write
+  logic loading_seen = 1'b0;
+
+  always @(posedge clk) begin
+    loading_seen <= tables_loading;
+    if (tables_loading !== loading_seen) $fdisplay(out_file, "L %0d %0d", cycle, tables_loading);
+    if (cfg_wr && !rst) $fdisplay(out_file, "W %0d %h", cycle, cfg_addr);
+  end
 
   // A host write that reaches the map write port in the cycle a lookup reads the same word
   always @(posedge clk)
@@ -56,8 +72,10 @@ module tb_clutter;
     end
 
   always @(posedge clk)
-    if (vec_valid && vec_ready && vec_index == 0)
-      $fdisplay(out_file, "A %0d %0d", cycle, vec_gate);
+    if (vec_valid && vec_ready) begin
+      if (vec_index == 0) $fdisplay(out_file, "A %0d %0d", cycle, vec_gate);
+      beats_in <= beats_in + 1;
+    end
 
   // Stimulus changes on the falling edge, so it never races the DUT's rising edge
   task automatic host_write(input logic [7:0] offset, input logic [31:0] data);
@@ -78,8 +96,13 @@ module tb_clutter;
     $fdisplay(out_file, "R %0h %0h", offset, cfg_rdata);
   endtask
 
-  task automatic wait_quiet();
-    while (beats_seen < gates_sent * 128) @(posedge clk);
+  // Waits for the number of output beats that the model expects so far. A
+  // unit that sends fewer is logged and the run goes on, so the comparison
+  // still sees everything after it.
+  task automatic wait_beats(input int target);
+    longint since = cycle;
+    while (beats_seen < target && cycle - since < 60000) @(posedge clk);
+    if (beats_seen < target) $fdisplay(out_file, "STALL %0d %0d %0d", cycle, beats_seen, target);
     repeat (4) @(posedge clk);
   endtask
 
@@ -100,17 +123,19 @@ module tb_clutter;
         vec_index                = 7'(n);
         vec_gate                 = 11'(gate);
         vec_radial               = '0;
+        vec_radial.ratio         = dwell_ratio;
+        vec_radial.t1            = dwell_t1;
         vec_radial.radial        = 16'(radial);
         vec_radial.azimuth_first = 16'(first);
         vec_radial.azimuth_last  = 16'(last);
         vec_radial.gates         = 11'd1840;
+        vec_radial.missing_fits  = dwell_missing;
         vec_last_gate            = last_gate[0];
         taken                    = vec_ready;
       end while (!taken);
     end
     @(negedge clk);
     vec_valid = 1'b0;
-    gates_sent++;
   endtask
 
   // Fires the staged map write during the lookup's span cycle, so the write
@@ -125,12 +150,19 @@ module tb_clutter;
     cfg_wr = 1'b0;
   endtask
 
+  // a write that lands once the gate being sent has given the given number of beats
+  task automatic write_at_beat(input int beat, input logic [7:0] offset, input logic [31:0] data);
+    int start = beats_in;
+    while (beats_in - start < beat) @(negedge clk);
+    host_write(offset, data);
+  endtask
+
   initial begin
     string command;
-    int    offset, data, gate, radial, first, last, last_gate, code;
-    int    seed;
-    if (!$value$plusargs("case=%s", case_path)) case_path = "tests/cases/clutter/clutter_case.txt";
-    if (!$value$plusargs("out=%s", out_path)) out_path = "build/clutter/tb_out.txt";
+    int    offset, data, gate, radial, first, last, last_gate, code, target, beat;
+    int    ratio, t1, missing, seed;
+    if (!$value$plusargs("case=%s", case_path)) $fatal(1, "no +case file");
+    if (!$value$plusargs("out=%s", out_path)) $fatal(1, "no +out file");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($value$plusargs("stall=%d", stall_percent)) ;
     case_file = $fopen(case_path, "r");
@@ -153,12 +185,20 @@ module tb_clutter;
           void'($fscanf(case_file, "%h", offset));
           host_read(8'(offset));
         end
-        "Q": wait_quiet();
+        "P": begin
+          void'($fscanf(case_file, "%d %d %d", ratio, t1, missing));
+          dwell_ratio   = ratio_t'(ratio);
+          dwell_t1      = 16'(t1);
+          dwell_missing = 8'(missing);
+        end
+        "Q": begin
+          void'($fscanf(case_file, "%d", target));
+          wait_beats(target);
+        end
         "X": begin
           @(negedge clk);
           rst = 1'b1;
           repeat (3) @(negedge clk);
-          gates_sent = beats_seen / 128;
           $fdisplay(out_file, "X %0d", cycle);
           rst = 1'b0;
         end
@@ -170,6 +210,14 @@ module tb_clutter;
             send_gate(gate, radial, first, last, last_gate);
           join
         end
+        "O": begin
+          void'($fscanf(case_file, "%d %h %h", beat, offset, data));
+          void'($fscanf(case_file, "%s %d %d %d %d %d", command, gate, radial, first, last, last_gate));
+          fork
+            write_at_beat(beat, 8'(offset), data);
+            send_gate(gate, radial, first, last, last_gate);
+          join
+        end
         "G": begin
           void'($fscanf(case_file, "%d %d %d %d %d", gate, radial, first, last, last_gate));
           send_gate(gate, radial, first, last, last_gate);
@@ -177,14 +225,15 @@ module tb_clutter;
         default: $fatal(1, "unknown command %s", command);
       endcase
     end
-    wait_quiet();
+    // a beat that the model does not expect must still show up in the log
+    repeat (30000) @(posedge clk);
     $fdisplay(out_file, "END %0d %0d", cycle, collisions);
     $fclose(out_file);
     $finish;
   end
 
   initial begin
-    #200ms;
+    #2s;
     $fatal(1, "time-out");
   end
 

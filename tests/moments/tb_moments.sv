@@ -13,7 +13,8 @@ module tb_moments;
   logic [10:0]  flt_gate;
   radial_info_t flt_radial;
   logic         flt_last_gate;
-  logic [4:0]   flt_order;
+  logic         flt_drop = 1'b0;
+  logic [5:0]   flt_order;
   logic         flt_bypass;
   logic [17:0]  flt_noise0, flt_noise1, flt_noise2;
   logic         cfg_wr = 1'b0, cfg_rd = 1'b0;
@@ -32,10 +33,10 @@ module tb_moments;
   int   count, gap;
   logic [31:0] address, data;
   logic [35:0] h_word, v_word;
-  logic [75:0] radial_word;
+  logic [89:0] radial_word;
   logic [10:0] gate_word;
   logic [6:0]  index_word;
-  logic [4:0]  order_word;
+  logic [5:0]  order_word;
   logic        last_word, bypass_word;
   logic [17:0] noise0_word, noise1_word, noise2_word;
   string kind;
@@ -51,11 +52,16 @@ module tb_moments;
     end
   end
 
+  // the cycle closes each line, for the runner's timing checks
   always @(posedge clk) begin
     if (mom_valid)
-      $fdisplay(results, "M %03x %0d %019x %028x", mom_gate, mom_last_gate, mom_radial, mom);
+      $fdisplay(results, "M %03x %0d %023x %028x %0d", mom_gate, mom_last_gate, mom_radial, mom, cycle);
     if (mom_cut)
-      $fdisplay(results, "K %019x", cut_radial);
+      $fdisplay(results, "K %023x %0d", cut_radial, cycle);
+    if (flt_valid && flt_drop)
+      $fdisplay(results, "D %0d", cycle);
+    else if (flt_valid && flt_index == 7'd127)
+      $fdisplay(results, "G %0d", cycle);
   end
 
   task automatic idle(input int cycles);
@@ -104,6 +110,17 @@ module tb_moments;
           flt_valid = 1'b1; flt_index = index_word; flt_h = h_word; flt_v = v_word;
           @(negedge clk);
           flt_valid = 1'b0;
+        end
+        // drop beat: index 127 and the last-gate flag, no samples
+        "D": begin
+          status = $fscanf(commands, "%d %h %h", gap, gate_word, radial_word);
+          if (gap > 0) idle(gap);
+          flt_valid = 1'b1; flt_drop = 1'b1; flt_index = 7'd127; flt_last_gate = 1'b1;
+          flt_gate = gate_word; flt_radial = radial_word;
+          flt_h = '{i: 18'h1ffff, q: 18'h20000}; flt_v = flt_h;
+          @(negedge clk);
+          flt_valid = 1'b0;
+          flt_drop  = 1'b0;
         end
         "I": begin
           status = $fscanf(commands, "%d", count);

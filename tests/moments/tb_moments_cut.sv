@@ -13,7 +13,8 @@ module tb_moments_cut;
   logic [10:0]  flt_gate = '0;
   radial_info_t flt_radial = '0;
   logic         flt_last_gate = 1'b0;
-  logic [4:0]   flt_order = '0;
+  logic         flt_drop = 1'b0;
+  logic [5:0]   flt_order = '0;
   logic         flt_bypass = 1'b0;
   logic [17:0]  flt_noise0 = '0, flt_noise1 = '0, flt_noise2 = '0;
   logic         cfg_wr = 1'b0, cfg_rd = 1'b0;
@@ -56,8 +57,16 @@ module tb_moments_cut;
   endfunction
 
   function automatic radial_info_t info(int radial, int gates);
-    return '{radial: 16'(radial), azimuth_first: 16'(radial * 5), azimuth_last: 16'(radial * 5 + 2),
+    return '{ratio: RATIO_UNIFORM, t1: 16'd1844, reason: 4'd0, radial: 16'(radial),
+             azimuth_first: 16'(radial * 5), azimuth_last: 16'(radial * 5 + 2),
              gates: 11'(gates), missing_fits: 8'd1, invalid: 1'b0};
+  endfunction
+
+  // the unit's own cut carries the dropped gate's radial with reason 2
+  function automatic radial_info_t overrun_cut(int radial, int gates);
+    radial_info_t cut = info(radial, gates);
+    cut.reason = INVALID_OVERRUN;
+    return cut;
   endfunction
 
   // 128 beats of one gate, one per cycle, with a small signal
@@ -108,8 +117,8 @@ module tb_moments_cut;
     settle();
     expect_that(outputs.size() == 1 && outputs[0].radial == 2 && outputs[0].last,
       $sformatf("radial 2 leaves whole:%s", output_list()));
-    expect_that(cuts.size() == 1 && cuts[0] == info(3, 1),
-      $sformatf("one mom_cut with the radial information of radial 3:%s", output_list()));
+    expect_that(cuts.size() == 1 && cuts[0] == overrun_cut(3, 1),
+      $sformatf("one mom_cut with the radial information of radial 3 and reason 2:%s", output_list()));
 
     // a dropped gate that is not the last changes nothing else
     outputs.delete();
