@@ -281,9 +281,10 @@ the row says so and why.
        starts, the dwell being drained ends invalid (reason 5), and the
        closing write sets the class tag. Nothing but configuration clears
        the mark.
-     - No covering check: the tests are not written yet. Planned: clutter unit cases for a load across a
-       drain and a load cut by a reset, and top-level cases for a 2:3 load
-       across a uniform drain and a load cut by a clock fault.
+     - Check ``clutter``, case ``table_load`` (a load opened across a
+       drain, one opened during a gate, and one cut by proc_rst). No
+       top-level case yet for a load across a drain or cut by a clock
+       fault.
    * - S2
      - The order thresholds are outside the class check. A host that keeps
        release 1.0's thresholds (top class at order 28) and switches to 2:3
@@ -303,10 +304,10 @@ the row says so and why.
      - serious
      - Tables are tagged with the ratio class, uniform at configuration.
        T1 travels with the dwell for velocity scaling only.
-     - No covering check: the tests are not written yet. Planned: release 1.0's register script with a PRT
-       change and no table writes, frame by frame against release 1.0, a
-       2:3 scan that changes T1 without a reload, and a return to uniform
-       without a reload that gives invalid radials.
+     - Check ``clutter``, case ``table_load`` (a dwell whose class differs
+       from the tag is dropped with reason 6). No top-level case yet for
+       the register script with a PRT change, a T1 change without a reload
+       or a return to uniform without a reload.
    * - S4
      - High-order fits unfold staggered gates into the wrong interval. At
        2:3, order 30 and 50 dB clutter, weather at +14.0 m/s and 20 dB SNR
@@ -353,8 +354,7 @@ the row says so and why.
      - moderate
      - The moment estimator holds a drop until none of the radial's gates
        is left in it, and only then raises ``mom_cut``.
-     - No covering check: the tests are not written yet. Planned: a moments unit case with a drop beat
-       while the radial's previous gate is in the sequencer.
+     - Check ``moments``, cases ``drop_cut`` and ``drop_overrun``.
    * - S9
      - Clamping the forced order and L at the new highest order changes
        what a release 1.0 host reads back. A forced order of 30 reads 28 in
@@ -362,5 +362,5 @@ the row says so and why.
      - minor
      - Both are clamped at the write to the loaded class's highest order
        (28 for uniform).
-     - No covering check: the tests are not written yet. Planned: a clutter unit case that writes a forced
-       order of 30 in the uniform class.
+     - Check ``clutter``, case ``staggered`` (forced order and L clamps in
+       the uniform and the staggered classes).
