@@ -32,7 +32,8 @@ the sequencer finishes with the old values.
      - 0
      - ``cfg_rst``
      - Bit 0 selects the width estimator: 0 for lag 0 over lag 1 with noise
-       correction, 1 for lag 1 over lag 2.
+       correction, 1 for lag 1 over lag 2. A staggered dwell always uses
+       lag 0 over R(T1) and ignores the bit.
    * - 0x04
      - NOISE_H
      - RW
@@ -99,4 +100,16 @@ the sequencer finishes with the old values.
      - 0
      - ``proc_rst``
      - Bits 15:0 count gates dropped because they ended while the previous
-       gate was still in the lag pass. The count stops at 0xFFFF.
+       gate was still in the lag pass. The count stops at 0xFFFF. Drop
+       beats from the clutter filter are not counted.
+   * - 0x2C
+     - UNFOLD_ORDER
+     - RW
+     - 0x080E
+     - ``cfg_rst``
+     - Bits 5:0 are the highest filter order at which a 2:3 gate's velocity
+       is unfolded reliably, bits 13:8 the same for 3:4. A staggered gate
+       filtered at a higher order gets flag bits 7 and 1, and a bypassed
+       gate never does. Bits 7:6 read as zero. The reset value (14 and 8)
+       is the model's and is set by the unit's parameters
+       ``UNFOLD_ORDER_2_3`` and ``UNFOLD_ORDER_3_4``.

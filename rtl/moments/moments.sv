@@ -1,13 +1,18 @@
 // Polarimetric moment estimator. Each gate's 128 filtered H and V samples
-// land in a ping-pong buffer, and a second pass over the buffer forms the
-// lag-0, lag-1 and lag-2 sums of both channels and the H-V cross sum with
-// eight multipliers, three cycles per pulse. A sequencer then subtracts the
-// gate's noise terms and turns the sums into the six moment codes and the
-// censor flags with a shared multiplier, CORDIC, log and square-root unit.
+// land in a ping-pong buffer, and a lag pass over the buffer forms the
+// power, lag and cross sums of both channels with eight multipliers, three
+// cycles per pulse (R(T1) and R(T2) in the lag slots of a staggered dwell).
+// A sequencer subtracts the noise terms and turns the sums into the six
+// moment codes and the censor flags with a shared multiplier, CORDIC, log
+// and square-root unit, and unfolds a staggered gate's velocity beside it.
 // The settings are cleared by cfg_rst only, so they outlive a proc_rst.
 module moments
   import rsp_pkg::*;
-(
+#(
+  // UNFOLD_ORDER reset values, highest order with reliable unfolding
+  parameter logic [5:0] UNFOLD_ORDER_2_3 = 6'd14,
+  parameter logic [5:0] UNFOLD_ORDER_3_4 = 6'd8
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               cfg_rst,
@@ -19,7 +24,8 @@ module moments
   input  logic [10:0]        flt_gate,
   input  radial_info_t       flt_radial,
   input  logic               flt_last_gate,
-  input  logic [4:0]         flt_order,
+  input  logic               flt_drop,
+  input  logic [5:0]         flt_order,
   input  logic               flt_bypass,
   input  logic [17:0]        flt_noise0,
   input  logic [17:0]        flt_noise1,
@@ -48,7 +54,7 @@ module moments
     logic [10:0]  gate;
     radial_info_t radial;
     logic         last_gate;
-    logic [4:0]   order;
+    logic [5:0]   order;
     logic         bypass;
     logic [17:0]  noise0;
     logic [17:0]  noise1;
@@ -65,6 +71,8 @@ module moments
     logic [7:0]  range_offset;
     logic [15:0] snr_threshold;
     logic [15:0] sqi_threshold;
+    logic [5:0]  unfold_2_3;
+    logic [5:0]  unfold_3_4;
   } settings_t;
 
   localparam logic [6:0] LAST_INDEX = 7'(PULSES - 1);
@@ -89,6 +97,8 @@ module moments
       settings               <= '0;
       settings.range_offset  <= 8'd16;
       settings.snr_threshold <= 16'h8000;
+      settings.unfold_2_3    <= UNFOLD_ORDER_2_3;
+      settings.unfold_3_4    <= UNFOLD_ORDER_3_4;
     end else if (write) begin
       case (cfg_addr)
         8'h00: settings.width_mode    <= cfg_wdata[0];
@@ -100,6 +110,10 @@ module moments
         8'h18: settings.range_offset  <= cfg_wdata[7:0];
         8'h1C: settings.snr_threshold <= cfg_wdata[15:0];
         8'h20: settings.sqi_threshold <= cfg_wdata[15:0];
+        8'h2C: begin
+          settings.unfold_2_3 <= cfg_wdata[5:0];
+          settings.unfold_3_4 <= cfg_wdata[13:8];
+        end
         default: ;
       endcase
     end
@@ -120,11 +134,12 @@ module moments
         8'h20: cfg_rdata <= 32'(settings.sqi_threshold);
         8'h24: cfg_rdata <= gate_count;
         8'h28: cfg_rdata <= 32'(overrun_count);
+        8'h2C: cfg_rdata <= 32'({settings.unfold_3_4, 2'b00, settings.unfold_2_3});
         default: cfg_rdata <= '0;
       endcase
     end
 
-  // sample buffer
+  // sample buffer, never written by a drop beat
 
   logic [35:0] buffer_h [2*PULSES];
   logic [35:0] buffer_v [2*PULSES];
@@ -133,7 +148,7 @@ module moments
   logic [35:0] read_h, read_v;
 
   always_ff @(posedge clk)
-    if (flt_valid) begin
+    if (flt_valid && !flt_drop) begin
       buffer_h[{write_bank, flt_index}] <= flt_h;
       buffer_v[{write_bank, flt_index}] <= flt_v;
     end
@@ -147,7 +162,7 @@ module moments
   logic  gate_end, sums_busy, sums_start;
   side_t sums_side;
 
-  assign gate_end   = flt_valid && !rst && flt_index == LAST_INDEX;
+  assign gate_end   = flt_valid && !flt_drop && !rst && flt_index == LAST_INDEX;
   assign sums_start = gate_end && !sums_busy;
 
   // A dropped last gate passes its flag to the gate in the lag pass when
@@ -157,14 +172,16 @@ module moments
   assign dropped_last = gate_end && sums_busy && flt_last_gate;
   assign pass_last    = dropped_last && sums_side.radial.radial == flt_radial.radial;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      mom_cut    <= 1'b0;
-      cut_radial <= '0;
-    end else begin
-      mom_cut    <= dropped_last && !pass_last;
-      cut_radial <= flt_radial;
-    end
+  // cut requests, from our own dropped last gate or a drop beat
+  logic         cut_request;
+  radial_info_t cut_request_radial;
+
+  assign cut_request = (flt_valid && flt_drop && !rst) || (dropped_last && !pass_last);
+
+  always_comb begin
+    cut_request_radial = flt_radial;
+    if (!flt_drop) cut_request_radial.reason = INVALID_OVERRUN;
+  end
 
   always_ff @(posedge clk)
     if (pass_last) sums_side.last_gate <= 1'b1;
@@ -223,6 +240,19 @@ module moments
     for (int i = 1; i < 4; i++) phase_pipe[i] <= phase_pipe[i-1];
   end
 
+  // In a staggered dwell both lag phases take the lag-1 pair (n, n-1),
+  // phase 1 for odd n into R(T1) and phase 2 for even n into R(T2), and the
+  // other phase multiplies by zero.
+  logic       staggered_pass;
+  logic [1:0] near_pipe, zero_pipe;
+
+  assign staggered_pass = sums_side.radial.ratio != RATIO_UNIFORM;
+
+  always_ff @(posedge clk) begin
+    near_pipe <= {near_pipe[0], staggered_pass || phase == 2'd1};
+    zero_pipe <= {zero_pipe[0], staggered_pass && (phase[0] ^ pulse[0])};
+  end
+
   // taps: current pulse and the two before it, zero ahead of pulse 0
   iq_t h0, h1, h2, v0, v1, v2;
 
@@ -249,8 +279,8 @@ module moments
   logic signed [35:0] p_a [4], p_b [4];
   iq_t h_lag, v_lag;
 
-  assign h_lag = phase_pipe[1] == 2'd1 ? h1 : h2;
-  assign v_lag = phase_pipe[1] == 2'd1 ? v1 : v2;
+  assign h_lag = zero_pipe[1] ? '0 : near_pipe[1] ? h1 : h2;
+  assign v_lag = zero_pipe[1] ? '0 : near_pipe[1] ? v1 : v2;
 
   always_comb begin
     if (phase_pipe[1] == 2'd0) begin
@@ -339,10 +369,11 @@ module moments
     SNR_H, SNR_V, REFLECTIVITY, ZDR, RATIOS, RHOHV, ROOT, WIDTH, CENSOR, FINISH
   } step_t;
 
-  step_t      step;
-  logic [7:0] log_pick;
-  logic       issued, step_done;
-  logic  finish_now;
+  step_t       step;
+  logic [31:0] step_hot;
+  logic [7:0]  log_pick;
+  logic        issued, step_done;
+  logic        finish_now;
 
   // inputs of the gate
   settings_t held;
@@ -351,6 +382,10 @@ module moments
   acc_t      r2h_re, r2h_im, r2v_re, r2v_im;
 
   assign handoff = sums_done && step == IDLE;
+
+  logic staggered, ratio_3_4;
+  assign staggered = side.radial.ratio != RATIO_UNIFORM;
+  assign ratio_3_4 = side.radial.ratio[1];
 
   always_ff @(posedge clk)
     if (handoff) begin
@@ -464,6 +499,8 @@ module moments
   localparam logic [23:0] DB_SCALE        = 24'd77064;
   localparam logic [23:0] WIDTH_SCALE_R0  = 24'd785973;
   localparam logic [23:0] WIDTH_SCALE_R2  = 24'd453782;
+  localparam logic [23:0] WIDTH_SCALE_2_3 = 24'd392987;
+  localparam logic [23:0] WIDTH_SCALE_3_4 = 24'd261991;
   localparam int          CORDIC_GAIN_LOG = 2948;
   localparam int          LOG_ONE         = 4096;
 
@@ -512,7 +549,12 @@ module moments
         mul_b = DB_SCALE;
       end
       ZDR:          begin mul_a = 21'(lh - lv); mul_b = DB_SCALE; end
-      WIDTH:        begin mul_a = 21'({1'b0, root_out}); mul_b = held.width_mode ? WIDTH_SCALE_R2 : WIDTH_SCALE_R0; end
+      WIDTH: begin
+        mul_a = 21'({1'b0, root_out});
+        if (staggered)             mul_b = ratio_3_4 ? WIDTH_SCALE_3_4 : WIDTH_SCALE_2_3;
+        else if (held.width_mode)  mul_b = WIDTH_SCALE_R2;
+        else                       mul_b = WIDTH_SCALE_R0;
+      end
       default: ;
     endcase
   end
@@ -574,12 +616,13 @@ module moments
     else                      clamp16 = 16'(x);
   endfunction
 
-  // The lag factors are means over 127 and 126 products, so the lag sums
-  // take 127 or 126 times N x factor, not 128.
-  function automatic logic signed [30:0] lag_noise(logic signed [44:0] p, logic lag2);
+  // The lag factors are means over the products of each sum, so the lag
+  // sums take 127 and 126 times N x factor, or 64 and 63 in a staggered
+  // dwell. The staggered counts are 128 and 126 shifted one place further.
+  function automatic logic signed [30:0] lag_noise(logic signed [44:0] p, logic lag2, logic half);
     logic signed [52:0] wide;
-    wide = (53'(p) <<< 7) - (lag2 ? 53'(p) <<< 1 : 53'(p));
-    lag_noise = 31'(wide >>> 20);
+    wide = (53'(p) <<< 7) - (lag2 ? 53'(p) <<< 1 : half ? 53'(0) : 53'(p));
+    lag_noise = half ? 31'(wide >>> 21) : 31'(wide >>> 20);
   endfunction
 
   function automatic logic signed [24:0] rounded_db(logic signed [44:0] p);
@@ -587,14 +630,14 @@ module moments
   endfunction
 
   always_ff @(posedge clk) begin
-    case (step)
-      NOISE0_H: if (mul_done) n0h <= 31'(product >>> 13);
-      NOISE0_V: if (mul_done) n0v <= 31'(product >>> 13);
-      NOISE1_H: if (mul_done) n1h <= lag_noise(product, 1'b0);
-      NOISE1_V: if (mul_done) n1v <= lag_noise(product, 1'b0);
-      NOISE2_H: if (mul_done) n2h <= lag_noise(product, 1'b1);
-      NOISE2_V: if (mul_done) n2v <= lag_noise(product, 1'b1);
-      CORRECT: begin
+    unique case (1'b1)
+      step_hot[NOISE0_H]:       if (mul_done) n0h <= 31'(product >>> 13);
+      step_hot[NOISE0_V]:       if (mul_done) n0v <= 31'(product >>> 13);
+      step_hot[NOISE1_H]:       if (mul_done) n1h <= lag_noise(product, 1'b0, staggered);
+      step_hot[NOISE1_V]:       if (mul_done) n1v <= lag_noise(product, 1'b0, staggered);
+      step_hot[NOISE2_H]:       if (mul_done) n2h <= lag_noise(product, 1'b1, staggered);
+      step_hot[NOISE2_V]:       if (mul_done) n2v <= lag_noise(product, 1'b1, staggered);
+      step_hot[CORRECT]: begin
         sh    <= r0h - acc_t'(n0h);
         sv    <= r0v - acc_t'(n0v);
         r1_re <= r1h_re - acc_t'(n1h) + r1v_re - acc_t'(n1v);
@@ -602,37 +645,39 @@ module moments
         r2_re <= r2h_re - acc_t'(n2h) + r2v_re - acc_t'(n2v);
         r2_im <= r2h_im + r2v_im;
       end
-      TOTAL: s <= sh + sv;
-      ANGLE1, ANGLE_C, ANGLE2:
+      step_hot[TOTAL]: s <= sh + sv;
+      step_hot[ANGLE1], step_hot[ANGLE_C], step_hot[ANGLE2]:
         if (cordic_done) begin
           magnitude_held <= cordic_magnitude;
           shift_held     <= cordic_shift;
-          if (step == ANGLE1) begin angle1 <= cordic_angle; zero1 <= cordic_zero; end
-          if (step == ANGLE_C) begin angle_c <= cordic_angle; zero_c <= cordic_zero; end
+          if (step_hot[ANGLE1]) begin angle1 <= cordic_angle; zero1 <= cordic_zero; end
+          if (step_hot[ANGLE_C]) begin angle_c <= cordic_angle; zero_c <= cordic_zero; end
         end
-      LOG1:        if (log_done) l1 <= log_of_magnitude;
-      LOG_C:       if (log_done) lc <= log_of_magnitude;
-      LOG2:        if (log_done) l2 <= log_of_magnitude;
-      LOG_H:       if (log_done) lh <= 20'(log_out);
-      LOG_V:       if (log_done) lv <= 20'(log_out);
-      LOG_S:       if (log_done) ls <= 20'(log_out);
-      LOG_NOISE_H: if (log_done) lnh <= 20'(log_out);
-      LOG_NOISE_V: if (log_done) lnv <= 20'(log_out);
-      LOG_RANGE:   if (log_done) lr <= 20'(log_out);
-      LOG_SQI:     if (log_done) lq <= 20'(log_out);
-      SNR_H:        if (mul_done) snr_h <= rounded_db(product);
-      SNR_V:        if (mul_done) snr_v <= rounded_db(product);
-      REFLECTIVITY: if (mul_done) z_db <= rounded_db(product) + 25'(signed'(held.z_cal));
-      ZDR:          if (mul_done) zdr_db <= rounded_db(product) + 25'(signed'(held.zdr_cal));
-      RATIOS: begin
+      // R(T1) has 64 pairs against 128 powers, so it is raised an octave
+      step_hot[LOG1]:
+        if (log_done) l1 <= log_of_magnitude + (staggered ? 20'(LOG_ONE) : 20'd0);
+      step_hot[LOG_C]:          if (log_done) lc <= log_of_magnitude;
+      step_hot[LOG2]:           if (log_done) l2 <= log_of_magnitude;
+      step_hot[LOG_H]:          if (log_done) lh <= 20'(log_out);
+      step_hot[LOG_V]:          if (log_done) lv <= 20'(log_out);
+      step_hot[LOG_S]:          if (log_done) ls <= 20'(log_out);
+      step_hot[LOG_NOISE_H]:    if (log_done) lnh <= 20'(log_out);
+      step_hot[LOG_NOISE_V]:    if (log_done) lnv <= 20'(log_out);
+      step_hot[LOG_RANGE]:      if (log_done) lr <= 20'(log_out);
+      step_hot[LOG_SQI]:        if (log_done) lq <= 20'(log_out);
+      step_hot[SNR_H]:          if (mul_done) snr_h <= rounded_db(product);
+      step_hot[SNR_V]:          if (mul_done) snr_v <= rounded_db(product);
+      step_hot[REFLECTIVITY]:   if (mul_done) z_db <= rounded_db(product) + 25'(signed'(held.z_cal));
+      step_hot[ZDR]:            if (mul_done) zdr_db <= rounded_db(product) + 25'(signed'(held.zdr_cal));
+      step_hot[RATIOS]: begin
         sqi_difference <= l1 - ls;
         sqi_limit      <= lq - 20'(16 * LOG_ONE);
         rho_distance   <= ((lh + lv) >>> 1) - lc;
-        width_distance <= held.width_mode ? l1 - l2 : ls - l1;
+        width_distance <= held.width_mode && !staggered ? l1 - l2 : ls - l1;
       end
       // the table's output is registered once before the shift, because
       // the block RAM's own output is slow
-      RHOHV: begin
+      step_hot[RHOHV]: begin
         exp_value <= exp_data;
         if (rho_wait == 2'd3) begin
           if (rho_distance <= 0)                 rhohv <= 16'hffff;
@@ -640,7 +685,7 @@ module moments
           else                                   rhohv <= exp_value >> rho_distance[15:12];
         end
       end
-      WIDTH:
+      step_hot[WIDTH]:
         if (mul_done) begin
           if (width_distance <= 0)           width <= '0;
           else if (product[44:16] > 29'd65535) width <= 16'hffff;
@@ -649,6 +694,59 @@ module moments
       default: ;
     endcase
   end
+
+  // Velocity unfolding. ANGLE2 is the gate's last CORDIC step, so the
+  // CORDIC output keeps the angle of R(T2). The stages run freely and
+  // settle during LOG2, and the divider loads at the start of LOG_H.
+  logic signed [15:0] phase1, difference;
+  logic signed [18:0] turns;
+  logic        [18:0] dividend;
+  logic        [2:0]  wraps;
+
+  // wraps holds 6 + k, so the dividend carries 6 x 65,536 on top of
+  // p1 + 65,536 k + 1. That keeps it positive, and the offset divided by m
+  // is a whole number of wraps. The outer rows of k occur only at 3:4,
+  // where a wrap of d moves e by three turns.
+  always_ff @(posedge clk) begin
+    phase1     <= -angle1;
+    difference <= angle1 - cordic_angle;
+    turns      <= (19'(difference) <<< 1) + (ratio_3_4 ? 19'(difference) : 19'sd0) - 19'(phase1);
+    if (turns < -19'sd98304)      wraps <= 3'd7;
+    else if (turns < -19'sd32768) wraps <= 3'd5;
+    else if (turns < 19'sd32768)  wraps <= 3'd6;
+    else if (turns < 19'sd98304)  wraps <= 3'd7;
+    else                          wraps <= 3'd5;
+    dividend   <= 19'(phase1) + 19'sd1 + {wraps, 16'h0000};
+  end
+
+  // restoring division by m, one quotient bit per cycle
+  logic [18:0] quotient;
+  logic [1:0]  remainder;
+  logic [2:0]  trial;
+  logic [4:0]  divide_left;
+  logic        divide_start;
+
+  assign divide_start = step_hot[LOG_H] && !issued;
+  assign trial        = {remainder, quotient[18]};
+
+  always_ff @(posedge clk)
+    if (divide_start) begin
+      quotient  <= dividend;
+      remainder <= '0;
+    end else if (divide_left != 0) begin
+      if (trial >= (ratio_3_4 ? 3'd3 : 3'd2)) begin
+        remainder <= 2'(trial - (ratio_3_4 ? 3'd3 : 3'd2));
+        quotient  <= {quotient[17:0], 1'b1};
+      end else begin
+        remainder <= trial[1:0];
+        quotient  <= {quotient[17:0], 1'b0};
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                   divide_left <= '0;
+    else if (divide_start)     divide_left <= 5'd19;
+    else if (divide_left != 0) divide_left <= divide_left - 1'b1;
 
   // sequence control
   step_t step_next;
@@ -669,17 +767,25 @@ module moments
     endcase
   endfunction
 
+  // The result enables read a one-hot copy of the step, set with it,
+  // because the decode of the step into them was the unit's longest path.
+  // The steps run in order, so the copy only rotates.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       step     <= IDLE;
+      step_hot <= 32'd1 << IDLE;
       log_pick <= '0;
       issued   <= 1'b0;
       rho_wait <= '0;
     end else begin
       if (step == IDLE) begin
-        if (handoff) step <= NOISE0_H;
+        if (handoff) begin
+          step     <= NOISE0_H;
+          step_hot <= {step_hot[30:0], step_hot[31]};
+        end
       end else if (step_done) begin
         step     <= step_next;
+        step_hot <= {step_hot[30:0], step_hot[31]};
         log_pick <= log_pick_of(step_next);
         issued   <= 1'b0;
         rho_wait <= '0;
@@ -689,34 +795,38 @@ module moments
       end
     end
 
-  assign finish_now = step == FINISH;
+  assign finish_now = step_hot[FINISH];
 
   // censoring
-  logic snr_h_ok, snr_v_ok, sqi_ok;
+  logic snr_h_ok, snr_v_ok, sqi_ok, unfold_censor;
   logic signed [24:0] threshold;
 
   assign threshold = 25'(signed'(held.snr_threshold));
 
   always_ff @(posedge clk)
-    if (step == CENSOR) begin
+    if (step_hot[CENSOR]) begin
       snr_h_ok <= sh > 0 && (n0h == 0 || snr_h >= threshold);
       snr_v_ok <= sv > 0 && (n0v == 0 || snr_v >= threshold);
       sqi_ok   <= held.sqi_threshold == 0
                   || (s > 0 && !zero1 && sqi_difference >= sqi_limit);
+      unfold_censor <= staggered && !side.bypass
+                       && side.order > (ratio_3_4 ? held.unfold_3_4 : held.unfold_2_3);
     end
 
   logic [15:0] flags;
   always_comb begin
     flags     = '0;
     flags[0]  = !snr_h_ok;
-    flags[1]  = !(snr_h_ok && sqi_ok);
+    flags[1]  = !(snr_h_ok && sqi_ok) || unfold_censor;
     flags[2]  = !(snr_h_ok && sqi_ok);
     flags[3]  = !(snr_h_ok && snr_v_ok);
     flags[4]  = !(snr_h_ok && snr_v_ok);
     flags[5]  = !(snr_h_ok && snr_v_ok) || zero_c;
     flags[6]  = sh <= 0 || sv <= 0;
+    flags[7]  = unfold_censor;
     flags[8]  = side.bypass;
-    flags[13:9] = side.order;
+    flags[13:9] = side.order[4:0];
+    flags[14] = side.order[5];
   end
 
   // output
@@ -729,7 +839,7 @@ module moments
       mom_radial         <= side.radial;
       mom_last_gate      <= side.last_gate;
       mom.reflectivity   <= clamp16(z_db);
-      mom.velocity       <= velocity;
+      mom.velocity       <= staggered ? quotient[15:0] : velocity;
       mom.width          <= width;
       mom.zdr            <= clamp16(zdr_db);
       mom.phidp          <= angle_c - held.phidp_offset;
@@ -747,5 +857,53 @@ module moments
       if (finish_now) gate_count <= gate_count + 1'b1;
       if (gate_end && sums_busy && overrun_count != 16'hffff) overrun_count <= overrun_count + 1'b1;
     end
+
+  // Cut queue. A cut leaves once no gate of its radial is left in the lag
+  // pass or the sequencer. Only a drop beat's cut ever waits for that, and
+  // the cuts behind it wait too, so they leave in radial order.
+  localparam int CUT_DEPTH = 16;
+
+  // The pointers carry one bit more than the address, which tells a full
+  // queue from an empty one without a count on the release path.
+  radial_info_t cut_queue [CUT_DEPTH];
+  radial_info_t cut_head;
+  logic [4:0]   cut_write, cut_read;
+  logic         cut_waiting, cut_full, cut_blocked, cut_release;
+
+  always_ff @(posedge clk)
+    if (cut_request) cut_queue[cut_write[3:0]] <= cut_request_radial;
+
+  assign cut_head    = cut_queue[cut_read[3:0]];
+  assign cut_waiting = cut_write != cut_read;
+  assign cut_full    = cut_write == {!cut_read[4], cut_read[3:0]};
+  assign cut_blocked = (sums_busy && sums_side.radial.radial == cut_head.radial)
+                       || (!step_hot[IDLE] && side.radial.radial == cut_head.radial);
+  assign cut_release = cut_waiting && !cut_blocked;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cut_write  <= '0;
+      cut_read   <= '0;
+      mom_cut    <= 1'b0;
+      cut_radial <= '0;
+    end else begin
+      if (cut_request) cut_write <= cut_write + 1'b1;
+      if (cut_release) cut_read <= cut_read + 1'b1;
+      mom_cut <= cut_release;
+      if (cut_release) cut_radial <= cut_head;
+    end
+
+`ifndef SYNTHESIS
+  // With a gate or drop beat at most every 128 cycles no more than ten
+  // cuts can wait. The disable reads rst synchronously, which is harmless
+  // in a checker.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (rst) cut_request |-> !cut_full)
+    else $error("moments: cut queue full, the cut of radial %0d is lost", cut_request_radial.radial);
+
+  assert property (@(posedge clk) disable iff (rst) step_hot == 32'd1 << step)
+    else $error("moments: one-hot step %h does not match step %0d", step_hot, step);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

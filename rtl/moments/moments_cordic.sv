@@ -63,6 +63,9 @@ module moments_cordic (
   logic signed [47:0] x, y, x_shifted, y_shifted, x_view, y_view;
   logic [47:0] span;
   logic [19:0] z;
+  // The shifters and the angle table read their own copy of the step
+  // index, because their fan-out put long routes into the step count.
+  (* keep *) logic [4:0] shift_index;
   logic [4:0]  index;
 
   // magnitudes of both parts, ORed
@@ -96,23 +99,25 @@ module moments_cordic (
         end else begin
           z <= '0;
         end
-        index <= '0;
+        index       <= '0;
+        shift_index <= '0;
       end
       SHIFT: begin
-        x_shifted <= x_view >>> index;
-        y_shifted <= y_view >>> index;
+        x_shifted <= x_view >>> shift_index;
+        y_shifted <= y_view >>> shift_index;
       end
       ROTATE: begin
         if (!y[47]) begin
           x <= x + y_shifted;
           y <= y - x_shifted;
-          z <= z + step_angle(index);
+          z <= z + step_angle(shift_index);
         end else begin
           x <= x - y_shifted;
           y <= y + x_shifted;
-          z <= z - step_angle(index);
+          z <= z - step_angle(shift_index);
         end
-        index <= index + 1'b1;
+        index       <= index + 1'b1;
+        shift_index <= shift_index + 1'b1;
       end
       FINISH: begin
         angle     <= 16'((z + 20'd8) >> 4);
