@@ -91,7 +91,8 @@ Ports
      - out
      - 1, ``radial_info_t``
      - a radial that ends with no gate of it left in the unit, with its
-       invalid-radial reason (see Cuts)
+       invalid-radial reason (see Cuts). ``cut_radial`` is valid only in
+       the cycle of ``mom_cut``.
 
 The side values (gate, radial, last gate, order, bypass and noise terms) are
 sampled with beat 127. Beats are written at the address given by

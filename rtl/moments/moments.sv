@@ -860,7 +860,9 @@ module moments
 
   // Cut queue. A cut leaves once no gate of its radial is left in the lag
   // pass or the sequencer. Only a drop beat's cut ever waits for that, and
-  // the cuts behind it wait too, so they leave in radial order.
+  // the cuts behind it wait too, so they leave in radial order. cut_radial
+  // follows the head in every cycle and holds only with mom_cut, because an
+  // enable from the release compare missed proc_clk in the full design.
   localparam int CUT_DEPTH = 16;
 
   // The pointers carry one bit more than the address, which tells a full
@@ -889,8 +891,8 @@ module moments
     end else begin
       if (cut_request) cut_write <= cut_write + 1'b1;
       if (cut_release) cut_read <= cut_read + 1'b1;
-      mom_cut <= cut_release;
-      if (cut_release) cut_radial <= cut_head;
+      mom_cut    <= cut_release;
+      cut_radial <= cut_head;
     end
 
 `ifndef SYNTHESIS
