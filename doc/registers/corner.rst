@@ -6,7 +6,9 @@ The block sits in proc_clk behind the proc bridge. Offsets are bytes from
 2^32.
 
 The unit holds no configuration. Every register describes the dwells that
-passed and is cleared by ``proc_rst``. ``cfg_rst`` (``ctrl_rst`` synchronized
+passed and is cleared by ``proc_rst``. A write that clears a counter or an
+ERRORS bit never loses an event of the same cycle. The event counts after
+the clear, so the counter reads 1, and the error bit stays set. ``cfg_rst`` (``ctrl_rst`` synchronized
 into proc_clk) clears nothing here, but the port ignores reads and writes
 while it or ``proc_rst`` is asserted, as in the other proc units. An access
 in the first cycle after either release is served normally.
@@ -25,8 +27,9 @@ in the first cycle after either release is served normally.
      - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full,
        3 draining, and a bank stays full while the clutter tables load),
        [5] half being sent, [6] half being loaded, [7] reader
-       busy, [8] writer filling a bank, [9] fault seen (after its
-       synchronizer).
+       busy, [8] writer filling a bank, [9] ``fault`` high (after its
+       synchronizer). Bit 9 reads 0 in the full design, because
+       ``proc_rst`` is asserted for as long as ``fault`` is high.
    * - 0x04
      - DROPS
      - R, write clears

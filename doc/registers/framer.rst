@@ -69,10 +69,13 @@ always framed with one setting.
      - 0
      - ``proc_rst``
      - Moments gates lost because both frame buffers were still waiting for
-       the FIFO, plus invalid-radial requests lost at the full queue or to a
-       repeat of their source in the stage. A lost gate strobed on ``mom_valid``
-       in cycle c is counted at the end of cycle c + 1, or c + 2 when
-       it first closes the open frame.
+       the FIFO or because the gate came while the one before was still
+       being written, plus invalid-radial requests lost at the full queue
+       or to a repeat of their source in the stage. The radial of a lost
+       request still reaches the host, as an overrun alarm. A gate lost to
+       the buffers and strobed on ``mom_valid`` in cycle c is counted at
+       the end of cycle c + 1, or c + 2 when it first closes the open
+       frame, and one lost to the busy writer at the end of cycle c.
    * - 0x1C
      - MOM_STATUS
      - R, W1C

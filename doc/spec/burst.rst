@@ -387,8 +387,9 @@ derotated gate and register read with ``model/burst.py`` and
      - the same case with ``fit_valid`` delayed by one cycle more than the
        smallest slack, which must make ``gate0_has_fit`` fail
    * - ``burst_mixed``
-     - staggered PRT, one-sample and 17-sample windows, 3,000-count bursts,
-       a threshold of 200, every fifth burst missing
+     - staggered PRT at 3:4 and T1 = 30 ticks (pulses 30 and 40 ticks
+       apart), one-sample and 17-sample windows, 3,000-count bursts, a
+       threshold of 200, every fifth burst missing
    * - ``burst_reset``
      - ``proc_rst`` with ``cfg_rst`` in the middle of a burst window,
        register reads from the first cycle after the release (threshold
@@ -399,16 +400,30 @@ derotated gate and register read with ``model/burst.py`` and
        pipeline, then a second run of pulses with the kept settings and no
        write
    * - ``burst_keep_config``
-     - staggered PRT and a threshold of 20 with every third burst weak
+     - staggered PRT at 3:4 and T1 = 9 ticks and a threshold of 20 with
+       every third burst weak
        (amplitude about 31, so missing only at the reset threshold),
        ``proc_rst`` alone in mid-dwell, every setting read back unchanged
        from the first cycle after the release and one dwell fitted with
        them, then ``cfg_rst`` alone with reads in the first cycle after it,
        the threshold at 64 and weak bursts missing from then on
 
+The two staggered cases set their PRT as a host does, with ``PRT_STAGGER``
+and ``PRT_COMMIT`` after ``BLANK`` and ``GATES`` and before ``CONTROL``,
+and read ``PRT_STAGGER`` and ``SETTING`` back after the reset. A case file
+may give the two intervals it must run at (``intervals 30 40``), and the
+runner then checks that the timer model's pulses of every stretch follow
+each other at those intervals in turn. Earlier the two cases wrote unequal
+``PRT_DATA`` entries, which the timer holds back as a half-written uniform
+table. ``burst_mixed`` then ran three pulses at 1,900 ticks and
+``burst_keep_config`` one pulse before its reset. Those two files with
+their intended intervals added (30 and 37, 9 and 10) fail the new check,
+and the runner printed ``19 passed, 2 failed`` on them alone.
+
 Every case also checks that no fit or gate is strobed while ``proc_rst`` is
 asserted, and the run ends with the two 32-sample residual phase figures
-against the 0.1 degree target. The last run gave 44 passed, 0 failed. With
+against the 0.1 degree target. The last run, on the working tree on top of d78d78d
+(``python3 tests/burst/run.py --build ...``), gave 46 passed, 0 failed. With
 the threshold planted back on ``proc_rst`` in a copy of the RTL,
 ``burst_keep_config`` failed on its fits, queue writes, gates and register
 reads.

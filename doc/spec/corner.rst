@@ -28,7 +28,7 @@ Ports
    * - ``fault``
      - in
      - clock-fault level from the supervisor (ctrl_clk), synchronized here
-       by ``cdc_sync`` and registered once more
+       by ``cdc_sync`` and shown in STATUS bit 9 only
    * - ``tables_loading``
      - in
      - high while a load of the clutter tables is open (clutter filter,
@@ -273,21 +273,20 @@ port, as in the other proc units. While ``cfg_rst`` alone is asserted the
 datapath runs on, reads and writes are ignored, and an access in the first
 cycle after the release is served normally.
 
-The ``fault`` input, after its two-flop synchronizer and one more register,
-aborts the same way while it is high, except that the counters and the bus
-pipeline keep running. Commands already issued complete and their read data
-is discarded, and the turnaround rule holds across the abort. A dwell that
-starts while ``fault`` is high is ignored without ``radial_drop``, because it
-is on the supervisor's in-flight list already.
+A clock fault reaches the unit as ``proc_rst``. The supervisor raises
+``fault`` and ``proc_rst_req`` in the same ctrl_clk cycle and drops them
+together at the end of the restart, so ``proc_rst`` clears both banks and
+everything else listed above, and the radials that were in the unit go out
+as invalid from the supervisor's in-flight list. Release 1.0 also had a
+synchronous abort driven by ``fault``, but its synchronizer is held in
+``proc_rst`` for as long as ``fault`` is high, so the abort could never act
+in the full design, and it has been removed.
 
-A fault driven in cycle f raises the abort in cycle f + 3, and a gate vector
-that is streaming still sends its beat in that cycle. The extra register
-gives the wide abort net a source flop of its own, which can be placed among
-its loads rather than at the synchronizer. Its cycle (10.4 ns) does not
-touch the specification's bounds for a clock fault, because the supervisor
-flags the loss and marks the radials invalid, and in the full design
-``proc_rst``, asserted in the same ctrl_clk cycle as ``fault``, resets the
-unit first.
+The ``fault`` input now only feeds STATUS bit 9 through its two-flop
+synchronizer. In the full design that bit reads 0, because the port is
+closed while ``proc_rst`` holds the synchronizer. A testbench that drives
+``fault`` alone sees the bit set once the level has passed the
+synchronizer, and the datapath running on.
 
 Registers
 ---------
@@ -346,8 +345,10 @@ check, and sending only gate 0 broke the liveness property.
 
 The model leaves out the cut-dwell rule, the wait for the clutter tables
 (``tables_loading``) and the order of two full banks, the registers, the
-radial information other than the dwell number and the ``proc_rst`` path
-(it has only the synchronous fault abort). The sizes are reduced to two pulses by two
+radial information other than the dwell number and the ``proc_rst`` path.
+Its fault is the synchronous abort of release 1.0, which clears the same
+state as ``proc_rst`` but lets the SRAM pipeline run on, and which the RTL
+no longer has. The sizes are reduced to two pulses by two
 gates, the queue to two pairs (four in the RTL), and data to the dwell number.
 
 Verification
@@ -386,16 +387,26 @@ under test and ``OUT_DIR`` the output folder.
    * - overrun
      - ``vec_ready`` low until dwell 2 has started
      - pass, dwell 2 dropped
-   * - fault, reset
-     - fault or ``proc_rst`` in the middle of filling and draining, then a
-       pulse start and a register read in the first cycle after the reset
-       and the next dwell's first gate in the second
+   * - reset
+     - ``proc_rst`` in the middle of filling and draining, then a pulse
+       start and a register read in the first cycle after the reset and the
+       next dwell's first gate in the second. No beat of a dwell in flight
+       may move after cycle r + 2 for a reset driven in cycle r.
      - pass
-   * - fault_stream
-     - fault in cycle f while a gate vector streams with ``vec_ready`` high.
-       No beat of a dwell in flight may move after cycle f + 3 (f + 2 after
-       a reset).
-     - pass, last beat in f + 3
+   * - fault_reset, fault_reset_drain
+     - ``fault`` raised and dropped with ``proc_rst``, as the supervisor
+       drives them, in the middle of filling and draining (dwell 1, pulse
+       50) or while dwell 1 drains and dwell 2 fills (dwell 2, pulse 3).
+       STATUS must show both banks free in the first cycle after the reset,
+       and every later dwell must match the model.
+     - pass
+   * - fault, fault_stream
+     - ``fault`` alone for 20 cycles from cycle f, while dwell 0 drains at
+       10 % ready and dwell 1 fills, or while a gate vector streams with
+       ``vec_ready`` high. STATUS bit 9 must read 1 when read in f + 10
+       and 0 in f + 30, and every dwell must drain whole, as without the
+       fault.
+     - pass
    * - config_reset
      - ``cfg_rst`` alone for 6 cycles in the middle of dwell 1. A counter
        clear and a read during it are
@@ -446,17 +457,46 @@ under test and ``OUT_DIR`` the output folder.
        after it, then a pulse start and a register read in the first cycle
        after the reset
      - pass, 3,887 cycles held
+   * - clear_counters
+     - as ``overrun``, with a clear of DROPS in the cycle of the
+       ``radial_drop`` strobe, of RADIALS_IN in the cycle of every dwell
+       start and of RADIALS_OUT in the cycle that loads the last beat of
+       every radial (the cycle in which beat 126 of the last gate moves
+       with ``vec_ready`` high). Each counter must read 1 at the end.
+     - pass
+   * - clear_cut, clear_overflow
+     - as ``cut`` and ``overflow``, with ERRORS bit 1 cleared in the cycle
+       of the dwell start that cuts dwell 0, or bit 0 in the cycle of every
+       gate that finds the write queue full, and the counters as above.
+       The bit must still be set at the end.
+     - pass
+   * - clear_counters_late, clear_cut_late, clear_overflow_late
+     - the same clears one cycle after each event, which must leave every
+       counter at 0 and ERRORS at 0
+     - pass
 
 At the end of every case the testbench reads ERRORS, writes 1 to both bits
-and reads it again. ERRORS must read 2 after ``cut``, 1 after ``overflow``
-and 0 after every other case, and 0 after the write.
+and reads it again, then reads DROPS, RADIALS_IN and RADIALS_OUT. ERRORS
+must read 2 after ``cut`` and ``clear_cut``, 1 after ``overflow`` and
+``clear_overflow``, and 0 after every other case, and 0 after the write. The
+counters are checked in the clear cases only.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner-turn RTL
      - Result
-   * - working tree on top of b86fcb6 (corner turn unchanged since 43b9740)
+   * - working tree on top of d78d78d, corner turn with the clear and
+       abort fixes (``OUT_DIR=... bash tests/corner/run.sh``)
+     - 33 passed, 0 failed
+   * - 61c0083, with the abort and the clears of release 1.0
+     - 28 passed, 5 failed: ``fault`` and ``fault_stream`` (the abort cut
+       dwells 0 and 1 short, 10 and 62 of 512 beats of dwell 0 sent), and
+       ``clear_counters``, ``clear_cut`` and ``clear_overflow`` (the
+       cleared event lost, so DROPS, RADIALS_IN and RADIALS_OUT read 0 and
+       ERRORS 0 for 2 and 0 for 1)
+   * - working tree on top of b86fcb6 (corner turn unchanged since
+       43b9740), before the clear and fault cases
      - 25 passed, 0 failed
    * - before the staggered update (corner turn of 85844bf) with a
        ``tables_loading`` port that nothing reads
@@ -476,7 +516,28 @@ low, ``cut`` failed on ERRORS (0 for 2) and on ``invalid`` clear in the first
 beat of dwell 0. Without the line that sets the overflow bit, ``overflow``
 failed on ERRORS (0 for 1). In a copy with a second abort register,
 ``fault_stream`` failed on a beat in f + 4, and the earlier bound of f + 2
-failed the same case on the RTL with one register.
+failed the same case on the RTL with one register. That abort has since
+been removed, and ``fault`` and ``fault_stream`` now check that a fault
+alone aborts nothing.
+
+The clear cases were also run on a copy of 61c0083 in which an event in the
+cycle of its clear counts or sets its bit after the clear. There the three
+cases with clears in the event's cycle passed, as on 61c0083 those one
+cycle later did, so the clears meet each event in exactly its own cycle.
+Copies of the corner turn of the working tree with one fault each gave
+these results, on the named cases only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - STATUS bit 9 tied to 0
+     - ``fault`` and ``fault_stream`` failed, STATUS 0x1C7 in f + 12
+   * - ``bank_state`` not cleared by ``proc_rst``
+     - ``fault_reset`` and ``fault_reset_drain`` failed, STATUS showing
+       both banks draining in the first cycle after the reset, dwells
+       dropped and the run not finishing
 
 Copies of the corner turn of 43b9740 with one fault each gave these results.
 

@@ -61,6 +61,15 @@ Ports
      - out
      - 1, 16
      - a moments frame committed to the moments FIFO, and its radial
+   * - ``overrun_valid``, ``overrun_radial``
+     - out
+     - 1, 16
+     - a radial whose invalid-radial request was lost, for the supervisor's
+       overrun alarm
+   * - ``overrun_ready``
+     - in
+     - 1
+     - the supervisor takes ``overrun_radial`` in a cycle with both high
    * - ``mom_fifo_valid``, ``mom_fifo_data``, ``mom_fifo_commit``, ``mom_fifo_discard``
      - out
      - 1, 33, 1, 1
@@ -163,7 +172,8 @@ Radial end
 ~~~~~~~~~~
 
 Every radial that reaches the framer ends with a frame that has the last bit
-set, even when its last gate is lost on the way:
+set, or with an overrun alarm from the supervisor, even when its last gate
+is lost on the way:
 
 * The moment estimator drops a gate that comes too soon after the one
   before. When the dropped gate is the radial's last, the estimator moves
@@ -241,11 +251,30 @@ A request is lost in two cases:
 
 A lost request adds one to MOM_LOST and sets bit 0 of MOM_STATUS, both by
 the end of the third cycle after the request. A lost last gate whose
-request is lost too therefore counts twice. No frame then ends that radial,
-and it stays on the supervisor's in-flight list until another of the
-supervisor's events removes it (a clock fault, a proc test reset, or an
-eth_tx reset that marks it lost). The queue depth and the conditions for a loss
-are derived under Rates and limits.
+request is lost too therefore counts twice. The queue depth and the
+conditions for a loss are derived under Rates and limits.
+
+No frame ends the radial of a lost request, so the framer hands its number
+to the supervisor instead. The request goes into a slot of its own source
+(``radial_drop``, ``mom_cut`` or lost gate) at the edge that loses it, and
+the lowest full slot is offered on ``overrun_valid`` and ``overrun_radial``.
+The supervisor carries it to ctrl_clk with a ``cdc_handshake``, takes the
+radial off its in-flight list and pushes an alarm entry with reason 2 and
+the azimuth it holds for that radial (supervisor specification). A slot is
+free again at the edge where ``overrun_ready`` takes it. For a repeat the
+slot holds the radial of the later request, which is the one lost, and
+for a full queue that of the request leaving the stage.
+
+Three slots are enough because a source never loses twice while its slot
+waits. One crossing takes about 9 ctrl_clk and 9 proc_clk cycles (two
+synchronizers each way and a register on each side, 280 ns) and the
+supervisor adds at most a few ctrl_clk cycles for an alarm or a sent notice
+of its own, so a slot is taken within three crossings, under 150 proc_clk
+cycles, while a source requests at most once in 544 cycles (the spacings
+under Rates and limits). A simulation assertion (``overrun_slot_free``)
+fails if a loss finds its slot still full. A ``proc_rst`` empties the slots
+and resets the crossing, and the supervisor's flush then reports every
+radial in flight, these too.
 
 Time-series payload
 -------------------
@@ -303,6 +332,15 @@ message. Gates arrive at least 544 cycles apart, so a half is written long
 before the other fills, unless the MAC holds the FIFO full. If both halves
 are still waiting when a gate of a new frame arrives, that gate is lost and
 counted in MOM_LOST.
+
+The fill logic is busy for up to eight cycles after a gate's ``mom_valid``
+(check, close of the open frame, open, four words and close). A gate
+strobed while it is busy is dropped and counted in MOM_LOST in its own
+cycle. The moment
+estimator's spacing of 544 cycles never lets this happen in the design, so
+the count only shows a source that breaks the spacing, a testbench for
+example. Every moments gate that the framer does not put into a frame is
+then counted.
 
 The invalid-radial queue is sized for a transmitter that takes moments
 frames. The FIFO then has room for every frame that the emitter chooses.
@@ -366,9 +404,13 @@ is served normally.
 Resources
 ---------
 
-Out of context at 128 MHz the framer reaches 159.7 MHz on seed 1, with
-2,182 LUTs, 1,365 flip-flops, one DP16KD and no multipliers (``flow/ooc.sh``
-with the static placer, working tree on top of 85844bf). The same run on
+Out of context at 128 MHz the framer reaches 142.3 MHz on seed 1, with
+2,267 LUTs, 1,414 flip-flops, one DP16KD and no multipliers (``flow/ooc.sh``
+with the static placer, working tree on top of 48e0686). The three overrun
+slots and the count of gates that find the writer busy cost 85 LUTs and 49
+flip-flops against the framer of 61c0083 in the same run (2,182 LUTs, 1,365
+flip-flops, 159.7 MHz). The critical path of the new run is the time-series
+range check, which neither change touches. Before that, the same run on
 85844bf gave 143.6 MHz, 1,991 LUTs and 1,247 flip-flops, so the PRT setting
 in the headers costs 191 LUTs and 118 flip-flops. Most of that carries the
 21 new bits of radial information (class, T1 and reason) through the two
@@ -378,7 +420,7 @@ between them. Earlier figures on seeds 1, 2 and 3 were 146.7, 146.6 and
 stage and queue added 171 LUTs, 17 LUT RAM blocks and 231 flip-flops
 (runs/ooc/framer_queue.md), and the time-series port register 36
 flip-flops. The framer shares the MAC unit's budget (4,000 LUTs and 22
-EBR), and the aim of about 1,500 LUTs is exceeded by 682.
+EBR), and the aim of about 1,500 LUTs is exceeded by 767.
 
 Verification
 ------------
@@ -418,6 +460,23 @@ Five cases cover the PRT setting:
   frames of the same dwell without a setting, which are release 1.0's, and
   the runner stops if they do not.
 
+Two cases cover the moments FIFO reset and the busy fill logic:
+
+* ``moments_fifo_reset``: gate 63 of a 64-gate radial closes its frame,
+  and 60 cycles later, while the 262 words are being written, the FIFO
+  drops ``ready`` for 7 cycles. The frame must be written again whole, and
+  the testbench logs every moments discard with the words it flushed, so
+  the case fails unless exactly one frame was discarded after at least
+  one word. No other case may discard a moments frame.
+* ``moments_busy``: gates 3 and 6 of an 8-gate radial come one and four
+  cycles after the gate before, while it is still being written. Both are
+  left out of the frame and MOM_LOST reads 2, and the next radial is framed
+  normally.
+
+The testbench also logs every radial that the framer hands to the
+supervisor on ``overrun_valid`` and ``overrun_ready`` (held high), and no
+case here may hand one over.
+
 The two reset cases are these:
 
 .. list-table::
@@ -440,7 +499,13 @@ The two reset cases are these:
 
    * - Framer RTL
      - Result
-   * - working tree on top of b86fcb6 (framer unchanged since 43b9740)
+   * - working tree on top of d78d78d, framer with the overrun hand-over
+       and the busy count (``python3 tests/framer/run_tests.py --build ...``)
+     - 17 passed, 0 failed
+   * - 61c0083
+     - 16 passed, 1 failed: ``moments_busy``, MOM_LOST 0 for 2
+   * - working tree on top of b86fcb6 (framer unchanged since 43b9740),
+       before ``moments_busy`` and the discard check
      - 16 passed, 0 failed
    * - before the staggered update (framer of 85844bf)
      - 12 passed, 4 failed: the four ``stagger`` cases, while
@@ -449,8 +514,14 @@ The two reset cases are these:
 With the missing-fit bit inverted in a copy of the RTL an earlier run
 printed ``5 passed, 4 failed``. A copy whose room check allowed one word
 more printed ``10 passed, 1 failed``, with ``ts_room_exact`` flagged for
-room and for an overflow at the frame's 366th word. Copies of the framer of
-43b9740 with one fault each for the PRT setting gave these results.
+room and for an overflow at the frame's 366th word. Until 61c0083
+``moments_fifo_reset`` dropped ``ready`` 360 cycles after gate 63, once the
+frame had been committed, so it never reached the FIFO reset path. On a
+copy of 61c0083 without that path (the emitter goes on writing when
+``ready`` drops), the old case still passed (``16 passed, 0 failed``) and
+the new one failed with ``15 passed, 1 failed``, seven moments discards
+and a cut frame committed. Copies of the framer of 43b9740 with one fault
+each for the PRT setting gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +656,43 @@ through a reading, and the testbench treats them as follows:
 no frame waiting and the FIFO without room. The emitter takes its message
 while it waits for room, so with a frame, a cut, a frame, a drop and a cut
 behind it a fifth request still finds an entry and is not lost.
+
+The testbench stands in for the supervisor's side of the overrun crossing.
+It takes a radial at every edge where ``overrun_valid`` and
+``overrun_ready`` are both high, and after each one holds ``overrun_ready``
+low for a set number of cycles (none in the cases above, so there it stays
+high). At the end of every case each radial whose last gate, drop or cut
+was sent must have ended exactly once, by a frame with the last bit, by a
+message or by going to the supervisor, and no other radial may have gone
+there. In the ``proc_rst`` case a radial may also end in none of these
+ways. Two more cases hold the crossing busy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - A and B wait, four requests queued, a drop and a cut in one cycle,
+       then Z, with 40 cycles per crossing
+     - A, B and the four messages, then the drop's, the cut's and Z's
+       radials to the supervisor; MOM_LOST up by 2 in c + 5 and by 4 after
+       Z, MOM_STATUS bit 0 set
+   * - A and B wait, four requests queued, then three one-gate radials whose
+       gates come 544 cycles apart, with 400 cycles per crossing
+     - the three radials to the supervisor, MOM_LOST up by 6
+
+On the working tree on top of d78d78d (framer of the fixes in progress)
+``framer_queue`` printed ``1350 passed, 0 failed`` and ``framer_queue_head``
+``95 passed, 0 failed``. On 61c0083 ``framer_queue`` printed ``1313 passed,
+18 failed``, every failure a radial whose request was lost and that never
+ended: 176 to 178, 185, 187, 195, 204, 215 and 224 to 227 in the cases
+above and the six radials of the two new cases. A copy of the working tree's
+framer that hands over only requests lost at a full queue, not those lost
+to a repeat, printed ``1346 passed, 2 failed`` (radials 204 and 215).
+With the crossing held for 400 cycles in every case, a throw-away copy of
+the testbench stopped on the framer's ``overrun_slot_free`` assertion in
+the ``MOM_STATUS`` case, whose drops are lost a few tens of cycles apart, far
+closer than the specification's spacing of ``radial_drop``.
 
 On commit 7c66995 ``framer_queue`` printed ``974 passed, 0 failed`` and
 ``framer_queue_head`` ``81 passed, 0 failed``, and so they did on the framer

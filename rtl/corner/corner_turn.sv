@@ -4,7 +4,7 @@
 // The reader drains a full bank gate by gate through a two-vector ping-pong
 // buffer and streams each gate's 128 pulses to the clutter filter with the
 // dwell's radial information and PRT setting, but starts no bank while the
-// clutter tables load. A clock fault clears both banks.
+// clutter tables load. A clock fault clears both banks through proc_rst.
 module corner_turn
   import rsp_pkg::*;
 #(
@@ -79,19 +79,13 @@ module corner_turn
 
   localparam int QUEUE = 4;
 
-  // fault from ctrl_clk
-  logic fault_level, abort;
+  // The supervisor raises fault together with proc_rst, which clears the
+  // banks, so fault is only shown in STATUS.
+  logic fault_level;
 
   cdc_sync fault_sync (
     .clk(proc_clk), .rst(proc_rst), .d(fault), .q(fault_level)
   );
-
-  // The synchronizer sits between the supervisor and this unit, so its
-  // output is registered once more and the wide abort net starts from a
-  // flop that is placed with its loads.
-  always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) abort <= 1'b0;
-    else          abort <= fault_level;
 
   // pulse context by pulse index
   logic [15:0] context_radial  [4];
@@ -145,8 +139,6 @@ module corner_turn
     if (proc_rst) begin
       writer_active <= 1'b0;
       writer_bank   <= 1'b0;
-    end else if (abort) begin
-      writer_active <= 1'b0;
     end else if (gate_valid) begin
       if (dwell_start) begin
         writer_active <= have_free;
@@ -186,7 +178,7 @@ module corner_turn
   // overrun
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) radial_drop <= 1'b0;
-    else          radial_drop <= dwell_start && !have_free && !abort;
+    else          radial_drop <= dwell_start && !have_free;
 
   always_ff @(posedge proc_clk)
     if (dwell_start) begin
@@ -233,11 +225,6 @@ module corner_turn
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
-      queue_read  <= '0;
-      queue_write <= '0;
-      queue_depth <= '0;
-      queue_chan  <= 1'b0;
-    end else if (abort) begin
       queue_read  <= '0;
       queue_write <= '0;
       queue_depth <= '0;
@@ -310,12 +297,6 @@ module corner_turn
       read_gate  <= '0;
       read_word  <= '0;
       fill_half  <= 1'b0;
-    end else if (abort) begin
-      reading    <= 1'b0;
-      issued_all <= 1'b0;
-      read_gate  <= '0;
-      read_word  <= '0;
-      fill_half  <= 1'b0;
     end else if (!reading) begin
       if (drain_start) begin
         reading   <= 1'b1;
@@ -342,9 +323,6 @@ module corner_turn
     if (proc_rst) begin
       bank_state[0] <= BANK_FREE;
       bank_state[1] <= BANK_FREE;
-    end else if (abort) begin
-      bank_state[0] <= BANK_FREE;
-      bank_state[1] <= BANK_FREE;
     end else begin
       for (int b = 0; b < 2; b++) begin
         case (bank_state[b])
@@ -367,7 +345,7 @@ module corner_turn
 
   // SRAM
   zbt_ctrl #(.TAG_BITS(9), .IO_CELLS(IO_CELLS)) sram (
-    .proc_clk, .proc_rst, .abort,
+    .proc_clk, .proc_rst, .abort(1'b0),
     .wr_valid, .wr_addr, .wr_data, .wr_ready,
     .rd_valid, .rd_addr, .rd_tag, .rd_ready,
     .ret_valid, .ret_data, .ret_tag, .reads_pending,
@@ -444,10 +422,6 @@ module corner_turn
       vec_valid <= 1'b0;
       out_beat  <= '0;
       out_half  <= 1'b0;
-    end else if (abort) begin
-      vec_valid <= 1'b0;
-      out_beat  <= '0;
-      out_half  <= 1'b0;
     end else begin
       if (out_load) begin
         vec_valid <= 1'b1;
@@ -462,11 +436,6 @@ module corner_turn
   // half states
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
-      half_state[0] <= HALF_EMPTY;
-      half_state[1] <= HALF_EMPTY;
-      half_count[0] <= '0;
-      half_count[1] <= '0;
-    end else if (abort) begin
       half_state[0] <= HALF_EMPTY;
       half_state[1] <= HALF_EMPTY;
       half_count[0] <= '0;
@@ -497,8 +466,21 @@ module corner_turn
   assign register_read  = cfg_rd && port_open;
 
   // counters and status
+  // An event in the cycle of a clear counts after it, and sets its error bit
+  // again.
   logic [31:0] drop_count, radial_in_count, radial_out_count;
   logic        queue_overflow, cut_seen;
+  logic        clear_drops, clear_in, clear_out, clear_overflow, clear_cut;
+  logic        radial_in, radial_out, overflow_event;
+
+  assign clear_drops    = register_write && cfg_addr == 8'h04;
+  assign clear_in       = register_write && cfg_addr == 8'h0c;
+  assign clear_out      = register_write && cfg_addr == 8'h10;
+  assign clear_overflow = register_write && cfg_addr == 8'h08 && cfg_wdata[0];
+  assign clear_cut      = register_write && cfg_addr == 8'h08 && cfg_wdata[1];
+  assign radial_in      = dwell_start && have_free;
+  assign radial_out     = out_load && out_beat == 7'd127 && half_last[out_half];
+  assign overflow_event = gate_valid && queue_full;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -508,37 +490,18 @@ module corner_turn
       queue_overflow   <= 1'b0;
       cut_seen         <= 1'b0;
     end else begin
-      if (register_write && cfg_addr == 8'h04)
-        drop_count <= '0;
-      else if (radial_drop)
-        drop_count <= drop_count + 32'd1;
-
-      if (register_write && cfg_addr == 8'h0c)
-        radial_in_count <= '0;
-      else if (dwell_start && have_free && !abort)
-        radial_in_count <= radial_in_count + 32'd1;
-
-      if (register_write && cfg_addr == 8'h10)
-        radial_out_count <= '0;
-      else if (out_load && out_beat == 7'd127 && half_last[out_half])
-        radial_out_count <= radial_out_count + 32'd1;
-
-      if (register_write && cfg_addr == 8'h08 && cfg_wdata[0])
-        queue_overflow <= 1'b0;
-      else if (gate_valid && queue_full)
-        queue_overflow <= 1'b1;
-
-      if (register_write && cfg_addr == 8'h08 && cfg_wdata[1])
-        cut_seen <= 1'b0;
-      else if (cut_dwell)
-        cut_seen <= 1'b1;
+      drop_count       <= (clear_drops ? '0 : drop_count) + 32'(radial_drop);
+      radial_in_count  <= (clear_in ? '0 : radial_in_count) + 32'(radial_in);
+      radial_out_count <= (clear_out ? '0 : radial_out_count) + 32'(radial_out);
+      queue_overflow   <= (queue_overflow && !clear_overflow) || overflow_event;
+      cut_seen         <= (cut_seen && !clear_cut) || cut_dwell;
     end
 
   // register read
   always_ff @(posedge proc_clk)
     if (register_read)
       case (cfg_addr)
-        8'h00:   cfg_rdata <= {22'd0, abort, writer_active, reading, fill_half, out_half,
+        8'h00:   cfg_rdata <= {22'd0, fault_level, writer_active, reading, fill_half, out_half,
                                1'b0, bank_state[1], bank_state[0]};
         8'h04:   cfg_rdata <= drop_count;
         8'h08:   cfg_rdata <= {30'd0, cut_seen, queue_overflow};

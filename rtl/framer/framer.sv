@@ -5,10 +5,11 @@
 // bytes each and streamed straight into the time-series FIFO, a frame of up
 // to 160 gates at a time, and a frame without room is dropped and counted.
 // Invalid-radial messages wait in a queue of four, each behind the moments
-// frames that were waiting when it was asked for. A staggered dwell's PRT
-// setting goes into header fields that are zero in a uniform dwell. The
-// time-series settings are cleared by cfg_rst only, so they survive a reset
-// on rst.
+// frames that were waiting when it was asked for, and the radial of a
+// request that finds no room goes to the supervisor for an alarm instead.
+// A staggered dwell's PRT setting goes into header fields that are zero in
+// a uniform dwell. The time-series settings are cleared by cfg_rst only, so
+// they survive a reset on rst.
 module framer
   import rsp_pkg::*;
 (
@@ -48,6 +49,10 @@ module framer
 
   output logic               mom_commit,
   output logic [15:0]        commit_radial,
+
+  output logic               overrun_valid,
+  output logic [15:0]        overrun_radial,
+  input  logic               overrun_ready,
 
   output logic               mom_fifo_valid,
   output logic [32:0]        mom_fifo_data,
@@ -250,6 +255,11 @@ module framer
   // Lost gates: the next half is still waiting for the FIFO. A lost last
   // gate hands the last bit to the newer waiting half of its radial, or, if
   // that half is of another radial, asks for an invalid-radial message.
+  // A gate that comes while the one before is still being written is
+  // counted and dropped. The moment estimator spaces its gates far wider.
+  logic gate_busy;
+
+  assign gate_busy  = mom_valid && fill_state != FILL_IDLE;
   assign gate_lost  = fill_state == FILL_CHECK && !fill_open && half_full[fill_half];
   assign last_lost  = gate_lost && in_last;
   assign last_alone = last_lost && half_number[!fill_half] != in_radial.radial;
@@ -265,11 +275,11 @@ module framer
   logic         drop_before_cut, drop_before_lost, cut_before_lost;
 
   // the framer's own lost last gate is an overrun, as the corner turn's drop
-  radial_info_t lost_radial;
+  radial_info_t gate_radial;
 
   always_comb begin
-    lost_radial        = in_radial;
-    lost_radial.reason = INVALID_OVERRUN;
+    gate_radial        = in_radial;
+    gate_radial.reason = INVALID_OVERRUN;
   end
 
   assign half_done         = emit_done && !emit_invalid;
@@ -277,7 +287,7 @@ module framer
   assign request           = {last_alone, mom_cut, radial_drop};
   assign request_radial[0] = radial_info;
   assign request_radial[1] = cut_radial;
-  assign request_radial[2] = lost_radial;
+  assign request_radial[2] = gate_radial;
 
   // oldest first, ties in slot order
   assign stage_pick[0] = stage_valid[0] && (!stage_valid[1] || drop_before_cut)
@@ -351,6 +361,39 @@ module framer
       message_count <= message_count + 3'(message_write) - 3'(message_take);
       repeat_lost   <= 2'(stage_repeat[0]) + 2'(stage_repeat[1]) + 2'(stage_repeat[2]);
     end
+
+  // Lost requests
+  // A request that leaves the stage for a full queue, or that its source
+  // repeats too early, waits in its source's slot until the supervisor takes
+  // the radial for an overrun alarm. A source asks at most once in 544
+  // cycles and a slot waits for at most three crossings of about 40 cycles,
+  // so a slot is always free for the next loss of its source.
+  logic [2:0]  overrun_slot, overrun_new, overrun_take;
+  logic [15:0] overrun_slot_radial [3];
+
+  assign overrun_new     = stage_repeat | (message_lost ? stage_pick : 3'b000);
+  assign overrun_valid   = overrun_slot != 0;
+  assign overrun_take    = overrun_ready ? overrun_slot & -overrun_slot : 3'b000;
+  assign overrun_radial  = overrun_slot[0] ? overrun_slot_radial[0]
+                         : overrun_slot[1] ? overrun_slot_radial[1] : overrun_slot_radial[2];
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 3; s++)
+      if (overrun_new[s])
+        overrun_slot_radial[s] <= stage_repeat[s] ? request_radial[s].radial : stage_radial[s].radial;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) overrun_slot <= '0;
+    else     overrun_slot <= (overrun_slot & ~overrun_take) | overrun_new;
+
+`ifndef SYNTHESIS
+  // the disable reads rst synchronously, which is harmless in a checker
+  /* verilator lint_off SYNCASYNCNET */
+  overrun_slot_free: assert property (@(posedge clk) disable iff (rst)
+                                      (overrun_new & overrun_slot & ~overrun_take) == 0)
+    else $error("framer: a source lost a second invalid-radial request before the supervisor took the first");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // frame selection and FIFO writes
   // T1 never reaches bit 15, because a staggered T2 is at most 32,767.
@@ -742,7 +785,7 @@ module framer
 
   // counters
   logic [2:0] lost_count;
-  assign lost_count = 3'(gate_lost) + 3'(message_lost) + 3'(repeat_lost);
+  assign lost_count = 3'(gate_busy) + 3'(gate_lost) + 3'(message_lost) + 3'(repeat_lost);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

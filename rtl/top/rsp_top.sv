@@ -237,7 +237,8 @@ module rsp_top #(
   logic        align_start, align_cancel, align_busy, align_finished, align_ok;
   logic        radial_sent, alarm_push, open_toggle, mom_commit;
   logic [15:0] open_radial, open_azimuth, sent_radial, alarm_radial, alarm_azimuth;
-  logic [15:0] commit_radial;
+  logic [15:0] commit_radial, overrun_radial;
+  logic        overrun_valid, overrun_ready;
   logic [7:0]  alarm_restart, restart;
   logic [3:0]  alarm_reason;
 
@@ -258,7 +259,7 @@ module rsp_top #(
     .state_view(supervision),
     .align_start, .align_cancel, .align_busy, .align_done(align_finished), .align_ok,
     .proc_clk, .proc_rst, .open_toggle, .open_radial, .open_azimuth,
-    .mom_commit, .commit_radial, .proc_restart(restart),
+    .mom_commit, .commit_radial, .proc_restart(restart), .overrun_valid, .overrun_radial, .overrun_ready,
     .eth_tx_rst, .radial_sent, .sent_radial,
     .alarm_push, .alarm_radial, .alarm_azimuth, .alarm_restart, .alarm_reason
   );
@@ -479,7 +480,7 @@ module rsp_top #(
     .mom_valid, .mom_gate, .mom, .mom_radial, .mom_last_gate,
     .gate_valid, .gate_tag, .gate_h, .gate_v, .gate_fit,
     .pulse_start, .pulse_info, .radial_drop, .radial_info, .mom_cut, .cut_radial, .restart,
-    .mom_commit, .commit_radial,
+    .mom_commit, .commit_radial, .overrun_valid, .overrun_radial, .overrun_ready,
     .mom_fifo_valid, .mom_fifo_data, .mom_fifo_commit, .mom_fifo_discard, .mom_fifo_ready, .mom_fifo_free,
     .ts_fifo_valid, .ts_fifo_data, .ts_fifo_commit, .ts_fifo_discard, .ts_fifo_ready, .ts_fifo_free,
     .cfg_wr(unit_wr[UNIT_FRAMER]), .cfg_rd(unit_rd[UNIT_FRAMER]), .cfg_addr(unit_addr[UNIT_FRAMER]),

@@ -22,7 +22,8 @@ THRESHOLD_RESET = 64
 
 REGISTERS = {name: 0x1000 + getattr(timing, name) for name in (
     'CONTROL', 'STATUS', 'PRT_ADDR', 'PRT_DATA', 'BLANK', 'GATES', 'BURST_START',
-    'BURST_LENGTH', 'TRIG_WIDTH', 'BLANK_WIDTH', 'PULSE', 'RADIAL', 'AZIMUTH')}
+    'BURST_LENGTH', 'TRIG_WIDTH', 'BLANK_WIDTH', 'PULSE', 'RADIAL', 'AZIMUTH', 'PRT_STAGGER',
+    'PRT_COMMIT', 'SETTING')}
 REGISTERS.update({name: 0x1200 + getattr(burst, name) for name in (
     'THRESHOLD', 'FIT_COUNT', 'MISSING_COUNT', 'LAST_FIT', 'ROTATOR_STATUS', 'LATE_COUNT')})
 
@@ -34,9 +35,11 @@ def parse_case(path):
     the current stretch, and "reset_all C N" holds proc_rst and cfg_rst.
     Later lines count cycles from the release. "config_reset C N" holds
     cfg_rst alone and the count runs on through it. "cycles" is the length
-    of the last stretch.
+    of the last stretch. "intervals T1 T2" asks that every stretch runs
+    pulses that are T1 and T2 ticks apart in turn.
     """
-    case = dict(cycles=None, seed=1, weak_every=0, amplitude=100000, epochs=[[]], resets=[])
+    case = dict(cycles=None, seed=1, weak_every=0, amplitude=100000, epochs=[[]], resets=[],
+                intervals=None)
     for line in path.read_text().splitlines():
         line = line.split('#')[0].strip()
         if not line:
@@ -44,6 +47,8 @@ def parse_case(path):
         fields = line.split()
         if fields[0] in ('cycles', 'seed', 'weak_every', 'amplitude'):
             case[fields[0]] = int(fields[1])
+        elif fields[0] == 'intervals':
+            case['intervals'] = (int(fields[1]), int(fields[2]))
         elif fields[0] in ('w', 'r'):
             data = int(fields[3], 0) if len(fields) > 3 else 0
             case['epochs'][-1].append((int(eval(fields[1])), fields[0],
@@ -257,7 +262,16 @@ def run_case(binary, case_path, margin, fit_delay=0):
         queued = {int(line.split()[2]): int(line.split()[1]) for line in lines
                   if line.startswith('Q ')}
         slack += [gate_zero[pulse] - queued[pulse] for pulse in gate_zero if pulse in queued]
+    # the pulse spacing of every stretch, in ticks, against the case's intervals
+    spacing = []
+    if case['intervals']:
+        for epoch in epochs:
+            pulses = timing.pulses(epoch['events'])
+            spacing.append(len(pulses['cycle']) > 2 and all(
+                after - before == timing.GRID_CYCLES * case['intervals'][index % 2]
+                for before, after, index in zip(pulses['cycle'], pulses['cycle'][1:], pulses['index'])))
     return dict(name=name, finished=finished, exit=run.returncode, late_reports=late_reports,
+                intervals=case['intervals'], spacing=spacing,
                 expected=expected, actual=actual, stretches=len(stretches),
                 epochs=len(epochs), slack=min(slack) if slack else None,
                 output=run.stdout + run.stderr)
@@ -273,6 +287,9 @@ def compare(result):
     ok = result['late_reports'] == 0 and result['slack'] is not None and result['slack'] >= 0
     checks.append((ok, f"{name}: every gate 0 found its fit (smallest slack {result['slack']} "
                        f"cycles, {result['late_reports']} assertion reports)"))
+    if result['intervals']:
+        checks.append((all(result['spacing']), f"{name}: pulses {result['intervals'][0]} and "
+                                               f"{result['intervals'][1]} ticks apart in turn in every stretch"))
     for kind, label in (('F', 'fits'), ('Q', 'queue writes'), ('Z', 'gate-0 arrivals'),
                         ('G', 'derotated gates'), ('D', 'register reads')):
         want = [line for line in result['expected'] if line[0] == kind]
@@ -289,9 +306,12 @@ def compare(result):
 
 def main():
     parser = argparse.ArgumentParser()
+    global BUILD
     parser.add_argument('--rtl', default=str(ROOT), help='tree that holds rtl/')
+    parser.add_argument('--build', default=str(BUILD), help='output folder')
     parser.add_argument('cases', nargs='*', help='case files, all of tests/cases/burst_* if none')
     arguments = parser.parse_args()
+    BUILD = pathlib.Path(arguments.build)
     binary = build(pathlib.Path(arguments.rtl), BUILD / 'obj')
     b_latency, hv_latency, margin, fit_base, queue_write = probe(binary)
     checks = [(margin == burst.window_margin(b_latency, hv_latency)

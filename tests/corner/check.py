@@ -10,15 +10,15 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from model import corner  # noqa: E402
 
 
-# Last cycle after a fault or a reset, counted from the cycle it is driven
-# in, in which a beat of a dwell in flight may still move. The fault passes
-# the two synchronizer flops and the abort register first.
-LAST_BEAT = {"fault": 3, "reset": 2}
+# Last cycle after a reset, counted from the cycle it is driven in, in which
+# a beat of a dwell in flight may still move. A fault alone aborts nothing.
+LAST_BEAT = {"reset": 2}
 
 
 def parse(path):
     log = {"pulses": {}, "gates": {}, "vectors": [], "drops": [], "aborts": [], "errors": [],
-           "stats": {}, "tb_errors": None, "config": {}, "registers": {}, "loading": []}
+           "stats": {}, "tb_errors": None, "config": {}, "registers": {}, "loading": [], "clears": [],
+           "faults": []}
     with open(path) as handle:
         for line in handle:
             field = line.split()
@@ -41,10 +41,14 @@ def parse(path):
                 log["loading"].append((int(values[0]), int(values[1])))
             elif kind == "A":
                 log["aborts"].append((int(values[0]), values[1]))
+            elif kind == "F":
+                log["faults"].append(int(values[0]))
             elif kind == "E":
                 log["errors"].append(" ".join(values))
             elif kind == "S":
                 log["stats"] = {values[k]: int(values[k + 1]) for k in range(0, len(values), 2)}
+            elif kind == "W":
+                log["clears"].append(tuple(map(int, values)))
             elif kind == "R":
                 log["registers"][values[0]] = int(values[1])
             elif kind == "X":
@@ -88,10 +92,31 @@ def check(log, expected_drops):
     # only after a cut dwell, and a write of ones clears both
     want_errors = int(burst_dwell >= 0) | (int(cut_dwell >= 0) << 1)
     registers = log["registers"]
+
+    # Clears on events: each event was met by a clear of its own register in
+    # its own cycle (offset 0), after which it still counts, or one cycle
+    # later, which leaves nothing. The last dwell must not be a dropped one,
+    # or its start would clear RADIALS_IN with no event behind it.
+    if config.get("clears", 0):
+        kept = config.get("clear_offset", 0) == 0
+        if not kept:
+            want_errors = 0
+        if not log["clears"]:
+            problems.append("no clear was written")
+        if config["dwells"] - 1 in expected_drops:
+            problems.append("the last dwell of a clear case is dropped")
+        for name, events in (("drops", bool(expected_drops)), ("radials_in", True), ("radials_out", True)):
+            want = int(kept and events)
+            if registers.get(name) != want:
+                problems.append(f"{name.upper()} read {registers.get(name)} after its clear, expected {want}")
     if registers.get("errors") != want_errors:
         problems.append(f"ERRORS read {registers.get('errors')}, expected {want_errors}")
     if registers.get("errors_cleared") != 0:
         problems.append(f"ERRORS read {registers.get('errors_cleared')} after a write of ones")
+
+    # a fault case must have driven its fault
+    if config.get("fault_dwell", -1) >= 0 and len(log["faults"]) != 1:
+        problems.append(f"{len(log['faults'])} faults driven, expected 1")
 
     # a case with a table load must have held a full bank while it was open
     if config.get("load_dwell", -1) >= 0:

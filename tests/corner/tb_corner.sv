@@ -11,6 +11,7 @@ module tb_corner;
   int race, race_armed;
   int cut_dwell, cut_pulse, burst_dwell, burst_pulse;
   int settings, setting_shift, load_dwell, load_pulse, load_cycles;
+  int clears, clear_offset, fault_reset;
   string log_name;
 
   logic proc_clk = 1'b0;
@@ -245,14 +246,28 @@ module tb_corner;
     end
   end
 
-  task automatic log_errors(string name);
+  task automatic log_register(string name, logic [7:0] address);
     @(negedge proc_clk);
     cfg_rd = 1'b1;
-    cfg_addr = 8'h08;
+    cfg_addr = address;
     @(negedge proc_clk);
     cfg_rd = 1'b0;
     $fdisplay(fd, "R %s %0d", name, cfg_rdata);
   endtask
+
+  // Host clears placed on hardware events, each in the event's own cycle or
+  // clear_offset cycles later. A clear that meets another on a different
+  // register cannot be placed and fails the case.
+  logic [39:0] clear_at [longint];
+
+  function automatic void schedule_clear(longint at, logic [7:0] address, logic [31:0] data);
+    if (clear_at.exists(at) && clear_at[at][39:32] != address)
+      fail($sformatf("clears of %02x and %02x in one cycle", clear_at[at][39:32], address));
+    else if (clear_at.exists(at))
+      clear_at[at][31:0] = clear_at[at][31:0] | data;
+    else
+      clear_at[at] = {address, data};
+  endfunction
 
   // main loop
   longint stop_at;
@@ -291,13 +306,17 @@ module tb_corner;
     if (!$value$plusargs("load_dwell=%d", load_dwell)) load_dwell = -1;
     if (!$value$plusargs("load_pulse=%d", load_pulse)) load_pulse = 0;
     if (!$value$plusargs("load_cycles=%d", load_cycles)) load_cycles = 0;
+    if (!$value$plusargs("clears=%d", clears)) clears = 0;
+    if (!$value$plusargs("clear_offset=%d", clear_offset)) clear_offset = 0;
+    if (!$value$plusargs("fault_reset=%d", fault_reset)) fault_reset = 0;
     if (!$value$plusargs("log=%s", log_name)) log_name = "corner.log";
     void'($urandom(seed));
     race_armed = race == -100 ? 0 : 1;
 
     fd = $fopen(log_name, "w");
-    $fdisplay(fd, "C gates %0d spacing %0d prt %0d hv %0d dwells %0d cut_dwell %0d cut_pulse %0d burst_dwell %0d burst_pulse %0d load_dwell %0d",
-              gates, spacing, prt, hv, dwells, cut_dwell, cut_pulse, burst_dwell, burst_pulse, load_dwell);
+    $fdisplay(fd, "C gates %0d spacing %0d prt %0d hv %0d dwells %0d cut_dwell %0d cut_pulse %0d burst_dwell %0d burst_pulse %0d load_dwell %0d clears %0d clear_offset %0d fault_dwell %0d",
+              gates, spacing, prt, hv, dwells, cut_dwell, cut_pulse, burst_dwell, burst_pulse, load_dwell,
+              clears, clear_offset, fault_dwell);
 
     pulse_start = 1'b0;
     pulse_info = '0;
@@ -369,6 +388,32 @@ module tb_corner;
                     sample_of(d, p, g, 0), sample_of(d, p, g, 1));
         end
 
+        // clears in the cycle of each counted event: a dwell start (of
+        // ERRORS bit 1 where it cuts a dwell), a drop, the load of a
+        // radial's last beat (beat 126 of the last gate accepted with the
+        // next beat ready) and a gate that finds the write queue full
+        if (clears != 0) begin
+          if (gate_valid && gate_tag.first && gate_tag.index == 7'd0) begin
+            if (cut_dwell >= 0 && (gate_at[now] >> 20) == cut_dwell + 1)
+              schedule_clear(now + clear_offset, 8'h08, 32'h2);
+            else
+              schedule_clear(now + clear_offset, 8'h0c, '0);
+          end
+          if (gate_valid && dut.queue_full)
+            schedule_clear(now + clear_offset, 8'h08, 32'h1);
+          if (radial_drop)
+            schedule_clear(now + clear_offset, 8'h04, '0);
+          if (vec_valid && vec_ready && vec_index == 7'd126 && vec_last_gate)
+            schedule_clear(now + clear_offset, 8'h10, '0);
+          if (clear_at.exists(now)) begin
+            cfg_wr = 1'b1;
+            cfg_addr = clear_at[now][39:32];
+            cfg_wdata = clear_at[now][31:0];
+            $fdisplay(fd, "W %0d %0d %0d", now, clear_at[now][39:32], clear_at[now][31:0]);
+            clear_at.delete(now);
+          end
+        end
+
         // ready release
         if (ready_mode == 2 && first_gate.exists(ready_dwell)
             && now >= first_gate[ready_dwell] + ready_delay)
@@ -384,17 +429,29 @@ module tb_corner;
           $fdisplay(fd, "L %0d 0", now);
         end
 
-        // clock fault
+        // A fault alone aborts nothing and only shows in STATUS bit 9, since
+        // at the top level proc_rst always comes with it.
         if (now == fault_at) begin
           fault = 1'b1;
-          $fdisplay(fd, "A %0d fault", now);
+          $fdisplay(fd, "F %0d", now);
         end
         if (now == fault_at + fault_cycles)
           fault = 1'b0;
+        if (fault_at >= 0 && (now == fault_at + 10 || now == fault_at + fault_cycles + 10)) begin
+          cfg_rd = 1'b1;
+          cfg_addr = 8'h00;
+        end
+        if (fault_at >= 0 && (now == fault_at + 12 || now == fault_at + fault_cycles + 12)
+            && cfg_rdata[9] != (now == fault_at + 12))
+          fail($sformatf("STATUS %h %0d cycles after the fault rose", cfg_rdata, now - fault_at));
 
-        // proc reset, then a register read and a pulse in the first cycle after it
+        // Proc reset, then a register read and a pulse in the first cycle
+        // after it. With fault_reset the fault rises and falls with
+        // proc_rst, as the supervisor drives both at a clock fault.
         if (now == reset_at) begin
           proc_rst = 1'b1;
+          if (fault_reset != 0)
+            fault = 1'b1;
           reset_end = now + reset_cycles;
           $fdisplay(fd, "A %0d reset", now);
           for (int d = reset_dwell; d < dwells; d++)
@@ -408,6 +465,8 @@ module tb_corner;
         end
         if (now == reset_end) begin
           proc_rst = 1'b0;
+          if (fault_reset != 0)
+            fault = 1'b0;
           cfg_rd = 1'b1;
           cfg_addr = 8'h00;
           pulse_start = 1'b1;
@@ -481,14 +540,17 @@ module tb_corner;
     end
 
     // ERRORS, then a write of 1 to both bits and a second read
-    log_errors("errors");
+    log_register("errors", 8'h08);
     @(negedge proc_clk);
     cfg_wr = 1'b1;
     cfg_addr = 8'h08;
     cfg_wdata = 32'h3;
     @(negedge proc_clk);
     cfg_wr = 1'b0;
-    log_errors("errors_cleared");
+    log_register("errors_cleared", 8'h08);
+    log_register("drops", 8'h04);
+    log_register("radials_in", 8'h0c);
+    log_register("radials_out", 8'h10);
 
     $fdisplay(fd, "S reads %0d writes %0d turns %0d vectors %0d vector_cycles_max %0d held %0d", sram_reads,
               sram_writes, sram_turns, sram_vectors, vector_cycles_max, held_cycles);

@@ -119,6 +119,10 @@ module tb_supervisor;
   logic        mom_commit = 1'b0;
   logic [15:0] commit_radial = '0;
 
+  // framer: radials whose invalid-radial request found no room
+  logic        overrun_valid = 1'b0, overrun_ready;
+  logic [15:0] overrun_radial = '0;
+
   // MAC
   logic        radial_sent = 1'b0;
   logic [15:0] sent_radial = '0;
@@ -159,6 +163,7 @@ module tb_supervisor;
     .align_start, .align_cancel, .align_busy, .align_done, .align_ok(1'b1),
     .proc_clk, .proc_rst, .open_toggle, .open_radial, .open_azimuth,
     .mom_commit, .commit_radial, .proc_restart,
+    .overrun_valid, .overrun_radial, .overrun_ready,
     .eth_tx_rst, .radial_sent, .sent_radial,
     .alarm_push, .alarm_radial, .alarm_azimuth, .alarm_restart, .alarm_reason
   );
@@ -534,6 +539,71 @@ module tb_supervisor;
     expected_restart++;
   endtask
 
+  // Framer overruns. A radial handed over on the overrun crossing leaves the
+  // in-flight list with an alarm of reason 2 and is not reported again at
+  // the next fault. A transfer takes place at the proc_clk edge where valid
+  // and ready are both high.
+  task automatic overrun(logic [15:0] radial, string what);
+    int waited = 0;
+    @(posedge proc_clk);
+    #1;
+    overrun_valid  = 1'b1;
+    overrun_radial = radial;
+    while (overrun_ready !== 1'b1 && waited < 2000) begin
+      @(posedge proc_clk);
+      #1;
+      waited++;
+    end
+    @(posedge proc_clk);
+    #1;
+    overrun_valid = 1'b0;
+    expect_that(waited < 2000, $sformatf("%s: radial %0d taken within 2,000 proc_clk cycles", what, radial));
+  endtask
+
+  task automatic overruns_then_fault();
+    string what = "radials 800 to 805 open, 800 sent, 802 to 804 overrun";
+    int    count [int];
+    bit    fields_ok = 1'b1;
+
+    for (int i = 0; i < 6; i++) begin
+      notice(OPEN, 16'(800 + i));
+      ctrl_cycles(10);
+    end
+    notice(SENT, 16'd800);
+    ctrl_cycles(20);
+    alarms.delete();
+
+    // 803 and 804 back to back, faster than the crossing
+    overrun(16'd802, what);
+    ctrl_cycles(100);
+    overrun(16'd803, what);
+    overrun(16'd804, what);
+    ctrl_cycles(200);
+    foreach (alarms[i]) begin
+      count[int'(alarms[i].radial)]++;
+      if (alarms[i].reason != REASON_OVERRUN || alarms[i].restart != 8'(expected_restart)
+          || (alarms[i].azimuth != (alarms[i].radial ^ 16'hA5A5) && alarms[i].azimuth != 16'hFFFF))
+        fields_ok = 1'b0;
+    end
+    for (int radial = 802; radial <= 804; radial++)
+      expect_that(count.exists(radial) && count[radial] == 1,
+        $sformatf("%s: radial %0d given an overrun alarm %0d times:%s", what, radial,
+                  count.exists(radial) ? count[radial] : 0, alarm_text()));
+    expect_that(alarms.size() == 3 && fields_ok,
+      $sformatf("%s: three alarms with reason 2, restart %0d and the kept azimuth:%s", what, expected_restart,
+                alarm_text()));
+
+    alarms.delete();
+    slip_fault();
+    ctrl_cycles(400);
+    count.delete();
+    foreach (alarms[i]) count[int'(alarms[i].radial)]++;
+    expect_that(alarms.size() == 2 && count.exists(801) && count.exists(805),
+      $sformatf("%s: the fault reports 801 and 805 only:%s", what, alarm_text()));
+    wait_running({what, ", restart"});
+    expected_restart++;
+  endtask
+
   initial begin
     int number, covered_low, covered_high, sweep_reported;
     int adc_offsets [4] = '{-65, -64, -1, 0};
@@ -671,6 +741,9 @@ module tb_supervisor;
       radials_open(16'd700, 24, later, 1'b0);
     end
     radials_open(16'd600, 6, '{600, 602}, 1'b0);
+
+    // lost invalid-radial requests from the framer
+    overruns_then_fault();
 
     // D2: the number wraps at 256
     while (expected_restart % 256 != 0) begin

@@ -29,6 +29,8 @@
   logic [32:0]  ts_fifo_data;
   logic         ts_fifo_ready = 1'b1;
   logic [11:0]  ts_fifo_free = 12'd2048;
+  logic         overrun_valid, overrun_ready;
+  logic [15:0]  overrun_radial;
   logic         cfg_wr = 1'b0, cfg_rd = 1'b0;
   logic [7:0]   cfg_addr = '0;
   logic [31:0]  cfg_wdata = '0, cfg_rdata;

@@ -25,6 +25,9 @@ module framer_queues
   input  logic [7:0]   restart,
   output logic         mom_commit,
   output logic [15:0]  commit_radial,
+  output logic         overrun_valid,
+  output logic [15:0]  overrun_radial,
+  input  logic         overrun_ready,
 
   input  logic         cfg_wr,
   input  logic         cfg_rd,
@@ -48,7 +51,7 @@ module framer_queues
     .mom_valid, .mom_gate, .mom, .mom_radial, .mom_last_gate,
     .gate_valid, .gate_tag, .gate_h, .gate_v, .gate_fit,
     .pulse_start, .pulse_info, .radial_drop, .radial_info, .mom_cut, .cut_radial, .restart,
-    .mom_commit, .commit_radial,
+    .mom_commit, .commit_radial, .overrun_valid, .overrun_radial, .overrun_ready,
     .mom_fifo_valid(fifo_valid[0]), .mom_fifo_data(fifo_data[0]), .mom_fifo_commit(fifo_commit[0]),
     .mom_fifo_discard(fifo_discard[0]), .mom_fifo_ready(fifo_ready[0]), .mom_fifo_free(fifo_free[0]),
     .ts_fifo_valid(fifo_valid[1]), .ts_fifo_data(fifo_data[1]), .ts_fifo_commit(fifo_commit[1]),

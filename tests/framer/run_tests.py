@@ -73,6 +73,8 @@ class Case:
         self.counters = {model.REG_TS_DROPPED: 0, model.REG_TS_FRAMES: 0,
                          model.REG_MOM_FRAMES: 0, model.REG_MOM_LOST: 0}
         self.ts_subsequence = False
+        # moments frames cut by a FIFO reset after at least one word
+        self.moments_discards = 0
 
     def write(self, address, value):
         self.commands.append(f"W {address:02x} {value:08x}")
@@ -193,9 +195,11 @@ def case_moments_reset_fifo(seed):
     """The FIFO drops ready in mid-frame; the frame is written again whole."""
     case = Case(f"moments_fifo_reset_{seed}", seed)
     info = radial_info(40, 64)
-    for gate in range(64):
-        case.moments_gate(gate, info, last=gate == 63)
-    case.idle(60)
+    for gate in range(63):
+        case.moments_gate(gate, info)
+    # gate 63 closes the frame, whose 262 words go out from about 8 cycles later
+    case.moments_gate(63, info, last=True, spacing=60)
+    case.moments_discards = 1
     case.commands.append("Y m 0")
     case.idle(7)
     case.commands.append("Y m 1")
@@ -220,6 +224,23 @@ def case_moments_lost(seed):
     case.commands.append("F m 2048")
     case.idle(1000)
     case.flush_moments()
+    case.read(model.REG_MOM_FRAMES)
+    return case
+
+
+def case_moments_busy(seed):
+    """Gates that come while the one before is still being written are dropped and counted."""
+    case = Case(f"moments_busy_{seed}", seed)
+    info = radial_info(45, 8)
+    for gate in range(8):
+        case.moments_gate(gate, info, last=gate == 7, spacing={2: 1, 5: 4}.get(gate, MOMENTS_SPACING))
+    # gates 3 and 6 come one and four cycles after the gate before
+    case.moments_events = model.lose_gate(model.lose_gate(case.moments_events, 3), 6)
+    case.counters[model.REG_MOM_LOST] = 2
+    case.radial(46, 3)
+    case.flush_moments()
+    case.idle(400)
+    case.read(model.REG_MOM_LOST)
     case.read(model.REG_MOM_FRAMES)
     return case
 
@@ -479,6 +500,7 @@ def load_cases():
         "drops": case_drops,
         "moments_fifo_reset": case_moments_reset_fifo,
         "moments_lost": case_moments_lost,
+        "moments_busy": case_moments_busy,
         "time_series": case_time_series,
         "ts_drops": case_ts_drops,
         "ts_room_exact": case_ts_room_exact,
@@ -527,7 +549,12 @@ def run_case(binary, case):
     lines = open(results).read().split("\n")
     if "E" not in lines:
         return ["simulation did not reach its end"]
-    problems = [x for x in lines if x.startswith(("SPACE", "OVERFLOW"))]
+    problems = [x for x in lines if x.startswith(("SPACE", "OVERFLOW", "OVERRUN"))]
+    discards = [x for x in lines if x.startswith("DISCARD MF")]
+    cut = [x for x in discards if int(x.split()[2]) > 0]
+    if len(discards) != case.moments_discards or len(cut) != case.moments_discards:
+        problems.append(f"{len(discards)} moments frames discarded, {len(cut)} of them after a word, "
+                        f"expected {case.moments_discards}")
     problems += compare("moments", [frame_line("MF", f) for f in case.moments_expected],
                         [x for x in lines if x.startswith("MF")])
     problems += compare("time series", [frame_line("TF", f) for f in case.ts_expected],

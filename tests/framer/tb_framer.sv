@@ -33,6 +33,8 @@ module tb_framer;
   logic [32:0]  ts_fifo_data;
   logic         ts_fifo_ready = 1'b1;
   logic [11:0]  ts_fifo_free;
+  logic         overrun_valid, overrun_ready = 1'b1;
+  logic [15:0]  overrun_radial;
   logic         cfg_wr = 1'b0, cfg_rd = 1'b0;
   logic [7:0]   cfg_addr;
   logic [31:0]  cfg_wdata, cfg_rdata;
@@ -61,7 +63,10 @@ module tb_framer;
       $fdisplay(results, "%s", line);
       words.delete();
     end
-    if (discard) words.delete();
+    if (discard) begin
+      $fdisplay(results, "DISCARD %s %0d", name, words.size());
+      words.delete();
+    end
   endtask
 
   logic [32:0] mom_words [$];
@@ -83,6 +88,11 @@ module tb_framer;
   always @(posedge clk)
     if (!rst && ts_fifo_valid && ts_fifo_free == 0 && !ts_fifo_discard)
       $fdisplay(results, "OVERFLOW TF room %0d words %0d", ts_capacity, ts_pending);
+
+  // radials handed to the supervisor for an overrun alarm
+  always @(posedge clk)
+    if (!rst && overrun_valid === 1'b1 && overrun_ready)
+      $fdisplay(results, "OVERRUN %0d", overrun_radial);
 
   always @(posedge clk) begin
     sink("MF", mom_fifo_valid, mom_fifo_ready, mom_fifo_data, mom_fifo_commit, mom_fifo_discard,

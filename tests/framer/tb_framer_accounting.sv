@@ -4,6 +4,9 @@ module tb_framer_accounting;
 
   `include "framer_bench.svh"
 
+  // no request is lost here, so the overrun crossing is always free
+  assign overrun_ready = 1'b1;
+
   assign mom_fifo_free = 12'd2048;
 
   `include "tally.svh"

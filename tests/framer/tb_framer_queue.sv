@@ -44,6 +44,21 @@ module tb_framer_queue;
       if (mom_commit) notices.push_back(commit_radial);
     end
 
+  // Supervisor side of the overrun crossing. After each radial it takes,
+  // ready stays low for handshake_cycles, as a crossing into ctrl_clk would.
+  int          handshake_cycles = 0, handshake_hold = 0;
+  logic [15:0] handed [$];
+
+  assign overrun_ready = handshake_hold == 0;
+
+  always @(posedge clk)
+    if (!rst && overrun_valid === 1'b1 && overrun_ready) begin
+      handed.push_back(overrun_radial);
+      handshake_hold <= handshake_cycles;
+    end else if (handshake_hold != 0) begin
+      handshake_hold <= handshake_hold - 1;
+    end
+
   // stimulus, driven on falling edges
   task automatic at(longint cycle);
     if (cycle < now) $fatal(1, "cycle %0d scheduled at cycle %0d", cycle, now);
@@ -62,6 +77,12 @@ module tb_framer_queue;
   // what every invalid-radial message must carry, by radial
   radial_info_t message_info [int];
 
+  // Radials of the case that must end exactly once: by a frame with the
+  // last bit, by a message or by going to the supervisor. A case with a
+  // proc_rst may lose them instead.
+  bit ends [int];
+  bit reset_in_case;
+
   longint last_gate = -GATE_SPACING;
 
   function automatic longint gate_slot();
@@ -78,6 +99,7 @@ module tb_framer_queue;
     mom_last_gate = number == gates - 1;
     last_gate     = cycle;
     message_info[radial] = mom_radial;
+    if (mom_last_gate) ends[radial] = 1'b1;
   endtask
 
   // Dropped dwells and cut radials carry gate counts that no moments gate
@@ -89,6 +111,7 @@ module tb_framer_queue;
     radial_info.invalid = 1'b1;
     radial_info.reason = INVALID_OVERRUN;
     message_info[radial] = radial_info;
+    ends[radial] = 1'b1;
   endtask
 
   task automatic cut_at(longint cycle, int radial);
@@ -97,6 +120,7 @@ module tb_framer_queue;
     cut_radial = info(radial, 1500 + radial);
     cut_radial.reason = INVALID_OVERRUN;
     message_info[radial] = cut_radial;
+    ends[radial] = 1'b1;
   endtask
 
   task automatic read_at(longint cycle, logic [7:0] address, output logic [31:0] value);
@@ -146,12 +170,16 @@ module tb_framer_queue;
   string  case_name;
   int     case_first;
   int     notice_first;
+  int     handed_first;
   logic [31:0] lost_base;
 
   task automatic begin_case(string name, int room_words);
     case_name    = name;
     case_first   = frames.size();
     notice_first = notices.size();
+    handed_first = handed.size();
+    ends.delete();
+    reset_in_case = 1'b0;
     restart      = restart + 8'h3B;
     room         = room_words;
     write_at(now + 1, MOM_STATUS, 32'h1);
@@ -244,7 +272,38 @@ module tb_framer_queue;
     for (int i = 0; i < notices.size() - notice_first && case_first + i < frames.size(); i++)
       expect_that(notices[notice_first + i] == frames[case_first + i].words[1][31:16],
         $sformatf("%s: commit notice %0d names radial %0d", case_name, i, notices[notice_first + i]));
+    check_ends();
   endtask
+
+  // Every radial of the case ends once. A request that found no room ends
+  // its radial by going to the supervisor.
+  function automatic void check_ends();
+    int    count [int];
+    string text = "";
+
+    for (int i = case_first; i < frames.size(); i++)
+      if (frames[i].words.size() > 1 && frames[i].words[1][0]) begin
+        int radial = int'(frames[i].words[1][31:16]);
+        count[radial] = count.exists(radial) ? count[radial] + 1 : 1;
+      end
+    for (int i = handed_first; i < handed.size(); i++) begin
+      int radial = int'(handed[i]);
+      count[radial] = count.exists(radial) ? count[radial] + 1 : 1;
+      text = {text, $sformatf(" %0d", radial)};
+    end
+    if (handed.size() > handed_first) $display("%-58s to the supervisor:%s", case_name, text);
+
+    foreach (ends[radial]) begin
+      int seen = count.exists(radial) ? count[radial] : 0;
+      expect_that(seen == 1 || (reset_in_case && seen == 0),
+        $sformatf("%s: radial %0d ended %0d times (frames, messages and to the supervisor:%s)", case_name,
+                  radial, seen, text == "" ? " none" : text));
+    end
+    foreach (count[radial])
+      expect_that(ends.exists(radial),
+        $sformatf("%s: radial %0d ended %0d times but its end was never asked for", case_name, radial,
+                  count[radial]));
+  endfunction
 
   // Both halves wait, the only gate of radial first + 2 is lost in cycle c,
   // and a drop (first + 3) and a cut (first + 4) follow at their offsets
@@ -515,6 +574,7 @@ module tb_framer_queue;
 
     // proc_rst clears the counter, the status, the stage and the queue.
     begin_case("proc_rst", 0);
+    reset_in_case = 1'b1;
     fill_halves(238);
     requests(240, 5);
     expect_status(now + 8, 1'b1, "before the reset");
@@ -531,6 +591,39 @@ module tb_framer_queue;
     begin_case("a request after proc_rst", OPEN);
     drop_at(now + 5, 246);
     end_case("M246");
+
+    // Losses that come faster than the crossing takes them. With the queue
+    // full, a drop and a cut in one cycle are lost, and a lost gate's
+    // request 544 cycles later too. Each radial must still reach the
+    // supervisor, and MOM_LOST counts as before.
+    handshake_cycles = 40;
+    begin_case("drop and cut lost together, crossing of 40 cycles", 0);
+    fill_halves(250);
+    requests(252, 4);
+    c = now + 10;
+    drop_at(c, 256);
+    cut_at(c, 257);
+    expect_lost(c + 5, 2, "drop and cut to a full queue");
+    expect_status(c + 6, 1'b1, "drop and cut to a full queue");
+    c = gate_slot();
+    gate_at(c, 258, 1, 0);
+    expect_lost(c + 30, 4, "lost gate and its request");
+    at(now + 200);
+    end_case("F250 F251 M252 M253 M254 M255");
+
+    // One source loses twice at its closest spacing, the moments gate
+    // spacing, while the crossing is slow.
+    handshake_cycles = 400;
+    begin_case("two lost gates 544 cycles apart, crossing of 400 cycles", 0);
+    fill_halves(260);
+    requests(262, 4);
+    gate_at(gate_slot(), 266, 1, 0);
+    gate_at(gate_slot(), 267, 1, 0);
+    gate_at(gate_slot(), 268, 1, 0);
+    expect_lost(last_gate + 30, 6, "three lost gates and their requests");
+    at(now + 1500);
+    end_case("F260 F261 M262 M263 M264 M265");
+    handshake_cycles = 0;
 
     finish();
   end
