@@ -630,25 +630,138 @@ The mean order is in parentheses. The target of 50 dB is met in every class
 at every level. ``make stats`` runs the same function at 50 dB over 400
 dwells for each class.
 
-The unit test (``tests/clutter/run.py``) builds the testbench in Verilator,
-plays ``tests/cases/clutter/clutter_case.txt`` with 25 % input stalls and
-compares every beat and side value with the model. It covers clutter from
-none to 70 dB, all-zero and full-scale vectors, forced orders 0, 24, 28 and
-a clamped 31, a three-order estimate, changed thresholds, loaded basis and
-noise entries, a dwell over a clean row and a cluttered row (filtered), the
-seam bins of rows 0, 1 and 359, sweeps across 0 degrees in both directions,
-the map switched off, a gate past the last map column, a host write that
-collides with a lookup (the testbench checks that the collision happened),
-a reset in mid-gate and an access in the first cycle after reset. The last
-run printed "60 passed, 0 failed". Three faults were planted in copies of
-the RTL and each made the test fail: the collision re-read removed (1 check
-failed), the map address wrap after row 359 removed (2 checks) and the low
-coefficient part sign-extended instead of zero-extended (27 checks). Two
-other faults were not caught and are equivalent in practice. Removing the
-row counter's own wrap changes nothing, because a walk passes row 359 at
-most once, and an output rounding constant one below 2^29 differs only on
-exact ties.
+Tests
+-----
 
-Not covered: the map contents are not readable from the host, the basis and
-noise tables are tested with one entry each, and no gate-level or four-state
-run was made of this unit.
+The unit test (``tests/clutter/run.py``, check ``clutter``) builds the
+testbench in Verilator and plays the three command files of
+``tests/cases/clutter`` with 25 % input stalls. It compares everything the
+unit gives with ``model/clutter.py`` bit for bit: every output beat with its
+samples, order, bypass flag, noise factors, drop flag and the whole
+``flt_radial``, every register read, and every edge of ``tables_loading``.
+The expected values come from the model's ``process_gate``,
+``register_write`` and ``register_read`` run over the same commands.
+``tables_loading`` must change in the cycle after the ``TABLE_LOAD`` write
+that opens or closes the load, and at no other time, resets included.
+``tests/clutter/gen_cases.py`` writes the files, and each table load in
+them is the write list of ``model/basis_gen.py --load``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case file
+     - What it covers
+   * - ``clutter_case.txt``
+     - release 1.0's register script, unchanged: clutter from none to
+       70 dB, all-zero and full-scale vectors, forced orders 0, 24, 28 and a
+       clamped 31, a three-order estimate, changed thresholds, loaded basis
+       and noise entries, a dwell over a clean row and a cluttered row, the
+       seam bins of rows 0, 1 and 359, sweeps across 0 degrees both ways,
+       the map switched off, a gate past the last map column, a host write
+       that collides with a lookup, a reset in mid-gate and an access in
+       the first cycle after it
+   * - ``staggered.txt``
+     - the uniform class at configuration, where a forced order of 30 and
+       an L of 40 read back as 28 and 29, a full 2:3 load closed with
+       class 1, a 2:3 dwell with clutter from none to 70 dB (the estimate
+       takes 10 of its 13 gates above order 28, up to 36), forced orders
+       29 to 36 with STATUS read after each, forced order and L clamped at
+       36 and 37, thresholds 36 and 63, basis entry 4,735 and noise entry 146
+       written and entries 4,736, 8,191, 147, 148 and 255 ignored (gates at
+       forced orders 36, 5 and 0 show any alias), a bypassed 2:3 gate, a
+       2:3 dwell at T1 = 2,000 ticks, uniform and 3:4 dwells against the
+       2:3 tag, the same for a full 3:4 load, the uniform load back, and
+       ``DROPPED`` before and after ``proc_rst``
+   * - ``table_load.txt``
+     - a radial that ends before the load opens, a 2:3 load opened during
+       gate 2 of a uniform radial with gate 3 sent during the load and the
+       last gate after the close, a uniform dwell after the close and a 2:3
+       dwell filtered, a 3:4 load cut by ``proc_rst`` (the mark and the tag
+       stay, ``DROPPED`` clears, gates are dropped until the host loads
+       again and closes), a close with class code 3, and an empty load
+       opened and closed while a 3:4 gate is filtered
+
+Each file also checks that it reaches what it was written for, on the
+model's side: the bypass outcomes, the collision and the spread of orders
+of release 1.0's script, estimated orders above 28 up to 36 in both
+staggered classes, and the drop beats and their reasons. In
+``table_load.txt`` radial 10 is untouched, radial 11 keeps gates 0 and 1
+and ends with one drop beat of reason 5, radial 12 ends with reason 6,
+radials 14, 15 and 16 with reason 5, and radial 18 loses the gate that the
+empty load met and ends with reason 5.
+
+On the working tree on top of 48e0686, ``python3 tests/clutter/run.py``
+printed these tallies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case file
+     - Passed
+     - Failed
+     - Longest gate, first beat in to last beat out
+   * - build, lint and tables
+     - 3
+     - 0
+     -
+   * - ``clutter_case.txt``
+     - 59
+     - 0
+     - 8,325 cycles (order 28)
+   * - ``staggered.txt``
+     - 123
+     - 0
+     - 10,473 cycles (order 36)
+   * - ``table_load.txt``
+     - 40
+     - 0
+     - 10,377 cycles (order 36)
+   * - all
+     - 225
+     - 0
+     - budget 20,480
+
+These faults, each planted alone in a copy of that ``clutter_filter.sv``,
+made the listed files fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failing case files
+   * - a dropped radial's later gates not dropped
+     - ``table_load.txt`` (and lint)
+   * - the loading mark cleared by ``proc_rst``
+     - ``table_load.txt`` (and lint)
+   * - a close with class code 3 taken
+     - ``table_load.txt``
+   * - ``BASIS_WRITE`` entry cut to 12 bits
+     - ``staggered.txt``, ``table_load.txt``
+   * - ``NOISE_WRITE`` order cut to 5 bits
+     - ``staggered.txt``, ``table_load.txt``
+   * - forced order clamped at 28 in every class
+     - ``staggered.txt``
+   * - reasons 5 and 6 swapped
+     - ``staggered.txt``, ``table_load.txt``
+   * - ``tables_loading`` one cycle late
+     - ``staggered.txt``, ``table_load.txt``
+   * - STATUS without order bit 5
+     - ``staggered.txt``
+   * - a load opened during a gate does not drop it
+     - ``table_load.txt``
+   * - ``DROPPED`` kept through ``proc_rst``
+     - ``staggered.txt``, ``table_load.txt``
+
+In release 1.0, three faults planted in copies of the RTL each made
+``clutter_case.txt`` fail: the collision re-read removed, the map address
+wrap after row 359 removed and the low coefficient part sign-extended. Two
+other faults were equivalent in practice. Removing the row counter's own
+wrap changes nothing, because a walk passes row 359 at most once, and an
+output rounding constant one below 2^29 differs only on exact ties.
+
+Not covered: the map contents are not readable from the host, ``DROPPED``
+is not run to its stop at 0xFFFF, a load that opens while a gate is being
+sent out is not tried (this section does not say what leaves then), and no
+gate-level or four-state run was made of this unit.
