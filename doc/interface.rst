@@ -449,19 +449,17 @@ detail.
      - Every radial opened by the pulse timer ends in exactly one of: its
        last moments frame leaves the MAC, an invalid-radial message, or an
        alarm entry (reason 1 for a clock fault, 4 for a proc test reset or
-       for a moments frame lost to an eth_tx reset). A later ``radial_sent``
-       for a radial already reported is ignored. The supervisor
-       specification gives the rules and the one superset (a radial with a
-       committed moments frame is reported after an eth_tx reset even if
-       that frame had already left). There are two exceptions. The first is
-       an invalid-radial request that the framer loses because its queue is
-       full, which needs the transmitter to stop taking moments frames. It
-       is counted in MOM_LOST and sets MOM_STATUS bit 0, and its radial is
-       reported only by a later clock fault, proc test reset or eth_tx
-       reset that marks it lost. The second is a third such radial while
-       two are still held. The supervisor keeps two of them apart from the
-       radials in flight, drops the third (``STATUS`` bit 7), and a later
-       clock fault or reset reports nothing for it.
+       for a moments frame lost to an eth_tx reset, 2 for an invalid-radial
+       request that the framer could not queue). A later ``radial_sent`` for
+       a radial already reported is ignored. The supervisor specification
+       gives the rules and the one superset (a radial with a committed
+       moments frame is reported after an eth_tx reset even if that frame
+       had already left). However many radials are open, a clock fault or
+       proc test reset reports each of them. The one exception would be a
+       radial still open while radials 8 or more places after it finish,
+       with eight such radials already held apart. The supervisor drops it
+       (``STATUS`` bit 7). No unit of this design leaves a radial open that
+       way.
    * - Invalid-radial requests in the framer
      - A dropped dwell, a radial cut by the moment estimator and a lost last
        gate can ask for invalid-radial messages in the same cycle. Unless

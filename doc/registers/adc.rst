@@ -18,8 +18,8 @@ register for the result. Unlisted offsets read as zero and ignore writes.
      - ``SPI_CMD``
      - W
      - 31 read, 25:24 ADC (0 H, 1 V, 2 B), 20:8 ADC register address, 7:0
-       write data. ADC 3 selects no chip: the write completes with status
-       done and no frame is sent.
+       write data. ADC 3 selects no chip, so the write is refused and no
+       frame is sent.
    * - 0x04
      - ``SPI_STATUS``
      - R

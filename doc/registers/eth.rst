@@ -129,9 +129,14 @@ fields.
      - LINK_TIMEOUTS
      - R
      - 0
-     - Accesses that got no answer within 65,535 ctrl_clk cycles. The
-       register bus answers every access within 48,000 cycles, so in this
-       image the count stays 0.
+     - Accesses that ended with domain-down status because their block did
+       not answer within the bus time-out of 48,000 ctrl_clk cycles (1 ms).
+       The engine counts a domain-down answer that comes more than 48,000
+       cycles after its request, which only the register bus's time-out
+       gives, and an access with no answer at all within its own backstop
+       of 65,535 cycles. A domain-down answer given at once, by a block
+       that timed out before or by a proc block while the proc domain is
+       down, is not counted.
    * - 0x68
      - ALARM_FRAMES
      - R

@@ -25,7 +25,8 @@ say why.
      - R
      - see text
      - Bit 0 busy (a flash operation, the start-up count and record read,
-       or an armed reboot is in progress). Bit 1 a boot record is present.
+       or an armed reboot is in progress, including a program that goes on
+       after its DATA write has completed). Bit 1 a boot record is present.
        Bit 2 update valid. Bit 3 boot attempt pending. Bit 4 update
        confirmed. Bit 5 this is the factory image. Bit 6 the factory image
        found an attempt still pending at start, so the last update failed.
@@ -33,7 +34,9 @@ say why.
        write at start did not finish and the count was given up. Bits 11:10
        result of the last command: 0 done, 1 refused as protected, 2 refused
        as busy, 3 refused as not allowed. Bit 12 the record marks the boot
-       attempt failed.
+       attempt failed. Bit 13 the last program or erase was given up
+       because the flash stayed busy past its bound (below). It stays set
+       until the next COMMAND, DATA or CONFIRM write that is accepted.
    * - 0x04
      - ADDRESS
      - RW
@@ -61,9 +64,12 @@ say why.
      - W
      - none
      - Programs one byte. Bits 31:24 are the data and bits 23:0 the
-       absolute flash address. The write completes only once the byte is in
-       the flash, or with domain down after 1 ms (Requests that meet), and
-       writing the same word again is harmless.
+       absolute flash address. The write completes with status done once
+       the byte is programmed, or after 24,000 ctrl_clk cycles (0.5 ms) if
+       the program takes longer. The program then goes on with STATUS bit 0
+       set, and COMMAND, DATA and CONFIRM writes are refused as busy until
+       it ends. The host polls STATUS bit 0 or writes the same word again,
+       which is harmless.
    * - 0x14
      - CONFIRM
      - W
@@ -90,6 +96,15 @@ say why.
      - Bit 31 is set once the count has been advanced at this start. Bits
        24:0 are the whole count, epoch x 4,096 + tally. The system block's
        BOOT_COUNT shows bits 15:0.
+
+Every wait for the flash to finish has a bound: 10 ms for a program (a
+DATA byte, the record's flag byte or a byte of a record rewrite) and 5 s
+for a sector erase, both counted from the write enable frame that starts
+the program or erase. A flash that still reports busy in the first status
+read that ends after its bound is given up on. The operation is abandoned,
+STATUS bit 13 is set, the controller is idle again, and an armed reboot then
+pulses ``reboot_n``. The boot count write at start keeps its own limit of
+2^19 status reads and reports a failure in bit 9.
 
 STATUS bit 5 is fixed by the build. The other bits reset to zero, and bits 1
 to 4 and 12 follow the boot record once it has been read.

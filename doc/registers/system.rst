@@ -32,7 +32,7 @@ drives the alarm frames, and the controls used in test. Every register is
      - ``STATUS``
      - R, write 1 to clear
      -  0
-     - sticky status word (below). Every write also acknowledges the alarm frames (``status_ack``, see Requests that meet). A bit set in the cycle of the write stays set.
+     - sticky status word (below). A bit set in the cycle of the write stays set. Every write also acknowledges the alarm frames (``status_ack``): the 1 ms repeats stop for the bits set at that moment, and the alarm entries carried by frames that have left the MAC are removed (see Requests that meet).
    * - 0x10
      - ``FAULT_COUNT``
      - R
@@ -63,6 +63,11 @@ drives the alarm frames, and the controls used in test. Every register is
      - RW
      - 0
      - free for link tests
+   * - 0x28
+     - ``ALARM_ACK``
+     - W
+     -
+     - bits 15:0 are the sequence number of an alarm frame that the host has received (payload bytes 2 and 3). Every alarm entry that this frame or an earlier one carried is removed, and entries first listed in a later frame stay. A number of no frame sent since ``ctrl_rst`` removes nothing. Reads as zero.
 
 Status word
 -----------
@@ -94,7 +99,7 @@ events to zero.
      - the lane check after a restart left a lane in error
    * - 7
      - ``LIST_OVERFLOW``
-     - a radial opened while the in-flight list was full
+     - a radial was dropped from the supervisor's radials in flight: it was still open when a radial 8 or more places after it finished, and the queue of eight stragglers was full (supervisor specification)
    * - 8
      - ``DOMAIN_RESET``
      - the proc test reset was raised and the radials in flight were dropped

@@ -65,6 +65,10 @@ Ports
      - in
      - ctrl_clk
      - supervisor alarms and the sticky status word
+   * - ``alarm_ack``, ``alarm_ack_number[15:0]``
+     - in
+     - ctrl_clk
+     - strobe and frame number of a write to the system block's ``ALARM_ACK``
    * - ``radial_sent``, ``sent_radial[15:0]``
      - out
      - ctrl_clk
@@ -185,6 +189,13 @@ open counter that runs from 1 to 255 and wraps to 1. The boot count is read
 once after ``ctrl_rst`` from the system block (address 0x0008), at the first
 open. An access that gets no ``rb_done`` within 65,535 ctrl_clk cycles
 (1.37 ms) completes with status domain down, and the same status is stored.
+That is only a backstop, because the register bus answers a block that stays
+silent with domain down after its own time-out of 48,000 cycles
+(``REGBUS_TIMEOUT``). ``LINK_TIMEOUTS`` counts the accesses that ended
+because their block did not answer within that time-out. Nothing but the
+bus's time-out answers domain down that late, so the engine counts every
+domain-down answer that comes more than 48,000 cycles after its request,
+and every access that reaches the backstop.
 A reply that is not seen to leave within 48,000 cycles (1 ms, for example
 after an eth_tx reset flushed it) releases the engine without ``reply_sent``.
 
@@ -255,13 +266,40 @@ Alarms
 ------
 
 Each ``alarm_push`` adds an entry (radial, azimuth, restart number, reason)
-to a 16-entry list. Pushes beyond 16 are counted as lost. An alarm frame carries the status
-word and every listed entry. A frame is queued when an alarm is pushed or a
-status bit rises, and every millisecond while any status bit set since the
-last acknowledge is still set or any entry is listed. ``status_ack`` removes
-the entries that the last frame carried and stops the repeats for the status
-bits set at that moment. A new frame is built only when the alarm queue is
+to a 16-entry list. Pushes beyond 16 are counted as lost. An alarm frame
+carries the status word and every listed entry, and its sequence number
+(payload bytes 2 and 3) counts up from 0 after ``ctrl_rst``. A frame is
+queued when an alarm is pushed or a status bit rises, and every millisecond
+while any status bit set since the last ``STATUS`` acknowledge is still set
+or any entry is listed. A new frame is built only when the alarm queue is
 empty, so at most one alarm frame waits.
+
+The framer remembers which frame listed each entry first. The entries that
+one frame lists for the first time form a batch, kept with that frame's
+number in a 16-deep table, oldest first. An acknowledge removes whole
+batches from the oldest on:
+
+* ``alarm_ack`` (a write to ``ALARM_ACK``) removes the batches of the
+  frame it names and of every earlier frame, which are exactly the entries
+  that frame carried. Entries first listed in a later frame stay. A number
+  of no frame built since ``ctrl_rst`` removes nothing.
+* ``status_ack`` (a write to ``STATUS``) stops the repeats for the status
+  bits set at that moment and returns the lost count to 0, as in release
+  1.0, and removes the batches of the frames that have left the MAC.
+
+Frame numbers are compared by how far back from the next number they lie,
+so an acknowledge is exact for any of the last 65,535 frames, over a minute
+of repeats. For example, after frames 7 (entries A, B) and 8 (A, B, C), an
+acknowledge of 7 leaves C listed, and one of 8 leaves nothing. Acknowledges
+wait until the framer is between frames and take one cycle per batch.
+
+The framer learns which frames have left from the transmitter side. Alarm
+words enter the transmitter one at a time and only while their frame is
+being sent, so once the last word of an alarm frame is in, the next frame
+that the transmitter counts as sent is that one, and its number (payload
+word 1) crosses to ctrl_clk through ``cdc_handshake``. A frame that the
+transmitter counts as failed, or that an eth_tx reset cuts or flushes,
+raises no notice, so its entries stay listed for the next frame.
 
 PHY management
 --------------
@@ -400,7 +438,8 @@ Resets
    * - ``eth_tx_rst``
      - the frame in flight (cut on the wire), every frame in the four transmit
        queues, the receive path; the radials that had a moments frame
-       committed are reported with reason 4 once it is released
+       committed are reported with reason 4 once it is released, and the
+       entries of a lost alarm frame stay listed for the next one
    * - ``eth_rx_rst``
      - the frame being received and the words of the receive queue not yet
        taken by the link engine
@@ -479,7 +518,7 @@ period to 100 us.
        a fifth client replacing the oldest session
      - pass
 
-The run ends with ``47 passed, 0 failed``. Four faults were planted once
+``tb_eth`` ends with ``47 passed, 0 failed``. Four faults were planted once
 and removed again: without the duplicate drop ``duplicate_while_running``
 failed, session numbers without the boot count made six cases fail, a
 transmitter that drains a flushed queue failed ``proc_reset_mid_frame``, and
@@ -487,6 +526,57 @@ with the pick-validity guard removed (``settled`` tied high)
 ``refused_then_drained`` counted two failed frames instead of one, because
 the transmitter started from the drained word that the pick still showed.
 That edit was reverted and never committed.
+
+``run_tests.py`` then runs ``tests/eth/tb_eth_system.sv``, the unit behind
+the real ``regbus`` and system block as ``rsp_top`` connects them. The flash
+and ADC blocks answer at once, the encoder only when the script says so, and
+the proc bridge answers domain down at once, as it does while proc_clk is
+gated. The bus time-out is the real 48,000 cycles. The alarm period is
+65,535 cycles, the most that ``TICK_CYCLES`` holds, and the host acknowledges
+an alarm frame by the number it read from that frame, so no check depends on
+where the repeats fall. The testbench can stop eth_tx_clk and hold
+``eth_tx_rst`` across its restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - ``LINK_TIMEOUTS`` read after power-up, after a read of the silent
+       encoder, after reads of the stale encoder and of a proc unit, and
+       after a second encoder time-out that follows its late answer
+     - 0, 1, 1 and 2; each time-out replied as domain down 1.0 to 1.1 ms
+       after the request, the other two within 20 us
+   * - alarms 101 and 102 in turn, then ``ALARM_ACK`` (0x0028) with the
+       number of a frame that listed 101 alone
+     - every later frame lists 102 and not 101
+   * - ``ALARM_ACK`` with the last frame's number plus 1,000, then ``SCRATCH``
+       (0x0024) written and read
+     - nothing removed, ``SCRATCH`` reads back
+   * - ``ALARM_ACK`` with the last frame's number
+     - no alarm frame in the next 1.5 ms
+   * - alarm 106, then a ``STATUS`` write once its frame has left
+     - no alarm frame in the next 1.5 ms
+   * - eth_tx_clk stopped, alarm 201, a ``STATUS`` write, an eth_tx reset
+       across the restart of the clock, then alarm 202
+     - no frame while the clock is stopped; every frame after the reset
+       lists 201, the last one 201 and 202
+   * - ``LINK_TIMEOUTS`` read after the eth_tx reset
+     - 2
+
+On the working tree on top of 43b9740 ``python3 tests/eth/run_tests.py``
+printed ``tb_eth: 47 passed, 0 failed``, ``tb_eth_system: 27 passed, 0
+failed`` and ``74 passed, 0 failed``. On the RTL of release 1.0 (7c66995),
+with the two ``ALARM_ACK`` ports left out of the testbench because that RTL
+has none, ``tb_eth_system`` ended with ``17 passed, 10 failed``.
+``LINK_TIMEOUTS`` stays 0 there, ``ALARM_ACK`` is an unused address, so the
+frames after it still list every entry, and the ``STATUS`` write while
+eth_tx_clk was stopped removed radial 201, whose frame the reset then lost.
+Every other check of ``tb_eth_system`` was seen to fail once on a throw-away
+copy of the RTL with one fault planted (a count of every domain-down answer,
+a bus time-out of half, ``ALARM_ACK`` moved onto ``SCRATCH``, refused or
+ignored acknowledges, a wrong radial in the list, a clock that never stops,
+among others). Those copies are not part of the script.
 
 Not covered: MDIO reads (the PHY model decodes only writes), the IDDRX1F and
 ODDRX1F timing at the pins, a receive queue overflow, the time-series drop

@@ -151,8 +151,8 @@ A count write that the flash still reports busy after 2^19 status reads
 (``COUNT_POLL_LOG2``, about 0.84 s at 77 ctrl_clk cycles per read, above the
 assumed 400 ms erase maximum) is given up. ``boot_count`` then stays 0 with ``boot_count_valid`` low, STATUS
 bit 9 is set, and the start goes on with the record, so a dead flash cannot
-keep the factory image from its start-up rules. Host operations have no
-such limit.
+keep the factory image from its start-up rules. The other waits have limits
+of their own (Flash waits below).
 
 Endurance and capacity
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -308,10 +308,58 @@ Data port
 
 Each DATA write names its own flash address, so a write that the register
 link repeats after a lost reply programs the same byte with the same value
-again, which changes nothing in a NOR flash. The write completes only after
-the flash reports the program done, so a completed write is in the flash.
-A write to a protected address, or while an erase, a record rewrite or an
-armed reboot is in progress, completes at once with ``RB_REFUSED``.
+again, which changes nothing in a NOR flash. The write completes with status
+done once the flash reports the program done, or 24,000 cycles (0.5 ms,
+``DATA_ANSWER``) after the write, whichever comes first, so the register bus
+never reaches its 1 ms time-out on a slow program, against an assumed page
+program maximum of 3 ms. The controller counts those cycles with the same
+counter as the wait bound below, which starts one cycle after the write,
+when the program leaves IDLE. After an early answer the program goes on, STATUS bit 0
+stays set until it ends, and a COMMAND, DATA or CONFIRM write meanwhile is
+refused as busy, as during any other operation. A host that needs the byte
+in the flash polls STATUS bit 0 or writes the same word again. A write to a
+protected address, or while an erase, a record rewrite, an earlier program
+or an armed reboot is in progress, completes at once with ``RB_REFUSED``.
+
+Flash waits
+-----------
+
+Every program and erase ends with status reads until the write-in-progress
+bit clears. Each of these waits has a bound, counted in ctrl_clk cycles from
+the write enable frame that starts the program or erase, so it includes the
+two frames (about 210 cycles for a program):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Bound
+     - At 48 MHz
+   * - page program (DATA byte, record flag byte, record bytes)
+     - ``PROGRAM_WAIT`` = ``TICKS_PER_SECOND`` / 100
+     - 10 ms
+   * - sector erase (host 64 KiB erase, record sector erase)
+     - ``ERASE_WAIT`` = 5 x ``TICKS_PER_SECOND``
+     - 5 s
+   * - boot count program or tally erase at start
+     - 2^19 status reads (``COUNT_POLL_LOG2``)
+     - about 0.84 s
+
+The program bound is over three times the assumed page program maximum of
+3 ms, and the erase bound over twelve times the assumed 4 KiB erase maximum
+of 400 ms. No 64 KiB erase time is assumed, since the part is not chosen.
+A flash that still reports busy in the first status read that ends after
+its bound is given up on. The operation is abandoned
+where it stands, STATUS bit 13 is set, and the controller is idle again and
+takes commands. Bit 13 stays set until the next COMMAND, DATA or CONFIRM
+write that is accepted. A DATA write still waiting for its answer completes
+then with status done. Nothing in the record state is updated, so a mark or
+rewrite that was given up leaves the flags as they were read, and the host
+reads the record back before it trusts it. An armed reboot goes ahead once
+the controller is idle. In particular, a factory image that marks the
+attempt pending before it enters an update pulses ``reboot_n`` when that
+mark is given up, so a flash that stays busy cannot keep a requested reboot
+from happening. The boot count keeps its own limit from release 1.0.
 
 Reboot sequence
 ---------------
@@ -467,7 +515,12 @@ erase. In the run at commit 88e9300 the pulse came 9.25 us (444 cycles)
 after the count was valid for each of the six records, and 74 polls were
 refused before it.
 
-The testbench ends with "264 passed, 0 failed" (commit 88e9300). The same script then
+The testbench's second is 48,000 cycles (1 ms). It was 1,000 cycles up to
+release 1.0, but the program bound of release 1.1 is a hundredth of a second,
+and 10 cycles would give up every program of the flash model (2 us) at its
+first status read. The testbench ends with "264 passed, 0 failed" at commit
+88e9300, and with the second of 48,000 cycles both on the RTL of 7c66995 and
+on the working tree on top of 43b9740. The same script then
 builds ten copies of the controller with one fault planted in each (no
 protection, the jump-table sector boundary off by one, no attempt mark
 before entering the update, a reboot that does not wait for the reply, the
@@ -478,8 +531,8 @@ tally open) and requires each
 to fail its check.
 
 Thirteen more copies plant faults in the reboot through a failed or absent
-update, each with the check that must catch it. The whole script took 885 s
-on a loaded machine and passed 36 of 36:
+update, each with the check that must catch it. On release 1.0 the whole
+script took 885 s on a loaded machine and passed 36 of 36:
 
 =============================  ==================================================  ==============================================
 Copy                           Fault                                               Caught by
@@ -499,6 +552,59 @@ Copy                           Fault                                            
 ``valid_keeps_failed``         COMMAND 4 keeps the attempt-failed flag             COMMAND 4 clears the mark
 ``short_pulse``                a reboot pulse of 47 cycles                         the pulse lasts 48 cycles
 =============================  ==================================================  ==============================================
+
+The script also runs ``tests/flash/flash_wait_tb.sv``, two more controllers
+on flash models of their own for the DATA answer and the flash waits. The
+slow pair is an update image with the real second (48,000,000 cycles) on a
+flash whose page program takes 1.5 ms. The bounded pair is a factory image
+with a second of 480,000 cycles, so that its program bound is 4,800 cycles
+and its erase bound 2,400,000 cycles (50 ms). A flash that stays busy is one
+whose busy bit the testbench holds from the end of a program or erase frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - slow, record 0xFC: DATA write of a byte whose program takes 1.5 ms
+     - ``RB_OK`` 23,996 to 24,016 cycles after the request, then STATUS bit 0
+       set and bits 11:10 at 0 while the flash still programs
+   * - slow: COMMAND 1, the same DATA word and CONFIRM with the key while the
+       program runs
+     - each ``RB_REFUSED`` within 8 cycles with bits 11:10 at 2, the confirm
+       timer still running
+   * - slow: STATUS polled until bit 0 clears, then the same DATA word again
+     - bit 0 clear within 1,000 cycles of the end of the program, bit 13
+       clear; the repeat answered ``RB_OK``, the byte unchanged, two programs
+       and no protocol error in the flash model
+   * - bounded, record 0xFC: the failed mark held busy, a reboot requested
+       and replied
+     - no pulse before 0.9 of the program bound, one pulse of 48 cycles
+       within 2,000 cycles after it, then STATUS bit 0 clear and bit 13 set
+   * - bounded: a 64 KiB erase held busy, and a record rewrite (COMMAND 4)
+       held at its flag byte
+     - busy at 0.9 of the erase or program bound, idle with bit 13 set within
+       2,000 cycles after it
+   * - bounded: after each of these three, COMMAND 7 and then COMMAND 3
+     - bit 13 kept over the refused command, cleared by the accepted one
+   * - slow: DATA write held busy after its program frame
+     - ``RB_OK`` after 24,000 cycles, busy at 0.9 of the 10 ms bound, idle with
+       bit 13 set within 2,000 cycles after it
+
+On the working tree on top of 43b9740 it ends with "31 passed, 0 failed",
+and ``bash tests/flash/run.sh`` passed 37 of 37 in 879 s. On the RTL of
+release 1.0 (7c66995) it ends with "15 passed, 17 failed" and the script
+with 36 of 37, its 23 planted faults all caught. There the DATA write
+completes only after its program, 72,267 cycles after the request, and the
+controller is idle and takes commands at once. The mark, the erase and the
+rewrite on a held flash never end, so no reboot pulse comes and bit 13 is
+never set, and a DATA write on a held flash is not answered within 3,000,000
+cycles. Each check of the new testbench was also seen to fail on a
+throw-away copy of the controller with one fault planted (an answer after
+12,000 cycles, a program bound of half and an erase bound of 0.8 or 1.2
+times the stated one, bit 13 never set, kept by a command or cleared by a
+refusal, a controller idle while the flash still programs, a mark without a
+bound). Those copies are not part of the script.
 
 In ``handback_late`` the update image takes the CONFIRM key before its pulse
 and confirms the failed update, which is the hazard that the refusal check

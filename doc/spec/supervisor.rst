@@ -100,47 +100,85 @@ cycles. Acquisition starts again with the next dwell.
 Radials in flight
 -----------------
 
-The supervisor keeps a list of the radials that have been opened and not yet
+The supervisor keeps every radial that has been opened and not yet
 finished, so that every radial is accounted for. A radial is opened by the
 pulse timer's ``radial_open`` and ends in exactly one of three ways: its last
 moments frame leaves the MAC (``radial_sent``), an invalid-radial message in
 the moments stream (which is a last frame too, so it also raises
-``radial_sent``), or an alarm entry pushed from this list. The list holds 4
-entries. At most three radials are between their first pulse and their last
-frame (one filling, one draining and one whose last frames wait in the
-transmit FIFO), and the fourth covers a new radial that opens before the sent
-notice of an old one arrives. A notice that finds the list full sets
-``LIST_OVERFLOW``. A ``radial_sent`` for a radial that is no longer on the
-list is ignored.
+``radial_sent``), or an alarm entry pushed by the supervisor. The framer
+hands over the radial of an invalid-radial request that it had to drop
+(overrun notice, below), and the supervisor ends it with an alarm. At a clock
+fault or a proc test reset every radial opened and not yet sent gets its own
+alarm entry, however many are open.
 
-Each entry holds the radial, its azimuth, the restart number of the period in
-which it opened and a lost flag. An entry leaves the list at the first of
-these events:
+The pulse timer numbers the radials one after the other from 0 after every
+``proc_rst``, and every ``proc_rst`` empties the supervisor's record, so the
+open radials are always a run of consecutive numbers. We keep them as a
+range: the oldest open radial, a 16-bit count of the radials opened from it
+on, and finished flags for the 8 radials from the oldest up (``WINDOW``). A
+``radial_sent`` inside the range sets its radial's flag, and the range moves
+up past each finished radial at its bottom, one per cycle. A ``radial_sent``
+outside the range, for example one for a radial already reported, is
+ignored. The range holds up to 65,535 radials.
+
+Radials finish out of order by a few places only. A dwell that finds no free
+bank is dropped at its first pulse, and its invalid-radial message can
+overtake the radials still ahead of it in the chain: the one whose bank is
+full, the one being drained and the one whose last frames wait in the
+transmit FIFO. A flag is therefore needed at most three places above the
+oldest radial, and 8 flags leave a margin of five. A radial that stays open
+while radials far above it finish does not occur in this design, since even
+a radial whose invalid-radial request the framer lost ends through the
+overrun notice. We still keep the range from blocking on one. When a notice
+arrives 8 or more places above the bottom, the range moves up until it fits,
+and an unfinished radial that leaves the range this way goes into a queue of
+eight stragglers in distributed RAM, which the flush and the eth_tx reset
+report like the range. No notice reaches a straggler, since nothing can end
+it later. A straggler that finds the queue full is dropped and sets
+``LIST_OVERFLOW``.
+
+For example, with radials 500 to 520 open and 501 to 520 sent in order, the
+notice of 508 moves 500 into a straggler slot, the range follows the notices
+up to 520 and ends empty, and a fault then reports 500 alone.
+
+Each radial's azimuth goes into an 8-entry table indexed by the low three
+bits of its number, so the oldest radial's azimuth is still there while at
+most 8 radials are open. With more open, its alarm entry carries azimuth
+0xFFFF, and so does every entry until the open count is down to 8. A
+straggler always carries 0xFFFF. All radials of the range and the stragglers
+opened in one restart period, so the range keeps one restart number, taken
+when its first radial opens.
+
+A radial leaves the range at the first of these events:
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Entries that leave
+     - Radials that leave
      - Alarm reason
    * - ``radial_sent``
-     - every entry with that radial number
+     - that radial, once every radial below it has left
      - none
+   * - overrun notice
+     - that radial, pushed at once and then left like a sent one
+     - 2
    * - clock fault
-     - every entry, 32 cycles after the declaration
+     - every radial, one per cycle from 32 cycles after the declaration
      - 1
    * - proc test reset
-     - every entry, 32 cycles after the pulse starts
+     - every radial, one per cycle from 32 cycles after the pulse starts
      - 4
    * - eth_tx reset
-     - the entries marked lost, once eth_tx is out of reset
+     - the radials marked lost, once eth_tx is out of reset
      - 4
 
-Entries are pushed to the alarm framer one per cycle, with the restart number
-that they carry, so the radials cut by a fault carry the number from before
-the restart. The MAC's alarm input must therefore take up to four pushes on
-consecutive cycles. The status word itself raises the alarm frame, so a fault
-with no radial in flight still reaches the host.
+Radials are pushed to the alarm framer one per cycle, stragglers first and
+then the range from its bottom up, with the range's restart number, so the
+radials cut by a fault carry the number from before the restart. The MAC's
+alarm input must therefore take a push on every cycle. Its list holds 16
+entries and counts the pushes beyond as lost (Ethernet specification). The status word itself raises the alarm frame, so
+a fault with no radial in flight still reaches the host.
 
 Open notice
 ~~~~~~~~~~~
@@ -152,24 +190,52 @@ once cannot take the notice back, and no later proc_clk edge is needed to
 send it. The supervisor synchronizes the toggle and the word with
 ``cdc_sync`` and takes the word one ctrl_clk cycle after the toggle change is
 seen, when every bit has settled (the next notice comes a dwell later). A
-notice reaches the list within five ctrl_clk cycles of the edge, at any state
+notice reaches the range within five ctrl_clk cycles of the edge, at any state
 of the supervisor. When proc_rst asserts at the very edge that would raise
 ``radial_open``, the toggle may flip while ``radial_open`` stays low, and the
 radial is then reported although no ``radial_open`` was seen. It is never
 the other way round.
 
+Overrun notice
+~~~~~~~~~~~~~~
+
+The framer offers the radial of an invalid-radial request that it had to
+drop on ``overrun_valid`` and ``overrun_radial`` in proc_clk, and the
+supervisor takes it with ``overrun_ready`` into a ``cdc_handshake`` to
+ctrl_clk (framer specification). The ctrl side holds one such radial, and
+the handshake keeps the next one until the held one is gone, so the
+framer's slot stays full meanwhile. A held radial waits for a cycle with no
+sent notice and no other alarm push. If the radial is in the range, it then
+gets an alarm entry with reason 2, its azimuth while at most 8 radials are
+open (0xFFFF otherwise) and the range's restart number, and it is marked
+finished, so no flush reports it again. A radial no longer in the range
+gets nothing. A ``proc_rst`` resets the crossing with the
+framer's slots, and the flush reports a radial that was still on its way.
+The handshake carries one radial at a time, about 280 ns each, and a held
+radial is taken off within a few cycles, so the framer's three slots drain
+well inside the spacing of 544 proc_clk cycles between two requests of one
+source.
+
 Flush on a proc reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 A clock fault or a proc test reset asserts ``proc_rst``, which clears the
-moments queue with every frame in it, so no radial on the list can finish
+moments queue with every frame in it, so no radial in the range can finish
 normally. The supervisor waits 32 ctrl_clk cycles and then pushes every
-entry. The wait lets a notice from the last proc_clk cycles before the reset
-reach the list, and lets a last frame that had already left the queue
-whole (its transmission is not cut) raise ``radial_sent`` first. Both take
-under 16 cycles. The proc test reset pulse lasts 64 cycles, and no radial of
-the next period can open for several hundred cycles after it, so the flush
-never meets a new radial.
+radial of the range. The wait lets a notice from the last proc_clk cycles
+before the reset reach the range, and lets a last frame that had already
+left the queue whole (its transmission is not cut) raise ``radial_sent``
+first. Both take under 16 cycles.
+
+A flush of n radials ends 32 + n cycles after the fault or the start of the
+pulse, and it must end before a radial of the next period opens. After a
+clock fault the restart takes more than 1 ms. After a proc test reset the
+64-cycle pulse, the proc reset synchronizer and the pulse timer's first
+decision, 159 proc_clk cycles (about 80 ctrl_clk cycles) after its reset,
+come first, and the notice takes a few cycles more, so the next period's
+first radial reaches the supervisor at least 144 cycles after the pulse
+starts. The flush therefore never meets it while fewer than 100 radials are
+open, against at most four in normal operation.
 
 Lost frames on an eth_tx reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,13 +248,17 @@ radial number), and the supervisor keeps the radial of the last commit since
 that radial is captured and sent to ctrl_clk with a toggle, the same way as
 the open notice. No commit can happen from the moment the reset asserts, so
 the captured radial is the last one committed before the reset began. Every
-entry opened no later than that radial (``(captured - radial) mod 65,536``
-below 32,768) is marked lost. Once ``eth_tx_rst``, seen through an
-``rst_sync`` in ctrl_clk, is released, the marked entries are pushed with
-reason 4 and leave the list.
+radial of the range opened no later than that radial
+(``(captured - radial) mod 65,536`` below 32,768) is marked lost, which is
+kept as the captured radial, compared with the bottom of the range. Every
+straggler is marked, because a radial 8 or more places above it finished,
+and so had its last frame committed, before it left the range. Once
+``eth_tx_rst``, seen through an ``rst_sync`` in ctrl_clk, is released, the
+marked radials that have not finished are pushed with reason 4 and leave the
+range.
 
 The marked set is a superset of the radials that lost a frame. It is every
-radial on the list at least one of whose moments frames (or its
+radial in the range at least one of whose moments frames (or its
 invalid-radial message) had been committed to the moments queue before the
 reset began, whether or not those frames had already left. Because frames
 leave in the order they are committed, a radial opened after the last
@@ -206,8 +276,8 @@ The supervisor keeps the 8-bit restart number in ctrl_clk. It is 0 after
 ``proc_rst_req`` falls after the first fall that follows ``ctrl_rst``. Each
 fall releases ``proc_rst`` once, a few proc_clk cycles later, so this counts
 every restart after a clock fault and every proc test reset. It is read in
-``SUPERVISION`` bits 15:8 and written into each list entry when the entry is
-filled. A ``cdc_handshake`` sends it to proc_clk again and again, where the
+``SUPERVISION`` bits 15:8 and kept for the range of radials in flight when
+its first radial opens. A ``cdc_handshake`` sends it to proc_clk again and again, where the
 framer puts it into every frame header. The proc copy is reset with
 ``proc_rst`` and holds the new number within 1 us of the release, while the
 first frame of a new period cannot be written until at least 320 proc_clk
@@ -229,7 +299,7 @@ once the reply to the write has left the MAC.
      - What it clears
      - What it keeps
    * - ``ctrl_rst``
-     - every ctrl register, the status word, the fault count, the restart number, the in-flight list and the ADC lane settings, and it starts the power-up sequence
+     - every ctrl register, the status word, the fault count, the restart number, the radials in flight and the ADC lane settings, and it starts the power-up sequence
      - nothing
    * - ``proc_rst`` alone
      - the stream state of every proc unit, the dwells being acquired or drained (their radials go out as invalid with reason 4), the read side of the three crossings and the slip flags; the restart number goes up by one at the release
@@ -238,8 +308,8 @@ once the reply to the write has left the MAC.
      - the channel's capture pipeline, its alignment command in progress (aborted, outcome unknown) and both sides of its crossing (``adc_x_valid`` goes low)
      - tap positions, pairings and bit order, the presence toggle, the other channels
    * - ``eth_tx_rst`` alone
-     - see the Ethernet unit; the radials that lost a moments frame leave the list with reason 4 once it is released
-     - the list entries of radials with no committed frame
+     - see the Ethernet unit; the radials that lost a moments frame leave the range with reason 4 once it is released
+     - the radials in flight with no committed frame
    * - clock fault
      - the union of ``proc_rst`` and all three ADC resets, with ``proc_clk`` gated and the PLL reset
      - as for ``proc_rst`` and ``adc_x_rst``
@@ -279,6 +349,19 @@ stale. Every access to a stale target completes in the next cycle with
 ``RB_DOMAIN_DOWN``, until the late answer arrives and is dropped. A target
 that never answers therefore costs the link 1 ms once, not on every access.
 
+Each of the five ctrl blocks and each of the seven proc units is a target
+with its own stale flag, so a proc unit that times out answers domain down
+at once on its own, and the other proc units answer normally. They still
+share the bridge, which carries one access at a time and owes the timed-out
+unit its late answer. An access to another proc unit therefore waits in
+``regbus``, with its 1 ms running, until that late answer has come back and
+been dropped, and then goes out. If the late answer does not come within
+that 1 ms either, the waiting access ends with ``RB_DOMAIN_DOWN`` without
+marking its unit, and every proc access answers domain down at once until
+the late answer arrives, as every proc access did in release 1.0. A late
+answer comes once proc_clk runs again or the domain goes down, because the
+bridge then ends the access itself.
+
 Proc bridge
 -----------
 
@@ -314,6 +397,8 @@ reference, a DCCA model and register files as proc units.
      - pass
    * - Decode, unmapped addresses, unused registers, refused reboot key, LEDs, proc bridge read and write, ADC SPI read
      - pass
+   * - ``SPI_CMD`` to ADC 3, a write and a read, and ``ALIGN_CMD`` to channel 3: each ``RB_REFUSED``, ``SPI_STATUS`` idle with the last read kept, no SCLK edge or chip select for 400 cycles
+     - pass
    * - Encoder that never answers: ``RB_DOMAIN_DOWN`` after 48,000 cycles, then at once
      - pass
    * - All data clocks stopped for 50 us: flag within 2.2 us, resets and gating, proc access refused at once, radials 1 and 3 invalid (2 was sent), restart, latencies and proc registers unchanged
@@ -335,9 +420,50 @@ reference, a DCCA model and register files as proc units.
    * - ADC V test reset alone: V stops, H and B run, V back at its latency
      - pass
 
-The run ends with ``143 passed, 0 failed`` with the primitive models in
-``sim/prim``. It does not cover a second fault during the lane check, a lock
-that never comes or a reset of the control plane.
+The testbench runs with the primitive models in ``sim/prim``. It does not
+cover a second fault during the lane check, a lock that never comes or a
+reset of the control plane.
+
+The same script then runs ``tests/ctrl/tb_bus.sv``: ``regbus`` and the proc
+bridge alone, with register files as proc units and a proc_clk that the
+testbench stops while ``proc_clk_en`` stays high. Since the bridge reads
+every unit two cycles after its strobe, a stopped proc_clk is how a proc unit
+misses the bus time-out here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - every proc unit written and read back
+     - ``RB_OK`` and the unit's own word
+   * - corner-turn read with proc_clk stopped
+     - ``RB_DOMAIN_DOWN`` 48,000 to 48,007 cycles after the request
+   * - corner-turn read and write while it is stale, then a system block read
+     - the corner turn answers ``RB_DOMAIN_DOWN`` within 4 cycles, the system
+       block ``RB_OK``
+   * - moments read while the corner turn is stale, proc_clk started again
+       2,000 cycles into it
+     - ``RB_OK`` and the moments word, 2,000 to 2,199 cycles after the request
+   * - every unit read 100 cycles later, then a framer write and read
+     - ``RB_OK`` and each unit's own word; the refused corner-turn write never
+       reached the unit
+
+The script prints each testbench's tally and then their sum. On the working
+tree on top of 43b9740, with the release 1.1 fixes under way, it printed
+``149 passed, 0 failed``, ``28 passed, 0 failed`` and ``177 passed, 0
+failed`` (``bash tests/ctrl/run.sh``, 192 s). On the RTL of release 1.0
+(7c66995) it printed ``147 passed, 2 failed``, ``27 passed, 1 failed`` and
+``174 passed, 3 failed``. There both SPI commands to ADC 3 complete as done,
+and the moments read is answered domain down after one cycle, because the
+seven proc units share one stale flag.
+
+When proc_clk stays stopped past the moments read's own 1 ms, that read ends
+with domain down after 48,001 cycles and every proc unit then answers domain
+down at once until the late answer is back. A throw-away copy of
+``tb_bus`` showed this on the same working tree, and with the flag behind it
+tied low the next two proc reads waited 48,001 cycles each instead. This
+path is not in the script.
 
 ``tests/ctrl/supervisor.sh`` (check ``supervisor``) runs the supervisor with
 the system block alone, with a restart of 10 us instead of 1 ms
@@ -367,6 +493,22 @@ framer's ``mom_commit``, ``radial_sent`` and an ``eth_tx_rst`` from its own
      - nothing during the reset, radial 200 with reason 4 after it, 201 not
        reported; a sent notice for 201 and a late one for 200, and the list
        empty at the next fault
+   * - radials 300 to 319 open, 300 to 302 sent, then a fault; radials 400
+       to 408 open, 400 sent, then a proc test reset
+     - every radial not sent reported exactly once, with reason 1 or 4, the
+       number of its own period and its own azimuth or 0xFFFF; no sent
+       radial reported
+   * - radials 500 to 520 open, 501 to 520 sent, then a fault; radials 700
+       to 723 open, 703 to 723 sent, then a fault
+     - 500 reported alone; 700, 701 and 702 reported once each
+   * - radials 600 to 605 open, 600 and 602 sent, then a fault
+     - 601, 603, 604 and 605 reported once each
+   * - radials 800 to 805 open, 800 sent, 802 handed over on the framer's
+       overrun crossing, then 803 and 804 back to back (the second waits
+       for ``overrun_ready``), then a fault
+     - 802, 803 and 804 reported once each with reason 2, the number of
+       their period and their own azimuth or 0xFFFF, each taken within
+       2,000 proc_clk cycles; the fault then reports 801 and 805 only
    * - proc test resets until the number wraps, then ``ctrl_rst``
      - 0 after 256 restarts, 1 after the next, 0 after ``ctrl_rst``
    * - after a fault, an ADC test reset whose pulse runs in the last cycle
@@ -408,3 +550,24 @@ reset. The testbench then drops the PLL lock to leave the lane check, and the
 next restart completes. The edge cases and the proc cases pass. With that
 assignment changed to 0, in a copy that was thrown away and ran these
 cases alone, all 141 checks passed.
+
+The radials in flight were checked on the working tree on top of 43b9740
+(``bash tests/ctrl/supervisor.sh``), which printed ``559 passed, 2 failed``.
+Both failures are in the case with 700 to 702 left open: radial 702 is not
+reported at the fault (2 alarms, expected 3). The supervisor holds two
+radials that stay open while radials 8 or more places above them finish,
+and a third one is dropped from the range, although it was opened and never
+sent. On the RTL of release 1.0 the testbench printed ``505 passed, 49
+failed``. Besides the 23 failures of the ADC test-reset cases, whose fix
+came later, the four-entry list reports only radial 303 of the first case,
+401 to 403 of the proc test reset and 600 to 603 of the last case, so 26
+checks fail. The 500 and 700 cases pass there, because the full list keeps
+the oldest radials and takes none of the later ones.
+
+The overrun case was added with the framer's overrun crossing. On the
+working tree on top of d78d78d, with the supervisor of the fixes in
+progress, the testbench printed ``569 passed, 0 failed``. On 61c0083 it
+does not build, because that supervisor has no ``overrun_valid``,
+``overrun_radial`` or ``overrun_ready`` port, so the check fails there. A
+copy of the working tree's supervisor that pushed the overrun alarms with
+reason 1 printed ``568 passed, 1 failed``.

@@ -98,7 +98,7 @@ module adc_ctrl
   logic host_write_spi, host_write_align;
   assign host_write_spi   = blk_req && blk_write && blk_addr == REG_SPI_CMD;
   assign host_write_align = blk_req && blk_write && blk_addr == REG_ALIGN_CMD;
-  assign host_spi   = host_write_spi && !seq_busy && !spi_busy;
+  assign host_spi   = host_write_spi && !seq_busy && !spi_busy && blk_wdata[25:24] != 2'd3;
   assign host_align = host_write_align && !seq_busy && !align_busy && blk_wdata[25:24] != 2'd3;
 
   always_comb begin

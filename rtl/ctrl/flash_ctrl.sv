@@ -15,6 +15,9 @@ module flash_ctrl
   parameter int          HALF_PERIOD      = 2,
   parameter int          PULSE_CYCLES     = 48,
   parameter int          COUNT_POLL_LOG2  = 19,
+  parameter int          DATA_ANSWER      = 24_000,
+  parameter int          PROGRAM_WAIT     = TICKS_PER_SECOND / 100,
+  parameter int          ERASE_WAIT       = 5 * TICKS_PER_SECOND,
   parameter logic [23:0] RECORD_BASE      = 24'h40_0000,
   parameter logic [23:0] EPOCH_BASE       = 24'h40_1000,
   parameter logic [23:0] TALLY_BASE       = 24'h40_2000,
@@ -153,6 +156,7 @@ module flash_ctrl
   logic        record_ok;
   logic        update_failed;
   logic        host_waiting;
+  logic        timed_out, giving_up;
   logic        reboot_wanted, reply_seen, reboot_after_job;
   logic [$clog2(PULSE_CYCLES + 1)-1:0] pulse_count;
 
@@ -198,6 +202,11 @@ module flash_ctrl
   logic [15:0] timeout_seconds, elapsed_seconds;
   logic [$clog2(TICKS_PER_SECOND + 1)-1:0] tick;
   logic        timer_running, timer_expired;
+
+  // cycles since the step left IDLE, for the DATA answer and the wait bounds
+  localparam int ELAPSED_BITS = $clog2((ERASE_WAIT > DATA_ANSWER ? ERASE_WAIT : DATA_ANSWER) + 1);
+  logic [ELAPSED_BITS-1:0] elapsed;
+  logic        wait_over, step_is_erase;
 
   // frame of the current step: write steps get WREN before and a poll after
   logic        step_is_write, step_last;
@@ -283,6 +292,8 @@ module flash_ctrl
     endcase
   end
 
+  assign step_is_erase = step_opcode == 8'hD8 || step_opcode == 8'h20;
+
   // protected ranges: factory image and boot record sector, jump-table sector
   function automatic logic protected_address(logic [23:0] flash_address);
     return flash_address < PROTECT_LOW_END || flash_address >= JUMP_SECTOR;
@@ -306,6 +317,10 @@ module flash_ctrl
       record_ok        <= 1'b0;
       update_failed    <= 1'b0;
       host_waiting     <= 1'b0;
+      timed_out        <= 1'b0;
+      giving_up        <= 1'b0;
+      elapsed          <= '0;
+      wait_over        <= 1'b0;
       reboot_wanted    <= 1'b0;
       reply_seen       <= 1'b0;
       reboot_after_job <= 1'b0;
@@ -351,6 +366,24 @@ module flash_ctrl
         end
       end
 
+      if (state == IDLE) begin
+        elapsed   <= '0;
+        wait_over <= 1'b0;
+      end else begin
+        elapsed <= elapsed + 1'b1;
+        if (step_is_erase ? int'(elapsed) == ERASE_WAIT - 1 : int'(elapsed) == PROGRAM_WAIT - 1)
+          wait_over <= 1'b1;
+      end
+
+      // The data port answers after DATA_ANSWER cycles even if the program
+      // goes on, so a slow program cannot reach the bus time-out. The
+      // program step leaves IDLE one cycle after the write, hence the 2.
+      if (host_waiting && int'(elapsed) == DATA_ANSWER - 2) begin
+        host_waiting <= 1'b0;
+        blk_done     <= 1'b1;
+        blk_status   <= RB_OK;
+      end
+
       // reboot requests
       if (reboot_req) begin
         reboot_wanted <= 1'b1;
@@ -367,7 +400,7 @@ module flash_ctrl
 
         if (!blk_write) begin
           case (blk_addr)
-            REG_STATUS:  blk_rdata <= {19'd0, attempt_failed, last_result, count_failed, timer_running,
+            REG_STATUS:  blk_rdata <= {18'd0, timed_out, attempt_failed, last_result, count_failed, timer_running,
                                        reboot_wanted, update_failed, factory_image,
                                        update_confirmed, attempt_pending, update_valid,
                                        record_ok, !idle_now};
@@ -392,20 +425,29 @@ module flash_ctrl
                 job_address <= address;
                 step        <= '0;
                 case (blk_wdata[2:0])
-                  CMD_READ:   job <= JOB_READ;
-                  CMD_STATUS: job <= JOB_STATUS;
+                  CMD_READ: begin
+                    timed_out <= 1'b0;
+                    job       <= JOB_READ;
+                  end
+                  CMD_STATUS: begin
+                    timed_out <= 1'b0;
+                    job       <= JOB_STATUS;
+                  end
                   CMD_ERASE:
                     if (protected_address(address)) begin
                       blk_status  <= RB_REFUSED;
                       last_result <= RESULT_PROTECTED;
                     end else begin
-                      job <= JOB_ERASE;
+                      timed_out <= 1'b0;
+                      job       <= JOB_ERASE;
                     end
                   CMD_VALID: begin
+                    timed_out <= 1'b0;
                     new_flags <= ~(8'd1 << FLAG_VALID);
                     job       <= JOB_REWRITE;
                   end
                   CMD_CLEAR: begin
+                    timed_out <= 1'b0;
                     new_flags <= 8'hFF;
                     job       <= JOB_REWRITE;
                   end
@@ -416,7 +458,6 @@ module flash_ctrl
                 endcase
               end
 
-            // The data port answers only once the byte is in the flash.
             REG_DATA:
               if (!idle_now) begin
                 blk_status  <= RB_REFUSED;
@@ -427,6 +468,7 @@ module flash_ctrl
               end else begin
                 blk_done     <= 1'b0;
                 host_waiting <= 1'b1;
+                timed_out    <= 1'b0;
                 last_result  <= RESULT_OK;
                 job_address  <= blk_wdata[23:0];
                 job_data     <= blk_wdata[31:24];
@@ -443,6 +485,7 @@ module flash_ctrl
                 last_result <= RESULT_BUSY;
               end else begin
                 last_result   <= RESULT_OK;
+                timed_out     <= 1'b0;
                 timer_running <= 1'b0;
                 new_flags     <= ~((8'd1 << FLAG_VALID) | (8'd1 << FLAG_CONFIRMED));
                 step          <= '0;
@@ -525,8 +568,10 @@ module flash_ctrl
           end
 
         // Repeat the status read until the write-in-progress bit clears. A
-        // count write that never finishes is given up, so a dead flash cannot
-        // hold back the boot record and the update rules. The count stays invalid.
+        // count write that never finishes is given up after its poll limit,
+        // so a dead flash cannot hold back the boot record and the update
+        // rules, and the count stays invalid. Every other write is given up
+        // at the first read that ends after its wait bound.
         POLL:
           if (spi_done) begin
             if (!polls[COUNT_POLL_LOG2]) polls <= polls + 1'b1;
@@ -537,6 +582,10 @@ module flash_ctrl
               job          <= JOB_LOAD;
               step         <= '0;
               state        <= IDLE;
+            end else if (job != JOB_COUNT && wait_over) begin
+              timed_out <= 1'b1;
+              giving_up <= 1'b1;
+              state     <= STEP;
             end else begin
               spi_start <= 1'b1;
             end
@@ -568,15 +617,18 @@ module flash_ctrl
                 end
               end
             end
-          end else if (!step_last) begin
+          end else if (!step_last && !giving_up) begin
             step  <= step + 1'b1;
             state <= IDLE;
             if (job == JOB_COUNT && step == 0) epoch_count <= epoch_count + 1'b1;
             if (job == JOB_COUNT && step == 1) tally_count <= '0;
           end else begin
-            state <= IDLE;
-            job   <= JOB_NONE;
-            step  <= '0;
+            // A job given up ends here too, but leaves the record state
+            // alone, and an armed reboot still pulses.
+            state     <= IDLE;
+            job       <= JOB_NONE;
+            step      <= '0;
+            giving_up <= 1'b0;
 
             if (host_waiting) begin
               host_waiting <= 1'b0;
@@ -584,22 +636,24 @@ module flash_ctrl
               blk_status   <= RB_OK;
             end
 
-            case (job)
-              JOB_LOAD: begin
-                record_ok <= read_word == MAGIC;
-                if (read_word != MAGIC) flags <= 8'hFF;
-              end
-              JOB_MARK, JOB_REWRITE:
-                flags <= new_flags;
-              JOB_COUNT: begin
-                tally_count      <= tally_count + 1'b1;
-                boot_count_valid <= 1'b1;
-                job              <= JOB_LOAD;
-              end
-              default: ;
-            endcase
+            if (!giving_up) begin
+              case (job)
+                JOB_LOAD: begin
+                  record_ok <= read_word == MAGIC;
+                  if (read_word != MAGIC) flags <= 8'hFF;
+                end
+                JOB_MARK, JOB_REWRITE:
+                  flags <= new_flags;
+                JOB_COUNT: begin
+                  tally_count      <= tally_count + 1'b1;
+                  boot_count_valid <= 1'b1;
+                  job              <= JOB_LOAD;
+                end
+                default: ;
+              endcase
+              if (job == JOB_REWRITE) record_ok <= new_flags != 8'hFF;
+            end
 
-            if (job == JOB_REWRITE) record_ok <= new_flags != 8'hFF;
             if (job == JOB_MARK && reboot_after_job) begin
               reboot_after_job <= 1'b0;
               reboot_n         <= 1'b0;

@@ -11,7 +11,8 @@ module supervisor
   parameter int RUN_CYCLES   = 1000 * CYCLES_PER_US,
   parameter int LOCK_CYCLES  = 1000 * CYCLES_PER_US,
   parameter int ENABLE_HOLD  = 16,
-  parameter int LIST_DEPTH   = 4,
+  parameter int WINDOW       = 8,
+  parameter int STRAGGLERS   = 8,
   parameter int SETTLE_CYCLES = 32
 ) (
   input  logic        clk,
@@ -45,6 +46,9 @@ module supervisor
   input  logic [15:0] open_azimuth,
   input  logic        mom_commit,
   input  logic [15:0] commit_radial,
+  input  logic        overrun_valid,
+  input  logic [15:0] overrun_radial,
+  output logic        overrun_ready,
   output logic [7:0]  proc_restart,
 
   input  logic        eth_tx_rst,
@@ -308,72 +312,150 @@ module supervisor
       flush_valid       <= flush_toggle_sync != flush_toggle_last;
     end
 
+  // Radials whose invalid-radial request the framer lost. The crossing holds
+  // the next one until the last has been taken off the record.
+  logic        overrun_offer, overrun_held, overrun_take;
+  logic [15:0] overrun_crossed, overrun_held_radial;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_handshake #(.WIDTH(16), .BACK_WIDTH(1)) overrun_crossing (
+    .src_clk(proc_clk), .src_rst(proc_rst),
+    .src_valid(overrun_valid), .src_data(overrun_radial), .src_ready(overrun_ready),
+    .src_done(), .src_abort(), .src_back(),
+    .dst_clk(clk), .dst_rst(rst),
+    .dst_valid(overrun_offer), .dst_data(overrun_crossed), .dst_done(overrun_take), .dst_back(1'b0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic overrun_waiting;
+  assign overrun_take = (overrun_offer || overrun_waiting) && !overrun_held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) overrun_waiting <= 1'b0;
+    else     overrun_waiting <= (overrun_offer || overrun_waiting) && overrun_held;
+
   // eth_tx reset as seen in ctrl_clk, released on our own clock
   logic eth_tx_down;
   rst_sync eth_tx_view (.clk, .rst_in(eth_tx_rst), .rst_out(eth_tx_down));
 
-  // in-flight list
-  logic [LIST_DEPTH-1:0]        used, lost, marked;
-  logic [LIST_DEPTH-1:0][15:0]  radials, azimuths;
-  logic [LIST_DEPTH-1:0][7:0]   restarts;
-  logic [$clog2(LIST_DEPTH)-1:0] free_slot, next_used, next_lost;
-  logic                          any_free, any_used, any_lost;
+  // Radials in flight. Radial numbers open one after the other between two
+  // proc resets and mostly finish in order, so we keep the open radials as a
+  // range from the oldest one, with finished flags for the next WINDOW of
+  // them, because a dropped dwell's invalid radial can overtake the dwell
+  // being drained. Azimuths are kept for the last WINDOW radials opened.
+  logic [15:0]       first, count;
+  logic [WINDOW-1:0] finished;
+  logic [7:0]        range_restart;
+  logic [15:0]       kept_azimuth [WINDOW];
+  logic              pending, pending_alarm;
+  logic [15:0]       pending_radial;
   logic [$clog2(SETTLE_CYCLES)-1:0] settle;
-  logic                          draining;
+  logic              draining;
 
-  always_comb begin
-    any_free  = 1'b0;
-    any_used  = 1'b0;
-    any_lost  = 1'b0;
-    free_slot = '0;
-    next_used = '0;
-    next_lost = '0;
-    for (int i = LIST_DEPTH - 1; i >= 0; i--) begin
-      if (!used[i]) begin
-        any_free  = 1'b1;
-        free_slot = i[$clog2(LIST_DEPTH)-1:0];
-      end
-      if (used[i]) begin
-        any_used  = 1'b1;
-        next_used = i[$clog2(LIST_DEPTH)-1:0];
-      end
-      if (lost[i]) begin
-        any_lost  = 1'b1;
-        next_lost = i[$clog2(LIST_DEPTH)-1:0];
-      end
-    end
-  end
+  always_ff @(posedge clk)
+    if (open_valid) kept_azimuth[open_data[16 +: $clog2(WINDOW)]] <= open_data[15:0];
 
-  // an entry opened no later than the captured radial had a frame committed
-  always_comb
-    for (int i = 0; i < LIST_DEPTH; i++)
-      marked[i] = flush_valid && flush_data[16] && used[i] && 16'(flush_data[15:0] - radials[i]) < 16'h8000;
+  // A radial still open when one WINDOW places above it finishes would
+  // block the range, so it moves out into a queue of stragglers, oldest
+  // first. The lost ones are always the oldest, so they are kept as a count.
+  localparam int HELD_BITS = $clog2(STRAGGLERS);
 
-  // the flush goes first; lost entries wait until eth_tx is out of reset
-  logic                          push;
-  logic [$clog2(LIST_DEPTH)-1:0] push_slot;
+  logic [15:0]        held_radial [STRAGGLERS];
+  logic [HELD_BITS-1:0] held_head;
+  logic [HELD_BITS:0]   held_count, held_lost;
 
-  assign draining  = flushing && settle == 0;
-  assign push      = draining ? any_used : any_lost && !eth_tx_down;
-  assign push_slot = draining ? next_used : next_lost;
+  logic held_in;
+
+  always_ff @(posedge clk)
+    if (held_in) held_radial[held_head + held_count[HELD_BITS-1:0]] <= first;
+
+  logic held_push, flush_push, lost_push, evict, advance, straggle;
+
+  // One notice a cycle: a sent notice, one held back, then an overrun. An
+  // overrun takes the radial off the record with an alarm of its own, so
+  // it waits for a cycle in which no other alarm is pushed.
+  logic        notice, notice_alarm, alarm_blocked, overrun_turn, in_range, fits;
+  logic [15:0] notice_radial, offset;
+
+  assign overrun_turn  = overrun_held && !radial_sent && !pending && !draining;
+  assign notice_alarm  = radial_sent ? 1'b0 : pending ? pending_alarm : 1'b1;
+  assign alarm_blocked = notice_alarm && (held_push || flush_push || lost_push);
+  assign notice        = (radial_sent || pending || overrun_turn) && !alarm_blocked;
+  assign notice_radial = radial_sent ? sent_radial : pending ? pending_radial : overrun_held_radial;
+  assign offset        = notice_radial - first;
+  assign in_range      = notice && offset < count;
+  assign fits          = offset < 16'(WINDOW);
+
+
+  // Radials opened no later than the captured radial had a frame committed.
+  // We keep that radial and compare it with the bottom of the range. A
+  // straggler is always marked, because a radial WINDOW places above it
+  // finished before it left the range.
+  logic        marking, lost_valid, bottom_lost;
+  logic [15:0] lost_radial;
+
+  assign marking     = flush_valid && flush_data[16];
+  assign bottom_lost = lost_valid && 16'(lost_radial - first) < 16'h8000;
+
+  // The flush goes first, stragglers ahead of the range, lost radials wait
+  // until eth_tx is out of reset, and a sent notice beyond the window moves
+  // the range up to make room.
+
+  assign draining   = flushing && settle == 0;
+  assign held_push  = draining ? held_count != 0 : held_lost != 0 && !eth_tx_down;
+  assign flush_push = draining && held_count == 0 && count != 0 && !finished[0];
+  assign lost_push  = !draining && !held_push && bottom_lost && !eth_tx_down && count != 0 && !finished[0];
+  assign evict      = !draining && in_range && !fits;
+  assign advance    = count != 0 && (finished[0] || flush_push || lost_push || evict);
+  assign straggle   = evict && !finished[0] && !lost_push;
+  assign held_in    = straggle && held_count != STRAGGLERS[HELD_BITS:0];
+
+  // A notice just above the window is marked in the cycle that moves the
+  // range up by one. One further up waits in pending for more moves.
+  logic              mark_above, wait_above, overrun_push;
+  logic [WINDOW-1:0] finish_mark;
+  assign mark_above   = in_range && advance && offset == 16'(WINDOW);
+  assign wait_above   = in_range && !fits && !mark_above;
+  assign finish_mark  = in_range && fits ? WINDOW'(1) << offset[$clog2(WINDOW)-1:0] : '0;
+  assign overrun_push = notice_alarm && in_range && !wait_above;
+
+  // One read of the azimuth table a cycle, since an overrun never meets
+  // another push. While at most WINDOW radials are open, all are kept.
+  logic                      azimuth_kept;
+  logic [$clog2(WINDOW)-1:0] azimuth_slot;
+  assign azimuth_kept = count <= 16'(WINDOW);
+  assign azimuth_slot = flush_push || lost_push ? first[$clog2(WINDOW)-1:0]
+                                                : notice_radial[$clog2(WINDOW)-1:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      used          <= '0;
-      lost          <= '0;
-      list_overflow <= 1'b0;
-      flushing      <= 1'b0;
-      settle        <= '0;
-      alarm_push    <= 1'b0;
-      alarm_reason  <= '0;
-      alarm_radial  <= '0;
-      alarm_azimuth <= '0;
-      alarm_restart <= '0;
+      first          <= '0;
+      count          <= '0;
+      finished       <= '0;
+      range_restart  <= '0;
+      pending        <= 1'b0;
+      pending_alarm  <= 1'b0;
+      pending_radial <= '0;
+      overrun_held   <= 1'b0;
+      overrun_held_radial <= '0;
+      lost_valid     <= 1'b0;
+      lost_radial    <= '0;
+      held_head      <= '0;
+      held_count     <= '0;
+      held_lost      <= '0;
+      list_overflow  <= 1'b0;
+      flushing       <= 1'b0;
+      settle         <= '0;
+      alarm_push     <= 1'b0;
+      alarm_reason   <= '0;
+      alarm_radial   <= '0;
+      alarm_azimuth  <= '0;
+      alarm_restart  <= '0;
     end else begin
       alarm_push    <= 1'b0;
-      list_overflow <= open_valid && !any_free;
+      list_overflow <= straggle && held_count == STRAGGLERS[HELD_BITS:0];
 
-      // a proc reset empties the list after the settle time
+      // a proc reset empties the range after the settle time
       if (flush_all) begin
         flushing <= 1'b1;
         settle   <= $clog2(SETTLE_CYCLES)'(SETTLE_CYCLES - 1);
@@ -381,38 +463,69 @@ module supervisor
         settle <= settle - 1'b1;
       end
 
-      lost <= lost | marked;
+      if (draining && held_count == 0 && count == 0 && !flush_all) flushing <= 1'b0;
 
-      if (radial_sent)
-        for (int i = 0; i < LIST_DEPTH; i++)
-          if (used[i] && radials[i] == sent_radial) begin
-            used[i] <= 1'b0;
-            lost[i] <= 1'b0;
-          end
-
-      if (draining && !any_used && !flush_all) flushing <= 1'b0;
-
-      if (push) begin
-        used[push_slot] <= 1'b0;
-        lost[push_slot] <= 1'b0;
-        alarm_push      <= 1'b1;
-        alarm_radial    <= radials[push_slot];
-        alarm_azimuth   <= azimuths[push_slot];
-        alarm_restart   <= restarts[push_slot];
-        alarm_reason    <= draining ? flush_reason : REASON_DOMAIN_RESET;
+      if (wait_above) begin
+        pending        <= 1'b1;
+        pending_alarm  <= notice_alarm;
+        pending_radial <= notice_radial;
+      end else if (!radial_sent && !(pending && alarm_blocked)) begin
+        pending <= 1'b0;
       end
 
-      if (open_valid && any_free) begin
-        used[free_slot] <= 1'b1;
-        lost[free_slot] <= 1'b0;
+      if (overrun_take) begin
+        overrun_held        <= 1'b1;
+        overrun_held_radial <= overrun_crossed;
+      end else if (overrun_turn && !alarm_blocked) begin
+        overrun_held <= 1'b0;
       end
-    end
 
-  always_ff @(posedge clk)
-    if (open_valid && any_free) begin
-      radials[free_slot]  <= open_data[31:16];
-      azimuths[free_slot] <= open_data[15:0];
-      restarts[free_slot] <= restart_number;
+      // lost radials, until the range has moved past them
+      if (marking) begin
+        lost_valid  <= 1'b1;
+        lost_radial <= flush_data[15:0];
+      end else if (count == 0 || !bottom_lost) begin
+        lost_valid <= 1'b0;
+      end
+
+      // stragglers
+      if (held_push) held_head <= held_head + 1'b1;
+      held_count <= held_count - (HELD_BITS+1)'(held_push) + (HELD_BITS+1)'(held_in);
+      if (marking) held_lost <= held_count - (HELD_BITS+1)'(held_push) + (HELD_BITS+1)'(held_in);
+      else         held_lost <= held_lost - (HELD_BITS+1)'(held_push && held_lost != 0)
+                                          + (HELD_BITS+1)'(held_in && bottom_lost);
+
+      // alarm entries
+      if (held_push) begin
+        alarm_push    <= 1'b1;
+        alarm_radial  <= held_radial[held_head];
+        alarm_azimuth <= 16'hFFFF;
+        alarm_restart <= range_restart;
+        alarm_reason  <= draining ? flush_reason : REASON_DOMAIN_RESET;
+      end else if (flush_push || lost_push) begin
+        alarm_push    <= 1'b1;
+        alarm_radial  <= first;
+        alarm_azimuth <= azimuth_kept ? kept_azimuth[azimuth_slot] : 16'hFFFF;
+        alarm_restart <= range_restart;
+        alarm_reason  <= draining ? flush_reason : REASON_DOMAIN_RESET;
+      end else if (overrun_push) begin
+        alarm_push    <= 1'b1;
+        alarm_radial  <= notice_radial;
+        alarm_azimuth <= in_range && azimuth_kept ? kept_azimuth[azimuth_slot] : 16'hFFFF;
+        alarm_restart <= range_restart;
+        alarm_reason  <= REASON_OVERRUN;
+      end
+
+      // range
+      finished <= ((finished | finish_mark) >> advance) | {mark_above, {WINDOW-1{1'b0}}};
+      count    <= count - 16'(advance) + 16'(open_valid);
+      if (advance) first <= first + 1'b1;
+
+      if (open_valid && count == 0) begin
+        first         <= open_data[31:16];
+        finished      <= '0;
+        range_restart <= restart_number;
+      end
     end
 
   assign status_event = events | (16'(list_overflow) << ST_LIST_OVERFLOW);

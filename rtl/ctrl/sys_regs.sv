@@ -23,6 +23,8 @@ module sys_regs
   input  logic        reply_left,
   output logic [31:0] status,
   output logic        status_ack,
+  output logic        alarm_ack,
+  output logic [15:0] alarm_ack_number,
 
   output logic        test_proc_rst,
   output logic [2:0]  test_adc_rst,
@@ -42,6 +44,7 @@ module sys_regs
   localparam logic [7:0] REG_REBOOT      = 8'h1C;
   localparam logic [7:0] REG_LED         = 8'h20;
   localparam logic [7:0] REG_SCRATCH     = 8'h24;
+  localparam logic [7:0] REG_ALARM_ACK   = 8'h28;
 
   // a reboot needs this exact word, so a stray write cannot restart the board
   localparam logic [31:0] REBOOT_KEY = 32'h5245_4254;
@@ -88,6 +91,8 @@ module sys_regs
     if (rst) begin
       status      <= '0;
       status_ack  <= 1'b0;
+      alarm_ack   <= 1'b0;
+      alarm_ack_number <= '0;
       fault_count <= '0;
       reboot_req  <= 1'b0;
       led         <= '0;
@@ -97,6 +102,7 @@ module sys_regs
       blk_rdata   <= '0;
     end else begin
       status_ack <= 1'b0;
+      alarm_ack  <= 1'b0;
       reboot_req <= 1'b0;
       blk_done   <= blk_req;
       blk_status <= RB_OK;
@@ -120,6 +126,10 @@ module sys_regs
             else blk_status <= RB_REFUSED;
           REG_LED:     led     <= blk_wdata[3:0];
           REG_SCRATCH: scratch <= blk_wdata;
+          REG_ALARM_ACK: begin
+            alarm_ack        <= 1'b1;
+            alarm_ack_number <= blk_wdata[15:0];
+          end
           default: ;
         endcase
 

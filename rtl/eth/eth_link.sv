@@ -12,6 +12,7 @@ module eth_link
 #(
   parameter logic [15:0] BOOT_COUNT_ADDRESS = 16'h0008,
   parameter int          BUS_TIMEOUT = 65535,
+  parameter int          REGBUS_TIMEOUT = 48000,
   parameter int          SENT_TIMEOUT = 48000
 ) (
   input  logic         clk,
@@ -494,11 +495,15 @@ module eth_link
           end
         end
 
-        // a target that never answers completes as domain down
+        // The register bus answers a silent target with domain down after
+        // REGBUS_TIMEOUT cycles, and nothing else answers that late, so the
+        // answer's time tells a time-out from a domain that is down. Our own
+        // BUS_TIMEOUT is a longer backstop.
         E_ACCESS: begin
           wait_count <= wait_count + 17'd1;
           if (rb_done || wait_count == 17'(BUS_TIMEOUT)) begin
-            if (!rb_done) timeouts <= timeouts + 16'd1;
+            if (!rb_done || (rb_status == RB_DOMAIN_DOWN && wait_count > 17'(REGBUS_TIMEOUT)))
+              timeouts <= timeouts + 16'd1;
             slot_has_reply[hit_index] <= 1'b1;
             reply_kind   <= LINK_ACCESS_REPLY;
             reply_status <= {6'd0, rb_done ? rb_status : RB_DOMAIN_DOWN};

@@ -8,6 +8,7 @@ module eth_top
 #(
   parameter logic [15:0] BOOT_COUNT_ADDRESS = 16'h0008,
   parameter int          BUS_TIMEOUT = 65535,
+  parameter int          REGBUS_TIMEOUT = 48000,
   parameter int          SENT_TIMEOUT = 48000,
   parameter int          TICK_CYCLES = 48000,
   parameter int          PHY_RESET_CYCLES = 480000,
@@ -63,6 +64,8 @@ module eth_top
   input  logic [3:0]   alarm_reason,
   input  logic [31:0]  status,
   input  logic         status_ack,
+  input  logic         alarm_ack,
+  input  logic [15:0]  alarm_ack_number,
   output logic         radial_sent,
   output logic [15:0]  sent_radial,
 
@@ -144,7 +147,7 @@ module eth_top
   // holds more than one frame, so its free count is not needed, and the
   // receiver works from the receive queue's free count instead of its ready.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0] spare_ready, spare_done, spare_abort, spare_back;
+  logic [6:0] spare_ready, spare_done, spare_abort, spare_back;
   logic [9:0] reply_wr_free;
   logic       reply_token, rx_wr_ready;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -224,7 +227,8 @@ module eth_top
   logic [15:0] link_requests, link_negatives, link_duplicates, link_timeouts;
 
   eth_link #(
-    .BOOT_COUNT_ADDRESS(BOOT_COUNT_ADDRESS), .BUS_TIMEOUT(BUS_TIMEOUT), .SENT_TIMEOUT(SENT_TIMEOUT)
+    .BOOT_COUNT_ADDRESS(BOOT_COUNT_ADDRESS), .BUS_TIMEOUT(BUS_TIMEOUT), .REGBUS_TIMEOUT(REGBUS_TIMEOUT),
+    .SENT_TIMEOUT(SENT_TIMEOUT)
   ) link (
     .clk(ctrl_clk), .rst(ctrl_rst),
     .rx_flush, .rx_valid(rx_rd_valid), .rx_data(rx_rd_data), .rx_ready(rx_rd_ready),
@@ -241,11 +245,14 @@ module eth_top
   logic        alarm_wr_valid, alarm_wr_commit, alarm_wr_ready;
   logic [32:0] alarm_wr_data;
   logic [9:0]  alarm_wr_free;
-  logic [15:0] alarm_frames;
+  logic [15:0] alarm_frames, alarm_left_number;
+  logic        alarm_left;
 
   eth_alarm #(.TICK_CYCLES(TICK_CYCLES)) alarms (
     .clk(ctrl_clk), .rst(ctrl_rst),
     .alarm_push, .alarm_radial, .alarm_azimuth, .alarm_restart, .alarm_reason, .status, .status_ack,
+    .number_ack(alarm_ack), .ack_number(alarm_ack_number),
+    .frame_left(alarm_left), .left_number(alarm_left_number),
     .out_valid(alarm_wr_valid), .out_data(alarm_wr_data), .out_commit(alarm_wr_commit),
     .out_ready(alarm_wr_ready), .out_empty(alarm_wr_free == 10'd512),
     .frames(alarm_frames)
@@ -337,6 +344,64 @@ module eth_top
     .src_clk(eth_tx_clk), .src_rst(eth_tx_rst), .src_valid(reply_pending), .src_data(1'b0),
     .src_ready(reply_ready), .src_done(spare_done[5]), .src_abort(spare_abort[5]), .src_back(spare_back[5]),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(tx_reply_done), .dst_data(reply_token),
+    .dst_done(1'b1), .dst_back(1'b0)
+  );
+
+  // Alarm frames that have left the pins, by frame number. Alarm words enter
+  // the transmitter one at a time and only while their frame is being sent,
+  // so once the last word is in, the next frame counted sent or failed is
+  // this one. The number is payload word 1.
+  logic [1:0]  alarm_word;
+  logic        alarm_tail, sent_parity, failed_parity, left_pending, left_ready;
+  logic [15:0] alarm_number, left_number_tx;
+  logic        left_start;
+
+  assign left_start = left_pending && left_ready;
+
+  always_ff @(posedge eth_tx_clk or posedge eth_tx_rst)
+    if (eth_tx_rst) begin
+      alarm_word     <= '0;
+      alarm_tail     <= 1'b0;
+      alarm_number   <= '0;
+      sent_parity    <= 1'b0;
+      failed_parity  <= 1'b0;
+      left_pending   <= 1'b0;
+      left_number_tx <= '0;
+    end else begin
+      sent_parity   <= tx_frames[0];
+      failed_parity <= tx_failed[0];
+      if (left_start) left_pending <= 1'b0;
+
+      if (ctrl_flush) begin
+        alarm_word   <= '0;
+        alarm_tail   <= 1'b0;
+        left_pending <= 1'b0;
+      end else begin
+        if (queue_valid[0] && queue_ready[0]) begin
+          if (queue_data[0][32]) begin
+            alarm_word <= '0;
+            alarm_tail <= 1'b1;
+          end else if (alarm_word != 2'd2) begin
+            alarm_word <= alarm_word + 2'd1;
+          end
+          if (alarm_word == 2'd1) alarm_number <= queue_data[0][15:0];
+        end
+
+        if (alarm_tail && sent_parity != tx_frames[0]) begin
+          alarm_tail     <= 1'b0;
+          left_pending   <= 1'b1;
+          left_number_tx <= alarm_number;
+        end else if (alarm_tail && failed_parity != tx_failed[0]) begin
+          alarm_tail <= 1'b0;
+        end
+      end
+    end
+
+  cdc_handshake #(.WIDTH(16), .BACK_WIDTH(1)) alarm_left_crossing (
+    .src_clk(eth_tx_clk), .src_rst(eth_tx_rst), .src_valid(left_pending),
+    .src_data(left_number_tx), .src_ready(left_ready), .src_done(spare_done[6]), .src_abort(spare_abort[6]),
+    .src_back(spare_back[6]),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(alarm_left), .dst_data(alarm_left_number),
     .dst_done(1'b1), .dst_back(1'b0)
   );
 
