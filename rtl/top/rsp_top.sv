@@ -1,6 +1,8 @@
 module rsp_top #(
-  parameter bit FACTORY_IMAGE    = 1'b1,
-  parameter int TICKS_PER_SECOND = 48_000_000
+  parameter bit FACTORY_IMAGE      = 1'b1,
+  parameter int TICKS_PER_SECOND   = 48_000_000,
+  parameter int FLASH_PROGRAM_WAIT = TICKS_PER_SECOND / 100,
+  parameter int FLASH_ERASE_WAIT   = 5 * TICKS_PER_SECOND
 ) (
   // ADC H, bank 6
   input  logic [6:0]  adc_h_data,
@@ -291,7 +293,9 @@ module rsp_top #(
     .A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(factory_image)
   );
 
-  flash_ctrl #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) flash (
+  flash_ctrl #(
+    .TICKS_PER_SECOND(TICKS_PER_SECOND), .PROGRAM_WAIT(FLASH_PROGRAM_WAIT), .ERASE_WAIT(FLASH_ERASE_WAIT)
+  ) flash (
     .clk(ctrl_clk), .rst(ctrl_rst), .factory_image,
     .blk_req(blk_req[BLK_FLASH]), .blk_write, .blk_addr, .blk_wdata,
     .blk_done(blk_done[BLK_FLASH]), .blk_rdata(blk_rdata[BLK_FLASH]), .blk_status(blk_status[BLK_FLASH]),

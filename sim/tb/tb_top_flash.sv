@@ -49,7 +49,12 @@ module tb_top_flash_board #(
   wire        adc_sdio, phy_mdio;
   wire [35:0] sram_dq;
 
-  rsp_top #(.FACTORY_IMAGE(FACTORY_IMAGE), .TICKS_PER_SECOND(TICKS_PER_SECOND)) chip (
+  // The flash bounds keep their real length in cycles, because the flash
+  // model programs and erases in real time while the second is shortened.
+  rsp_top #(
+    .FACTORY_IMAGE(FACTORY_IMAGE), .TICKS_PER_SECOND(TICKS_PER_SECOND),
+    .FLASH_PROGRAM_WAIT(480_000), .FLASH_ERASE_WAIT(480_000)
+  ) chip (
     .adc_h_data(7'd0), .adc_h_dco(1'b0), .adc_v_data(7'd0), .adc_v_dco(1'b0),
     .adc_b_data(7'd0), .adc_b_dco(1'b0),
     .trig_out(), .blank_out(), .adc_sclk(), .adc_sdio, .adc_cs_n(), .adc_pdn(),
