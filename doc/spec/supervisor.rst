@@ -105,7 +105,12 @@ finished, so that every radial is accounted for. A radial is opened by the
 pulse timer's ``radial_open`` and ends in exactly one of three ways: its last
 moments frame leaves the MAC (``radial_sent``), an invalid-radial message in
 the moments stream (which is a last frame too, so it also raises
-``radial_sent``), or an alarm entry pushed by the supervisor. The framer
+``radial_sent``), or an alarm entry pushed by the supervisor. The sent notice reaches the
+supervisor through a handshake whose word stays in an eth_tx_clk register,
+so the supervisor copies the strobe and the word into ctrl_clk registers
+and acts on them a cycle later. Used straight, the word ran 10.0 to 10.9 ns
+through the in-flight compare against the 8.0 ns crossing bound in the
+twenty-first place and route. The framer
 hands over the radial of an invalid-radial request that it had to drop
 (overrun notice, below), and the supervisor ends it with an alarm. At a clock
 fault or a proc test reset every radial opened and not yet sent gets its own

@@ -371,17 +371,30 @@ module supervisor
 
   logic held_push, flush_push, lost_push, evict, advance, straggle;
 
+  // The sent radial is read straight from the handshake's hold register in
+  // eth_tx_clk, so it is taken into a ctrl_clk register before any logic.
+  // The word is held until long after the strobe, so the copy is exact.
+  logic        sent_notice;
+  logic [15:0] sent_notice_radial;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sent_notice <= 1'b0;
+    else     sent_notice <= radial_sent;
+
+  always_ff @(posedge clk)
+    sent_notice_radial <= sent_radial;
+
   // One notice a cycle: a sent notice, one held back, then an overrun. An
   // overrun takes the radial off the record with an alarm of its own, so
   // it waits for a cycle in which no other alarm is pushed.
   logic        notice, notice_alarm, alarm_blocked, overrun_turn, in_range, fits;
   logic [15:0] notice_radial, offset;
 
-  assign overrun_turn  = overrun_held && !radial_sent && !pending && !draining;
-  assign notice_alarm  = radial_sent ? 1'b0 : pending ? pending_alarm : 1'b1;
+  assign overrun_turn  = overrun_held && !sent_notice && !pending && !draining;
+  assign notice_alarm  = sent_notice ? 1'b0 : pending ? pending_alarm : 1'b1;
   assign alarm_blocked = notice_alarm && (held_push || flush_push || lost_push);
-  assign notice        = (radial_sent || pending || overrun_turn) && !alarm_blocked;
-  assign notice_radial = radial_sent ? sent_radial : pending ? pending_radial : overrun_held_radial;
+  assign notice        = (sent_notice || pending || overrun_turn) && !alarm_blocked;
+  assign notice_radial = sent_notice ? sent_notice_radial : pending ? pending_radial : overrun_held_radial;
   assign offset        = notice_radial - first;
   assign in_range      = notice && offset < count;
   assign fits          = offset < 16'(WINDOW);
@@ -469,7 +482,7 @@ module supervisor
         pending        <= 1'b1;
         pending_alarm  <= notice_alarm;
         pending_radial <= notice_radial;
-      end else if (!radial_sent && !(pending && alarm_blocked)) begin
+      end else if (!sent_notice && !(pending && alarm_blocked)) begin
         pending <= 1'b0;
       end
 
