@@ -1,0 +1,48 @@
+# Per-unit growth of release 1.1 against release 1.0
+
+`make unit-stat` on a clean clone of commit e8580bd, the first commit with
+every RTL change of the update and of the fixes, against the baseline of
+`runs/update/baseline_units.md` (release 1.0, 7c66995). The same flow and
+script made both tables. The report ends "12 within a tenth, 0 over".
+
+| Unit | LUT | FF | EBR | MULT |
+|---|---|---|---|---|
+| ADC capture H | 411 | 299 | 0 | 0 |
+| ADC capture V | 406 | 299 | 0 | 0 |
+| ADC capture B | 406 | 299 | 0 | 0 |
+| downconverters | 9,685 | 15,259 | 2 | 54 |
+| burst fit and derotator | 4,692 | 2,753 | 1 | 6 |
+| corner turn and SRAM controller | 1,023 | 914 | 2 | 0 |
+| clutter filter and bypass map | 4,851 | 6,818 | 46 | 13 |
+| moment estimator | 6,303 | 5,011 | 6 | 8 |
+| MAC and framer | 7,482 | 5,667 | 12 | 0 |
+| timing, register bus, supervision | 3,974 | 2,687 | 0 | 0 |
+| clocks and resets | 19 | 39 | 0 | 0 |
+| top level | 64 | 547 | 0 | 0 |
+
+| Unit | LUT growth | FF growth | EBR growth | MULT growth | Result |
+|---|---|---|---|---|---|
+| ADC capture H | +1.5 % | +0.0 % | 0 | 0 | within |
+| ADC capture V | -1.7 % | +0.0 % | 0 | 0 | within |
+| ADC capture B | -1.7 % | +0.0 % | 0 | 0 | within |
+| downconverters | +0.7 % | +0.2 % | +0.0 % | +0.0 % | within |
+| burst fit and derotator | +0.1 % | +0.0 % | +0.0 % | +0.0 % | within |
+| corner turn and SRAM controller | +2.7 % | +3.0 % | +0.0 % | 0 | within |
+| clutter filter and bypass map | +0.7 % | -2.7 % | +7.0 % | +0.0 % | within |
+| moment estimator | +7.2 % | +5.3 % | +0.0 % | +0.0 % | within |
+| MAC and framer | +6.1 % | +6.5 % | +0.0 % | 0 | within |
+| timing, register bus, supervision | +8.9 % | +7.0 % | 0 | 0 | within |
+| clocks and resets | +0.0 % | +0.0 % | 0 | 0 | within |
+| top level | +0.0 % | +4.6 % | 0 | 0 | within |
+
+12 within a tenth, 0 over
+
+The closest are the timing, register bus and supervision unit (+8.9 % of
+LUTs, from the committed PRT setting and the control-plane fixes), the
+moment estimator (+7.2 %, the second lag sum, the unfolding divider and the
+cut queue) and the clutter filter's block RAMs (43 to 46: one for the
+basis table's 37 vectors and two for the coefficient stores, which moved
+out of distributed RAM to keep its LUTs within the tenth). Runs of the same
+RTL moved single units by up to about 50 LUTs between snapshots, so a unit
+within a few percent of its limit can cross it with small changes. The
+growth is checked again on the final netlist of the release.
