@@ -282,9 +282,14 @@ the row says so and why.
        closing write sets the class tag. Nothing but configuration clears
        the mark.
      - Check ``clutter``, case ``table_load`` (a load opened across a
-       drain, one opened during a gate, and one cut by proc_rst). No
-       top-level case yet for a load across a drain or cut by a clock
-       fault.
+       drain, one opened during a gate, and one cut by proc_rst).
+       Top-level cases ``load_drain``, ``load_cut`` and ``mode_change``
+       (full list, not in CI) open a load while a dwell drains, which then
+       ends with reason 5, and cut a 2:3 load halfway by a clock fault,
+       which stays open across the restart while no dwell drains until a
+       full load closes it, every frame equal to the model, record
+       ``runs/top_level.md``. Top-level case ``stagger_ci`` (in CI) loads
+       the 2:3 tables in full through the link.
    * - S2
      - The order thresholds are outside the class check. A host that keeps
        release 1.0's thresholds (top class at order 28) and switches to 2:3
@@ -292,9 +297,13 @@ the row says so and why.
      - serious
      - Thresholds are computed per class by the basis generator and loaded
        and tagged with the basis and noise terms in the same load.
-     - No covering check: the tests are not written yet. Planned: a model run of a 2:3 dwell with 50 dB
-       clutter through uniform thresholds, and a top-level mode change
-       that loads only basis and noise terms.
+     - No covering check: nothing in the design makes a load carry its
+       thresholds. Top-level case ``basis_noise`` (full list, not in CI)
+       loads only the 2:3 basis and noise terms and closes with class 2:3.
+       The 2:3 dwells then go out valid and filtered through release 1.0's
+       thresholds, at orders up to 26 on gates where the 2:3 thresholds
+       pick up to 33, with the RTL equal to the model, record
+       ``runs/top_level.md``.
    * - S3
      - Tagging the tables with the interval pair is wrong, because a
        polynomial basis does not change when time is scaled. A release 1.0
@@ -305,9 +314,14 @@ the row says so and why.
      - Tables are tagged with the ratio class, uniform at configuration.
        T1 travels with the dwell for velocity scaling only.
      - Check ``clutter``, case ``table_load`` (a dwell whose class differs
-       from the tag is dropped with reason 6). No top-level case yet for
-       the register script with a PRT change, a T1 change without a reload
-       or a return to uniform without a reload.
+       from the tag is dropped with reason 6). Top-level cases
+       ``return_uniform``, ``t1_change``, ``mode_change`` and ``s6_split``
+       (full list, not in CI) end every uniform dwell with reason 6 after a
+       return to uniform without a reload, filter every 2:3 dwell across a
+       T1 change from 12 to 18 ticks without a reload, and change a uniform
+       PRT through release 1.0's two writes with no table write, every
+       frame equal to the model. Top-level case ``ci`` (in CI) runs release
+       1.0's register script, every frame equal to the model.
    * - S4
      - High-order fits unfold staggered gates into the wrong interval. At
        2:3, order 30 and 50 dB clutter, weather at +14.0 m/s and 20 dB SNR
@@ -317,9 +331,12 @@ the row says so and why.
        (UNFOLD_ORDER), and gates filtered above it get the velocity
        censor flag. The unfolding bound is checked under clutter at the
        selected orders.
-     - No covering check: the tests are not written yet. Planned: the unfolding figures of ``make stats``
-       and a top-level gate at 14 m/s under 50 dB clutter at 2:3 that comes
-       out censored.
+     - Top-level case ``s4_censor`` (full list, not in CI): weather at
+       14 m/s and 20 dB SNR under 50 dB clutter at 2:3, the clutter gates
+       filtered at orders 26 to 28 and each with flag bits 7 and 1, every
+       frame equal to the model. Top-level case ``stagger_ci`` (in CI)
+       checks the censor on a gate filtered at order 22. The unfolding
+       figures come from ``make stats``.
    * - S5
      - Two interval entries cannot be changed legally one at a time. From
        2:3 at (1,000, 1,500) to (1,844, 2,766) the timer passes through an
@@ -330,8 +347,11 @@ the row says so and why.
        at the commit and taken at the next dwell boundary.
      - Check ``timer``, cases ``timer_s5`` (a dwell boundary between the
        two writes and a commit at pulse 57, each dwell with one legal
-       setting), ``timer_stagger`` and ``timer_commit_timing``. No
-       top-level case yet.
+       setting), ``timer_stagger`` and ``timer_commit_timing``.
+       Top-level case ``s5_commit`` (full list, not in CI) commits a new
+       2:3 T1 at pulse 57, reads the new T1 back from the timer only from
+       the next dwell on, and holds every pulse of each dwell to one
+       setting and its intervals.
    * - S6
      - Release 1.0's own path has the same split. A host changing its
        uniform PRT writes ``PRT_DATA`` twice, and a boundary between the
@@ -340,7 +360,11 @@ the row says so and why.
      - moderate
      - A uniform table whose entries differ is held back at the boundary,
        and the timer keeps the previous pair until both entries agree.
-     - Check ``timer``, case ``timer_held_back``. No top-level case yet.
+     - Check ``timer``, case ``timer_held_back``. Top-level case
+       ``s6_split`` (full list, not in CI) writes the first interval entry
+       at pulse 120 and the second after the next dwell boundary.
+       The dwell between them keeps the old PRT of 12 ticks on every
+       pulse, the next one runs at 16, and every frame equals the model.
    * - S7
      - The time-series and moments headers have 15 free bits for an
        interval, and a staggered T2 of up to 65,535 ticks would not fit.

@@ -21,14 +21,20 @@ at the end of the run:
 * for every release of ``proc_rst`` (an epoch), the ADC sample of each channel
   that sits on ``adc_x_data`` in cycle 0, found by matching the first 48
   valid samples against what the drivers sent,
-* every ``pulse_start`` with its cycle and ``pulse_info``,
-* the ADC sample at which each pulse's waveform started on each channel.
+* every ``pulse_start`` with its cycle and ``pulse_info``, the PRT setting
+  (class, T1 and the interval after the pulse) included,
+* the ADC sample at which each pulse's waveform started on each channel,
+* at the clutter filter, the cycle at which each of its register writes
+  lands, each gate's first beat in and beat 127 out, each drop beat, and
+  each dwell that the corner turn dropped for want of a free bank.
 
 ``model/chain.py`` rebuilds every code on ``adc_x_data`` from the stimulus and
 the record, then runs the unit models in the order of the signal path (down
 converters, burst fit, derotator, corner turn, clutter filter, moments,
 framer, Ethernet framing). It writes one line per expected frame, and the
-testbench compares.
+testbench compares. Invalid-radial messages are compared in the same way,
+one per radial, and a message that the model does not expect fails unless
+an alarm listed the radial.
 
 While the run goes on, every later sample on each ``adc_x_data`` is also
 checked against the driver's sample at the same offset, so a capture error
@@ -317,6 +323,95 @@ checks were shown to fail by hand, with throw-away copies of the controller
 that were built into the case once and not kept (results below). The same
 faults are planted for good in the unit test, ``tests/flash/run.sh``.
 
+Staggered PRT
+-------------
+
+A staggered dwell goes through the same comparison. Each pulse's setting
+comes from the record, so the model builds the radial's setting from pulse
+0, filters with the pulse times of its class and unfolds velocity as the
+moment estimator does. Two checks do not use the model. Every pulse must
+carry T1 after an even index and T2 after an odd one, and within a dwell
+every pulse must have the setting of pulse 0 and follow the one before it
+by exactly that pulse's interval in gate ticks.
+
+The clutter filter's tables change while the run goes on, so the model
+replays them. It starts from the tables at configuration, applies each
+recorded clutter write at its cycle, and takes the gates of the drained
+dwells in the order of their first beats. Each gate goes through the unit
+model's drop rule with the tables as they stood at its first beat. A gate
+also counts as met by a load when an opening write lands from its first
+beat on and more than two cycles before its beat 127 leaves, the rule of
+the clutter filter's section. The moment estimator's model then turns drop
+beats into cuts, and the framer's model sends an invalid-radial message for
+each cut and for each dwell that the corner turn dropped. The tables, the
+tag and the loading mark carry over from one epoch to the next, and only
+the drop state and counters clear at ``proc_rst``.
+
+The model takes from the record which dwells the corner turn dropped, so a
+dwell dropped with a bank free would only show as a compare with the
+model's invalid-radial message, and nothing checks the choice itself at
+this level. The corner turn's own cases check it.
+
+The gate-level run has no ``vec_valid`` in its netlist and writes none of
+the clutter filter lines. The model then takes the tables that all of the
+run's writes leave, as it always did for uniform runs.
+
+Scripted cases
+~~~~~~~~~~~~~~
+
+Most staggered cases run the ``script`` case, which brings the radar up,
+writes the scenario's configuration and then carries out the scenario's
+``step`` lines in order. A ``load`` step becomes the register writes of a
+full class load as ``model/basis_gen.py`` gives them (4,886 writes at
+2:3), ``load_part`` a slice of them, and ``stagger`` a ``PRT_STAGGER``
+write and its ``PRT_COMMIT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - ``write A D``
+     - register write through the link
+   * - ``expect A D M``
+     - register read whose value under the mask M must equal D
+   * - ``enable``, ``disable``
+     - timer on or off
+   * - ``pulses N``, ``index N``, ``radial N``
+     - wait for N more pulses, for the next pulse with dwell index N, or
+       for radial N of the epoch
+   * - ``us N``
+     - wait N microseconds
+   * - ``fault``
+     - all data clocks stopped for 50 us, the alarm, the restart
+   * - ``reset B``
+     - one ``TEST_RESET`` pulse of bit B and the restart
+   * - ``finish``
+     - end the dwell in progress and wait for its frames
+
+After the steps every radial must have ended, the moment estimator's
+overrun count, the framer's lost-moments count and the derotator's late
+count must read zero, and each gate in ``censor_gates`` must carry flag
+bits 7 and 1 in every staggered moments frame that holds it.
+
+The scenario keys ``ratio``, ``t1`` and ``load`` commit a setting and load a
+class at bring-up. The echoes are made over the pulse times of the
+scenario's first class, and ``echo_t1`` gives their phase steps the T1 of a
+full-size PRT, so that 14 m/s lies beyond the uniform Nyquist velocity of
+8.7 m/s although the timer runs at 12 ticks. A mode-change case keeps the
+echoes of its first class after the change, which the comparison does not
+care about. An echo reaches the derotated gate about four gates after the
+one the scenario places it on, because the downconverter's delay is not
+taken out of the stimulus. Clutter of amplitude 305 on consecutive gates
+gave 45.3 dB over the noise of 6 codes there (measured on the derotated
+gates of the model), so ``s4_censor`` uses 525 for 50 dB and weather of 17
+for 20 dB.
+
+A class load takes 11.7 ms of simulated time over the link, 2.37 us a write,
+and the testbench runs at about 60 us/s with equal ADC timing when idle.
+The CI list therefore loads the 2:3 tables in full in its own case,
+``stagger_ci``, which runs beside ``ci``.
+
 Cases
 -----
 
@@ -350,6 +445,14 @@ Cases
        after it, every frame compared with the chain model, every radial
        ended, error counters at zero. It runs with ``+equal_adc_timing``
      - R1, R4, R11 (assertion)
+   * - ``stagger_ci``
+     - CI
+     - a full 2:3 load through the link at bring-up, then two 2:3 dwells of
+       8 gates at T1 = 12 ticks, one draining while the other fills, with
+       clutter, weather at 14 m/s for a full-size T1 and two clean bins,
+       every frame compared with the chain model. It runs with
+       ``+equal_adc_timing``
+     - S1, S3
    * - ``basic``
      - full
      - bring-up through the link (ARP, session, identity, supervisor in run,
@@ -419,6 +522,63 @@ Cases
      - one dwell of 4 gates at a PRT of 8 ticks with clutter on gates 1 and
        2, the scenario of the gate-level run below
      -
+   * - ``stagger_23``, ``stagger_34``
+     - full
+     - three dwells at 2:3 (T1 12, T2 18) and at 3:4 (T1 12, T2 16) with
+       their class loaded, clutter, two clean bins and weather at 14 and
+       20 m/s for a full-size T1
+     -
+   * - ``mode_change``
+     - full
+     - uniform to 2:3 and back while the timer runs, each change a commit
+       and a full load: the dwell draining at the open ends with reason 5,
+       dwells that find no bank with reason 2, uniform dwells left after
+       the 2:3 close with reason 6
+     - S1, S3
+   * - ``return_uniform``
+     - full
+     - a 2:3 scan returns to uniform without a reload, and every uniform
+       dwell ends with reason 6
+     - S3
+   * - ``load_drain``
+     - full
+     - a uniform reload that opens while a dwell drains
+     - S1
+   * - ``load_cut``
+     - full
+     - a 2:3 load cut halfway by a clock fault stays open across the
+       restart (``TABLE_LOAD`` reads 1), no dwell drains until a full load
+       closes it
+     - S1
+   * - ``basis_noise``
+     - full
+     - a change to 2:3 whose load leaves out the thresholds
+     - S2
+   * - ``t1_change``
+     - full
+     - a 2:3 scan whose T1 goes from 12 to 18 ticks without a reload, every
+       dwell filtered
+     - S3
+   * - ``s5_commit``
+     - full
+     - a 2:3 commit at pulse 57, taken at the next dwell boundary
+       (``SETTING``)
+     - S5
+   * - ``s6_split``
+     - full
+     - a uniform PRT change through the two ``PRT_DATA`` writes with a dwell
+       boundary between them, the pair held back until both agree
+     - S6
+   * - ``s4_censor``
+     - full
+     - weather at 14 m/s and 20 dB SNR under 50 dB clutter at 2:3, every
+       clutter gate censored
+     - S4
+   * - ``stagger_faults``
+     - full
+     - a clock fault inside a 2:3 dwell, then a test reset of each domain
+       in turn in the 2:3 scan
+     -
    * - ``rates``
      - rates
      - three dwells of 1,840 gates at the shortest PRT (1,844 ticks),
@@ -431,6 +591,12 @@ Cases
      - 1,840-gate radials over rows 359, 0 and 1 with the seam bins clean,
        with the rate report
      - R8
+   * - ``stagger_rates``
+     - rates
+     - a full 2:3 load, then three 2:3 dwells of 1,840 gates at T1 = 1,848
+       ticks with clutter on every gate, time series of every gate and the
+       rate report
+     -
    * - ``flash_update``
      - full
      - the field update through the register link with the factory and
@@ -654,12 +820,12 @@ Running
 ``tests/top/run.sh`` builds the testbench while the SRAM and four-state
 checks run, then runs the CI list and prints ``N passed, N failed``.
 ``tests/top/run.sh full`` (``make top-full``) runs the CI and full lists,
-``tests/top/run.sh rates`` (``make rates``) the two 1,840-gate cases, and
+``tests/top/run.sh rates`` (``make rates``) the three 1,840-gate cases, and
 ``tests/top/run.sh full link slip`` the named cases only. Cases run side by
 side, ``TOP_JOBS`` at a time (4), and the build uses ``TOP_BUILD_JOBS``
 compile jobs (4). The CI list builds the testbench with ``TB_TOP_CI_CASES``
-defined, which leaves every case but ``ci`` and ``basic`` out of the main
-process, so its build takes about a quarter of the full one's time. A case
+defined, which leaves every case but ``ci``, ``basic`` and ``script`` out of
+the main process, so its build takes about a quarter of the full one's time. A case
 that cannot build or run counts as failed, and a case with ``+rates`` fails
 without its report. Each case writes its
 stimulus, record, expected frames and log under ``build/top/run/``. The
@@ -675,7 +841,7 @@ own, and with equal ADC timing it has 15 now. The CI case and the
 IDDRX1F cells and the lane alignment at the pins but gives them one board
 delay, and the case list says so.
 
-The rates list builds the testbench for its two cases alone, with
+The rates list builds the testbench for its three cases alone, with
 ``TB_TOP_CI_CASES``, ``TB_TOP_RATES`` and ``DELAYF_ZERO_TAP_DIRECT``
 defined. ``TB_TOP_RATES`` gives every clock a fixed period of whole
 picoseconds (10,416 ps for the radar reference, 20,832 ps for ``osc_48m``
@@ -740,6 +906,15 @@ at the SRAM pins, the alarm 1.0 us after the gap and a smallest fit margin
 of 253 cycles. The same case on commit c259524 with the moment estimator's
 CORDIC selection planted off (row F005 of the fault table) fails. The
 1,840-gate cases are recorded in runs/top_rates.md.
+
+The staggered cases, run from the CI build of the testbench on the working
+tree on top of 48e0686 (``stagger_faults`` on that of e8ad108), passed with
+every frame equal to the model, and three planted faults (no class check in the clutter filter,
+swapped interval entries in the timer, no unfolding censor in the moment
+estimator) each failed a case. runs/top_level.md has the figures, the three
+runs that failed or missed their aim first, and what was left unchecked.
+``stagger_rates`` has only been run to 50 ms, where its first 120
+time-series frames matched.
 
 The runs below were made on the RTL of the first integration of
 ``rsp_top``, while other units were still changing, on a machine shared with

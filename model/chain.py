@@ -2,8 +2,10 @@
 
 The unit models run in the order of the signal path. The testbench record
 supplies what only the run fixes: where each ADC sample entered proc_clk
-after every release of proc_rst, every pulse_info, and the sample at which
-each pulse's waveform started on each channel.
+after every release of proc_rst, every pulse_info, the sample at which each
+pulse's waveform started on each channel, and at the clutter filter the
+cycle of every register write, of each gate's first beat in and beat 127
+out, and of every dwell that the corner turn dropped.
 """
 
 import argparse
@@ -40,7 +42,8 @@ def read_record(path):
             continue
         kind, values = fields[0], [int(v, 0) for v in fields[1:]]
         if kind == "epoch":
-            epochs.append({"offset": {}, "valid": {}, "gaps": [], "pulses": [], "end": None, "cut": False})
+            epochs.append({"offset": {}, "valid": {}, "gaps": [], "pulses": [], "end": None, "cut": False,
+                           "writes": [], "first_beats": {}, "last_beats": {}, "dwell_drops": {}})
         elif kind == "offset":
             channel = CHANNELS[values[0]]
             epochs[-1]["valid"][channel] = values[1]
@@ -58,6 +61,14 @@ def read_record(path):
             epochs[-1]["cut"] = bool(values[1])
         elif kind == "trigger":
             triggers[CHANNELS[values[0]]].append((values[1], values[2]))
+        elif kind == "cfg":
+            epochs[-1]["writes"].append(tuple(values))
+        elif kind == "gate":
+            epochs[-1]["first_beats"][(values[1], values[2])] = values[0]
+        elif kind == "beat":
+            epochs[-1]["last_beats"][(values[1], values[2])] = values[0]
+        elif kind == "dwell_drop":
+            epochs[-1]["dwell_drops"][values[1]] = values[2]
     return epochs, triggers
 
 
@@ -198,40 +209,135 @@ def framer_registers(writes):
     return regs
 
 
-def dwell_moments(dwell, tables, regs):
-    """Moments events of one dwell, gate by gate."""
-    gates = dwell[0]["info"]["gates"]
-    info = corner.radial_info([p["info"]["radial"] for p in dwell], [p["info"]["azimuth"] for p in dwell],
+def dwell_info(dwell):
+    return corner.radial_info([p["info"]["radial"] for p in dwell], [p["info"]["azimuth"] for p in dwell],
                               [p["info"]["gates"] for p in dwell], [p["fit"][2] for p in dwell],
                               [p["info"].get("ratio", 0) for p in dwell], [p["info"].get("t1", 0) for p in dwell])
-    h = np.stack([p["h"] for p in dwell], axis=1)
-    v = np.stack([p["v"] for p in dwell], axis=1)
-    filtered = clutter.filter_dwell(h, v, info, tables)
-    radial = pack_radial(info)
-    events = []
-    for gate in range(gates):
-        fh = np.stack([filtered["h"][gate].real, filtered["h"][gate].imag], axis=1).astype(np.int64)
-        fv = np.stack([filtered["v"][gate].real, filtered["v"][gate].imag], axis=1).astype(np.int64)
-        noise = filtered["noise"][gate]
-        side = {"gate": gate, "order": int(filtered["order"][gate]), "bypass": int(filtered["bypass"][gate]),
-                "noise0": int(noise[0]) & IQ_MASK, "noise1": int(noise[1]) & IQ_MASK,
-                "noise2": int(noise[2]) & IQ_MASK}
-        codes_out = moments.pack(moments.gate(fh, fv, side, regs))
-        events.append(("gate", gate, codes_out, radial, int(gate == gates - 1)))
-    return info, events, filtered
+
+
+# Beats that leave the filter in the two cycles after the cycle of an opening
+# TABLE_LOAD write still go out, so a gate whose beat 127 leaves then is kept.
+OPEN_KEEPS = 2
+
+
+def filter_order(epoch, dwells):
+    """Gates of the drained dwells in the order they met the filter, with the writes between them.
+
+    Returns ("write", offset, data) and ("gate", dwell, gate, opened_during)
+    steps. A gate with no first beat in the record never reached the filter
+    in this epoch (the run ended or a reset cut it), and follows the rest
+    with the tables as they were left.
+    """
+    timed = []
+    untimed = []
+    for number, dwell in enumerate(dwells):
+        radial = dwell[0]["info"]["radial"]
+        for gate in range(dwell[0]["info"]["gates"]):
+            first = epoch["first_beats"].get((radial, gate))
+            if first is None:
+                untimed.append((number, gate))
+            else:
+                timed.append((first, number, gate))
+    timed.sort()
+    opens = sorted(cycle for cycle, offset, data in epoch["writes"]
+                   if offset == clutter.REG_TABLE_LOAD and data & 1)
+
+    steps = []
+    writes = sorted(epoch["writes"])
+    next_write = 0
+    for position, (first, number, gate) in enumerate(timed):
+        # a write lands at the end of its cycle, after a first beat in the same cycle
+        while next_write < len(writes) and writes[next_write][0] < first:
+            steps.append(("write",) + tuple(writes[next_write][1:]))
+            next_write += 1
+        radial = dwells[number][0]["info"]["radial"]
+        last = epoch["last_beats"].get((radial, gate))
+        following = timed[position + 1][0] if position + 1 < len(timed) else None
+        opened = any(first <= cycle and (cycle + OPEN_KEEPS < last if last is not None
+                                         else following is None or cycle < following)
+                     for cycle in opens)
+        steps.append(("gate", number, gate, opened))
+    steps += [("write",) + tuple(w[1:]) for w in writes[next_write:]]
+    steps += [("gate", number, gate, False) for number, gate in untimed]
+    return steps
+
+
+def epoch_moments(epoch, dwells, tables, regs, restart):
+    """Moments and invalid-radial frames of one epoch's dwells, as the units send them.
+
+    tables carries the clutter filter's state from epoch to epoch.
+    """
+    infos = [dwell_info(dwell) for dwell in dwells]
+    dropped = {number for number, info in enumerate(infos) if info["radial"] in epoch["dwell_drops"]}
+    kept = [dwell for number, dwell in enumerate(dwells) if number not in dropped]
+    kept_infos = [info for number, info in enumerate(infos) if number not in dropped]
+    h = [np.stack([p["h"] for p in dwell], axis=1) for dwell in kept]
+    v = [np.stack([p["v"] for p in dwell], axis=1) for dwell in kept]
+
+    items = []
+    details = []
+    for step in filter_order(epoch, kept):
+        if step[0] == "write":
+            clutter.register_write(tables, step[1], step[2])
+            continue
+        _, number, gate, opened = step
+        info = kept_infos[number]
+        last_gate = gate == info["gates"] - 1
+        result = clutter.process_gate(h[number][gate], v[number][gate], gate, info, last_gate, tables, opened)
+        if result is None:
+            continue
+        if result["drop"]:
+            items.append({"kind": "drop", "radial": result["radial"]})
+            continue
+        noise = result["noise"]
+        side = {"gate": gate, "order": result["order"], "bypass": result["bypass"],
+                "noise0": noise[0] & IQ_MASK, "noise1": noise[1] & IQ_MASK, "noise2": noise[2] & IQ_MASK}
+        items.append({"kind": "gate", "h": result["h"], "v": result["v"], "side": side, "radial": info,
+                      "last_gate": int(last_gate)})
+        details.append((info["radial"], gate, result["order"], result["bypass"]))
+
+    events, _ = moments.stream(items, regs)
+    framer_events = []
+    for event in events:
+        if event[0] == "cut":
+            framer_events.append(("drop", pack_radial(event[1])))
+        else:
+            _, gate, codes_out, radial, last = event
+            framer_events.append(("gate", gate, moments.pack(codes_out), pack_radial(radial), last))
+    frames, _ = framer.moments_stream(framer_events, restart)
+    frames += [framer.invalid_frame(pack_radial(corner.drop_info(
+        dwell[0]["info"]["radial"], dwell[0]["info"]["azimuth"], dwell[0]["info"]["gates"], dwell[0]["fit"][2],
+        dwell[0]["info"].get("ratio", 0), dwell[0]["info"].get("t1", 0))), restart)
+        for number, dwell in enumerate(dwells) if number in dropped]
+    return frames, details
+
+
+def frame_kind(words):
+    """Radial, type and reason of a moments-port frame."""
+    first = words[1]
+    return first >> 16 & 0xFFFF, first >> 4 & 0xF, words[-1] >> 8 & 0xF
 
 
 def expected(stimulus, scenario, record, writes):
-    """Expected moments and time-series frames, with what the testbench needs to judge them."""
+    """Expected moments, invalid-radial and time-series frames, with what the testbench needs to judge them.
+
+    A record without filter lines (the gate-level run) takes the clutter
+    tables that the whole run's writes leave, as release 1.0's testbench did.
+    """
     epochs, triggers = record
-    tables = clutter_tables(writes)
+    timed = any(epoch["first_beats"] for epoch in epochs)
+    tables = clutter.default_tables() if timed else clutter_tables(writes)
     moment_regs = moment_registers(writes)
     frame_regs = framer_registers(writes)
-    moments_frames, ts_frames, radials, details = [], [], [], []
+    moments_frames, invalid_frames, ts_frames, radials, details = [], [], [], [], []
     tail = (scenario["blank"] + scenario["gates"] + 4) * GRID + ddc.HV_LATENCY + 4000
     for number, epoch in enumerate(epochs, start=1):
         # every release of proc_rst after the first one raises the restart number
         restart = (number - 1) & 0xFF
+        if number > 1:
+            clutter.processing_reset(tables)
+        if not timed:
+            epoch["writes"] = []
         pulses = epoch_gates(stimulus, scenario, epoch, triggers)
         for p in pulses:
             if p is None:
@@ -243,16 +349,21 @@ def expected(stimulus, scenario, record, writes):
             samples = [pack_gate(p["h"][g], p["v"][g]) for g in range(info["gates"])]
             for index, words in enumerate(framer.ts_frames(pack_pulse(info), fit, samples, frame_regs, restart)):
                 ts_frames.append(((number, info["radial"], info["pulse"], index, optional), words))
-        for dwell in dwells_of(pulses):
-            info, events, filtered = dwell_moments(dwell, tables, moment_regs)
-            frames, open_frame = framer.moments_stream(events, restart)
-            assert open_frame is None
-            radials.append(info)
-            details.append({"epoch": number, "radial": info["radial"], "order": filtered["order"].tolist(),
-                            "bypass": filtered["bypass"].tolist()})
-            moments_frames += [(number, info["radial"], index, len(frames), words)
-                               for index, words in enumerate(frames)]
-    return moments_frames, ts_frames, radials, details
+        dwells = dwells_of(pulses)
+        radials += [dwell_info(dwell) for dwell in dwells]
+        frames, filtered = epoch_moments(epoch, dwells, tables, moment_regs, restart)
+        details += [{"epoch": number, "radial": radial, "gate": gate, "order": order, "bypass": bypass}
+                    for radial, gate, order, bypass in filtered]
+        valid = {}
+        for words in frames:
+            radial, kind, reason = frame_kind(words)
+            if kind == framer.TYPE_INVALID:
+                invalid_frames.append((number, radial, reason, words))
+            else:
+                valid.setdefault(radial, []).append(words)
+        for radial, group in valid.items():
+            moments_frames += [(number, radial, index, len(group), words) for index, words in enumerate(group)]
+    return moments_frames, invalid_frames, ts_frames, radials, details
 
 
 def frame_hex(words):
@@ -271,23 +382,28 @@ def main(argv=None):
     writes = []
     for line in open(f"{args.stimulus}/tb.txt"):
         fields = line.split()
-        if fields and fields[0] == "write":
+        if fields[:1] == ["step"]:
+            fields = fields[1:]
+        if fields[:1] == ["write"]:
             writes.append((int(fields[1], 16), int(fields[2], 16)))
     record = read_record(args.record)
-    moments_frames, ts_frames, radials, details = expected(stimulus, scenario, record, writes)
+    moments_frames, invalid_frames, ts_frames, radials, details = expected(stimulus, scenario, record, writes)
 
     # one frame a line, the whole frame without FCS in hex
     #   M epoch radial frame_index frame_count bytes
+    #   I epoch radial reason bytes
     #   T epoch radial pulse frame_index optional bytes
     with open(args.out, "w") as out:
         for epoch, radial, index, count, words in moments_frames:
             out.write(f"M {epoch} {radial} {index} {count} {frame_hex(words)}\n")
+        for epoch, radial, reason, words in invalid_frames:
+            out.write(f"I {epoch} {radial} {reason} {frame_hex(words)}\n")
         for (epoch, radial, pulse, index, optional), words in ts_frames:
             out.write(f"T {epoch} {radial} {pulse} {index} {optional} {frame_hex(words)}\n")
     with open(args.out + ".json", "w") as out:
         json.dump(details, out)
     print(f"chain: {len(moments_frames)} moments frames of {len(radials)} radials, "
-          f"{len(ts_frames)} time-series frames")
+          f"{len(invalid_frames)} invalid-radial messages, {len(ts_frames)} time-series frames")
     return 0
 
 

@@ -164,6 +164,8 @@ module tb_top;
   int encoder_millidegrees = 18000;
   int config_address [$];
   int config_data [$];
+  string script [$];
+  int censor_gates [$];
   string stim_folder, record_path, expected_path;
   int record;
 
@@ -177,6 +179,10 @@ module tb_top;
         void'($fscanf(file, "%h %h", address, data));
         config_address.push_back(address);
         config_data.push_back(data);
+      end else if (key == "step") begin
+        automatic string line;
+        void'($fgets(line, file));
+        script.push_back(line);
       end else begin
         void'($fscanf(file, "%d", value));
         case (key)
@@ -190,6 +196,7 @@ module tb_top;
           "dwells":        dwells = value;
           "encoder_start": encoder_start = value;
           "encoder_millidegrees": encoder_millidegrees = value;
+          "censor_gate":   censor_gates.push_back(value);
           default: $fatal(1, "unknown stimulus key %s", key);
         endcase
       end
@@ -312,6 +319,7 @@ module tb_top;
         epochs++;
         $fdisplay(record, "epoch");
         disturbed = 1'b0;
+        previous_cycle = -1;
         for (int channel = 0; channel < 3; channel++) begin
           offset_found[channel] = 1'b0;
           collected[channel] = 0;
@@ -321,14 +329,15 @@ module tb_top;
 
       if (dut.pulse_start) begin
         automatic pulse_info_t info = dut.pulse_info;
-        $fdisplay(record, "pulse %0d %0d %0d %0d %0d %0d %0d", cycle, info.pulse, info.radial, info.index,
-                  info.azimuth, info.prt_sel, info.gates);
+        $fdisplay(record, "pulse %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, info.pulse, info.radial, info.index,
+                  info.azimuth, info.prt_sel, info.gates, int'(info.ratio), info.t1, info.interval);
         pulse_count++;
         last_radial = int'(info.radial);
         last_index  = int'(info.index);
         if (info.index == 0) radial_started[$sformatf("%0d.%0d", epochs, info.radial)] = 1'b1;
         if (info.index == 7'd127 && radial_started.exists($sformatf("%0d.%0d", epochs, info.radial)))
           radial_complete[$sformatf("%0d.%0d", epochs, info.radial)] = 1'b1;
+        check_setting(info);
         if (cycle % GRID_CYCLES != 0) fail($sformatf("trigger at cycle %0d, off the gate grid", cycle));
         if (!timer_enabled) fail($sformatf("trigger at cycle %0d before the host enabled the timer", cycle));
       end
@@ -348,6 +357,66 @@ module tb_top;
       end
     end
   end
+
+  // What only the run fixes at the clutter filter: the cycle at which each
+  // clutter register write lands, each gate's first beat in and beat 127 out,
+  // each drop beat, and each dwell the corner turn drops. The chain model
+  // replays the table loads and the drop rule against these cycles. The flat
+  // netlist has lost vec_valid, so the gate-level run records none of them
+  // and the model falls back to the tables of the whole run.
+`ifndef GATE_NETLIST
+  always @(posedge dut.proc_clk) if (!dut.proc_rst && cycle >= 0) begin
+    if (dut.unit_wr[ctrl_pkg::UNIT_CLUTTER])
+      $fdisplay(record, "cfg %0d %0d %0d", cycle, dut.unit_addr[ctrl_pkg::UNIT_CLUTTER],
+                dut.unit_wdata[ctrl_pkg::UNIT_CLUTTER]);
+    if (dut.vec_valid && dut.vec_ready && dut.vec_index == 7'd0)
+      $fdisplay(record, "gate %0d %0d %0d", cycle, dut.vec_radial.radial, dut.vec_gate);
+    if (dut.flt_valid && !dut.flt_drop && dut.flt_index == 7'd127)
+      $fdisplay(record, "beat %0d %0d %0d", cycle, dut.flt_radial.radial, dut.flt_gate);
+    if (dut.flt_valid && dut.flt_drop)
+      $fdisplay(record, "drop %0d %0d %0d", cycle, dut.flt_radial.radial, dut.flt_radial.reason);
+    if (dut.radial_drop)
+      $fdisplay(record, "dwell_drop %0d %0d %0d", cycle, dut.radial_info.radial, dut.radial_info.reason);
+  end
+`endif
+
+  // Every pulse of a dwell carries the setting of its pulse 0, T1 follows an
+  // even index and T2 an odd one, and the next trigger of the dwell comes
+  // exactly one interval later.
+  pulse_info_t previous_pulse;
+  longint      previous_cycle = -1;
+  int          setting_errors = 0;
+
+  function automatic int second_interval(input pulse_info_t info);
+    case (info.ratio)
+      RATIO_2_3: return 3 * int'(info.t1) / 2;
+      RATIO_3_4: return 4 * int'(info.t1) / 3;
+      default:   return int'(info.t1);
+    endcase
+  endfunction
+
+  task automatic check_setting(input pulse_info_t info);
+    automatic int expected_interval = info.index[0] ? second_interval(info) : int'(info.t1);
+    if (info.interval != expected_interval) begin
+      setting_errors++;
+      if (setting_errors <= 5)
+        fail($sformatf("pulse %0d index %0d class %0d T1 %0d: interval %0d, expected %0d", info.pulse, info.index,
+                       info.ratio, info.t1, info.interval, expected_interval));
+    end
+    if (previous_cycle >= 0 && cycle > previous_cycle && info.index != 0 && info.index == previous_pulse.index + 1
+        && info.radial == previous_pulse.radial) begin
+      if (info.ratio != previous_pulse.ratio || info.t1 != previous_pulse.t1
+          || cycle - previous_cycle != longint'(previous_pulse.interval) * GRID_CYCLES) begin
+        setting_errors++;
+        if (setting_errors <= 5)
+          fail($sformatf("radial %0d index %0d: class %0d T1 %0d %0d cycles after a pulse of class %0d T1 %0d interval %0d",
+                         info.radial, info.index, info.ratio, info.t1, cycle - previous_cycle, previous_pulse.ratio,
+                         previous_pulse.t1, previous_pulse.interval));
+      end
+    end
+    previous_pulse = info;
+    previous_cycle = cycle;
+  endtask
 
   // Ties the ADC samples seen at each crossing output to the samples the
   // drivers launched: the first 48 valid samples fix the offset, and every
@@ -527,6 +596,9 @@ module tb_top;
     int    frames_of [string];
     string ts_seen [string];
     bit    ts_used [string];
+    string invalid_seen [string];
+    bit    invalid_used [string];
+    int    reason, expected_invalid = 0, matched_invalid = 0;
 
     if (cycle >= 0) $fdisplay(record, "end %0d 0", cycle);
     $fclose(record);
@@ -551,8 +623,12 @@ module tb_top;
 
     foreach (host.moments_text[n]) begin
       automatic string radial_key;
-      if (host.moments_invalid[n]) continue;
       radial_key = $sformatf("%0d.%0d", epoch_at(host.moments_time[n]), host.moments_radial[n]);
+      if (host.moments_invalid[n]) begin
+        if (invalid_seen.exists(radial_key)) fail($sformatf("second invalid-radial message for radial %s", radial_key));
+        invalid_seen[radial_key] = host.moments_text[n];
+        continue;
+      end
       if (!frames_of.exists(radial_key)) frames_of[radial_key] = 0;
       moments_seen[$sformatf("%s.%0d", radial_key, frames_of[radial_key])] = host.moments_text[n];
       frames_of[radial_key]++;
@@ -577,6 +653,20 @@ module tb_top;
           matched_moments++;
         end
         moments_used[key] = 1'b1;
+      end else if (kind == "I") begin
+        void'($fscanf(file, "%d %d %d %s", epoch, radial, reason, text));
+        key = $sformatf("%0d.%0d", epoch, radial);
+        expected_invalid++;
+        if (!invalid_seen.exists(key)) begin
+          if (!radial_cut.exists(key))
+            fail($sformatf("invalid-radial message of radial %s (reason %0d) missing", key, reason));
+        end else if (invalid_seen[key] != text) begin
+          fail($sformatf("invalid-radial message of radial %s differs from the model (reason %0d)", key, reason));
+          if (failures < 4) $display("  seen     %s\n  expected %s", invalid_seen[key], text);
+        end else begin
+          matched_invalid++;
+        end
+        invalid_used[key] = 1'b1;
       end else begin
         void'($fscanf(file, "%d %d %d %d %d %s", epoch, radial, pulse, index, optional, text));
         key = $sformatf("%0d.%0d.%0d.%0d", epoch, radial, pulse, index);
@@ -601,8 +691,12 @@ module tb_top;
 
     foreach (moments_seen[name]) if (!moments_used.exists(name)) fail($sformatf("extra moments frame %s", name));
     foreach (ts_seen[name]) if (!ts_used.exists(name)) fail($sformatf("extra time-series frame %s", name));
-    $display("compare: %0d of %0d moments frames and %0d of %0d time-series frames match the chain model",
-             matched_moments, expected_moments, matched_ts, expected_ts);
+    foreach (invalid_seen[name])
+      if (!invalid_used.exists(name) && !radial_cut.exists(name))
+        fail($sformatf("invalid-radial message of radial %s that the model does not expect (reason %s)", name,
+                       invalid_seen[name].substr(120, 121)));
+    $display("compare: %0d of %0d moments frames, %0d of %0d invalid-radial messages and %0d of %0d time-series frames match the chain model",
+             matched_moments, expected_moments, matched_invalid, expected_invalid, matched_ts, expected_ts);
     if (expected_moments == 0 && !expect_no_moments) fail("the chain model expects no moments frames");
     if (expected_ts == 0) fail("the chain model expects no time-series frames");
   endtask
@@ -714,6 +808,96 @@ module tb_top;
     check_radials();
     check_counters();
     if (sram.back_to_back == 0) fail("no read, write, read sequence at the SRAM pins");
+  endtask
+
+  // scripted cases, one step a line
+  task automatic run_step(input string line);
+    string       command;
+    int          first, second, third, count;
+    realtime     delay;
+    logic [31:0] status_word, value;
+    count = $sscanf(line, "%s %h %h %h", command, first, second, third);
+    case (command)
+      "write":   host.write_register(16'(first), second);
+      "expect": begin
+        host.read_register(16'(first), value);
+        if ((value & third) != (second & third))
+          fail($sformatf("%04h reads %h, expected %h under %h", first, value, second, third));
+      end
+      "enable":  enable_timer(1'b1);
+      "disable": enable_timer(1'b0);
+      "pulses": begin
+        automatic int start = pulse_count;
+        void'($sscanf(line, "%s %d", command, first));
+        wait (pulse_count >= start + first);
+      end
+      "index": begin
+        automatic int start = pulse_count;
+        void'($sscanf(line, "%s %d", command, first));
+        wait (pulse_count > start && last_index == first);
+      end
+      "radial": begin
+        void'($sscanf(line, "%s %d", command, first));
+        wait (last_radial >= first);
+      end
+      "us": begin
+        void'($sscanf(line, "%s %d", command, first));
+        #(first * 1000.0);
+      end
+      "fault": begin
+        host.bad_frames_allowed = 1;
+        ts_missing_allowed += 16;
+        stop_data_clocks();
+        wait_alarm(100_000.0, delay, status_word);
+        #(50_000 - delay);
+        start_data_clocks();
+        wait_run(10_000_000.0);
+        acknowledge_status();
+        $display("%t clock fault: alarm after %.1f us, status %h", $realtime, delay / 1000.0, status_word);
+      end
+      "reset": begin
+        void'($sscanf(line, "%s %d", command, first));
+        host.bad_frames_allowed = 1;
+        ts_missing_allowed += 16;
+        host.write_register(16'h0018, 32'h1 << first);
+        #(20_000);
+        wait_run(10_000_000.0);
+        acknowledge_status();
+        $display("%t %s test reset done", $realtime, reset_name(first));
+      end
+      "finish":  finish_dwell();
+      default:   fail({"unknown step ", line});
+    endcase
+  endtask
+
+  task automatic case_script();
+    bring_up();
+    configure();
+    foreach (script[n]) run_step(script[n]);
+    mark_restart_alarms();
+    check_radials();
+    check_counters(1'b1);
+    check_censor();
+  endtask
+
+  // Every moments frame of a staggered dwell must carry the velocity censor
+  // flag (bits 7 and 1) on each gate the scenario lists.
+  task automatic check_censor();
+    foreach (censor_gates[k]) begin
+      automatic int seen = 0;
+      foreach (host.moments_flags[n]) begin
+        automatic int first_gate = host.moments_index[n] * 64;
+        automatic int g = censor_gates[k] - first_gate;
+        if (host.moments_invalid[n] || host.moments_text[n].substr(90, 91).atohex() % 8 / 2 == 0) continue;
+        if (g < 0 || g >= host.moments_flags[n].size()) continue;
+        seen++;
+        if (!host.moments_flags[n][g][7] || !host.moments_flags[n][g][1])
+          fail($sformatf("radial %0d gate %0d: flags %h without the velocity censor", host.moments_radial[n],
+                         censor_gates[k], host.moments_flags[n][g]));
+      end
+      if (seen == 0) fail($sformatf("no staggered moments frame holds gate %0d", censor_gates[k]));
+      else $display("gate %0d censored in %0d staggered frames", censor_gates[k], seen);
+    end
   endtask
 
   // A data-clock gap of 97, 98 and 99 cycles on adc_v_clk, each in the middle
@@ -2390,6 +2574,7 @@ module tb_top;
     case (case_name)
       "basic":  case_basic();
       "ci":     case_ci();
+      "script": case_script();
 `ifndef TB_TOP_CI_CASES
       "link":   case_link();
       "slip":   case_slip();

@@ -12,7 +12,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import timing  # noqa: E402
+from model import basis_gen, timing  # noqa: E402
 
 GRID = 160
 CODE_MAX = (1 << 13) - 1
@@ -49,16 +49,28 @@ DEFAULTS = {
     "noise_h": 0,
     "noise_v": 0,
     "burst_threshold": 64,
+    "ratio": 0,
+    "t1": 0,
+    "echo_t1": 0,
+    "load": "",
+    "censor_gates": "",
 }
+
+# scenario keys that may repeat, in file order
+LISTS = ("step",)
 
 
 def read_scenario(path):
     scenario = dict(DEFAULTS)
+    scenario.update({key: [] for key in LISTS})
     for line in open(path):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
         key, value = (part.strip() for part in line.split("=", 1))
+        if key in LISTS:
+            scenario[key].append(value)
+            continue
         if key not in DEFAULTS and key != "case":
             raise ValueError(f"{path}: unknown key {key}")
         default = DEFAULTS.get(key, "")
@@ -96,6 +108,23 @@ def map_writes(bins):
     return writes
 
 
+def table_load(ratio, parts="all"):
+    """TABLE_LOAD open, the class's tables and the close, as the host writes them.
+
+    parts "basis_noise" leaves out the threshold writes.
+    """
+    writes = []
+    for offset, data in basis_gen.load_writes(ratio):
+        if parts == "basis_noise" and offset == basis_gen.REG_THRESHOLD:
+            continue
+        writes.append((CLUTTER + offset, data))
+    return writes
+
+
+def stagger(ratio, t1):
+    return [(TIMER + timing.PRT_STAGGER, ratio << 16 | t1), (TIMER + timing.PRT_COMMIT, 1)]
+
+
 def configuration(scenario):
     """Register writes that bring the radar up, in order; the timer enable is last."""
     s = scenario
@@ -118,25 +147,61 @@ def configuration(scenario):
         (FRAMER + 0x00, 1),
     ]
     writes += map_writes(clean_bins(s["map_clean"]))
+    if s["ratio"]:
+        writes += stagger(s["ratio"], s["t1"] or s["prt"])
+    if s["load"]:
+        ratio, _, parts = s["load"].partition(" ")
+        writes += table_load(int(ratio), parts or "all")
     return writes
 
 
-def echo_series(rng, pulses, amplitude, velocity, width, prt_s, wavelength=0.107):
-    """Complex Gaussian echo series with a Gaussian spectrum, one row per gate."""
+def steps(scenario):
+    """The script of a scripted case, one testbench command a line.
+
+    A load or stagger step is written out as its register writes.
+    """
+    lines = []
+    for step in scenario["step"]:
+        command, *arguments = step.split()
+        if command == "load":
+            lines += [f"write {a:04x} {d:08x}" for a, d in table_load(int(arguments[0]), *arguments[1:])]
+        elif command == "load_part":
+            # writes first to first + count - 1 of a load, count -1 for the rest
+            first, count = int(arguments[1]), int(arguments[2])
+            part = table_load(int(arguments[0]))[first:None if count < 0 else first + count]
+            lines += [f"write {a:04x} {d:08x}" for a, d in part]
+        elif command == "stagger":
+            lines += [f"write {a:04x} {d:08x}" for a, d in stagger(int(arguments[0]), int(arguments[1]))]
+        elif command == "write":
+            lines.append(f"write {int(arguments[0], 16):04x} {int(arguments[1], 16):08x}")
+        else:
+            lines.append(step)
+    return lines
+
+
+def echo_series(rng, pulses, amplitude, velocity, width, prt_s, wavelength=0.107, ratio=0):
+    """Complex Gaussian echo series with a Gaussian spectrum, one row per gate.
+
+    Returns the shaping matrix, the phase of every pulse of a dwell and the
+    amplitude. The pulse times are those of the ratio class in units of T1.
+    """
     if amplitude == 0:
         return None
-    lag = np.arange(pulses)[:, None] - np.arange(pulses)[None, :]
+    times = basis_gen.pulse_times(pulses, ratio=ratio)
+    lag = times[:, None] - times[None, :]
     sigma = 4 * math.pi * width * prt_s / wavelength
     covariance = np.exp(-0.5 * (sigma * lag) ** 2) + 1e-9 * np.eye(pulses)
     shaping = np.linalg.cholesky(covariance)
-    return shaping, 4 * math.pi * velocity * prt_s / wavelength, amplitude
+    return shaping, 4 * math.pi * velocity * prt_s / wavelength * times, amplitude
 
 
 def make(scenario):
     s = scenario
     rng = np.random.default_rng(s["seed"])
     pulses = s["pulses_stored"]
-    prt_s = s["prt"] * GRID / 96e6
+    # Echoes can be made for a longer T1 than the timer runs, so that the
+    # phase step of each pulse is that of a full-size PRT.
+    prt_s = (s["echo_t1"] or s["t1"] or s["prt"]) * GRID / 96e6
 
     # noise on every sample of every channel
     noise = np.round(rng.normal(0.0, s["noise_rms"], (3, NOISE_WORDS))).astype(np.int64)
@@ -145,16 +210,16 @@ def make(scenario):
     gates = s["gates"]
     echo = np.zeros((pulses, gates), dtype=complex)
     if s["weather_amplitude"] > 0:
-        shaping, step, amplitude = echo_series(rng, 128, s["weather_amplitude"], s["weather_velocity"],
-                                               s["weather_width"], prt_s)
+        shaping, phase, amplitude = echo_series(rng, 128, s["weather_amplitude"], s["weather_velocity"],
+                                                s["weather_width"], prt_s, ratio=s["ratio"])
         for block in range(0, pulses, 128):
             white = (rng.standard_normal((gates, 128)) + 1j * rng.standard_normal((gates, 128))) / math.sqrt(2)
-            series = amplitude * (white @ shaping.T) * np.exp(1j * step * np.arange(128))
+            series = amplitude * (white @ shaping.T) * np.exp(1j * phase)
             count = min(128, pulses - block)
             echo[block:block + count] += series[:, :count].T
     clutter_gates = [g for g in gate_range(s["clutter_gates"]) if g < gates]
     if s["clutter_amplitude"] > 0 and clutter_gates:
-        shaping, _, amplitude = echo_series(rng, 128, s["clutter_amplitude"], 0.0, 0.25, prt_s)
+        shaping, _, amplitude = echo_series(rng, 128, s["clutter_amplitude"], 0.0, 0.25, prt_s, ratio=s["ratio"])
         for block in range(0, pulses, 128):
             white = (rng.standard_normal((len(clutter_gates), 128))
                      + 1j * rng.standard_normal((len(clutter_gates), 128))) / math.sqrt(2)
@@ -239,6 +304,10 @@ def main():
             out.write(f"{key} {value}\n")
         for address, data in configuration(scenario):
             out.write(f"write {address:04x} {data:08x}\n")
+        for gate in gate_range(s["censor_gates"]):
+            out.write(f"censor_gate {gate}\n")
+        for line in steps(scenario):
+            out.write(f"step {line}\n")
     return 0
 
 

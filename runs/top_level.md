@@ -178,3 +178,137 @@ ended 14 passed, 0 failed with the SRAM and four-state checks.
 
 Unchecked: the fault cases on the landed RTL, and the rates list on any
 RTL.
+
+## Staggered PRT cases
+
+The testbench now records each pulse's setting and, at the clutter filter,
+the cycle of every clutter register write, each gate's first beat in and
+beat 127 out, each drop beat and each dwell the corner turn dropped. The
+chain model replays the table loads against those cycles with the clutter
+filter's drop rule, and invalid-radial messages are compared like the other
+frames. The staggered cases use the new `script` case, and they run with
+equal ADC timing.
+
+The release 1.0 check came first. `ci` passed on the new testbench (160 s,
+2 of 2 moments frames and 318 of 319 time-series frames, the missing one
+optional as before), and the model of commit 61c0083 run on the same record
+wrote an expected file identical byte for byte to the new model's, so the
+replay path changes nothing in uniform PRT.
+
+A 2:3 load is 4,888 writes, 4,886 of them the tables. In `stagger_ci` they
+landed in 1,120,494 proc_clk cycles (11.7 ms, 2.37 us a write) and took
+about 130 s of wall time with the timer off. The whole case simulates 20 ms
+in 322 to 384 s, beside the 150 to 160 s of `ci`, so CI loads the tables in
+full and needs no shortcut.
+
+### CI list
+
+`TOP_OUT=<own folder> TOP_BUILD_JOBS=1 TOP_JOBS=2 bash tests/top/run.sh ci`
+on the working tree on top of a365635 ended with `12 passed, 0 failed` in
+about 13 minutes of wall time. The CI build took 190 s on one job, `ci`
+passed in 148 s and `stagger_ci` in 403 s:
+
+    compare: 2 of 2 moments frames, 0 of 0 invalid-radial messages and 318 of 319 time-series frames match the chain model
+    compare: 2 of 2 moments frames, 0 of 0 invalid-radial messages and 256 of 256 time-series frames match the chain model
+    gate 5 censored in 2 staggered frames
+
+### Runs
+
+Every run below used the CI build of the testbench (`TB_TOP_CI_CASES`,
+which keeps `basic` and `script`, the only cases these use) on the working
+tree on top of 48e0686, which held the moment estimator of d78d78d before
+its commit, except the second `stagger_faults` run. Each case ran with the
+runner's command line and `+equal_adc_timing`, two or three side by side.
+The full build of the same testbench compiles (549 s on one job) but ran no
+case.
+
+| Case | Result | Frames equal to the model (moments, invalid radial, time series) | Simulated | Wall |
+|---|---|---|---|---|
+| `ci` | pass | 2/2, 0/0, 318/319 | 9 ms | 160 s |
+| `stagger_ci` | pass | 2/2, 0/0, 256/256 | 20 ms | 383 s |
+| `return_uniform` | pass | 2/2, 4/4 (reason 6), 768/768 | 30 ms | 517 s |
+| `mode_change` | pass | 11/11, 9/9, 2,560/2,560 | 58 ms | 1,044 s |
+| `load_drain` | pass | 8/8, 4/4, 1,408/1,408 | 30 ms | 574 s |
+| `load_cut` | pass | 6/6, 7/8, 1,892/1,892 | 50 ms | 928 s |
+| `basis_noise` | pass | 5/5, 4/4, 1,152/1,152 | 30 ms | 527 s |
+| `t1_change` | pass | 6/6, 0/0, 768/768 | 39 ms | 777 s |
+| `s5_commit` | pass | 5/5, 0/0, 640/640 | 33 ms | 656 s |
+| `s6_split` | pass | 4/4, 0/0, 512/512 | 14 ms | 270 s |
+| `s4_censor` | pass | 2/2, 0/0, 256/256 | 20 ms | 342 s |
+| `stagger_23` | pass | 3/3, 0/0, 384/384 | 23 ms | 510 s |
+| `stagger_34` | pass | 3/3, 0/0, 384/384 | 23 ms | 452 s |
+| `stagger_faults` | pass, second run (below) | 5/5, 0/0, 821/821 | 35 ms | 579 s |
+
+`mode_change` lost the dwells that the specification lists for a mode
+change. Radial 0 was draining at the 2:3 open and ended with reason 5,
+radial 1 waited through the load and met the 2:3 tag with reason 6,
+radials 3 and 4 found no bank (reason 2), and radial 2 was the first 2:3
+dwell filtered. The return to uniform lost radial 8 (2:3, reason 6) and
+radials 10 to 13 (reason 2). In `load_cut` the 2:3 load was cut after
+2,400 writes by a clock fault, `TABLE_LOAD` read 1 after the restart, and
+radials 0 and 1 of the new epoch waited in the corner turn until the full
+load closed, while radials 2 to 7 found no bank. The one invalid-radial
+message not seen is radial 1 of the first epoch, which the fault cut and
+the alarm listed.
+
+`basis_noise` shows that S2 stays open with a host that leaves the
+thresholds out of its load. The close sets the 2:3 tag, and the 2:3 dwells
+go out valid and filtered through the uniform thresholds, so no order goes
+above 28. The clutter filter model on the same derotated gates gives the
+orders of radial 2, gates 5 to 7, as 26 with the uniform thresholds and 33
+with the 2:3 ones.
+
+`s4_censor` put weather at 14 m/s and 20 dB SNR under 50 dB clutter. Gates
+6 and 7 were filtered at orders 26 to 28 and carry flags bits 7 and 1 in
+both dwells.
+
+### Failed runs and their fixes
+
+The first `s4_censor` run failed its censor check on gates 2 to 4 (orders 0
+to 10) with every frame equal to the model. The derotated gate power showed
+why: an echo reaches the gate about four gates after the one the scenario
+places it on, and the clutter of amplitude 305 reached 45.3 dB over the
+noise, not 50 dB. The scenario now puts the clutter on gates 2 to 7 at
+amplitude 525, the weather at 17, and checks gates 6 and 7.
+
+The first `load_drain` run passed but opened its load at pulse 40, after
+radial 1 had drained (its last gate left 22,000 cycles earlier), so no
+dwell ended with reason 5. The load now opens at pulse 12 of radial 2,
+while gate 4 of radial 1 is in the filter, and gates 4 to 7 are dropped and
+radial 1 ends with reason 5.
+
+The first `stagger_faults` run failed with every frame equal to the model:
+radial 1 of the second epoch was "neither completed nor reported invalid".
+The proc test reset had cut it, and its alarm entry (reason 4, restart
+number 1) arrived after the next release, so the script case placed it in
+the third epoch. The script case now places alarm entries by their restart
+number, as `resets` does, and the second run, on the working tree on top
+of e8ad108, passed with the clock fault, the three ADC resets, the proc,
+eth_tx and eth_rx resets in three epochs.
+
+### Planted faults
+
+Each fault went into a throw-away copy of the RTL outside the repository,
+was built into the CI testbench and run once.
+
+| Fault | Case | First failures |
+|---|---|---|
+| clutter filter without the class check | `return_uniform` | invalid-radial messages of radials 2 to 5 (reason 6) missing, their moments frames extra, 0 of 4 invalid-radial messages |
+| pulse timer with the two interval entries swapped | `stagger_ci` | pulse 1 index 1 class 1 T1 12: interval 12, expected 18 (the frames still match, since the model reads the interval from the record) |
+| moment estimator without the unfolding censor | `stagger_ci` | radial 0 gate 5: flags 2c00 without the velocity censor, 0 of 2 moments frames |
+
+### Full-length case
+
+`stagger_rates` was built with the rates defines on the working tree on top
+of d78d78d and run with limits of 20 and 50 ms. The 2:3 load and the first
+ten pulses of 1,840 gates ran in 431 s, 120 of 120 time-series frames
+matched the model, and the case then failed on its time limit as it must.
+It has not been run to the end, which takes about 1.5 s of simulated time.
+
+### Unchecked
+
+The full build ran no case, and no case of the full list other than the
+staggered ones ran on the new testbench. `stagger_rates` has not run to its
+end. No staggered case ran with the board skews and jitter. The corner
+turn's choice of the dwell it drops is taken by the model from the record
+and not checked at this level.
