@@ -93,7 +93,12 @@ The host loads a class with one explicit load:
    loading.
 2. Basis, noise and threshold writes follow, each carrying its entry.
 3. A write of 0 with the class code in bits 9:8 closes it and sets the
-   tables' class tag.
+   tables' class tag. The close is taken only when every threshold entry
+   from 1 to that class's highest order has been written since the open.
+   Otherwise it is ignored, the load stays open and ``TABLE_LOAD`` bit 1
+   (close refused) is set until the next open, so a class is never tagged
+   with another class's thresholds (S2). The basis and noise entries have
+   no such check, and the host must write every one of them.
 
 While the tables are loading, no drain starts in the corner turn, and every
 gate that reaches the clutter filter is dropped. The radial that such a gate
@@ -269,9 +274,10 @@ full.
    * - clutter filter
      - 0x38 ``TABLE_LOAD``
      - R/W, set only at configuration. Write 1 in bit 0 to open a load,
-       write 0 in bit 0 with the class in [9:8] to close it (class code 3
-       is ignored and the load stays open). Read: [0] loading, [9:8] class
-       tag
+       write 0 in bit 0 with the class in [9:8] to close it (class code 3,
+       or a close before every threshold entry 1 to the class's highest
+       order was written, is ignored and the load stays open). Read: [0]
+       loading, [1] the last close was refused, [9:8] class tag
    * - clutter filter
      - 0x3C ``DROPPED``
      - R, cleared by ``proc_rst``. [15:0] radials ended with reason 5,
