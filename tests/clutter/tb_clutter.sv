@@ -237,4 +237,14 @@ module tb_clutter;
     $fatal(1, "time-out");
   end
 
+  // A gate takes under 11,000 cycles, so a unit with no beat in or out and
+  // no register write for 100,000 cycles has hung.
+  int idle = 0;
+
+  always @(posedge clk) begin
+    if ((vec_valid && vec_ready) || flt_valid || cfg_wr) idle <= 0;
+    else                                                 idle <= idle + 1;
+    if (idle > 100000) $fatal(1, "time-out, no beat for 100,000 cycles");
+  end
+
 endmodule
