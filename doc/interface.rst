@@ -193,8 +193,9 @@ access reply carries:
        went down during the access (its outcome is unknown), or a block did
        not answer within 48,000 ctrl_clk cycles (1 ms). A block that timed
        out answers every later access with this status at once, until its
-       late answer arrives. The proc_clk blocks count as one block here,
-       because they share the bridge.
+       late answer arrives. Each proc_clk block keeps its own flag, and an
+       access to another proc block waits for the owed late answer first,
+       up to the same 1 ms (system register section).
    * - no register
      - 2
      - the address lies outside the blocks above, or on an unused offset of
