@@ -195,7 +195,8 @@ access reply carries:
        out answers every later access with this status at once, until its
        late answer arrives. Each proc_clk block keeps its own flag, and an
        access to another proc block waits for the owed late answer first,
-       up to the same 1 ms (system register section).
+       up to the same 1 ms (register decode in the supervision section of
+       the specification).
    * - no register
      - 2
      - the address lies outside the blocks above, or on an unused offset of
