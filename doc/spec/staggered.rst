@@ -96,7 +96,8 @@ The host loads a class with one explicit load:
    tables' class tag. The close is taken only when every threshold entry
    from 1 to that class's highest order has been written since the open.
    Otherwise it is ignored, the load stays open and ``TABLE_LOAD`` bit 1
-   (close refused) is set until the next open, so a class is never tagged
+   (close refused) is set until the next open or a close that is taken. A
+   close with no load open changes nothing. So a class is never tagged
    with another class's thresholds (S2). The basis and noise entries have
    no such check, and the host must write every one of them.
 
@@ -277,7 +278,8 @@ full.
        write 0 in bit 0 with the class in [9:8] to close it (class code 3,
        or a close before every threshold entry 1 to the class's highest
        order was written, is ignored and the load stays open). Read: [0]
-       loading, [1] the last close was refused, [9:8] class tag
+       loading, [1] a close was refused since the last open or taken
+       close, [9:8] class tag
    * - clutter filter
      - 0x3C ``DROPPED``
      - R, cleared by ``proc_rst``. [15:0] radials ended with reason 5,
