@@ -296,14 +296,24 @@ the row says so and why.
        filters its strongest clutter at order 28, 47.5 dB.
      - serious
      - Thresholds are computed per class by the basis generator and loaded
-       and tagged with the basis and noise terms in the same load.
-     - No covering check: nothing in the design makes a load carry its
-       thresholds. Top-level case ``basis_noise`` (full list, not in CI)
-       loads only the 2:3 basis and noise terms and closes with class 2:3.
-       The 2:3 dwells then go out valid and filtered through release 1.0's
-       thresholds, at orders up to 26 on gates where the 2:3 thresholds
-       pick up to 33, with the RTL equal to the model, record
-       ``runs/top_level.md``.
+       and tagged with the basis and noise terms in the same load. A close
+       is taken only once every threshold entry of its class was written
+       since the open, otherwise the load stays open.
+     - Check ``clutter``, case ``close_refused``. A 2:3 load without
+       threshold 36, or with threshold 1 only selected, is refused at the
+       close (bit 1 of the load register set), and the 2:3 and uniform dwells that
+       follow end with reason 5. Once the entry is written the close is
+       taken and a 2:3 dwell is filtered above order 28, and a uniform load
+       of threshold entries 1 to 28 is taken. Case ``table_load`` covers a
+       close with class code 3. Top-level case ``basis_noise`` (full list,
+       not in CI) loads only the 2:3 basis and noise terms and closes with
+       class 2:3. The close is refused (the load register reads 3), and while
+       the load stays open no 2:3 dwell goes out valid. One waits in the
+       corner turn and the next four are dropped with reason 2. After the
+       host writes the 2:3 thresholds and closes again, the held dwell is
+       filtered at orders up to 33, with every frame equal to the model
+       (working tree on top of c3ba719). The same case fails on c3ba719,
+       which takes the first close.
    * - S3
      - Tagging the tables with the interval pair is wrong, because a
        polynomial basis does not change when time is scaled. A release 1.0

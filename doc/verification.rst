@@ -552,7 +552,9 @@ Cases
      - S1
    * - ``basis_noise``
      - full
-     - a change to 2:3 whose load leaves out the thresholds
+     - a change to 2:3 whose load leaves out the thresholds: the close is
+       refused and no 2:3 dwell goes out valid until the thresholds are
+       written and the load closed again
      - S2
    * - ``t1_change``
      - full

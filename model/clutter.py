@@ -56,6 +56,8 @@ class Tables:
     map_staged: int = 0
     tag: int = gen.UNIFORM
     loading: bool = False
+    close_refused: bool = False
+    thresholds_written: set = field(default_factory=set)
     threshold_index: int = 0
     map_last: int = 0
     basis_last: int = 0
@@ -85,7 +87,12 @@ def default_tables(ratio=gen.UNIFORM):
         return Tables()
     basis, noise, thresholds = gen.class_tables(ratio)
     tables = Tables(basis=basis.copy(), noise=noise.copy(), thresholds=thresholds.copy())
-    for offset, data in ((REG_TABLE_LOAD, 1), (REG_TABLE_LOAD, ratio << 8)):
+    # the close needs the thresholds written, and entry 0 goes last so that THRESHOLD reads index 0
+    writes = [(REG_TABLE_LOAD, 1)]
+    writes += [(REG_THRESHOLD, entry << 16 | int(thresholds[entry]) & 0xFFFF)
+               for entry in (*range(1, TABLE_ORDERS), 0)]
+    writes.append((REG_TABLE_LOAD, ratio << 8))
+    for offset, data in writes:
         register_write(tables, offset, data)
     return tables
 
@@ -114,6 +121,7 @@ def register_write(tables, offset, data):
         tables.threshold_index = data >> 16 & 0x3F
         if not data >> 31:
             tables.thresholds[tables.threshold_index] = signed(data, 16)
+            tables.thresholds_written.add(tables.threshold_index)
     elif offset == REG_MAP_DATA:
         tables.map_staged = data
     elif offset == REG_MAP_WRITE:
@@ -135,11 +143,18 @@ def register_write(tables, offset, data):
         ratio = data >> 8 & 3
         if data & 1:
             tables.loading = True
-        # a close outside a load, or with class code 3, changes nothing
-        elif tables.loading and ratio != 3:
-            tables.loading = False
-            tables.tag = ratio
-            clamp_control(tables)
+            tables.close_refused = False
+            tables.thresholds_written = set()
+        # a close with no load open changes nothing
+        elif tables.loading:
+            needed = set(range(1, gen.p_max(ratio) + 1))
+            if ratio == 3 or not needed <= tables.thresholds_written:
+                tables.close_refused = True
+            else:
+                tables.loading = False
+                tables.close_refused = False
+                tables.tag = ratio
+                clamp_control(tables)
 
 
 def register_read(tables, offset):
@@ -156,7 +171,7 @@ def register_read(tables, offset):
     if offset == REG_THRESHOLD:
         return tables.threshold_index << 16 | int(tables.thresholds[tables.threshold_index]) & 0xFFFF
     if offset == REG_TABLE_LOAD:
-        return tables.tag << 8 | int(tables.loading)
+        return tables.tag << 8 | int(tables.close_refused) << 1 | int(tables.loading)
     if offset == REG_DROPPED:
         return tables.dropped_mismatch << 16 | tables.dropped_loading
     values = {REG_MAP_DATA: tables.map_staged, REG_MAP_WRITE: tables.map_last,

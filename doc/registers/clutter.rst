@@ -77,8 +77,12 @@ reads back. The highest order is 28 for the uniform class and 36 for the
      - R/W
      - Write: 1 in bit 0 opens a load. 0 in bit 0 with the class code in
        [9:8] (0 uniform, 1 for 2:3, 2 for 3:4) closes an open load and sets
-       the class tag. A close with class code 3, or with no load open, is
-       ignored. Read: [0] loading, [9:8] class tag. Set only at
+       the class tag, but only if every THRESHOLD entry from 1 to the
+       class's highest order has been written since the open. A close that
+       misses an entry, or has class code 3, is refused and the load stays
+       open. A close with no load open is ignored. Read: [0] loading, [1]
+       close refused, [9:8] class tag. Bit 1 is set by a refused close and
+       cleared by the next open or a close that is taken. Set only at
        configuration, where it reads 0 (uniform, not loading).
    * - 0x3C
      - DROPPED
@@ -121,14 +125,25 @@ of each class it runs. The close also clamps the forced order and L of
 CONTROL to the new class's limits. A release 1.0 host never opens a load
 and keeps the uniform tag.
 
+The unit checks the thresholds at the close. It records every THRESHOLD
+write with bit 31 clear, and the open clears the record. A close is taken
+only when entries 1 to 28 (uniform) or 1 to 36 (2:3 and 3:4) are all in
+the record. Otherwise TABLE_LOAD bit 1 is set and the load stays open, and
+the unit goes on dropping gates until the host writes the missing entries
+and closes again. A select-only write (bit 31 set) and a write made before
+the open do not count, and entry 0 is not needed. Basis and noise entries
+are not checked, and the host must write every one of them.
+
 Writes to the tables are still taken outside a load, as in release 1.0, and
 take effect for the next gate that reads the entry. A gate in flight can
 then use a mix of old and new entries, so such writes should be made only
 while no dwell is processed. Threshold and CONTROL writes take effect for
 the next gate that reaches its order decision.
 
-Opening and closing can be repeated as they stand: a second open leaves
-the load open, and a second close finds no load open and changes nothing.
-The loading mark and the tag survive ``proc_rst``, so a load cut by a
-clock fault stays open until the host closes it, and every radial drained
-meanwhile ends invalid.
+A second open leaves the load open and clears the record, so every
+threshold entry must then be written again. A second close after a taken
+one finds no load open and changes nothing. The loading mark, the tag, the
+record and bit 1 survive ``proc_rst``, so a load cut by a clock fault stays
+open until the host closes it, and every radial drained meanwhile ends
+invalid. The threshold entries written before the fault still count at
+that close.

@@ -364,15 +364,41 @@ and issued again in the next cycle, so the lookup always sees the new word.
 Table load and dropped radials
 ------------------------------
 
-Next to its tables the unit holds a class tag and a loading mark. Both are
-set at configuration (uniform, not loading), ``proc_rst`` leaves them alone,
-and only the host changes them through ``TABLE_LOAD`` (register section). The
-tag gives the highest order P_MAX, 28 for the uniform class and 36 for 2:3
-and 3:4. P_MAX sets the number of projection passes, the length of the
-threshold scan and the clamps of ``CONTROL``, so a uniform gate takes exactly
-release 1.0's cycles. A write of 1 opens a load, and a write of 0 with the
-class code closes it and sets the tag. ``tables_loading`` follows the loading
-mark, and the corner turn starts no drain while it is high.
+Next to its tables the unit holds a class tag, a loading mark, a record of
+the threshold entries written since the last open and a close-refused flag.
+All four are set at configuration (uniform, not loading, empty, clear),
+``proc_rst`` leaves them alone, and only the host changes them through
+``TABLE_LOAD`` and ``THRESHOLD`` (register section). The tag gives the
+highest order P_MAX, 28 for the uniform class and 36 for 2:3 and 3:4. P_MAX
+sets the number of projection passes, the length of the threshold scan and
+the clamps of ``CONTROL``, so a uniform gate takes exactly release 1.0's
+cycles. A write of 1 opens a load, and a write of 0 with the class code
+closes it and sets the tag. ``tables_loading`` follows the loading mark, and
+the corner turn starts no drain while it is high.
+
+The close is taken only when every threshold entry that the new class's
+scan reads, 1 to its P_MAX, has been written since the open. Without this
+check a host could load a staggered basis and its noise terms, keep the
+uniform thresholds and close. Its dwells would then be filtered at order 28
+at most, which is under 50 dB at 2:3 (Basis and maximum order), and still go
+out valid. The record holds one bit for each entry from 1 to 36. Every open
+clears it, and a ``THRESHOLD`` write with bit 31 clear sets the bit of its
+entry, inside a load or not. Entry 0 is never read by the scan and has no
+bit. The record says only that an entry was written, not what it holds, and
+the basis and noise entries are not checked at all.
+
+A close whose class is missing an entry, or which carries class code 3, is
+refused. The load stays open, so gates go on being dropped with reason 5,
+and ``TABLE_LOAD`` bit 1 is set. The flag clears at the next open and at a
+close that is taken. A close with no load open changes nothing, the flag
+included.
+
+For example, a host that changes from uniform to 2:3 and writes release
+1.0's 32 threshold entries (0 to 31) inside the load is refused at the
+close, because entries 32 to 36 are missing. ``TABLE_LOAD`` then reads
+0x00000003 (loading, close refused, uniform tag). Once the host has written
+entries 32 to 36 and closed again, it reads 0x00000100. Release 1.0's list
+holds entries 1 to 28, so it is enough for a uniform close.
 
 A gate is dropped when one of these holds at its first beat:
 
@@ -486,10 +512,12 @@ Resets and configuration
 ``proc_rst`` drops the gate in the unit (its beats and any output not yet
 sent), stops the lookup, clears the gate counter and ``DROPPED``, and
 forgets which radial was being dropped. Registers, the threshold, basis and
-noise tables, the bypass map, the class tag and the loading mark keep their
+noise tables, the bypass map, the class tag, the loading mark, the record
+of threshold entries written and the close-refused flag keep their
 contents, so a restart after a clock fault needs no host access. A load
 that a clock fault cuts therefore stays open, and every gate is dropped
-until the host closes it. ``vec_ready`` is low during ``proc_rst``, and the
+until the host closes it. The threshold entries written before the fault
+still count at that close. ``vec_ready`` is low during ``proc_rst``, and the
 first beat after reset can be offered in the first cycle after ``proc_rst``
 is released.
 
@@ -634,7 +662,7 @@ Tests
 -----
 
 The unit test (``tests/clutter/run.py``, check ``clutter``) builds the
-testbench in Verilator and plays the three command files of
+testbench in Verilator and plays the four command files of
 ``tests/cases/clutter`` with 25 % input stalls. It compares everything the
 unit gives with ``model/clutter.py`` bit for bit: every output beat with its
 samples, order, bypass flag, noise factors, drop flag and the whole
@@ -679,8 +707,17 @@ them is the write list of ``model/basis_gen.py --load``.
        last gate after the close, a uniform dwell after the close and a 2:3
        dwell filtered, a 3:4 load cut by ``proc_rst`` (the mark and the tag
        stay, ``DROPPED`` clears, gates are dropped until the host loads
-       again and closes), a close with class code 3, and an empty load
-       opened and closed while a 3:4 gate is filtered
+       again and closes), a close with class code 3, which is refused, and
+       a load of the 3:4 thresholds alone, opened during a 3:4 gate and
+       closed after it
+   * - ``close_refused.txt``
+     - a 2:3 load with every entry but threshold 36, whose close is
+       refused while a 2:3 and a uniform dwell meet the open load, then
+       threshold 36 and a second close, which is taken, and a 2:3 dwell
+       with clutter up to 70 dB. Then a uniform load with threshold entries
+       1 to 28 only, which is taken, a 2:3 load in which threshold 1 is only
+       selected (bit 31 set), which is refused, and a new open before a full
+       2:3 load
 
 Each file also checks that it reaches what it was written for, on the
 model's side: the bypass outcomes, the collision and the spread of orders
@@ -689,10 +726,20 @@ staggered classes, and the drop beats and their reasons. In
 ``table_load.txt`` radial 10 is untouched, radial 11 keeps gates 0 and 1
 and ends with one drop beat of reason 5, radial 12 ends with reason 6,
 radials 14, 15 and 16 with reason 5, and radial 18 loses the gate that the
-empty load met and ends with reason 5.
+threshold load met and ends with reason 5.
 
-On the working tree on top of 48e0686, ``python3 tests/clutter/run.py``
-printed these tallies:
+The close rule is checked on the RTL's own output as well, against values
+that the rule fixes, so that a slip shared by the model and the RTL cannot
+pass. In ``table_load.txt`` ``TABLE_LOAD`` must read 0x000, 0x001, 0x100,
+0x101, 0x103 and 0x200 in turn, the fifth after the close with class code
+3. In ``close_refused.txt`` it must read 0x003, 0x100, 0x000, 0x003, 0x001
+and 0x100, and ``INFO`` 28, 36, 28 and 36. Radials 50, 51 and 54 must each
+end with one drop beat of reason 5 and nothing else, radials 52, 53 and 55
+must be sent whole, radial 52 must have a gate above order 28, which only
+the 2:3 thresholds give, and ``DROPPED`` must read 2 and then 3.
+
+On the working tree on top of c3ba719, with the close rule in the RTL and
+the model, ``python3 tests/clutter/run.py`` printed these tallies:
 
 .. list-table::
    :header-rows: 1
@@ -714,16 +761,52 @@ printed these tallies:
      - 0
      - 10,473 cycles (order 36)
    * - ``table_load.txt``
-     - 40
+     - 41
+     - 0
+     - 10,377 cycles (order 36)
+   * - ``close_refused.txt``
+     - 37
      - 0
      - 10,377 cycles (order 36)
    * - all
-     - 225
+     - 263
      - 0
      - budget 20,480
 
-These faults, each planted alone in a copy of that ``clutter_filter.sv``,
-made the listed files fail:
+The RTL of c3ba719, which takes every close, failed six checks of these
+files together with the model of c3ba719: the ``TABLE_LOAD`` reads of both
+files and the ``INFO`` reads, drop beats, filtered radials and ``DROPPED``
+reads of ``close_refused.txt``. The check on the orders of radial 52 passes
+there, and the first fault below makes it fail. Each of these faults,
+planted alone in a copy of the working tree's ``clutter_filter.sv``, made
+the listed files fail in a run of ``table_load.txt`` and
+``close_refused.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failing case files
+   * - ``THRESHOLD`` writes ignored while a load is open
+     - ``table_load.txt``, ``close_refused.txt``
+   * - a uniform close needs entries 1 to 36
+     - ``close_refused.txt``
+   * - a ``THRESHOLD`` write with bit 31 set counts as written
+     - ``close_refused.txt``
+   * - the record of written entries kept through an open
+     - ``close_refused.txt``
+   * - a staggered close needs entries 1 to 35 only
+     - ``close_refused.txt``
+   * - bit 1 kept through an open
+     - ``close_refused.txt``
+   * - bit 1 kept through a taken close
+     - ``table_load.txt``, ``close_refused.txt``
+   * - a close with class code 3 ignored without setting bit 1
+     - ``table_load.txt``
+
+These faults, each planted alone in a copy of the ``clutter_filter.sv`` of
+48e0686, made the listed files fail:
 
 .. list-table::
    :header-rows: 1

@@ -74,10 +74,14 @@ module clutter_filter
 
   // The class tag and the loading mark are set only at configuration, like
   // the tables, so a load cut by a restart stays open until the host closes
-  // it. The top order and the pass count follow the tag.
-  logic       loading;
-  ratio_t     table_class;
-  logic [5:0] top_order, order_count;
+  // it. The top order and the pass count follow the tag. The record of
+  // threshold entries written since the open and the refused-close flag
+  // are kept the same way, so a load cut by a restart still needs every
+  // threshold entry that it has not yet written.
+  logic                     loading, close_refused;
+  ratio_t                   table_class;
+  logic [5:0]               top_order, order_count;
+  logic [P_MAX_STAGGERED:1] threshold_written;
 
   initial begin
     map_enable      = 1'b1;
@@ -90,6 +94,8 @@ module clutter_filter
     basis_last      = '0;
     noise_last      = '0;
     loading         = 1'b0;
+    close_refused   = 1'b0;
+    threshold_written = '0;
     table_class     = RATIO_UNIFORM;
     top_order       = 6'(P_MAX);
     order_count     = 6'(P_MAX + 1);
@@ -105,10 +111,13 @@ module clutter_filter
   assign host_write     = cfg_wr && !rst;
   assign tables_loading = loading;
 
-  // top order of the class in a closing write
+  // top order of the class in a closing write, and whether its thresholds are all in
   logic [5:0] close_top;
+  logic       close_ready;
 
-  assign close_top = cfg_wdata[9:8] == 2'd0 ? 6'(P_MAX) : 6'(P_MAX_STAGGERED);
+  assign close_top   = cfg_wdata[9:8] == 2'd0 ? 6'(P_MAX) : 6'(P_MAX_STAGGERED);
+  assign close_ready = cfg_wdata[9:8] == 2'd0 ? &threshold_written[P_MAX:1]
+                     : cfg_wdata[9:8] != 2'd3 && &threshold_written;
 
   always_ff @(posedge clk) begin
     if (host_write) case (cfg_addr)
@@ -120,7 +129,11 @@ module clutter_filter
       end
       REG_THRESHOLD: begin
         threshold_index <= cfg_wdata[21:16];
-        if (!cfg_wdata[31]) threshold_mem[cfg_wdata[21:16]] <= cfg_wdata[15:0];
+        if (!cfg_wdata[31]) begin
+          threshold_mem[cfg_wdata[21:16]] <= cfg_wdata[15:0];
+          for (int entry = 1; entry <= P_MAX_STAGGERED; entry++)
+            if (cfg_wdata[21:16] == 6'(entry)) threshold_written[entry] <= 1'b1;
+        end
       end
       REG_MAP_DATA:  map_staged <= cfg_wdata;
       REG_MAP_WRITE: map_last   <= cfg_wdata;
@@ -135,16 +148,23 @@ module clutter_filter
       end
 
       // A close counts only inside a load, so the tag never changes under a
-      // gate that is being filtered. Settings above the new top order are
-      // clamped again.
+      // gate that is being filtered. It is refused, and the load kept open,
+      // until every threshold entry up to the class's top order has been
+      // written since the open, so a class never runs on another class's
+      // thresholds. Settings above the new top order are clamped again.
       REG_TABLE_LOAD:
-        if (cfg_wdata[0])
-          loading <= 1'b1;
-        else if (loading && cfg_wdata[9:8] != 2'd3) begin
-          loading     <= 1'b0;
-          table_class <= ratio_t'(cfg_wdata[9:8]);
-          top_order   <= close_top;
-          order_count <= close_top + 6'd1;
+        if (cfg_wdata[0]) begin
+          loading           <= 1'b1;
+          close_refused     <= 1'b0;
+          threshold_written <= '0;
+        end else if (loading && !close_ready)
+          close_refused <= 1'b1;
+        else if (loading) begin
+          loading       <= 1'b0;
+          close_refused <= 1'b0;
+          table_class   <= ratio_t'(cfg_wdata[9:8]);
+          top_order     <= close_top;
+          order_count   <= close_top + 6'd1;
           if (force_order > close_top)       force_order <= close_top;
           if (low_orders > close_top + 6'd1) low_orders  <= close_top + 6'd1;
         end
@@ -182,10 +202,11 @@ module clutter_filter
   logic       accept, first_beat;
   logic [6:0] loaded;
   logic       drop;
+  logic       taking_beats;
 
   assign accept     = vec_valid && vec_ready;
   assign first_beat = accept && loaded == 7'd0;
-  assign vec_ready  = state == LOAD && !rst;
+  assign vec_ready  = taking_beats && !rst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -311,6 +332,25 @@ module clutter_filter
       issue_fit <= state == FIT;
     end
 
+  // A copy of state == LOAD in a register of its own, because the decode in
+  // front of vec_ready and first_beat's wide fan-out made the unit's worst
+  // path. It follows the transitions into and out of LOAD above, and the
+  // assertion below checks that the two agree.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      taking_beats <= 1'b1;
+    else if (state == LOAD && accept && loaded == 7'd127)
+      taking_beats <= 1'b0;
+    else if (state == DROP || (state == FIT_DRAIN && drain == 4'd9))
+      taking_beats <= 1'b1;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (rst) taking_beats == (state == LOAD))
+    else $error("clutter_filter: taking_beats %0d in state %s", taking_beats, state.name());
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   // addresses issued with the strobes above
   always_ff @(posedge clk) begin
     issue_energy <= state == PROJECT && pass == 6'd0;
@@ -358,7 +398,7 @@ module clutter_filter
   logic fit_accumulate, fit_clear;
   logic [5:0] capture_order;
 
-  assign idle_clear         = state == LOAD;
+  assign idle_clear         = taking_beats;
   assign project_accumulate = valid_delay[4] && !fit_delay[4];
   assign project_clear      = idle_clear || (last_delay[5] && !fit_delay[5]);
   assign capture            = last_delay[5] && !fit_delay[5];
@@ -695,7 +735,7 @@ module clutter_filter
       REG_MAP_WRITE:   cfg_rdata <= map_last;
       REG_BASIS_WRITE: cfg_rdata <= basis_last;
       REG_NOISE_WRITE: cfg_rdata <= noise_last;
-      REG_TABLE_LOAD:  cfg_rdata <= {22'd0, table_class, 7'd0, loading};
+      REG_TABLE_LOAD:  cfg_rdata <= {22'd0, table_class, 6'd0, close_refused, loading};
       REG_DROPPED:     cfg_rdata <= {dropped_mismatch, dropped_loading};
       default:         cfg_rdata <= '0;
     endcase

@@ -166,6 +166,8 @@ module tb_top;
   int config_data [$];
   string script [$];
   int censor_gates [$];
+  int staggered_order_min = 0;
+  realtime held_from = 0, held_to = 0;
   string stim_folder, record_path, expected_path;
   int record;
 
@@ -197,6 +199,7 @@ module tb_top;
           "encoder_start": encoder_start = value;
           "encoder_millidegrees": encoder_millidegrees = value;
           "censor_gate":   censor_gates.push_back(value);
+          "staggered_order_min": staggered_order_min = value;
           default: $fatal(1, "unknown stimulus key %s", key);
         endcase
       end
@@ -865,6 +868,8 @@ module tb_top;
         acknowledge_status();
         $display("%t %s test reset done", $realtime, reset_name(first));
       end
+      "hold_start": held_from = $realtime;
+      "hold_end":   held_to = $realtime;
       "finish":  finish_dwell();
       default:   fail({"unknown step ", line});
     endcase
@@ -878,6 +883,7 @@ module tb_top;
     check_radials();
     check_counters(1'b1);
     check_censor();
+    check_staggered_orders();
   endtask
 
   // Every moments frame of a staggered dwell must carry the velocity censor
@@ -898,6 +904,30 @@ module tb_top;
       if (seen == 0) fail($sformatf("no staggered moments frame holds gate %0d", censor_gates[k]));
       else $display("gate %0d censored in %0d staggered frames", censor_gates[k], seen);
     end
+  endtask
+
+  // No staggered dwell may go out valid between the hold_start and hold_end
+  // steps, while a refused load stays open. Some valid staggered frame must
+  // hold a gate filtered at staggered_order_min or above, which the uniform
+  // thresholds never give, because their entries above 28 are out of reach.
+  task automatic check_staggered_orders();
+    automatic int frames = 0, top = -1;
+    if (staggered_order_min == 0) return;
+    if (held_to <= held_from) fail("no hold_start and hold_end steps in order");
+    foreach (host.moments_flags[n]) begin
+      if (host.moments_invalid[n] || host.moments_text[n].substr(90, 91).atohex() % 8 / 2 == 0) continue;
+      frames++;
+      if (host.moments_time[n] > held_from && host.moments_time[n] < held_to)
+        fail($sformatf("staggered radial %0d frame %0d went out valid while the load was open",
+                       host.moments_radial[n], host.moments_index[n]));
+      foreach (host.moments_flags[n][g]) begin
+        automatic int order = {host.moments_flags[n][g][14], host.moments_flags[n][g][13:9]};
+        if (!host.moments_flags[n][g][8] && order > top) top = order;
+      end
+    end
+    $display("%0d valid staggered moments frames, highest order %0d", frames, top);
+    if (frames == 0) fail("no valid staggered moments frame");
+    else if (top < staggered_order_min) fail($sformatf("no staggered gate filtered at order %0d or above", staggered_order_min));
   endtask
 
   // A data-clock gap of 97, 98 and 99 cycles on adc_v_clk, each in the middle

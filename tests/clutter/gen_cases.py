@@ -376,12 +376,72 @@ def build_table_load():
     for offset in (cf.REG_DROPPED, cf.REG_STATUS, cf.REG_INFO):
         case.read(offset)
 
-    case.comment("an empty load opened during gate 1 and closed while that gate is filtered drops it")
+    case.comment("a load of the 3:4 thresholds alone, opened during gate 1 and closed after it, drops that gate")
     vectors = [case.echo(cnr, ratio=three_four) for cnr in (50.0, 55.0, 30.0)]
     case.gate(0, *vectors[0], radial=18)
     case.gate(1, *vectors[1], radial=18, during=(60, *open_load))
+    case.load([write for write in writes if write[0] == cf.REG_THRESHOLD])
     case.write(cf.REG_TABLE_LOAD, three_four << 8)
     case.gate(2, *vectors[2], radial=18, last_gate=1)
+    case.quiet()
+    case.read(cf.REG_DROPPED)
+    return case
+
+
+def build_close_refused():
+    case = Case(seed=3636)
+    uniform, two_three, three_four = cf.gen.CLASSES
+    writes = cf.gen.load_writes(two_three)
+    thresholds = cf.gen.class_tables(two_three)[2]
+    top_entry = (cf.REG_THRESHOLD, 36 << 16 | int(thresholds[36]) & 0xFFFF)
+    first_entry = (cf.REG_THRESHOLD, 1 << 16 | int(thresholds[1]) & 0xFFFF)
+
+    case.comment("2:3 load with every entry but threshold 36: the close is refused and the load stays open")
+    case.load([write for write in writes if write != top_entry])
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_INFO):
+        case.read(offset)
+
+    case.comment("the next dwells, 2:3 and uniform, are dropped with reason 5")
+    case.setting(two_three, T1, 0)
+    case.radial(50, [case.echo(cnr, ratio=two_three) for cnr in (50.0, 60.0)])
+    case.setting(uniform, 1844)
+    case.radial(51, [case.echo(40.0), case.echo(None)])
+    case.quiet()
+    case.read(cf.REG_DROPPED)
+
+    case.comment("threshold 36 written, the close is taken and bit 1 clears")
+    case.load([top_entry, writes[-1]])
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_INFO):
+        case.read(offset)
+    case.setting(two_three, T1, 0)
+    case.radial(52, [case.echo(cnr, ratio=two_three) for cnr in (50.0, 60.0, 70.0)])
+    case.quiet()
+    case.read(cf.REG_STATUS)
+
+    case.comment("uniform load with threshold entries 1 to 28 only: taken")
+    uniform_writes = [(offset, data) for offset, data in cf.gen.load_writes(uniform)
+                      if offset != cf.REG_THRESHOLD or 1 <= data >> 16 <= 28]
+    case.load(uniform_writes)
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_INFO):
+        case.read(offset)
+    case.setting(uniform, 1844)
+    case.radial(53, [case.echo(cnr) for cnr in (40.0, 60.0)])
+
+    case.comment("2:3 load where threshold 1 is only selected (bit 31): refused")
+    select_only = (cf.REG_THRESHOLD, 1 << 31 | 1 << 16)
+    case.load([select_only if write == first_entry else write for write in writes])
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_THRESHOLD):
+        case.read(offset)
+    case.setting(two_three, T1, 0)
+    case.radial(54, [case.echo(50.0, ratio=two_three)])
+
+    case.comment("a new open clears bit 1, and the full 2:3 load closes")
+    case.load(writes[:1])
+    case.read(cf.REG_TABLE_LOAD)
+    case.load(writes[1:])
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_INFO):
+        case.read(offset)
+    case.radial(55, [case.echo(cnr, ratio=two_three) for cnr in (60.0, 20.0)])
     case.quiet()
     case.read(cf.REG_DROPPED)
     return case
@@ -390,7 +450,7 @@ def build_table_load():
 def main():
     FOLDER.mkdir(parents=True, exist_ok=True)
     for name, builder in (("clutter_case", build_release), ("staggered", build_staggered),
-                          ("table_load", build_table_load)):
+                          ("table_load", build_table_load), ("close_refused", build_close_refused)):
         (FOLDER / f"{name}.txt").write_text("\n".join(builder().lines) + "\n")
     return 0
 

@@ -24,7 +24,7 @@ SOURCES = [
     "rtl/clutter/clutter_filter.sv",
 ]
 CASES = ["tests/cases/clutter/clutter_case.txt", "tests/cases/clutter/staggered.txt",
-         "tests/cases/clutter/table_load.txt"]
+         "tests/cases/clutter/table_load.txt", "tests/cases/clutter/close_refused.txt"]
 CYCLE_BUDGET = 20480
 UNIFORM, RATIO_2_3, RATIO_3_4 = cf.gen.CLASSES
 
@@ -275,6 +275,44 @@ def cycle_figures(tally, name, log, timing):
     tally.check(f"{name}: cycle budget", 0 < worst <= CYCLE_BUDGET, str(worst))
 
 
+def unit_outcome(log):
+    """Drop beats as (radial, reason) and the whole gates of each radial with their orders, from the RTL's log."""
+    drops, orders = [], {}
+    for beat in log["beats"]:
+        radial = beat[-1] >> 52 & 0xFFFF
+        if beat[6]:
+            drops.append((radial, beat[-1] >> 68 & 0xF))
+        elif beat[2] == 127:
+            orders.setdefault(radial, []).append(beat[3])
+    return drops, orders
+
+
+def reads_at(log, offset):
+    return [value for seen, value in log["reads"] if seen == offset]
+
+
+def close_rule(tally, name, log):
+    """TABLE_LOAD close refusal, checked on the RTL's own output against values fixed by the rule."""
+    drops, orders = unit_outcome(log)
+    if name == "table_load":
+        table_load = reads_at(log, cf.REG_TABLE_LOAD)
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x000, 0x001, 0x100, 0x101, 0x103, 0x200],
+                    str([f"{value:03x}" for value in table_load]))
+    elif name == "close_refused":
+        table_load = reads_at(log, cf.REG_TABLE_LOAD)
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x003, 0x100, 0x000, 0x003, 0x001, 0x100],
+                    str([f"{value:03x}" for value in table_load]))
+        info = reads_at(log, cf.REG_INFO)
+        tally.check(f"{name}: INFO reads", info == [28, 36, 28, 36], str(info))
+        tally.check(f"{name}: drop beats", drops == [(50, 5), (51, 5), (54, 5)], str(drops))
+        whole = {radial: len(gates) for radial, gates in orders.items()}
+        tally.check(f"{name}: radials filtered", whole == {52: 3, 53: 2, 55: 2}, str(whole))
+        tally.check(f"{name}: 2:3 thresholds after the close", max(orders.get(52, [0])) > 28,
+                    str(orders.get(52)))
+        dropped = reads_at(log, cf.REG_DROPPED)
+        tally.check(f"{name}: DROPPED reads", dropped == [2, 3], str(dropped))
+
+
 def coverage(tally, name, expected, log):
     """What each case was written to reach, so that a slip in the case or the model cannot hide."""
     items = expected.items
@@ -323,13 +361,14 @@ def run_case(tally, binary, build_dir, case, seed):
     tally.check(f"{name}: testbench finished", log["end"] is not None)
     timing = compare(tally, name, expected, log)
     coverage(tally, name, expected, log)
+    close_rule(tally, name, log)
     if timing:
         cycle_figures(tally, name, log, timing)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--case", nargs="*", default=CASES, help="case files, all three by default")
+    parser.add_argument("--case", nargs="*", default=CASES, help="case files, all four by default")
     parser.add_argument("--rtl", nargs="*", default=SOURCES, help="RTL files, to run a modified copy")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", default="build/clutter", help="output folder")

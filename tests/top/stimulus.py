@@ -54,6 +54,7 @@ DEFAULTS = {
     "echo_t1": 0,
     "load": "",
     "censor_gates": "",
+    "staggered_order_min": 0,
 }
 
 # scenario keys that may repeat, in file order
@@ -111,11 +112,15 @@ def map_writes(bins):
 def table_load(ratio, parts="all"):
     """TABLE_LOAD open, the class's tables and the close, as the host writes them.
 
-    parts "basis_noise" leaves out the threshold writes.
+    parts "basis_noise" leaves out the threshold writes, and "thresholds"
+    keeps only them and the close.
     """
     writes = []
     for offset, data in basis_gen.load_writes(ratio):
         if parts == "basis_noise" and offset == basis_gen.REG_THRESHOLD:
+            continue
+        closing = offset == basis_gen.REG_TABLE_LOAD and not data & 1
+        if parts == "thresholds" and offset != basis_gen.REG_THRESHOLD and not closing:
             continue
         writes.append((CLUTTER + offset, data))
     return writes
@@ -306,6 +311,8 @@ def main():
             out.write(f"write {address:04x} {data:08x}\n")
         for gate in gate_range(s["censor_gates"]):
             out.write(f"censor_gate {gate}\n")
+        if s["staggered_order_min"]:
+            out.write(f"staggered_order_min {s['staggered_order_min']}\n")
         for line in steps(scenario):
             out.write(f"step {line}\n")
     return 0

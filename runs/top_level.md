@@ -251,12 +251,19 @@ load closed, while radials 2 to 7 found no bank. The one invalid-radial
 message not seen is radial 1 of the first epoch, which the fault cut and
 the alarm listed.
 
-`basis_noise` shows that S2 stays open with a host that leaves the
-thresholds out of its load. The close sets the 2:3 tag, and the 2:3 dwells
-go out valid and filtered through the uniform thresholds, so no order goes
-above 28. The clutter filter model on the same derotated gates gives the
-orders of radial 2, gates 5 to 7, as 26 with the uniform thresholds and 33
-with the 2:3 ones.
+`basis_noise` first showed that S2 stayed open with a host that leaves the
+thresholds out of its load: the close set the 2:3 tag, and the 2:3 dwells
+went out valid and filtered through the uniform thresholds, so no order went
+above 28 (the model on the same gates gives 26 with the uniform thresholds
+and 33 with the 2:3 ones). The clutter filter now refuses such a close.
+Rerun on the working tree on top of c3ba719 with that change, the case
+printed 11 passed, 0 failed: the first close is refused, no 2:3 dwell goes
+out valid while the load stays open (one waits in the corner turn, four are
+dropped with reason 2), and after the host writes the 2:3 thresholds and
+closes again the held dwell is filtered at orders up to 33, 4 of 4 moments
+frames, 6 of 6 invalid-radial messages and 1,280 of 1,280 time-series
+frames equal to the model. On c3ba719 itself the case fails, because the
+first close is taken. The table row above is the first run.
 
 `s4_censor` put weather at 14 m/s and 20 dB SNR under 50 dB clutter. Gates
 6 and 7 were filtered at orders 26 to 28 and carry flags bits 7 and 1 in
