@@ -50,7 +50,9 @@ The test command, which `.ci/run` calls after installing what it needs, is
 It runs the checks listed in `tests/checks.txt` side by side and ends with
 one `N passed, N failed` line: lint of the whole top with Verilator `-Wall`
 and Yosys `read_slang`, the document check, every unit testbench against
-its bit-exact model, the top-level testbench's CI list (the `ci` case
+its bit-exact model, the equivalence proofs of the pulse timer, the frame
+FIFO and HB5's look-ahead (each also run on a planted fault), the
+top-level testbench's CI list (the `ci` case
 against the chain model, with short frames, a lost link request, a data
 clock gap and the restart after it, and the SRAM pin and four-state
 checks), the pin check (with whole-design synthesis and
@@ -66,13 +68,14 @@ Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`), per-unit figures in `build/synth/stat_hier.txt` |
+| `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`), flattened for place and route |
+| `make unit-stat` | synthesis with every unit's hierarchy kept (`flow/unit_stat.sh`), each unit's LUTs, flip-flops, block RAMs and multipliers against release 1.0's baseline in `runs/update/baseline_units.md`; fails when a unit grows by more than a tenth |
 | `make route SEED=n` | full place and route on one seed with the floorplan (`flow/floorplan.py`, `FLOORPLAN=` for none) and the SDF of the routed design in `build/pnr/seedn/`, with router2's overuse per iteration for `scripts/congestion_report.py`; fails if nextpnr misses a clock |
 | `make pnr SEED=n` | `make route`, then the placement picture, the near-critical setup paths, the hold and clock-gate check and the crossing check (`flow/pnr_checks.sh`, `scripts/timing_paths.py`, `scripts/check_crossings.py`) |
 | `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks, and a summary that fails unless every seed routed, the committed seed (`SEED`, 2) passes every check and at least one other does |
 | `make io-timing SEED=n` | the I/O budget of every external interface from the routed design of one seed (`scripts/io_budget.py`, report in `build/pnr/seedn/io_budget.txt`); fails on a negative margin |
 | `make ooc` | every unit out of context at its target, one table |
-| `make stats` | the three statistics from the bit-exact model |
+| `make stats` | the three statistics from the bit-exact model in uniform PRT and in both staggered classes, the staggered velocity unfolding against its bound and the `UNFOLD_ORDER` figures |
 | `make model` | both Murphi models |
 | `make gate-sim` | smoke test of the synthesized netlist in Verilator |
 | `make coverage` | line coverage of `rtl/` per unit from every case of the CI and full lists, field update included (`tests/release/coverage.sh`, report in `build/release/coverage/report.txt`); fails below 90 % in total or in any unit |
@@ -86,22 +89,34 @@ inputs changes, so a kept `build/` folder is reused across checkouts.
 
 ## Status
 
-Release 1.0 is commit 7c66995. `make release` ran on a fresh clone of it
-on 2026-12-26 and every step passed (runs/release/release.md): the four
-seeds with their checks, the I/O budgets and both bitstreams, the CI list,
-the full top-level list with line coverage, the gate-level run, the
-four-state run, the 1,840-gate rate runs, the statistics, the Murphi
-models and every unit out of context. Its RTL is that of commit 1224363,
-and the commits after 7c66995 change documents and records only. The
-figures below are from that run unless a row names another, and each
-record in `runs/` names the commit it was made from.
+Release 1.0 is commit 7c66995, the factory image of the units in the
+field. `make release` ran on a fresh clone of it on 2026-12-26 and every
+step passed (runs/release/release.md). Its figures are in the table
+"Release 1.0 figures" below, and `runs/update/baseline_units.md` records its
+per-unit resources as the baseline of the update.
 
-The last clean-checkout run of `.ci/run` (empty HOME) was on commit
-2b2f017: 25 passed, 0 failed, the four active planted faults each caught,
-in 10 min 16 s (13 min 24 s on 71dc8c8 while the release run shared the
-machine). Later commits change documents and records only.
+Main now carries release 1.1, the update image that the field units will
+load over that factory image: staggered PRT (the Staggered PRT section of
+`doc/specification.rst`) and the fixes of release 1.0's design weaknesses.
+Its RTL is complete, every unit test passes in CI, and the update is not
+closed. No `make release` has run on it, and its place and route still
+misses (below). Each figure names its run.
 
-### Met
+### Release 1.1 on main
+
+| Target | Figure | Run |
+|---|---|---|
+| Statistics in uniform, 2:3 and 3:4 at T1 = 1,848 ticks | residual phase 0.0227 deg rms; suppression 64.9, 63.0 and 64.7 dB; reflectivity within 0.17, 0.33 and 0.23 dB: met. Uniform figures equal release 1.0's | `make stats`, runs/stats.md |
+| Velocity unfolding within 1 % of valid gates | met without clutter (0.00 % in both classes); not shown under 50 dB clutter, where every staggered gate is filtered above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4) and censored, so the run counts two misses (9 passed, 2 failed) | `make stats`, runs/stats.md |
+| No unit grows by more than a tenth | 12 of 12 units within a tenth on e8580bd; closest the timing, register bus and supervision unit at +8.9 % of LUTs and the moment estimator at +7.2 %; clutter filter 46 of 47 allowed block RAMs | `make unit-stat`, runs/update/unit_growth.md |
+| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: @@CI@@ | `.ci/run` |
+| Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI, a complete 2:3 table load and a staggered dwell) and twelve full-list cases pass: `stagger_23`, `stagger_34`, `mode_change`, `return_uniform`, `load_drain`, `load_cut`, `basis_noise`, `t1_change`, `s5_commit`, `s6_split`, `s4_censor`, `stagger_faults`, on the working tree on top of 48e0686 with equal ADC timing; the uniform `ci` case gives release 1.0's expected frames byte for byte. The 1,840-gate `stagger_rates` case was run only through its load and first ten pulses | runs/top_level.md |
+| Every clock met on the committed seed and one other | not met. The twenty-first run (a working-tree snapshot) passed no seed. On e8580bd, with its two causes fixed, seed 1 met every clock (proc_clk 100.83 MHz, eth_tx_clk 125.17 MHz) with 22 of 22 crossings and no hold violation, while seeds 2 to 4, the committed one among them, stayed in nextpnr's strict legaliser for over an hour and did not finish | runs/pnr/21_staggered_snapshot.md, runs/pnr/22_release_rtl.md |
+| Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock changed | `git diff 7c66995 -- constraints/rsp.lpf` |
+
+### Release 1.0 figures
+
+From `make release` on commit 7c66995 unless a row names another run.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -132,6 +147,10 @@ machine). Later commits change documents and records only.
 
 | Target | State |
 |---|---|
+| Release 1.1 closure | not met: see the place-and-route row above and the known issues |
+| `make release` on release 1.1 (coverage, gate-level, four-state and rate runs, bitstream, I/O budgets, the ADC crossing window from routed delays) | not run |
+| Field flash image from the release 1.1 update image and release 1.0's factory image, and the top-level field-update case with release 1.0 in the factory role | not built |
+| The 23 coverage stimuli named in runs/release/coverage.md | not applied |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
 ## Known issues
@@ -142,27 +161,27 @@ reason.
 
 Timing and implementation
 
-* Closure still depends on placement. In the release (and the nineteenth
-  run, on the same netlist) seeds 2 (committed) and 4 pass every check, while seed 1 misses proc_clk
-  by 0.939 ns on the framer's time-series write port (its gate count
-  compare runs combinationally through `ts_fifo_data` to the queue's commit
-  enable) and seed 3 by 0.091 ns on the corner turn's synchronized fault
-  fanning out into the capture_valid logic. Both were near-critical in the
-  seventeenth run too, and registering them is the next step. The
-  trigger pin path, which cost seed 1 of the eighteenth run 1.157 ns, is
-  fed from flops since 1224363. Seed 4 of the eighteenth run missed
-  eth_tx_clk by 0.06 ns on an eight-LUT path of the transmitter's flush
-  logic, which met on every seed of the nineteenth. The three paths of the
-  sixteenth run (HB5 enables, the time-series ready, the clutter MAC) are
-  no longer near-critical on any seed (runs/pnr/17_pipelined.md to
-  runs/pnr/19_trigger_lookahead.md). Without the floorplan seeds 3 and 4
-  of the landed RTL never finished routing, because the bypass map's 37
-  block RAMs land among other dense logic and its 36-bit bank outputs cross
-  the die (runs/pnr/14_floorplan.md). A map that reduces each bank's output
-  to the looked-up bit beside the bank was tried out of context and not
-  landed: it cuts about 1,600 flip-flops of the map but brought the clutter
-  filter from 141.3 to 127.3 MHz against its 128 MHz target, and no full
-  run was made with it.
+* Release 1.1 is not closed. The twenty-first run, on a snapshot of the
+  working tree, passed no seed: seed 2 missed proc_clk by 0.330 ns on the
+  moment estimator's new cut queue, every seed failed the eth_tx_clk to
+  ctrl_clk crossing bound (10.0 to 10.9 ns against 8.0 ns) on the
+  supervisor's new use of the radial-sent word, and seed 1 missed eth_tx_clk
+  by 0.30 ns on the transmitter's flush logic (runs/pnr/21_staggered_snapshot.md).
+  The first two were fixed (5cc0581, e8580bd), and the flush logic, which
+  seed 4 of the eighteenth run also missed, is not changed yet.
+  On e8580bd, the first commit with both fixes, seed 1 met every clock, the
+  crossing bounds and hold, with eth_tx_clk at 125.17 MHz and 0.03 % to
+  spare on the flush logic, and seeds 2 to 4 never left the static
+  placer's strict legalisation of 51,148 cells in over an hour
+  (runs/pnr/22_release_rtl.md). Why the legaliser stalls on these seeds
+  was not found. In release 1.0 (the nineteenth run and the release, same
+  netlist) seeds 2 and 4 passed every check and seeds 1 and 3 missed
+  proc_clk on the framer's time-series write port and the corner turn's
+  fault level. Both are registered since 4c2042e and 4b77c6b. Without the
+  floorplan the bypass map's 37 block RAMs and their 36-bit bank outputs
+  keep seeds from routing (runs/pnr/14_floorplan.md). A map that reduces
+  each bank's output to the looked-up bit was tried out of context and not
+  landed, because it cost the clutter filter 14 MHz.
 * The floorplan holds only multipliers and block RAMs to their regions, and
   the logic follows by connectivity. nextpnr's static
   placer solves without regions, and with every cell held its legaliser
@@ -219,6 +238,25 @@ Timing and implementation
 
 Verification
 
+* The staggered top-level cases run with equal ADC timing only, because
+  each complete table load costs about 11.7 ms of simulated time (4,888
+  register writes over the link). The full-list cases of release 1.0
+  (`link`, `cut`, `resets` and the rest), the full-timing build, the
+  gate-level run and the coverage run were not repeated on the release 1.1
+  RTL and testbench, and `stagger_rates` has run only through its load and
+  first ten pulses (runs/top_level.md). The testbench now fails on any
+  unexpected invalid-radial message, which the unrepeated cases have not
+  met yet.
+* The top-level chain model takes the corner turn's dropped dwells from the
+  record, so which dwell the corner turn drops is checked only by its unit
+  cases. Alarms are matched to their restart period by restart number, but
+  the shared compare still also excuses frames by an alarm's arrival time.
+* `tests/ctrl/supervisor.sh` writes into `build/ctrl/supervisor` and takes no
+  output folder, and the framer's out-of-context wrapper
+  (`tests/framer/framer_queues.sv`) leaves the new overrun ports open, so
+  its runs drop the framer's overrun slots.
+* The flash check takes about 13 minutes in CI (801 s in a CI run on the
+  release 1.1 RTL), the longest single check.
 * The `resets` case checks each test reset once and does not write a bit
   again while its pulse runs, because a link round trip is longer than the
   1.3 us pulse.
@@ -266,22 +304,12 @@ Verification
   are reachable at the top level with a named stimulus that no case
   applies, 13 cannot be reached in the top level, and one has no directed
   stimulus. None of the proposed stimuli has been run. The framer's
-  `moments_fifo_reset` unit case appears by reading to miss the queue
-  reset it aims at (framer.sv:422), so that path may have no test.
+  `moments_fifo_reset` case now reaches the queue reset, and fails with
+  that reset removed (doc/spec/framer.rst).
   Verilator 5.046 does not count a branch that ends in a function's
   `return`, so 17 lines that run count as uncovered. Where every branch of
   a function returns (`saturate()` of the derotator and the clutter
   channel), whether it ever saturates is not measured.
-* HB5's look-ahead enables and the frame FIFO's precomputed ready rest on
-  the unit testbenches, a simulation check that HB4's next valid and phase
-  lead its outputs by exactly one cycle, and a one-off Yosys equivalence
-  run of the FIFO cell at depths 4, 16 and 2,048 (runs/ooc/pipeline_enable.md),
-  which is not a committed check. There is no formal proof of the HB5
-  change.
-* Two options of the downconverter's unit runner do not work:
-  `tests/ddc/run_tests.py --icarus` stops because Icarus cannot parse the
-  concurrent assertion in `ddc.sv`, and `--plant` edits the wrong file of
-  its source list. Neither is used by CI or the release.
 * A dwell started within about 70 us of enabling the encoder takes azimuth
   0 for its first pulse, so the bypass check sweeps the rows from 0.
 * The Murphi register-link model runs in two cuts; it leaves out client
@@ -290,10 +318,41 @@ Verification
 
 Design weaknesses
 
-* The corner turn's abort on a clock fault is dead logic in the top level:
-  the supervisor raises `fault` with `proc_rst_req`, and the corner turn's
-  fault synchronizer is held in proc_rst until `fault` falls again, so the
-  reset clears the banks instead (runs/release/coverage.md).
+* Under clutter 50 dB over the noise every staggered gate is filtered at
+  order 22 or more, above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4), so its
+  velocity is censored. The update gives no staggered velocity where
+  clutter is that strong, and the unfolding bound cannot be shown there;
+  `make stats` counts that as two misses. Without clutter 3:4 censors
+  24.8 % of the gates, most of them near 0 and 14.9 m/s where the selector
+  takes weather for clutter (runs/stats.md). This is the cost of the S4
+  censor with a regression filter; a filter that keeps the weather at the
+  blind velocities would be needed to do better.
+* A table load's close checks that every threshold entry was written, but
+  not the basis and noise entries, which the host must still write in
+  full. A load that leaves out basis vectors closes and filters with a
+  mixed table.
+* A load that opens while a gate is being sent out holds back that gate's
+  remaining beats. The model works gate by gate and cannot show that case,
+  and no test covers it.
+* The pulse timer's commit takes 17 cycles, bit-serially, to stay off the
+  timer's critical path. An exhaustive check of every T1 and class against
+  the model was run outside the repository; the unit cases check the
+  rules and the latency, not every value.
+* If proc_clk stays stopped past a second access's 1 ms bus timeout, every
+  proc block answers domain down at once until the first late answer
+  arrives, as in release 1.0. Found by a unit testbench outside the
+  committed cases.
+* A flush of more than 16 radials at once overflows the Ethernet alarm
+  list; the extra entries are counted as lost in the alarm frame.
+* The corner turn's SRAM controller keeps its `abort` input, now tied to 0,
+  and `murphi/corner_turn.m` still models release 1.0's fault abort and at
+  most one full bank, while the update can hold two full banks during a
+  table load.
+* `LINK_TIMEOUTS`, the `SPI_CMD` refusal to ADC 3, the `STATUS` alarm
+  acknowledge and `LIST_OVERFLOW` change their release 1.0 meaning on
+  purpose, as their fixes require; the register tables give the new
+  meaning.
+
 * The clutter filter's settings and tables have no configuration reset, so
   a ctrl_rst alone does not restore their defaults; only reconfiguring the
   device does.
@@ -301,13 +360,6 @@ Design weaknesses
   and nothing holds that open until the flash controller's count is valid
   (at most about 4.5 ms after power-up, 400 ms when a tally sector rolls).
   In practice the PHY's 10 ms reset covers it.
-* The framer holds four invalid-radial requests. When the transmitter takes
-  no moments frames for long (eth_tx_clk stopped, or alarms and register
-  replies filling the wire), a fifth is lost: it is counted in MOM_LOST and
-  sets MOM_STATUS bit 0, but no frame ends its radial, which then stays on
-  the in-flight list until a clock fault, a proc test reset or an eth_tx
-  reset that marks it lost. MOM_STATUS raises no alarm frame, so the host
-  sees the loss only by reading it.
 * The moment estimator drops a gate that arrives less than 544 cycles after
   the previous one and counts it; censored moments keep their computed
   codes, only the flags mark them.
@@ -322,8 +374,6 @@ Design weaknesses
 * The ADC register addresses and test-pattern codes, the PHY's vendor delay
   registers and the flash part's timings are assumed values and must be
   matched to the fitted parts.
-* The staggered-PRT second lag pair in the moment estimator is described,
-  not built; it is the field update's work.
 * A host reboot of the factory image always loads the update slot
   (BOOTADDR 0x800000). After a failed update, or with no valid update, the
   update image reboots as soon as it has read the record, so the reboot
@@ -332,46 +382,3 @@ Design weaknesses
   the update image's own start-up: an update that stops before it reads
   the record is loaded again by every host reboot of the factory image and
   stays there until a power-up.
-* An ADC test reset whose 64-cycle pulse is still running when the
-  supervisor leaves its wait for clocks is taken as the ADC reset request
-  there (`supervisor.sv`, WAIT_CLOCKS), and no later state updates it, so
-  that ADC stays in reset and the lane check waits until a data clock or
-  the PLL lock is lost (`SUPERVISION` state 2). A host can reach it only by
-  writing an ADC bit of `TEST_RESET` in the last 1.3 us of a restart's wait
-  for clocks. Taking 0 there is the fix, and it is not in this RTL. Found
-  by reading. A supervisor testbench case that places the pulse in that
-  window stops in the lane check as described and passes with the fix, but
-  it is not in this commit, because it fails until the fix lands.
-* The register bus keeps one stale flag per target, and the seven proc_clk
-  blocks share one target behind the bridge, so a proc block that misses
-  the 1 ms bus timeout makes every proc block answer domain down until its
-  late answer arrives.
-* The framer drops a moments gate that arrives while its fill logic is
-  busy without counting it in `MOM_LOST`. Whether the moment estimator can
-  send two gates that close together was not checked. Found by reading.
-* A flash `DATA` write holds the register bus until its byte is
-  programmed. A program longer than the 1 ms bus timeout (the flash part's
-  assumed maximum is 3 ms) ends with domain-down status, and the flash
-  block answers domain down until the program is done. The byte is
-  programmed either way, so the host reads it back.
-* A radial opened while the supervisor's four-entry in-flight list is full
-  is not tracked, so a fault that cuts it reports no invalid radial.
-* An alarm acknowledge removes the entries of the last alarm frame built,
-  which the host may not have received yet. If an eth_tx reset then loses
-  that frame, its alarms are gone.
-* `LINK_TIMEOUTS` cannot count: the register link's reply timeout of 65,535
-  ctrl_clk cycles is longer than the bus timeout of 48,000, which answers
-  first. Found by reading.
-* `SPI_CMD` to ADC 3 completes as done and sends nothing, while
-  `ALIGN_CMD` to channel 3 is refused.
-* In the corner turn a host write that clears `DROPS`, `RADIALS_IN`,
-  `RADIALS_OUT` or an `ERRORS` bit wins over a hardware event in the same
-  cycle, which is then lost. Every other sticky bit keeps the event.
-* The constraint file gives the outputs no PULLMODE, and the pin check
-  reads that as no termination, but the device then keeps its default
-  pull on those pins. The pin plan's "outputs carry none" is not checked.
-* doc/clocks.rst states that every PLL site was routed from both reference
-  pins, but no run record holds that result.
-* The factory image marks a failed attempt with a flash program that waits
-  for the flash without a limit, so a flash that stays busy then leaves the
-  controller busy, refusing commands, and an armed reboot never pulses.
