@@ -109,7 +109,7 @@ misses (below). Each figure names its run.
 | Statistics in uniform, 2:3 and 3:4 at T1 = 1,848 ticks | residual phase 0.0227 deg rms; suppression 64.9, 63.0 and 64.7 dB; reflectivity within 0.17, 0.33 and 0.23 dB: met. Uniform figures equal release 1.0's | `make stats`, runs/stats.md |
 | Velocity unfolding within 1 % of valid gates | met without clutter (0.00 % in both classes); not shown under 50 dB clutter, where every staggered gate is filtered above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4) and censored, so the run counts two misses (9 passed, 2 failed) | `make stats`, runs/stats.md |
 | No unit grows by more than a tenth | 12 of 12 units within a tenth on e8580bd; closest the timing, register bus and supervision unit at +8.9 % of LUTs and the moment estimator at +7.2 %; clutter filter 46 of 47 allowed block RAMs | `make unit-stat`, runs/update/unit_growth.md |
-| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: @@CI@@ | `.ci/run` |
+| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: a clean-checkout `.ci/run` with an empty HOME on commit 984b4a3 printed 26 passed, 0 failed, the four active planted faults each caught, in 13 min 2 s (top 12 passed with `stagger_ci`, clutter 263, moments 19, timer 108, corner 33, framer 17, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6) | `.ci/run` |
 | Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI, a complete 2:3 table load and a staggered dwell) and twelve full-list cases pass: `stagger_23`, `stagger_34`, `mode_change`, `return_uniform`, `load_drain`, `load_cut`, `basis_noise`, `t1_change`, `s5_commit`, `s6_split`, `s4_censor`, `stagger_faults`, on the working tree on top of 48e0686 with equal ADC timing; the uniform `ci` case gives release 1.0's expected frames byte for byte. The 1,840-gate `stagger_rates` case was run only through its load and first ten pulses | runs/top_level.md |
 | Every clock met on the committed seed and one other | not met. The twenty-first run (a working-tree snapshot) passed no seed. On e8580bd, with its two causes fixed, seed 1 met every clock (proc_clk 100.83 MHz, eth_tx_clk 125.17 MHz) with 22 of 22 crossings and no hold violation, while seeds 2 to 4, the committed one among them, stayed in nextpnr's strict legaliser for over an hour and did not finish | runs/pnr/21_staggered_snapshot.md, runs/pnr/22_release_rtl.md |
 | Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock changed | `git diff 7c66995 -- constraints/rsp.lpf` |
@@ -255,8 +255,8 @@ Verification
   output folder, and the framer's out-of-context wrapper
   (`tests/framer/framer_queues.sv`) leaves the new overrun ports open, so
   its runs drop the framer's overrun slots.
-* The flash check takes about 13 minutes in CI (801 s in a CI run on the
-  release 1.1 RTL), the longest single check.
+* The flash check takes about 13 minutes in CI (781 s in the run on
+  984b4a3), the longest single check.
 * The `resets` case checks each test reset once and does not write a bit
   again while its pulse runs, because a link round trip is longer than the
   1.3 us pulse.
