@@ -5,8 +5,9 @@ const
   GATES  : 2;
   WORDS  : 4;   -- H and V of every pulse, one gate vector
   GAP    : 3;   -- fewest cycles from one gate to the next
-  IDS    : 4;   -- dwell numbers are kept modulo this
+  IDS    : 4;   -- dwell numbers are kept modulo this, dropped dwells take none
   QUEUE  : 2;   -- write queue, gate pairs
+  SETTINGS : 2; -- PRT settings, enough to tell two dwells apart
 
 type
   bank_t  : 0..1;
@@ -19,6 +20,7 @@ type
   wait_t  : 0..GAP-1;
   depth_t : 0..QUEUE;
   fill_t  : 0..WORDS;
+  setting_t : 0..SETTINGS-1;
 
   bank_state_t : enum { FREE, FILLING, FULL, DRAINING };
   half_state_t : enum { EMPTY, LOADING, READY };
@@ -43,23 +45,25 @@ type
     gate  : gate_t;
     pulse : pulse_t;
     id    : id_t;      -- write data
-    keep  : boolean;   -- read data still wanted
     half  : half_t;
     value : id_t;      -- read data, stage 4 only
   end;
 
   half_buffer_t : record
-    state : half_state_t;
-    count : fill_t;
-    gate  : gate_t;
-    id    : id_t;
-    last  : boolean;
+    state   : half_state_t;
+    count   : fill_t;
+    gate    : gate_t;
+    id      : id_t;
+    setting : setting_t;
+    last    : boolean;
   end;
 
 var
   -- bank ownership
   bank_state  : array [bank_t] of bank_state_t;
   bank_id     : array [bank_t] of id_t;
+  bank_setting : array [bank_t] of setting_t;
+  older_full  : bank_t;
 
   -- writer and its queue
   writer      : writer_t;
@@ -79,6 +83,12 @@ var
   out_beat    : pulse_t;
   half        : array [half_t] of half_buffer_t;
 
+  -- the half's copy of the radial is written a cycle after its first read
+  capture_valid : boolean;
+  capture_half  : half_t;
+  capture_gate  : gate_t;
+  capture_last  : boolean;
+
   -- pins and SRAM; stage 1 is on the pins, stage 3 is the data phase
   -- and stage 4 holds what the input register captured
   stage       : array [1..4] of command_t;
@@ -92,9 +102,11 @@ var
 
   -- order bookkeeping for the checks only
   accepted      : array [0..2] of id_t;
+  accepted_setting : array [0..2] of setting_t;
   accepted_n    : 0..3;
   out_busy      : boolean;
   out_id        : id_t;
+  out_setting   : setting_t;
   out_gate      : gate_t;
   radial_out    : boolean;
 
@@ -121,9 +133,22 @@ begin
   return w % PULSES;
 end;
 
+-- place of a dwell among those accepted and not yet sent
+function age(id : id_t) : 0..3;
+begin
+  for i : 0..2 do
+    if i < accepted_n & accepted[i] = id then
+      return i;
+    end;
+  end;
+  return 3;
+end;
+
 startstate
 begin
   undefine bank_id;
+  undefine bank_setting;
+  older_full := 0;
   undefine memory;
   undefine queue;
   undefine writer_bank;
@@ -133,7 +158,9 @@ begin
   undefine read_word;
   out_beat := 0;
   undefine accepted;
+  undefine accepted_setting;
   undefine out_id;
+  undefine out_setting;
   undefine out_gate;
   for b : bank_t do bank_state[b] := FREE; end;
   writer := SKIP;
@@ -143,6 +170,10 @@ begin
   fill_half := 0;
   out_half := 0;
   for h : half_t do clear_half(half[h]); end;
+  capture_valid := false;
+  undefine capture_half;
+  undefine capture_gate;
+  undefine capture_last;
   for i : 1..4 do clear_command(stage[i]); end;
   next_pulse := 0;
   next_gate := 0;
@@ -153,9 +184,11 @@ begin
   radial_out := false;
 end;
 
-ruleset gate_in : boolean; ready : boolean; fault : boolean do
+-- The setting is chosen only at a dwell start, so the other cycles do not
+-- fire twice.
+ruleset gate_in : boolean; ready : boolean; loading : boolean; setting : setting_t do
 rule "clock"
-  !gate_in | gap = 0
+  (!gate_in | gap = 0) & (setting = 0 | gate_in & next_pulse = 0 & next_gate = 0)
 ==>
 var
   old_state : array [bank_t] of bank_state_t;
@@ -163,6 +196,7 @@ var
   old_stage : array [1..4] of command_t;
   old_depth : depth_t;
   old_issued_all : boolean;
+  old_older_full : bank_t;
   command   : command_t;
   entry     : entry_t;
   pick      : bank_t;
@@ -177,6 +211,7 @@ begin
   old_stage := stage;
   old_depth := queue_depth;
   old_issued_all := issued_all;
+  old_older_full := older_full;
 
   -- SRAM data phase and pipeline shift
   if old_stage[3].valid & old_stage[3].write then
@@ -195,8 +230,20 @@ begin
   stage[3] := old_stage[2];
   stage[2] := old_stage[1];
 
+  -- radial copy of the half started last cycle
+  if capture_valid then
+    half[capture_half].gate := capture_gate;
+    half[capture_half].last := capture_last;
+    half[capture_half].id := bank_id[read_bank];
+    half[capture_half].setting := bank_setting[read_bank];
+  end;
+  capture_valid := false;
+  undefine capture_half;
+  undefine capture_gate;
+  undefine capture_last;
+
   -- capture into the gate-vector buffer
-  if old_stage[4].valid & !old_stage[4].write & old_stage[4].keep then
+  if old_stage[4].valid & !old_stage[4].write then
     assert !isundefined(old_stage[4].value) "read of a word never written";
     assert old_stage[4].value = old_half[old_stage[4].half].id "read returned a word of another dwell";
     half[old_stage[4].half].count := old_half[old_stage[4].half].count + 1;
@@ -212,12 +259,15 @@ begin
       if old_half[out_half].gate = 0 then
         assert !out_busy "new radial before the last one ended";
         assert accepted_n > 0 & accepted[0] = old_half[out_half].id "radial out of dwell order";
+        out_setting := accepted_setting[0];
         for i : 0..1 do
           if i + 1 < accepted_n then
             accepted[i] := accepted[i + 1];
+            accepted_setting[i] := accepted_setting[i + 1];
           end;
         end;
         undefine accepted[accepted_n - 1];
+        undefine accepted_setting[accepted_n - 1];
         accepted_n := accepted_n - 1;
         out_busy := true;
         out_id := old_half[out_half].id;
@@ -226,12 +276,14 @@ begin
       end;
       out_gate := old_half[out_half].gate;
     end;
+    assert old_half[out_half].setting = out_setting "beat sent with another dwell's setting";
     if out_beat = PULSES - 1 then
       if old_half[out_half].last then
         radial_out := true;
         out_busy := false;
         undefine out_id;
         undefine out_gate;
+        undefine out_setting;
       end;
       clear_half(half[out_half]);
       out_half := 1 - out_half;
@@ -277,14 +329,14 @@ begin
     command.chan := word_chan(read_word);
     command.gate := read_gate;
     command.pulse := word_pulse(read_word);
-    command.keep := true;
     command.half := fill_half;
     if read_word = 0 then
       half[fill_half].state := LOADING;
       half[fill_half].count := 0;
-      half[fill_half].gate := read_gate;
-      half[fill_half].id := bank_id[read_bank];
-      half[fill_half].last := read_gate = GATES - 1;
+      capture_valid := true;
+      capture_half := fill_half;
+      capture_gate := read_gate;
+      capture_last := read_gate = GATES - 1;
     end;
     if read_word = WORDS - 1 then
       read_word := 0;
@@ -305,7 +357,7 @@ begin
   -- reader start and release; the read captured at this edge is done
   in_flight := false;
   for i : 1..3 do
-    if old_stage[i].valid & !old_stage[i].write & old_stage[i].keep then
+    if old_stage[i].valid & !old_stage[i].write then
       in_flight := true;
     end;
   end;
@@ -313,13 +365,17 @@ begin
     if old_issued_all & !in_flight then
       bank_state[read_bank] := FREE;
       undefine bank_id[read_bank];
+      undefine bank_setting[read_bank];
       reading := false;
       issued_all := false;
       undefine read_bank;
     end;
-  else
+  elsif !loading then
     found := true;
-    if old_state[0] = FULL then
+    if old_state[0] = FULL & old_state[1] = FULL then
+      pick := old_older_full;
+      assert age(bank_id[pick]) < age(bank_id[1 - pick]) "younger of two full banks drained first";
+    elsif old_state[0] = FULL then
       pick := 0;
     elsif old_state[1] = FULL then
       pick := 1;
@@ -333,6 +389,10 @@ begin
       read_gate := 0;
       read_word := 0;
     end;
+  end;
+  -- order of two full banks, frozen while both are full
+  if !(old_state[0] = FULL & old_state[1] = FULL) then
+    older_full := (old_state[1] = FULL) ? 1 : 0;
   end;
 
   -- writer
@@ -350,19 +410,21 @@ begin
       if found then
         bank_state[pick] := FILLING;
         bank_id[pick] := next_id;
+        bank_setting[pick] := setting;
         undefine memory[pick];
         writer := FILL;
         writer_bank := pick;
         writer_id := next_id;
         assert accepted_n < 3 "more than three radials in flight";
         accepted[accepted_n] := next_id;
+        accepted_setting[accepted_n] := setting;
         accepted_n := accepted_n + 1;
+        next_id := (next_id + 1) % IDS;
       else
         writer := SKIP;
         undefine writer_bank;
         undefine writer_id;
       end;
-      next_id := (next_id + 1) % IDS;
     end;
     if writer = FILL then
       assert queue_depth < QUEUE "write queue overflow";
@@ -391,36 +453,9 @@ begin
     gap := gap - 1;
   end;
 
-  -- clock fault aborts both banks; commands already on the pins run out
-  if fault then
-    for b : bank_t do bank_state[b] := FREE; end;
-    undefine bank_id;
-    writer := SKIP;
-    undefine writer_bank;
-    undefine writer_id;
-    queue_depth := 0;
-    undefine queue;
-    reading := false;
-    issued_all := false;
-    undefine read_bank;
-    undefine read_gate;
-    undefine read_word;
-    fill_half := 0;
-    out_half := 0;
-    out_beat := 0;
-    for h : half_t do clear_half(half[h]); end;
-    for i : 2..4 do
-      if stage[i].valid & !stage[i].write then
-        stage[i].keep := false;
-        undefine stage[i].half;
-      end;
-    end;
-    clear_command(stage[1]);
-    accepted_n := 0;
-    undefine accepted;
-    out_busy := false;
-    undefine out_id;
-    undefine out_gate;
+  -- checks of this edge
+  for b : bank_t do
+    assert !(loading & old_state[b] = FULL & bank_state[b] = DRAINING) "drain started during a table load";
   end;
 end;
 end;
@@ -430,14 +465,16 @@ end;
 invariant "bus contention"
   !(stage[3].valid & stage[3].write & stage[4].valid & !stage[4].write);
 
--- the reader never has to choose, so it keeps no order between banks
-invariant "one full bank"
-  !(bank_state[0] = FULL & bank_state[1] = FULL);
+-- Both banks are full only while a table load holds the drain, and the
+-- one filled first must go first to keep radials in dwell order.
+invariant "older full bank"
+  !(bank_state[0] = FULL & bank_state[1] = FULL)
+  | age(bank_id[older_full]) < age(bank_id[1 - older_full]);
 
 invariant "turnaround"
   !(stage[1].valid & stage[2].valid & stage[1].write != stage[2].write);
 
--- a fault clears everything, so only a whole radial leaving shows progress
+-- progress
 liveness "radial leaves"
   radial_out;
 
@@ -447,8 +484,14 @@ liveness "banks drain"
 cover "dwell started with no free bank"
   next_pulse = 0 & next_gate = 1 & writer = SKIP & bank_state[0] != FREE & bank_state[1] != FREE;
 
-cover "read data in flight from an aborted drain"
-  (stage[3].valid & !stage[3].write & !stage[3].keep) & (bank_state[0] = FILLING | bank_state[1] = FILLING);
+cover "both banks full"
+  bank_state[0] = FULL & bank_state[1] = FULL;
+
+cover "both banks full and a dwell dropped"
+  next_pulse = 0 & next_gate = 1 & writer = SKIP & bank_state[0] = FULL & bank_state[1] = FULL;
+
+cover "settings differ in the two banks"
+  bank_state[0] != FREE & bank_state[1] != FREE & bank_setting[0] != bank_setting[1];
 
 cover "read, idle, write"
   stage[1].valid & stage[1].write & !stage[2].valid & stage[3].valid & !stage[3].write;

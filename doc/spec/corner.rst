@@ -298,21 +298,69 @@ Model checking
 
 The bank ownership and the SRAM pipeline were model-checked in Murphi
 (``murphi/corner_turn.m``, run by ``murphi/run.sh`` with rumur) before the RTL
-was written. The model steps once per proc_clk cycle with the registers of
-the RTL: bank states, writer, a write queue of two gate pairs, reader,
-ping-pong halves, the four pipeline stages and the SRAM array. Every cycle
-the environment chooses whether a gate arrives (at least three cycles apart),
-whether ``vec_ready`` is high and whether a fault occurs. Words carry the
-number of their dwell, modulo 4.
+was written, and the model has since been brought to release 1.1. It steps
+once per proc_clk cycle with the registers of the RTL: bank states with each
+bank's dwell number and setting, ``older_full``, the writer, a write queue of
+two gate pairs, the reader, the ping-pong halves, the four pipeline stages
+and the SRAM array. A half's copy of the radial information is written in the
+cycle after its first read, as in the RTL. Every cycle the environment
+chooses whether a gate arrives (at least three cycles apart), whether
+``vec_ready`` is high and whether ``tables_loading`` is high, and at each
+dwell start it picks one of two settings for the dwell. Words carry the
+number of their dwell, modulo 4. There is no fault input, because a clock
+fault now reaches the unit only as ``proc_rst``.
 
-It checks that a write only goes to a filling bank and a read only to a
-draining one, that every captured word belongs to the dwell of its buffer half
-and was written, that radials leave in dwell order and gates in gate order,
-that the FPGA and the SRAM never drive in the same cycle, that no command
-follows one of the other direction directly, that at most one bank is full,
-and, as liveness, that a whole radial can always still leave and the banks can
-always drain. At two pulses by two gates per dwell it explores 604,800 states
-in about 20 s on four threads with no error.
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Property
+     - Kind
+   * - a write only goes to a filling bank and a read only to a draining one
+     - assertion
+   * - every captured word was written in the dwell of its buffer half
+     - assertion
+   * - radials leave in dwell order and gates in gate order
+     - assertion
+   * - every beat carries the setting of its own dwell
+     - assertion
+   * - no full bank starts to drain at an edge where ``tables_loading`` is
+       high
+     - assertion
+   * - with both banks full, ``older_full`` names the one filled first and
+       the reader takes that one
+     - invariant, assertion
+   * - the FPGA and the SRAM never drive in the same cycle
+     - invariant
+   * - no command follows one of the other direction directly
+     - invariant
+   * - a whole radial can always still leave and the banks can always drain
+     - liveness
+
+A liveness property is checked as reachable from every state. The
+environment can close a load in any cycle, so the two liveness properties
+also show that no load pattern leaves the unit stuck once the load closes.
+The run also fails when a cover statement is never reached, and the covers
+include both banks full, a dwell dropped with both banks full and two banks
+holding different settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Run
+     - States
+     - Result
+   * - release 1.1, at two pulses by two gates per dwell
+     - working tree on top of 5ffd3eb, the runner's rumur and compiler
+       options with two threads
+     - 206,137 in 14 to 17 s
+     - no error, liveness proved, both banks full in 5,760 states and a
+       dwell dropped with both full in 1,920
+   * - release 1.0 (fault abort, at most one full bank), same size
+     - four threads
+     - 604,800 in about 20 s
+     - no error
 
 What the model found and what we decided:
 
@@ -327,29 +375,57 @@ What the model found and what we decided:
   ping-pong buffer, the next dwell in the other bank and a third dwell already
   refilling the bank just released. The radial information therefore travels
   with each buffer half, not with the bank.
-* At most one bank is ever full, because a dwell takes far longer to fill
-  than the reader takes to start. This no longer holds while the clutter
-  tables load (above), so the reader keeps the order of two full banks with
-  ``older_full``.
+* In release 1.0 at most one bank was ever full, because a dwell takes far
+  longer to fill than the reader takes to start. A table load holds the
+  drain, so both banks can be full, and the reader must take the one filled
+  first. A reader that takes bank 0 first, as release 1.0's did, sends the
+  younger radial first.
 * Marking a bank full when its last gate arrives, rather than when its last
   word is written, lets the reader start while queued writes still go into
   the bank. The model rejects it, so the bank becomes full at the edge where
   its last word goes out.
+* Only accepted dwells take a number. When dropped dwells took one too, two
+  drops between accepted dwells gave two dwells in the unit the same number
+  modulo 4, and the order check compared the wrong pair.
 
-To see the checks work, we planted faults in copies of the model. Issuing a
-write straight after a read (turnaround removed) broke the contention
-invariant, keeping aborted reads broke the data check, never swapping the
-output half broke the order check, starting the reader only with both banks
-full broke the one-full-bank invariant, reading the other bank broke the data
-check, and sending only gate 0 broke the liveness property.
+To see the checks work, we planted one fault at a time in throw-away copies
+of the release 1.1 model.
 
-The model leaves out the cut-dwell rule, the wait for the clutter tables
-(``tables_loading``) and the order of two full banks, the registers, the
-radial information other than the dwell number and the ``proc_rst`` path.
-Its fault is the synchronous abort of release 1.0, which clears the same
-state as ``proc_rst`` but lets the SRAM pipeline run on, and which the RTL
-no longer has. The sizes are reduced to two pulses by two
-gates, the queue to two pairs (four in the RTL), and data to the dwell number.
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - the reader takes bank 0 first when both banks are full
+     - assertion "younger of two full banks drained first", 13,676 states
+   * - ``older_full`` also follows the banks while both are full
+     - invariant "older full bank", 2,295 states
+   * - a drain starts whatever ``tables_loading`` is
+     - assertion "drain started during a table load", 62 states
+   * - a half takes the setting of the latest dwell start instead of its
+       bank's
+     - assertion "beat sent with another dwell's setting", 2,635 states
+   * - no drain starts while both banks are full
+     - liveness "banks drain" and "radial leaves" violated, 199,673 states
+   * - a write directly after a read (turnaround removed)
+     - invariant "turnaround", 111 states
+   * - reads go to the other bank
+     - assertion "read returned a word of another dwell", 187 states
+   * - the output half never swaps
+     - assertion "new radial before the last one ended", 4,148 states
+   * - the reader stops after gate 0 of a dwell
+     - assertion "new radial before the last one ended", 8,041 states
+   * - the cover "both halves loaded" made unreachable
+     - run failed with the cover not hit
+
+The model leaves out ``proc_rst`` (and with it the clock fault), the
+cut-dwell rule, the registers, ``radial_drop`` and its radial information,
+and the clutter filter's side of a load, which drops the gates of a drain
+already under way. It takes the setting with the first gate of the dwell,
+where the RTL copies it at ``pulse_start`` of pulse 0 into one register, and
+it has no pulse-context table. Radial information is reduced to the dwell
+number and a setting of two values, the sizes to two pulses by two gates,
+the queue to two pairs (four in the RTL), and data to the dwell number.
 
 Verification
 ------------

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Build and run the supervisor testbench (radial accounting, restart number, test resets in a restart)
+# SUPERVISOR_OUT names another output folder
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/ctrl/supervisor
+out=${SUPERVISOR_OUT:-build/ctrl/supervisor}
 mkdir -p "$out"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -Itests/common \

@@ -4,8 +4,18 @@ module tb_framer_accounting;
 
   `include "framer_bench.svh"
 
-  // no request is lost here, so the overrun crossing is always free
+  // No request is lost here, so the crossing is always free and no radial
+  // may be offered to the supervisor.
   assign overrun_ready = 1'b1;
+
+  int overrun_cycles = 0;
+  string overrun_radials = "";
+
+  always @(posedge clk)
+    if (!rst && overrun_valid !== 1'b0) begin
+      overrun_cycles++;
+      if (overrun_cycles <= 8) overrun_radials = {overrun_radials, $sformatf(" %0d", overrun_radial)};
+    end
 
   assign mom_fifo_free = 12'd2048;
 
@@ -209,6 +219,9 @@ module tb_framer_accounting;
     expect_that(count == 1 && moments_frames.size() == 3 && kind_of(moments_frames[2]) == 3
                 && reason_of(moments_frames[2]) == 2,
       $sformatf("lost only gate of radial 9: an invalid-radial message ends it:%s", frame_list()));
+
+    expect_that(overrun_cycles == 0, $sformatf("no radial offered on overrun_valid (%0d cycles:%s)",
+                                               overrun_cycles, overrun_radials));
 
     finish();
   end

@@ -251,10 +251,11 @@ Verification
   record, so which dwell the corner turn drops is checked only by its unit
   cases. Alarms are matched to their restart period by restart number, but
   the shared compare still also excuses frames by an alarm's arrival time.
-* `tests/ctrl/supervisor.sh` writes into `build/ctrl/supervisor` and takes no
-  output folder, and the framer's out-of-context wrapper
-  (`tests/framer/framer_queues.sv`) leaves the new overrun ports open, so
-  its runs drop the framer's overrun slots.
+* The out-of-context figures of the framer with its queues
+  (runs/ooc/pipeline_enable.md, runs/ooc/ts_port_fault.md) were taken before
+  the wrapper `tests/framer/framer_queues.sv` carried the framer's overrun
+  ports (914eff5), so they leave out the overrun slots. They have not been
+  repeated.
 * The flash check takes about 13 minutes in CI (781 s in the run on
   984b4a3), the longest single check.
 * The `resets` case checks each test reset once and does not write a bit
@@ -314,7 +315,9 @@ Verification
   0 for its first pulse, so the bypass check sweeps the rows from 0.
 * The Murphi register-link model runs in two cuts; it leaves out client
   eviction, sequence and counter wrap and ARP. The corner-turn model leaves
-  out the cut-dwell rule, the registers and the proc_rst path.
+  out proc_rst (and so the clock fault), the cut-dwell rule, the registers,
+  radial_drop and the clutter filter's side of a table load (corner turn
+  specification, section Model checking).
 
 Design weaknesses
 
@@ -344,10 +347,7 @@ Design weaknesses
   committed cases.
 * A flush of more than 16 radials at once overflows the Ethernet alarm
   list; the extra entries are counted as lost in the alarm frame.
-* The corner turn's SRAM controller keeps its `abort` input, now tied to 0,
-  and `murphi/corner_turn.m` still models release 1.0's fault abort and at
-  most one full bank, while the update can hold two full banks during a
-  table load.
+* The corner turn's SRAM controller keeps its `abort` input, now tied to 0.
 * `LINK_TIMEOUTS`, the `SPI_CMD` refusal to ADC 3, the `STATUS` alarm
   acknowledge and `LIST_OVERFLOW` change their release 1.0 meaning on
   purpose, as their fixes require; the register tables give the new

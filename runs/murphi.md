@@ -16,5 +16,21 @@ eviction, sequence and counter wrap, ARP). The corner-turn model leaves out
 the cut-dwell rule, the registers and the proc_rst path
 (murphi/corner_turn.md).
 
+## Corner turn of release 1.1
+
+The corner-turn model was brought to release 1.1 (no fault abort, both
+banks may be full while a table load holds the drain, a setting per bank)
+and run alone with the runner's rumur and compiler options on two threads,
+on the working tree on top of 5ffd3eb:
+
+| Model | Cut | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| corner turn, release 1.1 | two banks, 2 pulses x 2 gates per dwell, `tables_loading` in any cycle | 206,137 | 1,266,252 | 13 to 18 s | no error, liveness proved, every cover reached |
+
+The model now leaves out proc_rst (and so the clock fault), the cut-dwell
+rule, the registers, `radial_drop` and the clutter filter's side of a table
+load (murphi/corner_turn.md). The release 1.0 row above is kept as the
+record of that run. `make model` has not been run with this model yet.
+
 The counterexamples found while the models were written are rows M1 to M4
 of the review table, each with the testbench case that now covers it.
