@@ -40,7 +40,7 @@ pack: synth
 # Full place and route. route passes once nextpnr meets every clock and the
 # SDF is written; pnr adds the hold, clock-gate and crossing checks, which
 # the budgets and the packs do not wait for.
-PNR_IN := build/synth/rsp_top.json $(LPF) flow/pnr.sh flow/gate_region.py flow/floorplan.py flow/placement_dump.py
+PNR_IN := build/synth/rsp_top.json $(LPF) flow/pnr.sh flow/gate_region.py flow/gate_place.py flow/floorplan.py flow/placement_dump.py
 ROUTE  := flow/stage.sh build/pnr/seed$(SEED)/stamp "$(PNR_IN)" flow/pnr.sh $(SEED)
 
 route: synth

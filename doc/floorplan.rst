@@ -83,7 +83,11 @@ Why each region is where it is:
   gate DCCA (X3/Y46), so that the gate enable reaches the DCCA within CLKOP's
   low phase. They are the only logic that a region holds, and
   ``flow/gate_region.py`` sets that region at packing, with or without the
-  rest of the floorplan.
+  rest of the floorplan. ``flow/gate_place.py`` then binds the three flops to
+  the free flip-flop sites nearest X3/Y46 before placement. Without that
+  binding the static placer's legaliser searched for their sites at random
+  around their solved positions, and on three of four seeds of the release
+  1.1 netlist it never finished (runs/pnr/22_release_rtl.md).
 
 How it is applied
 -----------------

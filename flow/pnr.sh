@@ -14,8 +14,8 @@ rm -f "$out/routed.json" "$out/routed.sdf" "$out/rsp_top.config" "$out/report.js
 # FLOORPLAN= (empty) places without the floorplan's regions
 placer=${PLACER:-static}
 floorplan=${FLOORPLAN-flow/floorplan.py}
-pre_place=()
-[[ -n $floorplan ]] && pre_place=(--pre-place "$floorplan")
+pre_place=(--pre-place flow/gate_place.py)
+[[ -n $floorplan ]] && pre_place+=(--pre-place "$floorplan")
 
 # placed netlist and router2 overuse per iteration, for the congestion report
 export PNR_OUT=$out

@@ -62,7 +62,8 @@ module eth_tx
   logic [32:0] head;
   logic        pop;
   logic [1:0]  pick;
-  logic        pick_ready, start;
+  logic [3:0]  pick_select, queue_select;
+  logic        pick_ready, start, pop_on_valid;
   logic        header_end, pad_end, gap_report, gap_end;
 
   assign queue_ready = ~held_valid;
@@ -85,9 +86,9 @@ module eth_tx
       head_valid <= 1'b0;
     end else begin
       held_valid <= held_next;
-      if (queue_flush[queue])     head_valid <= 1'b0;
-      else if (!held_valid[queue]) head_valid <= queue_valid[queue];
-      else                         head_valid <= !pop;
+      if (|(queue_flush & queue_select))     head_valid <= 1'b0;
+      else if (!(|(held_valid & queue_select))) head_valid <= |(queue_valid & queue_select);
+      else                                    head_valid <= !pop;
     end
 
   always_ff @(posedge clk)
@@ -115,19 +116,23 @@ module eth_tx
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pick       <= '0;
-      pick_ready <= 1'b0;
+      pick        <= '0;
+      pick_select <= 4'b0001;
+      pick_ready  <= 1'b0;
     end else begin
-      pick       <= first;
-      pick_ready <= settled && |held_valid && !queue_flush[first];
+      pick        <= first;
+      pick_select <= 4'b0001 << first;
+      pick_ready  <= settled && |held_valid && !queue_flush[first];
     end
 
   assign start = state == IDLE && pick_ready;
 
-  always_comb begin
-    take = '0;
-    take[state == IDLE ? pick : queue] = pop;
-  end
+  // The queue takes are decoded from one-hot copies of pick and queue,
+  // because the binary selects put the held flags eight LUTs behind the
+  // state register, which missed eth_tx_clk on some seeds.
+  always_comb
+    for (int i = 0; i < 4; i++)
+      take[i] = (start && pick_select[i]) || (queue_select[i] && pop_on_valid && head_valid);
 
   // header fields
   logic        is_arp;
@@ -247,6 +252,7 @@ module eth_tx
     if (rst) begin
       state         <= IDLE;
       queue         <= '0;
+      queue_select  <= 4'b0001;
       kind          <= '0;
       length        <= '0;
       bytes_left    <= '0;
@@ -300,13 +306,14 @@ module eth_tx
 
       // A queue flushed by a reset of its write side has lost the rest of the
       // frame, so there is nothing left to drain.
-      if (state != IDLE && queue_flush[queue]) flushed <= 1'b1;
+      if (state != IDLE && |(queue_flush & queue_select)) flushed <= 1'b1;
 
       case (state)
         // descriptor taken and checked, acted on in CHECK
         IDLE:
           if (start) begin
             queue       <= pick;
+            queue_select <= pick_select;
             is_arp      <= held_data[pick][31:28] == KIND_ARP;
             source_port <= held_data[pick][31:28] == KIND_REPLY ? LINK_PORT : DATA_PORT;
             descriptor_bad <= held_data[pick][15:0] == 16'd0 ||
@@ -459,15 +466,16 @@ module eth_tx
   // words leave the queue at their first byte, and the rest of a
   // cut or refused frame is thrown away
   always_comb begin
-    pop = 1'b0;
+    pop_on_valid = 1'b0;
     case (state)
-      IDLE:    pop = start;
-      DEST:    pop = head_valid;
-      PAYLOAD: pop = head_valid && !saw_last && lane == 2'd0;
-      DRAIN:   pop = head_valid;
-      default: pop = 1'b0;
+      DEST:    pop_on_valid = 1'b1;
+      PAYLOAD: pop_on_valid = !saw_last && lane == 2'd0;
+      DRAIN:   pop_on_valid = 1'b1;
+      default: pop_on_valid = 1'b0;
     endcase
   end
+
+  assign pop = start || (pop_on_valid && head_valid);
 
   // second output stage with the FCS
   logic [31:0] crc;
