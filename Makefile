@@ -62,18 +62,36 @@ pnr-seeds: synth
 io-timing: route
 	python3 scripts/io_budget.py build/pnr/seed$(SEED) --output build/pnr/seed$(SEED)/io_budget.txt
 
-# Factory and update images from the same routed seed, and the flash image
-# that holds both. The update differs from the factory design in image_lut only.
-bitstream: route
-	mkdir -p build/flash
-	python3 scripts/image_config.py build/pnr/seed$(SEED)/routed.json \
-	  build/pnr/seed$(SEED)/rsp_top.config build/flash/update.config
-	ecppack --compress --bootaddr 0x800000 build/pnr/seed$(SEED)/rsp_top.config build/flash/factory.bit
+# Release 1.1 is only the update image. The factory image stays that of the
+# units in the field, release 1.0, rebuilt from its commit with its own flow
+# and seed. FACTORY_BYTES is the size that the release 1.0 record gives for
+# its factory bitstream, trailing 0xFF bytes left out as the check prints it.
+# ROUTED= on the command line takes the update from another routed design
+# folder instead of routing this tree.
+FACTORY_COMMIT := 7c66995c6e602faf861e3d0775e7aa26ce325384
+FACTORY_SEED   := 2
+FACTORY_BYTES  := 1133062
+FACTORY        := build/factory
+ROUTED         ?= build/pnr/seed$(SEED)
+
+bitstream: $(if $(filter command line,$(origin ROUTED)),,route)
+	mkdir -p build/flash $(FACTORY)
+	flow/stage.sh $(FACTORY)/stamp flow/factory_image.sh \
+	  flow/factory_image.sh $(FACTORY_COMMIT) $(FACTORY_SEED) $(FACTORY)
+
+	python3 scripts/image_config.py $(ROUTED)/routed.json $(ROUTED)/rsp_top.config build/flash/update.config
 	ecppack --compress --bootaddr 0 build/flash/update.config build/flash/update.bit
-	python3 scripts/flash_image.py build --factory build/flash/factory.bit --update build/flash/update.bit \
+
+	python3 scripts/flash_image.py build --factory $(FACTORY)/factory.bit --update build/flash/update.bit \
 	  --output build/flash/flash.bin --cache build/flash/cache
-	python3 scripts/flash_image.py check build/flash/flash.bin --rtl rtl/ctrl/flash_ctrl.sv \
-	  --factory build/flash/factory.bit --update build/flash/update.bit --cache build/flash/cache
+	python3 scripts/flash_image.py check build/flash/flash.bin \
+	  --rtl rtl/ctrl/flash_ctrl.sv --rtl $(FACTORY)/tree/rtl/ctrl/flash_ctrl.sv \
+	  --factory $(FACTORY)/factory.bit --update build/flash/update.bit \
+	  --factory-routed $(FACTORY)/tree/build/pnr/seed$(FACTORY_SEED)/routed.json \
+	  --update-routed $(ROUTED)/routed.json --factory-bytes $(FACTORY_BYTES) --cache build/flash/cache
+	python3 $(FACTORY)/tree/scripts/flash_image.py check build/flash/flash.bin \
+	  --rtl $(FACTORY)/tree/rtl/ctrl/flash_ctrl.sv --cache build/flash/cache10 \
+	  --factory $(FACTORY)/factory.bit --update build/flash/update.bit
 
 # per-unit figures against the release 1.0 baseline
 unit-stat:

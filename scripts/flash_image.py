@@ -10,6 +10,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from image_config import ONES, ZEROS, Failure, image_bel
+
 # Layout of the 16 MiB flash (assumed part size)
 FLASH_SIZE = 0x100_0000
 FACTORY_BASE = 0x00_0000
@@ -97,13 +99,13 @@ def control_register(bitstream):
     raise RuntimeError("no control register 0 within 64 bytes of the preamble")
 
 
-# BOOTADDR of a bitstream, read back with ecpunpack
-def boot_address(bitstream, cache):
+# Unpacked configuration of a bitstream. ecpunpack refuses a bitstream whose
+# CRC does not match, so a slot that unpacks has every CRC it carries right.
+def unpacked(bitstream, cache):
     digest = hashlib.sha256(bitstream).hexdigest()
-    if cache is not None:
-        cached = cache / f"{digest}.bootaddr"
-        if cached.is_file():
-            return int(cached.read_text())
+    cached = cache / f"{digest}.config" if cache is not None else None
+    if cached is not None and cached.is_file():
+        return cached.read_text()
     if shutil.which("ecpunpack") is None:
         raise RuntimeError("ecpunpack not found")
     with tempfile.TemporaryDirectory() as scratch:
@@ -115,15 +117,26 @@ def boot_address(bitstream, cache):
         if result.returncode != 0 or not config.is_file():
             raise RuntimeError(f"ecpunpack failed: {result.stderr.strip()[-200:]}")
         text = config.read_text()
-    tile = re.search(r"^\.tile \S+:EFB1_PICB1\n((?:(?!\.tile).*\n)*)", text, re.MULTILINE)
-    if tile is None:
-        raise RuntimeError("no EFB1_PICB1 tile in the unpacked bitstream")
-    word = re.search(r"^word: BOOTADDR ([01]+)$", tile.group(1), re.MULTILINE)
-    value = int(word.group(1), 2) << 16 if word else 0
-    if cache is not None:
+    if cached is not None:
         cache.mkdir(parents=True, exist_ok=True)
-        (cache / f"{digest}.bootaddr").write_text(str(value))
-    return value
+        cached.write_text(text)
+    return text
+
+
+def tile_words(text, tile):
+    """Words of one tile of an unpacked configuration, tile given as R..C.. or by type."""
+    name = rf"{tile}:\S+" if tile.startswith("R") else rf"\S+:{tile}"
+    match = re.search(rf"^\.tile {name}\n((?:(?!\.tile).*\n)*)", text, re.MULTILINE)
+    if match is None:
+        return None
+    return dict(re.findall(r"^word: (\S+) ([01]+)$", match.group(1), re.MULTILINE))
+
+
+def boot_address(text):
+    words = tile_words(text, "EFB1_PICB1")
+    if words is None:
+        raise RuntimeError("no EFB1_PICB1 tile in the unpacked bitstream")
+    return int(words["BOOTADDR"], 2) << 16 if "BOOTADDR" in words else 0
 
 
 def slot_contents(image, base, end):
@@ -173,7 +186,8 @@ def all_erased(image, start, end):
     return image[start:end].count(0xFF) == end - start
 
 
-def check_slot(image, name, base, end, expected_boot, cache, errors, optional, packed=None):
+def check_slot(image, name, base, end, expected_boot, cache, errors, optional, packed=None, lut=None,
+               size=None):
     data = slot_contents(image, base, end)
     if not data:
         if not optional:
@@ -186,7 +200,8 @@ def check_slot(image, name, base, end, expected_boot, cache, errors, optional, p
         return "bad"
     try:
         idcode, control = control_register(data[SLOT_PAD:])
-        found = boot_address(data[SLOT_PAD:], cache)
+        config = unpacked(data[SLOT_PAD:], cache)
+        found = boot_address(config)
     except RuntimeError as problem:
         errors.append(f"{name} bitstream: {problem}")
         return "bad"
@@ -199,8 +214,24 @@ def check_slot(image, name, base, end, expected_boot, cache, errors, optional, p
         errors.append(f"{name} BOOTADDR is 0x{found:06x}, must be 0x{expected_boot:06x}")
     if packed is not None and data[SLOT_PAD:] != packed.rstrip(b"\xff"):
         errors.append(f"{name} slot does not hold the packed bitstream byte for byte")
-    return (f"{len(data) - SLOT_PAD} bytes from 0x{base + SLOT_PAD:06x} to 0x{base + len(data):06x}, "
-            f"device 0x{idcode:08x}, control 0x{control:08x}, BOOTADDR 0x{found:06x}")
+    if size is not None and len(data) - SLOT_PAD != size:
+        errors.append(f"{name} bitstream is {len(data) - SLOT_PAD} bytes, must be {size}")
+    summary = (f"{len(data) - SLOT_PAD} bytes from 0x{base + SLOT_PAD:06x} to 0x{base + len(data):06x}, "
+               f"device 0x{idcode:08x}, control 0x{control:08x}, BOOTADDR 0x{found:06x}")
+
+    # image_lut tells the controller which image it runs in. Trellis stores
+    # LUT bits inverted, so ecpunpack leaves out an INIT word of all ones.
+    if lut is not None:
+        tile, word, expected = lut
+        words = tile_words(config, tile)
+        if words is None:
+            errors.append(f"{name} bitstream has no tile {tile} for image_lut")
+            return summary
+        value = words.get(word, ONES)
+        if value != expected:
+            errors.append(f"{name} image_lut ({tile} {word}) is {value}, must be {expected}")
+        summary += f", image_lut {tile} {word} {value}"
+    return summary
 
 
 def check_record(image, errors):
@@ -245,34 +276,46 @@ def rtl_ranges(path, errors):
     for name in ("RECORD_BASE", "EPOCH_BASE", "TALLY_BASE", "PROTECT_LOW_END", "JUMP_SECTOR"):
         match = re.search(rf"parameter logic \[23:0\] {name}\s*=\s*24'h([0-9A-Fa-f_]+)", text)
         if match is None:
-            errors.append(f"rtl: parameter {name} not found in {path}")
+            errors.append(f"{path}: parameter {name} not found")
             continue
         values[name] = int(match.group(1).replace("_", ""), 16)
     if len(values) == 5:
         for name, layout in (("RECORD_BASE", RECORD_BASE), ("EPOCH_BASE", EPOCH_BASE),
                              ("TALLY_BASE", TALLY_BASE)):
             if values[name] != layout:
-                errors.append(f"rtl: {name} 0x{values[name]:06x}, layout 0x{layout:06x}")
+                errors.append(f"{path}: {name} 0x{values[name]:06x}, layout 0x{layout:06x}")
         if values["PROTECT_LOW_END"] < max(FACTORY_END, RECORD_SECTOR_END):
-            errors.append("rtl: the protected low range does not cover the factory image "
+            errors.append(f"{path}: the protected low range does not cover the factory image "
                           "and the boot record sector")
         if values["PROTECT_LOW_END"] > UPDATE_BASE:
-            errors.append("rtl: the protected low range reaches into the update slot")
+            errors.append(f"{path}: the protected low range reaches into the update slot")
         if values["JUMP_SECTOR"] > JUMP_SECTOR:
-            errors.append("rtl: the jump-table sector is not protected")
+            errors.append(f"{path}: the jump-table sector is not protected")
         if values["JUMP_SECTOR"] < UPDATE_END:
-            errors.append("rtl: the protected high range reaches into the update slot")
+            errors.append(f"{path}: the protected high range reaches into the update slot")
 
 
-def check_image(image, cache, rtl, packed=(None, None)):
+def image_lut(routed, expected):
+    if routed is None:
+        return None
+    try:
+        tile, word = image_bel(routed)
+    except (Failure, KeyError, ValueError) as problem:
+        raise RuntimeError(f"image_lut: {problem}")
+    return tile, word, expected
+
+
+def check_image(image, cache, rtl, packed=(None, None), routed=(None, None), factory_bytes=None):
     errors = layout_errors()
     if len(image) != FLASH_SIZE:
         return errors + [f"image is {len(image)} bytes, the flash is {FLASH_SIZE}"]
 
     factory = check_slot(image, "factory", FACTORY_BASE, FACTORY_END, UPDATE_BASE, cache,
-                         errors, optional=False, packed=packed[0])
+                         errors, optional=False, packed=packed[0], lut=image_lut(routed[0], ONES),
+                         size=factory_bytes)
     update = check_slot(image, "update", UPDATE_BASE, UPDATE_END, GOLDEN_ADDRESS, cache,
-                        errors, optional=packed[1] is None, packed=packed[1])
+                        errors, optional=packed[1] is None, packed=packed[1],
+                        lut=image_lut(routed[1], ZEROS))
     record = check_record(image, errors)
     count = check_count(image, errors)
 
@@ -285,8 +328,8 @@ def check_image(image, cache, rtl, packed=(None, None)):
     if image[JUMP_RECORD:] != jump_record(GOLDEN_ADDRESS):
         errors.append(f"jump record at 0x{JUMP_RECORD:06x} does not jump to 0x{GOLDEN_ADDRESS:06x}")
 
-    if rtl is not None:
-        rtl_ranges(rtl, errors)
+    for path in rtl or ():
+        rtl_ranges(path, errors)
 
     print(f"factory: {factory}")
     print(f"update: {update}")
@@ -296,15 +339,17 @@ def check_image(image, cache, rtl, packed=(None, None)):
 
 
 def check(args):
-    for path in (args.image, args.factory, args.update):
+    for path in (args.image, args.factory, args.update, args.factory_routed, args.update_routed):
         if path is not None and not path.is_file():
             print(f"error: not found: {path}")
             return 1
-    if args.rtl is not None and not args.rtl.is_file():
-        print(f"error: RTL not found: {args.rtl}")
-        return 1
+    for path in args.rtl or ():
+        if not path.is_file():
+            print(f"error: RTL not found: {path}")
+            return 1
     packed = tuple(path.read_bytes() if path else None for path in (args.factory, args.update))
-    errors = check_image(args.image.read_bytes(), args.cache, args.rtl, packed)
+    errors = check_image(args.image.read_bytes(), args.cache, args.rtl, packed,
+                         (args.factory_routed, args.update_routed), args.factory_bytes)
     for message in errors:
         print(f"error: {message}")
     print(f"flash image check: {len(errors)} errors")
@@ -322,14 +367,21 @@ def main():
     maker.add_argument("--update-valid", action="store_true",
                        help="write a boot record that marks the update valid")
     maker.add_argument("--output", type=Path, required=True)
-    maker.add_argument("--cache", type=Path, help="folder for unpacked BOOTADDR values")
+    maker.add_argument("--cache", type=Path, help="folder for unpacked bitstreams")
 
     checker = commands.add_parser("check", help="unpack and check a flash image")
     checker.add_argument("image", type=Path)
-    checker.add_argument("--rtl", type=Path, help="flash_ctrl.sv whose protected ranges must match")
-    checker.add_argument("--cache", type=Path, help="folder for unpacked BOOTADDR values")
+    checker.add_argument("--rtl", type=Path, action="append",
+                         help="flash_ctrl.sv whose protected ranges must match, once per release")
+    checker.add_argument("--cache", type=Path, help="folder for unpacked bitstreams")
     checker.add_argument("--factory", type=Path, help="factory bitstream the image must hold")
     checker.add_argument("--update", type=Path, help="update bitstream the image must hold")
+    checker.add_argument("--factory-routed", type=Path,
+                         help="routed JSON of the factory image, whose image_lut must be all ones")
+    checker.add_argument("--update-routed", type=Path,
+                         help="routed JSON of the update image, whose image_lut must be all zeros")
+    checker.add_argument("--factory-bytes", type=int,
+                         help="length of the factory bitstream without its trailing 0xFF bytes")
 
     args = parser.parse_args()
     try:

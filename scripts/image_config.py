@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Write the update image's configuration from the routed factory design.
+"""Write the update image's configuration from a routed design.
 
-The two images differ only in the contents of the kept LUT image_lut, which
-drives factory_image: all ones in the factory image, all zeros in the update.
-The update configuration is the factory one with that LUT's INIT word
-inverted, so both share placement, routing and timing.
+The design is synthesized with the kept LUT image_lut in the factory
+setting (all ones, driving factory_image high). The update configuration is
+the routed one with that LUT's INIT word cleared, so it keeps the routed
+placement, routing and timing.
 
-    image_config.py ROUTED_JSON FACTORY_CONFIG UPDATE_CONFIG
+    image_config.py ROUTED_JSON ROUTED_CONFIG UPDATE_CONFIG
 """
 import json
 import re
@@ -56,25 +56,25 @@ def patch(config_text, tile, word):
         if in_tile and line.startswith(f"word: {word} "):
             value = line.split()[2]
             if value != ONES:
-                raise Failure(f"{tile} {word} is {value} in the factory configuration, not all ones")
+                raise Failure(f"{tile} {word} is {value} in the routed configuration, not all ones")
             lines[index] = f"word: {word} {ZEROS}"
             changed.append(index)
     if len(changed) != 1:
-        raise Failure(f"{tile} {word}: {len(changed)} lines found in the factory configuration, expected one")
+        raise Failure(f"{tile} {word}: {len(changed)} lines found in the routed configuration, expected one")
     return "\n".join(lines)
 
 
 def main(argv):
     if len(argv) != 4:
-        raise Failure("usage: image_config.py ROUTED_JSON FACTORY_CONFIG UPDATE_CONFIG")
-    routed, factory, update = argv[1:]
+        raise Failure("usage: image_config.py ROUTED_JSON ROUTED_CONFIG UPDATE_CONFIG")
+    routed, config, update = argv[1:]
     tile, word = image_bel(routed)
-    with open(factory) as handle:
+    with open(config) as handle:
         text = handle.read()
     patched = patch(text, tile, word)
     with open(update, "w") as handle:
         handle.write(patched)
-    print(f"update configuration: {tile} {word} set to {ZEROS}, every other line as in the factory one")
+    print(f"update configuration: {tile} {word} set to {ZEROS}, every other line as routed")
 
 
 if __name__ == "__main__":

@@ -43,20 +43,37 @@ or program that touches them. A refused command never reaches the flash.
 Flash images
 ~~~~~~~~~~~~
 
-``make bitstream SEED=n`` builds both images from the same routed seed
-(``make route``). The update configuration is the factory one with the
-contents of ``image_lut`` inverted (``scripts/image_config.py``, see the
-ports below), so the two images share placement, routing and timing. The
-hold and clock-gate checks of ``make pnr`` are not a condition of packing.
-Each image is then packed with its own
-BOOTADDR:
+Release 1.1 reaches the units as an update image only. Their factory image
+is release 1.0 (commit 7c66995), which the controller never rewrites, so the
+field flash image pairs release 1.0's factory bitstream with release 1.1's
+update bitstream. ``make bitstream SEED=n`` builds both and assembles the
+flash image:
 
-=========  ================================  ============================  ============
-Image      Packed with                       Written to                    In the flash
-=========  ================================  ============================  ============
-factory    ``ecppack --bootaddr 0x800000``   ``build/flash/factory.bit``   0x000100
-update     ``ecppack --bootaddr 0``          ``build/flash/update.bit``    0x800100
-=========  ================================  ============================  ============
+=========  ======================================  ================================  =============================  ============
+Image      Built from                              Packed with                       Written to                     In the flash
+=========  ======================================  ================================  =============================  ============
+factory    commit 7c66995, its own flow, seed 2    ``ecppack --bootaddr 0x800000``   ``build/factory/factory.bit``  0x000100
+update     this tree, seed n (``make route``)      ``ecppack --bootaddr 0``          ``build/flash/update.bit``     0x800100
+=========  ======================================  ================================  =============================  ============
+
+The factory image is rebuilt by ``flow/factory_image.sh``. It extracts the
+commit with ``git archive`` into ``build/factory/tree`` and runs that tree's
+own ``make bitstream SEED=2``, so synthesis, floorplan, place and route and
+packing are those of release 1.0 on its committed seed. The script stops
+with an error if the commit is not in the checkout's history, as in a
+shallow clone. Because the old tree never changes, the stage is redone only
+when the script, the commit or the seed changes (the stamp of
+``flow/stage.sh``). The release 1.0 record gives the size of its factory
+bitstream but no hash, and the check fails unless the rebuilt one has the
+same 1,133,062 bytes (``FACTORY_BYTES``, counted without the trailing 0xFF
+bytes, as the check prints it).
+
+The update configuration is this tree's routed configuration with the INIT
+word of ``image_lut`` cleared (``scripts/image_config.py``, see the ports
+below). With ``ROUTED=folder`` on the command line the update is packed from
+the ``routed.json`` and ``rsp_top.config`` of another routed design, and
+``make route`` is skipped. The hold and clock-gate checks of ``make pnr``
+are not a condition of packing.
 
 ``--bootaddr`` takes a 64 KiB-aligned address (ecppack refuses any other),
 writes its bits 23 to 16 into the 8-bit ``BOOTADDR`` word of the
@@ -67,9 +84,23 @@ of ``ecppack`` and its bitstream writer and confirmed it on packed
 bitstreams. Unpacking gives ``BOOTADDR 10000000`` for the factory image and
 no BOOTADDR word for the update, whose address is 0, so the check tells an
 update packed with ``--bootaddr 0`` from one packed without it only by the
-multiboot flag. The target then runs ``flash_image.py build`` into
-``build/flash/flash.bin`` and ``flash_image.py check`` on the result with
-the RTL and both packed bitstreams, and fails if either step finds an error.
+multiboot flag.
+
+The target then runs ``flash_image.py build`` into ``build/flash/flash.bin``
+and two checks on the result:
+
+* ``flash_image.py check`` of this tree, with the controller RTL of both
+  releases, both packed bitstreams and both routed designs
+* release 1.0's own ``flash_image.py check`` with its RTL and both
+  bitstreams, which fails if a region has moved from where release 1.0
+  puts it
+
+It fails if any step finds an error. The check unpacks each slot with
+``ecpunpack``, which refuses a bitstream whose CRC does not match, and reads
+BOOTADDR and the INIT word of ``image_lut`` from the unpacked text. That
+word must be all ones in the factory slot and all zeros in the update slot.
+Note that Trellis stores LUT bits inverted, so ``ecpunpack`` leaves out an
+INIT word of all ones, and the check reads a missing word as all ones.
 Nothing packed is committed.
 
 The fallback that this layout relies on, loading the golden image when a
@@ -426,10 +457,12 @@ Ports
 
 The input ``factory_image`` is high in the factory image and low in the
 update image. It comes from one kept LUT in ``rsp_top`` (``image_lut``), whose
-contents the top-level parameter ``FACTORY_IMAGE`` sets in simulation. Only the
-factory design is synthesized, placed and routed, and the update bitstream is
-that routed design with the LUT's contents inverted, so both images have the
-same placement, routing and timing. ``TICKS_PER_SECOND`` (48,000,000, also a
+contents the top-level parameter ``FACTORY_IMAGE`` sets in simulation. A
+release is synthesized, placed and routed in the factory setting, and its
+update bitstream is that routed design with the LUT cleared, so the update
+keeps the routed placement, routing and timing. Release 1.1 packs only its
+update bitstream, and the factory slot holds release 1.0's (Flash images
+above). ``TICKS_PER_SECOND`` (48,000,000, also a
 parameter of ``rsp_top``) sets the second of the confirm timer and is made
 small in the testbench, as is ``COUNT_POLL_LOG2``.
 
@@ -613,13 +646,14 @@ guards against.
 ``scripts/flash_image.py build`` assembles a 16 MiB image from the two
 bitstreams, and ``check`` unpacks an image and checks the layout itself
 (whole 64 KiB sectors, no two regions overlapping), the slots, the device ID
-and control register 0 of both bitstreams, their BOOTADDR (read back with
-``ecpunpack``), the boot record sector with the two tallies (each must be a
-run of programmed bits), the erased gaps, the jump record and, given the
-RTL, that the controller's record and tally addresses match the layout and
-its protected ranges cover the factory image, the record sector and the
-jump-table sector. Given the packed bitstreams, it also requires each slot
-to hold its bitstream byte for byte. The test builds real bitstreams from a
+and control register 0 of both bitstreams, their CRCs and BOOTADDR (both
+through ``ecpunpack``), the boot record sector with the two tallies (each
+must be a run of programmed bits), the erased gaps, the jump record and,
+given the RTL of one release or more, that each controller's record and
+tally addresses match the layout and its protected ranges cover the factory
+image, the record sector and the jump-table sector. Given the packed
+bitstreams, it also requires each slot to hold its bitstream byte for byte,
+and given the routed designs, the ``image_lut`` word of each slot. The test builds real bitstreams from a
 small design (``tests/flash/image_top.sv``), whose uncompressed bitstream
 has the same 1,927,725 bytes as any other on the device, and requires the
 check to pass on the assembled image and to fail on nine planted images: a
@@ -628,7 +662,10 @@ packed without ``--bootaddr``, a jump record with the wrong address, data in
 the record sector, data in the jump-table sector, a count tally with a gap,
 data in the count sector beyond the tally, and an RTL whose protected range
 leaves the record sector open. A copy of the layout with the update slot
-moved onto the factory image must fail the layout check.
+moved onto the factory image must fail the layout check. The test does not
+cover the CRC, the ``image_lut`` word, a second RTL or the rebuild of the
+factory image. Those checks were seen to fail on planted inputs in the runs
+of the record "Field flash image of release 1.1", and not in CI.
 
 The top-level case ``flash_update`` (``sim/tb/tb_top_flash.sv``, described in
 the verification document) takes the whole design through the update
@@ -649,4 +686,9 @@ update, that PROGRAMN from ``reboot_n`` reloads at BOOTADDR, or that
 ``USRMCLK`` drives the flash clock after configuration. The jump record
 follows the layout that Project Trellis writes, and BOOTADDR is read back
 with its unpacker, but neither has been checked against the device. The
-top-level case emulates these rules and does not confirm them.
+top-level case emulates these rules and does not confirm them. The same holds
+for the case ``field_update``, which runs release 1.0's RTL in the factory
+role under the same emulated engine. It loads RTL models rather than the
+packed bitstreams of either release, so it shows neither that release 1.0's
+factory bitstream in the units boots the packed release 1.1 image nor that
+the device falls back from a corrupt one.
