@@ -84,10 +84,20 @@ module eth_top
   output logic [1:0]   eth_blk_status
 );
 
+  // ctrl_clk reset of the crossings
+  // Every crossing takes ctrl_rst through this flop, set at once by
+  // ctrl_rst. Straight from ctrl_rst's wide net the reset took 7.0 ns into
+  // the receive reset synchronizer on one seed, against the 8.0 ns bound.
+  logic crossing_rst;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst)
+    if (ctrl_rst) crossing_rst <= 1'b1;
+    else          crossing_rst <= 1'b0;
+
   // receive clock and reset
   logic eth_rx_clk, eth_rx_rst, rx_rst_in;
   assign eth_rx_clk = rgmii_rxc;
-  assign rx_rst_in  = ctrl_rst | eth_tx_rst | eth_rx_rst_req;
+  assign rx_rst_in  = crossing_rst | eth_tx_rst | eth_rx_rst_req;
   rst_sync rx_reset (.clk(eth_rx_clk), .rst_in(rx_rst_in), .rst_out(eth_rx_rst));
 
   // pins
@@ -161,7 +171,7 @@ module eth_top
   logic [15:0]  tx_host_port;
 
   cdc_handshake #(.WIDTH(176), .BACK_WIDTH(1)) tx_config_crossing (
-    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_valid(1'b1),
+    .src_clk(ctrl_clk), .src_rst(crossing_rst), .src_valid(1'b1),
     .src_data({our_mac, our_ip, host_mac, host_ip, host_port}),
     .src_ready(spare_ready[0]), .src_done(spare_done[0]), .src_abort(spare_abort[0]), .src_back(spare_back[0]),
     .dst_clk(eth_tx_clk), .dst_rst(eth_tx_rst), .dst_valid(tx_config_valid),
@@ -181,7 +191,7 @@ module eth_top
   logic [47:0] rx_config, rx_our_mac;
 
   cdc_handshake #(.WIDTH(48), .BACK_WIDTH(1)) rx_config_crossing (
-    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_valid(1'b1), .src_data(our_mac),
+    .src_clk(ctrl_clk), .src_rst(crossing_rst), .src_valid(1'b1), .src_data(our_mac),
     .src_ready(spare_ready[1]), .src_done(spare_done[1]), .src_abort(spare_abort[1]), .src_back(spare_back[1]),
     .dst_clk(eth_rx_clk), .dst_rst(eth_rx_rst), .dst_valid(rx_config_valid),
     .dst_data(rx_config), .dst_done(1'b1), .dst_back(1'b0)
@@ -214,7 +224,7 @@ module eth_top
     .wr_clk(eth_rx_clk), .wr_rst(eth_rx_rst), .wr_valid(rx_wr_valid), .wr_data(rx_wr_data),
     .wr_commit(rx_wr_commit), .wr_discard(rx_wr_discard), .wr_ready(rx_wr_ready),
     .wr_free(rx_wr_free),
-    .rd_clk(ctrl_clk), .rd_rst(ctrl_rst), .rd_valid(rx_rd_valid), .rd_data(rx_rd_data),
+    .rd_clk(ctrl_clk), .rd_rst(crossing_rst), .rd_valid(rx_rd_valid), .rd_data(rx_rd_data),
     .rd_ready(rx_rd_ready)
   );
 
@@ -263,7 +273,7 @@ module eth_top
   logic [32:0] queue_data [4];
 
   cdc_frame_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) alarm_queue (
-    .wr_clk(ctrl_clk), .wr_rst(ctrl_rst), .wr_valid(alarm_wr_valid), .wr_data(alarm_wr_data),
+    .wr_clk(ctrl_clk), .wr_rst(crossing_rst), .wr_valid(alarm_wr_valid), .wr_data(alarm_wr_data),
     .wr_commit(alarm_wr_commit), .wr_discard(1'b0), .wr_ready(alarm_wr_ready),
     .wr_free(alarm_wr_free),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_valid(queue_valid[0]),
@@ -271,7 +281,7 @@ module eth_top
   );
 
   cdc_frame_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) reply_queue (
-    .wr_clk(ctrl_clk), .wr_rst(ctrl_rst), .wr_valid(reply_wr_valid), .wr_data(reply_wr_data),
+    .wr_clk(ctrl_clk), .wr_rst(crossing_rst), .wr_valid(reply_wr_valid), .wr_data(reply_wr_data),
     .wr_commit(reply_wr_commit), .wr_discard(1'b0), .wr_ready(reply_wr_ready), .wr_free(reply_wr_free),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_valid(queue_valid[1]),
     .rd_data(queue_data[1]), .rd_ready(queue_ready[1])
@@ -296,7 +306,7 @@ module eth_top
   // The transmitter must know when a queue was flushed by its write side's
   // reset. These copies assert and release exactly like the queues' own.
   logic ctrl_flush, proc_flush;
-  rst_sync ctrl_flush_sync (.clk(eth_tx_clk), .rst_in(ctrl_rst), .rst_out(ctrl_flush));
+  rst_sync ctrl_flush_sync (.clk(eth_tx_clk), .rst_in(crossing_rst), .rst_out(ctrl_flush));
   rst_sync proc_flush_sync (.clk(eth_tx_clk), .rst_in(proc_rst), .rst_out(proc_flush));
 
   // transmit
@@ -326,7 +336,7 @@ module eth_top
   cdc_handshake #(.WIDTH(16), .BACK_WIDTH(1)) radial_crossing (
     .src_clk(eth_tx_clk), .src_rst(eth_tx_rst), .src_valid(radial_pending),
     .src_data(radial_number), .src_ready(radial_ready), .src_done(spare_done[4]), .src_abort(spare_abort[4]), .src_back(spare_back[4]),
-    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(radial_sent), .dst_data(sent_radial),
+    .dst_clk(ctrl_clk), .dst_rst(crossing_rst), .dst_valid(radial_sent), .dst_data(sent_radial),
     .dst_done(1'b1), .dst_back(1'b0)
   );
 
@@ -343,7 +353,7 @@ module eth_top
   cdc_handshake #(.WIDTH(1), .BACK_WIDTH(1)) reply_crossing (
     .src_clk(eth_tx_clk), .src_rst(eth_tx_rst), .src_valid(reply_pending), .src_data(1'b0),
     .src_ready(reply_ready), .src_done(spare_done[5]), .src_abort(spare_abort[5]), .src_back(spare_back[5]),
-    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(tx_reply_done), .dst_data(reply_token),
+    .dst_clk(ctrl_clk), .dst_rst(crossing_rst), .dst_valid(tx_reply_done), .dst_data(reply_token),
     .dst_done(1'b1), .dst_back(1'b0)
   );
 
@@ -401,7 +411,7 @@ module eth_top
     .src_clk(eth_tx_clk), .src_rst(eth_tx_rst), .src_valid(left_pending),
     .src_data(left_number_tx), .src_ready(left_ready), .src_done(spare_done[6]), .src_abort(spare_abort[6]),
     .src_back(spare_back[6]),
-    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(alarm_left), .dst_data(alarm_left_number),
+    .dst_clk(ctrl_clk), .dst_rst(crossing_rst), .dst_valid(alarm_left), .dst_data(alarm_left_number),
     .dst_done(1'b1), .dst_back(1'b0)
   );
 
@@ -413,7 +423,7 @@ module eth_top
     .src_clk(eth_rx_clk), .src_rst(eth_rx_rst), .src_valid(1'b1),
     .src_data({rx_good, rx_bad_fcs, rx_pause, rx_dropped}),
     .src_ready(spare_ready[2]), .src_done(spare_done[2]), .src_abort(spare_abort[2]), .src_back(spare_back[2]),
-    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(rx_counts_valid), .dst_data(rx_counts),
+    .dst_clk(ctrl_clk), .dst_rst(crossing_rst), .dst_valid(rx_counts_valid), .dst_data(rx_counts),
     .dst_done(1'b1), .dst_back(1'b0)
   );
 
@@ -421,7 +431,7 @@ module eth_top
     .src_clk(eth_tx_clk), .src_rst(eth_tx_rst), .src_valid(1'b1),
     .src_data({tx_frames, tx_failed}),
     .src_ready(spare_ready[3]), .src_done(spare_done[3]), .src_abort(spare_abort[3]), .src_back(spare_back[3]),
-    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(tx_counts_valid), .dst_data(tx_counts),
+    .dst_clk(ctrl_clk), .dst_rst(crossing_rst), .dst_valid(tx_counts_valid), .dst_data(tx_counts),
     .dst_done(1'b1), .dst_back(1'b0)
   );
 

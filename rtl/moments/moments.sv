@@ -619,10 +619,16 @@ module moments
   // The lag factors are means over the products of each sum, so the lag
   // sums take 127 and 126 times N x factor, or 64 and 63 in a staggered
   // dwell. The staggered counts are 128 and 126 shifted one place further.
+  // Both differences are formed and the dwell's mode picks one at the end,
+  // because a mode select in front of the subtractor put the side register
+  // 35 levels from n1h and missed proc_clk on one seed.
   function automatic logic signed [30:0] lag_noise(logic signed [44:0] p, logic lag2, logic half);
-    logic signed [52:0] wide;
-    wide = (53'(p) <<< 7) - (lag2 ? 53'(p) <<< 1 : half ? 53'(0) : 53'(p));
-    lag_noise = half ? 31'(wide >>> 21) : 31'(wide >>> 20);
+    logic signed [52:0] shifted, less_one, less_two;
+    shifted  = 53'(p) <<< 7;
+    less_one = shifted - 53'(p);
+    less_two = shifted - (53'(p) <<< 1);
+    if (lag2) lag_noise = half ? 31'(less_two >>> 21) : 31'(less_two >>> 20);
+    else      lag_noise = half ? 31'(shifted >>> 21)  : 31'(less_one >>> 20);
   endfunction
 
   function automatic logic signed [24:0] rounded_db(logic signed [44:0] p);

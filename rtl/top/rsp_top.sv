@@ -118,12 +118,20 @@ module rsp_top #(
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) adc_reset_in <= '1;
     else          adc_reset_in <= adc_rst_req;
+
+  // The eth_tx reset request takes a flop of its own for the same reason.
+  logic eth_tx_reset_in;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst)
+    if (ctrl_rst) eth_tx_reset_in <= 1'b1;
+    else          eth_tx_reset_in <= test_eth_tx_rst;
+
   rst_sync proc_reset   (.clk(proc_clk),   .rst_in(ctrl_rst | proc_rst_req),         .rst_out(proc_rst_local));
   rst_sync proc_config  (.clk(proc_clk),   .rst_in(ctrl_rst),                        .rst_out(proc_cfg_rst_local));
   rst_sync adc_h_reset  (.clk(adc_h_clk),  .rst_in(adc_reset_in[0]),                 .rst_out(adc_h_rst));
   rst_sync adc_v_reset  (.clk(adc_v_clk),  .rst_in(adc_reset_in[1]),                 .rst_out(adc_v_rst));
   rst_sync adc_b_reset  (.clk(adc_b_clk),  .rst_in(adc_reset_in[2]),                 .rst_out(adc_b_rst));
-  rst_sync eth_tx_reset (.clk(eth_tx_clk), .rst_in(ctrl_rst | !eth_locked | test_eth_tx_rst), .rst_out(eth_tx_rst));
+  rst_sync eth_tx_reset (.clk(eth_tx_clk), .rst_in(eth_tx_reset_in | !eth_locked),      .rst_out(eth_tx_rst));
 
   // The two proc resets reach nearly every flop of the processing domain, and
   // their release must arrive within a proc_clk cycle. Each is therefore
