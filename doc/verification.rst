@@ -26,7 +26,10 @@ at the end of the run:
 * the ADC sample at which each pulse's waveform started on each channel,
 * at the clutter filter, the cycle at which each of its register writes
   lands, each gate's first beat in and beat 127 out, each drop beat, and
-  each dwell that the corner turn dropped for want of a free bank.
+  each dwell that the corner turn dropped for want of a free bank,
+* the cycle at which each moments gate reaches the framer, and, once a case
+  has stopped ``osc_25m``, every stretch of cycles in which the moments
+  queue is not ready.
 
 ``model/chain.py`` rebuilds every code on ``adc_x_data`` from the stimulus and
 the record, then runs the unit models in the order of the signal path (down
@@ -323,6 +326,103 @@ checks were shown to fail by hand, with throw-away copies of the controller
 that were built into the case once and not kept (results below). The same
 faults are planted for good in the unit test, ``tests/flash/run.sh``.
 
+Field update from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The units in the field keep release 1.0 as their factory image, and release
+1.1 reaches them as the update. The case ``field_update`` runs the testbench
+above with release 1.0's RTL in the factory role and the working tree's in
+the update role. Before the build the runner takes ``rtl/`` and ``sim/prim/``
+of release 1.0 (commit 7c66995) out of the git history with ``git archive``
+into its build folder, and ``tests/field/release_rtl.py`` prefixes every
+module and package declared in that release's ``rtl/files.f`` with ``r10_``,
+in declarations and references alike, so that both releases of ``rsp_top``
+fit in one Verilator model. The renamed RTL is built against the current
+primitive models, so the script fails unless release 1.0's ``sim/prim/`` is
+byte for byte the same. The testbench is then built with ``TB_TOP_FIELD``
+defined, which puts ``r10_rsp_top`` into the factory board
+(``sim/tb/tb_top_field_board.sv``, the same board but without the flash wait
+bounds, which release 1.0 does not have) and runs the field scenario. Nothing
+extracted is committed.
+
+A checkout without 7c66995 in its history, such as a shallow clone, cannot
+build the case, and the case then fails. A copy of the tree without its
+``.git`` folder names the checkout's git folder in ``FIELD_GIT_DIR``.
+
+Every image of the case is written through release 1.0's flash registers, by
+the procedure of the specification (erase, ``DATA`` writes, read-back,
+COMMAND 4, reboot). The first frame of each stand-in bitstream carries a
+release code beside its image kind and BOOTADDR, 0x10 in the factory image
+and 0x11 in release 1.1. The engine starts the release 1.0 model for a
+bitstream that names the factory image and the release 1.1 model for one
+that names the update. The release 1.1 stand-in is 334 bytes, and its
+corrupt copy has one byte of the second frame changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Configurations (image, boot count)
+     - What is checked
+   * - power-up of a unit as shipped
+     - factory 1
+     - STATUS 0x0020, two erases and two programs of protected addresses
+       refused by release 1.0 without a frame at the flash
+   * - corrupt release 1.1 written from release 1.0, host reboot
+     - factory 2 (fallback), factory 3 at a power-up
+     - the slot erased in 64 sectors, 334 bytes written and 590 read back,
+       record 0xFE after COMMAND 4, one PROGRAMN pulse and one fallback
+       through the jump record, the failed update reported by release 1.0
+       (STATUS 0x106E, record 0xF4) at both starts
+   * - intact release 1.1 written from release 1.0, host reboot, never
+       confirmed
+     - update 4, factory 5
+     - record 0xFC marked by release 1.0 and taken by release 1.1, which
+       runs its confirm timer (STATUS 0x010E), PROGRAMN 600 seconds after
+       it loaded, then record 0xF4 and STATUS 0x106E in release 1.0
+   * - host reboot of release 1.0 with the attempt failed
+     - update 6, factory 7
+     - release 1.1 hands back with no request, with the checks of the same
+       step of ``flash_update``
+   * - release 1.1 written again, host reboot, confirmed
+     - update 8
+     - record 0xFC, a wrong confirm key refused, record 0xFA after
+       ``CONFIRM``
+   * - two power-ups
+     - factory 9, update 10, factory 11, update 12
+     - release 1.0 enters the confirmed update without a request, and
+       release 1.1 clears the attempt (record 0xFA)
+   * - host reboot of release 1.1
+     - factory 13, update 14
+     - PROGRAMN at BOOTADDR 0 loads release 1.0, which enters release 1.1
+       again, STATUS 0x0016 and record 0xFA
+   * - over the whole run
+     -
+     - as in ``flash_update``: no program or erase in the protected ranges,
+       the factory image and the jump-table sector as made, the tally equal
+       to the number of configurations, no flash protocol or host error
+
+The ``+plant=`` faults of ``flash_update`` apply to this case as well.
+
+Besides the parts of the configuration that the engine leaves out (listed
+above), the case leaves out these parts of a field update:
+
+* the packed bitstreams. The two releases run as RTL models side by side,
+  so the case does not show that the packed release 1.1 image is the one
+  that runs, or that release 1.0's factory bitstream in the units behaves
+  as its RTL does here;
+* the real image size. A write of 1,927,725 bytes through ``DATA`` and its
+  read-back take far longer than the 334 bytes here, and the case says
+  nothing about the link over that time;
+* the processing domains of both releases, which never get their clocks,
+  and any register outside the system and flash blocks. Release 1.1's
+  frames against release 1.0's are the subject of the ``ci`` case;
+* a power loss during the write, the mark or the confirm, and a flash that
+  stays busy. The flash unit test covers the busy flash with release 1.1 in
+  both roles;
+* the host's own update tool, in place of which the testbench's host model
+  makes every access.
+
 Staggered PRT
 -------------
 
@@ -388,11 +488,41 @@ write and its ``PRT_COMMIT``.
      - one ``TEST_RESET`` pulse of bit B and the restart
    * - ``finish``
      - end the dwell in progress and wait for its frames
+   * - ``osc_stop N``
+     - wait for the first word of a moments frame into its queue, then stop
+       ``osc_25m`` for N microseconds and wait for eth_tx to leave reset
+   * - ``pad N``
+     - pad every later host frame to N bytes without FCS (60 by default)
+   * - ``encoder P``
+     - set the encoder model's position to P (hex)
 
 After the steps every radial must have ended, the moment estimator's
-overrun count, the framer's lost-moments count and the derotator's late
-count must read zero, and each gate in ``censor_gates`` must carry flag
-bits 7 and 1 in every staggered moments frame that holds it.
+overrun count and the derotator's late count must read zero, and each gate
+in ``censor_gates`` must carry flag bits 7 and 1 in every staggered moments
+frame that holds it. The framer's lost-moments count must read zero, or
+above zero once an ``osc_stop`` step has run.
+
+Stopping ``osc_25m`` takes PLL_ETH out of lock within 1.5 reference periods,
+and eth_tx stays in reset until the oscillator is back and the PLL has
+locked again (256 reference periods in the PLL model). Its transmit clock
+runs on meanwhile, as an unlocked VCO would. The framer holds at most two
+moments frames while the queue is in reset. The model replays the record's
+holds against the gate arrivals: a closed half leaves once the queue has
+been ready for the whole of its write (6 + 4n words and a few cycles), and
+a gate that would open a frame while its half still waits is lost. A lost
+last gate becomes an invalid-radial message with reason 2, or gives the
+last bit to the newer waiting half if that half is of the same radial.
+Gates reach the framer at least 544 cycles apart, so the model can be off
+only for a gate that arrives within a frame's write of the release, and the
+scenarios keep their gates well away from it. A time-series frame is
+optional when its pulse started during a hold, or less than one pulse's
+gates plus 20,000 cycles before it, because such a frame may still have
+been in its queue. A radial whose
+message finds the queue of four full ends as an overrun alarm, which
+excuses its missing message, as any alarm does.
+
+The scenario key ``zdr_cal`` writes ``ZDR_CAL`` at bring-up when it is not
+zero.
 
 The scenario keys ``ratio``, ``t1`` and ``load`` commit a setting and load a
 class at bring-up. The echoes are made over the pulse times of the
@@ -581,6 +711,29 @@ Cases
      - a clock fault inside a 2:3 dwell, then a test reset of each domain
        in turn in the 2:3 scan
      -
+   * - ``edges``
+     - full
+     - three 8-gate dwells with the antenna turning backwards at 90 deg/s
+       from 0.35 deg, so that the second dwell sweeps from row 0 into row
+       359 and the map lookup starts from its last row and wraps past 359.
+       Gate 7 is clean in both rows and gate 6 in row 359 only. Time series
+       of gates 3 to 7 (45 bytes, so each frame ends in a partial word),
+       ``NOISE_H`` and ``NOISE_V`` at 0xFFFFFF so that the width distance
+       goes negative, IDENTITY reads padded to 61, 62 and 63
+       bytes, a write of 1 to ``MOM_STATUS``, and a PHY restart with
+       ``PHY_SETUP3`` switched off, after which the setup must report done
+     -
+   * - ``osc_stop``
+     - full
+     - 8-gate dwells with ``ZDR_CAL`` at 0x7FFF, so that the ZDR codes
+       clamp, then ``osc_25m`` stopped for 16.6 ms from the first word of
+       radial 0's moments frame. The frame is written again after the
+       release. Radials 2 to 5 are lost in the framer and queue their
+       invalid-radial messages behind the two waiting halves, radial 6
+       finds the message queue full and ends as an overrun alarm,
+       ``MOM_STATUS`` reads 1 and is cleared, time-series frames find no
+       room, and three dwells follow the release
+     -
    * - ``rates``
      - rates
      - three dwells of 1,840 gates at the shortest PRT (1,844 ticks),
@@ -607,6 +760,14 @@ Cases
        confirmed update, a corrupt one and one never confirmed, and host
        reboots through the update image after the failed update and with
        no record, over sixteen configurations
+     - R3, R12
+   * - ``field_update``
+     - full
+     - the field update with release 1.0's RTL in the factory role (see
+       Field update from release 1.0 above): a corrupt and an unconfirmed
+       release 1.1 left for release 1.0, then release 1.1 confirmed and
+       entered at every power-up and host reboot, over fourteen
+       configurations
      - R3, R12
 
 Radial accounting and restart number
@@ -832,7 +993,8 @@ that cannot build or run counts as failed, and a case with ``+rates`` fails
 without its report. Each case writes its
 stimulus, record, expected frames and log under ``build/top/run/``. The
 last column of ``tests/top/cases.txt`` holds the plusargs of a case. The
-field-update testbench is built only when a listed case needs it.
+field-update testbenches (``flash_update`` and ``field_update``) are
+each built only when a listed case needs it.
 
 Most of the simulator's time goes into its time slots: every distinct
 event time costs several passes over the whole design's triggers. With the
@@ -915,6 +1077,17 @@ every frame equal to the model, and three planted faults (no class check in the 
 swapped interval entries in the timer, no unfolding censor in the moment
 estimator) each failed a case. runs/top_level.md has the figures, the three
 runs that failed or missed their aim first, and what was left unchecked.
+``edges`` and ``osc_stop`` were run with coverage on, on the working tree on
+top of 537e3c8. Both passed, ``edges`` in 552 s with 3 of 3 moments frames
+and 384 of 384 time-series frames equal to the model, and ``osc_stop`` in
+842 s with 6 of 6 moments frames and 4 of 5 invalid-radial messages (radial
+6 ended as an overrun alarm) and 41 moments lost in the framer. A copy of the chain model without
+the hold replay fails ``osc_stop`` on the missing frames and unexpected
+messages of radials 2 to 5, and a stop of 2 ms fails it on ``MOM_STATUS``
+and the lost-moments count. The record "Line coverage of rtl/ from the
+top-level list", section "Stimuli for the lines without a reason", lists
+the lines that the two cases cover.
+
 ``stagger_rates`` has only been run to 50 ms, where its first 120
 time-series frames matched.
 
@@ -1042,6 +1215,72 @@ the last with that of commit 42b8561:
        confirm rules)
      - in both reboots the update ran 6,028.4 us where the start-up bound
        is 4.51 ms, and nothing else failed
+
+``field_update`` ran beside ``flash_update`` with ``TOP_BUILD_JOBS=1
+TOP_JOBS=2 tests/top/run.sh full flash_update field_update`` on the working
+tree on top of 5ffd3eb, and both passed. ``field_update`` made 7,553 checks
+over fourteen configurations (six of them release 1.1), with one fallback
+through the jump record, ten PROGRAMN pulses, 1,059 programs and 73 erases
+at the flash. Release 1.1 left its unconfirmed attempt 6.028 ms after it
+loaded, and in the reboot with the attempt failed it handed back to release
+1.0 28.6 us after it loaded, both as in ``flash_update``. The case simulates
+30 ms in 217 s of one core. With single-job builds the run took 1,674 s in
+all: 595 s for ``tb_top``, which the runner always builds, 446 s for the
+flash testbench and 401 s for the field testbench. ``flash_update`` passed
+in the same run with 7,639 checks, as before the testbench took the field
+case. The SRAM pin checks of that run passed, and its four-state check did
+not finish. The field case alone, built and run with the runner's commands
+for it on the working tree on top of 537e3c8, passed again with the same
+7,553 checks (build 224 s with two jobs, run 242 s).
+
+Run from the same build with each plant and a limit of 40 ms, the case
+failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - First failure
+   * - ``crc``
+     - configuration 2 loaded the update image, expected the factory image
+   * - ``confirm``
+     - configuration 10 (update, count 10) did not happen
+   * - ``jump``
+     - no bitstream loads after PROGRAMN, the device stays unconfigured
+   * - ``leak``
+     - refused program at 000100 reached the flash: 2 frames, 1 program
+   * - ``timeout``
+     - unconfirmed update left 3.029 ms after it loaded
+
+Two throw-away copies of release 1.1's ``flash_ctrl.sv`` were each built
+into the case once and not kept. They break the agreement between the two
+releases, which ``flash_update`` can only see through its own reading of the
+flash, because there both roles share the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of release 1.1
+     - Failures in ``field_update``
+   * - record magic ``RSPC``
+     - release 1.1 finds no record written by release 1.0 and hands back at
+       once, so configuration 5 is release 1.0 where release 1.1 is expected
+       (session and ``BOOT_COUNT`` at 5, expected 4), 37 failures in all.
+       In ``flash_update`` the same copy runs every configuration as
+       expected and fails only on the record bytes that the testbench
+       reads (10 failures)
+   * - ``CONFIRM`` leaves the attempt pending (record 0xF8)
+     - STATUS 0x001E and record 0xF8 after the confirm, then release 1.0
+       stays at the next power-up with the failed update reported, and
+       configuration 10 (update, count 10) does not happen
+
+A case that cannot be built was also seen to fail. In a shallow clone of
+the checkout, a copy of the runner that skips the ``tb_top`` build printed
+``FAIL release 1.0 RTL for tb_top_field`` (7c66995 is not a commit of the
+history) and ``FAIL field_update (no testbench)``. In a copy of the tree
+without ``.git`` the script stops at ``git rev-parse``, and with one
+primitive model changed it stops with ``sim/prim differs from the release in
+USRMCLK.sv``.
 
 Gate-level run
 --------------

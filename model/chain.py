@@ -5,7 +5,8 @@ supplies what only the run fixes: where each ADC sample entered proc_clk
 after every release of proc_rst, every pulse_info, the sample at which each
 pulse's waveform started on each channel, and at the clutter filter the
 cycle of every register write, of each gate's first beat in and beat 127
-out, and of every dwell that the corner turn dropped.
+out, and of every dwell that the corner turn dropped, and at the framer the
+cycle of every moments gate and each stretch in which its queue was held.
 """
 
 import argparse
@@ -43,7 +44,8 @@ def read_record(path):
         kind, values = fields[0], [int(v, 0) for v in fields[1:]]
         if kind == "epoch":
             epochs.append({"offset": {}, "valid": {}, "gaps": [], "pulses": [], "end": None, "cut": False,
-                           "writes": [], "first_beats": {}, "last_beats": {}, "dwell_drops": {}})
+                           "writes": [], "first_beats": {}, "last_beats": {}, "dwell_drops": {},
+                           "framer_gates": {}, "holds": []})
         elif kind == "offset":
             channel = CHANNELS[values[0]]
             epochs[-1]["valid"][channel] = values[1]
@@ -69,6 +71,10 @@ def read_record(path):
             epochs[-1]["last_beats"][(values[1], values[2])] = values[0]
         elif kind == "dwell_drop":
             epochs[-1]["dwell_drops"][values[1]] = values[2]
+        elif kind == "framer_gate":
+            epochs[-1]["framer_gates"][(values[1], values[2])] = values[0]
+        elif kind == "hold":
+            epochs[-1]["holds"].append((values[0], values[1]))
     return epochs, triggers
 
 
@@ -215,6 +221,9 @@ def dwell_info(dwell):
                               [p["info"].get("ratio", 0) for p in dwell], [p["info"].get("t1", 0) for p in dwell])
 
 
+# Cycles that a time-series frame may wait in its queue behind others
+HOLD_QUEUED = 20000
+
 # Beats that leave the filter in the two cycles after the cycle of an opening
 # TABLE_LOAD write still go out, so a gate whose beat 127 leaves then is kept.
 OPEN_KEEPS = 2
@@ -262,6 +271,69 @@ def filter_order(epoch, dwells):
     return steps
 
 
+def held_queue(events, epoch):
+    """Framer events with the gates lost while the moments queue was held in reset.
+
+    A closed half leaves once the queue has stayed ready for the whole of its
+    write, and a write that a hold cuts starts again after it. A gate that
+    would open a frame while its half still waits is lost (framer.lose_gate).
+    Gates come hundreds of cycles apart, so the few cycles by which this
+    misses the framer's own timing never move a gate across a release.
+    """
+    holds = sorted(epoch["holds"])
+    arrivals = epoch["framer_gates"]
+
+    def sent(closed, words):
+        start = closed
+        for first, last in holds:
+            if first <= start + words and last >= start:
+                start = last + 1
+        return start + words
+
+    free_at = [0, 0]
+    number = [None, None]
+    fill, open_key, count, emitter = 0, None, 0, 0
+    kept = []
+
+    def close():
+        nonlocal fill, open_key, emitter
+        emitter = sent(max(cycle, emitter), 6 + 4 * count + 4)
+        free_at[fill] = emitter
+        fill, open_key = 1 - fill, None
+
+    for event in events:
+        if event[0] != "gate":
+            kept.append(event)
+            continue
+        _, gate, _, radial, last = event
+        radial_number = framer.radial_fields(radial)["radial"]
+        cycle = arrivals.get((radial_number, gate))
+        if cycle is None:
+            kept.append(event)
+            continue
+        key = (radial_number, gate // framer.MOMENTS_GATES_PER_FRAME)
+        if open_key is not None and open_key != key:
+            close()
+        if open_key is None:
+            if free_at[fill] > cycle:
+                if last and number[1 - fill] == radial_number:
+                    # the newer waiting half of the same radial takes the last bit
+                    for position in range(len(kept) - 1, -1, -1):
+                        if kept[position][0] == "gate" and framer.radial_fields(kept[position][3])["radial"] \
+                                == radial_number:
+                            kept[position] = kept[position][:4] + (1,)
+                            break
+                elif last:
+                    kept.append(("drop", radial, framer.REASON_OVERRUN))
+                continue
+            open_key, count, number[fill] = key, 0, radial_number
+        kept.append(event)
+        count += 1
+        if last or gate % framer.MOMENTS_GATES_PER_FRAME == framer.MOMENTS_GATES_PER_FRAME - 1:
+            close()
+    return kept
+
+
 def epoch_moments(epoch, dwells, tables, regs, restart):
     """Moments and invalid-radial frames of one epoch's dwells, as the units send them.
 
@@ -304,6 +376,8 @@ def epoch_moments(epoch, dwells, tables, regs, restart):
         else:
             _, gate, codes_out, radial, last = event
             framer_events.append(("gate", gate, moments.pack(codes_out), pack_radial(radial), last))
+    if epoch["holds"]:
+        framer_events = held_queue(framer_events, epoch)
     frames, _ = framer.moments_stream(framer_events, restart)
     frames += [framer.invalid_frame(pack_radial(corner.drop_info(
         dwell[0]["info"]["radial"], dwell[0]["info"]["azimuth"], dwell[0]["info"]["gates"], dwell[0]["fit"][2],
@@ -345,6 +419,9 @@ def expected(stimulus, scenario, record, writes):
             info = p["info"]
             # a pulse close to a cut or to the end of the run may not have been framed
             optional = int(epoch["end"] is not None and info["cycle"] + tail > epoch["end"])
+            # a frame made or queued while the queue was held in reset is dropped
+            if any(first - tail - HOLD_QUEUED <= info["cycle"] <= last for first, last in epoch["holds"]):
+                optional = 1
             fit = pack_fit(info["pulse"], *p["fit"])
             samples = [pack_gate(p["h"][g], p["v"][g]) for g in range(info["gates"])]
             for index, words in enumerate(framer.ts_frames(pack_pulse(info), fit, samples, frame_regs, restart)):

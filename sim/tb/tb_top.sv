@@ -380,8 +380,25 @@ module tb_top;
       $fdisplay(record, "drop %0d %0d %0d", cycle, dut.flt_radial.radial, dut.flt_radial.reason);
     if (dut.radial_drop)
       $fdisplay(record, "dwell_drop %0d %0d %0d", cycle, dut.radial_info.radial, dut.radial_info.reason);
+    if (dut.mom_valid)
+      $fdisplay(record, "framer_gate %0d %0d %0d", cycle, dut.mom_radial.radial, dut.mom_gate);
   end
 `endif
+
+  // Once a case holds the moments queue in reset, every stretch of
+  // mom_fifo_ready low goes to the record, so that the chain model can tell
+  // which gates found both framer halves still waiting.
+  bit     watch_queue = 1'b0;
+  longint hold_first = -1;
+
+  always @(posedge dut.proc_clk) if (!dut.proc_rst && cycle >= 0 && watch_queue) begin
+    if (!dut.mom_fifo_ready && hold_first < 0) begin
+      hold_first = cycle;
+    end else if (dut.mom_fifo_ready && hold_first >= 0) begin
+      $fdisplay(record, "hold %0d %0d", hold_first, cycle - 1);
+      hold_first = -1;
+    end
+  end
 
   // Every pulse of a dwell carries the setting of its pulse 0, T1 follows an
   // even index and T2 an odd one, and the next trigger of the dwell comes
@@ -558,12 +575,19 @@ module tb_top;
 
   // A reset of eth_tx may drop time-series frames, so that case leaves out
   // TS_DROPPED.
+  bit framer_losses = 1'b0;
+
   task automatic check_counters(input bit series_drops_allowed = 1'b0);
     logic [31:0] value;
     host.read_register(16'h160C, value);
     if (value != 0 && !series_drops_allowed) fail($sformatf("TS_DROPPED %0d", value));
     host.read_register(16'h1618, value);
-    if (value != 0) fail($sformatf("MOM_LOST %0d", value));
+    if (framer_losses) begin
+      if (value == 0) fail("MOM_LOST 0 after the moments queue was held");
+      else $display("MOM_LOST %0d after the moments queue was held", value);
+    end else if (value != 0) begin
+      fail($sformatf("MOM_LOST %0d", value));
+    end
     host.read_register(16'h1528, value);
     if (value != 0) fail($sformatf("moments OVERRUNS %0d", value));
     host.read_register(16'h1224, value);
@@ -868,6 +892,30 @@ module tb_top;
         acknowledge_status();
         $display("%t %s test reset done", $realtime, reset_name(first));
       end
+      // osc_25m stopped from the first word of a moments frame into the
+      // queue, which holds eth_tx in reset for as long as PLL_ETH is unlocked
+      "osc_stop": begin
+        void'($sscanf(line, "%s %d", command, first));
+        host.bad_frames_allowed += 2;
+        framer_losses = 1'b1;
+        watch_queue = 1'b1;
+        wait (!dut.mom_fifo_valid);
+        do @(posedge dut.proc_clk);
+        while (!(dut.mom_fifo_valid && dut.mom_fifo_ready));
+        oscillator_25.stop();
+        $display("%t osc_25m stopped inside a moments frame write", $realtime);
+        #(first * 1000.0);
+        oscillator_25.start();
+        wait (!dut.eth_tx_rst);
+        #(100_000);
+        $display("%t osc_25m running again, eth_tx out of reset", $realtime);
+      end
+      // host frames padded to this length without FCS from here on
+      "pad": begin
+        void'($sscanf(line, "%s %d", command, first));
+        host.pad_to = first;
+      end
+      "encoder": encoder.angle = longint'(first) << 16;
       "hold_start": held_from = $realtime;
       "hold_end":   held_to = $realtime;
       "finish":  finish_dwell();
@@ -2043,7 +2091,7 @@ module tb_top;
 
     // moment estimator and framer
     foreach (moments_reset[n]) read_check(16'h1500 + 16'(4 * n), moments_reset[n]);
-    read_check(16'h152C, 32'h0);
+    read_check(16'h152C, 32'h0000_080E);
     read_check(16'h15FC, 32'h0);
     read_check(16'h1600, 32'h0);
     read_check(16'h1604, 32'h0);

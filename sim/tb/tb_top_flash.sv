@@ -96,7 +96,9 @@ endmodule
 // power-up loads the bitstream at 0, PROGRAMN (reboot_n) loads the one at the
 // BOOTADDR of the running bitstream, and a bitstream that fails its checks
 // falls back through the jump record at 0xFFFF00. Each case step names the
-// image and boot count it expects at every configuration.
+// image and boot count it expects at every configuration. Built with
+// TB_TOP_FIELD, the factory image is release 1.0's RTL and the case is the
+// field update of release 1.0 units to release 1.1.
 module tb_top_flash;
 
   // clocks
@@ -132,7 +134,21 @@ module tb_top_flash;
   logic [3:0] update_txd;
   logic       update_sclk, update_cs_n, update_mosi, update_reboot_n;
 
+`ifdef TB_TOP_FIELD
+  localparam string CASE_NAME = "field";
+  localparam string FACTORY_RELEASE = " (release 1.0)";
+  localparam string UPDATE_RELEASE = " (release 1.1)";
+  localparam int    FACTORY_VERSION = 8'h10;
+
+  tb_top_field_board #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) factory_board (
+`else
+  localparam string CASE_NAME = "flash";
+  localparam string FACTORY_RELEASE = "";
+  localparam string UPDATE_RELEASE = "";
+  localparam int    FACTORY_VERSION = 0;
+
   tb_top_flash_board #(.FACTORY_IMAGE(1'b1), .TICKS_PER_SECOND(TICKS_PER_SECOND)) factory_board (
+`endif
     .osc_25m, .osc_48m, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .rgmii_txc(factory_txc), .rgmii_tx_ctl(factory_tx_ctl), .rgmii_txd(factory_txd),
     .phy_mdc(factory_mdc), .phy_mdio_level(factory_mdio), .phy_rst_n(factory_phy_rst_n),
@@ -431,8 +447,8 @@ module tb_top_flash;
     running = kind;
     boot_image.push_back(kind);
     boot_time.push_back($realtime);
-    $display("%t configuration %0d after %s: %s image, BOOTADDR %06h", $realtime, boot_image.size(), cause,
-             image_name(kind), boot_address);
+    $display("%t configuration %0d after %s: %s image%s, BOOTADDR %06h", $realtime, boot_image.size(), cause,
+             image_name(kind), kind == FACTORY ? FACTORY_RELEASE : UPDATE_RELEASE, boot_address);
   endtask
 
   task automatic unconfigure();
@@ -844,6 +860,103 @@ module tb_top_flash;
     #(500_000);
   endtask
 
+  // Field update of a unit that runs release 1.0 as its factory image. Every
+  // image is written by release 1.0's flash registers: first release 1.1
+  // with a corrupt frame, then intact but never confirmed, then confirmed.
+  task automatic run_field_case();
+    bytes_t      update, update_corrupt;
+    logic [31:0] value;
+    realtime     started;
+
+    update = bitstream(UPDATE, 24'h00_0000, 8'h11);
+    update_corrupt = update;
+    update_corrupt[HEADER_BYTES + FRAME_BYTES + 3 + 20] ^= 8'h10;
+
+    // unit as shipped
+    configure(FACTORY_BASE, "power-up");
+    expect_boot(FACTORY, 1, 1_000_000.0);
+    connect(FACTORY, 1);
+    read_expect(FLASH_STATUS, 32'h020, 32'h1FFF, "release 1.0 as shipped");
+    refuse_protected(1'b0);
+
+    // corrupt release 1.1
+    write_update(update_corrupt, 64);
+    read_expect(FLASH_STATUS, 32'h026, 32'h1FFF, "corrupt release 1.1 marked valid");
+    request_reboot();
+    expect_boot(FACTORY, 2, 2_000_000.0);
+    check(programn_pulses == 1 && fallbacks == 1,
+          $sformatf("%0d PROGRAMN pulses and %0d fallbacks after the corrupt update, expected 1 and 1",
+                    programn_pulses, fallbacks));
+    connect(FACTORY, 2);
+    read_expect(FLASH_STATUS, 32'h106E, 32'h1FFF, "release 1.0 after the corrupt update");
+    check_record(8'hF4, "after the corrupt update");
+    power_cycle();
+    expect_boot(FACTORY, 3, 2_000_000.0);
+    connect(FACTORY, 3);
+    read_expect(FLASH_STATUS, 32'h106E, 32'h1FFF, "power-up after the corrupt update");
+
+    // release 1.1 intact, never confirmed
+    write_update(update, 1);
+    read_expect(FLASH_STATUS, 32'h066, 32'h1FFF, "release 1.1 marked valid");
+    request_reboot();
+    expect_boot(UPDATE, 4, 2_000_000.0);
+    started = boot_time[$];
+    check_record(8'hFC, "after release 1.0 entered the update");
+    connect(UPDATE, 4);
+    read_expect(FLASH_STATUS, 32'h10E, 32'h1FFF, "release 1.1 running unconfirmed");
+    if (plant == "timeout") write_expect(FLASH_TIMEOUT, 32'd300, LINK_OK);
+    expect_boot(FACTORY, 5, 8_000_000.0);
+    check(programn_time - started >= 600 * SECOND_NS && programn_time - started < 600 * SECOND_NS + 200_000.0,
+          $sformatf("unconfirmed update left %.3f ms after it loaded, expected 600 seconds of %.1f us",
+                    (programn_time - started) / 1.0e6, SECOND_NS / 1000.0));
+    $display("%t unconfirmed update left %.3f ms after it loaded", $realtime, (programn_time - started) / 1.0e6);
+    connect(FACTORY, 5);
+    check_record(8'hF4, "after the confirm timeout");
+    read_expect(FLASH_STATUS, 32'h106E, 32'h1FFF, "release 1.0 after the timeout");
+
+    // host reboot of release 1.0 with the attempt failed
+    reboot_through_update(5, 32'h106E, {32'h5253_5042, 8'hF4}, "reboot with the attempt failed");
+
+    // release 1.1 written again and confirmed
+    write_update(update, 1);
+    read_expect(FLASH_STATUS, 32'h066, 32'h1FFF, "release 1.1 marked valid again");
+    request_reboot();
+    expect_boot(UPDATE, 8, 2_000_000.0);
+    check_record(8'hFC, "after release 1.0 entered the update again");
+    connect(UPDATE, 8);
+    read_expect(FLASH_STATUS, 32'h10E, 32'h1FFF, "release 1.1 running unconfirmed");
+    read_value(FLASH_ELAPSED, value);
+    check(value > 0 && value < 600, $sformatf("CONFIRM_ELAPSED %0d before the confirm", value));
+    write_expect(FLASH_CONFIRM, 32'h434F_4E47, LINK_REFUSED);
+    read_expect(FLASH_STATUS, 32'hD0E, 32'h1FFF, "wrong confirm key");
+    if (plant != "confirm") begin
+      write_expect(FLASH_CONFIRM, 32'h434F_4E46, LINK_OK);
+      wait_idle(2_000_000.0);
+      read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.1 confirmed");
+      check_record(8'hFA, "after the confirm");
+    end
+
+    // every later power-up enters release 1.1
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      power_cycle();
+      expect_boot(FACTORY, 9 + 2 * cycle, 2_000_000.0);
+      expect_boot(UPDATE, 10 + 2 * cycle, 2_000_000.0);
+      connect(UPDATE, 10 + 2 * cycle);
+      read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.1 after a power-up");
+      check_record(8'hFA, "after a power-up into release 1.1");
+    end
+
+    // A host reboot of release 1.1 loads release 1.0 at BOOTADDR 0, which
+    // enters the update again.
+    request_reboot();
+    expect_boot(FACTORY, 13, 2_000_000.0);
+    expect_boot(UPDATE, 14, 2_000_000.0);
+    connect(UPDATE, 14);
+    read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.1 after a host reboot");
+    check_record(8'hFA, "after a host reboot of release 1.1");
+    #(500_000);
+  endtask
+
   // Programs and erases reach only the record sector and the update slot,
   // and the factory image and jump-table sector are as manufactured.
   task automatic final_checks();
@@ -884,13 +997,13 @@ module tb_top_flash;
     if (finishing) return;
     finishing = 1'b1;
     final_checks();
-    $display("flash case: %0d checks", checks);
-    $display("case flash: %s", failures == 0 ? "PASS" : "FAIL");
+    $display("%s case: %0d checks", CASE_NAME, checks);
+    $display("case %s: %s", CASE_NAME, failures == 0 ? "PASS" : "FAIL");
 `ifdef LINE_COVERAGE
     // $fatal exits before the coverage file is written, so a failed case ends with $finish here
-    if (failures != 0) $display("case flash failed");
+    if (failures != 0) $display("case %s failed", CASE_NAME);
 `else
-    if (failures != 0) $fatal(1, "case flash failed");
+    if (failures != 0) $fatal(1, "case %s failed", CASE_NAME);
 `endif
     $finish;
   endtask
@@ -903,12 +1016,16 @@ module tb_top_flash;
     void'($value$plusargs("plant=%s", plant));
     if (plant != "") $display("planted: %s", plant);
     #1;
-    factory_bitstream = bitstream(FACTORY, UPDATE_BASE, 0);
+    factory_bitstream = bitstream(FACTORY, UPDATE_BASE, FACTORY_VERSION);
     foreach (factory_bitstream[k]) flash.load_byte(FACTORY_BASE + SLOT_PAD + k, factory_bitstream[k]);
     jump = jump_record(plant == "jump" ? UPDATE_BASE : FACTORY_BASE);
     foreach (jump[k]) flash.load_byte(JUMP_RECORD + k, jump[k]);
     #(1000);
+`ifdef TB_TOP_FIELD
+    run_field_case();
+`else
     run_case();
+`endif
     finish_run();
   end
 

@@ -83,8 +83,10 @@ module tb_top_host
     for (int k = bytes - 1; k >= 0; k--) tx.push_back(value[8*k +: 8]);
   endtask
 
+  int pad_to = 60;
+
   task automatic send(input bit bad_fcs);
-    while (tx.size() < 60) tx.push_back(8'h00);
+    while (tx.size() < pad_to) tx.push_back(8'h00);
     foreach (tx[k]) phy.send_buffer[k] = tx[k];
     phy.send_frame(tx.size(), bad_fcs);
   endtask

@@ -27,6 +27,9 @@ if [[ " $stages " == *" top "* ]]; then
   rm -rf "$out/data" "$out/top"
   mkdir -p "$out/data"
   start=$SECONDS
+  # The copy has no git history, and the field case takes release 1.0's
+  # RTL from this checkout's.
+  FIELD_GIT_DIR=$(git rev-parse --absolute-git-dir) \
   TOP_OUT=$out/top TOP_COVERAGE=$out/data TOP_JOBS=${TOP_JOBS:-4} \
     "$tree/tests/top/run.sh" full >"$out/top.log" 2>&1
   echo "top-level cases: exit $?, $((SECONDS - start)) s, $(tail -1 "$out/top.log")"

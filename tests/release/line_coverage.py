@@ -47,7 +47,7 @@ def read_cases(path):
             if len(fields) < 5:
                 raise CoverageError(f"{path}:{number}: unparsed case line")
             name, case, where = fields[0], fields[2], fields[4]
-            bench = "tb_top_flash" if case == "flash" else "tb_top"
+            bench = {"flash": "tb_top_flash", "field": "tb_top_field"}.get(case, "tb_top")
             if where in RUN_LISTS:
                 run.append((name, where, bench))
             elif where in LEFT_OUT:

@@ -128,8 +128,36 @@ if [[ -n $flash_build ]] && ! verilator --binary --timing -O3 --x-assign fast --
   flash_build=
 fi
 
+# The field-update case runs release 1.0's RTL in the factory role, taken
+# from its commit and renamed with r10_ so that both releases fit in one model.
+# A copy of the tree without git history names the checkout in FIELD_GIT_DIR.
+field_build=
+while read -r name scenario case limit where options; do
+  [[ $case == field && ($where == "$list" || ($list == full && $where == ci)) ]] || continue
+  [[ $# -eq 0 || " $* " == *" $name "* ]] || continue
+  field_build=$out/field_obj
+done < tests/top/cases.txt
+if [[ -n $field_build ]]; then
+  field_git=()
+  [[ -n ${FIELD_GIT_DIR:-} ]] && field_git=(--git-dir "$FIELD_GIT_DIR")
+  if ! python3 tests/field/release_rtl.py "${field_git[@]}" "$out/release_1_0" >"$out/field_build.log" 2>&1; then
+    fail "release 1.0 RTL for tb_top_field"
+    tail -3 "$out/field_build.log"
+    field_build=
+  elif ! verilator --binary --timing -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-ZERODLY \
+      --timescale 1ns/1ps -Isim/prim -y sim/prim -f rtl/files.f -f "$out/release_1_0/files.f" \
+      sim/tb/clock_source.sv sim/tb/flash_model.sv sim/tb/rgmii_phy_model.sv sim/tb/tb_top_host.sv \
+      sim/tb/tb_top_field_board.sv sim/tb/tb_top_flash.sv +define+TB_TOP_FIELD "${coverage[@]}" \
+      --top-module tb_top_flash -Mdir "$field_build" -o tb_top_field -j "$build_jobs" >>"$out/field_build.log" 2>&1; then
+    fail "tb_top_field build"
+    grep -m5 "%Error" "$out/field_build.log"
+    field_build=
+  fi
+fi
+
 # One case: name, scenario, testbench case, time limit in ms, plusargs. The
-# field-update case has its own testbench and no stimulus.
+# field-update cases have their own testbenches and no stimulus.
 run_case() {
   local name=$1 scenario=$2 case=$3 limit=$4 options=$5
   local dir=$out/$name result=$results/case_$name start=$SECONDS status
@@ -142,6 +170,14 @@ run_case() {
       return
     fi
     "$flash_build/tb_top_flash" +limit_ms="$limit" "${record_coverage[@]}" >"$dir.log" 2>&1
+    status=$?
+  elif [[ $case == field ]]; then
+    if [[ -z $field_build ]]; then
+      echo "FAIL $name (no testbench)" >"$result"
+      return
+    fi
+    # shellcheck disable=SC2086
+    "$field_build/tb_top_field" +limit_ms="$limit" $options "${record_coverage[@]}" >"$dir.log" 2>&1
     status=$?
   else
     if ! python3 tests/top/stimulus.py "tests/cases/$scenario.txt" "$dir" >"$dir.stimulus.log" 2>&1; then
@@ -169,7 +205,7 @@ while read -r name scenario case limit where options; do
   [[ -z $name || $name == \#* ]] && continue
   [[ $where == "$list" || ($list == full && $where == ci) ]] || continue
   if [[ $# -gt 0 && " $* " != *" $name "* ]]; then continue; fi
-  if [[ -z $build && $case != flash ]]; then
+  if [[ -z $build && $case != flash && $case != field ]]; then
     echo "FAIL $name (no testbench)" >"$results/case_$name"
     continue
   fi

@@ -55,6 +55,7 @@ DEFAULTS = {
     "load": "",
     "censor_gates": "",
     "staggered_order_min": 0,
+    "zdr_cal": 0,
 }
 
 # scenario keys that may repeat, in file order
@@ -151,6 +152,8 @@ def configuration(scenario):
         (FRAMER + 0x08, s["ts_gate_count"]),
         (FRAMER + 0x00, 1),
     ]
+    if s["zdr_cal"]:
+        writes.append((MOMENTS + 0x10, s["zdr_cal"]))
     writes += map_writes(clean_bins(s["map_clean"]))
     if s["ratio"]:
         writes += stagger(s["ratio"], s["t1"] or s["prt"])

@@ -265,3 +265,119 @@ look the same at the sink. This was read from the commands, not run.
 
 These reasons are not yet in `tests/release/coverage_reasons.txt`, so the
 report still lists the 37 lines as having no reason.
+
+## Stimuli for the lines without a reason
+
+Two cases of the full list now apply the stimuli named in the table above,
+and the thirteen lines that the table calls unreachable have their reasons
+in `tests/release/coverage_reasons.txt`. The lines were found again by
+their text, because the staggered update moved them.
+
+`edges` runs three 8-gate dwells with the encoder turning backwards at
+90 deg/s from 0.35 deg, time series of gates 3 to 7, `NOISE_H` and
+`NOISE_V` at 0xFFFFFF, IDENTITY reads padded to 61, 62 and 63 bytes, a write
+of 1 to `MOM_STATUS` and a PHY restart with `PHY_SETUP3` switched off.
+`osc_stop` sets `ZDR_CAL` to 0x7FFF and stops `osc_25m` for 16.6 ms from the
+first word of radial 0's moments frame. Both ran with coverage on, from
+their own output folder, on the working tree on top of 537e3c8 (other
+units had uncommitted changes in the clutter filter and the corner turn):
+
+    TOP_OUT=<own folder> TOP_COVERAGE=<own folder> TOP_BUILD_JOBS=3 TOP_JOBS=2 tests/top/run.sh full edges osc_stop
+    PASS edges (552 s)
+    PASS osc_stop (842 s)
+    2 passed, 0 failed
+
+| Case | Compared with the model |
+|---|---|
+| edges | 3 of 3 moments frames, 384 of 384 time-series frames |
+| osc_stop | 6 of 6 moments frames, 4 of 5 invalid-radial messages, 576 of 1,408 time-series frames |
+
+Both had passed with the same figures before, `osc_stop` on the working
+tree on top of 5ffd3eb (770 s) and `edges` on top of b73040f (426 s), that
+is before the framer's moments header was registered one word ahead. In
+that first run `edges` printed `case script: PASS`, but the runner failed it
+because the coverage folder did not exist yet.
+
+In `osc_stop` the framer lost the 40 gates of radials 2 to 6 while the
+queue was held:
+
+    osc_25m stopped inside a moments frame write
+    host: frame of 101 bytes cut on the wire, allowed here
+    osc_25m running again, eth_tx out of reset
+    MOM_LOST 41 after the moments queue was held
+    alarm entry: epoch 1 radial 6 reason 2
+
+Radials 2 to 5 came out as invalid-radial messages with reason 2, as the
+model expected. Radial 6 found the message queue full and ended as the
+overrun alarm above, which excuses its message. The hold ran from cycle
+307,091 to 1,901,731, radial 6's last gate reached the framer 124,730
+cycles before its end and radial 7's first gate 76,290 cycles after it.
+The 832 time-series frames that did not arrive are those the model marks
+optional around the hold.
+
+The two coverage files, merged and annotated against the RTL they were built
+from, mark every line of the 23 as covered (line numbers of 537e3c8):
+
+| Line | Stimulus | Case | Count |
+|---|---|---|---|
+| framer.sv:225 | both halves waiting, gate lost | osc_stop | 40 |
+| framer.sv:355-356 | invalid-radial message queued | osc_stop | 4 |
+| framer.sv:358 | queued message counting down the halves | osc_stop | 8 |
+| framer.sv:510-511 | queue reset under a moments frame write | osc_stop | 1 |
+| framer.sv:743-744 | gate outside the time-series range | edges | 1,152 |
+| framer.sv:766-767 | time-series frame without room | osc_stop | 831 |
+| framer.sv:784-786 | partial last time-series word | edges | 384 |
+| framer.sv:823-824 | fifth message lost | osc_stop | 1 |
+| framer.sv:826 | `MOM_STATUS` cleared | both | 2 |
+| eth_mdio.sv:117 | setup write switched off | edges | 1 |
+| eth_rx.sv:182-184, 204 | frames of 61 to 63 bytes | edges | 3 |
+| moments.sv:614 | `ZDR_CAL` 0x7FFF | osc_stop | 69 |
+| moments.sv:696 | noise above the signal | edges | 23 |
+
+The bypass map's three lines (clutter_map.sv:168-170) were covered 8 times
+in `edges`, whose second dwell swept from azimuth 0x0017 to 0xFFEE. That
+branch is the lookup of a sweep whose last row comes before its first, so
+the old reason was wrong: a forward crossing from row 359 to 0, as in
+`seams_full`, gives a span of 1 and reads from its first row. The entry was
+removed.
+
+The lines still uncovered after both cases are the six of the table's
+unreachable lines that lie in the framer (217-221) and the moment estimator
+(187), and framer.sv:322, for which no directed stimulus exists. The eth_tx
+lines of the new entries (351-352, 456, 459-460, 462, 473) were not hit in
+either case.
+
+The CI list ran on the working tree on top of b73040f, with the framer,
+moment estimator and top-level changes of 537e3c8 already in it, and ended
+with `12 passed, 0 failed`. Its two cases gave the frames of earlier runs,
+so the stimulus of the existing cases is unchanged (the scenario writes and
+steps of all 25 other scenario files also come out the same from the old
+and the new `stimulus.py`):
+
+    TOP_OUT=<own folder> TOP_BUILD_JOBS=1 TOP_JOBS=2 bash tests/top/run.sh ci
+    compare: 2 of 2 moments frames, 0 of 0 invalid-radial messages and 318 of 319 time-series frames match the chain model
+    compare: 2 of 2 moments frames, 0 of 0 invalid-radial messages and 256 of 256 time-series frames match the chain model
+
+### Check of the check
+
+* A copy of `model/chain.py` that skips the replay of the holds, run on the
+  same stimulus, fails with `moments frame 0 of radial 2 (epoch 1) missing`
+  for radials 2 to 5, `invalid-radial message of radial 1.2 that the model
+  does not expect (reason 02)` for the same radials, and 6 of 11 moments
+  frames matched.
+* `osc_stop` with a stop of 2 ms, too short to lose a gate, fails with
+  `161c reads 00000000, expected 00000001` and `MOM_LOST 0 after the
+  moments queue was held`, while its frames still match the model.
+* A reason whose first line was changed, and one without its reason field,
+  stop the report with `no longer reads` and `unparsed reason line`.
+
+### Not checked
+
+The full list was not run with coverage on the current RTL, so the total and
+the per-unit figures were not measured again, and that the thirteen new
+entries match lines still uncovered in the whole list was read, not
+measured. 38 older entries of the reasons file no longer match the current
+RTL (the first is clutter_channel.sv:140), so `coverage.sh report` stops
+until they are checked against a coverage run of the current RTL. The PHY
+restart and the padded requests were judged by the register reads that
+follow them, and no planted RTL fault was run against them.
