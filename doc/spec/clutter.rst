@@ -73,6 +73,15 @@ cycles before the first beat of a gate and are then held until the first
 beat of the next gate. A drop beat changes only ``flt_gate``,
 ``flt_radial`` and ``flt_last_gate``.
 
+A register write takes effect at the clock edge that ends its strobe, with
+two exceptions. ``CONTROL`` and ``NOISE_WRITE`` writes are applied from a
+registered copy one edge later, and so is the clamp of ``CONTROL`` that a
+taken close makes. This keeps the address decode of the register port off
+the write enables of the noise tables. The proc bridge never issues two
+strobes less than four cycles apart, so a register access cannot see the
+difference, and a gate sees the new value from the second cycle after the
+strobe.
+
 Basis and maximum order
 -----------------------
 
@@ -662,7 +671,7 @@ Tests
 -----
 
 The unit test (``tests/clutter/run.py``, check ``clutter``) builds the
-testbench in Verilator and plays the four command files of
+testbench in Verilator and plays the six command files of
 ``tests/cases/clutter`` with 25 % input stalls. It compares everything the
 unit gives with ``model/clutter.py`` bit for bit: every output beat with its
 samples, order, bypass flag, noise factors, drop flag and the whole
@@ -718,6 +727,17 @@ them is the write list of ``model/basis_gen.py --load``.
        1 to 28 only, which is taken, a 2:3 load in which threshold 1 is only
        selected (bit 31 set), which is refused, and a new open before a full
        2:3 load
+   * - ``load_sending.txt``
+     - loads opened after 40 beats of a middle gate, after 126 beats of a
+       radial's last gate and while a gate is being projected, before its
+       first beat. The beats already sent stay and match the model, no
+       further beat of that gate leaves, the radial ends with a drop beat
+       of reason 5, and the next radial is filtered after each close
+   * - ``close_clamp.txt``
+     - a 2:3 load with forced order 36 and L 37, a close with no load open
+       and a refused close, which leave ``CONTROL`` alone, and the taken
+       uniform close, which clamps ``CONTROL`` to 28 and 29, seen at the
+       ports as order 28 and as the uniform estimate
 
 Each file also checks that it reaches what it was written for, on the
 model's side: the bypass outcomes, the collision and the spread of orders
@@ -772,6 +792,15 @@ the model, ``python3 tests/clutter/run.py`` printed these tallies:
      - 263
      - 0
      - budget 20,480
+
+With the two later files, on the working tree on top of 537e3c8 with the
+registered table writes, the run printed 347 passed, 0 failed
+(``load_sending.txt`` 48, ``close_clamp.txt`` 36). The testbench's ``S``
+command times a register write to a number of output beats of one gate.
+A fault that lets the remaining beats leave fails six checks of
+``load_sending.txt``, one that drops a gate only while its inputs are
+taken fails twenty, and a fault that removes the close clamp fails six of
+``close_clamp.txt``. None of these faults fails the four earlier files.
 
 The RTL of c3ba719, which takes every close, failed six checks of these
 files together with the model of c3ba719: the ``TABLE_LOAD`` reads of both

@@ -112,7 +112,7 @@ Each bank is in one of four states.
    * - filling
      - 1
      - to full at the edge where the last queued word of the dwell goes to
-       the SRAM and the writer has let the bank go
+       the SRAM, once the writer has let the bank go at an earlier edge
    * - full
      - 2
      - to draining in the next cycle if the reader is idle and
@@ -157,7 +157,10 @@ A dwell start that arrives while the writer is still filling means the pulse
 timer cut a dwell short, which it never does in normal operation. The
 unfinished dwell is then closed as it stands with ``invalid`` set and drains
 normally, so its missing pulses hold stale words, and the ERRORS register
-records it.
+records it. Its bank becomes full one cycle after that dwell start at the
+earliest, because the full decision reads the writer's registers and not the
+gate in hand. The same holds for a dwell whose last gate finds the write
+queue full.
 
 The pulse context is kept in a four-entry table indexed by the low two bits of
 the pulse index, written on ``pulse_start`` and read at each gate. A pulse's

@@ -83,6 +83,12 @@ module clutter_filter
   logic [5:0]               top_order, order_count;
   logic [P_MAX_STAGGERED:1] threshold_written;
 
+  // late copy of CONTROL and NOISE_WRITE writes
+  logic        control_write, control_clamp;
+  logic [2:0]  noise_write;
+  logic [5:0]  noise_order;
+  logic [21:0] write_data;
+
   initial begin
     map_enable      = 1'b1;
     force_enable    = 1'b0;
@@ -99,6 +105,9 @@ module clutter_filter
     table_class     = RATIO_UNIFORM;
     top_order       = 6'(P_MAX);
     order_count     = 6'(P_MAX + 1);
+    control_write   = 1'b0;
+    control_clamp   = 1'b0;
+    noise_write     = '0;
     for (int entry = 0; entry < THRESHOLD_ENTRIES; entry++)
       threshold_mem[entry] = THRESHOLD_INIT[entry];
     for (int order = 0; order < TABLE_ORDERS; order++) begin
@@ -120,13 +129,9 @@ module clutter_filter
                      : cfg_wdata[9:8] != 2'd3 && &threshold_written;
 
   always_ff @(posedge clk) begin
+    control_clamp <= 1'b0;
+
     if (host_write) case (cfg_addr)
-      REG_CONTROL: begin
-        map_enable   <= cfg_wdata[0];
-        force_enable <= cfg_wdata[1];
-        force_order  <= cfg_wdata[13:8] > top_order ? top_order : cfg_wdata[13:8];
-        low_orders   <= cfg_wdata[21:16] == 0 ? 6'd1 : cfg_wdata[21:16] > order_count ? order_count : cfg_wdata[21:16];
-      end
       REG_THRESHOLD: begin
         threshold_index <= cfg_wdata[21:16];
         if (!cfg_wdata[31]) begin
@@ -138,20 +143,14 @@ module clutter_filter
       REG_MAP_DATA:  map_staged <= cfg_wdata;
       REG_MAP_WRITE: map_last   <= cfg_wdata;
       REG_BASIS_WRITE: basis_last <= cfg_wdata;
-      REG_NOISE_WRITE: begin
-        noise_last <= cfg_wdata;
-        if (cfg_wdata[27:22] < 6'(TABLE_ORDERS)) begin
-          if (cfg_wdata[21:20] == 2'd0) noise0_mem[cfg_wdata[27:22]] <= cfg_wdata[17:0];
-          if (cfg_wdata[21:20] == 2'd1) noise1_mem[cfg_wdata[27:22]] <= cfg_wdata[17:0];
-          if (cfg_wdata[21:20] == 2'd2) noise2_mem[cfg_wdata[27:22]] <= cfg_wdata[17:0];
-        end
-      end
+      REG_NOISE_WRITE: noise_last <= cfg_wdata;
 
       // A close counts only inside a load, so the tag never changes under a
       // gate that is being filtered. It is refused, and the load kept open,
       // until every threshold entry up to the class's top order has been
       // written since the open, so a class never runs on another class's
-      // thresholds. Settings above the new top order are clamped again.
+      // thresholds. Settings above the new top order are clamped in the
+      // next cycle.
       REG_TABLE_LOAD:
         if (cfg_wdata[0]) begin
           loading           <= 1'b1;
@@ -165,12 +164,41 @@ module clutter_filter
           table_class   <= ratio_t'(cfg_wdata[9:8]);
           top_order     <= close_top;
           order_count   <= close_top + 6'd1;
-          if (force_order > close_top)       force_order <= close_top;
-          if (low_orders > close_top + 6'd1) low_orders  <= close_top + 6'd1;
+          control_clamp <= 1'b1;
         end
 
       default: ;
     endcase
+  end
+
+  // CONTROL and the noise tables take their writes a cycle late, from
+  // registers of their own, to keep the bus decode off their write enables.
+  // The bridge spaces its strobes far wider than a cycle, so no register
+  // access can tell.
+  always_ff @(posedge clk) begin
+    control_write <= host_write && cfg_addr == REG_CONTROL;
+    for (int lag = 0; lag < 3; lag++)
+      noise_write[lag] <= host_write && cfg_addr == REG_NOISE_WRITE
+                          && cfg_wdata[27:22] < 6'(TABLE_ORDERS) && cfg_wdata[21:20] == 2'(lag);
+    noise_order <= cfg_wdata[27:22];
+    write_data  <= cfg_wdata[21:0];
+  end
+
+  always_ff @(posedge clk)
+    if (control_write) begin
+      map_enable   <= write_data[0];
+      force_enable <= write_data[1];
+      force_order  <= write_data[13:8] > top_order ? top_order : write_data[13:8];
+      low_orders   <= write_data[21:16] == 0 ? 6'd1 : write_data[21:16] > order_count ? order_count : write_data[21:16];
+    end else if (control_clamp) begin
+      if (force_order > top_order) force_order <= top_order;
+      if (low_orders > order_count) low_orders <= order_count;
+    end
+
+  always_ff @(posedge clk) begin
+    if (noise_write[0]) noise0_mem[noise_order] <= write_data[17:0];
+    if (noise_write[1]) noise1_mem[noise_order] <= write_data[17:0];
+    if (noise_write[2]) noise2_mem[noise_order] <= write_data[17:0];
   end
 
   // gate sequence

@@ -118,8 +118,17 @@ module corner_turn
     end
 
   // bank ownership
-  bank_state_t  bank_state [2];
+  // The writer keeps its own filling flag per bank and the reader keeps the
+  // rest of the state, so the drain side never decodes gate_valid. The
+  // state that STATUS shows is put together from both.
+  bank_state_t  bank_state [2], bank_stage [2];
+  logic         bank_filling [2];
   radial_info_t bank_info  [2];
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      if (bank_filling[b]) bank_state[b] = BANK_FILLING;
+      else                 bank_state[b] = bank_stage[b];
 
   logic dwell_start, dwell_end;
   logic have_free, free_bank;
@@ -240,17 +249,24 @@ module corner_turn
     end
 
   // A bank becomes full at the edge where its last queued word goes out to
-  // the SRAM, so no write can follow the reader into it.
-  logic [1:0] bank_queued;
+  // the SRAM, so no write can follow the reader into it. The decision uses
+  // registers only. A filling bank gets a push only from the writer that
+  // holds it, so this cycle's push can be left out, and a bank that the
+  // writer lets go at a dwell start, or at a dwell end that finds the queue
+  // full, becomes full a cycle after the release.
+  logic [1:0] bank_queued, bank_held, bank_done;
 
   always_comb begin
     bank_queued = '0;
     for (int k = 0; k < QUEUE; k++)
       if (3'(k) < queue_depth && !(k == 0 && queue_pop))
         bank_queued[queue_bank[queue_read + 2'(k)]] = 1'b1;
-    if (queue_push)
-      bank_queued[dwell_start ? free_bank : writer_bank] = 1'b1;
   end
+
+  assign bank_held[0] = writer_active && !writer_bank;
+  assign bank_held[1] = writer_active && writer_bank;
+  assign bank_done[0] = bank_filling[0] && !bank_queued[0] && !bank_held[0];
+  assign bank_done[1] = bank_filling[1] && !bank_queued[1] && !bank_held[1];
 
   // reader
   // A full bank waits while the clutter tables load, so both banks can be
@@ -279,15 +295,15 @@ module corner_turn
   assign read_issue     = rd_valid && rd_ready;
   assign last_read_gate = read_gate == bank_info[read_bank].gates - 11'd1;
   assign drain_start    = !reading && !tables_loading
-                          && (bank_state[0] == BANK_FULL || bank_state[1] == BANK_FULL);
-  assign drain_bank     = bank_state[0] == BANK_FULL && bank_state[1] == BANK_FULL
-                          ? older_full : bank_state[1] == BANK_FULL;
+                          && (bank_stage[0] == BANK_FULL || bank_stage[1] == BANK_FULL);
+  assign drain_bank     = bank_stage[0] == BANK_FULL && bank_stage[1] == BANK_FULL
+                          ? older_full : bank_stage[1] == BANK_FULL;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst)
       older_full <= 1'b0;
-    else if (bank_state[0] != BANK_FULL || bank_state[1] != BANK_FULL)
-      older_full <= bank_state[1] == BANK_FULL;
+    else if (bank_stage[0] != BANK_FULL || bank_stage[1] != BANK_FULL)
+      older_full <= bank_stage[1] == BANK_FULL;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -321,31 +337,40 @@ module corner_turn
   // bank state transitions
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
-      bank_state[0] <= BANK_FREE;
-      bank_state[1] <= BANK_FREE;
+      bank_filling[0] <= 1'b0;
+      bank_filling[1] <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++)
+        if (dwell_start && have_free && free_bank == 1'(b))
+          bank_filling[b] <= 1'b1;
+        else if (bank_done[b])
+          bank_filling[b] <= 1'b0;
+    end
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      bank_stage[0] <= BANK_FREE;
+      bank_stage[1] <= BANK_FREE;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        case (bank_state[b])
+        case (bank_stage[b])
           BANK_FREE:
-            if (dwell_start && have_free && free_bank == 1'(b))
-              bank_state[b] <= BANK_FILLING;
-          BANK_FILLING:
-            if (!bank_queued[b] && !(writer_active && writer_bank == 1'(b) && !dwell_end
-                                     && !dwell_start))
-              bank_state[b] <= BANK_FULL;
+            if (bank_done[b])
+              bank_stage[b] <= BANK_FULL;
           BANK_FULL:
             if (drain_start && drain_bank == 1'(b))
-              bank_state[b] <= BANK_DRAINING;
+              bank_stage[b] <= BANK_DRAINING;
           BANK_DRAINING:
             if (reading && issued_all && !reads_pending)
-              bank_state[b] <= BANK_FREE;
+              bank_stage[b] <= BANK_FREE;
+          default: ;
         endcase
       end
     end
 
   // SRAM
   zbt_ctrl #(.TAG_BITS(9), .IO_CELLS(IO_CELLS)) sram (
-    .proc_clk, .proc_rst, .abort(1'b0),
+    .proc_clk, .proc_rst,
     .wr_valid, .wr_addr, .wr_data, .wr_ready,
     .rd_valid, .rd_addr, .rd_tag, .rd_ready,
     .ret_valid, .ret_data, .ret_tag, .reads_pending,

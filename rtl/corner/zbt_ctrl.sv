@@ -2,15 +2,14 @@
 // one write, one read or nothing, with writes first and one idle cycle
 // whenever the bus direction changes. The command leaves through the output
 // registers, write data follows two cycles later, and read data is taken by
-// the input registers at the third proc_clk edge after its command. A read
-// comes back with the tag it was issued with unless an abort dropped it.
+// the input registers at the third proc_clk edge after its command, with the
+// tag it was issued with.
 module zbt_ctrl #(
   parameter int TAG_BITS = 9,
   parameter bit IO_CELLS = 1'b1
 ) (
   input  logic                proc_clk,
   input  logic                proc_rst,
-  input  logic                abort,
 
   input  logic                wr_valid,
   input  logic [19:0]         wr_addr,
@@ -60,17 +59,16 @@ module zbt_ctrl #(
   assign sram_zz       = 1'b0;
 
   // stage 1 is the command on the pins, stage 3 the data phase
-  logic                s1_valid, s2_valid, s3_valid, s4_valid;
-  logic                s1_write, s2_write, s3_write;
-  logic                s1_keep, s2_keep, s3_keep, s4_keep;
+  logic                s1_write;
+  logic                s1_read, s2_read, s3_read, s4_read;
   logic [TAG_BITS-1:0] s1_tag, s2_tag, s3_tag, s4_tag;
   logic [35:0]         s1_data, s2_data;
 
   // arbitration
   logic issue_write, issue_read;
 
-  assign wr_ready    = !abort && !(s1_valid && !s1_write);
-  assign rd_ready    = !abort && !wr_valid && !(s1_valid && s1_write);
+  assign wr_ready    = !s1_read;
+  assign rd_ready    = !wr_valid && !s1_write;
   assign issue_write = wr_valid && wr_ready;
   assign issue_read  = rd_valid && rd_ready;
 
@@ -101,21 +99,14 @@ module zbt_ctrl #(
   // command pipeline
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
-      {s1_valid, s2_valid, s3_valid, s4_valid} <= '0;
-      {s1_keep, s2_keep, s3_keep, s4_keep} <= '0;
-      {s1_write, s2_write, s3_write} <= '0;
+      s1_write <= 1'b0;
+      {s1_read, s2_read, s3_read, s4_read} <= '0;
     end else begin
-      s1_valid <= issue_write || issue_read;
       s1_write <= issue_write;
-      s1_keep  <= issue_read;
-      s2_valid <= s1_valid;
-      s2_write <= s1_write;
-      s2_keep  <= s1_keep && !abort;
-      s3_valid <= s2_valid;
-      s3_write <= s2_write;
-      s3_keep  <= s2_keep && !abort;
-      s4_valid <= s3_valid && !s3_write;
-      s4_keep  <= s3_keep && !abort;
+      s1_read  <= issue_read;
+      s2_read  <= s1_read;
+      s3_read  <= s2_read;
+      s4_read  <= s3_read;
     end
 
   always_ff @(posedge proc_clk) begin
@@ -128,11 +119,17 @@ module zbt_ctrl #(
   end
 
   // write data and its enable in the I/O cells, one flop per pin
-  logic drive;
-
-  assign drive = s2_valid && s2_write;
-
   for (genvar k = 0; k < 36; k++) begin : data_pin
+    // Each pin has its own stage-2 write flag, kept apart in synthesis.
+    // One shared flop fanned out along the whole top edge and took 11.3 ns
+    // of route to the far pins on one seed.
+    logic drive;
+
+    (* keep *)
+    always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) drive <= 1'b0;
+      else          drive <= s1_write;
+
     io_flop #(.IO_CELL(IO_CELLS), .PRESET(1'b1)) tristate (
       .clk(proc_clk), .rst(proc_rst), .d(!drive), .q(sram_dq_t[k])
     );
@@ -147,10 +144,10 @@ module zbt_ctrl #(
     );
   end
 
-  assign ret_valid = s4_valid && s4_keep;
+  assign ret_valid = s4_read;
   assign ret_tag   = s4_tag;
 
   // a read captured at this edge no longer counts
-  assign reads_pending = s1_keep || s2_keep || s3_keep;
+  assign reads_pending = s1_read || s2_read || s3_read;
 
 endmodule

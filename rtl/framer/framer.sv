@@ -434,40 +434,42 @@ module framer
 
   assign buffer_read_address = {emit_half, 8'(emit_word - 9'd5)};
 
-  // Header word, last flag and word select are registered one word ahead,
-  // from the word that the emitter moves to. The queue's write port sits
-  // across the die, and the header mux in front of it missed proc_clk on
-  // one seed. The frame's fields are fixed from EMIT_WAIT on.
-  logic [8:0]  emit_word_next;
-  logic [31:0] header_ahead;
-  logic        last_ahead, header_select;
+  // Header word, last flag and word select are registered one word ahead.
+  // The queue's write port sits across the die, and the header mux in front
+  // of it missed proc_clk on one seed. Each is loaded with word 0 in
+  // EMIT_WAIT and with the next word when the emitter moves on, and held
+  // otherwise, so none waits for the FIFO's ready. The frame's fields are
+  // fixed from EMIT_WAIT on.
+  logic [31:0] header_ahead, header_following;
+  logic        last_ahead, header_select, advance;
+  logic [2:0]  following;
+
+  assign advance   = emit_state == EMIT_SEND && mom_fifo_ready && !last_ahead;
+  assign following = emit_state == EMIT_WAIT ? 3'd0 : 3'(emit_word[2:0] + 3'd1);
 
   always_comb
-    case (emit_state)
-      EMIT_WAIT: emit_word_next = '0;
-      EMIT_SEND: emit_word_next = mom_fifo_ready && emit_word != emit_last ? emit_word + 1'b1 : emit_word;
-      default:   emit_word_next = emit_word;
+    case (following)
+      3'd0:    header_following = {KIND_MOMENTS, 12'h000, payload_bytes};
+      3'd1:    header_following = {frame_radial.radial, 3'b000, frame_index,
+                                   emit_invalid ? TYPE_INVALID : TYPE_MOMENTS, 1'b0, frame_radial.ratio,
+                                   frame_last};
+      3'd2:    header_following = {2'b00, frame_count, restart, 5'b0, frame_radial.gates};
+      3'd3:    header_following = {frame_radial.azimuth_first, frame_radial.azimuth_last};
+      3'd4:    header_following = {5'b0, frame_first, 9'b0, frame_gates};
+      default: header_following = {frame_radial.missing_fits, frame_t1[14:8], emit_invalid || frame_radial.invalid,
+                                   frame_reason, frame_t1[7:0]};
     endcase
 
-  logic [31:0] header_next;
-  always_comb
-    case (emit_word_next)
-      9'd0:    header_next = {KIND_MOMENTS, 12'h000, payload_bytes};
-      9'd1:    header_next = {frame_radial.radial, 3'b000, frame_index,
-                              emit_invalid ? TYPE_INVALID : TYPE_MOMENTS, 1'b0, frame_radial.ratio,
-                              frame_last};
-      9'd2:    header_next = {2'b00, frame_count, restart, 5'b0, frame_radial.gates};
-      9'd3:    header_next = {frame_radial.azimuth_first, frame_radial.azimuth_last};
-      9'd4:    header_next = {5'b0, frame_first, 9'b0, frame_gates};
-      default: header_next = {frame_radial.missing_fits, frame_t1[14:8], emit_invalid || frame_radial.invalid,
-                              frame_reason, frame_t1[7:0]};
-    endcase
-
-  always_ff @(posedge clk) begin
-    header_ahead  <= header_next;
-    last_ahead    <= emit_word_next == emit_last;
-    header_select <= emit_word_next < 9'd6;
-  end
+  always_ff @(posedge clk)
+    if (emit_state == EMIT_WAIT) begin
+      header_ahead  <= header_following;
+      last_ahead    <= 1'b0;
+      header_select <= 1'b1;
+    end else if (advance) begin
+      header_ahead  <= header_following;
+      last_ahead    <= emit_word + 1'b1 == emit_last;
+      header_select <= emit_word < 9'd5;
+    end
 
   assign mom_fifo_valid   = emit_state == EMIT_SEND;
   assign mom_fifo_data    = {last_ahead, header_select ? header_ahead : buffer_read_data};

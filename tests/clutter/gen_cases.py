@@ -50,10 +50,13 @@ class Case:
     def setting(self, ratio, t1, missing=0):
         self.lines.append(f"P {ratio} {t1} {missing}")
 
-    def gate(self, gate, h, v, radial=7, first=0.0, last=0.0, last_gate=0, during=None):
+    def gate(self, gate, h, v, radial=7, first=0.0, last=0.0, last_gate=0, during=None, after=None):
         if during is not None:
             beat, offset, data = during
             self.lines.append(f"O {beat} {offset:02x} {data:08x}")
+        if after is not None:
+            beats, delay, offset, data = after
+            self.lines.append(f"S {beats} {delay} {offset:02x} {data:08x}")
         self.lines.append(f"G {gate} {radial} {degrees(first)} {degrees(last)} {last_gate}")
         for n in range(cf.PULSES):
             self.lines.append(f"{int(h[n].real)} {int(h[n].imag)} {int(v[n].real)} {int(v[n].imag)}")
@@ -447,10 +450,113 @@ def build_close_refused():
     return case
 
 
+def build_load_sending():
+    case = Case(seed=12700)
+    uniform, two_three, three_four = cf.gen.CLASSES
+    open_load = (cf.REG_TABLE_LOAD, 1)
+
+    case.comment("2:3 load opened after 40 beats of gate 2 have left: the rest of the gate and radial 60 are dropped")
+    writes = cf.gen.load_writes(two_three)
+    case.setting(uniform, 1844)
+    vectors = [case.echo(cnr) for cnr in (40.0, 30.0, 50.0, 20.0, 40.0)]
+    case.gate(0, *vectors[0], radial=60)
+    case.gate(1, *vectors[1], radial=60)
+    case.gate(2, *vectors[2], radial=60, after=(40, 0, *open_load))
+    case.read(cf.REG_TABLE_LOAD)
+    case.load(writes[1:2000])
+    case.gate(3, *vectors[3], radial=60)
+    case.load(writes[2000:])
+    case.gate(4, *vectors[4], radial=60, last_gate=1)
+
+    case.comment("the first 2:3 radial after the close is filtered")
+    case.setting(two_three, T1, 0)
+    case.radial(61, [case.echo(cnr, ratio=two_three) for cnr in (50.0, 60.0, 20.0)])
+    case.quiet()
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_DROPPED):
+        case.read(offset)
+
+    case.comment("3:4 load opened after 126 beats of a radial's last gate: a drop beat takes the place of beat 127")
+    writes = cf.gen.load_writes(three_four)
+    case.gate(0, *case.echo(45.0, ratio=two_three), radial=62)
+    case.gate(1, *case.echo(55.0, ratio=two_three), radial=62, last_gate=1, after=(126, 0, *open_load))
+    case.read(cf.REG_TABLE_LOAD)
+    case.load(writes[1:])
+    case.setting(three_four, T1, 0)
+    case.radial(63, [case.echo(cnr, ratio=three_four) for cnr in (60.0, 30.0)])
+    case.quiet()
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_DROPPED):
+        case.read(offset)
+
+    case.comment("a load of the 3:4 thresholds opened during the projection of gate 1, before its first beat")
+    vectors = [case.echo(cnr, ratio=three_four) for cnr in (50.0, 55.0, 30.0)]
+    case.gate(0, *vectors[0], radial=64)
+    case.gate(1, *vectors[1], radial=64, after=(0, 1000, *open_load))
+    case.read(cf.REG_TABLE_LOAD)
+    case.load([write for write in writes if write[0] == cf.REG_THRESHOLD])
+    case.write(cf.REG_TABLE_LOAD, three_four << 8)
+    case.gate(2, *vectors[2], radial=64, last_gate=1)
+    case.radial(65, [case.echo(cnr, ratio=three_four) for cnr in (40.0, 65.0)])
+    case.quiet()
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_DROPPED):
+        case.read(offset)
+    return case
+
+
+def build_close_clamp():
+    case = Case(seed=3637)
+    uniform, two_three, three_four = cf.gen.CLASSES
+    uniform_writes = cf.gen.load_writes(uniform)
+    top_entry = next(write for write in uniform_writes
+                     if write[0] == cf.REG_THRESHOLD and write[1] >> 16 == 28)
+
+    case.comment("2:3 load, then forced order 36 and L 37")
+    case.read(cf.REG_CONTROL)
+    case.load(cf.gen.load_writes(two_three))
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_INFO):
+        case.read(offset)
+    case.write(cf.REG_CONTROL, forced(36, 37))
+    case.read(cf.REG_CONTROL)
+    case.setting(two_three, T1, 0)
+    h, v = case.echo(55.0, ratio=two_three)
+    case.gate(0, h, v, radial=70, last_gate=1)
+
+    case.comment("a close with no load open and a refused close leave CONTROL alone")
+    case.write(cf.REG_TABLE_LOAD, uniform << 8)
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_CONTROL):
+        case.read(offset)
+    case.load([write for write in uniform_writes if write != top_entry])
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_CONTROL):
+        case.read(offset)
+
+    case.comment("threshold 28 written, the uniform close is taken and clamps CONTROL to 28 and 29")
+    case.load([top_entry, uniform_writes[-1]])
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_INFO, cf.REG_CONTROL):
+        case.read(offset)
+    case.setting(uniform, 1844)
+    h, v = case.echo(55.0)
+    case.gate(0, h, v, radial=71, last_gate=1)
+
+    case.comment("L 37 stored with the estimate on, then cut to 29 by the uniform close")
+    case.load(cf.gen.load_writes(two_three))
+    case.write(cf.REG_CONTROL, 1 | 37 << 16)
+    case.read(cf.REG_CONTROL)
+    case.setting(two_three, T1, 0)
+    case.radial(72, [case.echo(cnr, ratio=two_three) for cnr in (50.0, 65.0)])
+    case.load(uniform_writes)
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_CONTROL):
+        case.read(offset)
+    case.setting(uniform, 1844)
+    case.radial(73, [case.echo(cnr) for cnr in (30.0, 50.0, 65.0)])
+    case.quiet()
+    case.read(cf.REG_STATUS)
+    return case
+
+
 def main():
     FOLDER.mkdir(parents=True, exist_ok=True)
     for name, builder in (("clutter_case", build_release), ("staggered", build_staggered),
-                          ("table_load", build_table_load), ("close_refused", build_close_refused)):
+                          ("table_load", build_table_load), ("close_refused", build_close_refused),
+                          ("load_sending", build_load_sending), ("close_clamp", build_close_clamp)):
         (FOLDER / f"{name}.txt").write_text("\n".join(builder().lines) + "\n")
     return 0
 

@@ -24,7 +24,8 @@ SOURCES = [
     "rtl/clutter/clutter_filter.sv",
 ]
 CASES = ["tests/cases/clutter/clutter_case.txt", "tests/cases/clutter/staggered.txt",
-         "tests/cases/clutter/table_load.txt", "tests/cases/clutter/close_refused.txt"]
+         "tests/cases/clutter/table_load.txt", "tests/cases/clutter/close_refused.txt",
+         "tests/cases/clutter/load_sending.txt", "tests/cases/clutter/close_clamp.txt"]
 CYCLE_BUDGET = 20480
 UNIFORM, RATIO_2_3, RATIO_3_4 = cf.gen.CLASSES
 
@@ -76,6 +77,8 @@ def parse_case(path):
             commands.append((words[0], int(words[1], 16), int(words[2], 16)))
         elif words[0] == "O":
             commands.append(("O", int(words[1]), int(words[2], 16), int(words[3], 16)))
+        elif words[0] == "S":
+            commands.append(("S", int(words[1]), int(words[2]), int(words[3], 16), int(words[4], 16)))
         elif words[0] == "R":
             commands.append(("R", int(words[1], 16)))
         elif words[0] == "P":
@@ -107,6 +110,7 @@ class Expected:
         setting = dict(ratio=UNIFORM, t1=0, missing_fits=0)
         beats = 0
         pending = None
+        leaving = 0
         in_flight = None
         for command in commands:
             kind = command[0]
@@ -116,6 +120,8 @@ class Expected:
                 self.write(tables, command[1], command[2])
             elif kind == "O":
                 pending = command[2:]
+            elif kind == "S":
+                leaving, pending = command[1], command[3:]
             elif kind == "R":
                 self.reads.append((command[1], cf.register_read(tables, command[1])))
             elif kind == "P":
@@ -127,6 +133,14 @@ class Expected:
                             invalid=0, reason=0)
                 before = copy.deepcopy(tables)
                 opened = pending is not None and pending[0] == cf.REG_TABLE_LOAD and pending[1] & 1
+                # The beats that left before the open come from the tables at the first beat
+                if opened and leaving:
+                    sent = cf.process_gate(samples[:, 0:2], samples[:, 2:4], gate, info, last_gate,
+                                           copy.deepcopy(tables))
+                    sent.update(first=first, leaving=leaving, write=len(self.writes))
+                    self.items.append(sent)
+                    beats += leaving
+                leaving = 0
                 result = cf.process_gate(samples[:, 0:2], samples[:, 2:4], gate, info, last_gate, tables,
                                          opened_during=bool(opened))
                 if pending is not None:
@@ -172,6 +186,8 @@ def command_file(expected, path):
             lines.append(f"{command[0]} {command[1]:02x} {command[2]:08x}")
         elif command[0] == "O":
             lines.append(f"O {command[1]} {command[2]:02x} {command[3]:08x}")
+        elif command[0] == "S":
+            lines.append(f"S {command[1]} {command[2]} {command[3]:02x} {command[4]:08x}")
         elif command[0] == "R":
             lines.append(f"R {command[1]:02x}")
         elif command[0] == "P":
@@ -205,21 +221,61 @@ def parse_output(path):
 
 
 def describe(item):
+    if "leaving" in item:
+        return f"gate {item['gate']} of radial {item['radial']['radial']} leaving at beat {item['leaving']}"
     if item["drop"]:
         return f"drop beat of radial {item['radial']['radial']} (reason {item['radial']['reason']})"
     return f"gate {item['gate']} of radial {item['radial']['radial']} (order {item['order']})"
 
 
+def beat_want(item, n):
+    return (item["gate"], n, item["order"], item["bypass"], item["last_gate"], 0, *item["noise"],
+            int(item["h"][n, 0]), int(item["h"][n, 1]), int(item["v"][n, 0]), int(item["v"][n, 1]),
+            radial_word(item["radial"]))
+
+
+def compare_leaving(tally, label, item, beats, position, log):
+    """A gate that a load met while it was being sent: its beats up to the open, then nothing."""
+    chunk = []
+    for beat in beats[position:position + 128]:
+        if beat[6] or beat[1] != item["gate"] or beat[2] != len(chunk):
+            break
+        chunk.append(beat)
+    tally.check(f"{label}: beats before the open sent", len(chunk) >= item["leaving"],
+                f"{len(chunk)} beats, {item['leaving']} had left when the write was issued")
+    problems = [f"beat {n}: saw {tuple(beat[1:-1])}, want {beat_want(item, n)[:-1]}"
+                for n, beat in enumerate(chunk) if tuple(beat[1:]) != beat_want(item, n)]
+    tally.check(f"{label}: beats sent", not problems, "; ".join(problems[:3]))
+
+    # A beat that leaves two cycles after the logged write is the last one the
+    # rule lets out. The whole log is searched, so a late or repeated beat shows.
+    radial = item["radial"]["radial"]
+    if item["write"] < len(log["writes"]):
+        limit = log["writes"][item["write"]][0] + 2
+        late = [beat[2] for beat in beats
+                if beat[6] == 0 and beat[1] == item["gate"] and beat[-1] >> 52 & 0xFFFF == radial and beat[0] > limit]
+        tally.check(f"{label}: rest held back", not late and len(chunk) < 128,
+                    f"beats {late[:4]} after cycle {limit}, {len(chunk)} in a row")
+    else:
+        tally.check(f"{label}: rest held back", False, "the opening write is not in the log")
+    return len(chunk)
+
+
 def compare(tally, name, expected, log):
     beats = log["beats"]
-    want_count = sum(1 if item["drop"] else 128 for item in expected.items)
-    tally.check(f"{name}: beat count", len(beats) == want_count, f"{len(beats)} beats, {want_count} expected")
     for stall in log["stalls"]:
         tally.check(f"{name}: output complete", False, stall)
     timing = []
     position = 0
+    want_count = 0
     for number, item in enumerate(expected.items):
+        if "leaving" in item:
+            sent = compare_leaving(tally, f"{name}: item {number}, {describe(item)}", item, beats, position, log)
+            position += sent
+            want_count += sent
+            continue
         size = 1 if item["drop"] else 128
+        want_count += size
         chunk = beats[position:position + size]
         position += size
         label = f"{name}: item {number}, {describe(item)}"
@@ -236,14 +292,13 @@ def compare(tally, name, expected, log):
         else:
             for n, beat in enumerate(chunk):
                 seen = tuple(beat[1:])
-                want = (item["gate"], n, item["order"], item["bypass"], item["last_gate"], 0, *item["noise"],
-                        int(item["h"][n, 0]), int(item["h"][n, 1]), int(item["v"][n, 0]), int(item["v"][n, 1]),
-                        radial_word(item["radial"]))
+                want = beat_want(item, n)
                 if seen != want:
                     problems.append(f"beat {n}: saw {seen[:-1]} radial {seen[-1]:023x}, "
                                     f"want {want[:-1]} radial {want[-1]:023x}")
             timing.append((chunk[0][0], chunk[-1][0], item["order"]))
         tally.check(label, not problems, "; ".join(problems[:3]))
+    tally.check(f"{name}: beat count", len(beats) == want_count, f"{len(beats)} beats, {want_count} expected")
 
     reads = log["reads"]
     tally.check(f"{name}: read count", len(reads) == len(expected.reads), f"{len(reads)} of {len(expected.reads)}")
@@ -313,6 +368,41 @@ def close_rule(tally, name, log):
         tally.check(f"{name}: DROPPED reads", dropped == [2, 3], str(dropped))
 
 
+def load_rule(tally, name, log):
+    """Loads that meet a gate on its way out, and the close's clamp of CONTROL, against fixed values."""
+    drops, orders = unit_outcome(log)
+    whole = {radial: len(gates) for radial, gates in orders.items()}
+    if name == "load_sending":
+        tally.check(f"{name}: drop beats", drops == [(60, 5), (62, 5), (64, 5)], str(drops))
+        tally.check(f"{name}: radials filtered", whole == {60: 2, 61: 3, 62: 1, 63: 2, 64: 1, 65: 2}, str(whole))
+        for radial, gate, least, most in ((60, 2, 40, 126), (62, 1, 126, 126), (64, 1, 0, 0)):
+            indices = [beat[2] for beat in log["beats"]
+                       if beat[6] == 0 and beat[1] == gate and beat[-1] >> 52 & 0xFFFF == radial]
+            tally.check(f"{name}: radial {radial} gate {gate} stops short of beat 127",
+                        indices == list(range(len(indices))) and least <= len(indices) <= most,
+                        f"{len(indices)} beats, indices {indices[:3]} to {indices[-3:]}")
+        last = [(beat[1], beat[2]) for beat in log["beats"] if beat[6] and beat[-1] >> 52 & 0xFFFF == 62]
+        tally.check(f"{name}: radial 62 drop beat in place of gate 1", last == [(1, 127)], str(last))
+        table_load = reads_at(log, cf.REG_TABLE_LOAD)
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x001, 0x100, 0x101, 0x200, 0x201, 0x200],
+                    str([f"{value:03x}" for value in table_load]))
+        dropped = reads_at(log, cf.REG_DROPPED)
+        tally.check(f"{name}: DROPPED reads", dropped == [1, 2, 3], str(dropped))
+    elif name == "close_clamp":
+        control = reads_at(log, cf.REG_CONTROL)
+        want = [0x001D0001, 0x00252403, 0x00252403, 0x00252403, 0x001D1C03, 0x00250001, 0x001D0001]
+        tally.check(f"{name}: CONTROL reads", control == want, str([f"{value:08x}" for value in control]))
+        table_load = reads_at(log, cf.REG_TABLE_LOAD)
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x100, 0x100, 0x103, 0x000, 0x000],
+                    str([f"{value:03x}" for value in table_load]))
+        info = reads_at(log, cf.REG_INFO)
+        tally.check(f"{name}: INFO reads", info == [36, 28], str(info))
+        tally.check(f"{name}: forced orders", (orders.get(70), orders.get(71)) == ([36], [28]),
+                    f"radial 70 {orders.get(70)}, radial 71 {orders.get(71)}")
+        tally.check(f"{name}: radials filtered", not drops and whole == {70: 1, 71: 1, 72: 2, 73: 3},
+                    f"{whole}, drop beats {drops}")
+
+
 def coverage(tally, name, expected, log):
     """What each case was written to reach, so that a slip in the case or the model cannot hide."""
     items = expected.items
@@ -343,6 +433,22 @@ def coverage(tally, name, expected, log):
         tally.check(f"{name}: radials filtered", passed == [10, 11, 13, 17, 18], str(passed))
         radial_11 = [gate["gate"] for gate in gates if gate["radial"]["radial"] == 11]
         tally.check(f"{name}: radial 11 before the open", radial_11 == [0, 1], str(radial_11))
+    elif name == "load_sending":
+        tally.check(f"{name}: drop beats", drops == [(60, 5), (62, 5), (64, 5)], str(drops))
+        leaving = [(item["radial"]["radial"], item["gate"], item["leaving"], item["order"])
+                   for item in items if "leaving" in item]
+        tally.check(f"{name}: gates met while leaving",
+                    [entry[:3] for entry in leaving] == [(60, 2, 40), (62, 1, 126)], str(leaving))
+        # from order 3 up a beat takes five cycles or more, so exactly the beats seen before the write leave
+        tally.check(f"{name}: leaving gates above order 2", all(entry[3] > 2 for entry in leaving), str(leaving))
+        ratios = {gate["radial"]["radial"]: gate["radial"]["ratio"] for gate in gates if "leaving" not in gate}
+        tally.check(f"{name}: radials after each close",
+                    (ratios.get(61), ratios.get(63), ratios.get(65)) == (RATIO_2_3, RATIO_3_4, RATIO_3_4), str(ratios))
+    elif name == "close_clamp":
+        orders = [(gate["radial"]["radial"], gate["order"]) for gate in gates]
+        tally.check(f"{name}: forced gates at 36 then 28", orders[:2] == [(70, 36), (71, 28)], str(orders))
+        estimated = [order for radial, order in orders if radial == 73]
+        tally.check(f"{name}: uniform estimate after the clamp", max(estimated, default=0) >= 20, str(estimated))
 
 
 def run_case(tally, binary, build_dir, case, seed):
@@ -362,13 +468,14 @@ def run_case(tally, binary, build_dir, case, seed):
     timing = compare(tally, name, expected, log)
     coverage(tally, name, expected, log)
     close_rule(tally, name, log)
+    load_rule(tally, name, log)
     if timing:
         cycle_figures(tally, name, log, timing)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--case", nargs="*", default=CASES, help="case files, all four by default")
+    parser.add_argument("--case", nargs="*", default=CASES, help="case files, all of them by default")
     parser.add_argument("--rtl", nargs="*", default=SOURCES, help="RTL files, to run a modified copy")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", default="build/clutter", help="output folder")

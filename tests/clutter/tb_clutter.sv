@@ -157,9 +157,22 @@ module tb_clutter;
     host_write(offset, data);
   endtask
 
+  // A write that lands once the gate just sent in has given the given number
+  // of output beats, and a delay after that. It gives up after 60,000 cycles
+  // and logs a stall, so a unit that never sends them still ends the run.
+  task automatic write_at_output(input int beat, input int delay, input logic [7:0] offset,
+                                 input logic [31:0] data);
+    int     start = beats_seen;
+    longint since = cycle;
+    while (beats_seen - start < beat && cycle - since < 60000) @(negedge clk);
+    if (beats_seen - start < beat) $fdisplay(out_file, "STALL %0d %0d %0d", cycle, beats_seen, start + beat);
+    repeat (delay) @(negedge clk);
+    host_write(offset, data);
+  endtask
+
   initial begin
     string command;
-    int    offset, data, gate, radial, first, last, last_gate, code, target, beat;
+    int    offset, data, gate, radial, first, last, last_gate, code, target, beat, delay;
     int    ratio, t1, missing, seed;
     if (!$value$plusargs("case=%s", case_path)) $fatal(1, "no +case file");
     if (!$value$plusargs("out=%s", out_path)) $fatal(1, "no +out file");
@@ -221,6 +234,12 @@ module tb_clutter;
         "G": begin
           void'($fscanf(case_file, "%d %d %d %d %d", gate, radial, first, last, last_gate));
           send_gate(gate, radial, first, last, last_gate);
+        end
+        "S": begin
+          void'($fscanf(case_file, "%d %d %h %h", beat, delay, offset, data));
+          void'($fscanf(case_file, "%s %d %d %d %d %d", command, gate, radial, first, last, last_gate));
+          send_gate(gate, radial, first, last, last_gate);
+          write_at_output(beat, delay, 8'(offset), data);
         end
         default: $fatal(1, "unknown command %s", command);
       endcase
