@@ -381,3 +381,17 @@ RTL (the first is clutter_channel.sv:140), so `coverage.sh report` stops
 until they are checked against a coverage run of the current RTL. The PHY
 restart and the padded requests were judged by the register reads that
 follow them, and no planted RTL fault was run against them.
+
+The 38 entries were then checked against the RTL of 3f01aed by reading the
+code, with no coverage run. 27 moved with their code and keep their reason
+and kind. The bus time-out entry of regbus.sv now holds only the three lines
+of its branch that the rewrite left unconditional (134-136). 11 were removed: the
+six of the corner turn's fault abort, which release 1.1 deleted, the corner
+turn's drop counter, overflow flag and cut flag, which are now assigned every
+cycle and have no branch line left, and the unused-address defaults of the
+clutter filter and the framer, which now take CONTROL writes (`registers`)
+and `MOM_STATUS` writes (`edges`, `osc_stop`). `read_reasons()` reads all 58
+entries on 3f01aed without an error. Whether each entry still matches an
+uncovered line is known only after the next coverage run, which should also
+show whether the new lines of this kind need reasons, for example the corner
+turn's `bank_stage` default and the second `pass_last` line of moments.sv.
