@@ -36,19 +36,27 @@ the board carries two oscillators.
 PLL settings
 ------------
 
-Both PLLs use CLKOP as feedback, so CLKOP is aligned to CLKI at the PLL. The
-settings were computed with ``ecppll`` (Project Trellis 1.4) using these
-commands, and the instance parameters in ``clock_gen`` are copied from its
-output::
+PLL_ETH is fed back from CLKOP, so CLKOP is aligned to CLKI at the PLL.
+PLL_PROC is fed back from CLKOS2, an output that exists only for the loop.
+The loop aligns CLKOS2 with CLKI, and CLKOP, which drives proc_clk, can then
+sit at a phase of its own. Both feedbacks are routed over the fabric. The
+CLKOP and CLKOS settings of PLL_PROC and the settings of PLL_ETH were computed
+with ``ecppll`` (Project Trellis 1.4) using these commands, and the instance
+parameters in ``clock_gen`` are copied from its output::
 
    ecppll -n pll_proc -i 96 -o 96 --clkout1 96 --phase1 255 --reset
    ecppll -n pll_eth -i 25 -o 125
+
+``ecppll`` has no option for the feedback output, so CLKOS2 and
+``FEEDBK_PATH`` were added by hand. CLKOS2 takes CLKOP's divider, and its
+phase is counted from CLKOP's CPHASE and FPHASE like the phase of CLKOS.
 
 ==========  =========  ========  =========  ===  ==========  =========  ======  ======  ==============
 PLL         Site       CLKI      CLKI_DIV   FB   VCO         Output     DIV     CPHASE  FPHASE
 ==========  =========  ========  =========  ===  ==========  =========  ======  ======  ==============
 PLL_PROC    LL corner  96 MHz    1          1    576 MHz     CLKOP      6       2       0
 PLL_PROC                                                     CLKOS      6       6       2
+PLL_PROC                                                     CLKOS2     6       5       4
 PLL_ETH     LR corner  25 MHz    1          5    625 MHz     CLKOP      5       2       0
 ==========  =========  ========  =========  ===  ==========  =========  ======  ======  ==============
 
@@ -57,7 +65,11 @@ for PLL_PROC, and "VCO frequency: 625" and "clkout0 frequency: 125 MHz" for
 PLL_ETH. Both VCOs are inside the 400 to 800 MHz range. The phase of an
 output is set in eighths of a VCO period, which at 576 MHz is 0.217 ns or
 7.5 degrees of proc_clk. CLKOS leads CLKOP by (6 - 2) x 8 + 2 = 34 eighths,
-which is 255 degrees or 7.38 ns.
+which is 255 degrees or 7.38 ns. CLKOS2 sits (5 - 2) x 8 + 4 = 28 eighths
+after CLKOP, so with CLKOS2 aligned to the reference CLKOP follows it by
+48 - 28 = 20 eighths, which is 150 degrees or 4.34 ns. The reason for that
+phase is given under "Choosing the phase" below. CLKOS keeps its distance
+from CLKOP, so the SRAM timing is the same as with CLKOP as the feedback.
 
 PLL_PROC has its reset input enabled and driven by ``pll_proc_rst`` from the
 supervisor. PLL_ETH runs from power-up without a reset. Both LOCK outputs
@@ -193,8 +205,17 @@ reset path or a data path, so each pair is held to the tightest bound of the
 crossings it carries. For that reason each ADC reset synchronizer is fed by
 a ctrl_clk flop of its own (``adc_reset_in``, set at once by ctrl_rst)
 rather than by a gate on ctrl_rst's wide net, which took 11.4 ns into
-adc_b_clk on one seed of the seventeenth run. A pair that the routed design has and this table does
-not is an unlisted crossing and fails the check.
+adc_b_clk on one seed of the seventeenth run. The Ethernet unit's crossings
+take their ctrl_clk reset from one such flop (``crossing_rst`` in
+``eth_top``), and the eth_tx reset request from another (``eth_tx_reset_in``
+in ``rsp_top``), because the same net took 7.5 ns into an eth_tx reset
+synchronizer on seed 4 of the twentieth run and 7.0 ns into the receive
+reset on seed 1 of the twenty-third, against the 8.0 ns bound. The flop
+asserts with ctrl_rst and releases one ctrl_clk cycle after it, so these
+crossings stay in reset one cycle longer than the rest of the control
+plane, and their ports read as not ready meanwhile. A pair that the routed
+design has and this table does not is an unlisted crossing and fails the
+check.
 
 Routed-delay bounds by clock pair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,14 +320,148 @@ The ADC crossings are mesochronous. The write side moves one entry every
 data clock and the read side reads one entry behind the synchronized write
 pointer. Because proc_clk is locked to adc_h_clk, the read point after every
 restart is the same only if the write pointer never changes within 2.5 ns of
-the proc_clk edge that samples it. With a period of 10.42 ns, the delay from
-each data clock edge at the write-pointer flops to the proc_clk edge at the
-sampling flops, taken modulo one period, must therefore lie between 2.5 ns
-and 7.9 ns. That delay is the sum of the board skew between the DCOs, the
-routed clock-tree delays and the routed data delay, and it must be checked for
-all three ADCs on the routed design. A sample of H-V skew moves the system
-differential phase by 360 deg x f_IF / 96 MHz, so a crossing that lands on the
-other side of an edge after a restart is a real error and not a cosmetic one.
+the proc_clk edge that samples it. We call the time from the arrival of a
+pointer change at the data pin of the first synchronizer flop
+(``pointer_sync.meta``) to the next proc_clk edge at that flop's clock pin
+the pointer phase. With a period of 10.416 ns it must lie between 2.5 and
+7.916 ns, for all three ADCs. The 2.5 ns guard on each side must also hold
+the flop's setup and hold time and the static phase offset and jitter of
+PLL_PROC, for which we have no figures. A sample of H-V skew moves the system
+differential phase by 360 deg x f_IF / 96 MHz, so a crossing that lands on
+the other side of an edge after a restart is a real error and not a cosmetic
+one.
+
+ADC crossing window
+~~~~~~~~~~~~~~~~~~~
+
+Take time zero at the adc_h_dco pin. The write-pointer flop of channel x is
+clocked at
+
+   s + (LVDS buffer) + (pad to DCCA) + G_x
+
+where s is the DCO skew of ADC x against ADC H at the FPGA pins (zero for H,
+``adc_dco_skew`` for V and B) and G_x is the insertion delay of its primary
+network. PLL_PROC takes CLKI from the adc_h_dco network after an insertion
+G_ref. Its feedback CLKFB is routed over the fabric from CLKOS2 in
+F = 0.628 to 0.718 ns (seeds 1 and 2). The PLL lines CLKOS2 + F up with CLKI
+and CLKOP follows CLKOS2 by the phase P, so the synchronizer flop is clocked
+at
+
+   (LVDS buffer) + (pad to DCCA) + G_ref - F + P + 0.150 + G_p
+
+with 0.150 ns from CLKOP to the gate DCCA and G_p the proc_clk insertion.
+The loop does not compensate the proc_clk network, because the feedback
+leaves the PLL before the DCCA. The pad terms are alike for the three DCOs
+(for H they are the same path), so the pointer phase is
+
+   G_ref - F + P + 0.150 + (G_p - G_x) - s - (clock to Q) - route
+
+We take G_ref over the whole ``global_insertion`` range of 2.0 to 3.0 ns,
+and G_p - G_x within +/- ``clock_skew``, because both are primary networks
+that end at fabric flops. Every other term comes from the routed SDF. For
+example, bit 0 of the H pointer on seed 2 has a clock to Q of 0.329 to
+0.395 ns and a route of 0.311 to 0.380 ns, which gives at the early end
+
+   2.0 - 0.718 + 4.340 + 0.150 - 0.3 - 0.395 - 0.380 = 4.697 ns
+
+and 6.522 ns at the late end, both inside the window.
+
+Choosing the phase
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 fed PLL_PROC back from CLKOP itself, which is P = 0. The H
+pointer change then lands 0.2 to 2.2 ns ahead of the edge, and V and B, with
+their DCO skew and longer pointer routes, land anywhere from 1.2 ns after
+the edge to 3.2 ns before it. On seed 2, with P set back to zero in a copy
+of the routed netlist, the six pointer bits span -1.189 to 3.182 ns (V sets
+both ends). That spread of 4.371 ns fits the 5.416 ns window with about 0.52
+ns on each side, and it is centred when
+
+   P = (2.5 + 7.916) / 2 - (-1.189 + 3.182) / 2 = 4.21 ns
+
+Seed 1 of the twenty-second run gives 4.42 ns by the same rule. P is set in
+VCO eighths of 0.217 ns, and 20 eighths (4.340 ns, 150 degrees) lies
+between the two. On seed 2 it leaves 0.394 ns at the worst end, against
+0.434 ns for 19 eighths and 0.177 ns for 21.
+
+The phase of the feedback output itself is taken out by the loop, so CLKOP
+can only move against the reference if another output carries the feedback.
+CLKOS is taken by sram_clk, and CLKOS2 is free. We kept the feedback on the
+fabric, as in release 1.0, because its route F is in the SDF and the window
+check reads it from there. An internal feedback path has no figure in the
+SDF.
+
+The results on seed 2 of the routed design (runs/pnr/adc_window.md):
+
+======== ================ ========== =========== ================
+Channel  Pointer phase ns Low margin High margin DCO skew allowed
+======== ================ ========== =========== ================
+H        4.497 to 6.522   1.997      1.394       (on chip)
+V        3.151 to 7.522   0.651      0.394       -1.394 to 1.651
+B        3.543 to 7.399   1.043      0.517       -1.517 to 2.043
+======== ================ ========== =========== ================
+
+Both V and B hold the assumed ``adc_dco_skew`` of 1.0 ns either way.
+
+``scripts/adc_window.py`` does this for both pointer bits of every channel
+on the routed netlist and SDF of one seed. It follows each write_gray flop
+through any LUTs to the one register it reaches in another domain, traces
+both clocks back to their pads and the PLL, takes P from the PLL's phase
+settings, and reads the assumed figures from the I/O timing budget. It
+reports the phase range of every bit, the margin to each end of the window,
+and the range of DCO skew that would still fit. It fails on a phase outside
+the window and exits with an error when the SDF is missing or has an
+unparsed line, when a pointer flop, its path or the synchronizer's timing
+check is missing, when PLL_PROC is not fed back over the fabric from one of
+its own enabled outputs, when CLKOP or the feedback output runs at another
+frequency than the reference, or when a figure is not in the table.
+``flow/pnr_checks.sh`` runs it on every seed and writes ``adc_window.txt``
+beside the routed design.
+
+Crossing phase in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulation has no clock-network delays. adc_h_clk reaches the PLL model
+and the H write-pointer flops at the same instant, and the pointer changes in
+the time step of its clock edge. A PLL model that lined its feedback output
+up with CLKI exactly would put release 1.0's proc_clk edge in that same time
+step, and the synchronizer would take the old pointer and deliver every
+sample one period later than the device does. The EHXPLLL model therefore
+takes its reference ``SIM_REFERENCE_DELAY`` after CLKI. The default is the
+part of the board delay that the fabric feedback leaves uncompensated:
+
+   SIM_REFERENCE_DELAY = G_ref - F + 0.150 = 2.5 - 0.673 + 0.150 = 1.977 ns
+
+with the middle of the assumed ``global_insertion`` for G_ref, the middle of
+the routed F, and G_p taken equal to G_x. It is an assumed figure, like the
+insertion it comes from. Because it is the model's default, release 1.0's
+``clock_gen`` gets it as well. It delays every output of the PLL together, so
+sram_clk keeps its phase against proc_clk. PLL_ETH gets the same delay
+against osc_25m, which no other logic sees.
+
+In simulation the H pointer is then sampled about 2 ns after its change with
+release 1.0's clocking and about 6.3 ns after it with P = 20 eighths. Both
+fall in the first case of the latency rule in the capture specification, so
+the latency does not change. The top-level testbench counts it from its own
+launch counter to its probe of ``adc_x_data`` (runs/pll_latency.md):
+
+=================================  =================  =======
+Clocking                           EHXPLLL model      Latency
+=================================  =================  =======
+release 1.0, CLKOP feedback        release 1.0        10
+release 1.0, CLKOP feedback        reference delay    9
+release 1.1, CLKOS2 feedback       reference delay    9
+=================================  =================  =======
+
+The phase does move one thing in simulation. The supervisor ends a restart
+on ctrl_clk edges, and when such an edge falls in the 4.34 ns between the two
+proc_clk phases, the new phase sees it one proc_clk edge earlier against the
+ADC samples. That epoch then starts one sample earlier. The testbench places
+its echoes by launch count and not by trigger, so the frames of that epoch
+differ from release 1.0's while the design still matches the chain model. In
+the CI case this happens at the restart that opens the second epoch. On the
+board a restart is asynchronous to the ADC samples in either release, and no
+frame depends on where it falls.
 
 Resets
 ------
@@ -387,14 +542,16 @@ Verification
 
 ``tests/pins/run.sh`` runs the behavioural PLL model with the PLL_PROC and
 PLL_ETH settings in Icarus and in Verilator. It checks lock, the CLKOS phase
-(255 degrees within 1 degree), the CLKOP and PLL_ETH periods, the DCCA gate,
-lock loss with the outputs running on when the reference stops, relock, and
-the PLL reset. A second testbench drives ``clock_gen`` through five faults
+(255 degrees within 1 degree), CLKOS2 at the reference delay after CLKI and
+CLKOP 20 eighths after CLKOS2 (each within 10 ps), the CLKOP and PLL_ETH
+periods, the DCCA gate, lock loss with the outputs running on when the
+reference stops, relock, and the PLL reset. A second testbench drives ``clock_gen`` through five faults
 with the gate and the PLL reset changed in the same ctrl_clk cycle at random
 points of the proc_clk period and requires that no proc_clk phase is shorter
 than 5 ns. It also checks that the presence toggles run, stop with their clock
 and return with it. A copy of ``clock_gen`` without the reset hold-off is run
-as well and must fail the runt-pulse check. The same script places
-and routes the I/O ring and both PLLs with nextpnr. The routed-delay bounds
+as well and must fail the runt-pulse check. The same script packs the
+whole design with nextpnr, with every pin constrained. The routed-delay bounds
 of the crossing table are checked on every full place and route by
-``scripts/check_crossings.py``.
+``scripts/check_crossings.py``, and the ADC pointer phase by
+``scripts/adc_window.py``.

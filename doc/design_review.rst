@@ -7,7 +7,8 @@ keeps each fault they could show, its fix and the test or run that covers
 it. Rows R1 to R11 come from the first reading, rows R12 to R14 from a second
 reading of the plan, and rows M1 to M5 from the Murphi models and the
 bit-exact model. Rows S1 to S5 come from a reading of the staggered-PRT
-update's plan, and rows S6 to S9 from writing its specification. The last column names each covering check exactly: a check
+update's plan, rows S6 to S9 from writing its specification, and row S10
+from the window check on the routed design. The last column names each covering check exactly: a check
 of the CI list (tests/checks.txt) and its cases, a top-level case
 (tests/top/cases.txt, marked where it is not in CI), an assertion, a Murphi
 model or a run record. The document check (scripts/check_docs.py) fails when
@@ -398,3 +399,17 @@ the row says so and why.
        (28 for uniform).
      - Check ``clutter``, case ``staggered`` (forced order and L clamps in
        the uniform and the staggered classes).
+   * - S10
+     - The ADC crossings' write pointers reach their proc_clk synchronizers
+       0.2 to 2.2 ns (H) and -1.3 to 2.9 ns (V and B) before the sampling
+       edge on the routed release 1.0 clocking, against the clock plan's
+       2.5 to 7.9 ns, because PLL_PROC's fabric feedback leaves the proc_clk
+       network uncompensated. After a restart V or B can take one sample
+       more latency than H.
+     - major
+     - PLL_PROC is fed back from CLKOS2 and CLKOP and CLKOS move 20 VCO
+       eighths (4.34 ns) later, so every pointer lands inside the window
+       with the assumed DCO skew. The simulation model takes its reference
+       after the uncompensated insertion, so it shows the routed latency.
+     - Run record ``runs/pnr/adc_window.md`` (the window check of every
+       seed in ``make pnr-seeds``) and record ``runs/pll_latency.md``.

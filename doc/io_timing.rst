@@ -74,7 +74,8 @@ MDIO figures are those that IEEE 802.3 clause 22 requires of every PHY.
      - 2.0 to 3.0
      - assumed, not in the timing database
    * - ``clock_skew``
-     - skew between two clock pins of one primary clock, or of two outputs of one PLL
+     - skew between two clock pins of one primary clock, of two outputs of one PLL, or of two primary
+       clocks at fabric flops
      - 0.3
      - assumed, not in the timing database
    * - ``delay_step``
@@ -93,6 +94,10 @@ MDIO figures are those that IEEE 802.3 clause 22 requires of every PHY.
      - ADC data valid before and after each DCO edge
      - 1.5
      - assumed ADC part
+   * - ``adc_dco_skew``
+     - DCO of ADC V or B at its FPGA pin against the H DCO at its pin
+     - -1.0 to 1.0
+     - assumed ADC part and board
    * - ``adc_lane_skew``
      - pair-to-pair skew of one ADC on the board
      - 0.1
@@ -314,6 +319,26 @@ taps, the budget needs no DELAYF insertion delay or tap figure beyond the
 assumed step and range. The range is taken at the shortest step, 2.816 ns,
 which with the 2.498 ns of usable window still covers the 5.208 ns bit.
 
+DCO skew
+~~~~~~~~
+
+proc_clk is locked to the H DCO, so the V and B crossings into proc_clk
+also depend on how far their DCOs sit from the H DCO at the FPGA pins. That
+skew is made of the reference clock fanout to the three ADCs, the clock and
+DCO traces, and the spread of the ADC's clock-to-DCO delay from part to
+part. No ADC part has been chosen and no board laid out, so
+``adc_dco_skew`` in the table above is an assumption. It is read from there
+by ``scripts/adc_window.py``, which checks the pointer phase of the ADC
+crossings as derived in the clock plan (section "ADC crossing window"), and
+not by the I/O budget.
+
+With proc_clk 150 degrees after adc_h_clk, seed 2 allows a V DCO from
+1.394 ns ahead of the H DCO to 1.651 ns behind it, and a B DCO from 1.517 ns
+ahead to 2.043 ns behind, so the assumed 1.0 ns either way fits. With
+release 1.0's phase no skew in that range would have fitted, because V
+needed its DCO 2.69 to 5.73 ns ahead of the H DCO, and H itself missed the
+window.
+
 ZBT SRAM
 --------
 
@@ -497,6 +522,14 @@ gate 0. The budget requires the spread of the pin delay over the corners,
 together with the spread of the assumed clock insertion, to stay below one
 96 MHz sample (1.56 m of range).
 
+PLL_PROC now places proc_clk 150 degrees (4.34 ns) later against adc_h_clk
+than release 1.0 did, and the ADC crossings keep their latency in samples.
+The trigger and blanking pins therefore leave 4.34 ns later against the ADC
+samples of the same pulse, which moves the range of gate 0 by 0.65 m (a
+target appears 0.65 m further out). That is a fixed offset of every build,
+well inside one sample, and it is taken up by the range calibration of
+gate 0, which must be repeated when a site moves from release 1.0.
+
 Checking the script
 -------------------
 
@@ -522,5 +555,6 @@ nextpnr's minimum and maximum corners, which the budget uses as they are,
 with no further derate. nextpnr checks the fabric paths into the OREG cells
 of the SRAM, trigger and blanking pins against its 0.1 ns setup
 placeholder, not against a database figure. The ADC crossing's
-2.5 to 7.9 ns window (clock plan) is not part of these budgets, because it
-needs the board's DCO skew.
+2.5 to 7.916 ns window (clock plan) is held on seed 2 with at least
+0.394 ns to spare, but it rests on ``adc_dco_skew`` and on the assumed
+insertion delay at the PLL_PROC reference input, which are not measured.

@@ -49,6 +49,9 @@ INPUT_MODES = {"IREG_OREG": ("IREG", "INFF"), "IDDRX1_ODDRX1": ("IDDRX1F", "RXDA
 
 CLOCK_TO_OUT = {"TRELLIS_FF": ("CLK", "Q")}
 
+# assumed figures that another check reads from the same table
+USED_ELSEWHERE = {"adc_dco_skew": "scripts/adc_window.py"}
+
 
 class Delay:
     """Earliest and latest delay in ps, the minimum and maximum corners of the model."""
@@ -861,7 +864,7 @@ def analyse(args):
         delay, pins, kinds = clock_input_timing(design, bit)
         budget.line(f"ctrl_clk: osc_48m pad to {len(pins)} clock pins {delay} ns (nextpnr)")
 
-    unused = sorted(set(assumed.figures) - assumed.used)
+    unused = sorted(set(assumed.figures) - assumed.used - set(USED_ELSEWHERE))
     if unused:
         raise Failure(f"assumed figures that no budget uses: {', '.join(unused)}")
 

@@ -61,6 +61,16 @@ def main(runs, committed):
             found = verdict in checks
             passed &= found
             print(f"  {verdict.split()[0].lower()}{' gates' if 'gates' in verdict else ''}: {'passed' if found else 'not passed'}")
+
+        # ADC sampling window, from flow/pnr_checks.sh
+        try:
+            window = (folder / "adc_window.txt").read_text().strip().splitlines()
+        except OSError:
+            window = []
+        tally = window[-1] if window else "no result"
+        window_passed = bool(re.fullmatch(r"\d+ passed, 0 failed", tally)) and not tally.startswith("0 ")
+        passed &= window_passed
+        print(f"  ADC window: {tally}")
         if passed:
             clean.append(folder.name.removeprefix("seed"))
 

@@ -133,7 +133,9 @@ at proc edge p-2 names the entry written at the last DCO edge before p-2. That
 entry was written more than one period before it is read at edge p, and it
 is overwritten four DCO edges after its write, which is more than one period
 after p. The write pointer must be sampled at least 2.5 ns from its own
-transition, which the PLL_PROC phase and the board skew provide.
+transition. PLL_PROC places proc_clk 150 degrees after adc_h_clk for that
+reason, and the board must keep the V and B DCOs within the skew that the
+clock plan allows (section "ADC crossing window").
 
 Latency
 ~~~~~~~
@@ -148,6 +150,21 @@ counted from the sample's launch at the ADC pins to the ``adc_x_data``
 register. In the testbench (DCO 2.6 ns and proc_clk 7.0 ns after the launch)
 it is 7 samples. It depends only on the fixed phases, so it is the same after
 every restart.
+
+On the device the pointer change reaches the synchronizer 3.15 to 7.52 ns
+before the proc_clk edge that samples it (seed 2), which is the first case,
+so the latency is 7 samples on every channel. The top-level testbench counts
+from its own launch counter to its probe of ``adc_x_data``, which adds two,
+and reports 9 samples.
+
+Release 1.0 had proc_clk 150 degrees earlier. Its H pointer change reached
+the synchronizer inside the guard, and the V and B changes fell on either
+side of the edge depending on the DCO skew, so their latency could change
+from one restart to the next. Its simulation reported 10 samples, because
+the PLL model of that release put the proc_clk edge in the same time step as
+the DCO edge and the synchronizer took the old pointer. The model now
+delays its reference as the board does (clock plan, section "Crossing phase
+in simulation"), and release 1.0's design then gives 9 samples as well.
 
 Slip check
 ~~~~~~~~~~

@@ -12,6 +12,19 @@ with uniform PRT and release 1.0's settings every frame is the same as
 release 1.0's, bit for bit. New header fields therefore go where release
 1.0 sends zeros, and they are zero in a uniform dwell.
 
+One change of release 1.1 moves the processing clock against the data
+clocks. PLL_PROC now puts proc_clk 4.34 ns later than release 1.0 did, so
+that every ADC crossing samples its write pointer inside the clock plan's
+window and the crossing latency is the same 9 samples on H, V and B after
+every restart (doc/clocks.rst). In release 1.0 the V and B pointers landed
+on the sampling edge, so their latency could differ from H's by one sample
+from one restart to the next. On a board the trigger and blanking pins
+therefore leave 4.34 ns later against the ADC samples, which moves every
+echo 0.65 m out, within the range calibration. In simulation both releases
+give the same frames when both run with release 1.0's PLL setting, and with
+their own settings they differ only after a restart, whose release falls on
+another proc_clk edge (runs/pll_latency.md).
+
 This section fixes the formats and rules that the units share. Each unit's
 own section gives its part in detail.
 

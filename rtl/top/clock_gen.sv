@@ -1,9 +1,10 @@
 // Clock generation for the RSP. PLL_PROC locks proc_clk and the sram_clk
-// phase to the H ADC's data clock, PLL_ETH makes the 125 MHz transmit clock
-// from the 25 MHz oscillator, and the other clocks pass straight from their
-// pins. proc_clk goes through a DCCA so the supervisor can stop it during a
-// clock fault, and each data clock drives a free-running divider whose toggle
-// tells the supervisor that the clock is alive.
+// phase to the H ADC's data clock, with proc_clk 150 degrees late so that the
+// ADC crossings sample their write pointers mid-period. PLL_ETH makes the
+// 125 MHz transmit clock from the 25 MHz oscillator, and the other clocks pass
+// straight from their pins. proc_clk goes through a DCCA so the supervisor can
+// stop it during a clock fault, and each data clock drives a free-running
+// divider whose toggle tells the supervisor that the clock is alive.
 module clock_gen (
   input  logic       adc_h_dco,
   input  logic       adc_v_dco,
@@ -38,16 +39,23 @@ module clock_gen (
   // Unused PLL outputs are left open.
   /* verilator lint_off PINCONNECTEMPTY */
 
-  // PLL_PROC: 96 MHz in, VCO 576 MHz, CLKOP 96 MHz at 0, CLKOS 96 MHz at 255 deg
+  // PLL_PROC: 96 MHz in, VCO 576 MHz, all outputs 96 MHz
   // Both PLLs are kept even where a build leaves their outputs unused, so
   // that their sites and input routes are always checked by place and route.
   // The sites are fixed here with BEL because nextpnr-ecp5 takes LOCATE from
   // the constraint file for I/O cells only.
-  logic proc_pll_clk, pll_proc_reset, gate_open;
+  //
+  // CLKOS2 carries the feedback, so the loop aligns it and not CLKOP with the
+  // reference. CLKOS2 runs 210 degrees behind CLKOP, which puts proc_clk
+  // 150 degrees (20 VCO eighths) after adc_h_clk and the ADC write-pointer
+  // changes in the middle of the proc_clk period. CLKOS keeps its 255 degrees
+  // on CLKOP, so the SRAM timing does not move.
+  logic proc_pll_clk, proc_feedback_clk, pll_proc_reset, gate_open;
 
   (* FREQUENCY_PIN_CLKI = "96" *)
   (* FREQUENCY_PIN_CLKOP = "96" *)
   (* FREQUENCY_PIN_CLKOS = "96" *)
+  (* FREQUENCY_PIN_CLKOS2 = "96" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   (* keep *) (* BEL = "X2/Y94/EHXPLL_LL" *)
@@ -62,7 +70,7 @@ module clock_gen (
     .OUTDIVIDER_MUXD  ("DIVD"),
     .CLKI_DIV         (1),
     .CLKFB_DIV        (1),
-    .FEEDBK_PATH      ("CLKOP"),
+    .FEEDBK_PATH      ("CLKOS2"),
     .CLKOP_ENABLE     ("ENABLED"),
     .CLKOP_DIV        (6),
     .CLKOP_CPHASE     (2),
@@ -70,10 +78,14 @@ module clock_gen (
     .CLKOS_ENABLE     ("ENABLED"),
     .CLKOS_DIV        (6),
     .CLKOS_CPHASE     (6),
-    .CLKOS_FPHASE     (2)
+    .CLKOS_FPHASE     (2),
+    .CLKOS2_ENABLE    ("ENABLED"),
+    .CLKOS2_DIV       (6),
+    .CLKOS2_CPHASE    (5),
+    .CLKOS2_FPHASE    (4)
   ) pll_proc (
     .CLKI         (adc_h_clk),
-    .CLKFB        (proc_pll_clk),
+    .CLKFB        (proc_feedback_clk),
     .RST          (pll_proc_reset),
     .STDBY        (1'b0),
     .PHASESEL0    (1'b0),
@@ -88,7 +100,7 @@ module clock_gen (
     .ENCLKOS3     (1'b0),
     .CLKOP        (proc_pll_clk),
     .CLKOS        (sram_phase_clk),
-    .CLKOS2       (),
+    .CLKOS2       (proc_feedback_clk),
     .CLKOS3       (),
     .LOCK         (proc_locked),
     .INTLOCK      (),

@@ -1,4 +1,4 @@
-// Simulation model of the ECP5 EHXPLLL with CLKOP feedback and integer output ratios
+// Simulation model of the ECP5 EHXPLLL with integer output ratios
 `timescale 1ns / 1ps
 
 // Timing code written with blocking assignments and computed delays, so the
@@ -103,7 +103,8 @@ module EHXPLLL #(
   parameter DPHASE_SOURCE = "DISABLED",
   parameter PLLRST_ENA = "DISABLED",
   parameter INTFB_WAKE = "DISABLED",
-  parameter int SIM_LOCK_CYCLES = 256
+  parameter int SIM_LOCK_CYCLES = 256,
+  parameter real SIM_REFERENCE_DELAY = 1.977
 ) (
   /* verilator lint_on UNUSEDPARAM */
   input  logic CLKI,
@@ -139,12 +140,44 @@ module EHXPLLL #(
                            ENCLKOS2, ENCLKOS3};
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // feedback output
+  // The loop lines the feedback output up with the reference, and every other
+  // output keeps its phase distance from it. FEEDBK_PATH is untyped, as in the
+  // device library, so it is widened to each literal.
+  /* verilator lint_off WIDTHEXPAND */
+  function automatic int feedback_index();
+    case (FEEDBK_PATH)
+      "CLKOP", "INT_OP":   return 0;
+      "CLKOS", "INT_OS":   return 1;
+      "CLKOS2", "INT_OS2": return 2;
+      "CLKOS3", "INT_OS3": return 3;
+      default:             return -1;
+    endcase
+  endfunction
+
+  localparam int FEEDBACK = feedback_index();
+  localparam bit INTERNAL = FEEDBK_PATH == "INT_OP" || FEEDBK_PATH == "INT_OS" || FEEDBK_PATH == "INT_OS2" ||
+                            FEEDBK_PATH == "INT_OS3";
+  /* verilator lint_on WIDTHEXPAND */
+
+  function automatic int pick(int op, int os, int os2, int os3);
+    return FEEDBACK == 1 ? os : FEEDBACK == 2 ? os2 : FEEDBACK == 3 ? os3 : op;
+  endfunction
+
+  localparam int FEEDBACK_DIV = pick(CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV);
+  localparam int FEEDBACK_CPHASE = pick(CLKOP_CPHASE, CLKOS_CPHASE, CLKOS2_CPHASE, CLKOS3_CPHASE);
+  localparam int FEEDBACK_FPHASE = pick(CLKOP_FPHASE, CLKOS_FPHASE, CLKOS2_FPHASE, CLKOS3_FPHASE);
+  localparam bit FEEDBACK_ENABLED = pick(int'(CLKOP_ENABLE == "ENABLED"), int'(CLKOS_ENABLE == "ENABLED"),
+                                         int'(CLKOS2_ENABLE == "ENABLED"), int'(CLKOS3_ENABLE == "ENABLED")) != 0;
+
   // VCO periods per reference period, and the settings the model covers
-  localparam int VCO_PER_REF = CLKFB_DIV * CLKOP_DIV / CLKI_DIV;
+  localparam int VCO_PER_REF = CLKFB_DIV * FEEDBACK_DIV / CLKI_DIV;
 
   initial begin
-    if (FEEDBK_PATH != "CLKOP" || CLKI_DIV != 1)
-      $fatal(1, "EHXPLLL model: only CLKOP feedback with CLKI_DIV 1 is modelled");
+    if (FEEDBACK < 0 || CLKI_DIV != 1)
+      $fatal(1, "EHXPLLL model: feedback %s with CLKI_DIV %0d is not modelled", FEEDBK_PATH, CLKI_DIV);
+    if (!FEEDBACK_ENABLED && !INTERNAL)
+      $fatal(1, "EHXPLLL model: feedback from %s, which is disabled", FEEDBK_PATH);
     if (VCO_PER_REF % CLKOP_DIV != 0 ||
         (CLKOS_ENABLE == "ENABLED" && VCO_PER_REF % CLKOS_DIV != 0) ||
         (CLKOS2_ENABLE == "ENABLED" && VCO_PER_REF % CLKOS2_DIV != 0) ||
@@ -158,9 +191,21 @@ module EHXPLLL #(
 
   function automatic int phase_of(int cphase, int fphase, int div);
     int eighths;
-    eighths = (cphase - CLKOP_CPHASE) * 8 + fphase - CLKOP_FPHASE;
+    eighths = (cphase - FEEDBACK_CPHASE) * 8 + fphase - FEEDBACK_FPHASE;
     return ((eighths % (div * 8)) + div * 8) % (div * 8);
   endfunction
+
+  // reference input
+  // The PLL takes CLKI SIM_REFERENCE_DELAY late, which moves every output
+  // together. The default is the part of the board delay that the fabric
+  // feedback of PLL_PROC does not compensate (insertion at CLKI and CLKOP to
+  // the gate DCCA, less the feedback route), so that clock_gen needs no
+  // simulation-only parameter. With no delay the proc_clk edge falls in the
+  // same time step as the adc_h_clk edge, and the ADC crossings resolve a race
+  // that the device does not have.
+  logic reference = 1'b0;
+
+  always @(CLKI) reference <= #(SIM_REFERENCE_DELAY) CLKI;
 
   // reference tracking
   realtime last_edge = 0.0;
@@ -174,7 +219,7 @@ module EHXPLLL #(
 
   assign running = !RST && period > 0.0;
 
-  always @(posedge CLKI) begin
+  always @(posedge reference) begin
     realtime now, measured;
     now = $realtime;
     if (last_edge > 0.0) begin
@@ -203,7 +248,7 @@ module EHXPLLL #(
   initial begin
     forever begin
       if (period == 0.0) begin
-        @(posedge CLKI);
+        @(posedge reference);
       end else if (RST) begin
         @(negedge RST);
       end else begin
@@ -220,7 +265,7 @@ module EHXPLLL #(
     end
   end
 
-  always @(posedge CLKI or posedge RST or posedge free_running)
+  always @(posedge reference or posedge RST or posedge free_running)
     LOCK <= !RST && !free_running && stable >= SIM_LOCK_CYCLES;
 
   initial LOCK = 1'b0;
@@ -233,7 +278,8 @@ module EHXPLLL #(
   logic op_clk;
 
   ehxplll_output #(
-    .CYCLES(cycles_of(CLKOP_DIV)), .PERIOD_EIGHTHS(CLKOP_DIV * 8), .PHASE_EIGHTHS(0)
+    .CYCLES(cycles_of(CLKOP_DIV)), .PERIOD_EIGHTHS(CLKOP_DIV * 8),
+    .PHASE_EIGHTHS(phase_of(CLKOP_CPHASE, CLKOP_FPHASE, CLKOP_DIV))
   ) op (.frame(frame), .running(running), .eighth(eighth), .clk(op_clk));
 
   assign CLKOP = CLKOP_ENABLE == "ENABLED" ? op_clk : 1'b0;

@@ -24,20 +24,21 @@ module prim_models_tb;
   always #20 ref_25 = ~ref_25;
 
   // PLL_PROC and PLL_ETH settings
-  logic proc_op, proc_os, proc_lock;
+  logic proc_op, proc_os, proc_os2, proc_lock;
   logic eth_op, eth_lock;
 
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOS2"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(6), .CLKOS_FPHASE(2),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(5), .CLKOS2_FPHASE(4),
     .PLLRST_ENA("ENABLED"), .SIM_LOCK_CYCLES(64)
   ) pll_proc (
-    .CLKI(ref_96), .CLKFB(proc_op), .RST(pll_rst), .STDBY(1'b0),
+    .CLKI(ref_96), .CLKFB(proc_os2), .RST(pll_rst), .STDBY(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
     .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
     .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(proc_op), .CLKOS(proc_os), .CLKOS2(), .CLKOS3(), .LOCK(proc_lock),
+    .CLKOP(proc_op), .CLKOS(proc_os), .CLKOS2(proc_os2), .CLKOS3(), .LOCK(proc_lock),
     .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
@@ -55,7 +56,7 @@ module prim_models_tb;
   );
 
   // edge time stamps
-  realtime ref_rise = 0.0, op_rise = 0.0, os_rise = 0.0, eth_rise = 0.0;
+  realtime ref_rise = 0.0, op_rise = 0.0, os_rise = 0.0, os2_rise = 0.0, eth_rise = 0.0;
   realtime op_period = 0.0, eth_period = 0.0;
   int op_edges = 0;
 
@@ -66,6 +67,7 @@ module prim_models_tb;
     op_edges++;
   end
   always @(posedge proc_os) os_rise = $realtime;
+  always @(posedge proc_os2) os2_rise = $realtime;
   always @(posedge eth_op) begin
     if (eth_rise > 0.0) eth_period = $realtime - eth_rise;
     eth_rise = $realtime;
@@ -99,6 +101,16 @@ module prim_models_tb;
     return value > target - tolerance && value < target + tolerance;
   endfunction
 
+  // reference delay of the model, and CLKOP 20 VCO eighths after CLKOS2
+  localparam real REFERENCE_DELAY = 1.977;
+  localparam real OP_AFTER_OS2 = 20 * 10.41667 / 48;
+
+  function automatic real since(realtime later, realtime earlier);
+    real difference;
+    difference = later - earlier;
+    return difference < 0.0 ? difference + 10.41667 : difference;
+  endfunction
+
   initial begin
     real phase;
     int edges_before;
@@ -112,8 +124,12 @@ module prim_models_tb;
     #0.1;
     phase = (os_rise - op_rise) / 10.41667 * 360.0;
     check(near(phase, 255.0, 1.0), $sformatf("CLKOS phase %0.1f deg", phase));
-    check(near(op_rise - ref_rise, 0.0, 0.01) || near(op_rise - ref_rise, 10.41667, 0.01),
-          "CLKOP aligned to CLKI");
+    check(near(since(os2_rise, ref_rise), REFERENCE_DELAY, 0.01),
+          $sformatf("CLKOS2 %0.3f ns after CLKI", since(os2_rise, ref_rise)));
+    check(near(since(op_rise, os2_rise), OP_AFTER_OS2, 0.01),
+          $sformatf("CLKOP %0.3f ns after CLKOS2", since(op_rise, os2_rise)));
+    check(near(since(op_rise, ref_rise), REFERENCE_DELAY + OP_AFTER_OS2, 0.01),
+          $sformatf("CLKOP %0.3f ns after CLKI", since(op_rise, ref_rise)));
     check(near(op_period, 10.41667, 0.01), $sformatf("CLKOP period %0.3f ns", op_period));
     check(near(eth_period, 8.0, 0.01), $sformatf("PLL_ETH period %0.3f ns", eth_period));
 
