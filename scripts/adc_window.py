@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Sampling phase of each ADC crossing's write pointer in proc_clk, from the SDF and netlist of a routed run."""
 
-import argparse
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from io_budget import REPO, Assumed, Database, Delay, Design, ns, period, read_assumed  # noqa: E402
-from timing_paths import Failure, default_trellis, emit, shown_path  # noqa: E402
+from io_budget import Assumed, Database, Delay, Design, ns, period, read_assumed, run_check  # noqa: E402
+from timing_paths import Failure, shown_path  # noqa: E402
 
 CHANNELS = "hvb"
 
@@ -236,23 +235,7 @@ def analyse(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", type=Path, help="routed run folder (routed.json, report.json)")
-    parser.add_argument("--sdf", type=Path, help="SDF of the run (default: routed.sdf in the run folder)")
-    parser.add_argument("--doc", type=Path, default=REPO / "doc" / "io_timing.rst",
-                        help="document holding the table of assumed figures")
-    parser.add_argument("--trellis", type=Path, help="Trellis database folder (default: beside nextpnr)")
-    parser.add_argument("--output", type=Path, help="write the report here as well as to stdout")
-    args = parser.parse_args()
-    if args.trellis is None:
-        args.trellis = default_trellis("nextpnr-ecp5")
-    try:
-        lines, failed = analyse(args)
-    except Failure as error:
-        print(f"adc_window: {error}", file=sys.stderr)
-        return 2
-    emit(lines, args.output)
-    return 1 if failed else 0
+    return run_check("adc_window", __doc__, analyse)
 
 
 if __name__ == "__main__":

@@ -826,8 +826,9 @@ def coverage(design):
         design.port_bits(name)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def run_check(name, description, analysis):
+    """Command line shared with the ADC window check: 0 passed, 1 failed, 2 could not run."""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("run", type=Path, help="routed run folder (routed.json, report.json)")
     parser.add_argument("--sdf", type=Path, help="SDF of the run (default: routed.sdf in the run folder)")
     parser.add_argument("--doc", type=Path, default=REPO / "doc" / "io_timing.rst",
@@ -839,12 +840,16 @@ def main():
         args.trellis = default_trellis("nextpnr-ecp5")
 
     try:
-        lines, failed = analyse(args)
+        lines, failed = analysis(args)
     except Failure as error:
-        print(f"io_budget: {error}", file=sys.stderr)
+        print(f"{name}: {error}", file=sys.stderr)
         return 2
     emit(lines, args.output)
     return 1 if failed else 0
+
+
+def main():
+    return run_check("io_budget", __doc__, analyse)
 
 
 def analyse(args):
