@@ -98,13 +98,42 @@ elif [[ $list == ci ]]; then
   extra=(+define+TB_TOP_CI_CASES)
 fi
 start=$SECONDS
+
+# The rates build is compiled with the profile of a stagger_ci run in an
+# instrumented copy of itself, which makes it about a quarter faster. The
+# profile changes only the machine code, not what is simulated. gcc finds
+# each profile beside its object file, and a build that finds none still
+# links, so that build fails here.
+profile=()
+if [[ $list == rates ]]; then
+  training=$out/rates_training
+  rm -rf "$build" "$build.profile" "$training"
+  if verilator --binary --timing -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-ZERODLY \
+      --timescale 1ns/1ps -Isim/prim -y sim/prim -f rtl/files.f -f sim/tb/files.f "${extra[@]}" \
+      -CFLAGS -fprofile-generate -LDFLAGS -fprofile-generate \
+      --top-module tb_top -Mdir "$build.profile" -o tb_top -j "$build_jobs" >"$build.profile.log" 2>&1 &&
+    python3 tests/top/stimulus.py tests/cases/top_stagger_ci.txt "$training" >"$training.stimulus.log" 2>&1 &&
+    "$build.profile/tb_top" +case=script +stim="$training" +limit_ms=60 +record="$training/record.txt" \
+      +expected="$training/expected.txt" +rates +equal_adc_timing >"$training.log" 2>&1 &&
+    grep -q "^case script: PASS" "$training.log"; then
+    mkdir -p "$build"
+    cp "$build.profile"/*.gcda "$build"/
+    profile=(-CFLAGS -fprofile-use -CFLAGS -fprofile-partial-training -CFLAGS -Wmissing-profile -LDFLAGS -fprofile-use)
+  else
+    fail "rates profile run"
+  fi
+fi
+
 if ! verilator --binary --timing -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-ZERODLY \
     --timescale 1ns/1ps -Isim/prim -y sim/prim -f rtl/files.f -f sim/tb/files.f "${extra[@]}" "${coverage[@]}" \
-    --top-module tb_top -Mdir "$build" -o tb_top -j "$build_jobs" >"$build.log" 2>&1; then
+    "${profile[@]}" --top-module tb_top -Mdir "$build" -o tb_top -j "$build_jobs" >"$build.log" 2>&1; then
   fail "tb_top build"
   grep -m5 "%Error" "$build.log"
   build=
+elif [[ ${#profile[@]} -gt 0 ]] && grep -q "profile count data file not found" "$build.log"; then
+  fail "tb_top build without its profile"
 else
   echo "tb_top built in $((SECONDS - start)) s"
 fi

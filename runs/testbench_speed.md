@@ -250,3 +250,139 @@ runs whatever changed. The slots left are the reference and DCO edges (4),
 CLKOS of PLL_PROC (2), the 125 MHz clocks (2.6) and the PHY's sampling of
 frames. Other builds keep their drifting clocks and pin-level models at
 about 15 slots per period with equal ADC timing.
+
+## The staggered rate case
+
+`stagger_rates` loads the 2:3 tables over the link and then runs three
+128-pulse dwells of 1,840 gates at T1 = 1,848 ticks. T2 is then 2,772 ticks
+and a dwell lasts 64 x 4,620 ticks (492.8 ms), where a uniform rate case
+takes 393.4 ms. With the load, the three dwells and the drain of the last
+one, the case simulates about 1.65 s. That figure takes 160 ms for the last
+drain, which has not been simulated. It is the 126 ms of the uniform `rates`
+case, scaled by the drain budgets (25,600 against 20,480 cycles per gate
+vector).
+
+We measured the rates build of 537e3c8 on this case with one option changed
+at a time. A probe module, bound into `tb_top` for these runs only and not
+part of the repository, printed the simulated time, the pulse count and the
+host's sequence number every 500 us. It only waits on a delay and was built
+into every build compared. Each probe line was stamped with the wall time
+and the CPU time of the simulation. The runs used the stimulus of
+`tests/cases/top_stagger_rates.txt` and the case's own options:
+
+    tb_top +case=basic +stim=<folder> +limit_ms=24 +record=<folder>/record.txt \
+      +expected=<folder>/expected.txt +rates +equal_adc_timing +probe_us=500
+
+The builds of one round were started together and ran side by side at a
+machine load of 12 to 23 on 15 cores. The plain build's figures moved by up
+to half between rounds, so only figures of one round can be compared. Every
+build wrote the same `record.txt` as the plain build up to the point where
+it stopped.
+
+### The load
+
+The load is 4,922 register writes, each a link request and its reply, at 421
+writes per millisecond (2.38 us each). They run from 1.1 to 12.8 ms of
+simulated time, and the first trigger follows at 12.9 ms. The plain build
+took 96 to 120 s of wall time for the load, at 91.5 to 115.0 us/s. In four
+rounds of five that was 3 to 25 % slower than the first dwell of the same
+run. `perf` over 25 s of the load gave the profile of the fill (32 %
+`eval_act`, 18 % trigger computation, 7 % NBA), with no process of the host
+or PHY model above 1 %. The load is under 1 % of the case's simulated and
+wall time, so its link traffic is not worth making faster.
+
+### Results
+
+Simulated time per wall second over 1 to 12 ms (the load) and over
+14 to 23 ms (the first dwell filling), or 14 to 38 ms in round D:
+
+| Round | Build | Load, us/s | Fill, us/s |
+|---|---|---|---|
+| A | rates build as run.sh builds it | 102.3 | 133.0 |
+| A | `-CFLAGS -O3` | 119.5 | 129.5 |
+| A | `-CFLAGS -flto=2 -LDFLAGS -flto=2` | 112.6 | 133.1 |
+| B | rates build | 98.1 | 86.8 |
+| B | `-CFLAGS -march=x86-64-v3` | 118.0 | 108.0 |
+| B | jemalloc through `LD_PRELOAD` | 100.6 | 96.2 |
+| B | profile of `stagger_rates`, 0 to 25 ms | 157.6 | 132.4 |
+| C | rates build | 115.0 | 119.0 |
+| C | `--threads 2` | 100.3 | 95.3 |
+| D | rates build | 100.3 | 129.4 |
+| D | `-flto=2` | 111.3 | 121.4 |
+| D | profile of `stagger_rates`, 0 to 25 ms | 144.2 | 164.0 |
+| D | profile of `stagger_ci` | 133.3 | 163.0 |
+| E | rates build | 91.5 | 118.3 |
+| E | `-march=x86-64-v3` | 95.5 | 107.8 |
+| F, alone | `--threads 4` | 81.9 | 65.4 (14 to 16.5 ms) |
+
+Only the profile paid. The build compiled with `-fprofile-generate`, run
+once, and compiled again with `-fprofile-use` made the fill 1.26 times
+faster in round D (163.0 against 129.4 us/s) and the load 1.33 times. The
+profile of the CI case `stagger_ci` (8 gates, the same 2:3 load, one dwell
+with its drain, clutter filter and moments) did as well as one taken from
+the first 25 ms of `stagger_rates` itself. It also covers the drain, which
+those 25 ms do not reach, so it is the one to use. With
+`-fprofile-partial-training`, code that the training run never reached is
+optimised as usual rather than for size. `perf` over 12 s of the fill in the
+profiled build gave the same split as the plain one (29 % `eval_act`, 22 %
+trigger computation, 7 % NBA), so the profile runs the same work faster and
+takes none of it away. The profile-guided trial of the first speed-up was
+trained on 600 us of the CI build and ended within the load noise.
+
+`-O3`, LTO, `-march=x86-64-v3` and jemalloc stayed within the spread of
+their rounds. The single `-march` gain of round B was not seen again in
+round E. Verilator 5.046 builds `--threads` together with `--timing`, but it
+places only the NBA region in parallel tasks (six `nba_mtask` functions with
+two threads). The act region, about half of the time, stays on one thread,
+so two threads ran slower for twice the CPU (48.1 us per CPU second) and
+four threads, run alone at a machine load of 12 to 15, made 81.9 us/s in the
+load for four times the CPU. A profile must come from a build with the same
+flags. Built with `-march=x86-64-v3`, the `stagger_ci` profile of the plain
+flags stopped the compile with `-Werror=coverage-mismatch`.
+
+### The profiled build
+
+The rates build with the profile has three steps: the rates build with
+`-CFLAGS -fprofile-generate -LDFLAGS -fprofile-generate` in a folder of its
+own, the `stagger_ci` case run in it with `+rates +equal_adc_timing` (it
+passes, and its exit writes the `.gcda` files), then the rates build again
+with those files copied into its folder and `-CFLAGS -fprofile-use -CFLAGS
+-fprofile-partial-training -CFLAGS -Wmissing-profile -LDFLAGS
+-fprofile-use`. gcc looks for each profile beside its object file.
+`-fprofile-use=<folder>` does not work here, because it expects the names
+mangled with the object's full path. A build that finds no profile prints
+`profile count data file not found` for every file and still links, so the
+runner must fail on that line, since the cases would otherwise run a quarter
+slower unnoticed.
+
+We ran this in a scratch copy of the runner with the case's limit cut to 16
+ms (`TOP_OUT=<folder> TOP_BUILD_JOBS=2 TOP_JOBS=1 tests/top/run.sh rates
+stagger_rates`). The three steps took 577 s, 292 s of them the training run,
+where the plain build takes about 2 minutes. The case then stopped on its
+limit as it must, and its record was the same as the plain build's. Built
+with the same flags into a folder without the profile, gcc printed the line
+for all 10 files and the check failed.
+
+### Expected time
+
+| Build | Fill, us/s | 1.65 s of the case |
+|---|---|---|
+| rates build, round D | 129.4 | 3 h 33 min |
+| profiled, round D | 163.0 | 2 h 49 min |
+| rates build on a machine loaded down to 75 us/s | 75 | 6 h 7 min |
+| profiled at the same load, 1.26 times faster | 94.5 | 4 h 51 min |
+
+Add about 10 minutes for the profiled build and the chain model at the end.
+The model took 5 minutes and 11.9 GB for the 1.2 s record of a uniform case
+and has not been run on a full staggered record. At the 113 us/s of the
+release 1.0 rate runs, the profile would bring `stagger_rates` to about 3 h
+15 min and the two uniform cases to about 2 h 40 min each.
+
+### Not tried or not measured
+
+| Item | Reason |
+|---|---|
+| Speed of the drain phase | reached only after 506 ms of simulated time. The release 1.0 rate runs averaged 113 us/s over the whole case, fill and drain together |
+| Verilator's `--prof-pgo` | its profile only guides the thread schedule of a `--threads` build |
+| The case split into pieces run in parallel | Verilator cannot save and restore a model built with `--timing` |
+| `-march` levels other than x86-64-v3 | the machines of CI and of a release need not match this one |
