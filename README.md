@@ -72,16 +72,16 @@ Other targets, run outside CI:
 | `make unit-stat` | synthesis with every unit's hierarchy kept (`flow/unit_stat.sh`), each unit's LUTs, flip-flops, block RAMs and multipliers against release 1.0's baseline in `runs/update/baseline_units.md`; fails when a unit grows by more than a tenth |
 | `make route SEED=n` | full place and route on one seed with the floorplan (`flow/floorplan.py`, `FLOORPLAN=` for none) and the SDF of the routed design in `build/pnr/seedn/`, with router2's overuse per iteration for `scripts/congestion_report.py`; fails if nextpnr misses a clock |
 | `make pnr SEED=n` | `make route`, then the placement picture, the near-critical setup paths, the hold and clock-gate check and the crossing check (`flow/pnr_checks.sh`, `scripts/timing_paths.py`, `scripts/check_crossings.py`) |
-| `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks, and a summary that fails unless every seed routed, the committed seed (`SEED`, 2) passes every check and at least one other does |
+| `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks (the ADC crossing window among them, `scripts/adc_window.py`), and a summary that fails unless every seed routed, the committed seed (`SEED`, 3) passes every check and at least one other does |
 | `make io-timing SEED=n` | the I/O budget of every external interface from the routed design of one seed (`scripts/io_budget.py`, report in `build/pnr/seedn/io_budget.txt`); fails on a negative margin |
 | `make ooc` | every unit out of context at its target, one table |
 | `make stats` | the three statistics from the bit-exact model in uniform PRT and in both staggered classes, the staggered velocity unfolding against its bound and the `UNFOLD_ORDER` figures |
 | `make model` | both Murphi models |
 | `make gate-sim` | smoke test of the synthesized netlist in Verilator |
 | `make coverage` | line coverage of `rtl/` per unit from every case of the CI and full lists, field update included (`tests/release/coverage.sh`, report in `build/release/coverage/report.txt`); fails below 90 % in total or in any unit |
-| `make bitstream SEED=n` | the factory image (BOOTADDR 0x800000) and the update image (BOOTADDR 0) of one routed seed, the update being the factory configuration with `image_lut` inverted (`scripts/image_config.py`), and the checked 16 MiB flash image in `build/flash/` (`scripts/flash_image.py`) |
+| `make bitstream SEED=n` | the release 1.1 update image (BOOTADDR 0) of one routed seed, release 1.0's factory image (BOOTADDR 0x800000) rebuilt from 7c66995 with that commit's own flow and seed (`flow/factory_image.sh`), and the 16 MiB field flash image in `build/flash/`, checked by both releases' checkers (`scripts/flash_image.py`) |
 | `make top-full` | every top-level case of the CI and full lists (`tests/top/cases.txt`) |
-| `make rates` | the two 1,840-gate top-level cases with the rate report (`rates`, `seams_full`) |
+| `make rates` | the three 1,840-gate top-level cases with the rate report (`rates`, `seams_full`, `stagger_rates`), in a build compiled with a gcc profile of a `stagger_ci` run |
 | `make release` | every result above (`flow/release.sh`): the rate runs, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full` |
 
 Synthesis and place and route are redone only when the content of their
@@ -98,9 +98,10 @@ per-unit resources as the baseline of the update.
 Main now carries release 1.1, the update image that the field units will
 load over that factory image: staggered PRT (the Staggered PRT section of
 `doc/specification.rst`) and the fixes of release 1.0's design weaknesses.
-Its RTL is complete, every unit test passes in CI, and the update is not
-closed. No `make release` has run on it, and its place and route still
-misses (below). Each figure names its run.
+Its RTL is complete and its netlist closes on the committed seed and one
+other in the twenty-sixth place and route. No `make release` has run on
+it: the full-list coverage run, the rate runs and a clean-checkout release
+record are still open (below). Each figure names its run.
 
 ### Release 1.1 on main
 
@@ -108,11 +109,16 @@ misses (below). Each figure names its run.
 |---|---|---|
 | Statistics in uniform, 2:3 and 3:4 at T1 = 1,848 ticks | residual phase 0.0227 deg rms; suppression 64.9, 63.0 and 64.7 dB; reflectivity within 0.17, 0.33 and 0.23 dB: met. Uniform figures equal release 1.0's | `make stats`, runs/stats.md |
 | Velocity unfolding within 1 % of valid gates | met without clutter (0.00 % in both classes); not shown under 50 dB clutter, where every staggered gate is filtered above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4) and censored, so the run counts two misses (9 passed, 2 failed) | `make stats`, runs/stats.md |
-| No unit grows by more than a tenth | 12 of 12 units within a tenth on e8580bd; closest the timing, register bus and supervision unit at +8.9 % of LUTs and the moment estimator at +7.2 %; clutter filter 46 of 47 allowed block RAMs | `make unit-stat`, runs/update/unit_growth.md |
-| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: a clean-checkout `.ci/run` with an empty HOME on commit 984b4a3 printed 26 passed, 0 failed, the four active planted faults each caught, in 13 min 2 s (top 12 passed with `stagger_ci`, clutter 263, moments 19, timer 108, corner 33, framer 17, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6) | `.ci/run` |
-| Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI, a complete 2:3 table load and a staggered dwell) and twelve full-list cases pass: `stagger_23`, `stagger_34`, `mode_change`, `return_uniform`, `load_drain`, `load_cut`, `basis_noise`, `t1_change`, `s5_commit`, `s6_split`, `s4_censor`, `stagger_faults`, on the working tree on top of 48e0686 with equal ADC timing; the uniform `ci` case gives release 1.0's expected frames byte for byte. The 1,840-gate `stagger_rates` case was run only through its load and first ten pulses | runs/top_level.md |
-| Every clock met on the committed seed and one other | not met. The twenty-first run (a working-tree snapshot) passed no seed. On e8580bd, with its two causes fixed, seed 1 met every clock (proc_clk 100.83 MHz, eth_tx_clk 125.17 MHz) with 22 of 22 crossings and no hold violation, while seeds 2 to 4, the committed one among them, stayed in nextpnr's strict legaliser for over an hour and did not finish | runs/pnr/21_staggered_snapshot.md, runs/pnr/22_release_rtl.md |
-| Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock changed | `git diff 7c66995 -- constraints/rsp.lpf` |
+| No unit grows by more than a tenth | 12 of 12 units within a tenth on 73983dd, the RTL of the closing run; closest the timing, register bus and supervision unit at +8.9 % of LUTs and the MAC and framer at +7.3 % of flip-flops; clutter filter 46 of 47 allowed block RAMs | `make unit-stat`, runs/update/unit_growth.md |
+| Every clock met on the committed seed and one other, hold too, all four reported | met on 73983dd's netlist: seeds 3 (committed, proc_clk 96.53 MHz) and 4 (96.39 MHz) pass every check; seeds 1 and 2 miss proc_clk at 93.98 and 92.39 MHz on long routes (SRAM controller to the top edge, framer fill); hold worst 0.317 ns, no negative slack on any seed | `make pnr-seeds`, runs/pnr/26_pll_phase.md |
+| Every clock crossing within its routed-delay bound | 22 of 22 clock pairs on all four seeds | runs/pnr/26_pll_phase.md |
+| ADC crossing window 2.5 to 7.9 ns from the routed delays (DCO skew 1.0 ns either way, assumed) | met on all four seeds, worst margin 0.391 ns (seed 4, V); it missed on every channel with release 1.0's PLL setting, fixed by moving proc_clk 4.34 ns (review row S10) | `scripts/adc_window.py` in `make pnr-seeds`, runs/pnr/adc_window.md |
+| I/O budgets, assumed figures marked | 32 margins over 179 port timings on seeds 2, 3 and 4, none negative, worst 0.090 ns at the RGMII receive setup | `scripts/io_budget.py`, doc/io_timing.rst |
+| Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock frequency changed. PLL_PROC's feedback and phase are internal settings and changed (doc/clocks.rst) | `git diff 7c66995 -- constraints/rsp.lpf doc/pinout.rst` |
+| Unit tests of the update and the fixes, each seen to fail on the RTL before it | see the CI row below; clutter 347 (with a load opened while a gate leaves and the close's clamp), moments 19, corner 33, framer 17, eth 74 on the final RTL | the unit runners |
+| Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI) and twelve full-list cases passed on the working tree on top of 48e0686 with equal ADC timing. The CI list passes on the final RTL, with the crossing latency of 9 samples | runs/top_level.md |
+| Coverage stimuli and the field update | `edges` and `osc_stop` apply the 23 stimuli of runs/release/coverage.md and the bypass map's backward row wrap, and pass; `field_update` runs release 1.0's RTL from 7c66995 in the factory role, writes release 1.1 through release 1.0's registers and passes its 14 configurations (bad CRC and unconfirmed images left for the factory image) | doc/verification.rst, runs/release/coverage.md |
+| Uniform frames as release 1.0's | with release 1.0's PLL setting in both, the CI case's frames are bit for bit release 1.0's in both epochs; with its own PLL setting release 1.1 differs only after the restart, which lands on another proc_clk edge | runs/pll_latency.md |
 
 ### Release 1.0 figures
 
@@ -147,10 +153,8 @@ From `make release` on commit 7c66995 unless a row names another run.
 
 | Target | State |
 |---|---|
-| Release 1.1 closure | not met: see the place-and-route row above and the known issues |
-| `make release` on release 1.1 (coverage, gate-level, four-state and rate runs, bitstream, I/O budgets, the ADC crossing window from routed delays) | not run |
-| Field flash image from the release 1.1 update image and release 1.0's factory image, and the top-level field-update case with release 1.0 in the factory role | not built |
-| The 23 coverage stimuli named in runs/release/coverage.md | not applied |
+| `make release` on release 1.1 from a clean checkout | not run. Its coverage run of the full list (with `edges`, `osc_stop` and `field_update`), the rate runs (`stagger_rates` has never run to its end, about 2 h 50 min expected with the profiled build) and the four-state and gate-level runs are needed on the final commit |
+| Line coverage of release 1.1 per unit | not measured; the reasons file was moved to the current RTL by reading, and its new candidates wait for a run |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
 ## Known issues
@@ -161,27 +165,30 @@ reason.
 
 Timing and implementation
 
-* Release 1.1 is not closed. The twenty-first run, on a snapshot of the
-  working tree, passed no seed: seed 2 missed proc_clk by 0.330 ns on the
-  moment estimator's new cut queue, every seed failed the eth_tx_clk to
-  ctrl_clk crossing bound (10.0 to 10.9 ns against 8.0 ns) on the
-  supervisor's new use of the radial-sent word, and seed 1 missed eth_tx_clk
-  by 0.30 ns on the transmitter's flush logic (runs/pnr/21_staggered_snapshot.md).
-  The first two were fixed (5cc0581, e8580bd), and the flush logic, which
-  seed 4 of the eighteenth run also missed, is not changed yet.
-  On e8580bd, the first commit with both fixes, seed 1 met every clock, the
-  crossing bounds and hold, with eth_tx_clk at 125.17 MHz and 0.03 % to
-  spare on the flush logic, and seeds 2 to 4 never left the static
-  placer's strict legalisation of 51,148 cells in over an hour
-  (runs/pnr/22_release_rtl.md). Why the legaliser stalls on these seeds
-  was not found. In release 1.0 (the nineteenth run and the release, same
-  netlist) seeds 2 and 4 passed every check and seeds 1 and 3 missed
-  proc_clk on the framer's time-series write port and the corner turn's
-  fault level. Both are registered since 4c2042e and 4b77c6b. Without the
-  floorplan the bypass map's 37 block RAMs and their 36-bit bank outputs
-  keep seeds from routing (runs/pnr/14_floorplan.md). A map that reduces
-  each bank's output to the looked-up bit was tried out of context and not
-  landed, because it cost the clutter filter 14 MHz.
+* Release 1.1 closes with thin margins and on two seeds of four. In the
+  twenty-sixth run seeds 3 (now the committed seed) and 4 meet proc_clk by
+  0.056 and 0.042 ns, and seeds 1 and 2 miss by 0.225 and 0.408 ns on long
+  routes: from the SRAM controller's write flag to the per-pin enable flops
+  along the top edge, and inside the framer's fill logic
+  (runs/pnr/26_pll_phase.md). The corner turn has no region and is kept off
+  the top edge by the moment estimator's. Each earlier run's misses were
+  fixed as they appeared (runs 21 to 25: the cut queue, the radial-sent
+  crossing, the transmitter's flush logic, the lag-noise subtractor, the
+  framer's header mux, the clutter filter's table writes, the corner turn's
+  drain decision, the SRAM enable fan-out and the Ethernet crossing
+  resets), and each run showed new paths within half a nanosecond of the
+  period. A two-stage enable copy per SRAM pin and a one-hot operand select
+  in the moment estimator were tried in a twenty-seventh run. Release 1.0's
+  two misses (the framer's time-series port and the corner turn's fault
+  level) and its crossing failure on seed 4 (ctrl_rst into an eth_tx reset
+  synchronizer) are fixed and did not return on any seed of runs 23 to 26.
+  Without the floorplan the bypass map's 37 block RAMs keep seeds from
+  routing (runs/pnr/14_floorplan.md).
+* nextpnr's static legaliser searches for a region-bound cell's site at
+  random around its solved position. The three proc_clk gate flops were
+  the only region-bound logic, and on seeds 2 to 4 of the twenty-second run
+  that search never ended. `flow/gate_place.py` now binds them before
+  placement, and every seed since legalises in seconds.
 * The floorplan holds only multipliers and block RAMs to their regions, and
   the logic follows by connectivity. nextpnr's static
   placer solves without regions, and with every cell held its legaliser
@@ -189,8 +196,8 @@ Timing and implementation
   the same on every seed, and the region bounds were set once from unit
   sizes and pins, not varied.
 * The gate enable meets the clock plan's rule only because
-  flow/gate_region.py holds the gate flops beside the gate DCCA (X3/Y46),
-  where nextpnr has put that DCCA on every run so far. Nothing fixes the
+  flow/gate_region.py and flow/gate_place.py hold the gate flops beside the
+  gate DCCA (X3/Y46), where nextpnr has put that DCCA on every run so far. Nothing fixes the
   DCCA there, because a BEL attribute on it stops the static placer, and
   gate_open's clock is still fabric-routed (about 2 ns with the region).
 * Hold is checked with nextpnr's own minimum delays, but nextpnr gives every
@@ -215,9 +222,16 @@ Timing and implementation
   nextpnr also gives the I/O registers placeholder timing, which the budget
   replaces with the Trellis database figures; the fabric paths into the
   OREG cells (SRAM, trig_out, blank_out) are checked by nextpnr only
-  against its 0.1 ns setup placeholder. The ADC crossing's 2.5 to 7.9 ns window
-  (doc/clocks.rst) has not been checked on the routed design because it
-  needs the board's DCO skew.
+  against its 0.1 ns setup placeholder. The ADC crossing window is checked
+  with an assumed DCO skew of 1.0 ns either way and an assumed global
+  insertion; the worst margin left is 0.391 ns, so a board whose DCO skew
+  exceeds about 1.4 ns can still put V or B on the sampling edge.
+* PLL_PROC now puts proc_clk 4.34 ns later against the ADC samples than
+  release 1.0 did, so the trigger and blanking pins leave 0.65 m of range
+  later and every echo appears that much further out, within the range
+  calibration. The simulation model of the PLL takes its reference 1.977 ns
+  late to stand for the network insertion that the fabric feedback does
+  not compensate, which is an assumed figure (doc/clocks.rst).
 * How the device uses BOOTADDR and the multiboot flag at PROGRAMN is taken
   from Project Trellis; the multiboot section of the ECP5 sysCONFIG Usage
   Guide was not available to us (doc/spec/flash.rst).
@@ -240,13 +254,15 @@ Verification
 
 * The staggered top-level cases run with equal ADC timing only, because
   each complete table load costs about 11.7 ms of simulated time (4,888
-  register writes over the link). The full-list cases of release 1.0
-  (`link`, `cut`, `resets` and the rest), the full-timing build, the
-  gate-level run and the coverage run were not repeated on the release 1.1
-  RTL and testbench, and `stagger_rates` has run only through its load and
-  first ten pulses (runs/top_level.md). The testbench now fails on any
-  unexpected invalid-radial message, which the unrepeated cases have not
-  met yet.
+  register writes over the link). On 5ffd3eb, in a coverage run that was
+  stopped after twelve cases, `basic`, `link`, `pause`, `resets`, `seams`,
+  `slip`, `span`, `stop`, `ci` and `stagger_ci` passed and `registers`
+  failed on its release 1.0 expectation that 0x152C reads zero, where
+  release 1.1 has `UNFOLD_ORDER`; the case now expects its reset value and
+  has not been run again. `cut`, `window`, `gate`, `flash_update` and the
+  staggered full-list cases were not repeated on the final RTL, whose
+  crossing latency changed to 9 samples, and `stagger_rates` has never run
+  to its end.
 * The top-level chain model takes the corner turn's dropped dwells from the
   record, so which dwell the corner turn drops is checked only by its unit
   cases. Alarms are matched to their restart period by restart number, but
@@ -293,20 +309,27 @@ Verification
   margin is not checked there. The DP16KD model follows Yosys's own
   mapping and has not been compared with a vendor model.
 * A host reboot of the factory image through a failed or absent update is
-  checked only under the emulated configuration engine of `flash_update`,
-  which is in the full list and not in CI. Its two reboots through the
+  checked only under the emulated configuration engine of `flash_update`
+  and `field_update`, which are in the full list and not in CI.
+  `field_update` runs release 1.0's RTL, renamed from 7c66995 at build
+  time, in the factory role; the emulation leaves out the real
+  configuration engine, the bitstream CRC and PROGRAMN's timing
+  (doc/verification.rst). Its two reboots through the
   update image have no planted fault of their own there; their checks were
   seen to fail once with throw-away copies of the controller, and CI
   catches the same faults only in the flash unit test.
-* Line coverage leaves out the rates list, so the bypass map's row wrap
-  from 359 to 0 is not counted. Of the 188 uncovered lines, 37 have no
-  entry in the reasons file (framer 22, eth_rx, eth_tx and eth_mdio 12,
-  moments 3). Each is traced by reading in runs/release/coverage.md: 23
-  are reachable at the top level with a named stimulus that no case
-  applies, 13 cannot be reached in the top level, and one has no directed
-  stimulus. None of the proposed stimuli has been run. The framer's
-  `moments_fifo_reset` case now reaches the queue reset, and fails with
-  that reset removed (doc/spec/framer.rst).
+* Line coverage of release 1.1 has not been measured. The 23 reachable
+  lines that release 1.0's run left without a reason are applied by
+  `edges` and `osc_stop` (hit in their own coverage files), the 13
+  unreachable ones have reasons, and the bypass map's backward row wrap is
+  in `edges`. The framer's branch at two invalid-radial requests in one
+  cycle still has no directed top-level stimulus. The reasons file was
+  moved to the current RTL by reading (runs/release/coverage.md), so an
+  entry may now sit on a covered line, and the new lines that look
+  unreachable (the corner turn's `bank_stage` default, a second moments
+  last-gate line, regbus's late-answer lines) wait for a run. The framer's
+  `moments_fifo_reset` case reaches the queue reset, and fails with that
+  reset removed (doc/spec/framer.rst).
   Verilator 5.046 does not count a branch that ends in a function's
   `return`, so 17 lines that run count as uncovered. Where every branch of
   a function returns (`saturate()` of the derotator and the clutter
@@ -335,8 +358,9 @@ Design weaknesses
   full. A load that leaves out basis vectors closes and filters with a
   mixed table.
 * A load that opens while a gate is being sent out holds back that gate's
-  remaining beats. The model works gate by gate and cannot show that case,
-  and no test covers it.
+  remaining beats (clutter case `load_sending`). The specification does
+  not give the cycle at which the beats stop, nor what `STATUS` holds after
+  such a gate; the RTL reports the cut gate's order.
 * The pulse timer's commit takes 17 cycles, bit-serially, to stay off the
   timer's critical path. An exhaustive check of every T1 and class against
   the model was run outside the repository; the unit cases check the
@@ -347,7 +371,9 @@ Design weaknesses
   committed cases.
 * A flush of more than 16 radials at once overflows the Ethernet alarm
   list; the extra entries are counted as lost in the alarm frame.
-* The corner turn's SRAM controller keeps its `abort` input, now tied to 0.
+* The Ethernet unit's crossings take ctrl_rst through a flop of their own,
+  so they leave reset one ctrl_clk cycle after the rest of the control
+  plane, and their ports read as not ready for that cycle.
 * `LINK_TIMEOUTS`, the `SPI_CMD` refusal to ADC 3, the `STATUS` alarm
   acknowledge and `LIST_OVERFLOW` change their release 1.0 meaning on
   purpose, as their fixes require; the register tables give the new
