@@ -346,6 +346,9 @@ module tb_top;
       end
 
       // fit queued frames_before gate 0 of its pulse reaches the derotator
+      // The netlist has no logic for gate_fit.pulse, which the corner turn
+      // never reads, so the fit margin (R11) is checked on the RTL only.
+`ifndef GATE_NETLIST
       if (dut.fit_valid) fit_cycle[int'(dut.fit.pulse)] = cycle;
       if (dut.gate_valid && dut.gate_tag.first) begin
         automatic int pulse = int'(dut.gate_fit.pulse);
@@ -358,6 +361,7 @@ module tb_top;
           fit_cycle.delete(pulse);
         end
       end
+`endif
     end
   end
 

@@ -20,19 +20,11 @@ always @(posedge proc_clk or posedge \capture_b.core.crossing.read_rst )
   if (\capture_b.core.crossing.read_rst )     adc_b_valid <= 1'b0;
   else if (\capture_b.core.crossing.running ) adc_b_valid <= 1'b1;
 
-// The netlist has no logic for gate_fit.pulse, which the corner turn never
-// reads, so the fit margin assertion (R11) cannot run. gate_valid stays low
-// to switch it off. The derotator's LATE_COUNT must still read zero.
-logic gate_valid = 1'b0;
-
 // instance paths
 gate_probe_ethernet ethernet (.queue_ready(\ethernet.queue_ready ), .eth_rx_clk(\ethernet.eth_rx_clk ),
                               .eth_rx_rst(\ethernet.eth_rx_rst ));
 gate_probe_flash flash (.clock(\flash.mclk_out .MCLK));
 
 // Only the cut case uses these two, and the netlist has no net for either.
-// The run stops if a case drives the eth_tx test reset.
 logic vec_valid = 1'b0;
-logic test_eth_tx_rst = 1'b0;
-
-always @(posedge test_eth_tx_rst) $fatal(1, "test_eth_tx_rst has no net in the netlist");
+logic vec_ready = 1'b0;
