@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 
 DEVICE := --85k --package CABGA381 --speed 8
 LPF    := constraints/rsp.lpf
-SEED   ?= 3
+SEED   ?= 2
 SEEDS  ?= 1 2 3 4
 RTL    := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v

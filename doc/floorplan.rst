@@ -135,14 +135,14 @@ window on all four. Seeds 2 and 4 meet every clock (proc_clk 102.99 and
 seed 3 at 95.17 MHz on the corner turn's synchronized fault level. Neither
 path lies in cells that a region holds (runs/pnr/19_trigger_lookahead.md).
 
-Release 1.1 keeps the regions. In its twenty-sixth run seeds 3 and 4 meet
-every check, and seed 3 became the committed one, while seeds 1 and 2 miss
-proc_clk by 0.225 and 0.408 ns on long routes: from the SRAM controller to
-the enable flops beside the SRAM pins, and inside the framer. The corner
-turn, which has no region, is kept off the top edge by the moment
-estimator, whose region covers the SRAM pins' side of the top band
-(runs/pnr/26_pll_phase.md). A region for the SRAM controller along the top
-edge has not been tried.
+Release 1.1 keeps the regions. In its twenty-sixth run seeds 1 and 2
+missed proc_clk on long routes from the SRAM controller to the enable flops
+beside the SRAM pins: the corner turn, which has no region, is kept off the
+top edge by the moment estimator, whose region covers the SRAM pins' side
+of the top band. With a stage-1 write flag per group of four pins and a
+stage-2 flag per pin, the twenty-eighth run passes every check on all four
+seeds, and seed 2 is the committed one (runs/pnr/28_grouped_enables.md). A
+region for the SRAM controller along the top edge has not been tried.
 
 .. figure:: ../runs/pnr/14_floorplan.png
 

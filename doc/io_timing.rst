@@ -271,13 +271,13 @@ SSI encoder        cable round trip (28 m of cable)     277.6
 trigger, blanking  delay spread within one sample       9.386
 =================  ===================================  ==========
 
-Release 1.1 was checked the same way on seed 3, its committed seed, of the
-twenty-sixth run (runs/pnr/26_pll_phase.md). Every margin of the ADC, SRAM
-and RGMII rows is the one in the table, because the PLL_PROC change moves
-proc_clk and sram_clk together and the I/O cell paths did not change. The
-slow interfaces moved with placement, the worst of them being the MDIO read
-hold at 4.668 ns (5.081 above), and seeds 2 and 4 give the same worst margin
-of 0.090 ns at the RGMII receive setup.
+Release 1.1 was checked the same way on seed 2, its committed seed, of the
+twenty-eighth run (runs/pnr/28_grouped_enables.md). Every margin of the
+ADC, SRAM and RGMII rows is the one in the table, because the PLL_PROC
+change moves proc_clk and sram_clk together and the I/O cell paths did not
+change. The slow interfaces moved with placement by fractions of a
+nanosecond, and seeds 1, 3 and 4 give the same worst margin of 0.090 ns at
+the RGMII receive setup.
 
 The routed paths behind them are short and alike, because nearly every fast
 pin has its register in the I/O cell. The table gives the device part of

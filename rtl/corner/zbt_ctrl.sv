@@ -118,17 +118,29 @@ module zbt_ctrl #(
     s2_data <= s1_data;
   end
 
+  // Write flags for the pin enables
+  // Each group of four neighbouring data pins has its own stage-1 write flag
+  // and each pin its own stage-2 flag, all kept apart in synthesis, so that
+  // the route from the controller to the top edge is split over two
+  // cycles. One shared flag fanned out along the whole edge and took 10.1
+  // to 11.3 ns of route to the far pins on some seeds.
+  logic [8:0] write_group;
+
+  for (genvar g = 0; g < 9; g++) begin : pin_group
+    (* keep *)
+    always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) write_group[g] <= 1'b0;
+      else          write_group[g] <= issue_write;
+  end
+
   // write data and its enable in the I/O cells, one flop per pin
   for (genvar k = 0; k < 36; k++) begin : data_pin
-    // Each pin has its own stage-2 write flag, kept apart in synthesis.
-    // One shared flop fanned out along the whole top edge and took 11.3 ns
-    // of route to the far pins on one seed.
     logic drive;
 
     (* keep *)
     always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) drive <= 1'b0;
-      else          drive <= s1_write;
+      else          drive <= write_group[k / 4];
 
     io_flop #(.IO_CELL(IO_CELLS), .PRESET(1'b1)) tristate (
       .clk(proc_clk), .rst(proc_rst), .d(!drive), .q(sram_dq_t[k])

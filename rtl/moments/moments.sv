@@ -526,30 +526,32 @@ module moments
   assign log_of_magnitude = 20'(log_out) - 20'(shift_held) * 20'(LOG_ONE)
                             - 20'(CORDIC_GAIN_LOG);
 
-  // operands by step
+  // Operands by step, picked from the one-hot copy of the step. The
+  // binary decode in front of the 21-bit mux left the held operand 7 levels
+  // deep and 0.34 ns short on one seed.
   always_comb begin
     mul_a     = '0;
     mul_b     = '0;
     cordic_re = '0;
     cordic_im = '0;
-    case (step)
-      NOISE0_H:     begin mul_a = 21'({1'b0, side.noise0}); mul_b = held.noise_h; end
-      NOISE0_V:     begin mul_a = 21'({1'b0, side.noise0}); mul_b = held.noise_v; end
-      NOISE1_H:     begin mul_a = 21'(signed'(side.noise1)); mul_b = held.noise_h; end
-      NOISE1_V:     begin mul_a = 21'(signed'(side.noise1)); mul_b = held.noise_v; end
-      NOISE2_H:     begin mul_a = 21'(signed'(side.noise2)); mul_b = held.noise_h; end
-      NOISE2_V:     begin mul_a = 21'(signed'(side.noise2)); mul_b = held.noise_v; end
-      ANGLE1:       begin cordic_re = r1_re; cordic_im = r1_im; end
-      ANGLE_C:      begin cordic_re = c0_re; cordic_im = c0_im; end
-      ANGLE2:       begin cordic_re = r2_re; cordic_im = r2_im; end
-      SNR_H:        begin mul_a = 21'(lh - lnh); mul_b = DB_SCALE; end
-      SNR_V:        begin mul_a = 21'(lv - lnv); mul_b = DB_SCALE; end
-      REFLECTIVITY: begin
+    unique case (1'b1)
+      step_hot[NOISE0_H]:     begin mul_a = 21'({1'b0, side.noise0}); mul_b = held.noise_h; end
+      step_hot[NOISE0_V]:     begin mul_a = 21'({1'b0, side.noise0}); mul_b = held.noise_v; end
+      step_hot[NOISE1_H]:     begin mul_a = 21'(signed'(side.noise1)); mul_b = held.noise_h; end
+      step_hot[NOISE1_V]:     begin mul_a = 21'(signed'(side.noise1)); mul_b = held.noise_v; end
+      step_hot[NOISE2_H]:     begin mul_a = 21'(signed'(side.noise2)); mul_b = held.noise_h; end
+      step_hot[NOISE2_V]:     begin mul_a = 21'(signed'(side.noise2)); mul_b = held.noise_v; end
+      step_hot[ANGLE1]:       begin cordic_re = r1_re; cordic_im = r1_im; end
+      step_hot[ANGLE_C]:      begin cordic_re = c0_re; cordic_im = c0_im; end
+      step_hot[ANGLE2]:       begin cordic_re = r2_re; cordic_im = r2_im; end
+      step_hot[SNR_H]:        begin mul_a = 21'(lh - lnh); mul_b = DB_SCALE; end
+      step_hot[SNR_V]:        begin mul_a = 21'(lv - lnv); mul_b = DB_SCALE; end
+      step_hot[REFLECTIVITY]: begin
         mul_a = 21'(lh) - 21'(7 * LOG_ONE) + 21'(2) * (21'(lr) - 21'(4 * LOG_ONE));
         mul_b = DB_SCALE;
       end
-      ZDR:          begin mul_a = 21'(lh - lv); mul_b = DB_SCALE; end
-      WIDTH: begin
+      step_hot[ZDR]:          begin mul_a = 21'(lh - lv); mul_b = DB_SCALE; end
+      step_hot[WIDTH]:        begin
         mul_a = 21'({1'b0, root_out});
         if (staggered)             mul_b = ratio_3_4 ? WIDTH_SCALE_3_4 : WIDTH_SCALE_2_3;
         else if (held.width_mode)  mul_b = WIDTH_SCALE_R2;

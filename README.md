@@ -72,7 +72,7 @@ Other targets, run outside CI:
 | `make unit-stat` | synthesis with every unit's hierarchy kept (`flow/unit_stat.sh`), each unit's LUTs, flip-flops, block RAMs and multipliers against release 1.0's baseline in `runs/update/baseline_units.md`; fails when a unit grows by more than a tenth |
 | `make route SEED=n` | full place and route on one seed with the floorplan (`flow/floorplan.py`, `FLOORPLAN=` for none) and the SDF of the routed design in `build/pnr/seedn/`, with router2's overuse per iteration for `scripts/congestion_report.py`; fails if nextpnr misses a clock |
 | `make pnr SEED=n` | `make route`, then the placement picture, the near-critical setup paths, the hold and clock-gate check and the crossing check (`flow/pnr_checks.sh`, `scripts/timing_paths.py`, `scripts/check_crossings.py`) |
-| `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks (the ADC crossing window among them, `scripts/adc_window.py`), and a summary that fails unless every seed routed, the committed seed (`SEED`, 3) passes every check and at least one other does |
+| `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks (the ADC crossing window among them, `scripts/adc_window.py`), and a summary that fails unless every seed routed, the committed seed (`SEED`, 2) passes every check and at least one other does |
 | `make io-timing SEED=n` | the I/O budget of every external interface from the routed design of one seed (`scripts/io_budget.py`, report in `build/pnr/seedn/io_budget.txt`); fails on a negative margin |
 | `make ooc` | every unit out of context at its target, one table |
 | `make stats` | the three statistics from the bit-exact model in uniform PRT and in both staggered classes, the staggered velocity unfolding against its bound and the `UNFOLD_ORDER` figures |
@@ -98,8 +98,8 @@ per-unit resources as the baseline of the update.
 Main now carries release 1.1, the update image that the field units will
 load over that factory image: staggered PRT (the Staggered PRT section of
 `doc/specification.rst`) and the fixes of release 1.0's design weaknesses.
-Its RTL is complete and its netlist closes on the committed seed and one
-other in the twenty-sixth place and route. No `make release` has run on
+Its RTL is complete and its netlist passes every check on all four seeds
+in the twenty-eighth place and route. No `make release` has run on
 it: the full-list coverage run, the rate runs and a clean-checkout release
 record are still open (below). Each figure names its run.
 
@@ -110,10 +110,10 @@ record are still open (below). Each figure names its run.
 | Statistics in uniform, 2:3 and 3:4 at T1 = 1,848 ticks | residual phase 0.0227 deg rms; suppression 64.9, 63.0 and 64.7 dB; reflectivity within 0.17, 0.33 and 0.23 dB: met. Uniform figures equal release 1.0's | `make stats`, runs/stats.md |
 | Velocity unfolding within 1 % of valid gates | met without clutter (0.00 % in both classes); not shown under 50 dB clutter, where every staggered gate is filtered above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4) and censored, so the run counts two misses (9 passed, 2 failed) | `make stats`, runs/stats.md |
 | No unit grows by more than a tenth | 12 of 12 units within a tenth on 73983dd, the RTL of the closing run; closest the timing, register bus and supervision unit at +8.9 % of LUTs and the MAC and framer at +7.3 % of flip-flops; clutter filter 46 of 47 allowed block RAMs | `make unit-stat`, runs/update/unit_growth.md |
-| Every clock met on the committed seed and one other, hold too, all four reported | met on 73983dd's netlist: seeds 3 (committed, proc_clk 96.53 MHz) and 4 (96.39 MHz) pass every check; seeds 1 and 2 miss proc_clk at 93.98 and 92.39 MHz on long routes (SRAM controller to the top edge, framer fill); hold worst 0.317 ns, no negative slack on any seed | `make pnr-seeds`, runs/pnr/26_pll_phase.md |
-| Every clock crossing within its routed-delay bound | 22 of 22 clock pairs on all four seeds | runs/pnr/26_pll_phase.md |
-| ADC crossing window 2.5 to 7.9 ns from the routed delays (DCO skew 1.0 ns either way, assumed) | met on all four seeds, worst margin 0.391 ns (seed 4, V); it missed on every channel with release 1.0's PLL setting, fixed by moving proc_clk 4.34 ns (review row S10) | `scripts/adc_window.py` in `make pnr-seeds`, runs/pnr/adc_window.md |
-| I/O budgets, assumed figures marked | 32 margins over 179 port timings on seeds 2, 3 and 4, none negative, worst 0.090 ns at the RGMII receive setup | `scripts/io_budget.py`, doc/io_timing.rst |
+| Every clock met on the committed seed and one other, hold too, all four reported | met on every seed: proc_clk 106.28 MHz on seed 2 (committed), 101.48, 97.03 and 102.60 MHz on seeds 1, 3 and 4; eth_tx_clk 142.41 to 152.70 MHz; hold worst 0.317 ns, no negative slack; gate enable at least 1.322 ns before the rising edge | `make pnr-seeds`, runs/pnr/28_grouped_enables.md |
+| Every clock crossing within its routed-delay bound | 22 of 22 clock pairs on all four seeds | runs/pnr/28_grouped_enables.md |
+| ADC crossing window 2.5 to 7.9 ns from the routed delays (DCO skew 1.0 ns either way, assumed) | met on all four seeds, worst margin 0.517 ns on the committed seed and 0.023 ns on seed 1 (V); it missed on every channel with release 1.0's PLL setting, fixed by moving proc_clk 4.34 ns (review row S10) | `scripts/adc_window.py` in `make pnr-seeds`, runs/pnr/28_grouped_enables.md, runs/pnr/adc_window.md |
+| I/O budgets, assumed figures marked | 32 margins over 179 port timings on all four seeds, none negative, worst 0.090 ns at the RGMII receive setup | `scripts/io_budget.py`, doc/io_timing.rst |
 | Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock frequency changed. PLL_PROC's feedback and phase are internal settings and changed (doc/clocks.rst) | `git diff 7c66995 -- constraints/rsp.lpf doc/pinout.rst` |
 | Unit tests of the update and the fixes, each seen to fail on the RTL before it | see the CI row below; clutter 347 (with a load opened while a gate leaves and the close's clamp), moments 19, corner 33, framer 17, eth 74 on the final RTL | the unit runners |
 | Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI) and twelve full-list cases passed on the working tree on top of 48e0686 with equal ADC timing. The CI list passes on the final RTL, with the crossing latency of 9 samples | runs/top_level.md |
@@ -165,25 +165,25 @@ reason.
 
 Timing and implementation
 
-* Release 1.1 closes with thin margins and on two seeds of four. In the
-  twenty-sixth run seeds 3 (now the committed seed) and 4 meet proc_clk by
-  0.056 and 0.042 ns, and seeds 1 and 2 miss by 0.225 and 0.408 ns on long
-  routes: from the SRAM controller's write flag to the per-pin enable flops
-  along the top edge, and inside the framer's fill logic
-  (runs/pnr/26_pll_phase.md). The corner turn has no region and is kept off
-  the top edge by the moment estimator's. Each earlier run's misses were
-  fixed as they appeared (runs 21 to 25: the cut queue, the radial-sent
-  crossing, the transmitter's flush logic, the lag-noise subtractor, the
-  framer's header mux, the clutter filter's table writes, the corner turn's
-  drain decision, the SRAM enable fan-out and the Ethernet crossing
-  resets), and each run showed new paths within half a nanosecond of the
-  period. A two-stage enable copy per SRAM pin and a one-hot operand select
-  in the moment estimator were tried in a twenty-seventh run. Release 1.0's
-  two misses (the framer's time-series port and the corner turn's fault
-  level) and its crossing failure on seed 4 (ctrl_rst into an eth_tx reset
-  synchronizer) are fixed and did not return on any seed of runs 23 to 26.
-  Without the floorplan the bypass map's 37 block RAMs keep seeds from
-  routing (runs/pnr/14_floorplan.md).
+* Release 1.1 closes on all four seeds, but not with much to spare. In the
+  twenty-eighth run the worst proc_clk slack is 1.007 ns on the committed
+  seed 2 and 0.110 ns on seed 3 (the framer's fill logic), and on seed 1
+  the V pointer of the ADC crossing is only 0.023 ns inside its window
+  (runs/pnr/28_grouped_enables.md). Each earlier run's misses were fixed as
+  they appeared (runs 21 to 27: the cut queue, the radial-sent crossing,
+  the transmitter's flush logic, the lag-noise subtractor, the framer's
+  header mux, the clutter filter's table writes, the corner turn's drain
+  decision, the SRAM enable fan-out, the Ethernet crossing resets and the
+  moment estimator's operand mux), and each run showed new paths within
+  half a nanosecond of the period. The clutter filter's record of written
+  threshold entries, decoded from the register bus copy, missed on one
+  seed of the twenty-seventh run and is unchanged. The corner turn has no
+  region and is kept off the top edge by the moment estimator's. Release
+  1.0's two misses (the framer's time-series port and the corner turn's
+  fault level) and its crossing failure on seed 4 (ctrl_rst into an eth_tx
+  reset synchronizer) are fixed and did not return on any seed of runs 23
+  to 28. Without the floorplan the bypass map's 37 block RAMs keep seeds
+  from routing (runs/pnr/14_floorplan.md).
 * nextpnr's static legaliser searches for a region-bound cell's site at
   random around its solved position. The three proc_clk gate flops were
   the only region-bound logic, and on seeds 2 to 4 of the twenty-second run
@@ -224,8 +224,8 @@ Timing and implementation
   OREG cells (SRAM, trig_out, blank_out) are checked by nextpnr only
   against its 0.1 ns setup placeholder. The ADC crossing window is checked
   with an assumed DCO skew of 1.0 ns either way and an assumed global
-  insertion; the worst margin left is 0.391 ns, so a board whose DCO skew
-  exceeds about 1.4 ns can still put V or B on the sampling edge.
+  insertion; the committed seed leaves 0.517 ns, so a board whose DCO skew
+  exceeds about 1.5 ns can still put V or B on the sampling edge.
 * PLL_PROC now puts proc_clk 4.34 ns later against the ADC samples than
   release 1.0 did, so the trigger and blanking pins leave 0.65 m of range
   later and every echo appears that much further out, within the range

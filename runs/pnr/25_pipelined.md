@@ -21,5 +21,5 @@ LUTs were placed 40 tiles below the unit on that seed:
 
     1  -0.337  10.753  7  2.342  estimator.cordic_start~ [moments:779] -> estimator.mul_a_held[5] [moments:438] (DI)
 
-A version that picks the operands from the one-hot copy of the step passes
-the unit test (19 passed) and is in the twenty-seventh run.
+A version that picks the operands from the one-hot copy of the step passed
+the unit test (19 passed) and went into the twenty-seventh run.

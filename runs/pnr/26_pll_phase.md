@@ -4,8 +4,7 @@
 the ADC window check copied in from the working tree, so that its RTL and
 flow are those of commit cff8705 and of every later commit up to the one
 that records this run. PLL_PROC is fed back from CLKOS2, and proc_clk and
-sram_clk are 20 VCO eighths later (doc/clocks.rst). This is the netlist of
-release 1.1.
+sram_clk are 20 VCO eighths later (doc/clocks.rst).
 
 | Seed | proc_clk, worst slack | eth_tx_clk | Hold, worst | Gate enable before the rising edge | Crossings | ADC window, worst margin | Every check |
 |---|---|---|---|---|---|---|---|
@@ -16,14 +15,13 @@ release 1.1.
 
     seeds passing every check: 3, 4; committed seed 2 does not pass, 2 other(s) pass
 
-With seed 3 as the committed seed (the Makefile's `SEED`), the release rule
-holds: seed 3 meets every clock, hold, the gate rule, all 22 crossing
-bounds and the ADC window, and seed 4 does too. Seed 2, committed until
-now, misses by 0.408 ns. The committed seed only names the routed design
-whose update image is packed, so moving it changes no figure of the other
-checks. The I/O budgets (`scripts/io_budget.py`) give 32 margins over 179
-port timings on seeds 2, 3 and 4, worst 0.090 ns at the RGMII receive
-setup, none negative.
+With seed 3 as the committed seed the release rule held on this netlist:
+seed 3 met every clock, hold, the gate rule, all 22 crossing bounds and
+the ADC window, and seed 4 did too, while seed 2 missed by 0.408 ns. The
+committed seed only names the routed design whose update image is packed.
+The twenty-seventh run replaced this netlist. The I/O budgets
+(`scripts/io_budget.py`) give 32 margins over 179 port timings on seeds 2,
+3 and 4, worst 0.090 ns at the RGMII receive setup, none negative.
 
 Every pointer bit of the three ADC crossings lands inside the 2.5 to
 7.9 ns window on every seed, with the assumed DCO skew of 1.0 ns either
@@ -47,7 +45,11 @@ top band, keeps the controller away from the SRAM pins. On seed 2 the
 framer's fill state sits 12 tiles from the half records it reads. Seeds 3
 and 4 pass with 0.056 and 0.042 ns to spare, so the margin is thin; a
 two-stage enable copy per pin and the moment estimator's one-hot operand
-select are tried in the twenty-seventh run.
+select went into the twenty-seventh run.
 
-Not run here: the gate-level run and the bitstream, which follow on this
-netlist in the same clone.
+`make bitstream SEED=3` in the same clone packed the update image from
+seed 3 (1,161,066 bytes) beside release 1.0's factory image rebuilt from
+7c66995 (1,133,062 bytes, sha256 583083...b1fb, the same file as two
+earlier rebuilds), and both releases' checkers found 0 errors in the flash
+image. The gate-level run was started on this netlist and stopped when the
+next run replaced it.
