@@ -109,7 +109,7 @@ record are still open (below). Each figure names its run.
 |---|---|---|
 | Statistics in uniform, 2:3 and 3:4 at T1 = 1,848 ticks | residual phase 0.0227 deg rms; suppression 64.9, 63.0 and 64.7 dB; reflectivity within 0.17, 0.33 and 0.23 dB: met. Uniform figures equal release 1.0's | `make stats`, runs/stats.md |
 | Velocity unfolding within 1 % of valid gates | met without clutter (0.00 % in both classes); not shown under 50 dB clutter, where every staggered gate is filtered above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4) and censored, so the run counts two misses (9 passed, 2 failed) | `make stats`, runs/stats.md |
-| No unit grows by more than a tenth | 12 of 12 units within a tenth on 73983dd, the RTL of the closing run; closest the timing, register bus and supervision unit at +8.9 % of LUTs and the MAC and framer at +7.3 % of flip-flops; clutter filter 46 of 47 allowed block RAMs | `make unit-stat`, runs/update/unit_growth.md |
+| No unit grows by more than a tenth | 12 of 12 units within a tenth on the RTL of 87ad107, that of the closing run; closest the timing, register bus and supervision unit at +8.9 % of LUTs and the corner turn at +7.6 % of flip-flops; clutter filter 46 of 47 allowed block RAMs | `make unit-stat`, runs/update/unit_growth.md |
 | Every clock met on the committed seed and one other, hold too, all four reported | met on every seed: proc_clk 106.28 MHz on seed 2 (committed), 101.48, 97.03 and 102.60 MHz on seeds 1, 3 and 4; eth_tx_clk 142.41 to 152.70 MHz; hold worst 0.317 ns, no negative slack; gate enable at least 1.322 ns before the rising edge | `make pnr-seeds`, runs/pnr/28_grouped_enables.md |
 | Every clock crossing within its routed-delay bound | 22 of 22 clock pairs on all four seeds | runs/pnr/28_grouped_enables.md |
 | ADC crossing window 2.5 to 7.9 ns from the routed delays (DCO skew 1.0 ns either way, assumed) | met on all four seeds, worst margin 0.517 ns on the committed seed and 0.023 ns on seed 1 (V); it missed on every channel with release 1.0's PLL setting, fixed by moving proc_clk 4.34 ns (review row S10) | `scripts/adc_window.py` in `make pnr-seeds`, runs/pnr/28_grouped_enables.md, runs/pnr/adc_window.md |
@@ -117,6 +117,7 @@ record are still open (below). Each figure names its run.
 | Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock frequency changed. PLL_PROC's feedback and phase are internal settings and changed (doc/clocks.rst) | `git diff 7c66995 -- constraints/rsp.lpf doc/pinout.rst` |
 | Unit tests of the update and the fixes, each seen to fail on the RTL before it | see the CI row below; clutter 347 (with a load opened while a gate leaves and the close's clamp), moments 19, corner 33, framer 17, eth 74 on the final RTL | the unit runners |
 | Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI) and twelve full-list cases passed on the working tree on top of 48e0686 with equal ADC timing. The CI list passes on the final RTL, with the crossing latency of 9 samples | runs/top_level.md |
+| Bitstream and field flash image | update image (BOOTADDR 0) from seed 2 of the closing run, 1,162,761 bytes, beside release 1.0's factory image rebuilt from 7c66995 (1,133,062 bytes, the size of the release 1.0 record, the same sha256 on three rebuilds); both releases' checkers find 0 errors in the 16 MiB flash image | `make bitstream`, runs/release/flash_image.md |
 | Coverage stimuli and the field update | `edges` and `osc_stop` apply the 23 stimuli of runs/release/coverage.md and the bypass map's backward row wrap, and pass; `field_update` runs release 1.0's RTL from 7c66995 in the factory role, writes release 1.1 through release 1.0's registers and passes its 14 configurations (bad CRC and unconfirmed images left for the factory image) | doc/verification.rst, runs/release/coverage.md |
 | Uniform frames as release 1.0's | with release 1.0's PLL setting in both, the CI case's frames are bit for bit release 1.0's in both epochs; with its own PLL setting release 1.1 differs only after the restart, which lands on another proc_clk edge | runs/pll_latency.md |
 

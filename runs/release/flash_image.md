@@ -90,3 +90,26 @@ part of CI or of `tests/flash/run.sh`. A factory image built from a commit
 that exists but is not release 1.0 would take another 25 minutes and was
 not tried. The size compare is what would catch it. Nothing was loaded on
 a board.
+
+## Release 1.1 netlist
+
+`make bitstream SEED=2` ran on the clone of the twenty-eighth place and
+route (runs/pnr/28_grouped_enables.md), whose RTL is that of commit
+87ad107. Its factory stage was copied from the clone of the twenty-sixth
+run, where `flow/factory_image.sh` had rebuilt release 1.0 from 7c66995
+earlier the same day, and `flow/stage.sh` found it up to date; the factory
+bitstream is the same file as both earlier rebuilds.
+
+| Image | Source | Bytes (as the check counts them) | sha256, first 16 digits |
+|---|---|---|---|
+| factory | 7c66995, seed 2 | 1,133,062 | 583083534b99325d |
+| update | 87ad107, seed 2 of the twenty-eighth run | 1,162,761 | 3683aba460557e58 |
+
+    update configuration: R83C88 SLICEB.K0.INIT set to 0000000000000000, every other line as routed
+    update: 1162761 bytes from 0x800100 to 0x91bf09, device 0x41113043, control 0x40100000, BOOTADDR 0x000000, image_lut R83C88 SLICEB.K0.INIT 0000000000000000
+    flash image check: 0 errors
+
+Release 1.0's own checker on the same flash image also printed
+`flash image check: 0 errors`. The same target on seed 3 of the
+twenty-sixth run and seed 4 of the twenty-seventh passed as well, with
+update images of 1,161,066 and 1,160,701 bytes.

@@ -1,10 +1,10 @@
 # Per-unit growth of release 1.1 against release 1.0
 
-`make unit-stat` on a clean clone of commit 73983dd, whose RTL is that of
-the twenty-sixth place and route (runs/pnr/26_pll_phase.md) and of every
-later commit up to the one that adds this table, against the baseline of
-`runs/update/baseline_units.md` (release 1.0, 7c66995). The same flow and
-script made both tables. The report ends "12 within a tenth, 0 over".
+`make unit-stat` on the clone of the twenty-eighth place and route, whose
+RTL is that of commit 87ad107 (runs/pnr/28_grouped_enables.md), against the
+baseline of `runs/update/baseline_units.md` (release 1.0, 7c66995). The same
+flow and script made both tables. The report ends "12 within a tenth, 0
+over".
 
 | Unit | LUT | FF | EBR | MULT |
 |---|---|---|---|---|
@@ -13,9 +13,9 @@ script made both tables. The report ends "12 within a tenth, 0 over".
 | ADC capture B | 406 | 299 | 0 | 0 |
 | downconverters | 9,685 | 15,259 | 2 | 54 |
 | burst fit and derotator | 4,692 | 2,753 | 1 | 6 |
-| corner turn and SRAM controller | 1,041 | 946 | 2 | 0 |
+| corner turn and SRAM controller | 1,041 | 954 | 2 | 0 |
 | clutter filter and bypass map | 4,933 | 6,889 | 46 | 13 |
-| moment estimator | 6,268 | 5,011 | 6 | 8 |
+| moment estimator | 6,275 | 5,011 | 6 | 8 |
 | MAC and framer | 7,478 | 5,710 | 12 | 0 |
 | timing, register bus, supervision | 3,974 | 2,687 | 0 | 0 |
 | clocks and resets | 19 | 39 | 0 | 0 |
@@ -28,17 +28,20 @@ script made both tables. The report ends "12 within a tenth, 0 over".
 | ADC capture B | -1.7 % | +0.0 % | 0 | 0 | within |
 | downconverters | +0.7 % | +0.2 % | +0.0 % | +0.0 % | within |
 | burst fit and derotator | +0.1 % | +0.0 % | +0.0 % | +0.0 % | within |
-| corner turn and SRAM controller | +4.5 % | +6.7 % | +0.0 % | 0 | within |
+| corner turn and SRAM controller | +4.5 % | +7.6 % | +0.0 % | 0 | within |
 | clutter filter and bypass map | +2.4 % | -1.7 % | +7.0 % | +0.0 % | within |
-| moment estimator | +6.6 % | +5.3 % | +0.0 % | +0.0 % | within |
+| moment estimator | +6.7 % | +5.3 % | +0.0 % | +0.0 % | within |
 | MAC and framer | +6.1 % | +7.3 % | +0.0 % | 0 | within |
 | timing, register bus, supervision | +8.9 % | +7.0 % | 0 | 0 | within |
 | clocks and resets | +0.0 % | +0.0 % | 0 | 0 | within |
 | top level | +0.0 % | +4.8 % | 0 | 0 | within |
 
 The closest units are the timing, register bus and supervision unit at
-+8.9 % of its LUTs and the MAC and framer at +7.3 % of its flip-flops. The
-clutter filter uses 46 block RAMs of the 47 that a tenth allows.
++8.9 % of its LUTs and the corner turn, the MAC and framer at +7.6 % and
++7.3 % of their flip-flops. The clutter filter uses 46 block RAMs of the 47
+that a tenth allows. The twenty-seventh run's version of the SRAM
+controller, with a stage-1 write flag per pin, took the corner turn to
++10.6 % of its flip-flops and did not land.
 
 ## Earlier measurement on e8580bd
 
