@@ -115,7 +115,7 @@ record are still open (below). Each figure names its run.
 | ADC crossing window 2.5 to 7.9 ns from the routed delays (DCO skew 1.0 ns either way, assumed) | met on all four seeds, worst margin 0.517 ns on the committed seed and 0.023 ns on seed 1 (V); it missed on every channel with release 1.0's PLL setting, fixed by moving proc_clk 4.34 ns (review row S10) | `scripts/adc_window.py` in `make pnr-seeds`, runs/pnr/28_grouped_enables.md, runs/pnr/adc_window.md |
 | I/O budgets, assumed figures marked | 32 margins over 179 port timings on all four seeds, none negative, worst 0.090 ns at the RGMII receive setup | `scripts/io_budget.py`, doc/io_timing.rst |
 | Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock frequency changed. PLL_PROC's feedback and phase are internal settings and changed (doc/clocks.rst) | `git diff 7c66995 -- constraints/rsp.lpf doc/pinout.rst` |
-| Unit tests of the update and the fixes, each seen to fail on the RTL before it | see the CI row below; clutter 347 (with a load opened while a gate leaves and the close's clamp), moments 19, corner 33, framer 17, eth 74 on the final RTL | the unit runners |
+| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: a clean-checkout `.ci/run` with an empty HOME on commit 87ad107 printed 26 passed, 0 failed, the four active planted faults each caught, in 18 min 22 s beside other runs (top 12 with `stagger_ci`, clutter 347, moments 19, corner 33, framer 17, timer 108, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6); the flash check was the longest at 1,102 s | `.ci/run` |
 | Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI) and twelve full-list cases passed on the working tree on top of 48e0686 with equal ADC timing. The CI list passes on the final RTL, with the crossing latency of 9 samples | runs/top_level.md |
 | Bitstream and field flash image | update image (BOOTADDR 0) from seed 2 of the closing run, 1,162,761 bytes, beside release 1.0's factory image rebuilt from 7c66995 (1,133,062 bytes, the size of the release 1.0 record, the same sha256 on three rebuilds); both releases' checkers find 0 errors in the 16 MiB flash image | `make bitstream`, runs/release/flash_image.md |
 | Coverage stimuli and the field update | `edges` and `osc_stop` apply the 23 stimuli of runs/release/coverage.md and the bypass map's backward row wrap, and pass; `field_update` runs release 1.0's RTL from 7c66995 in the factory role, writes release 1.1 through release 1.0's registers and passes its 14 configurations (bad CRC and unconfirmed images left for the factory image) | doc/verification.rst, runs/release/coverage.md |
@@ -273,8 +273,9 @@ Verification
   the wrapper `tests/framer/framer_queues.sv` carried the framer's overrun
   ports (914eff5), so they leave out the overrun slots. They have not been
   repeated.
-* The flash check takes about 13 minutes in CI (781 s in the run on
-  984b4a3), the longest single check.
+* The flash check takes 13 to 18 minutes in CI (781 s on 984b4a3, 1,102 s
+  on 87ad107 beside other runs), the longest single check, so the CI list
+  runs close to twenty minutes on a shared machine.
 * The `resets` case checks each test reset once and does not write a bit
   again while its pulse runs, because a link round trip is longer than the
   1.3 us pulse.
