@@ -108,3 +108,31 @@ run has a clock fault, a domain reset or a second register client. The
 runs were made on the release RTL of 17d7226, not on the pulse timer change
 of 1224363, whose outputs a k-induction proof shows equal to those of
 17d7226 in every cycle.
+
+## Staggered rate case on 5ffd3eb
+
+`TOP_OUT=<folder> tests/top/run.sh rates stagger_rates` on a clean clone of
+commit 5ffd3eb (the RTL before the twenty-third to twenty-eighth runs'
+timing changes and before the PLL_PROC change, so with a crossing latency
+of 10 samples in simulation), in the plain rates build, beside place and
+route, coverage and unit runs on the same machine. It is the first time the
+case ran to its end: 2:3 at T1 = 1,848 ticks, 1,840 gates, a complete table
+load over the link, three dwells and the drain, time series on.
+
+    compare: 87 of 87 moments frames, 0 of 0 invalid-radial messages and 4608 of 4608 time-series frames match the chain model
+    rates: gates into the corner turn 706560, 478.5 kgates/s per channel from 12.934 to 1489.685 ms
+    rates: both banks busy for 302.7 ms, 0 dwells dropped, 0 gates found the write queue full
+    rates: Ethernet time series    4608 frames,     6755328 bytes on the wire, 32.89 Mb/s, 3.29 % of the link
+    rates: Ethernet total 4.25 % of the link over 1643.143 ms, 0 frames with a bad FCS
+    rates: 17479 register reads during the run, slowest 12.8 us
+    rates: 0 errors
+    - Verilator: $finish at 2s; walltime 17313.427 s; speed 108.905 us/s
+
+| Case | Result | Simulated | Wall time | Gate rate per channel |
+|---|---|---|---|---|
+| `stagger_rates` | pass | 1,643 ms | 4 h 49 min | 478.5 kgates/s (the 2:3 mean PRT of 2,310 ticks) |
+
+The gate rate is the staggered scan's own: 1,840 gates every 1,848 or
+2,772 ticks of 600 kHz. No bank was ever full, and the link carried 4.25 %.
+The case has not run on the final RTL, nor in the profiled build that
+`make rates` now uses.
