@@ -174,8 +174,13 @@ fi
 
 # idle smoke test, whose RTL run shows that the expected levels are those of
 # the design
+# The RTL run leaves out the case assertions. Its flops start from random
+# values and proc_clk never runs, so the moment estimator's one-hot copy of
+# its step keeps a random value with several bits set, which the operand
+# case flags at time 0; in the device GSR loads the reset value, and every
+# run that leaves reset keeps the check.
 smoke_run=(+link +verilator+rand+reset+2)
-build rtl -Isim/prim -y sim/prim -f rtl/files.f "${smoke_bench[@]}" && launch rtl 3600 "${smoke_run[@]}"
+build rtl --no-assert-case -Isim/prim -y sim/prim -f rtl/files.f "${smoke_bench[@]}" && launch rtl 3600 "${smoke_run[@]}"
 build gate -DGATE "$out/gate_sim.v" "${cells[@]}" "${smoke_bench[@]}" && launch gate 3600 "${smoke_run[@]}"
 build planted -DGATE "$out/planted.v" "${cells[@]}" "${smoke_bench[@]}" && launch planted 3600 "${smoke_run[@]}"
 

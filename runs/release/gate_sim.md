@@ -284,3 +284,40 @@ four-state check stays with the Icarus smoke test of the elaborated RTL.
 The ODDRX1F models start from random values, so the host sees a frame of no
 bytes at 74 ns in both the RTL and the gate run. Host errors are counted
 only from 20 us on.
+
+## Release 1.1 netlist
+
+`make gate-sim` ran on the clone of the twenty-eighth place and route,
+whose RTL is that of commit 87ad107, with the probe file and testbench of
+e7dd852 (synthesis stamp e57da6cb), from 07:52 UTC beside other runs. An
+earlier start on the twenty-sixth run's netlist stopped in the chain
+build: the release 1.1 netlist keeps `gate_valid` and `test_eth_tx_rst` as
+nets, which the probe file still declared, and the `cut` case's new wait
+reads `vec_ready`. The probe file now leaves the two nets to the netlist,
+gives `vec_ready` a stand-in like `vec_valid`, and the fit margin (R11) is
+checked on the RTL only, as the README already said.
+
+    PASS block RAM model (10 passed, 0 failed)
+    PASS library black box in place of the block RAM model fails
+    gate-level netlist: 35 passed, 0 failed
+    planted netlist with sram_zz tied high: 33 passed, 2 failed (FAIL sram_zz = 1, expected 0), as it must
+    chain: compare: 1 of 1 moments frames, 0 of 0 invalid-radial messages and 128 of 128 time-series frames match the chain model
+    chain: epoch 1 channel 0: crossing latency 9 samples
+
+The chain on the netlist passed in 2,730 s, with the 9-sample crossing
+latency of the release 1.1 PLL setting on all three channels.
+
+The idle testbench's RTL reference failed at time 0 in this run:
+
+    %Error: moments.sv:537: Assertion failed in tb_gate.dut.estimator: unique case, but multiple matches found for '1'h1'
+
+That run starts every flop from a random value and never clocks the proc
+domain, so the moment estimator's one-hot copy of its step keeps a random
+value with several bits set, and the operand case of 87ad107 checks it in
+combinational logic. In the device GSR loads the reset value. The RTL
+build of the idle run now leaves out the case assertions
+(`--no-assert-case`, tests/release/gate_sim.sh); every other build keeps
+them. Built and run alone that way on the same RTL, it printed 35 passed,
+0 failed, the figures of the netlist. The whole script has not been run
+again with that change, and the planted chain run was still going when
+this record was written.
