@@ -156,7 +156,7 @@ From `make release` on commit 7c66995 unless a row names another run.
 
 | Target | State |
 |---|---|
-| `make release` on release 1.1 from a clean checkout | not run. Its coverage run of the full list (with `edges`, `osc_stop` and `field_update`), the three rate runs (`stagger_rates` passed once on 5ffd3eb in 4 h 49 min; about 2 h 50 min expected with the profiled build) and the gate-level run are needed on the final commit |
+| `make release` on release 1.1 from a clean checkout | not run. Its coverage run of the full list (with `edges`, `osc_stop` and `field_update`), the three rate runs (`stagger_rates` passed once on 5ffd3eb in 4 h 49 min; about 2 h 50 min expected with the profiled build) and a whole gate-level run are needed on the final commit. On the netlist of 87ad107 the gate-level chain matched the model (1 of 1 moments, 128 of 128 time-series frames) and the idle netlist run passed (runs/release/gate_sim.md) |
 | Line coverage of release 1.1 per unit | not measured; the reasons file was moved to the current RTL by reading, and its new candidates wait for a run |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
