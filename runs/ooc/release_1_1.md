@@ -38,7 +38,7 @@ the unit alone, without its queues.
 | encoder | clk | 173.4 | 64 | 342 | 214 | 0 | 0 |
 | encoder | proc_clk | 575.0 | 64 | 342 | 214 | 0 | 0 |
 
-The units that the update changed stay above
-their targets: the moment estimator at 159.4 MHz, the framer at 156.3 MHz,
-the corner turn at 182.2 MHz, the clutter filter at 140.3 MHz, the pulse
-timer at 140.3 MHz and the transmitter at 192.9 MHz against 167.
+The units that the update changed stay above their targets: the moment
+estimator at 159.4 MHz, the framer at 156.3 MHz, the corner turn at
+182.2 MHz, the clutter filter at 140.3 MHz, the pulse timer at 140.3 MHz
+and the transmitter at 192.9 MHz against 167.
