@@ -116,7 +116,7 @@ record are still open (below). Each figure names its run.
 | I/O budgets, assumed figures marked | 32 margins over 179 port timings on all four seeds, none negative, worst 0.090 ns at the RGMII receive setup | `scripts/io_budget.py`, doc/io_timing.rst |
 | Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock frequency changed. PLL_PROC's feedback and phase are internal settings and changed (doc/clocks.rst) | `git diff 7c66995 -- constraints/rsp.lpf doc/pinout.rst` |
 | Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: a clean-checkout `.ci/run` with an empty HOME on commit 87ad107 printed 26 passed, 0 failed, the four active planted faults each caught, in 18 min 22 s beside other runs (top 12 with `stagger_ci`, clutter 347, moments 19, corner 33, framer 17, timer 108, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6); the flash check was the longest at 1,102 s | `.ci/run` |
-| Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI) and twelve full-list cases passed on the working tree on top of 48e0686 with equal ADC timing. On the RTL of 87ad107, with the crossing latency of 9 samples, the CI list, `stagger_23`, `registers`, `window`, `gate` and `flash_update` pass | runs/top_level.md, `tests/top/run.sh full` on a clone of 87ad107 |
+| Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI) and twelve full-list cases passed on the working tree on top of 48e0686 with equal ADC timing. On the RTL of 87ad107, with the crossing latency of 9 samples, the CI list, `stagger_23`, `registers`, `window`, `gate`, `flash_update` and `cut` pass | runs/top_level.md, `tests/top/run.sh full` on a clone of 87ad107 |
 | Units out of context at their targets | 28 of 28, every changed unit above its target (moments 159.4, framer 156.3, corner 182.2, clutter 140.3, pulse timer 140.3 MHz against 128; transmitter 192.9 against 167) | `make ooc`, runs/ooc/release_1_1.md |
 | A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z on the RTL of 87ad107 | `make smoke` on the clone of the twenty-eighth run |
 | Bitstream and field flash image | update image (BOOTADDR 0) from seed 2 of the closing run, 1,162,761 bytes, beside release 1.0's factory image rebuilt from 7c66995 (1,133,062 bytes, the size of the release 1.0 record, the same sha256 on three rebuilds); both releases' checkers find 0 errors in the 16 MiB flash image | `make bitstream`, runs/release/flash_image.md |
@@ -156,7 +156,7 @@ From `make release` on commit 7c66995 unless a row names another run.
 
 | Target | State |
 |---|---|
-| `make release` on release 1.1 from a clean checkout | not run. Its coverage run of the full list (with `edges`, `osc_stop` and `field_update`), the three rate runs (`stagger_rates` passed once on 5ffd3eb in 4 h 49 min; about 2 h 50 min expected with the profiled build) and a whole gate-level run are needed on the final commit. On the netlist of 87ad107 the gate-level chain matched the model (1 of 1 moments, 128 of 128 time-series frames) and the idle netlist run passed (runs/release/gate_sim.md) |
+| `make release` on release 1.1 from a clean checkout | not run. Its coverage run of the full list (with `edges`, `osc_stop` and `field_update`), the three rate runs (`stagger_rates` passed once on 5ffd3eb in 4 h 49 min; about 2 h 50 min expected with the profiled build) and a whole gate-level run are needed on the final commit. On the netlist of 87ad107 the gate-level chain matched the model (1 of 1 moments, 128 of 128 time-series frames), the idle netlist run passed and both planted netlists failed as they must (runs/release/gate_sim.md) |
 | Line coverage of release 1.1 per unit | not measured; the reasons file was moved to the current RTL by reading, and its new candidates wait for a run |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
@@ -264,7 +264,8 @@ Verification
   release 1.1 has `UNFOLD_ORDER`; the case now expects its reset value and
   passes since. On the RTL of 87ad107, whose crossing latency is 9
   samples, `registers`, `window`, `gate`, `flash_update` and `stagger_23`
-  passed; the other full-list cases were not repeated on it.
+  passed, and so did `cut`; the other full-list cases were not repeated
+  on it.
   `stagger_rates` passed once, on 5ffd3eb (87 of 87 moments and 4,608 of
   4,608 time-series frames equal to the model, 4 h 49 min in the plain
   rates build, runs/top_rates.md), and not on the final RTL.

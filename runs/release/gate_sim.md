@@ -318,6 +318,8 @@ combinational logic. In the device GSR loads the reset value. The RTL
 build of the idle run now leaves out the case assertions
 (`--no-assert-case`, tests/release/gate_sim.sh); every other build keeps
 them. Built and run alone that way on the same RTL, it printed 35 passed,
-0 failed, the figures of the netlist. The whole script has not been run
-again with that change, and the planted chain run was still going when
-this record was written.
+0 failed, the figures of the netlist. The planted chain netlist, with a
+stuck downconverter input bit, failed as it must (`case basic: FAIL` after
+2,821 s). The script's own summary of this run did not complete, because
+its file was replaced by the changed version while it ran, so the whole
+script has still to run once with that change.
