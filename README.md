@@ -115,7 +115,7 @@ record are still open (below). Each figure names its run.
 | ADC crossing window 2.5 to 7.9 ns from the routed delays (DCO skew 1.0 ns either way, assumed) | met on all four seeds, worst margin 0.517 ns on the committed seed and 0.023 ns on seed 1 (V); it missed on every channel with release 1.0's PLL setting, fixed by moving proc_clk 4.34 ns (review row S10) | `scripts/adc_window.py` in `make pnr-seeds`, runs/pnr/28_grouped_enables.md, runs/pnr/adc_window.md |
 | I/O budgets, assumed figures marked | 32 margins over 179 port timings on all four seeds, none negative, worst 0.090 ns at the RGMII receive setup | `scripts/io_budget.py`, doc/io_timing.rst |
 | Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock frequency changed. PLL_PROC's feedback and phase are internal settings and changed (doc/clocks.rst) | `git diff 7c66995 -- constraints/rsp.lpf doc/pinout.rst` |
-| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: a clean-checkout `.ci/run` with an empty HOME on commit 87ad107 printed 26 passed, 0 failed, the four active planted faults each caught, in 18 min 22 s beside other runs (top 12 with `stagger_ci`, clutter 347, moments 19, corner 33, framer 17, timer 108, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6); the flash check was the longest at 1,102 s | `.ci/run` |
+| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: a clean-checkout `.ci/run` with an empty HOME on commit 06848b5 printed 26 passed, 0 failed, the four active planted faults each caught, in 14 min 0 s (top 12 with `stagger_ci`, clutter 347, moments 19, corner 33, framer 17, timer 108, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6); the commits after it change the README and run records only | `.ci/run` |
 | Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI) and twelve full-list cases passed on the working tree on top of 48e0686 with equal ADC timing. On the RTL of 87ad107, with the crossing latency of 9 samples, the CI list, `stagger_23`, `registers`, `window`, `gate`, `flash_update` and `cut` pass | runs/top_level.md, `tests/top/run.sh full` on a clone of 87ad107 |
 | Units out of context at their targets | 28 of 28, every changed unit above its target (moments 159.4, framer 156.3, corner 182.2, clutter 140.3, pulse timer 140.3 MHz against 128; transmitter 192.9 against 167) | `make ooc`, runs/ooc/release_1_1.md |
 | A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z on the RTL of 87ad107 | `make smoke` on the clone of the twenty-eighth run |
@@ -278,7 +278,7 @@ Verification
   the wrapper `tests/framer/framer_queues.sv` carried the framer's overrun
   ports (914eff5), so they leave out the overrun slots. They have not been
   repeated.
-* The flash check takes 13 to 18 minutes in CI (781 s on 984b4a3, 1,102 s
+* The flash check takes 13 to 18 minutes in CI (839 s on 06848b5, 1,102 s
   on 87ad107 beside other runs), the longest single check, so the CI list
   runs close to twenty minutes on a shared machine.
 * The `resets` case checks each test reset once and does not write a bit
