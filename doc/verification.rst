@@ -337,9 +337,11 @@ of release 1.0 (commit 7c66995) out of the git history with ``git archive``
 into its build folder, and ``tests/field/release_rtl.py`` prefixes every
 module and package declared in that release's ``rtl/files.f`` with ``r10_``,
 in declarations and references alike, so that both releases of ``rsp_top``
-fit in one Verilator model. The renamed RTL is built against the current
-primitive models, so the script fails unless release 1.0's ``sim/prim/`` is
-byte for byte the same. The testbench is then built with ``TB_TOP_FIELD``
+fit in one Verilator model. Each primitive model of release 1.0 that is
+not byte for byte today's (release 1.1 changed the PLL model,
+``EHXPLLL.sv``) is taken from the release too and renamed with its RTL, so
+that the factory role runs on the models that release 1.0 was verified
+with; the models that did not change are shared. The testbench is then built with ``TB_TOP_FIELD``
 defined, which puts ``r10_rsp_top`` into the factory board
 (``sim/tb/tb_top_field_board.sv``, the same board but without the flash wait
 bounds, which release 1.0 does not have) and runs the field scenario. Nothing
@@ -1278,9 +1280,9 @@ A case that cannot be built was also seen to fail. In a shallow clone of
 the checkout, a copy of the runner that skips the ``tb_top`` build printed
 ``FAIL release 1.0 RTL for tb_top_field`` (7c66995 is not a commit of the
 history) and ``FAIL field_update (no testbench)``. In a copy of the tree
-without ``.git`` the script stops at ``git rev-parse``, and with one
-primitive model changed it stops with ``sim/prim differs from the release in
-USRMCLK.sv``.
+without ``.git`` the script stops at ``git rev-parse``. Before the script
+took release 1.0's own PLL model, the case failed to build on the release
+1.1 tree with ``sim/prim differs from the release in EHXPLLL.sv``.
 
 Gate-level run
 --------------

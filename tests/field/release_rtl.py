@@ -33,15 +33,22 @@ def extract(git_dir, commit, out):
         tar.extractall(out, filter="data")
 
 
-def compare_primitives(release_prim, prim):
-    # The release's RTL is built against today's primitive models, so those
-    # must not have changed since.
+def release_primitives(release_prim, prim):
+    """The release's primitive models that differ from today's.
+
+    The release's RTL runs on its own copy of each of these, renamed with it,
+    so that the factory role sees the models that release 1.0 was verified
+    with (release 1.1 changed the PLL model). The models that are the same
+    stay shared."""
     comparison = filecmp.dircmp(release_prim, prim)
-    differing = comparison.diff_files + comparison.left_only + comparison.right_only
+    differing = list(comparison.left_only)
     differing += [name for name in comparison.common_files if not filecmp.cmp(
         os.path.join(release_prim, name), os.path.join(prim, name), shallow=False)]
-    if differing:
-        raise ReleaseError(f"sim/prim differs from the release in {', '.join(sorted(set(differing)))}")
+    unread = comparison.common_funny + comparison.funny_files + comparison.left_only
+    unread = [name for name in unread if not name.endswith((".sv", ".v"))]
+    if unread:
+        raise ReleaseError(f"sim/prim of the release holds {', '.join(sorted(unread))}, which is not a model")
+    return sorted(os.path.join("sim", "prim", name) for name in differing)
 
 
 def listed_files(root):
@@ -94,9 +101,9 @@ def main():
         shutil.rmtree(args.out, ignore_errors=True)
         os.makedirs(args.out)
         extract(git_dir, commit, args.out)
-        compare_primitives(os.path.join(args.out, "sim", "prim"), os.path.join("sim", "prim"))
+        primitives = release_primitives(os.path.join(args.out, "sim", "prim"), os.path.join("sim", "prim"))
 
-        names = listed_files(args.out)
+        names = listed_files(args.out) + primitives
         declared, renamed = rename(args.out, names, args.prefix)
         with open(os.path.join(args.out, "files.f"), "w", encoding="utf-8") as handle:
             handle.write("\n".join(renamed) + "\n")
@@ -108,7 +115,8 @@ def main():
 
     modules = sum(1 for kind, _ in declared.values() if kind == "module")
     print(f"release RTL of {commit[:7]}: {len(renamed)} files, {modules} modules and "
-          f"{len(declared) - modules} packages renamed with {args.prefix}")
+          f"{len(declared) - modules} packages renamed with {args.prefix}; the release's own "
+          f"models of {', '.join(os.path.basename(name) for name in primitives) or 'no primitive'}")
     return 0
 
 

@@ -103,7 +103,10 @@ start=$SECONDS
 # instrumented copy of itself, which makes it about a quarter faster. The
 # profile changes only the machine code, not what is simulated. gcc finds
 # each profile beside its object file, and a build that finds none still
-# links, so that build fails here.
+# links, so that build fails here (tests/top/profile_check.py). An object
+# that the link leaves out of the binary, such as a package's unused
+# string functions, writes no profile in the training run, and gcc's
+# warning about it is expected.
 profile=()
 if [[ $list == rates ]]; then
   training=$out/rates_training
@@ -132,8 +135,9 @@ if ! verilator --binary --timing -O3 --x-assign fast --x-initial fast -CFLAGS -O
   fail "tb_top build"
   grep -m5 "%Error" "$build.log"
   build=
-elif [[ ${#profile[@]} -gt 0 ]] && grep -q "profile count data file not found" "$build.log"; then
+elif [[ ${#profile[@]} -gt 0 ]] && ! python3 tests/top/profile_check.py "$build.profile" "$build.log" >"$build.profile_check.log" 2>&1; then
   fail "tb_top build without its profile"
+  tail -3 "$build.profile_check.log"
 else
   echo "tb_top built in $((SECONDS - start)) s"
 fi

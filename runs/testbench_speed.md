@@ -329,6 +329,17 @@ trigger computation, 7 % NBA), so the profile runs the same work faster and
 takes none of it away. The profile-guided trial of the first speed-up was
 trained on 600 us of the CI build and ended within the load noise.
 
+The first `make release` of release 1.1, on a fresh clone of 37f0fef,
+stopped the rates build with `FAIL tb_top build without its profile`: gcc
+warned that three objects of the host package had no profile. Those
+objects hold string functions that the binary never calls, so the link
+leaves them out of the training binary and the training run writes no
+profile for them. The runner now reads the warnings with
+`tests/top/profile_check.py`, which fails only when a profile that the
+training run wrote was not found, when the training run wrote none, or on
+a warning line it cannot read; each of the three was seen to fail on that
+run's logs with a profile list altered to match.
+
 `-O3`, LTO, `-march=x86-64-v3` and jemalloc stayed within the spread of
 their rounds. The single `-march` gain of round B was not seen again in
 round E. Verilator 5.046 builds `--threads` together with `--timing`, but it
