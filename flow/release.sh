@@ -23,24 +23,31 @@ step() {
   return $status
 }
 
-# The four long runs start together, about 13 cores between them: the
-# 1,840-gate cases (two simulations), the top-level list with coverage (four),
-# the gate-level run (three) and the four seeds. The short checks follow the
-# gate-level run, the CI list in a top-level folder of its own because the
-# runner clears its folder's results. The coverage run is also the
-# release's run of the full top-level list, so `make top-full` is not
-# repeated here. Synthesis runs once before the seeds and the gate-level
-# run, which both need its netlist.
+# The four long runs start together: the 1,840-gate cases (three
+# simulations), the top-level list with coverage (four), the gate-level run
+# (three) and the four seeds. The short checks follow the gate-level run,
+# the CI list in a top-level folder of its own because the runner clears its
+# folder's results. The coverage run is also the release's run of the full
+# top-level list, so `make top-full` is not repeated here. Synthesis runs
+# once before the seeds and the gate-level run, which both need its
+# netlist.
+#
+# The rate cases are the longest step by hours, and in the first release
+# run of release 1.1, with every step at the same priority on 15 cores,
+# they got about 80 % of a core each and ran at under half their speed
+# alone. Every other step therefore runs at a lower priority (nice 10), so
+# that the rate cases keep their cores.
+low() { nice -n 10 "$@"; }
 step rates make rates &
-step coverage make coverage &
-step synth make synth
-( step pnr-seeds make pnr-seeds; step io-timing make io-timing; step bitstream make bitstream ) &
-( step gate-sim make gate-sim
-  step ci env TOP_OUT=build/top/ci make ci
-  step stats make stats
-  step model make model
-  step ooc env JOBS=4 make ooc
-  step smoke make smoke ) &
+step coverage low make coverage &
+step synth low make synth
+( step pnr-seeds low make pnr-seeds; step io-timing low make io-timing; step bitstream low make bitstream ) &
+( step gate-sim low make gate-sim
+  step ci low env TOP_OUT=build/top/ci make ci
+  step stats low make stats
+  step model low make model
+  step ooc low env JOBS=4 make ooc
+  step smoke low make smoke ) &
 wait
 
 # every case of the full list must have passed in the coverage run

@@ -340,6 +340,18 @@ training run wrote was not found, when the training run wrote none, or on
 a warning line it cannot read; each of the three was seen to fail on that
 run's logs with a profile list altered to match.
 
+In the second release run, on 69ee127, the three 1,840-gate cases ran in
+the profiled build beside every other step of the release (load 13 to 19
+on 15 cores). From their records, `rates` reached 221 ms of simulated
+time in its first 65 minutes, about 57 us/s, and the three processes had
+used about 80 % of a core each. Once the other steps had ended, with the
+three rate cases and two light jobs on the machine, `stagger_rates` made
+26.2 ms in 277 s, about 95 us/s. The three simulations, about 60 MB each,
+do not fit the 35.8 MB L3 cache together, which is the likely reason that
+they stay below the speed of one case alone. At 95 us/s `stagger_rates`
+(1,643 ms) needs about 4 h 50 min, so the rate cases set the length of
+`make release`.
+
 `-O3`, LTO, `-march=x86-64-v3` and jemalloc stayed within the spread of
 their rounds. The single `-march` gain of round B was not seen again in
 round E. Verilator 5.046 builds `--threads` together with `--timing`, but it
