@@ -316,6 +316,26 @@ It has not been run to the end, which takes about 1.5 s of simulated time.
 
 The full build ran no case, and no case of the full list other than the
 staggered ones ran on the new testbench. `stagger_rates` has not run to its
-end. No staggered case ran with the board skews and jitter. The corner
+end. No staggered case ran with the board skews and jitter at the time; three
+did later (below). The corner
 turn's choice of the dwell it drops is taken by the model from the record
 and not checked at this level.
+
+## Staggered cases with the board skews
+
+The staggered cases of the full list run with `+equal_adc_timing`. Three of
+them ran once without it, with the board skews and jitter of the other
+full-list cases, on a copy of the tree of 37f0fef (RTL and testbench those
+of 69ee127) in which only that option was taken out of `tests/top/cases.txt`:
+`tests/top/run.sh full stagger_23 stagger_34 stagger_faults`, three cases
+side by side at low priority beside another run.
+
+| Case | Result | Frames equal to the model (moments, invalid radial, time series) | Simulated | Wall |
+|---|---|---|---|---|
+| `stagger_23` | pass | 3/3, 0/0, 384/384 | 23 ms | 2,110 s |
+| `stagger_34` | pass | 3/3, 0/0, 384/384 | 23 ms | 2,094 s |
+| `stagger_faults` | pass | 5/5, 0/0, 821/821 | 35 ms | 2,965 s |
+
+The small checks of the run (the SRAM pin model and the four-state run)
+passed too, 13 passed, 0 failed. The other nine staggered cases were not
+run with the board skews.
