@@ -1051,7 +1051,11 @@ branch that ends in a function's ``return``) and a short reason. Verilator
 5.046 never counts the point of such a branch (the ``return`` leaves before
 the count), so these lines stay uncovered however often they run.
 An entry whose first line no longer reads as given stops the report, so that
-it is looked at again after an RTL change.
+it is looked at again after an RTL change, and an entry on a line that a
+case now covers fails the report, because its reason was wrong or is out of
+date. The first release run of release 1.1 found one of each (a moment
+estimator entry two lines off after the last RTL change, and a framer
+branch called unreachable that ``load_drain`` reaches).
 
 The check fails on a case without a coverage file, on any line it cannot
 parse in a coverage file, in the case list or in the reasons file, and when

@@ -347,9 +347,10 @@ def main():
                 where = f"{path}:{first}" + (f"-{last}" if last != first else "")
                 say(f"    {where:34s} {count:4d}  {text[:70]}")
         say()
+    # a reason on a covered line was wrong or is out of date
     for entry in entries:
         if not entry["used"]:
-            say(f"reason for {entry['file']}:{entry['first']}-{entry['last']} matches no uncovered line")
+            failures.append(f"reason for {entry['file']}:{entry['first']}-{entry['last']} matches no uncovered line")
 
     verdict = percent(*total) >= GOAL and not below and not failures
     for failure in failures:
