@@ -2091,11 +2091,14 @@ module tb_top;
     read_check(16'h140C, 32'd28, 32'h1F);
     read_check(16'h1414, 32'h0);
     read_check(16'h1438, 32'h0);
+    read_check(16'h143C, 32'h0);
     read_check(16'h14FC, 32'h0);
 
     // moment estimator and framer
     foreach (moments_reset[n]) read_check(16'h1500 + 16'(4 * n), moments_reset[n]);
     read_check(16'h152C, 32'h0000_080E);
+    write_read(16'h152C, 32'hFFFF_FFFF, 32'h0000_3F3F);
+    write_read(16'h152C, 32'h0000_080E, 32'h0000_080E);
     read_check(16'h15FC, 32'h0);
     read_check(16'h1600, 32'h0);
     read_check(16'h1604, 32'h0);

@@ -82,7 +82,7 @@ Other targets, run outside CI:
 | `make bitstream SEED=n` | the release 1.1 update image (BOOTADDR 0) of one routed seed, release 1.0's factory image (BOOTADDR 0x800000) rebuilt from 7c66995 with that commit's own flow and seed (`flow/factory_image.sh`), and the 16 MiB field flash image in `build/flash/`, checked by both releases' checkers (`scripts/flash_image.py`) |
 | `make top-full` | every top-level case of the CI and full lists (`tests/top/cases.txt`) |
 | `make rates` | the three 1,840-gate top-level cases with the rate report (`rates`, `seams_full`, `stagger_rates`), in a build compiled with a gcc profile of a `stagger_ci` run |
-| `make release` | every result above (`flow/release.sh`): the rate runs, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full` |
+| `make release` | every result above (`flow/release.sh`): the rate runs, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. It takes more than four hours, the rate runs being the longest |
 
 Synthesis and place and route are redone only when the content of their
 inputs changes, so a kept `build/` folder is reused across checkouts.
@@ -98,28 +98,38 @@ per-unit resources as the baseline of the update.
 Main now carries release 1.1, the update image that the field units will
 load over that factory image: staggered PRT (the Staggered PRT section of
 `doc/specification.rst`) and the fixes of release 1.0's design weaknesses.
-Its RTL is complete and its netlist passes every check on all four seeds
-in the twenty-eighth place and route. No `make release` has run on
-it: the full-list coverage run, the rate runs and a clean-checkout release
-record are still open (below). Each figure names its run.
+Its RTL is complete and its netlist passes every check on all four seeds.
+`make release` ran on a fresh clone of 69ee127 on 2026-12-27
+(runs/release/release_1_1.md): every step that ended passed except `make
+stats`, which counts the listed unfolding miss, and the coverage report,
+which stopped on one stale entry of its reasons file and passed when rerun
+on the same data with that entry moved (96.7 % of rtl/, every unit at least
+93.5 %). The three 1,840-gate rate cases had not ended when the run was
+stopped, after about 4 h 30 min, at about two fifths of their simulated time.
+So release 1.1 has no passing release record yet (Open, below). Each
+figure names its run; the RTL of 69ee127 is that of 87ad107, and the
+commits after 69ee127 change the release script's priorities, the coverage
+reasons file, the README and run records only.
 
 ### Release 1.1 on main
 
 | Target | Figure | Run |
 |---|---|---|
-| Statistics in uniform, 2:3 and 3:4 at T1 = 1,848 ticks | residual phase 0.0227 deg rms; suppression 64.9, 63.0 and 64.7 dB; reflectivity within 0.17, 0.33 and 0.23 dB: met. Uniform figures equal release 1.0's | `make stats`, runs/stats.md |
-| Velocity unfolding within 1 % of valid gates | met without clutter (0.00 % in both classes); not shown under 50 dB clutter, where every staggered gate is filtered above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4) and censored, so the run counts two misses (9 passed, 2 failed) | `make stats`, runs/stats.md |
+| Statistics in uniform, 2:3 and 3:4 at T1 = 1,848 ticks | residual phase 0.0227 deg rms; suppression 64.9, 63.0 and 64.7 dB; reflectivity within 0.17, 0.33 and 0.23 dB: met. Uniform figures equal release 1.0's | `make stats` in the release run of 69ee127, runs/stats.md |
+| Velocity unfolding within 1 % of valid gates | met without clutter (0.00 % in both classes); not shown under 50 dB clutter, where every staggered gate is filtered above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4) and censored, so the run counts two misses (9 passed, 2 failed) | `make stats` in the release run of 69ee127, runs/stats.md |
 | No unit grows by more than a tenth | 12 of 12 units within a tenth on the RTL of 87ad107, that of the closing run; closest the timing, register bus and supervision unit at +8.9 % of LUTs and the corner turn at +7.6 % of flip-flops; clutter filter 46 of 47 allowed block RAMs | `make unit-stat`, runs/update/unit_growth.md |
-| Every clock met on the committed seed and one other, hold too, all four reported | met on every seed: proc_clk 106.28 MHz on seed 2 (committed), 101.48, 97.03 and 102.60 MHz on seeds 1, 3 and 4; eth_tx_clk 142.41 to 152.70 MHz; hold worst 0.317 ns, no negative slack; gate enable at least 1.322 ns before the rising edge | `make pnr-seeds`, runs/pnr/28_grouped_enables.md |
-| Every clock crossing within its routed-delay bound | 22 of 22 clock pairs on all four seeds | runs/pnr/28_grouped_enables.md |
+| Every clock met on the committed seed and one other, hold too, all four reported | met on every seed: proc_clk 106.28 MHz on seed 2 (committed), 101.48, 97.03 and 102.60 MHz on seeds 1, 3 and 4; eth_tx_clk 142.41 to 152.70 MHz; hold worst 0.317 ns, no negative slack; gate enable at least 1.322 ns before the rising edge; the release run gave the same figures | `make pnr-seeds` in the release run of 69ee127, runs/release/release_1_1.md, runs/pnr/28_grouped_enables.md |
+| Every clock crossing within its routed-delay bound | 22 of 22 clock pairs on all four seeds | the release run of 69ee127, runs/pnr/28_grouped_enables.md |
 | ADC crossing window 2.5 to 7.9 ns from the routed delays (DCO skew 1.0 ns either way, assumed) | met on all four seeds, worst margin 0.517 ns on the committed seed and 0.023 ns on seed 1 (V); it missed on every channel with release 1.0's PLL setting, fixed by moving proc_clk 4.34 ns (review row S10) | `scripts/adc_window.py` in `make pnr-seeds`, runs/pnr/28_grouped_enables.md, runs/pnr/adc_window.md |
-| I/O budgets, assumed figures marked | 32 margins over 179 port timings on all four seeds, none negative, worst 0.090 ns at the RGMII receive setup | `scripts/io_budget.py`, doc/io_timing.rst |
+| I/O budgets, assumed figures marked | 32 margins over 179 port timings on all four seeds, none negative, worst 0.090 ns at the RGMII receive setup; the same on seed 2 in the release run | `scripts/io_budget.py`, `make io-timing` in the release run of 69ee127, doc/io_timing.rst |
 | Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock frequency changed. PLL_PROC's feedback and phase are internal settings and changed (doc/clocks.rst) | `git diff 7c66995 -- constraints/rsp.lpf doc/pinout.rst` |
-| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: a clean-checkout `.ci/run` with an empty HOME on commit 06848b5 printed 26 passed, 0 failed, the four active planted faults each caught, in 14 min 0 s (top 12 with `stagger_ci`, clutter 347, moments 19, corner 33, framer 17, timer 108, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6); the commits after it change the README and run records only | `.ci/run` |
-| Top-level staggered cases, every frame against the chain model | `stagger_ci` (in CI) and twelve full-list cases passed on the working tree on top of 48e0686 with equal ADC timing. On the RTL of 87ad107, with the crossing latency of 9 samples, the CI list, `stagger_23`, `registers`, `window`, `gate`, `flash_update` and `cut` pass | runs/top_level.md, `tests/top/run.sh full` on a clone of 87ad107 |
-| Units out of context at their targets | 28 of 28, every changed unit above its target (moments 159.4, framer 156.3, corner 182.2, clutter 140.3, pulse timer 140.3 MHz against 128; transmitter 192.9 against 167) | `make ooc`, runs/ooc/release_1_1.md |
-| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z on the RTL of 87ad107 | `make smoke` on the clone of the twenty-eighth run |
-| Bitstream and field flash image | update image (BOOTADDR 0) from seed 2 of the closing run, 1,162,761 bytes, beside release 1.0's factory image rebuilt from 7c66995 (1,133,062 bytes, the size of the release 1.0 record, the same sha256 on three rebuilds); both releases' checkers find 0 errors in the 16 MiB flash image | `make bitstream`, runs/release/flash_image.md |
+| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: `make ci` in the release run of 69ee127 printed 26 passed, 0 failed, no known miss, the four active planted faults each caught (1,252 s beside the other steps); a clean-checkout `.ci/run` with an empty HOME on commit 06848b5 printed the same in 14 min 0 s (top 12 with `stagger_ci`, clutter 347, moments 19, corner 33, framer 17, timer 108, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6) | `make ci` in the release run, runs/release/release_1_1.md, `.ci/run` |
+| Top-level cases, every frame against the chain model | all 30 cases of the CI and full lists pass on 69ee127, the twelve staggered ones, `edges`, `osc_stop` and `field_update` among them; the staggered cases with equal ADC timing, and `stagger_23`, `stagger_34` and `stagger_faults` once more with the board skews and jitter on the same RTL | the coverage run of the release, runs/release/release_1_1.md, runs/top_level.md |
+| Line coverage of rtl/ at least 90 % per unit from the full list | 96.7 % of rtl/ (5,009 of 5,181 lines), every unit at least 93.5 % (ctrl) from the 30 cases | the coverage run of the release, report rerun with one reasons entry moved, runs/release/release_1_1.md |
+| Gate-level run of the chain on the release 1.1 netlist | 7 passed, 0 failed: 1 of 1 moments and 128 of 128 time-series frames equal to the chain model, the idle netlist run, and the planted netlists failing | `make gate-sim` in the release run, runs/release/gate_sim.md |
+| Units out of context at their targets | 28 of 28, every changed unit above its target (moments 159.4, framer 156.3, corner 182.2, clutter 140.3, pulse timer 140.3 MHz against 128; transmitter 192.9 against 167) | `make ooc` in the release run of 69ee127, runs/ooc/release_1_1.md |
+| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `make smoke` in the release run of 69ee127 |
+| Bitstream and field flash image | update image (BOOTADDR 0) from seed 2 of the closing run, 1,162,761 bytes, beside release 1.0's factory image rebuilt from 7c66995 (1,133,062 bytes, the size of the release 1.0 record, the same sha256 on three rebuilds); both releases' checkers find 0 errors in the 16 MiB flash image. The release run rebuilt both images with the same sha256 (583083534b99325d and 3683aba460557e58) | `make bitstream` in the release run of 69ee127, runs/release/flash_image.md |
 | Coverage stimuli and the field update | `edges` and `osc_stop` apply the 23 stimuli of runs/release/coverage.md and the bypass map's backward row wrap, and pass; `field_update` runs release 1.0's RTL from 7c66995 in the factory role, writes release 1.1 through release 1.0's registers and passes its 14 configurations (bad CRC and unconfirmed images left for the factory image) | doc/verification.rst, runs/release/coverage.md |
 | Uniform frames as release 1.0's | with release 1.0's PLL setting in both, the CI case's frames are bit for bit release 1.0's in both epochs; with its own PLL setting release 1.1 differs only after the restart, which lands on another proc_clk edge | runs/pll_latency.md |
 
@@ -156,8 +166,7 @@ From `make release` on commit 7c66995 unless a row names another run.
 
 | Target | State |
 |---|---|
-| `make release` on release 1.1 from a clean checkout | not run. Its coverage run of the full list (with `edges`, `osc_stop` and `field_update`), the three rate runs (`stagger_rates` passed once on 5ffd3eb in 4 h 49 min; about 2 h 50 min expected with the profiled build) and a whole gate-level run are needed on the final commit. On the netlist of 87ad107 the gate-level chain matched the model (1 of 1 moments, 128 of 128 time-series frames), the idle netlist run passed and both planted netlists failed as they must (runs/release/gate_sim.md) |
-| Line coverage of release 1.1 per unit | not measured; the reasons file was moved to the current RTL by reading, and its new candidates wait for a run |
+| `make release` on release 1.1 from a clean checkout | ran on 69ee127 and not passed: `make stats` fails on the listed unfolding miss under 50 dB clutter, the coverage report stopped on one stale reasons entry (moved since; the rerun report passes), and the three rate cases had not ended when the run was stopped. A passing record needs the final commit's run with the rate cases ended and the unfolding miss resolved. On a shared 15-core machine the rate cases run at about half their speed beside the other steps, which now run at a lower priority (`flow/release.sh`) |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
 ## Known issues
@@ -255,20 +264,19 @@ Timing and implementation
 
 Verification
 
-* The staggered top-level cases run with equal ADC timing only, because
-  each complete table load costs about 11.7 ms of simulated time (4,888
-  register writes over the link). On 5ffd3eb, in a coverage run that was
-  stopped after twelve cases, `basic`, `link`, `pause`, `resets`, `seams`,
-  `slip`, `span`, `stop`, `ci` and `stagger_ci` passed and `registers`
-  failed on its release 1.0 expectation that 0x152C reads zero, where
-  release 1.1 has `UNFOLD_ORDER`; the case now expects its reset value and
-  passes since. On the RTL of 87ad107, whose crossing latency is 9
-  samples, `registers`, `window`, `gate`, `flash_update` and `stagger_23`
-  passed, and so did `cut`; the other full-list cases were not repeated
-  on it.
-  `stagger_rates` passed once, on 5ffd3eb (87 of 87 moments and 4,608 of
-  4,608 time-series frames equal to the model, 4 h 49 min in the plain
-  rates build, runs/top_rates.md), and not on the final RTL.
+* The staggered top-level cases run with equal ADC timing, because each
+  complete table load costs about 11.7 ms of simulated time (4,888
+  register writes over the link). `stagger_23`, `stagger_34` and
+  `stagger_faults` ran once more with the board skews and jitter on the
+  RTL of 69ee127 and passed (runs/top_level.md); the other nine staggered
+  cases have not run with them.
+* No 1,840-gate rate case has run to its end on the release 1.1 RTL.
+  `stagger_rates` passed once on 5ffd3eb, before the closing runs' timing
+  changes and the PLL_PROC change (87 of 87 moments and 4,608 of 4,608
+  time-series frames equal to the model, 4 h 49 min, runs/top_rates.md).
+  In the release run of 69ee127 the three cases ran at about 57 us/s
+  beside the other steps and about 95 us/s after them, and were stopped
+  unfinished (runs/release/release_1_1.md, runs/testbench_speed.md).
 * The top-level chain model takes the corner turn's dropped dwells from the
   record, so which dwell the corner turn drops is checked only by its unit
   cases. Alarms are matched to their restart period by restart number, but
@@ -325,18 +333,28 @@ Verification
   update image have no planted fault of their own there; their checks were
   seen to fail once with throw-away copies of the controller, and CI
   catches the same faults only in the flash unit test.
-* Line coverage of release 1.1 has not been measured. The 23 reachable
-  lines that release 1.0's run left without a reason are applied by
-  `edges` and `osc_stop` (hit in their own coverage files), the 13
-  unreachable ones have reasons, and the bypass map's backward row wrap is
-  in `edges`. The framer's branch at two invalid-radial requests in one
-  cycle still has no directed top-level stimulus. The reasons file was
-  moved to the current RTL by reading (runs/release/coverage.md), so an
-  entry may now sit on a covered line, and the new lines that look
-  unreachable (the corner turn's `bank_stage` default, a second moments
-  last-gate line, regbus's late-answer lines) wait for a run. The framer's
-  `moments_fifo_reset` case reaches the queue reset, and fails with that
-  reset removed (doc/spec/framer.rst).
+* Line coverage of release 1.1 was measured once, in the release run of
+  69ee127 (96.7 %, runs/release/release_1_1.md). Its report first stopped
+  on the reasons file: a moment estimator entry sat two lines above its
+  text after the last RTL change. The entry was moved and the report
+  rerun on the same coverage data. The framer entry for a gate of another
+  frame while a half is open, written as unreachable, sat on a line that
+  `load_drain` covers (a drained dwell cut by a table load), and was taken
+  out; such an entry now fails the report. The 43 uncovered lines that had
+  no reason got one, from reading the RTL and the cases, without a run.
+  Two of them, the `UNFOLD_ORDER` write and the clutter filter's `DROPPED`
+  read (both new in release 1.1), the `registers` case now makes; it
+  passed with them on the working tree on top of a7167f2 and failed on a
+  copy whose two registers were planted wrong (runs/top_level.md), and
+  coverage has not been measured with it. Other branches that a unit
+  testbench drives and no top-level case does are a commit of the
+  reserved class code, the 3:4 unfolding row beyond 1.5 turns, and a
+  straggler radial in the supervisor. The 23 reachable lines that release 1.0's run
+  left without a reason are applied by `edges` and `osc_stop`, and the
+  bypass map's backward row wrap is in `edges`. The framer's branch at two
+  invalid-radial requests in one cycle still has no directed top-level
+  stimulus. The framer's `moments_fifo_reset` case reaches the queue
+  reset, and fails with that reset removed (doc/spec/framer.rst).
   Verilator 5.046 does not count a branch that ends in a function's
   `return`, so 17 lines that run count as uncovered. Where every branch of
   a function returns (`saturate()` of the derotator and the clutter

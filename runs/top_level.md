@@ -339,3 +339,18 @@ side by side at low priority beside another run.
 The small checks of the run (the SRAM pin model and the four-state run)
 passed too, 13 passed, 0 failed. The other nine staggered cases were not
 run with the board skews.
+
+## New registers in the `registers` case
+
+The `registers` case read `UNFOLD_ORDER` (0x152C) only at its reset value
+and never read the clutter filter's `DROPPED` (0x143C), which the coverage
+run of the release showed. It now reads `DROPPED` as zero, writes all ones
+to `UNFOLD_ORDER` and reads back 0x3F3F (bits 7:6 and above 13 read as
+zero), and writes the reset value back before the scenario's dwell.
+`tests/top/run.sh full registers` on a copy of the working tree on top of
+a7167f2 printed `PASS registers (1341 s)` and 11 passed, 0 failed. A copy
+with the 3:4 field of `UNFOLD_ORDER` cut to five bits and bit 0 of
+`DROPPED` forced high failed as it must:
+
+    FAIL  read 143c: status 0 data 00000001, expected status 0 data 00000000 under ffffffff
+    FAIL  read 152c: status 0 data 00001f3f, expected status 0 data 00003f3f under ffffffff
