@@ -376,8 +376,11 @@ Design weaknesses
   `make stats` counts that as two misses. Without clutter 3:4 censors
   24.8 % of the gates, most of them near 0 and 14.9 m/s where the selector
   takes weather for clutter (runs/stats.md). This is the cost of the S4
-  censor with a regression filter; a filter that keeps the weather at the
-  blind velocities would be needed to do better.
+  censor with a regression filter. A model study of per-gate censors
+  (runs/stats.md) found none that meets the bound at every point in both
+  classes: a censor on bands of the unfolded velocity kept about two
+  thirds of the 2:3 gates valid within the bound on the grid, with a thin
+  margin, and failed at 3:4.
 * A table load's close checks that every threshold entry was written, but
   not the basis and noise entries, which the host must still write in
   full. A load that leaves out basis vectors closes and filters with a

@@ -78,6 +78,39 @@ Not run: the RTL of the update was not compared with these figures, and
 `make stats` was run as its Python command with the output file outside the
 shared build folder.
 
+### A per-gate censor under strong clutter, a model study
+
+Because the order censor leaves no staggered gate valid under 50 dB
+clutter, a study outside the repository asked whether a per-gate test
+could keep gates valid there within the 1 % bound. It reused the stimulus
+and chain of `unfolding_point` in model/stats.py on the same grid (with
+today's censor applied afterwards it gave the figures above), acted only
+on gates that today's censor censors, picked each threshold on three
+seed sets and reported the others, never used for picking. The scripts
+are not committed, and the RTL was not changed.
+
+Thresholds on the rule residual, on |R(T1)| or |R(T2)| against the
+power, or on the filter's power loss do not separate the wrong gates: at
+the outer blind velocities the two filtered lag phases agree with the
+wrong interval, and wrong gates even have the smaller residual (median
+0.25 against 0.34 of a rule step at 2:3). What does separate them is
+where they land (+13.9 m/s reads -3.3 to -7.1 m/s at 2:3). A censor on
+bands of the unfolded velocity, in gates filtered above `UNFOLD_ORDER`,
+gave:
+
+| Class | Valid gates under 50 dB clutter | Worst share on seeds not used for picking | Without clutter |
+|---|---|---|---|
+| 2:3 | 66 to 67 % (0 % today) | 0.41 to 0.85 % on six seed sets | 100 % valid, as today |
+| 3:4 | about 30 % | 0.31 to 9.09 %, over 1 % on three of six sets, at 10 dB at the outer blind velocities | 100 % valid (75 % today) |
+
+At 3:4 only 0.5 to 3 % of the gates at 22.33 m/s and 10 dB stay valid, so
+one stray noise gate among them breaks the bound. Between the grid's
+points, single velocities near the blind ones went over 1 % in both
+classes, although the share over the whole interval stayed under 0.15 %.
+So no candidate meets the bound at every point of both classes, and the
+2:3 band censor, which would cost about 10 LUTs as a fixed table on six
+bits of the velocity, meets it on the grid with a thin margin only.
+
 ## Release 1.0
 
 `make stats` (model/stats.py), run on the tree of commit 1d9e202 plus the
