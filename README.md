@@ -104,12 +104,14 @@ Its RTL is complete and its netlist passes every check on all four seeds.
 stats`, which counts the listed unfolding miss, and the coverage report,
 which stopped on one stale entry of its reasons file and passed when rerun
 on the same data with that entry moved (96.7 % of rtl/, every unit at least
-93.5 %). The three 1,840-gate rate cases had not ended when the run was
-stopped, after about 4 h 30 min, at about two fifths of their simulated time.
+93.5 %). The three 1,840-gate rate cases had not ended after 3 h 10 min,
+at 47 to 61 % of their simulated time, and were stopped.
 So release 1.1 has no passing release record yet (Open, below). Each
 figure names its run; the RTL of 69ee127 is that of 87ad107, and the
-commits after 69ee127 change the release script's priorities, the coverage
-reasons file, the README and run records only.
+commits after 69ee127 change no RTL: they add two register checks to the
+`registers` case, make a stale coverage reason fail the report, give the
+release script's steps their priorities and update the reasons file, the
+README and the run records.
 
 ### Release 1.1 on main
 
@@ -123,7 +125,7 @@ reasons file, the README and run records only.
 | ADC crossing window 2.5 to 7.9 ns from the routed delays (DCO skew 1.0 ns either way, assumed) | met on all four seeds, worst margin 0.517 ns on the committed seed and 0.023 ns on seed 1 (V); it missed on every channel with release 1.0's PLL setting, fixed by moving proc_clk 4.34 ns (review row S10) | `scripts/adc_window.py` in `make pnr-seeds`, runs/pnr/28_grouped_enables.md, runs/pnr/adc_window.md |
 | I/O budgets, assumed figures marked | 32 margins over 179 port timings on all four seeds, none negative, worst 0.090 ns at the RGMII receive setup; the same on seed 2 in the release run | `scripts/io_budget.py`, `make io-timing` in the release run of 69ee127, doc/io_timing.rst |
 | Pins, standards and clocks of release 1.0 | `constraints/rsp.lpf` differs from 7c66995 only by `PULLMODE=NONE` on the 54 outputs; no pin, standard or clock frequency changed. PLL_PROC's feedback and phase are internal settings and changed (doc/clocks.rst) | `git diff 7c66995 -- constraints/rsp.lpf doc/pinout.rst` |
-| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: `make ci` in the release run of 69ee127 printed 26 passed, 0 failed, no known miss, the four active planted faults each caught (1,252 s beside the other steps); a clean-checkout `.ci/run` with an empty HOME on commit 06848b5 printed the same in 14 min 0 s (top 12 with `stagger_ci`, clutter 347, moments 19, corner 33, framer 17, timer 108, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6) | `make ci` in the release run, runs/release/release_1_1.md, `.ci/run` |
+| Unit tests of the update and the fixes, each seen to fail on the RTL before it | every check of the CI list passes: `make ci` in the release run of 69ee127 printed 26 passed, 0 failed, no known miss, the four active planted faults each caught (1,252 s beside the other steps); a clean-checkout `.ci/run` with an empty HOME printed the same on 06848b5 in 14 min 0 s (top 12 with `stagger_ci`, clutter 347, moments 19, corner 33, framer 17, timer 108, supervisor 569, flash 37, eth 74, ctrl 177, equiv 6) and on 156b762 in 16 min 14 s beside a model study; the commits after 156b762 change the README and run records only | `make ci` in the release run, runs/release/release_1_1.md, `.ci/run` |
 | Top-level cases, every frame against the chain model | all 30 cases of the CI and full lists pass on 69ee127, the twelve staggered ones, `edges`, `osc_stop` and `field_update` among them; the staggered cases with equal ADC timing, and `stagger_23`, `stagger_34` and `stagger_faults` once more with the board skews and jitter on the same RTL | the coverage run of the release, runs/release/release_1_1.md, runs/top_level.md |
 | Line coverage of rtl/ at least 90 % per unit from the full list | 96.7 % of rtl/ (5,009 of 5,181 lines), every unit at least 93.5 % (ctrl) from the 30 cases | the coverage run of the release, report rerun with one reasons entry moved, runs/release/release_1_1.md |
 | Gate-level run of the chain on the release 1.1 netlist | 7 passed, 0 failed: 1 of 1 moments and 128 of 128 time-series frames equal to the chain model, the idle netlist run, and the planted netlists failing | `make gate-sim` in the release run, runs/release/gate_sim.md |
@@ -166,7 +168,9 @@ From `make release` on commit 7c66995 unless a row names another run.
 
 | Target | State |
 |---|---|
-| `make release` on release 1.1 from a clean checkout | ran on 69ee127 and not passed: `make stats` fails on the listed unfolding miss under 50 dB clutter, the coverage report stopped on one stale reasons entry (moved since; the rerun report passes), and the three rate cases had not ended when the run was stopped. A passing record needs the final commit's run with the rate cases ended and the unfolding miss resolved. On a shared 15-core machine the rate cases run at about half their speed beside the other steps, which now run at a lower priority (`flow/release.sh`) |
+| `make release` on release 1.1 from a clean checkout | ran on 69ee127 and not passed: `make stats` fails on the listed unfolding miss under 50 dB clutter, the coverage report stopped on one stale reasons entry (moved since; the rerun report passes), and the three rate cases had not ended when the run was stopped. A passing record needs the final commit's run with the rate cases ended and the unfolding miss resolved. On a shared 15-core machine the rate cases run at about half their speed beside the other steps, which now run at a lower priority (`flow/release.sh`); at about 95 us/s `stagger_rates` alone takes about 4 h 50 min, so a whole release run takes about five hours |
+| Full-length rate runs, uniform and staggered, on the release 1.1 RTL | not run to their end; `stagger_rates` passed once on 5ffd3eb, before the closing runs' timing changes |
+| Velocity unfolding bound under 50 dB clutter | not shown, every staggered gate is censored there (known issues) |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
 ## Known issues
@@ -340,10 +344,11 @@ Verification
   rerun on the same coverage data. The framer entry for a gate of another
   frame while a half is open, written as unreachable, sat on a line that
   `load_drain` covers (a drained dwell cut by a table load), and was taken
-  out; such an entry now fails the report. The 43 uncovered lines that had
-  no reason got one, from reading the RTL and the cases, without a run.
-  Two of them, the `UNFOLD_ORDER` write and the clutter filter's `DROPPED`
-  read (both new in release 1.1), the `registers` case now makes; it
+  out; such an entry now fails the report. Of the 43 uncovered lines that
+  had no reason, 41 got one, from reading the RTL and the cases, without a
+  run. The other two, the `UNFOLD_ORDER` write and the clutter filter's
+  `DROPPED` read (both new in release 1.1), the `registers` case now
+  makes; it
   passed with them on the working tree on top of a7167f2 and failed on a
   copy whose two registers were planted wrong (runs/top_level.md), and
   coverage has not been measured with it. Other branches that a unit
