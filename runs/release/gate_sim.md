@@ -323,3 +323,10 @@ stuck downconverter input bit, failed as it must (`case basic: FAIL` after
 2,821 s). The script's own summary of this run did not complete, because
 its file was replaced by the changed version while it ran, so the whole
 script has still to run once with that change.
+
+The whole script ran with that change in the release run of 69ee127, on
+the same RTL: `7 passed, 0 failed` in 4,965 s beside the other release
+steps, with `RTL reference (35 passed, 0 failed)`, `gate-level netlist (35
+passed, 0 failed)` and the chain on the netlist matching the model (1 of 1
+moments frames, 128 of 128 time-series frames, 3,755 s)
+(runs/release/release_1_1.md).
