@@ -136,3 +136,8 @@ The gate rate is the staggered scan's own: 1,840 gates every 1,848 or
 2,772 ticks of 600 kHz. No bank was ever full, and the link carried 4.25 %.
 The case has not run on the final RTL, nor in the profiled build that
 `make rates` now uses.
+
+In the release run of 69ee127 the three cases ran in the profiled build
+and were stopped at 14:11, after 3 h 10 min, at 791, 797 and 778 ms of
+simulated time (`rates`, `seams_full`, `stagger_rates`), with no frame
+compared (runs/release/release_1_1.md).

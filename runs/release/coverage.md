@@ -395,3 +395,14 @@ entries on 3f01aed without an error. Whether each entry still matches an
 uncovered line is known only after the next coverage run, which should also
 show whether the new lines of this kind need reasons, for example the corner
 turn's `bank_stage` default and the second `pass_last` line of moments.sv.
+
+### Coverage of release 1.1
+
+The release run of 69ee127 made that coverage run (runs/release/release_1_1.md).
+Every one of the 30 cases passed. The report stopped on the log_pick_of()
+entry of moments.sv, which the last RTL change had moved two lines down
+(764 to 766), and one entry, the framer's gate of another frame while a
+half is open, sat on a line that `load_drain` covers. With the first moved
+and the second taken out, the report on the same data gave 96.7 % of rtl/
+and every unit at least 93.5 % (ctrl). 41 of the 43 lines without a reason
+got one by reading, and `registers` now makes the other two.
