@@ -82,7 +82,7 @@ Other targets, run outside CI:
 | `make bitstream SEED=n` | the release 1.1 update image (BOOTADDR 0) of one routed seed, release 1.0's factory image (BOOTADDR 0x800000) rebuilt from 7c66995 with that commit's own flow and seed (`flow/factory_image.sh`), and the 16 MiB field flash image in `build/flash/`, checked by both releases' checkers (`scripts/flash_image.py`) |
 | `make top-full` | every top-level case of the CI and full lists (`tests/top/cases.txt`) |
 | `make rates` | the three 1,840-gate top-level cases with the rate report (`rates`, `seams_full`, `stagger_rates`), in a build compiled with a gcc profile of a `stagger_ci` run |
-| `make release` | every result above (`flow/release.sh`): the rate runs, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. It takes more than four hours, the rate runs being the longest |
+| `make release` | every result above (`flow/release.sh`): the rate runs, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. It takes about five hours, the rate runs being the longest |
 
 Synthesis and place and route are redone only when the content of their
 inputs changes, so a kept `build/` folder is reused across checkouts.
