@@ -30,7 +30,7 @@ step() {
 # folder's results. The coverage run is also the release's run of the full
 # top-level list, so `make top-full` is not repeated here. Synthesis runs
 # once before the seeds and the gate-level run, which both need its
-# netlist.
+# netlist, and the per-unit synthesis follows it.
 #
 # The rate cases are the longest step by hours, and in the first release
 # run of release 1.1, with every step at the same priority on 15 cores,
@@ -41,6 +41,7 @@ low() { nice -n 10 "$@"; }
 step rates make rates &
 step coverage low make coverage &
 step synth low make synth
+step unit-stat low make unit-stat &
 ( step pnr-seeds low make pnr-seeds; step io-timing low make io-timing; step bitstream low make bitstream ) &
 ( step gate-sim low make gate-sim
   step ci low env TOP_OUT=build/top/ci make ci
@@ -59,5 +60,12 @@ else
 fi
 
 echo "ended $(date -u +%Y-%m-%dT%H:%M:%SZ)" >>"$summary"
+
+# A stats target listed in tests/release/known_misses.txt is a known miss
+# while it fails; any other failure, or a listed target that passes, fails
+# the release.
+python3 flow/release_verdict.py "$summary" build/stats.txt tests/release/known_misses.txt \
+  rates coverage synth unit-stat pnr-seeds io-timing bitstream gate-sim ci stats model ooc smoke >>"$summary"
+verdict=$?
 cat "$summary"
-! grep -q "exit [1-9]\|FAIL" "$summary"
+exit $verdict

@@ -56,8 +56,8 @@ top-level testbench's CI list (the `ci` case
 against the chain model, with short frames, a lost link request, a data
 clock gap and the restart after it, and the SRAM pin and four-state
 checks), the pin check (with whole-design synthesis and
-`nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381), and the
-planted-fault run, which requires each fault of `tests/faults.tsv` to make
+`nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381), the cases of the
+release verdict, and the planted-fault run, which requires each fault of `tests/faults.tsv` to make
 its named check fail. A check listed in `tests/known_misses.txt` counts as
 a known miss while it fails and stops the run once it passes. A check
 whose exit status cannot be read (a full disk, a killed job), or that exits
@@ -82,7 +82,7 @@ Other targets, run outside CI:
 | `make bitstream SEED=n` | the release 1.1 update image (BOOTADDR 0) of one routed seed, release 1.0's factory image (BOOTADDR 0x800000) rebuilt from 7c66995 with that commit's own flow and seed (`flow/factory_image.sh`), and the 16 MiB field flash image in `build/flash/`, checked by both releases' checkers (`scripts/flash_image.py`) |
 | `make top-full` | every top-level case of the CI and full lists (`tests/top/cases.txt`) |
 | `make rates` | the three 1,840-gate top-level cases with the rate report (`rates`, `seams_full`, `stagger_rates`), in a build compiled with a gcc profile of a `stagger_ci` run |
-| `make release` | every result above (`flow/release.sh`): the rate runs, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. It takes about five hours, the rate runs being the longest |
+| `make release` | every result above (`flow/release.sh`): the rate runs, the per-unit growth, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. The summary ends with the verdict of `flow/release_verdict.py`, which passes only if every step passed, except that a `make stats` target listed with its reason in `tests/release/known_misses.txt` counts as a known miss while it fails and fails the release once it passes. It takes about five hours, the rate runs being the longest |
 
 Synthesis and place and route are redone only when the content of their
 inputs changes, so a kept `build/` folder is reused across checkouts.
