@@ -381,7 +381,8 @@ ns on each side, and it is centred when
 
 Seed 1 of the twenty-second run gives 4.42 ns by the same rule. P is set in
 VCO eighths of 0.217 ns, and 20 eighths (4.340 ns, 150 degrees) lies
-between the two. On seed 2 it leaves 0.394 ns at the worst end, against
+between the two. On seed 2 of that netlist (``make pnr SEED=2`` on the
+working tree on top of 5ffd3eb) it left 0.394 ns at the worst end, against
 0.434 ns for 19 eighths and 0.177 ns for 21.
 
 The phase of the feedback output itself is taken out by the loop, so CLKOP
@@ -391,17 +392,23 @@ fabric, as in release 1.0, because its route F is in the SDF and the window
 check reads it from there. An internal feedback path has no figure in the
 SDF.
 
-The results on seed 2 of the routed design (runs/pnr/adc_window.md):
+The results on seed 2 of the release 1.1 netlist, the committed seed of
+the twenty-eighth run (``make pnr-seeds`` on the RTL of 87ad107,
+runs/pnr/28_grouped_enables.md), are below. The allowed DCO skew is the
+assumed 1.0 ns plus the margin on that side.
 
 ======== ================ ========== =========== ================
 Channel  Pointer phase ns Low margin High margin DCO skew allowed
 ======== ================ ========== =========== ================
-H        4.497 to 6.522   1.997      1.394       (on chip)
-V        3.151 to 7.522   0.651      0.394       -1.394 to 1.651
-B        3.543 to 7.399   1.043      0.517       -1.517 to 2.043
+H        3.927 to 6.392   1.427      1.524       (on chip)
+V        3.163 to 7.399   0.663      0.517       -1.517 to 1.663
+B        3.501 to 7.392   1.001      0.524       -1.524 to 2.001
 ======== ================ ========== =========== ================
 
-Both V and B hold the assumed ``adc_dco_skew`` of 1.0 ns either way.
+Both V and B hold the assumed ``adc_dco_skew`` of 1.0 ns either way. Seed 1
+of the same run leaves only 0.023 ns on V, because its pointer route is
+about 0.9 ns longer, and allows a V DCO skew of -1.866 to 1.023 ns. A board
+whose V skew may exceed that needs the committed seed's routing.
 
 ``scripts/adc_window.py`` does this for both pointer bits of every channel
 on the routed netlist and SDF of one seed. It follows each write_gray flop

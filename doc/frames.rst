@@ -140,7 +140,15 @@ dwell, as are the class bits, so a uniform dwell's frames are those of
 release 1.0. The codes and flags are defined under Codes and Censoring in the
 moment estimator section of the specification. In a staggered dwell the
 velocity and width codes are in units of the extended Nyquist velocity over
-32,768, and flags bit 14 holds bit 5 of the filter order. Every gate carries its number, so a
+32,768, and flags bit 14 holds bit 5 of the filter order. The extended
+Nyquist velocity is m lambda / (4 T1), with T1 from the header in gate ticks
+of 1/600 kHz and m = 2 at 2:3 and 3 at 3:4. At T1 = 1,848 ticks and a
+wavelength of 0.107 m it is 17.4 m/s at 2:3 and 26.1 m/s at 3:4. Flags bit
+7, always with bit 1, marks a staggered gate whose velocity is censored
+because the gate was filtered above its class's ``UNFOLD_ORDER``. Note that
+in the bit-exact model every staggered gate under clutter 50 dB over the
+noise is filtered above the reset ``UNFOLD_ORDER`` of both classes, so
+such gates carry no velocity. Every gate carries its number, so a
 gate lost on the way leaves a gap. Bit 0 of byte 17 is also set, with reason
 0, in the frames of a dwell that the corner turn closed early because the
 next dwell started (corner turn ``ERRORS`` bit 1).
@@ -184,7 +192,8 @@ that keep a frame within 1,518 bytes on the wire.
    * - 4-5
      - pulse number
    * - 6
-     - bits 7:1 pulse index in the dwell, bit 0 PRT select
+     - bits 7:1 pulse index in the dwell, bit 0 PRT select (set for an
+       odd pulse index, which T2 follows in a staggered dwell)
    * - 7
      - frame count of the pulse
    * - 8-9

@@ -37,6 +37,9 @@ clock it is timed to and what it does in reset.
      - proc_clk
      - High from the trigger cycle for TRIG_WIDTH and BLANK_WIDTH cycles.
        Low at power-up, while proc_rst is asserted and for a width of 0.
+       Release 1.1 launches both 4.34 ns later against the ADC samples than
+       release 1.0, which moves every echo 0.65 m out against a range
+       calibration made with release 1.0.
    * - ``adc_sclk``, ``adc_sdio``, ``adc_cs_n[2:0]``
      - out, inout, out
      - ctrl_clk
@@ -356,8 +359,15 @@ detail.
        reaches the filter while the load is open ends invalid with reason 5,
        no drain starts until the close, and a dwell whose class differs from
        the closed tables' ends with reason 6. A clock fault or a processing
-       reset inside a load leaves it open. The Staggered PRT section of the
-       specification lists which dwells a mode change loses.
+       reset inside a load leaves it open. A change from uniform to 2:3 is
+       a commit of the 2:3 setting, the opening write, the class's 4,884
+       table writes and the close. A uniform dwell draining when the load
+       opens ends with reason 5. Dwells that fill while it is open wait in
+       the corner turn, and one that finds both banks taken is dropped with
+       reason 2. Uniform dwells still in the corner turn after the close end
+       with reason 6, and the first 2:3 dwell is filtered and sent normally.
+       A return to uniform without a reload ends every uniform dwell with
+       reason 6, and a change of T1 inside one class needs no reload.
    * - Moment estimator and framer settings
      - The moment estimator copies its settings when a gate's sums reach
        its sequencer, so each gate uses one set, and a write applies to
@@ -414,9 +424,10 @@ detail.
      - In the sticky bits of system ``STATUS``, ``ROTATOR_STATUS``, the
        timer ``STATUS``, the encoder ``STATUS`` and ``MOM_STATUS``, a bit set
        by hardware in the cycle of a write of 1 stays set. In the corner
-       turn the write wins: an event in the cycle of a write that clears
-       ``DROPS``, ``RADIALS_IN``, ``RADIALS_OUT`` or an ``ERRORS`` bit is
-       lost.
+       turn the event is kept as well: an event in the cycle of a write
+       that clears ``DROPS``, ``RADIALS_IN``, ``RADIALS_OUT`` or an
+       ``ERRORS`` bit counts after the clear, so the counter reads 1 and the
+       error bit stays set.
    * - ADC SPI and lane alignment
      - A host command that finds the SPI master or the alignment port busy,
        or the restart's lane check running, is refused. The lane check

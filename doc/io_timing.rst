@@ -340,9 +340,11 @@ by ``scripts/adc_window.py``, which checks the pointer phase of the ADC
 crossings as derived in the clock plan (section "ADC crossing window"), and
 not by the I/O budget.
 
-With proc_clk 150 degrees after adc_h_clk, seed 2 allows a V DCO from
-1.394 ns ahead of the H DCO to 1.651 ns behind it, and a B DCO from 1.517 ns
-ahead to 2.043 ns behind, so the assumed 1.0 ns either way fits. With
+With proc_clk 150 degrees after adc_h_clk, seed 2 of the release 1.1
+netlist (twenty-eighth run) allows a V DCO from 1.517 ns ahead of the H DCO
+to 1.663 ns behind it, and a B DCO from 1.524 ns ahead to 2.001 ns behind,
+so the assumed 1.0 ns either way fits. Seed 1 of that run allows V only
+1.023 ns behind. With
 release 1.0's phase no skew in that range would have fitted, because V
 needed its DCO 2.69 to 5.73 ns ahead of the H DCO, and H itself missed the
 window.
@@ -563,6 +565,7 @@ nextpnr's minimum and maximum corners, which the budget uses as they are,
 with no further derate. nextpnr checks the fabric paths into the OREG cells
 of the SRAM, trigger and blanking pins against its 0.1 ns setup
 placeholder, not against a database figure. The ADC crossing's
-2.5 to 7.916 ns window (clock plan) is held on seed 2 with at least
-0.394 ns to spare, but it rests on ``adc_dco_skew`` and on the assumed
+2.5 to 7.916 ns window (clock plan) is held on every seed of the
+twenty-eighth run, with at least 0.517 ns to spare on the committed seed
+and 0.023 ns on seed 1, but it rests on ``adc_dco_skew`` and on the assumed
 insertion delay at the PLL_PROC reference input, which are not measured.

@@ -86,8 +86,9 @@ the documents named here.
   before it. The built H and V chains are only 62 cycles longer than the B
   chain, so the fit-before-gate-0 inequality needs the margin (burst fit
   section).
-* The clutter filter's maximum order is 28, above the 24 that the 50 dB
-  target needs, and its order thresholds leave the clutter residue 14 dB
+* The clutter filter's maximum order is 28 in uniform PRT, above the 24
+  that the 50 dB target needs, and 36 in both staggered classes (Staggered
+  PRT section), and its order thresholds leave the clutter residue 14 dB
   under the noise (clutter filter section). The lower margin of 6 dB missed
   the reflectivity target at low SNR in the bit-exact model.
 

@@ -238,8 +238,8 @@ clocks run.
 The emulation leaves out these parts of the device's configuration:
 
 * the read through the MSPI pins. The engine reads the model's memory
-  directly, and a load takes 20 us rather than the time that 1,927,725 bytes
-  need;
+  directly, and a load takes 20 us rather than the time that the
+  1,162,761 bytes of the packed update image need;
 * the rest of a real bitstream: the comment header, compression, the other
   13,292 frames, block RAM data, USERCODE, and BOOTADDR as a configuration
   word of the EFB rather than a field of the first frame;
@@ -413,9 +413,9 @@ above), the case leaves out these parts of a field update:
   so the case does not show that the packed release 1.1 image is the one
   that runs, or that release 1.0's factory bitstream in the units behaves
   as its RTL does here;
-* the real image size. A write of 1,927,725 bytes through ``DATA`` and its
-  read-back take far longer than the 334 bytes here, and the case says
-  nothing about the link over that time;
+* the real image size. A write of the 1,162,761-byte update image through
+  ``DATA`` and its read-back take far longer than the 334 bytes here, and
+  the case says nothing about the link over that time;
 * the processing domains of both releases, which never get their clocks,
   and any register outside the system and flash blocks. Release 1.1's
   frames against release 1.0's are the subject of the ``ci`` case;
@@ -554,11 +554,11 @@ Cases
      - List
      - What it shows
      - Review fault
-   * - ``zbt_*`` (7 runs)
+   * - ``zbt_*`` (9 runs)
      - CI
      - the SRAM pin model against a minimal controller, with back-to-back
        read, write, read sequences at legal and illegal phases and without
-       the turnaround cycle
+       the turnaround cycle, two of them without the board traces
      - R1
    * - ``icarus_smoke``
      - CI
@@ -593,6 +593,15 @@ Cases
        the chain model, the SRAM pin checks on the real traffic, framer,
        moments and derotator error counters at zero
      - R1, R11 (assertion)
+   * - ``registers``
+     - full
+     - bring-up, then the registers of every block read after bring-up and
+       the scenario's settings read back, the clutter filter's ``DROPPED``
+       read as zero and ``UNFOLD_ORDER`` written with all ones (it reads
+       0x3F3F) and restored, one dwell of 32 gates against the chain model
+       with the system registers and link counters read while it runs, and
+       the encoder, Ethernet address and flash registers with their refusals
+     -
    * - ``link``
      - full
      - lost request (bad FCS), host restart with a new session at sequence
@@ -779,8 +788,9 @@ The rules for the end of a radial and for the restart number are tested
 at the unit level, where each one can be reached cycle by cycle. The
 top-level cases that restart the proc domain (``slip``, ``stop``, ``cut``
 and ``resets``) also check that every radial ended and, with the comparison
-above, the restart number of every frame. No top-level case has been run
-with the restart number check yet.
+above, the restart number of every frame. Every case of the CI and full
+lists runs with the restart number check, and all 30 passed with it in the
+coverage run of the release run of 69ee127.
 
 .. list-table::
    :header-rows: 1
@@ -1002,10 +1012,13 @@ Most of the simulator's time goes into its time slots: every distinct
 event time costs several passes over the whole design's triggers. With the
 board skews and jitter of the pin-level clocks a 96 MHz ADC period had
 about 66 slots before the PLL and PHY models stopped taking slots of their
-own, and with equal ADC timing it has 15 now. The CI case and the
-1,840-gate cases use equal ADC timing, which keeps the lanes, DELAYF and
-IDDRX1F cells and the lane alignment at the pins but gives them one board
-delay, and the case list says so.
+own, and with equal ADC timing it has 15 now. Both CI cases, the twelve
+staggered cases, ``edges``, ``osc_stop`` and the three 1,840-gate cases use
+equal ADC timing, which keeps the lanes, DELAYF and IDDRX1F cells and the
+lane alignment at the pins but gives them one board delay, and the case
+list says so. The board skews and jitter therefore reach release 1.0's
+full-list cases, and ``stagger_23``, ``stagger_34`` and ``stagger_faults``
+ran once with them (runs/top_level.md).
 
 The rates list builds the testbench for its three cases alone, with
 ``TB_TOP_CI_CASES``, ``TB_TOP_RATES`` and ``DELAYF_ZERO_TAP_DIRECT``
@@ -1060,11 +1073,16 @@ branch called unreachable that ``load_drain`` reaches).
 The check fails on a case without a coverage file, on any line it cannot
 parse in a coverage file, in the case list or in the reasons file, and when
 the total or any unit is below 90 %. The rates list is left out because its
-two 1,840-gate cases take about nine hours each. ``coverage.sh report`` makes
+three 1,840-gate cases would take many hours each in the coverage build. ``coverage.sh report`` makes
 the report again from the kept coverage files.
 
 Results
 -------
+
+The latest results are those of the release runs in runs/release/, in
+which every case of the CI and full lists passed (30 of 30 in the coverage
+run of the release run of 69ee127). The rest of this section is the record
+of the first integration and of the first staggered runs.
 
 The last run of the CI list (``tests/top/run.sh``, commit 76d6d7e) ended
 with ``9 passed, 0 failed``: the CI build of the testbench took 92 s with
@@ -1094,8 +1112,9 @@ and the lost-moments count. The record "Line coverage of rtl/ from the
 top-level list", section "Stimuli for the lines without a reason", lists
 the lines that the two cases cover.
 
-``stagger_rates`` has only been run to 50 ms, where its first 120
-time-series frames matched.
+``stagger_rates`` ran to its end once on 5ffd3eb, before the closing runs'
+timing changes and the PLL_PROC change, with every frame equal to the model
+(runs/top_rates.md).
 
 The runs below were made on the RTL of the first integration of
 ``rsp_top``, while other units were still changing, on a machine shared with
@@ -1316,9 +1335,9 @@ of the netlist's module:
      - In the gate-level run
    * - ``proc_clk``, ``proc_rst``, ``ctrl_rst``, ``eth_tx_clk``,
        ``adc_x_sample``, ``pulse_start``, ``pulse_info``, ``fit_valid``,
-       ``fit``, ``gate_tag``, ``sram_dq_t``, ``vec_ready``,
-       ``vec_last_gate``, ``vec_index``, ``ethernet.queue_ready``,
-       ``flash.mclk_out.MCLK``
+       ``fit``, ``gate_tag``, ``gate_valid``, ``test_eth_tx_rst``,
+       ``sram_dq_t``, ``vec_last_gate``, ``vec_index``,
+       ``ethernet.queue_ready``, ``flash.mclk_out.MCLK``
      - kept
      - read as in the RTL run; the script retypes ``pulse_info``, ``fit``,
        ``gate_fit`` and ``gate_tag`` to their structures
@@ -1326,14 +1345,13 @@ of the netlist's module:
      - lost in synthesis
      - rebuilt from the crossing's ``running`` and ``read_rst`` nets, as the
        RTL writes the flop
-   * - ``gate_valid``
-     - lost, and ``gate_fit.pulse`` has no logic because the corner turn
-       never reads it
-     - held low, which switches the R11 assertion off
-   * - ``vec_valid``, ``test_eth_tx_rst``
+   * - ``gate_fit.pulse``
+     - no logic, because the corner turn never reads it
+     - the R11 fit margin assertion is left out of the netlist build
+       (``GATE_NETLIST``) and checked on the RTL only
+   * - ``vec_valid``, ``vec_ready``
      - lost
-     - constants; only ``cut`` uses them, and the run stops if a case drives
-       ``test_eth_tx_rst``
+     - constant stand-ins, which only ``cut`` reads
    * - ``ethernet.eth_rx_clk``, ``ethernet.eth_rx_rst``
      - kept
      - read through the probe instance, for the power-up ARP from the first
@@ -1363,7 +1381,10 @@ The gate-level run does not check the following:
   ``icarus_smoke``),
 * the primitive models themselves against vendor models.
 
-On the netlist of the release RTL (commit 17d7226) the ``gate`` scenario
-passes with every frame equal to the chain model, and the planted copy fails
-on the comparison. The case is 3.6 ms of simulated time, which took 2,330 s
-on the netlist against 340 s on the RTL (``runs/release/gate_sim.md``).
+On the release 1.1 netlist (RTL of 87ad107) ``make gate-sim`` in the release
+run of 69ee127 printed 7 passed, 0 failed: the ``gate`` scenario passed with
+1 of 1 moments and 128 of 128 time-series frames equal to the chain model,
+and the planted copy failed on the comparison. The case is 3.6 ms of
+simulated time, which took 3,755 s on the netlist beside the other release
+steps. On release 1.0's netlist (commit 17d7226) it took 2,330 s against
+340 s on the RTL (``runs/release/gate_sim.md``).

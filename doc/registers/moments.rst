@@ -87,7 +87,9 @@ the sequencer finishes with the old values.
      - 0
      - ``cfg_rst``
      - Bits 15:0 are the signal quality index threshold ``|R1| / S``, unsigned
-       with 16 fraction bits. Zero turns the test off.
+       with 16 fraction bits. Zero turns the test off. In a staggered dwell
+       the index is ``2 |R(T1)| / S``, because R(T1) sums 64 pairs against
+       the 128 samples of S.
    * - 0x24
      - GATES
      - R

@@ -22,7 +22,10 @@ drives the alarm frames, and the controls used in test. Every register is
      - ``VERSION``
      - R
      - 0x00010000
-     - major in 31:16, minor in 15:0
+     - major in 31:16, minor in 15:0. Release 1.1 reads the same value as
+       release 1.0. A host tells the two apart by the moment estimator's
+       ``UNFOLD_ORDER`` (0x152C), which release 1.1 resets to 0x080E and
+       release 1.0 does not decode, so it reads zero there
    * - 0x08
      - ``BOOT_COUNT``
      - R

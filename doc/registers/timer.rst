@@ -121,8 +121,11 @@ is served normally.
      - Writing 1 in bit 0 checks ``PRT_STAGGER`` against the shadow
        ``BLANK`` and ``GATES`` and, when it passes, writes T1 and T2 into
        the two ``PRT_DATA`` entries and the class into the shadow setting at
-       one edge, 17 cycles after the write. A refusal sets ``STATUS`` bit 2.
-       Reads as zero.
+       one edge, 17 cycles after the write. The commit is refused, and the
+       table kept, for class code 3, for T1 = 0, for an odd T1 at 2:3 or a
+       T1 that is not a multiple of 3 at 3:4, for T2 above 32,767 ticks
+       (T2 is T1 in uniform), and when ``BLANK + GATES`` exceeds T1. A
+       refusal sets ``STATUS`` bit 2. Reads as zero.
    * - 0x3C
      - ``SETTING``
      - R

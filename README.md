@@ -54,12 +54,13 @@ its bit-exact model, the equivalence proofs of the pulse timer, the frame
 FIFO and HB5's look-ahead (each also run on a planted fault), the
 top-level testbench's CI list (the `ci` case
 against the chain model, with short frames, a lost link request, a data
-clock gap and the restart after it, and the SRAM pin and four-state
-checks), the pin check (with whole-design synthesis and
+clock gap and the restart after it, `stagger_ci`, a full 2:3 table load
+through the link and two 2:3 dwells against the chain model, and the SRAM
+pin and four-state checks), the pin check (with whole-design synthesis and
 `nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381), the cases of the
-release verdict, and the planted-fault run, which requires each fault of `tests/faults.tsv` to make
+release verdict, and the planted-fault run, which requires each active fault of `tests/faults.tsv` to make
 its named check fail. A check listed in `tests/known_misses.txt` counts as
-a known miss while it fails and stops the run once it passes. A check
+a known miss while it fails and fails once it passes. A check
 whose exit status cannot be read (a full disk, a killed job), or that exits
 0 while its own tally counts failures, fails; the `harness` check tries
 both on stand-in checks.
@@ -71,7 +72,7 @@ Other targets, run outside CI:
 | `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`), flattened for place and route |
 | `make unit-stat` | synthesis with every unit's hierarchy kept (`flow/unit_stat.sh`), each unit's LUTs, flip-flops, block RAMs and multipliers against release 1.0's baseline in `runs/update/baseline_units.md`; fails when a unit grows by more than a tenth |
 | `make route SEED=n` | full place and route on one seed with the floorplan (`flow/floorplan.py`, `FLOORPLAN=` for none) and the SDF of the routed design in `build/pnr/seedn/`, with router2's overuse per iteration for `scripts/congestion_report.py`; fails if nextpnr misses a clock |
-| `make pnr SEED=n` | `make route`, then the placement picture, the near-critical setup paths, the hold and clock-gate check and the crossing check (`flow/pnr_checks.sh`, `scripts/timing_paths.py`, `scripts/check_crossings.py`) |
+| `make pnr SEED=n` | `make route`, then the placement picture, the near-critical setup paths, the hold and clock-gate check, the crossing check and the ADC crossing window (`flow/pnr_checks.sh`, `scripts/timing_paths.py`, `scripts/check_crossings.py`, `scripts/adc_window.py`) |
 | `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks (the ADC crossing window among them, `scripts/adc_window.py`), and a summary that fails unless every seed routed, the committed seed (`SEED`, 2) passes every check and at least one other does |
 | `make io-timing SEED=n` | the I/O budget of every external interface from the routed design of one seed (`scripts/io_budget.py`, report in `build/pnr/seedn/io_budget.txt`); fails on a negative margin |
 | `make ooc` | every unit out of context at its target, one table |
@@ -257,20 +258,19 @@ Timing and implementation
   within that cycle, 7.4 ns before the SRAM samples it. This has no figure.
 * The static placer never legalises the clutter filter out of context: its
   block RAM group stays at 46.5 % overlap, so the unit's out-of-context
-  figure (141.3 and 134.4 MHz on seeds 1 and 2) comes from the heap
-  placer, unlike every other unit and the full design
+  figure (140.3 MHz in `make ooc` on the RTL of 87ad107,
+  runs/ooc/release_1_1.md) comes from the heap placer, unlike every other unit and the full design
   (runs/ooc/clutter_heap.md).
-* The Ethernet unit is about 5,100 LUTs against an estimate of about 2,500
-  for the MAC side, and the timing, register bus and supervision line
-  (control plane 1,348, pulse timer and encoder 1,180, flash controller 931)
-  is about 3,460 LUTs against 2,500, in the synthesis of the sixth run. The
-  device total is within the estimate.
+* In `make unit-stat` on the RTL of 87ad107 the MAC and framer take 7,478
+  LUTs against an estimate of 4,000, and the timing, register bus and
+  supervision unit takes 3,974 against 2,500 (runs/update/unit_growth.md).
+  The device total is within the estimate.
 
 Verification
 
 * The staggered top-level cases run with equal ADC timing, because each
-  complete table load costs about 11.7 ms of simulated time (4,888
-  register writes over the link). `stagger_23`, `stagger_34` and
+  complete table load costs about 11.7 ms of simulated time (4,886
+  register writes over the link, with the commit pair before them). `stagger_23`, `stagger_34` and
   `stagger_faults` ran once more with the board skews and jitter on the
   RTL of 69ee127 and passed (runs/top_level.md); the other nine staggered
   cases have not run with them.
@@ -290,8 +290,8 @@ Verification
   the wrapper `tests/framer/framer_queues.sv` carried the framer's overrun
   ports (914eff5), so they leave out the overrun slots. They have not been
   repeated.
-* The flash check takes 13 to 18 minutes in CI (839 s on 06848b5, 1,102 s
-  on 87ad107 beside other runs), the longest single check, so the CI list
+* The flash check takes 14 to 21 minutes in CI (839 s on 06848b5, 1,251 s
+  in the release run of 69ee127 beside other steps), the longest single check, so the CI list
   runs close to twenty minutes on a shared machine.
 * The `resets` case checks each test reset once and does not write a bit
   again while its pulse runs, because a link round trip is longer than the
@@ -301,7 +301,7 @@ Verification
   drift, equal ADC timing, the SRAM model without its traces (the zbt
   checks cover the SRAM pins), DELAYF cells at tap 0 passing their input
   straight through, and receive and transmit clocks with common edges. So
-  neither case has drifting clocks, board skews or an asynchronous
+  none of the three cases has drifting clocks, board skews or an asynchronous
   receive clock, nor a clock fault, a domain reset or a second register
   client.
 * First-cycle transfers at the top level are an RGMII frame from the first
@@ -312,7 +312,7 @@ Verification
   at exactly 8 ns, because Verilator rounds the PHY model's 8.0008 ns
   period to whole picoseconds per half period, so RXC has no offset of its
   own. In the rates build the transmit clock is exactly 8 ns as well and
-  the two share their edges, so neither rates case has an asynchronous
+  the two share their edges, so no rates case has an asynchronous
   receive clock.
 * The CI case runs with equal ADC timing (one board delay for every lane,
   data clock and DCO, no jitter), because the board skews cost the
@@ -323,8 +323,8 @@ Verification
   on the wire, as the specification allows. The CI case allows one frame
   with a bad FCS at the restart, and the host model drops such frames.
 * The gate-level run of the signal chain (`make gate-sim`) runs the `gate`
-  scenario only, with no timing and two-state values, and takes about an
-  hour. The reset guard is not built on the netlist, and the R11 fit
+  scenario only, with no timing and two-state values, and takes about 80
+  minutes beside other runs (4,965 s in the release run of 69ee127). The reset guard is not built on the netlist, and the R11 fit
   margin is not checked there. The DP16KD model follows Yosys's own
   mapping and has not been compared with a vendor model.
 * A host reboot of the factory image through a failed or absent update is
@@ -379,8 +379,7 @@ Design weaknesses
   velocity is censored. The update gives no staggered velocity where
   clutter is that strong, and the unfolding bound cannot be shown there;
   `make stats` counts that as two misses. Without clutter 3:4 censors
-  24.8 % of the gates, most of them near 0 and 14.9 m/s where the selector
-  takes weather for clutter (runs/stats.md). This is the cost of the S4
+  24.8 % of the gates (runs/stats.md). This is the cost of the S4
   censor with a regression filter. A model study of per-gate censors
   (runs/stats.md) found none that meets the bound at every point in both
   classes: a censor on bands of the unfolded velocity kept about two
@@ -391,13 +390,13 @@ Design weaknesses
   full. A load that leaves out basis vectors closes and filters with a
   mixed table.
 * A load that opens while a gate is being sent out holds back that gate's
-  remaining beats (clutter case `load_sending`). The specification does
-  not give the cycle at which the beats stop, nor what `STATUS` holds after
-  such a gate; the RTL reports the cut gate's order.
+  remaining beats (clutter case `load_sending`), so the moment estimator
+  can see the first beats of a gate followed by its radial's drop beat and
+  must discard them (clutter filter specification).
 * The pulse timer's commit takes 17 cycles, bit-serially, to stay off the
-  timer's critical path. An exhaustive check of every T1 and class against
-  the model was run outside the repository; the unit cases check the
-  rules and the latency, not every value.
+  timer's critical path. The unit cases check the commit's rules and
+  latency on chosen values, and no committed check covers every T1 and
+  class.
 * If proc_clk stays stopped past a second access's 1 ms bus timeout, every
   proc block answers domain down at once until the first late answer
   arrives, as in release 1.0. Found by a unit testbench outside the

@@ -3,8 +3,8 @@
 ## Staggered-PRT update
 
 `make stats`, that is `python3 -m model.stats OUTPUT_FILE`, on the working
-tree on top of 2decb95, 140 s of wall time on one core (release 1.0's run
-took 22 s). The run covers the three ratio classes, with the staggered ones
+tree on top of 2decb95, 140 s of wall time on one core (23 s in release
+1.0's release run). The run covers the three ratio classes, with the staggered ones
 at T1 = 1,848 ticks over their own pulse times, and adds the velocity
 unfolding of the staggered classes. It ends "9 passed, 2 failed" and exits 1.
 
