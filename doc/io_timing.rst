@@ -272,12 +272,14 @@ trigger, blanking  delay spread within one sample       9.386
 =================  ===================================  ==========
 
 Release 1.1 was checked the same way on seed 2, its committed seed, of the
-twenty-eighth run (runs/pnr/28_grouped_enables.md). Every margin of the
-ADC, SRAM and RGMII rows is the one in the table, because the PLL_PROC
-change moves proc_clk and sram_clk together and the I/O cell paths did not
-change. The slow interfaces moved with placement by fractions of a
-nanosecond, and seeds 1, 3 and 4 give the same worst margin of 0.090 ns at
-the RGMII receive setup.
+twenty-eighth run (runs/pnr/28_grouped_enables.md), and again by ``make
+io-timing`` in the release run of 1ea4298 on the same placement. That
+report gives every margin of the ADC, SRAM and RGMII rows exactly as in the
+table, because the PLL_PROC change moves proc_clk and sram_clk together and
+the I/O cell paths did not change. The slow interfaces moved with placement
+by fractions of a nanosecond (PHY management read hold 4.500 ns, ADC SPI
+read setup 47.80 ns), and seeds 1, 3 and 4 of the twenty-eighth run give the
+same worst margin of 0.090 ns at the RGMII receive setup.
 
 The routed paths behind them are short and alike, because nearly every fast
 pin has its register in the I/O cell. The table gives the device part of

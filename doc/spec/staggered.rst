@@ -21,9 +21,10 @@ on the sampling edge, so their latency could differ from H's by one sample
 from one restart to the next. On a board the trigger and blanking pins
 therefore leave 4.34 ns later against the ADC samples, which moves every
 echo 0.65 m out, within the range calibration. In simulation both releases
-give the same frames when both run with release 1.0's PLL setting, and with
-their own settings they differ only after a restart, whose release falls on
-another proc_clk edge (runs/pll_latency.md).
+give the same frames in the CI case when both run with release 1.0's PLL
+setting, on the RTL of release 1.1 as well (87ad107), and with their own
+settings they differ only after a restart, whose release falls on another
+proc_clk edge (runs/pll_latency.md).
 
 This section fixes the formats and rules that the units share. Each unit's
 own section gives its part in detail.

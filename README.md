@@ -134,7 +134,7 @@ README and the run records.
 | A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `make smoke` in the release run of 69ee127 |
 | Bitstream and field flash image | update image (BOOTADDR 0) from seed 2 of the closing run, 1,162,761 bytes, beside release 1.0's factory image rebuilt from 7c66995 (1,133,062 bytes, the size of the release 1.0 record, the same sha256 on three rebuilds); both releases' checkers find 0 errors in the 16 MiB flash image. The release run rebuilt both images with the same sha256 (583083534b99325d and 3683aba460557e58) | `make bitstream` in the release run of 69ee127, runs/release/flash_image.md |
 | Coverage stimuli and the field update | `edges` and `osc_stop` apply the 23 stimuli of runs/release/coverage.md and the bypass map's backward row wrap, and pass; `field_update` runs release 1.0's RTL from 7c66995 in the factory role, writes release 1.1 through release 1.0's registers and passes its 14 configurations (bad CRC and unconfirmed images left for the factory image) | doc/verification.rst, runs/release/coverage.md |
-| Uniform frames as release 1.0's | with release 1.0's PLL setting in both, the CI case's frames are bit for bit release 1.0's in both epochs; with its own PLL setting release 1.1 differs only after the restart, which lands on another proc_clk edge | runs/pll_latency.md |
+| Uniform frames as release 1.0's | with release 1.0's PLL setting in both, the CI case's frames are bit for bit release 1.0's in both epochs, on the RTL of 87ad107 too; with its own PLL setting release 1.1 differs only after the restart, which lands on another proc_clk edge. Only the CI case was compared | `tests/top/run.sh ci ci` on exports of 7c66995 and 1ea4298, runs/pll_latency.md |
 
 ### Release 1.0 figures
 
@@ -406,6 +406,10 @@ Design weaknesses
 * The Ethernet unit's crossings take ctrl_rst through a flop of their own,
   so they leave reset one ctrl_clk cycle after the rest of the control
   plane, and their ports read as not ready for that cycle.
+* Release 1.1 reads release 1.0's `VERSION` (0x00010000), so a host tells
+  the update from release 1.0 only by a register that release 1.0 does not
+  decode, such as `UNFOLD_ORDER` (0x152C), which reads 0x080E after
+  configuration in release 1.1 and zero in release 1.0.
 * `LINK_TIMEOUTS`, the `SPI_CMD` refusal to ADC 3, the `STATUS` alarm
   acknowledge and `LIST_OVERFLOW` change their release 1.0 meaning on
   purpose, as their fixes require; the register tables give the new

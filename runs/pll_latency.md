@@ -54,6 +54,38 @@ release 1.0's clocking, the release 1.1 RTL therefore gives release 1.0's
 frames bit for bit in both epochs, and the remaining difference of run C
 comes from the PLL setting alone.
 
+## Repeated on the release 1.1 RTL
+
+The runs above used the RTL of 537e3c8, and later commits changed the
+framer header, the corner-turn reader, the SRAM controller and the moment
+estimator, so runs B, C and D were made again on the RTL of 87ad107, the
+RTL of release 1.1. B is an export of 7c66995 with the EHXPLLL model of
+1ea4298, D an export of 1ea4298 with release 1.0's `clock_gen`, and C an
+export of 39e0ad1 (whose RTL and testbench are those of 1ea4298)
+unchanged. `diff -rq` against clean exports showed only those files
+changed. Each ran alone on two cores with the command above.
+
+| Run | Result | Crossing latency, epoch 1 and 2 | Own comparison |
+|---|---|---|---|
+| B | PASS, 11 passed, 0 failed | 9 samples at 1,038,036,749 and 5,957,404,557 ps | 2 of 2 moments, 318 of 319 time-series frames |
+| D | PASS, 11 passed, 0 failed | 9 samples at 1,038,036,749 and 5,957,404,557 ps | 2 of 2 moments, 0 of 0 invalid-radial messages, 318 of 319 time-series frames |
+| C | PASS, 11 passed, 0 failed | 9 samples at 1,038,041,089 and 5,957,398,481 ps | as D |
+
+| Comparison | Epoch 1 | Epoch 2 |
+|---|---|---|
+| D against B | offsets equal, 1 of 1 moments and 191 of 191 time-series frames equal | offsets equal, 1 of 1 moments and 128 of 128 time-series frames equal |
+| C against B | offsets equal, 1 of 1 moments and 191 of 191 time-series frames equal | offset one sample lower, 0 of 1 moments and 0 of 128 time-series frames equal |
+
+D's expected frames are byte for byte B's, and so are its offset, pulse
+and trigger lines. The comparison script is again not part of the
+repository. It printed no difference for B against itself, and failed on a
+copy of B's files with one hex digit of one time-series frame changed (190
+of 191 in epoch 1), on a copy with one offset of epoch 2 raised by one, and
+on a missing folder, an unparsed expected line and a log without its
+compare line. So with release 1.0's clocking the release 1.1 RTL still gives
+release 1.0's frames bit for bit in both epochs, with the same one-sample
+shift of epoch 2 from the PLL setting alone. Run A was not repeated.
+
 ## Latency
 
 Run A shows 10 samples because the release 1.0 model lined CLKOP up with
@@ -87,7 +119,7 @@ use release 1.0's `clock_gen` (run D) or stop at the first restart.
 
 ## Not checked
 
-Only the CI case was compared, and the full list was not run with either
+Only the CI case was compared, on both RTLs, and the full list was not run with either
 clocking. The invocation that produced run C also started the `stagger_ci`
 case, which was stopped before it finished and has no result here. The
 reference delay is an assumed figure, so the simulated latency holds for
