@@ -117,7 +117,9 @@ falling edge on all four seeds of the fourteenth run, at least 1.39 ns before
 the rising edge (runs/pnr/14_floorplan.md), at least 1.367 ns before it
 on all four seeds of the sixteenth run (runs/pnr/16_final_rtl.md) and at
 least 1.250 ns before it on all four seeds of the nineteenth
-(runs/pnr/19_trigger_lookahead.md). The check fails a run in which it finds
+(runs/pnr/19_trigger_lookahead.md), and at least 1.322 ns before it on all
+four seeds of the twenty-eighth, the release 1.1 netlist
+(runs/pnr/28_grouped_enables.md). The check fails a run in which it finds
 no gate enable.
 
 A PLL reset can end a CLKOP high phase early, and such a runt pulse would

@@ -29,17 +29,21 @@ the row says so and why.
        address out, tKQ, board and input setup add to about 10.7 ns of the
        10.42 ns period. A read after a write contends on the bus.
      - serious
-     - Capture at the third proc_clk edge, sram_clk at 255 degrees (the
-       middle of the 193 to 315 degree window in the I/O budget), one idle
+     - Capture at the third proc_clk edge, sram_clk at 255 degrees (inside
+       the 188 to 315 degree window of the routed I/O budget, 193 to 315
+       with the plan's figures, which the SRAM pin model uses), one idle
        cycle at every change of bus direction.
      - Check ``corner``, case ``read_write_read`` (1,827 direction
-       changes against the contention-checking SRAM model). Check ``top``,
+       changes against the contention-checking SRAM model in ``make ci`` of
+       the release run of 1ea4298). Check ``top``,
        cases ``zbt_phase255_setup``, ``zbt_phase255_hold``,
        ``zbt_phase190_read_hold``, ``zbt_phase320_command_hold`` and
        ``zbt_no_turnaround``, where the last three must fail. Top-level
        case ``basic`` (full list, not in CI) made 139 read, write, read
-       sequences at 255 degrees with no pin error, record
-       ``runs/top_level.md``. The window from routed I/O delays is 188 to
+       sequences at 255 degrees with no pin error on the release 1.0 RTL,
+       record ``runs/top_level.md``, and passed on the release 1.1 RTL in
+       the coverage run of the release of 69ee127, whose sequence count was
+       not recorded. The window from routed I/O delays is 188 to
        315 degrees on seed 1, record ``runs/pnr/12_io_budget.md``.
    * - R2
      - The register link locks out or misanswers: a host restarting at
@@ -131,12 +135,13 @@ the row says so and why.
      - Rows of 52 words of 36 bits in 37 EBR banks of 512 x 36, written
        out by hand.
      - Check ``clutter``, case ``bypass outcomes``, with the three seam
-       bins written and then looked up. Record ``runs/ooc/clutter.md``: 43
-       EBR for the clutter unit out of context, 37 of them the map. The
-       out-of-context run of the map with its bank output flops did not
-       finish, record ``runs/ooc/landed_rtl.md``. Top-level case ``seams``
+       bins written and then looked up. Record ``runs/ooc/release_1_1.md``:
+       46 EBR for the clutter unit out of context on the release 1.1 RTL,
+       37 of them the map, at 140.3 MHz with the heap placer (record
+       ``runs/ooc/clutter_heap.md``). Top-level case ``seams``
        (full list, not in CI) covers a word seam inside one row. Top-level
-       case ``seams_full`` (rates list, not in CI) has not been run.
+       case ``seams_full`` (rates list, not in CI) passed on the release 1.0
+       RTL, record ``runs/top_rates.md``.
    * - R9
      - A received 0xFFFF PAUSE holds transmit for 33.5 ms and the alarm
        misses 100 us.
@@ -166,9 +171,10 @@ the row says so and why.
        ``keep_settings``. Top-level case ``cut`` (full list, not in CI)
        passed on the landed RTL, record ``runs/top_level.md``. Top-level case ``resets`` (full list, not in
        CI) resets each domain alone through one TEST_RESET pulse in
-       mid-traffic. It has not been run on the RTL with TEST_RESET pulses,
-       and its runs on the earlier RTL, which held each reset until the bit
-       was cleared, failed.
+       mid-traffic. It passed on a41f6b1 with no transfer taken in reset,
+       record ``runs/top_level.md``, and on the release 1.1 RTL in the
+       coverage run of the release of 69ee127, record
+       ``runs/release/release_1_1.md``.
    * - R11
      - Fit-before-gate-0 was assumed, not stated. With the built
        downconverter the H and V chains are only 62 cycles longer than B,
@@ -210,7 +216,8 @@ the row says so and why.
        last moments frame has been fully transmitted.
      - Check ``ctrl``, cases ``radials 1 and 3 handed over as invalid
        with restart 0`` (radial 2 was sent) and ``only radial 22 left for
-       the proc flush`` (radial 20 was sent). Check ``eth``, case
+       the proc flush`` (radials 20 and 21 were reported at an eth_tx
+       reset, and a later sent notice of 20 is ignored). Check ``eth``, case
        ``moments_radial_sent``: radial_sent rises after the frame's last
        byte. No covering check: a clock fault while the last moments frame
        waits behind a time-series frame, which only a top-level case could
@@ -313,8 +320,8 @@ the row says so and why.
        corner turn and the next four are dropped with reason 2. After the
        host writes the 2:3 thresholds and closes again, the held dwell is
        filtered at orders up to 33, with every frame equal to the model
-       (working tree on top of c3ba719). The same case fails on c3ba719,
-       which takes the first close.
+       (working tree on top of c3ba719, record ``runs/top_level.md``). The
+       same case fails on c3ba719, which takes the first close.
    * - S3
      - Tagging the tables with the interval pair is wrong, because a
        polynomial basis does not change when time is scaled. A release 1.0
@@ -345,7 +352,8 @@ the row says so and why.
      - Top-level case ``s4_censor`` (full list, not in CI): weather at
        14 m/s and 20 dB SNR under 50 dB clutter at 2:3, the clutter gates
        filtered at orders 26 to 28 and each with flag bits 7 and 1, every
-       frame equal to the model. Top-level case ``stagger_ci`` (in CI)
+       frame equal to the model, record ``runs/top_level.md``. Top-level
+       case ``stagger_ci`` (in CI)
        checks the censor on a gate filtered at order 22. The unfolding
        figures come from ``make stats``.
    * - S5

@@ -74,8 +74,8 @@ Why each region is where it is:
   the 37 blocks along one row across the die, under the SRAM pins, or mixes
   them into the moment estimator, and on those seeds router2 does not finish
   (runs/pnr/14_floorplan.md).
-* The rest of the clutter filter (both channels with their 12 multipliers,
-  the basis and threshold tables) sits beside the map on row Y58.
+* The rest of the clutter filter (both channels, the unit's 13 multipliers
+  and the basis and threshold tables) sits beside the map on row Y58.
 * The moment estimator is the densest unit after the downconverters (5,742
   LUTs in that netlist). It takes the top band, with row Y10 for its eight
   multipliers and row Y22 for its six block RAMs, at 44 % fill.
@@ -135,9 +135,10 @@ window on all four. Seeds 2 and 4 meet every clock (proc_clk 102.99 and
 seed 3 at 95.17 MHz on the corner turn's synchronized fault level. Neither
 path lies in cells that a region holds (runs/pnr/19_trigger_lookahead.md).
 
-Release 1.1 keeps the regions. In its twenty-sixth run seeds 1 and 2
-missed proc_clk on long routes from the SRAM controller to the enable flops
-beside the SRAM pins: the corner turn, which has no region, is kept off the
+Release 1.1 keeps the regions. In its twenty-sixth run seed 1 missed
+proc_clk on a long route from the SRAM controller to the enable flops beside
+the SRAM pins, and seed 2 on the framer's fill logic and on the same kind of
+route: the corner turn, which has no region, is kept off the
 top edge by the moment estimator, whose region covers the SRAM pins' side
 of the top band. With a stage-1 write flag per group of four pins and a
 stage-2 flag per pin, the twenty-eighth run passes every check on all four

@@ -279,8 +279,8 @@ that comes out after it is asserted uses the reset threshold of 64.
 Resources and timing
 --------------------
 
-Out of context on the LFE5U-85F, seed 1 (record in the out-of-context run
-notes):
+Out of context on the LFE5U-85F on the release 1.1 RTL (``make ooc`` on
+87ad107, record ``runs/ooc/release_1_1.md``):
 
 .. list-table::
    :header-rows: 1
@@ -292,19 +292,19 @@ notes):
      - EBR
      - MULT18X18D
    * - ``burst_fit``
-     - 155.5
-     - 3,631
+     - 162.1
+     - 3,632
      - 1,498
      - 1
      - 2
    * - ``derotator``
-     - 143.6
+     - 164.4
      - 1,259
-     - 1,150
+     - 1,255
      - 0
      - 4
 
-Together that is 4,890 of the 5,000 LUTs, 1 of 4 EBR and 6 of 8
+Together that is 4,891 of the 5,000 LUTs, 1 of 4 EBR and 6 of 8
 MULT18X18D. The four CORDIC engines take most of the fit's LUTs, mainly in
 their barrel shifters.
 

@@ -151,8 +151,9 @@ register. In the testbench (DCO 2.6 ns and proc_clk 7.0 ns after the launch)
 it is 7 samples. It depends only on the fixed phases, so it is the same after
 every restart.
 
-On the device the pointer change reaches the synchronizer 3.15 to 7.52 ns
-before the proc_clk edge that samples it (seed 2), which is the first case,
+On the device the pointer change reaches the synchronizer 3.16 to 7.40 ns
+before the proc_clk edge that samples it (seed 2 of the twenty-eighth place
+and route, record ``runs/pnr/28_grouped_enables.md``), which is the first case,
 so the latency is 7 samples on every channel. The top-level testbench counts
 from its own launch counter to its probe of ``adc_x_data``, which adds two,
 and reports 9 samples.
@@ -275,7 +276,8 @@ and writes them to ``tests/cases/capture_lanes.txt``. The testbench
    * - ``proc_rst`` alone: every channel back at 7 samples
      - pass
 
-The run gives ``134 passed, 0 failed`` with the primitive models in
+The run gives ``134 passed, 0 failed`` (``make ci`` in the release run of
+1ea4298) with the primitive models in
 ``sim/prim`` (DELAYF steps of 25 ps, IDDRX1F Q0 from the rising edge and Q1
 from the following falling edge). The testbench drives ideal clocks with
 30 ps of data jitter, so it shows that the search and the pairing rule work,

@@ -357,12 +357,14 @@ holding different settings.
    * - release 1.1, at two pulses by two gates per dwell
      - working tree on top of 5ffd3eb, the runner's rumur and compiler
        options with two threads
-     - 206,137 in 14 to 17 s
-     - no error, liveness proved, both banks full in 5,760 states and a
-       dwell dropped with both full in 1,920
+     - 206,137 in 12 to 18 s
+     - no error, liveness proved, the cover of both banks full hit 5,760
+       times and that of a dwell dropped with both full 1,920 times
+       (``make model`` in the release run of 1ea4298, record
+       ``runs/murphi.md``)
    * - release 1.0 (fault abort, at most one full bank), same size
      - four threads
-     - 604,800 in about 20 s
+     - 604,800 in 17 s
      - no error
 
 What the model found and what we decided:
@@ -565,6 +567,9 @@ counters are checked in the clear cases only.
 
    * - Corner-turn RTL
      - Result
+   * - release 1.1 (RTL of 87ad107), ``make ci`` in the release run of
+       1ea4298
+     - 33 passed, 0 failed
    * - working tree on top of d78d78d, corner turn with the clear and
        abort fixes (``OUT_DIR=... bash tests/corner/run.sh``)
      - 33 passed, 0 failed

@@ -402,12 +402,15 @@ Resources
 The unit needs 54 multipliers: 2 in each mixer, 4 each in HB1, HB2 and HB3,
 and 2 each in HB4, HB5 and FIR5. The only EBRs are the two NCO tables,
 because the delay lines hold about 100 complex samples per H or V channel and
-sit in flip-flops, where the rotation needs no read port. The unit uses
-17,448 flip-flops. The H or V column is one channel with its own NCO table,
-placed alone, and in the unit H and V share one table. Out of context the
-unit reached 132.5, 135.9, 146.5 and 148.2 MHz on seeds 1 to 4 against the
-128 MHz target, and one channel reached 148.4 MHz. The out-of-context run
-record has the details.
+sit in flip-flops, where the rotation needs no read port. The H or V column
+is one channel with its own NCO table, placed alone, and in the unit H and V
+share one table. The table's unit column comes from an earlier
+out-of-context run (record ``runs/ooc/ddc.md``), in which the unit used
+17,448 flip-flops and reached 132.5 to 148.2 MHz on seeds 1 to 4. On the
+release 1.1 RTL (``make ooc`` on 87ad107, record
+``runs/ooc/release_1_1.md``) the unit takes 10,006 LUTs, 15,042 flip-flops,
+2 DP16KD and 54 MULT18X18D and reaches 178.1 MHz against the 128 MHz
+target.
 
 Verification
 ------------
@@ -453,7 +456,7 @@ that leaks into an output fails the comparison.
 
 The testbench also checks that no strobe or read data is unknown after reset
 and that the committed coefficient package matches its generator. The full
-run gave 61 passed, 0 failed. With ``--plant`` the runner builds the RTL with
+run gave 61 passed, 0 failed in ``make ci`` of the release run of 1ea4298. With ``--plant`` the runner builds the RTL with
 one HB3 coefficient one LSB off while the model keeps the committed package,
 and on the RTL of commit 747b548 that run gave 33 passed, 28 failed. The
 runner has no four-state mode, because Icarus cannot parse the concurrent

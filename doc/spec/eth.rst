@@ -586,8 +586,10 @@ the reboot case.
 Known issues
 ------------
 
-* The unit takes about 5,140 LUTs (TRELLIS_COMB) against about 2,500
-  budgeted for the MAC side. The figures are in the out-of-context record.
+* The MAC and framer take 7,478 LUTs in ``make unit-stat`` on 87ad107
+  (record ``runs/update/unit_growth.md``) against 4,000 budgeted. The
+  Ethernet part alone last measured about 5,140 LUTs out of context, before
+  release 1.1 (record ``runs/ooc/eth.md``).
 * In the whole unit out of context, eth_rx_clk and proc_clk stop below
   167 MHz inside ``cdc_frame_fifo``. The write side computes ``wr_free`` and
   ``wr_ready`` from the next write pointer, so the pointer increment, the
@@ -600,10 +602,11 @@ Known issues
   may be the picked one. Only ``refused_then_drained`` reaches that order,
   through the last DRAIN cycle. The DEST exit on a flushed queue is not
   reached by any case.
-* An access that times out may still complete on the bus later. A late
-  ``rb_done`` that falls into the next access would be taken as its answer,
-  so the register bus must drop an answer that comes after the engine has
-  given up.
+* An access that times out may still complete on the bus later. The
+  register bus times out first, after 48,000 cycles, marks the block stale
+  and drops its late answer (Supervision section, Register decode), so a
+  late ``rb_done`` never reaches the engine. The engine's own limit of
+  65,535 cycles is only a backstop.
 * The reboot logic must see ``reply_sent`` before the next request can reach
   the reboot register. The engine waits 16 ctrl_clk cycles after the reply
   has left, against about four for the reboot logic's synchronizer.

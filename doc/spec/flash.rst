@@ -49,12 +49,15 @@ field flash image pairs release 1.0's factory bitstream with release 1.1's
 update bitstream. ``make bitstream SEED=n`` builds both and assembles the
 flash image:
 
-=========  ======================================  ================================  =============================  ============
-Image      Built from                              Packed with                       Written to                     In the flash
-=========  ======================================  ================================  =============================  ============
-factory    commit 7c66995, its own flow, seed 2    ``ecppack --bootaddr 0x800000``   ``build/factory/factory.bit``  0x000100
-update     this tree, seed n (``make route``)      ``ecppack --bootaddr 0``          ``build/flash/update.bit``     0x800100
-=========  ======================================  ================================  =============================  ============
+=========  ======================================  ==============================================  =============================  ============
+Image      Built from                              Packed with                                     Written to                     In the flash
+=========  ======================================  ==============================================  =============================  ============
+factory    commit 7c66995, its own flow, seed 2    ``ecppack --compress --bootaddr 0x800000``      ``build/factory/factory.bit``  0x000100
+update     this tree, seed n (``make route``)      ``ecppack --compress --bootaddr 0``             ``build/flash/update.bit``     0x800100
+=========  ======================================  ==============================================  =============================  ============
+
+Both images are compressed, so each is about 1.1 MB against the 1,927,725
+bytes of an uncompressed bitstream.
 
 The factory image is rebuilt by ``flow/factory_image.sh``. It extracts the
 commit with ``git archive`` into ``build/factory/tree`` and runs that tree's
@@ -210,7 +213,7 @@ bit takes a write enable frame, the program frame (3.6 us) and status polls
 most about 4.5 ms. A roll, once every 4,096 boots, adds one more program and
 a 4 KiB erase (400 ms maximum, assumed). With the flash model's busy times
 (2 us program, 20 us 4 KiB erase) the testbench measures 19.0 us for an empty
-tally and 767 us for a full one.
+tally and 767 us for a full one (``make ci`` in the release run of 1ea4298).
 
 The record read and the start-up rules below follow the count, so a factory
 image that enters the update has counted its own boot first, and a power-up

@@ -404,9 +404,12 @@ is served normally.
 Resources
 ---------
 
-Out of context at 128 MHz the framer reaches 142.3 MHz on seed 1, with
-2,267 LUTs, 1,414 flip-flops, one DP16KD and no multipliers (``flow/ooc.sh``
-with the static placer, working tree on top of 48e0686). The three overrun
+Out of context at 128 MHz the framer reaches 156.3 MHz with 2,236 LUTs,
+1,448 flip-flops, one DP16KD and no multipliers on the release 1.1 RTL
+(``make ooc`` on 87ad107, record ``runs/ooc/release_1_1.md``). An earlier
+run, whose log is not kept in runs/ (``flow/ooc.sh`` with the static placer,
+working tree on top of 48e0686), gave 142.3 MHz on seed 1 with 2,267 LUTs
+and 1,414 flip-flops. The three overrun
 slots and the count of gates that find the writer busy cost 85 LUTs and 49
 flip-flops against the framer of 61c0083 in the same run (2,182 LUTs, 1,365
 flip-flops, 159.7 MHz). The critical path of the new run is the time-series
@@ -420,7 +423,7 @@ between them. Earlier figures on seeds 1, 2 and 3 were 146.7, 146.6 and
 stage and queue added 171 LUTs, 17 LUT RAM blocks and 231 flip-flops
 (runs/ooc/framer_queue.md), and the time-series port register 36
 flip-flops. The framer shares the MAC unit's budget (4,000 LUTs and 22
-EBR), and the aim of about 1,500 LUTs is exceeded by 767.
+EBR), and the aim of about 1,500 LUTs is exceeded by 736.
 
 Verification
 ------------
@@ -499,6 +502,9 @@ The two reset cases are these:
 
    * - Framer RTL
      - Result
+   * - release 1.1 (RTL of 87ad107), ``make ci`` in the release run of
+       1ea4298
+     - 17 passed, 0 failed
    * - working tree on top of d78d78d, framer with the overrun hand-over
        and the busy count (``python3 tests/framer/run_tests.py --build ...``)
      - 17 passed, 0 failed
@@ -681,8 +687,10 @@ ways. Two more cases hold the crossing busy:
        gates come 544 cycles apart, with 400 cycles per crossing
      - the three radials to the supervisor, MOM_LOST up by 6
 
-On the working tree on top of d78d78d (framer of the fixes in progress)
+In ``make ci`` of the release run of 1ea4298 (release 1.1 RTL)
 ``framer_queue`` printed ``1350 passed, 0 failed`` and ``framer_queue_head``
+``95 passed, 0 failed``. On the working tree on top of d78d78d (framer of
+the fixes in progress) ``framer_queue`` printed ``1350 passed, 0 failed`` and ``framer_queue_head``
 ``95 passed, 0 failed``. On 61c0083 ``framer_queue`` printed ``1313 passed,
 18 failed``, every failure a radial whose request was lost and that never
 ended: 176 to 178, 185, 187, 195, 204, 215 and 224 to 227 in the cases

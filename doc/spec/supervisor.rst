@@ -559,10 +559,12 @@ cases alone, all 141 checks passed.
 The radials in flight were checked on the working tree on top of 43b9740
 (``bash tests/ctrl/supervisor.sh``), which printed ``559 passed, 2 failed``.
 Both failures are in the case with 700 to 702 left open: radial 702 is not
-reported at the fault (2 alarms, expected 3). The supervisor holds two
-radials that stay open while radials 8 or more places above them finish,
-and a third one is dropped from the range, although it was opened and never
-sent. On the RTL of release 1.0 the testbench printed ``505 passed, 49
+reported at the fault (2 alarms, expected 3). That supervisor held two
+radials that stayed open while radials 8 or more places above them
+finished, and dropped a third one from the range, although it was opened
+and never sent. The straggler list now holds eight, and the case passes
+(569 passed, 0 failed below, and in ``make ci`` of the release run of
+1ea4298). On the RTL of release 1.0 the testbench printed ``505 passed, 49
 failed``. Besides the 23 failures of the ADC test-reset cases, whose fix
 came later, the four-entry list reports only radial 303 of the first case,
 401 to 403 of the proc test reset and 600 to 603 of the last case, so 26

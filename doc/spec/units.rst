@@ -92,20 +92,38 @@ Signal-chain streams
    * - clutter filter
      - moments
      - ``flt_valid``, ``flt_h``, ``flt_v`` (``iq_t``), ``flt_index``,
-       ``flt_gate``, ``flt_radial``, ``flt_last_gate``, ``flt_order[4:0]``,
-       ``flt_bypass``, ``flt_noise0[17:0]``, ``flt_noise1[17:0]``,
-       ``flt_noise2[17:0]``
+       ``flt_gate``, ``flt_radial``, ``flt_last_gate``, ``flt_order[5:0]``
+       (31 with ``flt_bypass``), ``flt_bypass``, ``flt_drop``,
+       ``flt_noise0[17:0]``, ``flt_noise1[17:0]``, ``flt_noise2[17:0]``
      - 128 beats per gate, no back-pressure; side values held for the gate;
-       ``rsp_top`` registers the whole stream once between the two units
+       ``rsp_top`` registers the whole stream once between the two units.
+       ``flt_drop`` marks the one beat that stands for a dropped radial's
+       last gate
+   * - clutter filter
+     - corner turn
+     - ``tables_loading``
+     - high while a table load is open, and no drain starts while it is
+       high
    * - moments
      - framer
      - ``mom_valid``, ``mom_gate[10:0]``, ``mom`` (``moments_t``),
-       ``mom_radial`` (``radial_info_t``), ``mom_last_gate``
-     - one strobe per gate
+       ``mom_radial`` (``radial_info_t``), ``mom_last_gate``, ``mom_cut``,
+       ``cut_radial`` (``radial_info_t``)
+     - one strobe per gate; ``mom_cut`` is one strobe for a radial cut in
+       the estimator or the clutter filter, with its reason in
+       ``cut_radial``
    * - corner turn
      - framer
      - ``radial_drop``, ``radial_info`` (``radial_info_t``)
-     - one strobe for a dwell dropped on overrun or fault
+     - one strobe for a dwell that found no free bank (reason 2). Radials
+       cut by a clock fault are reported by the supervisor
+   * - framer
+     - supervisor
+     - ``mom_commit``, ``commit_radial``, ``overrun_valid``,
+       ``overrun_radial``, ``overrun_ready``
+     - one strobe per moments frame committed to the moments FIFO, with
+       its radial, and a radial whose invalid-radial request was lost,
+       taken in a cycle with valid and ready both high
 
 The derotator pops one ``tick_tag`` for every ``hv_valid``. Because the
 downconverter latency is fixed and both streams start at the release of
@@ -138,7 +156,10 @@ control register bus.
      - write data
    * - ``rb_done``
      - 1
-     - one-cycle completion strobe, any later cycle
+     - one-cycle completion strobe, any later cycle up to the bus
+       time-out of 1 ms, at which the register bus answers
+       ``RB_DOMAIN_DOWN`` itself and marks the target block stale
+       (Supervision section, Register decode)
    * - ``rb_rdata``
      - 32
      - read data, valid with ``rb_done``
