@@ -361,7 +361,7 @@ holding different settings.
      - no error, liveness proved, the cover of both banks full hit 5,760
        times and that of a dwell dropped with both full 1,920 times
        (``make model`` in the release run of 1ea4298, record
-       ``runs/murphi.md``)
+       ``runs/release/release_1_1.md``)
    * - release 1.0 (fault abort, at most one full bank), same size
      - four threads
      - 604,800 in 17 s

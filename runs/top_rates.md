@@ -1,9 +1,11 @@
 # Full-size rate runs
 
-`make rates` runs two top-level cases side by side on one build of the
-testbench with the rate module: `rates` (tests/cases/top_rates.txt) and
-`seams_full` (tests/cases/top_full_seams.txt). Both acquire three dwells of
-128 pulses and 1,840 gates at the shortest PRT of 1,844 ticks (3.073 ms),
+`make rates` runs the three 1,840-gate top-level cases side by side on one
+build of the testbench with the rate module. Release 1.0 had two of them,
+`rates` (tests/cases/top_rates.txt) and `seams_full`
+(tests/cases/top_full_seams.txt), and release 1.1 adds `stagger_rates`
+(tests/cases/top_stagger_rates.txt, below). The two uniform cases acquire
+three dwells of 128 pulses and 1,840 gates at the shortest PRT of 1,844 ticks (3.073 ms),
 so the second dwell fills while the first drains and the third while the
 second drains. The framer sends the time series of every gate (about
 43 Mb/s) and the moments of every radial, and from the moment the timer is
