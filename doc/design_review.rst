@@ -141,7 +141,8 @@ the row says so and why.
        ``runs/ooc/clutter_heap.md``). Top-level case ``seams``
        (full list, not in CI) covers a word seam inside one row. Top-level
        case ``seams_full`` (rates list, not in CI) passed on the release 1.0
-       RTL, record ``runs/top_rates.md``.
+       RTL and on the release 1.1 RTL in the release run of 1ea4298,
+       record ``runs/top_rates.md``.
    * - R9
      - A received 0xFFFF PAUSE holds transmit for 33.5 ms and the alarm
        misses 100 us.

@@ -1112,8 +1112,9 @@ and the lost-moments count. The record "Line coverage of rtl/ from the
 top-level list", section "Stimuli for the lines without a reason", lists
 the lines that the two cases cover.
 
-``stagger_rates`` ran to its end once on 5ffd3eb, before the closing runs'
-timing changes and the PLL_PROC change, with every frame equal to the model
+``stagger_rates`` ran to its end on 5ffd3eb, before the closing runs'
+timing changes and the PLL_PROC change, and on the release 1.1 RTL in the
+release run of 1ea4298, with every frame equal to the model both times
 (runs/top_rates.md).
 
 The runs below were made on the RTL of the first integration of

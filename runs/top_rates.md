@@ -136,8 +136,19 @@ load over the link, three dwells and the drain, time series on.
 
 The gate rate is the staggered scan's own: 1,840 gates every 1,848 or
 2,772 ticks of 600 kHz. No bank was ever full, and the link carried 4.25 %.
-The case has not run on the final RTL, nor in the profiled build that
-`make rates` now uses.
+This was before the final RTL and the profiled build; the release 1.1
+runs are below.
+
+## Release 1.1 runs
+
+In the release run of 1ea4298 (RTL of 87ad107) the three cases ran to
+their end in the profiled build: `PASS rates (14071 s)`, `PASS seams_full
+(13612 s)` and `PASS stagger_rates (17337 s)`, at 95.2, 95.7 and 96.9 us/s,
+every frame equal to the chain model. The two uniform cases gave the
+figures of the release 1.0 table above to the last digit, and
+`stagger_rates` those of its run on 5ffd3eb but for the slowest register
+read (12.5 us) and 302.8 ms with both banks busy
+(runs/release/release_1_1.md).
 
 In the release run of 69ee127 the three cases ran in the profiled build
 and were stopped at 14:11, after 3 h 10 min, at 791, 797 and 778 ms of
