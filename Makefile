@@ -12,7 +12,7 @@ CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 READ   := read_slang -v $(CELLS) -v flow/ecp5_io_cells.sv -f rtl/files.f --top rsp_top
 
 .PHONY: ci lint synth pack route pnr pnr-seeds io-timing bitstream stats \
-  model ooc coverage gate-sim smoke release clean top-full rates unit-stat
+  model ooc coverage gate-sim smoke release clean top-full rates skews unit-stat
 
 # checks that CI runs
 ci:
@@ -116,6 +116,11 @@ top-full:
 
 rates:
 	tests/top/run.sh rates
+
+# the staggered cases again with the board skews and jitter
+SKEW_JOBS ?= 6
+skews:
+	TOP_OUT=build/top/skews TOP_JOBS=$(SKEW_JOBS) tests/top/run.sh skews
 
 release:
 	flow/release.sh

@@ -361,13 +361,19 @@ detail.
        the closed tables' ends with reason 6. A clock fault or a processing
        reset inside a load leaves it open. A change from uniform to 2:3 is
        a commit of the 2:3 setting, the opening write, the class's 4,884
-       table writes and the close. A uniform dwell draining when the load
+       table writes, its CRC and the close. A uniform dwell draining when the load
        opens ends with reason 5. Dwells that fill while it is open wait in
        the corner turn, and one that finds both banks taken is dropped with
        reason 2. Uniform dwells still in the corner turn after the close end
        with reason 6, and the first 2:3 dwell is filtered and sent normally.
        A return to uniform without a reload ends every uniform dwell with
        reason 6, and a change of T1 inside one class needs no reload.
+       A close armed by a ``TABLE_CRC`` write waits for the gate inside the
+       filter to leave and is taken about 1.63 ms later only if the tables
+       read back match the CRC. Meanwhile the load stays open, a close is
+       ignored, a table or ``TABLE_CRC`` write refuses the close (reason 4)
+       and a clock fault refuses it (reason 3), and in each case the load
+       stays open and the check stays armed for the next close.
    * - Moment estimator and framer settings
      - The moment estimator copies its settings when a gate's sums reach
        its sequencer, so each gate uses one set, and a write applies to

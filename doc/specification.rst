@@ -119,6 +119,34 @@ Release 1.1 adds staggered PRT as an update over the release 1.0 image. Its
 setting, tables, lag sums, frame fields and budgets are in the Staggered PRT
 section at the end of this specification.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is the next update image over the same factory image. It keeps
+release 1.1's pins, standards, clocks, register addresses, frames, flash
+layout and boot procedure, and adds no signal processing. It closes three
+weaknesses that a field unit can meet:
+
+* ``VERSION`` reads the image's own release (0x00010002) from the
+  ``RELEASE`` parameter of ``rsp_top``, where release 1.1 read release
+  1.0's value.
+* A table load can be checked before its close is taken. The host writes
+  the CRC-32 of the class's image into the new ``TABLE_CRC`` register, and
+  the clutter filter then reads back every basis, noise and threshold entry
+  and takes the close only on a match (clutter filter, Checked close). A
+  load without that write closes as in release 1.1, so a release 1.1 host
+  keeps working, and ``TABLE_LOAD`` marks such a close as unchecked. The
+  two new registers (``TABLE_CRC`` and ``SWEEP_CRC``) sit at offsets that
+  release 1.0 and 1.1 read as zero, and read zero after configuration.
+* The derotator follows the downconverter's valid for its first output
+  instead of counting ``HV_LATENCY`` cycles from reset (burst fit, Fit
+  queue and R11).
+
+The check is bit-serial, one CRC bit per cycle, because a word-wide CRC-32
+with its read-back multiplexers would take most of the clutter unit's
+remaining tenth. At 1.63 ms it is short against the 11.7 ms that the
+writes of a load take over the link.
+
 .. include:: spec/units.rst
 .. include:: spec/timing.rst
 .. include:: spec/capture.rst

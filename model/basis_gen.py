@@ -4,13 +4,15 @@
 Run from the repository root to regenerate rtl/clutter/clutter_tables_pkg.sv,
 with --check to fail when the committed package differs from what this
 script produces now, or with --load CLASS to print the register writes of
-one class's table load.
+one class's checked table load (--unchecked for release 1.1's load without
+the CRC write).
 """
 
 import argparse
 import functools
 import hashlib
 import sys
+import zlib
 from pathlib import Path
 
 import numpy as np
@@ -52,6 +54,7 @@ REG_THRESHOLD = 0x10
 REG_BASIS_WRITE = 0x30
 REG_NOISE_WRITE = 0x34
 REG_TABLE_LOAD = 0x38
+REG_TABLE_CRC = 0x40
 
 PACKAGE = Path("rtl/clutter/clutter_tables_pkg.sv")
 
@@ -209,17 +212,41 @@ def basis_peaks():
     return peaks
 
 
-def load_writes(ratio):
-    """Register writes of one class's load, as (block offset, data) pairs."""
-    basis, noise, thresholds = class_tables(ratio)
-    writes = [(REG_TABLE_LOAD, 1)]
-    for entry, value in enumerate(basis.reshape(-1)):
+def image_writes(basis, noise, thresholds):
+    """Table writes of one image in entry order: basis, noise, thresholds 0 to 36."""
+    writes = []
+    for entry, value in enumerate(np.asarray(basis).reshape(-1)):
         writes.append((REG_BASIS_WRITE, entry << 18 | int(value) & 0x3FFFF))
     for order in range(TABLE_ORDERS):
         for lag in range(3):
-            writes.append((REG_NOISE_WRITE, (order * 4 + lag) << 20 | int(noise[order, lag]) & 0x3FFFF))
+            writes.append((REG_NOISE_WRITE, (order * 4 + lag) << 20 | int(noise[order][lag]) & 0x3FFFF))
     for index in range(TABLE_ORDERS):
         writes.append((REG_THRESHOLD, index << 16 | int(thresholds[index]) & 0xFFFF))
+    return writes
+
+
+def image_crc(ratio, basis=None, noise=None, thresholds=None):
+    """CRC-32 of a class image: the class code byte, then each entry's register word, low byte first.
+
+    Tables left as None are those of the class.
+    """
+    tables = class_tables(ratio)
+    basis = tables[0] if basis is None else basis
+    noise = tables[1] if noise is None else noise
+    thresholds = tables[2] if thresholds is None else thresholds
+    data = bytes([ratio]) + b"".join(word.to_bytes(4, "little")
+                                     for _, word in image_writes(basis, noise, thresholds))
+    return zlib.crc32(data)
+
+
+def load_writes(ratio, checked=False):
+    """Register writes of one class's load, as (block offset, data) pairs.
+
+    The checked load writes the image's CRC before the close, which arms the check.
+    """
+    writes = [(REG_TABLE_LOAD, 1)] + image_writes(*class_tables(ratio))
+    if checked:
+        writes.append((REG_TABLE_CRC, image_crc(ratio)))
     writes.append((REG_TABLE_LOAD, ratio << 8))
     return writes
 
@@ -279,6 +306,8 @@ def main():
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--load", choices=["uniform", "2:3", "3:4"],
                         help="print the writes of this class's load as 'offset data' lines in hex")
+    parser.add_argument("--unchecked", action="store_true",
+                        help="with --load, leave out the CRC write, as release 1.1's load")
     parser.add_argument("--base", type=lambda text: int(text, 0), default=0,
                         help="added to every offset of --load, e.g. 0x1400")
     args = parser.parse_args()
@@ -291,7 +320,7 @@ def main():
 
     if args.load:
         ratio = {name: code for code, name in CLASS_NAMES.items()}[args.load]
-        for offset, data in load_writes(ratio):
+        for offset, data in load_writes(ratio, checked=not args.unchecked):
             print(f"{args.base + offset:02x} {data:08x}")
         return 0
 

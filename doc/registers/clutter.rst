@@ -76,20 +76,30 @@ reads back. The highest order is 28 for the uniform class and 36 for the
      - TABLE_LOAD
      - R/W
      - Write: 1 in bit 0 opens a load. 0 in bit 0 with the class code in
-       [9:8] (0 uniform, 1 for 2:3, 2 for 3:4) closes an open load and sets
-       the class tag, but only if every THRESHOLD entry from 1 to the
-       class's highest order has been written since the open. A close that
-       misses an entry, or has class code 3, is refused and the load stays
-       open. A close with no load open is ignored. Read: [0] loading, [1]
-       close refused, [9:8] class tag. Bit 1 is set by a refused close and
-       cleared by the next open or a close that is taken. Set only at
-       configuration, where it reads 0 (uniform, not loading).
+       [9:8] (0 uniform, 1 for 2:3, 2 for 3:4) closes an open load (Table
+       loads, below). A close with no load open, or while a check runs, is
+       ignored. Read: [0] loading, [1] close refused, [4:2] reason of the
+       refusal, [5] check running, [6] check armed, [7] the last close taken
+       was unchecked, [9:8] class tag. Set only at configuration, where it
+       reads 0 (uniform, not loading).
    * - 0x3C
      - DROPPED
      - R
      - [15:0] radials ended with reason 5 (tables loading), [31:16] radials
        ended with reason 6 (class mismatch), each stopping at 0xFFFF.
        Cleared by ``proc_rst``.
+   * - 0x40
+     - TABLE_CRC
+     - R/W
+     - Write: CRC-32 of the image that the open load is to hold. Written
+       while a load is open, it arms the check of that load's close. Read:
+       the last value written. Set only at configuration, where it reads 0.
+   * - 0x44
+     - SWEEP_CRC
+     - R
+     - CRC-32 that the last check computed from the tables, whether the
+       close was taken or not. A check stopped before its end leaves it
+       unchanged. Set only at configuration, where it reads 0.
 
 Map word address and bit
 ------------------------
@@ -114,36 +124,105 @@ every write carries its own entry number, so the order of writes does not
 matter. The tables hold the uniform class after configuration.
 
 To change class the host opens a load, writes every basis, noise and
-threshold entry of the new class, and closes with its class code. For
-example, a change to 2:3 is a write of 0x00000001 to TABLE_LOAD, 4,884
-table writes and a write of 0x00000100 to TABLE_LOAD, which are the 4,886
-lines that ``model/basis_gen.py --load 2:3`` prints. While the load is
-open the unit drops every gate it receives,
-and the corner turn starts no drain. After the close, a dwell whose class
-differs from the tag is dropped as well, so the host must load the tables
-of each class it runs. The close also clamps the forced order and L of
-CONTROL to the new class's limits. A release 1.0 host never opens a load
-and keeps the uniform tag.
+threshold entry of the new class, writes the image's CRC to ``TABLE_CRC``
+and closes with the class code. For example, a change to 2:3 is a write of
+0x00000001 to ``TABLE_LOAD``, 4,884 table writes, a write of 0xD8FF766C to
+``TABLE_CRC`` and a write of 0x00000100 to ``TABLE_LOAD``. These are the
+4,887 lines that ``model/basis_gen.py --load 2:3`` prints. While the load
+is open the unit drops every gate it receives, and the corner turn starts
+no drain. After the close, a dwell whose class differs from the tag is
+dropped as well, so the host must load the tables of each class it runs.
+A taken close also clamps the forced order and L of ``CONTROL`` to the new
+class's limits. A release 1.0 host never opens a load and keeps the uniform
+tag.
 
-The unit checks the thresholds at the close. It records every THRESHOLD
-write with bit 31 clear, and the open clears the record. A close is taken
-only when entries 1 to 28 (uniform) or 1 to 36 (2:3 and 3:4) are all in
-the record. Otherwise TABLE_LOAD bit 1 is set and the load stays open, and
-the unit goes on dropping gates until the host writes the missing entries
-and closes again. A select-only write (bit 31 set) and a write made before
-the open do not count, and entry 0 is not needed. Basis and noise entries
-are not checked, and the host must write every one of them.
+The image of a class is its 4,884 entries in entry order: basis entries 0
+to 4,735, noise entries of orders 0 to 36 with lags 0 to 2 (order by order),
+and threshold entries 0 to 36. Each entry counts as the register word that
+writes it, with its entry number in it, so the image is exactly the list of
+table writes that ``model/basis_gen.py --load`` prints. Its CRC is the
+CRC-32 of IEEE 802.3 (the Ethernet FCS polynomial, reflected, preset and
+final inversion) over the class code as one byte, followed by each word in
+four bytes, least significant byte first. The class code is part of the
+image, so a 3:4 image closed with class code 1 does not match. The CRCs of
+the three classes are 0x3FB9B61E (uniform), 0xD8FF766C (2:3) and
+0x611E0E67 (3:4).
+
+Every close is first held against the threshold rule. The unit records
+every ``THRESHOLD`` write with bit 31 clear, and the open clears the record.
+The close passes the rule only when entries 1 to 28 (uniform) or 1 to 36
+(2:3 and 3:4) are all in the record. A select-only write (bit 31 set) and a
+write made before the open do not count, and entry 0 is not needed. A close
+that fails the rule, or has class code 3, is refused.
+
+A close that passes the rule is taken at once unless the check is armed.
+This is release 1.1's close, and ``TABLE_LOAD`` bit 7 then reads 1 to mark
+the tables in use as unchecked. A ``TABLE_CRC`` write while the load is open
+arms the check, and every open and every taken close disarms it. An armed close starts the check
+instead (bit 5). The unit waits until no gate is inside it, reads back every
+basis, noise and threshold entry of the image from its own tables, and
+computes the CRC from the close's class code and those entries. The close is
+taken only when that CRC equals ``TABLE_CRC``, and bit 7 then reads 0.
+Otherwise it is refused and the load stays open. The check takes about
+1.63 ms, against the 11.7 ms that the writes of a load take over the link,
+and ``SWEEP_CRC`` then holds the CRC that it computed, so the host can find
+which part of the image differs.
+
+A refused close sets bit 1 and leaves the load open, and the unit goes on
+dropping gates until the host writes the missing or wrong entries and
+closes again. The check stays armed for that second close. Bits [4:2] give
+the reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - [4:2]
+     - Reason
+   * - 0
+     - none (no close refused since the last open or taken close)
+   * - 1
+     - threshold entries missing from the record
+   * - 2
+     - the CRC of the tables differs from ``TABLE_CRC``
+   * - 3
+     - the check was cut by ``proc_rst``
+   * - 4
+     - a table entry or ``TABLE_CRC`` was written while the check ran
+   * - 5
+     - class code 3
+
+Bits 1 and [4:2] are cleared by the next open and by a close that is
+taken. The host polls ``TABLE_LOAD`` after an armed close until bit 5 reads
+0. Bit 0 then reads 0 if the close was taken, and bit 1 and [4:2] say why
+if it was not. For example, a 2:3 load in which one basis vector was left
+out reads 0x0000004B after its armed close (loading, close refused, reason 2,
+armed), and
+once the vector is written and the close repeated, 0x00000100.
+
+While a check runs, a table write (``THRESHOLD`` with bit 31 clear,
+``BASIS_WRITE`` or ``NOISE_WRITE`` to an entry that exists) or a
+``TABLE_CRC`` write is taken as usual and stops the check, which refuses
+the close with reason 4. A close written while the check runs is ignored,
+and an open stops the check and opens the load afresh. ``CONTROL``, map and
+select-only writes do not touch the check.
 
 Writes to the tables are still taken outside a load, as in release 1.0, and
 take effect for the next gate that reads the entry. A gate in flight can
 then use a mix of old and new entries, so such writes should be made only
-while no dwell is processed. Threshold and CONTROL writes take effect for
-the next gate that reaches its order decision.
+while no dwell is processed. Threshold and ``CONTROL`` writes take effect
+for the next gate that reaches its order decision.
 
-A second open leaves the load open and clears the record, so every
-threshold entry must then be written again. A second close after a taken
-one finds no load open and changes nothing. The loading mark, the tag, the
-record and bit 1 survive ``proc_rst``, so a load cut by a clock fault stays
-open until the host closes it, and every radial drained meanwhile ends
-invalid. The threshold entries written before the fault still count at
-that close.
+A second open leaves the load open, clears the record and disarms the
+check, so every threshold entry and the CRC must then be written again. A
+second close after a taken one finds no load open and changes nothing.
+Every field of ``TABLE_LOAD``, the record and ``TABLE_CRC`` survive
+``proc_rst``, so a load cut by a clock fault stays open until the host
+closes it, and every radial drained meanwhile ends invalid. The threshold
+entries written before the fault still count at that close. A ``proc_rst``
+while a check runs refuses the close with reason 3 and leaves the check
+armed, so the host only has to close again.
+
+A release 1.1 host never writes ``TABLE_CRC``, so its closes are taken as
+release 1.1 took them, with bit 7 set after each. A host that tests bits 0,
+1 and [9:8] of ``TABLE_LOAD`` reads what release 1.1 gave it.

@@ -21,11 +21,13 @@ drives the alarm frames, and the controls used in test. Every register is
    * - 0x04
      - ``VERSION``
      - R
-     - 0x00010000
-     - major in 31:16, minor in 15:0. Release 1.1 reads the same value as
-       release 1.0. A host tells the two apart by the moment estimator's
-       ``UNFOLD_ORDER`` (0x152C), which release 1.1 resets to 0x080E and
-       release 1.0 does not decode, so it reads zero there
+     - 0x00010002
+     - the image's release, major in 31:16 and minor in 15:0, from the
+       ``RELEASE`` parameter of ``rsp_top``. Release 1.0 reads 0x00010000,
+       and release 1.1 as built reads the same value. A host tells release
+       1.1 from release 1.0 by the moment estimator's ``UNFOLD_ORDER``
+       (0x152C), which release 1.1 resets to 0x080E and release 1.0 does not
+       decode, so it reads zero there
    * - 0x08
      - ``BOOT_COUNT``
      - R

@@ -1,4 +1,7 @@
+// The image's release, read back by VERSION. It is the one place where a
+// build sets it (major in 31:16, minor in 15:0).
 module rsp_top #(
+  parameter logic [31:0] RELEASE   = 32'h0001_0002,
   parameter bit FACTORY_IMAGE      = 1'b1,
   parameter int TICKS_PER_SECOND   = 48_000_000,
   parameter int FLASH_PROGRAM_WAIT = TICKS_PER_SECOND / 100,
@@ -252,7 +255,7 @@ module rsp_top #(
   logic [7:0]  alarm_restart, restart;
   logic [3:0]  alarm_reason;
 
-  sys_regs system (
+  sys_regs #(.VERSION(RELEASE)) system (
     .clk(ctrl_clk), .rst(ctrl_rst),
     .blk_req(blk_req[BLK_SYSTEM]), .blk_write, .blk_addr, .blk_wdata,
     .blk_done(blk_done[BLK_SYSTEM]), .blk_rdata(blk_rdata[BLK_SYSTEM]), .blk_status(blk_status[BLK_SYSTEM]),

@@ -19,8 +19,10 @@ UNITS = ("capture", "ddc", "burst", "corner", "clutter", "moments", "framer", "e
 
 # Cases of the other lists are left out, each list for its own reason.
 LEFT_OUT = {
-    "rates": "1,840-gate case of the rates list, about 1.35 s of simulated time "
-             "and about nine hours of CPU time",
+    "rates": "1,840-gate case of the rates list, 1.35 s (uniform) or 1.64 s (2:3) "
+             "of simulated time and hours of CPU time",
+    "skews": "a staggered case of the full list run again with the board skews and jitter, "
+             "counted in the report by its run in the full list",
 }
 
 # groups of uncovered lines
