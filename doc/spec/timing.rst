@@ -431,6 +431,44 @@ With the shadow registers planted back on ``proc_rst`` in a copy of the
 release 1.0 RTL, the five checks of ``timer_keep_config`` after its reset
 failed.
 
+``tests/timer/commit_all.py`` (check ``timer_commit``) commits every T1 of
+the register's range in every class code, 262,144 commits, and compares
+each outcome with ``model/timing.py`` (``commit_legal`` and
+``second_interval``): the table written or kept, the class, T2 and the
+intermediate terms of the serial commit, ``STATUS`` before and after the
+table write, ``PRT_STAGGER``, ``BLANK`` and ``GATES``, and the commit's
+latency. Eight copies of the timer share the range in one Verilator
+testbench, and each commit starts from the table that the one before it
+left. Three commits in four set ``BLANK + GATES`` to T1 - 1, T1 or T1 + 1,
+so the span rule is checked on a sample of ``BLANK`` and ``GATES`` pairs,
+not on every pair. On the working tree on top of ef9dd37 it printed 26
+passed, 0 failed in 29 s, most of it the build. Copies of the timer with
+one planted fault each, not committed, gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - 3:4 quotient borrow term dropped
+     - 22 passed, 4 failed
+   * - span borrow starting at 1 (``BLANK + GATES`` = T1 refused)
+     - 15 passed, 11 failed
+   * - T2 bit 15 check removed
+     - 19 passed, 7 failed
+   * - sum carry term changed
+     - 20 passed, 6 failed
+   * - residue reduced at 4 or more instead of 3
+     - 22 passed, 4 failed
+   * - table written a cycle late
+     - 7 passed, 19 failed
+   * - 2:3 quotient's top bit cut one step early
+     - 25 passed, 1 failed (only the computed T2, since every T1 it
+       touches is refused for a T2 above 32,767)
+   * - 3:4 residue weights swapped
+     - 26 passed, 0 failed. The fault is equivalent, because -T1 mod 3 is
+       zero exactly when T1 mod 3 is.
+
 ``tests/timer/equiv.sh`` proves with SBY that the timer and
 ``tests/timer/equiv/pulse_timer_reference.sv``, the RTL from before the pins
 were fed from flops, give the same value on every output in every cycle. The
