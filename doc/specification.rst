@@ -139,8 +139,8 @@ weaknesses that a field unit can meet:
   two new registers (``TABLE_CRC`` and ``SWEEP_CRC``) sit at offsets that
   release 1.0 and 1.1 read as zero, and read zero after configuration.
 * The derotator follows the downconverter's valid for its first output
-  instead of counting ``HV_LATENCY`` cycles from reset (burst fit, Fit
-  queue and R11).
+  instead of counting ``HV_LATENCY`` cycles from reset (burst fit,
+  Derotation).
 
 The check is bit-serial, one CRC bit per cycle, because a word-wide CRC-32
 with its read-back multiplexers would take most of the clutter unit's

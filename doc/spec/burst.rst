@@ -176,9 +176,18 @@ starts at a pulse number that is a multiple of 128 (see Pulse timer and
 azimuth encoder).
 
 The tick tag queue holds ``ceil(HV_LATENCY / 160) + 1`` tags, rounded up to
-a power of two, which is 2 for HV_LATENCY = 93. Strobes of ``hv_valid`` in the first
-``HV_LATENCY`` cycles after reset are ignored, because no tick tag has
-reached the end of the chain by then. A pop from an empty queue sets the
+a power of two, which is 2 for HV_LATENCY = 93. The derotator follows the
+downconverter's valid for its first output. It pops one tag for every
+``hv_valid`` strobe from the first one after ``proc_rst``, whatever cycle
+that strobe comes on, and counts no cycles from reset. Release 1.1 instead
+ignored the strobes of the first ``HV_LATENCY`` cycles after reset, so a
+downconverter whose first output came a cycle early would have shifted
+every gate onto the previous tick's tag. In simulation the assertion
+``tag_on_time`` in ``derotator`` also checks that every strobe pops a tag
+pushed exactly ``HV_LATENCY`` cycles before it, and a strobe that finds the
+queue empty fails it too. A change of the downconverter's latency therefore
+fails every top-level case, even though the gates would still carry their
+own tags, because the R11 margin is computed from ``HV_LATENCY``. A pop from an empty queue sets the
 ``underflow`` bit and a push into a full one sets ``overflow``. Neither can
 happen with fixed latencies and is only there to make a broken chain
 visible.
@@ -407,6 +416,20 @@ derotated gate and register read with ``model/burst.py`` and
        from the first cycle after the release and one dwell fitted with
        them, then ``cfg_rst`` alone with reads in the first cycle after it,
        the threshold at 64 and weak bursts missing from then on
+   * - ``burst_hv_early``, ``burst_hv_late``
+     - the H and V stream, first output included, one cycle earlier and
+       one cycle later than ``HV_LATENCY`` after each release, with
+       ``proc_rst`` alone in mid-dwell. Every gate must carry its own
+       tick's tag, and ``tag_on_time`` must report every strobe
+
+Every case counts the reports of ``tag_on_time`` and requires none, except
+the two moved-stream cases, which require one for every strobe. On release
+1.1's derotator the early stream drops its first strobe without setting
+``underflow``, and every gate after it leaves 160 cycles late with the
+previous tick's tag (446 of 446 gates). The late stream was already paired
+right, and fails there only on the missing reports. The runner printed 65
+passed, 4 failed with release 1.1's derotator and 69 passed, 0 failed with
+the new one.
 
 The two staggered cases set their PRT as a host does, with ``PRT_STAGGER``
 and ``PRT_COMMIT`` after ``BLANK`` and ``GATES`` and before ``CONTROL``,
@@ -422,8 +445,8 @@ and the runner printed ``19 passed, 2 failed`` on them alone.
 
 Every case also checks that no fit or gate is strobed while ``proc_rst`` is
 asserted, and the run ends with the two 32-sample residual phase figures
-against the 0.1 degree target. The last run, on the working tree on top of d78d78d
-(``python3 tests/burst/run.py --build ...``), gave 46 passed, 0 failed. With
+against the 0.1 degree target. The last run, on the working tree on top of 14bb6d2
+(``python3 tests/burst/run.py --build ...``), gave 69 passed, 0 failed. With
 the threshold planted back on ``proc_rst`` in a copy of the RTL,
 ``burst_keep_config`` failed on its fits, queue writes, gates and register
 reads.

@@ -125,9 +125,12 @@ Signal-chain streams
        its radial, and a radial whose invalid-radial request was lost,
        taken in a cycle with valid and ready both high
 
-The derotator pops one ``tick_tag`` for every ``hv_valid``. Because the
-downconverter latency is fixed and both streams start at the release of
-``proc_rst``, pop order equals push order and the queue needs
+The derotator pops one ``tick_tag`` for every ``hv_valid``, from the first
+strobe after ``proc_rst``, and counts no cycles from reset. The pulse timer
+pushes a tag on every grid tick from the first cycle after the release, and
+the downconverters give their first output ``HV_LATENCY`` cycles after that
+tick and no strobe before it. With the latency fixed, every strobe pops the
+tag of the tick that its gate is aligned to, and the queue needs
 ``ceil(HV_LATENCY / 160) + 1`` entries.
 
 Register buses

@@ -182,20 +182,15 @@ module derotator
       entry_sine[entry_next]   <= rotate_fit.missing ? 18'sd0 : 18'(rotate_y);
     end
 
-  // tick tag queue, ignoring hv_valid until the chain has filled
+  // Pops follow hv_valid alone, from the first strobe after rst, so the
+  // downconverter's own valid decides when its first output comes.
   tick_tag_t             tag_store [1 << TAG_BITS];
   logic [TAG_BITS-1:0]   tag_write, tag_read;
   logic [TAG_BITS:0]     tag_count;
-  logic [11:0]           settle;
-  logic                  settled, pop, push;
+  logic                  pop, push;
 
-  assign settled = settle >= 12'(HV_LATENCY);
-  assign pop     = hv_valid && settled && tag_count != 0;
-  assign push    = grid_tick && tag_count != (1 << TAG_BITS);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) settle <= '0;
-    else if (!settled) settle <= settle + 12'd1;
+  assign pop  = hv_valid && tag_count != 0;
+  assign push = grid_tick && tag_count != (1 << TAG_BITS);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -212,7 +207,7 @@ module derotator
   always_ff @(posedge clk)
     if (push) tag_store[tag_write] <= tick_tag;
 
-  assign underflow_event = hv_valid && settled && tag_count == 0;
+  assign underflow_event = hv_valid && tag_count == 0;
   assign overflow_event  = grid_tick && tag_count == (1 << TAG_BITS);
 
   // popped gate and its rotation
@@ -372,6 +367,30 @@ module derotator
   endproperty
   assert property (gate0_has_fit)
     else $error("derotator: gate 0 of pulse %0d arrived without its fit", pick_tag.pulse);
+
+  // push cycle of each queued tag
+  int unsigned cycle_count;
+  int unsigned tag_cycle [1 << TAG_BITS];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) cycle_count <= 0;
+    else     cycle_count <= cycle_count + 1;
+
+  always_ff @(posedge clk)
+    if (push) tag_cycle[tag_write] <= cycle_count;
+
+  // A strobe that finds the queue empty fails too, because it stands for a
+  // strobe with no tick behind it.
+  property tag_on_time;
+    @(posedge clk) disable iff (rst)
+      hv_valid |-> pop && cycle_count - tag_cycle[tag_read] == 32'(HV_LATENCY);
+  endproperty
+  assert property (tag_on_time)
+    else if (pop)
+      $error("derotator: hv_valid took the tick tag pushed %0d cycles before it, not %0d",
+             cycle_count - tag_cycle[tag_read], HV_LATENCY);
+    else
+      $error("derotator: hv_valid found the tick tag queue empty");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

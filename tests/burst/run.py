@@ -18,6 +18,7 @@ B_SAMPLES = 1 << 18
 HV_SAMPLES = 1 << 14
 EPOCHS = 2
 LATE_MESSAGE = 'arrived without its fit'
+TAG_MESSAGE = 'derotator: hv_valid'
 THRESHOLD_RESET = 64
 
 REGISTERS = {name: 0x1000 + getattr(timing, name) for name in (
@@ -36,16 +37,17 @@ def parse_case(path):
     Later lines count cycles from the release. "config_reset C N" holds
     cfg_rst alone and the count runs on through it. "cycles" is the length
     of the last stretch. "intervals T1 T2" asks that every stretch runs
-    pulses that are T1 and T2 ticks apart in turn.
+    pulses that are T1 and T2 ticks apart in turn. "hv_offset N" moves the
+    H and V stream N cycles from HV_LATENCY after each release.
     """
     case = dict(cycles=None, seed=1, weak_every=0, amplitude=100000, epochs=[[]], resets=[],
-                intervals=None)
+                intervals=None, hv_offset=0)
     for line in path.read_text().splitlines():
         line = line.split('#')[0].strip()
         if not line:
             continue
         fields = line.split()
-        if fields[0] in ('cycles', 'seed', 'weak_every', 'amplitude'):
+        if fields[0] in ('cycles', 'seed', 'weak_every', 'amplitude', 'hv_offset'):
             case[fields[0]] = int(fields[1])
         elif fields[0] == 'intervals':
             case['intervals'] = (int(fields[1]), int(fields[2]))
@@ -232,9 +234,11 @@ def run_case(binary, case_path, margin, fit_delay=0):
     if log.exists():
         log.unlink()
     command = [str(binary), f'+stimulus={stimulus_path}', f'+b={b_path}', f'+hv={hv_path}',
-               f'+log={log}', f'+fit_delay={fit_delay}', '+verilator+error+limit+100000']
+               f'+log={log}', f'+fit_delay={fit_delay}', f"+hv_offset={case['hv_offset']}",
+               '+verilator+error+limit+100000']
     run = subprocess.run(command, capture_output=True, text=True)
     late_reports = run.stdout.count(LATE_MESSAGE) + run.stderr.count(LATE_MESSAGE)
+    tag_reports = run.stdout.count(TAG_MESSAGE) + run.stderr.count(TAG_MESSAGE)
     finished = 'DONE' in run.stdout
     stretches = [[]]
     for line in (log.read_text().splitlines() if log.exists() else []):
@@ -243,12 +247,13 @@ def run_case(binary, case_path, margin, fit_delay=0):
         else:
             stretches[-1].append(line)
     b_latency, hv_latency = (int(field) for field in stretches[0][0].split()[2:4])
+    hv_first = hv_latency + case['hv_offset']
 
     expected, actual, slack = [], [], []
     for number, (epoch, lines) in enumerate(zip(epochs, stretches)):
         data = epoch['data']
         want, _ = expected_outputs(epoch['accesses'], epoch['events'], data[0], data[1],
-                                   data[2], b_latency, hv_latency, epoch['threshold'])
+                                   data[2], b_latency, hv_first, epoch['threshold'])
         want = [line for line in want if int(line.split()[1]) < epoch['length']]
         want += expected_reads(epoch['accesses'], want, epoch['threshold'])
         want += [f'D {event[1]} {0x1000 + event[2]} {event[3]}' for event in epoch['events']
@@ -270,7 +275,12 @@ def run_case(binary, case_path, margin, fit_delay=0):
             spacing.append(len(pulses['cycle']) > 2 and all(
                 after - before == timing.GRID_CYCLES * case['intervals'][index % 2]
                 for before, after, index in zip(pulses['cycle'], pulses['cycle'][1:], pulses['index'])))
+    # The derotator reports every strobe that does not come HV_LATENCY
+    # cycles after its tick, so a moved stream is reported at each one.
+    strobes = sum(len(range(hv_first, epoch['length'], timing.GRID_CYCLES)) for epoch in epochs)
     return dict(name=name, finished=finished, exit=run.returncode, late_reports=late_reports,
+                tag_reports=tag_reports, tag_reports_expected=strobes if case['hv_offset'] else 0,
+                hv_offset=case['hv_offset'],
                 intervals=case['intervals'], spacing=spacing,
                 expected=expected, actual=actual, stretches=len(stretches),
                 epochs=len(epochs), slack=min(slack) if slack else None,
@@ -287,6 +297,10 @@ def compare(result):
     ok = result['late_reports'] == 0 and result['slack'] is not None and result['slack'] >= 0
     checks.append((ok, f"{name}: every gate 0 found its fit (smallest slack {result['slack']} "
                        f"cycles, {result['late_reports']} assertion reports)"))
+    ok = result['tag_reports'] == result['tag_reports_expected']
+    checks.append((ok, f"{name}: {result['tag_reports']} tick tag latency reports, "
+                       f"{result['tag_reports_expected']} expected (H and V stream "
+                       f"{result['hv_offset']:+d} cycles)"))
     if result['intervals']:
         checks.append((all(result['spacing']), f"{name}: pulses {result['intervals'][0]} and "
                                                f"{result['intervals'][1]} ticks apart in turn in every stretch"))

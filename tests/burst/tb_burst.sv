@@ -87,10 +87,16 @@ module tb_burst;
   logic [71:0] hv_memory [HV_SAMPLES];
   int unsigned b_number, hv_number;
 
+  // +hv_offset moves the H and V stream, its first output included, away
+  // from HV_LATENCY after each release of rst
+  int          hv_offset = 0;
+  int unsigned hv_first;
+
+  assign hv_first = HV_LATENCY + hv_offset;
   assign b_valid  = !rst && cycle >= B_LATENCY && (cycle - B_LATENCY) % 8 == 0;
-  assign hv_valid = !rst && cycle >= HV_LATENCY && (cycle - HV_LATENCY) % 160 == 0;
+  assign hv_valid = !rst && cycle >= hv_first && (cycle - hv_first) % 160 == 0;
   assign b_number  = epoch * (B_SAMPLES / EPOCHS) + (cycle - B_LATENCY) / 8;
-  assign hv_number = epoch * (HV_SAMPLES / EPOCHS) + (cycle - HV_LATENCY) / 160;
+  assign hv_number = epoch * (HV_SAMPLES / EPOCHS) + (cycle - hv_first) / 160;
   assign b_iq = b_valid && b_number < B_SAMPLES ? b_memory[b_number] : 'x;
   assign h_iq = hv_valid && hv_number < HV_SAMPLES ? hv_memory[hv_number][71:36] : 'x;
   assign v_iq = hv_valid && hv_number < HV_SAMPLES ? hv_memory[hv_number][35:0] : 'x;
@@ -121,6 +127,9 @@ module tb_burst;
     if (!$value$plusargs("hv=%s", path)) $fatal(1, "no +hv");
     $readmemh(path, hv_memory);
     void'($value$plusargs("fit_delay=%d", fit_delay));
+    void'($value$plusargs("hv_offset=%d", hv_offset));
+    if (hv_offset <= -HV_LATENCY || hv_offset >= 160)
+      $fatal(1, "hv_offset %0d out of range", hv_offset);
     if (!$value$plusargs("log=%s", path)) $fatal(1, "no +log");
     log_file = $fopen(path, "w");
     $fdisplay(log_file, "L 0 %0d %0d %0d %0d %0d", B_LATENCY, HV_LATENCY, timer.WINDOW_MARGIN,
