@@ -1,5 +1,6 @@
 """Statistics of the bit-exact model: residual phase, clutter suppression,
-reflectivity error and staggered velocity unfolding. Usage: python3 -m model.stats OUTPUT_FILE"""
+reflectivity error, staggered velocity unfolding and its availability under
+clutter. Usage: python3 -m model.stats OUTPUT_FILE"""
 
 import os
 
@@ -45,6 +46,7 @@ UNFOLD_SNRS_DB = (10, 20)
 UNFOLD_GATES = 2000
 UNFOLD_BOUND = 0.01
 ALL_ORDERS = 63 | 63 << 8
+AVAILABILITY_CNRS_DB = range(0, 51, 5)
 
 TARGET_PHASE_DEG = 0.1
 TARGET_SUPPRESSION_DB = 50.0
@@ -210,13 +212,8 @@ def unfold_points(ratio):
     return [("blind", v) for v in points] + [("uniform", None)]
 
 
-def unfolding_point(ratio, snr_db, point, clutter_db, tables, regs, seed):
-    """Wrong-interval count over the gates with an uncensored velocity.
-
-    A gate is in the wrong interval when its velocity code is further than
-    half the spacing of the candidate intervals (32,768 / m codes) from the
-    true velocity, taken round the wrapped 16-bit code.
-    """
+def unfolding_stimulus(ratio, snr_db, point, clutter_db, seed):
+    """True velocities, weather with noise on H and V, and the clutter echo (None without) of one point."""
     rng = np.random.default_rng(seed)
     kind, velocity = point
     top = extended_nyquist(ratio)
@@ -229,13 +226,31 @@ def unfolding_point(ratio, snr_db, point, clutter_db, tables, regs, seed):
     h = common + noise_series(rng, NOISE_POWER, UNFOLD_GATES)
     v = (WEATHER_RHOHV * common + math.sqrt(1 - WEATHER_RHOHV**2) * other
          + noise_series(rng, NOISE_POWER, UNFOLD_GATES))
+    echo = None
     if clutter_db is not None:
         echo = staggered_series(rng, ratio, NOISE_POWER * 10 ** (clutter_db / 10), 0.0, CLUTTER_WIDTH,
                                 UNFOLD_GATES)
+    return velocity, h, v, echo
+
+
+def unfolding_gates(ratio, snr_db, point, clutter_db, tables, seed):
+    """True velocities and filtered gates of one point, clutter_db None for no clutter."""
+    velocity, h, v, echo = unfolding_stimulus(ratio, snr_db, point, clutter_db, seed)
+    if echo is not None:
         h = h + echo
         v = v + echo
-    filtered = filter_gates(clutter.quantize(h), clutter.quantize(v), tables)
+    return velocity, filter_gates(clutter.quantize(h), clutter.quantize(v), tables)
 
+
+def unfolding_point(ratio, snr_db, point, clutter_db, tables, regs, seed):
+    """Wrong-interval count over the gates with an uncensored velocity.
+
+    A gate is in the wrong interval when its velocity code is further than
+    half the spacing of the candidate intervals (32,768 / m codes) from the
+    true velocity, taken round the wrapped 16-bit code.
+    """
+    velocity, filtered = unfolding_gates(ratio, snr_db, point, clutter_db, tables, seed)
+    top = extended_nyquist(ratio)
     spacing = 32768 / moments.UNFOLD_M[ratio]
     wrong = valid = censored = 0
     for k in range(UNFOLD_GATES):
@@ -364,6 +379,113 @@ def unfolding_bound(ratio, out):
     return met, detail
 
 
+def coarse_codes(filtered, regs, ratio):
+    """Coarse velocity code d = p2 - p1 of every gate, from its noise-corrected lag sums.
+
+    The phases are taken in floating point, so this does not share the
+    model's CORDIC or rule table. Every sum stays below 2**53, so float64
+    holds it exactly.
+    """
+    turn = 65536 / (2 * np.pi)
+    pairs = moments.PAIRS[ratio]
+    noise = np.asarray(filtered["noise"], dtype=np.int64)
+    factors = [(noise[:, lag] + (1 << 17)) % (1 << 18) - (1 << 17) for lag in (1, 2)]
+    sums = [0, 0]
+    for samples, offset in ((filtered["h"], moments.REG_NOISE_H), (filtered["v"], moments.REG_NOISE_V)):
+        power = regs[offset] & 0xFFFFFF
+        products = samples[:, 1:] * np.conj(samples[:, :-1])
+        for lag, part in enumerate((products[:, 0::2], products[:, 1::2])):
+            correction = (factors[lag] * power * pairs[lag + 1]) >> moments.NOISE_SHIFT
+            sums[lag] = sums[lag] + part.sum(axis=1) - correction
+    return (turn * (np.angle(sums[0]) - np.angle(sums[1])) + 32768) % 65536 - 32768
+
+
+def availability_point(ratio, snr_db, clutter_db, tables, regs, seed):
+    """Valid and wrong-interval gates spread over the interval, with the model's censor checked per gate.
+
+    A gate must carry the order censor exactly when it was filtered above
+    UNFOLD_ORDER, and every velocity code must lie within half a candidate
+    spacing of the coarse code, which the rule table guarantees. A gate that
+    breaks either stops the run, because the table would then describe
+    another unfolding than the specified one.
+    """
+    velocity, filtered = unfolding_gates(ratio, snr_db, ("uniform", None), clutter_db, tables, seed)
+    top = extended_nyquist(ratio)
+    limit = moments.unfold_order(regs, ratio)
+    spacing = 32768 / moments.UNFOLD_M[ratio]
+    # each float phase is within a code of the CORDIC's, and the velocity rounds by half a code
+    slack = 4
+    coarse = coarse_codes(filtered, regs, ratio)
+    wrong = valid = 0
+    for k in range(UNFOLD_GATES):
+        h, v, side = iq(filtered["h"][k]), iq(filtered["v"][k]), side_values(filtered, k, ratio)
+        codes = moments.gate(h, v, side, regs)
+        flags = codes["flags"]
+        above = not side["bypass"] and side["order"] > limit
+        if (flags >> moments.FLAG_UNFOLD & 1) != above or (above and not flags >> moments.FLAG_V & 1):
+            raise ValueError(f"gate {k} at order {side['order']} against UNFOLD_ORDER {limit} "
+                             f"has flags 0x{flags:04x}")
+        offset = (codes["velocity"] - coarse[k] + 32768) % 65536 - 32768
+        if abs(offset) > spacing + slack:
+            raise ValueError(f"gate {k}: velocity code {codes['velocity']} is {offset:+.0f} codes from "
+                             f"the coarse code, beyond half the spacing of {spacing:.0f}")
+        if flags >> moments.FLAG_V & 1:
+            continue
+        valid += 1
+        truth = round(velocity[k] / top * 32768)
+        wrong += abs(moments.signed(codes["velocity"] - truth, 16)) > spacing
+    orders = filtered["order"]
+    return dict(wrong=wrong, valid=valid, order_min=int(orders.min()), order_max=int(orders.max()))
+
+
+def censored_from(rows, snr_db, share_valid):
+    """Lowest clutter-to-noise ratio of the grid from which at most share_valid of the gates stay valid."""
+    start = None
+    for clutter_db, results in rows:
+        if results[snr_db]["valid"] > share_valid * UNFOLD_GATES:
+            start = None
+        elif start is None:
+            start = clutter_db
+    return start
+
+
+def velocity_availability(ratio, out):
+    """Valid share and wrong-interval share against clutter at the selector orders, reported and not a target."""
+    name = gen.CLASS_NAMES[ratio]
+    regs = registers()
+    tables = clutter.default_tables(ratio)
+    tables.map_enable = False
+    out(f"velocity availability, {name}: selector orders with the {name} tables, UNFOLD_ORDER "
+        f"{moments.unfold_order(regs, ratio)}, not a target")
+    out(f"  weather {WEATHER_WIDTH} m/s wide spread over the extended interval ({extended_nyquist(ratio):.2f} m/s), "
+        f"clutter {CLUTTER_WIDTH} m/s wide at 0 m/s, T1 {gen.T1_STAGGERED} ticks, {UNFOLD_GATES} gates per point, "
+        f"seed {SEED}")
+    out("  wrong is the share of the valid gates unfolded into the wrong interval")
+    header = "  CNR dB"
+    for snr in UNFOLD_SNRS_DB:
+        header += f"   {snr:2d} dB SNR: valid   wrong / valid   share   orders"
+    out(header)
+    rows = []
+    for clutter_db in AVAILABILITY_CNRS_DB:
+        results = {}
+        line = f"  {clutter_db:6d}"
+        for snr in UNFOLD_SNRS_DB:
+            result = availability_point(ratio, snr, clutter_db, tables, regs,
+                                        point_seed(ratio, snr, 300, clutter_db))
+            results[snr] = result
+            figure = f"{100 * share(result):6.2f} %" if result["valid"] else "       -"
+            line += (f"   {100 * result['valid'] / UNFOLD_GATES:15.2f} %   {result['wrong']:5d} / {result['valid']:5d}"
+                     f"  {figure}   {result['order_min']:2d} to {result['order_max']:2d}")
+        out(line)
+        rows.append((clutter_db, results))
+    for snr in UNFOLD_SNRS_DB:
+        most, every = (censored_from(rows, snr, limit) for limit in (0.5, 0))
+        out(f"  {snr} dB SNR: velocity censored in at least half the gates from "
+            + ("no grid point" if most is None else f"{most} dB CNR")
+            + ", in every gate from " + ("no grid point" if every is None else f"{every} dB CNR"))
+    return True, ""
+
+
 def interval_ends(ratio, out):
     """Gates at 98 % of the extended Nyquist velocity, where p1 wraps; not a target."""
     regs = registers()
@@ -430,6 +552,9 @@ def main():
         target(f"UNFOLD_ORDER, {gen.CLASS_NAMES[ratio]}", lambda: unfold_order_check(ratio, out))
         target(f"unfolding bound, {gen.CLASS_NAMES[ratio]}", lambda: unfolding_bound(ratio, out))
         target(f"interval ends, {gen.CLASS_NAMES[ratio]}", lambda: interval_ends(ratio, out), scored=False)
+    for ratio in STAGGERED:
+        target(f"velocity availability, {gen.CLASS_NAMES[ratio]}", lambda: velocity_availability(ratio, out),
+               scored=False)
 
     out(f"summary ({time.time() - started:.0f} s)")
     for met, name, detail in summary:

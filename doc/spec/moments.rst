@@ -870,12 +870,15 @@ velocities and the whole interval as in Staggered PRT above:
      - 100 %
    * - 3:4
      - none
-     - 0.86 % (16 of 1,851, whole interval, 10 dB)
-     - 7.5 % at 10 dB, 10.3 % at 20 dB
+     - 0.00 %
+     - 24.8 %
    * - 3:4
      - 50 dB
      - no valid gate
      - 100 %
 
-The bound is met in both classes, with the cost in censored gates described
-in Staggered PRT.
+The bound is met in both classes without clutter, with the cost in
+censored gates described in Staggered PRT. Under 50 dB clutter every
+staggered gate is censored, so no valid gate shows the bound, and
+``make stats`` counts the two classes as failures. These are the release's
+two known misses (runs/stats.md, release run of 1ea4298).

@@ -190,6 +190,45 @@ unfolding stays within the bound below, the moment estimator holds both in
 ``UNFOLD_ORDER``, and a gate filtered above its class's order gets the
 velocity censor flag and flag bit 7.
 
+Because the selector raises the order with the clutter, this censor also
+decides up to which clutter level a staggered dwell gives velocity at all.
+``python3 -m model.stats`` on the working tree on top of 14bb6d2 runs
+weather 2 m/s wide, spread over the extended interval, under 0.25 m/s
+clutter at zero velocity from 0 to 50 dB over the noise in 5 dB steps, with
+the selector's orders and ``UNFOLD_ORDER`` at its reset value. Velocity is
+censored from these clutter-to-noise ratios of that grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - SNR
+     - In at least half the gates
+     - In every gate
+   * - 2:3
+     - 10 dB
+     - 15 dB
+     - 25 dB
+   * - 2:3
+     - 20 dB
+     - 25 dB
+     - 35 dB
+   * - 3:4
+     - 10 dB
+     - 10 dB
+     - 20 dB
+   * - 3:4
+     - 20 dB
+     - 20 dB
+     - 25 dB
+
+So half the gates lose their velocity once the clutter is 0 to 5 dB
+stronger than the weather, and every gate once it is 15 dB stronger at 2:3
+or 5 to 10 dB at 3:4. At 3:4 the censor takes 10 to 15 % of the gates even
+at 0 dB, where the selector reads weather near a blind velocity as clutter.
+At every point of the grid, at most 0.15 % of the gates that keep their
+velocity unfold into the wrong interval.
+
 Unfolding bound
 ~~~~~~~~~~~~~~~
 

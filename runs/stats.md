@@ -1,5 +1,100 @@
 # Statistics from the bit-exact model
 
+## Staggered velocity availability
+
+`make stats` also reports, for each staggered class, how many gates keep a
+valid velocity as the clutter grows and how many of those unfold into the
+wrong interval. This is a report and not a target. While its two sections
+complete they add no line to the summary, so the tally and the two known
+misses stay as they were. A section that cannot complete adds a FAIL line,
+which the release verdict does not take as a known miss.
+
+Each point has 2,000 gates of weather 2 m/s wide at velocities spread
+evenly over the extended interval, 10 or 20 dB over the noise, with 0.25
+m/s clutter at zero velocity from 0 to 50 dB over the noise, through the
+same stimulus and chain as the unfolding bound. The orders are the
+selector's, with each class's tables as `model/basis_gen.py` loads them,
+and `UNFOLD_ORDER` is at its reset value (14 at 2:3, 8 at 3:4). A gate is
+valid when flags bit 1 is clear, and it is wrong as in the unfolding bound.
+
+`python3 -m model.stats OUTPUT_FILE` (the command of `make stats`, with the
+output file outside the shared build folder) on the working tree on top of
+14bb6d2 took 192 s on a loaded machine. It ends "9 passed, 2 failed" and
+exits 1, as in the release run of 1ea4298, and every line before the new
+sections equals that of a run of the 453c42b tree (compared with `diff`,
+the summary's time aside). The two sections took 38 s when run alone, so
+they add about a third to the 118 s of the release run.
+
+Valid gates, with the wrong-interval share of the valid ones in
+parentheses:
+
+| CNR dB | 2:3, 10 dB SNR | 2:3, 20 dB SNR | 3:4, 10 dB SNR | 3:4, 20 dB SNR |
+|---|---|---|---|---|
+| 0 | 100 % (0.00 %) | 100 % (0.00 %) | 85.3 % (0.00 %) | 89.6 % (0.00 %) |
+| 5 | 100 % (0.00 %) | 100 % (0.00 %) | 66.4 % (0.15 %) | 87.7 % (0.00 %) |
+| 10 | 97.4 % (0.05 %) | 100 % (0.00 %) | 7.3 % (0.00 %) | 85.5 % (0.00 %) |
+| 15 | 33.9 % (0.00 %) | 100 % (0.00 %) | 0.05 % (0 of 1) | 63.7 % (0.00 %) |
+| 20 | 0.05 % (0 of 1) | 96.5 % (0.00 %) | 0 % | 6.7 % (0.00 %) |
+| 25 | 0 % | 24.8 % (0.00 %) | 0 % | 0 % |
+| 30 | 0 % | 0.20 % (0 of 4) | 0 % | 0 % |
+| 35 to 50 | 0 % | 0 % | 0 % | 0 % |
+
+```
+velocity availability, 2:3: selector orders with the 2:3 tables, UNFOLD_ORDER 14, not a target
+  10 dB SNR: velocity censored in at least half the gates from 15 dB CNR, in every gate from 25 dB CNR
+  20 dB SNR: velocity censored in at least half the gates from 25 dB CNR, in every gate from 35 dB CNR
+velocity availability, 3:4: selector orders with the 3:4 tables, UNFOLD_ORDER 8, not a target
+  10 dB SNR: velocity censored in at least half the gates from 10 dB CNR, in every gate from 20 dB CNR
+  20 dB SNR: velocity censored in at least half the gates from 20 dB CNR, in every gate from 25 dB CNR
+```
+
+Velocity goes as the selector's order passes `UNFOLD_ORDER`, which happens
+once the clutter is about as strong as the weather. Half the gates are
+censored from 0 to 5 dB of clutter over the weather, and every gate from
+15 dB at 2:3 and from 5 to 10 dB at 3:4. The gates that stay valid stay
+within the unfolding bound at every point.
+
+The sections check every gate they count. The order censor (flags bit 7,
+with bit 1) must be set exactly when the gate was filtered above
+`UNFOLD_ORDER`, and the velocity code must lie within half a candidate
+spacing, plus 4 codes, of the coarse code d, which the run works out in
+floating point from the gate's own noise-corrected lag sums. The rule table
+guarantees that bound, so a gate outside it means the model no longer
+unfolds as specified, and the section stops.
+
+Both checks were seen to fail in copies of the model outside the
+repository. In the first copy the 2:3 rule gave k = 0 for e from 32,768 to
+39,999, and the order censor was switched off at 3:4:
+
+```
+velocity availability, 2:3: could not complete: ValueError('gate 13: velocity code 9607 is -18703 codes from the coarse code, beyond half the spacing of 16384')
+velocity availability, 3:4: could not complete: ValueError('gate 6 at order 9 against UNFOLD_ORDER 8 has flags 0x1200')
+  FAIL  velocity availability, 2:3: could not complete (ValueError)
+  FAIL  velocity availability, 3:4: could not complete (ValueError)
+8 passed, 5 failed
+```
+
+`flow/release_verdict.py` on that report, with a stand-in step summary in
+which every other step passed, printed "stats target 'velocity availability, 3:4' fails and
+is not a known miss" and "release failed". Without the new sections the
+3:4 fault would have gone through, because the only other target it breaks
+is the unfolding bound at 3:4, which is already a known miss. On the report
+of the working tree the verdict printed "release passed, 2 known misses".
+
+In the second copy the 3:4 rule table lost its two outer rows again (k
+clamped to 1 or -1, as in the first run of the update below). Every scored
+target then gave the figures of the working tree but one, the known miss
+at 3:4, whose worst share without clutter rose from 0.00 % to 0.86 %, still
+inside the bound. Only the new section caught it, and the verdict failed
+on it:
+
+```
+velocity availability, 3:4: could not complete: ValueError('gate 8: velocity code 53393 is +18643 codes from the coarse code, beyond half the spacing of 10923')
+  FAIL  velocity availability, 3:4: could not complete (ValueError)
+9 passed, 3 failed
+verdict: FAIL stats target 'velocity availability, 3:4' fails and is not a known miss
+```
+
 ## Staggered-PRT update
 
 `make stats`, that is `python3 -m model.stats OUTPUT_FILE`, on the working
@@ -81,35 +176,74 @@ shared build folder.
 ### A per-gate censor under strong clutter, a model study
 
 Because the order censor leaves no staggered gate valid under 50 dB
-clutter, a study outside the repository asked whether a per-gate test
-could keep gates valid there within the 1 % bound. It reused the stimulus
-and chain of `unfolding_point` in model/stats.py on the same grid (with
-today's censor applied afterwards it gave the figures above), acted only
-on gates that today's censor censors, picked each threshold on three
-seed sets and reported the others, never used for picking. The scripts
-are not committed, and the RTL was not changed.
+clutter, we asked whether a per-gate test could keep gates valid there
+within the 1 % bound. The study is `model/censor_study.py`, run from the
+repository root:
 
-Thresholds on the rule residual, on |R(T1)| or |R(T2)| against the
-power, or on the filter's power loss do not separate the wrong gates: at
-the outer blind velocities the two filtered lag phases agree with the
-wrong interval, and wrong gates even have the smaller residual (median
-0.25 against 0.34 of a rule step at 2:3). What does separate them is
-where they land (+13.9 m/s reads -3.3 to -7.1 m/s at 2:3). A censor on
-bands of the unfolded velocity, in gates filtered above `UNFOLD_ORDER`,
-gave:
+    python3 -m model.censor_study --jobs 2 OUTPUT_FILE
 
-| Class | Valid gates under 50 dB clutter | Worst share on seeds not used for picking | Without clutter |
-|---|---|---|---|
-| 2:3 | 66 to 67 % (0 % today) | 0.41 to 0.85 % on six seed sets | 100 % valid, as today |
-| 3:4 | about 30 % | 0.31 to 9.09 %, over 1 % on three of six sets, at 10 dB at the outer blind velocities | 100 % valid (75 % today) |
+It reuses the stimulus and chain of `unfolding_point` in model/stats.py on
+the same grid (the blind velocities and the whole interval, 10 and 20 dB
+SNR, no clutter and 50 dB, 2,000 gates per point) on nine seed sets. Set 1
+has the seeds of `make stats`, and with the order censor alone it gives the
+figures above (valid 100.0 % and 0.0 % at 2:3, 75.2 % and 0.0 % at 3:4,
+worst share 0.00 %). A candidate acts only on gates that the order censor
+censors and keeps such a gate valid when its test passes. Each threshold
+is picked on sets 1 to 3, as the most permissive one that keeps every
+point of those sets within the bound, and judged on sets 4 to 9, which are
+never used for picking. The run on the working tree on top of 14bb6d2 took
+825 s with one job and 415 s with two, with the same figures. The RTL was
+not changed.
 
-At 3:4 only 0.5 to 3 % of the gates at 22.33 m/s and 10 dB stay valid, so
-one stray noise gate among them breaks the bound. Between the grid's
-points, single velocities near the blind ones went over 1 % in both
-classes, although the share over the whole interval stayed under 0.15 %.
-So no candidate meets the bound at every point of both classes, and the
-2:3 band censor, which would cost about 10 LUTs as a fixed table on six
-bits of the velocity, meets it on the grid with a thin margin only.
+The tests were the rule residual (the distance of e from the centre of its
+row of the rule table, in turns), |R(T1)| and |R(T2)| against the power
+(each per pair, over the lag-0 power per sample), and the filter's power
+loss. For the power loss the tool passes the weather and noise alone
+through the gate's own fit, which the model can do and the unit cannot, so
+it bounds what any test on the power could give. None of them separates
+the wrong gates well enough, as the table shows. At the outer blind
+velocities the two filtered lag phases agree with the wrong interval, and
+wrong gates even have the smaller residual (median 0.30 against 0.37 of a turn at 13.90 m/s at 2:3, 0.18
+against 0.42 at 22.33 m/s at 3:4). What does separate them is where they
+land (+13.90 m/s reads -6.37 to -4.26 m/s at 2:3, 5th to 95th percentile of
+23,560 wrong gates). A censor on bands of the unfolded velocity takes the
+top six bits of the velocity code in gates filtered above `UNFOLD_ORDER`
+and censors the fewest bands, in order of the wrong share of their gates,
+that keep the picking sets within the bound (24 of 64 at 2:3, 45 at 3:4).
+On the six report sets:
+
+| Test | Class | Valid gates under 50 dB clutter | Worst share | Sets over 1 % | Valid without clutter |
+|---|---|---|---|---|---|
+| rule residual | both | no threshold keeps a gate | | | as today |
+| \|R(T1)\| against the power | 2:3 | 3.9 to 4.3 % | 0.00 to 1.33 % | 1 | 100 % |
+| | 3:4 | 0.0 to 0.1 % | 0.00 to 7.14 % | 1 | 75.3 % |
+| \|R(T2)\| against the power | 2:3 | 8.7 to 9.3 % | 0.14 to 100 % | 2 | 100 % |
+| | 3:4 | no threshold keeps a gate | | | as today |
+| filter power loss | 2:3 | 41.9 to 42.0 % | 0.35 to 9.09 % | 1 | 100 % |
+| | 3:4 | no threshold keeps a gate | | | as today |
+| velocity bands | 2:3 | 65.1 to 65.8 % (0 % today) | 0.34 to 0.77 % | 0 | 100 %, as today |
+| | 3:4 | 26.8 to 27.1 % | 0.00 to 100 % | 3, at 10 dB, 22.33 and 7.44 m/s | 96.8 % (75 % today) |
+
+A share of 100 % or 50 % is a point where one or two gates stay valid and
+are wrong. At 3:4 only 0.0 to 0.1 % of the gates at 22.33 m/s stay valid,
+so one stray gate among them breaks the bound. Between the grid's points
+(set 10, 0.25, 0.5 and 1 m/s either side of each blind velocity, 50 dB
+clutter) single velocities near the blind ones went over 1 % in both
+classes, 4 of 60 at 2:3 (worst 6.25 %, 1 wrong of 16 valid gates at
++5.95 m/s and 20 dB) and 5 of 84 at 3:4, although the share over the whole interval stayed at
+0.19 % or less. So no candidate meets the bound at every point of both
+classes, and the 2:3 band censor, a fixed table on six bits of the
+velocity code, meets it on the grid with a thin margin only.
+
+The figures first recorded here came from scripts outside the repository,
+and the tool gives slightly different ones, with the same findings. At 2:3
+the band censor kept 66 to 67 % with a worst share of 0.41 to 0.85 %, at
+3:4 about 30 % with 0.31 to 9.09 %, 0.5 to 3 % of the gates at 22.33 m/s
+and every gate without clutter, the residual medians were 0.25 against
+0.34, the wrong gates landed at -3.3 to -7.1 m/s and the whole interval
+stayed under 0.15 %. The tool's band table keeps fewer 3:4 gates valid,
+most of all at 22.33 m/s. The earlier estimate of about 10 LUTs for the
+band table came from no tool and is left out.
 
 ## Release 1.0
 
