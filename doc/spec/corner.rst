@@ -301,17 +301,39 @@ Model checking
 
 The bank ownership and the SRAM pipeline were model-checked in Murphi
 (``murphi/corner_turn.m``, run by ``murphi/run.sh`` with rumur) before the RTL
-was written, and the model has since been brought to release 1.1. It steps
-once per proc_clk cycle with the registers of the RTL: bank states with each
-bank's dwell number and setting, ``older_full``, the writer, a write queue of
-two gate pairs, the reader, the ping-pong halves, the four pipeline stages
-and the SRAM array. A half's copy of the radial information is written in the
-cycle after its first read, as in the RTL. Every cycle the environment
-chooses whether a gate arrives (at least three cycles apart), whether
-``vec_ready`` is high and whether ``tables_loading`` is high, and at each
-dwell start it picks one of two settings for the dwell. Words carry the
-number of their dwell, modulo 4. There is no fault input, because a clock
-fault now reaches the unit only as ``proc_rst``.
+was written. The model has since been brought to release 1.1 and, for
+release 1.2, given ``proc_rst`` and the cut-dwell rule. It steps once per
+proc_clk cycle with the registers of the RTL: each bank's filling flag
+(kept by the writer) and stage (kept by the reader) with the bank's dwell
+number, setting and invalid flag, ``older_full``, the writer, a write queue
+of two gate pairs, the reader, the ping-pong halves with their copy of the
+radial information, the four pipeline stages and the SRAM array. A half's
+copy is written in the cycle after its first read, as in the RTL. Words
+carry the number of their dwell.
+
+Every cycle the environment chooses whether a gate arrives (at least three
+cycles apart), whether ``vec_ready`` is high and whether ``tables_loading``
+is high. At a dwell start it picks one of two settings and a dwell number
+that appears nowhere in the unit. Any gate of a dwell that is still being
+written may instead be the first gate of the next dwell, which is how the
+model cuts a dwell short. ``murphi/run.sh corner_turn`` runs the model
+twice. The first run cuts dwells at any gate and checks every property but
+the progress one, and the second cuts them at pulse boundaries only and
+checks the progress property too.
+
+``proc_rst`` can rise in any cycle. The registers with an asynchronous reset
+clear at once, and the pin registers go idle at the next edge. When the
+reset meets that edge inside the register's setup time, the pins may take
+the command that the arbiter offered instead, which the FPGA then neither
+drives nor captures. Commands already in flight lose the FPGA the same way,
+so their writes store undefined data and their reads are not captured. The
+reset is held for at least two edges and can end after any later one. From
+the second edge on, proc_clk can stop while the SRAM goes on sampling the
+pins, as at a clock fault. There is no ``fault`` input, because a clock
+fault reaches the unit only as ``proc_rst``. Registers that the RTL does not
+reset (the banks' radial information, the queue entries, the halves' copies
+and the capture registers) are undefined in the model after the reset, so
+any use of them before they are written again stops the run.
 
 .. list-table::
    :header-rows: 1
@@ -321,11 +343,15 @@ fault now reaches the unit only as ``proc_rst``.
      - Kind
    * - a write only goes to a filling bank and a read only to a draining one
      - assertion
-   * - every captured word was written in the dwell of its buffer half
+   * - every captured word was written in the dwell of its buffer half, and
+       for a cut dwell every word before the cut
+     - assertion
+   * - read data only returns into a half that is being loaded
      - assertion
    * - radials leave in dwell order and gates in gate order
      - assertion
-   * - every beat carries the setting of its own dwell
+   * - every beat carries the setting of its own dwell, and ``invalid``
+       exactly when its dwell was cut
      - assertion
    * - no full bank starts to drain at an edge where ``tables_loading`` is
        high
@@ -337,15 +363,24 @@ fault now reaches the unit only as ``proc_rst``.
      - invariant
    * - no command follows one of the other direction directly
      - invariant
-   * - a whole radial can always still leave and the banks can always drain
+   * - no command is on the pins while proc_clk is stopped
+     - assertion
+   * - a dwell number is always free for the next dwell
+     - invariant
+   * - once no more resets come, the unit can always empty (second run)
      - liveness
 
-A liveness property is checked as reachable from every state. The
-environment can close a load in any cycle, so the two liveness properties
-also show that no load pattern leaves the unit stuck once the load closes.
-The run also fails when a cover statement is never reached, and the covers
-include both banks full, a dwell dropped with both banks full and two banks
-holding different settings.
+A liveness property is checked as reachable from every state. A reset would
+empty the unit on its own, so the environment can decide at any point to
+raise no more resets, and the property must hold in every state after that
+decision. "The unit empties" asks for both banks free, the reader idle, the
+queue and both halves empty and every accepted radial sent, so it shows that
+no load pattern, reset or cut leaves the unit stuck and that every radial in
+the unit can leave. The run also fails when a cover statement is never
+reached. The covers include both banks full, a dwell dropped with both
+banks full, two banks holding different settings, a cut dwell sent, a cut
+whose next dwell is dropped, an undriven write under ``proc_rst``, a command
+taken late by the pins and a gate in the first cycle after ``proc_rst``.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +389,19 @@ holding different settings.
      - Run
      - States
      - Result
-   * - release 1.1, at two pulses by two gates per dwell
+   * - release 1.2, at two pulses by two gates per dwell, with ``proc_rst``
+       and dwells cut at any gate, without the progress property
+     - ``THREADS=2 murphi/run.sh corner_turn``, twice, working tree on top
+       of 453c42b
+     - 462,448 states and 3,396,428 rules in 43 to 45 s
+     - no error, every cover hit
+   * - the same, with dwells cut at pulse boundaries and the progress
+       property
+     - the same two runs, 102 to 111 s for both with generating and
+       compiling
+     - 183,920 states and 1,307,600 rules in 33 to 40 s
+     - no error, liveness proved, every cover hit
+   * - release 1.1, same size
      - working tree on top of 5ffd3eb, the runner's rumur and compiler
        options with two threads
      - 206,137 in 12 to 18 s
@@ -373,13 +420,13 @@ What the model found and what we decided:
   issued, because the release looked at the issue flag being set in that
   same cycle. The writer then took the bank while that read was still on the
   pins (a read of a word never written in the new dwell). A bank is now
-  released only once the last read has been issued in an earlier cycle and no
-  read of it is left in stages 1 to 3, so it is free from the fifth cycle
+  released only once the last read has been issued in an earlier cycle and
+  no read of it is left in stages 1 to 3, so it is free from the fifth cycle
   after its last read command.
 * A radial can be in three places at once: its last gate vectors in the
-  ping-pong buffer, the next dwell in the other bank and a third dwell already
-  refilling the bank just released. The radial information therefore travels
-  with each buffer half, not with the bank.
+  ping-pong buffer, the next dwell in the other bank and a third dwell
+  already refilling the bank just released. The radial information therefore
+  travels with each buffer half, not with the bank.
 * In release 1.0 at most one bank was ever full, because a dwell takes far
   longer to fill than the reader takes to start. A table load holds the
   drain, so both banks can be full, and the reader must take the one filled
@@ -389,48 +436,130 @@ What the model found and what we decided:
   word is written, lets the reader start while queued writes still go into
   the bank. The model rejects it, so the bank becomes full at the edge where
   its last word goes out.
+* A cut dwell has no last gate, so the model no longer marks a bank full on
+  its last word. It takes the rule of the RTL instead: a bank is full once
+  the writer has let it go and none of its words is left in the queue, both
+  read from registers. A bank that is full while the writer still holds it,
+  or while its words wait in the queue, is rejected.
+* A cut dwell holds stale words from its cut onward, so its words are
+  compared only up to the gate at which it was cut, and every beat must
+  carry ``invalid`` exactly when its dwell was cut.
+* Reads in flight at ``proc_rst`` must be dropped. In the RTL the
+  controller's stage flags do this. Without it the data of the reads in
+  flight would come back in the first cycles after the reset into an empty
+  half. Nothing is loaded that soon after a reset, so no beat would change,
+  and no earlier case of the testbench failed on an RTL copy that kept those
+  reads (table below). The model rejects it as a word captured into a half
+  not being loaded, the testbench now checks the same at every returned
+  read, and case ``fault_reset_reads`` raises a two-edge ``proc_rst`` with
+  reads in every stage.
+* With cuts at any gate and the progress property together, the model
+  explored 924,896 states in 139 s once and ran past its five-minute limit
+  the next time, in the liveness proof, whose length varies widely between
+  runs of the same model (record ``runs/murphi.md``). The progress property
+  is therefore checked only in the run with cuts at pulse boundaries, where
+  the proof took 17 to 26 s.
+* With at least two edges under ``proc_rst``, every command that the reset
+  abandoned has finished its data phase before the first command after the
+  reset reaches the pins. A cover of a new command on the pins beside an
+  abandoned one in stage 2 or 3 is never hit, so the turnaround and the bus
+  are never at risk across a reset.
+* When the reset meets the first edge inside the setup time and the pins
+  take the offered command, that command is undriven or not captured and
+  leaves the pins at the second edge. The gate must therefore pass two
+  edges. With one, proc_clk could stop with a command on the pins, which the
+  SRAM would then repeat every cycle.
 * Only accepted dwells take a number. When dropped dwells took one too, two
   drops between accepted dwells gave two dwells in the unit the same number
-  modulo 4, and the order check compared the wrong pair.
+  modulo 4, and the order check compared the wrong pair. The numbers are now
+  a scalarset, and a new dwell takes one that appears nowhere in the unit,
+  the SRAM and the pipeline included, so stale data can never pass for the
+  new dwell's. Rumur's symmetry reduction then merges states that differ
+  only in naming, and settings are a scalarset too. An earlier version of
+  this model with the numbers counted modulo 4 had not finished its liveness
+  proof after ten minutes (record ``runs/murphi.md``).
 
-To see the checks work, we planted one fault at a time in throw-away copies
-of the release 1.1 model.
+To see the checks work, we planted one fault at a time in copies of the
+model. ``murphi/run.sh corner_faults`` makes every copy of the table from
+``murphi/corner_faults.py``, each from the first run's model and the one
+that only the progress property can find from the second's, and fails
+unless each gives the error named there. The figures are from its run with
+two threads on the working tree on top of 453c42b, 23 caught and 0 missed
+in 443 s. The state count at which a fault is found moves from run to run
+with the threads' timing.
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
      - Result
+   * - ``proc_rst`` leaves the buffer halves as they are
+     - assertion "radial out of dwell order", 6,025 states
+   * - reads in flight at ``proc_rst`` are still captured
+     - assertion "word captured into a half not being loaded", 1,021 states
+   * - ``proc_rst`` leaves the write queue as it is
+     - assertion "write into a bank not being filled", 23 states
+   * - ``proc_rst`` leaves the reader as it is
+     - assertion "read of a bank not being drained", 230 states
+   * - ``proc_rst`` leaves the writer's filling flags
+     - a bank's invalid flag read while undefined, 5 states
+   * - proc_clk may stop after one edge under ``proc_rst``
+     - assertion "command on the pins while proc_clk is stopped", 14 states
+   * - a cover of a new command on the pins beside one abandoned at
+       ``proc_rst``
+     - run failed with the cover not hit, 462,448 states
+   * - a cut dwell is not marked invalid
+     - assertion "beat of a cut dwell sent valid, or of a whole dwell sent
+       invalid", 1,787 states
+   * - the writer stays on the cut dwell's bank
+     - assertion "cut dwell is not the latest accepted", 93 states
+   * - a bank is full while the writer still holds it
+     - assertion "write into a bank not being filled", 44 states
+   * - a bank is full while its words are still queued
+     - assertion "write into a bank not being filled", 329 states
+   * - three dwell numbers only
+     - invariant "a dwell number free for the next dwell", 5,867 states
    * - the reader takes bank 0 first when both banks are full
-     - assertion "younger of two full banks drained first", 13,676 states
+     - assertion "younger of two full banks drained first", 19,097 states
    * - ``older_full`` also follows the banks while both are full
-     - invariant "older full bank", 2,295 states
+     - invariant "older full bank", 227 states
    * - a drain starts whatever ``tables_loading`` is
-     - assertion "drain started during a table load", 62 states
-   * - a half takes the setting of the latest dwell start instead of its
+     - assertion "drain started during a table load", 59 states
+   * - a half takes the setting of the dwell being written instead of its
        bank's
-     - assertion "beat sent with another dwell's setting", 2,635 states
-   * - no drain starts while both banks are full
-     - liveness "banks drain" and "radial leaves" violated, 199,673 states
+     - assertion "beat sent with another dwell's setting", 1,339 states
+   * - no drain starts while both banks are full (second run)
+     - liveness "unit empties" violated, 175,944 states
    * - a write directly after a read (turnaround removed)
-     - invariant "turnaround", 111 states
+     - invariant "turnaround", 178 states
+   * - the same, with the turnaround invariant taken out
+     - invariant "bus contention", 432 states
    * - reads go to the other bank
-     - assertion "read returned a word of another dwell", 187 states
+     - assertion "read returned a word of another dwell", 359 states
    * - the output half never swaps
-     - assertion "new radial before the last one ended", 4,148 states
+     - assertion "new radial before the last one ended", 25,329 states
    * - the reader stops after gate 0 of a dwell
-     - assertion "new radial before the last one ended", 8,041 states
+     - assertion "new radial before the last one ended", 23,990 states
    * - the cover "both halves loaded" made unreachable
-     - run failed with the cover not hit
+     - run failed with the cover not hit, 462,448 states
 
-The model leaves out ``proc_rst`` (and with it the clock fault), the
-cut-dwell rule, the registers, ``radial_drop`` and its radial information,
-and the clutter filter's side of a load, which drops the gates of a drain
-already under way. It takes the setting with the first gate of the dwell,
-where the RTL copies it at ``pulse_start`` of pulse 0 into one register, and
-it has no pulse-context table. Radial information is reduced to the dwell
-number and a setting of two values, the sizes to two pulses by two gates,
-the queue to two pairs (four in the RTL), and data to the dwell number.
+The model leaves out the registers (among them the cut bit of ERRORS and
+STATUS), ``radial_drop`` and its radial information, and the clutter
+filter's side of a load, which drops the gates of a drain already under way.
+It takes the setting with the first gate of the dwell, where the RTL copies
+it at ``pulse_start`` of pulse 0 into one register, and it has no
+pulse-context table. Gates come at least three cycles apart, so the write
+queue never fills. A gate lost to a full queue is therefore not modelled,
+and neither is a dwell closed because its last gate found the queue full or
+a cut bank whose words are still queued when the writer lets it go. A cut
+comes only while the writer fills a dwell, because a dwell start while the
+writer is idle is an ordinary dwell start, and the progress property is
+checked only with cuts at pulse boundaries. ``proc_rst`` lasts at least two
+edges, as the three-stage ``rst_sync`` and the supervisor's gate give, and a
+late pin capture takes the whole offered command or none of it. Radial
+information is reduced to the dwell number, a setting of two values and the
+invalid flag, the sizes to two pulses by two gates, the queue to two pairs
+(four in the RTL), and data to the dwell number.
 
 Verification
 ------------
@@ -442,8 +571,9 @@ writes the data driven in cycle t + 2, drives read data only in cycle t + 2
 (a marker word otherwise), and flags contention, a missing turnaround cycle,
 a write phase not driven by the FPGA and any other fixed pin out of its
 state. The testbench also checks bank ownership against the pins every cycle,
-and that no bank goes from full to draining at an edge where
-``tables_loading`` is high. ``tests/corner/check.py`` compares every beat and
+that no bank goes from full to draining at an edge where
+``tables_loading`` is high, and that read data only returns into a buffer
+half that is being loaded. ``tests/corner/check.py`` compares every beat and
 every drop, radial information and PRT setting included, with
 ``model/corner.py``, and fails a case with a load in which no full bank was
 held. The cases are in ``tests/cases/corner.txt``. ``RTL_DIR`` names the RTL
@@ -480,6 +610,12 @@ under test and ``OUT_DIR`` the output folder.
        50) or while dwell 1 drains and dwell 2 fills (dwell 2, pulse 3).
        STATUS must show both banks free in the first cycle after the reset,
        and every later dwell must match the model.
+     - pass
+   * - fault_reset_reads
+     - as ``fault_reset``, with ``proc_rst`` held for two edges only and
+       raised in the first cycle from pulse 2 of dwell 1 in which every
+       stage of the SRAM controller holds a read, while dwell 0 drains at
+       60 % ready. The case fails if the reset is never raised.
      - pass
    * - fault, fault_stream
      - ``fault`` alone for 20 cycles from cycle f, while dwell 0 drains at
@@ -567,6 +703,10 @@ counters are checked in the clear cases only.
 
    * - Corner-turn RTL
      - Result
+   * - release 1.1 (RTL of 87ad107) in the working tree on top of 453c42b,
+       with the returned-read check and ``fault_reset_reads``
+       (``OUT_DIR=... bash tests/corner/run.sh``)
+     - 34 passed, 0 failed
    * - release 1.1 (RTL of 87ad107), ``make ci`` in the release run of
        1ea4298
      - 33 passed, 0 failed
@@ -622,6 +762,46 @@ these results, on the named cases only.
      - ``fault_reset`` and ``fault_reset_drain`` failed, STATUS showing
        both banks draining in the first cycle after the reset, dwells
        dropped and the run not finishing
+
+The model's ``proc_rst`` and cut faults were planted in copies of the
+release 1.1 corner turn too, in the working tree on top of 453c42b. The
+named cases ran with the returned-read check, and the copy that keeps its
+reads was also run on every case with the release 1.1 testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``half_state`` not cleared by ``proc_rst``
+     - ``reset``, ``fault_reset``, ``fault_reset_drain`` and
+       ``fault_reset_reads`` failed on beats of dwell 0 after the reset
+   * - stages 2 to 4 of the controller's read flags not cleared by
+       ``proc_rst``, so the reads in flight return after it
+     - with the release 1.1 testbench 33 passed, 0 failed, because no half
+       is loaded again that soon and no beat changes. With the
+       returned-read check 32 passed and 2 failed: ``fault_reset_drain``
+       and ``fault_reset_reads`` (read data returned into an empty half)
+   * - ``queue_depth`` not cleared by ``proc_rst``
+     - only ``fault_reset_drain`` failed (write into bank 0 while it was
+       free)
+   * - ``reading`` not cleared by ``proc_rst``
+     - ``reset``, ``fault_reset``, ``fault_reset_drain`` and
+       ``fault_reset_reads`` failed (read of bank 0 while it was free)
+   * - the filling flags not cleared by ``proc_rst``
+     - ``reset``, ``loading_reset``, ``fault_reset``, ``fault_reset_drain``
+       and ``fault_reset_reads`` failed, STATUS showing a bank filling in
+       the first cycle after the reset
+   * - the writer keeps the cut dwell's bank for the next dwell
+     - ``cut`` and ``clear_cut`` failed, every reset case passed
+   * - a bank is full while the writer still holds it (``bank_held``
+       left out)
+     - ``basic``, ``cut`` and ``fault_reset_reads`` failed (write into
+       bank 0 while it drained)
+
+With its reset moved to pulse 2,000 of dwell 1, after the last dwell,
+``fault_reset_reads`` failed on "proc_rst was never driven", so a case
+whose reset never comes cannot pass.
 
 Copies of the corner turn of 43b9740 with one fault each gave these results.
 

@@ -6,7 +6,7 @@ module tb_corner;
   int gates, spacing, prt, hv, dwells, dwell_gap, seed;
   int ready_mode, ready_dwell, ready_delay, ready_percent;
   int fault_dwell, fault_pulse, fault_cycles;
-  int reset_dwell, reset_pulse, reset_cycles;
+  int reset_dwell, reset_pulse, reset_cycles, reset_read;
   int cfg_reset_dwell, cfg_reset_pulse, cfg_reset_cycles;
   int race, race_armed;
   int cut_dwell, cut_pulse, burst_dwell, burst_pulse;
@@ -215,6 +215,14 @@ module tb_corner;
     stalled_beat <= {vec_h, vec_v, vec_index};
   end
 
+  // Read data may only return into a half that is loading. A read still in
+  // flight at proc_rst must be dropped, even where the half it was meant for
+  // would be refilled before it is sent.
+  always @(negedge proc_clk)
+    if (!proc_rst && dut.ret_valid && dut.half_state[dut.ret_tag[8]] != 2'd1)
+      fail($sformatf("read data returned into half %0d in state %0d", dut.ret_tag[8],
+                     dut.half_state[dut.ret_tag[8]]));
+
   // No drain may start while tables_loading is high. The level and the bank
   // states are taken at each rising edge, so a bank that goes from full to
   // draining at an edge is checked against the level the DUT saw there.
@@ -293,6 +301,7 @@ module tb_corner;
     if (!$value$plusargs("reset_dwell=%d", reset_dwell)) reset_dwell = -1;
     if (!$value$plusargs("reset_pulse=%d", reset_pulse)) reset_pulse = 0;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 5;
+    if (!$value$plusargs("reset_read=%d", reset_read)) reset_read = 0;
     if (!$value$plusargs("cfg_reset_dwell=%d", cfg_reset_dwell)) cfg_reset_dwell = -1;
     if (!$value$plusargs("cfg_reset_pulse=%d", cfg_reset_pulse)) cfg_reset_pulse = 0;
     if (!$value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles)) cfg_reset_cycles = 6;
@@ -447,8 +456,14 @@ module tb_corner;
 
         // Proc reset, then a register read and a pulse in the first cycle
         // after it. With fault_reset the fault rises and falls with
-        // proc_rst, as the supervisor drives both at a clock fault.
-        if (now == reset_at) begin
+        // proc_rst, as the supervisor drives both at a clock fault. With
+        // reset_read the reset waits from reset_at for a cycle with a read in
+        // every stage of the SRAM controller.
+        if (reset_at >= 0 && reset_end < 0 && now >= reset_at
+            && (reset_read == 0
+                || dut.sram.s1_read && dut.sram.s2_read && dut.sram.s3_read && dut.sram.s4_read)) begin
+          $display("tb_corner: proc_rst at cycle %0d, reads in stages 1 to 4 %b", now,
+                   {dut.sram.s1_read, dut.sram.s2_read, dut.sram.s3_read, dut.sram.s4_read});
           proc_rst = 1'b1;
           if (fault_reset != 0)
             fault = 1'b1;
@@ -538,6 +553,9 @@ module tb_corner;
         end
       end
     end
+
+    if (reset_at >= 0 && reset_end < 0)
+      fail("proc_rst was never driven");
 
     // ERRORS, then a write of 1 to both bits and a second read
     log_register("errors", 8'h08);

@@ -34,3 +34,72 @@ record of that run. `make model` has not been run with this model yet.
 
 The counterexamples found while the models were written are rows M1 to M4
 of the review table, each with the testbench case that now covers it.
+
+## Corner turn of release 1.2
+
+The corner-turn model gained `proc_rst` with the clock fault and the
+cut-dwell rule (murphi/corner_turn.md, corner turn specification, section
+Model checking). It ran alone with the runner's rumur and compiler options
+on two threads, on the working tree on top of 453c42b, with `MODEL_OUT`
+naming a folder outside the checkout:
+
+    THREADS=2 murphi/run.sh corner_turn
+
+Dwell numbers and settings are scalarsets, a new dwell takes a number that
+appears nowhere in the unit, one liveness property covers progress, and a
+cut is taken only while the writer fills a dwell. These choices, and the
+covers that replaced two never hit (a cut bank with words still queued, and
+a new write beside a command abandoned at the reset, now a planted cover of
+`corner_faults`), came from versions of the model that were not kept, so
+their figures are left out here.
+
+With both constants at 1 the committed model runs as one search. That
+model ran once in 139 s, no error and every cover hit:
+
+    trying to prove remaining liveness constraints...
+         460764 constraints remaining
+    Status:
+        No error found.
+    State Space Explored:
+        924896 states, 6586342 rules fired in 139s.
+
+The same file ran again after a comment change and was stopped by the
+runner's limit, with the search over in 83 s and the liveness proof still
+running:
+
+         1815 further liveness constraints proved in 1s, with 317313 remaining
+    Command exited with non-zero status 124
+    wall 315.20 s
+
+The proof walks the stored states again and again until nothing new is
+learnt. We take the number of passes to depend on where the threads' timing
+put each state in the table, since the same model's proof took about 58 s
+in the first run and over 220 s in the second. The runner now makes two
+runs of the model. The first lets a dwell be cut at any gate and checks
+every property but the progress one (`PROGRESS` 0), and the second cuts
+dwells at pulse boundaries only and checks the progress property too
+(`ANY_GATE` 0).
+
+| Run | Cut | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| corner turn, release 1.1 | two banks, 2 pulses x 2 gates per dwell, `tables_loading` in any cycle | 206,137 | 1,266,252 | 13 to 18 s | no error, liveness proved, every cover hit |
+| corner turn, release 1.2, whole model | the same, with `proc_rst` in any cycle (at least two edges, proc_clk stopped after the second) and a cut at any gate of a dwell being written | 924,896 | 6,586,342 | 139 s once, past 300 s the next time | no error in the first run, the second stopped in its liveness proof |
+| corner turn, release 1.2, first run | cuts at any gate, progress property left out | 462,448 | 3,396,428 | 43 and 45 s | no error, every cover hit |
+| corner turn, release 1.2, second run | cuts at pulse boundaries, progress property checked | 183,920 | 1,307,600 | 33 and 40 s | no error, liveness proved, every cover hit |
+
+Both pairs of runs took 102 and 111 s of wall time with generating and
+compiling. The second run's liveness proof took 17 and 26 s.
+
+The planted faults ran with the same options, each on the first run's
+model, and the one that only the progress property finds on the second's:
+
+    THREADS=2 murphi/run.sh corner_faults
+
+It printed `23 caught, 0 missed` after 443 s. Every copy failed with the
+error that `murphi/corner_faults.py` names for it, and the corner turn
+specification lists them.
+
+`make model` as a whole has not run with this model. The register-link
+model is unchanged, and we ran only the corner turn on two threads. The
+register link's larger cut took 223 s on four threads in the release run of
+1ea4298.
