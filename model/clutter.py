@@ -35,11 +35,20 @@ REG_BASIS_WRITE = 0x30
 REG_NOISE_WRITE = 0x34
 REG_TABLE_LOAD = 0x38
 REG_DROPPED = 0x3C
+REG_TABLE_CRC = 0x40
+REG_SWEEP_CRC = 0x44
 
 # invalid-radial reasons of a dropped radial
 REASON_LOADING = 5
 REASON_MISMATCH = 6
 COUNT_MAX = 0xFFFF
+
+# why a close was refused, TABLE_LOAD [4:2]
+REFUSED_THRESHOLDS = 1
+REFUSED_CRC = 2
+REFUSED_CUT = 3
+REFUSED_WRITE = 4
+REFUSED_CLASS = 5
 
 
 @dataclass
@@ -57,7 +66,14 @@ class Tables:
     tag: int = gen.UNIFORM
     loading: bool = False
     close_refused: bool = False
+    refusal: int = 0
     thresholds_written: set = field(default_factory=set)
+    table_crc: int = 0
+    sweep_crc: int = 0
+    check_armed: bool = False
+    checking: bool = False
+    check_ratio: int = 0
+    unchecked: bool = False
     threshold_index: int = 0
     map_last: int = 0
     basis_last: int = 0
@@ -108,9 +124,46 @@ def clamp_control(tables):
     tables.low_orders = min(max(tables.low_orders, 1), top + 1)
 
 
+def take_close(tables, ratio, checked):
+    tables.loading = False
+    tables.close_refused = False
+    tables.refusal = 0
+    tables.check_armed = False
+    tables.unchecked = not checked
+    tables.tag = ratio
+    clamp_control(tables)
+
+
+def refuse_close(tables, reason):
+    tables.checking = False
+    tables.close_refused = True
+    tables.refusal = reason
+
+
+def end_check(tables):
+    """The running check's outcome once its sweep has read every entry.
+
+    The CRC is computed from the tables as they stand, seeded with the class
+    code of the close. Does nothing when no check runs.
+    """
+    if not tables.checking:
+        return
+    tables.sweep_crc = gen.image_crc(tables.check_ratio, tables.basis, tables.noise, tables.thresholds)
+    tables.checking = False
+    if tables.sweep_crc == tables.table_crc:
+        take_close(tables, tables.check_ratio, checked=True)
+    else:
+        refuse_close(tables, REFUSED_CRC)
+
+
 def register_write(tables, offset, data):
-    """Apply one host write to the clutter register block."""
+    """Apply one host write to the clutter register block.
+
+    A table entry or TABLE_CRC written while a check runs stops the check.
+    An armed close only starts the check, and end_check gives its outcome.
+    """
     data &= 0xFFFFFFFF
+    stops_check = False
     if offset == REG_CONTROL:
         tables.map_enable = bool(data & 1)
         tables.force_enable = bool(data >> 1 & 1)
@@ -122,6 +175,7 @@ def register_write(tables, offset, data):
         if not data >> 31:
             tables.thresholds[tables.threshold_index] = signed(data, 16)
             tables.thresholds_written.add(tables.threshold_index)
+            stops_check = True
     elif offset == REG_MAP_DATA:
         tables.map_staged = data
     elif offset == REG_MAP_WRITE:
@@ -134,27 +188,41 @@ def register_write(tables, offset, data):
         entry = data >> 18 & 0x1FFF
         if entry < gen.BASIS_WORDS:
             tables.basis[entry // PULSES, entry % PULSES] = signed(data, 18)
+            stops_check = True
     elif offset == REG_NOISE_WRITE:
         tables.noise_last = data
         entry = data >> 20 & 0xFF
         if entry // 4 < TABLE_ORDERS and entry % 4 < 3:
             tables.noise[entry // 4, entry % 4] = signed(data, 18)
+            stops_check = True
+    elif offset == REG_TABLE_CRC:
+        tables.table_crc = data
+        stops_check = True
+        if tables.loading:
+            tables.check_armed = True
     elif offset == REG_TABLE_LOAD:
         ratio = data >> 8 & 3
         if data & 1:
             tables.loading = True
             tables.close_refused = False
+            tables.refusal = 0
             tables.thresholds_written = set()
-        # a close with no load open changes nothing
-        elif tables.loading:
-            needed = set(range(1, gen.p_max(ratio) + 1))
-            if ratio == 3 or not needed <= tables.thresholds_written:
-                tables.close_refused = True
+            tables.check_armed = False
+            tables.checking = False
+        # a close with no load open, or while the check runs, changes nothing
+        elif tables.loading and not tables.checking:
+            if ratio == 3:
+                refuse_close(tables, REFUSED_CLASS)
+            elif not set(range(1, gen.p_max(ratio) + 1)) <= tables.thresholds_written:
+                refuse_close(tables, REFUSED_THRESHOLDS)
+            elif tables.check_armed:
+                tables.checking = True
+                tables.check_ratio = ratio
             else:
-                tables.loading = False
-                tables.close_refused = False
-                tables.tag = ratio
-                clamp_control(tables)
+                take_close(tables, ratio, checked=False)
+
+    if stops_check and tables.checking:
+        refuse_close(tables, REFUSED_WRITE)
 
 
 def register_read(tables, offset):
@@ -171,16 +239,26 @@ def register_read(tables, offset):
     if offset == REG_THRESHOLD:
         return tables.threshold_index << 16 | int(tables.thresholds[tables.threshold_index]) & 0xFFFF
     if offset == REG_TABLE_LOAD:
-        return tables.tag << 8 | int(tables.close_refused) << 1 | int(tables.loading)
+        return (tables.tag << 8 | tables.unchecked << 7 | tables.check_armed << 6 | tables.checking << 5
+                | tables.refusal << 2 | tables.close_refused << 1 | tables.loading)
     if offset == REG_DROPPED:
         return tables.dropped_mismatch << 16 | tables.dropped_loading
+    if offset == REG_TABLE_CRC:
+        return tables.table_crc
+    if offset == REG_SWEEP_CRC:
+        return tables.sweep_crc
     values = {REG_MAP_DATA: tables.map_staged, REG_MAP_WRITE: tables.map_last,
               REG_BASIS_WRITE: tables.basis_last, REG_NOISE_WRITE: tables.noise_last}
     return values.get(offset, 0)
 
 
 def processing_reset(tables):
-    """proc_rst: counters and the drop state clear, settings and tables stay."""
+    """proc_rst: counters and the drop state clear, settings and tables stay.
+
+    A running check is refused with reason 3 and stays armed.
+    """
+    if tables.checking:
+        refuse_close(tables, REFUSED_CUT)
     tables.gate_count = 0
     tables.dropped_loading = 0
     tables.dropped_mismatch = 0

@@ -153,7 +153,8 @@ every ``THRESHOLD`` write with bit 31 clear, and the open clears the record.
 The close passes the rule only when entries 1 to 28 (uniform) or 1 to 36
 (2:3 and 3:4) are all in the record. A select-only write (bit 31 set) and a
 write made before the open do not count, and entry 0 is not needed. A close
-that fails the rule, or has class code 3, is refused.
+that fails the rule, or has class code 3, is refused. Class code 3 gives
+reason 5 even when entries are missing as well.
 
 A close that passes the rule is taken at once unless the check is armed.
 This is release 1.1's close, and ``TABLE_LOAD`` bit 7 then reads 1 to mark
@@ -198,7 +199,10 @@ taken. The host polls ``TABLE_LOAD`` after an armed close until bit 5 reads
 if it was not. For example, a 2:3 load in which one basis vector was left
 out reads 0x0000004B after its armed close (loading, close refused, reason 2,
 armed), and
-once the vector is written and the close repeated, 0x00000100.
+once the vector is written and the close repeated, 0x00000100. While the
+repeated check runs, bits 1 and [4:2] still give the earlier refusal, so
+the same load reads 0x0000006B (check running, armed, and the earlier
+reason 2) until the check ends.
 
 While a check runs, a table write (``THRESHOLD`` with bit 31 clear,
 ``BASIS_WRITE`` or ``NOISE_WRITE`` to an entry that exists) or a

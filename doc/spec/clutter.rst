@@ -374,10 +374,12 @@ Table load and dropped radials
 ------------------------------
 
 Next to its tables the unit holds a class tag, a loading mark, a record of
-the threshold entries written since the last open and a close-refused flag.
-All four are set at configuration (uniform, not loading, empty, clear),
-``proc_rst`` leaves them alone, and only the host changes them through
-``TABLE_LOAD`` and ``THRESHOLD`` (register section). The tag gives the
+the threshold entries written since the last open, a close-refused flag
+and, from release 1.2, the check's state (Checked close). All of them are
+set at configuration (uniform, not loading, empty, clear), ``proc_rst``
+leaves them alone apart from ending a running check, and only the host
+changes them through ``TABLE_LOAD``, ``THRESHOLD`` and ``TABLE_CRC``
+(register section). The tag gives the
 highest order P_MAX, 28 for the uniform class and 36 for 2:3 and 3:4. P_MAX
 sets the number of projection passes, the length of the threshold scan and
 the clamps of ``CONTROL``, so a uniform gate takes exactly release 1.0's
@@ -393,8 +395,9 @@ at most, which is under 50 dB at 2:3 (Basis and maximum order), and still go
 out valid. The record holds one bit for each entry from 1 to 36. Every open
 clears it, and a ``THRESHOLD`` write with bit 31 clear sets the bit of its
 entry, inside a load or not. Entry 0 is never read by the scan and has no
-bit. The record says only that an entry was written, not what it holds, and
-the basis and noise entries are not checked at all.
+bit. The record says only that an entry was written, not what it holds.
+What every basis, noise and threshold entry holds is checked only by an
+armed close (Checked close).
 
 A close whose class is missing an entry, or which carries class code 3, is
 refused. The load stays open, so gates go on being dropped with reason 5,
@@ -405,8 +408,10 @@ included.
 For example, a host that changes from uniform to 2:3 and writes release
 1.0's 32 threshold entries (0 to 31) inside the load is refused at the
 close, because entries 32 to 36 are missing. ``TABLE_LOAD`` then reads
-0x00000003 (loading, close refused, uniform tag). Once the host has written
-entries 32 to 36 and closed again, it reads 0x00000100. Release 1.0's list
+0x00000007 (loading, close refused for missing thresholds, uniform tag).
+Release 1.1 read 0x00000003 there, without the reason. Once the host has
+written entries 32 to 36 and closed again without a CRC, it reads
+0x00000180 (2:3 tag, unchecked). Release 1.0's list
 holds entries 1 to 28, so it is enough for a uniform close.
 
 A gate is dropped when one of these holds at its first beat:
@@ -452,6 +457,46 @@ held back. A fit at order 36 sends a beat every 38 cycles, so a load opened
 therefore see the first beats of a gate, never its beat 127, followed by the
 drop beat of the same radial, and it must discard them. The bit-exact model
 works gate by gate and has no partial gate.
+
+Checked close
+-------------
+
+Release 1.2 checks a load's tables before an armed close is taken
+(``TABLE_LOAD`` and ``TABLE_CRC`` in the register section define the
+image, its CRC and the refusal reasons). The check is a read-back sweep of
+the unit's own tables through the read ports that the gates use, so it sees
+exactly what a gate would read. Each table is held once, and the
+threshold table's second read port, the one behind the ``THRESHOLD``
+register, shares its contents and is not read by the sweep.
+
+The sweep starts in the first cycle after the close's write in which the
+gate sequence holds no gate, that is between two gates. A gate that is
+being projected or fitted is left to finish, at most about 10,500 cycles.
+Gates that arrive after that are dropped like every gate in a load, and a
+dropped gate reads none of the three tables, so the sweep has the read
+ports to itself and ``vec_ready`` is unchanged. The sweep reads the 4,884
+entries in image order, rebuilds each entry's register word and shifts the
+class code and then each word, least significant bit first, through a
+bit-serial CRC-32 register. This is 8 + 4,884 x 32 = 156,296 cycles (1.63 ms
+at 96 MHz). The close is taken or refused at most 64 cycles after the last
+bit, so between 156,296 and 156,400 cycles after the sweep starts.
+``tables_loading`` falls in the cycle after a taken armed close, and for an
+unarmed close in the cycle after its write, as before.
+
+The check running bit (``TABLE_LOAD`` bit 5) is set in the cycle after the
+armed close's write and clears when the close is taken or refused. A write
+that stops the check (reason 4) and an open clear it in the cycle after
+their edge, and ``proc_rst`` one edge later. Like the loading mark, the check's state bits are
+set only at configuration and by the register port, except that
+``proc_rst`` turns a running check into a refusal with reason 3. The sweep
+counters and the CRC register themselves are reset synchronously from a
+registered copy of ``proc_rst``, so the refusal is recorded even when
+proc_clk stops after a single edge of the reset.
+
+When a write that stops the check, an open or ``proc_rst`` comes in the
+same cycle as the sweep's verdict, the stopping event wins. The close is
+then refused with reason 4 or 3, or the load is opened afresh, and
+``SWEEP_CRC`` keeps its earlier value.
 
 Cycle count
 -----------
@@ -522,56 +567,73 @@ Resets and configuration
 sent), stops the lookup, clears the gate counter and ``DROPPED``, and
 forgets which radial was being dropped. Registers, the threshold, basis and
 noise tables, the bypass map, the class tag, the loading mark, the record
-of threshold entries written and the close-refused flag keep their
-contents, so a restart after a clock fault needs no host access. A load
-that a clock fault cuts therefore stays open, and every gate is dropped
-until the host closes it. The threshold entries written before the fault
-still count at that close. ``vec_ready`` is low during ``proc_rst``, and the
-first beat after reset can be offered in the first cycle after ``proc_rst``
-is released.
+of threshold entries written, the close-refused flag and its reason, the
+check's armed and unchecked bits, ``TABLE_CRC`` and ``SWEEP_CRC`` keep their
+contents, so a restart after a clock fault needs no host access. A check
+that ``proc_rst`` meets ends as a refusal with reason 3 and stays armed
+(Checked close). A load that a clock fault cuts therefore stays open, and
+every gate is dropped until the host closes it. The threshold entries
+written before the fault still count at that close. ``vec_ready`` is low
+during ``proc_rst``, and the first beat after reset can be offered in the
+first cycle after ``proc_rst`` is released.
 
 Resources and timing
 --------------------
 
 The figures below come from a synthesis of the unit alone with the options
 of ``flow/unit_stat.sh`` (``synth_ecp5 -nowidelut -noflatten``, top
-``clutter_filter``, working tree on top of 43b9740), and LUT counts LUT4 +
-2 CCU2C + 4 DPR16X4 as that script does. The same synthesis of release
-1.0's unit gives the first column, close to the whole-design baseline of
-4,817 LUTs and 7,007 flip-flops.
+``clutter_filter``), and LUT counts LUT4 + 2 CCU2C + 4 DPR16X4 as that
+script does. The release 1.0 column is the same synthesis of release 1.0's
+unit on the working tree on top of 43b9740, close to the whole-design
+baseline of 4,817 LUTs and 7,007 flip-flops. The release 1.1 column is the
+unit of fa2ffa4 and the release 1.2 column that of the working tree on top
+of fa2ffa4.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Release 1.0
-     - Update
+     - Release 1.1
+     - Release 1.2
      - Where
    * - LUT
      - 4,795
-     - 4,830
+     - 4,893
+     - 5,267
      - includes 77 distributed-RAM cells (threshold and noise tables)
    * - FF
      - 7,012
-     - 6,811
+     - 6,866
+     - 7,064
      -
    * - DP16KD
      - 43
+     - 46
      - 46
      - 37 map, 5 basis, 2 per channel (samples with I coefficients, and
        Q coefficients)
    * - MULT18X18D
      - 13
      - 13
+     - 13
      - 2 projection and 4 fit multipliers per channel, 1 for the squares
 
-In the whole design, ``flow/unit_stat.sh`` (working tree on top of 43b9740,
-with the top level's order and drop wiring widened for this unit) gave the
-unit 4,854 LUTs, 6,818 flip-flops, 46 DP16KD and 13 multipliers, against the
-baseline's 4,817, 7,007, 43 and 13 (+0.8 %, -2.7 %, +7.0 % and 0). The
-unit's budget in the requirements is 10,000 LUTs, 48 block RAMs and 16
-multipliers, and the update may add a tenth to each release 1.0 figure (47
-block RAMs and 14 multipliers at most).
+In the whole design, ``flow/unit_stat.sh`` on the working tree on top of
+fa2ffa4 gave the unit 5,266 LUTs, 7,087 flip-flops, 46 DP16KD and 13
+multipliers, against the baseline's 4,817, 7,007, 43 and 13 (+9.3 %,
++1.1 %, +7.0 % and 0), which leaves 32 LUTs of the tenth. Release 1.1 gave
+4,933 LUTs and 6,889 flip-flops in ``make unit-stat`` of the release run of
+1ea4298, so the checked close costs 333 LUTs and 198 flip-flops. Most of
+them are the sweep's word and CRC registers, its entry counter, the
+comparison with ``TABLE_CRC`` and the two CRC registers behind the read
+port. The table values need no multiplexer, because during the sweep every
+read port but the one of the current table reads zero (the basis banks for
+a bank number past the last, the noise tables for their unused rows 37 to
+47 and the threshold register through a mask), so a value is the OR of the
+ports. The unit's budget in the requirements is 10,000 LUTs, 48 block RAMs
+and 16 multipliers, and the update may add a tenth to each release 1.0
+figure (47 block RAMs and 14 multipliers at most).
 
 The coefficient stores moved from distributed RAM into block RAM. With 37
 orders, release 1.0's store of 70 bits per order and channel would have
@@ -597,16 +659,27 @@ Without it Yosys added read-during-write bypass logic to every block, about
 250 LUTs and 340 flip-flops, although no read whose data is used meets a
 write to its own word.
 
-Out of context (``flow/ooc.sh`` at 128 MHz with ``PLACER=heap``, as release
-1.0 used for this unit) the unit reached 155.8 MHz on seed 1 and 142.1 MHz
-on seed 2, against 141.3 and 134.4 MHz for release 1.0, with 5,312
-TRELLIS_COMB and 6,811 TRELLIS_FF. The worst path on seed 1 is a basis block
-output (4.26 ns clock to output) through one LUT into the pair register,
-and on seed 2 the sequencer's state through the bank select into a basis
-block's reset pin. The static placer was not tried on this netlist. The
-accumulators are a single adder with a synchronous clear into the register,
-so each feedback loop is one carry chain. The clear costs one idle cycle
-between sums, which is the gap cycle in the counts above.
+Out of context (``flow/ooc.sh`` at 128 MHz with ``PLACER=heap``, as
+``flow/ooc_all.sh`` runs this unit) the working tree on top of fa2ffa4
+reached 146.0 MHz on seed 1 and 162.4 MHz on seed 2, with 5,769 TRELLIS_COMB
+and 7,064 TRELLIS_FF. The unit of fa2ffa4 reached 140.3 and 152.4 MHz with
+the same settings, with 5,375 TRELLIS_COMB. On both seeds the worst path of
+release 1.2 is the sweep's noise read, from one of its registers (the lag
+select on seed 1, the running flag on seed 2) through the address
+multiplexer, a noise RAM cell and its bank multiplexer into the OR of the
+read ports (1.48 ns of logic and 5.37 ns of routing on seed 1). Its value is
+used 32 cycles later, but the path is timed as a single cycle like every
+other. Release 1.1's worst paths were a map block output into its holding
+register (seed 1) and the sequencer's state through the bank select into a
+basis block's reset pin (seed 2). The sweep reaches the basis banks through
+a 2:1 multiplexer on the sample address bits and on the projection side of
+the order bits, and in the synthesized netlist the sequencer's state reaches
+a basis block's reset pin through four LUT levels and its order address
+through three, against five and three in release 1.1. The static placer was
+not tried on this netlist. The accumulators are a single adder with a
+synchronous clear into the register, so each feedback loop is one carry
+chain. The clear costs one idle cycle between sums, which is the gap cycle
+in the counts above.
 
 Model
 -----
@@ -671,17 +744,22 @@ Tests
 -----
 
 The unit test (``tests/clutter/run.py``, check ``clutter``) builds the
-testbench in Verilator and plays the six command files of
+testbench in Verilator and plays the eight command files of
 ``tests/cases/clutter`` with 25 % input stalls. It compares everything the
 unit gives with ``model/clutter.py`` bit for bit: every output beat with its
 samples, order, bypass flag, noise factors, drop flag and the whole
 ``flt_radial``, every register read, and every edge of ``tables_loading``.
 The expected values come from the model's ``process_gate``,
 ``register_write`` and ``register_read`` run over the same commands.
-``tables_loading`` must change in the cycle after the ``TABLE_LOAD`` write
-that opens or closes the load, and at no other time, resets included.
+``tables_loading`` must rise in the cycle after the ``TABLE_LOAD`` write
+that opens a load, and fall in the cycle after the write of an unarmed close
+that is taken or in the cycle after an armed close's check ends with a
+match (Checked close), and at no other time, resets included.
 ``tests/clutter/gen_cases.py`` writes the files, and each table load in
-them is the write list of ``model/basis_gen.py --load``.
+them is built from the write list of ``model/basis_gen.py --load``. The
+first six files are release 1.1's. Their loads leave out the ``TABLE_CRC``
+write (``--unchecked``), and the generator still writes them exactly as
+before.
 
 .. list-table::
    :header-rows: 1
@@ -738,6 +816,31 @@ them is the write list of ``model/basis_gen.py --load``.
        and a refused close, which leave ``CONTROL`` alone, and the taken
        uniform close, which clamps ``CONTROL`` to 28 and 29, seen at the
        ports as order 28 and as the uniform estimate
+   * - ``checked_close.txt``
+     - ``TABLE_CRC`` and ``SWEEP_CRC`` at configuration. Armed loads that
+       leave out basis vector 20 (2:3), the noise entry of order 30 and lag
+       1 (3:4) and threshold 33 (uniform, which the threshold rule passes),
+       each refused with reason 2 while a radial is dropped, then taken once
+       the entries are written and the close repeated. A 2:3 load without
+       threshold 36, refused at once with reason 1. A 3:4 load with basis
+       entry 3,000 changed after its CRC was computed. The 3:4 image with its
+       own CRC closed with the 2:3 code and the uniform image closed as 2:3,
+       each refused and then taken with its own code. Class code 3 in an
+       armed close (reason 5). A release 1.1 load, taken at once with bit 7
+       set, and a checked load with the CRC written first, taken with bit 7
+       clear. ``SWEEP_CRC`` is read after every check
+   * - ``check_events.txt``
+     - ``proc_rst`` 40,000 cycles into a 2:3 sweep (reason 3, the load
+       stays open and armed, a radial is dropped, and the repeated close is
+       taken). A checked reload of the 2:3 thresholds opened while a gate is
+       projected, whose close is written before that gate leaves and waits
+       for it, with the radial's last gate arriving during the check. A
+       basis, a noise, a threshold and a ``TABLE_CRC`` write, each 20,000
+       cycles into a 3:4 sweep (reason 4, ``SWEEP_CRC`` unchanged).
+       ``CONTROL``, map, select-only and ignored table writes and a 2:3 close
+       during a 3:4 sweep, which is still taken as 3:4 while a 3:4 radial is
+       dropped. An open inside a uniform sweep, which disarms the check, and
+       the unarmed close after it
 
 Each file also checks that it reaches what it was written for, on the
 model's side: the bypass outcomes, the collision and the spread of orders
@@ -746,14 +849,19 @@ staggered classes, and the drop beats and their reasons. In
 ``table_load.txt`` radial 10 is untouched, radial 11 keeps gates 0 and 1
 and ends with one drop beat of reason 5, radial 12 ends with reason 6,
 radials 14, 15 and 16 with reason 5, and radial 18 loses the gate that the
-threshold load met and ends with reason 5.
+threshold load met and ends with reason 5. The two files of the checked
+close check the outcome of every check in the model, the one close written
+with a gate inside and a gate above order 28 in the staggered radials after
+the closes.
 
 The close rule is checked on the RTL's own output as well, against values
 that the rule fixes, so that a slip shared by the model and the RTL cannot
-pass. In ``table_load.txt`` ``TABLE_LOAD`` must read 0x000, 0x001, 0x100,
-0x101, 0x103 and 0x200 in turn, the fifth after the close with class code
-3. In ``close_refused.txt`` it must read 0x003, 0x100, 0x000, 0x003, 0x001
-and 0x100, and ``INFO`` 28, 36, 28 and 36. Radials 50, 51 and 54 must each
+pass. In ``table_load.txt`` ``TABLE_LOAD`` must read 0x000, 0x001, 0x180,
+0x181, 0x197 and 0x280 in turn, the fifth after the close with class code
+3. In ``close_refused.txt`` it must read 0x007, 0x180, 0x080, 0x087, 0x081
+and 0x180, and ``INFO`` 28, 36, 28 and 36. Bits 0, 1 and [9:8] are release
+1.1's, and release 1.2 adds bit 7 after a close taken without the check and
+the reason of a refused close in [4:2]. Radials 50, 51 and 54 must each
 end with one drop beat of reason 5 and nothing else, radials 52, 53 and 55
 must be sent whole, radial 52 must have a gate above order 28, which only
 the 2:3 thresholds give, and ``DROPPED`` must read 2 and then 3.
@@ -873,7 +981,125 @@ other faults were equivalent in practice. Removing the row counter's own
 wrap changes nothing, because a walk passes row 359 at most once, and an
 output rounding constant one below 2^29 differs only on exact ties.
 
+The checked close is held to fixed values in the same way. In
+``checked_close.txt`` ``TABLE_LOAD`` must read 0x000, 0x061, 0x04B, 0x06B,
+0x100, 0x14B, 0x200, 0x24B, 0x000, 0x047, 0x100, 0x14B, 0x200, 0x24B,
+0x200, 0x24B, 0x000, 0x057, 0x000, 0x180 and 0x200, and in
+``check_events.txt`` 0x061, 0x061, 0x04F, 0x06F, 0x100, 0x161, 0x100, four
+times 0x153, then 0x173, 0x200, 0x201 and 0x080. Each ``SWEEP_CRC`` and
+``TABLE_CRC`` read must equal the CRC that ``image_crc`` of
+``model/basis_gen.py`` gives for the tables that the load left, built from
+the class tables with the one entry changed and not from the model's state.
+For example, the 2:3 load without vector 20 keeps the uniform vector there
+and must read 0x63E0F754, and the 3:4 image closed with the 2:3 code
+0x89941E4D. The drop beats, the radials sent whole and ``DROPPED`` are fixed
+as well.
+
+Every check is also timed on the RTL's log. The testbench's ``T`` command
+reads ``TABLE_LOAD`` every four cycles until bit 5 is clear, and ``D``
+waits a given number of cycles. A check must end, by the fall of
+``tables_loading`` for a taken close and by bit 5 clearing for a refused
+one, 156,296 to 156,400 cycles after its sweep starts. The sweep starts in
+the cycle after the close's write. A gate that the load met after its first
+beat holds it back at least until that gate's projection ends, 128 +
+(P_MAX + 2) x 129 cycles after its first beat, and at most until 20,480
+cycles after that beat. A ``proc_rst`` or a write that is to stop a check
+must come after the latest start and before the earliest end.
+
+With the checked close in the RTL and the model, ``python3
+tests/clutter/run.py`` on the working tree on top of 453c42b printed the
+tallies below, and so did seeds 2 and 7. In that run an idle unit took an
+armed close 156,299 cycles after its write, and the close written with a
+gate inside 160,552 cycles after its write. The same run with ``--rtl``
+naming the ``clutter_filter.sv`` of 453c42b, which has no check, gave the
+second column. The six earlier files fail there only on their
+``TABLE_LOAD`` reads, which now carry bit 7 and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case file
+     - Working tree (passed, failed)
+     - RTL of 453c42b (passed, failed)
+   * - build, lint and tables
+     - 3, 0
+     - 3, 0
+   * - ``clutter_case.txt``
+     - 59, 0
+     - 59, 0
+   * - ``staggered.txt``
+     - 123, 0
+     - 119, 4
+   * - ``table_load.txt``
+     - 41, 0
+     - 36, 5
+   * - ``close_refused.txt``
+     - 37, 0
+     - 30, 7
+   * - ``load_sending.txt``
+     - 48, 0
+     - 42, 6
+   * - ``close_clamp.txt``
+     - 36, 0
+     - 30, 6
+   * - ``checked_close.txt``
+     - 78, 0
+     - 19, 59
+   * - ``check_events.txt``
+     - 64, 0
+     - 21, 43
+   * - all
+     - 489, 0
+     - 359, 130
+
+Each of these faults, planted alone in a copy of the working tree's
+``clutter_filter.sv``, made the listed file fail. In the first two the
+RTL's own assertions on the sweep's start and length were made to print
+instead of stopping the run, so that the testbench's timing checks alone
+are seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failing checks
+   * - the sweep starts while a gate is projected
+     - ``check_events.txt``, the fall of ``tables_loading`` and the end of
+       that check (2)
+   * - the close decided 150 cycles late
+     - ``checked_close.txt``, every check's end and the falls of
+       ``tables_loading`` (16)
+   * - ``proc_rst`` does not stop the check
+     - ``check_events.txt`` (5)
+   * - a table or ``TABLE_CRC`` write does not stop the check
+     - ``check_events.txt`` (8)
+   * - a close written while the check runs is taken
+     - ``check_events.txt`` (17)
+   * - the CRC seeded with class code 0
+     - ``checked_close.txt`` (49)
+   * - bit 7 never set
+     - ``table_load.txt``, ``close_refused.txt``, ``load_sending.txt``,
+       ``close_clamp.txt``, ``checked_close.txt`` and ``check_events.txt``
+       (27)
+   * - ``TABLE_CRC`` cleared by ``proc_rst``
+     - ``check_events.txt`` (34)
+   * - ``DROPPED`` does not count reason 5
+     - ``check_events.txt`` (2)
+
+Throw-away copies of the model, the testbench and the case generator made
+the rest of the new checks fail: a model that takes every checked close, a
+model whose ``proc_rst`` leaves the check running, a ``T`` command that logs
+nothing after a single read, a reset and a write placed after the sweep's
+end, the reload's open written after its gate left, weaker clutter on a 2:3
+radial and a case that never polls its last check.
+
 Not covered: the map contents are not readable from the host, ``DROPPED``
 is not run to its stop at 0xFFFF, a load that opens while a gate is being
 sent out is not tried (this section does not say what leaves then), and no
-gate-level or four-state run was made of this unit.
+gate-level or four-state run was made of this unit. Of the checked close, a
+``proc_rst``, a table write or an open while the close waits for a gate, a
+write while ``proc_rst`` is asserted, a ``TABLE_CRC`` write outside a load
+and a ``THRESHOLD`` write above entry 36 during a sweep are not tried. The
+sweep's start is not seen at the ports, so the timing checks bound it from
+the close's write and the gate inside.

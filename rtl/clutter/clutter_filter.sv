@@ -7,7 +7,9 @@
 // order, unless the bypass map marks the gate clean in every row the dwell
 // swept. A gate that meets an open table load or a dwell class other than the
 // loaded one is dropped with the rest of its radial, and the radial's last
-// gate leaves as a single drop beat that carries the reason.
+// gate leaves as a single drop beat that carries the reason. An armed close
+// reads every table entry back between gates, one CRC-32 bit per cycle, and
+// is taken only when that CRC matches the one the host wrote.
 module clutter_filter
   import rsp_pkg::*;
   import clutter_tables_pkg::*;
@@ -50,6 +52,11 @@ module clutter_filter
   localparam logic [5:0]  BYPASS_ORDER = 6'd31;
   localparam logic [17:0] NOISE_ONE    = 18'd65536;
 
+  // The noise tables fill three 16-entry RAM cells, and rows 37 to 47 are
+  // never written, so they read zero for the table check.
+  localparam int         NOISE_ROWS = 48;
+  localparam logic [5:0] NOISE_ZERO = 6'd47;
+
   localparam logic [7:0] REG_CONTROL     = 8'h00;
   localparam logic [7:0] REG_STATUS      = 8'h04;
   localparam logic [7:0] REG_CSR         = 8'h08;
@@ -61,6 +68,15 @@ module clutter_filter
   localparam logic [7:0] REG_NOISE_WRITE = 8'h34;
   localparam logic [7:0] REG_TABLE_LOAD  = 8'h38;
   localparam logic [7:0] REG_DROPPED     = 8'h3C;
+  localparam logic [7:0] REG_TABLE_CRC   = 8'h40;
+  localparam logic [7:0] REG_SWEEP_CRC   = 8'h44;
+
+  // refusal reasons in TABLE_LOAD [4:2]
+  localparam logic [2:0] REFUSED_THRESHOLDS = 3'd1;
+  localparam logic [2:0] REFUSED_CRC        = 3'd2;
+  localparam logic [2:0] REFUSED_RESET      = 3'd3;
+  localparam logic [2:0] REFUSED_WRITE      = 3'd4;
+  localparam logic [2:0] REFUSED_CLASS      = 3'd5;
 
   // Configuration survives proc_rst because a restart after a clock fault
   // must not need the host. Writes are ignored while the domain is in reset.
@@ -70,7 +86,7 @@ module clutter_filter
 
   logic               host_write;
   logic signed [15:0] threshold_mem [THRESHOLD_ENTRIES];
-  logic        [17:0] noise0_mem [TABLE_ORDERS], noise1_mem [TABLE_ORDERS], noise2_mem [TABLE_ORDERS];
+  logic        [17:0] noise0_mem [NOISE_ROWS], noise1_mem [NOISE_ROWS], noise2_mem [NOISE_ROWS];
 
   // The class tag and the loading mark are set only at configuration, like
   // the tables, so a load cut by a restart stays open until the host closes
@@ -82,6 +98,17 @@ module clutter_filter
   ratio_t                   table_class;
   logic [5:0]               top_order, order_count;
   logic [P_MAX_STAGGERED:1] threshold_written;
+
+  // table check, kept like the loading mark
+  logic        check_armed, check_running, close_unchecked;
+  logic [2:0]  refusal;
+  logic [1:0]  check_class;
+  logic [31:0] table_crc, sweep_crc;
+  logic        reset_seen;
+
+  // end of the sweep, from the check sequencer below
+  logic        sweep_verdict, crc_match;
+  logic [31:0] crc;
 
   // late copy of CONTROL and NOISE_WRITE writes
   logic        control_write, control_clamp;
@@ -102,6 +129,14 @@ module clutter_filter
     loading         = 1'b0;
     close_refused   = 1'b0;
     threshold_written = '0;
+    check_armed     = 1'b0;
+    check_running   = 1'b0;
+    close_unchecked = 1'b0;
+    refusal         = '0;
+    check_class     = '0;
+    table_crc       = '0;
+    sweep_crc       = '0;
+    reset_seen      = 1'b0;
     table_class     = RATIO_UNIFORM;
     top_order       = 6'(P_MAX);
     order_count     = 6'(P_MAX + 1);
@@ -110,10 +145,10 @@ module clutter_filter
     noise_write     = '0;
     for (int entry = 0; entry < THRESHOLD_ENTRIES; entry++)
       threshold_mem[entry] = THRESHOLD_INIT[entry];
-    for (int order = 0; order < TABLE_ORDERS; order++) begin
-      noise0_mem[order] = NOISE_INIT[order * 4];
-      noise1_mem[order] = NOISE_INIT[order * 4 + 1];
-      noise2_mem[order] = NOISE_INIT[order * 4 + 2];
+    for (int order = 0; order < NOISE_ROWS; order++) begin
+      noise0_mem[order] = order < TABLE_ORDERS ? NOISE_INIT[order * 4] : '0;
+      noise1_mem[order] = order < TABLE_ORDERS ? NOISE_INIT[order * 4 + 1] : '0;
+      noise2_mem[order] = order < TABLE_ORDERS ? NOISE_INIT[order * 4 + 2] : '0;
     end
   end
 
@@ -127,6 +162,24 @@ module clutter_filter
   assign close_top   = cfg_wdata[9:8] == 2'd0 ? 6'(P_MAX) : 6'(P_MAX_STAGGERED);
   assign close_ready = cfg_wdata[9:8] == 2'd0 ? &threshold_written[P_MAX:1]
                      : cfg_wdata[9:8] != 2'd3 && &threshold_written;
+
+  // writes that change a table entry or the expected CRC, and opens
+  logic table_write, open_write;
+
+  assign table_write = host_write && (cfg_addr == REG_THRESHOLD && !cfg_wdata[31]
+                                      || cfg_addr == REG_BASIS_WRITE && cfg_wdata[30:18] < 13'(BASIS_WORDS)
+                                      || cfg_addr == REG_NOISE_WRITE && cfg_wdata[27:22] < 6'(TABLE_ORDERS)
+                                         && cfg_wdata[21:20] != 2'd3
+                                      || cfg_addr == REG_TABLE_CRC);
+  assign open_write  = host_write && cfg_addr == REG_TABLE_LOAD && cfg_wdata[0];
+
+  // proc_rst is asserted without regard to the clock, so the check's refusal
+  // and the sweep's synchronous clear take it from this one flop rather than
+  // sampling it in every flop. The clock runs for at least two edges into a
+  // clock fault and again before the release, so the refusal is recorded.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) reset_seen <= rst;
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk) begin
     control_clamp <= 1'b0;
@@ -144,31 +197,77 @@ module clutter_filter
       REG_MAP_WRITE: map_last   <= cfg_wdata;
       REG_BASIS_WRITE: basis_last <= cfg_wdata;
       REG_NOISE_WRITE: noise_last <= cfg_wdata;
+      REG_TABLE_CRC: begin
+        table_crc <= cfg_wdata;
+        if (loading) check_armed <= 1'b1;
+      end
 
       // A close counts only inside a load, so the tag never changes under a
       // gate that is being filtered. It is refused, and the load kept open,
       // until every threshold entry up to the class's top order has been
       // written since the open, so a class never runs on another class's
-      // thresholds. Settings above the new top order are clamped in the
-      // next cycle.
+      // thresholds. An armed close starts the check instead of closing.
+      // Settings above the new top order are clamped in the next cycle.
       REG_TABLE_LOAD:
         if (cfg_wdata[0]) begin
           loading           <= 1'b1;
           close_refused     <= 1'b0;
+          refusal           <= '0;
           threshold_written <= '0;
-        end else if (loading && !close_ready)
-          close_refused <= 1'b1;
-        else if (loading) begin
-          loading       <= 1'b0;
-          close_refused <= 1'b0;
-          table_class   <= ratio_t'(cfg_wdata[9:8]);
-          top_order     <= close_top;
-          order_count   <= close_top + 6'd1;
-          control_clamp <= 1'b1;
+          check_armed       <= 1'b0;
+          check_running     <= 1'b0;
+        end else if (loading && !check_running) begin
+          if (cfg_wdata[9:8] == 2'd3) begin
+            close_refused <= 1'b1;
+            refusal       <= REFUSED_CLASS;
+          end else if (!close_ready) begin
+            close_refused <= 1'b1;
+            refusal       <= REFUSED_THRESHOLDS;
+          end else if (check_armed) begin
+            check_running <= 1'b1;
+            check_class   <= cfg_wdata[9:8];
+          end else begin
+            loading         <= 1'b0;
+            close_refused   <= 1'b0;
+            refusal         <= '0;
+            close_unchecked <= 1'b1;
+            table_class     <= ratio_t'(cfg_wdata[9:8]);
+            top_order       <= close_top;
+            order_count     <= close_top + 6'd1;
+            control_clamp   <= 1'b1;
+          end
         end
 
       default: ;
     endcase
+
+    // outcome of a running check
+    if (reset_seen && check_running) begin
+      check_running <= 1'b0;
+      close_refused <= 1'b1;
+      refusal       <= REFUSED_RESET;
+    end else if (check_running && table_write) begin
+      check_running <= 1'b0;
+      close_refused <= 1'b1;
+      refusal       <= REFUSED_WRITE;
+    end else if (check_running && sweep_verdict && !open_write) begin
+      check_running <= 1'b0;
+      sweep_crc     <= crc;
+      if (crc_match) begin
+        loading         <= 1'b0;
+        close_refused   <= 1'b0;
+        refusal         <= '0;
+        check_armed     <= 1'b0;
+        close_unchecked <= 1'b0;
+        table_class     <= ratio_t'(check_class);
+        top_order       <= check_class == 2'd0 ? 6'(P_MAX) : 6'(P_MAX_STAGGERED);
+        order_count     <= check_class == 2'd0 ? 6'(P_MAX + 1) : 6'(P_MAX_STAGGERED + 1);
+        control_clamp   <= 1'b1;
+      end else begin
+        close_refused <= 1'b1;
+        refusal       <= REFUSED_CRC;
+      end
+    end
   end
 
   // CONTROL and the noise tables take their writes a cycle late, from
@@ -219,6 +318,10 @@ module clutter_filter
   logic [6:0]  issue_sample;
   logic [5:0]  issue_pass;
   logic [12:0] basis_next;
+
+  logic        sweeping;
+  logic [14:0] sweep_entry;
+  logic [2:0]  sweep_bank;
   logic [5:0]  coef_addr;
   logic [7:0]  store_addr;
 
@@ -445,8 +548,16 @@ module clutter_filter
   localparam int BASIS_BANKS = (BASIS_WORDS + 1023) / 1024;
   localparam int BASIS_PAIRS = (BASIS_BANKS + 1) / 2;
 
-  // projection pass p reads order p - 1, the fit reads order term
-  assign basis_next = state == FIT ? {term, step[6:0]} : {project_order, step[6:0]};
+  // Projection pass p reads order p - 1, the fit reads order term. The
+  // sweep's entry joins the projection's side of the order bits, kept as a
+  // net of its own so that synthesis cannot fold it behind the state decode,
+  // whose path to the bank selects stays as it was. The sample bits take a
+  // plain 2:1 mux. No sweep runs during a fit.
+  (* keep *) logic [5:0] order_side;
+
+  assign order_side       = sweeping ? {sweep_bank, sweep_entry[11:9]} : project_order;
+  assign basis_next[12:7] = state == FIT ? term : order_side;
+  assign basis_next[6:0]  = sweeping ? sweep_entry[8:2] : step[6:0];
 
   logic [12:0]                  basis_entry;
   logic                         basis_write;
@@ -604,7 +715,7 @@ module clutter_filter
   logic               threshold_valid;
 
   always_ff @(posedge clk) begin
-    threshold       <= threshold_mem[scan_order];
+    threshold       <= threshold_mem[sweeping ? sweep_entry[5:0] : scan_order];
     threshold_order <= scan_order;
     threshold_valid <= state == SCAN && scan_order <= top_order;
   end
@@ -624,6 +735,156 @@ module clutter_filter
       end
     end
   end
+
+  // Table check. The sweep starts only between gates, and every gate that
+  // arrives while it runs meets the open load and is dropped before it reads
+  // a table, so the sweep has the three read ports to itself. It fetches the
+  // next entry while the current word is shifted out, one bit per cycle.
+  typedef enum logic [1:0] {SWEEP_BASIS, SWEEP_NOISE, SWEEP_THRESHOLD} sweep_part_t;
+  sweep_part_t sweep_part;
+  logic [4:0]  sweep_bit;
+  logic        sweep_start, sweep_shift, sweep_load, sweep_last, sweep_end;
+  logic        part_basis, part_threshold;
+  logic [2:0]  noise_select;
+  logic [5:0]  noise_address [3];
+  logic [17:0] noise0_read, noise1_read, noise2_read, sweep_value;
+  logic [31:0] sweep_word, crc_next;
+
+  assign sweep_start = check_running && !sweeping && taking_beats && loaded == 7'd0;
+  assign sweep_shift = sweeping && !sweep_end;
+  assign sweep_load  = sweep_bit == 5'd0;
+
+  assign part_basis     = sweep_part == SWEEP_BASIS;
+  assign part_threshold = sweep_part == SWEEP_THRESHOLD;
+
+  // The bank bits and the noise selects follow the entry a cycle late, long
+  // before the value is used, which keeps their decode off the table reads.
+  always_ff @(posedge clk) begin
+    sweep_bank <= part_basis ? sweep_entry[14:12] : 3'b111;
+    for (int lag = 0; lag < 3; lag++)
+      noise_select[lag] <= sweep_part == SWEEP_NOISE && sweep_entry[5:4] == 2'(lag);
+  end
+
+  // noise read ports, shared by the gate's factors and the sweep
+  for (genvar lag = 0; lag < 3; lag++) begin : g_lag
+    assign noise_address[lag] = !sweeping ? order : noise_select[lag] ? sweep_entry[11:6] : NOISE_ZERO;
+  end
+
+  assign noise0_read = noise0_mem[noise_address[0]];
+  assign noise1_read = noise1_mem[noise_address[1]];
+  assign noise2_read = noise2_mem[noise_address[2]];
+
+  // Every read port but the one of the entry's table gives zero, so the
+  // value is a plain OR of the ports. The basis banks read zero for bank 7,
+  // which does not exist, and the noise tables for their unused rows.
+  always_ff @(posedge clk)
+    sweep_value <= basis | noise0_read | noise1_read | noise2_read | {2'd0, threshold & {16{part_threshold}}};
+
+  // The entry counter runs in the entry field of the register word
+  // (bits 30:16), so a word is that field ORed with the value.
+  always_ff @(posedge clk)
+    if (sweep_start)     sweep_word <= 32'(check_class);
+    else if (sweep_load) sweep_word <= {1'b0, sweep_entry, 16'd0} | 32'(sweep_value);
+    else                 sweep_word <= {1'b0, sweep_word[31:1]};
+
+  // The CRC register holds the complement of the usual reflected CRC-32, so
+  // it presets to zero and reads out as the finished CRC with no inversion.
+  assign crc_next = {1'b1, crc[31:1]} ^ (crc[0] == sweep_word[0] ? 32'hEDB88320 : 32'd0);
+
+  // class code, then each entry in image order
+  logic [14:0] entry_step;
+  logic        part_end;
+
+  always_comb
+    case (sweep_part)
+      SWEEP_BASIS: begin
+        entry_step = 15'd4;
+        part_end   = sweep_entry == 15'((BASIS_WORDS - 1) << 2);
+      end
+      SWEEP_NOISE: begin
+        entry_step = sweep_entry[5:4] == 2'd2 ? 15'd32 : 15'd16;
+        part_end   = sweep_entry[11:4] == 8'((TABLE_ORDERS - 1) * 4 + 2);
+      end
+      default: begin
+        entry_step = 15'd1;
+        part_end   = sweep_entry[5:0] == 6'(TABLE_ORDERS - 1);
+      end
+    endcase
+
+  always_ff @(posedge clk)
+    if (reset_seen || sweep_start) begin
+      sweep_part  <= SWEEP_BASIS;
+      sweep_entry <= '0;
+      sweep_bit   <= 5'd7;
+      sweep_last  <= 1'b0;
+      crc         <= '0;
+    end else if (sweep_shift) begin
+      crc       <= crc_next;
+      sweep_bit <= sweep_bit - 5'd1;
+      if (sweep_load && part_end) begin
+        sweep_part  <= sweep_part == SWEEP_BASIS ? SWEEP_NOISE : SWEEP_THRESHOLD;
+        sweep_entry <= '0;
+        sweep_last  <= part_threshold;
+      end else if (sweep_load)
+        sweep_entry <= sweep_entry + entry_step;
+    end
+
+  // start, end and verdict
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweeping      <= 1'b0;
+      sweep_end     <= 1'b0;
+      sweep_verdict <= 1'b0;
+    end else if (sweep_start) begin
+      sweeping      <= 1'b1;
+      sweep_end     <= 1'b0;
+      sweep_verdict <= 1'b0;
+    end else if (!check_running || sweep_verdict) begin
+      sweeping      <= 1'b0;
+      sweep_end     <= 1'b0;
+      sweep_verdict <= 1'b0;
+    end else if (sweep_end)
+      sweep_verdict <= 1'b1;
+    else if (sweep_shift && sweep_load && sweep_last)
+      sweep_end <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (sweep_end) crc_match <= crc == table_crc;
+
+`ifndef SYNTHESIS
+  // The sweep starts between gates and no gate reads a table while it runs.
+  // The close is taken or refused 156,296 to 156,400 cycles after the start.
+  logic [17:0] sweep_cycles;
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) sweep_cycles <= '0;
+    else if (sweeping) sweep_cycles <= sweep_cycles + 18'd1;
+
+    if (!rst && sweep_start && !(state == LOAD && loaded == 7'd0))
+      $error("clutter_filter: sweep started in state %s with %0d beats in", state.name(), loaded);
+    if (!rst && sweeping && (!(state == LOAD || state == DECIDE || state == DROP) || issue_valid
+                             || valid_delay != '0 || (state != LOAD && !drop)))
+      $error("clutter_filter: a gate in state %s reads the tables during the sweep", state.name());
+    if (!rst && check_running && sweep_verdict && !(sweep_cycles >= 18'd156295 && sweep_cycles <= 18'd156399))
+      $error("clutter_filter: check decided %0d cycles after the sweep started", sweep_cycles + 18'd1);
+  end
+
+  // tables_loading rises only after an open and falls only after a taken close
+  logic loading_before, loading_rise_allowed, loading_fall_allowed;
+
+  initial loading_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    loading_before       <= loading;
+    loading_rise_allowed <= open_write;
+    loading_fall_allowed <= host_write && cfg_addr == REG_TABLE_LOAD && !cfg_wdata[0] && !check_armed
+                            || check_running && sweep_verdict && crc_match;
+    if (loading && !loading_before && !loading_rise_allowed)
+      $error("clutter_filter: tables_loading rose without an open");
+    if (!loading && loading_before && !loading_fall_allowed)
+      $error("clutter_filter: tables_loading fell without a taken close");
+  end
+`endif
 
   clutter_map u_map (
     .clk, .rst,
@@ -699,9 +960,9 @@ module clutter_filter
       flt_last_gate <= last_gate_held;
       flt_order     <= bypass ? BYPASS_ORDER : order;
       flt_bypass    <= bypass;
-      flt_noise0    <= bypass ? NOISE_ONE : noise0_mem[order];
-      flt_noise1    <= bypass ? '0 : noise1_mem[order];
-      flt_noise2    <= bypass ? '0 : noise2_mem[order];
+      flt_noise0    <= bypass ? NOISE_ONE : noise0_read;
+      flt_noise1    <= bypass ? '0 : noise1_read;
+      flt_noise2    <= bypass ? '0 : noise2_read;
       csr_last      <= csr;
     end
 
@@ -763,8 +1024,10 @@ module clutter_filter
       REG_MAP_WRITE:   cfg_rdata <= map_last;
       REG_BASIS_WRITE: cfg_rdata <= basis_last;
       REG_NOISE_WRITE: cfg_rdata <= noise_last;
-      REG_TABLE_LOAD:  cfg_rdata <= {22'd0, table_class, 6'd0, close_refused, loading};
+      REG_TABLE_LOAD:  cfg_rdata <= {22'd0, table_class, close_unchecked, check_armed, check_running,
+                                     refusal, close_refused, loading};
       REG_DROPPED:     cfg_rdata <= {dropped_mismatch, dropped_loading};
+      REG_TABLE_CRC, REG_SWEEP_CRC: cfg_rdata <= cfg_addr[2] ? sweep_crc : table_crc;
       default:         cfg_rdata <= '0;
     endcase
 

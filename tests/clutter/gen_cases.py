@@ -39,6 +39,12 @@ class Case:
     def reset(self):
         self.lines.append("X")
 
+    def wait(self, cycles):
+        self.lines.append(f"D {cycles}")
+
+    def poll(self):
+        self.lines.append("T")
+
     def map_word(self, address, word, collide=False):
         self.write(cf.REG_MAP_DATA, word & 0xFFFFFFFF)
         data = address << 16 | word >> 32
@@ -552,11 +558,216 @@ def build_close_clamp():
     return case
 
 
+def image_parts(ratio):
+    """The open, the image's entries, the CRC write and the close of a checked load."""
+    writes = cf.gen.load_writes(ratio, checked=True)
+    return writes[0], writes[1:-2], writes[-2], writes[-1]
+
+
+def basis_entry(write):
+    """Entry of a BASIS_WRITE, -1 for any other write."""
+    return write[1] >> 18 if write[0] == cf.REG_BASIS_WRITE else -1
+
+
+def close(ratio):
+    return (cf.REG_TABLE_LOAD, ratio << 8)
+
+
+def build_checked_close():
+    case = Case(seed=4884)
+    uniform, two_three, three_four = cf.gen.CLASSES
+
+    case.comment("TABLE_CRC, SWEEP_CRC and TABLE_LOAD at configuration")
+    for offset in (cf.REG_TABLE_CRC, cf.REG_SWEEP_CRC, cf.REG_TABLE_LOAD):
+        case.read(offset)
+
+    case.comment("2:3 load without basis vector 20: the check runs and finds the uniform vector there")
+    opening, entries, crc, closing = image_parts(two_three)
+    vector = [write for write in entries if basis_entry(write) // cf.PULSES == 20]
+    case.load([opening] + [write for write in entries if write not in vector] + [crc, closing])
+    case.read(cf.REG_TABLE_LOAD)
+    case.poll()
+    for offset in (cf.REG_SWEEP_CRC, cf.REG_TABLE_CRC):
+        case.read(offset)
+    case.setting(two_three, T1, 0)
+    case.radial(80, [case.echo(50.0, ratio=two_three)])
+    case.comment("the vector written and the close repeated, which is taken")
+    case.load(vector + [closing])
+    case.read(cf.REG_TABLE_LOAD)
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.radial(81, [case.echo(cnr, ratio=two_three) for cnr in (60.0, 70.0)])
+
+    case.comment("3:4 load without the noise entry of order 30, lag 1")
+    opening, entries, crc, closing = image_parts(three_four)
+    noise_entry = next(write for write in entries
+                       if write[0] == cf.REG_NOISE_WRITE and write[1] >> 20 == 30 * 4 + 1)
+    case.load([opening] + [write for write in entries if write != noise_entry] + [crc, closing])
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.load([noise_entry, closing])
+    case.poll()
+    case.setting(three_four, T1, 0)
+    case.radial(82, [case.echo(60.0, ratio=three_four)])
+
+    case.comment("uniform load without threshold 33: the threshold rule passes, the check does not")
+    opening, entries, crc, closing = image_parts(uniform)
+    threshold_entry = next(write for write in entries if write[0] == cf.REG_THRESHOLD and write[1] >> 16 == 33)
+    case.load([opening] + [write for write in entries if write != threshold_entry] + [crc, closing])
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.load([threshold_entry, closing])
+    case.poll()
+    case.setting(uniform, 1844)
+    case.radial(83, [case.echo(50.0)])
+
+    case.comment("2:3 load without threshold 36: the armed close is refused at once by the threshold rule")
+    opening, entries, crc, closing = image_parts(two_three)
+    threshold_entry = next(write for write in entries if write[0] == cf.REG_THRESHOLD and write[1] >> 16 == 36)
+    case.load([opening] + [write for write in entries if write != threshold_entry] + [crc, closing])
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.load([threshold_entry, closing])
+    case.poll()
+
+    case.comment("3:4 load with basis entry 3,000 changed after its CRC was computed")
+    opening, entries, crc, closing = image_parts(three_four)
+    right = next(write for write in entries if basis_entry(write) == 3000)
+    wrong = (right[0], right[1] & ~0x3FFFF | (right[1] + 1) & 0x3FFFF)
+    case.load([opening] + [wrong if write == right else write for write in entries] + [crc, closing])
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.load([right, closing])
+    case.poll()
+    case.setting(three_four, T1, 0)
+    case.radial(84, [case.echo(50.0, ratio=three_four)])
+
+    case.comment("the 3:4 image with its own CRC closed with the 2:3 code, then with its own")
+    case.load([opening] + entries + [crc, close(two_three)])
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.load([closing])
+    case.poll()
+
+    case.comment("the uniform image with its own CRC closed as 2:3, then as uniform")
+    opening, entries, crc, closing = image_parts(uniform)
+    case.load([opening] + entries + [crc, close(two_three)])
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.load([closing])
+    case.poll()
+
+    case.comment("class code 3 in an armed close is refused at once, the close with class 0 then checks")
+    case.load([opening] + entries + [crc, close(3)])
+    case.poll()
+    case.load([closing])
+    case.poll()
+
+    case.comment("a release 1.1 load without TABLE_CRC is taken at once and marked unchecked")
+    case.load(cf.gen.load_writes(two_three))
+    case.read(cf.REG_TABLE_LOAD)
+    case.read(cf.REG_TABLE_CRC)
+    case.setting(two_three, T1, 0)
+    case.radial(85, [case.echo(55.0, ratio=two_three)])
+
+    case.comment("a checked 3:4 load with the CRC written first clears the mark")
+    opening, entries, crc, closing = image_parts(three_four)
+    case.load([opening, crc] + entries + [closing])
+    case.poll()
+    for offset in (cf.REG_TABLE_CRC, cf.REG_SWEEP_CRC, cf.REG_INFO):
+        case.read(offset)
+    case.setting(three_four, T1, 0)
+    case.radial(86, [case.echo(cnr, ratio=three_four) for cnr in (65.0, 30.0)])
+    case.quiet()
+    case.read(cf.REG_DROPPED)
+    return case
+
+
+def build_check_events():
+    case = Case(seed=156296)
+    uniform, two_three, three_four = cf.gen.CLASSES
+
+    case.comment("proc_rst inside the sweep of a checked 2:3 load: reason 3, the load stays open and armed")
+    opening, entries, crc, closing = image_parts(two_three)
+    case.load([opening] + entries + [crc, closing])
+    case.read(cf.REG_TABLE_LOAD)
+    case.wait(40000)
+    case.read(cf.REG_TABLE_LOAD)
+    case.reset()
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_SWEEP_CRC, cf.REG_TABLE_CRC, cf.REG_DROPPED):
+        case.read(offset)
+    case.setting(two_three, T1, 0)
+    case.radial(90, [case.echo(50.0, ratio=two_three), case.echo(40.0, ratio=two_three)])
+    case.comment("the close repeated after the restart is checked and taken")
+    case.load([closing])
+    case.read(cf.REG_TABLE_LOAD)
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.radial(91, [case.echo(cnr, ratio=two_three) for cnr in (60.0, 70.0)])
+
+    case.comment("a checked reload of the 2:3 thresholds opened while gate 1 is projected and closed before it leaves")
+    thresholds = [write for write in entries if write[0] == cf.REG_THRESHOLD]
+    vectors = [case.echo(cnr, ratio=two_three) for cnr in (40.0, 65.0, 50.0)]
+    case.gate(0, *vectors[0], radial=92)
+    case.gate(1, *vectors[1], radial=92, after=(0, 1000, *opening))
+    case.load(thresholds + [crc, closing])
+    case.read(cf.REG_TABLE_LOAD)
+    case.comment("the radial's last gate arrives while the close waits or sweeps and is dropped")
+    case.gate(2, *vectors[2], radial=92, last_gate=1)
+    case.poll()
+    case.radial(93, [case.echo(60.0, ratio=two_three)])
+
+    case.comment("3:4 load: each kind of table write and a TABLE_CRC write stop the check with reason 4")
+    opening, entries, crc, closing = image_parts(three_four)
+    case.load([opening] + entries + [crc])
+    stoppers = [next(write for write in entries if basis_entry(write) == 100),
+                next(write for write in entries if write[0] == cf.REG_NOISE_WRITE and write[1] >> 20 == 33 * 4 + 2),
+                next(write for write in entries if write[0] == cf.REG_THRESHOLD and write[1] >> 16 == 30),
+                crc]
+    for write in stoppers:
+        case.load([closing])
+        case.wait(20000)
+        case.load([write])
+        for offset in (cf.REG_TABLE_LOAD, cf.REG_SWEEP_CRC):
+            case.read(offset)
+
+    case.comment("CONTROL, map, select-only and ignored table writes and a 2:3 close leave the check running")
+    case.load([closing])
+    case.wait(20000)
+    case.load([(cf.REG_CONTROL, ESTIMATE), (cf.REG_THRESHOLD, 1 << 31 | 36 << 16),
+               (cf.REG_MAP_DATA, 0), (cf.REG_MAP_WRITE, 300 * 52 << 16),
+               (cf.REG_BASIS_WRITE, 4736 << 18 | 0x1FFFF), (cf.REG_NOISE_WRITE, (30 * 4 + 3) << 20 | 0x1234),
+               close(two_three)])
+    case.read(cf.REG_TABLE_LOAD)
+    case.setting(three_four, T1, 0)
+    case.radial(94, [case.echo(50.0, ratio=three_four)])
+    case.poll()
+    case.read(cf.REG_SWEEP_CRC)
+    case.radial(95, [case.echo(cnr, ratio=three_four) for cnr in (55.0, 65.0)])
+
+    case.comment("an open inside the sweep stops the check and disarms it, and an unarmed close is taken at once")
+    opening, entries, crc, closing = image_parts(uniform)
+    case.load([opening] + entries + [crc, closing])
+    case.wait(20000)
+    case.load([opening])
+    for offset in (cf.REG_TABLE_LOAD, cf.REG_SWEEP_CRC):
+        case.read(offset)
+    case.load(entries + [closing])
+    case.read(cf.REG_TABLE_LOAD)
+    case.setting(uniform, 1844)
+    case.radial(96, [case.echo(cnr) for cnr in (50.0, 20.0)])
+    case.quiet()
+    for offset in (cf.REG_DROPPED, cf.REG_STATUS):
+        case.read(offset)
+    return case
+
+
 def main():
     FOLDER.mkdir(parents=True, exist_ok=True)
     for name, builder in (("clutter_case", build_release), ("staggered", build_staggered),
                           ("table_load", build_table_load), ("close_refused", build_close_refused),
-                          ("load_sending", build_load_sending), ("close_clamp", build_close_clamp)):
+                          ("load_sending", build_load_sending), ("close_clamp", build_close_clamp),
+                          ("checked_close", build_checked_close), ("check_events", build_check_events)):
         (FOLDER / f"{name}.txt").write_text("\n".join(builder().lines) + "\n")
     return 0
 

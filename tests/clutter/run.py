@@ -25,8 +25,14 @@ SOURCES = [
 ]
 CASES = ["tests/cases/clutter/clutter_case.txt", "tests/cases/clutter/staggered.txt",
          "tests/cases/clutter/table_load.txt", "tests/cases/clutter/close_refused.txt",
-         "tests/cases/clutter/load_sending.txt", "tests/cases/clutter/close_clamp.txt"]
+         "tests/cases/clutter/load_sending.txt", "tests/cases/clutter/close_clamp.txt",
+         "tests/cases/clutter/checked_close.txt", "tests/cases/clutter/check_events.txt"]
 CYCLE_BUDGET = 20480
+
+# cycles from the start of a table check's sweep to the close taken or refused
+SWEEP_SHORTEST = 8 + 4884 * 32
+SWEEP_LONGEST = 156400
+
 UNIFORM, RATIO_2_3, RATIO_3_4 = cf.gen.CLASSES
 
 
@@ -83,7 +89,9 @@ def parse_case(path):
             commands.append(("R", int(words[1], 16)))
         elif words[0] == "P":
             commands.append(("P", *[int(value) for value in words[1:]]))
-        elif words[0] in ("Q", "X"):
+        elif words[0] == "D":
+            commands.append(("D", int(words[1])))
+        elif words[0] in ("Q", "X", "T"):
             commands.append((words[0],))
         else:
             raise ValueError(f"{path}: unknown command {words[0]}")
@@ -101,11 +109,17 @@ def radial_word(info):
 
 
 class Expected:
-    """Model side of one case: output items, register reads and the loading edges."""
+    """Model side of one case: output items, register reads, the loading edges and the table checks.
+
+    A check that is still running at a T command ends there, with the
+    outcome of the tables as they stand.
+    """
 
     def __init__(self, commands):
         self.items, self.reads, self.writes = [], [], []
         self.script = []
+        self.edges, self.checks, self.gates = [], [], []
+        self.polls = self.resets = 0
         tables = cf.default_tables()
         setting = dict(ratio=UNIFORM, t1=0, missing_fits=0)
         beats = 0
@@ -133,6 +147,11 @@ class Expected:
                             invalid=0, reason=0)
                 before = copy.deepcopy(tables)
                 opened = pending is not None and pending[0] == cf.REG_TABLE_LOAD and pending[1] & 1
+                probe = cf.process_gate(samples[:, 0:2], samples[:, 2:4], gate, info, last_gate,
+                                        copy.deepcopy(tables))
+                # a gate that a load meets after its first beat is projected and still in the unit
+                self.gates.append(dict(inside=bool(opened) and probe is not None and not probe["drop"],
+                                       top=cf.gen.p_max(tables.tag)))
                 # The beats that left before the open come from the tables at the first beat
                 if opened and leaving:
                     sent = cf.process_gate(samples[:, 0:2], samples[:, 2:4], gate, info, last_gate,
@@ -157,6 +176,12 @@ class Expected:
                 in_flight = None
                 self.script.append(f"Q {beats}")
                 continue
+            elif kind == "T":
+                if tables.checking:
+                    cf.end_check(tables)
+                    self.end(tables, ("poll", self.polls))
+                self.polls += 1
+                self.reads.append((cf.REG_TABLE_LOAD, cf.register_read(tables, cf.REG_TABLE_LOAD)))
             elif kind == "X":
                 # the gate in the unit when the reset comes is lost, with all it changed
                 if in_flight is not None:
@@ -164,13 +189,31 @@ class Expected:
                     self.items.pop(index)
                     beats -= 128
                     in_flight = None
+                checking = tables.checking
                 cf.processing_reset(tables)
+                if checking:
+                    self.end(tables, ("reset", self.resets))
+                self.resets += 1
             self.script.append(command)
 
     def write(self, tables, offset, data):
-        before = tables.loading
+        before, checking = tables.loading, tables.checking
         cf.register_write(tables, offset, data)
         self.writes.append((offset, before, tables.loading))
+        if before != tables.loading:
+            self.edges.append(("write", len(self.writes) - 1, tables.loading))
+        if checking and not tables.checking:
+            self.end(tables, ("write", len(self.writes) - 1))
+        elif tables.checking and not checking:
+            self.checks.append(dict(close=len(self.writes) - 1, gate=len(self.gates) - 1, end=None, taken=False,
+                                    outcome=cf.register_read(tables, cf.REG_TABLE_LOAD)))
+
+    def end(self, tables, event):
+        """The running check ends with the event, a poll, a reset or a write."""
+        check = self.checks[-1]
+        check.update(end=event, taken=not tables.loading, outcome=cf.register_read(tables, cf.REG_TABLE_LOAD))
+        if not tables.loading:
+            self.edges.append(("check", len(self.checks) - 1, False))
 
 
 def command_file(expected, path):
@@ -192,13 +235,16 @@ def command_file(expected, path):
             lines.append(f"R {command[1]:02x}")
         elif command[0] == "P":
             lines.append("P " + " ".join(str(value) for value in command[1:]))
+        elif command[0] == "D":
+            lines.append(f"D {command[1]}")
         else:
             lines.append(command[0])
     Path(path).write_text("\n".join(lines) + "\n")
 
 
 def parse_output(path):
-    log = dict(beats=[], reads=[], accepts=[], loading=[], writes=[], stalls=[], collisions=0, end=None)
+    log = dict(beats=[], reads=[], accepts=[], loading=[], writes=[], stalls=[], polls=[], resets=[],
+               collisions=0, end=None)
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if words[0] == "B":
@@ -211,6 +257,10 @@ def parse_output(path):
             log["loading"].append((int(words[1]), int(words[2])))
         elif words[0] == "W":
             log["writes"].append((int(words[1]), int(words[2], 16)))
+        elif words[0] == "T":
+            log["polls"].append(tuple(int(value) for value in words[1:4]))
+        elif words[0] == "X":
+            log["resets"].append(int(words[1]))
         elif words[0] == "STALL":
             log["stalls"].append(line)
         elif words[0] == "COLLISION":
@@ -306,15 +356,72 @@ def compare(tally, name, expected, log):
         tally.check(f"{name}: read {number} at {offset:02x}", offset == seen_offset and want == seen,
                     f"saw {seen:08x} want {want:08x}")
 
-    # tables_loading follows each TABLE_LOAD write that changes the mark, in the next cycle, and nothing else
+    # tables_loading follows each TABLE_LOAD write that changes the mark, in the next cycle, and the
+    # end of a check that takes its close, within the sweep's span, and nothing else
     writes = log["writes"]
     tally.check(f"{name}: write count", len(writes) == len(expected.writes),
                 f"{len(writes)} of {len(expected.writes)}")
-    edges = [(cycle + 1, int(after)) for (cycle, _), (_, before, after) in zip(writes, expected.writes)
-             if before != after]
+    edges = []
+    for kind, index, after in expected.edges:
+        if kind == "write":
+            cycle = writes[index][0] + 1 if index < len(writes) else -1
+            edges.append((cycle, cycle, int(after)))
+        else:
+            first, last = sweep_start(expected, expected.checks[index], log)
+            edges.append((first + SWEEP_SHORTEST + 1, last + SWEEP_LONGEST + 1, int(after)))
     loading = log["loading"]
-    tally.check(f"{name}: tables_loading edges", loading == edges, f"saw {loading[:8]}, want {edges[:8]}")
+    ok = len(loading) == len(edges) and all(
+        value == want and first <= cycle <= last for (cycle, value), (first, last, want) in zip(loading, edges))
+    tally.check(f"{name}: tables_loading edges", ok,
+                f"saw {loading[:8]}, want {[(f'{a}..{b}' if a != b else a, v) for a, b, v in edges[:8]]}")
     return timing
+
+
+def sweep_start(expected, check, log):
+    """Earliest and latest cycle at which a check's sweep can start.
+
+    It starts after the close's write once no gate is inside. A gate that the
+    load met after its first beat keeps the sweep waiting at least until its
+    projection ends, and it must be gone within the cycle budget.
+    """
+    writes = log["writes"]
+    close = writes[check["close"]][0] + 1 if check["close"] < len(writes) else 0
+    first = last = close
+    gate = check["gate"]
+    if gate >= 0 and expected.gates[gate]["inside"] and gate < len(log["accepts"]):
+        arrival = log["accepts"][gate][0]
+        first = max(first, arrival + cf.PULSES + (expected.gates[gate]["top"] + 2) * (cf.PULSES + 1))
+        last = max(last, arrival + CYCLE_BUDGET)
+    return first, last
+
+
+def check_timing(tally, name, expected, log):
+    """Each table check against the sweep's span: its end, or the event that stopped it inside the sweep."""
+    polls, resets, writes = log["polls"], log["resets"], log["writes"]
+    tally.check(f"{name}: poll count", len(polls) == expected.polls, f"{len(polls)} of {expected.polls}")
+    for number, check in enumerate(expected.checks):
+        first, last = sweep_start(expected, check, log)
+        kind, index = check["end"] if check["end"] else ("none", 0)
+        label = f"{name}: check {number} ({kind})"
+        if kind == "poll":
+            if index >= len(polls):
+                tally.check(label, False, "no poll in the log")
+                continue
+            read, before, reads = polls[index]
+            # bit 5 cleared between the last two reads
+            ok = reads >= 2 and read - 1 >= first + SWEEP_SHORTEST and before <= last + SWEEP_LONGEST
+            tally.check(f"{label} ends within the sweep's span", ok,
+                        f"bit 5 clear at {read}, set at {before} ({reads} reads), sweep from {first} to {last}")
+        elif kind in ("reset", "write"):
+            # the testbench logs a reset three cycles after it asserts proc_rst
+            if kind == "reset":
+                cycle = resets[index] - 3 if index < len(resets) else None
+            else:
+                cycle = writes[index][0] if index < len(writes) else None
+            ok = cycle is not None and last < cycle < first + SWEEP_SHORTEST
+            tally.check(f"{label} inside the sweep", ok, f"at {cycle}, sweep from {first} to {last}")
+        else:
+            tally.check(label, False, "the check never ends in the case")
 
 
 def cycle_figures(tally, name, log, timing):
@@ -351,11 +458,11 @@ def close_rule(tally, name, log):
     drops, orders = unit_outcome(log)
     if name == "table_load":
         table_load = reads_at(log, cf.REG_TABLE_LOAD)
-        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x000, 0x001, 0x100, 0x101, 0x103, 0x200],
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x000, 0x001, 0x180, 0x181, 0x197, 0x280],
                     str([f"{value:03x}" for value in table_load]))
     elif name == "close_refused":
         table_load = reads_at(log, cf.REG_TABLE_LOAD)
-        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x003, 0x100, 0x000, 0x003, 0x001, 0x100],
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x007, 0x180, 0x080, 0x087, 0x081, 0x180],
                     str([f"{value:03x}" for value in table_load]))
         info = reads_at(log, cf.REG_INFO)
         tally.check(f"{name}: INFO reads", info == [28, 36, 28, 36], str(info))
@@ -384,7 +491,7 @@ def load_rule(tally, name, log):
         last = [(beat[1], beat[2]) for beat in log["beats"] if beat[6] and beat[-1] >> 52 & 0xFFFF == 62]
         tally.check(f"{name}: radial 62 drop beat in place of gate 1", last == [(1, 127)], str(last))
         table_load = reads_at(log, cf.REG_TABLE_LOAD)
-        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x001, 0x100, 0x101, 0x200, 0x201, 0x200],
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x001, 0x180, 0x181, 0x280, 0x281, 0x280],
                     str([f"{value:03x}" for value in table_load]))
         dropped = reads_at(log, cf.REG_DROPPED)
         tally.check(f"{name}: DROPPED reads", dropped == [1, 2, 3], str(dropped))
@@ -393,7 +500,7 @@ def load_rule(tally, name, log):
         want = [0x001D0001, 0x00252403, 0x00252403, 0x00252403, 0x001D1C03, 0x00250001, 0x001D0001]
         tally.check(f"{name}: CONTROL reads", control == want, str([f"{value:08x}" for value in control]))
         table_load = reads_at(log, cf.REG_TABLE_LOAD)
-        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x100, 0x100, 0x103, 0x000, 0x000],
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == [0x180, 0x180, 0x187, 0x080, 0x080],
                     str([f"{value:03x}" for value in table_load]))
         info = reads_at(log, cf.REG_INFO)
         tally.check(f"{name}: INFO reads", info == [36, 28], str(info))
@@ -401,6 +508,62 @@ def load_rule(tally, name, log):
                     f"radial 70 {orders.get(70)}, radial 71 {orders.get(71)}")
         tally.check(f"{name}: radials filtered", not drops and whole == {70: 1, 71: 1, 72: 2, 73: 3},
                     f"{whole}, drop beats {drops}")
+
+
+def image_crc(ratio, tables_of, change=None):
+    """CRC of one class's tables with one change, straight from the generator."""
+    basis, noise, thresholds = (table.copy() for table in cf.gen.class_tables(tables_of))
+    if change:
+        table, entry, value = change
+        {"basis": basis, "noise": noise, "thresholds": thresholds}[table][entry] = value
+    return cf.gen.image_crc(ratio, basis, noise, thresholds)
+
+
+def check_rule(tally, name, log):
+    """The checked close on the RTL's own output, against values that the documents and the generator fix."""
+    drops, orders = unit_outcome(log)
+    whole = {radial: len(gates) for radial, gates in orders.items()}
+    uniform, two_three, three_four = cf.gen.CLASSES
+    if name == "checked_close":
+        table_load = reads_at(log, cf.REG_TABLE_LOAD)
+        want = [0x000, 0x061, 0x04B, 0x06B, 0x100, 0x14B, 0x200, 0x24B, 0x000, 0x047, 0x100,
+                0x14B, 0x200, 0x24B, 0x200, 0x24B, 0x000, 0x057, 0x000, 0x180, 0x200]
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == want, str([f"{value:03x}" for value in table_load]))
+        basis_entry = cf.gen.class_tables(three_four)[0][3000 // cf.PULSES, 3000 % cf.PULSES]
+        want = [0,
+                image_crc(two_three, two_three, ("basis", 20, cf.gen.class_tables(uniform)[0][20])),
+                image_crc(two_three, two_three),
+                image_crc(three_four, three_four, ("noise", (30, 1), cf.gen.class_tables(two_three)[1][30, 1])),
+                image_crc(uniform, uniform, ("thresholds", 33, cf.gen.class_tables(three_four)[2][33])),
+                image_crc(uniform, uniform),
+                image_crc(three_four, three_four, ("basis", (3000 // cf.PULSES, 3000 % cf.PULSES), basis_entry + 1)),
+                image_crc(two_three, three_four),
+                image_crc(two_three, uniform),
+                image_crc(three_four, three_four)]
+        sweep = reads_at(log, cf.REG_SWEEP_CRC)
+        tally.check(f"{name}: SWEEP_CRC reads", sweep == want,
+                    f"saw {[f'{value:08x}' for value in sweep]}, want {[f'{value:08x}' for value in want]}")
+        crc = reads_at(log, cf.REG_TABLE_CRC)
+        want = [0, image_crc(two_three, two_three), image_crc(uniform, uniform), image_crc(three_four, three_four)]
+        tally.check(f"{name}: TABLE_CRC reads", crc == want, str([f"{value:08x}" for value in crc]))
+        tally.check(f"{name}: drop beats", drops == [(80, 5)], str(drops))
+        tally.check(f"{name}: radials filtered", whole == {81: 2, 82: 1, 83: 1, 84: 1, 85: 1, 86: 2}, str(whole))
+        tally.check(f"{name}: DROPPED reads", reads_at(log, cf.REG_DROPPED) == [1], str(reads_at(log, cf.REG_DROPPED)))
+    elif name == "check_events":
+        table_load = reads_at(log, cf.REG_TABLE_LOAD)
+        want = [0x061, 0x061, 0x04F, 0x06F, 0x100, 0x161, 0x100, 0x153, 0x153, 0x153, 0x153, 0x173, 0x200,
+                0x201, 0x080]
+        tally.check(f"{name}: TABLE_LOAD reads", table_load == want, str([f"{value:03x}" for value in table_load]))
+        sweep = reads_at(log, cf.REG_SWEEP_CRC)
+        two, four = image_crc(two_three, two_three), image_crc(three_four, three_four)
+        want = [0, two, two, two, two, two, four, four]
+        tally.check(f"{name}: SWEEP_CRC reads", sweep == want, str([f"{value:08x}" for value in sweep]))
+        crc = reads_at(log, cf.REG_TABLE_CRC)
+        tally.check(f"{name}: TABLE_CRC reads", crc == [two], str([f"{value:08x}" for value in crc]))
+        tally.check(f"{name}: drop beats", drops == [(90, 5), (92, 5), (94, 5)], str(drops))
+        tally.check(f"{name}: radials filtered", whole == {91: 2, 92: 1, 93: 1, 95: 2, 96: 2}, str(whole))
+        dropped = reads_at(log, cf.REG_DROPPED)
+        tally.check(f"{name}: DROPPED reads", dropped == [0, 3], str(dropped))
 
 
 def coverage(tally, name, expected, log):
@@ -449,6 +612,21 @@ def coverage(tally, name, expected, log):
         tally.check(f"{name}: forced gates at 36 then 28", orders[:2] == [(70, 36), (71, 28)], str(orders))
         estimated = [order for radial, order in orders if radial == 73]
         tally.check(f"{name}: uniform estimate after the clamp", max(estimated, default=0) >= 20, str(estimated))
+    elif name in ("checked_close", "check_events"):
+        outcomes = [(check["end"][0] if check["end"] else "none",
+                     "taken" if check["taken"] else check["outcome"] >> 2 & 7) for check in expected.checks]
+        want = {"checked_close": [("poll", 2), ("poll", "taken")] * 3 + [("poll", "taken")]
+                + [("poll", 2), ("poll", "taken")] * 3 + [("poll", "taken")] * 2,
+                "check_events": [("reset", 3), ("poll", "taken"), ("poll", "taken")] + [("write", 4)] * 4
+                + [("poll", "taken"), ("write", 0)]}[name]
+        tally.check(f"{name}: check outcomes in the model", outcomes == want, str(outcomes))
+        inside = [number for number, check in enumerate(expected.checks)
+                  if check["gate"] >= 0 and expected.gates[check["gate"]]["inside"]]
+        tally.check(f"{name}: closes written with a gate inside", inside == ([2] if name == "check_events" else []),
+                    str(inside))
+        high = {gate["radial"]["radial"] for gate in gates if gate["order"] > 28 and not gate["bypass"]}
+        want = {"checked_close": {81, 86}, "check_events": {91, 95}}[name]
+        tally.check(f"{name}: staggered radials above order 28", high >= want, str(sorted(high)))
 
 
 def run_case(tally, binary, build_dir, case, seed):
@@ -466,9 +644,12 @@ def run_case(tally, binary, build_dir, case, seed):
     log = parse_output(out)
     tally.check(f"{name}: testbench finished", log["end"] is not None)
     timing = compare(tally, name, expected, log)
+    if expected.checks or expected.polls:
+        check_timing(tally, name, expected, log)
     coverage(tally, name, expected, log)
     close_rule(tally, name, log)
     load_rule(tally, name, log)
+    check_rule(tally, name, log)
     if timing:
         cycle_figures(tally, name, log, timing)
 

@@ -157,6 +157,32 @@ module tb_clutter;
     host_write(offset, data);
   endtask
 
+  // Reads TABLE_LOAD every four cycles until the check running bit is clear
+  // and logs that read. The T line gives the cycle of that read, of the read
+  // before it (-1 for none) and the number of reads.
+  task automatic poll_check();
+    logic [31:0] value;
+    longint      since = cycle, at = -1, previous = -1;
+    int          reads = 0;
+    do begin
+      if (reads > 0) begin
+        previous = at;
+        repeat (2) @(negedge clk);
+      end
+      @(negedge clk);
+      at       = cycle;
+      cfg_addr = 8'h38;
+      cfg_rd   = 1'b1;
+      @(negedge clk);
+      cfg_rd = 1'b0;
+      value  = cfg_rdata;
+      reads++;
+    end while (value[5] && cycle - since < 400000);
+    if (value[5]) $fdisplay(out_file, "STALL %0d check still running", cycle);
+    $fdisplay(out_file, "T %0d %0d %0d", at, previous, reads);
+    $fdisplay(out_file, "R 38 %0h", value);
+  endtask
+
   // A write that lands once the gate just sent in has given the given number
   // of output beats, and a delay after that. It gives up after 60,000 cycles
   // and logs a stall, so a unit that never sends them still ends the run.
@@ -173,7 +199,7 @@ module tb_clutter;
   initial begin
     string command;
     int    offset, data, gate, radial, first, last, last_gate, code, target, beat, delay;
-    int    ratio, t1, missing, seed;
+    int    ratio, t1, missing, seed, cycles;
     if (!$value$plusargs("case=%s", case_path)) $fatal(1, "no +case file");
     if (!$value$plusargs("out=%s", out_path)) $fatal(1, "no +out file");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -208,6 +234,11 @@ module tb_clutter;
           void'($fscanf(case_file, "%d", target));
           wait_beats(target);
         end
+        "D": begin
+          void'($fscanf(case_file, "%d", cycles));
+          repeat (cycles) @(negedge clk);
+        end
+        "T": poll_check();
         "X": begin
           @(negedge clk);
           rst = 1'b1;
@@ -256,13 +287,14 @@ module tb_clutter;
     $fatal(1, "time-out");
   end
 
-  // A gate takes under 11,000 cycles, so a unit with no beat in or out and
-  // no register write for 100,000 cycles has hung.
+  // A gate takes under 11,000 cycles and a table check is waited for by
+  // polling, so a unit with no beat in or out and no register access for
+  // 100,000 cycles has hung.
   int idle = 0;
 
   always @(posedge clk) begin
-    if ((vec_valid && vec_ready) || flt_valid || cfg_wr) idle <= 0;
-    else                                                 idle <= idle + 1;
+    if ((vec_valid && vec_ready) || flt_valid || cfg_wr || cfg_rd) idle <= 0;
+    else                                                           idle <= idle + 1;
     if (idle > 100000) $fatal(1, "time-out, no beat for 100,000 cycles");
   end
 
