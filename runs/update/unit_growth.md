@@ -1,4 +1,54 @@
-# Per-unit growth of release 1.1 against release 1.0
+# Per-unit growth against release 1.0
+
+## Release 1.2 on the RTL of e5480d2
+
+`make unit-stat` in the working tree on top of ab1badd, whose RTL is that
+of e5480d2 (the checked table load, the derotator that follows the
+downconverter's valid and `VERSION` from `rsp_top`'s `RELEASE`), against
+the baseline of `runs/update/baseline_units.md` (release 1.0, 7c66995). The
+report ends "12 within a tenth, 0 over".
+
+| Unit | LUT | FF | EBR | MULT |
+|---|---|---|---|---|
+| ADC capture H | 411 | 299 | 0 | 0 |
+| ADC capture V | 406 | 299 | 0 | 0 |
+| ADC capture B | 406 | 299 | 0 | 0 |
+| downconverters | 9,685 | 15,259 | 2 | 54 |
+| burst fit and derotator | 4,666 | 2,741 | 1 | 6 |
+| corner turn and SRAM controller | 1,043 | 954 | 2 | 0 |
+| clutter filter and bypass map | 5,266 | 7,087 | 46 | 13 |
+| moment estimator | 6,285 | 5,011 | 6 | 8 |
+| MAC and framer | 7,496 | 5,710 | 12 | 0 |
+| timing, register bus, supervision | 3,974 | 2,687 | 0 | 0 |
+| clocks and resets | 19 | 39 | 0 | 0 |
+| top level | 64 | 548 | 0 | 0 |
+
+| Unit | LUT growth | FF growth | EBR growth | MULT growth | Result |
+|---|---|---|---|---|---|
+| ADC capture H | +1.5 % | +0.0 % | 0 | 0 | within |
+| ADC capture V | -1.7 % | +0.0 % | 0 | 0 | within |
+| ADC capture B | -1.7 % | +0.0 % | 0 | 0 | within |
+| downconverters | +0.7 % | +0.2 % | +0.0 % | +0.0 % | within |
+| burst fit and derotator | -0.4 % | -0.4 % | +0.0 % | +0.0 % | within |
+| corner turn and SRAM controller | +4.7 % | +7.6 % | +0.0 % | 0 | within |
+| clutter filter and bypass map | +9.3 % | +1.1 % | +7.0 % | +0.0 % | within |
+| moment estimator | +6.9 % | +5.3 % | +0.0 % | +0.0 % | within |
+| MAC and framer | +6.3 % | +7.3 % | +0.0 % | 0 | within |
+| timing, register bus, supervision | +8.9 % | +7.0 % | 0 | 0 | within |
+| clocks and resets | +0.0 % | +0.0 % | 0 | 0 | within |
+| top level | +0.0 % | +4.8 % | 0 | 0 | within |
+
+12 within a tenth, 0 over
+
+The checked load takes the clutter filter from 4,933 to 5,266 LUTs, +9.3 %
+of its release 1.0 figure and 32 LUTs under the tenth (5,298), with 198
+more flip-flops and no block RAM. The derotator lost its settle counter
+(26 LUTs and 12 flip-flops fewer). The other units differ from release 1.1
+by at most 18 LUTs on unchanged RTL. A further change to the clutter
+filter needs savings in the same unit, since the snapshots of release 1.1
+moved single units by up to about 50 LUTs.
+
+## Release 1.1 on the RTL of 87ad107
 
 `make unit-stat` on the clone of the twenty-eighth place and route, whose
 RTL is that of commit 87ad107 (runs/pnr/28_grouped_enables.md), against the
