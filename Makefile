@@ -118,7 +118,7 @@ rates:
 	tests/top/run.sh rates
 
 # the staggered cases again with the board skews and jitter
-SKEW_JOBS ?= 6
+SKEW_JOBS ?= 9
 skews:
 	TOP_OUT=build/top/skews TOP_JOBS=$(SKEW_JOBS) tests/top/run.sh skews
 

@@ -330,11 +330,11 @@ Field update from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The units in the field keep release 1.0 as their factory image, and release
-1.1 reaches them as the update. The case ``field_update`` runs the testbench
-above with release 1.0's RTL in the factory role and the working tree's in
-the update role. Before the build the runner takes ``rtl/`` and ``sim/prim/``
-of release 1.0 (commit 7c66995) out of the git history with ``git archive``
-into its build folder, and ``tests/field/release_rtl.py`` prefixes every
+1.2 reaches them as the update, as release 1.1 did before it. The case
+``field_update`` runs the testbench above with release 1.0's RTL in the
+factory role and the working tree's in the update role. Before the build
+the runner takes ``rtl/`` and ``sim/prim/`` of release 1.0 (commit 7c66995)
+out of the git history with ``git archive`` into its build folder, and ``tests/field/release_rtl.py`` prefixes every
 module and package declared in that release's ``rtl/files.f`` with ``r10_``,
 in declarations and references alike, so that both releases of ``rsp_top``
 fit in one Verilator model. Each primitive model of release 1.0 that is
@@ -355,10 +355,13 @@ Every image of the case is written through release 1.0's flash registers, by
 the procedure of the specification (erase, ``DATA`` writes, read-back,
 COMMAND 4, reboot). The first frame of each stand-in bitstream carries a
 release code beside its image kind and BOOTADDR, 0x10 in the factory image
-and 0x11 in release 1.1. The engine starts the release 1.0 model for a
-bitstream that names the factory image and the release 1.1 model for one
-that names the update. The release 1.1 stand-in is 334 bytes, and its
-corrupt copy has one byte of the second frame changed.
+and 0x12 in release 1.2. The engine starts the release 1.0 model for a
+bitstream that names the factory image and the release 1.2 model for one
+that names the update. The release 1.2 stand-in is 334 bytes, and its
+corrupt copy has one byte of the second frame changed. At every
+configuration the host reads ``VERSION`` first, which must give 0x00010000
+in release 1.0 and 0x00010002 in release 1.2 (``flash_update`` reads
+0x00010002 in both roles).
 
 .. list-table::
    :header-rows: 1
@@ -370,33 +373,33 @@ corrupt copy has one byte of the second frame changed.
      - factory 1
      - STATUS 0x0020, two erases and two programs of protected addresses
        refused by release 1.0 without a frame at the flash
-   * - corrupt release 1.1 written from release 1.0, host reboot
+   * - corrupt release 1.2 written from release 1.0, host reboot
      - factory 2 (fallback), factory 3 at a power-up
      - the slot erased in 64 sectors, 334 bytes written and 590 read back,
        record 0xFE after COMMAND 4, one PROGRAMN pulse and one fallback
        through the jump record, the failed update reported by release 1.0
        (STATUS 0x106E, record 0xF4) at both starts
-   * - intact release 1.1 written from release 1.0, host reboot, never
+   * - intact release 1.2 written from release 1.0, host reboot, never
        confirmed
      - update 4, factory 5
-     - record 0xFC marked by release 1.0 and taken by release 1.1, which
+     - record 0xFC marked by release 1.0 and taken by release 1.2, which
        runs its confirm timer (STATUS 0x010E), PROGRAMN 600 seconds after
        it loaded, then record 0xF4 and STATUS 0x106E in release 1.0
    * - host reboot of release 1.0 with the attempt failed
      - update 6, factory 7
-     - release 1.1 hands back with no request, with the checks of the same
+     - release 1.2 hands back with no request, with the checks of the same
        step of ``flash_update``
-   * - release 1.1 written again, host reboot, confirmed
+   * - release 1.2 written again, host reboot, confirmed
      - update 8
      - record 0xFC, a wrong confirm key refused, record 0xFA after
        ``CONFIRM``
    * - two power-ups
      - factory 9, update 10, factory 11, update 12
      - release 1.0 enters the confirmed update without a request, and
-       release 1.1 clears the attempt (record 0xFA)
-   * - host reboot of release 1.1
+       release 1.2 clears the attempt (record 0xFA)
+   * - host reboot of release 1.2
      - factory 13, update 14
-     - PROGRAMN at BOOTADDR 0 loads release 1.0, which enters release 1.1
+     - PROGRAMN at BOOTADDR 0 loads release 1.0, which enters release 1.2
        again, STATUS 0x0016 and record 0xFA
    * - over the whole run
      -
@@ -410,18 +413,19 @@ Besides the parts of the configuration that the engine leaves out (listed
 above), the case leaves out these parts of a field update:
 
 * the packed bitstreams. The two releases run as RTL models side by side,
-  so the case does not show that the packed release 1.1 image is the one
+  so the case does not show that the packed release 1.2 image is the one
   that runs, or that release 1.0's factory bitstream in the units behaves
   as its RTL does here;
 * the real image size. A write of the 1,162,761-byte update image through
   ``DATA`` and its read-back take far longer than the 334 bytes here, and
   the case says nothing about the link over that time;
 * the processing domains of both releases, which never get their clocks,
-  and any register outside the system and flash blocks. Release 1.1's
-  frames against release 1.0's are the subject of the ``ci`` case;
+  and any register outside the system and flash blocks. Release 1.2's
+  frames against release 1.0's are the subject of the compatibility step
+  (``tests/compat/run.sh``);
 * a power loss during the write, the mark or the confirm, and a flash that
-  stays busy. The flash unit test covers the busy flash with release 1.1 in
-  both roles;
+  stays busy. The flash unit test covers the busy flash with the flash
+  controller of main in both roles;
 * the host's own update tool, in place of which the testbench's host model
   makes every access.
 
@@ -449,10 +453,26 @@ each cut and for each dwell that the corner turn dropped. The tables, the
 tag and the loading mark carry over from one epoch to the next, and only
 the drop state and counters clear at ``proc_rst``.
 
+An armed close only starts the check, and the model decides the close
+from its own tables at the check's end. The record gives every edge of
+``tables_loading``, and the end of a check is taken to be the cycle before
+the fall that follows its close. With no such fall the check ends 156,401
+cycles after the close's write, its latest end when it starts at once, or
+is cut by the end of the epoch, which refuses it with reason 3. A close
+that the model takes and the filter refuses, or the other way round, then
+shows as dropped or filtered dwells that differ. The testbench also checks
+the fall itself. An unarmed close must lower ``tables_loading`` in the
+cycle after its write, and an armed one from 156,297 to 166,901 cycles
+after it (the sweep of 156,296 to 156,400 cycles, a start at most 10,500
+cycles late and one cycle for the flop).
+
 The model takes from the record which dwells the corner turn dropped, so a
 dwell dropped with a bank free would only show as a compare with the
 model's invalid-radial message, and nothing checks the choice itself at
-this level. The corner turn's own cases check it.
+this level. The corner turn's own cases check it. The message of a dropped
+dwell is built from its pulse 0 alone, as the corner turn sends it, so a
+dwell that a clock fault cuts after its drop still has its message
+expected, and the testbench counts that message as the radial's end.
 
 The gate-level run has no ``vec_valid`` in its netlist and writes none of
 the clutter filter lines. The model then takes the tables that all of the
@@ -464,9 +484,11 @@ Scripted cases
 Most staggered cases run the ``script`` case, which brings the radar up,
 writes the scenario's configuration and then carries out the scenario's
 ``step`` lines in order. A ``load`` step becomes the register writes of a
-full class load as ``model/basis_gen.py`` gives them (4,886 writes at
-2:3), ``load_part`` a slice of them, and ``stagger`` a ``PRT_STAGGER``
-write and its ``PRT_COMMIT``.
+full class load as ``model/basis_gen.py`` gives them without the CRC write
+(4,886 writes at 2:3, release 1.1's load), ``load_checked`` the checked
+load with its ``TABLE_CRC`` write (4,887), ``load_part`` a slice of an
+unchecked load, and ``stagger`` a ``PRT_STAGGER`` write and its
+``PRT_COMMIT``.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +499,17 @@ write and its ``PRT_COMMIT``.
      - register write through the link
    * - ``expect A D M``
      - register read whose value under the mask M must equal D
+   * - ``poll A D M T``
+     - register reads 10 us apart until the value under M equals D, for at
+       most T microseconds
+   * - ``load_checked C``, ``load_checked C without V``
+     - the checked load of class C, with the 128 writes of basis vector V
+       left out if given
+   * - ``basis_vector C V``
+     - the 128 ``BASIS_WRITE`` writes of vector V of class C
+   * - ``sweep_crc C``, ``sweep_crc C without V``
+     - ``SWEEP_CRC`` must read the CRC of class C's image, with vector V as
+       the uniform tables hold it if given
    * - ``enable``, ``disable``
      - timer on or off
    * - ``pulses N``, ``index N``, ``radial N``
@@ -595,10 +628,11 @@ Cases
      - R1, R11 (assertion)
    * - ``registers``
      - full
-     - bring-up, then the registers of every block read after bring-up and
-       the scenario's settings read back, the clutter filter's ``DROPPED``
-       read as zero and ``UNFOLD_ORDER`` written with all ones (it reads
-       0x3F3F) and restored, one dwell of 32 gates against the chain model
+     - bring-up, then the registers of every block read after bring-up
+       (``VERSION`` 0x00010002) and the scenario's settings read back, the
+       clutter filter's ``DROPPED`` read as zero and ``UNFOLD_ORDER``
+       written with all ones (it reads 0x3F3F) and restored, one dwell of
+       32 gates against the chain model
        with the system registers and link counters read while it runs, and
        the encoder, Ethernet address and flash registers with their refusals
      -
@@ -722,6 +756,27 @@ Cases
      - a clock fault inside a 2:3 dwell, then a test reset of each domain
        in turn in the 2:3 scan
      -
+   * - ``load_missing``
+     - full
+     - a checked change to 2:3 that opens while radial 1 drains and leaves
+       out basis vector 10: the check refuses the close with reason 2
+       (``TABLE_LOAD`` 0x4B), ``SWEEP_CRC`` holds the CRC of the mixed
+       tables, radial 1 ends with reason 5 and no dwell drains while the
+       load stays open. The vector is written, the repeated close is taken
+       (0x100) and the 2:3 dwells are filtered
+     -
+   * - ``load_unchecked``
+     - full
+     - release 1.1's 2:3 load at bring-up, after which ``TABLE_LOAD`` bit 7
+       reads 1, then a checked reload while radial 1 drains, after which it
+       reads 0
+     - U1
+   * - ``check_cut``
+     - full
+     - a checked uniform reload with a clock fault 300 us into its check:
+       ``TABLE_LOAD`` reads 0x4F after the restart (loading, refused with
+       reason 3, armed), no dwell drains, and a close alone is then taken
+     - U4
    * - ``edges``
      - full
      - three 8-gate dwells with the antenna turning backwards at 90 deg/s
@@ -776,9 +831,9 @@ Cases
      - full
      - the field update with release 1.0's RTL in the factory role (see
        Field update from release 1.0 above): a corrupt and an unconfirmed
-       release 1.1 left for release 1.0, then release 1.1 confirmed and
+       release 1.2 left for release 1.0, then release 1.2 confirmed and
        entered at every power-up and host reboot, over fourteen
-       configurations
+       configurations, with ``VERSION`` read at each
      - R3, R12
 
 Radial accounting and restart number

@@ -23,9 +23,9 @@ step() {
   return $status
 }
 
-# The four long runs start together: the 1,840-gate cases (three
-# simulations), the top-level list with coverage (four), the gate-level run
-# (three) and the four seeds. The short checks follow the gate-level run,
+# The long runs start together: the 1,840-gate cases (three simulations),
+# the nine staggered cases with the board skews, the top-level list with
+# coverage (four), the gate-level run (three) and the four seeds. The short checks follow the gate-level run,
 # the CI list in a top-level folder of its own because the runner clears its
 # folder's results. The coverage run is also the release's run of the full
 # top-level list, so `make top-full` is not repeated here. Synthesis runs
@@ -39,6 +39,7 @@ step() {
 # that the rate cases keep their cores.
 low() { nice -n 10 "$@"; }
 step rates make rates &
+step skews low make skews &
 step coverage low make coverage &
 step synth low make synth
 step unit-stat low make unit-stat &
@@ -65,7 +66,7 @@ echo "ended $(date -u +%Y-%m-%dT%H:%M:%SZ)" >>"$summary"
 # while it fails; any other failure, or a listed target that passes, fails
 # the release.
 python3 flow/release_verdict.py "$summary" build/stats.txt tests/release/known_misses.txt \
-  rates coverage synth unit-stat pnr-seeds io-timing bitstream gate-sim ci stats model ooc smoke >>"$summary"
+  rates skews coverage synth unit-stat pnr-seeds io-timing bitstream gate-sim ci stats model ooc smoke >>"$summary"
 verdict=$?
 cat "$summary"
 exit $verdict

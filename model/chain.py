@@ -5,8 +5,9 @@ supplies what only the run fixes: where each ADC sample entered proc_clk
 after every release of proc_rst, every pulse_info, the sample at which each
 pulse's waveform started on each channel, and at the clutter filter the
 cycle of every register write, of each gate's first beat in and beat 127
-out, and of every dwell that the corner turn dropped, and at the framer the
-cycle of every moments gate and each stretch in which its queue was held.
+out, of every dwell that the corner turn dropped and of every edge of
+tables_loading, and at the framer the cycle of every moments gate and each
+stretch in which its queue was held.
 """
 
 import argparse
@@ -45,7 +46,7 @@ def read_record(path):
         if kind == "epoch":
             epochs.append({"offset": {}, "valid": {}, "gaps": [], "pulses": [], "end": None, "cut": False,
                            "writes": [], "first_beats": {}, "last_beats": {}, "dwell_drops": {},
-                           "framer_gates": {}, "holds": []})
+                           "framer_gates": {}, "holds": [], "loading": []})
         elif kind == "offset":
             channel = CHANNELS[values[0]]
             epochs[-1]["valid"][channel] = values[1]
@@ -75,6 +76,8 @@ def read_record(path):
             epochs[-1]["framer_gates"][(values[1], values[2])] = values[0]
         elif kind == "hold":
             epochs[-1]["holds"].append((values[0], values[1]))
+        elif kind == "loading":
+            epochs[-1]["loading"].append((values[0], values[1]))
     return epochs, triggers
 
 
@@ -229,13 +232,41 @@ HOLD_QUEUED = 20000
 OPEN_KEEPS = 2
 
 
+# An armed close's check starts at most SWEEP_WAIT_MAX cycles after the
+# close's write and ends at most SWEEP_CYCLES_MAX cycles after it starts.
+SWEEP_WAIT_MAX = 10_500
+SWEEP_CYCLES_MAX = 156_400
+
+
+def check_ends(epoch):
+    """Cycles at which the check that a close may have started gives its outcome.
+
+    A close that the filter takes shows in the record as the fall of
+    tables_loading, and its outcome lands at the end of the cycle before.
+    The outcome of a close with no fall within the bound lands at the end of
+    the sweep that starts in the cycle after the write, unless the epoch
+    ends first, which cuts the check. An end with no check running changes
+    nothing in the model.
+    """
+    falls = sorted(cycle for cycle, level in epoch["loading"] if not level)
+    ends = []
+    for cycle, offset, data in epoch["writes"]:
+        if offset != clutter.REG_TABLE_LOAD or data & 1:
+            continue
+        taken = [fall for fall in falls if cycle < fall <= cycle + 1 + SWEEP_WAIT_MAX + SWEEP_CYCLES_MAX]
+        end = taken[0] - 1 if taken else cycle + 1 + SWEEP_CYCLES_MAX
+        if epoch["end"] is None or end <= epoch["end"]:
+            ends.append(end)
+    return ends
+
+
 def filter_order(epoch, dwells):
     """Gates of the drained dwells in the order they met the filter, with the writes between them.
 
-    Returns ("write", offset, data) and ("gate", dwell, gate, opened_during)
-    steps. A gate with no first beat in the record never reached the filter
-    in this epoch (the run ended or a reset cut it), and follows the rest
-    with the tables as they were left.
+    Returns ("write", offset, data), ("check_end",) and ("gate", dwell, gate,
+    opened_during) steps. A gate with no first beat in the record never
+    reached the filter in this epoch (the run ended or a reset cut it), and
+    follows the rest with the tables as they were left.
     """
     timed = []
     untimed = []
@@ -252,12 +283,13 @@ def filter_order(epoch, dwells):
                    if offset == clutter.REG_TABLE_LOAD and data & 1)
 
     steps = []
-    writes = sorted(epoch["writes"])
+    writes = sorted([(cycle, 0, ("write", offset, data)) for cycle, offset, data in epoch["writes"]]
+                    + [(cycle, 1, ("check_end",)) for cycle in check_ends(epoch)])
     next_write = 0
     for position, (first, number, gate) in enumerate(timed):
         # a write lands at the end of its cycle, after a first beat in the same cycle
         while next_write < len(writes) and writes[next_write][0] < first:
-            steps.append(("write",) + tuple(writes[next_write][1:]))
+            steps.append(writes[next_write][2])
             next_write += 1
         radial = dwells[number][0]["info"]["radial"]
         last = epoch["last_beats"].get((radial, gate))
@@ -266,7 +298,7 @@ def filter_order(epoch, dwells):
                                          else following is None or cycle < following)
                      for cycle in opens)
         steps.append(("gate", number, gate, opened))
-    steps += [("write",) + tuple(w[1:]) for w in writes[next_write:]]
+    steps += [write[2] for write in writes[next_write:]]
     steps += [("gate", number, gate, False) for number, gate in untimed]
     return steps
 
@@ -334,10 +366,22 @@ def held_queue(events, epoch):
     return kept
 
 
-def epoch_moments(epoch, dwells, tables, regs, restart):
+def cut_drops(epoch, pulses, dwells):
+    """Pulse 0 of each dwell that the corner turn dropped and the epoch ended before its last pulse.
+
+    The corner turn drops a dwell at its first pulse and sends the drop from
+    pulse 0 alone, so the message goes out although the dwell never ends.
+    """
+    complete = {dwell[0]["info"]["radial"] for dwell in dwells}
+    return [p for p in pulses if p is not None and p["info"]["index"] == 0
+            and p["info"]["radial"] in epoch["dwell_drops"] and p["info"]["radial"] not in complete]
+
+
+def epoch_moments(epoch, dwells, tables, regs, restart, cut_starts=()):
     """Moments and invalid-radial frames of one epoch's dwells, as the units send them.
 
-    tables carries the clutter filter's state from epoch to epoch.
+    tables carries the clutter filter's state from epoch to epoch, and
+    cut_starts gives pulse 0 of the dropped dwells that the epoch cut.
     """
     infos = [dwell_info(dwell) for dwell in dwells]
     dropped = {number for number, info in enumerate(infos) if info["radial"] in epoch["dwell_drops"]}
@@ -351,6 +395,9 @@ def epoch_moments(epoch, dwells, tables, regs, restart):
     for step in filter_order(epoch, kept):
         if step[0] == "write":
             clutter.register_write(tables, step[1], step[2])
+            continue
+        if step[0] == "check_end":
+            clutter.end_check(tables)
             continue
         _, number, gate, opened = step
         info = kept_infos[number]
@@ -379,10 +426,11 @@ def epoch_moments(epoch, dwells, tables, regs, restart):
     if epoch["holds"]:
         framer_events = held_queue(framer_events, epoch)
     frames, _ = framer.moments_stream(framer_events, restart)
+    starts = [dwell[0] for number, dwell in enumerate(dwells) if number in dropped] + list(cut_starts)
     frames += [framer.invalid_frame(pack_radial(corner.drop_info(
-        dwell[0]["info"]["radial"], dwell[0]["info"]["azimuth"], dwell[0]["info"]["gates"], dwell[0]["fit"][2],
-        dwell[0]["info"].get("ratio", 0), dwell[0]["info"].get("t1", 0))), restart)
-        for number, dwell in enumerate(dwells) if number in dropped]
+        first["info"]["radial"], first["info"]["azimuth"], first["info"]["gates"], first["fit"][2],
+        first["info"].get("ratio", 0), first["info"].get("t1", 0))), restart)
+        for first in starts]
     return frames, details
 
 
@@ -428,7 +476,8 @@ def expected(stimulus, scenario, record, writes):
                 ts_frames.append(((number, info["radial"], info["pulse"], index, optional), words))
         dwells = dwells_of(pulses)
         radials += [dwell_info(dwell) for dwell in dwells]
-        frames, filtered = epoch_moments(epoch, dwells, tables, moment_regs, restart)
+        frames, filtered = epoch_moments(epoch, dwells, tables, moment_regs, restart,
+                                         cut_drops(epoch, pulses, dwells))
         details += [{"epoch": number, "radial": radial, "gate": gate, "order": order, "bypass": bypass}
                     for radial, gate, order, bypass in filtered]
         valid = {}

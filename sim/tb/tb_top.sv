@@ -387,6 +387,64 @@ module tb_top;
     if (dut.mom_valid)
       $fdisplay(record, "framer_gate %0d %0d %0d", cycle, dut.mom_radial.radial, dut.mom_gate);
   end
+
+  // Table closes. Every edge of tables_loading goes to the record, at the
+  // first cycle that shows the new level. An unarmed close must lower it in
+  // the cycle after its write, and an armed one after the read-back sweep,
+  // which starts at most about 10,500 cycles after the write and ends 156,296
+  // to 156,400 cycles after it starts. The check's state is followed from
+  // the writes by the rules of the register table.
+  localparam int SWEEP_WAIT_MAX = 10_500, SWEEP_CYCLES_MIN = 156_296, SWEEP_CYCLES_MAX = 156_400;
+
+  bit     loading_seen = 1'b0, check_armed = 1'b0, close_armed = 1'b0;
+  longint close_cycle = -1;
+
+  function automatic bit check_running();
+    return close_armed && close_cycle >= 0 && cycle - close_cycle <= SWEEP_WAIT_MAX + SWEEP_CYCLES_MAX + 1;
+  endfunction
+
+  always @(posedge dut.proc_rst) close_cycle = -1;
+
+  always @(posedge dut.proc_clk) if (!dut.proc_rst && cycle >= 0) begin
+    automatic logic [7:0]  offset = dut.unit_addr[ctrl_pkg::UNIT_CLUTTER];
+    automatic logic [31:0] data = dut.unit_wdata[ctrl_pkg::UNIT_CLUTTER];
+    if (dut.tables_loading != loading_seen) begin
+      $fdisplay(record, "loading %0d %0d", cycle, dut.tables_loading);
+      loading_seen = dut.tables_loading;
+      if (!loading_seen) begin
+        automatic longint delay = cycle - close_cycle;
+        if (close_cycle < 0)
+          fail($sformatf("tables_loading fell at cycle %0d with no close written", cycle));
+        else if (close_armed && (delay < SWEEP_CYCLES_MIN + 1 || delay > SWEEP_WAIT_MAX + SWEEP_CYCLES_MAX + 1))
+          fail($sformatf("armed close taken %0d cycles after its write", delay));
+        else if (!close_armed && delay != 1)
+          fail($sformatf("unarmed close taken %0d cycles after its write", delay));
+        else
+          $display("%t %s close taken %0d cycles after its write", $realtime, close_armed ? "armed" : "unarmed",
+                   delay);
+        check_armed = 1'b0;
+        close_cycle = -1;
+      end
+    end
+
+    // A table or TABLE_CRC write stops a running check, and a close while
+    // it runs is ignored.
+    if (dut.unit_wr[ctrl_pkg::UNIT_CLUTTER]) begin
+      automatic bit table_write = (offset == 8'h10 && !data[31]) || offset == 8'h30 || offset == 8'h34
+                                  || offset == 8'h40;
+      if (offset == 8'h38 && data[0]) begin
+        check_armed = 1'b0;
+        close_cycle = -1;
+      end else if (check_running() && table_write) begin
+        close_cycle = -1;
+      end
+      if (offset == 8'h40 && dut.tables_loading) check_armed = 1'b1;
+      if (offset == 8'h38 && !data[0] && dut.tables_loading && !check_running()) begin
+        close_cycle = cycle;
+        close_armed = check_armed;
+      end
+    end
+  end
 `endif
 
   // Once a case holds the moments queue in reset, every stretch of
@@ -733,11 +791,17 @@ module tb_top;
   endtask
 
   // Every radial that was opened must have been completed or reported
-  // invalid in an alarm.
+  // invalid, in an alarm or by its invalid-radial message. A dwell that finds
+  // no bank sends its message at its first pulse, so a clock fault later in
+  // the dwell leaves it incomplete and already reported.
   task automatic check_radials();
+    bit reported [string];
     mark_alarmed();
+    foreach (host.moments_text[n])
+      if (host.moments_invalid[n])
+        reported[$sformatf("%0d.%0d", epoch_at(host.moments_time[n]), host.moments_radial[n])] = 1'b1;
     foreach (radial_started[name])
-      if (!radial_complete.exists(name) && !radial_cut.exists(name))
+      if (!radial_complete.exists(name) && !radial_cut.exists(name) && !reported.exists(name))
         fail($sformatf("radial %s (epoch.radial) neither completed nor reported invalid", name));
   endtask
 
@@ -854,6 +918,22 @@ module tb_top;
         host.read_register(16'(first), value);
         if ((value & third) != (second & third))
           fail($sformatf("%04h reads %h, expected %h under %h", first, value, second, third));
+      end
+      // poll ADDRESS VALUE MASK LIMIT_US, reads 10 us apart
+      "poll": begin
+        automatic realtime start = $realtime;
+        automatic int      limit_us = 0;
+        if ($sscanf(line, "%s %h %h %h %d", command, first, second, third, limit_us) != 5 || limit_us <= 0)
+          fail({"poll step needs an address, a value, a mask and a limit in us: ", line});
+        do begin
+          host.read_register(16'(first), value);
+          if ((value & third) != (second & third)) #(10_000);
+        end while ((value & third) != (second & third) && $realtime - start < limit_us * 1000.0);
+        if ((value & third) != (second & third))
+          fail($sformatf("%04h still reads %h after %0d us, expected %h under %h", first, value, limit_us,
+                         second, third));
+        else
+          $display("%t %04h reads %h after %.1f us", $realtime, first, value, ($realtime - start) / 1000.0);
       end
       "enable":  enable_timer(1'b1);
       "disable": enable_timer(1'b0);
@@ -1987,7 +2067,7 @@ module tb_top;
 
     // system block
     read_check(16'h0000, 32'h5253_5030);
-    read_check(16'h0004, 32'h0001_0000);
+    read_check(16'h0004, 32'h0001_0002);
     read_check(16'h0008, 32'd1, 32'hFFFF);
     read_check(16'h000C, 32'h0);
     read_check(16'h0010, 32'h0, 32'hFFFF);

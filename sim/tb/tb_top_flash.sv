@@ -98,7 +98,7 @@ endmodule
 // falls back through the jump record at 0xFFFF00. Each case step names the
 // image and boot count it expects at every configuration. Built with
 // TB_TOP_FIELD, the factory image is release 1.0's RTL and the case is the
-// field update of release 1.0 units to release 1.1.
+// field update of release 1.0 units to release 1.2.
 module tb_top_flash;
 
   // clocks
@@ -134,11 +134,14 @@ module tb_top_flash;
   logic [3:0] update_txd;
   logic       update_sclk, update_cs_n, update_mosi, update_reboot_n;
 
+  // VERSION reads release 1.0's value in the factory role of the field case
+  // and release 1.2's everywhere else
 `ifdef TB_TOP_FIELD
   localparam string CASE_NAME = "field";
   localparam string FACTORY_RELEASE = " (release 1.0)";
-  localparam string UPDATE_RELEASE = " (release 1.1)";
+  localparam string UPDATE_RELEASE = " (release 1.2)";
   localparam int    FACTORY_VERSION = 8'h10;
+  localparam logic [31:0] FACTORY_VERSION_WORD = 32'h0001_0000;
 
   tb_top_field_board #(.TICKS_PER_SECOND(TICKS_PER_SECOND)) factory_board (
 `else
@@ -146,6 +149,7 @@ module tb_top_flash;
   localparam string FACTORY_RELEASE = "";
   localparam string UPDATE_RELEASE = "";
   localparam int    FACTORY_VERSION = 0;
+  localparam logic [31:0] FACTORY_VERSION_WORD = 32'h0001_0002;
 
   tb_top_flash_board #(.FACTORY_IMAGE(1'b1), .TICKS_PER_SECOND(TICKS_PER_SECOND)) factory_board (
 `endif
@@ -534,6 +538,7 @@ module tb_top_flash;
   endfunction
 
   // register link
+  localparam logic [15:0] SYS_VERSION    = 16'h0004;
   localparam logic [15:0] SYS_BOOT_COUNT = 16'h0008;
   localparam logic [15:0] SYS_REBOOT     = 16'h001C;
   localparam logic [15:0] FLASH_STATUS   = 16'h0200;
@@ -602,6 +607,8 @@ module tb_top_flash;
     host.open_session(0, nonce);
     check(host.session[0][15:8] == count[7:0],
           $sformatf("session %04h does not carry boot count %0d", host.session[0], count));
+    read_expect(SYS_VERSION, image == FACTORY ? FACTORY_VERSION_WORD : 32'h0001_0002, 32'hFFFF_FFFF,
+                {"VERSION of the ", image_name(image), " image"});
     read_expect(SYS_BOOT_COUNT, count, 32'hFFFF, "system BOOT_COUNT");
     read_expect(FLASH_COUNT, 32'h8000_0000 | count, 32'hFFFF_FFFF, "flash BOOT_COUNT");
     read_expect(FLASH_STATUS, image == FACTORY ? 32'h20 : 32'h0, 32'h20, "STATUS image bit");
@@ -861,14 +868,14 @@ module tb_top_flash;
   endtask
 
   // Field update of a unit that runs release 1.0 as its factory image. Every
-  // image is written by release 1.0's flash registers: first release 1.1
+  // image is written by release 1.0's flash registers: first release 1.2
   // with a corrupt frame, then intact but never confirmed, then confirmed.
   task automatic run_field_case();
     bytes_t      update, update_corrupt;
     logic [31:0] value;
     realtime     started;
 
-    update = bitstream(UPDATE, 24'h00_0000, 8'h11);
+    update = bitstream(UPDATE, 24'h00_0000, 8'h12);
     update_corrupt = update;
     update_corrupt[HEADER_BYTES + FRAME_BYTES + 3 + 20] ^= 8'h10;
 
@@ -879,9 +886,9 @@ module tb_top_flash;
     read_expect(FLASH_STATUS, 32'h020, 32'h1FFF, "release 1.0 as shipped");
     refuse_protected(1'b0);
 
-    // corrupt release 1.1
+    // corrupt release 1.2
     write_update(update_corrupt, 64);
-    read_expect(FLASH_STATUS, 32'h026, 32'h1FFF, "corrupt release 1.1 marked valid");
+    read_expect(FLASH_STATUS, 32'h026, 32'h1FFF, "corrupt release 1.2 marked valid");
     request_reboot();
     expect_boot(FACTORY, 2, 2_000_000.0);
     check(programn_pulses == 1 && fallbacks == 1,
@@ -895,15 +902,15 @@ module tb_top_flash;
     connect(FACTORY, 3);
     read_expect(FLASH_STATUS, 32'h106E, 32'h1FFF, "power-up after the corrupt update");
 
-    // release 1.1 intact, never confirmed
+    // release 1.2 intact, never confirmed
     write_update(update, 1);
-    read_expect(FLASH_STATUS, 32'h066, 32'h1FFF, "release 1.1 marked valid");
+    read_expect(FLASH_STATUS, 32'h066, 32'h1FFF, "release 1.2 marked valid");
     request_reboot();
     expect_boot(UPDATE, 4, 2_000_000.0);
     started = boot_time[$];
     check_record(8'hFC, "after release 1.0 entered the update");
     connect(UPDATE, 4);
-    read_expect(FLASH_STATUS, 32'h10E, 32'h1FFF, "release 1.1 running unconfirmed");
+    read_expect(FLASH_STATUS, 32'h10E, 32'h1FFF, "release 1.2 running unconfirmed");
     if (plant == "timeout") write_expect(FLASH_TIMEOUT, 32'd300, LINK_OK);
     expect_boot(FACTORY, 5, 8_000_000.0);
     check(programn_time - started >= 600 * SECOND_NS && programn_time - started < 600 * SECOND_NS + 200_000.0,
@@ -917,14 +924,14 @@ module tb_top_flash;
     // host reboot of release 1.0 with the attempt failed
     reboot_through_update(5, 32'h106E, {32'h5253_5042, 8'hF4}, "reboot with the attempt failed");
 
-    // release 1.1 written again and confirmed
+    // release 1.2 written again and confirmed
     write_update(update, 1);
-    read_expect(FLASH_STATUS, 32'h066, 32'h1FFF, "release 1.1 marked valid again");
+    read_expect(FLASH_STATUS, 32'h066, 32'h1FFF, "release 1.2 marked valid again");
     request_reboot();
     expect_boot(UPDATE, 8, 2_000_000.0);
     check_record(8'hFC, "after release 1.0 entered the update again");
     connect(UPDATE, 8);
-    read_expect(FLASH_STATUS, 32'h10E, 32'h1FFF, "release 1.1 running unconfirmed");
+    read_expect(FLASH_STATUS, 32'h10E, 32'h1FFF, "release 1.2 running unconfirmed");
     read_value(FLASH_ELAPSED, value);
     check(value > 0 && value < 600, $sformatf("CONFIRM_ELAPSED %0d before the confirm", value));
     write_expect(FLASH_CONFIRM, 32'h434F_4E47, LINK_REFUSED);
@@ -932,28 +939,28 @@ module tb_top_flash;
     if (plant != "confirm") begin
       write_expect(FLASH_CONFIRM, 32'h434F_4E46, LINK_OK);
       wait_idle(2_000_000.0);
-      read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.1 confirmed");
+      read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.2 confirmed");
       check_record(8'hFA, "after the confirm");
     end
 
-    // every later power-up enters release 1.1
+    // every later power-up enters release 1.2
     for (int cycle = 0; cycle < 2; cycle++) begin
       power_cycle();
       expect_boot(FACTORY, 9 + 2 * cycle, 2_000_000.0);
       expect_boot(UPDATE, 10 + 2 * cycle, 2_000_000.0);
       connect(UPDATE, 10 + 2 * cycle);
-      read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.1 after a power-up");
-      check_record(8'hFA, "after a power-up into release 1.1");
+      read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.2 after a power-up");
+      check_record(8'hFA, "after a power-up into release 1.2");
     end
 
-    // A host reboot of release 1.1 loads release 1.0 at BOOTADDR 0, which
+    // A host reboot of release 1.2 loads release 1.0 at BOOTADDR 0, which
     // enters the update again.
     request_reboot();
     expect_boot(FACTORY, 13, 2_000_000.0);
     expect_boot(UPDATE, 14, 2_000_000.0);
     connect(UPDATE, 14);
-    read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.1 after a host reboot");
-    check_record(8'hFA, "after a host reboot of release 1.1");
+    read_expect(FLASH_STATUS, 32'h016, 32'h1FFF, "release 1.2 after a host reboot");
+    check_record(8'hFA, "after a host reboot of release 1.2");
     #(500_000);
   endtask
 

@@ -21,6 +21,7 @@ IF_CYCLES = 0.3125          # 30 MHz at 96 MS/s, the reset NCO word
 
 # register addresses
 ENCODER, TIMER, BURST, CLUTTER, MOMENTS, FRAMER = 0x0400, 0x1000, 0x1200, 0x1400, 0x1500, 0x1600
+SWEEP_CRC = 0x44
 
 DEFAULTS = {
     "seed": 1,
@@ -110,21 +111,45 @@ def map_writes(bins):
     return writes
 
 
-def table_load(ratio, parts="all"):
+def vector_of(offset, data):
+    """Basis vector that a table write sets, or None for any other write."""
+    if offset != basis_gen.REG_BASIS_WRITE:
+        return None
+    return (data >> 18) // basis_gen.PULSES
+
+
+def table_load(ratio, parts="all", checked=False, without=None):
     """TABLE_LOAD open, the class's tables and the close, as the host writes them.
 
     parts "basis_noise" leaves out the threshold writes, and "thresholds"
-    keeps only them and the close.
+    keeps only them and the close. A checked load writes the image's CRC
+    before the close, and without leaves out the writes of that basis vector.
     """
     writes = []
-    for offset, data in basis_gen.load_writes(ratio):
+    for offset, data in basis_gen.load_writes(ratio, checked=checked):
         if parts == "basis_noise" and offset == basis_gen.REG_THRESHOLD:
             continue
         closing = offset == basis_gen.REG_TABLE_LOAD and not data & 1
         if parts == "thresholds" and offset != basis_gen.REG_THRESHOLD and not closing:
             continue
+        if without is not None and vector_of(offset, data) == without:
+            continue
         writes.append((CLUTTER + offset, data))
     return writes
+
+
+def basis_vector(ratio, vector):
+    """The BASIS_WRITE writes of one vector of a class."""
+    return [(CLUTTER + offset, data) for offset, data in basis_gen.load_writes(ratio)
+            if vector_of(offset, data) == vector]
+
+
+def image_crc(ratio, without=None):
+    """CRC of a class image, with one basis vector left as the uniform tables hold it."""
+    basis = basis_gen.class_tables(ratio)[0].copy()
+    if without is not None:
+        basis[without] = basis_gen.class_tables(basis_gen.UNIFORM)[0][without]
+    return basis_gen.image_crc(ratio, basis=basis)
 
 
 def stagger(ratio, t1):
@@ -163,16 +188,34 @@ def configuration(scenario):
     return writes
 
 
+def vector_left_out(step, arguments):
+    """VECTOR of a step written CLASS [without VECTOR]."""
+    if len(arguments) == 1:
+        return None
+    if len(arguments) == 3 and arguments[1] == "without":
+        return int(arguments[2])
+    raise ValueError(f"step {step!r}: expected CLASS or CLASS without VECTOR")
+
+
 def steps(scenario):
     """The script of a scripted case, one testbench command a line.
 
-    A load or stagger step is written out as its register writes.
+    A load or stagger step is written out as its register writes, and a
+    sweep_crc step as the expect of the CRC that the check must compute.
     """
     lines = []
     for step in scenario["step"]:
         command, *arguments = step.split()
         if command == "load":
             lines += [f"write {a:04x} {d:08x}" for a, d in table_load(int(arguments[0]), *arguments[1:])]
+        elif command == "load_checked":
+            part = table_load(int(arguments[0]), checked=True, without=vector_left_out(step, arguments))
+            lines += [f"write {a:04x} {d:08x}" for a, d in part]
+        elif command == "basis_vector":
+            lines += [f"write {a:04x} {d:08x}" for a, d in basis_vector(int(arguments[0]), int(arguments[1]))]
+        elif command == "sweep_crc":
+            crc = image_crc(int(arguments[0]), vector_left_out(step, arguments))
+            lines.append(f"expect {CLUTTER + SWEEP_CRC:04x} {crc:08x} ffffffff")
         elif command == "load_part":
             # writes first to first + count - 1 of a load, count -1 for the rest
             first, count = int(arguments[1]), int(arguments[2])

@@ -354,3 +354,163 @@ with the 3:4 field of `UNFOLD_ORDER` cut to five bits and bit 0 of
 
     FAIL  read 143c: status 0 data 00000001, expected status 0 data 00000000 under ffffffff
     FAIL  read 152c: status 0 data 00001f3f, expected status 0 data 00003f3f under ffffffff
+
+## Checked table loads and VERSION
+
+Release 1.2 gives the clutter filter a checked close and `VERSION` its own
+value. The `registers` case now reads 0x00010002 at 0x0004, and
+`field_update` and `flash_update` read `VERSION` at every configuration:
+0x00010000 from release 1.0 in the factory role of `field_update`, and
+0x00010002 from every image of main's RTL. Three scripted cases were added
+to the full list. `load_missing` opens a checked change to 2:3 while radial
+1 drains and leaves out basis vector 10, `load_unchecked` loads 2:3 at
+bring-up with release 1.1's writes and then reloads it checked, and
+`check_cut` stops the data clocks 300 us into the check of a uniform
+reload. The testbench gained a `poll` step, records every edge of
+`tables_loading` and checks when each close lowers it, and the chain model
+decides each armed close from its own tables at the end of the check
+(Top-level verification, sections Cases and Scripted cases).
+
+### On the release 1.1 RTL
+
+The new testbench, before the fix below, ran on a copy of the working tree
+on top of 453c42b with `rtl/` of 453c42b, the release 1.1 RTL with no
+checked close and `VERSION` at 0x00010000:
+
+    TOP_OUT=<own folder> FIELD_GIT_DIR=<checkout>/.git TOP_BUILD_JOBS=3 TOP_JOBS=4 nice -n 5 \
+      bash tests/top/run.sh full registers load_missing load_unchecked check_cut field_update
+
+It printed `10 passed, 5 failed`, the ten being the small checks. Every
+case failed, each first on the read or close that release 1.2 changes:
+
+| Case | First failures |
+|---|---|
+| `registers` | `read 0004: status 0 data 00010000, expected status 0 data 00010002` |
+| `field_update` | `VERSION of the update image: 0004 reads 00010000, expected 00010002`, at each of the five connections to the update (release 1.0's reads passed) |
+| `load_missing` | `armed close taken 1 cycles after its write`, `1438 reads 00000100, expected 0000004b under 000003ff`, `SWEEP_CRC` 0, and radials 2, 3, 6 and 7 other than the model expects |
+| `load_unchecked` | `1438 reads 00000100, expected 00000180 under 000003ff` after the release 1.1 load, `armed close taken 1 cycles after its write` |
+| `check_cut` | `armed close taken 1 cycles after its write`, `1438 reads 00000000, expected 00000061`, then `expected 0000004f` after the restart |
+
+### Runs
+
+The cases below ran on a copy of the working tree on top of ab1badd whose
+RTL is that of e5480d2 (the checked close), unchanged in cf82fa0, with the
+command above and the case names of the table, ten cases side by side four
+at a time. The testbench then also kept two counters of closes that nothing
+read, taken out afterwards. The run printed `20 passed, 0 failed` with the
+small checks.
+
+| Case | Result | Frames equal to the model (moments, invalid radial, time series) | Simulated | Wall |
+|---|---|---|---|---|
+| `load_missing` | pass | 7/7, 7/7, 1,664/1,664 | 42 ms | 1,131 s |
+| `load_unchecked` | pass | 8/8, 4/4, 1,408/1,408 | 49 ms | 1,365 s |
+| `check_cut` | pass | 7/7, 5/7, 1,790/1,790 | 39 ms | 1,013 s |
+| `mode_change` | pass | 11/11, 9/9, 2,560/2,560 | 58 ms | 1,863 s |
+| `return_uniform` | pass | 2/2, 4/4, 768/768 | 30 ms | 985 s |
+| `load_drain` | pass | 8/8, 4/4, 1,408/1,408 | 30 ms | 997 s |
+| `load_cut` | pass | 6/6, 7/8, 1,892/1,892 | 50 ms | 1,299 s |
+| `registers` | pass | none compared, 795 register checks | 15 ms | 1,226 s |
+| `field_update` | pass | 7,573 checks | 30 ms | 255 s |
+| `flash_update` | pass | 7,661 checks | 30 ms | 273 s |
+
+In `load_missing` the check refused the close with reason 2:
+
+     19539922000 1438 reads 0000004b after 1639.0 us
+     27877508269   armed close taken 156300 cycles after its write
+     27889634000 1438 reads 00000100 after 1639.1 us
+
+`SWEEP_CRC` read 0x250CF700 after the refusal, the CRC of the 2:3 image
+with the uniform vector 10, and 0xD8FF766C after the close. Radial 1 ended
+with reason 5 (`DROPPED` read 1), radial 2, uniform and held through the
+load, with reason 6 after the 2:3 close, radials 4 to 8 found no bank, and
+radial 3 and radials 9 to 12 went out filtered at 2:3. `load_unchecked`
+read 0x180 after the bring-up load and 0x100 after the checked reload, and
+`check_cut` read 0x61 while its check ran, 0x4F after the restart and 0 once
+the close alone was written again. The two invalid-radial messages of
+`check_cut` not seen are radials 2 and 3 of the first epoch, held full in
+the corner turn through the load and listed by the alarm at the fault.
+Every armed close lowered `tables_loading` 156,300 cycles after its write,
+and every unarmed one in the next cycle. Release 1.1's four load cases ran
+with their scenario files unchanged, without a `TABLE_CRC` write, and gave
+the tallies of their release 1.1 runs.
+
+The chain model of 453c42b, run on the records of those four cases,
+wrote expected files identical byte for byte to the new model's, so the
+replay of the checked close changes nothing for unarmed loads.
+
+The CI list ran with the testbench as it stands, on a copy of the working
+tree on top of cf82fa0 (`TOP_BUILD_JOBS=3 TOP_JOBS=2 tests/top/run.sh ci`),
+and printed `12 passed, 0 failed`: `ci` matched 2 of 2 moments frames and
+318 of 319 time-series frames (the missing one optional, as before), and
+`stagger_ci` 2 of 2 and 256 of 256, its bring-up close taken in the cycle
+after its write.
+
+### Failed run and its fix
+
+The first run on the working tree, with an earlier copy of the checked
+close, passed every case but `check_cut`, which failed with every frame
+equal to the model:
+
+    FAIL radial 1.6 (epoch.radial) neither completed nor reported invalid
+    FAIL invalid-radial message of radial 1.6 that the model does not expect (reason 02)
+
+Radial 6 had found both banks held by the open load, so the corner turn
+dropped it at its first pulse and sent its message, and the clock fault
+came 241,338 cycles later, in the middle of its pulses. The radial was
+therefore reported but never complete, and the chain model built drop
+messages only for complete dwells. The model now builds the message of
+every dropped dwell from its pulse 0, as the corner turn does, and the
+testbench counts an invalid-radial message as the end of a radial. The
+records of release 1.1's four load cases from that run give the same
+expected files with the change.
+
+### Planted faults
+
+One throw-away copy of the clutter filter took two faults: `tables_loading`
+a register later than `loading`, and a sweep that never reaches its
+verdict. `load_unchecked` on it failed as it must:
+
+    FAIL unarmed close taken 2 cycles after its write
+    FAIL 1438 still reads 000001e1 after 2500 us, expected 00000000 under 00000020
+    FAIL 1438 reads 000001e1, expected 00000100 under 000003ff
+    FAIL moments frame 0 of radial 1 (epoch 1) missing
+
+A `load_checked` or `sweep_crc` step with anything but a class or a class,
+`without` and a vector stops `tests/top/stimulus.py` with an error.
+
+### Unchecked
+
+The three new cases ran with `+equal_adc_timing` only, not with the board
+skews, and not in the coverage build. No other case of the full list ran
+on the release 1.2 RTL here. A close written while a check runs, a table
+write that stops a check, and a sweep that waits for a gate inside the
+filter are left to the clutter filter's unit cases.
+
+## The nine other staggered cases with the board skews
+
+The nine staggered cases of the full list that had run only with equal ADC
+timing ran once with the board skews and jitter of the other full-list
+cases, on an export of 453c42b (the release 1.1 RTL of 87ad107) in which
+only `+equal_adc_timing` was taken out of their rows of
+`tests/top/cases.txt`: `tests/top/run.sh full mode_change return_uniform
+load_drain load_cut basis_noise t1_change s5_commit s6_split s4_censor`,
+nine cases side by side at low priority beside other work. Every case
+passed, with the same frame counts as with equal timing.
+
+| Case | Result | Frames equal to the model (moments, invalid radial, time series) | Simulated | Wall |
+|---|---|---|---|---|
+| `mode_change` | pass | 11/11, 9/9, 2,560/2,560 | 58 ms | 5,695 s |
+| `return_uniform` | pass | 2/2, 4/4, 768/768 | 30 ms | 3,517 s |
+| `load_drain` | pass | 8/8, 4/4, 1,408/1,408 | 30 ms | 3,554 s |
+| `load_cut` | pass | 6/6, 7/8, 1,892/1,892 | 50 ms | 5,127 s |
+| `basis_noise` | pass | 4/4, 6/6, 1,280/1,280 | 33 ms | 3,680 s |
+| `t1_change` | pass | 6/6, 0/0, 768/768 | 39 ms | 4,277 s |
+| `s5_commit` | pass | 5/5, 0/0, 640/640 | 33 ms | 3,694 s |
+| `s6_split` | pass | 4/4, 0/0, 512/512 | 14 ms | 2,280 s |
+| `s4_censor` | pass | 2/2, 0/0, 256/256 | 20 ms | 2,777 s |
+
+`load_cut` leaves out one invalid-radial message, the one that its clock
+fault cuts, as its equal-timing run does. The release run now has these
+nine cases as the `skews` list of `tests/top/cases.txt` (`make skews`), so
+they run with the board skews on the RTL of every release from 1.2 on.
+This run was on release 1.1's RTL, before the release 1.2 changes.
