@@ -12,7 +12,7 @@ CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 READ   := read_slang -v $(CELLS) -v flow/ecp5_io_cells.sv -f rtl/files.f --top rsp_top
 
 .PHONY: ci lint synth pack route pnr pnr-seeds io-timing bitstream stats \
-  model ooc coverage gate-sim smoke release clean top-full rates skews unit-stat
+  model ooc coverage gate-sim smoke release clean top-full rates skews compat unit-stat
 
 # checks that CI runs
 ci:
@@ -121,6 +121,12 @@ rates:
 SKEW_JOBS ?= 9
 skews:
 	TOP_OUT=build/top/skews TOP_JOBS=$(SKEW_JOBS) tests/top/run.sh skews
+
+# release 1.0's frames against this tree's on every case of release 1.0's
+# list, and the planted differences that the comparison must catch
+compat:
+	tests/compat/run.sh --out build/compat ci full rates
+	tests/compat/plants.sh --out build/compat_plants
 
 release:
 	flow/release.sh

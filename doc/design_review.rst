@@ -5,10 +5,11 @@ The plan was read against the requirements by engineers who had no part in
 it, working concrete cases through it and recomputing its budgets. The table
 keeps each fault they could show, its fix and the test or run that covers
 it. Rows R1 to R11 come from the first reading, rows R12 to R14 from a second
-reading of the plan, and rows M1 to M5 from the Murphi models and the
+reading of the plan, and rows M1 to M6 from the Murphi models and the
 bit-exact model. Rows S1 to S5 come from a reading of the staggered-PRT
 update's plan, rows S6 to S9 from writing its specification, and row S10
-from the window check on the routed design. The last column names each covering check exactly: a check
+from the window check on the routed design. Rows U1 to U6 come from a
+reading of release 1.2's plan. The last column names each covering check exactly: a check
 of the CI list (tests/checks.txt) and its cases, a top-level case
 (tests/top/cases.txt, marked where it is not in CI), an assertion, a Murphi
 model or a run record. The document check (scripts/check_docs.py) fails when
@@ -279,6 +280,18 @@ the row says so and why.
        at 0 dB SNR with the residue 6 dB under the noise, -0.09 dB with 14
        dB. Check ``clutter``, case ``tables up to date``, with every gate
        compared with the model at the regenerated thresholds.
+   * - M6
+     - Corner-turn Murphi model with ``proc_rst``: reads still in the SRAM
+       pipeline at the reset must not return into a buffer half. A copy of
+       the RTL that keeps them passed every corner-turn case of release
+       1.1, because no half is loaded again that soon.
+     - minor
+     - None needed in the RTL, which drops them. The testbench checks that
+       read data only returns into a half that is loading.
+     - Check ``corner``, cases ``fault_reset_reads`` (a two-edge
+       ``proc_rst`` with reads in all four stages) and
+       ``fault_reset_drain``. Murphi model ``murphi/corner_turn.m``
+       (``make model``).
    * - S1
      - A table load corrupts the dwell being filtered. Loaded word by word
        while gates are filtered every 213 us or less, a uniform dwell
@@ -422,3 +435,76 @@ the row says so and why.
        after the uncompensated insertion, so it shows the routed latency.
      - Run record ``runs/pnr/adc_window.md`` (the window check of every
        seed in ``make pnr-seeds``) and record ``runs/pll_latency.md``.
+   * - U1
+     - A release 1.1 host can never close a load. It sends the 4,886
+       writes that release 1.1's generator prints and never writes the CRC
+       register, so every close would mismatch, the load stay open and
+       every radial end with reason 5, also after the documented retry.
+     - serious
+     - The ``TABLE_CRC`` write arms the check for that load, and every
+       open disarms it. An unarmed close follows release 1.1's threshold
+       rule and sets the unchecked bit of ``TABLE_LOAD``.
+     - Top-level cases ``mode_change``, ``load_drain``, ``load_cut`` and
+       ``return_uniform`` (full list, not in CI), release 1.1's load cases
+       with their scenario files unchanged and no CRC write. Top-level case
+       ``load_unchecked`` (full list, not in CI) reads the unchecked bit set
+       after an unarmed close and clear after an armed one. Check
+       ``clutter``, case ``checked_close``.
+   * - U2
+     - The class code is outside the CRC. Every class loads the same entry
+       set, so a 3:4 image closed as 2:3 would match, be tagged 2:3 and
+       filter 2:3 dwells with a basis that is not orthonormal over their
+       pulse times, all valid.
+     - serious
+     - The CRC starts with the class code, and the sweep seeds it with the
+       close's class code.
+     - Check ``clutter``, case ``checked_close``: a 3:4 image with its own
+       CRC closed with the 2:3 code and a uniform image closed as 2:3 are
+       refused with reason 2, and the next correct load closes.
+   * - U3
+     - The release 1.0 frame comparison cannot pass. Release 1.0's
+       ``registers`` case reads ``VERSION`` and ``UNFOLD_ORDER``, which
+       release 1.2 answers differently by design, and with main's own PLL
+       setting every epoch after a restart starts one sample earlier (0 of
+       1 moments and 0 of 128 time-series frames equal in epoch 2 of the
+       CI case).
+     - serious
+     - Both builds take release 1.0's clock model. A committed list of the
+       reads that differ by design, each checked against its own expected
+       value, and every other difference fails. The planted difference
+       lies outside that list.
+     - Record ``runs/compat.md``: the compatibility step of the release
+       run (make compat) over every case of release 1.0's list, and its
+       planted-difference run.
+   * - U4
+     - A sweep cut by a clock fault leaves no trace. After the restart
+       ``TABLE_LOAD`` would read like an open load never closed, so a host
+       polling for the close or a refusal waits while every radial is
+       dropped.
+     - minor
+     - A ``proc_rst`` during the check refuses the close with reason 3,
+       kept with the load state.
+     - Check ``clutter``, case ``check_events`` (``proc_rst`` inside the
+       sweep, reason 3, the load open, the next armed close taken).
+       Top-level case ``check_cut`` (full list, not in CI), a clock fault
+       inside the check.
+   * - U5
+     - The sweep does not own the read ports. A load holds only drain
+       starts, so a gate already inside the unit (up to about 5,000 cycles
+       of projection and threshold scan at order 36) still reads the basis
+       and thresholds, and a fast thresholds-only reload would sweep
+       against that gate and mismatch.
+     - minor
+     - The sweep starts only when no gate is inside the unit.
+     - Check ``clutter``, case ``check_events`` (a close written while a
+       gate is inside the filter waits for it and is taken).
+   * - U6
+     - The clutter unit's LUT budget is tight. Release 1.1 leaves about
+       365 LUTs under the tenth (4,933 of about 5,298), and a word-wide
+       CRC-32 with read-back multiplexers and comparator is about 330 to
+       450 LUTs.
+     - minor
+     - A bit-serial CRC (1.63 ms of sweep) and the unit's figure in the
+       growth table before landing.
+     - ``make unit-stat`` against release 1.0's baseline, record
+       ``runs/update/unit_growth.md``.

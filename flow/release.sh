@@ -24,8 +24,11 @@ step() {
 }
 
 # The long runs start together: the 1,840-gate cases (three simulations),
-# the nine staggered cases with the board skews, the top-level list with
-# coverage (four), the gate-level run (three) and the four seeds. The short checks follow the gate-level run,
+# the comparison with release 1.0 (two cases of each release at a time, its
+# two 1,840-gate cases last), the nine staggered cases with the board skews,
+# the top-level list with coverage (four), the gate-level run (three) and
+# the four seeds. The comparison keeps the rate cases' priority, since its
+# own rate cases are as long. The short checks follow the gate-level run,
 # the CI list in a top-level folder of its own because the runner clears its
 # folder's results. The coverage run is also the release's run of the full
 # top-level list, so `make top-full` is not repeated here. Synthesis runs
@@ -39,6 +42,7 @@ step() {
 # that the rate cases keep their cores.
 low() { nice -n 10 "$@"; }
 step rates make rates &
+step compat make compat &
 step skews low make skews &
 step coverage low make coverage &
 step synth low make synth
@@ -66,7 +70,7 @@ echo "ended $(date -u +%Y-%m-%dT%H:%M:%SZ)" >>"$summary"
 # while it fails; any other failure, or a listed target that passes, fails
 # the release.
 python3 flow/release_verdict.py "$summary" build/stats.txt tests/release/known_misses.txt \
-  rates skews coverage synth unit-stat pnr-seeds io-timing bitstream gate-sim ci stats model ooc smoke >>"$summary"
+  rates compat skews coverage synth unit-stat pnr-seeds io-timing bitstream gate-sim ci stats model ooc smoke >>"$summary"
 verdict=$?
 cat "$summary"
 exit $verdict
