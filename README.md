@@ -50,8 +50,9 @@ The test command, which `.ci/run` calls after installing what it needs, is
 It runs the checks listed in `tests/checks.txt` side by side and ends with
 one `N passed, N failed` line: lint of the whole top with Verilator `-Wall`
 and Yosys `read_slang`, the document check, every unit testbench against
-its bit-exact model, the equivalence proofs of the pulse timer, the frame
-FIFO and HB5's look-ahead (each also run on a planted fault), the
+its bit-exact model, every `PRT_COMMIT` of the register's range on the
+pulse timer against the model, the equivalence proofs of the pulse timer,
+the frame FIFO and HB5's look-ahead (each also run on a planted fault), the
 top-level testbench's CI list (the `ci` case
 against the chain model, with short frames, a lost link request, a data
 clock gap and the restart after it, `stagger_ci`, a full 2:3 table load
@@ -76,14 +77,16 @@ Other targets, run outside CI:
 | `make pnr-seeds` | seeds 1 to 4 side by side, each with its checks (the ADC crossing window among them, `scripts/adc_window.py`), and a summary that fails unless every seed routed, the committed seed (`SEED`, 2) passes every check and at least one other does |
 | `make io-timing SEED=n` | the I/O budget of every external interface from the routed design of one seed (`scripts/io_budget.py`, report in `build/pnr/seedn/io_budget.txt`); fails on a negative margin |
 | `make ooc` | every unit out of context at its target, one table |
-| `make stats` | the three statistics from the bit-exact model in uniform PRT and in both staggered classes, the staggered velocity unfolding against its bound and the `UNFOLD_ORDER` figures |
+| `make stats` | the three statistics from the bit-exact model in uniform PRT and in both staggered classes, the staggered velocity unfolding against its bound, the `UNFOLD_ORDER` figures and the staggered velocity availability against clutter (reported, not a target) |
 | `make model` | both Murphi models |
 | `make gate-sim` | smoke test of the synthesized netlist in Verilator |
 | `make coverage` | line coverage of `rtl/` per unit from every case of the CI and full lists, field update included (`tests/release/coverage.sh`, report in `build/release/coverage/report.txt`); fails below 90 % in total or in any unit |
 | `make bitstream SEED=n` | the release 1.1 update image (BOOTADDR 0) of one routed seed, release 1.0's factory image (BOOTADDR 0x800000) rebuilt from 7c66995 with that commit's own flow and seed (`flow/factory_image.sh`), and the 16 MiB field flash image in `build/flash/`, checked by both releases' checkers (`scripts/flash_image.py`) |
 | `make top-full` | every top-level case of the CI and full lists (`tests/top/cases.txt`) |
 | `make rates` | the three 1,840-gate top-level cases with the rate report (`rates`, `seams_full`, `stagger_rates`), in a build compiled with a gcc profile of a `stagger_ci` run |
-| `make release` | every result above (`flow/release.sh`): the rate runs, the per-unit growth, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. The summary ends with the verdict of `flow/release_verdict.py`, which passes only if every step passed, except that a `make stats` target listed with its reason in `tests/release/known_misses.txt` counts as a known miss while it fails and fails the release once it passes. It takes about five hours, the rate runs being the longest |
+| `make skews` | the nine staggered cases of the `skews` list, with the board skews and jitter that the other full-list cases have |
+| `make compat` | release 1.0's RTL from 7c66995 and this tree's RTL, both with release 1.0's clock model, on every top-level case of release 1.0's list with release 1.0's register scripts, every frame, record line and register read compared bit for bit apart from the reads listed in `tests/compat/expected_differences.txt`, each checked against its listed value (`tests/compat/run.sh`), then three planted differences that the comparison must catch (`tests/compat/plants.sh`); record runs/compat.md |
+| `make release` | every result above (`flow/release.sh`): the rate runs, the comparison with release 1.0, the staggered cases with the board skews, the per-unit growth, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs and the comparison at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. The summary ends with the verdict of `flow/release_verdict.py`, which passes only if every step passed, except that a `make stats` target listed with its reason in `tests/release/known_misses.txt` counts as a known miss while it fails and fails the release once it passes. Release 1.1's took about five hours, the rate runs being the longest; with the comparison's two rate cases in each release and the skews list, release 1.2's has not run yet and is expected to take longer |
 
 Synthesis and place and route are redone only when the content of their
 inputs changes, so a kept `build/` folder is reused across checkouts.
@@ -96,21 +99,53 @@ step passed (runs/release/release.md). Its figures are in the table
 "Release 1.0 figures" below, and `runs/update/baseline_units.md` records its
 per-unit resources as the baseline of the update.
 
-Main carries release 1.1, the update image that the field units will load
-over that factory image: staggered PRT (the Staggered PRT section of
-`doc/specification.rst`) and the fixes of release 1.0's design weaknesses.
-`make release` ran on a fresh clone of 1ea4298 on 2026-12-27 in 4 h 58 min
-and passed: every step passed except `make stats`, which fails only on the
-two targets that the release lists as known misses, and the release
-verdict passed with them (runs/release/release_1_1.md). The one target not met is the velocity
-unfolding bound under 50 dB clutter, which `make stats` counts as two
-failures and `tests/release/known_misses.txt` lists as the release's two
-known misses, after three attempts (Open, below). Each figure names its
-run. The RTL of 1ea4298 is that of 87ad107, the RTL of the closing place
-and route, and the commits after 1ea4298 change documents and run records
-only.
+Release 1.1, the first update image over that factory image, brought
+staggered PRT (the Staggered PRT section of `doc/specification.rst`) and the
+fixes of release 1.0's design weaknesses. `make release` ran on a fresh
+clone of 1ea4298 on 2026-12-27 in 4 h 58 min and passed: every step passed
+except `make stats`, which fails only on the two targets that the release
+lists as known misses, and the release verdict passed with them
+(runs/release/release_1_1.md). Its figures are in the table "Release 1.1
+figures" below.
 
-### Release 1.1 on main
+Main carries release 1.2, the next update image over the same factory
+image (the Release 1.2 section of `doc/specification.rst`): `VERSION` reads
+the image's own release, a table load can be checked by a CRC before its
+close is taken, the derotator follows the downconverter's valid, and the
+checks that release 1.1 left short are in (review rows U1 to U6). Its
+release run, `make release` from a clean checkout of the release commit,
+has not been made yet. The table "Release 1.2 on main" gives what has run
+on its RTL so far, each figure with its run. The one target not met stays
+the velocity unfolding bound under 50 dB clutter, after three attempts
+(Open, below), which `make stats` counts as two failures and
+`tests/release/known_misses.txt` lists as the release's two known misses.
+
+### Release 1.2 on main
+
+The RTL of release 1.2 is that of e5480d2. Each row names the tree that it
+ran on, and the trees on top of ab1badd or later hold that RTL, with the
+testbench and documents then in progress.
+
+| Target | Figure | Run |
+|---|---|---|
+| Image identity | `VERSION` reads 0x00010002 from `rsp_top`'s `RELEASE` parameter; the `registers` case reads it, and `field_update` reads 0x00010000 from release 1.0's factory image and 0x00010002 from the update | `registers` and `field_update` in the coverage run of the working tree on top of ab1badd, runs/top_level.md |
+| Checked table load (review rows U1, U2, U4, U5, U6) | unit test 489 passed, 0 failed, against 359 passed, 130 failed on release 1.1's RTL (cases `checked_close` and `check_events`: basis vector, noise entry and threshold left out, a word changed after the CRC, a 3:4 and a uniform image closed as 2:3, `proc_rst` and a table write inside the sweep, a close with a gate inside, the unchecked bit); top-level `load_missing` and `load_unchecked` pass, and release 1.1's load cases `mode_change`, `load_drain`, `load_cut` and `return_uniform` pass unchanged, without the CRC write; `check_cut`, a clock fault inside the sweep, passes (reason 3, the load open, the next armed close taken, every frame equal to the model) | `tests/clutter/run.py`, `tests/top/run.sh full` on the working tree, doc/spec/clutter.rst, runs/top_level.md |
+| The derotator's first output | pops a tag on every `hv_valid` from the first after `proc_rst`; burst cases with the stream one cycle early and late give 69 passed, 0 failed, against 65 passed, 4 failed with release 1.1's derotator, whose early stream put every gate on the previous tick's tag | `tests/burst/run.py` on 14bb6d2's tree with the change, doc/spec/burst.rst |
+| Every PRT_COMMIT against the model | 262,144 commits (four class codes by every T1), 26 passed, 0 failed in about 30 s, in CI as check `timer_commit`; seven of eight planted faults caught, the eighth shown equivalent | `tests/timer/commit_all.py`, doc/spec/timing.rst |
+| Corner-turn Murphi model with `proc_rst` and cut dwells | no error in two runs of 102 and 111 s (462,448 and 183,920 states), 23 planted model faults each give their error; its finding is corner case `fault_reset_reads` | `THREADS=2 murphi/run.sh corner_turn`, runs/murphi.md |
+| Staggered velocity availability, reported | censored in half the gates from 15 dB (2:3) and 10 dB (3:4) of clutter over the noise at 10 dB SNR, 25 and 20 dB at 20 dB SNR; at most 0.15 % of the valid gates in the wrong interval; `make stats` still 9 passed, 2 failed, the two known misses | `python3 -m model.stats` on the working tree on top of 14bb6d2, runs/stats.md, doc/spec/staggered.rst |
+| The nine staggered cases with only equal ADC timing, with the board skews | all nine pass with the board skews and jitter on release 1.1's RTL, every frame count as with equal timing; on release 1.2 they are the `skews` list of the release run | `tests/top/run.sh full` on an export of 453c42b, runs/top_level.md |
+| Release 1.0's frames on every case of its list | the 14 cases of release 1.0's CI and full lists pass in both trees on main at 14bb6d2, every frame, offset, record line and register read equal except the two listed reads (`VERSION`, `UNFOLD_ORDER`), each read with its listed value; 14bb6d2 has release 1.2's `VERSION` but not yet the checked load or the derotator change, and release 1.0's two rate cases were not run | `tests/compat/run.sh`, runs/compat.md |
+| No unit grows by more than a tenth | 12 of 12 within; the clutter filter at 5,266 LUTs, +9.3 % and 32 LUTs under the tenth, 46 of 47 allowed block RAMs | `make unit-stat` in the working tree on top of ab1badd, runs/update/unit_growth.md |
+| Every clock met on the committed seed and one other, hold too, all four reported | every seed passes every check: proc_clk 98.52 MHz on seed 2 (committed), 101.73, 104.12 and 105.62 MHz on seeds 1, 3 and 4; eth_tx_clk 125.98 to 150.47 MHz; hold worst 0.359 ns; 22 of 22 crossings; ADC window worst margin 0.517 ns | `make pnr-seeds` in the working tree on top of ab1badd, runs/pnr/29_release_1_2.md |
+| I/O budgets | 32 margins over 179 port timings on seed 2, none negative, worst 0.090 ns at the RGMII receive setup | `make io-timing SEED=2` on that run |
+| Units out of context | 28 of 28 at their targets, the clutter filter at 146.0 MHz against 128 | `JOBS=3 make ooc` in the working tree on top of 240ac3c, runs/ooc/release_1_2.md |
+| Line coverage of rtl/ at least 90 % per unit from the full list | 33 of 33 cases of the CI and full lists pass; 96.6 % of rtl/ (5,129 of 5,307 lines), every unit at least 93.5 % (ctrl), every uncovered line with its reason once the two clutter refusals that only the unit test makes got theirs | `tests/release/coverage.sh` on a copy of the working tree on top of ab1badd, runs/release/coverage_1_2.md |
+| Unit tests and the CI list | CI_RESULT | `.ci/run` |
+| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `tests/top/run.sh full` on the working tree on top of ab1badd (its small checks) |
+| Not yet run on the release 1.2 RTL | the release run: the bitstream and field flash image, the gate-level run, the rate runs, `make skews`, the compatibility step with release 1.0's two rate cases, and `make model` as a whole | |
+
+### Release 1.1 figures
 
 | Target | Figure | Run |
 |---|---|---|
@@ -166,7 +201,8 @@ From `make release` on commit 7c66995 unless a row names another run.
 
 | Target | State |
 |---|---|
-| Velocity unfolding bound under 50 dB clutter | not met, after three attempts. The specified order censor (review row S4) censors every staggered gate there, because the selector filters each at order 22 or more, above `UNFOLD_ORDER`, so no valid gate is left and the bound is not shown (0 of 2,000 gates valid at every point, `make stats` in the release run of 1ea4298). In a model study (runs/stats.md), per-gate thresholds on the unfolding rule's residual, on the lag powers and on the filter's power loss did not separate the wrong gates, and a censor on bands of the unfolded velocity, the best figure, kept 66 to 67 % of the 2:3 gates valid with a worst share of 0.85 % on seeds not used for picking but went over 1 % between the grid's points, and reached 9.09 % at 3:4. The cause is the regression filter at those orders, whose two filtered lag phases agree with the wrong interval at the outer blind velocities. The release lists the two targets as known misses (`tests/release/known_misses.txt`) |
+| Velocity unfolding bound under 50 dB clutter | not met, after three attempts. The specified order censor (review row S4) censors every staggered gate there, because the selector filters each at order 22 or more, above `UNFOLD_ORDER`, so no valid gate is left and the bound is not shown (0 of 2,000 gates valid at every point, `make stats` in the release run of 1ea4298). In a model study (`model/censor_study.py`, runs/stats.md), per-gate thresholds on the unfolding rule's residual, on the lag powers and on the filter's power loss did not separate the wrong gates. A censor on bands of the unfolded velocity, the best figure, kept 65.1 to 65.8 % of the 2:3 gates valid with a worst share of 0.77 % on the six seed sets not used for picking, but went over 1 % between the grid's points (6.25 % at +5.95 m/s), and at 3:4 it went over 1 % on three of the six sets. The cause is the regression filter at those orders, whose two filtered lag phases agree with the wrong interval at the outer blind velocities. The bound stays as specified, a condition with no valid gate does not count as meeting it, and the band censor is not adopted. The release lists the two targets as known misses (`tests/release/known_misses.txt`) |
+| Release 1.2's release run | not made yet: `make release` from a clean checkout of the release commit, with the rate runs, `make skews` and the compatibility step over every case of release 1.0's list, two of which (its rate cases) have not run on release 1.2 |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
 ## Known issues
@@ -263,12 +299,16 @@ Timing and implementation
 
 Verification
 
-* The staggered top-level cases run with equal ADC timing, because each
-  complete table load costs about 11.7 ms of simulated time (4,886
-  register writes over the link, with the commit pair before them). `stagger_23`, `stagger_34` and
+* The staggered top-level cases of the full list run with equal ADC
+  timing, because each complete table load costs about 11.7 ms of
+  simulated time (4,886 or 4,887 register writes over the link, with the
+  commit pair before them). `stagger_23`, `stagger_34` and
   `stagger_faults` ran once more with the board skews and jitter on the
-  RTL of 69ee127 and passed (runs/top_level.md); the other nine staggered
-  cases have not run with them.
+  RTL of 69ee127, and the other nine on the RTL of release 1.1 (an export
+  of 453c42b), and all passed (runs/top_level.md). The nine are the
+  `skews` list of the release run, which has not run on release 1.2's RTL
+  yet. The three checked-load cases (`load_missing`, `load_unchecked`,
+  `check_cut`) have not run with the board skews.
 * The three 1,840-gate rate cases ran to their end on the release 1.1 RTL
   once, in the release run of 1ea4298, at about 96 us/s, so a release run
   takes about five hours (runs/release/release_1_1.md,
@@ -338,9 +378,7 @@ Verification
   the 43 lines that had no reason got one from reading the RTL and the
   cases, without a run, and the `registers` case now makes the other two
   (the `UNFOLD_ORDER` write and the `DROPPED` read), which the second
-  report counts as covered. The coverage report's list of the cases it
-  leaves out gives the uniform rate cases' length for all three, although
-  `stagger_rates` covers about 1.64 s. Other branches that a unit
+  report counts as covered. Other branches that a unit
   testbench drives and no top-level case does are a commit of the
   reserved class code, the 3:4 unfolding row beyond 1.5 turns, and a
   straggler radial in the supervisor. The 23 reachable lines that release 1.0's run
@@ -356,10 +394,14 @@ Verification
 * A dwell started within about 70 us of enabling the encoder takes azimuth
   0 for its first pulse, so the bypass check sweeps the rows from 0.
 * The Murphi register-link model runs in two cuts; it leaves out client
-  eviction, sequence and counter wrap and ARP. The corner-turn model leaves
-  out proc_rst (and so the clock fault), the cut-dwell rule, the registers,
-  radial_drop and the clutter filter's side of a table load (corner turn
-  specification, section Model checking).
+  eviction, sequence and counter wrap and ARP. The corner-turn model, which
+  now has proc_rst (and so the clock fault) and the cut-dwell rule, runs in
+  two runs, and only the second, with cuts at pulse boundaries, checks
+  progress. It leaves out the registers, radial_drop, the clutter filter's
+  side of a table load and a gate lost to a full write queue (corner turn
+  specification, section Model checking). rumur's liveness proof took
+  about 58 s in one run and over 220 s in the next on the same model, so a
+  model close to its five-minute limit can miss it on a busy machine.
 
 Design weaknesses
 
@@ -374,18 +416,34 @@ Design weaknesses
   classes: a censor on bands of the unfolded velocity kept about two
   thirds of the 2:3 gates valid within the bound on the grid, with a thin
   margin, and failed at 3:4.
-* A table load's close checks that every threshold entry was written, but
-  not the basis and noise entries, which the host must still write in
-  full. A load that leaves out basis vectors closes and filters with a
-  mixed table.
+* A table load is checked only when the host writes the image's CRC
+  (`TABLE_CRC`). A release 1.1 host never does, so its closes still check
+  only that every threshold entry was written, and a load that leaves out
+  basis vectors closes and filters with a mixed table; `TABLE_LOAD` bit 7
+  then marks the tables as unchecked.
+* `TABLE_LOAD` gives release 1.2's refusal reason in bits [4:2] and the
+  unchecked mark in bit 7, so a release 1.1 host that compares the whole
+  word reads 0x00000007 where release 1.1 gave 0x00000003 for a refused
+  close, and 0x00000180 where it gave 0x00000100 after a taken one. Bits
+  0, 1 and [9:8] read as in release 1.1.
+* The clutter filter records a check cut by `proc_rst` from one flop that
+  samples `proc_rst`, which is asserted without regard to proc_clk. That
+  flop can go metastable at the assertion and has the rest of the 10.4 ns
+  period to settle before the check's state flops take it; no figure
+  bounds this. The unit testbench keeps the clock running through every
+  reset, so the clock stopping one or no edges into the reset was tried
+  only in a directed run outside the committed cases.
+* The checked load takes the clutter filter to 5,266 LUTs, 32 under its
+  tenth of release 1.0's figure, so a further change to the unit needs
+  savings in the same unit (runs/update/unit_growth.md).
 * A load that opens while a gate is being sent out holds back that gate's
   remaining beats (clutter case `load_sending`), so the moment estimator
   can see the first beats of a gate followed by its radial's drop beat and
   must discard them (clutter filter specification).
 * The pulse timer's commit takes 17 cycles, bit-serially, to stay off the
-  timer's critical path. The unit cases check the commit's rules and
-  latency on chosen values, and no committed check covers every T1 and
-  class.
+  timer's critical path. `timer_commit` checks every T1 and class code,
+  but the span rule only on a sample of `BLANK` and `GATES` pairs (three
+  commits in four put their sum at T1 - 1, T1 or T1 + 1).
 * If proc_clk stays stopped past a second access's 1 ms bus timeout, every
   proc block answers domain down at once until the first late answer
   arrives, as in release 1.0. Found by a unit testbench outside the
@@ -395,18 +453,19 @@ Design weaknesses
 * The Ethernet unit's crossings take ctrl_rst through a flop of their own,
   so they leave reset one ctrl_clk cycle after the rest of the control
   plane, and their ports read as not ready for that cycle.
-* Release 1.1 reads release 1.0's `VERSION` (0x00010000), so a host tells
-  the update from release 1.0 only by a register that release 1.0 does not
-  decode, such as `UNFOLD_ORDER` (0x152C), which reads 0x080E after
-  configuration in release 1.1 and zero in release 1.0.
+* Units in the field that run release 1.1 read release 1.0's `VERSION`
+  (0x00010000), so a host tells release 1.1 from release 1.0 only by a
+  register that release 1.0 does not decode, such as `UNFOLD_ORDER`
+  (0x152C), which reads 0x080E after configuration in release 1.1 and zero
+  in release 1.0. Release 1.2 reads 0x00010002.
 * `LINK_TIMEOUTS`, the `SPI_CMD` refusal to ADC 3, the `STATUS` alarm
   acknowledge and `LIST_OVERFLOW` change their release 1.0 meaning on
   purpose, as their fixes require; the register tables give the new
   meaning.
 
-* The clutter filter's settings and tables have no configuration reset, so
-  a ctrl_rst alone does not restore their defaults; only reconfiguring the
-  device does.
+* The clutter filter's settings, tables, check state, `TABLE_CRC` and
+  `SWEEP_CRC` have no configuration reset, so a ctrl_rst alone does not
+  restore their defaults; only reconfiguring the device does.
 * The register link reads the boot count once, at the first session open,
   and nothing holds that open until the flash controller's count is valid
   (at most about 4.5 ms after power-up, 400 ms when a tally sector rolls).
@@ -420,8 +479,11 @@ Design weaknesses
   for both ends of the sweep.
 * A write to the FIR5 coefficient set in use takes effect at once; the host
   must write the other set and switch.
-* The derotator ignores hv_valid for the first HV_LATENCY cycles after
-  reset, which assumes the downconverter's first output comes exactly then.
+* The derotator's `tag_on_time` assertion fails every top-level case when
+  the downconverter's latency differs from `HV_LATENCY`, even though the
+  derotator would still pair each gate with its own tag, because the R11
+  margin is computed from that constant. Like the R11 check it is not in
+  the gate-level run.
 * The ADC register addresses and test-pattern codes, the PHY's vendor delay
   registers and the flash part's timings are assumed values and must be
   matched to the fitted parts.
