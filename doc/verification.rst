@@ -632,8 +632,9 @@ Cases
        (``VERSION`` 0x00010002) and the scenario's settings read back, the
        clutter filter's ``DROPPED`` read as zero and ``UNFOLD_ORDER``
        written with all ones (it reads 0x3F3F) and restored, one dwell of
-       32 gates against the chain model
-       with the system registers and link counters read while it runs, and
+       32 gates, whose frames the case does not compare with the chain
+       model, with the system registers and link counters read while it
+       runs, and
        the encoder, Ethernet address and flash registers with their refusals
      -
    * - ``link``

@@ -141,7 +141,7 @@ testbench and documents then in progress.
 | I/O budgets | 32 margins over 179 port timings on seed 2, none negative, worst 0.090 ns at the RGMII receive setup | `make io-timing SEED=2` on that run |
 | Units out of context | 28 of 28 at their targets, the clutter filter at 146.0 MHz against 128 | `JOBS=3 make ooc` in the working tree on top of 240ac3c, runs/ooc/release_1_2.md |
 | Line coverage of rtl/ at least 90 % per unit from the full list | 33 of 33 cases of the CI and full lists pass; 96.6 % of rtl/ (5,129 of 5,307 lines), every unit at least 93.5 % (ctrl), every uncovered line with its reason once the two clutter refusals that only the unit test makes got theirs | `tests/release/coverage.sh` on a copy of the working tree on top of ab1badd, runs/release/coverage_1_2.md |
-| Unit tests and the CI list | CI_RESULT | `.ci/run` |
+| Unit tests and the CI list | every check passes: 28 passed, 0 failed, no known miss, the four active planted faults caught, in 16 min 17 s beside other runs (top 12 with `stagger_ci`, clutter 489, burst 69, timer 108, `timer_commit` 26, corner 34, flash 37) | clean-checkout `.ci/run` with an empty HOME on 61fef30 |
 | A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `tests/top/run.sh full` on the working tree on top of ab1badd (its small checks) |
 | Not yet run on the release 1.2 RTL | the release run: the bitstream and field flash image, the gate-level run, the rate runs, `make skews`, the compatibility step with release 1.0's two rate cases, and `make model` as a whole | |
 
@@ -309,6 +309,11 @@ Verification
   `skews` list of the release run, which has not run on release 1.2's RTL
   yet. The three checked-load cases (`load_missing`, `load_unchecked`,
   `check_cut`) have not run with the board skews.
+* The release verdict accepts a listed `make stats` target as a known
+  miss whatever makes it fail, so a fault that changes why the unfolding
+  bound fails under clutter passes the verdict. Today only the velocity
+  availability sections of `make stats`, which check the censor flag of
+  every gate, catch such a fault.
 * The three 1,840-gate rate cases ran to their end on the release 1.1 RTL
   once, in the release run of 1ea4298, at about 96 us/s, so a release run
   takes about five hours (runs/release/release_1_1.md,
