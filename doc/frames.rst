@@ -259,6 +259,35 @@ meet). The sequence number is 0 after ``ctrl_rst``.
    * - 19 + 8k
      - reason in bits 3:0 (1 clock fault, 2 overrun, 3 missing fit, 4 domain reset)
 
+Telling frames apart
+--------------------
+
+Alarm frames and data frames share UDP port 5001, and the alarm frame has
+no type field where the data frames keep theirs. Its byte 0 holds 0x01,
+which is also the high byte of radials 256 to 511, and its byte 3 holds the
+sequence number's low byte. A host therefore sorts the frames from port 5001
+by the alarm frame's fixed fields. A frame is an alarm frame when byte 0 is
+0x01, byte 1 (n) is at most 16, the payload is 12 + 8n bytes, bytes 10 and
+11 are zero, and every entry k has zero in bytes 17 + 8k and 18 + 8k and 1
+to 4 in byte 19 + 8k. Any other frame is a data frame, whose type is in
+byte 3 bits 7:4 (1 moments, 2 time series, 3 invalid radial).
+
+Every alarm frame passes this rule, and so does no uniform moments frame,
+because its byte 19 holds bits 7:0 of T1, which are zero, and no
+invalid-radial message, because its byte 17 has bit 0 set. Two kinds of
+data frame can still pass it when their values happen to fit:
+
+* a moments frame of a staggered dwell with T1 of 1 to 4 ticks, radial
+  number 256 + 2g + 1 for the g gates of the frame (g from 1 to 7), an
+  azimuth of zero at its last pulse and gate values that fill the entries
+  above entry 0 with the zero bytes and reasons,
+* a time-series frame of 8 gates of radial 266 (0x010A) whose first gate
+  is gate 0, with a burst amplitude of 1 to 4, the low byte of its burst
+  phase zero and gate values that fill entries 1 to 9 in the same way.
+
+No rule over the fields as sent separates these from alarm frames, which
+is a fault of the format that the uniform frames of release 1.0 keep.
+
 Register link
 -------------
 

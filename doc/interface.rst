@@ -277,7 +277,9 @@ registers.
        (``ALIGN_STATUS`` bit 30, ``ALIGN_RESULT`` 0xFFFF). Tap positions,
        pairings and bit order are kept.
      - That channel gives no samples until its crossing is out of reset,
-       and then comes back at its fixed latency.
+       and then comes back at its fixed latency. The downconverter takes
+       the missing samples as zeros, so the gates of a pulse that the reset
+       cuts hold what it makes of them, and the radial is sent as valid.
    * - ``eth_tx_rst``, from a PLL_ETH lock loss or ``TEST_RESET`` bit 4
      - ``TX_FRAMES`` and ``TX_FAILED`` return to 0, and the receive
        counters with the eth_rx reset that follows.

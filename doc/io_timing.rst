@@ -94,6 +94,10 @@ MDIO figures are those that IEEE 802.3 clause 22 requires of every PHY.
      - ADC data valid before and after each DCO edge
      - 1.5
      - assumed ADC part
+   * - ``adc_pattern_delay``
+     - chip select rising at the end of a test-pattern write to the new pattern at the ADC pins, 13 samples
+     - 0 to 135
+     - assumed ADC part
    * - ``adc_dco_skew``
      - DCO of ADC V or B at its FPGA pin against the H DCO at its pin
      - -1.0 to 1.0

@@ -50,7 +50,7 @@ INPUT_MODES = {"IREG_OREG": ("IREG", "INFF"), "IDDRX1_ODDRX1": ("IDDRX1F", "RXDA
 CLOCK_TO_OUT = {"TRELLIS_FF": ("CLK", "Q")}
 
 # assumed figures that another check reads from the same table
-USED_ELSEWHERE = {"adc_dco_skew": "scripts/adc_window.py"}
+USED_ELSEWHERE = {"adc_dco_skew": "scripts/adc_window.py", "adc_pattern_delay": "rtl/capture/adc_align.sv"}
 
 
 class Delay:

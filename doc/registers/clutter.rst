@@ -32,7 +32,8 @@ reads back. The highest order is 28 for the uniform class and 36 for the
      - [5:0] order of the last gate (31 when bypassed), [8] bypass of the
        last gate, [31:16] gates finished since ``proc_rst``, wrapping. A
        dropped gate is not counted, and only a gate cut during its fit
-       changes [8:0].
+       changes [8:0]. Bits 8:0 of STATUS and CSR have no defined value
+       until the first gate.
    * - 0x08
      - CSR
      - R

@@ -61,7 +61,8 @@ fields.
      - RW
      - see below
      - Vendor writes made during the PHY setup, in order. Bit 31 enables the
-       write, bits 20:16 are the register and bits 15:0 the value.
+       write, bits 20:16 are the register and bits 15:0 the value. Bits
+       30:21 read back as written.
    * - 0x2C
      - PHY_CONTROL
      - RW

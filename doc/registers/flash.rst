@@ -58,7 +58,8 @@ say why.
      - R
      - 0
      - Result of the last read. The byte at ADDRESS is in bits 31:24 and
-       the byte at ADDRESS + 3 in bits 7:0.
+       the byte at ADDRESS + 3 in bits 7:0. After start-up it holds the
+       start-up's last read.
    * - 0x10
      - DATA
      - W
@@ -76,7 +77,8 @@ say why.
      - none
      - Writing 0x434F4E46 in the update image confirms the update and clears
        the boot attempt. Any other value, and any write in the factory
-       image, is refused as not allowed.
+       image, is refused as not allowed. This refusal comes before the busy
+       one.
    * - 0x18
      - CONFIRM_TIMEOUT
      - RW

@@ -300,6 +300,103 @@ For example, uniform order 24 starts at 36.5 dB of csr (threshold 775) and
 2:3 order 30 at 36.6 dB (threshold 778). Noise alone gives csr near
 10 log(29/99) = -5.3 dB, which picks order 0.
 
+The uniform table that configuration loads holds these entries (csr in dB
+is the threshold x 3.0103 / 64).
+
+.. list-table:: Uniform thresholds after configuration
+   :header-rows: 1
+
+   * - Order
+     - Threshold
+     - csr dB
+     - Order
+     - Threshold
+     - csr dB
+   * - 1
+     - -95
+     - -4.5
+     - 2
+     - -90
+     - -4.2
+   * - 3
+     - -85
+     - -4.0
+     - 4
+     - -77
+     - -3.6
+   * - 5
+     - -67
+     - -3.2
+     - 6
+     - -54
+     - -2.5
+   * - 7
+     - -37
+     - -1.7
+     - 8
+     - -17
+     - -0.8
+   * - 9
+     - 8
+     - 0.4
+     - 10
+     - 37
+     - 1.7
+   * - 11
+     - 71
+     - 3.3
+     - 12
+     - 109
+     - 5.1
+   * - 13
+     - 150
+     - 7.1
+     - 14
+     - 194
+     - 9.1
+   * - 15
+     - 242
+     - 11.4
+     - 16
+     - 292
+     - 13.7
+   * - 17
+     - 345
+     - 16.2
+     - 18
+     - 400
+     - 18.8
+   * - 19
+     - 457
+     - 21.5
+     - 20
+     - 517
+     - 24.3
+   * - 21
+     - 579
+     - 27.2
+     - 22
+     - 642
+     - 30.2
+   * - 23
+     - 708
+     - 33.3
+     - 24
+     - 775
+     - 36.5
+   * - 25
+     - 842
+     - 39.6
+     - 26
+     - 907
+     - 42.7
+   * - 27
+     - 966
+     - 45.4
+     - 28
+     - 1,013
+     - 47.6
+
 Every class's thresholds are computed for L = 29, the value that CONTROL
 takes at configuration, so a host needs no CONTROL write around a table
 load. The uniform entries 29 to 63 and the staggered entries 37 to 63 hold

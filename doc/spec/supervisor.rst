@@ -60,7 +60,7 @@ The supervisor runs one sequence at power-up and after every fault.
      - sequencer done, or a clock or the lock lost (back to wait)
    * - Enable
      - ``proc_clk_en`` high
-     - 16 cycles later
+     - 16 cycles later, or a clock or the lock lost (back to wait)
    * - Run
      - ``proc_rst_req`` released, ``fault`` low
      - any check fails
@@ -80,6 +80,10 @@ A fault is declared in the cycle after the failing check is seen. It sets
 drops ``proc_clk_en`` and raises all resets in the same cycle. ``fault``
 stays high from the declaration until the run state is reached again. At
 power-up the sequence starts in the first state with ``fault`` low.
+
+A loss in wait for lock, the lane check or enable is no new declaration. It
+sets no status bit, counts no fault and raises no alarm, and ``fault`` keeps
+its level, high after a declaration and low at power-up.
 
 Timeline of a loss
 ~~~~~~~~~~~~~~~~~~

@@ -234,7 +234,8 @@ The reader is an SSI master for a 16-bit absolute encoder. At every
 data line just before falling edges 2 to 17, MSB first. Half a period after
 the last rising edge the line must be low, which the encoder holds until its
 monoflop time ends. A frame that fails either check is counted as an error
-and the position is kept. Gray code is converted when the ``gray`` bit was
+and the position is kept. A frame that finds the line low at its start gives
+no clock pulses and counts one error. Gray code is converted when the ``gray`` bit was
 set at the start of the frame.
 
 The defaults are a 1 MHz SSI clock (half period 24 cycles) and 20 kHz
