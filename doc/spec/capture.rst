@@ -115,11 +115,11 @@ Word check
 
 With the ADC on the checkerboard, the check watches the assembled word for
 256 cycles after 8 cycles of settling. The first word it takes left the ADC
-14 or 15 samples after chip select rose at the end of the test-pattern
-write, the one sample depending on the phase of ctrl_clk in the crossing.
-The ADC must therefore show the new pattern within 13 samples
-(``adc_pattern_delay`` in the I/O timing), and an ADC that takes 15 samples
-or more fails every lane at each lane check. Lane k is in error if its pair in the
+about 14 samples after chip select rose at the end of the test-pattern
+write, give or take one sample with the phase of ctrl_clk against the data
+clock in the crossing. The ADC must therefore show the new pattern within
+13 samples (``adc_pattern_delay`` in the I/O timing). An ADC that takes 15
+samples fails the check on some or all channels, depending on that phase. Lane k is in error if its pair in the
 word ever has two equal bits, repeats the pair of the previous word, or
 differs from the pair of lane 0.
 
