@@ -595,9 +595,10 @@ Cases
      - R1
    * - ``icarus_smoke``
      - CI
-     - no control output is X or Z 2 us and 20 us after power-up, in a
-       four-state simulation of the elaborated RTL, and a copy with
-       ``sram_zz`` undriven fails
+     - no output of ``rsp_top`` is X or Z from 2 us after power-up through
+       the release of the ADC and proc resets and three triggers of the first
+       dwell, in a four-state simulation of the elaborated RTL, and three
+       planted copies fail (Four-state run, below)
      -
    * - ``ci``
      - CI
@@ -1445,3 +1446,99 @@ and the planted copy failed on the comparison. The case is 3.6 ms of
 simulated time, which took 3,755 s on the netlist beside the other release
 steps. On release 1.0's netlist (commit 17d7226) it took 2,330 s against
 340 s on the RTL (``runs/release/gate_sim.md``).
+
+Four-state run
+--------------
+
+Verilator has two states, so the X and Z check runs in Icarus
+(``make smoke``, ``tests/top/icarus_smoke.sh``). Yosys elaborates the RTL to
+plain Verilog with ``proc`` only, so every flop keeps the reset it was
+written with, and Icarus simulates that netlist with the primitive models of
+``sim/prim``. The ODDRX1F model clears its registers at power-up as GSR does,
+so ``sram_clk`` is low and not X until PLL_PROC starts. The testbench
+(``sim/tb/tb_top_smoke.sv``) drives the three ADCs from ``adc_model`` with
+equal timing and the receive side of the RGMII port from
+``rgmii_phy_model``. Pull-ups hold ``adc_sdio`` and ``phy_mdio`` as on the
+board, a weak pull-down stands in for the SRAM on ``sram_dq``, and
+``flash_miso`` is held high, so the flash reads as erased.
+
+The run follows the supervisor through power-up. The data clocks run for
+1 ms, the ADC and PLL_PROC resets are released, the lane check passes on the
+checkerboard and ``proc_rst`` falls. Because ``tb_top_host`` needs unpacked
+structures, which Icarus lacks, the testbench frames its own link requests on
+the PHY model. It opens a session and writes both ``PRT_DATA`` entries
+(12 ticks), ``GATES`` (8) and ``ENABLE`` (1), and the pulse timer starts its
+first dwell. The run ends 1 us after the blanking of the third trigger.
+
+From 2 us after power-up to the end we check every output and inout port of
+``rsp_top`` on each change of any of them, together with the output enables
+of the ``sram_dq`` pads and the flash clock, which leaves through USRMCLK.
+That is 29 signals of 129 bits. The run fails when one of them is X or Z,
+when ``proc_rst`` or an ADC reset has not fallen 2 ms after power-up or rises
+again, when a register write gets no reply within 50 us, when fewer than
+three triggers come within 200 us of the enable, and when a simulation hits
+its 15-minute time-out. The script also fails when an output port of the
+elaborated ``rsp_top`` is missing from the testbench's table, or when a
+checkpoint line is missing from the log.
+
+Three planted copies of the elaborated RTL must each fail on their own
+output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Edit
+     - Must fail on
+   * - ``sram_zz``
+     - ``sram_zz`` driven with Z
+     - ``sram_zz``
+   * - ``trigger``
+     - the reset of the pulse timer's ``trig_remaining`` removed
+     - ``trig_out``, after ``proc_rst`` falls
+   * - ``sram_queue``
+     - the reset of the corner turn's ``queue_depth`` removed
+     - ``sram_ce_n``, after ``proc_rst`` falls
+
+The pins behind the last two have resets of their own, so the missing flop
+reset shows only after the release of ``proc_rst``. A check at 2 us and
+20 us after power-up, as this test made before, passes both copies.
+
+``make smoke`` on the working tree on top of 617b247 passed in 145 s of wall
+time, with the three long simulations side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ADC resets released
+     - 1,000.631 us after power-up
+   * - ``proc_rst`` released
+     - 1,037.510 us
+   * - first trigger
+     - 1,049.176 us
+   * - end of the check, 1 us after the third trigger's blanking
+     - 1,096.878 us, 59.4 us after the release of ``proc_rst``
+   * - changes of the watched signals
+     - 316,277
+   * - signals X or Z
+     - 0 of 29
+   * - ``sram_zz`` copy
+     - ``sram_zz bit 0 is z`` at 2.000 us
+   * - ``trigger`` copy
+     - ``trig_out bit 0 is x`` at 1,037.531 us
+   * - ``sram_queue`` copy
+     - ``sram_we_n``, ``sram_ce_n`` and ``sram_a`` X at 1,037.521 us,
+       ``sram_dq`` and its output enables 21 ns later
+
+The run does not check the following:
+
+* the PHY management interface in use, because ``phy_rst_n`` is held for
+  10 ms and the MDIO setup follows 5 ms later, so ``phy_mdc`` and
+  ``phy_mdio`` are seen idle only,
+* moments and time-series frames and SRAM reads, because the first dwell
+  takes 2.56 ms, so ``rgmii_tx_ctl`` and ``rgmii_txd`` carry link replies only,
+* the lane search, because the ADC models pass the first check,
+* a restart after a clock fault and the test resets of each domain,
+* unknown values inside the design that have not reached a port by the end.

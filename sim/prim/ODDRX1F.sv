@@ -2,9 +2,7 @@
 `timescale 1ns / 1ps
 
 module ODDRX1F #(
-  /* verilator lint_off UNUSEDPARAM */
   parameter GSR = "ENABLED"
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic SCLK,
   input  logic RST,
@@ -14,6 +12,12 @@ module ODDRX1F #(
 );
 
   logic high_bit, low_bit;
+
+  // GSR clears both registers when the device wakes up
+  initial if (GSR == "ENABLED") begin
+    high_bit = 1'b0;
+    low_bit  = 1'b0;
+  end
 
   always @(posedge SCLK or posedge RST)
     if (RST) begin

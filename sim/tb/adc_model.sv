@@ -16,7 +16,7 @@ module adc_model #(
   // board and ADC timing, set by the testbench before the clock starts.
   // Every data edge is late by jitter_ps on average, so no delay is negative.
   int dco_delay_ps = PERIOD_PS / 4;
-  int skew_ps [7]  = '{default: 0};
+  int skew_ps [7];
   int jitter_ps    = 0;
 
   // SPI registers
