@@ -1501,8 +1501,7 @@ output:
      - ``sram_ce_n``, after ``proc_rst`` falls
 
 The pins behind the last two have resets of their own, so the missing flop
-reset shows only after the release of ``proc_rst``. A check at 2 us and
-20 us after power-up, as this test made before, passes both copies.
+reset shows only after the release of ``proc_rst``.
 
 ``make smoke`` on the working tree on top of 617b247 passed in 145 s of wall
 time, with the three long simulations side by side:
