@@ -54,6 +54,7 @@ module adc_align
   logic [6:0] half;
   logic [6:0] tap_now;
   logic [6:0] lane_tap [8];
+  logic [7:0] tap_filed;
 
   // word assembly: pair the two bits of each sample in time order, then
   // put them in bit order
@@ -130,7 +131,7 @@ module adc_align
               ALIGN_CHECK:
                 state <= CHECK_SETTLE;
               ALIGN_READ: begin
-                result <= {8'b0, half[cmd_lane], lane_tap[cmd_lane]};
+                result <= {8'b0, half[cmd_lane], lane_tap[cmd_lane] & {7{tap_filed[cmd_lane]}}};
                 state  <= DONE;
               end
               ALIGN_SET_LANE: begin
@@ -296,17 +297,23 @@ module adc_align
     end
 
   // settings
+  logic filing;
+
+  assign filing = state == GOTO_STEP && timer == 0 && tap_now >= target;
+
   always_ff @(posedge clk or posedge cfg_rst)
     if (cfg_rst) begin
-      half    <= '0;
-      tap_now <= '0;
+      half      <= '0;
+      tap_now   <= '0;
+      tap_filed <= '0;
     end else begin
       if (set_half) half[lane] <= half_value;
       if (loading) tap_now <= '0;
       else if (moving && tap_now != 7'(TAPS - 1)) tap_now <= tap_now + 1'b1;
+      if (filing) tap_filed[lane] <= 1'b1;
     end
 
   always_ff @(posedge clk)
-    if (state == GOTO_STEP && timer == 0 && tap_now >= target) lane_tap[lane] <= tap_now;
+    if (filing) lane_tap[lane] <= tap_now;
 
 endmodule

@@ -72,6 +72,10 @@ module clutter_map (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     (* no_rw_check *) logic [35:0] bank_mem [512];
 
+    // empty map at configuration
+    initial
+      for (int word = 0; word < 512; word++) bank_mem[word] = '0;
+
     always_ff @(posedge clk) begin
       if (pair_write[bank / 2] && pair_addr[bank / 2][14:9] == 6'(bank))
         bank_mem[pair_addr[bank / 2][8:0]] <= pair_data[bank / 2];
