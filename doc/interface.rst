@@ -263,8 +263,8 @@ registers.
        runs the power-up sequence with the proc and ADC domains held.
    * - ``proc_rst`` alone, from a clock fault or ``TEST_RESET`` bit 0
      - Blocks 0x1000 to 0x16FF answer domain down while the reset is
-       requested. Their counters and status bits return to zero and their
-       configuration is kept. The restart number goes up by one at the
+       requested. Their counters and status bits return to zero, except where
+       their register table says otherwise, and their configuration is kept. The restart number goes up by one at the
        release.
      - Every frame in the moments and time-series queues is lost, and a
        frame of theirs on the wire is cut. The radials in flight are

@@ -33,7 +33,7 @@ reads back. The highest order is 28 for the uniform class and 36 for the
        last gate, [31:16] gates finished since ``proc_rst``, wrapping. A
        dropped gate is not counted, and only a gate cut during its fit
        changes [8:0]. Bits 8:0 of STATUS and CSR have no defined value
-       until the first gate.
+       until the first gate, and ``proc_rst`` leaves them as they are.
    * - 0x08
      - CSR
      - R
