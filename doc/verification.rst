@@ -530,6 +530,9 @@ unchecked load, and ``stagger`` a ``PRT_STAGGER`` write and its
      - pad every later host frame to N bytes without FCS (60 by default)
    * - ``encoder P``
      - set the encoder model's position to P (hex)
+   * - ``no_bypass``
+     - every gate of the valid moments frames so far must have been
+       filtered (flags bit 8 clear)
 
 After the steps every radial must have ended, the moment estimator's
 overrun count and the derotator's late count must read zero, and each gate
@@ -619,6 +622,21 @@ Cases
        every frame compared with the chain model. It runs with
        ``+equal_adc_timing``
      - S1, S3
+   * - ``power_map_seed2``, ``power_map_seed5``
+     - CI
+     - from random state (below), one dwell of 6 gates at a PRT of 7 ticks
+       with the antenna still and neither ``CONTROL`` nor the map written.
+       No gate may come back bypassed, and the frames are compared with the
+       chain model. It runs with ``+equal_adc_timing``
+     -
+   * - ``lane_readback_seed1``, ``lane_readback_seed5``
+     - CI
+     - from random state, the power-up lane check passes at tap 0 with no
+       search (``LANE_SUMMARY`` 0). On every channel, with the ADC on the
+       checkerboard, the check gives 0, and every lane then reads tap 0 with
+       normal pairing, is set to what it read and leaves the check at 0. It
+       runs with ``+equal_adc_timing``
+     -
    * - ``basic``
      - full
      - bring-up through the link (ARP, session, identity, supervisor in run,
@@ -1037,8 +1055,10 @@ transfer while the logic behind it is in reset (both read before the edge).
      - taken from proc_clk, seen in ctrl_clk
      - ``proc_rst``, ``ctrl_rst``
 
-At the end of a case the guard prints how many edges in reset it watched for
-each port and the number of transfers taken in reset.
+The first edge of each clock is not held to the rule, because flops keep
+their power-up values until that edge (see Random state). At the end of a
+case the guard prints how many edges in reset it watched for each port and
+the number of transfers taken in reset.
 
 The R11 assertion runs in every case. For each pulse it takes the cycle of
 ``fit_valid``, adds ``burst_pkg::QUEUE_WRITE_LATENCY``, and requires the
@@ -1069,7 +1089,7 @@ Most of the simulator's time goes into its time slots: every distinct
 event time costs several passes over the whole design's triggers. With the
 board skews and jitter of the pin-level clocks a 96 MHz ADC period had
 about 66 slots before the PLL and PHY models stopped taking slots of their
-own, and with equal ADC timing it has 15 now. Both CI cases, the twelve
+own, and with equal ADC timing it has 15 now. Every CI case, the twelve
 staggered cases, ``edges``, ``osc_stop`` and the three 1,840-gate cases use
 equal ADC timing, which keeps the lanes, DELAYF and IDDRX1F cells and the
 lane alignment at the pins but gives them one board delay, and the case
@@ -1089,6 +1109,40 @@ zero delay. The build stops at once without ``+equal_adc_timing``.
 through, which is safe only where no data edge can meet a DCO edge, as with
 equal ADC timing. A period then has about 9 slots and the rate cases run
 2.6 times faster. runs/testbench_speed.md has the measurements.
+
+Random state
+~~~~~~~~~~~~
+
+Every other build starts each flop and memory at zero (``--x-initial
+fast``), which is also what the device's configuration gives. A case whose
+plusargs hold ``+verilator+rand+reset+2`` runs instead on a second build of
+the testbench with ``--x-initial unique``, built only when such a case is
+listed. Every variable without a reset or an initial value then starts at a
+value that ``+verilator+seed+N`` fixes, so a store that the documents give a
+value after configuration but the RTL never sets shows up there. Verilator
+5.046 gives every element of an unpacked array the same random value (one
+word for each map bank, one tap for the seven lanes of a channel). Each
+value depends only on the seed and the variable's own hierarchical name, so
+adding other signals leaves it unchanged.
+
+A flop also keeps its power-up value until the first edge of its clock, even
+under a reset that is high from time 0, because such a reset makes no event
+in Verilator. The testbench lets through what that makes at power-up and
+nothing after it:
+
+* the assertions are off until the first release of ``proc_rst`` (the
+  runner adds ``+verilator+noassert``), because the moment estimator's
+  one-hot step is random until then;
+* one bad frame is allowed before the first release of ``eth_tx_rst``.
+  Seed 5 gives ``tx_er`` of ``eth_tx`` a 1 at power-up, which the TX_CTL
+  register takes at the first ``eth_tx_clk`` edge, so TX_CTL is high for the
+  half cycle from 49 to 53 ns;
+* a fall of ``proc_rst`` at time 0 is not an epoch;
+* the reset guard skips the first edge of every clock.
+
+The runs that chose the seeds, their failures on the RTL without the two
+stores' initial values and the power-up effects above are recorded in
+runs/top_random_state.md.
 
 Line coverage
 ~~~~~~~~~~~~~

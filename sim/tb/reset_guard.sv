@@ -16,12 +16,22 @@ module reset_watch #(
   int edges_in_reset = 0;
   int violations = 0;
 
-  always @(posedge clk) if (reset === 1'b1) begin
-    edges_in_reset++;
-    if (accept === 1'b1) begin
-      violations++;
-      if (violations <= 5) $display("%t FAIL reset guard: %s takes a transfer in reset", $realtime, NAME);
+  // The first edge of the clock is not held to the rule. Flops keep their
+  // power-up values until that edge, because a synchronous reset acts there,
+  // and so does an asynchronous one that was high from time 0, since such a
+  // reset makes no event in this simulator. From random state the old values
+  // show at that edge.
+  bit clock_started = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      edges_in_reset++;
+      if (accept === 1'b1 && clock_started) begin
+        violations++;
+        if (violations <= 5) $display("%t FAIL reset guard: %s takes a transfer in reset", $realtime, NAME);
+      end
     end
+    clock_started = 1'b1;
   end
 
 endmodule

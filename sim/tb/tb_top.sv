@@ -139,6 +139,32 @@ module tb_top;
   );
 `endif
 
+  // From random state (+verilator+rand+reset) a flop keeps its power-up
+  // value until the first edge of its clock, even under a reset that is high
+  // from time 0, because such a reset makes no event in this simulator. The
+  // runner starts these cases with the assertions off, since the moment
+  // estimator's one-hot step is random until then, and they are turned on at
+  // the first release of proc_rst. One bad frame is allowed before the first
+  // release of eth_tx_rst, for the TX_CTL half cycle that eth_tx's random
+  // tx_er can make at the first eth_tx_clk edge. The reset guard skips the
+  // first edge of every clock for the same reason.
+  bit random_state = 1'b0, assertions_started = 1'b0, eth_tx_started = 1'b0;
+
+  initial begin
+    random_state = $test$plusargs("verilator+rand+reset+");
+    if (random_state) host.bad_frames_allowed = 1;
+  end
+
+  always @(negedge dut.proc_rst) if (!assertions_started && $realtime > 0) begin
+    assertions_started = 1'b1;
+    $asserton;
+  end
+
+  always @(negedge dut.eth_tx_rst) if (random_state && !eth_tx_started && $realtime > 0) begin
+    eth_tx_started = 1'b1;
+    if (host.bad_frames_allowed > 0) host.bad_frames_allowed--;
+  end
+
   // result
   int    failures = 0;
   string case_name = "basic";
@@ -660,7 +686,8 @@ module tb_top;
   realtime release_time [$];
   bit      radial_cut [string];
 
-  always @(negedge dut.proc_rst) release_time.push_back($realtime);
+  // A fall at time 0 is the power-up state settling, not a release.
+  always @(negedge dut.proc_rst) if ($realtime > 0) release_time.push_back($realtime);
 
   // Frames are put in the epoch during which they arrived. Radial and pulse
   // numbers start again at 0 after every proc_rst, and the frames of an
@@ -1000,6 +1027,7 @@ module tb_top;
         host.pad_to = first;
       end
       "encoder": encoder.angle = longint'(first) << 16;
+      "no_bypass": check_no_bypass();
       "hold_start": held_from = $realtime;
       "hold_end":   held_to = $realtime;
       "finish":  finish_dwell();
@@ -1016,6 +1044,27 @@ module tb_top;
     check_counters(1'b1);
     check_censor();
     check_staggered_orders();
+  endtask
+
+  // With the map as configuration leaves it, every gate of every valid
+  // moments frame so far must have been filtered.
+  task automatic check_no_bypass();
+    automatic int gates_seen = 0, bypassed = 0;
+    foreach (host.moments_flags[n]) begin
+      if (host.moments_invalid[n]) continue;
+      foreach (host.moments_flags[n][g]) begin
+        automatic logic [15:0] flags = host.moments_flags[n][g];
+        automatic int order = {flags[14], flags[13:9]};
+        gates_seen++;
+        if (flags[8]) begin
+          bypassed++;
+          fail($sformatf("radial %0d gate %0d bypassed (flags %h, order code %0d) with the map all zero",
+                         host.moments_radial[n], host.moments_index[n] * 64 + g, flags, order));
+        end
+      end
+    end
+    if (gates_seen == 0) fail("no_bypass: no valid moments frame to check");
+    else $display("%t no_bypass: %0d of %0d gates bypassed", $realtime, bypassed, gates_seen);
   endtask
 
   // Every moments frame of a staggered dwell must carry the velocity censor
@@ -1218,6 +1267,45 @@ module tb_top;
     wait_run(10_000_000.0);
     finish_dwell();
     check_radials();
+  endtask
+
+  // Lane settings read back and set again, on every lane of every channel.
+  // Lanes that pass the power-up check at tap 0 are never searched, so each
+  // must read tap 0 with normal pairing, as cfg_rst leaves it, and the check
+  // must stay clean after the lane is set to what it read.
+  task automatic case_lanes();
+    logic [31:0] value, result, setting;
+    string       pairing;
+    bring_up();
+    frames_checked = 1'b0;
+    read_value(16'h0318, value);
+    check((value & 32'h077F_7F7F) == 0,
+          $sformatf("LANE_SUMMARY %h after power-up, expected no lane error and no search", value));
+
+    // the checkerboard replaces the driven samples from here on
+    disturbed = 1'b1;
+    for (int channel = 0; channel < 3; channel++) begin
+      automatic string name = channel == 0 ? "H" : channel == 1 ? "V" : "B";
+      adc_spi(1'b0, channel, 13'h00D, 8'h02, value);
+      adc_align(channel, {3'd2, 11'd0}, 100_000.0, result);
+      check(result[15:0] == 0, $sformatf("ADC %s check at power-up: lanes %b in error", name, result[6:0]));
+
+      for (int lane = 0; lane < 7; lane++) begin
+        adc_align(channel, {3'd3, 3'(lane), 8'd0}, 100_000.0, setting);
+        pairing = setting[7] ? "half-cycle" : "normal";
+        check(setting[15:0] == 0,
+              $sformatf("ADC %s lane %0d reads tap %0d with %s pairing, expected tap 0 with normal pairing",
+                        name, lane, setting[6:0], pairing));
+        adc_align(channel, {3'd4, 3'(lane), setting[7:0]}, 100_000.0, result);
+        check(result[15:0] == 0, $sformatf("ADC %s set lane %0d: result %h", name, lane, result));
+        adc_align(channel, {3'd2, 11'd0}, 100_000.0, result);
+        check(result[15:0] == 0,
+              $sformatf("ADC %s check after lane %0d was set to its own reading (tap %0d): lanes %b in error",
+                        name, lane, setting[6:0], result[6:0]));
+      end
+      adc_spi(1'b0, channel, 13'h00D, 8'h00, value);
+    end
+    $display("%t lanes: %0d checks", $realtime, register_checks);
   endtask
 
   // Domain resets through TEST_RESET. A written bit starts one pulse of
@@ -2740,6 +2828,7 @@ module tb_top;
       "basic":  case_basic();
       "ci":     case_ci();
       "script": case_script();
+      "lanes":  case_lanes();
 `ifndef TB_TOP_CI_CASES
       "link":   case_link();
       "slip":   case_slip();

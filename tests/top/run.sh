@@ -142,6 +142,31 @@ else
   echo "tb_top built in $((SECONDS - start)) s"
 fi
 
+# The same testbench from random state, built when a case of the list asks
+# for it with +verilator+rand+reset in its plusargs. Every flop and memory
+# without a reset or initial value then starts at the value that the case's
+# +verilator+seed gives, where the build above starts it at zero.
+random_build=
+while read -r name scenario case limit where options; do
+  [[ -n $build && $options == *+verilator+rand+reset+* && ($where == "$list" || ($list == full && $where == ci)) ]] \
+    || continue
+  [[ $# -eq 0 || " $* " == *" $name "* ]] || continue
+  random_build=${build}_random
+done < tests/top/cases.txt
+if [[ -n $random_build ]]; then
+  start=$SECONDS
+  if ! verilator --binary --timing -O3 --x-assign fast --x-initial unique -CFLAGS -O2 \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-ZERODLY \
+      --timescale 1ns/1ps -Isim/prim -y sim/prim -f rtl/files.f -f sim/tb/files.f "${extra[@]}" "${coverage[@]}" \
+      --top-module tb_top -Mdir "$random_build" -o tb_top -j "$build_jobs" >"$random_build.log" 2>&1; then
+    fail "tb_top build from random state"
+    grep -m5 "%Error" "$random_build.log"
+    random_build=
+  else
+    echo "tb_top from random state built in $((SECONDS - start)) s"
+  fi
+fi
+
 # Field-update testbench, with the factory and the update image on one flash,
 # built when a case of the list needs it
 flash_build=
@@ -217,9 +242,20 @@ run_case() {
       echo "FAIL $name (stimulus)" >"$result"
       return
     fi
+    # A case from random state starts with the assertions off, and the
+    # testbench turns them on at the first release of proc_rst.
+    local binary=$build/tb_top random_options=()
+    if [[ $options == *+verilator+rand+reset+* ]]; then
+      if [[ -z $random_build ]]; then
+        echo "FAIL $name (no testbench from random state)" >"$result"
+        return
+      fi
+      binary=$random_build/tb_top
+      random_options=(+verilator+noassert)
+    fi
     # shellcheck disable=SC2086
-    "$build/tb_top" +case="$case" +stim="$dir" +limit_ms="$limit" +record="$dir/record.txt" \
-      +expected="$dir/expected.txt" $options "${record_coverage[@]}" >"$dir.log" 2>&1
+    "$binary" +case="$case" +stim="$dir" +limit_ms="$limit" +record="$dir/record.txt" \
+      +expected="$dir/expected.txt" $options "${random_options[@]}" "${record_coverage[@]}" >"$dir.log" 2>&1
     status=$?
   fi
   # the rate report is printed as the simulation ends, and a run without it fails

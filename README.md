@@ -56,8 +56,9 @@ the frame FIFO and HB5's look-ahead (each also run on a planted fault), the
 top-level testbench's CI list (the `ci` case
 against the chain model, with short frames, a lost link request, a data
 clock gap and the restart after it, `stagger_ci`, a full 2:3 table load
-through the link and two 2:3 dwells against the chain model, and the SRAM
-pin and four-state checks), the pin check (with whole-design synthesis and
+through the link and two 2:3 dwells against the chain model, the
+`power_map` and `lane_readback` cases from random state, each under two
+seeds, and the SRAM pin and four-state checks), the pin check (with whole-design synthesis and
 `nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381), the cases of the
 release verdict, and the planted-fault run, which requires each active fault of `tests/faults.tsv` to make
 its named check fail. A check listed in `tests/known_misses.txt` counts as
