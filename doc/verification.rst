@@ -1055,8 +1055,9 @@ transfer while the logic behind it is in reset (both read before the edge).
      - taken from proc_clk, seen in ctrl_clk
      - ``proc_rst``, ``ctrl_rst``
 
-The first edge of each clock is not held to the rule, because flops keep
-their power-up values until that edge (see Random state). At the end of a
+In a case from random state the first edge of each clock is not held to
+the rule, because flops keep their power-up values until that edge (see
+Random state). At the end of a
 case the guard prints how many edges in reset it watched for each port and
 the number of transfers taken in reset.
 
@@ -1138,7 +1139,8 @@ nothing after it:
   register takes at the first ``eth_tx_clk`` edge, so TX_CTL is high for the
   half cycle from 49 to 53 ns;
 * a fall of ``proc_rst`` at time 0 is not an epoch;
-* the reset guard skips the first edge of every clock.
+* the reset guard skips the first edge of every clock in these cases
+  only.
 
 The runs that chose the seeds, their failures on the RTL without the two
 stores' initial values and the power-up effects above are recorded in

@@ -16,12 +16,14 @@ module reset_watch #(
   int edges_in_reset = 0;
   int violations = 0;
 
-  // The first edge of the clock is not held to the rule. Flops keep their
-  // power-up values until that edge, because a synchronous reset acts there,
-  // and so does an asynchronous one that was high from time 0, since such a
-  // reset makes no event in this simulator. From random state the old values
-  // show at that edge.
-  bit clock_started = 1'b0;
+  // From random state (+verilator+rand+reset) the first edge of the clock
+  // is not held to the rule. Flops keep their power-up values until that
+  // edge, because a synchronous reset acts there, and so does an
+  // asynchronous one that was high from time 0, since such a reset makes no
+  // event in this simulator.
+  bit clock_started;
+
+  initial clock_started = !$test$plusargs("verilator+rand+reset+");
 
   always @(posedge clk) begin
     if (reset === 1'b1) begin
