@@ -38,11 +38,17 @@ Lines from the failing runs:
     1102614000 FAIL ADC H check after lane 0 was set to its own reading (tap 110): lanes 1111111 in error
 
 The local copy gave each bank an initial loop of zeros and reset `lane_tap`
-with `cfg_rst`, and was not kept. The RTL of this commit still fails the
-four cases. The whole CI list on 617b247 gave `12 passed, 4 failed` in
-6 min 5 s, the four being the new cases, with `ci` (136 s), `stagger_ci`
-(307 s) and every SRAM and four-state check passing. The build from random
-state took 29 s beside 29 s for the CI build.
+with `cfg_rst`, and was not kept. The whole CI list on 617b247 gave
+`12 passed, 4 failed` in 6 min 5 s, the four being the new cases, with `ci`
+(136 s), `stagger_ci` (307 s) and every SRAM and four-state check passing.
+The build from random state took 29 s beside 29 s for the CI build.
+
+The RTL mend (ad0a109) gives the map banks a zero initial value and masks
+the tap that alignment command 3 returns with one flag per lane, which
+`cfg_rst` clears and parking a lane sets. On f13d3d1, which has it, the CI
+list (`tests/top/run.sh ci`, six jobs) gave `16 passed, 0 failed`:
+`power_map_seed2` 51 s, `power_map_seed5` 51 s, `lane_readback_seed1`
+23 s, `lane_readback_seed5` 21 s, `ci` 127 s and `stagger_ci` 290 s.
 
 ## Power-up in random state
 
