@@ -1,5 +1,55 @@
 # Per-unit growth against release 1.0
 
+## Release 1.2 on the RTL of ad0a109
+
+`make unit-stat` on main at f7b3169, whose RTL is that of ad0a109: the
+RTL of e5480d2 with the bypass map's banks starting all zero and one flag
+per lane that masks the tap of alignment command 3 until the lane is
+parked. Same baseline and script as below. The report ends "12 within a
+tenth, 0 over".
+
+| Unit | LUT | FF | EBR | MULT |
+|---|---|---|---|---|
+| ADC capture H | 431 | 307 | 0 | 0 |
+| ADC capture V | 431 | 307 | 0 | 0 |
+| ADC capture B | 431 | 307 | 0 | 0 |
+| downconverters | 9,685 | 15,259 | 2 | 54 |
+| burst fit and derotator | 4,666 | 2,741 | 1 | 6 |
+| corner turn and SRAM controller | 1,043 | 954 | 2 | 0 |
+| clutter filter and bypass map | 5,267 | 7,087 | 46 | 13 |
+| moment estimator | 6,285 | 5,011 | 6 | 8 |
+| MAC and framer | 7,462 | 5,710 | 12 | 0 |
+| timing, register bus, supervision | 3,974 | 2,687 | 0 | 0 |
+| clocks and resets | 19 | 39 | 0 | 0 |
+| top level | 64 | 548 | 0 | 0 |
+
+| Unit | LUT growth | FF growth | EBR growth | MULT growth | Result |
+|---|---|---|---|---|---|
+| ADC capture H | +6.4 % | +2.7 % | 0 | 0 | within |
+| ADC capture V | +4.4 % | +2.7 % | 0 | 0 | within |
+| ADC capture B | +4.4 % | +2.7 % | 0 | 0 | within |
+| downconverters | +0.7 % | +0.2 % | +0.0 % | +0.0 % | within |
+| burst fit and derotator | -0.4 % | -0.4 % | +0.0 % | +0.0 % | within |
+| corner turn and SRAM controller | +4.7 % | +7.6 % | +0.0 % | 0 | within |
+| clutter filter and bypass map | +9.3 % | +1.1 % | +7.0 % | +0.0 % | within |
+| moment estimator | +6.9 % | +5.3 % | +0.0 % | +0.0 % | within |
+| MAC and framer | +5.8 % | +7.3 % | +0.0 % | 0 | within |
+| timing, register bus, supervision | +8.9 % | +7.0 % | 0 | 0 | within |
+| clocks and resets | +0.0 % | +0.0 % | 0 | 0 | within |
+| top level | +0.0 % | +4.8 % | 0 | 0 | within |
+
+12 within a tenth, 0 over
+
+The lane flags take each ADC capture unit from 411 or 406 to 431 LUTs and
+from 299 to 307 flip-flops. Capture H is then 14 LUTs under its tenth.
+Resetting the tap record itself with `cfg_rst`, as first written, took each
+capture unit to 460 LUTs, over the tenth, because the eight 7-bit taps
+moved from distributed RAM to flip-flops with a read mux. The map banks'
+zero initial value maps to the block RAMs' INITVAL and adds no logic; the
+clutter filter reads 5,267 LUTs against 5,266, one LUT of ABC's variation,
+and is 31 LUTs under its tenth. The MAC and framer read 7,462 LUTs against
+7,496 with no change to their RTL.
+
 ## Release 1.2 on the RTL of e5480d2
 
 `make unit-stat` in the working tree on top of ab1badd, whose RTL is that
