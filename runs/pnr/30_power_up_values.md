@@ -47,4 +47,10 @@ The I/O budgets on seed 2 (`make io-timing SEED=2` on this run) give 32
 margins over 179 port timings, worst 0.090 ns at the RGMII receive setup,
 none negative.
 
+`make bitstream` on this run's seed 2 packed the update image (BOOTADDR 0,
+1,169,296 bytes) and rebuilt release 1.0's factory image from 7c66995 with
+its own flow and seed, sha256 583083534b99325d as in the release records.
+Both releases' checkers found 0 errors in the 16 MiB flash image. The
+update image's sha256 begins 5dd0b25329e01970.
+
 The placement picture is 30_power_up_values.png (seed 2).
