@@ -330,3 +330,21 @@ steps, with `RTL reference (35 passed, 0 failed)`, `gate-level netlist (35
 passed, 0 failed)` and the chain on the netlist matching the model (1 of 1
 moments frames, 128 of 128 time-series frames, 3,755 s)
 (runs/release/release_1_1.md).
+
+## Release 1.2 netlist
+
+`make gate-sim` on main at 446c256, whose RTL is that of ad0a109 (release
+1.2 with the bypass map's banks starting all zero and the capture unit's
+lane flags), the netlist of the thirtieth place and route. It ran from
+21:36 to 22:13 UTC beside the four seeds, the bitstream and the
+line-coverage run, and printed `7 passed, 0 failed`:
+
+    PASS block RAM model (10 passed, 0 failed)
+    PASS library black box in place of the block RAM model fails
+    PASS RTL reference (35 passed, 0 failed)
+    PASS gate-level netlist (35 passed, 0 failed)
+    PASS planted netlist with sram_zz tied high fails
+    PASS chain on the netlist, 1613 s (compare: 1 of 1 moments frames, 0 of 0 invalid-radial messages and 128 of 128 time-series frames match the chain model; R11 fit margin not checked)
+    PASS planted chain netlist with a stuck downconverter input bit fails (compare: 0 of 1 moments frames, 0 of 0 invalid-radial messages and 0 of 128 time-series frames match the chain model)
+
+This is not the release run of release 1.2, which has yet to repeat it.
