@@ -1559,8 +1559,8 @@ output:
 The pins behind the last two have resets of their own, so the missing flop
 reset shows only after the release of ``proc_rst``.
 
-``make smoke`` on the working tree on top of 617b247 passed in 145 s of wall
-time, with the three long simulations side by side:
+``make smoke`` on main at faf5604, whose RTL is that of ad0a109, passed in
+156 s of wall time, with the three long simulations side by side:
 
 .. list-table::
    :header-rows: 1
