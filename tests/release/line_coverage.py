@@ -24,6 +24,9 @@ LEFT_OUT = {
     "skews": "a staggered case of the full list run again with the board skews and jitter, "
              "counted in the report by its run in the full list",
 }
+RANDOM_STATE = "+verilator+rand+reset+"
+RANDOM_REASON = ("from random state: its flops start at random values, which can reach lines that the "
+                 "configured device never does, so it runs but is not counted")
 
 # groups of uncovered lines
 KINDS = {
@@ -50,7 +53,9 @@ def read_cases(path):
                 raise CoverageError(f"{path}:{number}: unparsed case line")
             name, case, where = fields[0], fields[2], fields[4]
             bench = {"flash": "tb_top_flash", "field": "tb_top_field"}.get(case, "tb_top")
-            if where in RUN_LISTS:
+            if where in RUN_LISTS and RANDOM_STATE in line:
+                left_out.append((name, where, RANDOM_REASON))
+            elif where in RUN_LISTS:
                 run.append((name, where, bench))
             elif where in LEFT_OUT:
                 left_out.append((name, where, LEFT_OUT[where]))
