@@ -103,3 +103,19 @@ specification lists them.
 model is unchanged, and we ran only the corner turn on two threads. The
 register link's larger cut took 223 s on four threads in the release run of
 1ea4298.
+
+## Both models on the release 1.2 RTL tree
+
+`make model` on main at 937f368, with rumur 2025.02.02 installed by the
+target itself from Debian and the runner's four threads, took 4 min 7 s
+with compiling and found no error in any of its four runs:
+
+| Run | States | Rules fired | Time |
+|---|---|---|---|
+| corner turn, cuts at any gate | 462,448 | 3,396,428 | 14 s |
+| corner turn, cuts at pulse boundaries with progress | 183,920 | 1,307,600 | 15 s |
+| register link, two clients | 14,026,821 | 83,862,975 | 160 s |
+| register link, one client with two accesses | 2,666,815 | 19,529,613 | 36 s |
+
+The models have not changed since the corner turn's runs above, and this
+is the first run of the whole target on them.
