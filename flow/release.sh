@@ -24,16 +24,17 @@ step() {
 }
 
 # The long runs start together: the 1,840-gate cases (three simulations),
-# the comparison with release 1.0 (two cases of each release at a time, its
-# two 1,840-gate cases last), the nine staggered cases with the board skews,
-# the top-level list with coverage (four), the gate-level run (three) and
-# the four seeds. The comparison keeps the rate cases' priority, since its
-# own rate cases are as long. The short checks follow the gate-level run,
-# the CI list in a top-level folder of its own because the runner clears its
-# folder's results. The coverage run is also the release's run of the full
-# top-level list, so `make top-full` is not repeated here. Synthesis runs
-# once before the seeds and the gate-level run, which both need its
-# netlist, and the per-unit synthesis follows it.
+# the comparison with release 1.0 (its two 1,840-gate cases in each release
+# from the start, beside two other cases of each release at a time), the
+# nine staggered cases with the board skews, the top-level list with
+# coverage (four), the gate-level run (three) and the four seeds. The
+# comparison keeps the rate cases' priority, since its own rate cases are as
+# long, and runs its other cases at nice 10 itself. The short checks follow
+# the gate-level run, the CI list in a top-level folder of its own because
+# the runner clears its folder's results. The coverage run is also the
+# release's run of the full top-level list, so `make top-full` is not
+# repeated here. Synthesis runs once before the seeds and the gate-level
+# run, which both need its netlist, and the per-unit synthesis follows it.
 #
 # The rate cases are the longest step by hours, and in the first release
 # run of release 1.1, with every step at the same priority on 15 cores,

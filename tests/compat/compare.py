@@ -2,7 +2,6 @@
 """Release 1.0's frames, records and register reads against main's, case by case."""
 
 import argparse
-import difflib
 import os
 import re
 import sys
@@ -10,11 +9,13 @@ from collections import Counter, defaultdict
 
 LINK_PORT = 5000
 DATA_PORT = 5001
+LINK_ACCESS = 0x02
+LINK_ACCESS_REPLY = 0x82
 
 # record lines that both testbenches write, with the fields that both give
 RECORD_FIELDS = {"epoch": 0, "trigger": 3, "pulse": 7, "offset": 3, "gap": 3, "end": 2}
 # record lines that only main's testbench writes, for its own chain model
-MAIN_RECORD = {"cfg", "gate", "beat", "drop", "dwell_drop", "framer_gate", "hold"}
+MAIN_RECORD = {"cfg", "gate", "beat", "drop", "dwell_drop", "framer_gate", "hold", "loading"}
 
 LATENCY = re.compile(r"epoch (\d+) channel (\d+): crossing latency (\d+) samples$")
 ALARM_ENTRY = re.compile(r"^alarm entry: epoch (\d+) radial (\d+) reason (\d+)$")
@@ -22,8 +23,7 @@ CONFIGURATION = re.compile(r"configuration (\d+) after (.+): (\w+) image, BOOTAD
 SUMMARY = re.compile(r"^pulses (\d+), epochs (\d+), .*, alarms (\d+)$")
 COMPARE = re.compile(r"^compare: (\d+) of (\d+) moments frames(?:, (\d+) of (\d+) invalid-radial messages)? and "
                      r"(\d+) of (\d+) time-series frames match the chain model$")
-ACCESS = re.compile(r"^compat access (\d+) (\d+) ([01]) ([0-9a-f]{4}) ([0-9a-f]{8}) ([0-9a-f]{2}) ([0-9a-f]{8})$")
-FRAME = re.compile(r"^compat frame (\d+) ([01]) (\d+) ([0-9a-f]+|-)$")
+FRAME = re.compile(r"^compat (frame|sent) (\d+) ([01]) (\d+) ([0-9a-f]+|-)$")
 
 TREES = ("release 1.0", "release 1.2")
 
@@ -33,10 +33,13 @@ class Unreadable(Exception):
 
 
 def read_lines(path):
-    if not os.path.isfile(path):
+    if not os.path.exists(path):
         raise Unreadable(f"{path} is missing")
-    with open(path, encoding="utf-8", errors="replace") as handle:
-        return handle.read().splitlines()
+    try:
+        with open(path, encoding="utf-8", errors="replace") as handle:
+            return handle.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path} is unreadable: {error.strerror or error}") from None
 
 
 # the list of differences by design
@@ -65,19 +68,17 @@ def listed(entries, address):
 class Run:
     def __init__(self, out, name, case):
         self.out, self.name, self.case = out, name, case
-        result = os.path.join(out, "results", "case_" + name)
-        if not os.path.isfile(result):
-            raise Unreadable(f"{result} is missing")
-        self.result = read_lines(result)
+        self.result = read_lines(os.path.join(out, "results", "case_" + name))
         self.passed = bool(self.result) and self.result[0].startswith("PASS")
         self.log = read_lines(os.path.join(out, name + ".log"))
-        self.frames, self.accesses = [], []
+        self.frames, self.sent, self.replies = [], [], []
+        self.requests = {}
         self.latencies, self.alarm_entries, self.configurations = [], [], []
         self.summary = self.own_compare = None
         for line in self.log:
             self.parse_log_line(line)
-        if not self.accesses:
-            raise Unreadable(f"{name}.log in {out} holds no register access of the probe")
+        if not self.sent or not self.frames:
+            raise Unreadable(f"{name}.log in {out} holds no frame of the probe")
         # A case that checks no frames (registers) never runs the chain
         # model, so its expected frames may be missing only with its compare
         # line.
@@ -90,19 +91,22 @@ class Run:
 
     def parse_log_line(self, line):
         if line.startswith("compat "):
-            access, frame = ACCESS.match(line), FRAME.match(line)
-            if access:
-                _, client, write, address, data, status, rdata = access.groups()
-                self.accesses.append((int(client), write == "1", int(address, 16),
-                                      int(data, 16) if write == "1" else 0, int(status, 16), int(rdata, 16)))
-            elif frame:
-                _, good, length, text = frame.groups()
-                text = "" if text == "-" else text
-                if len(text) != 2 * int(length):
-                    raise Unreadable(f"{self.name}.log: frame of {length} bytes with {len(text) // 2}: {line[:80]}")
-                self.frames.append((good == "1", bytes.fromhex(text)))
-            else:
+            frame = FRAME.match(line)
+            if not frame:
                 raise Unreadable(f"{self.name}.log unparsed: {line[:100]}")
+            direction, _, flag, length, text = frame.groups()
+            text = "" if text == "-" else text
+            if len(text) != 2 * int(length):
+                raise Unreadable(f"{self.name}.log: frame of {length} bytes with {len(text) // 2}: {line[:80]}")
+            data = bytes.fromhex(text)
+            if direction == "sent":
+                self.sent.append((flag == "1", data))
+                if link_frame(data, "destination") and data[42] == LINK_ACCESS:
+                    self.requests[data[34:36] + data[44:48]] = data[43] & 1
+            else:
+                self.frames.append((flag == "1", data))
+                if flag == "1" and link_frame(data, "source") and data[42] == LINK_ACCESS_REPLY:
+                    self.replies.append((data, self.requests.get(data[36:38] + data[44:48])))
             return
         for pattern, target in ((LATENCY, self.latencies), (ALARM_ENTRY, self.alarm_entries),
                                 (CONFIGURATION, self.configurations)):
@@ -151,6 +155,16 @@ class Run:
 
 # frames on the wire
 
+def link_frame(frame, port):
+    """A register-link frame: UDP with the link port as source or destination.
+    A request is keyed by its client port, session and sequence number, and
+    its reply carries all three."""
+    if len(frame) < 54 or frame[12:14] != b"\x08\x00" or frame[23] != 17:
+        return False
+    offset = 34 if port == "source" else 36
+    return int.from_bytes(frame[offset:offset + 2], "big") == LINK_PORT
+
+
 def classify(frames):
     """Frames by kind. Data frames are keyed by restart number, radial and
     frame fields in arrival order; the others are kept in order."""
@@ -175,7 +189,9 @@ def classify(frames):
         source = int.from_bytes(frame[34:36], "big")
         payload = int.from_bytes(frame[38:40], "big") - 8
         if source == LINK_PORT:
-            kinds["link"].append(frame)
+            # access replies are compared with their requests, the others here
+            if len(frame) < 54 or frame[42] != LINK_ACCESS_REPLY:
+                kinds["link"].append(frame)
         elif source != DATA_PORT or len(frame) < 60:
             kinds["other"].append(frame)
         elif frame[42] == 1 and payload == 12 + 8 * frame[43]:
@@ -232,7 +248,7 @@ class Comparison:
         if len(first) != len(second):
             differing.append(f"{len(first)} {label} frames in release 1.0, {len(second)} in release 1.2")
         self.report(label, differing)
-        return len(first) - len(differing) if len(first) == len(second) else 0, len(first)
+        return sum(one == two for one, two in zip(first, second)), len(first)
 
     def report(self, label, differing):
         for message in differing[:5]:
@@ -256,9 +272,9 @@ class Comparison:
                 parts.append(f"{equal} of {total} {label}")
             self.tally.append(f"epoch {epoch}: " + ", ".join(parts))
         counts = []
-        for kind, label in (("alarm", "alarm"), ("arp", "ARP"), ("other", "other")):
+        for kind, label in (("alarm", "alarm"), ("arp", "ARP"), ("link", "other link"), ("other", "other")):
             equal, total = self.ordered(label, one[kind], two[kind])
-            if total or kind != "other":
+            if total or kind in ("alarm", "arp"):
                 counts.append(f"{equal} of {total} {label}")
         self.tally.append(", ".join(counts) + " frames")
 
@@ -268,74 +284,56 @@ class Comparison:
         # other sends whole shows above as a frame of one tree only.
         if one["cut"] or two["cut"]:
             self.tally.append(f"{len(one['cut'])} and {len(two['cut'])} cut on the wire")
-        return one["link"], two["link"]
 
-    def accesses(self, first, second):
-        """Register accesses, aligned on what each asks."""
-        matcher = difflib.SequenceMatcher(None, [a[:4] for a in first], [a[:4] for a in second], autojunk=False)
-        equal = listed_count = 0
-        for operation, a_start, a_end, b_start, b_end in matcher.get_opcodes():
-            if operation == "equal":
-                for one, two in zip(first[a_start:a_end], second[b_start:b_end]):
-                    outcome = self.access_pair(one, two)
-                    listed_count += outcome == "listed"
-                    equal += outcome == "equal"
-                continue
-            only = [(a, 0) for a in first[a_start:a_end]] + [(b, 1) for b in second[b_start:b_end]]
-            for access, side in only[:5]:
-                self.fault(f"{'write' if access[1] else 'read'} of {access[2]:04X} ({access_value(access)}) made only "
-                           f"by {TREES[side]}'s testbench")
-            if len(only) > 5:
-                self.fault(f"{len(only) - 5} more accesses made by one testbench only")
-        self.tally.append(f"{equal} of {len(first)} accesses equal, {listed_count} listed")
-
-    def access_pair(self, one, two):
-        """Checks one access that both made: equal, listed or differs."""
-        client, write, address = one[:3]
-        value_one, value_two = one[5], two[5]
-        outcome = "equal"
-        if one[4] != two[4]:
-            self.fault(f"{'write' if write else 'read'} of {address:04X}: status {one[4]} in release 1.0, "
-                       f"{two[4]} in release 1.2")
-            outcome = "differs"
-        if write:
-            return outcome
-        entry = listed(self.entries, address)
-        if entry is not None:
-            entry["seen"] += 1
-            expected_one, expected_two = entry["values"]
-            if value_one != expected_one:
-                self.fault(f"listed read {entry['name']} ({address:04X}): release 1.0 expected 0x{expected_one:08X}, "
-                           f"read 0x{value_one:08X}")
-            if value_two != expected_two:
-                self.fault(f"listed read {entry['name']} ({address:04X}): expected 0x{expected_two:08X}, "
-                           f"read 0x{value_two:08X}")
-            return "listed" if (value_one, value_two) == entry["values"] and outcome == "equal" else "differs"
-        if value_one != value_two:
-            self.fault(f"read of {address:04X} by client {client}: 0x{value_one:08X} in release 1.0, "
-                       f"0x{value_two:08X} in release 1.2")
-            return "differs"
-        return outcome
+    def sent(self, first, second):
+        """Every frame the host sent, in order: ARP, PAUSE and link requests."""
+        differing = []
+        for index, ((bad_one, one), (bad_two, two)) in enumerate(zip(first, second)):
+            if bad_one != bad_two:
+                differing.append(f"host frame {index} sent with a bad FCS in one tree only")
+            elif one != two:
+                differing.append(f"host frame {index} differs at byte {first_difference(one, two)}")
+        if len(first) != len(second):
+            differing.append(f"{len(first)} host frames in release 1.0, {len(second)} in release 1.2")
+        self.report("host frame", differing)
+        equal = sum(one == two for one, two in zip(first, second))
+        self.tally.append(f"{equal} of {len(first)} host frames equal")
 
     def link(self, first, second):
-        """Link replies in order and byte for byte. A reply to a listed read
-        may differ in its data field (bytes 50 to 53) by the listed values."""
+        """Access replies in order and byte for byte. A read of a listed
+        register must give the listed value in each tree, and its reply may
+        differ in the data field (bytes 50 to 53) by those values."""
         equal = listed_count = 0
         differing = []
-        for index, (one, two) in enumerate(zip(first, second)):
-            if one == two:
-                equal += 1
+        for index, ((one, write_one), (two, write_two)) in enumerate(zip(first, second)):
+            address = int.from_bytes(one[48:50], "big")
+            entry = listed(self.entries, address) if write_one == 0 and write_two == 0 else None
+            if entry is None:
+                if one == two:
+                    equal += 1
+                else:
+                    differing.append(f"access reply {index} ({address:04X}) differs at byte {first_difference(one, two)}")
                 continue
-            entry = listed(self.entries, int.from_bytes(one[48:50], "big")) if len(one) >= 54 else None
-            if (entry is not None and len(one) == len(two) and one[:50] == two[:50] and one[54:] == two[54:]
-                    and (int.from_bytes(one[50:54], "big"), int.from_bytes(two[50:54], "big")) == entry["values"]):
+            entry["seen"] += 1
+            values = (int.from_bytes(one[50:54], "big"), int.from_bytes(two[50:54], "big"))
+            expected_one, expected_two = entry["values"]
+            if values[0] != expected_one:
+                self.fault(f"listed read {entry['name']} ({address:04X}): release 1.0 expected 0x{expected_one:08X}, "
+                           f"read 0x{values[0]:08X}")
+            if values[1] != expected_two:
+                self.fault(f"listed read {entry['name']} ({address:04X}): expected 0x{expected_two:08X}, "
+                           f"read 0x{values[1]:08X}")
+            if len(one) != len(two) or one[:50] != two[:50] or one[54:] != two[54:]:
+                differing.append(f"access reply {index} ({address:04X}) differs outside its data")
+            elif values == entry["values"]:
                 listed_count += 1
-            else:
-                differing.append(f"link reply {index} differs at byte {first_difference(one, two)}")
         if len(first) != len(second):
-            differing.append(f"{len(first)} link replies in release 1.0, {len(second)} in release 1.2")
-        self.report("link reply", differing)
-        self.tally.append(f"{equal} of {len(first)} link replies equal, {listed_count} listed")
+            differing.append(f"{len(first)} access replies in release 1.0, {len(second)} in release 1.2")
+        unpaired = sum(1 for run in (first, second) for _, write in run if write is None)
+        if unpaired:
+            differing.append(f"{unpaired} access replies without a request")
+        self.report("access reply", differing)
+        self.tally.append(f"{equal} of {len(first)} access replies equal, {listed_count} listed")
 
     def records(self, first, second):
         if len(first.record) != len(second.record):
@@ -379,10 +377,6 @@ class Comparison:
             self.fault("a log holds no summary line")
 
 
-def access_value(access):
-    return f"0x{access[3]:08X}" if access[1] else f"0x{access[5]:08X}"
-
-
 def first_difference(one, two):
     for index, (a, b) in enumerate(zip(one, two)):
         if a != b:
@@ -407,10 +401,10 @@ def compare_case(release_out, main_out, name, case, entries):
     for run, tree in ((first, TREES[0]), (second, TREES[1])):
         if not run.passed:
             comparison.fault(f"the case does not pass in {tree}: {' '.join(run.result)[:160]}")
-    link_first, link_second = comparison.frames(first, second)
+    comparison.frames(first, second)
+    comparison.sent(first.sent, second.sent)
     before = {id(e): e["seen"] for e in entries}
-    comparison.accesses(first.accesses, second.accesses)
-    comparison.link(link_first, link_second)
+    comparison.link(first.replies, second.replies)
     if first.record is not None:
         comparison.records(first, second)
     comparison.logs(first, second)

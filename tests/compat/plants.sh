@@ -37,6 +37,7 @@ plant() {
 plant moment "ci: moments frame of epoch 1, radial 0, frame 0 differs at byte" ci
 plant pll "ci: record epoch 2: offset lines differ" --pll-model main ci
 plant version "listed read VERSION (0004): expected 0x00010002, read 0x00010003" registers
+plant access "ci: 73 host frames in release 1.0, 74 in release 1.2" ci
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -22,22 +22,25 @@ if ! python3 tests/compat/trees.py --out "$out" "${tree_options[@]}" "$@"; then
   exit 1
 fi
 
-# Each tree runs its own testbench with its own runner, both trees side by
-# side with TOP_JOBS cases each. The rates cases have a build of their own
-# and run after the others.
+# Each tree runs its own testbench with its own runner, TOP_JOBS cases of a
+# list at a time. The rates cases take about four hours each, so both trees
+# start them first and the other lists run beside them at nice 10, as the
+# release run gives every step but the rate cases.
 export TOP_JOBS=${TOP_JOBS:-2} TOP_BUILD_JOBS=${TOP_BUILD_JOBS:-2}
+run_list() {
+  local tree=$1 list=$2 names
+  names=$(awk -v list="$list" '$1 == list { printf "%s ", $2 }' "$out/selection.txt")
+  [[ -z $names ]] && return
+  rm -rf "$out/$tree.$list"
+  # shellcheck disable=SC2086
+  (cd "$out/$tree" && TOP_OUT="$out/$tree.$list" timeout 36000 "${@:3}" bash tests/top/run.sh $list $names \
+    >"$out/$tree.$list.log" 2>&1)
+  echo "$tree $list: $(tail -1 "$out/$tree.$list.log")"
+}
+
 for tree in release_1_0 main; do
-  (
-    for list in ci full rates; do
-      names=$(awk -v list=$list '$1 == list { printf "%s ", $2 }' "$out/selection.txt")
-      [[ -z $names ]] && continue
-      rm -rf "$out/$tree.$list"
-      # shellcheck disable=SC2086
-      (cd "$out/$tree" && TOP_OUT="$out/$tree.$list" timeout 36000 bash tests/top/run.sh $list $names \
-        >"$out/$tree.$list.log" 2>&1)
-      echo "$tree $list: $(tail -1 "$out/$tree.$list.log")"
-    done
-  ) &
+  run_list $tree rates &
+  ( run_list $tree ci nice -n 10; run_list $tree full nice -n 10 ) &
 done
 wait
 

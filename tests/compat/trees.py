@@ -25,7 +25,14 @@ CLOCK_MODEL = ("rtl/top/clock_gen.sv", "sim/prim/EHXPLLL.sv")
 # reflectivity in the RTL and in the chain model, so that main's own case
 # still passes and only the comparison can see it. The version plant gives
 # VERSION another value and lets main's registers case take any value there.
+# The access plant adds an IDENTITY read in the same time step as the read
+# after it, where a probe on the host's access handshake sees neither start.
 PLANTS = {
+    "access": [
+        ("sim/tb/tb_top.sv",
+         "    host.read_register(16'h1618, value);\n",
+         "    host.read_register(16'h0000, value);\n    host.read_register(16'h1618, value);\n"),
+    ],
     "moment": [
         ("rtl/moments/moments.sv",
          "mom.reflectivity   <= clamp16(z_db);",
@@ -132,9 +139,37 @@ def take_release_cases(release, main, chosen, release_cases, notes):
         handle.writelines(lines)
 
 
-def task_span(text, name):
-    match = re.search(rf"^  task automatic {name}\b.*?^  endtask\n", text, re.S | re.M)
-    return match.span() if match else None
+# Main keeps its own frame comparison, which reads its own chain model's
+# output (resets calls it in mid-case), and whatever only it reaches.
+KEPT = {"compare_frames"}
+
+BLOCK = re.compile(r"^  (task|function) automatic (?:[\w\[\]:\s]+?\s)?(\w+)\s*[(;].*?^  end\1\n", re.S | re.M)
+
+
+DECLARATION = re.compile(r"^\s*(?:(?:virtual|static|protected|local|extern)\s+)*(?:task|function)\b", re.M)
+
+
+def blocks(text, path):
+    """Every task and function of a testbench module, by name, with its span."""
+    found = {match.group(2): match.span() for match in BLOCK.finditer(text)}
+    declared = len(DECLARATION.findall(text))
+    if declared != len(found):
+        raise TreeError(f"{path}: {declared} task and function declarations, {len(found)} of them parsed")
+    return found
+
+
+def called(text, span, start, kept):
+    """The tasks and functions that start reaches, itself included. The
+    search stops at the kept ones, which main's copy keeps as its own."""
+    reached, pending = set(), [start]
+    while pending:
+        name = pending.pop()
+        if name in reached or name in kept:
+            continue
+        reached.add(name)
+        body = text[span[name][0]:span[name][1]]
+        pending += [other for other in span if other not in reached and re.search(rf"\b{other}\b", body)]
+    return reached
 
 
 def literal(text):
@@ -145,39 +180,47 @@ def literal(text):
 def take_release_scripts(release, main, chosen, release_cases, entries, notes):
     """Main's copy runs release 1.0's script of each chosen case.
 
-    A case task of main's testbench that differs from release 1.0's is
-    replaced by release 1.0's, so that both trees make the same accesses at
-    the same times. Where that script checks a listed read for release 1.0's
-    value, main's copy checks it for release 1.2's."""
+    The case's task, and every task and function that it reaches short of
+    the kept ones, take release 1.0's text wherever main's differs, so that
+    both trees make the same accesses at the same times. Where that script
+    checks a listed read for release 1.0's value, main's copy checks it for
+    release 1.2's."""
     for name in chosen:
         case = release_cases[name]["fields"][2]
         path, task = ("sim/tb/tb_top_flash.sv", "run_case") if case == "flash" else ("sim/tb/tb_top.sv", "case_" + case)
         release_text = open(os.path.join(release, path), encoding="utf-8").read()
         main_text = open(os.path.join(main, path), encoding="utf-8").read()
-        release_span, main_span = task_span(release_text, task), task_span(main_text, task)
-        if release_span is None or main_span is None:
-            raise TreeError(f"{path} of {'main' if release_span else 'release 1.0'} has no task {task}")
-        script = main_text[main_span[0]:main_span[1]]
-        if script != release_text[release_span[0]:release_span[1]]:
-            script = release_text[release_span[0]:release_span[1]]
-            notes.append(f"{path}: {task} of release 1.0 for {name}, main's differs")
+        release_blocks = blocks(release_text, f"{path} of release 1.0")
+        if task not in release_blocks:
+            raise TreeError(f"{path} of release 1.0 has no task {task}")
 
-        for entry in entries:
-            old, new = entry["values"]
-            count = 0
+        for block in sorted(called(release_text, release_blocks, task, KEPT)):
+            main_blocks = blocks(main_text, f"{path} of main")
+            if block not in main_blocks:
+                raise TreeError(f"{path} of main has no {block}, which release 1.0's {task} calls")
+            old_text = release_text[release_blocks[block][0]:release_blocks[block][1]]
+            start, end = main_blocks[block]
+            script = main_text[start:end]
+            if script != old_text:
+                script = old_text
+                notes.append(f"{path}: {block} of release 1.0 for {name}, main's differs")
 
-            def expect_listed(match):
-                nonlocal count
-                if literal(match.group(2)) != old:
-                    return match.group(0)
-                count += 1
-                return f"{match.group(1)}32'h{new:08X}"
+            for entry in entries:
+                old, new = entry["values"]
+                count = 0
 
-            pattern = re.compile(rf"(read_check\(16'h{entry['address']:04X}, )(\d+'[hdb][0-9a-fA-F_]+)", re.I)
-            script = pattern.sub(expect_listed, script)
-            if count:
-                notes.append(f"{path}: {task} expects {entry['name']} to read 0x{new:08X}")
-        main_text = main_text[:main_span[0]] + script + main_text[main_span[1]:]
+                def expect_listed(match):
+                    nonlocal count
+                    if literal(match.group(2)) != old:
+                        return match.group(0)
+                    count += 1
+                    return f"{match.group(1)}32'h{new:08X}"
+
+                pattern = re.compile(rf"(read_check\(16'h{entry['address']:04X}, )(\d+'[hdb][0-9a-fA-F_]+)", re.I)
+                script = pattern.sub(expect_listed, script)
+                if count:
+                    notes.append(f"{path}: {block} expects {entry['name']} to read 0x{new:08X}")
+            main_text = main_text[:start] + script + main_text[end:]
         with open(os.path.join(main, path), "w", encoding="utf-8") as handle:
             handle.write(main_text)
 

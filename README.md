@@ -86,7 +86,7 @@ Other targets, run outside CI:
 | `make top-full` | every top-level case of the CI and full lists (`tests/top/cases.txt`) |
 | `make rates` | the three 1,840-gate top-level cases with the rate report (`rates`, `seams_full`, `stagger_rates`), in a build compiled with a gcc profile of a `stagger_ci` run |
 | `make skews` | the nine staggered cases of the `skews` list, with the board skews and jitter that the other full-list cases have |
-| `make compat` | release 1.0's RTL from 7c66995 and this tree's RTL, both with release 1.0's clock model, on every top-level case of release 1.0's list with release 1.0's register scripts, every frame, record line and register read compared bit for bit apart from the reads listed in `tests/compat/expected_differences.txt`, each checked against its listed value (`tests/compat/run.sh`), then three planted differences that the comparison must catch (`tests/compat/plants.sh`); record runs/compat.md |
+| `make compat` | release 1.0's RTL from 7c66995 and this tree's RTL, both with release 1.0's clock model, on every top-level case of release 1.0's list with release 1.0's register scripts, every frame both ways, record line and register read compared bit for bit apart from the reads listed in `tests/compat/expected_differences.txt`, each checked against its listed value, with the two rate cases started first beside the other cases (`tests/compat/run.sh`), then four planted differences that the comparison must catch (`tests/compat/plants.sh`); record runs/compat.md |
 | `make release` | every result above (`flow/release.sh`): the rate runs, the comparison with release 1.0, the staggered cases with the board skews, the per-unit growth, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs and the comparison at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. The summary ends with the verdict of `flow/release_verdict.py`, which passes only if every step passed, except that a `make stats` target listed with its reason in `tests/release/known_misses.txt` counts as a known miss while it fails and fails the release once it passes. Release 1.1's took about five hours, the rate runs being the longest; with the comparison's two rate cases in each release and the skews list, release 1.2's has not run yet and is expected to take longer |
 
 Synthesis and place and route are redone only when the content of their
@@ -136,7 +136,7 @@ testbench and documents then in progress.
 | Corner-turn Murphi model with `proc_rst` and cut dwells | no error in two runs of 102 and 111 s (462,448 and 183,920 states), 23 planted model faults each give their error; its finding is corner case `fault_reset_reads` | `THREADS=2 murphi/run.sh corner_turn`, runs/murphi.md |
 | Staggered velocity availability, reported | censored in half the gates from 15 dB (2:3) and 10 dB (3:4) of clutter over the noise at 10 dB SNR, 25 and 20 dB at 20 dB SNR; at most 0.15 % of the valid gates in the wrong interval; `make stats` still 9 passed, 2 failed, the two known misses | `python3 -m model.stats` on the working tree on top of 14bb6d2, runs/stats.md, doc/spec/staggered.rst |
 | The nine staggered cases with only equal ADC timing, with the board skews | all nine pass with the board skews and jitter on release 1.1's RTL, every frame count as with equal timing; on release 1.2 they are the `skews` list of the release run | `tests/top/run.sh full` on an export of 453c42b, runs/top_level.md |
-| Release 1.0's frames on every case of its list | the 14 cases of release 1.0's CI and full lists pass in both trees on main at 14bb6d2, every frame, offset, record line and register read equal except the two listed reads (`VERSION`, `UNFOLD_ORDER`), each read with its listed value; 14bb6d2 has release 1.2's `VERSION` but not yet the checked load or the derotator change, and release 1.0's two rate cases were not run | `tests/compat/run.sh`, runs/compat.md |
+| Release 1.0's frames on every case of its list | the 14 cases of release 1.0's CI and full lists pass in both trees on the RTL of 617b247 (that of e5480d2), every frame, offset, record line, host frame and access reply equal except the two listed reads (`VERSION`, `UNFOLD_ORDER`), each read with its listed value; the four planted differences are caught; release 1.0's two rate cases were not run | `tests/compat/run.sh ci full` and `tests/compat/plants.sh` in the working tree on top of 617b247, runs/compat.md |
 | No unit grows by more than a tenth | 12 of 12 within; the clutter filter at 5,266 LUTs, +9.3 % and 32 LUTs under the tenth, 46 of 47 allowed block RAMs | `make unit-stat` in the working tree on top of ab1badd, runs/update/unit_growth.md |
 | Every clock met on the committed seed and one other, hold too, all four reported | every seed passes every check: proc_clk 98.52 MHz on seed 2 (committed), 101.73, 104.12 and 105.62 MHz on seeds 1, 3 and 4; eth_tx_clk 125.98 to 150.47 MHz; hold worst 0.359 ns; 22 of 22 crossings; ADC window worst margin 0.517 ns | `make pnr-seeds` in the working tree on top of ab1badd, runs/pnr/29_release_1_2.md |
 | I/O budgets | 32 margins over 179 port timings on seed 2, none negative, worst 0.090 ns at the RGMII receive setup | `make io-timing SEED=2` on that run |

@@ -70,11 +70,13 @@ failed (first lines of its report):
 
 So with release 1.0's clocking, either PLL model, main's RTL gives release
 1.0's frames bit for bit in both epochs, and the one-sample shift of epoch 2
-comes from the PLL setting alone. The frame cut at the restart ends 4 bytes
-earlier on main (51 against 55 bytes), because main's framer loads its
-header a word ahead and its frame leaves a few cycles earlier. The host
-drops that frame in both releases, and the tool counts such frames without
-comparing them.
+comes from the PLL setting alone. The frame cut at the restart differs
+between the releases. In the compatibility run on 617b247, which has the
+clocking of runs A and E (record "Release 1.0 frames on main", section
+"Run on 617b247"), it is 51 bytes long on main and 55 bytes on release 1.0,
+and the probe logs its end 24 ns earlier on main. We have not traced which
+change of release 1.1 moves the cut. The host drops that frame in both
+releases, and the tool counts such frames without comparing them.
 
 Release 1.1 made the same comparisons on the RTL of 537e3c8 and 87ad107
 with a script that was never committed. Those figures, and a comparison of
