@@ -113,9 +113,11 @@ Main carries release 1.2, the next update image over the same factory
 image (the Release 1.2 section of `doc/specification.rst`): `VERSION` reads
 the image's own release, a table load can be checked by a CRC before its
 close is taken, the derotator follows the downconverter's valid, and the
-checks that release 1.1 left short are in (review rows U1 to U6). Its
-release run, `make release` from a clean checkout of the release commit,
-has not been made yet. The table "Release 1.2 on main" gives what has run
+checks that release 1.1 left short are in (review rows U1 to U6). The
+bypass map and the lane tap record now hold the values after configuration
+that the documents give, and the four-state run follows power-up into the
+first dwell. Its release run, `make release` from a clean checkout of the
+release commit, has not been made yet. The table "Release 1.2 on main" gives what has run
 on its RTL so far, each figure with its run. The one target not met stays
 the velocity unfolding bound under 50 dB clutter, after three attempts
 (Open, below), which `make stats` counts as two failures and
@@ -123,28 +125,33 @@ the velocity unfolding bound under 50 dB clutter, after three attempts
 
 ### Release 1.2 on main
 
-The RTL of release 1.2 is that of e5480d2. Each row names the tree that it
-ran on, and the trees on top of ab1badd or later hold that RTL, with the
-testbench and documents then in progress.
+The RTL of release 1.2 is that of ad0a109: the RTL of e5480d2 with the
+bypass map's banks starting all zero after configuration and the lane taps
+reading 0 after `cfg_rst`, as the documents give them. Each row names the
+tree that it ran on. Rows on the RTL of e5480d2 ran before that change,
+which alters only those two stores, and have not been repeated.
 
 | Target | Figure | Run |
 |---|---|---|
-| Image identity | `VERSION` reads 0x00010002 from `rsp_top`'s `RELEASE` parameter; the `registers` case reads it, and `field_update` reads 0x00010000 from release 1.0's factory image and 0x00010002 from the update | `registers` and `field_update` in the coverage run of the working tree on top of ab1badd, runs/top_level.md |
-| Checked table load (review rows U1, U2, U4, U5, U6) | unit test 489 passed, 0 failed, against 359 passed, 130 failed on release 1.1's RTL (cases `checked_close` and `check_events`: basis vector, noise entry and threshold left out, a word changed after the CRC, a 3:4 and a uniform image closed as 2:3, `proc_rst` and a table write inside the sweep, a close with a gate inside, the unchecked bit); top-level `load_missing` and `load_unchecked` pass, and release 1.1's load cases `mode_change`, `load_drain`, `load_cut` and `return_uniform` pass unchanged, without the CRC write; `check_cut`, a clock fault inside the sweep, passes (reason 3, the load open, the next armed close taken, every frame equal to the model) | `tests/clutter/run.py`, `tests/top/run.sh full` on the working tree, doc/spec/clutter.rst, runs/top_level.md |
-| The derotator's first output | pops a tag on every `hv_valid` from the first after `proc_rst`; burst cases with the stream one cycle early and late give 69 passed, 0 failed, against 65 passed, 4 failed with release 1.1's derotator, whose early stream put every gate on the previous tick's tag | `tests/burst/run.py` on 14bb6d2's tree with the change, doc/spec/burst.rst |
+| Image identity | `VERSION` reads 0x00010002 from `rsp_top`'s `RELEASE` parameter; the `registers` case reads it, and `field_update` reads 0x00010000 from release 1.0's factory image and 0x00010002 from the update | the coverage run on main at f7b3169 (`registers`, `field_update`), runs/top_level.md |
+| Checked table load (review rows U1, U2, U4, U5, U6) | unit test 489 passed, 0 failed, against 359 passed, 130 failed on release 1.1's RTL (cases `checked_close` and `check_events`); top-level `load_missing`, `load_unchecked` and `check_cut` pass, and release 1.1's load cases `mode_change`, `load_drain`, `load_cut` and `return_uniform` pass unchanged, without the CRC write | `tests/clutter/run.py` on the RTL of ad0a109 (489 passed, 0 failed), the coverage run on main at f7b3169, doc/spec/clutter.rst, runs/top_level.md |
+| Stores with a documented power-up value | `power_map` (the map never written, no gate may be bypassed) and `lane_readback` (every lane read, set to what it read and checked) from random state, each under two seeds, fail on e5480d2's RTL (gates bypassed, taps 83 to 110 read back, the check in error after the set) and pass on ad0a109; the CI list gave 16 passed, 0 failed on f13d3d1 | `tests/top/run.sh ci`, runs/top_random_state.md, doc/verification.rst (Random state) |
+| The derotator's first output | pops a tag on every `hv_valid` from the first after `proc_rst`; 69 passed, 0 failed, against 65 passed, 4 failed with release 1.1's derotator | `tests/burst/run.py` on 14bb6d2's tree with the change, doc/spec/burst.rst |
 | Every PRT_COMMIT against the model | 262,144 commits (four class codes by every T1), 26 passed, 0 failed in about 30 s, in CI as check `timer_commit`; seven of eight planted faults caught, the eighth shown equivalent | `tests/timer/commit_all.py`, doc/spec/timing.rst |
-| Corner-turn Murphi model with `proc_rst` and cut dwells | no error in two runs of 102 and 111 s (462,448 and 183,920 states), 23 planted model faults each give their error; its finding is corner case `fault_reset_reads` | `THREADS=2 murphi/run.sh corner_turn`, runs/murphi.md |
+| Both Murphi models, the corner turn with `proc_rst` and cut dwells | no error in the four runs, 4 min 7 s with compiling (corner turn 462,448 and 183,920 states in 14 and 15 s, register link 14,026,821 and 2,666,815 states in 160 and 36 s); 23 planted corner-turn model faults each give their error in earlier runs; its finding is corner case `fault_reset_reads` | `make model` on main at 937f368, `THREADS=2 murphi/run.sh corner_turn`, runs/murphi.md |
 | Staggered velocity availability, reported | censored in half the gates from 15 dB (2:3) and 10 dB (3:4) of clutter over the noise at 10 dB SNR, 25 and 20 dB at 20 dB SNR; at most 0.15 % of the valid gates in the wrong interval; `make stats` still 9 passed, 2 failed, the two known misses | `python3 -m model.stats` on the working tree on top of 14bb6d2, runs/stats.md, doc/spec/staggered.rst |
 | The nine staggered cases with only equal ADC timing, with the board skews | all nine pass with the board skews and jitter on release 1.1's RTL, every frame count as with equal timing; on release 1.2 they are the `skews` list of the release run | `tests/top/run.sh full` on an export of 453c42b, runs/top_level.md |
 | Release 1.0's frames on every case of its list | the 14 cases of release 1.0's CI and full lists pass in both trees on the RTL of 617b247 (that of e5480d2), every frame, offset, record line, host frame and access reply equal except the two listed reads (`VERSION`, `UNFOLD_ORDER`), each read with its listed value; the four planted differences are caught; release 1.0's two rate cases were not run | `tests/compat/run.sh ci full` and `tests/compat/plants.sh` in the working tree on top of 617b247, runs/compat.md |
-| No unit grows by more than a tenth | 12 of 12 within; the clutter filter at 5,266 LUTs, +9.3 % and 32 LUTs under the tenth, 46 of 47 allowed block RAMs | `make unit-stat` in the working tree on top of ab1badd, runs/update/unit_growth.md |
-| Every clock met on the committed seed and one other, hold too, all four reported | every seed passes every check: proc_clk 98.52 MHz on seed 2 (committed), 101.73, 104.12 and 105.62 MHz on seeds 1, 3 and 4; eth_tx_clk 125.98 to 150.47 MHz; hold worst 0.359 ns; 22 of 22 crossings; ADC window worst margin 0.517 ns | `make pnr-seeds` in the working tree on top of ab1badd, runs/pnr/29_release_1_2.md |
-| I/O budgets | 32 margins over 179 port timings on seed 2, none negative, worst 0.090 ns at the RGMII receive setup | `make io-timing SEED=2` on that run |
-| Units out of context | 28 of 28 at their targets, the clutter filter at 146.0 MHz against 128 | `JOBS=3 make ooc` in the working tree on top of 240ac3c, runs/ooc/release_1_2.md |
-| Line coverage of rtl/ at least 90 % per unit from the full list | 33 of 33 cases of the CI and full lists pass; 96.6 % of rtl/ (5,129 of 5,307 lines), every unit at least 93.5 % (ctrl), every uncovered line with its reason once the two clutter refusals that only the unit test makes got theirs | `tests/release/coverage.sh` on a copy of the working tree on top of ab1badd, runs/release/coverage_1_2.md |
-| Unit tests and the CI list | every check passes: 28 passed, 0 failed, no known miss, the four active planted faults caught, in 16 min 17 s beside other runs (top 12 with `stagger_ci`, clutter 489, burst 69, timer 108, `timer_commit` 26, corner 34, flash 37) | clean-checkout `.ci/run` with an empty HOME on 61fef30 |
-| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `tests/top/run.sh full` on the working tree on top of ab1badd (its small checks) |
-| Not yet run on the release 1.2 RTL | the release run: the bitstream and field flash image, the gate-level run, the rate runs, `make skews`, the compatibility step with release 1.0's two rate cases, and `make model` as a whole | |
+| No unit grows by more than a tenth | 12 of 12 within; the clutter filter at 5,267 LUTs, +9.3 % and 31 LUTs under the tenth, 46 of 47 allowed block RAMs; the capture units at 431 LUTs, H 14 LUTs under its tenth | `make unit-stat` on main at f7b3169, runs/update/unit_growth.md |
+| Every clock met on the committed seed and one other, hold too, all four reported | met on seeds 2 (committed) and 4, proc_clk 101.35 and 101.74 MHz; seeds 1 and 3 miss proc_clk at 90.37 and 94.45 MHz on the register copy of the address into the clutter filter's table-load state; eth_tx_clk 128.52 to 138.01 MHz; hold worst 0.359 ns; 22 of 22 crossings and the ADC window (worst margin 0.391 ns) on every seed | `make pnr-seeds` on main at 446c256, runs/pnr/30_power_up_values.md |
+| I/O budgets | 32 margins over 179 port timings on seed 2, none negative, worst 0.090 ns at the RGMII receive setup | `make io-timing SEED=2` on the thirtieth run |
+| Bitstream and field flash image | update image of 1,169,296 bytes (sha256 5dd0b25329e01970) from seed 2 of the thirtieth run beside release 1.0's factory image rebuilt from 7c66995 (sha256 583083534b99325d, as in the release records); both releases' checkers find 0 errors | `make bitstream` on the thirtieth run, runs/pnr/30_power_up_values.md |
+| Gate-level run of the chain | 7 passed, 0 failed, 1 of 1 moments and 128 of 128 time-series frames equal to the chain model on the netlist, the planted netlists failing | `make gate-sim` on main at 446c256, runs/release/gate_sim.md |
+| Units out of context | 28 of 28 at their targets, the clutter filter at 147.1 MHz and the capture unit at 194.4 MHz against 128 | `JOBS=3 make ooc` on main at f7b3169, runs/ooc/release_1_2.md |
+| Line coverage of rtl/ at least 90 % per unit from the full list | 37 of 37 cases of the CI and full lists pass; 96.6 % of rtl/ (5,133 of 5,311 lines), every unit at least 93.5 % (ctrl), every uncovered line with its reason; the four cases from random state run but are not counted | `TOP_JOBS=6 make coverage` on main at f7b3169, the report stage again with the script that leaves them out, runs/release/coverage_1_2.md |
+| Unit tests and the CI list | CI_FIGURE | CI_RUN |
+| A short four-state run (Icarus) with no unknown control output after reset | 0 of 29 outputs X or Z, every output and inout of `rsp_top` watched on every change from 2 us after power-up through the release of the ADC resets (1,000.631 us) and of `proc_rst` (1,037.510 us) to 59.4 us after it, through three triggers of the first dwell; three planted copies fail, two of them only after `proc_rst` falls | `make smoke` on main at faf5604, doc/verification.rst (Four-state run) |
+| Not yet run on the release 1.2 RTL | the release run: the rate runs, `make skews`, and the compatibility step with release 1.0's two rate cases | |
 
 ### Release 1.1 figures
 
@@ -163,7 +170,7 @@ testbench and documents then in progress.
 | Line coverage of rtl/ at least 90 % per unit from the full list | 96.8 % of rtl/ (5,013 of 5,181 lines), every unit at least 93.5 % (ctrl) from the 30 cases, every uncovered line with its reason | `make coverage` in the release run of 1ea4298, runs/release/release_1_1.md |
 | Gate-level run of the chain on the release 1.1 netlist | 7 passed, 0 failed: 1 of 1 moments and 128 of 128 time-series frames equal to the chain model, the idle netlist run, and the planted netlists failing | `make gate-sim` in the release runs of 69ee127 and 1ea4298, runs/release/gate_sim.md |
 | Units out of context at their targets | 28 of 28, every changed unit above its target (moments 159.4, framer 156.3, corner 182.2, clutter 140.3, pulse timer 140.3 MHz against 128; transmitter 192.9 against 167) | `make ooc` in the release runs of 69ee127 and 1ea4298, runs/ooc/release_1_1.md |
-| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `make smoke` in the release run of 1ea4298 |
+| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z at 2 us and 20 us after power-up, while the supervisor still held `proc_rst` and the ADC resets and proc_clk had not run, so the processing and ADC domains out of reset were not seen; not met as written | `make smoke` in the release run of 1ea4298 |
 | Bitstream and field flash image | update image (BOOTADDR 0) from seed 2 of the closing run, 1,162,761 bytes, beside release 1.0's factory image rebuilt from 7c66995 (1,133,062 bytes, the size of the release 1.0 record, the same sha256 on three rebuilds); both releases' checkers find 0 errors in the 16 MiB flash image. Both release runs rebuilt both images with the same sha256 (583083534b99325d and 3683aba460557e58) | `make bitstream` in the release run of 1ea4298, runs/release/flash_image.md |
 | Coverage stimuli and the field update | `edges` and `osc_stop` apply the 23 stimuli of runs/release/coverage.md and the bypass map's backward row wrap, and pass; `field_update` runs release 1.0's RTL from 7c66995 in the factory role, writes release 1.1 through release 1.0's registers and passes its 14 configurations (bad CRC and unconfirmed images left for the factory image) | doc/verification.rst, runs/release/coverage.md |
 | Full-length rate runs, uniform and staggered (1,840-gate radials, three 128-pulse dwells, full-rate time series, moments, register traffic, every frame against the model) | `rates`, `seams_full` and `stagger_rates` pass: 598.7 kgates/s per channel uniform and 478.5 kgates/s at 2:3 (its mean PRT), no bank full, no dwell dropped, 0 frames lost, time series at 41.3, 42.5 and 32.9 Mb/s, 4.3 to 5.0 % of the link, 87 of 87 moments and 4,608 of 4,608 time-series frames equal to the model in each; 3 h 55 min, 3 h 47 min and 4 h 49 min at about 96 us/s | `make rates` in the release run of 1ea4298, runs/release/release_1_1.md, runs/top_rates.md |
@@ -194,7 +201,7 @@ From `make release` on commit 7c66995 unless a row names another run.
 | A CI run of about twenty minutes | 10 min 16 s on commit 2b2f017, 13 min 24 s on 71dc8c8 beside the release run | `.ci/run` |
 | Planted faults caught | 4 of 4 active rows (F003 equivalent) | `tests/faults.tsv`, the faults check |
 | Smoke test on the synthesized netlist | the `gate` scenario through the whole chain on the release netlist, 1 of 1 moments and 128 of 128 time-series frames equal to the chain model, planted faults caught: 7 passed, 0 failed | `make gate-sim` in the release, runs/release/release.md, runs/release/gate_sim.md |
-| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z | `make smoke` in the release, runs/release/release.md |
+| A short four-state run (Icarus) with no unknown control output after reset | 0 control outputs X or Z at 2 us and 20 us after power-up, while the supervisor still held `proc_rst` and the ADC resets and proc_clk had not run, so the processing and ADC domains out of reset were not seen; not met as written | `make smoke` in the release, runs/release/release.md |
 | 90 % line coverage per unit from the full list | 96.0 % of rtl/ and every unit at least 90.4 % (corner) from the 14 cases | `make coverage` in the release, runs/release/release.md, runs/release/coverage.md |
 | Full-length rate runs (1,840-gate radials, three 128-pulse dwells, full-rate time series, moments, register traffic, every frame against the model) | `rates` and `seams_full` pass: 598.7 kgates/s per channel, no bank full, no dwell dropped, 0 frames lost, time series at 41.3 and 42.5 Mb/s, about 5 % of the link, 87 of 87 moments and 4,608 of 4,608 time-series frames equal to the model; 3 h 19 min and 3 h 13 min at 113 us/s | `make rates` in the release, runs/release/release.md, runs/top_rates.md |
 
@@ -214,6 +221,15 @@ reason.
 
 Timing and implementation
 
+* Release 1.2 closes on the committed seed and one other, not on all four.
+  In the thirtieth run seeds 1 and 3 miss proc_clk by 0.650 and 0.172 ns
+  on the path from the register bus copy of the address through the
+  clutter filter's table-write decode, the check's verdict and its close,
+  ten LUTs deep (runs/pnr/30_power_up_values.md). The same path was the
+  closest on seed 1 of the twenty-ninth run at 0.586 ns, and the RTL
+  change between the two runs adds nothing to it. Registering the
+  table-write decode would shorten it but changes what a write in the
+  verdict's cycle does; it was not made.
 * Release 1.1 closes on all four seeds, but not with much to spare. In the
   twenty-eighth run the worst proc_clk slack is 1.007 ns on the committed
   seed 2 and 0.110 ns on seed 3 (the framer's fill logic), and on seed 1
@@ -300,6 +316,30 @@ Timing and implementation
 
 Verification
 
+* The cases from random state (`power_map`, `lane_readback`) let through
+  what Verilator's random start makes at power-up and the device's
+  configuration clear does not: assertions are off until the first release
+  of `proc_rst`, one bad frame is allowed before the first release of
+  `eth_tx_rst`, and the reset guard skips each clock's first edge in those
+  cases, so a real fault of those kinds at power-up would pass them.
+  Verilator 5.046 gives every element of an unpacked array the same random
+  value, so each case sees one word per map bank and one tap for the seven
+  lanes of a channel, and the seeds were chosen to show the two faults.
+  Every other top-level case starts from zeros (`--x-initial fast`) and
+  cannot see a missing initial value.
+* The four-state run ends 59.4 us after `proc_rst` falls. It sees the PHY
+  management pins only idle (the MDIO setup starts 15 ms after power-up),
+  no moments or time-series frame and no SRAM read (a dwell takes
+  2.56 ms), no lane search, no restart after a clock fault and no test
+  reset of a domain, and an unknown value inside the design only once it
+  reaches a port. A stand-in pull-down replaces the SRAM and `flash_miso`
+  is tied high. The IDDRX1F model has no power-up value, unlike the
+  ODDRX1F model, which clears its registers as GSR does.
+* The ADC's test-pattern delay that the lane check allows, 13 samples
+  (doc/io_timing.rst), comes from reading the RTL and from runs of the
+  `ci` case with an ADC model that delays the new pattern, which passed at
+  13 to 14 samples and failed on one channel at 14 to 15. That model is
+  not committed, and no committed case holds the figure.
 * The staggered top-level cases of the full list run with equal ADC
   timing, because each complete table load costs about 11.7 ms of
   simulated time (4,886 or 4,887 register writes over the link, with the
@@ -411,6 +451,15 @@ Verification
 
 Design weaknesses
 
+* Alarm frames and data frames share UDP port 5001, and the alarm frame
+  has no type field where the data frames have theirs. The rule in
+  doc/frames.rst (Telling frames apart) sorts every alarm frame, uniform
+  moments frame and invalid-radial message, but a staggered moments frame
+  with T1 of 1 to 4 ticks and a time-series frame of 8 gates of radial
+  266 can pass as an alarm frame when their values fit. No rule over the
+  fields as sent separates them; this is a fault of the format, which the
+  uniform frames of release 1.0 keep.
+
 * Under clutter 50 dB over the noise every staggered gate is filtered at
   order 22 or more, above `UNFOLD_ORDER` (14 at 2:3, 8 at 3:4), so its
   velocity is censored. The update gives no staggered velocity where
@@ -439,9 +488,14 @@ Design weaknesses
   bounds this. The unit testbench keeps the clock running through every
   reset, so the clock stopping one or no edges into the reset was tried
   only in a directed run outside the committed cases.
-* The checked load takes the clutter filter to 5,266 LUTs, 32 under its
+* The checked load takes the clutter filter to 5,267 LUTs, 31 under its
   tenth of release 1.0's figure, so a further change to the unit needs
-  savings in the same unit (runs/update/unit_growth.md).
+  savings in the same unit. Units whose RTL did not change move by up to
+  about 50 LUTs between synthesis runs. The lane flags take each capture
+  unit to 431 LUTs, 14 under the tenth for H (runs/update/unit_growth.md).
+* Alignment command 3 (read) and 4 (set lane) accept lane number 7, which
+  no ADC has. A read of it returns an undefined pairing bit, and a set
+  drives a delay control that does not exist. Neither is documented.
 * A load that opens while a gate is being sent out holds back that gate's
   remaining beats (clutter case `load_sending`), so the moment estimator
   can see the first beats of a gate followed by its radial's drop beat and
