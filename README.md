@@ -141,7 +141,7 @@ which alters only those two stores, and have not been repeated.
 | Both Murphi models, the corner turn with `proc_rst` and cut dwells | no error in the four runs, 4 min 7 s with compiling (corner turn 462,448 and 183,920 states in 14 and 15 s, register link 14,026,821 and 2,666,815 states in 160 and 36 s); 23 planted corner-turn model faults each give their error in earlier runs; its finding is corner case `fault_reset_reads` | `make model` on main at 937f368, `THREADS=2 murphi/run.sh corner_turn`, runs/murphi.md |
 | Staggered velocity availability, reported | censored in half the gates from 15 dB (2:3) and 10 dB (3:4) of clutter over the noise at 10 dB SNR, 25 and 20 dB at 20 dB SNR; at most 0.15 % of the valid gates in the wrong interval; `make stats` still 9 passed, 2 failed, the two known misses | `python3 -m model.stats` on the working tree on top of 14bb6d2, runs/stats.md, doc/spec/staggered.rst |
 | The nine staggered cases with only equal ADC timing, with the board skews | all nine pass with the board skews and jitter on release 1.1's RTL, every frame count as with equal timing; on release 1.2 they are the `skews` list of the release run | `tests/top/run.sh full` on an export of 453c42b, runs/top_level.md |
-| Release 1.0's frames on every case of its list | the 14 cases of release 1.0's CI and full lists pass in both trees on the RTL of 617b247 (that of e5480d2), every frame, offset, record line, host frame and access reply equal except the two listed reads (`VERSION`, `UNFOLD_ORDER`), each read with its listed value; the four planted differences are caught; release 1.0's two rate cases were not run | `tests/compat/run.sh ci full` and `tests/compat/plants.sh` in the working tree on top of 617b247, runs/compat.md |
+| Release 1.0's frames on every case of its list | the 14 cases of release 1.0's CI and full lists pass in both trees on the RTL of ad0a109, every frame, offset, record line, host frame and access reply equal except the two listed reads (`VERSION`, `UNFOLD_ORDER`), each read with its listed value; the four planted differences are caught (on 617b247, the RTL of e5480d2); release 1.0's two rate cases were not run | `tests/compat/run.sh ci full` on main at bdc5609, `tests/compat/plants.sh` in the working tree on top of 617b247, runs/compat.md |
 | No unit grows by more than a tenth | 12 of 12 within; the clutter filter at 5,267 LUTs, +9.3 % and 31 LUTs under the tenth, 46 of 47 allowed block RAMs; the capture units at 431 LUTs, H 14 LUTs under its tenth | `make unit-stat` on main at f7b3169, runs/update/unit_growth.md |
 | Every clock met on the committed seed and one other, hold too, all four reported | met on seeds 2 (committed) and 4, proc_clk 101.35 and 101.74 MHz; seeds 1 and 3 miss proc_clk at 90.37 and 94.45 MHz on the register copy of the address into the clutter filter's table-load state; eth_tx_clk 128.52 to 138.01 MHz; hold worst 0.359 ns; 22 of 22 crossings and the ADC window (worst margin 0.391 ns) on every seed | `make pnr-seeds` on main at 446c256, runs/pnr/30_power_up_values.md |
 | I/O budgets | 32 margins over 179 port timings on seed 2, none negative, worst 0.090 ns at the RGMII receive setup | `make io-timing SEED=2` on the thirtieth run |
@@ -316,6 +316,11 @@ Timing and implementation
 
 Verification
 
+* The comparison with release 1.0 (`make compat`) counts the frames cut on
+  the wire without comparing them, has no invalid-radial message in any
+  release 1.0 case, and pairs an access reply with the latest request of
+  the same key. Release 1.0's two rate cases have not run in it; they are
+  in the release run, expected at about four to four and a half hours.
 * The cases from random state (`power_map`, `lane_readback`) let through
   what Verilator's random start makes at power-up and the device's
   configuration clear does not: assertions are off until the first release

@@ -74,6 +74,22 @@ The listed reads are:
 | `VERSION` | 0x0004 | 0x00010000 | 0x00010002 |
 | `UNFOLD_ORDER` | 0x152C | 0x00000000 (not decoded) | 0x0000080E after configuration |
 
+## Run on bdc5609, the RTL of ad0a109
+
+`TOP_JOBS=7 TOP_BUILD_JOBS=3 tests/compat/run.sh --out build/compat ci
+full` on main at bdc5609, whose RTL is that of ad0a109 (release 1.2 with
+the checked load, the derotator change and the map and lane tap power-up
+values), from 00:15 to 00:58 UTC. Both trees printed `24 passed, 0 failed`
+for their lists, and the comparison ended `14 passed, 0 failed`. Every
+tally line is that of the run on 617b247 below, to the count, for example
+
+    PASS registers: epoch 1: 1 of 1 moments, 0 of 0 invalid-radial, 128 of 128 time series; 1 of 1 alarm, 1 of 1 ARP, 2 of 2 other link frames; 1240 of 1240 host frames equal; 1230 of 1232 access replies equal, 2 listed; 6 of 6 offsets equal
+    PASS flash_update: 0 of 0 alarm, 11 of 11 ARP, 11 of 11 other link frames; 5785 of 5785 host frames equal; 5763 of 5763 access replies equal, 0 listed
+
+The two listed reads (`VERSION` and `UNFOLD_ORDER`) were each made once,
+in `registers`, with their listed values. The plants and the rates list
+were not run on this tree.
+
 ## Run on 617b247
 
 The fourteen cases of release 1.0's CI and full lists ran on the working
