@@ -149,7 +149,7 @@ which alters only those two stores, and have not been repeated.
 | Gate-level run of the chain | 7 passed, 0 failed, 1 of 1 moments and 128 of 128 time-series frames equal to the chain model on the netlist, the planted netlists failing | `make gate-sim` on main at 446c256, runs/release/gate_sim.md |
 | Units out of context | 28 of 28 at their targets, the clutter filter at 147.1 MHz and the capture unit at 194.4 MHz against 128 | `JOBS=3 make ooc` on main at f7b3169, runs/ooc/release_1_2.md |
 | Line coverage of rtl/ at least 90 % per unit from the full list | 37 of 37 cases of the CI and full lists pass; 96.6 % of rtl/ (5,133 of 5,311 lines), every unit at least 93.5 % (ctrl), every uncovered line with its reason; the four cases from random state run but are not counted | `TOP_JOBS=6 make coverage` on main at f7b3169, the report stage again with the script that leaves them out, runs/release/coverage_1_2.md |
-| Unit tests and the CI list | CI_FIGURE | CI_RUN |
+| Unit tests and the CI list | every check passes: 28 passed, 0 failed, no known miss, the four active planted faults caught, in 8 min 42 s (top 16 with `stagger_ci` and the four cases from random state, clutter 489, capture 134, burst 69, timer 108, `timer_commit` 26, corner 34, flash 37) | clean-checkout `.ci/run` with an empty HOME on 8cc70e2 |
 | A short four-state run (Icarus) with no unknown control output after reset | 0 of 29 outputs X or Z, every output and inout of `rsp_top` watched on every change from 2 us after power-up through the release of the ADC resets (1,000.631 us) and of `proc_rst` (1,037.510 us) to 59.4 us after it, through three triggers of the first dwell; three planted copies fail, two of them only after `proc_rst` falls | `make smoke` on main at faf5604, doc/verification.rst (Four-state run) |
 | Not yet run on the release 1.2 RTL | the release run: the rate runs, `make skews`, and the compatibility step with release 1.0's two rate cases | |
 
