@@ -59,7 +59,7 @@ say why.
      - 0
      - Result of the last read. The byte at ADDRESS is in bits 31:24 and
        the byte at ADDRESS + 3 in bits 7:0. After start-up it holds the
-       start-up's last read.
+       record's first word (at 0x400000) as the start-up read it.
    * - 0x10
      - DATA
      - W
