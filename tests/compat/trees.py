@@ -95,12 +95,14 @@ def read_cases(tree, lists=LISTS):
 
 
 def select(release_cases, names):
+    """A list's name picks every case of that list, before a case of the
+    same name: `ci` and `rates` are both."""
     chosen = []
     for name in names or ["ci", "full"]:
-        if name in release_cases:
-            picked = [name]
-        elif name in LISTS:
+        if name in LISTS:
             picked = [case for case, entry in release_cases.items() if entry["list"] == name]
+        elif name in release_cases:
+            picked = [name]
         else:
             raise TreeError(f"{name} is neither a case nor a list of release 1.0's tests/top/cases.txt")
         chosen += [case for case in picked if case not in chosen]

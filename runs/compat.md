@@ -230,22 +230,24 @@ task declared in a form it does not parse (tried on a copy of main's
 ## The rates list in the release run
 
 `make compat` runs `tests/compat/run.sh --out build/compat ci full rates`.
-The tool used to run each tree's lists one after the other, so its four
-rate runs (two cases in each tree) started together only after the full
-list, which took 1 h 37 min here and 3 h 24 min on 14bb6d2 under heavier
-load. Both trees now start their rates list first, both cases at once, and
-run the CI and full lists beside it at nice 10, as the release run treats
-every step but the rate cases. The rate cases took 11,925 s and 11,587 s in
+Both trees start their rates list first, both cases at once, and run the
+CI and full lists beside it at nice 10, as the release run treats every
+step but the rate cases. The rate cases took 11,925 s and 11,587 s in
 release 1.0's release run and 14,071 s and 13,612 s (with the profiled
 build of 548 s) in release 1.1's, so `run.sh` should end in about four to
 four and a half hours, and `make compat` about half an hour later with the
-plants, against about six to eight hours before. These times are estimates
-from those records. The scheduling itself was seen in a run of
-`tests/compat/run.sh --out build/compat_sched ci rates`, stopped after five
-minutes. Both trees started `tests/top/run.sh rates` at once, and the CI
-list ran beside them at nice 10 above the caller's and passed in both trees
-(108 s and 100 s) while release 1.0's `rates` case had started and main's
-rates build was still in its profile run.
+plants. These times are estimates from those records.
+
+`ci` and `rates` each name a list and a case of it. A list's name picks
+the whole list (`tests/compat/select_test.py`, in the CI list, which
+fails on the tool of ed89d69 and earlier: there `rates` picked the case
+`rates` alone, so `make compat` left `seams_full` out). The scheduling was
+seen in a run of `tests/compat/run.sh --out build/compat_sched ci rates`
+with that earlier tool, stopped after five minutes: both trees started
+`tests/top/run.sh rates` at once, and the CI list ran beside them at nice
+10 above the caller's and passed in both trees (108 s and 100 s) while
+release 1.0's `rates` case had started and main's rates build was still in
+its profile run.
 
 ## Run on 14bb6d2
 
