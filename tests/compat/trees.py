@@ -49,6 +49,18 @@ PLANTS = {
     ],
     # main's own PLL_PROC setting, which moves every epoch after a restart
     "pll": [],
+    # No fault: takes out the framer's time-series write-port register, so
+    # that main's time-series frames leave when release 1.0's do
+    # (tests/compat/wire_times.py, runs/release/release_1_2.md).
+    "ts_register": [
+        ("rtl/framer/framer.sv",
+         "  always_ff @(posedge clk or posedge rst)\n    if (rst) begin\n      ts_fifo_valid   <= 1'b0;\n"
+         "      ts_fifo_commit  <= 1'b0;\n      ts_fifo_discard <= 1'b0;\n    end else begin\n"
+         "      ts_fifo_valid   <= ts_write;\n      ts_fifo_commit  <= ts_commit;\n      ts_fifo_discard <= ts_discard;\n"
+         "    end\n\n  always_ff @(posedge clk)\n    ts_fifo_data <= ts_write_data;\n",
+         "  always_comb begin\n    ts_fifo_valid   = ts_write;\n    ts_fifo_commit  = ts_commit;\n"
+         "    ts_fifo_discard = ts_discard;\n    ts_fifo_data    = ts_write_data;\n  end\n"),
+    ],
 }
 
 LISTS = ("ci", "full", "rates")

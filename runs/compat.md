@@ -249,6 +249,18 @@ with that earlier tool, stopped after five minutes: both trees started
 release 1.0's `rates` case had started and main's rates build was still in
 its profile run.
 
+## When frames leave
+
+`compare.py` compares what every frame holds, not when it leaves.
+`tests/compat/wire_times.py DIR CASE` reports that from the probe's log:
+each kind of frame of the two trees paired in order, with how many of
+release 1.2's left how much later. Release 1.2's time-series frames leave
+8 or 16 ns after release 1.0's, from the register that release 1.1 put on
+the framer's time-series write port, and the plant `ts_register` takes
+that register out of main's copy so that they leave together. In
+`seams_full` the shift moved the host's polls against the frames until one
+`TX_FRAMES` read differed (runs/release/release_1_2.md).
+
 ## Run on 14bb6d2
 
 The committed tool's run on 14bb6d2 (release 1.1's RTL with release 1.2's
