@@ -60,7 +60,7 @@ through the link and two 2:3 dwells against the chain model, the
 `power_map` and `lane_readback` cases from random state, each under two
 seeds, and the SRAM pin and four-state checks), the pin check (with whole-design synthesis and
 `nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381), the cases of the
-release verdict, and the planted-fault run, which requires each active fault of `tests/faults.tsv` to make
+release verdict and of the comparison's case selection, and the planted-fault run, which requires each active fault of `tests/faults.tsv` to make
 its named check fail. A check listed in `tests/known_misses.txt` counts as
 a known miss while it fails and fails once it passes. A check
 whose exit status cannot be read (a full disk, a killed job), or that exits
@@ -82,12 +82,12 @@ Other targets, run outside CI:
 | `make model` | both Murphi models |
 | `make gate-sim` | smoke test of the synthesized netlist in Verilator |
 | `make coverage` | line coverage of `rtl/` per unit from every case of the CI and full lists, field update included (`tests/release/coverage.sh`, report in `build/release/coverage/report.txt`); fails below 90 % in total or in any unit |
-| `make bitstream SEED=n` | the release 1.1 update image (BOOTADDR 0) of one routed seed, release 1.0's factory image (BOOTADDR 0x800000) rebuilt from 7c66995 with that commit's own flow and seed (`flow/factory_image.sh`), and the 16 MiB field flash image in `build/flash/`, checked by both releases' checkers (`scripts/flash_image.py`) |
+| `make bitstream SEED=n` | the update image (BOOTADDR 0) of one routed seed, release 1.0's factory image (BOOTADDR 0x800000) rebuilt from 7c66995 with that commit's own flow and seed (`flow/factory_image.sh`), and the 16 MiB field flash image in `build/flash/`, checked by both releases' checkers (`scripts/flash_image.py`) |
 | `make top-full` | every top-level case of the CI and full lists (`tests/top/cases.txt`) |
 | `make rates` | the three 1,840-gate top-level cases with the rate report (`rates`, `seams_full`, `stagger_rates`), in a build compiled with a gcc profile of a `stagger_ci` run |
 | `make skews` | the nine staggered cases of the `skews` list, with the board skews and jitter that the other full-list cases have |
 | `make compat` | release 1.0's RTL from 7c66995 and this tree's RTL, both with release 1.0's clock model, on every top-level case of release 1.0's list with release 1.0's register scripts, every frame both ways, record line and register read compared bit for bit apart from the reads listed in `tests/compat/expected_differences.txt`, each checked against its listed value, with the two rate cases started first beside the other cases (`tests/compat/run.sh`), then four planted differences that the comparison must catch (`tests/compat/plants.sh`); record runs/compat.md |
-| `make release` | every result above (`flow/release.sh`): the rate runs, the comparison with release 1.0, the staggered cases with the board skews, the per-unit growth, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs and the comparison at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. The summary ends with the verdict of `flow/release_verdict.py`, which passes only if every step passed, except that a `make stats` target listed with its reason in `tests/release/known_misses.txt` counts as a known miss while it fails and fails the release once it passes. Release 1.1's took about five hours, the rate runs being the longest; with the comparison's two rate cases in each release and the skews list, release 1.2's has not run yet and is expected to take longer |
+| `make release` | every result above (`flow/release.sh`): the rate runs, the comparison with release 1.0, the staggered cases with the board skews, the per-unit growth, the full list with coverage, the four seeds with the I/O budgets and bitstream, the gate-level run and the short checks side by side, every step but the rate runs and the comparison at a lower priority, with a summary in `build/release/summary.txt`; the coverage run stands for `make top-full`. The summary ends with the verdict of `flow/release_verdict.py`, which passes only if every step passed, except that a `make stats` target listed with its reason in `tests/release/known_misses.txt` counts as a known miss while it fails and fails the release once it passes. Release 1.1's took 4 h 58 min and release 1.2's 3 h 16 min, the rate runs and the comparison being the longest |
 
 Synthesis and place and route are redone only when the content of their
 inputs changes, so a kept `build/` folder is reused across checkouts.
@@ -114,44 +114,47 @@ image (the Release 1.2 section of `doc/specification.rst`): `VERSION` reads
 the image's own release, a table load can be checked by a CRC before its
 close is taken, the derotator follows the downconverter's valid, and the
 checks that release 1.1 left short are in (review rows U1 to U6). The
-bypass map and the lane tap record now hold the values after configuration
+bypass map and the lane tap record hold the values after configuration
 that the documents give, and the four-state run follows power-up into the
-first dwell. Its release run, `make release` from a clean checkout of the
-release commit, has not been made yet. The table "Release 1.2 on main" gives what has run
-on its RTL so far, each figure with its run. The one target not met stays
-the velocity unfolding bound under 50 dB clutter, after three attempts
-(Open, below), which `make stats` counts as two failures and
+first dwell. `make release` ran on a fresh clone of ed89d69 on 2026-12-29
+in 3 h 16 min, and every step passed but `make stats`, which fails only on
+its two known misses; the release verdict passed
+(runs/release/release_1_2.md). Release 1.2 is still not closed: that
+run's comparison with release 1.0 left out `seams_full`, one of release
+1.0's two rate cases, and that case, run apart on the same clone, fails on
+one register read (Open, below). The one target not met stays the
+velocity unfolding bound under 50 dB clutter, after three attempts (Open),
+which `make stats` counts as two failures and
 `tests/release/known_misses.txt` lists as the release's two known misses.
 
 ### Release 1.2 on main
 
-The RTL of release 1.2 is that of ad0a109: the RTL of e5480d2 with the
-bypass map's banks starting all zero after configuration and the lane taps
-reading 0 after `cfg_rst`, as the documents give them. Each row names the
-tree that it ran on. Rows on the RTL of e5480d2 ran before that change,
-which alters only those two stores, and have not been repeated.
+The RTL of release 1.2 is that of ad0a109. Its release run is `make
+release` on a fresh clone of ed89d69 (runs/release/release_1_2.md), whose
+RTL is that of ad0a109; every row below comes from that run unless it
+names another.
 
 | Target | Figure | Run |
 |---|---|---|
-| Image identity | `VERSION` reads 0x00010002 from `rsp_top`'s `RELEASE` parameter; the `registers` case reads it, and `field_update` reads 0x00010000 from release 1.0's factory image and 0x00010002 from the update | the coverage run on main at f7b3169 (`registers`, `field_update`), runs/top_level.md |
-| Checked table load (review rows U1, U2, U4, U5, U6) | unit test 489 passed, 0 failed, against 359 passed, 130 failed on release 1.1's RTL (cases `checked_close` and `check_events`); top-level `load_missing`, `load_unchecked` and `check_cut` pass, and release 1.1's load cases `mode_change`, `load_drain`, `load_cut` and `return_uniform` pass unchanged, without the CRC write | `tests/clutter/run.py` on the RTL of ad0a109 (489 passed, 0 failed), the coverage run on main at f7b3169, doc/spec/clutter.rst, runs/top_level.md |
-| Stores with a documented power-up value | `power_map` (the map never written, no gate may be bypassed) and `lane_readback` (every lane read, set to what it read and checked) from random state, each under two seeds, fail on e5480d2's RTL (gates bypassed, taps 83 to 110 read back, the check in error after the set) and pass on ad0a109; the CI list gave 16 passed, 0 failed on f13d3d1 | `tests/top/run.sh ci`, runs/top_random_state.md, doc/verification.rst (Random state) |
-| The derotator's first output | pops a tag on every `hv_valid` from the first after `proc_rst`; 69 passed, 0 failed, against 65 passed, 4 failed with release 1.1's derotator | `tests/burst/run.py` on 14bb6d2's tree with the change, doc/spec/burst.rst |
-| Every PRT_COMMIT against the model | 262,144 commits (four class codes by every T1), 26 passed, 0 failed in about 30 s, in CI as check `timer_commit`; seven of eight planted faults caught, the eighth shown equivalent | `tests/timer/commit_all.py`, doc/spec/timing.rst |
-| Both Murphi models, the corner turn with `proc_rst` and cut dwells | no error in the four runs, 4 min 7 s with compiling (corner turn 462,448 and 183,920 states in 14 and 15 s, register link 14,026,821 and 2,666,815 states in 160 and 36 s); 23 planted corner-turn model faults each give their error in earlier runs; its finding is corner case `fault_reset_reads` | `make model` on main at 937f368, `THREADS=2 murphi/run.sh corner_turn`, runs/murphi.md |
-| Staggered velocity availability, reported | censored in half the gates from 15 dB (2:3) and 10 dB (3:4) of clutter over the noise at 10 dB SNR, 25 and 20 dB at 20 dB SNR; at most 0.15 % of the valid gates in the wrong interval; `make stats` still 9 passed, 2 failed, the two known misses | `python3 -m model.stats` on the working tree on top of 14bb6d2, runs/stats.md, doc/spec/staggered.rst |
-| The nine staggered cases with only equal ADC timing, with the board skews | all nine pass with the board skews and jitter on release 1.1's RTL, every frame count as with equal timing; on release 1.2 they are the `skews` list of the release run | `tests/top/run.sh full` on an export of 453c42b, runs/top_level.md |
-| Release 1.0's frames on every case of its list | the 14 cases of release 1.0's CI and full lists pass in both trees on the RTL of ad0a109, every frame, offset, record line, host frame and access reply equal except the two listed reads (`VERSION`, `UNFOLD_ORDER`), each read with its listed value; the four planted differences are caught (on 617b247, the RTL of e5480d2); release 1.0's two rate cases were not run | `tests/compat/run.sh ci full` on main at bdc5609, `tests/compat/plants.sh` in the working tree on top of 617b247, runs/compat.md |
-| No unit grows by more than a tenth | 12 of 12 within; the clutter filter at 5,267 LUTs, +9.3 % and 31 LUTs under the tenth, 46 of 47 allowed block RAMs; the capture units at 431 LUTs, H 14 LUTs under its tenth | `make unit-stat` on main at f7b3169, runs/update/unit_growth.md |
-| Every clock met on the committed seed and one other, hold too, all four reported | met on seeds 2 (committed) and 4, proc_clk 101.35 and 101.74 MHz; seeds 1 and 3 miss proc_clk at 90.37 and 94.45 MHz on the register copy of the address into the clutter filter's table-load state; eth_tx_clk 128.52 to 138.01 MHz; hold worst 0.359 ns; 22 of 22 crossings and the ADC window (worst margin 0.391 ns) on every seed | `make pnr-seeds` on main at 446c256, runs/pnr/30_power_up_values.md |
-| I/O budgets | 32 margins over 179 port timings on seed 2, none negative, worst 0.090 ns at the RGMII receive setup | `make io-timing SEED=2` on the thirtieth run |
-| Bitstream and field flash image | update image of 1,169,296 bytes (sha256 5dd0b25329e01970) from seed 2 of the thirtieth run beside release 1.0's factory image rebuilt from 7c66995 (sha256 583083534b99325d, as in the release records); both releases' checkers find 0 errors | `make bitstream` on the thirtieth run, runs/pnr/30_power_up_values.md |
-| Gate-level run of the chain | 7 passed, 0 failed, 1 of 1 moments and 128 of 128 time-series frames equal to the chain model on the netlist, the planted netlists failing | `make gate-sim` on main at 446c256, runs/release/gate_sim.md |
-| Units out of context | 28 of 28 at their targets, the clutter filter at 147.1 MHz and the capture unit at 194.4 MHz against 128 | `JOBS=3 make ooc` on main at f7b3169, runs/ooc/release_1_2.md |
-| Line coverage of rtl/ at least 90 % per unit from the full list | 37 of 37 cases of the CI and full lists pass; 96.6 % of rtl/ (5,133 of 5,311 lines), every unit at least 93.5 % (ctrl), every uncovered line with its reason; the four cases from random state run but are not counted | `TOP_JOBS=6 make coverage` on main at f7b3169, the report stage again with the script that leaves them out, runs/release/coverage_1_2.md |
-| Unit tests and the CI list | every check passes: 28 passed, 0 failed, no known miss, the four active planted faults caught, in 8 min 42 s (top 16 with `stagger_ci` and the four cases from random state, clutter 489, capture 134, burst 69, timer 108, `timer_commit` 26, corner 34, flash 37) | clean-checkout `.ci/run` with an empty HOME on 8cc70e2 |
-| A short four-state run (Icarus) with no unknown control output after reset | 0 of 29 outputs X or Z, every output and inout of `rsp_top` watched on every change from 2 us after power-up through the release of the ADC resets (1,000.631 us) and of `proc_rst` (1,037.510 us) to 59.4 us after it, through three triggers of the first dwell; three planted copies fail, two of them only after `proc_rst` falls | `make smoke` on main at faf5604, doc/verification.rst (Four-state run) |
-| Not yet run on the release 1.2 RTL | the release run: the rate runs, `make skews`, and the compatibility step with release 1.0's two rate cases | |
+| Image identity | `VERSION` reads 0x00010002 from `rsp_top`'s `RELEASE` parameter; the `registers` case reads it, and `field_update` reads 0x00010000 from release 1.0's factory image and 0x00010002 from the update | the coverage run of the release run (`registers`, `field_update`), runs/top_level.md |
+| Checked table load (review rows U1, U2, U4, U5, U6) | unit test 489 passed, 0 failed, against 359 passed, 130 failed on release 1.1's RTL (cases `checked_close` and `check_events`); top-level `load_missing`, `load_unchecked` and `check_cut` pass, and release 1.1's load cases `mode_change`, `load_drain`, `load_cut` and `return_uniform` pass unchanged, without the CRC write, with equal ADC timing and with the board skews | `make ci` and the coverage and `skews` steps of the release run; release 1.1's figure from `tests/clutter/run.py` on its RTL, doc/spec/clutter.rst |
+| Stores with a documented power-up value | `power_map` and `lane_readback` from random state, each under two seeds, pass (top 16 passed, 0 failed); they fail on e5480d2's RTL (gates bypassed, taps 83 to 110 read back) | `make ci` in the release run; the failing run from runs/top_random_state.md |
+| The derotator's first output | pops a tag on every `hv_valid` from the first after `proc_rst`; burst 69 passed, 0 failed, against 65 passed, 4 failed with release 1.1's derotator | `make ci` in the release run; release 1.1's figure from `tests/burst/run.py` on 14bb6d2's tree, doc/spec/burst.rst |
+| Every PRT_COMMIT against the model | 262,144 commits (four class codes by every T1), `timer_commit` 26 passed, 0 failed; seven of eight planted faults caught, the eighth shown equivalent | `make ci` in the release run; the plants from `tests/timer/commit_all.py`, doc/spec/timing.rst |
+| Both Murphi models, the corner turn with `proc_rst` and cut dwells | no error in the four runs (corner turn 462,448 and 183,920 states, 21 s each; register link 14,026,821 and 2,666,815 states in 215 and 50 s); 23 planted corner-turn model faults each give their error in earlier runs; its finding is corner case `fault_reset_reads` | `make model` in the release run; the plants from runs/murphi.md |
+| Statistics | 9 passed, 2 failed, the figures of runs/stats.md: every target of the three modes met; the unfolding bound not shown under 50 dB clutter at 2:3 and 3:4 (the two known misses); staggered velocity censored in half the gates from 15 dB (2:3) and 10 dB (3:4) of clutter over the noise at 10 dB SNR, 25 and 20 dB at 20 dB SNR, reported | `make stats` in the release run, runs/stats.md, doc/spec/staggered.rst |
+| The nine staggered cases with the board skews | 9 passed, 0 failed, every frame count as with equal timing | `make skews` in the release run |
+| Release 1.0's frames on every case of its list | not met: 15 of release 1.0's 16 cases pass in both trees, every frame, host frame and access reply equal except the two listed reads, and the four plants are caught; `seams_full` fails on one of 13,679 access replies, a `TX_FRAMES` read one frame higher, with every frame equal (Open) | `make compat` in the release run (15 passed, 0 failed); `tests/compat/run.sh --out build/compat_seams_full seams_full` on the same clone (0 passed, 1 failed); runs/release/release_1_2.md |
+| No unit grows by more than a tenth | 12 of 12 within; the clutter filter at 5,267 LUTs, +9.3 % and 31 LUTs under the tenth, 46 of 47 allowed block RAMs; the capture units at 431 LUTs, H 14 LUTs under its tenth | `make unit-stat` in the release run, runs/update/unit_growth.md |
+| Every clock met on the committed seed and one other, hold too, all four reported | met on seeds 2 (committed) and 4, proc_clk 101.35 and 101.74 MHz; seeds 1 and 3 miss proc_clk at 90.37 and 94.45 MHz on the register copy of the address into the clutter filter's table-load state; eth_tx_clk 128.52 to 138.01 MHz; hold, the clock gates, 22 of 22 crossings and the ADC window on every seed | `make pnr-seeds` in the release run, the figures of runs/pnr/30_power_up_values.md |
+| I/O budgets | 32 margins over 179 port timings on seed 2, none negative, worst 0.090 ns at the RGMII receive setup | `make io-timing` in the release run |
+| Bitstream and field flash image | update image of 1,169,296 bytes (sha256 5dd0b25329e01970) from seed 2 beside release 1.0's factory image rebuilt from 7c66995 (sha256 583083534b99325d, as in the release records); both releases' checkers find 0 errors | `make bitstream` in the release run |
+| Gate-level run of the chain | 7 passed, 0 failed, 1 of 1 moments and 128 of 128 time-series frames equal to the chain model on the netlist, the planted netlists failing | `make gate-sim` in the release run |
+| Units out of context | 28 of 28 at their targets, the clutter filter at 147.1 MHz and the capture unit at 194.4 MHz against 128 | `make ooc` in the release run, runs/ooc/release_1_2.md |
+| Line coverage of rtl/ at least 90 % per unit from the full list | 37 of 37 cases of the CI and full lists pass; 96.6 % of rtl/ (5,133 of 5,311 lines), every unit at least 93.5 % (ctrl), every uncovered line with its reason; the cases from random state and the `skews` cases run but are not counted | `make coverage` in the release run, runs/release/coverage_1_2.md |
+| Rate runs | `rates`, `seams_full` and `stagger_rates` pass, every frame equal to the chain model, every rate figure that of release 1.1 | `make rates` in the release run |
+| Unit tests and the CI list | 28 passed, 0 failed, no known miss, the four active planted faults caught (top 16, clutter 489, capture 134, burst 69, timer 108, `timer_commit` 26, corner 34, flash 37) | `make ci` in the release run (1,060 s beside the other steps) |
+| A short four-state run (Icarus) with no unknown control output after reset | 0 of 29 outputs X or Z, every output and inout of `rsp_top` watched on every change from 2 us after power-up to 59.4 us after `proc_rst` falls, through three triggers of the first dwell; three planted copies fail | `make smoke` in the release run, doc/verification.rst (Four-state run) |
 
 ### Release 1.1 figures
 
@@ -210,7 +213,7 @@ From `make release` on commit 7c66995 unless a row names another run.
 | Target | State |
 |---|---|
 | Velocity unfolding bound under 50 dB clutter | not met, after three attempts. The specified order censor (review row S4) censors every staggered gate there, because the selector filters each at order 22 or more, above `UNFOLD_ORDER`, so no valid gate is left and the bound is not shown (0 of 2,000 gates valid at every point, `make stats` in the release run of 1ea4298). In a model study (`model/censor_study.py`, runs/stats.md), per-gate thresholds on the unfolding rule's residual, on the lag powers and on the filter's power loss did not separate the wrong gates. A censor on bands of the unfolded velocity, the best figure, kept 65.1 to 65.8 % of the 2:3 gates valid with a worst share of 0.77 % on the six seed sets not used for picking, but went over 1 % between the grid's points (6.25 % at +5.95 m/s), and at 3:4 it went over 1 % on three of the six sets. The cause is the regression filter at those orders, whose two filtered lag phases agree with the wrong interval at the outer blind velocities. The bound stays as specified, a condition with no valid gate does not count as meeting it, and the band censor is not adopted. The release lists the two targets as known misses (`tests/release/known_misses.txt`) |
-| Release 1.2's release run | not made yet: `make release` from a clean checkout of the release commit, with the rate runs, `make skews` and the compatibility step over every case of release 1.0's list, two of which (its rate cases) have not run on release 1.2 |
+| Release 1.0's `seams_full` in the comparison | fails: in `tests/compat/run.sh --out build/compat_seams_full seams_full` on a fresh clone of ed89d69, every frame of both trees is equal, but one of 13,679 access replies differs, a `TX_FRAMES` read of 0x00003F49 against release 1.0's 0x00003F48. Release 1.2's time-series frames leave 8 or 16 ns later than release 1.0's (one proc_clk cycle on the transmit grid, from the register that release 1.1 put on the framer's time-series write port: with it taken out of main's copy, every frame and reply of `ci` leaves with release 1.0's; `seams_full` was not run so), replies that wait behind them leave later, and the host's polls follow the replies. At 1,098.4 ms this put a 782-byte time-series frame ahead of a reply that release 1.0 sent first; from then on the polls ran up to 14.5 us behind, and one `TX_FRAMES` read came after a frame had ended where release 1.0's came before (runs/release/release_1_2.md). Whether such a read is listed as differing by design has not been decided. The release run's own comparison left this case out, because `make compat` names the list `rates` and the tool then took it for the case of that name; the tool now takes the list (check `compat_select`) |
 | Board-level fallback to the factory image | cannot be run without a board; not run |
 
 ## Known issues
@@ -319,8 +322,12 @@ Verification
 * The comparison with release 1.0 (`make compat`) counts the frames cut on
   the wire without comparing them, has no invalid-radial message in any
   release 1.0 case, and pairs an access reply with the latest request of
-  the same key. Release 1.0's two rate cases have not run in it; they are
-  in the release run, expected at about four to four and a half hours.
+  the same key. It compares what each frame holds, not when it leaves,
+  so the cycle by which release 1.2's time-series frames leave later than
+  release 1.0's shows only where a register read falls on the other side
+  of a frame (`seams_full`, Open). The four-state run that main's tree
+  runs in its full list timed out in the release run's comparison, under
+  load; the comparison does not read it (runs/release/release_1_2.md).
 * The cases from random state (`power_map`, `lane_readback`) let through
   what Verilator's random start makes at power-up and the device's
   configuration clear does not: assertions are off until the first release
@@ -352,18 +359,26 @@ Verification
   `stagger_faults` ran once more with the board skews and jitter on the
   RTL of 69ee127, and the other nine on the RTL of release 1.1 (an export
   of 453c42b), and all passed (runs/top_level.md). The nine are the
-  `skews` list of the release run, which has not run on release 1.2's RTL
-  yet. The three checked-load cases (`load_missing`, `load_unchecked`,
+  `skews` list of the release run and passed with the board skews on
+  release 1.2's RTL in the release run of ed89d69. The three checked-load cases (`load_missing`, `load_unchecked`,
   `check_cut`) have not run with the board skews.
+* The release verdict reads each step's exit status, not what the step
+  covered, so it passed the release run of ed89d69 although that run's
+  comparison had left out `seams_full`.
+* The four-state Icarus run stops `vvp` after 900 s of wall time. Alone
+  it takes about 200 to 300 s, but at nice 19 under the release run's load
+  it timed out once (in main's tree of the comparison), so a loaded
+  machine can fail it.
 * The release verdict accepts a listed `make stats` target as a known
   miss whatever makes it fail, so a fault that changes why the unfolding
   bound fails under clutter passes the verdict. Today only the velocity
   availability sections of `make stats`, which check the censor flag of
   every gate, catch such a fault.
-* The three 1,840-gate rate cases ran to their end on the release 1.1 RTL
-  once, in the release run of 1ea4298, at about 96 us/s, so a release run
-  takes about five hours (runs/release/release_1_1.md,
-  runs/testbench_speed.md).
+* The three 1,840-gate rate cases took 2 h 10 min to 2 h 41 min in the
+  release run of ed89d69 (167.6 to 174.1 us/s), against about five hours
+  (about 95 us/s) in release 1.1's release run; why they ran faster was
+  not looked into (runs/release/release_1_2.md,
+  runs/release/release_1_1.md).
 * The top-level chain model takes the corner turn's dropped dwells from the
   record, so which dwell the corner turn drops is checked only by its unit
   cases. Alarms are matched to their restart period by restart number, but
