@@ -153,7 +153,7 @@ names another.
 | Units out of context | 28 of 28 at their targets, the clutter filter at 147.1 MHz and the capture unit at 194.4 MHz against 128 | `make ooc` in the release run, runs/ooc/release_1_2.md |
 | Line coverage of rtl/ at least 90 % per unit from the full list | 37 of 37 cases of the CI and full lists pass; 96.6 % of rtl/ (5,133 of 5,311 lines), every unit at least 93.5 % (ctrl), every uncovered line with its reason; the cases from random state and the `skews` cases run but are not counted | `make coverage` in the release run, runs/release/coverage_1_2.md |
 | Rate runs | `rates`, `seams_full` and `stagger_rates` pass, every frame equal to the chain model, every rate figure that of release 1.1 | `make rates` in the release run |
-| Unit tests and the CI list | 28 passed, 0 failed, no known miss, the four active planted faults caught (top 16, clutter 489, capture 134, burst 69, timer 108, `timer_commit` 26, corner 34, flash 37) | `make ci` in the release run (1,060 s beside the other steps) |
+| Unit tests and the CI list | 28 passed, 0 failed, no known miss, the four active planted faults caught (top 16, clutter 489, capture 134, burst 69, timer 108, `timer_commit` 26, corner 34, flash 37) | `make ci` in the release run (1,060 s beside the other steps); a clean-checkout `.ci/run` with an empty HOME on 7fcfc78, with the new check `compat_select`, printed 29 passed, 0 failed in 6 min 31 s |
 | A short four-state run (Icarus) with no unknown control output after reset | 0 of 29 outputs X or Z, every output and inout of `rsp_top` watched on every change from 2 us after power-up to 59.4 us after `proc_rst` falls, through three triggers of the first dwell; three planted copies fail | `make smoke` in the release run, doc/verification.rst (Four-state run) |
 
 ### Release 1.1 figures
